@@ -1,0 +1,86 @@
+# Link-layer exerciser build
+
+SHELL := /bin/bash
+BUILD ?= build
+VARIANT ?= INLINE
+RULES ?= 64
+SEEDS ?= 1 2 3 4
+SEED ?= 1
+JOBS ?= 8
+
+PKG := rtl/lle_pkg.sv
+RTL := $(PKG) $(sort $(wildcard rtl/shell/*.sv rtl/central/*.sv rtl/host/*.sv rtl/top/*.sv))
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/models/*.sv))
+LPF := constraints/lle.lpf
+FLOORPLAN := constraints/floorplan.py
+IMAGE := $(shell echo $(VARIANT) | tr A-Z a-z)_r$(RULES)
+SYNTH_DIR := $(BUILD)/synth/$(IMAGE)
+PNR_DIR := $(BUILD)/pnr/$(IMAGE)
+
+.PHONY: all lint unit sim test synth pack pnr model release coverage smoke fourstate mutate pins clean FORCE
+
+all: test
+
+# lint
+lint:
+	scripts/lint.sh $(RTL)
+
+pins:
+	python3 scripts/check_pins.py $(LPF) rtl/top/lle_top.sv
+
+# unit and top-level tests
+unit:
+	scripts/run_units.sh
+
+sim:
+	python3 tb/run_tests.py --quick --jobs $(JOBS)
+
+test:
+	scripts/run_checks.sh
+
+# synthesis, redone when the content of its inputs changes
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/hash_inputs.sh $@ $(RTL) flow/synth.sh VARIANT=$(VARIANT) RULES=$(RULES)
+
+$(SYNTH_DIR)/lle_top.json: $(SYNTH_DIR)/inputs.sha
+	flow/synth.sh $(VARIANT) $(RULES) $(SYNTH_DIR) $(RTL)
+
+synth: $(SYNTH_DIR)/lle_top.json
+
+# packing with the real constraints
+$(SYNTH_DIR)/pack.sha: $(SYNTH_DIR)/lle_top.json FORCE
+	@scripts/hash_inputs.sh $@ $(SYNTH_DIR)/lle_top.json $(LPF) flow/pack.sh
+
+$(SYNTH_DIR)/pack.ok: $(SYNTH_DIR)/pack.sha
+	flow/pack.sh $(SYNTH_DIR) $(LPF)
+
+pack: $(SYNTH_DIR)/pack.ok
+
+# full place and route, seeds side by side
+pnr: $(SYNTH_DIR)/lle_top.json
+	flow/pnr.sh $(SYNTH_DIR)/lle_top.json $(PNR_DIR) $(LPF) $(FLOORPLAN) $(SEEDS)
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# release checks, outside CI
+coverage:
+	python3 tb/run_tests.py --coverage --jobs $(JOBS)
+
+smoke: synth
+	python3 tb/run_tests.py --netlist $(SYNTH_DIR)/lle_top.json --only smoke
+
+fourstate:
+	scripts/fourstate.sh
+
+mutate:
+	python3 scripts/mutate.py run
+
+release:
+	$(MAKE) lint test
+	$(MAKE) pnr VARIANT=INLINE
+	$(MAKE) coverage smoke fourstate
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Place and route, seeds side by side
+set -euo pipefail
+json=$1
+out=$2
+lpf=$3
+floorplan=$4
+shift 4
+seeds=("$@")
+mkdir -p "$out"
+
+# start one nextpnr per seed
+pids=()
+for seed in "${seeds[@]}"; do
+  dir="$out/seed$seed"
+  mkdir -p "$dir"
+  echo "pnr: seed $seed -> $dir"
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$json" --lpf "$lpf" \
+    --pre-place "$floorplan" --placer static --seed "$seed" \
+    --report "$dir/report.json" --detailed-timing-report \
+    --placed-svg "$dir/placed.svg" --write "$dir/routed.json" \
+    --textcfg "$dir/lle_top.config" --log "$dir/nextpnr.log" > /dev/null 2>&1 &
+  pids+=($!)
+done
+
+# wait and collect; a seed that fails timing still leaves its report
+status=0
+for i in "${!pids[@]}"; do
+  if wait "${pids[$i]}"; then
+    echo "pnr: seed ${seeds[$i]} met every constraint"
+  else
+    echo "pnr: seed ${seeds[$i]} failed (see its log)"
+    status=1
+  fi
+done
+python3 scripts/pnr_summary.py "$out" "${seeds[@]}"
+exit $status

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# Synthesis for the LFE5U-85F
+set -euo pipefail
+variant=$1
+rules=$2
+out=$3
+shift 3
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# elaborate and map
+echo "synth: $variant, $rules rules, $# files -> $out"
+yosys -q -l "$out/yosys.log" -p "
+  read_slang -DSYNTHESIS --top lle_top -G VARIANT=\"$variant\" -G RULES=$rules $*
+  synth_ecp5 -nowidelut -top lle_top -json $out/lle_top.json.tmp
+  tee -o $out/stat.txt stat
+"
+mv "$out/lle_top.json.tmp" "$out/lle_top.json"
+
+# report use
+grep -E "LUT4|TRELLIS_FF|DP16KD|EHXPLLL|IDDRX2F|ODDRX2F|Number of cells" "$out/stat.txt" | tail -n 12

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Lint the RTL with Verilator and Yosys
+set -uo pipefail
+out=build/lint
+mkdir -p "$out"
+failed=0
+
+# check each image with Verilator
+for variant in INLINE; do
+  echo "lint: verilator, VARIANT=$variant"
+  if verilator --lint-only -Wall -Wno-MULTITOP --top-module lle_top -GVARIANT="\"$variant\"" \
+       -Isim/ecp5 sim/ecp5/*.v "$@" > "$out/verilator_$variant.log" 2>&1; then
+    echo "lint: verilator $variant clean"
+  else
+    grep -E "^%(Warning|Error)" "$out/verilator_$variant.log" | head -n 40
+    echo "lint: verilator $variant FAILED ($(grep -c '^%' "$out/verilator_$variant.log") messages)"
+    failed=1
+  fi
+done
+
+# check that slang elaborates the synthesis view
+echo "lint: slang elaboration"
+if yosys -q -p "read_slang -DSYNTHESIS --top lle_top $*" > "$out/slang.log" 2>&1; then
+  echo "lint: slang clean"
+else
+  tail -n 20 "$out/slang.log"
+  echo "lint: slang FAILED"
+  failed=1
+fi
+exit $failed
