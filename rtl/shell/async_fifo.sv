@@ -1,0 +1,131 @@
+// Asynchronous FIFO
+module async_fifo #(
+  parameter int WIDTH      = 72,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_level,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic [DEPTH_LOG2:0]   rd_level
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW    = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
+    logic [PW-1:0] b;
+    b[PW-1] = g[PW-1];
+    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // Cross each reset to the other side and back
+  // A side leaves reset only after the other side has seen its reset and
+  // cleared its pointers, which needs the other clock running. Without the
+  // echo, a reset while the other clock is stopped would leave stale pointers.
+  logic rd_rst_at_wr, wr_rst_at_rd, wr_rst_echo, rd_rst_echo;
+
+  reset_sync u_rd_rst_at_wr (.clk(wr_clk), .rst_async_in(rd_rst),       .rst_out(rd_rst_at_wr));
+  reset_sync u_wr_rst_at_rd (.clk(rd_clk), .rst_async_in(wr_rst),       .rst_out(wr_rst_at_rd));
+  reset_sync u_wr_rst_echo  (.clk(wr_clk), .rst_async_in(wr_rst_at_rd), .rst_out(wr_rst_echo));
+  reset_sync u_rd_rst_echo  (.clk(rd_clk), .rst_async_in(rd_rst_at_wr), .rst_out(rd_rst_echo));
+
+  logic wr_hold, rd_hold;
+  assign wr_hold = wr_rst | rd_rst_at_wr | wr_rst_echo;
+  assign rd_hold = rd_rst | wr_rst_at_rd | rd_rst_echo;
+
+  // Storage
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // Write side
+  logic [PW-1:0] wr_ptr, wr_gray;
+  (* async_reg = "true" *) logic [PW-1:0] rd_gray_meta, rd_gray_sync;
+  logic [PW-1:0] rd_ptr_at_wr;
+  logic          wr_take;
+
+  assign rd_ptr_at_wr = from_gray(rd_gray_sync);
+  assign wr_level     = wr_ptr - rd_ptr_at_wr;
+  assign wr_ready     = ~wr_hold && (wr_level != PW'(DEPTH));
+  assign wr_take      = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (wr_take) begin
+      wr_ptr  <= wr_ptr + 1'b1;
+      wr_gray <= to_gray(wr_ptr + 1'b1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      rd_gray_meta <= '0;
+      rd_gray_sync <= '0;
+    end else begin
+      rd_gray_meta <= rd_gray;
+      rd_gray_sync <= rd_gray_meta;
+    end
+  end
+
+  // Read side
+  logic [PW-1:0] rd_ptr, rd_gray;
+  (* async_reg = "true" *) logic [PW-1:0] wr_gray_meta, wr_gray_sync;
+  logic [PW-1:0] wr_ptr_at_rd;
+  logic          head_valid, stored, fetch;
+
+  assign wr_ptr_at_rd = from_gray(wr_gray_sync);
+  assign stored       = ~rd_hold && (wr_ptr_at_rd != rd_ptr);
+  assign fetch        = stored && (~head_valid || rd_ready);
+
+  // Keep the head in the memory output register
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      rd_ptr     <= '0;
+      rd_gray    <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= to_gray(rd_ptr + 1'b1);
+      end
+      if (fetch)         head_valid <= 1'b1;
+      else if (rd_ready) head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      wr_gray_meta <= '0;
+      wr_gray_sync <= '0;
+    end else begin
+      wr_gray_meta <= wr_gray;
+      wr_gray_sync <= wr_gray_meta;
+    end
+  end
+
+  assign rd_valid = head_valid & ~rd_hold;
+  assign rd_level = (wr_ptr_at_rd - rd_ptr) + {{DEPTH_LOG2{1'b0}}, head_valid};
+
+endmodule

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Lane unit tests
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/lane/unit
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Build one Verilator testbench and run it; the run passes only on a PASS line
+run_tb() {
+  local name=$1 top=$2
+  shift 2
+  local dir=$out/$name
+  echo "== $name: building"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+       -Mdir "$dir" --top-module "$top" -o sim "$@" >"$dir.build.log" 2>&1; then
+    echo "FAIL $name: build failed, see $dir.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "== $name: running"
+  "$dir/sim" 2>&1 | tee "$dir.run.log" | grep -v '^- '
+  if grep -q '^PASS' "$dir.run.log" && ! grep -q '^FAIL' "$dir.run.log"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+}
+
+fifo_sources="tests/unit/lane/tb_async_fifo.sv rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv"
+
+# Asynchronous FIFO at both depths and clock ratios
+run_tb fifo16_fast_write  tb_async_fifo -GDEPTH_LOG2=4  -GWR_HALF=4000 -GRD_HALF=6250 -GSEED=1 $fifo_sources
+run_tb fifo16_fast_read   tb_async_fifo -GDEPTH_LOG2=4  -GWR_HALF=6250 -GRD_HALF=4003 -GSEED=4 $fifo_sources
+run_tb fifo1024_fast_read tb_async_fifo -GDEPTH_LOG2=10 -GWR_HALF=6250 -GRD_HALF=4000 -GSEED=2 $fifo_sources
+run_tb fifo1024_near      tb_async_fifo -GDEPTH_LOG2=10 -GWR_HALF=4000 -GRD_HALF=4001 -GSEED=3 $fifo_sources
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
