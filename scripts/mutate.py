@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Planted faults"""
+import argparse
+import csv
+import random
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "planted_faults.csv"
+WORK = ROOT / "build" / "planted"
+FIELDS = ["id", "file", "anchor", "operator", "find", "check"]
+
+# fixed operator list: name, pattern found in the line, replacement
+OPERATORS = [
+    ("equal-to-unequal", r" == ", " != "),
+    ("unequal-to-equal", r" != ", " == "),
+    ("and-to-or", r" && ", " || "),
+    ("or-to-and", r" \|\| ", " && "),
+    ("less-to-less-equal", r" < ", " <= "),
+    ("greater-equal-to-greater", r" >= ", " > "),
+    ("plus-to-minus", r" \+ ", " - "),
+    ("true-to-false", r"1'b1", "1'b0"),
+    ("false-to-true", r"1'b0", "1'b1"),
+    ("invert-condition", r"if \((.+)\)", None),
+]
+
+# constraint operators act on LPF lines
+LPF_OPERATORS = [
+    ("lvds-to-single-ended", r"IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"),
+    ("halve-frequency", r"(\d+(\.\d+)?) MHZ", None),
+]
+
+
+def apply_operator(line, operator, find):
+    """Return the line with the fault planted, or None."""
+    if operator == "invert-condition":
+        match = re.search(r"if \((.+)\)", line)
+        return None if not match else line.replace(match.group(0), f"if (!({match.group(1)}))", 1)
+    if operator == "halve-frequency":
+        match = re.search(r"(\d+(\.\d+)?) MHZ", line)
+        return None if not match else line.replace(match.group(0), f"{float(match.group(1)) / 2:g} MHZ", 1)
+    if find not in line:
+        return None
+    return line.replace(find, next(r for n, p, r in OPERATORS + LPF_OPERATORS if n == operator), 1)
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    with TABLE.open() as handle:
+        return list(csv.DictReader(handle))
+
+
+def draw(args):
+    rows = read_table()
+    rng = random.Random(args.seed)
+    files = sorted(Path(ROOT).glob(args.files)) if args.files else []
+    candidates = []
+    for path in files:
+        lpf = path.suffix == ".lpf"
+        for line in path.read_text().splitlines():
+            text = line.strip()
+            if not text or text.startswith(("//", "#")):
+                continue
+            for name, pattern, replacement in (LPF_OPERATORS if lpf else OPERATORS):
+                match = re.search(pattern, text)
+                if match:
+                    candidates.append((path, text, name, match.group(0)))
+    if not candidates:
+        sys.exit("draw: no candidate lines")
+    next_id = 1 + max([int(r["id"]) for r in rows] or [0])
+    for _ in range(args.count):
+        path, text, name, found = rng.choice(candidates)
+        rows.append({"id": str(next_id), "file": str(path.relative_to(ROOT)), "anchor": text,
+                     "operator": name, "find": found, "check": args.check})
+        print(f"draw: {next_id} {path.relative_to(ROOT)}: {name} in '{text}'")
+        next_id += 1
+    with TABLE.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def plant(row, tree):
+    """Copy the tracked files and plant one fault; return an error text or None."""
+    if tree.exists():
+        shutil.rmtree(tree)
+    files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
+                           check=True).stdout.split()
+    for name in files:
+        target = tree / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if (ROOT / name).exists():
+            shutil.copy2(ROOT / name, target)
+    path = tree / row["file"]
+    if not path.exists():
+        return f"file {row['file']} is gone"
+    lines = path.read_text().splitlines(keepends=True)
+    hits = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
+    if len(hits) != 1:
+        return f"anchor found {len(hits)} times in {row['file']}: update the row to follow its line"
+    index = hits[0]
+    faulty = apply_operator(lines[index], row["operator"], row["find"])
+    if faulty is None or faulty == lines[index]:
+        return f"operator {row['operator']} does not apply to its anchor"
+    lines[index] = faulty
+    path.write_text("".join(lines))
+    return None
+
+
+def run_one(row):
+    tree = WORK / f"fault{row['id']}"
+    error = plant(row, tree)
+    if error:
+        return row, False, error
+    (tree / "build").mkdir(exist_ok=True)
+    result = subprocess.run(row["check"], cwd=tree, shell=True, capture_output=True, text=True,
+                            timeout=3600)
+    (WORK / f"fault{row['id']}.log").write_text(result.stdout + result.stderr)
+    caught = result.returncode != 0
+    return row, caught, "caught" if caught else "NOT caught: the check passed with the fault in place"
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        print("planted: no table")
+        print("0 passed, 1 failed")
+        return 1
+    WORK.mkdir(parents=True, exist_ok=True)
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only.split(",")]
+    passed = failed = 0
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, caught, text in pool.map(run_one, rows):
+            print(f"planted: fault {row['id']} ({row['operator']} in {row['file']}): {text}")
+            passed += caught
+            failed += not caught
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    p_draw = sub.add_parser("draw")
+    p_draw.add_argument("--files", required=True, help="glob under the repository root")
+    p_draw.add_argument("--count", type=int, default=1)
+    p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--check", required=True, help="command that must fail on the fault")
+    p_run = sub.add_parser("run")
+    p_run.add_argument("--only", default="")
+    p_run.add_argument("--jobs", type=int, default=3)
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
