@@ -47,11 +47,11 @@ module async_fifo #(
   assign wr_hold = wr_rst | rd_rst_at_wr | wr_rst_echo;
   assign rd_hold = rd_rst | wr_rst_at_rd | rd_rst_echo;
 
-  // Storage
+  // Storage and pointers
   logic [WIDTH-1:0] mem [DEPTH];
+  logic [PW-1:0]    wr_ptr, wr_gray, rd_ptr, rd_gray;
 
   // Write side
-  logic [PW-1:0] wr_ptr, wr_gray;
   (* async_reg = "true" *) logic [PW-1:0] rd_gray_meta, rd_gray_sync;
   logic [PW-1:0] rd_ptr_at_wr;
   logic          wr_take;
@@ -86,7 +86,6 @@ module async_fifo #(
   end
 
   // Read side
-  logic [PW-1:0] rd_ptr, rd_gray;
   (* async_reg = "true" *) logic [PW-1:0] wr_gray_meta, wr_gray_sync;
   logic [PW-1:0] wr_ptr_at_rd;
   logic          head_valid, stored, fetch;
