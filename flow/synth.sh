@@ -7,13 +7,13 @@ out=$3
 shift 3
 mkdir -p "$out"
 export TMPDIR=/tmp
-# primitives are black boxes taken from Yosys's own cell library
+# primitives come from Yosys's own cell library: buffers from the models, the rest as black boxes
 blackboxes="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # elaborate and map
 echo "synth: $variant, $rules rules, $# files -> $out"
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top lle_top -G VARIANT=\"$variant\" -G RULES=$rules $*
+  read_verilog -lib +/ecp5/cells_sim.v; read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top lle_top -G VARIANT=\"$variant\" -G RULES=$rules $*
   synth_ecp5 -nowidelut -top lle_top -json $out/lle_top.json.tmp
   tee -o $out/stat.txt stat
 "

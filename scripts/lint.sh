@@ -21,7 +21,7 @@ done
 # check that slang elaborates the synthesis view
 echo "lint: slang elaboration"
 blackboxes="$(yosys-config --datdir)/ecp5/cells_bb.v"
-if yosys -q -p "read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top lle_top $*" > "$out/slang.log" 2>&1; then
+if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top lle_top $*" > "$out/slang.log" 2>&1; then
   echo "lint: slang clean"
 else
   tail -n 20 "$out/slang.log"
