@@ -1,0 +1,485 @@
+====================================
+Link-layer exerciser card: interface
+====================================
+
+This document gives what you can see at the pins and through the registers of both
+images, and the outcome wherever two requests meet on one address or resource. The
+behaviour behind it is in the specification (``doc/specification.rst``).
+
+Top level
+=========
+
+The top module is ``lle_top`` with two parameters.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Parameter
+     - Values
+     - Meaning
+   * - ``VARIANT``
+     - ``"INLINE"``, ``"EMULATOR"``
+     - Selects the central region, fault injector or link partner
+   * - ``RULES``
+     - 64, 70
+     - Rules per direction
+
+Ports
+-----
+
+LVDS ports are single-ended in the RTL and name the true (P) pin. The constraint file sets
+``IO_TYPE=LVDS`` on them and the tools place the complementary pin. Every other pin is
+LVCMOS25. Every external input and output is registered in its I/O cell. The pin numbers
+are written by ``scripts/pin_plan.py`` into ``constraints/lle.lpf``. Until that file is
+committed, the bank plan below is the reference.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 16 7 7 14 10 46
+
+   * - Port
+     - Dir
+     - Width
+     - I/O standard
+     - Bank
+     - Use
+   * - ``clk_osc``
+     - in
+     - 1
+     - LVCMOS25
+     - 6
+     - 125 MHz oscillator, on the PLL input pin of bank 6
+   * - ``rst_n``
+     - in
+     - 1
+     - LVCMOS25
+     - 6
+     - Board reset, low active
+   * - ``a_rx_clk``
+     - in
+     - 1
+     - LVDS
+     - 7
+     - Port A forwarded receive clock, 250 MHz, on a PCLK pair
+   * - ``a_rx_data``
+     - in
+     - 8
+     - LVDS
+     - 7
+     - Port A receive lanes, C/D pairs
+   * - ``a_tx_clk``
+     - out
+     - 1
+     - LVDS
+     - 7
+     - Port A forwarded transmit clock, A/B pair
+   * - ``a_tx_data``
+     - out
+     - 8
+     - LVDS
+     - 7
+     - Port A transmit lanes, A/B pairs
+   * - ``b_rx_clk``
+     - in
+     - 1
+     - LVDS
+     - 2
+     - Port B forwarded receive clock, PCLK pair
+   * - ``b_rx_data``
+     - in
+     - 8
+     - LVDS
+     - 2
+     - Port B receive lanes, C/D pairs
+   * - ``b_tx_clk``
+     - out
+     - 1
+     - LVDS
+     - 2
+     - Port B forwarded transmit clock, A/B pair
+   * - ``b_tx_data``
+     - out
+     - 8
+     - LVDS
+     - 2
+     - Port B transmit lanes, A/B pairs
+   * - ``sa_clk``, ``sa_ce_n``, ``sa_we_n``, ``sa_oe_n``
+     - out
+     - 4
+     - LVCMOS25
+     - 0, 1
+     - SRAM A clock and controls
+   * - ``sa_addr``
+     - out
+     - 17
+     - LVCMOS25
+     - 0, 1
+     - SRAM A word address
+   * - ``sa_dq``
+     - inout
+     - 72
+     - LVCMOS25
+     - 0, 1
+     - SRAM A data, byte lane 8 is the check byte
+   * - ``sb_clk``, ``sb_ce_n``, ``sb_we_n``, ``sb_oe_n``
+     - out
+     - 4
+     - LVCMOS25
+     - 4, 3, 2
+     - SRAM B clock and controls
+   * - ``sb_addr``
+     - out
+     - 17
+     - LVCMOS25
+     - 4, 3, 2
+     - SRAM B word address
+   * - ``sb_dq``
+     - inout
+     - 72
+     - LVCMOS25
+     - 4, 3, 2
+     - SRAM B data
+   * - ``eth_rxc``
+     - in
+     - 1
+     - LVCMOS25
+     - 6
+     - RGMII receive clock, 125 MHz, on a PCLK pin
+   * - ``eth_rx_ctl``, ``eth_rxd``
+     - in
+     - 5
+     - LVCMOS25
+     - 6
+     - RGMII receive control and data, both edges
+   * - ``eth_txc``
+     - out
+     - 1
+     - LVCMOS25
+     - 6
+     - RGMII transmit clock, 90 degrees after the data
+   * - ``eth_tx_ctl``, ``eth_txd``
+     - out
+     - 5
+     - LVCMOS25
+     - 6
+     - RGMII transmit control and data, both edges
+   * - ``eth_mdc``, ``eth_mdio``
+     - out, inout
+     - 2
+     - LVCMOS25
+     - 6
+     - PHY management
+   * - ``eth_rst_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 6
+     - PHY reset, low active
+   * - ``led``
+     - out
+     - 4
+     - LVCMOS25
+     - 6
+     - Status lights
+
+SRAM B has 93 pins. Banks 4 and 3 hold 88, so five of its pins are placed at the lower end
+of bank 2, below port B.
+
+Link ports
+----------
+
+Each port receives eight lanes at 500 Mb/s with a 250 MHz forwarded clock that is
+centre-aligned to the data, and sends the same. The transmit clock leaves with the same
+alignment, generated as a ninth lane. The lane format is in the specification.
+
+SRAM ports
+----------
+
+Each SRAM is a 128K x 72 pipelined synchronous part clocked at 100 MHz by ``sa_clk`` or
+``sb_clk``. Address and controls are taken on the rising edge. Write data is driven with its
+address. Read data is valid after two rising edges and is captured in the I/O cells on a
+copy of the memory clock that lags by 2.5 ns.
+
+Host port
+---------
+
+The host port is a gigabit Ethernet MAC on RGMII. The card provides the 90-degree transmit
+clock shift itself, so the PHY must add no transmit clock delay.
+
+Host frames
+===========
+
+The host port is not built yet. Its frame format, command and response codes, and the
+handling of lost and repeated frames will be given here with the host port.
+
+Register map
+============
+
+The register bus is 32 bits wide with byte addresses aligned to 32 bits. Bits 15 to 12 of
+the address select a window. Every access is answered within 16 core cycles. Reads of an
+unused offset return zero and writes to it are ignored.
+
+.. list-table:: Windows
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Base
+     - Contents
+   * - 0x0000
+     - Global registers and timestamp
+   * - 0x1000
+     - Port A shell: lanes, framers, link control A
+   * - 0x2000
+     - Port B shell
+   * - 0x3000
+     - SRAM controllers
+   * - 0x4000
+     - Rule engine A-to-B (0x4000 to 0x5FFF)
+   * - 0x6000
+     - Rule engine B-to-A (0x6000 to 0x7FFF)
+   * - 0x8000
+     - Checker A
+   * - 0x9000
+     - Checker B
+   * - 0xA000
+     - Event capture A
+   * - 0xB000
+     - Event capture B
+   * - 0xC000
+     - Host port
+
+Global window
+-------------
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CARD_ID``
+     - RO
+     - 0x4C4C4501
+     - Card and register map identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - Image
+     - Bits 15:8 variant code, bits 7:0 rule count
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - Live
+     - Bits 15:0 status of the card
+   * - 0x00C
+     - ``SOFT_RESET``
+     - WO
+     - 0
+     - Bits 7:0, one per domain. A write holds the selected domains in reset for 80 core
+       cycles (1 µs).
+   * - 0x010
+     - ``TIMESTAMP_LO``
+     - RO
+     - 0
+     - Timestamp bits 31:0. The read also latches bits 47:32.
+   * - 0x014
+     - ``TIMESTAMP_HI``
+     - RO
+     - 0
+     - Timestamp bits 47:32 as latched by the last read of ``TIMESTAMP_LO``
+   * - 0x018
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Free for the host
+
+The timestamp counts core cycles (12.5 ns) from the end of the core reset and wraps after
+about 40 days.
+
+Other windows
+-------------
+
+The registers of the port, SRAM, rule, checker, event and host windows are listed here as
+their units are built. The specification names those that the link assumptions need
+(``SKIP_INTERVAL``, ``REPLAY_TIMEOUT``, ``GRACE``, ``ADMIT_LIMIT``).
+
+Event records
+=============
+
+Each event capture unit stores 128-bit records of four words.
+
+.. list-table:: Event record
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - Timestamp bits 31:0
+   * - 1
+     - Bits 31:16 timestamp bits 47:32, bits 15:12 source, bits 11:8 zero, bits 7:0 code
+   * - 2
+     - Bits 11:0 sequence number, bits 31:12 zero
+   * - 3
+     - Info, by code
+
+.. list-table:: Event sources
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Source
+     - Name
+     - Unit
+   * - 0
+     - ``SRC_LINK``
+     - Link control and lane receivers
+   * - 1
+     - ``SRC_FRAMER``
+     - Receive framer
+   * - 2
+     - ``SRC_RULES``
+     - Rule engine, duplicate buffer and hold queue
+   * - 3
+     - ``SRC_CHECKER``
+     - Replay checker
+   * - 4
+     - ``SRC_TX``
+     - Transmit framer
+   * - 5
+     - ``SRC_SRAM``
+     - SRAM controller
+   * - 6
+     - ``SRC_CAPTURE``
+     - Event capture itself
+
+.. list-table:: Event codes
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0x01
+     - ``EV_LINK_DOWN``
+     - The receive clock of the port was lost
+   * - 0x02
+     - ``EV_LINK_UP``
+     - The link is aligned and deskewed again after a loss or a receive reset
+   * - 0x03
+     - ``EV_CODE_ERROR``
+     - A symbol failed 8b/10b decoding or running disparity
+   * - 0x04
+     - ``EV_CRC_ERROR``
+     - A packet arrived with a bad CRC-32
+   * - 0x05
+     - ``EV_DLLP_CRC_ERROR``
+     - A DLLP arrived with a bad CRC-16
+   * - 0x06
+     - ``EV_ABORTED``
+     - A unit ended with EDB, a framing error or link loss
+   * - 0x07
+     - ``EV_ELASTIC_OVERRUN``
+     - An elastic buffer overflowed and symbols were lost
+   * - 0x08
+     - ``EV_ONE_SKP``
+     - A skip ordered set with one SKP arrived while the card had a backlog to shed
+   * - 0x09
+     - ``EV_DESKEW_LOST``
+     - The lanes of a skip ordered set did not line up
+   * - 0x0A
+     - ``EV_TX_UNDERRUN``
+     - The transmit FIFO ran empty inside a packet, which was ended with EDB
+   * - 0x0B
+     - ``EV_FRAMING_ERROR``
+     - A control symbol arrived where the framing does not allow it
+   * - 0x10
+     - ``EV_RULE_FIRED``
+     - A rule fired and its action took effect
+   * - 0x11
+     - ``EV_DUP_REFUSED``
+     - A duplicate was refused by the admission limit
+   * - 0x12
+     - ``EV_RELEASE_REFUSED``
+     - A hold-queue release was deferred by the admission limit
+   * - 0x13
+     - ``EV_HOLD_FULL``
+     - A DLLP found the hold queue full
+   * - 0x14
+     - ``EV_DUP_LONG_START``
+     - A full-length duplicate was admitted beyond the latency limit
+   * - 0x15
+     - ``EV_DUP_LONG_END``
+     - The backlog of that duplicate has drained
+   * - 0x16
+     - ``EV_HOLD_RELEASED``
+     - A withheld DLLP was sent
+   * - 0x20
+     - ``EV_REPLAY_MISMATCH``
+     - A replayed packet differs from its shadow
+   * - 0x21
+     - ``EV_WINDOW_VIOLATION``
+     - A good packet has a number outside the window or is the 2,049th outstanding
+   * - 0x22
+     - ``EV_TIMER_EXPIRY``
+     - The modelled replay timer expired with packets outstanding
+   * - 0x23
+     - ``EV_REPLAY_EARLY``
+     - A replay started when none was due
+   * - 0x24
+     - ``EV_REPLAY_MISSING``
+     - A due replay did not start in time
+   * - 0x25
+     - ``EV_REPLAY_ORDER``
+     - A replay skipped or repeated a packet
+   * - 0x26
+     - ``EV_SRAM_FAULT``
+     - A shadow word failed its check byte, or a write or read was lost
+   * - 0x27
+     - ``EV_CHECKER_OVERRUN``
+     - The checker could not keep up
+   * - 0x28
+     - ``EV_LINK_ERROR``
+     - A forward jump after a receive error or link return was accepted
+   * - 0x29
+     - ``EV_ACK_BEYOND``
+     - An ACK or NAK acknowledged a packet never sent
+   * - 0x2A
+     - ``EV_REPLAY_START``
+     - A replay began
+   * - 0x2B
+     - ``EV_COMPARE_PARTIAL``
+     - A comparison could not be completed
+   * - 0x30
+     - ``EV_EVENTS_LOST``
+     - Events were lost while the store was full
+
+The info word of each code is given with its unit.
+
+Meeting requests
+================
+
+.. list-table:: Requests on one address or resource
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A host rule write while packets are matched
+     - The rule is disabled while its column is rewritten and enabled when the column is
+       complete. Every unit sees the rule either disabled or entirely new.
+   * - A write of the enable mask while a unit is matched
+     - The mask is committed in one step at the next unit boundary. The unit in progress
+       uses the old mask.
+   * - A shadow write and a replay read of one slot
+     - The SRAM controller keeps one ordered queue, so the access issued first by the
+       checker completes first and a read after a write returns the new data.
+   * - An ACK and a packet start in the same checker cycle
+     - The DLLP is applied first and the packet is classified against the updated state.
+   * - An event while the event store is full
+     - The event is counted. One ``EV_EVENTS_LOST`` record with the count is stored when
+       room returns.

@@ -1,0 +1,1036 @@
+========================================
+Link-layer exerciser card: specification
+========================================
+
+The exerciser card sits between two ports, A and B, of the chip-to-chip serial link and
+works on its link layer. It carries one Lattice LFE5U-85F (speed grade 8, CABGA756). One
+SystemVerilog source builds two images, selected by the top-level parameter ``VARIANT``:
+
+* ``INLINE``, the fault injector. It forwards each direction between two live devices
+  through a rule engine that corrupts, drops, duplicates or delays selected packets and
+  acknowledgements.
+* ``EMULATOR``, the link partner. It terminates both ports itself, sends its own traffic
+  and acknowledges the device's packets.
+
+In both images a replay checker on each direction keeps a shadow of the sender's retry
+buffer in its own external SRAM and compares every replayed packet against it byte for byte.
+
+Both images share a shell: the lane receivers and transmitters, deskew and clock
+compensation, the framers with their CRC logic, the SRAM controllers and the host port. The
+shell keeps the same pins, clock primitives and placement regions in both images. Only the
+central region differs. The parameter ``RULES`` sets the number of rules per direction (64
+in the first release, 70 after it) and does not move the shell.
+
+Direction A is the traffic received on port A and sent on port B. It passes rule engine
+A-to-B, is checked by checker A against SRAM A (top edge) and is logged by event capture A.
+Direction B mirrors it with SRAM B at the bottom edge.
+
+You control the card over gigabit Ethernet. The frame format, the register map and the
+event codes are given in the interface description (``interface.rst``).
+
+Link format
+===========
+
+Lanes and symbols
+-----------------
+
+Each direction of a port has eight data lanes and a forwarded clock, all LVDS at 2.5 V. A
+lane carries 8b/10b symbols at 500 Mb/s. The forwarded clock runs at 250 MHz and is
+centre-aligned to the data at the transmitter pins. One symbol time (20 ns) carries one
+symbol on every lane, so eight bytes.
+
+.. list-table:: Control symbols
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - Symbol
+     - Code
+     - Value
+     - Use
+   * - COM
+     - K28.5
+     - 0xBC
+     - Starts a skip ordered set, on all lanes in the same symbol time
+   * - SKP
+     - K28.0
+     - 0x1C
+     - One to five symbol times of SKP on all lanes follow COM
+   * - STP
+     - K27.7
+     - 0xFB
+     - Starts a packet, always on lane 0
+   * - SDP
+     - K28.2
+     - 0x5C
+     - Starts a DLLP, always on lane 0
+   * - END
+     - K29.7
+     - 0xFD
+     - Ends a good packet or DLLP
+   * - EDB
+     - K30.7
+     - 0xFE
+     - Ends a nullified packet
+   * - IDL
+     - K28.3
+     - 0x7C
+     - Fills lanes between units and after END or EDB
+
+Symbol k of a unit goes to lane k mod 8, counted from the STP or SDP on lane 0. The lanes
+left over in the symbol time of END or EDB carry IDL. A packet of L bytes from header to CRC
+therefore takes ceil((L + 2) / 8) symbol times, which is 2 for the shortest packet (12
+bytes) and 65 for the longest (512 bytes).
+
+Packets and DLLPs
+-----------------
+
+A packet is STP, a 4-byte link header, a body of whole 32-bit words, a CRC-32 and END.
+
+.. list-table:: Packet link header
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Contents
+   * - 0
+     - ``{4'b0000, seq[11:8]}``
+   * - 1
+     - ``seq[7:0]``
+   * - 2
+     - Length in 32-bit words from header to CRC inclusive, 3 to 128
+   * - 3
+     - Packet type, opaque to the card and available to the rules
+
+The CRC-32 is the Ethernet FCS (polynomial 0x04C11DB7, reflected, initial value and final
+XOR 0xFFFFFFFF) over header and body, sent least significant byte first. A DLLP is SDP,
+four bytes, a CRC-16 and END, which fills exactly one symbol time. Its bytes are the type
+(0x00 ACK, 0x10 NAK), ``{4'b0000, seq[11:8]}``, ``seq[7:0]`` and a reserved zero byte. The
+CRC-16 is CRC-16/X-25 (polynomial 0x1021, reflected, initial value and final XOR 0xFFFF)
+over the four bytes. DLLPs of other types pass through the card untouched and are never
+treated as ACK or NAK.
+
+Acknowledgement and replay
+--------------------------
+
+Sequence numbers are 12 bits wide and wrap at 4,096. ACK n and NAK n acknowledge every
+packet up to n, and NAK n also asks for a replay from n + 1. A sender holds at most 2,048
+unacknowledged packets. It replays all of them in order after a NAK or when its replay
+timer expires, and restarts that timer whenever an ACK or NAK acknowledges a new packet.
+A correct sender ignores an ACK older than the last one it accepted.
+
+Assumptions
+-----------
+
+The card must agree with the link that the devices implement. The values below are its
+working assumptions. Where a device differs, the register in the last column adjusts the
+card to it. Register offsets are in the interface description.
+
+.. list-table:: Link assumptions
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Assumption
+     - Value assumed
+     - Register that changes it
+   * - Skip ordered set interval of each partner
+     - At most 1,538 symbol times, only between units
+     - Port window ``SKIP_INTERVAL`` sets the interval of the card's own sets (reset 1,538)
+   * - SKP symbols per set from each partner
+     - At least 2, 3 nominal
+     - None. A set with one SKP while the card has a backlog is logged (``EV_ONE_SKP``).
+   * - Sender's replay timeout
+     - Set to match the device
+     - Checker window ``REPLAY_TIMEOUT``, in microseconds
+   * - Grace time, from an ACK leaving the card to its effect in the sender
+     - Wire time and the sender's receive pipeline
+     - Checker window ``GRACE``, in microseconds
+   * - Delivery allowance, the latency the partners tolerate from the card
+     - 1.5 µs each way
+     - Rule engine window ``ADMIT_LIMIT``, the admission limit on inserted traffic, whose
+       reset value follows from 1.5 µs. You can lower it.
+   * - Lane rate, coding, striping, formats and CRCs
+     - As above
+     - None, fixed by the pins and the logic
+   * - Window and packet size
+     - 2,048 packets of at most 512 bytes
+     - None, fixed by the SRAM slot layout
+
+Architecture
+============
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 8 16 56
+
+   * - Unit
+     - Count
+     - Clock
+     - Function
+   * - Lane receiver
+     - 16
+     - rx_a, rx_b, core
+     - IDDRX2F capture of four bits per 125 MHz cycle, comma search over all ten bit offsets at
+       once, 8b/10b decode, elastic buffer of 1,024 symbols written in the receive domain and
+       read in the core
+   * - Lane transmitter
+     - 16
+     - tx_a, tx_b
+     - 8b/10b encode with running disparity, 10-to-4 gearbox, ODDRX2F, plus the forwarded clock
+       lane of each port
+   * - Framer
+     - 2
+     - core, tx
+     - Receive: lane merge and deskew on skip ordered sets, packet, DLLP and skip marker
+       extraction, CRC-32 and CRC-16 check. Transmit: CRC recompute, framing, skip ordered set
+       scheduling and the transmit FIFO into the tx domain.
+   * - Rule engine
+     - 2
+     - core
+     - 64 rules (70 later) matched on every packet and DLLP at line rate, with the duplicate
+       buffer and the hold queue for withheld ACKs and NAKs
+   * - Replay checker
+     - 2
+     - core
+     - Window, timer and shadow compare for one sender
+   * - SRAM controller
+     - 2
+     - mem
+     - One ordered command queue to a 128K x 72 pipelined synchronous SRAM
+   * - Event capture
+     - 2
+     - core
+     - Timestamped event records in EBR, read by the host
+   * - Host port
+     - 1
+     - eth_rx, eth_tx, core
+     - RGMII MAC, command frames, 32-bit register bus
+   * - Link control
+     - 2
+     - core
+     - Clock monitor, receive reset and recovery sequence, transmitter drain and hold
+   * - Partner engine
+     - 2
+     - core
+     - Emulator only: traffic generator, ACK/NAK responder, replay by regeneration
+
+Beat stream
+-----------
+
+Units pass data in the core domain as a 72-bit beat stream with valid and ready. A beat
+moves in a cycle where both are high. Bits 63 to 0 hold eight bytes, byte 0 first on the
+wire. The upper eight bits mark the first and last beat, the kind of unit (packet, DLLP or
+skip marker), a last beat of four bytes, and on the last beat a bad CRC, a code error and an
+abort. A unit that cannot take a beat holds ready low, and the elastic buffers absorb the
+stall.
+
+A packet travels as 2 to 64 beats from its link header to its CRC, without STP and END. In
+place of the CRC the last four bytes carry the CRC syndrome, that is the received CRC XOR
+the CRC computed on receive, which is zero for a good packet. The transmit framer computes
+the CRC of the bytes it sends and XORs the syndrome into it. An untouched packet therefore
+leaves with the CRC it arrived with, a packet whose header a rule changed leaves with a
+valid CRC, and a corrupted packet stays corrupted. A DLLP is one beat with its CRC-16
+syndrome in bytes 4 and 5. A skip marker is one beat whose byte 0 holds the number of SKP
+symbols received (1 to 5, or 7 for more than five).
+
+Forwarding path
+---------------
+
+In the inline image the path for direction A is lane receivers A, receive framer A, rule
+engine A-to-B, transmit framer B and lane transmitters B. The receive framer passes each
+skip ordered set on as a skip marker beat at its place in the stream. The transmit framer
+sends it again with one to five SKP symbols, chosen from its transmit FIFO level, so the
+clock difference between the partners is absorbed where it arises and the latency stays
+within a few symbol times of its nominal value. When no marker arrives within the skip
+interval, the transmitter inserts a set of its own. It does not do so while a forwarded
+marker is due within a few symbol times.
+
+A packet starts on the wire only when its transmit FIFO holds enough beats that it cannot
+underrun. An underrun that happens anyway ends the packet with EDB and is logged
+(``EV_TX_UNDERRUN``).
+
+Emulator path
+-------------
+
+In the emulator image each port has its own partner engine in place of the forwarding
+path. Its output passes through the same rule engine and transmit framer as the inline
+image, and the same replay checker shadows the device's packets on that port, with the
+ACKs and NAKs that the emulator sends as its acknowledgement tap.
+
+Sizes and margins
+=================
+
+Rates
+-----
+
+Each direction carries 8 lanes x 500 Mb/s x 8/10 = 400 MB/s, one column of eight bytes
+every 20 ns (50 M columns per second). The core moves 64 bits x 80 MHz = 640 MB/s, so it
+has 1.6 cycles for every symbol time. Every unit accepts a beat and a unit start in every
+core cycle, so a stream of back-to-back DLLPs (one per symbol time, 50 M per second) needs
+62.5% of the core's capacity. The remaining 0.6 cycle per symbol time lets a unit catch up
+after a stall and lets the duplicate buffer be read at core rate.
+
+SRAM
+----
+
+The SRAM carries 64 data bits per word at 100 MHz, 800 MB/s. With 70% efficiency for bus
+turnaround and queueing, 560 MB/s (70 M words per second) remain. Every received packet
+beat is either written once (a new packet) or read once (a replay, or written in place of a
+read when its slot was missing), so the demand is at most 50 M words per second, a margin
+of 1.4.
+
+The part holds 128K words of 64 data bits, exactly 1 MiB. The full window is 2,048 packets
+of 512 bytes, also 1 MiB, so each packet gets a slot of 64 words at address
+``{seq[10:0], beat[5:0]}`` (17 bits). Within any 2,048 consecutive sequence numbers the low
+eleven bits never repeat, so no two outstanding packets share a slot.
+
+Skip removal and backlog drain
+------------------------------
+
+A partner sends a skip ordered set at least every 1,538 symbol times, with at least two
+SKPs. The transmitter may send each set on with one SKP, removing one symbol time per
+interval, 1/1,538 = 650 ppm, which covers the 200 ppm by which a receive clock may run
+fast even when the partner sends no idle.
+
+The transmitter never sends two successive sets with only one SKP. A device downstream of
+the card receives at least three SKPs in every two intervals and can shed one symbol every
+two intervals (325 ppm) against its own 200 ppm. The card's removal from two-SKP sets falls
+to the same 325 ppm, which still covers its own 200 ppm with 125 ppm to spare.
+
+Inserted traffic (duplicates, released ACKs) drains only through idle symbol times and
+removed SKPs. At full load the backlog drains at the removal rate less the drift:
+
+.. list-table:: Drain of a 65-symbol-time backlog (one 512-byte duplicate) at full load
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partner's sets
+     - Removal
+     - Net at +200 ppm
+     - Time to drain
+   * - Three SKPs (nominal)
+     - 975 ppm
+     - 775 ppm
+     - 1.7 ms
+   * - Two SKPs (minimum)
+     - 325 ppm
+     - 125 ppm
+     - 10.4 ms
+
+Every idle symbol time is removed as well, so at 90% load the same backlog drains in about
+650 symbol times (13 µs).
+
+Resources
+---------
+
+.. list-table:: Device budget, inline image, 64 rules
+   :header-rows: 1
+   :widths: 40 10 15 15 20
+
+   * - Unit
+     - Count
+     - LUTs
+     - EBR
+     - Status
+   * - Lane receiver
+     - 16
+     - 4,800
+     - 16
+     - Estimate
+   * - Lane transmitter
+     - 16
+     - 2,400
+     - 0
+     - Estimate
+   * - Framer
+     - 2
+     - 7,000
+     - 16
+     - Estimate
+   * - Rule engine with duplicate buffer and hold queue
+     - 2
+     - 16,000
+     - 40
+     - Estimate
+   * - Replay checker
+     - 2
+     - 10,000
+     - 24
+     - Estimate
+   * - SRAM controller
+     - 2
+     - 3,000
+     - 8
+     - Estimate
+   * - Event capture
+     - 2
+     - 3,000
+     - 32
+     - Estimate
+   * - Host port and register bus
+     - 1
+     - 3,000
+     - 8
+     - Estimate
+   * - Total
+     -
+     - 49,200
+     - 144
+     -
+
+The device has 83,640 LUTs and 208 EBRs (DP16KD, 18 Kbit each), so the plan uses 59% of the
+LUTs and 69% of the EBRs, and no multipliers. The match tables are 72 bits wide, so 70
+rules need no more EBR than 64. The per-rule logic grows by 6/64 when the rule count goes
+to 70.
+
+Pins and banks
+--------------
+
+.. list-table:: I/O count
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Interface
+     - Pins
+     - Banks
+   * - Port A: 9 receive pairs (8 data, clock), 9 transmit pairs
+     - 36
+     - 7
+   * - Port B, the same
+     - 36
+     - 2
+   * - SRAM A: 72 data, 17 address, clock, chip enable, write enable, output enable
+     - 93
+     - 0, 1
+   * - SRAM B, the same
+     - 93
+     - 4, 3, 2
+   * - RGMII (12), MDC, MDIO, PHY reset
+     - 15
+     - 6
+   * - Oscillator, board reset, four LEDs
+     - 6
+     - 6
+   * - Total
+     - 279
+     - of 365
+
+All used banks run at 2.5 V. True LVDS outputs exist only on the A/B pairs of banks 2, 3, 6
+and 7, and X2 gearing only on the left and right sides, so the ports sit in bank 7 (left)
+and bank 2 (right). The package has 56 and 48 pins in banks 0 and 1 (top, 104 together),
+48 in bank 2, 64 in bank 3, 24 in bank 4, 64 in bank 6, 48 in bank 7 and 13 in bank 8
+(configuration).
+
+The board places SRAM B at the bottom, and banks 4 and 3 hold 24 + 64 = 88 pins against the
+93 that SRAM B needs. The board placement is kept and SRAM B takes its remaining five pins
+from the lower end of bank 2. Port B uses 36 of the 48 pins of bank 2, which leaves 12, and
+seven stay free after SRAM B. Note that the list of 72 data, 17 address, clock, chip enable
+and write enable pins counts 92, not 91, and the output enable makes 93.
+
+Clock plan
+==========
+
+.. list-table:: Clock domains
+   :header-rows: 1
+   :widths: 12 20 38 30
+
+   * - Domain
+     - Frequency
+     - Source
+     - Contents
+   * - rx_a, rx_b
+     - 125 MHz (ECLK 250 MHz)
+     - Forwarded clock of the port on a PCLK pin, ECLKSYNCB, CLKDIVF divide by 2
+     - Lane capture, alignment, decode, elastic buffer write
+   * - tx_a
+     - 125 MHz (ECLK 250 MHz)
+     - PLL on the left side from the 125 MHz oscillator (VCO 500 MHz), ECLKSYNCB, CLKDIVF
+     - Lane transmit, forwarded clock of port A
+   * - tx_b
+     - 125 MHz (ECLK 250 MHz)
+     - PLL on the right side, the same way
+     - Lane transmit, forwarded clock of port B
+   * - core
+     - 80 MHz
+     - Third PLL (VCO 800 MHz, divide by 10)
+     - Framers, central region, event capture, register bus
+   * - mem
+     - 100 MHz
+     - Third PLL (divide by 8), with a copy lagging by 2.5 ns for read capture
+     - SRAM controllers and their I/O registers
+   * - eth_rx
+     - 125 MHz
+     - PHY receive clock on a PCLK pin
+     - RGMII receive
+   * - eth_tx
+     - 125 MHz
+     - Port A transmit PLL (divide by 4), with a copy lagging by 90 degrees for the clock pin
+     - RGMII transmit
+
+The core and memory clocks share one VCO at 800 MHz. The Ethernet transmit clock cannot
+join them, because 80, 100 and 125 MHz have no common multiple within the VCO range (400
+to 800 MHz), so it comes from the port A transmit PLL, whose VCO runs at 500 MHz.
+
+The receive domains drift up to 200 ppm from the transmit domains. Nothing relies on a
+frequency ratio between two clocks. Every crossing is one of the following: an asynchronous
+FIFO with Gray-coded pointers, a toggle synchronizer for a pulse, or a two-flop synchronizer
+for a quasi-static level.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Domains
+     - Kind
+   * - Elastic buffer (per lane)
+     - rx to core
+     - Asynchronous FIFO, 1,024 entries
+   * - Transmit FIFO (per port)
+     - core to tx
+     - Asynchronous FIFO
+   * - ACK tap (per port)
+     - tx to core
+     - Small asynchronous FIFO
+   * - SRAM command and response queues
+     - core to mem, mem to core
+     - Asynchronous FIFOs
+   * - Host receive and transmit frames
+     - eth_rx to core, core to eth_tx
+     - Asynchronous FIFOs
+   * - Clock monitor (per port)
+     - rx to core
+     - Two-flop synchronizer on the top bit of a free-running divide-by-16 counter
+   * - Transmitter hold and status levels
+     - core to tx, tx to core
+     - Two-flop synchronizers
+   * - Every reset
+     - board to each domain
+     - Asynchronous assertion, two-flop synchronous release
+
+nextpnr reports a path between two clocks as a delay and does not fail it. A project check
+lists every crossing and bounds its routed delay from the nextpnr report.
+
+Reset plan
+==========
+
+Every domain has its own reset, asserted asynchronously and released through a two-flop
+synchronizer in that domain. A domain is held in reset by the board reset (``rst_n``), while
+the PLL that drives it is unlocked, and for one microsecond after you set its bit in the
+global soft reset register. A receive domain is also held in reset while its forwarded
+clock is lost or not yet qualified.
+
+While the logic on either side of a crossing is in reset, the crossing FIFO shows empty and
+not ready on both sides, so no port accepts a transfer while the logic behind it is in
+reset. A transfer offered in the first cycle after a reset ends is accepted normally.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Domain
+     - Effect
+   * - rx_a, rx_b
+     - The lane receivers of that port lose alignment and their elastic buffers are flushed.
+       The receive framer closes an open unit with an aborted last beat (``EV_ABORTED``) and
+       link control logs the link as down and, after the reset, up again. The opposite
+       transmitter keeps running with idle and its own skip ordered sets. After release the
+       lanes align on the next COM, deskew on the next skip ordered set and forwarding
+       resumes at the next packet start. The checker keeps its state and allows one forward
+       jump after the link returns.
+   * - tx_a, tx_b
+     - The lanes and forwarded clock of that port stop, so the device on that port sees its
+       link drop. The transmit FIFO is emptied and its core side is not ready, so the stream
+       toward that port stops at the transmit framer, which discards the rest of a packet
+       whose start was lost. ACKs and NAKs lost in the reset never reach the ACK tap, so the
+       checker does not count them, and hold-queue releases toward the port wait. After
+       release the transmitter starts with idle and skip ordered sets and sends the next
+       whole packet.
+   * - core
+     - Framers, rule engines, checkers, event capture, link control and the register bus
+       return to their reset state. Every rule is disabled, the checker state, slot valid
+       bits and event store are cleared and the timestamp restarts at zero. The crossings
+       into the core show not ready, so lanes and the host port drop what arrives. The
+       transmitters send idle and skip ordered sets. After release you must load the rules
+       again, and each checker starts from the first good packet it sees.
+   * - mem
+     - The SRAM controller stops and its command queue shows not ready. Shadow writes that
+       cannot be queued are lost and their slot valid bits are cleared, replay reads that
+       cannot be queued leave their comparisons incomplete, and both are logged as SRAM
+       faults. Forwarding is not affected, because the checker never stalls the path.
+   * - eth_rx
+     - A command frame in progress is dropped. The host sees no response and sends the frame
+       again.
+   * - eth_tx
+     - A response frame in progress is cut and fails its FCS at the host, which sends its
+       command again.
+
+Latency
+=======
+
+The card adds a constant latency of at most 1.5 µs each way, except where a rule delays
+traffic on purpose. The table follows a packet of direction A from the pins of port A to
+the pins of port B, measured from the first STP bit in to the first STP bit out. Direction
+B is the same. All figures are estimates from the architecture's budget until the units are
+measured in simulation.
+
+.. list-table:: Latency, direction A (estimate)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Clock
+     - Cycles
+     - Time
+   * - Capture, gearbox, alignment, decode
+     - rx, 8 ns
+     - 6
+     - 48 ns
+   * - Elastic buffer write, pointer synchronization, read
+     - core, 12.5 ns
+     - 5
+     - 63 ns
+   * - Lane merge and deskew, extraction, CRC check
+     - core
+     - 6
+     - 75 ns
+   * - Rule match and action
+     - core
+     - 6
+     - 75 ns
+   * - CRC recompute and syndrome
+     - core
+     - 4
+     - 50 ns
+   * - Transmit FIFO crossing
+     - tx, 8 ns
+     - 4
+     - 32 ns
+   * - Start threshold and standing level in the transmit FIFO
+     - symbol time, 20 ns
+     - 10
+     - 200 ns
+   * - Encode, gearbox, output
+     - tx
+     - 6
+     - 48 ns
+   * - Total
+     -
+     -
+     - 591 ns
+
+The latency varies by the sampling uncertainty of the two crossings (one core cycle and one
+transmit cycle, 20.5 ns together) and by the movement of the transmit FIFO level between
+skip ordered sets. The transmitter corrects the level by whole SKP symbols at every set, and
+the level drifts by at most 0.31 symbol time between sets (200 ppm of 1,538), so the level
+stays within one symbol time (20 ns) of its set point. The estimated variation is therefore
+about ±41 ns around the nominal value, and the worst case is 632 ns against the 1.5 µs
+limit.
+
+Inserted traffic adds to the latency of the packets behind it until the backlog drains.
+The admission limit (below) keeps every packet within 1.5 µs, except behind a full-length
+duplicate that a rule asks for on purpose.
+
+Buffers
+=======
+
+Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks of 18 Kbit
+(1,024 x 18 or 512 x 36).
+
+.. list-table:: Buffer depths
+   :header-rows: 1
+   :widths: 18 12 40 15 15
+
+   * - Buffer
+     - Count
+     - Requirement
+     - Depth
+     - EBR each
+   * - Elastic buffer
+     - 16
+     - Lane skew, the standing backlog under the admission limit (75 symbol times at 1.5
+       µs) and a stall of the core path. One EBR in 1,024 x 18 holds 1,024 symbols (20 µs),
+       13 times the backlog limit.
+     - 1,024 symbols
+     - 1
+   * - Transmit FIFO
+     - 2
+     - Start threshold plus the standing level plus one full packet, so that a 64-beat
+       packet never waits for room once it has started
+     - 512 beats (estimate)
+     - 2
+   * - Duplicate buffer
+     - 2
+     - One full packet, 64 beats. A duplicate is sent right after its original and the next
+       original waits in the elastic buffers, so one slot is enough.
+     - 64 beats in 512 x 72
+     - 2
+   * - Hold queue
+     - 2
+     - One entry per withheld DLLP and one per microsecond of release times behind it, plus
+       the NAKs and bad-CRC ACKs, which never merge
+     - 512 entries (estimate)
+     - 2
+   * - Checker compare FIFO
+     - 2
+     - The replayed packet waits for the SRAM read data. The round trip through both queue
+       crossings and the pipelined SRAM is about 20 core cycles, during which up to 13 beats
+       arrive, and one full packet more lets the compare lag a whole packet.
+     - 512 beats (estimate)
+     - 2
+   * - Slot table
+     - 2
+     - Valid bit, length and flags of each of the 2,048 slots
+     - 2,048 x 9
+     - 1
+   * - Event store
+     - 2
+     - One event for every packet of a full-window replay, 2,048 records of 128 bits
+     - 2,048 records
+     - 16
+
+Rule engine
+===========
+
+Rule format
+-----------
+
+Each direction has ``RULES`` rules, 64 in the first release and 70 after it. A rule has the
+following fields:
+
+* an enable bit, held in the enable mask,
+* a class mask (packet, ACK, NAK),
+* a sequence-number range, low to high modulo 4,096, so a range may wrap,
+* a 64-bit value and a 64-bit mask compared with the first beat (header and first body
+  word for a packet, the whole DLLP for a DLLP),
+* a length range in 32-bit words (packets only),
+* a qualifier of three counts: skip the first S matches, then fire on every Nth match, at
+  most M times,
+* one action and its parameter.
+
+A unit matches a rule when the rule is enabled, its class is in the mask, its sequence
+number lies in the range, every unmasked bit of the first beat equals the value, and for a
+packet its length lies in the range. A matching unit then passes through the qualifier,
+which counts down S, then N, and fires the rule only when both have run out and M has not.
+
+The value and mask compare is held in eight ternary match tables. The first beat is cut
+into eight 8-bit fields, each field addresses a 256-entry table whose word holds one match
+bit per rule, and the eight words are ANDed. Sixteen EBRs (eight tables of 256 x 72) serve
+up to 72 rules.
+
+Actions
+-------
+
+.. list-table:: Actions
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Action
+     - Applies to
+     - Effect
+   * - Corrupt sequence number
+     - Packets
+     - XORs a 12-bit pattern into the sequence number. The packet leaves with a valid CRC.
+   * - Corrupt CRC
+     - Packets and DLLPs
+     - XORs a pattern into the CRC. The packet or DLLP leaves with a bad CRC.
+   * - Drop
+     - Packets and DLLPs
+     - The unit is not sent. Idle takes its place.
+   * - Duplicate
+     - Packets
+     - The packet is sent a second time right after the original, subject to the admission
+       limit.
+   * - Withhold
+     - ACKs and NAKs
+     - The DLLP waits in the hold queue for the set number of microseconds and is sent at
+       the next unit boundary after its release time.
+
+The lowest-numbered firing rule wins and a unit gets at most one action. The qualifier
+counters of a rule count only when that rule matches, whether or not it wins. Every firing
+that takes effect is logged (``EV_RULE_FIRED``).
+
+Rewriting rules and the enable mask
+-----------------------------------
+
+When you rewrite a rule, the engine disables it, rewrites its column in the match tables
+(about 6 µs), and enables it again when the column is complete. Every unit therefore sees
+the rule either disabled or entirely new, and never a mixture. A rule write that arrives
+while packets are matched changes nothing until the column is complete.
+
+The enable mask is ``RULES`` bits wide and is committed in one step at a unit boundary, so
+no unit sees part of a new mask. The qualifier counters of a rule are loaded when the rule
+is written.
+
+Admission of inserted traffic
+-----------------------------
+
+A duplicate or a hold-queue release adds to the backlog that only idle time and removed
+SKPs can drain. The engine admits it only while the standing backlog (the fullest elastic
+buffer of the receiving port plus the transmit FIFO level) plus its own length stays under
+the admission limit. The reset value of ``ADMIT_LIMIT`` keeps every following unit within the
+1.5 µs delivery allowance that the partners tolerate. You can lower it. A refused duplicate is logged (``EV_DUP_REFUSED``) and the
+original is sent alone. A refused release stays in the hold queue and is tried again at the
+next unit boundary (``EV_RELEASE_REFUSED``). An elastic buffer that overflows anyway is
+logged (``EV_ELASTIC_OVERRUN``).
+
+A duplicate of a long packet does not fit under the latency limit even on an idle link,
+because a 512-byte duplicate adds 65 symbol times (1.3 µs) to a nominal 0.6 µs. The engine
+therefore admits one full-length duplicate whenever no backlog from an earlier insertion
+remains. The delay it causes to the packets behind it is that rule's deliberate delay.
+Its start and the moment its backlog has drained are logged (``EV_DUP_LONG_START``,
+``EV_DUP_LONG_END``). While that backlog remains, every other insertion is still held to
+the latency limit.
+
+Hold queue
+----------
+
+A withheld ACK or NAK enters the hold queue with a release time, its arrival time plus the
+rule's hold time. While any DLLP is held, every later ACK and NAK of that direction queues
+behind it, so the device sees its acknowledgements late but never out of order. Each entry
+keeps its own release time, which is never earlier than that of the entry ahead. Only ACKs
+with a good CRC whose release times fall in the same microsecond merge, into the newest of
+them. NAKs, ACKs with a bad CRC and entries in different microseconds stay separate.
+Releases wait while the transmitter toward the sender is static or in reset. A DLLP that
+must queue while the queue is full is dropped and logged (``EV_HOLD_FULL``), because
+sending it ahead of the queue would reorder the acknowledgements.
+
+Transmitter and skip ordered sets
+=================================
+
+The transmit framer sends each skip marker on as a skip ordered set with one to five SKPs.
+It chooses the count from its FIFO level against a set point: fewer SKPs when the level is
+high, more when it is low. It never sends two successive sets with only one SKP. When no
+marker has arrived for ``SKIP_INTERVAL`` symbol times, it inserts a set of its own with the
+nominal three SKPs, unless a forwarded marker is due within a few symbol times.
+
+Replay checker
+==============
+
+Taps
+----
+
+Checker A follows sender A (the device on port A). It takes two taps:
+
+* The packet tap is the output of receive framer A, before any rule, because the shadow
+  must hold what A sent.
+* The acknowledgement tap reports each ACK and NAK when lane transmitter A actually sends
+  it to A, after the rules and CRC changes, because A's retry buffer follows only what
+  reaches A. A DLLP that leaves with a bad CRC does not count. A withheld DLLP counts when
+  it is sent. A DLLP lost to a transmitter drain or reset never counts.
+
+The checker is a tap off the forwarding path and never stalls it.
+
+State
+-----
+
+The checker keeps the next new sequence number, the last acknowledged number, the replay
+position, whether a replay is due and why, and the modelled replay timer. Beside them it
+keeps the slot table in EBR, with a valid bit, the length and the flags of each slot.
+
+Classification
+--------------
+
+A packet is classified by its number only when its framing and CRC are good.
+
+* A packet with the next new number is new. It is written to its shadow slot, its valid
+  bit is set and the next new number advances.
+* A packet whose number lies between the last acknowledged number and the next new number
+  is a replay. The checker reads its slot and compares every byte while the packet waits in
+  the compare FIFO for the read data.
+* A packet acknowledged less than ``GRACE`` ago is also a legal replay and is compared,
+  because an ACK reaches the sender only after the wire and its own receive pipeline. The
+  slot stays intact until a new packet reuses it.
+* Any other number, or a 2,049th outstanding packet, is a window violation. An ACK or NAK
+  beyond the last packet sent is reported on its own (``EV_ACK_BEYOND``).
+
+A replay must start at the oldest unacknowledged packet and continue in order. A slot whose
+original was missing, aborted or arrived with a bad CRC is written by the first good replay
+instead of being compared.
+
+Timer
+-----
+
+The modelled timer is restarted when an ACK or NAK that acknowledges a new packet is sent
+to the sender. When it reaches ``REPLAY_TIMEOUT`` with packets outstanding, the expiry is
+logged and a replay becomes due. A timer replay is legal if it is due under either the
+previous or the new restart within ``GRACE``, because the sender may not yet have seen the
+latest ACK. A replay that starts when none is due is early. A replay that is due after a
+NAK or an expiry and has not started within ``GRACE`` is missing.
+
+Receive errors and link return
+------------------------------
+
+The card itself can miss a packet that the sender sent correctly: a bad CRC or code error
+on the way in, an aborted packet, or packets lost while the link recovers. After any
+receive error or link return, the checker therefore allows one forward jump. The next good
+packet may skip ahead within the window, either from the replay position or from the next
+new number. The skipped slots are marked missing, the jump is logged as a link error
+(``EV_LINK_ERROR``) instead of a window violation, and the allowance ends with that packet.
+
+SRAM slot layout
+----------------
+
+.. list-table:: Shadow word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents
+   * - 63:0
+     - Beat bytes as in the beat stream, byte 0 in bits 7:0, zero above a four-byte last beat
+   * - 71:64
+     - Check byte over the data, the sequence number and the beat number
+
+Packet n occupies words ``{n[10:0], 0}`` to ``{n[10:0], 63}``. Because the check byte covers
+the sequence number and beat number, a read from a wrong or stale location fails its check
+and is reported as an SRAM fault, never as a replay mismatch. The valid bit of a slot is
+cleared when its write is lost, for example in a mem-domain reset.
+
+Order within a cycle
+--------------------
+
+The checker reads and writes its window state in one core cycle. It applies at most one
+packet start and one DLLP in a cycle, the DLLP first. A packet that starts in the same cycle
+as an ACK is therefore classified against the updated acknowledged number.
+
+Overrun
+-------
+
+If the checker cannot keep up, it logs an overrun and marks the comparison incomplete
+(``EV_CHECKER_OVERRUN``, ``EV_COMPARE_PARTIAL``).
+
+Events
+------
+
+.. list-table:: Checker events
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Reported when
+   * - ``EV_REPLAY_START``
+     - A replay begins, with its cause (NAK or timer)
+   * - ``EV_REPLAY_MISMATCH``
+     - A replayed byte differs from the shadow
+   * - ``EV_WINDOW_VIOLATION``
+     - A good packet has a number outside the window, or would be the 2,049th outstanding
+   * - ``EV_ACK_BEYOND``
+     - An ACK or NAK acknowledges a packet that was never sent
+   * - ``EV_TIMER_EXPIRY``
+     - The modelled timer expires with packets outstanding
+   * - ``EV_REPLAY_EARLY``
+     - A replay starts when none is due
+   * - ``EV_REPLAY_MISSING``
+     - A due replay has not started within ``GRACE``
+   * - ``EV_REPLAY_ORDER``
+     - A replay skips or repeats a packet
+   * - ``EV_SRAM_FAULT``
+     - A shadow word fails its check byte, or a write or read is lost
+   * - ``EV_LINK_ERROR``
+     - A forward jump after a receive error or link return is accepted
+   * - ``EV_COMPARE_PARTIAL``
+     - A comparison could not be completed (aborted unit, lost read, overrun)
+   * - ``EV_CHECKER_OVERRUN``
+     - The compare FIFO or SRAM queue was full
+
+Emulator
+========
+
+The emulator image is not built yet. This section specifies it.
+
+Generator
+---------
+
+Each port's partner engine sends packets whose length and payload are functions of the
+sequence number n and a 32-bit seed that you set while the generator is stopped. A replay
+therefore regenerates each packet exactly, and no retry buffer is kept. The functions use
+the xorshift step m(x) = x3, where x1 = x XOR (x << 13), x2 = x1 XOR (x1 >> 17) and
+x3 = x2 XOR (x2 << 5), on 32-bit values.
+
+* Length in words: 3 + (m(seed XOR {n, 20'b0})[6:0] mod 126), so 3 to 128.
+* Header: as in the link format, with the packet type from a register.
+* Body word j, for j = 1 to length - 2: m(seed XOR {n, 1'b1, j[6:0], 12'b0}).
+* CRC: computed by the transmit framer.
+
+Responder
+---------
+
+The engine acknowledges the device's packets in order. It sends ACK n for the newest
+packet received in order with a good CRC, and NAK n, where n is the last good packet, on a
+bad CRC or a sequence gap, once for each gap until the replay arrives. It runs its own
+replay timer and replays every unacknowledged packet in order, by regeneration, after a
+NAK or an expiry.
+
+Link loss in the emulator
+-------------------------
+
+Loss of one port's receive clock affects only that port. The other port's link, engine and
+checker carry on. The drain and hold of the opposite transmitter is an inline action that
+the central region requests from the shell, and the emulator's central region never
+requests it.
+
+Clock loss and recovery
+=======================
+
+Each receive domain has a clock monitor in the core domain. It samples the top bit of a
+free-running divide-by-16 counter on the receive clock, which is outside the receive
+reset, and ignores the gap during the ECLKSYNCB and CLKDIVF sequence.
+
+When a partner's clock stops, the following happens in the inline image:
+
+#. The receive framer closes any open unit with an aborted last beat, and every unit
+   passes it on.
+#. The card drains the opposite transmitter, ends a partial packet with EDB, and holds
+   that transmitter's clock and lanes static. The other device sees its link drop as it
+   would without the card.
+#. The receive domain is held in reset and its elastic buffers are flushed on both sides.
+   Hold-queue releases toward the static transmitter wait.
+#. The loss is logged with its timestamp (``EV_LINK_DOWN``).
+
+When the clock returns, the card qualifies it, runs the ECLKSYNCB stop and CLKDIVF reset
+sequence, releases the receive reset, restarts the opposite transmitter with idle and
+skip ordered sets, aligns on commas, deskews on a skip ordered set and resumes forwarding
+at the next packet start. The checker, the rules and the event log keep their state. The
+return is logged (``EV_LINK_UP``).
+
+.. list-table:: Recovery after the clock returns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Time
+     - Status
+   * - Clock qualification
+     - 8 µs
+     - Estimate
+   * - ECLKSYNCB stop and CLKDIVF reset
+     - 1 µs
+     - Estimate
+   * - Alignment on the first COM, which comes only in a skip ordered set
+     - 30.8 µs
+     - 1,538 symbol times
+   * - Deskew on the next skip ordered set
+     - 30.8 µs
+     - 1,538 symbol times
+   * - Wait for the next packet start
+     - 1.3 µs
+     - 65 symbol times
+   * - Latency to the far pins
+     - 0.6 µs
+     - Estimate
+   * - Total
+     - 72.5 µs
+     - Limit 100 µs
+
+Every lane searches all ten bit offsets at once, so one COM sets its alignment. Slipping one
+bit per comma would need up to nine more intervals (277 µs) and miss the limit.
+
+Event capture
+=============
+
+Each direction has one event capture unit. It takes a pulse, a code, a sequence number and
+an info word from every event source of that direction, stamps them with the core
+timestamp (core cycles of 12.5 ns since the core reset) and stores a 128-bit record. The
+host reads records in the order they were stored. When the store is full, new events are
+counted and one ``EV_EVENTS_LOST`` record with the count is stored when room returns. The
+record layout and every code are in the interface description.

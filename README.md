@@ -1,0 +1,62 @@
+# Link-layer exerciser card
+
+The exerciser card tests the link layer of the chip-to-chip serial link: eight LVDS lanes
+per direction at 500 Mb/s with a forwarded clock, 8b/10b coding, packets with 12-bit
+sequence numbers and a CRC-32, and ACK/NAK replay with up to 2,048 outstanding packets of
+up to 512 bytes. One Lattice LFE5U-85F (grade 8, CABGA756) on the card runs one of two
+images built from the same SystemVerilog source:
+
+- **Inline fault injector** (`VARIANT=INLINE`). It sits between two live devices and
+  forwards each direction through 64 host-loaded rules (70 in the next release) that
+  corrupt sequence numbers or CRCs, drop or duplicate packets, or withhold ACKs and NAKs
+  for a set time.
+- **Link-partner emulator** (`VARIANT=EMULATOR`). It terminates both ports, sends its own
+  traffic and regenerates each replayed packet from its sequence number.
+
+In both images a replay checker on each direction keeps a shadow of the sender's retry
+buffer in an external 1 MiB SRAM, compares every replayed byte against it and reports
+timer expiries and window violations. You load rules and read events over gigabit
+Ethernet.
+
+The documents are in `doc/`:
+
+- `doc/specification.rst`: link format and assumptions, architecture, clock and reset
+  plans, latency, buffer sizes, rules, checker, emulator and recovery.
+- `doc/interface.rst`: pins, host frames, register map, event codes, and the outcome
+  where requests meet.
+- `doc/design_review.rst`: the faults found in the plan, their fixes and the tests that
+  cover them.
+
+## Building and testing
+
+You need Yosys with `read_slang` built in, nextpnr-ecp5, ecppack, Verilator, Icarus
+Verilog, sby, rumur and Python 3.
+
+| Command | What it does |
+|---|---|
+| `make lint` | Lints the RTL with Verilator and elaborates it with `read_slang` |
+| `make test` | The CI test command: lint, pin plan, unit tests, top-level testbench on short frames, planted faults, synthesis and packing of the inline image |
+| `make synth` | Synthesizes one image (`VARIANT=INLINE` or `EMULATOR`, `RULES=64` or `70`) |
+| `make pack` | Packs the synthesized image against `constraints/lle.lpf` |
+| `make pnr` | Full place and route on four seeds side by side, outside CI |
+| `make model` | Runs the Murphi protocol models with rumur, outside CI |
+
+Generated files go under `build/`, which is not committed.
+
+## Status
+
+No figure has been produced yet. Nothing in this file comes from a synthesis, simulation
+or place-and-route run.
+
+### Known issues
+
+| Item | Reason |
+|---|---|
+| Lane receiver and transmitter, framers, rule engine, replay checker, event capture, host port, link control, top level | Not built yet |
+| Partner engine (emulator image) | Not built yet |
+| Top-level testbench and reference model | Not built yet |
+| Protocol models (`make model`) | Not written yet |
+| `make test` | Not run on this commit, because the top level does not exist yet |
+| Latency, buffer depths, resource use | Estimates from the architecture, not measured |
+| Host frame format, register maps outside the global window, event info fields | Not defined yet, listed in `doc/interface.rst` as their units are built |
+| Review findings | No finding in `doc/design_review.rst` is covered by a test yet |
