@@ -7,13 +7,13 @@ module io_in_reg #(
   output logic [W-1:0] q
 );
 
-  (* syn_useioff, ioff_dir = "input" *) logic [W-1:0] pad_q;
-
-  // Keep one register per pin
   for (genvar i = 0; i < W; i++) begin : g_bit
-    (* keep *) always_ff @(posedge clk) pad_q[i] <= pad[i];
+`ifdef SYNTHESIS
+    // Instantiate the I/O flip-flop so that synthesis cannot merge it
+    IFS1P3DX flop (.D(pad[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(q[i]));
+`else
+    always_ff @(posedge clk) q[i] <= pad[i];
+`endif
   end
-
-  assign q = pad_q;
 
 endmodule

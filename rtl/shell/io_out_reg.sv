@@ -7,15 +7,15 @@ module io_out_reg #(
   output logic [W-1:0] pad
 );
 
-  (* syn_useioff, ioff_dir = "output" *) logic [W-1:0] pad_q;
-
-  // Keep one register per pin so that synthesis cannot merge two pins with
-  // equal data into one flip-flop, which nextpnr could then not place in
-  // either I/O cell.
   for (genvar i = 0; i < W; i++) begin : g_bit
-    (* keep *) always_ff @(posedge clk) pad_q[i] <= d[i];
+`ifdef SYNTHESIS
+    // Instantiate the I/O flip-flop itself. An inferred register with equal
+    // data elsewhere in the fabric would be merged with it by synthesis, and
+    // nextpnr cannot then place it in the I/O cell.
+    OFS1P3DX flop (.D(d[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad[i]));
+`else
+    always_ff @(posedge clk) pad[i] <= d[i];
+`endif
   end
-
-  assign pad = pad_q;
 
 endmodule
