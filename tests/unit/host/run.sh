@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Host unit tests: pin plan, I/O cell registers, RGMII host port
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+out=build/host/unit
+mkdir -p "$out"
+passed=0
+failed=0
+
+result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1)); echo "host: $1 passed"
+  else
+    failed=$((failed + 1)); echo "host: $1 FAILED"
+  fi
+}
+
+# Regenerate the pin plan and compare with the committed one
+echo "host: pin plan"
+python3 scripts/pin_plan.py --out "$out/lle.lpf" > "$out/pin_plan.log" 2>&1
+status=$?
+[ $status -eq 0 ] && diff -q "$out/lle.lpf" constraints/lle.lpf > /dev/null
+result "constraints/lle.lpf is what scripts/pin_plan.py writes" $?
+
+# Check the committed plan, then every deliberately bad copy
+python3 scripts/check_pins.py constraints/lle.lpf > "$out/check_pins.log" 2>&1
+status=$?
+sed 's/^/  /' "$out/check_pins.log"
+result "check_pins on constraints/lle.lpf" $status
+for bad in tests/cases/pins_bad_*.lpf; do
+  expect=$(sed -n 's/^# expect: //p' "$bad")
+  log="$out/$(basename "$bad" .lpf).log"
+  python3 scripts/check_pins.py "$bad" > "$log" 2>&1
+  status=$?
+  if [ "$expect" = "cannot run" ]; then
+    pattern="check_pins: cannot run:"
+  else
+    pattern="check_pins: $expect: FAILED"
+  fi
+  if [ $status -ne 0 ] && grep -qF "$pattern" "$log"; then
+    echo "  $(basename "$bad"): fails as expected ($expect)"
+    result "check_pins rejects $(basename "$bad")" 0
+  else
+    sed 's/^/    /' "$log"
+    result "check_pins rejects $(basename "$bad")" 1
+  fi
+done
+
+# Place the pin test top with the plan and find every I/O flip-flop in an I/O cell
+echo "host: pin test top through yosys, nextpnr-ecp5 and ecppack"
+sed 's/^FREQUENCY PORT "clk_osc" 125 MHZ;/FREQUENCY PORT "clk_osc" 50 MHZ;/' constraints/lle.lpf > "$out/pin_top.lpf"
+blackboxes="$(yosys-config --datdir)/ecp5/cells_bb.v"
+io_regs="rtl/shell/io_in_reg.sv rtl/shell/io_out_reg.sv rtl/shell/io_bidir_reg.sv"
+yosys -q -l "$out/pin_top_yosys.log" -p "
+  read_verilog -lib +/ecp5/cells_sim.v
+  read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top pin_top $io_regs tests/unit/host/pin_top.sv
+  synth_ecp5 -nowidelut -top pin_top -json $out/pin_top.json" > /dev/null 2>&1 \
+&& nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json "$out/pin_top.json" --lpf "$out/pin_top.lpf" \
+     --write "$out/pin_top_routed.json" --textcfg "$out/pin_top.config" --log "$out/pin_top_nextpnr.log" > /dev/null 2>&1 \
+&& ecppack "$out/pin_top.config" "$out/pin_top.bit" > "$out/pin_top_ecppack.log" 2>&1
+status=$?
+grep -E "^ERROR|^Warning: .*(IO|LVDS|bank)" "$out/pin_top_nextpnr.log" | head -n 10
+result "pin test top places, routes and packs with constraints/lle.lpf" $status
+
+python3 - "$out/pin_top.json" "$out/pin_top_routed.json" <<'PY'
+import collections, json, sys
+try:
+    mapped = json.load(open(sys.argv[1]))["modules"]["pin_top"]["cells"]
+    routed = json.load(open(sys.argv[2]))["modules"]["top"]["cells"]
+except (OSError, ValueError, KeyError) as error:
+    print(f"  cannot read the netlists: {error}")
+    sys.exit(1)
+io_flops = sum(1 for c in mapped.values() if c["type"] == "TRELLIS_FF" and "syn_useioff" in c["attributes"])
+fabric_flops = sum(1 for c in mapped.values() if c["type"] == "TRELLIS_FF") - io_flops
+types = collections.Counter(c["type"] for c in routed.values())
+io_cells = types["IOLOGIC"] + types["SIOLOGIC"]
+print(f"  {io_flops} I/O flip-flops and {fabric_flops} fabric flip-flops after synthesis; after routing "
+      f"{types['TRELLIS_IO']} pins, {io_cells} I/O logic cells, {types['TRELLIS_FF']} flip-flops in slices")
+sys.exit(0 if io_flops == 532 and types["TRELLIS_FF"] == fabric_flops and io_cells == 242 else 1)
+PY
+result "every I/O register sits in its I/O cell" $?
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
