@@ -29,6 +29,31 @@ run_tb() {
   fi
 }
 
+# Build one Icarus testbench and run it the same way
+run_ivl() {
+  local name=$1 top=$2
+  shift 2
+  local image=$out/$name.vvp
+  echo "== $name: building"
+  if ! iverilog -g2012 -o "$image" -s "$top" "$@" >"$out/$name.build.log" 2>&1; then
+    echo "FAIL $name: build failed, see $out/$name.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "== $name: running"
+  timeout 600 vvp -n "$image" 2>&1 | tee "$out/$name.run.log" | grep -v '^- '
+  if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+}
+
+# Primitive models under both simulators
+run_tb  models_verilator tb_ecp5_models tests/unit/lane/tb_ecp5_models.sv sim/ecp5/*.v
+run_ivl models_icarus    tb_ecp5_models tests/unit/lane/tb_ecp5_models.sv sim/ecp5/*.v
+
 fifo_sources="tests/unit/lane/tb_async_fifo.sv rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv"
 
 # Asynchronous FIFO at both depths and clock ratios

@@ -1,0 +1,25 @@
+// ECP5 fixed input delay, simulation model
+`timescale 1ps/1fs
+module DELAYG (A, Z);
+  parameter DEL_MODE  = "USER_DEFINED";
+  parameter DEL_VALUE = 0;
+  // Tap size is an assumed figure of about 25 ps, not a characterised one.
+  parameter real TAP_PS = 25.0;
+  input  A;
+  output Z;
+
+  reg z_r;
+  realtime delay;
+
+  initial begin
+    z_r = 1'b0;
+    if (DEL_MODE == "USER_DEFINED") delay = DEL_VALUE * TAP_PS;
+    else                            delay = 0.0;
+  end
+
+  // Delay every edge, however short the pulse
+  always @(A) z_r <= #(delay) A;
+
+  assign Z = z_r;
+
+endmodule
