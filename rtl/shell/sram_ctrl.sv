@@ -1,0 +1,151 @@
+// SRAM controller
+module sram_ctrl #(
+  parameter int CMD_DEPTH_LOG2 = 4,
+  parameter int RSP_DEPTH_LOG2 = 4,
+  // Read capture edge, in mem cycles after the address launch
+  parameter int CAPTURE        = 3,
+  // Idle cycles from a read launch to a write launch, so that the SRAM has
+  // released dq before the controller drives it
+  parameter int TURNAROUND     = 3
+) (
+  input  logic                      core_clk,
+  input  logic                      core_rst,
+  input  logic                      cmd_valid,
+  output logic                      cmd_ready,
+  input  logic                      cmd_write,
+  input  logic [16:0]               cmd_addr,
+  input  logic [71:0]               cmd_wdata,
+  output logic                      rsp_valid,
+  output logic [71:0]               rsp_rdata,
+  output logic                      mem_in_reset,
+  output logic                      wr_lost,
+  output logic [CMD_DEPTH_LOG2+1:0] wr_lost_count,
+
+  input  logic                      mem_clk,
+  input  logic                      mem_clk_sram,
+  input  logic                      mem_rst,
+
+  output logic                      sram_clk,
+  output logic                      sram_ce_n,
+  output logic                      sram_we_n,
+  output logic                      sram_oe_n,
+  output logic [16:0]               sram_addr,
+  inout  wire  [71:0]               sram_dq
+);
+
+  localparam int CMD_W     = 1 + 17 + 72;
+  localparam int RSP_DEPTH = 1 << RSP_DEPTH_LOG2;
+  localparam int QUIET_W   = $clog2(TURNAROUND + 1);
+
+  // Command crossing
+  logic                      head_valid, head_ready, head_write;
+  logic [16:0]               head_addr;
+  logic [71:0]               head_wdata;
+  logic [CMD_W-1:0]          head;
+  logic [CMD_DEPTH_LOG2:0]   cmd_level, cmd_level_unused;
+
+  async_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(CMD_DEPTH_LOG2)) u_cmd_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_valid(cmd_valid), .wr_ready(cmd_ready),
+    .wr_data({cmd_write, cmd_addr, cmd_wdata}), .wr_level(cmd_level),
+    .rd_clk(mem_clk), .rd_rst(mem_rst),
+    .rd_valid(head_valid), .rd_ready(head_ready),
+    .rd_data(head), .rd_level(cmd_level_unused)
+  );
+
+  assign {head_write, head_addr, head_wdata} = head;
+
+  // Response crossing
+  logic                      capture_valid;
+  logic [71:0]               capture_data;
+  logic                      rsp_room_unused;
+  logic [RSP_DEPTH_LOG2:0]   rsp_level, rsp_level_unused;
+
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(RSP_DEPTH_LOG2)) u_rsp_fifo (
+    .wr_clk(mem_clk), .wr_rst(mem_rst),
+    .wr_valid(capture_valid), .wr_ready(rsp_room_unused),
+    .wr_data(capture_data), .wr_level(rsp_level),
+    .rd_clk(core_clk), .rd_rst(core_rst),
+    .rd_valid(rsp_valid), .rd_ready(1'b1),
+    .rd_data(rsp_rdata), .rd_level(rsp_level_unused)
+  );
+
+  // Issue in order
+  logic                      issue, issue_read, issue_write;
+  logic [QUIET_W-1:0]        read_quiet;
+  logic [CAPTURE:0]          read_stage;
+  logic [RSP_DEPTH_LOG2:0]   reads_in_flight;
+  logic                      read_credit, write_clear;
+
+  assign read_credit = (32'(rsp_level) + 32'(reads_in_flight)) < RSP_DEPTH;
+  assign write_clear = (read_quiet == QUIET_W'(TURNAROUND));
+  assign issue       = head_valid && (head_write ? write_clear : read_credit);
+  assign issue_read  = issue && !head_write;
+  assign issue_write = issue && head_write;
+  assign head_ready  = issue;
+
+  // Track reads in flight
+  // A reset counts as a read just issued because the SRAM may still drive
+  // dq for a read launched before it.
+  always_ff @(posedge mem_clk) begin
+    if (mem_rst) begin
+      read_quiet      <= '0;
+      read_stage      <= '0;
+      reads_in_flight <= '0;
+    end else begin
+      if (issue_read)                     read_quiet <= '0;
+      else if (!write_clear)               read_quiet <= read_quiet + 1'b1;
+      read_stage      <= {read_stage[CAPTURE-1:0], issue_read};
+      reads_in_flight <= reads_in_flight + issue_read - capture_valid;
+    end
+  end
+
+  assign capture_valid = read_stage[CAPTURE];
+
+  // Drive the pins
+  logic ce_n_d, we_n_d, oe_n_d;
+
+  assign ce_n_d = !issue;
+  assign we_n_d = !issue_write;
+  assign oe_n_d = !(issue_read || |read_stage[CAPTURE-1:0]);
+
+  io_out_reg #(.W(3))  u_ctl_pins  (.clk(mem_clk), .d({ce_n_d, we_n_d, oe_n_d}),
+                                    .pad({sram_ce_n, sram_we_n, sram_oe_n}));
+  io_out_reg #(.W(17)) u_addr_pins (.clk(mem_clk), .d(head_addr), .pad(sram_addr));
+  io_bidir_reg #(.W(72)) u_dq_pins (.clk(mem_clk), .d(head_wdata), .oe(issue_write),
+                                    .q(capture_data), .pad(sram_dq));
+
+  // Forward the shifted clock
+`ifdef SYNTHESIS
+  ODDRX1F u_clk_pin (.SCLK(mem_clk_sram), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+`else
+  assign sram_clk = mem_clk_sram;
+`endif
+
+  // Report the reset to the core
+  cdc_level #(.W(1)) u_mem_reset (.clk(core_clk), .d(mem_rst), .q(mem_in_reset));
+
+  // Bound the writes lost in a mem reset
+  // The count is taken while the write side still sees its pointers, and
+  // adds one for the entry held in the read-side head register.
+  logic [CMD_DEPTH_LOG2+1:0] held, held_next;
+  logic                      level_live, mem_in_reset_prev;
+
+  assign level_live = cmd_ready || (32'(cmd_level) == (1 << CMD_DEPTH_LOG2));
+  assign held_next  = (CMD_DEPTH_LOG2+2)'(cmd_level) + (CMD_DEPTH_LOG2+2)'(cmd_valid && cmd_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      held              <= '0;
+      mem_in_reset_prev <= 1'b1;
+      wr_lost           <= 1'b0;
+      wr_lost_count     <= '0;
+    end else begin
+      if (level_live) held <= held_next;
+      mem_in_reset_prev <= mem_in_reset;
+      wr_lost           <= mem_in_reset && !mem_in_reset_prev;
+      if (mem_in_reset && !mem_in_reset_prev) wr_lost_count <= held + 1'b1;
+    end
+  end
+
+endmodule
