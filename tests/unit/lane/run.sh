@@ -54,6 +54,22 @@ run_ivl() {
 run_tb  models_verilator tb_ecp5_models tests/unit/lane/tb_ecp5_models.sv sim/ecp5/*.v
 run_ivl models_icarus    tb_ecp5_models tests/unit/lane/tb_ecp5_models.sv sim/ecp5/*.v
 
+# Generated 8b/10b tables must match their generator
+echo "== 8b10b_tables: regenerating"
+mkdir -p "$out/tables"
+if python3 tests/unit/lane/gen_8b10b_table.py "$out/tables" &&
+   cmp -s "$out/tables/enc_8b10b.hex" tests/cases/lane/enc_8b10b.hex &&
+   cmp -s "$out/tables/dec_8b10b.hex" tests/cases/lane/dec_8b10b.hex; then
+  echo "PASS 8b/10b tables match the generator"
+  passed=$((passed + 1))
+else
+  echo "FAIL 8b10b_tables: committed tables differ from the generator"
+  failed=$((failed + 1))
+fi
+
+# Encoder and decoder against every table entry
+run_tb codec_8b10b tb_8b10b tests/unit/lane/tb_8b10b.sv rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b.sv
+
 fifo_sources="tests/unit/lane/tb_async_fifo.sv rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv"
 
 # Asynchronous FIFO at both depths and clock ratios
