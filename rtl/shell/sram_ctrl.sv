@@ -73,7 +73,7 @@ module sram_ctrl #(
   // Issue in order
   logic                      issue, issue_read, issue_write;
   logic [QUIET_W-1:0]        read_quiet;
-  logic [CAPTURE:0]          read_stage;
+  logic [CAPTURE+1:0]        read_stage;
   logic [RSP_DEPTH_LOG2:0]   reads_in_flight;
   logic                      read_credit, write_clear;
 
@@ -85,35 +85,63 @@ module sram_ctrl #(
   assign head_ready  = issue;
 
   // Track reads in flight
-  // A reset counts as a read just issued because the SRAM may still drive
-  // dq for a read launched before it.
+  // read_stage[k] marks a read issued k+1 edges ago. A reset counts as a
+  // read just issued because the SRAM may still drive dq for a read
+  // launched before it.
   always_ff @(posedge mem_clk) begin
     if (mem_rst) begin
       read_quiet      <= '0;
       read_stage      <= '0;
       reads_in_flight <= '0;
     end else begin
-      if (issue_read)                     read_quiet <= '0;
-      else if (!write_clear)               read_quiet <= read_quiet + 1'b1;
-      read_stage      <= {read_stage[CAPTURE-1:0], issue_read};
-      reads_in_flight <= reads_in_flight + issue_read - capture_valid;
+      if (issue_read)        read_quiet <= '0;
+      else if (!write_clear) read_quiet <= read_quiet + 1'b1;
+      read_stage      <= {read_stage[CAPTURE:0], issue_read};
+      reads_in_flight <= reads_in_flight + (RSP_DEPTH_LOG2+1)'(issue_read)
+                                         - (RSP_DEPTH_LOG2+1)'(capture_valid);
     end
   end
 
-  assign capture_valid = read_stage[CAPTURE];
+  // The launch register is one edge after issue, so data captured at
+  // CAPTURE edges after launch is in the input register CAPTURE+1 edges
+  // after issue.
+  assign capture_valid = read_stage[CAPTURE+1];
+
+  // Register the command next to the pins
+  // The write enable is copied per byte lane so that no single register
+  // drives all 72 tristate registers.
+  logic        stage_ce_n, stage_we_n, stage_oe_n;
+  logic [16:0] stage_addr;
+  logic [71:0] stage_wdata;
+  (* keep *) logic [8:0] stage_drive;
+
+  always_ff @(posedge mem_clk) begin
+    if (mem_rst) begin
+      stage_ce_n  <= 1'b1;
+      stage_we_n  <= 1'b1;
+      stage_oe_n  <= 1'b1;
+      stage_drive <= '0;
+    end else begin
+      stage_ce_n  <= !issue;
+      stage_we_n  <= !issue_write;
+      stage_oe_n  <= !(issue_read || |read_stage[CAPTURE-1:0]);
+      stage_drive <= {9{issue_write}};
+    end
+    stage_addr  <= head_addr;
+    stage_wdata <= head_wdata;
+  end
 
   // Drive the pins
-  logic ce_n_d, we_n_d, oe_n_d;
-
-  assign ce_n_d = !issue;
-  assign we_n_d = !issue_write;
-  assign oe_n_d = !(issue_read || |read_stage[CAPTURE-1:0]);
-
-  io_out_reg #(.W(3))  u_ctl_pins  (.clk(mem_clk), .d({ce_n_d, we_n_d, oe_n_d}),
+  io_out_reg #(.W(3))  u_ctl_pins  (.clk(mem_clk), .d({stage_ce_n, stage_we_n, stage_oe_n}),
                                     .pad({sram_ce_n, sram_we_n, sram_oe_n}));
-  io_out_reg #(.W(17)) u_addr_pins (.clk(mem_clk), .d(head_addr), .pad(sram_addr));
-  io_bidir_reg #(.W(72)) u_dq_pins (.clk(mem_clk), .d(head_wdata), .oe(issue_write),
-                                    .q(capture_data), .pad(sram_dq));
+  io_out_reg #(.W(17)) u_addr_pins (.clk(mem_clk), .d(stage_addr), .pad(sram_addr));
+
+  for (genvar lane = 0; lane < 9; lane++) begin : g_lane
+    io_bidir_reg #(.W(8)) u_dq_pins (
+      .clk(mem_clk), .d(stage_wdata[8*lane +: 8]), .oe(stage_drive[lane]),
+      .q(capture_data[8*lane +: 8]), .pad(sram_dq[8*lane +: 8])
+    );
+  end
 
   // Forward the shifted clock
 `ifdef SYNTHESIS

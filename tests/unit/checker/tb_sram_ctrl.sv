@@ -16,7 +16,11 @@ module tb_sram_ctrl #(
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(MEM_HALF)  mem_clk  = ~mem_clk;
-  always @(mem_clk) mem_clk_sram <= #(SHIFT) mem_clk;
+  // Start the SRAM clock once reset has reached the pins, as the PLL
+  // output does after lock
+  logic sram_clock_run = 0;
+  initial #50000 sram_clock_run = 1;
+  always @(mem_clk) mem_clk_sram <= #(SHIFT) (mem_clk && sram_clock_run);
 
   reset_sync u_core_rst (.clk(core_clk), .rst_async_in(core_rst_req), .rst_out(core_rst));
   reset_sync u_mem_rst  (.clk(mem_clk),  .rst_async_in(mem_rst_req),  .rst_out(mem_rst));
