@@ -1,4 +1,8 @@
 // Reset synchronizer
+
+// Domain resets are used synchronously by their own logic and asynchronously
+// here, where they cross into another domain, so the lint rule is off.
+/* verilator lint_off SYNCASYNCNET */
 module reset_sync (
   input  logic clk,
   input  logic rst_async_in,

@@ -1,5 +1,6 @@
 // ECP5 edge clock divider, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off UNUSEDPARAM */
 module CLKDIVF (CLKI, RST, ALIGNWD, CDIVX);
   parameter GSR = "DISABLED";
   parameter DIV = "2.0";
@@ -38,7 +39,7 @@ module CLKDIVF (CLKI, RST, ALIGNWD, CDIVX);
         count <= count;
       end else if (count == 2'd0) begin
         out_r <= ~out_r;
-        count <= half - 1;
+        count <= 2'(half - 1);
       end else begin
         count <= count - 2'd1;
       end

@@ -1,5 +1,6 @@
 // ECP5 fixed input delay, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off ZERODLY */
 module DELAYG (A, Z);
   parameter DEL_MODE  = "USER_DEFINED";
   parameter DEL_VALUE = 0;

@@ -1,5 +1,9 @@
 // ECP5 PLL, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off ZERODLY */
 module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG, STDBY,
                 PLLWAKESYNC, RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3, CLKOP, CLKOS, CLKOS2,
                 CLKOS3, LOCK, INTLOCK, REFCLK, CLKINTFB);
@@ -64,7 +68,7 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
   output REFCLK;
   output CLKINTFB;
 
-  realtime last_edge, in_period, vco_period, op_offset;
+  realtime last_edge, in_period, vco_period;
   integer  edges;
   reg      locked;
   reg      op, os, os2, os3;

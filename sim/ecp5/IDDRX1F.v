@@ -1,5 +1,6 @@
 // ECP5 1:2 input register, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off UNUSEDPARAM */
 module IDDRX1F (D, SCLK, RST, Q0, Q1);
   parameter GSR = "ENABLED";
   input  D;
@@ -22,7 +23,7 @@ module IDDRX1F (D, SCLK, RST, Q0, Q1);
   always @(negedge SCLK) fall_bit <= D;
 
   // Present both bits at the next rising edge, Q0 received first
-  always @(posedge SCLK or posedge RST) begin
+  always @(posedge SCLK) begin
     if (RST) begin
       q0_r <= 1'b0;
       q1_r <= 1'b0;

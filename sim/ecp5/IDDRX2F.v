@@ -1,5 +1,7 @@
 // ECP5 1:4 input gearbox, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
 module IDDRX2F (D, SCLK, ECLK, RST, ALIGNWD, Q3, Q2, Q1, Q0);
   parameter GSR = "ENABLED";
   input  D;
@@ -28,7 +30,7 @@ module IDDRX2F (D, SCLK, ECLK, RST, ALIGNWD, Q3, Q2, Q1, Q0);
   always @(negedge ECLK) shift <= {D, rise_bit, shift[3:2]};
 
   // Present four bits per system clock, Q0 received first
-  always @(posedge SCLK or posedge RST) begin
+  always @(posedge SCLK) begin
     if (RST) word <= 4'd0;
     else     word <= shift;
   end

@@ -1,5 +1,6 @@
 // ECP5 2:1 output register, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off UNUSEDPARAM */
 module ODDRX1F (SCLK, RST, D0, D1, Q);
   parameter GSR = "ENABLED";
   input  SCLK;
@@ -15,7 +16,7 @@ module ODDRX1F (SCLK, RST, D0, D1, Q);
     q_r = 1'b0;
   end
 
-  always @(posedge SCLK or posedge RST) begin
+  always @(posedge SCLK) begin
     if (RST) d1_r <= 1'b0;
     else     d1_r <= D1;
   end

@@ -1,5 +1,7 @@
 // ECP5 4:1 output gearbox, simulation model
 `timescale 1ps/1fs
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
 module ODDRX2F (SCLK, ECLK, RST, D3, D2, D1, D0, Q);
   parameter GSR = "ENABLED";
   input  SCLK;
@@ -24,7 +26,7 @@ module ODDRX2F (SCLK, ECLK, RST, D3, D2, D1, D0, Q);
   end
 
   // Capture four bits per system clock
-  always @(posedge SCLK or posedge RST) begin
+  always @(posedge SCLK) begin
     if (RST) word <= 4'd0;
     else     word <= {D3, D2, D1, D0};
   end
