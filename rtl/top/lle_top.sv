@@ -1,0 +1,327 @@
+// Link-layer exerciser top level
+module lle_top
+  import lle_pkg::*;
+#(
+  parameter string VARIANT = "INLINE",
+  parameter int    RULES   = 64
+) (
+  input  logic        clk_osc,
+  input  logic        rst_n,
+
+  input  logic        a_rx_clk,
+  input  logic [7:0]  a_rx_data,
+  output logic        a_tx_clk,
+  output logic [7:0]  a_tx_data,
+  input  logic        b_rx_clk,
+  input  logic [7:0]  b_rx_data,
+  output logic        b_tx_clk,
+  output logic [7:0]  b_tx_data,
+
+  output logic        sa_clk,
+  output logic        sa_ce_n,
+  output logic        sa_we_n,
+  output logic        sa_oe_n,
+  output logic [16:0] sa_addr,
+  inout  wire  [71:0] sa_dq,
+  output logic        sb_clk,
+  output logic        sb_ce_n,
+  output logic        sb_we_n,
+  output logic        sb_oe_n,
+  output logic [16:0] sb_addr,
+  inout  wire  [71:0] sb_dq,
+
+  input  logic        eth_rxc,
+  input  logic        eth_rx_ctl,
+  input  logic [3:0]  eth_rxd,
+  output logic        eth_txc,
+  output logic        eth_tx_ctl,
+  output logic [3:0]  eth_txd,
+  output logic        eth_mdc,
+  inout  wire         eth_mdio,
+  output logic        eth_rst_n,
+
+  output logic [3:0]  led
+);
+
+  localparam logic [7:0] VARIANT_CODE = (VARIANT == "EMULATOR") ? 8'd2 : 8'd1;
+
+  // clocks
+  logic tx_a_fast, tx_b_fast, core_clk, mem_clk, mem_clk_shift, eth_tx_clk, eth_tx_clk90;
+  logic tx_a_locked, tx_b_locked, core_locked;
+  logic rx_a_clk, rx_b_clk, tx_a_clk, tx_b_clk;
+
+  clock_gen u_clocks (
+    .clk_osc, .tx_a_fast, .tx_b_fast, .core_clk, .mem_clk, .mem_clk_shift,
+    .eth_tx_clk, .eth_tx_clk90, .tx_a_locked, .tx_b_locked, .core_locked
+  );
+
+  // register the board reset in its I/O cell
+  logic [0:0] board_rst_n;
+  logic       board_rst;
+
+  io_in_reg #(.W(1)) u_rst_pin (.clk(clk_osc), .pad(rst_n), .q(board_rst_n));
+  assign board_rst = ~board_rst_n[0];
+
+  // domain resets
+  // Each request asserts its domain's reset at once; reset_sync releases it on that
+  // domain's own clock.
+  logic [7:0] soft_reset;
+  logic rx_a_hold, rx_b_hold;
+  logic rst_req_core, rst_req_mem, rst_req_tx_a, rst_req_tx_b, rst_req_rx_a, rst_req_rx_b;
+  logic rst_req_eth_rx, rst_req_eth_tx;
+  logic core_rst, mem_rst, tx_a_rst, tx_b_rst, rx_a_rst, rx_b_rst, eth_tx_rst;
+
+  assign rst_req_core   = board_rst | ~core_locked;
+  assign rst_req_mem    = rst_req_core | soft_reset[4];
+  assign rst_req_tx_a   = board_rst | ~tx_a_locked | soft_reset[2];
+  assign rst_req_tx_b   = board_rst | ~tx_b_locked | soft_reset[3];
+  assign rst_req_rx_a   = board_rst | rx_a_hold | soft_reset[0];
+  assign rst_req_rx_b   = board_rst | rx_b_hold | soft_reset[1];
+  assign rst_req_eth_rx = board_rst | soft_reset[5];
+  assign rst_req_eth_tx = board_rst | ~tx_a_locked | soft_reset[6];
+
+  reset_sync u_rst_core   (.clk(core_clk),   .rst_async_in(rst_req_core),   .rst_out(core_rst));
+  reset_sync u_rst_mem    (.clk(mem_clk),    .rst_async_in(rst_req_mem),    .rst_out(mem_rst));
+  reset_sync u_rst_tx_a   (.clk(tx_a_clk),   .rst_async_in(rst_req_tx_a),   .rst_out(tx_a_rst));
+  reset_sync u_rst_tx_b   (.clk(tx_b_clk),   .rst_async_in(rst_req_tx_b),   .rst_out(tx_b_rst));
+  reset_sync u_rst_rx_a   (.clk(rx_a_clk),   .rst_async_in(rst_req_rx_a),   .rst_out(rx_a_rst));
+  reset_sync u_rst_rx_b   (.clk(rx_b_clk),   .rst_async_in(rst_req_rx_b),   .rst_out(rx_b_rst));
+  reset_sync u_rst_eth_tx (.clk(eth_tx_clk), .rst_async_in(rst_req_eth_tx), .rst_out(eth_tx_rst));
+
+  // global time and registers
+  logic [47:0] timestamp;
+  logic        tick_us;
+  logic        reg_valid, reg_write, reg_ready;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata, reg_rdata;
+  logic [15:0] status;
+  logic [15:0] window_sel;
+  logic        global_ready, host_ready, shell_ready, central_ready;
+  logic [31:0] global_rdata, host_rdata, shell_rdata, central_rdata;
+
+  always_comb begin
+    window_sel = '0;
+    window_sel[reg_addr[15:12]] = 1'b1;
+  end
+
+  global_regs #(.VARIANT_CODE(VARIANT_CODE), .RULES(RULES)) u_global (
+    .clk(core_clk), .rst(core_rst),
+    .reg_sel(window_sel[WIN_GLOBAL]), .reg_valid, .reg_write, .reg_addr, .reg_wdata,
+    .reg_ready(global_ready), .reg_rdata(global_rdata),
+    .status, .timestamp, .tick_us, .soft_reset
+  );
+
+  // port A shell
+  logic [79:0] a_lane_sym;
+  logic [7:0]  a_lane_empty, a_lane_read, a_lane_aligned;
+  logic [10:0] a_lane_level;
+  logic        a_lane_overflow, a_rx_flush, a_link_up, a_deskewed, a_rx_lost, a_link_return;
+  logic        a_clock_tick;
+  logic        a_eclk_stop, a_div_reset;
+  logic        a_rx_valid, a_rx_ready;
+  logic [71:0] a_rx_beat;
+  logic        a_tx_valid, a_tx_ready;
+  logic [71:0] a_tx_beat;
+  logic [7:0]  a_txq_level;
+  logic        a_tx_static, a_tx_drain_hold, a_tx_hold, a_col_take;
+  logic [71:0] a_col_sym;
+  logic        a_ack_valid, a_ack_nak, a_ack_crc_ok;
+  logic [11:0] a_ack_seq;
+
+  // port B shell
+  logic [79:0] b_lane_sym;
+  logic [7:0]  b_lane_empty, b_lane_read, b_lane_aligned;
+  logic [10:0] b_lane_level;
+  logic        b_lane_overflow, b_rx_flush, b_link_up, b_deskewed, b_rx_lost, b_link_return;
+  logic        b_clock_tick;
+  logic        b_eclk_stop, b_div_reset;
+  logic        b_rx_valid, b_rx_ready;
+  logic [71:0] b_rx_beat;
+  logic        b_tx_valid, b_tx_ready;
+  logic [71:0] b_tx_beat;
+  logic [7:0]  b_txq_level;
+  logic        b_tx_static, b_tx_drain_hold, b_tx_hold, b_col_take;
+  logic [71:0] b_col_sym;
+  logic        b_ack_valid, b_ack_nak, b_ack_crc_ok;
+  logic [11:0] b_ack_seq;
+
+  // shell events
+  logic        a_link_ev_valid, a_frx_ev_valid, a_ftx_ev_valid;
+  logic        b_link_ev_valid, b_frx_ev_valid, b_ftx_ev_valid;
+  logic [7:0]  a_link_ev_code, a_frx_ev_code, a_ftx_ev_code;
+  logic [7:0]  b_link_ev_code, b_frx_ev_code, b_ftx_ev_code;
+  logic [11:0] a_link_ev_seq, a_frx_ev_seq, a_ftx_ev_seq;
+  logic [11:0] b_link_ev_seq, b_frx_ev_seq, b_ftx_ev_seq;
+  logic [31:0] a_link_ev_info, a_frx_ev_info, a_ftx_ev_info;
+  logic [31:0] b_link_ev_info, b_frx_ev_info, b_ftx_ev_info;
+
+  port_rx u_port_rx_a (
+    .rx_clk_pad(a_rx_clk), .rx_data_pad(a_rx_data), .rx_clk(rx_a_clk), .rx_rst(rx_a_rst),
+    .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .clock_tick(a_clock_tick),
+    .core_clk, .core_rst, .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
+    .lane_level(a_lane_level), .lane_overflow(a_lane_overflow), .lane_aligned(a_lane_aligned),
+    .rx_flush(a_rx_flush)
+  );
+
+  link_ctl u_link_a (
+    .core_clk, .core_rst, .clock_tick(a_clock_tick), .lane_aligned(a_lane_aligned),
+    .deskewed(a_deskewed), .eclk_stop(a_eclk_stop), .div_reset(a_div_reset),
+    .rx_hold(rx_a_hold), .rx_flush(a_rx_flush), .link_up(a_link_up), .rx_lost(a_rx_lost),
+    .link_return(a_link_return), .timestamp,
+    .ev_valid(a_link_ev_valid), .ev_code(a_link_ev_code), .ev_seq(a_link_ev_seq), .ev_info(a_link_ev_info)
+  );
+
+  framer_rx u_framer_rx_a (
+    .core_clk, .core_rst, .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
+    .lane_aligned(a_lane_aligned), .lane_overflow(a_lane_overflow), .rx_flush(a_rx_flush),
+    .link_up(a_link_up), .deskewed(a_deskewed),
+    .rx_valid(a_rx_valid), .rx_ready(a_rx_ready), .rx_beat(a_rx_beat),
+    .ev_valid(a_frx_ev_valid), .ev_code(a_frx_ev_code), .ev_seq(a_frx_ev_seq), .ev_info(a_frx_ev_info)
+  );
+
+  framer_tx u_framer_tx_a (
+    .core_clk, .core_rst, .tx_valid(a_tx_valid), .tx_ready(a_tx_ready), .tx_beat(a_tx_beat),
+    .txq_level(a_txq_level), .tx_static(a_tx_static), .tx_drain_hold(a_tx_drain_hold),
+    .ack_tap_valid(a_ack_valid), .ack_tap_nak(a_ack_nak), .ack_tap_seq(a_ack_seq),
+    .ack_tap_crc_ok(a_ack_crc_ok), .skip_interval(11'd1538),
+    .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take), .col_sym(a_col_sym), .tx_hold(a_tx_hold),
+    .ev_valid(a_ftx_ev_valid), .ev_code(a_ftx_ev_code), .ev_seq(a_ftx_ev_seq), .ev_info(a_ftx_ev_info)
+  );
+
+  port_tx u_port_tx_a (
+    .fast_clk(tx_a_fast), .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take),
+    .col_sym(a_col_sym), .tx_hold(a_tx_hold), .tx_clk_pad(a_tx_clk), .tx_data_pad(a_tx_data)
+  );
+
+  port_rx u_port_rx_b (
+    .rx_clk_pad(b_rx_clk), .rx_data_pad(b_rx_data), .rx_clk(rx_b_clk), .rx_rst(rx_b_rst),
+    .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .clock_tick(b_clock_tick),
+    .core_clk, .core_rst, .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
+    .lane_level(b_lane_level), .lane_overflow(b_lane_overflow), .lane_aligned(b_lane_aligned),
+    .rx_flush(b_rx_flush)
+  );
+
+  link_ctl u_link_b (
+    .core_clk, .core_rst, .clock_tick(b_clock_tick), .lane_aligned(b_lane_aligned),
+    .deskewed(b_deskewed), .eclk_stop(b_eclk_stop), .div_reset(b_div_reset),
+    .rx_hold(rx_b_hold), .rx_flush(b_rx_flush), .link_up(b_link_up), .rx_lost(b_rx_lost),
+    .link_return(b_link_return), .timestamp,
+    .ev_valid(b_link_ev_valid), .ev_code(b_link_ev_code), .ev_seq(b_link_ev_seq), .ev_info(b_link_ev_info)
+  );
+
+  framer_rx u_framer_rx_b (
+    .core_clk, .core_rst, .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
+    .lane_aligned(b_lane_aligned), .lane_overflow(b_lane_overflow), .rx_flush(b_rx_flush),
+    .link_up(b_link_up), .deskewed(b_deskewed),
+    .rx_valid(b_rx_valid), .rx_ready(b_rx_ready), .rx_beat(b_rx_beat),
+    .ev_valid(b_frx_ev_valid), .ev_code(b_frx_ev_code), .ev_seq(b_frx_ev_seq), .ev_info(b_frx_ev_info)
+  );
+
+  framer_tx u_framer_tx_b (
+    .core_clk, .core_rst, .tx_valid(b_tx_valid), .tx_ready(b_tx_ready), .tx_beat(b_tx_beat),
+    .txq_level(b_txq_level), .tx_static(b_tx_static), .tx_drain_hold(b_tx_drain_hold),
+    .ack_tap_valid(b_ack_valid), .ack_tap_nak(b_ack_nak), .ack_tap_seq(b_ack_seq),
+    .ack_tap_crc_ok(b_ack_crc_ok), .skip_interval(11'd1538),
+    .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take), .col_sym(b_col_sym), .tx_hold(b_tx_hold),
+    .ev_valid(b_ftx_ev_valid), .ev_code(b_ftx_ev_code), .ev_seq(b_ftx_ev_seq), .ev_info(b_ftx_ev_info)
+  );
+
+  port_tx u_port_tx_b (
+    .fast_clk(tx_b_fast), .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take),
+    .col_sym(b_col_sym), .tx_hold(b_tx_hold), .tx_clk_pad(b_tx_clk), .tx_data_pad(b_tx_data)
+  );
+
+  // SRAM controllers
+  logic        sa_cmd_valid, sa_cmd_ready, sa_cmd_write, sa_rsp_valid, sa_in_reset, sa_wr_lost;
+  logic        sb_cmd_valid, sb_cmd_ready, sb_cmd_write, sb_rsp_valid, sb_in_reset, sb_wr_lost;
+  logic [16:0] sa_cmd_addr, sb_cmd_addr;
+  logic [71:0] sa_cmd_wdata, sa_rsp_rdata, sb_cmd_wdata, sb_rsp_rdata;
+  logic [5:0]  sa_wr_lost_count, sb_wr_lost_count;
+
+  sram_ctrl u_sram_a (
+    .core_clk, .core_rst, .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
+    .cmd_addr(sa_cmd_addr), .cmd_wdata(sa_cmd_wdata), .rsp_valid(sa_rsp_valid), .rsp_rdata(sa_rsp_rdata),
+    .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(sa_wr_lost_count),
+    .mem_clk, .mem_clk_sram(mem_clk_shift), .mem_rst,
+    .sram_clk(sa_clk), .sram_ce_n(sa_ce_n), .sram_we_n(sa_we_n), .sram_oe_n(sa_oe_n),
+    .sram_addr(sa_addr), .sram_dq(sa_dq)
+  );
+
+  sram_ctrl u_sram_b (
+    .core_clk, .core_rst, .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
+    .cmd_addr(sb_cmd_addr), .cmd_wdata(sb_cmd_wdata), .rsp_valid(sb_rsp_valid), .rsp_rdata(sb_rsp_rdata),
+    .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(sb_wr_lost_count),
+    .mem_clk, .mem_clk_sram(mem_clk_shift), .mem_rst,
+    .sram_clk(sb_clk), .sram_ce_n(sb_ce_n), .sram_we_n(sb_we_n), .sram_oe_n(sb_oe_n),
+    .sram_addr(sb_addr), .sram_dq(sb_dq)
+  );
+
+  // host port
+  host_port u_host (
+    .core_clk, .core_rst, .eth_rx_rst(rst_req_eth_rx), .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst,
+    .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd, .eth_mdc, .eth_mdio, .eth_rst_n,
+    .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata,
+    .reg_sel(window_sel[WIN_HOST]), .host_reg_ready(host_ready), .host_reg_rdata(host_rdata)
+  );
+
+  // central region
+  if (VARIANT == "INLINE") begin : g_inline
+    central_inline #(.RULES(RULES)) u_central (
+      .core_clk, .core_rst, .timestamp, .tick_us,
+      .a_rx_valid, .a_rx_ready, .a_rx_beat, .a_lane_level, .a_rx_lost, .a_link_return,
+      .a_tx_valid, .a_tx_ready, .a_tx_beat, .a_txq_level, .a_tx_static, .a_tx_drain_hold,
+      .a_ack_valid, .a_ack_nak, .a_ack_seq, .a_ack_crc_ok,
+      .b_rx_valid, .b_rx_ready, .b_rx_beat, .b_lane_level, .b_rx_lost, .b_link_return,
+      .b_tx_valid, .b_tx_ready, .b_tx_beat, .b_txq_level, .b_tx_static, .b_tx_drain_hold,
+      .b_ack_valid, .b_ack_nak, .b_ack_seq, .b_ack_crc_ok,
+      .sa_cmd_valid, .sa_cmd_ready, .sa_cmd_write, .sa_cmd_addr, .sa_cmd_wdata,
+      .sa_rsp_valid, .sa_rsp_rdata, .sa_in_reset, .sa_wr_lost,
+      .sb_cmd_valid, .sb_cmd_ready, .sb_cmd_write, .sb_cmd_addr, .sb_cmd_wdata,
+      .sb_rsp_valid, .sb_rsp_rdata, .sb_in_reset, .sb_wr_lost,
+      .a_link_ev_valid, .a_link_ev_code, .a_link_ev_seq, .a_link_ev_info,
+      .a_frx_ev_valid, .a_frx_ev_code, .a_frx_ev_seq, .a_frx_ev_info,
+      .a_ftx_ev_valid, .a_ftx_ev_code, .a_ftx_ev_seq, .a_ftx_ev_info,
+      .b_link_ev_valid, .b_link_ev_code, .b_link_ev_seq, .b_link_ev_info,
+      .b_frx_ev_valid, .b_frx_ev_code, .b_frx_ev_seq, .b_frx_ev_info,
+      .b_ftx_ev_valid, .b_ftx_ev_code, .b_ftx_ev_seq, .b_ftx_ev_info,
+      .reg_valid, .reg_write, .reg_addr, .reg_wdata, .window_sel,
+      .reg_ready(central_ready), .reg_rdata(central_rdata)
+    );
+  end else begin : g_emulator
+    // The emulator's central region is not built yet.
+    $error("lle_top: VARIANT %s has no central region yet", VARIANT);
+  end
+
+  // shell status windows
+  logic [15:0] a_state, b_state;
+
+  assign a_state = {3'd0, a_tx_drain_hold, a_tx_static, a_rx_lost, a_link_up, a_deskewed, a_lane_aligned};
+  assign b_state = {3'd0, b_tx_drain_hold, b_tx_static, b_rx_lost, b_link_up, b_deskewed, b_lane_aligned};
+
+  shell_regs u_shell_regs (
+    .clk(core_clk), .rst(core_rst), .reg_valid, .window_sel, .reg_addr,
+    .reg_ready(shell_ready), .reg_rdata(shell_rdata),
+    .a_state, .a_lane_level, .a_txq_level, .b_state, .b_lane_level, .b_txq_level,
+    .sa_in_reset, .sa_wr_lost, .sb_in_reset, .sb_wr_lost
+  );
+
+  // return register reads
+  assign reg_ready = global_ready | host_ready | shell_ready | central_ready;
+  always_comb begin
+    case (1'b1)
+      global_ready:  reg_rdata = global_rdata;
+      host_ready:    reg_rdata = host_rdata;
+      shell_ready:   reg_rdata = shell_rdata;
+      default:       reg_rdata = central_rdata;
+    endcase
+  end
+
+  // status and LEDs
+  assign status = {5'd0, sb_in_reset, sa_in_reset, b_tx_static, a_tx_static, b_rx_lost, a_rx_lost,
+                   b_link_up, a_link_up, core_locked, tx_b_locked, tx_a_locked};
+
+  logic [3:0] led_state;
+  assign led_state = {timestamp[26], b_link_up, a_link_up, core_locked};
+  io_out_reg #(.W(4)) u_led_pins (.clk(core_clk), .d(led_state), .pad(led));
+
+endmodule

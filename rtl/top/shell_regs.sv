@@ -1,0 +1,64 @@
+// Shell status registers
+module shell_regs (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        reg_valid,
+  input  logic [15:0] window_sel,
+  input  logic [15:0] reg_addr,
+  output logic        reg_ready,
+  output logic [31:0] reg_rdata,
+
+  input  logic [15:0] a_state,
+  input  logic [10:0] a_lane_level,
+  input  logic [7:0]  a_txq_level,
+  input  logic [15:0] b_state,
+  input  logic [10:0] b_lane_level,
+  input  logic [7:0]  b_txq_level,
+  input  logic        sa_in_reset,
+  input  logic        sa_wr_lost,
+  input  logic        sb_in_reset,
+  input  logic        sb_wr_lost
+);
+
+  import lle_pkg::*;
+
+  logic        selected;
+  logic [31:0] sa_lost_count, sb_lost_count;
+
+  assign selected = window_sel[WIN_PORT_A] | window_sel[WIN_PORT_B] | window_sel[WIN_SRAM];
+
+  // count lost SRAM writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sa_lost_count <= '0;
+      sb_lost_count <= '0;
+    end else begin
+      if (sa_wr_lost) sa_lost_count <= sa_lost_count + 32'd1;
+      if (sb_wr_lost) sb_lost_count <= sb_lost_count + 32'd1;
+    end
+  end
+
+  // answer reads; writes are ignored
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ready <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ready <= selected && reg_valid && !reg_ready;
+      case ({reg_addr[15:12], reg_addr[3:2]})
+        {WIN_PORT_A, 2'd0}: reg_rdata <= {16'd0, a_state};
+        {WIN_PORT_A, 2'd1}: reg_rdata <= {21'd0, a_lane_level};
+        {WIN_PORT_A, 2'd2}: reg_rdata <= {24'd0, a_txq_level};
+        {WIN_PORT_B, 2'd0}: reg_rdata <= {16'd0, b_state};
+        {WIN_PORT_B, 2'd1}: reg_rdata <= {21'd0, b_lane_level};
+        {WIN_PORT_B, 2'd2}: reg_rdata <= {24'd0, b_txq_level};
+        {WIN_SRAM, 2'd0}:   reg_rdata <= {30'd0, sb_in_reset, sa_in_reset};
+        {WIN_SRAM, 2'd1}:   reg_rdata <= sa_lost_count;
+        {WIN_SRAM, 2'd2}:   reg_rdata <= sb_lost_count;
+        default:            reg_rdata <= '0;
+      endcase
+    end
+  end
+
+endmodule
