@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Flow script checks
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+out=build/unit/flow
+mkdir -p "$out"
+passed=0
+failed=0
+
+result() {
+  if [ "$2" = "$3" ]; then
+    passed=$((passed + 1)); echo "flow: $1: passed"
+  else
+    failed=$((failed + 1)); echo "flow: $1: FAILED (expected $3, got $2)"
+  fi
+}
+
+# route a two-clock design and run the routed checks on it
+route() {
+  local name=$1 source=$2
+  local dir="$out/$name"
+  mkdir -p "$dir"
+  yosys -q -p "read_slang $source rtl/shell/cdc_level.sv --top flow_crossing; synth_ecp5 -nowidelut -top flow_crossing -json $dir/design.json" \
+    > "$dir/yosys.log" 2>&1 || return 1
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$dir/design.json" --lpf tests/cases/flow_crossing.lpf \
+    --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json" --log "$dir/nextpnr.log" \
+    > /dev/null 2>&1
+}
+
+echo "flow: routing the bad crossing case"
+if route bad tests/cases/flow_crossing_bad.sv; then
+  python3 scripts/check_crossings.py "$out/bad/routed.json" "$out/bad/report.json" > "$out/bad/crossings.txt" 2>&1
+  result "crossing check rejects a crossing through logic" $? 1
+else
+  result "bad crossing case routes" 1 0
+fi
+
+echo "flow: routing the synchronized crossing case"
+if route good tests/cases/flow_crossing_good.sv; then
+  python3 scripts/check_crossings.py "$out/good/routed.json" "$out/good/report.json" > "$out/good/crossings.txt" 2>&1
+  result "crossing check accepts a two-flop synchronizer" $? 0
+  python3 scripts/check_hold.py "$out/good/report.json" > "$out/good/hold.txt" 2>&1
+  result "hold check runs on a routed report" $? 0
+else
+  result "good crossing case routes" 1 0
+fi
+
+echo "flow: hold check on a report without net timings"
+echo '{"fmax": {}}' > "$out/empty_report.json"
+python3 scripts/check_hold.py "$out/empty_report.json" > /dev/null 2>&1
+result "hold check fails without net timings" $? 1
+
+echo "flow: content stamps"
+echo "one" > "$out/input.txt"
+scripts/hash_inputs.sh "$out/stamp" "$out/input.txt" SETTING=1
+touch -d "2000-01-01" "$out/stamp"
+old=$(stat -c %Y "$out/stamp")
+touch "$out/input.txt"
+scripts/hash_inputs.sh "$out/stamp" "$out/input.txt" SETTING=1
+result "stamp kept when only the date changes" "$(stat -c %Y "$out/stamp")" "$old"
+echo "two" > "$out/input.txt"
+scripts/hash_inputs.sh "$out/stamp" "$out/input.txt" SETTING=1
+changed=$([ "$(stat -c %Y "$out/stamp")" != "$old" ] && echo yes || echo no)
+result "stamp renewed when the content changes" "$changed" yes
+before=$(cat "$out/stamp")
+scripts/hash_inputs.sh "$out/stamp" "$out/input.txt" SETTING=2
+moved=$([ "$(cat "$out/stamp")" != "$before" ] && echo yes || echo no)
+result "stamp follows settings" "$moved" yes
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
