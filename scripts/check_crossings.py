@@ -24,13 +24,27 @@ FIFO_NAME = re.compile(r"fifo|elastic", re.IGNORECASE)
 
 
 def clean(name):
-    return name.replace("$glbnet$", "")
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def read_periods(log_path, report):
+    """Clock periods in ns from the constraints that nextpnr applied."""
+    periods = {clean(c): 1000.0 / v["constraint"] for c, v in report["fmax"].items()}
+    for line in open(log_path):
+        match = re.search(r"constraining clock net '([^']+)' to ([\d.]+) MHz", line)
+        match = match or re.search(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+)", line)
+        if not match:
+            continue
+        name, mhz = (match.group(1), match.group(2)) if "constraining" in line else (match.group(2), match.group(1))
+        periods[clean(name)] = 1000.0 / float(mhz)
+    return periods
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed")
     parser.add_argument("report")
+    parser.add_argument("log")
     parser.add_argument("--out", default="")
     args = parser.parse_args()
 
@@ -47,8 +61,7 @@ def main():
                 bit_name[bit] = (name, net.get("hide_name", 0))
     bit_name = {b: n for b, (n, _) in bit_name.items()}
 
-    # clock periods from the routed report
-    periods = {clean(c): 1000.0 / v["constraint"] for c, v in report["fmax"].items()}
+    periods = read_periods(args.log, report)
 
     # drivers of every bit
     driver = {}
@@ -126,14 +139,16 @@ def main():
             kind = "dual-clock RAM"
         else:
             kind = "UNSYNCHRONIZED"
-        bound = min(periods.get(src_clock, 1e9), periods.get(sink_clock, 1e9))
+        if src_clock not in periods or sink_clock not in periods:
+            kind = "UNCONSTRAINED CLOCK"
+        bound = min(periods.get(src_clock, 0.0), periods.get(sink_clock, 0.0))
         groups[(src_clock, sink_clock, kind)].append((delay, src, sink, port, bound))
 
     lines = ["| from | to | kind | paths | worst routed ns | bound ns | result |",
              "|---|---|---|---|---|---|---|"]
     for (src_clock, sink_clock, kind), paths in sorted(groups.items()):
         worst = max(paths)
-        ok = kind != "UNSYNCHRONIZED" and worst[0] <= worst[4]
+        ok = kind in ("synchronizer", "fifo storage", "dual-clock RAM") and worst[0] <= worst[4]
         failures += 0 if ok else 1
         lines.append(f"| {src_clock} | {sink_clock} | {kind} | {len(paths)} | {worst[0]:.2f} | "
                      f"{worst[4]:.2f} | {'ok' if ok else 'FAIL'} |")

@@ -29,7 +29,7 @@ route() {
 
 echo "flow: routing the bad crossing case"
 if route bad tests/cases/flow_crossing_bad.sv; then
-  python3 scripts/check_crossings.py "$out/bad/routed.json" "$out/bad/report.json" > "$out/bad/crossings.txt" 2>&1
+  python3 scripts/check_crossings.py "$out/bad/routed.json" "$out/bad/report.json" "$out/bad/nextpnr.log" > "$out/bad/crossings.txt" 2>&1
   result "crossing check rejects a crossing through logic" $? 1
 else
   result "bad crossing case routes" 1 0
@@ -37,7 +37,7 @@ fi
 
 echo "flow: routing the synchronized crossing case"
 if route good tests/cases/flow_crossing_good.sv; then
-  python3 scripts/check_crossings.py "$out/good/routed.json" "$out/good/report.json" > "$out/good/crossings.txt" 2>&1
+  python3 scripts/check_crossings.py "$out/good/routed.json" "$out/good/report.json" "$out/good/nextpnr.log" > "$out/good/crossings.txt" 2>&1
   result "crossing check accepts a two-flop synchronizer" $? 0
   python3 scripts/check_hold.py "$out/good/report.json" > "$out/good/hold.txt" 2>&1
   result "hold check runs on a routed report" $? 0
