@@ -53,6 +53,29 @@ run_icarus() {
   fi
 }
 
+# Build and run a Verilator testbench; the run passes only on a PASS line
+run_verilator() {
+  local name=$1 top=$2
+  shift 2
+  local dir=$out/$name
+  echo "== $name: building"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+       -Mdir "$dir" --top-module "$top" -o sim "$@" >"$dir.build.log" 2>&1; then
+    grep -E '^%Error' "$dir.build.log" | head -n 10
+    result fail "$name (build)"
+    return
+  fi
+  echo "== $name: running"
+  timeout 900 "$dir/sim" >"$dir.run.log" 2>&1
+  grep -E '^(phase|  |PASS|FAIL)' "$dir.run.log" | grep -v '^  ERROR' | sed 's/^/   /'
+  if grep -q '^PASS' "$dir.run.log" && ! grep -q '^FAIL' "$dir.run.log"; then
+    result pass "$name"
+  else
+    grep -m 5 'ERROR' "$dir.run.log"
+    result fail "$name"
+  fi
+}
+
 sram_sources="tests/unit/checker/tb_sram_ctrl.sv rtl/shell/sram_ctrl.sv rtl/shell/async_fifo.sv
   rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/shell/io_out_reg.sv rtl/shell/io_bidir_reg.sv
   sim/models/sram_model.sv"
@@ -77,6 +100,10 @@ if build_icarus sram_early_capture tb_sram_ctrl -Ptb_sram_ctrl.CAPTURE=2 $sram_s
 else
   result fail "sram_early_capture build"
 fi
+
+# Event capture with simultaneous sources and a full store
+run_verilator event_capture tb_event_capture rtl/lle_pkg.sv rtl/central/event_capture.sv \
+  tests/unit/checker/tb_event_capture.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
