@@ -77,7 +77,6 @@ module sram_ctrl #(
   logic [RSP_DEPTH_LOG2:0]   reads_in_flight;
   logic                      read_credit, write_clear;
 
-  assign read_credit = (32'(rsp_level) + 32'(reads_in_flight)) < RSP_DEPTH;
   assign write_clear = (read_quiet == QUIET_W'(TURNAROUND));
   assign issue       = head_valid && (head_write ? write_clear : read_credit);
   assign issue_read  = issue && !head_write;
@@ -88,12 +87,16 @@ module sram_ctrl #(
   // read_stage[k] marks a read issued k+1 edges ago. A reset counts as a
   // read just issued because the SRAM may still drive dq for a read
   // launched before it.
+  // The credit is registered, so it keeps room for the read that may
+  // issue while it is computed.
   always_ff @(posedge mem_clk) begin
     if (mem_rst) begin
       read_quiet      <= '0;
       read_stage      <= '0;
       reads_in_flight <= '0;
+      read_credit     <= 1'b0;
     end else begin
+      read_credit     <= (32'(rsp_level) + 32'(reads_in_flight) + 32'(issue_read)) < RSP_DEPTH - 1;
       if (issue_read)        read_quiet <= '0;
       else if (!write_clear) read_quiet <= read_quiet + 1'b1;
       read_stage      <= {read_stage[CAPTURE:0], issue_read};
@@ -154,13 +157,18 @@ module sram_ctrl #(
   cdc_level #(.W(1)) u_mem_reset (.clk(core_clk), .d(mem_rst), .q(mem_in_reset));
 
   // Bound the writes lost in a mem reset
-  // The count is taken while the write side still sees its pointers, and
-  // adds one for the entry held in the read-side head register.
-  logic [CMD_DEPTH_LOG2+1:0] held, held_next;
-  logic                      level_live, mem_in_reset_prev;
+  // The level is kept from the last cycle in which the write side still
+  // saw its pointers, and one is added for the entry held in the read-side
+  // head register.
+  logic [CMD_DEPTH_LOG2:0]   level_q;
+  logic                      live_q, take_q, mem_in_reset_prev;
+  logic [CMD_DEPTH_LOG2+1:0] held;
 
-  assign level_live = cmd_ready || (32'(cmd_level) == (1 << CMD_DEPTH_LOG2));
-  assign held_next  = (CMD_DEPTH_LOG2+2)'(cmd_level) + (CMD_DEPTH_LOG2+2)'(cmd_valid && cmd_ready);
+  always_ff @(posedge core_clk) begin
+    live_q  <= cmd_ready || (32'(cmd_level) == (1 << CMD_DEPTH_LOG2));
+    level_q <= cmd_level;
+    take_q  <= cmd_valid && cmd_ready;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -169,7 +177,7 @@ module sram_ctrl #(
       wr_lost           <= 1'b0;
       wr_lost_count     <= '0;
     end else begin
-      if (level_live) held <= held_next;
+      if (live_q) held <= (CMD_DEPTH_LOG2+2)'(level_q) + (CMD_DEPTH_LOG2+2)'(take_q);
       mem_in_reset_prev <= mem_in_reset;
       wr_lost           <= mem_in_reset && !mem_in_reset_prev;
       if (mem_in_reset && !mem_in_reset_prev) wr_lost_count <= held + 1'b1;
