@@ -197,9 +197,61 @@ SRAM ports
 ----------
 
 Each SRAM is a 128K x 72 pipelined synchronous part clocked at 100 MHz by ``sa_clk`` or
-``sb_clk``. Address and controls are taken on the rising edge. Write data is driven with its
-address. Read data is valid after two rising edges and is captured in the I/O cells on a
-copy of the memory clock that lags by 2.5 ns.
+``sb_clk``. Address and controls are taken on the rising edge and write data is driven with
+its address. The SRAM drives read data after the next rising edge, and the controller
+captures it in the I/O cell on the third memory clock edge after the address left. Every
+address, control and data pin is registered in its I/O cell on the memory clock. The SRAM
+clock pin is driven from a copy of the memory clock delayed by phi.
+
+``sa_oe_n`` is low from a read launch to its capture. A write is launched no earlier than
+the fourth cycle after a read launch, so three idle cycles separate them. A read may follow
+a write at once.
+
+.. list-table:: SRAM I/O figures (A: assumed, to be replaced by the data sheets and board)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Value
+     - Status
+   * - Output register clock to pad, LVCMOS25
+     - 2.5 to 4.5 ns
+     - A
+   * - Input register setup and hold at the pad
+     - 1.0 and 1.0 ns
+     - A
+   * - Skew between outputs of one bank
+     - 0.5 ns
+     - A
+   * - Board trace each way, matched within 0.2 ns
+     - 0.3 to 0.5 ns
+     - A
+   * - SRAM clock to data, data hold after clock
+     - 3.8 ns, 1.5 ns
+     - A
+   * - SRAM clock to low and high impedance
+     - 1.5 to 3.8 ns
+     - A
+   * - SRAM setup and hold of address, control and data
+     - 1.5 and 0.5 ns
+     - A
+
+With a period T of 10 ns the budget gives these bounds on phi:
+
+* Address, control and write data travel with the SRAM clock through the same kind of
+  output path, so only skew counts. Setup needs phi - 0.7 >= 1.5 and hold needs
+  T - phi - 0.7 >= 0.5, so 2.2 <= phi <= 8.8 ns.
+* Read data for an address taken at SRAM edge n is valid at the FPGA pad from
+  (n + 2)T + phi - 0.7 to (n + 2)T + phi + 4.6. Capture at edge n + 3 needs phi <= 9.7 for
+  setup and phi >= 6.4 for hold.
+* Together 6.4 <= phi <= 8.8 ns. With phi = 7.5 ns (270 degrees) the margins are 5.3 ns
+  write setup, 1.3 ns write hold, 2.2 ns read setup and 1.1 ns read hold.
+* The SRAM releases the bus 6.3 ns into the cycle after the third edge following a read
+  launch, and the FPGA drives from 2.5 ns after a write launch. A write launched three cycles
+  after a read would overlap by 3.8 ns, and four cycles after clears it by 6.2 ns.
+
+A clock pin driven from mem itself (phi = 0) fails write hold, and an inverted one (phi = 5
+ns) fails read hold by 1.4 ns.
 
 Host port
 ---------
@@ -252,7 +304,7 @@ unused offset return zero and writes to it are ignored.
 Global window
 -------------
 
-.. list-table:: Global registers
+.. list-table:: Global registers, window 0x0
    :header-rows: 1
    :widths: 10 18 8 14 50
 
@@ -270,17 +322,17 @@ Global window
      - ``CONFIG``
      - RO
      - Image
-     - Bits 15:8 variant code, bits 7:0 rule count
+     - Bits 15:8 variant (1 inline, 2 emulator), bits 7:0 rules per direction
    * - 0x008
      - ``STATUS``
      - RO
      - Live
-     - Bits 15:0 status of the card
+     - Card status, bits below
    * - 0x00C
      - ``SOFT_RESET``
      - WO
      - 0
-     - Bits 7:0, one per domain. A write holds the selected domains in reset for 80 core
+     - Domain resets, bits below. A write holds every selected domain in reset for 80 core
        cycles (1 µs).
    * - 0x010
      - ``TIMESTAMP_LO``
@@ -298,15 +350,160 @@ Global window
      - 0
      - Free for the host
 
-The timestamp counts core cycles (12.5 ns) from the end of the core reset and wraps after
+.. list-table:: STATUS and SOFT_RESET bits
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Bit
+     - ``STATUS``
+     - ``SOFT_RESET``
+   * - 0
+     - Port A transmit PLL locked
+     - rx_a
+   * - 1
+     - Port B transmit PLL locked
+     - rx_b
+   * - 2
+     - Core PLL locked
+     - tx_a
+   * - 3
+     - Port A link up
+     - tx_b
+   * - 4
+     - Port B link up
+     - mem
+   * - 5
+     - Port A receive clock lost
+     - eth_rx
+   * - 6
+     - Port B receive clock lost
+     - eth_tx
+   * - 7
+     - Port A transmitter static or in reset
+     - No effect
+   * - 8
+     - Port B transmitter static or in reset
+     -
+   * - 9
+     - SRAM A controller in reset
+     -
+   * - 10
+     - SRAM B controller in reset
+     -
+
+The core domain has no soft reset bit, because the register bus itself runs in it. The
+timestamp counts core cycles (12.5 ns) from the end of the core reset and wraps after
 about 40 days.
+
+Shell windows
+-------------
+
+The shell windows are read only. Writes are answered and ignored.
+
+.. list-table:: Port windows, 0x1 (port A) and 0x2 (port B)
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``PORT_STATE``
+     - RO
+     - Bits 7:0 lane aligned, bit 8 deskewed, bit 9 link up, bit 10 receive clock lost,
+       bit 11 transmitter static or in reset, bit 12 transmitter drain and hold requested
+   * - 0x004
+     - ``LANE_LEVEL``
+     - RO
+     - Bits 10:0 fill of the fullest elastic buffer of the port, in symbols
+   * - 0x008
+     - ``TXQ_LEVEL``
+     - RO
+     - Bits 7:0 transmit FIFO level of the port, in beats
+
+.. list-table:: SRAM window, 0x3
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``SRAM_STATE``
+     - RO
+     - Bit 0 SRAM A controller in reset, bit 1 SRAM B controller in reset
+   * - 0x004
+     - ``SRAM_A_LOST``
+     - RO
+     - Number of mem-domain resets of SRAM A since the core reset. Each one may have lost
+       the queued shadow writes, which the checker then marks missing.
+   * - 0x008
+     - ``SRAM_B_LOST``
+     - RO
+     - The same for SRAM B
+
+Event capture windows
+---------------------
+
+Windows 0xA and 0xB hold the event store of direction A and direction B. Records are read
+oldest first, one 32-bit word at a time. Reading ``RECORD3`` removes the record, so you
+read ``RECORD0`` to ``RECORD3`` in that order. Each access is answered three core cycles
+after the request.
+
+.. list-table:: Event capture windows, 0xA (direction A) and 0xB (direction B)
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``EVENT_CONTROL``
+     - RW
+     - Read: bit 0 store empty, bit 1 store full, bit 2 a lost-event record is pending.
+       Write 1 to bit 0 to clear the store and the counts.
+   * - 0x004
+     - ``EVENT_COUNT``
+     - RO
+     - Records stored, 0 to 2,048
+   * - 0x008
+     - ``EVENT_READ``
+     - RO
+     - Read pointer, bits 11:0
+   * - 0x00C
+     - ``EVENT_WRITE``
+     - RO
+     - Write pointer, bits 11:0
+   * - 0x010
+     - ``EVENT_DROPPED``
+     - RO
+     - Events lost since the last clear, saturating at 2\ :sup:`32` - 1
+   * - 0x020
+     - ``RECORD0``
+     - RO
+     - Word 0 of the oldest record, zero when the store is empty
+   * - 0x024
+     - ``RECORD1``
+     - RO
+     - Word 1
+   * - 0x028
+     - ``RECORD2``
+     - RO
+     - Word 2
+   * - 0x02C
+     - ``RECORD3``
+     - RO
+     - Word 3. The read removes the record.
 
 Other windows
 -------------
 
-The registers of the port, SRAM, rule, checker, event and host windows are listed here as
-their units are built. The specification names those that the link assumptions need
-(``SKIP_INTERVAL``, ``REPLAY_TIMEOUT``, ``GRACE``, ``ADMIT_LIMIT``).
+The rule, checker and host windows are listed here as their units are built. The
+specification names the registers that the link assumptions need (``SKIP_INTERVAL``,
+``REPLAY_TIMEOUT``, ``GRACE``, ``ADMIT_LIMIT``).
 
 Event records
 =============

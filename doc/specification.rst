@@ -272,11 +272,19 @@ after a stall and lets the duplicate buffer be read at core rate.
 SRAM
 ----
 
-The SRAM carries 64 data bits per word at 100 MHz, 800 MB/s. With 70% efficiency for bus
-turnaround and queueing, 560 MB/s (70 M words per second) remain. Every received packet
-beat is either written once (a new packet) or read once (a replay, or written in place of a
-read when its slot was missing), so the demand is at most 50 M words per second, a margin
-of 1.4.
+The SRAM carries 64 data bits per word at 100 MHz, 800 MB/s. Every received packet beat
+causes exactly one access, a write for a new packet and a read for a replay (or a write in
+place of the read when the slot was missing), so the demand is at most 50 M words per
+second, half a word per memory cycle. At 70% efficiency 560 MB/s (70 M words per second)
+remain, a margin of 1.4 over the line rate.
+
+The only loss is the read-to-write turnaround of three idle cycles, which the I/O timing
+needs (see the interface description). There is no refresh and write-to-read needs no gap.
+When packets of b beats alternate between new and replayed, the efficiency is
+2b / (2b + 3), which is 73% at b = 4 and 98% at b = 64, so 70% holds for every packet of
+four beats or more. The worst pattern alternates 2-beat packets: two of them take 4 words
+plus 3 turnaround cycles, 7 memory cycles, against the 8 memory cycles of their 4 symbol
+times, so the line rate still fits with 12% to spare.
 
 The part holds 128K words of 64 data bits, exactly 1 MiB. The full window is 2,048 packets
 of 512 bytes, also 1 MiB, so each packet gets a slot of 64 words at address
@@ -324,53 +332,53 @@ Resources
 
 .. list-table:: Device budget, inline image, 64 rules
    :header-rows: 1
-   :widths: 40 10 15 15 20
+   :widths: 30 8 10 8 44
 
    * - Unit
      - Count
-     - LUTs
-     - EBR
-     - Status
+     - LUTs planned
+     - EBR planned
+     - Out of context, one instance
    * - Lane receiver
      - 16
      - 4,800
      - 16
-     - Estimate
+     - Not yet synthesized
    * - Lane transmitter
      - 16
      - 2,400
      - 0
-     - Estimate
+     - Not yet synthesized
    * - Framer
      - 2
      - 7,000
      - 16
-     - Estimate
+     - Not yet synthesized
    * - Rule engine with duplicate buffer and hold queue
      - 2
      - 16,000
      - 40
-     - Estimate
+     - Not yet synthesized
    * - Replay checker
      - 2
      - 10,000
      - 24
-     - Estimate
+     - Not yet synthesized
    * - SRAM controller
      - 2
      - 3,000
      - 8
-     - Estimate
+     - 74 LUT4, 33 CCU2C, 41 DPR16X4, 613 FF (236 of them in I/O cells), no EBR
    * - Event capture
      - 2
      - 3,000
      - 32
-     - Estimate
+     - 872 LUT4, 181 CCU2C, 102 DPR16X4, 555 FF, 12 EBR
    * - Host port and register bus
      - 1
      - 3,000
      - 8
-     - Estimate
+     - Not yet synthesized
    * - Total
      -
      - 49,200
@@ -455,8 +463,9 @@ Clock plan
      - Framers, central region, event capture, register bus
    * - mem
      - 100 MHz
-     - Third PLL (divide by 8), with a copy lagging by 2.5 ns for read capture
-     - SRAM controllers and their I/O registers
+     - Third PLL (divide by 8), with a copy lagging by 7.5 ns (270 degrees) for the SRAM
+       clock pins
+     - SRAM controllers and their I/O registers, read data captured on mem itself
    * - eth_rx
      - 125 MHz
      - PHY receive clock on a PCLK pin
@@ -469,6 +478,16 @@ Clock plan
 The core and memory clocks share one VCO at 800 MHz. The Ethernet transmit clock cannot
 join them, because 80, 100 and 125 MHz have no common multiple within the VCO range (400
 to 800 MHz), so it comes from the port A transmit PLL, whose VCO runs at 500 MHz.
+
+The oscillator enters on the PLL input pin of the lower-left PLL (bank 6), which drives the
+core and memory clocks. The dedicated input pins of the two upper PLLs carry transmit lanes,
+so those PLLs take the oscillator through fabric routing. The PLLs are placed at fixed sites
+in both images: port A transmit upper left, port B transmit upper right, core lower left.
+
+The SRAM clock pin is driven from the shifted memory clock through an ODDRX1F. Address,
+control and write data leave on mem, and read data is captured on mem in the I/O register,
+so the shifted clock carries no data and adds no crossing. The shift follows from the SRAM
+I/O budget in the interface description, which allows 6.4 to 8.8 ns.
 
 The receive domains drift up to 200 ppm from the transmit domains. Nothing relies on a
 frequency ratio between two clocks. Every crossing is one of the following: an asynchronous
@@ -514,14 +533,39 @@ Reset plan
 ==========
 
 Every domain has its own reset, asserted asynchronously and released through a two-flop
-synchronizer in that domain. A domain is held in reset by the board reset (``rst_n``), while
-the PLL that drives it is unlocked, and for one microsecond after you set its bit in the
-global soft reset register. A receive domain is also held in reset while its forwarded
-clock is lost or not yet qualified.
+synchronizer in that domain. The board reset (``rst_n``) resets every domain. A domain is
+also held in reset while the PLL that drives it is unlocked, and for one microsecond after
+you set its bit in the global ``SOFT_RESET`` register. Every domain except core has a soft
+reset bit. A receive domain is also held in reset while its forwarded clock is lost or not
+yet qualified.
+
+.. list-table:: Reset sources
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Domain
+     - Held in reset by
+   * - core
+     - Board reset, core PLL unlocked
+   * - mem
+     - Core reset, soft reset bit 4
+   * - tx_a, tx_b
+     - Board reset, that port's transmit PLL unlocked, soft reset bit 2 or 3
+   * - rx_a, rx_b
+     - Board reset, link control (clock lost or being qualified), soft reset bit 0 or 1
+   * - eth_rx
+     - Board reset, soft reset bit 5
+   * - eth_tx
+     - Board reset, port A transmit PLL unlocked, soft reset bit 6
 
 While the logic on either side of a crossing is in reset, the crossing FIFO shows empty and
 not ready on both sides, so no port accepts a transfer while the logic behind it is in
-reset. A transfer offered in the first cycle after a reset ends is accepted normally.
+reset. Each side's reset is synchronized into the other side and echoed back, and a side
+leaves reset only when the echo returns. A crossing therefore stays not ready for two
+cycles of the other clock and two of its own after a reset ends, and a transfer offered in
+the first cycle after the reset ends waits for ready. While the other side's clock is
+stopped, the crossing stays not ready, because the echo cannot return. This keeps a stale
+pointer from surviving a reset taken while one clock was stopped.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -546,17 +590,22 @@ reset. A transfer offered in the first cycle after a reset ends is accepted norm
        release the transmitter starts with idle and skip ordered sets and sends the next
        whole packet.
    * - core
-     - Framers, rule engines, checkers, event capture, link control and the register bus
-       return to their reset state. Every rule is disabled, the checker state, slot valid
+     - The core domain is reset only by the board reset or by loss of lock of the core PLL,
+       which also resets mem. Framers, rule engines, checkers, event capture, link control
+       and the register bus return to their reset state. Every rule is disabled, the checker state, slot valid
        bits and event store are cleared and the timestamp restarts at zero. The crossings
        into the core show not ready, so lanes and the host port drop what arrives. The
        transmitters send idle and skip ordered sets. After release you must load the rules
        again, and each checker starts from the first good packet it sees.
    * - mem
-     - The SRAM controller stops and its command queue shows not ready. Shadow writes that
-       cannot be queued are lost and their slot valid bits are cleared, replay reads that
-       cannot be queued leave their comparisons incomplete, and both are logged as SRAM
-       faults. Forwarding is not affected, because the checker never stalls the path.
+     - The SRAM controller drops its command queue, the head command and the read
+       pipeline. From the first core cycle after the reset starts, the command queue shows
+       not ready and no read data returns, until both sides are out of reset. A write
+       already in the I/O register still reaches the SRAM. Reads in flight are never
+       answered, so their comparisons are incomplete. The controller reports an upper
+       bound of the queued writes that were lost, the checker clears the valid bits of
+       those slots, and both are logged as SRAM faults. Forwarding is not affected, because
+       the checker never stalls the path.
    * - eth_rx
      - A command frame in progress is dropped. The host sees no response and sends the frame
        again.
@@ -684,9 +733,10 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
      - 1
    * - Event store
      - 2
-     - One event for every packet of a full-window replay, 2,048 records of 128 bits
+     - One event for every packet of a full-window replay. The 24 bits of each record that
+       are always zero are not stored, so a record takes 104 bits.
      - 2,048 records
-     - 16
+     - 12
 
 Rule engine
 ===========
@@ -1029,8 +1079,18 @@ Event capture
 =============
 
 Each direction has one event capture unit. It takes a pulse, a code, a sequence number and
-an info word from every event source of that direction, stamps them with the core
-timestamp (core cycles of 12.5 ns since the core reset) and stores a 128-bit record. The
-host reads records in the order they were stored. When the store is full, new events are
-counted and one ``EV_EVENTS_LOST`` record with the count is stored when room returns. The
-record layout and every code are in the interface description.
+an info word from each of five sources: link control and the receive framer of the
+receiving port, the rule engine, the checker, and the transmit framer of the sending port.
+Every source has a four-entry buffer, stamped with the core timestamp (core cycles of 12.5
+ns since the core reset) in the cycle its event is raised. One record a cycle enters the
+store, the oldest head first and ties in source order, so the store is in timestamp and
+source order. Every source can raise an event in every cycle, and five raised at once are
+stored within five cycles.
+
+The store holds 2,048 records, enough for one event for every packet of a full-window
+replay. A record that finds the store full is discarded and counted, and so is an event
+that finds its source buffer full. The count is held as a pending ``EV_EVENTS_LOST``
+record stamped with the time of the first lost event. It competes with the source buffers
+by that timestamp, so it takes the first slot that the host frees. Losses after it start a
+new count. A core reset clears the store. The record layout, the registers and every code
+are in the interface description.
