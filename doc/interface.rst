@@ -28,163 +28,254 @@ The top module is ``lle_top`` with two parameters.
 Ports
 -----
 
-LVDS ports are single-ended in the RTL and name the true (P) pin. The constraint file sets
-``IO_TYPE=LVDS`` on them and the tools place the complementary pin. Every other pin is
-LVCMOS25. Every external input and output is registered in its I/O cell. The pin numbers
-are written by ``scripts/pin_plan.py`` into ``constraints/lle.lpf``. Until that file is
-committed, the bank plan below is the reference.
+LVDS ports are single-ended in the RTL and name the true pin. The constraint file sets
+``IO_TYPE=LVDS`` on them and the tools use the complementary pin of the pair. Receive
+lanes and clocks sit on C/D pairs and transmit lanes and clocks on A/B pairs, the only
+pairs with true LVDS outputs. Every other pin is LVCMOS25, and every bank in use runs at
+2.5 V. Every external input and output is registered in its I/O cell. The pins below are
+those of ``constraints/lle.lpf``, which ``scripts/pin_plan.py`` generates from the package
+database, and ``make pins`` checks the file against the top level.
 
-.. list-table:: Ports
+.. list-table:: Ports and pins
    :header-rows: 1
-   :widths: 16 7 7 14 10 46
+   :widths: 13 7 6 11 6 35 22
 
    * - Port
      - Dir
      - Width
      - I/O standard
      - Bank
+     - Pins, bit 0 first
      - Use
-   * - ``clk_osc``
-     - in
-     - 1
-     - LVCMOS25
-     - 6
-     - 125 MHz oscillator, on the PLL input pin of bank 6
-   * - ``rst_n``
-     - in
-     - 1
-     - LVCMOS25
-     - 6
-     - Board reset, low active
-   * - ``a_rx_clk``
-     - in
-     - 1
-     - LVDS
-     - 7
-     - Port A forwarded receive clock, 250 MHz, on a PCLK pair
    * - ``a_rx_data``
      - in
      - 8
      - LVDS
      - 7
-     - Port A receive lanes, C/D pairs
-   * - ``a_tx_clk``
-     - out
+     - C4 F4 D3 C1 F1 J3 K1 J4 (complements C3 F5 D2 D1 H1 K3 L1 K4)
+     - Port A receive lanes
+   * - ``a_rx_clk``
+     - in
      - 1
      - LVDS
      - 7
-     - Port A forwarded transmit clock, A/B pair
+     - P6 (complement P7)
+     - Port A forwarded receive clock, 250 MHz, on PCLKT7_0
    * - ``a_tx_data``
      - out
      - 8
      - LVDS
      - 7
-     - Port A transmit lanes, A/B pairs
-   * - ``b_rx_clk``
-     - in
+     - C5 D4 B1 F3 H2 K2 L2 N6 (complements D5 E4 C2 E3 H3 J1 L3 N7)
+     - Port A transmit lanes
+   * - ``a_tx_clk``
+     - out
      - 1
      - LVDS
-     - 2
-     - Port B forwarded receive clock, PCLK pair
+     - 7
+     - F2 (complement E1)
+     - Port A forwarded transmit clock
    * - ``b_rx_data``
      - in
      - 8
      - LVDS
      - 2
-     - Port B receive lanes, C/D pairs
-   * - ``b_tx_clk``
-     - out
+     - C29 F29 D30 C32 F32 J30 K32 J29 (complements C30 F28 D31 D32 H32 K30 L32 K29)
+     - Port B receive lanes
+   * - ``b_rx_clk``
+     - in
      - 1
      - LVDS
      - 2
-     - Port B forwarded transmit clock, A/B pair
+     - P27 (complement P26)
+     - Port B forwarded receive clock, 250 MHz, on PCLKT2_0
    * - ``b_tx_data``
      - out
      - 8
      - LVDS
      - 2
-     - Port B transmit lanes, A/B pairs
-   * - ``sa_clk``, ``sa_ce_n``, ``sa_we_n``, ``sa_oe_n``
+     - C28 D29 B32 F30 H31 K31 L31 N27 (complements D28 E29 C31 E30 H30 J32 L30 N26)
+     - Port B transmit lanes
+   * - ``b_tx_clk``
      - out
-     - 4
-     - LVCMOS25
-     - 0, 1
-     - SRAM A clock and controls
-   * - ``sa_addr``
-     - out
-     - 17
-     - LVCMOS25
-     - 0, 1
-     - SRAM A word address
+     - 1
+     - LVDS
+     - 2
+     - F31 (complement E32)
+     - Port B forwarded transmit clock
    * - ``sa_dq``
      - inout
      - 72
      - LVCMOS25
      - 0, 1
-     - SRAM A data, byte lane 8 is the check byte
-   * - ``sb_clk``, ``sb_ce_n``, ``sb_we_n``, ``sb_oe_n``
+     - A2 A3 A4 A5 D7 C7 B7 A7 F8 E8 D8 C8 B8 A8 F9 D9 C9 A9 F10 E10 D10 C10 B10 A10 F11 E11 D11 C11 B11 A11 F13 D13 C13 A13 F14 E14 C18 D18 F18 A19 B19 C19 D19 E19 F19 A20 C20 D20 F20 A22 B22 C22 D22 E22 F22 A23 B23 C23 D23 E23 F23 A24 C24 D24 F24 A25 B25 C25 D25 E25 F25 A26
+     - SRAM A data, bits 71:64 the check byte
+   * - ``sa_addr``
      - out
-     - 4
+     - 17
      - LVCMOS25
-     - 4, 3, 2
-     - SRAM B clock and controls
+     - 0, 1
+     - D14 C14 B14 A14 F15 D15 C15 A15 B16 A16 A17 B17 C17 D17 E17 F17 A18
+     - SRAM A word address
+   * - ``sa_clk``
+     - out
+     - 1
+     - LVCMOS25
+     - 0
+     - F16
+     - SRAM A clock
+   * - ``sa_ce_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 0
+     - E16
+     - SRAM A chip enable
+   * - ``sa_we_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 0
+     - D16
+     - SRAM A write enable
+   * - ``sa_oe_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 0
+     - C16
+     - SRAM A output enable
+   * - ``sb_clk``
+     - out
+     - 1
+     - LVCMOS25
+     - 2
+     - K27
+     - SRAM B clock
+   * - ``sb_ce_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 2
+     - N30
+     - SRAM B chip enable
+   * - ``sb_we_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 2
+     - N29
+     - SRAM B write enable
+   * - ``sb_oe_n``
+     - out
+     - 1
+     - LVCMOS25
+     - 2
+     - L26
+     - SRAM B output enable
    * - ``sb_addr``
      - out
      - 17
      - LVCMOS25
-     - 4, 3, 2
+     - 2, 3
+     - L27 P28 P29 R26 T26 R27 T27 U27 U26 R29 T28 T29 U28 U29 V29 V27 V26
      - SRAM B word address
    * - ``sb_dq``
      - inout
      - 72
      - LVCMOS25
-     - 4, 3, 2
-     - SRAM B data
+     - 3, 4
+     - P31 P30 R30 T30 N32 P32 U31 U30 R32 T31 W30 Y30 T32 U32 V32 W32 Y26 Y27 Y28 W28 Y29 W29 AB26 AC27 AB28 AB27 AC26 AD26 AD27 AE27 AE28 AE29 AB30 AB29 AC28 AD29 W31 Y32 AD30 AE30 AC30 AB31 AC31 AE31 AB32 AC32 AD32 AE32 AJ29 AJ30 AH32 AG32 AK29 AK30 AH30 AG30 AJ28 AH28 AG28 AG29 AM31 AL32 AK31 AJ31 AM30 AL30 AK32 AJ32 AL28 AK28 AM28 AM29
+     - SRAM B data, bits 71:64 the check byte
    * - ``eth_rxc``
      - in
      - 1
      - LVCMOS25
      - 6
-     - RGMII receive clock, 125 MHz, on a PCLK pin
-   * - ``eth_rx_ctl``, ``eth_rxd``
+     - R7
+     - RGMII receive clock, 125 MHz, on PCLKT6_0
+   * - ``eth_rx_ctl``
      - in
-     - 5
+     - 1
      - LVCMOS25
      - 6
-     - RGMII receive control and data, both edges
+     - T6
+     - RGMII receive control
+   * - ``eth_rxd``
+     - in
+     - 4
+     - LVCMOS25
+     - 6
+     - U7 R4 T5 T4
+     - RGMII receive data
    * - ``eth_txc``
      - out
      - 1
      - LVCMOS25
      - 6
+     - U4
      - RGMII transmit clock, 90 degrees after the data
-   * - ``eth_tx_ctl``, ``eth_txd``
+   * - ``eth_tx_ctl``
      - out
-     - 5
+     - 1
      - LVCMOS25
      - 6
-     - RGMII transmit control and data, both edges
-   * - ``eth_mdc``, ``eth_mdio``
-     - out, inout
-     - 2
+     - V6
+     - RGMII transmit control
+   * - ``eth_txd``
+     - out
+     - 4
      - LVCMOS25
      - 6
-     - PHY management
+     - V7 P2 P3 R3
+     - RGMII transmit data
+   * - ``eth_mdc``
+     - out
+     - 1
+     - LVCMOS25
+     - 6
+     - T3
+     - PHY management clock
+   * - ``eth_mdio``
+     - inout
+     - 1
+     - LVCMOS25
+     - 6
+     - N1
+     - PHY management data
    * - ``eth_rst_n``
      - out
      - 1
      - LVCMOS25
      - 6
+     - P1
      - PHY reset, low active
+   * - ``clk_osc``
+     - in
+     - 1
+     - LVCMOS25
+     - 6
+     - AD1
+     - 125 MHz oscillator, on the input pin of the lower-left PLL
+   * - ``rst_n``
+     - in
+     - 1
+     - LVCMOS25
+     - 6
+     - AB1
+     - Board reset, low active
    * - ``led``
      - out
      - 4
      - LVCMOS25
      - 6
+     - AC1 AC3 AB2 AC2
      - Status lights
 
-SRAM B has 93 pins. Banks 4 and 3 hold 88, so five of its pins are placed at the lower end
-of bank 2, below port B.
+SRAM B has 93 pins. Banks 4 and 3 hold 88, so its clock, chip enable, write enable,
+output enable and ``sb_addr[0]`` are placed at the lower end of bank 2, below port B. The
+dedicated input pins of the two upper PLLs carry ``a_tx_data[0]`` and ``b_tx_data[0]``,
+and the complement of ``clk_osc`` (AE1) is left open.
 
 Link ports
 ----------
