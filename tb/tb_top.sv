@@ -1,0 +1,354 @@
+// Exerciser top-level testbench
+`timescale 1ps/1fs
+module tb_top;
+  import link_partner_pkg::*;
+
+  // port pins, named from the card's side
+  logic       a_rx_clk, b_rx_clk, a_tx_clk, b_tx_clk;
+  logic [7:0] a_rx_data, b_rx_data, a_tx_data, b_tx_data;
+
+  link_partner #(.PORT("A")) partner_a (
+    .tx_clk(a_rx_clk), .tx_data(a_rx_data), .rx_clk(a_tx_clk), .rx_data(a_tx_data));
+  link_partner #(.PORT("B")) partner_b (
+    .tx_clk(b_rx_clk), .tx_data(b_rx_data), .rx_clk(b_tx_clk), .rx_data(b_tx_data));
+
+  // card oscillator
+  real  card_ppm = 0.0;
+  logic clk_osc = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin : oscillator
+    realtime next_edge;
+    next_edge = 0.0;
+    forever begin
+      next_edge += 4000.0 / (1.0 + card_ppm * 1.0e-6);
+      #(next_edge - $realtime);
+      clk_osc = ~clk_osc;
+    end
+  end
+
+`ifdef LOOPBACK
+  // partners face each other until the card is present
+  assign b_tx_clk  = a_rx_clk;
+  assign b_tx_data = a_rx_data;
+  assign a_tx_clk  = b_rx_clk;
+  assign a_tx_data = b_rx_data;
+`else
+  // card and its board
+  logic        sa_clk, sa_ce_n, sa_we_n, sa_oe_n;
+  logic [16:0] sa_addr;
+  wire  [71:0] sa_dq;
+  logic        sb_clk, sb_ce_n, sb_we_n, sb_oe_n;
+  logic [16:0] sb_addr;
+  wire  [71:0] sb_dq;
+  logic        eth_rxc, eth_rx_ctl, eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n;
+  logic [3:0]  eth_rxd, eth_txd, led;
+  wire         eth_mdio;
+
+  pullup (eth_mdio);
+
+  lle_top #(.VARIANT("INLINE")) dut (
+    .clk_osc(clk_osc), .rst_n(rst_n),
+    .a_rx_clk(a_rx_clk), .a_rx_data(a_rx_data), .a_tx_clk(a_tx_clk), .a_tx_data(a_tx_data),
+    .b_rx_clk(b_rx_clk), .b_rx_data(b_rx_data), .b_tx_clk(b_tx_clk), .b_tx_data(b_tx_data),
+    .sa_clk(sa_clk), .sa_ce_n(sa_ce_n), .sa_we_n(sa_we_n), .sa_oe_n(sa_oe_n),
+    .sa_addr(sa_addr), .sa_dq(sa_dq),
+    .sb_clk(sb_clk), .sb_ce_n(sb_ce_n), .sb_we_n(sb_we_n), .sb_oe_n(sb_oe_n),
+    .sb_addr(sb_addr), .sb_dq(sb_dq),
+    .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+    .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
+    .eth_mdc(eth_mdc), .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n), .led(led));
+
+  sram_model #(.NAME("sram_a")) sram_a (
+    .clk(sa_clk), .ce_n(sa_ce_n), .we_n(sa_we_n), .oe_n(sa_oe_n), .addr(sa_addr), .dq(sa_dq));
+  sram_model #(.NAME("sram_b")) sram_b (
+    .clk(sb_clk), .ce_n(sb_ce_n), .we_n(sb_we_n), .oe_n(sb_oe_n), .addr(sb_addr), .dq(sb_dq));
+
+  rgmii_host host (
+    .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+    .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
+    .eth_mdc(eth_mdc), .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n));
+`endif
+
+  // run bookkeeping
+  int     errors = 0;
+  longint run_ps = 0;
+  string  scenario_name = "unnamed";
+
+  task automatic stim(input string what, input string extra);
+    trace_line($sformatf("{\"t\":%0d,\"type\":\"stim\",\"what\":\"%s\"%s}", longint'($realtime), what, extra));
+  endtask
+
+  // Host register access, logged in the trace
+  task automatic reg_write(input int addr, input int data);
+    trace_line($sformatf("{\"t\":%0d,\"type\":\"reg\",\"op\":\"w\",\"addr\":%0d,\"data\":%0d}",
+                         longint'($realtime), addr, longint'(unsigned'(data))));
+`ifndef LOOPBACK
+    host.reg_write(16'(addr), 32'(data));
+`endif
+  endtask
+
+  task automatic reg_read(input int addr, output int data);
+    logic [31:0] value;
+    value = 32'h0;
+`ifndef LOOPBACK
+    host.reg_read(16'(addr), value);
+`endif
+    data = int'(value);
+    trace_line($sformatf("{\"t\":%0d,\"type\":\"reg\",\"op\":\"r\",\"addr\":%0d,\"data\":%0d}",
+                         longint'($realtime), addr, longint'(value)));
+  endtask
+
+  // Event capture readback, oldest record first
+  localparam int EVENT_COUNT = 'h004;
+  localparam int RECORD0     = 'h020;
+
+  task automatic read_events(input string dir);
+    int base, count, word [4];
+    base = (dir == "A") ? 'hA000 : 'hB000;
+    reg_read(base + EVENT_COUNT, count);
+    for (int n = 0; n < count && n < 2048; n++) begin
+      for (int w = 0; w < 4; w++) reg_read(base + RECORD0 + 4 * w, word[w]);
+      trace_line($sformatf("{\"t\":%0d,\"type\":\"event\",\"dir\":\"%s\",\"ts\":%0d,\"code\":%0d,\"source\":%0d,\"seq\":%0d,\"info\":%0d}",
+                           longint'($realtime), dir,
+                           (longint'(unsigned'(word[1]) >> 16) << 32) | longint'(unsigned'(word[0])),
+                           word[1] & 'hFF, (word[1] >> 12) & 'hF, word[2] & 'hFFF,
+                           longint'(unsigned'(word[3]))));
+    end
+  endtask
+
+  // Read until a register shows a value under a mask
+  task automatic poll(input int addr, input int mask, input int value, input real timeout_ns);
+    int data;
+    realtime limit;
+    limit = $realtime + timeout_ns * 1000.0;
+    forever begin
+      reg_read(addr, data);
+      if ((data & mask) == value) return;
+      if ($realtime > limit) begin
+        errors++;
+        $display("TB-ERROR poll of %h timed out, last %h", addr, data);
+        return;
+      end
+    end
+  endtask
+
+  // Domain reset through the input of that domain's reset synchronizer
+  task automatic domain_reset(input string domain, input realtime duration);
+    int data;
+    stim("reset", $sformatf(",\"domain\":\"%s\",\"duration\":%0d", domain, longint'(duration)));
+`ifndef LOOPBACK
+    force_reset(domain, 1'b1);
+    #(duration);
+    force_reset(domain, 1'b0);
+    wait_release(domain);
+    stim("reset_release", $sformatf(",\"domain\":\"%s\"", domain));
+
+    // access the card in the first cycle after the release
+    if (domain == "core" || domain == "eth_rx" || domain == "eth_tx") begin
+      reg_read('h0000, data);
+      if (data != 'h4C4C4501) begin
+        errors++;
+        $display("TB-ERROR CARD_ID read %h after %s reset", data, domain);
+      end
+    end
+`endif
+  endtask
+
+`ifndef LOOPBACK
+  task automatic force_reset(input string domain, input bit value);
+    if (value) begin
+      if      (domain == "core")   force dut.u_rst_core.rst_async_in = 1'b1;
+      else if (domain == "mem")    force dut.u_rst_mem.rst_async_in = 1'b1;
+      else if (domain == "tx_a")   force dut.u_rst_tx_a.rst_async_in = 1'b1;
+      else if (domain == "tx_b")   force dut.u_rst_tx_b.rst_async_in = 1'b1;
+      else if (domain == "rx_a")   force dut.u_rst_rx_a.rst_async_in = 1'b1;
+      else if (domain == "rx_b")   force dut.u_rst_rx_b.rst_async_in = 1'b1;
+      else if (domain == "eth_tx") force dut.u_rst_eth_tx.rst_async_in = 1'b1;
+      else if (domain == "eth_rx") force dut.rst_req_eth_rx = 1'b1;
+      else bad_command({"reset ", domain});
+    end else begin
+      if      (domain == "core")   release dut.u_rst_core.rst_async_in;
+      else if (domain == "mem")    release dut.u_rst_mem.rst_async_in;
+      else if (domain == "tx_a")   release dut.u_rst_tx_a.rst_async_in;
+      else if (domain == "tx_b")   release dut.u_rst_tx_b.rst_async_in;
+      else if (domain == "rx_a")   release dut.u_rst_rx_a.rst_async_in;
+      else if (domain == "rx_b")   release dut.u_rst_rx_b.rst_async_in;
+      else if (domain == "eth_tx") release dut.u_rst_eth_tx.rst_async_in;
+      else if (domain == "eth_rx") release dut.rst_req_eth_rx;
+    end
+  endtask
+
+  task automatic wait_release(input string domain);
+    if      (domain == "core")   wait (dut.core_rst == 1'b0);
+    else if (domain == "mem")    wait (dut.mem_rst == 1'b0);
+    else if (domain == "tx_a")   wait (dut.tx_a_rst == 1'b0);
+    else if (domain == "tx_b")   wait (dut.tx_b_rst == 1'b0);
+    else if (domain == "rx_a")   wait (dut.rx_a_rst == 1'b0);
+    else if (domain == "rx_b")   wait (dut.rx_b_rst == 1'b0);
+    else if (domain == "eth_tx") wait (dut.eth_tx_rst == 1'b0);
+  endtask
+`endif
+
+  // Run one scenario command line
+  task automatic command(input string line);
+    string op, port, key, where, kind, unit;
+    real value;
+    int seq, copy, arg, addr, data, n;
+    n = $sscanf(line, "%s", op);
+    if (n < 1 || op.substr(0, 0) == "#") return;
+
+    if (op == "set") begin
+      n = $sscanf(line, "%s %s %s %f", op, port, key, value);
+      stim("set", $sformatf(",\"port\":\"%s\",\"key\":\"%s\",\"value\":%0g", port, key, value));
+      if (port == "A") partner_a.set_param(key, value);
+      else if (port == "B") partner_b.set_param(key, value);
+      else if (port == "card" && key == "ppm") card_ppm = value;
+`ifndef LOOPBACK
+      else if (port == "sram_a" && key == "stuck_line") sram_a.stuck_line = int'(value);
+      else if (port == "sram_a" && key == "stuck_value") sram_a.stuck_value = int'(value);
+      else if (port == "sram_b" && key == "stuck_line") sram_b.stuck_line = int'(value);
+      else if (port == "sram_b" && key == "stuck_value") sram_b.stuck_value = int'(value);
+`endif
+      else bad_command(line);
+    end else if (op == "inject") begin
+      n = $sscanf(line, "%s %s %s %d %d %s %s %d", op, port, unit, seq, copy, where, kind, arg);
+      if (n != 8) bad_command(line);
+      stim("inject", $sformatf(",\"port\":\"%s\",\"unit\":\"%s\",\"seq\":%0d,\"copy\":%0d,\"where\":\"%s\",\"kind\":\"%s\",\"arg\":%0d",
+                               port, unit, seq, copy, where, kind, arg));
+      if (port == "A") partner_a.add_inject(unit, seq, copy, where, kind, arg);
+      else partner_b.add_inject(unit, seq, copy, where, kind, arg);
+    end else if (op == "start") begin
+      n = $sscanf(line, "%s %s", op, port);
+      stim("start", $sformatf(",\"port\":\"%s\"", port));
+      if (port == "A") partner_a.start(); else partner_b.start();
+    end else if (op == "clock_stop" || op == "clock_start") begin
+      n = $sscanf(line, "%s %s", op, port);
+      stim(op, $sformatf(",\"port\":\"%s\"", port));
+      if (op == "clock_stop") begin
+        if (port == "A") partner_a.clock_stop(); else partner_b.clock_stop();
+      end else begin
+        if (port == "A") partner_a.clock_start(); else partner_b.clock_start();
+      end
+    end else if (op == "reset") begin
+      n = $sscanf(line, "%s %s %f", op, key, value);
+      fork
+        domain_reset(key, value * 1000.0);
+      join_none
+    end else if (op == "board_reset") begin
+      n = $sscanf(line, "%s %f", op, value);
+      stim("board_reset", $sformatf(",\"duration\":%0d", longint'(value * 1000.0)));
+      rst_n = 1'b0;
+      #(value * 1000.0);
+      rst_n = 1'b1;
+    end else if (op == "reg_write") begin
+      n = $sscanf(line, "%s %h %h", op, addr, data);
+      reg_write(addr, data);
+    end else if (op == "reg_read") begin
+      n = $sscanf(line, "%s %h", op, addr);
+      reg_read(addr, data);
+    end else if (op == "poll") begin
+      n = $sscanf(line, "%s %h %h %h %f", op, addr, data, arg, value);
+      poll(addr, data, arg, value);
+    end else if (op == "events") begin
+      read_events("A");
+      read_events("B");
+    end else if (op == "finish") begin
+      finish_run();
+    end else begin
+      bad_command(line);
+    end
+  endtask
+
+  task automatic bad_command(input string line);
+    errors++;
+    $display("TB-ERROR bad scenario command: %s", line);
+  endtask
+
+  // Close the run: partner reports, events, trace
+  bit drained_expected = 1'b0;
+
+  bit finished = 1'b0;
+
+  task automatic finish_run();
+    int total;
+    if (finished) return;
+    finished = 1'b1;
+    read_events("A");
+    read_events("B");
+    partner_a.report(drained_expected);
+    partner_b.report(drained_expected);
+    total = errors + partner_a.errors + partner_a.rx.errors + partner_a.monitor.errors +
+            partner_b.errors + partner_b.rx.errors + partner_b.monitor.errors;
+    trace_line($sformatf("{\"t\":%0d,\"type\":\"end\",\"scenario\":\"%s\",\"tb_errors\":%0d}",
+                         longint'($realtime), scenario_name, total));
+    $fflush(trace_fd);
+    $fclose(trace_fd);
+    trace_fd = 0;
+    $display("TB-DONE %s at %0d ns, %0d testbench errors", scenario_name, longint'($realtime / 1000.0), total);
+    $finish;
+  endtask
+
+  // Scenario sequencer: "<time in ns> <command> <arguments>" per line
+  initial begin : sequencer
+    string path, trace_path, line, rest;
+    int fd, n, drain;
+    real at_ns;
+    if (!$value$plusargs("scenario=%s", path)) begin
+      $display("TB-ERROR no +scenario=<file>");
+      $finish;
+    end
+    if (!$value$plusargs("trace=%s", trace_path)) trace_path = "trace.jsonl";
+    if (!$value$plusargs("name=%s", scenario_name)) scenario_name = path;
+    if ($value$plusargs("drained=%d", drain)) drained_expected = (drain != 0);
+    trace_fd = $fopen(trace_path, "w");
+    if (trace_fd == 0) begin
+      $display("TB-ERROR cannot write %s", trace_path);
+      $finish;
+    end
+    stim("scenario", $sformatf(",\"name\":\"%s\"", scenario_name));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("TB-ERROR cannot read %s", path);
+      $finish;
+    end
+
+    // board reset, then the listed commands in time order
+    rst_n = 1'b0;
+    fork
+      begin #(200000.0); rst_n = 1'b1; end
+    join_none
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      n = $sscanf(line, "%f %s", at_ns, rest);
+      if (n < 2) continue;
+      while (line.len() > 0 && line.substr(0, 0) != " " && line.substr(0, 0) != "\t")
+        line = line.substr(1, line.len() - 1);
+      while (line.len() > 0 && (line.substr(0, 0) == " " || line.substr(0, 0) == "\t"))
+        line = line.substr(1, line.len() - 1);
+      if (line.len() > 0 && line.substr(line.len() - 1, line.len() - 1) == "\n")
+        line = line.substr(0, line.len() - 2);
+      if (at_ns * 1000.0 > $realtime) #(at_ns * 1000.0 - $realtime);
+      command(line);
+      if (finished) break;
+    end
+    if (!finished) begin
+      $display("TB-ERROR scenario ended without finish");
+      errors++;
+      finish_run();
+    end
+  end
+
+  // Report progress every 20 us
+  initial begin : progress
+    forever begin
+      #(20000000.0);
+      $display("TB-PROGRESS %0d us: A sent %0d accepted %0d, B sent %0d accepted %0d",
+               longint'($realtime / 1.0e6), partner_a.new_sent, partner_a.accepted,
+               partner_b.new_sent, partner_b.accepted);
+      if (trace_fd != 0) $fflush(trace_fd);
+    end
+  end
+
+endmodule
