@@ -19,7 +19,29 @@ module DELAYG (A, Z);
   end
 
   // Delay every edge, however short the pulse
-  always @(A) z_r <= #(delay) A;
+  // Each edge gets its own process, because an intra-assignment delay keeps
+  // only the last pending value in Verilator. The two simulators accept
+  // different forms of a process with its own copy of the value.
+`ifdef VERILATOR
+  always @(A) begin
+    fork
+      automatic reg value = A;
+      begin
+        #(delay);
+        z_r = value;
+      end
+    join_none
+  end
+`else
+  task automatic delayed_edge(input reg value);
+    #(delay);
+    z_r = value;
+  endtask
+
+  always @(A) fork
+    delayed_edge(A);
+  join_none
+`endif
 
   assign Z = z_r;
 

@@ -67,7 +67,7 @@ module tb_ecp5_models;
 
   ODDRX2F u_oddr (.SCLK(sclk), .ECLK(eclk), .RST(div_rst), .D3(tx_word[3]), .D2(tx_word[2]),
                   .D1(tx_word[1]), .D0(tx_word[0]), .Q(line));
-  DELAYG #(.DEL_VALUE(40)) u_delay (.A(line), .Z(line_late));
+  DELAYG #(.DEL_VALUE(200)) u_delay (.A(line), .Z(line_late));
   IDDRX2F u_iddr (.D(line_late), .SCLK(sclk), .ECLK(eclk), .RST(div_rst), .ALIGNWD(1'b0),
                   .Q3(rx_word[3]), .Q2(rx_word[2]), .Q1(rx_word[1]), .Q0(rx_word[0]));
 
@@ -76,7 +76,7 @@ module tb_ecp5_models;
   logic       line1;
   ODDRX1F u_oddr1 (.SCLK(sclk), .RST(div_rst), .D0(tx_pair[0]), .D1(tx_pair[1]), .Q(line1));
   logic line1_late;
-  DELAYG #(.DEL_VALUE(20)) u_delay1 (.A(line1), .Z(line1_late));
+  DELAYG #(.DEL_VALUE(240)) u_delay1 (.A(line1), .Z(line1_late));
   IDDRX1F u_iddr1 (.D(line1_late), .SCLK(sclk), .RST(div_rst), .Q0(rx_pair[0]), .Q1(rx_pair[1]));
 
   // Send a pseudo-random pattern and record both bit streams, first bit first
@@ -168,14 +168,20 @@ module tb_ecp5_models;
     measure(5, 8000.0, "CDIVX after restart");
     $display("  divider and edge clock stop checked");
 
+    // Start the bit records after the edge clock stop, which drops bits in flight
+    tx_bits.delete();
+    rx_bits.delete();
+    tx_pairs.delete();
+    rx_pairs.delete();
+
     // Check the delay element
     @(posedge line); t_rise = $realtime;
     @(posedge line_late);
     t_delay = $realtime - t_rise;
-    check(t_delay > 999.0 && t_delay < 1001.0, $sformatf("DELAYG 40 taps gave %0.1f ps", t_delay));
+    check(t_delay > 4999.0 && t_delay < 5001.0, $sformatf("DELAYG 200 taps gave %0.1f ps", t_delay));
 
     // Check that the gearboxes keep bit order
-    repeat (60) @(posedge sclk);
+    repeat (200) @(posedge sclk);
     check(find_offset(0) >= 0, "x2 loop does not return the sent bits");
     check(find_offset(1) >= 0, "x1 loop does not return the sent bits");
     $display("  x2 loop offset %0d bits, x1 loop offset %0d bits",

@@ -1,0 +1,96 @@
+// Port receiver
+module port_rx #(
+  parameter string DEL_MODE  = "ECLK_CENTERED",
+  parameter int    DEL_VALUE = 0
+) (
+  input  logic        rst_async,
+  input  logic        rx_clk_pad,
+  input  logic [7:0]  rx_data_pad,
+  output logic        rx_clk,
+  output logic        rx_rst,
+  output logic        rx_divided,
+
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        rx_hold,
+  input  logic        eclk_stop,
+  input  logic        div_reset,
+  input  logic        rx_flush,
+
+  output logic [79:0] lane_sym,
+  output logic [7:0]  lane_empty,
+  input  logic [7:0]  lane_read,
+  output logic [10:0] lane_level,
+  output logic        lane_overflow,
+  output logic [7:0]  lane_aligned,
+  output logic [31:0] lane_errors
+);
+
+  // Forwarded clock to edge and system clocks
+  logic eclk;
+
+  ECLKSYNCB u_eclk (.ECLKI(rx_clk_pad), .STOP(eclk_stop), .ECLKO(eclk));
+  CLKDIVF #(.DIV("2.0")) u_div (.CLKI(eclk), .RST(div_reset), .ALIGNWD(1'b0), .CDIVX(rx_clk));
+
+  // Hold the receive domain in reset on request
+  reset_sync u_rx_rst (.clk(rx_clk), .rst_async_in(rst_async | rx_hold), .rst_out(rx_rst));
+
+  // Divide the receive clock by 16 for the clock monitor
+  // The counter has only the board reset, so it keeps running while the
+  // receive domain is held in reset and shows the clock coming back.
+  logic       divider_rst;
+  logic [3:0] divider;
+
+  reset_sync u_divider_rst (.clk(rx_clk), .rst_async_in(rst_async), .rst_out(divider_rst));
+
+  always_ff @(posedge rx_clk) begin
+    if (divider_rst) divider <= 4'd0;
+    else             divider <= divider + 4'd1;
+  end
+
+  assign rx_divided = divider[3];
+
+  // Flush both sides of every elastic buffer through its read-side reset
+  logic flush_r, core_side_rst;
+
+  always_ff @(posedge core_clk) flush_r <= rx_flush;
+  assign core_side_rst = core_rst | flush_r;
+
+  // Lanes
+  logic [7:0]  aligned_rx, overflow_core;
+  logic [10:0] level [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    lane_rx #(.DEL_MODE(DEL_MODE), .DEL_VALUE(DEL_VALUE)) u_lane (
+      .rx_eclk(eclk), .rx_sclk(rx_clk), .rx_rst(rx_rst), .pad(rx_data_pad[lane]),
+      .aligned(aligned_rx[lane]),
+      .core_clk(core_clk), .core_rst(core_side_rst),
+      .sym(lane_sym[10*lane +: 10]), .empty(lane_empty[lane]), .read(lane_read[lane]),
+      .level(level[lane]), .overflow(overflow_core[lane]), .error_count(lane_errors[4*lane +: 4])
+    );
+  end
+
+  // Report alignment, fill level and overflow in the core domain
+  logic [7:0]  aligned_core;
+  logic [10:0] level_max;
+
+  cdc_level #(.W(8)) u_aligned (.clk(core_clk), .d(aligned_rx), .q(aligned_core));
+
+  always_comb begin
+    level_max = level[0];
+    for (int lane = 1; lane < 8; lane++) if (level[lane] > level_max) level_max = level[lane];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lane_aligned  <= '0;
+      lane_level    <= '0;
+      lane_overflow <= 1'b0;
+    end else begin
+      lane_aligned  <= rx_hold ? 8'd0 : aligned_core;
+      lane_level    <= level_max;
+      lane_overflow <= |overflow_core;
+    end
+  end
+
+endmodule
