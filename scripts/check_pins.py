@@ -83,7 +83,6 @@ def parse_top(path, module=None):
         raise CheckError(f"no module {module or ''} in {path}")
     position = match.end()
 
-    # Skip the parameter list, then take the port list
     def balanced(start):
         depth = 0
         for index in range(start, len(text)):
@@ -95,10 +94,16 @@ def parse_top(path, module=None):
                     return index
         raise CheckError(f"unbalanced parentheses in {path}")
 
-    rest = text[position:].lstrip()
-    position = len(text) - len(rest)
-    if rest.startswith("#"):
-        position = balanced(text.index("(", position)) + 1
+    # Skip package imports and the parameter list, then take the port list
+    while True:
+        rest = text[position:].lstrip()
+        position = len(text) - len(rest)
+        if rest.startswith("import"):
+            position = text.index(";", position) + 1
+        elif rest.startswith("#"):
+            position = balanced(text.index("(", position)) + 1
+        else:
+            break
     start = text.index("(", position)
     body = text[start + 1:balanced(start)]
 

@@ -27,6 +27,9 @@ python3 scripts/check_pins.py constraints/lle.lpf > "$out/check_pins.log" 2>&1
 status=$?
 sed 's/^/  /' "$out/check_pins.log"
 result "check_pins on constraints/lle.lpf" $status
+python3 scripts/check_pins.py constraints/lle.lpf tests/unit/host/pin_top.sv --module pin_top \
+  > "$out/check_pins_port_list.log" 2>&1
+result "check_pins on constraints/lle.lpf with the test's port list" $?
 for bad in tests/cases/pins_bad_*.lpf; do
   expect=$(sed -n 's/^# expect: //p' "$bad")
   log="$out/$(basename "$bad" .lpf).log"
@@ -79,6 +82,43 @@ print(f"  {io_flops} I/O flip-flops and {fabric_flops} fabric flip-flops after s
 sys.exit(0 if io_flops == 532 and types["TRELLIS_FF"] == fabric_flops and io_cells == 242 else 1)
 PY
 result "every I/O register sits in its I/O cell" $?
+
+# Host port against the host model: build, run, count its checks
+echo "host: host port testbench (Verilator)"
+sources="sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv
+  rtl/shell/cdc_level.sv rtl/shell/io_out_reg.sv rtl/shell/io_bidir_reg.sv rtl/host/*.sv
+  sim/models/rgmii_host.sv tests/unit/host/tb_host_port.sv"
+# shellcheck disable=SC2086
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ps/1fs \
+     -Mdir "$out/tb_host_port" --top-module tb_host_port -o sim $sources > "$out/tb_host_port.build.log" 2>&1; then
+  timeout 600 "$out/tb_host_port/sim" > "$out/tb_host_port.log" 2>&1
+  grep -E "^(tb:|PASS|FAIL|rgmii_host:)" "$out/tb_host_port.log" | sed 's/^/  /'
+  line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$out/tb_host_port.log" | tail -n 1)
+  if [ -n "$line" ]; then
+    passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+  else
+    result "host port testbench finished" 1
+  fi
+else
+  tail -n 20 "$out/tb_host_port.build.log"
+  result "host port testbench builds" 1
+fi
+
+# Lint the host RTL with Verilator and check that Icarus elaborates it
+echo "host: lint"
+rtl="rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/shell/io_out_reg.sv
+  rtl/shell/io_in_reg.sv rtl/shell/io_bidir_reg.sv rtl/host/*.sv"
+# shellcheck disable=SC2086
+verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM -Wno-MULTITOP \
+  sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v $rtl --top-module host_port > "$out/lint.log" 2>&1
+status=$?
+grep -E "^%" "$out/lint.log" | head -n 20 | sed 's/^/  /'
+result "Verilator lint of host_port" $status
+# shellcheck disable=SC2086
+iverilog -g2012 -o "$out/host_port.vvp" -s host_port sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v $rtl \
+  > "$out/icarus.log" 2>&1
+result "Icarus elaborates host_port" $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
