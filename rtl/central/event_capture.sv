@@ -26,9 +26,9 @@ module event_capture #(
 
   localparam int DEPTH    = 1 << DEPTH_LOG2;
   localparam int BUFFER   = 1 << BUFFER_LOG2;
-  localparam int STAMP_W  = 16;
-  localparam int ENTRY_W  = STAMP_W + 8 + 12 + 32;
-  localparam int RECORD_W = 48 + 4 + 8 + 12 + 32;
+  localparam int CYCLES_LOG2 = 5;
+  localparam int PAYLOAD_W = 8 + 12 + 32;
+  localparam int RECORD_W = 48 + 4 + PAYLOAD_W;
   localparam int PTR_W    = DEPTH_LOG2 + 1;
 
   // Register offsets
@@ -44,27 +44,45 @@ module event_capture #(
 
   logic clear;
 
+  // Queue the cycles that brought events
+  // Each entry holds the timestamp and the mask of sources that fired in
+  // that cycle. Serving the entries in order, and each mask from its lowest
+  // bit, stores the records in time order without comparing timestamps.
+  logic [SOURCES-1:0]       accept, buffer_full, payload_pop;
+  logic [PAYLOAD_W-1:0]     payload [SOURCES];
+  logic [48+SOURCES-1:0]    cycle_queue [1 << CYCLES_LOG2];
+  logic [CYCLES_LOG2:0]     cq_wr, cq_rd;
+  logic                     cq_full, cq_empty, cq_pop;
+
+  assign cq_full  = (cq_wr - cq_rd) == (CYCLES_LOG2+1)'(1 << CYCLES_LOG2);
+  assign cq_empty = (cq_wr == cq_rd);
+  assign accept   = ev_valid & ~buffer_full & {SOURCES{!cq_full}};
+
+  always_ff @(posedge clk) begin
+    if (|accept) cycle_queue[cq_wr[CYCLES_LOG2-1:0]] <= {timestamp, accept};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      cq_wr <= '0;
+      cq_rd <= '0;
+    end else begin
+      if (|accept) cq_wr <= cq_wr + 1'b1;
+      if (cq_pop)  cq_rd <= cq_rd + 1'b1;
+    end
+  end
+
   // Buffer each source
-  // Entries keep the low 16 timestamp bits. The full stamp is rebuilt when
-  // the entry leaves, which is always within a few dozen cycles.
-  logic [SOURCES-1:0] head_valid, head_pop, overflow;
-  logic [ENTRY_W-1:0] head [SOURCES];
-
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    logic [ENTRY_W-1:0]   slots [BUFFER];
+    logic [PAYLOAD_W-1:0] slots [BUFFER];
     logic [BUFFER_LOG2:0] wr_ptr, rd_ptr;
-    logic                 full, push;
 
-    assign full        = (wr_ptr - rd_ptr) == (BUFFER_LOG2+1)'(BUFFER);
-    assign push        = ev_valid[s] && (!full || head_pop[s]);
-    assign overflow[s] = ev_valid[s] && !push;
-    assign head_valid[s] = (wr_ptr != rd_ptr);
-    assign head[s]     = slots[rd_ptr[BUFFER_LOG2-1:0]];
+    assign buffer_full[s] = (wr_ptr - rd_ptr) == (BUFFER_LOG2+1)'(BUFFER);
+    assign payload[s]     = slots[rd_ptr[BUFFER_LOG2-1:0]];
 
     always_ff @(posedge clk) begin
-      if (push)
-        slots[wr_ptr[BUFFER_LOG2-1:0]] <= {timestamp[STAMP_W-1:0], ev_code[8*s +: 8],
-                                           ev_seq[12*s +: 12], ev_info[32*s +: 32]};
+      if (accept[s])
+        slots[wr_ptr[BUFFER_LOG2-1:0]] <= {ev_code[8*s +: 8], ev_seq[12*s +: 12], ev_info[32*s +: 32]};
     end
 
     always_ff @(posedge clk) begin
@@ -72,128 +90,87 @@ module event_capture #(
         wr_ptr <= '0;
         rd_ptr <= '0;
       end else begin
-        if (push)        wr_ptr <= wr_ptr + 1'b1;
-        if (head_pop[s]) rd_ptr <= rd_ptr + 1'b1;
+        if (accept[s])      wr_ptr <= wr_ptr + 1'b1;
+        if (payload_pop[s]) rd_ptr <= rd_ptr + 1'b1;
       end
     end
   end
 
-  // Pick the oldest head
-  // Ages are clipped to eight bits, which no head reaches because every
-  // cycle removes one head.
-  logic [7:0] age [SOURCES];
-
-  for (genvar s = 0; s < SOURCES; s++) begin : g_age
-    logic [STAMP_W-1:0] wait_cycles;
-    assign wait_cycles = timestamp[STAMP_W-1:0] - head[s][ENTRY_W-1 -: STAMP_W];
-    assign age[s] = (wait_cycles > 16'd255) ? 8'd255 : wait_cycles[7:0];
-  end
-
-  // Take b over a only when b is strictly older, so ties go to the lower
-  // source number
-  function automatic logic newer_wins(input logic valid_a, input logic [7:0] age_a,
-                                      input logic valid_b, input logic [7:0] age_b);
-    return valid_b && (!valid_a || age_b > age_a);
-  endfunction
-
-  logic [2:0] pair_pick  [3];
-  logic [7:0] pair_age   [3];
-  logic       pair_valid [3];
-  logic [2:0] pick;
-  logic [7:0] pick_age;
-  logic       pick_valid;
+  // Serve the current cycle entry, lowest source first
+  logic [47:0]         current_stamp;
+  logic [SOURCES-1:0]  current_mask, pick, remaining;
+  logic [2:0]          pick_index;
 
   always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      pair_pick[p]  = 3'(2 * p);
-      pair_age[p]   = 8'd0;
-      pair_valid[p] = 1'b0;
-      if (2 * p < SOURCES) begin
-        pair_age[p]   = age[2 * p];
-        pair_valid[p] = head_valid[2 * p];
+    pick = '0;
+    pick_index = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (current_mask[s]) begin
+        pick = '0;
+        pick[s] = 1'b1;
+        pick_index = 3'(s);
       end
-      if (2 * p + 1 < SOURCES &&
-          newer_wins(pair_valid[p], pair_age[p], head_valid[2 * p + 1], age[2 * p + 1])) begin
-        pair_pick[p]  = 3'(2 * p + 1);
-        pair_age[p]   = age[2 * p + 1];
-        pair_valid[p] = 1'b1;
-      end
-    end
-    pick       = pair_pick[0];
-    pick_age   = pair_age[0];
-    pick_valid = pair_valid[0];
-    if (newer_wins(pick_valid, pick_age, pair_valid[1], pair_age[1])) begin
-      pick       = pair_pick[1];
-      pick_age   = pair_age[1];
-      pick_valid = 1'b1;
-    end
-    if (newer_wins(pick_valid, pick_age, pair_valid[2], pair_age[2])) begin
-      pick       = pair_pick[2];
-      pick_age   = pair_age[2];
-      pick_valid = 1'b1;
     end
   end
 
-  // Rebuild the record of the picked head
-  logic [ENTRY_W-1:0] picked;
-  logic [47:0]        picked_stamp;
-
-  assign picked = head[pick];
-  assign picked_stamp = {timestamp[47:STAMP_W] -
-                         (32'(picked[ENTRY_W-1 -: STAMP_W] > timestamp[STAMP_W-1:0])),
-                         picked[ENTRY_W-1 -: STAMP_W]};
-
   // Store or discard one record per cycle
-  // The count of lost events competes with the heads as one more source,
-  // stamped with the time of its first event, so records stay in time
-  // order. A full store discards the oldest head and counts it, and the
-  // first free slot then goes to the lost record, being the oldest.
-  logic [PTR_W-1:0]    wr_ptr, rd_ptr, stored;
+  // A full store discards the picked event and counts it, and so does a
+  // full source buffer or cycle queue on arrival. The count waits as one
+  // EV_EVENTS_LOST record stamped with its first loss, which goes into the
+  // store at its place in time once there is room. Losses reach the count
+  // one cycle late to keep the adder off the selection path.
+  logic [PTR_W-1:0]    wr_ptr, rd_ptr, stored, occupancy;
   logic [RECORD_W-1:0] stage_record;
   logic                stage_valid;
   logic [31:0]         lost, dropped;
-  logic [47:0]         lost_stamp;
-  logic [15:0]         lost_wait;
-  logic [7:0]          lost_age;
-  logic                space, lost_first, take_lost, take_head;
-  logic [2:0]          new_losses;
+  logic [47:0]         lost_stamp, loss_stamp;
+  logic [15:0]         lost_lead;
+  logic                space, lost_first, take_lost, take_event, discard, fill, pop_record;
+  logic [2:0]          new_losses, losses;
 
   assign stored     = wr_ptr - rd_ptr;
-  assign space      = (32'(stored) + 32'(stage_valid)) < DEPTH;
-  assign lost_wait  = timestamp[15:0] - lost_stamp[15:0];
-  assign lost_age   = (lost_wait > 16'd255) ? 8'd255 : lost_wait[7:0];
-  assign lost_first = (lost != 0) && newer_wins(pick_valid, pick_age, 1'b1, lost_age);
+  assign space      = !occupancy[DEPTH_LOG2];
+  assign lost_lead  = current_stamp[15:0] - lost_stamp[15:0];
+  assign lost_first = (lost != 0) && (current_mask == '0 || (lost_lead != 0 && !lost_lead[15]));
   assign take_lost  = space && lost_first;
-  assign take_head  = pick_valid && !take_lost;
+  assign take_event = (current_mask != '0) && !take_lost;
+  assign discard    = take_event && !space;
+  assign fill       = take_lost || (take_event && space);
+  assign payload_pop = take_event ? pick : '0;
+  assign remaining  = take_event ? (current_mask & ~pick) : current_mask;
+  assign cq_pop     = (remaining == '0) && !cq_empty;
 
   always_comb begin
-    head_pop = '0;
-    if (take_head) head_pop[pick] = 1'b1;
-  end
-
-  always_comb begin
-    new_losses = 3'(take_head && !space);
-    for (int s = 0; s < SOURCES; s++) new_losses = new_losses + 3'(overflow[s]);
+    new_losses = 3'(discard);
+    for (int s = 0; s < SOURCES; s++) new_losses = new_losses + 3'(ev_valid[s] && !accept[s]);
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      stage_valid <= 1'b0;
-      lost        <= '0;
-      dropped     <= '0;
-      lost_stamp  <= '0;
+      current_mask <= '0;
+      stage_valid  <= 1'b0;
+      occupancy    <= '0;
+      losses       <= '0;
+      lost         <= '0;
+      dropped      <= '0;
+      lost_stamp   <= '0;
     end else begin
-      stage_valid <= take_lost || (take_head && space);
+      if (cq_pop) {current_stamp, current_mask} <= cycle_queue[cq_rd[CYCLES_LOG2-1:0]];
+      else        current_mask <= remaining;
+
+      stage_valid <= fill;
       if (take_lost)
         stage_record <= {lost_stamp, SRC_CAPTURE, EV_EVENTS_LOST, 12'd0, lost};
       else
-        stage_record <= {picked_stamp, 4'(pick), picked[ENTRY_W-STAMP_W-1:0]};
+        stage_record <= {current_stamp, 4'(pick_index), payload[pick_index]};
+      occupancy <= occupancy + PTR_W'(fill) - PTR_W'(pop_record);
 
-      if (take_lost)                            lost <= 32'(new_losses);
-      else if (lost + 32'(new_losses) >= lost)  lost <= lost + 32'(new_losses);
-      if (new_losses != 0 && (lost == 0 || take_lost))
-        lost_stamp <= (take_head && !space) ? picked_stamp : timestamp;
-      if (dropped + 32'(new_losses) >= dropped) dropped <= dropped + 32'(new_losses);
+      losses     <= new_losses;
+      loss_stamp <= discard ? current_stamp : timestamp;
+      if (take_lost)     lost <= 32'(losses);
+      else if (!lost[31]) lost <= lost + 32'(losses);
+      if (losses != 0 && (lost == 0 || take_lost)) lost_stamp <= loss_stamp;
+      if (!dropped[31])  dropped <= dropped + 32'(losses);
     end
   end
 
@@ -213,7 +190,7 @@ module event_capture #(
   // Reads answer two cycles after the request so that the store output
   // reflects the read pointer. Reading the last record word removes the
   // record.
-  logic        busy, answer, pop_record;
+  logic        busy, answer;
   logic [1:0]  wait_count;
   logic        access_write;
   logic [11:0] access_offset;
