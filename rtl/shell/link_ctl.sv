@@ -57,25 +57,33 @@ module link_ctl #(
 
   assign step_done = (step == ($bits(step))'(STEP_CYCLES - 1));
 
-  // Keep time in microseconds
-  logic [31:0] now_us, loss_us, return_us, up_us;
-  logic        ever_up;
+  // Time the outage, the recovery and the time up in microseconds
+  // Each timer restarts at its own moment and stops at its limit.
+  logic [19:0] outage_us;
+  logic [11:0] recovery_us;
+  logic [19:0] up_us;
+  logic        in_outage;
 
   always_ff @(posedge clk) begin
-    if (rst) now_us <= '0;
-    else if (tick_us) now_us <= now_us + 32'd1;
+    if (rst) begin
+      outage_us   <= '1;
+      recovery_us <= '0;
+      up_us       <= '0;
+    end else begin
+      if (lost)                                outage_us <= '0;
+      else if (tick_us && in_outage && ~&outage_us) outage_us <= outage_us + 20'd1;
+
+      if (returned)                            recovery_us <= '0;
+      else if (tick_us && ~&recovery_us)       recovery_us <= recovery_us + 12'd1;
+
+      if (state != UP)                         up_us <= '0;
+      else if (tick_us && ~&up_us)             up_us <= up_us + 20'd1;
+    end
   end
 
-  function automatic logic [19:0] saturate20(input logic [31:0] value);
-    return (value > 32'hF_FFFF) ? 20'hF_FFFF : value[19:0];
-  endfunction
-
-  function automatic logic [11:0] saturate12(input logic [31:0] value);
-    return (value > 32'hFFF) ? 12'hFFF : value[11:0];
-  endfunction
-
   logic [15:0] loss_count, up_count;
-  logic [31:0] last_outage_us, last_recovery_us;
+  logic [19:0] last_outage_us;
+  logic [11:0] last_recovery_us;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,13 +96,10 @@ module link_ctl #(
       ignore           <= 1'b0;
       link_up          <= 1'b0;
       rx_lost          <= 1'b1;
-      ever_up          <= 1'b0;
-      loss_us          <= '0;
-      return_us        <= '0;
-      up_us            <= '0;
+      in_outage        <= 1'b0;
       loss_count       <= '0;
       up_count         <= '0;
-      last_outage_us   <= '1;
+      last_outage_us   <= '0;
       last_recovery_us <= '0;
       ev_valid         <= 1'b0;
       ev_code          <= '0;
@@ -102,7 +107,7 @@ module link_ctl #(
     end else begin
       ev_valid <= 1'b0;
       step     <= step_done ? '0 : step + 1'b1;
-      if (returned) return_us <= now_us;
+      if (returned) in_outage <= 1'b0;
 
       case (state)
         DOWN: begin
@@ -136,15 +141,12 @@ module link_ctl #(
           if (&lane_aligned && deskewed) begin
             state            <= UP;
             link_up          <= 1'b1;
-            ever_up          <= 1'b1;
-            up_us            <= now_us;
             up_count         <= up_count + 16'd1;
-            last_outage_us   <= ever_up ? return_us - loss_us : '1;
-            last_recovery_us <= now_us - return_us;
+            last_outage_us   <= outage_us;
+            last_recovery_us <= recovery_us;
             ev_valid         <= 1'b1;
             ev_code          <= EV_LINK_UP;
-            ev_info          <= {ever_up ? saturate20(return_us - loss_us) : 20'hF_FFFF,
-                                 saturate12(now_us - return_us)};
+            ev_info          <= {outage_us, recovery_us};
           end
         end
         default: ;
@@ -160,12 +162,12 @@ module link_ctl #(
         div_reset  <= 1'b0;
         ignore     <= 1'b0;
         link_up    <= 1'b0;
-        loss_us    <= now_us;
+        in_outage  <= 1'b1;
         loss_count <= loss_count + 16'd1;
         if (state == UP) begin
           ev_valid <= 1'b1;
           ev_code  <= EV_LINK_DOWN;
-          ev_info  <= now_us - up_us;
+          ev_info  <= {12'd0, up_us};
         end
       end
     end
@@ -174,32 +176,48 @@ module link_ctl #(
   assign ev_seq = '0;
 
   // Count code errors and overflows
-  // The lane counts are four-bit and wrap, so the difference since the last
-  // cycle is added. They restart from zero in a receive reset, which is
-  // tracked without counting.
+  // One lane is visited per cycle, so each is seen every eight cycles, when
+  // its wrapping four-bit count can have moved by five at most. The totals
+  // live in a small RAM. Counts restart from zero in a receive reset, which
+  // is tracked without counting.
+  logic [2:0]  visit;
   logic [3:0]  errors_last [8];
   logic [15:0] errors_total [8];
-  logic [15:0] overflow_count;
-  logic        clear_counts;
+  logic [15:0] visited_total, overflow_count;
+  logic [3:0]  errors_now, delta;
+  logic [16:0] sum;
+  logic        clear_counts, clearing;
+  logic [3:0]  clear_left;
+
+  assign errors_now    = lane_errors[4*visit +: 4];
+  assign delta         = errors_now - errors_last[visit];
+  assign visited_total = errors_total[visit];
+  assign sum           = {1'b0, visited_total} + 17'(delta);
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [3:0] delta;
-      delta = lane_errors[4*lane +: 4] - errors_last[lane];
-      errors_last[lane] <= lane_errors[4*lane +: 4];
-      if (rst || clear_counts)
-        errors_total[lane] <= '0;
-      else if (!rx_hold && errors_total[lane] <= 16'hFFFF - 16'(delta))
-        errors_total[lane] <= errors_total[lane] + 16'(delta);
-      else if (!rx_hold)
-        errors_total[lane] <= 16'hFFFF;
+    visit <= rst ? 3'd0 : visit + 3'd1;
+    errors_last[visit] <= errors_now;
+    if (clearing || rst)  errors_total[visit] <= '0;
+    else if (!rx_hold)    errors_total[visit] <= sum[16] ? 16'hFFFF : sum[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counts) begin
+      clearing   <= 1'b1;
+      clear_left <= 4'd8;
+    end else if (clearing) begin
+      clear_left <= clear_left - 4'd1;
+      clearing   <= (clear_left != 4'd1);
     end
-    if (rst || clear_counts)                      overflow_count <= '0;
-    else if (lane_overflow && ~&overflow_count)   overflow_count <= overflow_count + 16'd1;
+    if (rst || clear_counts)                    overflow_count <= '0;
+    else if (lane_overflow && ~&overflow_count) overflow_count <= overflow_count + 16'd1;
   end
 
   // Registers, offsets 0x000 to 0x0FF of the port window
-  logic selected, unused_bits;
+  // A code error count is answered when its lane is visited, within eight
+  // cycles.
+  logic selected, pending, pending_errors, unused_bits;
+  logic [7:0] pending_offset;
 
   assign unused_bits  = ^{reg_addr[15:12], reg_wdata[31:1]};
   assign selected     = reg_valid && reg_sel && (reg_addr[11:8] == 4'h0);
@@ -207,22 +225,35 @@ module link_ctl #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pending        <= 1'b0;
+      pending_errors <= 1'b0;
+      pending_offset <= '0;
+      reg_ready      <= 1'b0;
+      reg_rdata      <= '0;
+    end else begin
       reg_ready <= 1'b0;
       reg_rdata <= '0;
-    end else begin
-      reg_ready <= selected;
-      reg_rdata <= '0;
-      if (selected && !reg_write) begin
-        case (reg_addr[7:0])
+      if (selected) begin
+        pending        <= 1'b1;
+        pending_offset <= reg_write ? 8'hFF : reg_addr[7:0];
+        pending_errors <= !reg_write && reg_addr[7:5] == 3'b001;
+      end else if (pending && pending_errors) begin
+        if (visit == pending_offset[4:2]) begin
+          pending   <= 1'b0;
+          reg_ready <= 1'b1;
+          reg_rdata <= {16'd0, visited_total};
+        end
+      end else if (pending) begin
+        pending   <= 1'b0;
+        reg_ready <= 1'b1;
+        case (pending_offset)
           8'h00: reg_rdata <= {15'd0, deskewed, lane_aligned, 1'b0, 3'(state),
                                rx_hold, present, rx_lost, link_up};
           8'h04: reg_rdata <= {up_count, loss_count};
-          8'h08: reg_rdata <= last_outage_us;
-          8'h0C: reg_rdata <= last_recovery_us;
+          8'h08: reg_rdata <= {12'd0, last_outage_us};
+          8'h0C: reg_rdata <= {20'd0, last_recovery_us};
           8'h14: reg_rdata <= {16'd0, overflow_count};
           8'h18: reg_rdata <= {21'd0, lane_level};
-          8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C:
-                 reg_rdata <= {16'd0, errors_total[reg_addr[4:2]]};
           default: ;
         endcase
       end

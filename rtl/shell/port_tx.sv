@@ -6,7 +6,6 @@ module port_tx #(
   input  logic        pll_clk,
   input  logic        pll_lock,
   input  logic        ctl_clk,
-  input  logic        ctl_rst,
   output logic        clocks_ready,
 
   output logic        tx_clk,
@@ -33,8 +32,10 @@ module port_tx #(
   typedef enum logic [1:0] {LOCKED, DIVIDER_RELEASED, EDGE_STARTED, RUNNING} start_state_t;
   start_state_t start_state;
   logic [7:0]   step_count;
-  logic         lock_sync;
+  logic         lock_sync, ctl_rst;
 
+  // Use the board reset only, so that a core reset leaves the transmitter running
+  reset_sync u_ctl_rst (.clk(ctl_clk), .rst_async_in(rst_async), .rst_out(ctl_rst));
   cdc_level #(.W(1)) u_lock (.clk(ctl_clk), .d(pll_lock), .q(lock_sync));
 
   always_ff @(posedge ctl_clk) begin

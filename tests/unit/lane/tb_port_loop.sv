@@ -24,10 +24,10 @@ module tb_port_loop;
   end
 
   // Transmit PLL, 250 MHz from the oscillator
-  logic pll_clk, pll_lock;
+  logic pll_clk, pll_lock, pll_reset = 0;
   EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOP_CPHASE(1)) u_pll (
     .CLKI(osc), .CLKFB(pll_clk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(rst_async),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(rst_async | pll_reset),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(pll_clk), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(),
     .CLKINTFB()
@@ -41,7 +41,7 @@ module tb_port_loop;
 
   port_tx u_tx (
     .rst_async(rst_async), .pll_clk(pll_clk), .pll_lock(pll_lock),
-    .ctl_clk(core_clk), .ctl_rst(core_rst), .clocks_ready(clocks_ready),
+    .ctl_clk(core_clk), .clocks_ready(clocks_ready),
     .tx_clk(tx_clk), .tx_rst(tx_rst), .col_take(col_take), .col_sym(col_sym), .tx_hold(tx_hold),
     .tx_clk_pad(tx_clk_pad), .tx_data_pad(tx_data_pad)
   );
@@ -52,7 +52,9 @@ module tb_port_loop;
   localparam real WIRE_DELAY = 3000.0;
 
   logic       clock_run = 1, clock_gated = 0, rx_clk_pad = 0;
-  logic [7:0] rx_data_pad = 0;
+  logic [7:0] wire_out = 0, inject = 0, rx_data_pad;
+
+  assign rx_data_pad = wire_out ^ inject;
 
   // Give every edge its own process so that none is lost on a long wire
   always @(negedge tx_clk_pad) clock_gated <= clock_run;
@@ -74,7 +76,7 @@ module tb_port_loop;
         automatic logic value = tx_data_pad[lane];
         begin
           #(delay);
-          rx_data_pad[lane] = value;
+          wire_out[lane] = value;
         end
       join_none
     end
@@ -290,20 +292,28 @@ module tb_port_loop;
       fail($sformatf("LINK_UP recovery field %0d us does not match", last_up_info[11:0]));
   endtask
 
-  // All pins must sit low while held
-  task automatic check_static();
-    int changes;
-    changes = 0;
+  // Count output pin changes over a while
+  int pin_change_count;
+
+  task automatic count_changes(input realtime span, output int changes);
+    pin_change_count = 0;
     fork
       begin
         forever begin
           @(tx_clk_pad or tx_data_pad);
-          changes++;
+          pin_change_count++;
         end
       end
-      #(1000000.0);
+      #(span);
     join_any
     disable fork;
+    changes = pin_change_count;
+  endtask
+
+  // All pins must sit low while held
+  task automatic check_static();
+    int changes;
+    count_changes(1000000.0, changes);
     if (changes != 0 || tx_clk_pad !== 1'b0 || tx_data_pad !== 8'h00)
       fail($sformatf("outputs not static low under tx_hold (%0d changes)", changes));
     else
@@ -313,6 +323,7 @@ module tb_port_loop;
   initial begin
     realtime taken;
     logic [31:0] value;
+    int changes;
     $timeformat(-9, 1, " ns", 0);
     for (int lane = 0; lane < 8; lane++) begin
       check_lane[lane] = 1;
@@ -345,12 +356,60 @@ module tb_port_loop;
     outage(1, 15000000.0);
     #(40000000.0);
 
-    // Check the registers after two outages
+    // Reset the core alone in mid-traffic; the transmitter must keep running
+    begin
+      realtime start;
+      int tx_resets;
+      tx_resets = 0;
+      fork
+        begin
+          forever begin
+            @(posedge tx_rst);
+            tx_resets++;
+          end
+        end
+        begin
+          core_rst_req = 1;
+          #(500000);
+          core_rst_req = 0;
+          start = $realtime;
+          @(posedge core_clk);
+          if (link_up || !rx_hold) fail("link up or receive domain running in the first cycle after core reset");
+          wait_link_up(150000000.0, taken);
+        end
+      join_any
+      disable fork;
+      if (!link_up) fail("link not back after a core reset");
+      if (tx_resets != 0) fail("core reset reached the transmit domain");
+      $display("  core reset alone: link back %0.2f us after release, transmitter untouched",
+               taken / 1.0e6);
+    end
+    #(20000000.0);
+
+    // Lose the transmit PLL lock, which resets the transmit domain alone
+    @(posedge core_clk);
+    pll_reset = 1;
+    #(1000000.0);
+    if (!tx_rst) fail("transmit domain not in reset after PLL lock loss");
+    count_changes(1000000.0, changes);
+    if (changes != 0) fail($sformatf("outputs changed %0d times in transmit reset", changes));
+    pll_reset = 0;
+    wait (!tx_rst);
+    @(posedge tx_clk);
+    if (!col_take) fail("no column taken in the first cycle after transmit reset");
+    wait_link_up(150000000.0, taken);
+    if (!link_up) fail("link not back after a transmit reset");
+    $display("  transmit reset alone: link back %0.2f us after the transmitter restarted",
+             taken / 1.0e6);
+    #(20000000.0);
+
+    // Check the registers after the outages
     reg_read(16'h0000, value);
     if (value[0] !== 1'b1 || value[15:8] !== 8'hFF) fail($sformatf("status register %08x", value));
     reg_read(16'h0004, value);
-    $display("  registers: status ok, %0d losses, %0d link ups", value[15:0], value[31:16]);
-    if (value[15:0] != 16'd2 || value[31:16] != 16'd3) fail("loss or link-up count wrong");
+    $display("  registers: status ok, %0d loss and %0d link ups since the core reset",
+             value[15:0], value[31:16]);
+    if (value[15:0] != 16'd1 || value[31:16] != 16'd2) fail("loss or link-up count wrong");
     reg_read(16'h000C, value);
     $display("  registers: last recovery %0d us", value);
     for (int lane = 0; lane < 8; lane++) begin
@@ -358,13 +417,13 @@ module tb_port_loop;
       if (value != 0) fail($sformatf("lane %0d counted %0d code errors on a clean line", lane, value));
     end
 
-    // Flip one bit on lane 5 and expect its counter alone to move
+    // Flip one sampled bit on lane 5 and expect its counter alone to move
     check_lane[5] = 0;
-    @(posedge tx_data_pad[5]);
-    #(100);
-    force rx_data_pad[5] = ~rx_data_pad[5];
+    @(posedge u_rx.eclk);
+    #(1000);
+    inject[5] = 1;
     #(2000);
-    release rx_data_pad[5];
+    inject[5] = 0;
     #(2000000);
     for (int lane = 0; lane < 8; lane++) begin
       reg_read(16'h0020 + 16'(4 * lane), value);
@@ -375,7 +434,8 @@ module tb_port_loop;
 
     for (int lane = 0; lane < 8; lane++)
       if (mismatches[lane] != 0) $display("  lane %0d: %0d symbols out of order", lane, mismatches[lane]);
-    if (link_down_events != 2) fail($sformatf("%0d LINK_DOWN events, expected 2", link_down_events));
+    if (link_down_events != 3) fail($sformatf("%0d LINK_DOWN events, expected 3", link_down_events));
+    if (link_up_events != 5) fail($sformatf("%0d LINK_UP events, expected 5", link_up_events));
     if (errors == 0) $display("PASS port loopback");
     else             $display("FAIL port loopback: %0d errors", errors);
     $finish;
