@@ -1,6 +1,8 @@
 // Exerciser common definitions
 package lle_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // beat stream
   localparam int BEAT_W    = 72;
   localparam int B_START   = 64;
@@ -94,5 +96,7 @@ package lle_pkg;
   localparam logic [3:0] WIN_EVENTS_A = 4'hA;
   localparam logic [3:0] WIN_EVENTS_B = 4'hB;
   localparam logic [3:0] WIN_HOST     = 4'hC;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

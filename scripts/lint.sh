@@ -8,7 +8,7 @@ failed=0
 # check each image with Verilator
 for variant in INLINE; do
   echo "lint: verilator, VARIANT=$variant"
-  if verilator --lint-only -Wall -Wno-MULTITOP --top-module lle_top -GVARIANT="\"$variant\"" \
+  if verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --top-module lle_top -GVARIANT="\"$variant\"" \
        -Isim/ecp5 sim/ecp5/*.v "$@" > "$out/verilator_$variant.log" 2>&1; then
     echo "lint: verilator $variant clean"
   else

@@ -9,7 +9,9 @@ module global_regs #(
   input  logic        reg_sel,
   input  logic        reg_valid,
   input  logic        reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] reg_wdata,
   output logic        reg_ready,
   output logic [31:0] reg_rdata,
@@ -17,7 +19,7 @@ module global_regs #(
   input  logic [15:0] status,
   output logic [47:0] timestamp,
   output logic        tick_us,
-  output logic [7:0]  soft_reset
+  output logic [6:0]  soft_reset
 );
 
   localparam logic [31:0] CARD_ID = 32'h4C4C_4501;
@@ -26,7 +28,7 @@ module global_regs #(
   logic [6:0]  tick_count;
   logic [31:0] scratch;
   logic [15:0] timestamp_high;
-  logic [7:0]  reset_hold;
+  logic [6:0]  reset_hold;
   logic [6:0]  reset_count;
 
   // count time
@@ -48,7 +50,7 @@ module global_regs #(
       reset_hold  <= '0;
       reset_count <= '0;
     end else if (reg_sel && reg_valid && reg_write && reg_addr[11:0] == 12'h00C) begin
-      reset_hold  <= reg_wdata[7:0];
+      reset_hold  <= reg_wdata[6:0];
       reset_count <= 7'(RESET_CYCLES);
     end else if (reset_count != 0) begin
       reset_count <= reset_count - 7'd1;

@@ -48,7 +48,7 @@ module lle_top
   // clocks
   logic tx_a_fast, tx_b_fast, core_clk, mem_clk, mem_clk_shift, eth_tx_clk, eth_tx_clk90;
   logic tx_a_locked, tx_b_locked, core_locked;
-  logic rx_a_clk, rx_b_clk, tx_a_clk, tx_b_clk;
+  logic tx_a_clk, tx_b_clk;
 
   clock_gen u_clocks (
     .clk_osc, .tx_a_fast, .tx_b_fast, .core_clk, .mem_clk, .mem_clk_shift,
@@ -65,27 +65,24 @@ module lle_top
   // domain resets
   // Each request asserts its domain's reset at once; reset_sync releases it on that
   // domain's own clock.
-  logic [7:0] soft_reset;
-  logic rx_a_hold, rx_b_hold;
+  logic [6:0] soft_reset;
   logic rst_req_core, rst_req_mem, rst_req_tx_a, rst_req_tx_b, rst_req_rx_a, rst_req_rx_b;
   logic rst_req_eth_rx, rst_req_eth_tx;
-  logic core_rst, mem_rst, tx_a_rst, tx_b_rst, rx_a_rst, rx_b_rst, eth_tx_rst;
+  logic core_rst, mem_rst, tx_a_rst, tx_b_rst, eth_tx_rst;
+  logic rx_a_hold, rx_b_hold, rx_a_divided, rx_b_divided, tx_a_ready, tx_b_ready;
 
   assign rst_req_core   = board_rst | ~core_locked;
   assign rst_req_mem    = rst_req_core | soft_reset[4];
-  assign rst_req_tx_a   = board_rst | ~tx_a_locked | soft_reset[2];
-  assign rst_req_tx_b   = board_rst | ~tx_b_locked | soft_reset[3];
-  assign rst_req_rx_a   = board_rst | rx_a_hold | soft_reset[0];
-  assign rst_req_rx_b   = board_rst | rx_b_hold | soft_reset[1];
+  assign rst_req_tx_a   = board_rst | soft_reset[2];
+  assign rst_req_tx_b   = board_rst | soft_reset[3];
+  assign rst_req_rx_a   = board_rst | soft_reset[0];
+  assign rst_req_rx_b   = board_rst | soft_reset[1];
   assign rst_req_eth_rx = board_rst | soft_reset[5];
   assign rst_req_eth_tx = board_rst | ~tx_a_locked | soft_reset[6];
 
+  // The port blocks release their own receive and transmit resets once their edge clocks run.
   reset_sync u_rst_core   (.clk(core_clk),   .rst_async_in(rst_req_core),   .rst_out(core_rst));
   reset_sync u_rst_mem    (.clk(mem_clk),    .rst_async_in(rst_req_mem),    .rst_out(mem_rst));
-  reset_sync u_rst_tx_a   (.clk(tx_a_clk),   .rst_async_in(rst_req_tx_a),   .rst_out(tx_a_rst));
-  reset_sync u_rst_tx_b   (.clk(tx_b_clk),   .rst_async_in(rst_req_tx_b),   .rst_out(tx_b_rst));
-  reset_sync u_rst_rx_a   (.clk(rx_a_clk),   .rst_async_in(rst_req_rx_a),   .rst_out(rx_a_rst));
-  reset_sync u_rst_rx_b   (.clk(rx_b_clk),   .rst_async_in(rst_req_rx_b),   .rst_out(rx_b_rst));
   reset_sync u_rst_eth_tx (.clk(eth_tx_clk), .rst_async_in(rst_req_eth_tx), .rst_out(eth_tx_rst));
 
   // global time and registers
@@ -116,8 +113,8 @@ module lle_top
   logic [7:0]  a_lane_empty, a_lane_read, a_lane_aligned;
   logic [10:0] a_lane_level;
   logic        a_lane_overflow, a_rx_flush, a_link_up, a_deskewed, a_rx_lost, a_link_return;
-  logic        a_clock_tick;
-  logic        a_eclk_stop, a_div_reset;
+  logic        a_eclk_stop, a_div_reset, a_link_ready;
+  logic [31:0] a_lane_errors, a_link_rdata;
   logic        a_rx_valid, a_rx_ready;
   logic [71:0] a_rx_beat;
   logic        a_tx_valid, a_tx_ready;
@@ -133,8 +130,8 @@ module lle_top
   logic [7:0]  b_lane_empty, b_lane_read, b_lane_aligned;
   logic [10:0] b_lane_level;
   logic        b_lane_overflow, b_rx_flush, b_link_up, b_deskewed, b_rx_lost, b_link_return;
-  logic        b_clock_tick;
-  logic        b_eclk_stop, b_div_reset;
+  logic        b_eclk_stop, b_div_reset, b_link_ready;
+  logic [31:0] b_lane_errors, b_link_rdata;
   logic        b_rx_valid, b_rx_ready;
   logic [71:0] b_rx_beat;
   logic        b_tx_valid, b_tx_ready;
@@ -156,20 +153,32 @@ module lle_top
   logic [31:0] b_link_ev_info, b_frx_ev_info, b_ftx_ev_info;
 
   port_rx u_port_rx_a (
-    .rx_clk_pad(a_rx_clk), .rx_data_pad(a_rx_data), .rx_clk(rx_a_clk), .rx_rst(rx_a_rst),
-    .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .clock_tick(a_clock_tick),
-    .core_clk, .core_rst, .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
+    .rst_async(rst_req_rx_a), .rx_clk_pad(a_rx_clk), .rx_data_pad(a_rx_data), .rx_clk(),
+    .rx_rst(), .rx_divided(rx_a_divided), .core_clk, .core_rst, .rx_hold(rx_a_hold),
+    .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .rx_flush(a_rx_flush),
+    .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
     .lane_level(a_lane_level), .lane_overflow(a_lane_overflow), .lane_aligned(a_lane_aligned),
-    .rx_flush(a_rx_flush)
+    .lane_errors(a_lane_errors)
   );
 
   link_ctl u_link_a (
-    .core_clk, .core_rst, .clock_tick(a_clock_tick), .lane_aligned(a_lane_aligned),
-    .deskewed(a_deskewed), .eclk_stop(a_eclk_stop), .div_reset(a_div_reset),
-    .rx_hold(rx_a_hold), .rx_flush(a_rx_flush), .link_up(a_link_up), .rx_lost(a_rx_lost),
-    .link_return(a_link_return), .timestamp,
-    .ev_valid(a_link_ev_valid), .ev_code(a_link_ev_code), .ev_seq(a_link_ev_seq), .ev_info(a_link_ev_info)
+    .clk(core_clk), .rst(core_rst), .tick_us, .rx_divided(rx_a_divided), .rx_hold(rx_a_hold),
+    .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .rx_flush(a_rx_flush),
+    .lane_aligned(a_lane_aligned), .lane_overflow(a_lane_overflow), .lane_level(a_lane_level),
+    .lane_errors(a_lane_errors), .deskewed(a_deskewed), .link_up(a_link_up), .rx_lost(a_rx_lost),
+    .ev_valid(a_link_ev_valid), .ev_code(a_link_ev_code), .ev_seq(a_link_ev_seq), .ev_info(a_link_ev_info),
+    .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_sel(window_sel[WIN_PORT_A]),
+    .reg_ready(a_link_ready), .reg_rdata(a_link_rdata)
   );
+
+  // mark the return of forwarding for the checker
+  logic a_link_up_last;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) a_link_up_last <= 1'b0;
+    else          a_link_up_last <= a_link_up;
+  end
+  assign a_link_return = a_link_up && !a_link_up_last;
 
   framer_rx u_framer_rx_a (
     .core_clk, .core_rst, .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
@@ -183,31 +192,43 @@ module lle_top
     .core_clk, .core_rst, .tx_valid(a_tx_valid), .tx_ready(a_tx_ready), .tx_beat(a_tx_beat),
     .txq_level(a_txq_level), .tx_static(a_tx_static), .tx_drain_hold(a_tx_drain_hold),
     .ack_tap_valid(a_ack_valid), .ack_tap_nak(a_ack_nak), .ack_tap_seq(a_ack_seq),
-    .ack_tap_crc_ok(a_ack_crc_ok), .skip_interval(11'd1538),
+    .ack_tap_crc_ok(a_ack_crc_ok),
     .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take), .col_sym(a_col_sym), .tx_hold(a_tx_hold),
     .ev_valid(a_ftx_ev_valid), .ev_code(a_ftx_ev_code), .ev_seq(a_ftx_ev_seq), .ev_info(a_ftx_ev_info)
   );
 
   port_tx u_port_tx_a (
-    .fast_clk(tx_a_fast), .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take),
+    .rst_async(rst_req_tx_a), .pll_clk(tx_a_fast), .pll_lock(tx_a_locked), .ctl_clk(core_clk),
+    .clocks_ready(tx_a_ready), .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take),
     .col_sym(a_col_sym), .tx_hold(a_tx_hold), .tx_clk_pad(a_tx_clk), .tx_data_pad(a_tx_data)
   );
-
   port_rx u_port_rx_b (
-    .rx_clk_pad(b_rx_clk), .rx_data_pad(b_rx_data), .rx_clk(rx_b_clk), .rx_rst(rx_b_rst),
-    .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .clock_tick(b_clock_tick),
-    .core_clk, .core_rst, .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
+    .rst_async(rst_req_rx_b), .rx_clk_pad(b_rx_clk), .rx_data_pad(b_rx_data), .rx_clk(),
+    .rx_rst(), .rx_divided(rx_b_divided), .core_clk, .core_rst, .rx_hold(rx_b_hold),
+    .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .rx_flush(b_rx_flush),
+    .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
     .lane_level(b_lane_level), .lane_overflow(b_lane_overflow), .lane_aligned(b_lane_aligned),
-    .rx_flush(b_rx_flush)
+    .lane_errors(b_lane_errors)
   );
 
   link_ctl u_link_b (
-    .core_clk, .core_rst, .clock_tick(b_clock_tick), .lane_aligned(b_lane_aligned),
-    .deskewed(b_deskewed), .eclk_stop(b_eclk_stop), .div_reset(b_div_reset),
-    .rx_hold(rx_b_hold), .rx_flush(b_rx_flush), .link_up(b_link_up), .rx_lost(b_rx_lost),
-    .link_return(b_link_return), .timestamp,
-    .ev_valid(b_link_ev_valid), .ev_code(b_link_ev_code), .ev_seq(b_link_ev_seq), .ev_info(b_link_ev_info)
+    .clk(core_clk), .rst(core_rst), .tick_us, .rx_divided(rx_b_divided), .rx_hold(rx_b_hold),
+    .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .rx_flush(b_rx_flush),
+    .lane_aligned(b_lane_aligned), .lane_overflow(b_lane_overflow), .lane_level(b_lane_level),
+    .lane_errors(b_lane_errors), .deskewed(b_deskewed), .link_up(b_link_up), .rx_lost(b_rx_lost),
+    .ev_valid(b_link_ev_valid), .ev_code(b_link_ev_code), .ev_seq(b_link_ev_seq), .ev_info(b_link_ev_info),
+    .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_sel(window_sel[WIN_PORT_B]),
+    .reg_ready(b_link_ready), .reg_rdata(b_link_rdata)
   );
+
+  // mark the return of forwarding for the checker
+  logic b_link_up_last;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) b_link_up_last <= 1'b0;
+    else          b_link_up_last <= b_link_up;
+  end
+  assign b_link_return = b_link_up && !b_link_up_last;
 
   framer_rx u_framer_rx_b (
     .core_clk, .core_rst, .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
@@ -221,27 +242,26 @@ module lle_top
     .core_clk, .core_rst, .tx_valid(b_tx_valid), .tx_ready(b_tx_ready), .tx_beat(b_tx_beat),
     .txq_level(b_txq_level), .tx_static(b_tx_static), .tx_drain_hold(b_tx_drain_hold),
     .ack_tap_valid(b_ack_valid), .ack_tap_nak(b_ack_nak), .ack_tap_seq(b_ack_seq),
-    .ack_tap_crc_ok(b_ack_crc_ok), .skip_interval(11'd1538),
+    .ack_tap_crc_ok(b_ack_crc_ok),
     .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take), .col_sym(b_col_sym), .tx_hold(b_tx_hold),
     .ev_valid(b_ftx_ev_valid), .ev_code(b_ftx_ev_code), .ev_seq(b_ftx_ev_seq), .ev_info(b_ftx_ev_info)
   );
 
   port_tx u_port_tx_b (
-    .fast_clk(tx_b_fast), .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take),
+    .rst_async(rst_req_tx_b), .pll_clk(tx_b_fast), .pll_lock(tx_b_locked), .ctl_clk(core_clk),
+    .clocks_ready(tx_b_ready), .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take),
     .col_sym(b_col_sym), .tx_hold(b_tx_hold), .tx_clk_pad(b_tx_clk), .tx_data_pad(b_tx_data)
   );
-
   // SRAM controllers
   logic        sa_cmd_valid, sa_cmd_ready, sa_cmd_write, sa_rsp_valid, sa_in_reset, sa_wr_lost;
   logic        sb_cmd_valid, sb_cmd_ready, sb_cmd_write, sb_rsp_valid, sb_in_reset, sb_wr_lost;
   logic [16:0] sa_cmd_addr, sb_cmd_addr;
   logic [71:0] sa_cmd_wdata, sa_rsp_rdata, sb_cmd_wdata, sb_rsp_rdata;
-  logic [5:0]  sa_wr_lost_count, sb_wr_lost_count;
 
   sram_ctrl u_sram_a (
     .core_clk, .core_rst, .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
     .cmd_addr(sa_cmd_addr), .cmd_wdata(sa_cmd_wdata), .rsp_valid(sa_rsp_valid), .rsp_rdata(sa_rsp_rdata),
-    .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(sa_wr_lost_count),
+    .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(),
     .mem_clk, .mem_clk_sram(mem_clk_shift), .mem_rst,
     .sram_clk(sa_clk), .sram_ce_n(sa_ce_n), .sram_we_n(sa_we_n), .sram_oe_n(sa_oe_n),
     .sram_addr(sa_addr), .sram_dq(sa_dq)
@@ -250,7 +270,7 @@ module lle_top
   sram_ctrl u_sram_b (
     .core_clk, .core_rst, .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
     .cmd_addr(sb_cmd_addr), .cmd_wdata(sb_cmd_wdata), .rsp_valid(sb_rsp_valid), .rsp_rdata(sb_rsp_rdata),
-    .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(sb_wr_lost_count),
+    .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(),
     .mem_clk, .mem_clk_sram(mem_clk_shift), .mem_rst,
     .sram_clk(sb_clk), .sram_ce_n(sb_ce_n), .sram_we_n(sb_we_n), .sram_oe_n(sb_oe_n),
     .sram_addr(sb_addr), .sram_dq(sb_dq)
@@ -306,18 +326,20 @@ module lle_top
   );
 
   // return register reads
-  assign reg_ready = global_ready | host_ready | shell_ready | central_ready;
+  assign reg_ready = global_ready | host_ready | shell_ready | a_link_ready | b_link_ready | central_ready;
   always_comb begin
     case (1'b1)
       global_ready:  reg_rdata = global_rdata;
       host_ready:    reg_rdata = host_rdata;
       shell_ready:   reg_rdata = shell_rdata;
+      a_link_ready:  reg_rdata = a_link_rdata;
+      b_link_ready:  reg_rdata = b_link_rdata;
       default:       reg_rdata = central_rdata;
     endcase
   end
 
   // status and LEDs
-  assign status = {5'd0, sb_in_reset, sa_in_reset, b_tx_static, a_tx_static, b_rx_lost, a_rx_lost,
+  assign status = {3'd0, tx_b_ready, tx_a_ready, sb_in_reset, sa_in_reset, b_tx_static, a_tx_static, b_rx_lost, a_rx_lost,
                    b_link_up, a_link_up, core_locked, tx_b_locked, tx_a_locked};
 
   logic [3:0] led_state;

@@ -5,7 +5,9 @@ module shell_regs (
 
   input  logic        reg_valid,
   input  logic [15:0] window_sel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ready,
   output logic [31:0] reg_rdata,
 
@@ -26,7 +28,9 @@ module shell_regs (
   logic        selected;
   logic [31:0] sa_lost_count, sb_lost_count;
 
-  assign selected = window_sel[WIN_PORT_A] | window_sel[WIN_PORT_B] | window_sel[WIN_SRAM];
+  // port windows share their lower half with the link controllers
+  assign selected = ((window_sel[WIN_PORT_A] | window_sel[WIN_PORT_B]) && reg_addr[11:8] == 4'h1) |
+                    window_sel[WIN_SRAM];
 
   // count lost SRAM writes
   always_ff @(posedge clk) begin
