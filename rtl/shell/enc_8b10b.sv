@@ -47,28 +47,34 @@ module enc_8b10b (
     return {v[0], v[1], v[2], v[3]};
   endfunction
 
+  function automatic logic [2:0] weight6(input logic [5:0] v);
+    return 3'(v[0]) + 3'(v[1]) + 3'(v[2]) + 3'(v[3]) + 3'(v[4]) + 3'(v[5]);
+  endfunction
+
+  function automatic logic [2:0] weight4(input logic [3:0] v);
+    return 3'(v[0]) + 3'(v[1]) + 3'(v[2]) + 3'(v[3]);
+  endfunction
+
   logic [4:0] x;
   logic [2:0] y;
-  logic       k28, k_balanced;
+  logic       k28;
   logic [5:0] six_form, six;
   logic [3:0] four_form, four;
-  logic       six_unbalanced, four_unbalanced, rd_mid, use_a7;
+  logic       six_alternates, four_alternates, rd_mid, use_a7;
 
-  assign x          = data[4:0];
-  assign y          = data[7:5];
-  assign k28        = k && (x == 5'd28);
-  assign k_balanced = k && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6);
+  assign x   = data[4:0];
+  assign y   = data[7:5];
+  assign k28 = k && (x == 5'd28);
 
   // Encode the 5b/6b sub-block
-  // An unbalanced form flips the disparity and alternates with it. D.7 is
-  // balanced but alternates too, and keeps the disparity.
   always_comb begin
     six_form = k28 ? 6'b001111 : six_negative(x);
-    six_unbalanced = k28 || x == 5'd0 || x == 5'd1 || x == 5'd2 || x == 5'd4 || x == 5'd8
-                     || x == 5'd15 || x == 5'd16 || x == 5'd23 || x == 5'd24 || x == 5'd27
-                     || x == 5'd29 || x == 5'd30 || x == 5'd31;
-    six    = (rd_in && (six_unbalanced || (x == 5'd7 && !k))) ? ~six_form : six_form;
-    rd_mid = rd_in ^ six_unbalanced;
+    six_alternates = (weight6(six_form) != 3'd3) || (six_form == 6'b111000);
+    six = (rd_in && six_alternates) ? ~six_form : six_form;
+
+    if (weight6(six) > 3'd3 || six == 6'b000111)      rd_mid = 1'b1;
+    else if (weight6(six) < 3'd3 || six == 6'b111000) rd_mid = 1'b0;
+    else                                              rd_mid = rd_in;
   end
 
   // Encode the 3b/4b sub-block
@@ -77,12 +83,19 @@ module enc_8b10b (
   always_comb begin
     use_a7 = k || (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20))
                 || ( rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
-    if (y == 3'd7)       four_form = use_a7 ? 4'b0111 : 4'b1110;
-    else if (k_balanced) four_form = ~four_negative(y);
-    else                 four_form = four_negative(y);
-    four_unbalanced = (y == 3'd0 || y == 3'd4 || y == 3'd7);
-    four   = (rd_mid && (four_unbalanced || y == 3'd3 || k_balanced)) ? ~four_form : four_form;
-    rd_out = rd_mid ^ four_unbalanced;
+    if (y == 3'd7)
+      four_form = use_a7 ? 4'b0111 : 4'b1110;
+    else if (k && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6))
+      four_form = ~four_negative(y);
+    else
+      four_form = four_negative(y);
+    four_alternates = (weight4(four_form) != 3'd2) || (four_form == 4'b1100)
+                      || (k && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6));
+    four = (rd_mid && four_alternates) ? ~four_form : four_form;
+
+    if (weight4(four) > 3'd2 || four == 4'b0011)      rd_out = 1'b1;
+    else if (weight4(four) < 3'd2 || four == 4'b1100) rd_out = 1'b0;
+    else                                              rd_out = rd_mid;
   end
 
   assign code = {flip4(four), flip6(six)};
