@@ -42,7 +42,7 @@ module host_engine #(
   localparam logic [7:0] TYPE_RESPONSE = 8'h81;
 
   typedef enum logic [4:0] {
-    S_COLLECT, S_PARSE_ADDR, S_PARSE_HEAD, S_PARSE_COUNT,
+    S_COLLECT, S_PARSE_ADDR, S_PARSE_HEAD, S_PARSE_COUNT, S_PARSE_CHECK,
     S_OP_ADDR, S_OP_WAIT, S_OP_CTRL, S_OP_DATA, S_ACCESS, S_RESULT_CTRL, S_RESULT_DATA,
     S_HEAD_WORD0, S_HEAD_WORD1,
     S_SEND_DEST, S_SEND_DEST_SOURCE, S_SEND_SOURCE, S_SEND_WORD, S_SEND_WAIT, S_SEND_LAST
@@ -194,8 +194,10 @@ module host_engine #(
         // Check the header, then answer from the kept copy or execute
         S_PARSE_COUNT: begin
           op_count <= command_word[31:16];
-          if (!header_ok || command_word[31:16] > 16'(MAX_OPS)
-              || frame_length < 16'd12 + {command_word[28:16], 3'b000}) begin
+          state <= S_PARSE_CHECK;
+        end
+        S_PARSE_CHECK: begin
+          if (!header_ok || op_count > 16'(MAX_OPS) || frame_length < 16'd12 + {op_count[12:0], 3'b000}) begin
             frame_malformed <= 1'b1;
             state <= S_COLLECT;
           end else if (last_valid && tag == last_tag_value) begin
@@ -210,9 +212,9 @@ module host_engine #(
             last_valid <= 1'b0;
             op_index   <= '0;
             status     <= '0;
-            words      <= 9'(2 + 2 * command_word[24:16]);
-            if (command_word[31:16] == 16'd0) state <= S_HEAD_WORD0;
-            else                              state <= S_OP_ADDR;
+            words      <= 9'(2 + 2 * op_count[7:0]);
+            if (op_count == 16'd0) state <= S_HEAD_WORD0;
+            else                   state <= S_OP_ADDR;
           end
         end
 

@@ -48,14 +48,17 @@ module mac_rx #(
       if (count == 11'(i)) mac_byte = card_mac[47 - 8 * i -: 8];
   end
 
-  // Offer one entry per cycle; an entry the FIFO cannot take marks the frame lost
+  // Offer one entry per cycle through an output register; an entry the FIFO
+  // cannot take marks the frame lost
   logic        push;
   logic [33:0] push_entry;
+  logic        staged_valid;
+  logic [33:0] staged_entry;
   logic        frame_end;
   logic [7:0]  status_now;
 
   assign frame_end  = (state == S_PAYLOAD) && !rx_dv;
-  assign status_now = {4'd0, lost || (push && !out_ready), seen_error,
+  assign status_now = {5'd0, seen_error,
                        (count < 11'(MIN_FRAME)) || count_over || (count > 11'(MAX_FRAME)),
                        crc != CRC_RESIDUE};
 
@@ -79,8 +82,17 @@ module mac_rx #(
     end
   end
 
-  assign out_valid = push || end_pending;
-  assign out_entry = push ? push_entry : {KIND_END, end_status, 8'd0, end_length};
+  assign out_valid = staged_valid || end_pending;
+  assign out_entry = staged_valid ? staged_entry : {KIND_END, end_status | {4'd0, lost, 3'd0}, 8'd0, end_length};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= push;
+      staged_entry <= push_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +100,8 @@ module mac_rx #(
       end_pending <= 1'b0;
       lost <= 1'b0;
     end else begin
-      if (end_pending && !push && out_ready) end_pending <= 1'b0;
+      if (end_pending && !staged_valid && out_ready) end_pending <= 1'b0;
+      if (staged_valid && !out_ready) lost <= 1'b1;
 
       case (state)
         // Start on a preamble byte. After a reset in mid-frame the rest of
@@ -143,7 +156,6 @@ module mac_rx #(
             crc <= crc_next;
             payload_bytes <= payload_bytes + 1'b1;
             if (rx_er) seen_error <= 1'b1;
-            if (push && !out_ready) lost <= 1'b1;
             word <= {word[23:0], rx_byte};
             word_bytes <= word_bytes + 1'b1;
           end else begin

@@ -16,10 +16,14 @@ module mac_tx (
   typedef enum logic [2:0] {S_IDLE, S_PREAMBLE, S_DATA, S_PAD, S_FCS, S_ABORT, S_GAP} state_t;
   state_t state;
 
+  // Hold the next entry in a register so that no FIFO path reaches the MAC
+  logic        held_valid;
+  logic [35:0] held;
   logic        entry_first, entry_last;
   logic [1:0]  entry_final;
   logic [31:0] entry_data;
-  assign {entry_first, entry_last, entry_final, entry_data} = in_entry;
+  assign {entry_first, entry_last, entry_final, entry_data} = held;
+  assign in_ready = !held_valid;
 
   logic [3:0]  step;
   logic [31:0] word;
@@ -42,15 +46,16 @@ module mac_tx (
   eth_crc32 u_crc (.crc(crc), .data(out_byte), .next(crc_next));
 
   // Take the next entry at the last byte of a word, or skip stray entries when idle
-  logic word_done, need_entry, next_ok;
+  logic word_done, need_entry, next_ok, take;
   assign word_done  = (state == S_DATA) && (byte_index == last_index);
   assign need_entry = (state == S_PREAMBLE && step == 4'd7) || (word_done && !word_last);
-  assign next_ok    = in_valid && (entry_first == (state == S_PREAMBLE));
-  assign in_ready   = (need_entry && next_ok) || (state == S_IDLE && in_valid && !entry_first);
+  assign next_ok    = held_valid && (entry_first == (state == S_PREAMBLE));
+  assign take       = (need_entry && next_ok) || (state == S_IDLE && held_valid && !entry_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state  <= S_IDLE;
+      held_valid <= 1'b0;
       tx_en  <= 1'b0;
       tx_er  <= 1'b0;
       tx_byte <= 8'h00;
@@ -61,7 +66,7 @@ module mac_tx (
 
       case (state)
         S_IDLE:
-          if (in_valid && entry_first) begin
+          if (held_valid && entry_first) begin
             state <= S_PREAMBLE;
             step  <= '0;
           end
@@ -116,8 +121,15 @@ module mac_tx (
         default: state <= S_IDLE;
       endcase
 
+      if (in_valid && in_ready) begin
+        held <= in_entry;
+        held_valid <= 1'b1;
+      end else if (take) begin
+        held_valid <= 1'b0;
+      end
+
       // Load a new word
-      if (in_ready && need_entry) begin
+      if (take && need_entry) begin
         word       <= entry_data;
         word_last  <= entry_last;
         last_index <= entry_last ? entry_final : 2'd3;

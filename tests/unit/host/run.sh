@@ -105,6 +105,34 @@ else
   result "host port testbench builds" 1
 fi
 
+# Place and route the host port alone on its bank 6 pins at 80 and 125 MHz
+echo "host: host port alone through yosys and nextpnr-ecp5 (seed 1)"
+{
+  grep -E '"eth_' constraints/lle.lpf
+  echo 'LOCATE COMP "clk_core" SITE "P5";'
+  echo 'LOCATE COMP "clk_tx" SITE "AD1";'
+  echo 'LOCATE COMP "clk_tx90" SITE "R6";'
+  echo 'LOCATE COMP "rst_in" SITE "AB1";'
+  echo 'FREQUENCY PORT "clk_core" 80 MHZ;'
+  echo 'FREQUENCY PORT "clk_tx" 125 MHZ;'
+  echo 'FREQUENCY PORT "clk_tx90" 125 MHZ;'
+  echo 'FREQUENCY PORT "eth_rxc" 125 MHZ;'
+} > "$out/host_ooc.lpf"
+host_rtl="rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/shell/io_out_reg.sv
+  rtl/shell/io_in_reg.sv rtl/shell/io_bidir_reg.sv rtl/host/*.sv tests/unit/host/host_ooc.sv"
+# shellcheck disable=SC2086
+yosys -q -l "$out/host_ooc_yosys.log" -p "
+  read_verilog -lib +/ecp5/cells_sim.v
+  read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top host_ooc $(echo $host_rtl)
+  synth_ecp5 -nowidelut -top host_ooc -json $out/host_ooc.json
+  tee -q -o $out/host_ooc_stat.txt stat" > /dev/null 2>&1 \
+&& nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json "$out/host_ooc.json" \
+     --lpf "$out/host_ooc.lpf" --log "$out/host_ooc_nextpnr.log" > /dev/null 2>&1
+status=$?
+grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD" "$out/host_ooc_stat.txt" | sed 's/^/  /'
+grep -E "Max frequency for clock" "$out/host_ooc_nextpnr.log" | tail -n 3 | sed 's/^Info: /  /'
+result "host port meets 80 and 125 MHz alone" $status
+
 # Lint the host RTL with Verilator and check that Icarus elaborates it
 echo "host: lint"
 rtl="rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/shell/io_out_reg.sv
