@@ -45,8 +45,6 @@ module tb_top;
   logic [3:0]  eth_rxd, eth_txd, led;
   wire         eth_mdio;
 
-  pullup (eth_mdio);
-
   lle_top #(.VARIANT("INLINE")) dut (
     .clk_osc(clk_osc), .rst_n(rst_n),
     .a_rx_clk(a_rx_clk), .a_rx_data(a_rx_data), .a_tx_clk(a_tx_clk), .a_tx_data(a_tx_data),
@@ -99,22 +97,58 @@ module tb_top;
                          longint'($realtime), addr, longint'(value)));
   endtask
 
-  // Event capture readback, oldest record first
+  // Several writes in one host frame
+  int batch_addr [$];
+  int batch_data [$];
+
+  task automatic batch_send();
+    bit ok;
+`ifndef LOOPBACK
+    foreach (batch_addr[i]) host.add_write(16'(batch_addr[i]), 32'(batch_data[i]));
+    host.run_command(ok);
+    if (!ok) begin
+      errors++;
+      $display("TB-ERROR host command of %0d writes failed", batch_addr.size());
+    end
+`endif
+    foreach (batch_addr[i])
+      trace_line($sformatf("{\"t\":%0d,\"type\":\"reg\",\"op\":\"w\",\"addr\":%0d,\"data\":%0d}",
+                           longint'($realtime), batch_addr[i], longint'(unsigned'(batch_data[i]))));
+    batch_addr.delete();
+    batch_data.delete();
+  endtask
+
+  // Event capture readback, oldest record first, up to 32 records per host frame
   localparam int EVENT_COUNT = 'h004;
   localparam int RECORD0     = 'h020;
 
   task automatic read_events(input string dir);
-    int base, count, word [4];
+    int base, count, chunk, word [4];
+    bit ok;
     base = (dir == "A") ? 'hA000 : 'hB000;
     reg_read(base + EVENT_COUNT, count);
-    for (int n = 0; n < count && n < 2048; n++) begin
-      for (int w = 0; w < 4; w++) reg_read(base + RECORD0 + 4 * w, word[w]);
-      trace_line($sformatf("{\"t\":%0d,\"type\":\"event\",\"dir\":\"%s\",\"ts\":%0d,\"code\":%0d,\"source\":%0d,\"seq\":%0d,\"info\":%0d}",
-                           longint'($realtime), dir,
-                           (longint'(unsigned'(word[1]) >> 16) << 32) | longint'(unsigned'(word[0])),
-                           word[1] & 'hFF, (word[1] >> 12) & 'hF, word[2] & 'hFFF,
-                           longint'(unsigned'(word[3]))));
+`ifndef LOOPBACK
+    while (count > 0) begin
+      chunk = count > 32 ? 32 : count;
+      for (int n = 0; n < chunk; n++)
+        for (int w = 0; w < 4; w++) host.add_read(16'(base + RECORD0 + 4 * w));
+      host.run_command(ok);
+      if (!ok || host.result_data.size() != 4 * chunk) begin
+        errors++;
+        $display("TB-ERROR event readback of direction %s failed", dir);
+        return;
+      end
+      for (int n = 0; n < chunk; n++) begin
+        for (int w = 0; w < 4; w++) word[w] = int'(host.result_data[4 * n + w]);
+        trace_line($sformatf("{\"t\":%0d,\"type\":\"event\",\"dir\":\"%s\",\"ts\":%0d,\"code\":%0d,\"source\":%0d,\"seq\":%0d,\"info\":%0d}",
+                             longint'($realtime), dir,
+                             (longint'(unsigned'(word[1]) >> 16) << 32) | longint'(unsigned'(word[0])),
+                             word[1] & 'hFF, (word[1] >> 12) & 'hF, word[2] & 'hFFF,
+                             longint'(unsigned'(word[3]))));
+      end
+      count -= chunk;
     end
+`endif
   endtask
 
   // Read until a register shows a value under a mask
@@ -247,6 +281,12 @@ module tb_top;
     end else if (op == "reg_read") begin
       n = $sscanf(line, "%s %h", op, addr);
       reg_read(addr, data);
+    end else if (op == "batch_write") begin
+      n = $sscanf(line, "%s %h %h", op, addr, data);
+      batch_addr.push_back(addr);
+      batch_data.push_back(data);
+    end else if (op == "batch_send") begin
+      batch_send();
     end else if (op == "poll") begin
       n = $sscanf(line, "%s %h %h %h %f", op, addr, data, arg, value);
       poll(addr, data, arg, value);

@@ -158,7 +158,7 @@ module link_partner #(
     line = $sformatf("{\"t\":%0d,\"type\":\"partner\",\"port\":\"%s\",\"dir\":\"link\",\"what\":\"%s\",\"error\":%s%s}",
                      longint'($realtime), PORT, what, is_error ? "true" : "false", extra);
     trace_line(line);
-    if (is_error) $display("TB-ERROR %0t port %s: %s%s", $realtime, PORT, what, extra);
+    if (is_error) $display("TB-PARTNER-ERROR %0t port %s: %s%s", $realtime, PORT, what, extra);
   endfunction
 
   // Settings by name, used by the scenario sequencer
@@ -376,6 +376,10 @@ module link_partner #(
     end else if (fresh != 0 && fresh < 2048) begin
       observe("ack_beyond", 1'b1, $sformatf(",\"seq\":%0d,\"acked\":%0d,\"next\":%0d", seq, acked, next_seq));
       return;
+    end else if (fresh != 0) begin
+      // a direct link never delivers an older acknowledgement after a newer one
+      observe("ack_backwards", 1'b1, $sformatf(",\"seq\":%0d,\"acked\":%0d", seq, acked));
+      return;
     end
     if (nak) start_replay("nak");
   endtask
@@ -524,7 +528,7 @@ module link_partner #(
       return;
     end
 
-    if (!traffic || credit < 0.0 || (packet_limit >= 0 && new_sent >= packet_limit)) return;
+    if (!traffic || load_permille <= 0 || credit < 0.0 || (packet_limit >= 0 && new_sent >= packet_limit)) return;
     if (outstanding() >= (bug_window_overrun != 0 ? 4000 : 2048)) return;
 
     // sender fault: leave a number out of the first transmission
@@ -568,8 +572,8 @@ module link_partner #(
     // acknowledgement coalescing
     if (ack_pending) begin
       if (ack_timer > 0) ack_timer--;
-      if (ack_timer == 0 || ack_count >= ack_every) begin
-        if (ack_enable) queue_dllp(DLLP_ACK_TYPE, wrap(expected - 1));
+      if ((ack_timer == 0 || ack_count >= ack_every) && ack_enable) begin
+        queue_dllp(DLLP_ACK_TYPE, wrap(expected - 1));
         ack_pending = 1'b0;
         ack_count = 0;
       end
@@ -587,9 +591,9 @@ module link_partner #(
       end
     end
 
-    // load credit
-    credit += real'(load_permille) / 1000.0;
-    if (credit > 8.0) credit = 8.0;
+    // load credit, kept small so a pause gives no burst afterwards
+    if (traffic) credit += real'(load_permille) / 1000.0;
+    if (credit > 1.0) credit = 1.0;
 
     // fill one column
     if (cur_sym.size() == 0) next_unit();
@@ -736,16 +740,19 @@ module link_partner #(
     string line;
     if (expect_drained && outstanding() != 0)
       observe("not_drained", 1'b1, $sformatf(",\"outstanding\":%0d", outstanding()));
-    line = $sformatf({"{\"t\":%0d,\"type\":\"partner\",\"port\":\"%s\",\"dir\":\"link\",\"what\":\"summary\",\"error\":false,",
-                      "\"new_sent\":%0d,\"replayed\":%0d,\"replays\":%0d,\"timer_expiries\":%0d,\"acks_seen\":%0d,",
-                      "\"naks_seen\":%0d,\"accepted\":%0d,\"duplicates\":%0d,\"bad_packets\":%0d,\"gaps\":%0d,",
-                      "\"acks_sent\":%0d,\"naks_sent\":%0d,\"nullified\":%0d,\"cut\":%0d,\"dllp_crc_bad\":%0d,",
-                      "\"outstanding\":%0d,\"next_seq\":%0d,\"expected\":%0d,\"skip_sets\":%0d,\"one_skp_sets\":%0d,",
-                      "\"max_skip_gap\":%0d,\"errors\":%0d}"},
-                     longint'($realtime), PORT, new_sent, replayed, replays_started, timer_expiries, acks_seen,
-                     naks_seen, accepted, duplicates, bad_packets, gaps, acks_sent, naks_sent, nullified,
-                     cut_units, dllp_crc_bad, outstanding(), next_seq, expected, rx.skip_sets, rx.one_skp_sets,
-                     rx.max_skip_gap, errors + rx.errors);
+    line = $sformatf("{\"t\":%0d,\"type\":\"partner\",\"port\":\"%s\",\"dir\":\"link\",\"what\":\"summary\",\"error\":false",
+                     longint'($realtime), PORT);
+    line = {line, $sformatf(",\"new_sent\":%0d,\"replayed\":%0d,\"replays\":%0d,\"timer_expiries\":%0d",
+                            new_sent, replayed, replays_started, timer_expiries)};
+    line = {line, $sformatf(",\"acks_seen\":%0d,\"naks_seen\":%0d,\"accepted\":%0d,\"duplicates\":%0d",
+                            acks_seen, naks_seen, accepted, duplicates)};
+    line = {line, $sformatf(",\"bad_packets\":%0d,\"gaps\":%0d,\"acks_sent\":%0d,\"naks_sent\":%0d",
+                            bad_packets, gaps, acks_sent, naks_sent)};
+    line = {line, $sformatf(",\"nullified\":%0d,\"cut\":%0d,\"dllp_crc_bad\":%0d,\"outstanding\":%0d",
+                            nullified, cut_units, dllp_crc_bad, outstanding())};
+    line = {line, $sformatf(",\"next_seq\":%0d,\"expected\":%0d,\"skip_sets\":%0d,\"one_skp_sets\":%0d",
+                            next_seq, expected, rx.skip_sets, rx.one_skp_sets)};
+    line = {line, $sformatf(",\"max_skip_gap\":%0d,\"errors\":%0d}", rx.max_skip_gap, errors + rx.errors)};
     trace_line(line);
     $display("TB-SUMMARY port %s sent %0d replayed %0d (%0d replays, %0d timer) accepted %0d dup %0d bad %0d gaps %0d acks %0d/%0d naks %0d/%0d outstanding %0d errors %0d",
              PORT, new_sent, replayed, replays_started, timer_expiries, accepted, duplicates, bad_packets, gaps,

@@ -39,6 +39,7 @@ module link_partner_rx #(
   int         count   [8];
   bit         aligned [8];
   bit         rd      [8];
+  int         lane_errors [8];
   logic [9:0] lane_q0 [$];
   logic [9:0] lane_q1 [$];
   logic [9:0] lane_q2 [$];
@@ -116,7 +117,7 @@ module link_partner_rx #(
     line = $sformatf("{\"t\":%0d,\"type\":\"partner\",\"port\":\"%s\",\"dir\":\"%s\",\"what\":\"%s\",\"error\":%s%s}",
                      longint'($realtime), PORT, DIR, what, is_error ? "true" : "false", extra);
     trace_line(line);
-    if (is_error) $display("TB-ERROR %0t port %s %s: %s%s", $realtime, PORT, DIR, what, extra);
+    if (is_error) $display("TB-PARTNER-ERROR %0t port %s %s: %s%s", $realtime, PORT, DIR, what, extra);
   endfunction
 
   // Lane queue access
@@ -423,7 +424,7 @@ module link_partner_rx #(
           continue;
         end
       end else if (any_com && !all_com) begin
-        observe("deskew_lost", 1'b1, "");
+        observe("deskew_lost", 1'b0, "");
         deskewed = 0;
         continue;
       end
@@ -455,7 +456,7 @@ module link_partner_rx #(
     bit rd_now;
     bit pushed;
     last_edge = $realtime;
-    if (!link_up) begin
+    if (!link_up && $realtime > 0.0) begin
       link_up = 1;
       observe("clock_seen", 1'b0, "");
     end
@@ -463,13 +464,15 @@ module link_partner_rx #(
     for (int i = 0; i < 8; i++) begin
       shift[i] = {data[i], shift[i][9:1]};
       count[i]++;
-      if (is_comma(shift[i]) && (!aligned[i] || count[i] != 10)) begin
+      // Lock the alignment once deskewed, so a bit error that forms a comma
+      // at another offset cannot move a lane; repeated code errors unlock it.
+      if (is_comma(shift[i]) && (!aligned[i] || (count[i] != 10 && !deskewed))) begin
         if (aligned[i]) begin
           realigns++;
-          deskewed = 0;
           observe("realign", 1'b0, $sformatf(",\"lane\":%0d", i));
         end
         aligned[i] = 1;
+        lane_errors[i] = 0;
         count[i] = 10;
         rd[i] = (shift[i] == 10'b0101111100) ? 1'b0 : 1'b1;
       end
@@ -477,6 +480,14 @@ module link_partner_rx #(
         count[i] = 0;
         {rd_now, sym} = decode(shift[i], rd[i]);
         rd[i] = rd_now;
+        if (sym[9]) lane_errors[i] += 16;
+        else if (lane_errors[i] > 0) lane_errors[i]--;
+        if (lane_errors[i] > 64) begin
+          aligned[i] = 0;
+          deskewed = 0;
+          lane_errors[i] = 0;
+          observe("lane_unlocked", 1'b0, $sformatf(",\"lane\":%0d", i));
+        end
         lane_push(i, sym);
         pushed = 1;
         if (lane_size(i) > 64) begin

@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner: build once, run scenarios in parallel, check each trace."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+BUILD = ROOT / "build" / "tb"
+REFMODEL = ROOT / "tb" / "refmodel" / "check.py"
+
+MAX_JOBS = 8
+MAX_BUILD_JOBS = 4
+
+# Rule engine windows and the layout of one rule (eight words)
+RULE_BASE = {"AB": 0x4000, "BA": 0x6000}
+RULE_STRIDE = 0x20
+RULE_GLOBAL = 0x1000
+RULE_LOAD = 0x004
+RULE_COMMIT = 0x008
+RULE_ENABLE = 0x010
+RULE_BUSY = 0x80000000
+ACTIONS = {"seq": 1, "crc": 2, "drop": 3, "dup": 4, "hold": 5}
+CLASSES = {"pkt": 1, "ack": 2, "nak": 4}
+
+# Replay checker settings by name, filled in as the checker's registers are published
+CHECKER_BASE = {"A": 0x8000, "B": 0x9000}
+CHECKER_REGS = {}
+
+# Partner settings that pass straight through to the model
+PARTNER_KEYS = {
+    "seed", "ppm", "clock_skew", "skip_interval", "skip_count", "packet_type", "packet_limit",
+    "replay_timer_ns", "ack_interval_ns", "ack_every", "ack_enable", "nak_enable",
+    "verify_payload", "next_seq", "expected", "skip_limit",
+}
+BUGS = {
+    "wrong_replay": "bug_wrong_replay",
+    "skip_seq": "bug_skip_seq",
+    "window_overrun": "bug_window_overrun",
+    "no_replay": "bug_no_replay",
+    "timer_permille": "bug_timer_permille",
+}
+
+
+def say(text):
+    print(text, flush=True)
+
+
+# ----------------------------------------------------------------------------- build
+
+def sources(loopback):
+    files = [ROOT / "sim/models/link_partner_pkg.sv", ROOT / "sim/models/link_partner_rx.sv",
+             ROOT / "sim/models/link_partner.sv"]
+    if not loopback:
+        files = ([ROOT / "rtl/lle_pkg.sv"]
+                 + sorted((ROOT / "rtl/shell").glob("*.sv"))
+                 + sorted((ROOT / "rtl/central").glob("*.sv"))
+                 + sorted((ROOT / "rtl/host").glob("*.sv"))
+                 + sorted((ROOT / "rtl/top").glob("*.sv"))
+                 + sorted((ROOT / "sim/ecp5").glob("*.v"))
+                 + sorted((ROOT / "sim/models").glob("*.sv")))
+    return files + [ROOT / "tb/tb_top.sv"]
+
+
+def build(loopback, coverage, build_jobs):
+    name = "obj_loopback" if loopback else "obj_card"
+    if coverage:
+        name += "_coverage"
+    obj = BUILD / name
+    files = sources(loopback)
+    missing = [str(f) for f in files if not f.exists()]
+    if missing:
+        return None, "missing sources: " + ", ".join(missing)
+
+    command = ["verilator", "--binary", "--timing", "-j", str(build_jobs),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--no-sched-zero-delay",
+               "--timescale", "1ps/1fs", "--top-module", "tb_top",
+               "-Mdir", str(obj), "-I" + str(ROOT / "rtl"),
+               "-CFLAGS", "-O2"]
+    if loopback:
+        command.append("-DLOOPBACK")
+    if coverage:
+        command += ["--coverage-line", "--coverage-toggle"]
+    command += [str(f) for f in files]
+
+    # rebuild only when a source or the command changed
+    digest = hashlib.sha256(" ".join(command).encode())
+    for f in files:
+        digest.update(f.read_bytes())
+    stamp = obj / "sources.sha"
+    binary = obj / "Vtb_top"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        say(f"build: {name} is up to date")
+        return binary, None
+
+    say(f"build: verilating {len(files)} files into {obj.relative_to(ROOT)} ({build_jobs} jobs)")
+    obj.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    log = obj / "build.log"
+    with open(log, "w") as out:
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=obj).returncode
+    if status != 0 or not binary.exists():
+        errors = [line for line in log.read_text().splitlines() if "%Error" in line]
+        return None, "build failed: " + ("; ".join(errors[:5]) or f"see {log}")
+    stamp.write_text(digest.hexdigest())
+    say(f"build: done in {time.time() - start:.0f} s")
+    return binary, None
+
+
+# ----------------------------------------------------------------------------- scenarios
+
+def load_scenarios():
+    found = {}
+    for path in sorted(CASES.glob("*.json")):
+        data = json.loads(path.read_text())
+        if data.get("kind", "scenario") != "scenario":
+            continue
+        data["name"] = path.stem
+        data["path"] = str(path)
+        found[path.stem] = data
+    return found
+
+
+def rule_commands(direction, rules):
+    """Register writes that load a direction's rules and enable them together."""
+    base = RULE_BASE[direction]
+    commands = []
+    enable = 0
+    for rule in rules:
+        index = rule["index"]
+        value = int(rule.get("value", "0"), 16)
+        mask = int(rule.get("mask", "0"), 16)
+        seq_low, seq_high = rule.get("seq", [0, 4095])
+        len_low, len_high = rule.get("len_words", [0, 255])
+        classes = sum(CLASSES[c] for c in rule.get("class", ["pkt"]))
+        action = ACTIONS[rule["action"]]
+        qualifier = (rule.get("skip", 0) & 0xFFF) | ((rule.get("every", 1) & 0xFF) << 12) \
+            | ((rule.get("max", 0xFFF) & 0xFFF) << 20)
+        param = rule.get("hold_us", rule.get("pattern", 0))
+        words = [value & 0xFFFFFFFF, value >> 32, mask & 0xFFFFFFFF, mask >> 32,
+                 seq_low | (seq_high << 16),
+                 len_low | (len_high << 8) | (classes << 16) | (action << 20),
+                 qualifier, param]
+        for offset, word in enumerate(words):
+            commands.append(f"batch_write {base + RULE_STRIDE * index + 4 * offset:04x} {word:08x}")
+        commands.append(f"batch_write {base + RULE_GLOBAL + RULE_LOAD:04x} {index:08x}")
+        commands.append("batch_send")
+        commands.append(f"poll {base + RULE_GLOBAL + RULE_LOAD:04x} {RULE_BUSY:08x} 0 20000")
+        enable |= 1 << index
+    for word in range(4):
+        commands.append(f"batch_write {base + RULE_GLOBAL + RULE_ENABLE + 4 * word:04x} "
+                        f"{(enable >> (32 * word)) & 0xFFFFFFFF:08x}")
+    commands.append(f"batch_write {base + RULE_GLOBAL + RULE_COMMIT:04x} 00000001")
+    commands.append("batch_send")
+    return commands
+
+
+def partner_commands(port, settings, peer_seed):
+    lines = [f"set {port} peer_seed {peer_seed}"]
+    for key, value in settings.items():
+        if key in PARTNER_KEYS:
+            lines.append(f"set {port} {key} {value}")
+        elif key == "load":
+            lines.append(f"set {port} load_permille {round(value * 1000)}")
+        elif key == "len":
+            lines.append(f"set {port} len_min {value[0]}")
+            lines.append(f"set {port} len_max {value[1]}")
+        elif key == "skew_ps":
+            lines += [f"set {port} skew_{lane} {skew}" for lane, skew in enumerate(value)]
+        elif key == "bugs":
+            lines += [f"set {port} {BUGS[bug]} {setting}" for bug, setting in value.items()]
+        elif key == "traffic":
+            pass
+        else:
+            raise ValueError(f"unknown partner setting {key}")
+    return lines
+
+
+def stimulus_command(stim):
+    what = stim["do"]
+    if what in ("clock_stop", "clock_start", "start"):
+        return f"{what} {stim['port']}"
+    if what == "set":
+        key = stim["key"]
+        if key == "load":
+            return f"set {stim['port']} load_permille {round(stim['value'] * 1000)}"
+        if key in BUGS:
+            key = BUGS[key]
+        return f"set {stim['port']} {key} {stim['value']}"
+    if what == "inject":
+        return (f"inject {stim['port']} {stim.get('unit', 'pkt')} {stim['seq']} {stim.get('copy', 0)} "
+                f"{stim['where']} {stim['kind']} {stim.get('arg', 0)}")
+    if what == "reset":
+        return f"reset {stim['domain']} {stim.get('duration_ns', 1000)}"
+    if what == "reg_write":
+        return f"reg_write {stim['addr']} {stim['data']}"
+    if what == "reg_read":
+        return f"reg_read {stim['addr']}"
+    if what == "events":
+        return "events"
+    if what == "rules":
+        return rule_commands(stim["direction"], stim["rules"])
+    raise ValueError(f"unknown stimulus {what}")
+
+
+def compile_scenario(scenario, loopback):
+    """Turn a scenario into timed testbench commands, ordered by time (ns)."""
+    timed = []
+
+    def at(us, text):
+        timed.append((round(us * 1000.0, 3), len(timed), text))
+
+    card = scenario.get("card", {})
+    if "ppm" in card:
+        at(0, f"set card ppm {card['ppm']}")
+    partners = scenario.get("partners", {})
+    seeds = {port: partners.get(port, {}).get("seed", 1 if port == "A" else 2) for port in "AB"}
+    for port in "AB":
+        settings = dict(partners.get(port, {}))
+        settings.setdefault("seed", seeds[port])
+        for line in partner_commands(port, settings, seeds["B" if port == "A" else "A"]):
+            at(0, line)
+
+    # host setup once the card is out of reset
+    setup_us = scenario.get("setup_us", 2.0)
+    if not loopback:
+        for write in scenario.get("registers", []):
+            at(setup_us, f"reg_write {write[0]} {write[1]}")
+        for port, settings in scenario.get("checker", {}).items():
+            for key, value in settings.items():
+                if key not in CHECKER_REGS:
+                    raise ValueError(f"checker setting {key} has no register yet")
+                offset, scale = CHECKER_REGS[key]
+                at(setup_us, f"reg_write {CHECKER_BASE[port] + offset:04x} {round(value * scale):08x}")
+        for direction, rules in scenario.get("rules", {}).items():
+            for line in rule_commands(direction, rules):
+                at(setup_us, line)
+
+    # partners start, then traffic
+    start_us = scenario.get("start_us", 3.0)
+    for port in "AB":
+        at(start_us, f"start {port}")
+    traffic = scenario.get("traffic", {})
+    for port in "AB":
+        window = partners.get(port, {}).get("traffic", [traffic.get("start_us", start_us + 5.0),
+                                                         traffic.get("stop_us", scenario["run_us"] - 20.0)])
+        if window is None:
+            continue
+        at(window[0], f"set {port} traffic 1")
+        at(window[1], f"set {port} traffic 0")
+
+    for stim in scenario.get("stimuli", []):
+        lines = stimulus_command(stim)
+        for line in ([lines] if isinstance(lines, str) else lines):
+            words = line.split()
+            if loopback and (words[0] in ("reg_write", "reg_read", "poll", "reset", "batch_write",
+                                          "batch_send") or words[1].startswith("sram")):
+                continue
+            at(stim["at_us"], line)
+
+    every = scenario.get("events_every_us")
+    if every and not loopback:
+        t = every
+        while t < scenario["run_us"]:
+            at(t, "events")
+            t += every
+    at(scenario["run_us"], "finish")
+    timed.sort()
+    return [f"{t:.3f} {text}" for t, _, text in timed]
+
+
+# ----------------------------------------------------------------------------- trace
+
+def read_trace(path):
+    records = []
+    bad = 0
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line:
+                continue
+            try:
+                records.append(json.loads(line))
+            except json.JSONDecodeError:
+                bad += 1
+    return records, bad
+
+
+def measure(records, loopback):
+    """Per-packet latency through the card and recovery after a clock returns."""
+    other = {"A": "B", "B": "A"}
+    waiting = {}
+    latencies = []
+    for record in sorted((r for r in records if r.get("type") == "wire"), key=lambda r: r["t"]):
+        if record["kind"] not in ("pkt", "dllp") or record["end"] != "END":
+            continue
+        if record["dir"] == "in":
+            waiting.setdefault((other[record["port"]], record["bytes"]), []).append(record["t"])
+        else:
+            queue = waiting.get((record["port"], record["bytes"]))
+            if queue:
+                latencies.append(record["t"] - queue.pop(0))
+    result = {}
+    if latencies:
+        result["latency_ns"] = {"count": len(latencies), "min": min(latencies) / 1000.0,
+                                "mean": sum(latencies) / len(latencies) / 1000.0,
+                                "max": max(latencies) / 1000.0}
+    recoveries = []
+    for stim in records:
+        if stim.get("type") == "stim" and stim.get("what") == "clock_start":
+            port = stim["port"]
+            later = [r["t"] for r in records if r.get("type") == "wire" and r["dir"] == "out"
+                     and r["port"] == other[port] and r["kind"] == "pkt" and r["t"] > stim["t"]]
+            if later:
+                recoveries.append((min(later) - stim["t"]) / 1.0e6)
+    if recoveries:
+        result["recovery_us"] = recoveries
+    return result
+
+
+# ----------------------------------------------------------------------------- running
+
+def run_one(binary, scenario, loopback):
+    name = scenario["name"]
+    folder = BUILD / "run" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    outcome = {"name": name, "passed": False, "reasons": [], "run_us": scenario["run_us"]}
+    try:
+        commands = compile_scenario(scenario, loopback)
+    except (KeyError, ValueError) as error:
+        outcome["reasons"].append(f"scenario does not compile: {error}")
+        return outcome
+    command_file = folder / "scenario.cmd"
+    command_file.write_text("\n".join(commands) + "\n")
+    trace = folder / "trace.jsonl"
+    if trace.exists():
+        trace.unlink()
+    log = folder / "sim.log"
+
+    start = time.time()
+    arguments = [str(binary), f"+scenario={command_file}", f"+trace={trace}", f"+name={name}",
+                 f"+drained={1 if scenario.get('drained', False) else 0}"]
+    timeout = scenario.get("timeout_s", 1800)
+    try:
+        with open(log, "w") as out:
+            status = subprocess.run(arguments, stdout=out, stderr=subprocess.STDOUT, cwd=folder,
+                                    timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = None
+        outcome["reasons"].append(f"simulation passed its {timeout} s time limit")
+    outcome["wall_s"] = time.time() - start
+    outcome["speed_us_per_s"] = scenario["run_us"] / max(outcome["wall_s"], 1e-3)
+    text = log.read_text(errors="replace")
+
+    # simulation finished cleanly
+    if status not in (None, 0):
+        outcome["reasons"].append(f"simulator exit status {status}")
+    if "TB-DONE" not in text:
+        outcome["reasons"].append("simulation did not reach its finish command")
+    for line in text.splitlines():
+        if line.startswith("TB-ERROR"):
+            outcome["reasons"].append(line)
+    if not trace.exists():
+        outcome["reasons"].append("no trace written")
+        return outcome
+    records, bad = read_trace(trace)
+    if bad:
+        outcome["reasons"].append(f"{bad} trace lines do not parse")
+    if not any(r.get("type") == "end" for r in records):
+        outcome["reasons"].append("trace has no end record")
+
+    # partner observations against the scenario's expectations
+    expect = scenario.get("expect", {})
+    allowed = set(expect.get("partner_errors", []))
+    if loopback:
+        allowed |= set(scenario.get("loopback", {}).get("partner_errors", []))
+    seen = {}
+    for record in records:
+        if record.get("type") == "partner" and record.get("error"):
+            seen[record["what"]] = seen.get(record["what"], 0) + 1
+    for what, count in sorted(seen.items()):
+        if what not in allowed:
+            outcome["reasons"].append(f"partner reported {what} {count} times")
+    required = set(expect.get("partner_errors", [])) if not loopback else \
+        set(scenario.get("loopback", {}).get("partner_errors", []))
+    for what in sorted(required - set(seen)):
+        outcome["reasons"].append(f"partner never reported the expected {what}")
+    for record in records:
+        if record.get("type") == "partner" and record.get("what") == "summary":
+            outcome.setdefault("partners", {})[record["port"]] = {
+                key: record[key] for key in ("new_sent", "replayed", "accepted", "naks_sent", "outstanding")}
+    outcome.update(measure(records, loopback))
+
+    # reference model
+    if loopback:
+        outcome["refmodel"] = "not run: partners face each other without the card"
+    elif not REFMODEL.exists():
+        outcome["reasons"].append(f"reference model {REFMODEL.relative_to(ROOT)} is missing")
+    else:
+        try:
+            checked = subprocess.run([sys.executable, str(REFMODEL), scenario["path"], str(trace)],
+                                     capture_output=True, text=True, timeout=600)
+            (folder / "refmodel.log").write_text(checked.stdout + checked.stderr)
+            if checked.returncode != 0:
+                lines = [l for l in checked.stdout.splitlines() if l.strip()][-5:]
+                outcome["reasons"].append("reference model: " + (" | ".join(lines) or
+                                                                 f"exit status {checked.returncode}"))
+            outcome["refmodel"] = "exit status %d" % checked.returncode
+        except subprocess.TimeoutExpired:
+            outcome["reasons"].append("reference model passed its time limit")
+
+    outcome["passed"] = not outcome["reasons"]
+    return outcome
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="scenarios to run (default: all)")
+    parser.add_argument("--only", action="append", default=[], help="scenario name, may repeat or use commas")
+    parser.add_argument("--quick", action="store_true", help="the CI set")
+    parser.add_argument("--jobs", type=int, default=MAX_JOBS)
+    parser.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
+    parser.add_argument("--loopback", action="store_true", help="partners face each other, no card")
+    parser.add_argument("--coverage", action="store_true", help="build with line and toggle coverage")
+    parser.add_argument("--netlist", help="run on a synthesized netlist (not supported yet)")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+
+    scenarios = load_scenarios()
+    wanted = list(args.names) + [n for item in args.only for n in item.split(",") if n]
+    if wanted:
+        unknown = [n for n in wanted if n not in scenarios]
+        if unknown:
+            say(f"unknown scenarios: {', '.join(unknown)}")
+            say("0 passed, 1 failed")
+            return 1
+        chosen = [scenarios[n] for n in wanted]
+    elif args.quick:
+        chosen = [s for s in scenarios.values() if s.get("quick")]
+    else:
+        chosen = list(scenarios.values())
+    if args.loopback:
+        chosen = [s for s in chosen if s.get("loopback", {}).get("run", True)]
+    if args.list:
+        for s in chosen:
+            say(f"{s['name']:40s} {s['run_us']:8.0f} us  {'quick' if s.get('quick') else ''}")
+        return 0
+    if not chosen:
+        say("no scenarios selected")
+        say("0 passed, 1 failed")
+        return 1
+
+    jobs = max(1, min(args.jobs, MAX_JOBS))
+    build_jobs = max(1, min(args.build_jobs, MAX_BUILD_JOBS))
+    BUILD.mkdir(parents=True, exist_ok=True)
+    say(f"tb: {len(chosen)} scenarios, {'loopback' if args.loopback else 'card'} build, {jobs} at once")
+
+    if args.netlist:
+        binary, problem = None, "netlist simulation is not supported yet"
+    else:
+        binary, problem = build(args.loopback, args.coverage, build_jobs)
+    if binary is None:
+        say(f"tb: {problem}")
+        for s in chosen:
+            say(f"FAIL {s['name']}: not built")
+        say(f"0 passed, {len(chosen)} failed")
+        return 1
+
+    results = []
+    lock = threading.Lock()
+    running = set()
+    done = threading.Event()
+
+    def progress():
+        while not done.wait(60):
+            with lock:
+                if running:
+                    say(f"tb: still running {', '.join(sorted(running))}")
+
+    def task(scenario):
+        with lock:
+            running.add(scenario["name"])
+        outcome = run_one(binary, scenario, args.loopback)
+        with lock:
+            running.discard(scenario["name"])
+            results.append(outcome)
+            mark = "PASS" if outcome["passed"] else "FAIL"
+            extra = ""
+            if "latency_ns" in outcome:
+                extra += f", latency max {outcome['latency_ns']['max']:.0f} ns"
+            if "recovery_us" in outcome:
+                extra += f", recovery {max(outcome['recovery_us']):.1f} us"
+            say(f"[{len(results)}/{len(chosen)}] {mark} {outcome['name']} "
+                f"({outcome.get('wall_s', 0):.0f} s, {outcome['run_us']:.0f} us simulated, "
+                f"{outcome.get('speed_us_per_s', 0):.1f} us/s{extra})")
+            for reason in outcome["reasons"][:8]:
+                say(f"    {reason}")
+        return outcome
+
+    watcher = threading.Thread(target=progress, daemon=True)
+    watcher.start()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        list(pool.map(task, sorted(chosen, key=lambda s: -s["run_us"])))
+    done.set()
+
+    passed = sum(1 for r in results if r["passed"])
+    failed = len(results) - passed
+    summary = BUILD / ("summary_loopback.json" if args.loopback else "summary.json")
+    summary.write_text(json.dumps(sorted(results, key=lambda r: r["name"]), indent=1) + "\n")
+    say(f"tb: summary in {summary.relative_to(ROOT)}")
+    say(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
