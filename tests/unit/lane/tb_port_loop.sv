@@ -262,6 +262,7 @@ module tb_port_loop;
   task automatic outage(input bit use_hold, input realtime length);
     realtime restart, taken;
     int      ups_before;
+    string   what;
     ups_before = link_up_events;
     if (use_hold) begin
       @(posedge tx_clk);
@@ -281,10 +282,18 @@ module tb_port_loop;
     if (lane_empty != 8'hFF) fail("elastic buffers not empty during the outage");
     @(posedge rx_clk_pad);
     restart = $realtime;
+
+    // Qualification and the edge clock sequence take 8 us and 1 us
+    wait (!rx_hold);
+    $display("  receive reset released %0.2f us after the clock returned", ($realtime - restart) / 1.0e6);
+    if ($realtime - restart < 9000000.0 || $realtime - restart > 9600000.0)
+      fail("qualification and clock sequence not 9 to 9.6 us");
     wait_link_up(150000000.0, taken);
+    taken = $realtime - restart;
     if (!link_up) fail("link did not come back");
+    what = use_hold ? "tx_hold" : "clock stop";
     $display("  %s outage of %0.1f us: recovery %0.2f us from clock return to link up",
-             use_hold ? "tx_hold" : "clock stop", length / 1.0e6, taken / 1.0e6);
+             what, length / 1.0e6, taken / 1.0e6);
     if (taken > 100000000.0) fail("recovery over 100 us");
     #(100);
     if (link_up_events != ups_before + 1) fail("no LINK_UP event");
