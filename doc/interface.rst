@@ -353,8 +353,68 @@ clock shift itself, so the PHY must add no transmit clock delay.
 Host frames
 ===========
 
-The host port is not built yet. Its frame format, command and response codes, and the
-handling of lost and repeated frames will be given here with the host port.
+You reach the register bus with Ethernet II frames of EtherType 0x88B5 sent to the card's
+address (reset value 02:00:00:00:00:01, set in the host window) or to the broadcast
+address. The card ignores every other frame. The payload is a sequence of 32-bit words,
+most significant byte first. One command frame carries up to 186 register operations,
+which are executed in order, and the card answers each executed command with one response
+frame sent back to the command's source address.
+
+.. list-table:: Command payload
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Word
+     - Contents
+   * - 0
+     - Bits 31:24 version 0x01, bits 23:16 type 0x01 (command), bits 15:0 tag
+   * - 1
+     - Bits 31:16 number of operations n (0 to 186), bits 15:0 zero
+   * - 2 + 2k
+     - Operation k: bit 31 write, bits 15:2 register byte address
+   * - 3 + 2k
+     - Operation k: write data, ignored for a read
+
+.. list-table:: Response payload
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Word
+     - Contents
+   * - 0
+     - Bits 31:24 version 0x01, bits 23:16 type 0x81 (response), bits 15:0 tag of the command
+   * - 1
+     - Bits 31:16 number of operations n, bits 15:0 status: bit 0 an operation timed out,
+       bit 1 this response is a repeat of the kept one
+   * - 2 + 2k
+     - Operation k: bit 31 write, bit 30 timed out, bits 15:0 register byte address
+   * - 3 + 2k
+     - Operation k: read data, or the write data echoed. A timed-out operation returns
+       0xDEAD in bits 31:16 and the address in bits 15:0.
+
+An operation that no unit answers within 16 core cycles times out and the next operation
+goes ahead.
+
+Lost, repeated and bad frames
+-----------------------------
+
+The card keeps the response to the last command it executed, with that command's tag.
+
+* A command whose tag equals that of the last executed command is not executed again. The
+  kept response is sent again with status bit 1 set. You can therefore repeat a command
+  whose response was lost without repeating its writes. Use a new tag for every new
+  command.
+* A command frame with a bad FCS, a receive error or a length outside 64 to 1,518 bytes is
+  dropped without a response and counted. So is a frame that overflows the 512-word
+  receive buffer while earlier commands are still executing. A frame that starts while
+  the end of the previous one is still being passed on is discarded without being counted.
+  Send one command at a time and wait for its response to avoid both.
+* A frame with another version or type, more than 186 operations, or a payload too short
+  for its operations is malformed and gets no response.
+* A response that is lost on the way back is recovered by repeating the command with the
+  same tag.
+
+The host window counts executed, repeated, dropped and malformed frames and bus timeouts.
 
 Register map
 ============
@@ -589,10 +649,90 @@ after the request.
      - RO
      - Word 3. The read removes the record.
 
+Host window
+-----------
+
+.. list-table:: Host window, 0xC
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``HOST_ID``
+     - RO
+     - 0x010088B5
+     - Bits 31:24 frame version, bits 15:0 EtherType
+   * - 0x004
+     - ``MAC_HIGH``
+     - RW
+     - 0x02000000
+     - Card address bits 47:16
+   * - 0x008
+     - ``MAC_LOW``
+     - RW
+     - 0x00000001
+     - Card address bits 15:0. A frame that arrives while the address changes may be
+       dropped.
+   * - 0x00C
+     - ``FRAMES_EXECUTED``
+     - RO
+     - 0
+     - Commands executed
+   * - 0x010
+     - ``FRAMES_REPEATED``
+     - RO
+     - 0
+     - Commands answered from the kept response
+   * - 0x014
+     - ``FRAMES_DROPPED``
+     - RO
+     - 0
+     - Frames dropped for FCS, receive error, length or overlap
+   * - 0x018
+     - ``FRAMES_MALFORMED``
+     - RO
+     - 0
+     - Frames with a bad header or operation count
+   * - 0x01C
+     - ``BUS_TIMEOUTS``
+     - RO
+     - 0
+     - Operations that timed out
+   * - 0x020
+     - ``LAST_TAG``
+     - RO
+     - 0
+     - Bit 16 a response is kept, bits 15:0 its tag
+   * - 0x024
+     - ``MDIO_CONTROL``
+     - RW
+     - 0
+     - Write: bits 27:26 operation (01 write, 10 read), bits 25:21 PHY address, bits 20:16
+       register, bits 15:0 write data, ignored while busy. Read: bit 31 busy, bits 27:0 as
+       written.
+   * - 0x028
+     - ``MDIO_READ``
+     - RO
+     - 0
+     - Bits 15:0 data of the last MDIO read
+   * - 0x02C
+     - ``PHY_RESET``
+     - RW
+     - 1
+     - Write 1 to bit 0 to hold the PHY in reset for 2\ :sup:`20` core cycles (13 ms). Read:
+       bit 0 the PHY is in reset.
+
+The PHY is also held in reset for 13 ms after configuration. The reset timer has no reset
+of its own, so a core reset does not drop the host's Ethernet link.
+
 Other windows
 -------------
 
-The rule, checker and host windows are listed here as their units are built. The
+The rule and checker windows are listed here as their units are built. The
 specification names the registers that the link assumptions need (``SKIP_INTERVAL``,
 ``REPLAY_TIMEOUT``, ``GRACE``, ``ADMIT_LIMIT``).
 
