@@ -8,14 +8,18 @@ module rgmii_rx (
   output logic [7:0] rx_byte
 );
 
-  logic [4:0] pins, rise, fall;
+  logic [4:0] pins, delayed, rise, fall;
 
   assign pins = {eth_rx_ctl, eth_rxd};
 
-  // Capture both edges in the I/O cells
+  // Capture both edges in the I/O cells. The PHY centres its clock in the
+  // data (receive delay on), so each pin takes the fixed SCLK_CENTERED delay
+  // that matches the primary clock's insertion delay.
   for (genvar i = 0; i < 5; i++) begin : g_pin
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) align (.A(pins[i]), .Z(delayed[i]));
+
     IDDRX1F capture (
-      .D(pins[i]),
+      .D(delayed[i]),
       .SCLK(eth_rxc),
       .RST(1'b0),
       .Q0(rise[i]),

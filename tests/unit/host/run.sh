@@ -85,7 +85,7 @@ result "every I/O register sits in its I/O cell" $?
 
 # Host port against the host model: build, run, count its checks
 echo "host: host port testbench (Verilator)"
-sources="sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv
+sources="sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv
   rtl/shell/cdc_level.sv rtl/shell/io_out_reg.sv rtl/shell/io_bidir_reg.sv rtl/host/*.sv
   sim/models/rgmii_host.sv tests/unit/host/tb_host_port.sv"
 # shellcheck disable=SC2086
@@ -139,12 +139,12 @@ rtl="rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/
   rtl/shell/io_in_reg.sv rtl/shell/io_bidir_reg.sv rtl/host/*.sv"
 # shellcheck disable=SC2086
 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM -Wno-MULTITOP \
-  sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v $rtl --top-module host_port > "$out/lint.log" 2>&1
+  sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v $rtl --top-module host_port > "$out/lint.log" 2>&1
 status=$?
 grep -E "^%" "$out/lint.log" | head -n 20 | sed 's/^/  /'
 result "Verilator lint of host_port" $status
 # shellcheck disable=SC2086
-iverilog -g2012 -o "$out/host_port.vvp" -s host_port sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v $rtl \
+iverilog -g2012 -o "$out/host_port.vvp" -s host_port sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v $rtl \
   > "$out/icarus.log" 2>&1
 result "Icarus elaborates host_port" $?
 
