@@ -546,32 +546,90 @@ The core domain has no soft reset bit, because the register bus itself runs in i
 timestamp counts core cycles (12.5 ns) from the end of the core reset and wraps after
 about 40 days.
 
-Shell windows
--------------
+Port windows
+------------
 
-The shell windows are read only. Writes are answered and ignored.
+Windows 0x1 (port A) and 0x2 (port B) hold the link control registers of the port at
+offsets 0x000 to 0x0FF and the shell state at 0x100 to 0x1FF. Link control answers two
+core cycles after the request, and up to ten cycles for the error counters. The shell state
+decodes address bits 3:2 only, so its three registers repeat every 16 bytes within their
+range. Writes to read-only registers are answered and ignored.
 
 .. list-table:: Port windows, 0x1 (port A) and 0x2 (port B)
    :header-rows: 1
-   :widths: 10 18 8 64
+   :widths: 10 18 8 12 52
 
    * - Offset
      - Name
      - Access
+     - Reset
      - Meaning
    * - 0x000
-     - ``PORT_STATE``
+     - ``LINK_STATUS``
      - RO
-     - Bits 7:0 lane aligned, bit 8 deskewed, bit 9 link up, bit 10 receive clock lost,
-       bit 11 transmitter static or in reset, bit 12 transmitter drain and hold requested
+     - 0x0000000A
+     - Bit 0 link up, bit 1 receive clock lost, bit 2 clock present, bit 3 receive domain
+       held in reset, bits 6:4 state (0 down, 1 to 4 clock sequence, 5 aligning, 6 up),
+       bits 15:8 lanes aligned, bit 16 deskewed
    * - 0x004
+     - ``LINK_COUNTS``
+     - RO
+     - 0
+     - Bits 15:0 clock losses, bits 31:16 link ups, since the core reset
+   * - 0x008
+     - ``LAST_OUTAGE``
+     - RO
+     - 0
+     - Outage before the last link up, in microseconds (0xFFFFF for the first link up
+       after a core reset)
+   * - 0x00C
+     - ``LAST_RECOVERY``
+     - RO
+     - 0
+     - Time from the last clock return to link up, in microseconds
+   * - 0x010
+     - ``LANE_CONTROL``
+     - WO
+     - 0
+     - Write 1 to bit 0 to clear the code error and overflow counters
+   * - 0x014
+     - ``OVERFLOW_COUNT``
+     - RO
+     - 0
+     - Elastic buffer overflows, saturating at 65,535
+   * - 0x018
      - ``LANE_LEVEL``
      - RO
-     - Bits 10:0 fill of the fullest elastic buffer of the port, in symbols
-   * - 0x008
+     - 0
+     - Fill of the fullest elastic buffer, in symbols
+   * - 0x020 + 4i
+     - ``CODE_ERRORS_i``
+     - RO
+     - 0
+     - Code and disparity errors on lane i (0 to 7), saturating at 65,535, not counted
+       while the receive domain is held in reset
+   * - 0x100
+     - ``PORT_STATE``
+     - RO
+     - Live
+     - Bits 7:0 lanes aligned, bit 8 deskewed, bit 9 link up, bit 10 receive clock lost,
+       bit 11 transmitter static or in reset, bit 12 transmitter drain and hold requested
+   * - 0x104
+     - ``PORT_LANE_LEVEL``
+     - RO
+     - 0
+     - Bits 10:0 fill of the fullest elastic buffer, in symbols
+   * - 0x108
      - ``TXQ_LEVEL``
      - RO
+     - 0
      - Bits 7:0 transmit FIFO level of the port, in beats
+
+SRAM window
+-----------
+
+The SRAM window decodes address bits 3:2 only, so its three registers repeat every 16
+bytes. It is read only.
 
 .. list-table:: SRAM window, 0x3
    :header-rows: 1
