@@ -1,0 +1,565 @@
+// Transmit framer
+module framer_tx #(
+  parameter int FIFO_LOG2    = 7,
+  parameter int START_BEATS  = 4,
+  parameter int WAIT_LIMIT   = 16,
+  parameter int DUE_WINDOW   = 8,
+  parameter int RELEASE_IDLE = 16,
+  parameter int HOLD_DELAY   = 4
+) (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+
+  input  logic        tx_valid,
+  output logic        tx_ready,
+  input  logic [71:0] tx_beat,
+  output logic [7:0]  txq_level,
+
+  input  logic        tx_drain_hold,
+  output logic        tx_static,
+  input  logic [10:0] skip_interval = 11'd1538,
+  input  logic [7:0]  skp_level_4   = 8'd2,
+  input  logic [7:0]  skp_level_3   = 8'd4,
+  input  logic [7:0]  skp_level_2   = 8'd12,
+  input  logic [7:0]  skp_level_1   = 8'd24,
+
+  output logic        ack_tap_valid,
+  output logic        ack_tap_nak,
+  output logic [11:0] ack_tap_seq,
+  output logic        ack_tap_crc_ok,
+
+  output logic        ev_valid,
+  output logic [7:0]  ev_code,
+  output logic [11:0] ev_seq,
+  output logic [31:0] ev_info,
+
+  input  logic        col_take,
+  output logic [71:0] col_sym,
+  output logic        tx_hold
+);
+
+  import lle_pkg::*;
+
+  // ---------------------------------------------------------------- core side: CRC recompute
+
+  logic [1:0]  in_kind;
+  logic        in_last, in_half, in_abort;
+  logic [31:0] crc_state, crc_base, crc_next;
+  logic [15:0] crc16_next;
+  logic [71:0] wr_beat;
+  logic        wr_ready;
+  logic [FIFO_LOG2:0] wr_level;
+
+  assign in_kind  = tx_beat[B_KIND_LO +: 2];
+  assign in_last  = tx_beat[B_LAST];
+  assign in_half  = tx_beat[B_HALF];
+  assign in_abort = tx_beat[B_ABORT];
+  assign crc_base = tx_beat[B_START] ? 32'hFFFF_FFFF : crc_state;
+
+  crc32_d64 u_crc32 (
+    .crc_in  (crc_base),
+    .data    (tx_beat[63:0]),
+    .half    (in_last),
+    .crc_out (crc_next)
+  );
+
+  crc16_d32 u_crc16 (
+    .crc_in  (16'hFFFF),
+    .data    (tx_beat[31:0]),
+    .crc_out (crc16_next)
+  );
+
+  // XOR the computed CRC into the syndrome field
+  always_comb begin
+    wr_beat = tx_beat;
+    if (in_kind == KIND_PKT && in_last && !in_abort) begin
+      if (in_half) begin
+        wr_beat[31:0] = tx_beat[31:0] ^ ~crc_base;
+        wr_beat[B_CRCBAD] = |tx_beat[31:0];
+      end else begin
+        wr_beat[63:32] = tx_beat[63:32] ^ ~crc_next;
+        wr_beat[B_CRCBAD] = |tx_beat[63:32];
+      end
+    end else if (in_kind == KIND_DLLP && !in_abort) begin
+      wr_beat[47:32] = tx_beat[47:32] ^ ~crc16_next;
+      wr_beat[B_CRCBAD] = |tx_beat[47:32];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (tx_valid && tx_ready && in_kind == KIND_PKT && !in_last) crc_state <= crc_next;
+  end
+
+  assign tx_ready  = wr_ready;
+  assign txq_level = 8'(wr_level);
+
+  // ---------------------------------------------------------------- transmit FIFO
+
+  logic        rd_valid, rd_ready;
+  logic [71:0] rd_beat;
+  logic [FIFO_LOG2:0] rd_level;
+
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+    .wr_clk   (core_clk),
+    .wr_rst   (core_rst),
+    .wr_valid (tx_valid),
+    .wr_ready (wr_ready),
+    .wr_data  (wr_beat),
+    .wr_level (wr_level),
+    .rd_clk   (tx_clk),
+    .rd_rst   (tx_rst),
+    .rd_valid (rd_valid),
+    .rd_ready (rd_ready),
+    .rd_data  (rd_beat),
+    .rd_level (rd_level)
+  );
+
+  // ---------------------------------------------------------------- tx side: settings
+
+  logic        drain;
+  logic [10:0] interval;
+  logic [7:0]  level_4, level_3, level_2, level_1;
+
+  cdc_level #(.W(44)) u_settings (
+    .clk (tx_clk),
+    .d   ({tx_drain_hold, skip_interval, skp_level_4, skp_level_3, skp_level_2, skp_level_1}),
+    .q   ({drain, interval, level_4, level_3, level_2, level_1})
+  );
+
+  // ---------------------------------------------------------------- prefetch
+
+  logic [1:0]  pf_count;
+  logic [71:0] pf_beat [2];
+  logic        pf_pop;
+  logic [8:0]  level;
+
+  assign rd_ready = (pf_count != 2'd2);
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      pf_count <= '0;
+    end else begin
+      case ({rd_valid && rd_ready, pf_pop})
+        2'b10: begin
+          pf_beat[pf_count[0]] <= rd_beat;
+          pf_count <= pf_count + 2'd1;
+        end
+        2'b01: begin
+          pf_beat[0] <= pf_beat[1];
+          pf_count <= pf_count - 2'd1;
+        end
+        2'b11: begin
+          if (pf_count == 2'd1) pf_beat[0] <= rd_beat;
+          else begin
+            pf_beat[0] <= pf_beat[1];
+            pf_beat[1] <= rd_beat;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) level <= '0;
+    else        level <= 9'(rd_level) + 9'(pf_count);
+  end
+
+  // ---------------------------------------------------------------- tx side: column builder
+
+  localparam logic [1:0] M_HOLD    = 2'd0;
+  localparam logic [1:0] M_DRAIN   = 2'd1;
+  localparam logic [1:0] M_RELEASE = 2'd2;
+  localparam logic [1:0] M_RUN     = 2'd3;
+
+  localparam logic [1:0] U_IDLE = 2'd0;
+  localparam logic [1:0] U_PKT  = 2'd1;
+  localparam logic [1:0] U_END  = 2'd2;
+  localparam logic [1:0] U_SKIP = 2'd3;
+
+  localparam logic [71:0] IDLE_COLUMN = {8{1'b1, K_IDL}};
+
+  function automatic logic [71:0] make_column(input logic [7:0] k, input logic [63:0] bytes);
+    logic [71:0] c;
+    for (int i = 0; i < 8; i++) c[9*i +: 9] = {k[i], bytes[8*i +: 8]};
+    return c;
+  endfunction
+
+  logic [1:0]  mode, unit;
+  logic [7:0]  carry;
+  logic        end_edb;
+  logic [2:0]  skp_left;
+  logic        last_one;
+  logic [11:0] since_fwd;
+  logic [4:0]  wait_count;
+  logic [4:0]  phase_count;
+  logic [1:0]  release_sets;
+  logic [11:0] unit_seq;
+  logic [7:0]  unit_beats;
+
+  // Head of the queue
+  logic        head_valid, head_start, head_last, head_half, head_abort;
+  logic [1:0]  head_kind;
+  logic [71:0] head;
+  logic [7:0]  head_field;
+  logic        head_field_ok;
+  logic [7:0]  head_beats;
+  logic [6:0]  head_columns;
+
+  assign head          = pf_beat[0];
+  assign head_valid    = (pf_count != 2'd0);
+  assign head_start    = head[B_START];
+  assign head_last     = head[B_LAST];
+  assign head_half     = head[B_HALF];
+  assign head_abort    = head[B_ABORT];
+  assign head_kind     = head[B_KIND_LO +: 2];
+  assign head_field    = head[23:16];
+  assign head_field_ok = (head_field >= 8'd3) && (head_field <= 8'd128);
+  assign head_beats    = head_field_ok ? 8'((9'(head_field) + 9'd1) >> 1) : 8'(START_BEATS);
+  assign head_columns  = head_field_ok ? 7'((9'(head_field) + 9'd2) >> 1) : 7'd65;
+
+  // Settle the comparisons a cycle ahead of the take. Takes come at least two cycles
+  // apart, so the state they read has been stable for a cycle; a head that changed in
+  // the last cycle is not started on this take.
+  logic        startable, own_packet, own_idle, backlog, head_changed;
+  logic [2:0]  skp_choice;
+  logic        marker_expected;
+  logic signed [13:0] room, room_late, interval_less, interval_late;
+  logic signed [13:0] room_now;
+
+  // Count down the symbol times left before a set is due, with and without the extra
+  // allowance for a forwarded marker that is on its way
+  assign room_now = marker_expected ? room_late : room;
+
+  always_ff @(posedge tx_clk) begin
+    interval_less   <= 14'(interval) - 14'sd1;
+    interval_late   <= 14'(interval) + 14'(DUE_WINDOW) - 14'sd1;
+    marker_expected <= (since_fwd <= 12'(interval) + 12'(DUE_WINDOW));
+    startable  <= (level >= 9'(START_BEATS)) || (level >= 9'(head_beats)) ||
+                  (wait_count == 5'(WAIT_LIMIT));
+    own_packet <= ($signed({7'd0, head_columns}) > room_now);
+    own_idle   <= (room_now <= 14'sd0);
+    backlog    <= (level >= 9'(level_2));
+    if (level >= 9'(level_1))      skp_choice <= last_one ? 3'd2 : 3'd1;
+    else if (level >= 9'(level_2)) skp_choice <= 3'd2;
+    else if (level >= 9'(level_3)) skp_choice <= 3'd3;
+    else if (level >= 9'(level_4)) skp_choice <= 3'd4;
+    else                           skp_choice <= 3'd5;
+    head_changed <= pf_pop || (pf_count == 2'd0 && rd_valid);
+  end
+
+  // Own set when the next unit would end past the interval
+  logic        own_due;
+  logic        pkt_ready;
+
+  assign pkt_ready = head_valid && head_start && head_kind == KIND_PKT && startable && !head_changed;
+  assign own_due   = pkt_ready ? own_packet : own_idle;
+
+  // Next column and its state
+  logic [71:0] n_col;
+  logic        n_tap;
+  logic [13:0] n_tap_data;
+  logic [1:0]  n_mode, n_unit;
+  logic [7:0]  n_carry;
+  logic        n_end_edb;
+  logic [2:0]  n_skp_left;
+  logic        n_last_one;
+  logic        n_com, n_fwd;
+  logic [4:0]  n_phase_count;
+  logic [1:0]  n_release_sets;
+  logic [11:0] n_unit_seq;
+  logic [7:0]  n_unit_beats;
+  logic        take_pop;
+  logic        underrun, one_skp;
+  logic [63:0] head_bytes;
+  logic [7:0]  end_code;
+
+  always_comb begin
+    n_col = IDLE_COLUMN;
+    n_tap = 1'b0;
+    n_tap_data = {head[7:0] == DLLP_NAK, !head_abort && !head[B_CRCBAD], head[11:8], head[23:16]};
+    n_mode = mode;
+    n_unit = unit;
+    n_carry = carry;
+    n_end_edb = end_edb;
+    n_skp_left = skp_left;
+    n_last_one = last_one;
+    n_com = 1'b0;
+    n_fwd = 1'b0;
+    n_phase_count = phase_count;
+    n_release_sets = release_sets;
+    n_unit_seq = unit_seq;
+    n_unit_beats = unit_beats;
+    take_pop = 1'b0;
+    underrun = 1'b0;
+    one_skp = 1'b0;
+    head_bytes = head[63:0];
+    end_code = head_abort ? K_EDB : K_END;
+
+    case (unit)
+      // Packet body: carry byte on lane 0, seven new bytes behind it
+      U_PKT: begin
+        if (head_valid && !head_start) begin
+          take_pop = 1'b1;
+          n_unit_beats = unit_beats + 8'd1;
+          if (head_last && head_half) begin
+            n_col = make_column(8'b1110_0000, {K_IDL, K_IDL, end_code, head_bytes[31:0], carry});
+            n_unit = U_IDLE;
+          end else begin
+            n_col = make_column(8'b0000_0000, {head_bytes[55:0], carry});
+            n_carry = head_bytes[63:56];
+            n_end_edb = head_abort;
+            if (head_last) n_unit = U_END;
+          end
+        end else begin
+          n_col = make_column(8'b1111_1110, {{6{K_IDL}}, K_EDB, carry});
+          n_unit = U_IDLE;
+          underrun = !drain;
+        end
+      end
+
+      U_END: begin
+        n_col = make_column(8'b1111_1110, {{6{K_IDL}}, end_edb ? K_EDB : K_END, carry});
+        n_unit = U_IDLE;
+      end
+
+      U_SKIP: begin
+        n_col = {8{1'b1, K_SKP}};
+        n_skp_left = skp_left - 3'd1;
+        if (skp_left == 3'd1) n_unit = U_IDLE;
+      end
+
+      default: begin
+        case (mode)
+          M_HOLD: ;
+
+          M_DRAIN: begin
+            n_phase_count = phase_count + 5'd1;
+            if (phase_count == 5'(HOLD_DELAY - 1)) n_mode = M_HOLD;
+          end
+
+          M_RELEASE: begin
+            if (drain) begin
+              n_mode = M_DRAIN;
+              n_phase_count = '0;
+            end else if (release_sets == 2'd2) begin
+              n_mode = M_RUN;
+            end else if (phase_count != 5'(RELEASE_IDLE)) begin
+              n_phase_count = phase_count + 5'd1;
+            end else begin
+              n_phase_count = '0;
+              n_release_sets = release_sets + 2'd1;
+              n_col = {8{1'b1, K_COM}};
+              n_com = 1'b1;
+              n_unit = U_SKIP;
+              n_skp_left = skp_choice;
+              n_last_one = (skp_choice == 3'd1);
+            end
+          end
+
+          default: begin
+            if (drain) begin
+              n_mode = M_DRAIN;
+              n_phase_count = '0;
+            end else if (head_valid && head_start && head_kind == KIND_MARKER) begin
+              // Forwarded skip marker
+              take_pop = 1'b1;
+              n_col = {8{1'b1, K_COM}};
+              n_com = 1'b1;
+              n_fwd = 1'b1;
+              n_unit = U_SKIP;
+              n_skp_left = skp_choice;
+              n_last_one = (skp_choice == 3'd1);
+              one_skp = (head[7:0] == 8'd1) && backlog;
+            end else if (own_due) begin
+              n_col = {8{1'b1, K_COM}};
+              n_com = 1'b1;
+              n_unit = U_SKIP;
+              n_skp_left = skp_choice;
+              n_last_one = (skp_choice == 3'd1);
+            end else if (head_valid && head_start && head_kind == KIND_DLLP) begin
+              take_pop = 1'b1;
+              n_col = make_column(8'b1000_0001, {end_code, head_bytes[47:0], K_SDP});
+              n_tap = (head[7:0] == DLLP_ACK) || (head[7:0] == DLLP_NAK);
+            end else if (pkt_ready) begin
+              take_pop = 1'b1;
+              n_unit_seq = {head[3:0], head[15:8]};
+              n_unit_beats = 8'd1;
+              if (head_last && head_half) begin
+                n_col = make_column(8'b1110_0001, {K_IDL, K_IDL, end_code, head_bytes[31:0], K_STP});
+              end else begin
+                n_col = make_column(8'b0000_0001, {head_bytes[55:0], K_STP});
+                n_carry = head_bytes[63:56];
+                n_end_edb = head_abort;
+                n_unit = head_last ? U_END : U_PKT;
+              end
+            end else if (head_valid && head_start && head_kind == 2'd3) begin
+              take_pop = 1'b1;
+            end
+          end
+        endcase
+      end
+    endcase
+  end
+
+  // Drop beats that belong to no unit, and everything while held
+  logic discard;
+
+  assign discard = head_valid && (mode == M_HOLD || (unit == U_IDLE && !head_start));
+  assign pf_pop  = col_take ? take_pop || discard : discard;
+
+  logic col_tap;
+  logic [13:0] col_tap_data;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      mode <= M_HOLD;
+      unit <= U_IDLE;
+      tx_hold <= 1'b1;
+      col_sym <= IDLE_COLUMN;
+      col_tap <= 1'b0;
+      last_one <= 1'b0;
+      room <= '0;
+      room_late <= '0;
+      since_fwd <= '1;
+      wait_count <= '0;
+      phase_count <= '0;
+      release_sets <= '0;
+      skp_left <= '0;
+    end else begin
+      tx_hold <= (mode == M_HOLD);
+      // Leave the hold without waiting for a take, the port may stop taking while static
+      if (mode == M_HOLD && !drain) begin
+        mode <= M_RELEASE;
+        phase_count <= '0;
+        release_sets <= '0;
+      end else if (col_take) begin
+        mode <= n_mode;
+        phase_count <= n_phase_count;
+        release_sets <= n_release_sets;
+      end
+      if (col_take) begin
+        col_sym <= n_col;
+        col_tap <= n_tap;
+        unit <= n_unit;
+        skp_left <= n_skp_left;
+        last_one <= n_last_one;
+        room       <= n_com ? interval_less : (room == 14'sh2000) ? room : room - 14'sd1;
+        room_late  <= n_com ? interval_late : (room_late == 14'sh2000) ? room_late : room_late - 14'sd1;
+        since_fwd  <= n_fwd ? 12'd1 : (since_fwd == 12'hFFF) ? since_fwd : since_fwd + 12'd1;
+        if (unit == U_IDLE && mode == M_RUN && head_valid && head_start &&
+            head_kind == KIND_PKT && !pkt_ready && !own_due && !drain)
+          wait_count <= (wait_count == 5'(WAIT_LIMIT)) ? wait_count : wait_count + 5'd1;
+        else
+          wait_count <= '0;
+      end
+    end
+    if (col_take) begin
+      carry <= n_carry;
+      end_edb <= n_end_edb;
+      unit_seq <= n_unit_seq;
+      unit_beats <= n_unit_beats;
+      col_tap_data <= n_tap_data;
+    end
+  end
+
+  // ---------------------------------------------------------------- ACK tap
+
+  logic        tap_wr_ready;
+  logic        tap_valid;
+  logic [13:0] tap_data;
+  logic [4:0]  tap_wr_level, tap_rd_level;
+  logic        unused_tap;
+
+  // A tap entry is dropped only while core is in reset
+  assign unused_tap = ^{tap_wr_ready, tap_wr_level, tap_rd_level};
+
+  async_fifo #(.WIDTH(14), .DEPTH_LOG2(4)) u_tap (
+    .wr_clk   (tx_clk),
+    .wr_rst   (tx_rst),
+    .wr_valid (col_take && col_tap),
+    .wr_ready (tap_wr_ready),
+    .wr_data  (col_tap_data),
+    .wr_level (tap_wr_level),
+    .rd_clk   (core_clk),
+    .rd_rst   (core_rst),
+    .rd_valid (tap_valid),
+    .rd_ready (1'b1),
+    .rd_data  (tap_data),
+    .rd_level (tap_rd_level)
+  );
+
+  assign ack_tap_valid  = tap_valid;
+  assign ack_tap_nak    = tap_data[13];
+  assign ack_tap_crc_ok = tap_data[12];
+  assign ack_tap_seq    = tap_data[11:0];
+
+  // ---------------------------------------------------------------- status and events to core
+
+  logic tx_rst_core, hold_core;
+
+  reset_sync u_tx_rst_core (.clk(core_clk), .rst_async_in(tx_rst), .rst_out(tx_rst_core));
+  cdc_level #(.W(1)) u_hold (.clk(core_clk), .d(tx_hold), .q(hold_core));
+
+  assign tx_static = tx_rst_core | hold_core;
+
+  // Hold each event's fields in tx until the next event of its kind
+  logic        underrun_pulse, one_skp_pulse;
+  logic [11:0] underrun_seq;
+  logic [7:0]  underrun_beats;
+  logic [8:0]  one_skp_level;
+
+  always_ff @(posedge tx_clk) begin
+    underrun_pulse <= col_take && underrun;
+    one_skp_pulse  <= col_take && one_skp;
+    if (col_take && underrun) begin
+      underrun_seq <= unit_seq;
+      underrun_beats <= unit_beats;
+    end
+    if (col_take && one_skp) one_skp_level <= level;
+  end
+
+  logic underrun_core, one_skp_core;
+
+  cdc_pulse u_underrun (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(underrun_pulse),
+                        .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(underrun_core));
+  cdc_pulse u_one_skp  (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(one_skp_pulse),
+                        .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(one_skp_core));
+
+  // Ignore pulses until a while after a transmit reset, which flips the source toggle
+  logic [2:0] quiet;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || tx_rst_core) quiet <= '1;
+    else if (quiet != 3'd0)      quiet <= quiet - 3'd1;
+  end
+
+  // Sample the held fields once the pulse has crossed
+  logic pend_underrun, pend_one_skp;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || quiet != 3'd0) begin
+      pend_underrun <= 1'b0;
+      pend_one_skp <= 1'b0;
+      ev_valid <= 1'b0;
+    end else begin
+      ev_valid <= pend_underrun || pend_one_skp;
+      if (pend_underrun) begin
+        ev_code <= EV_TX_UNDERRUN;
+        ev_seq <= underrun_seq;
+        ev_info <= {24'd0, underrun_beats};
+      end else if (pend_one_skp) begin
+        ev_code <= EV_ONE_SKP;
+        ev_seq <= '0;
+        ev_info <= {23'd0, one_skp_level};
+      end
+      if (underrun_core)     pend_underrun <= 1'b1;
+      else if (pend_underrun) pend_underrun <= 1'b0;
+      if (one_skp_core)                       pend_one_skp <= 1'b1;
+      else if (pend_one_skp && !pend_underrun) pend_one_skp <= 1'b0;
+    end
+  end
+
+endmodule
