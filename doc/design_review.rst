@@ -28,8 +28,10 @@ carries the same gaps.
      - High
      - Board placement kept. SRAM B takes five more pins at the lower end of bank 2, and
        the pin plan counts every bank from the package database.
-     - Not yet covered. Needs the pin-plan check (``make pins``) and the full place and
-       route with every port constrained.
+     - ``make pins`` checks the pin plan against the package database and the top level, and the
+       12 ``tests/cases/pins_bad_*.lpf`` copies show each check failing. It does not parse
+       the current top level yet. Full place and route with every port constrained has not
+       been run.
    * - 2
      - A rule duplicating every tenth 512-byte packet at full load adds 65 symbol times
        each time, while skip removal drains about 2 per 1,538. After about 20 duplicates
@@ -39,8 +41,8 @@ carries the same gaps.
      - Duplicates and releases are admitted only while the standing backlog plus their
        length stays under the admission limit. Refusals and any elastic overflow are
        logged.
-     - Not yet covered. Needs a top-level test at full load with a duplicate rule on every
-       packet: no loss, refusals logged, every forwarded packet within 1.5 µs.
+     - Scenarios ``review2_dup_every_packet`` and ``saturated_short_dup10``, written, not yet run
+       against the card.
    * - 3
      - A partner 200 ppm fast at full load that sends one SKP per set leaves nothing to
        remove. Latency passes 1.5 µs after about 4.5 ms and the elastic buffers overflow
@@ -49,8 +51,8 @@ carries the same gaps.
      - Link assumption of at least two SKPs per set (three nominal), with the 650 ppm
        arithmetic. Idle symbol times are removed too, the card inserts no set of its own
        when a forwarded one is due, and a one-SKP set during a backlog is logged.
-     - Not yet covered. Needs long top-level runs at +200 and -200 ppm at full load, and a
-       one-SKP partner showing ``EV_ONE_SKP``.
+     - Scenarios ``review3_fast_partner``, ``drift_plus_200_long``, ``drift_minus_200_long`` and
+       ``one_skp_partner``, written, not yet run against the card.
    * - 4
      - The clock monitor watched a toggle in the receive domain, which is held in reset
        while the clock is lost, so a returning clock was never seen and forwarding never
@@ -58,8 +60,9 @@ carries the same gaps.
      - High
      - The monitor samples a free-running divide-by-16 counter outside the receive reset
        and ignores the gap of the ECLKSYNCB and CLKDIVF sequence.
-     - Not yet covered. Needs a clock stop and return in mid-traffic with recovery measured
-       against 100 µs.
+     - Lane unit test (``tests/unit/lane``, port loop): a 20 µs clock stop recovers in 33.7 µs.
+       Scenarios ``clock_stop_mid_packet`` and ``clock_stop_between_packets``, written, not
+       yet run against the card.
    * - 5
      - A withheld ACK passes the checker's tap 0.3 µs before the sender's 20 µs timer
        expires. The sender replays correctly, but the checker restarted its model timer at
@@ -67,8 +70,8 @@ carries the same gaps.
      - Medium
      - The model timer restarts when the ACK is sent, and a timer replay is legal if it is
        due under the previous or the new restart within the grace time.
-     - Not yet covered. Needs a hold-time sweep across the sender's timer, with a correct
-       sender (no events) and a sender with a wrong timer (flagged).
+     - Scenarios ``review5_sweep_correct`` and ``review5_sweep_wrong_timer``, written, not yet run
+       against the card.
    * - 6
      - An ACK released toward a transmitter that is static after a clock loss, or lost in a
        transmit reset, is counted by the checker but never reaches the sender, which then
@@ -76,8 +79,7 @@ carries the same gaps.
      - Medium
      - The acknowledgement tap reports a DLLP when the lane transmitter sends it. Releases
        wait while the transmitter is static or in reset.
-     - Not yet covered. Needs a withheld ACK across a clock loss and across a transmit
-       reset, with no false events.
+     - Not yet covered. No scenario holds an ACK across a clock loss or a transmit reset yet.
    * - 7
      - Holding every second ACK for 5 µs delivers ACKs 12, 16, 10, 14. The device sees a
        reorder that a direct link never makes, and the checker's acknowledged number steps
@@ -85,8 +87,8 @@ carries the same gaps.
      - Medium
      - While a DLLP is held, later ACKs and NAKs queue behind it in order and ACKs merge.
        The checker ignores an ACK older than its last acknowledged number.
-     - Not yet covered. Needs every second ACK held under traffic, checking the order the
-       device sees and a silent checker.
+     - Scenarios ``review7_hold_every_second_ack`` and ``rule_withhold``, written, not yet run
+       against the card.
    * - 8
      - A code error on the STP of new packet 100 hides it, so 101 onward are reported as
        window violations until the replay. A bit error in the sequence field can cause a
@@ -95,8 +97,8 @@ carries the same gaps.
      - Packets are classified only with good framing and CRC. After a receive error a
        forward jump inside the window is accepted, the skipped slots are marked missing and
        a link error is logged.
-     - Not yet covered. Needs bit and code errors on STP, on the sequence field and in the
-       body, with no false violation or mismatch.
+     - Scenarios ``review8_errors_stp_seq_body`` and ``wire_errors``, written, not yet run against
+       the card.
    * - 9
      - The partner's clock stops 20 beats into new packet 500. Framer, rule engine and
        checker are left inside the packet, and the replay after return is merged into it or
@@ -105,8 +107,7 @@ carries the same gaps.
      - The receive framer closes an open packet with an aborted last beat that every unit
        passes on. The checker treats an aborted original like a bad-CRC one and marks a
        partial compare incomplete.
-     - Not yet covered. Needs a clock stop mid-packet and return, followed by the sender's
-       replay, with no false mismatch.
+     - Scenario ``clock_stop_mid_packet``, written, not yet run against the card.
    * - 10
      - An open SRAM address line aliases slots k and k + 1,024, and a mem-domain reset loses
        the writes of about 50 packets. Byte parity passes on the stale words, so both look
@@ -114,16 +115,18 @@ carries the same gaps.
      - Medium
      - The check byte covers data, sequence number and beat number, a per-slot valid bit
        is cleared when a write is lost, and SRAM faults are their own event.
-     - Not yet covered. Needs an SRAM model with a stuck address line and a mem reset in
-       mid-traffic, each giving ``EV_SRAM_FAULT`` and no mismatch.
+     - Checker unit test (``tests/unit/checker``): a mem reset in mid-traffic reports a bound on
+       the lost writes (3 lost, bound 5), and the SRAM model takes a stuck address line.
+       Scenarios ``review10_mem_reset`` and ``review10_stuck_address``, written, not yet
+       run against the card.
    * - 11
      - Rules compared in LUTs against registers cost about 152 LUTs and 271 flip-flops each,
        about 19,500 LUTs for 128 rules, against 16,000 for both engines.
      - Medium
      - Value and mask matching moved to ternary match tables in sixteen EBRs per engine (up
        to 72 rules). Counters count down. Flip-flops are budgeted per unit.
-     - Not yet covered. Needs out-of-context synthesis and place and route of one rule
-       engine at 64 and 70 rules, recorded in ``runs/``.
+     - Not yet covered. Needs out-of-context synthesis and place and route of one rule engine at
+       64 and 70 rules, recorded in ``runs/``.
    * - 12
      - The enable mask was fixed at 64 bits, so rules 64 to 69 had no enable after the move
        to 70 rules.
@@ -135,8 +138,9 @@ carries the same gaps.
        280 µs) after a clock return, because COM comes only in skip ordered sets.
      - Medium
      - Each lane searches all ten bit offsets at once, so one COM sets its alignment.
-     - Not yet covered. Needs the clock-return test of row 4 with the time to the first
-       forwarded packet recorded.
+     - Lane unit test (``tests/unit/lane``, port loop) aligns every lane from the first COM after
+       a clock stop. Scenario ``clock_stop_mid_packet`` records the time to the first
+       forwarded packet, written, not yet run against the card.
    * - 14
      - A 512-byte duplicate on an idle link adds 1.3 µs to a nominal 0.6 µs, so the latency
        limit refuses every duplicate of a long packet.
@@ -144,8 +148,8 @@ carries the same gaps.
      - One full-length duplicate is admitted whenever no earlier insertion's backlog
        remains. Its delay counts as that rule's deliberate delay, its start and end are
        logged, and other insertions keep the latency limit.
-     - Not yet covered. Needs a 512-byte duplicate on an idle link and a second insertion
-       during its backlog.
+     - Scenario ``dup512_idle``, written, not yet run against the card. No scenario yet tries a
+       second insertion during the backlog.
    * - 15
      - Withheld ACKs that merge into the newest either keep being pushed back while ACKs keep
        coming, or leave before their own hold time. A bad-CRC ACK merged into a good one
@@ -153,8 +157,7 @@ carries the same gaps.
      - High
      - Each withheld ACK or NAK keeps its own release time, never earlier than the entry
        ahead. Only good-CRC ACKs whose release times fall in the same microsecond merge.
-     - Not yet covered. Needs a continuous ACK stream with held ACKs, and a bad-CRC ACK
-       behind a held good one.
+     - Scenario ``withhold_100us``, written, not yet run against the card.
    * - 16
      - A saturated link draining a backlog sends only one-SKP sets, so a downstream device
        200 ppm slower has nothing to remove and overflows.
@@ -162,7 +165,8 @@ carries the same gaps.
      - The transmitter never sends two successive one-SKP sets. A downstream device can
        still shed one symbol every two intervals (325 ppm), and the card still absorbs its
        own 200 ppm.
-     - Not yet covered. Needs a full-load run with a backlog, checking the SKP counts sent.
+     - Scenarios ``saturated_short_dup10`` and ``one_skp_partner``, written, not yet run against
+       the card.
    * - 17
      - The card itself misses a packet that the sender sent correctly (bad CRC in the middle
        of a replay, or packets lost during link recovery), and the checker accuses the
@@ -171,16 +175,15 @@ carries the same gaps.
      - After any receive error or link return the checker allows one forward jump within
        the window from the replay position as well as from the next new number, and logs a
        link error instead of a violation.
-     - Not yet covered. Needs a bad CRC in mid-replay and packets lost across a clock
-       return, with no violation.
+     - Scenarios ``replay_100_110_corrupt_104`` and ``clock_stop_between_packets``, written, not
+       yet run against the card.
    * - 18
      - In the emulator, a lost receive clock on one port shuts down the other port's link.
      - Medium
      - Loss of one port's receive clock affects only that port. The opposite-transmitter
        shutdown is an inline action requested by the central region. The emulator is not
        built yet, so the rule stands in the specification and the test plan.
-     - Not yet covered. Needs an emulator clock-stop test on one port, once the emulator
-       exists.
+     - Not yet covered. The emulator is not built.
 
 Protocol models
 ===============
