@@ -45,18 +45,29 @@ Generated files go under `build/`, which is not committed.
 
 ## Status
 
-No figure has been produced yet. Nothing in this file comes from a synthesis, simulation
-or place-and-route run.
+The shell is in the repository: lane receivers and transmitters with clock monitoring and
+link control, both framers, the SRAM controllers, the RGMII host port, event capture, the
+top level with the inline central region, the pin plan and the flow scripts. Each unit has
+its own tests under `tests/unit/`. The top-level testbench and its scenarios in
+`tests/cases/` exist, but the card is not yet part of the runs.
+
+No figure in this file comes from a run yet. Every size, latency and resource figure in
+the documents is an estimate or an out-of-context figure of one unit, and the documents
+say which.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| Lane receiver and transmitter, framers, rule engine, replay checker, event capture, host port, link control, top level | Not built yet |
-| Partner engine (emulator image) | Not built yet |
-| Top-level testbench and reference model | Not built yet |
-| Protocol models (`make model`) | Not written yet |
-| `make test` | Not run on this commit, because the top level does not exist yet |
-| Latency, buffer depths, resource use | Estimates from the architecture, not measured |
-| Host frame format, register maps outside the global window, event info fields | Not defined yet, listed in `doc/interface.rst` as their units are built |
-| Review findings | No finding in `doc/design_review.rst` is covered by a test yet |
+| Rule engine, replay checker | Not yet in the repository |
+| Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
+| Reference model | Not yet in the repository |
+| Protocol models (`make model`) | Not yet in the repository |
+| Top-level testbench | Runs with the two link partners facing each other, not yet through the card |
+| `make pins` | Fails: the pin check cannot parse the `VARIANT` parameter declaration of `lle_top` |
+| `make test` | Not yet run on a commit with every unit present |
+| SRAM clock phase | The core PLL gives the SRAM clock pins a 2.5 ns delay, while the SRAM I/O budget needs 6.4 to 8.8 ns (7.5 ns chosen) |
+| Skip interval | Fixed at 1,538 symbol times in the top level. The specification's `SKIP_INTERVAL` register does not exist yet. |
+| Latency, buffer depths, resource use | Estimates, not measured on the card |
+| Register maps of the rule and checker windows, event info fields of the rule engine, framers and checker | Not yet listed in `doc/interface.rst` |
+| Review findings | No finding in `doc/design_review.rst` is covered by a run of the card yet |
