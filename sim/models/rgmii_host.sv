@@ -51,7 +51,7 @@ module rgmii_host #(
     return c;
   endfunction
 
-  // ---------------------------------------------------------------- PHY to card
+  // PHY to card
   // Bytes for the card's receive pins: {rx_er, rx_dv, data}
   logic [9:0] line [$];
   logic [9:0] current;
@@ -87,7 +87,7 @@ module rgmii_host #(
     wait (line.size() == 0);
   endtask
 
-  // ---------------------------------------------------------------- card to PHY
+  // card to PHY
   logic [4:0] rise_sample;
   logic [7:0] received [$];
   bit         received_error;
@@ -172,7 +172,7 @@ module rgmii_host #(
       inbox_data.push_back({received[30 + 4 * i], received[31 + 4 * i], received[32 + 4 * i], received[33 + 4 * i]});
   endtask
 
-  // ---------------------------------------------------------------- commands
+  // commands
   task automatic add_write(input logic [15:0] address, input logic [31:0] data);
     op_ctrl.push_back({16'h8000, address});
     op_data.push_back(data);
@@ -279,7 +279,7 @@ module rgmii_host #(
       $fdisplay(trace_fd, "{\"t\":%0d,\"type\":\"reg\",\"op\":\"r\",\"addr\":%0d,\"data\":%0d}", $time, address, data);
   endtask
 
-  // ---------------------------------------------------------------- PHY management
+  // PHY management
   logic mdio_drive, mdio_value;
   assign eth_mdio = mdio_drive ? mdio_value : 1'bz;
   pullup (eth_mdio);
