@@ -121,7 +121,7 @@ def load_scenarios():
     found = {}
     for path in sorted(CASES.glob("*.json")):
         data = json.loads(path.read_text())
-        if data.get("kind", "scenario") != "scenario":
+        if not isinstance(data, dict) or "run_us" not in data:
             continue
         data["name"] = path.stem
         data["path"] = str(path)

@@ -318,6 +318,16 @@ module tb_top;
     read_events("B");
     partner_a.report(drained_expected);
     partner_b.report(drained_expected);
+`ifndef LOOPBACK
+    if (sram_a.errors + sram_b.errors != 0) begin
+      errors++;
+      $display("TB-ERROR SRAM models saw %0d and %0d pin errors", sram_a.errors, sram_b.errors);
+    end
+    if (host.failures != 0) begin
+      errors++;
+      $display("TB-ERROR host port left %0d commands unanswered", host.failures);
+    end
+`endif
     total = errors + partner_a.errors + partner_a.rx.errors + partner_a.monitor.errors +
             partner_b.errors + partner_b.rx.errors + partner_b.monitor.errors;
     trace_line($sformatf("{\"t\":%0d,\"type\":\"end\",\"scenario\":\"%s\",\"tb_errors\":%0d}",

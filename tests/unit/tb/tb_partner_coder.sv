@@ -58,6 +58,11 @@ module tb_partner_coder;
     check("D17.7-", code_of(8'hF1, 0, 0) == from_string("1000110111"));
     check("D11.7+", code_of(8'hEB, 0, 1) == from_string("1101001000"));
     check("D3.7-",  code_of(8'hE3, 0, 0) == from_string("1100011110"));
+    check("D18.7-", code_of(8'hF2, 0, 0) == from_string("0100110111"));
+    check("D20.7-", code_of(8'hF4, 0, 0) == from_string("0010110111"));
+    check("D13.7+", code_of(8'hED, 0, 1) == from_string("1011001000"));
+    check("D14.7+", code_of(8'hEE, 0, 1) == from_string("0111001000"));
+    check("D0.7-",  code_of(8'hE0, 0, 0) == from_string("1001110001"));
     check("K28.5-", code_of(SYM_COM, 1, 0) == from_string("0011111010"));
     check("K28.5+", code_of(SYM_COM, 1, 1) == from_string("1100000101"));
     check("K27.7-", code_of(SYM_STP, 1, 0) == from_string("1101101000"));
@@ -65,6 +70,18 @@ module tb_partner_coder;
     check("K29.7+", code_of(SYM_END, 1, 1) == from_string("0100010111"));
     check("comma detector", is_comma(code_of(SYM_COM, 1, 0)) && is_comma(code_of(SYM_COM, 1, 1)) &&
                             !is_comma(code_of(SYM_SKP, 1, 0)));
+
+    // no data code group holds a run of five
+    worst_run = 0;
+    for (int v = 0; v < 512; v++) begin
+      code = code_of(v[7:0], 1'b0, v[8]);
+      run = 1;
+      for (int b = 1; b < 10; b++) begin
+        run = (code[b] == code[b - 1]) ? run + 1 : 1;
+        if (run > worst_run) worst_run = run;
+      end
+    end
+    check("data code groups have runs under five", worst_run <= 4);
 
     // long pseudo-random stream: run length, disparity and round trip
     rd = 0;
