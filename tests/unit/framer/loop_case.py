@@ -8,7 +8,7 @@ import json
 import os
 import sys
 
-from framer_lib import beats_to_wire, crc16, parse_columns, STP
+from framer_lib import beats_to_wire, crc16, parse_columns, SDP, STP
 from tx_case import match_exact, match_markers
 
 DUE_WINDOW = 8
@@ -18,7 +18,7 @@ def check(directory):
     with open(os.path.join(directory, "expect.json")) as f:
         expect = json.load(f)
     want_all = beats_to_wire(expect["beats"])
-    columns, stp_in, stp_out, taps = [], [], [], []
+    columns, stp_in, stp_out, sdp_in, sdp_out, taps = [], [], [], [], [], []
     done = None
     with open(os.path.join(directory, "out.txt")) as f:
         for line in f:
@@ -29,8 +29,12 @@ def check(directory):
                 columns.append(col)
                 if col[0] == (1, STP):
                     stp_out.append(int(part[1]))
+                if col[0] == (1, SDP):
+                    sdp_out.append(int(part[1]))
             elif part[0] == "S":
                 stp_in.append(int(part[1]))
+            elif part[0] == "P":
+                sdp_in.append(int(part[1]))
             elif part[0] == "A":
                 taps.append([int(part[2]), int(part[3], 16), int(part[4])])
             elif part[0] == "D":
@@ -69,7 +73,10 @@ def check(directory):
     latency = ""
     if len(stp_in) == len(stp_out) and stp_in:
         delays = [(b - a) / 1000 for a, b in zip(stp_in, stp_out)]
-        latency = f", STP in to STP out {min(delays):.1f}..{max(delays):.1f} ns"
+        latency = f", STP in to out {min(delays):.1f}..{max(delays):.1f} ns"
+    if len(sdp_in) == len(sdp_out) and sdp_in:
+        delays = [(b - a) / 1000 for a, b in zip(sdp_in, sdp_out)]
+        latency += f", SDP in to out {min(delays):.1f}..{max(delays):.1f} ns"
     print(f"  {len(got)} units looped, {len(counts)} skip sets, widest spacing {widest}, "
           f"peak queue {done[1] if done else '?'} beats{latency}")
     for p in problems:

@@ -136,6 +136,7 @@ module tb_framer_loop;
           if (lane_q[i].size() < DEPTH) lane_q[i].push_back(columns[index][10*i +: 10]);
           else overflowed = 1'b1;
           if (i == 0 && columns[index][9:0] == 10'h1FB) $fdisplay(fout, "S %0t %0d", $time, index);
+          if (i == 0 && columns[index][9:0] == 10'h15C) $fdisplay(fout, "P %0t %0d", $time, index);
         end
       end
       present();
