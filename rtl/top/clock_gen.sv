@@ -5,7 +5,7 @@ module clock_gen (
   output logic tx_b_fast,
   output logic core_clk,
   output logic mem_clk,
-  output logic mem_clk_shift,
+  output logic mem_clk_sram,
   output logic eth_tx_clk,
   output logic eth_tx_clk90,
   output logic tx_a_locked,
@@ -51,7 +51,8 @@ module clock_gen (
   );
 
   // core 80 MHz and memory 100 MHz: VCO 800 MHz, PFD 5 MHz
-  // The shifted memory clock lags by a quarter period (2.5 ns) for read capture.
+  // The SRAM clock pin runs 270 degrees (7.5 ns) behind the memory clock, which centres the
+  // SRAM's input and output windows on the I/O registers.
   (* FREQUENCY_PIN_CLKI = "125", FREQUENCY_PIN_CLKOP = "80", FREQUENCY_PIN_CLKOS = "100", FREQUENCY_PIN_CLKOS2 = "100" *)
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -61,12 +62,12 @@ module clock_gen (
     .CLKI_DIV(25), .CLKFB_DIV(16), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(10), .CLKOP_CPHASE(9), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(8), .CLKOS2_CPHASE(9), .CLKOS2_FPHASE(0)
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(8), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
   ) pll_core (
     .CLKI(clk_osc), .CLKFB(core_clk), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(core_clk), .CLKOS(mem_clk), .CLKOS2(mem_clk_shift), .CLKOS3(), .LOCK(core_locked),
+    .CLKOP(core_clk), .CLKOS(mem_clk), .CLKOS2(mem_clk_sram), .CLKOS3(), .LOCK(core_locked),
     .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 

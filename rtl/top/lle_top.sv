@@ -46,12 +46,12 @@ module lle_top
   localparam logic [7:0] VARIANT_CODE = (VARIANT == "EMULATOR") ? 8'd2 : 8'd1;
 
   // clocks
-  logic tx_a_fast, tx_b_fast, core_clk, mem_clk, mem_clk_shift, eth_tx_clk, eth_tx_clk90;
+  logic tx_a_fast, tx_b_fast, core_clk, mem_clk, mem_clk_sram, eth_tx_clk, eth_tx_clk90;
   logic tx_a_locked, tx_b_locked, core_locked;
   logic tx_a_clk, tx_b_clk;
 
   clock_gen u_clocks (
-    .clk_osc, .tx_a_fast, .tx_b_fast, .core_clk, .mem_clk, .mem_clk_shift,
+    .clk_osc, .tx_a_fast, .tx_b_fast, .core_clk, .mem_clk, .mem_clk_sram,
     .eth_tx_clk, .eth_tx_clk90, .tx_a_locked, .tx_b_locked, .core_locked
   );
 
@@ -86,6 +86,8 @@ module lle_top
   reset_sync u_rst_eth_tx (.clk(eth_tx_clk), .rst_async_in(rst_req_eth_tx), .rst_out(eth_tx_rst));
 
   // global time and registers
+  logic [15:0] a_state, b_state;
+  logic [10:0] a_skip_interval, b_skip_interval;
   logic [47:0] timestamp;
   logic        tick_us;
   logic        reg_valid, reg_write, reg_ready;
@@ -192,7 +194,7 @@ module lle_top
     .core_clk, .core_rst, .tx_valid(a_tx_valid), .tx_ready(a_tx_ready), .tx_beat(a_tx_beat),
     .txq_level(a_txq_level), .tx_static(a_tx_static), .tx_drain_hold(a_tx_drain_hold),
     .ack_tap_valid(a_ack_valid), .ack_tap_nak(a_ack_nak), .ack_tap_seq(a_ack_seq),
-    .ack_tap_crc_ok(a_ack_crc_ok),
+    .ack_tap_crc_ok(a_ack_crc_ok), .skip_interval(a_skip_interval),
     .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take), .col_sym(a_col_sym), .tx_hold(a_tx_hold),
     .ev_valid(a_ftx_ev_valid), .ev_code(a_ftx_ev_code), .ev_seq(a_ftx_ev_seq), .ev_info(a_ftx_ev_info)
   );
@@ -242,7 +244,7 @@ module lle_top
     .core_clk, .core_rst, .tx_valid(b_tx_valid), .tx_ready(b_tx_ready), .tx_beat(b_tx_beat),
     .txq_level(b_txq_level), .tx_static(b_tx_static), .tx_drain_hold(b_tx_drain_hold),
     .ack_tap_valid(b_ack_valid), .ack_tap_nak(b_ack_nak), .ack_tap_seq(b_ack_seq),
-    .ack_tap_crc_ok(b_ack_crc_ok),
+    .ack_tap_crc_ok(b_ack_crc_ok), .skip_interval(b_skip_interval),
     .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take), .col_sym(b_col_sym), .tx_hold(b_tx_hold),
     .ev_valid(b_ftx_ev_valid), .ev_code(b_ftx_ev_code), .ev_seq(b_ftx_ev_seq), .ev_info(b_ftx_ev_info)
   );
@@ -262,7 +264,7 @@ module lle_top
     .core_clk, .core_rst, .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
     .cmd_addr(sa_cmd_addr), .cmd_wdata(sa_cmd_wdata), .rsp_valid(sa_rsp_valid), .rsp_rdata(sa_rsp_rdata),
     .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(),
-    .mem_clk, .mem_clk_sram(mem_clk_shift), .mem_rst,
+    .mem_clk, .mem_clk_sram, .mem_rst,
     .sram_clk(sa_clk), .sram_ce_n(sa_ce_n), .sram_we_n(sa_we_n), .sram_oe_n(sa_oe_n),
     .sram_addr(sa_addr), .sram_dq(sa_dq)
   );
@@ -271,7 +273,7 @@ module lle_top
     .core_clk, .core_rst, .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
     .cmd_addr(sb_cmd_addr), .cmd_wdata(sb_cmd_wdata), .rsp_valid(sb_rsp_valid), .rsp_rdata(sb_rsp_rdata),
     .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(),
-    .mem_clk, .mem_clk_sram(mem_clk_shift), .mem_rst,
+    .mem_clk, .mem_clk_sram, .mem_rst,
     .sram_clk(sb_clk), .sram_ce_n(sb_ce_n), .sram_we_n(sb_we_n), .sram_oe_n(sb_oe_n),
     .sram_addr(sb_addr), .sram_dq(sb_dq)
   );
@@ -313,16 +315,15 @@ module lle_top
   end
 
   // shell status windows
-  logic [15:0] a_state, b_state;
 
   assign a_state = {3'd0, a_tx_drain_hold, a_tx_static, a_rx_lost, a_link_up, a_deskewed, a_lane_aligned};
   assign b_state = {3'd0, b_tx_drain_hold, b_tx_static, b_rx_lost, b_link_up, b_deskewed, b_lane_aligned};
 
   shell_regs u_shell_regs (
-    .clk(core_clk), .rst(core_rst), .reg_valid, .window_sel, .reg_addr,
+    .clk(core_clk), .rst(core_rst), .reg_valid, .reg_write, .reg_wdata, .window_sel, .reg_addr,
     .reg_ready(shell_ready), .reg_rdata(shell_rdata),
     .a_state, .a_lane_level, .a_txq_level, .b_state, .b_lane_level, .b_txq_level,
-    .sa_in_reset, .sa_wr_lost, .sb_in_reset, .sb_wr_lost
+    .sa_in_reset, .sa_wr_lost, .sb_in_reset, .sb_wr_lost, .a_skip_interval, .b_skip_interval
   );
 
   // return register reads

@@ -4,6 +4,10 @@ module shell_regs (
   input  logic        rst,
 
   input  logic        reg_valid,
+  input  logic        reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0] window_sel,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] reg_addr,
@@ -20,7 +24,10 @@ module shell_regs (
   input  logic        sa_in_reset,
   input  logic        sa_wr_lost,
   input  logic        sb_in_reset,
-  input  logic        sb_wr_lost
+  input  logic        sb_wr_lost,
+
+  output logic [10:0] a_skip_interval,
+  output logic [10:0] b_skip_interval
 );
 
   import lle_pkg::*;
@@ -43,7 +50,18 @@ module shell_regs (
     end
   end
 
-  // answer reads; writes are ignored
+  // hold the transmit skip intervals
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_skip_interval <= 11'd1538;
+      b_skip_interval <= 11'd1538;
+    end else if (selected && reg_valid && reg_write && !reg_ready && reg_addr[3:2] == 2'd3) begin
+      if (window_sel[WIN_PORT_A]) a_skip_interval <= reg_wdata[10:0];
+      if (window_sel[WIN_PORT_B]) b_skip_interval <= reg_wdata[10:0];
+    end
+  end
+
+  // answer reads
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_ready <= 1'b0;
@@ -54,9 +72,11 @@ module shell_regs (
         {WIN_PORT_A, 2'd0}: reg_rdata <= {16'd0, a_state};
         {WIN_PORT_A, 2'd1}: reg_rdata <= {21'd0, a_lane_level};
         {WIN_PORT_A, 2'd2}: reg_rdata <= {24'd0, a_txq_level};
+        {WIN_PORT_A, 2'd3}: reg_rdata <= {21'd0, a_skip_interval};
         {WIN_PORT_B, 2'd0}: reg_rdata <= {16'd0, b_state};
         {WIN_PORT_B, 2'd1}: reg_rdata <= {21'd0, b_lane_level};
         {WIN_PORT_B, 2'd2}: reg_rdata <= {24'd0, b_txq_level};
+        {WIN_PORT_B, 2'd3}: reg_rdata <= {21'd0, b_skip_interval};
         {WIN_SRAM, 2'd0}:   reg_rdata <= {30'd0, sb_in_reset, sa_in_reset};
         {WIN_SRAM, 2'd1}:   reg_rdata <= sa_lost_count;
         {WIN_SRAM, 2'd2}:   reg_rdata <= sb_lost_count;
