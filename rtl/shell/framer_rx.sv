@@ -27,10 +27,10 @@ module framer_rx (
   // Skew search gives up on a lone COM after this many symbols on the other lanes
   localparam int SKEW_LIMIT = 32;
   localparam int OUT_DEPTH  = 16;
-  // Beats that may still reach the output FIFO after a column is read
+  // Keep room for the beats still in flight when a column is read
   localparam int IN_FLIGHT  = 8;
 
-  // Abort and framing reasons in ev_info[31:28]
+  // Encode abort and framing reasons for ev_info[31:28]
   localparam logic [3:0] WHY_EDB       = 4'd1;
   localparam logic [3:0] WHY_LINK      = 4'd2;
   localparam logic [3:0] WHY_DESKEW    = 4'd3;
@@ -44,15 +44,15 @@ module framer_rx (
   localparam logic [1:0] ST_PKT  = 2'd1;
   localparam logic [1:0] ST_SKIP = 2'd2;
 
-  // Event slots, one per code
+  // Give each event code its own slot
   localparam int EV_SLOTS  = 7;
-  localparam int SL_CODE   = 0;
-  localparam int SL_CRC    = 1;
-  localparam int SL_DCRC   = 2;
-  localparam int SL_ABORT  = 3;
-  localparam int SL_FRAME  = 4;
-  localparam int SL_DESKEW = 5;
-  localparam int SL_OVER   = 6;
+  localparam int SLOT_CODE   = 0;
+  localparam int SLOT_CRC    = 1;
+  localparam int SLOT_DLLP_CRC   = 2;
+  localparam int SLOT_ABORT  = 3;
+  localparam int SLOT_FRAME  = 4;
+  localparam int SLOT_DESKEW = 5;
+  localparam int SLOT_OVERRUN   = 6;
 
   function automatic logic [71:0] make_beat(input logic [63:0] data, input logic start,
                                             input logic last, input logic [1:0] kind,
@@ -61,7 +61,7 @@ module framer_rx (
     return {abort, codeerr, 1'b0, half, kind, last, start, data};
   endfunction
 
-  // ---------------------------------------------------------------- read and deskew
+  // Read and deskew the lanes
 
   logic [7:0] head_com;
   logic       all_present, all_aligned, found, out_room, col_read, lose_deskew;
@@ -117,37 +117,37 @@ module framer_rx (
     if (col_read) col <= lane_sym;
   end
 
-  // ---------------------------------------------------------------- column parse
+  // Parse the column
 
-  logic [7:0]  l_err, l_ctl, is_com, is_skp, is_end, is_edb, is_idl;
+  logic [7:0]  lane_err, lane_ctl, is_com, is_skp, is_end, is_edb, is_idl;
   logic        is_stp, is_sdp;
   logic [63:0] col_bytes;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      l_err[i] = col[10*i+9];
-      l_ctl[i] = col[10*i+8] && !col[10*i+9];
+      lane_err[i] = col[10*i+9];
+      lane_ctl[i] = col[10*i+8] && !col[10*i+9];
       col_bytes[8*i +: 8] = col[10*i +: 8];
-      is_com[i] = l_ctl[i] && col[10*i +: 8] == K_COM;
-      is_skp[i] = l_ctl[i] && col[10*i +: 8] == K_SKP;
-      is_end[i] = l_ctl[i] && col[10*i +: 8] == K_END;
-      is_edb[i] = l_ctl[i] && col[10*i +: 8] == K_EDB;
-      is_idl[i] = l_ctl[i] && col[10*i +: 8] == K_IDL;
+      is_com[i] = lane_ctl[i] && col[10*i +: 8] == K_COM;
+      is_skp[i] = lane_ctl[i] && col[10*i +: 8] == K_SKP;
+      is_end[i] = lane_ctl[i] && col[10*i +: 8] == K_END;
+      is_edb[i] = lane_ctl[i] && col[10*i +: 8] == K_EDB;
+      is_idl[i] = lane_ctl[i] && col[10*i +: 8] == K_IDL;
     end
   end
 
   logic col_com, col_skp, col_idle, com_split, recognized;
 
-  assign is_stp = l_ctl[0] && col[7:0] == K_STP;
-  assign is_sdp = l_ctl[0] && col[7:0] == K_SDP;
+  assign is_stp = lane_ctl[0] && col[7:0] == K_STP;
+  assign is_sdp = lane_ctl[0] && col[7:0] == K_SDP;
 
-  assign col_com    = (&(is_com | l_err)) && (|is_com);
-  assign col_skp    = (&(is_skp | l_err)) && (|is_skp);
-  assign col_idle   = &(is_idl | l_err);
-  assign com_split  = (|is_com) && !(&(is_com | l_err));
+  assign col_com    = (&(is_com | lane_err)) && (|is_com);
+  assign col_skp    = (&(is_skp | lane_err)) && (|is_skp);
+  assign col_idle   = &(is_idl | lane_err);
+  assign com_split  = (|is_com) && !(&(is_com | lane_err));
   assign recognized = col_com || is_stp || is_sdp || col_idle;
 
-  // Parser state
+  // Hold the parser state
   logic [1:0]  state;
   logic        hunting;
   logic [55:0] carry;
@@ -163,22 +163,22 @@ module framer_rx (
   logic [71:0] deferred_beat;
   logic [11:0] deferred_seq;
 
-  // Parser outputs
-  logic        p_valid;
-  logic [71:0] p_beat;
-  logic [11:0] p_seq;
+  // Pass beats to the CRC stage
+  logic        parse_valid;
+  logic [71:0] parse_beat;
+  logic [11:0] parse_seq;
 
-  // Next state and the beats and events of this column
-  logic [1:0]  n_state;
-  logic        n_hunting, n_len_ok, n_first;
-  logic [55:0] n_carry;
-  logic [9:0]  n_pos, n_to_limit;
-  logic [11:0] n_pkt_seq;
-  logic [7:0]  n_pkt_len, n_unit_err;
-  logic [2:0]  n_skp_count;
+  // Compute the next state, beats and events
+  logic [1:0]  next_state;
+  logic        next_hunting, next_len_ok, next_first;
+  logic [55:0] next_carry;
+  logic [9:0]  next_pos, next_to_limit;
+  logic [11:0] next_pkt_seq;
+  logic [7:0]  next_pkt_len, next_unit_err;
+  logic [2:0]  next_skp_count;
 
-  logic [1:0]  pre_count;
-  logic [71:0] pre0, pre1;
+  logic [1:0]  close_count;
+  logic [71:0] close0, close1;
   logic        idle_pass, idle_valid;
   logic [71:0] idle_beat;
   logic [11:0] idle_seq;
@@ -187,7 +187,7 @@ module framer_rx (
   logic [11:0] req_code_seq, req_frame_seq, req_abort_seq;
   logic [31:0] req_code_info, req_frame_info, req_abort_info, req_deskew_info;
 
-  // Stop lane inside a packet column: first control symbol or the length limit
+  // Find where a packet stops: first control symbol or the length limit
   logic [7:0] stop_at;
   logic       any_stop;
   logic [2:0] stop_lane;
@@ -202,7 +202,7 @@ module framer_rx (
   always_comb begin
     logic clear;
     for (int j = 0; j < 8; j++)
-      stop_at[j] = l_ctl[j] || (limit_here && to_limit[2:0] == 3'(j));
+      stop_at[j] = lane_ctl[j] || (limit_here && to_limit[2:0] == 3'(j));
     any_stop  = |stop_at;
     stop_lane = 3'd0;
     for (int j = 7; j >= 0; j--)
@@ -219,14 +219,14 @@ module framer_rx (
       if (before_stop[j] && !stop_at[j]) tail_bytes[8*(j-1) +: 8] = col_bytes[8*j +: 8];
   end
 
-  // Control symbol among lanes 1..7 of a start column
+  // Find a control symbol behind a start symbol
   logic [7:0] start_stop, before_start;
   logic [2:0] start_lane;
   logic [63:0] start_bytes;
 
   always_comb begin
     logic clear;
-    start_stop = {l_ctl[7:1], 1'b0};
+    start_stop = {lane_ctl[7:1], 1'b0};
     start_lane = 3'd0;
     for (int j = 7; j >= 1; j--)
       if (start_stop[j]) start_lane = 3'(j);
@@ -240,18 +240,18 @@ module framer_rx (
       if (before_start[j]) start_bytes[8*(j-1) +: 8] = col_bytes[8*j +: 8];
   end
 
-  logic [7:0]  hdr_len;
-  logic        hdr_len_ok;
-  logic [9:0]  hdr_limit;
-  logic [11:0] hdr_seq, dllp_seq;
+  logic [7:0]  header_len;
+  logic        header_len_ok;
+  logic [9:0]  header_limit;
+  logic [11:0] header_seq, dllp_seq;
   logic        dllp_clean, dllp_good;
 
-  assign hdr_seq    = {col_bytes[11:8], col_bytes[23:16]};
-  assign hdr_len    = col_bytes[31:24];
-  assign hdr_len_ok = (hdr_len >= 8'd3) && (hdr_len <= 8'd128);
-  assign hdr_limit  = hdr_len_ok ? {hdr_len, 2'b00} : 10'd512;
+  assign header_seq    = {col_bytes[11:8], col_bytes[23:16]};
+  assign header_len    = col_bytes[31:24];
+  assign header_len_ok = (header_len >= 8'd3) && (header_len <= 8'd128);
+  assign header_limit  = header_len_ok ? {header_len, 2'b00} : 10'd512;
   assign dllp_seq   = {col_bytes[19:16], col_bytes[31:24]};
-  assign dllp_clean = !(|l_ctl[6:1]);
+  assign dllp_clean = !(|lane_ctl[6:1]);
   assign dllp_good  = dllp_clean && is_end[7];
 
   logic loss;
@@ -264,21 +264,21 @@ module framer_rx (
   end
 
   always_comb begin
-    n_state     = state;
-    n_hunting   = hunting;
-    n_carry     = carry;
-    n_pos       = pos;
-    n_to_limit  = to_limit;
-    n_len_ok    = len_ok;
-    n_first     = first;
-    n_pkt_seq   = pkt_seq;
-    n_pkt_len   = pkt_len;
-    n_unit_err  = unit_err;
-    n_skp_count = skp_count;
+    next_state     = state;
+    next_hunting   = hunting;
+    next_carry     = carry;
+    next_pos       = pos;
+    next_to_limit  = to_limit;
+    next_len_ok    = len_ok;
+    next_first     = first;
+    next_pkt_seq   = pkt_seq;
+    next_pkt_len   = pkt_len;
+    next_unit_err  = unit_err;
+    next_skp_count = skp_count;
 
-    pre_count = 2'd0;
-    pre0 = '0;
-    pre1 = '0;
+    close_count = 2'd0;
+    close0 = '0;
+    close1 = '0;
     idle_pass = 1'b0;
     idle_valid = 1'b0;
     idle_beat = '0;
@@ -295,8 +295,8 @@ module framer_rx (
     if (loss) begin
       // Close an open packet with what has arrived
       if (state == ST_PKT) begin
-        pre_count = 2'd1;
-        pre0 = make_beat({8'h00, carry}, first, 1'b1, KIND_PKT, 1'b0, |unit_err, 1'b1);
+        close_count = 2'd1;
+        close0 = make_beat({8'h00, carry}, first, 1'b1, KIND_PKT, 1'b0, |unit_err, 1'b1);
         req_abort = 1'b1;
         req_abort_seq = pkt_seq;
         req_abort_info = {loss_why, 18'd0, pos};
@@ -306,33 +306,33 @@ module framer_rx (
           req_code_info = {22'd0, KIND_PKT, unit_err};
         end
       end
-      n_state = ST_IDLE;
-      n_hunting = 1'b1;
+      next_state = ST_IDLE;
+      next_hunting = 1'b1;
     end else if (col_valid) begin
       case (state)
         ST_PKT: begin
           if (!any_stop) begin
-            pre_count = 2'd1;
-            pre0 = make_beat({col_bytes[7:0], carry}, first, 1'b0, KIND_PKT, 1'b0, 1'b0, 1'b0);
-            n_carry = col_bytes[63:8];
-            n_pos = pos + 10'd8;
-            n_to_limit = to_limit - 10'd8;
-            n_first = 1'b0;
-            n_unit_err = unit_err | l_err;
+            close_count = 2'd1;
+            close0 = make_beat({col_bytes[7:0], carry}, first, 1'b0, KIND_PKT, 1'b0, 1'b0, 1'b0);
+            next_carry = col_bytes[63:8];
+            next_pos = pos + 10'd8;
+            next_to_limit = to_limit - 10'd8;
+            next_first = 1'b0;
+            next_unit_err = unit_err | lane_err;
           end else begin
-            n_unit_err = unit_err | (l_err & through_stop);
+            next_unit_err = unit_err | (lane_err & through_stop);
             if (stop_lane == 3'd0) begin
-              pre_count = 2'd1;
-              pre0 = make_beat({8'h00, carry}, first, 1'b1, KIND_PKT, 1'b0, |n_unit_err, 1'b1);
+              close_count = 2'd1;
+              close0 = make_beat({8'h00, carry}, first, 1'b1, KIND_PKT, 1'b0, |next_unit_err, 1'b1);
             end else if (stop_lane == 3'd1) begin
-              pre_count = 2'd1;
-              pre0 = make_beat({col_bytes[7:0], carry}, first, 1'b1, KIND_PKT, 1'b0,
-                               |n_unit_err, !good_end);
+              close_count = 2'd1;
+              close0 = make_beat({col_bytes[7:0], carry}, first, 1'b1, KIND_PKT, 1'b0,
+                               |next_unit_err, !good_end);
             end else begin
-              pre_count = 2'd2;
-              pre0 = make_beat({col_bytes[7:0], carry}, first, 1'b0, KIND_PKT, 1'b0, 1'b0, 1'b0);
-              pre1 = make_beat(tail_bytes, 1'b0, 1'b1, KIND_PKT, stop_lane <= 3'd5,
-                               |n_unit_err, !good_end);
+              close_count = 2'd2;
+              close0 = make_beat({col_bytes[7:0], carry}, first, 1'b0, KIND_PKT, 1'b0, 1'b0, 1'b0);
+              close1 = make_beat(tail_bytes, 1'b0, 1'b1, KIND_PKT, stop_lane <= 3'd5,
+                               |next_unit_err, !good_end);
             end
 
             if (!good_end && is_edb[stop_lane]) begin
@@ -342,17 +342,17 @@ module framer_rx (
             end else if (!good_end) begin
               req_frame = 1'b1;
               req_frame_seq = pkt_seq;
-              req_frame_info = {(is_end[stop_lane] ? WHY_LENGTH : l_ctl[stop_lane] ? WHY_CONTROL : WHY_NO_END),
+              req_frame_info = {(is_end[stop_lane] ? WHY_LENGTH : lane_ctl[stop_lane] ? WHY_CONTROL : WHY_NO_END),
                                 4'd0, pkt_len, 6'd0, pos + 10'(stop_lane)};
             end
-            if (|n_unit_err) begin
+            if (|next_unit_err) begin
               req_code = 1'b1;
               req_code_seq = pkt_seq;
-              req_code_info = {22'd0, KIND_PKT, n_unit_err};
+              req_code_info = {22'd0, KIND_PKT, next_unit_err};
             end
 
-            n_state = ST_IDLE;
-            n_hunting = !good_end && !is_edb[stop_lane];
+            next_state = ST_IDLE;
+            next_hunting = !good_end && !is_edb[stop_lane];
             // A start symbol on lane 0 begins the next unit in this column
             if (stop_lane == 3'd0 && recognized) idle_pass = 1'b1;
           end
@@ -360,17 +360,17 @@ module framer_rx (
 
         ST_SKIP: begin
           if (col_skp) begin
-            if (skp_count != 3'd6) n_skp_count = skp_count + 3'd1;
-            n_unit_err = unit_err | l_err;
+            if (skp_count != 3'd6) next_skp_count = skp_count + 3'd1;
+            next_unit_err = unit_err | lane_err;
           end else begin
-            pre_count = 2'd1;
-            pre0 = make_beat({56'd0, 5'd0, (skp_count == 3'd6) ? 3'd7 : skp_count}, 1'b1, 1'b1,
+            close_count = 2'd1;
+            close0 = make_beat({56'd0, 5'd0, (skp_count == 3'd6) ? 3'd7 : skp_count}, 1'b1, 1'b1,
                              KIND_MARKER, 1'b0, |unit_err, 1'b0);
             if (|unit_err) begin
               req_code = 1'b1;
               req_code_info = {22'd0, KIND_MARKER, unit_err};
             end
-            n_state = ST_IDLE;
+            next_state = ST_IDLE;
             idle_pass = 1'b1;
           end
         end
@@ -378,44 +378,44 @@ module framer_rx (
         default: idle_pass = 1'b1;
       endcase
 
-      // Column between units
+      // Parse a column between units
       if (idle_pass) begin
-        n_state = ST_IDLE;
+        next_state = ST_IDLE;
         if (col_com) begin
-          n_state = ST_SKIP;
-          n_skp_count = 3'd0;
-          n_unit_err = l_err;
-          n_hunting = 1'b0;
+          next_state = ST_SKIP;
+          next_skp_count = 3'd0;
+          next_unit_err = lane_err;
+          next_hunting = 1'b0;
         end else if (is_stp) begin
-          n_hunting = 1'b0;
+          next_hunting = 1'b0;
           if (|start_stop) begin
             idle_valid = 1'b1;
             idle_beat = make_beat(start_bytes, 1'b1, 1'b1, KIND_PKT, start_lane <= 3'd5,
-                                  |(l_err & before_start), 1'b1);
-            idle_seq = hdr_seq;
+                                  |(lane_err & before_start), 1'b1);
+            idle_seq = header_seq;
             if (!req_frame) begin
               req_frame = 1'b1;
-              req_frame_seq = hdr_seq;
-              req_frame_info = {WHY_CONTROL, 4'd0, hdr_len, 6'd0, 7'd0, start_lane - 3'd1};
+              req_frame_seq = header_seq;
+              req_frame_info = {WHY_CONTROL, 4'd0, header_len, 6'd0, 7'd0, start_lane - 3'd1};
             end
-            n_hunting = 1'b1;
+            next_hunting = 1'b1;
           end else begin
-            n_state = ST_PKT;
-            n_carry = col_bytes[63:8];
-            n_pos = 10'd7;
-            n_to_limit = hdr_limit - 10'd7;
-            n_len_ok = hdr_len_ok;
-            n_first = 1'b1;
-            n_pkt_seq = hdr_seq;
-            n_pkt_len = hdr_len;
-            n_unit_err = l_err;
+            next_state = ST_PKT;
+            next_carry = col_bytes[63:8];
+            next_pos = 10'd7;
+            next_to_limit = header_limit - 10'd7;
+            next_len_ok = header_len_ok;
+            next_first = 1'b1;
+            next_pkt_seq = header_seq;
+            next_pkt_len = header_len;
+            next_unit_err = lane_err;
           end
         end else if (is_sdp) begin
           idle_valid = 1'b1;
           idle_beat = make_beat({16'd0, col_bytes[55:8]}, 1'b1, 1'b1, KIND_DLLP, 1'b0,
-                                |l_err, !dllp_good);
+                                |lane_err, !dllp_good);
           idle_seq = dllp_seq;
-          n_hunting = !dllp_good && !(dllp_clean && is_edb[7]);
+          next_hunting = !dllp_good && !(dllp_clean && is_edb[7]);
           if (!dllp_good && dllp_clean && is_edb[7]) begin
             if (!req_abort) begin
               req_abort = 1'b1;
@@ -427,27 +427,27 @@ module framer_rx (
             req_frame_seq = dllp_seq;
             req_frame_info = {WHY_DLLP, 28'd0};
           end
-          if (|l_err && !req_code) begin
+          if (|lane_err && !req_code) begin
             req_code = 1'b1;
             req_code_seq = dllp_seq;
-            req_code_info = {22'd0, KIND_DLLP, l_err};
+            req_code_info = {22'd0, KIND_DLLP, lane_err};
           end
         end else if (col_idle) begin
-          n_hunting = 1'b0;
-          if (|l_err && !req_code) begin
+          next_hunting = 1'b0;
+          if (|lane_err && !req_code) begin
             req_code = 1'b1;
-            req_code_info = {22'd0, 2'd3, l_err};
+            req_code_info = {22'd0, 2'd3, lane_err};
           end
         end else begin
           if (!hunting && !req_frame) begin
             req_frame = 1'b1;
             req_frame_info = {WHY_UNEXPECTED, 28'd0};
           end
-          if (|l_err && !req_code && !hunting) begin
+          if (|lane_err && !req_code && !hunting) begin
             req_code = 1'b1;
-            req_code_info = {22'd0, 2'd3, l_err};
+            req_code_info = {22'd0, 2'd3, lane_err};
           end
-          n_hunting = 1'b1;
+          next_hunting = 1'b1;
         end
       end
     end
@@ -459,11 +459,11 @@ module framer_rx (
   logic [11:0] new0_seq, new1_seq;
 
   always_comb begin
-    new_count = pre_count + {1'b0, idle_valid};
-    new0 = (pre_count != 2'd0) ? pre0 : idle_beat;
-    new0_seq = (pre_count != 2'd0) ? pkt_seq : idle_seq;
-    new1 = (pre_count == 2'd2) ? pre1 : idle_beat;
-    new1_seq = (pre_count == 2'd2) ? pkt_seq : idle_seq;
+    new_count = close_count + {1'b0, idle_valid};
+    new0 = (close_count != 2'd0) ? close0 : idle_beat;
+    new0_seq = (close_count != 2'd0) ? pkt_seq : idle_seq;
+    new1 = (close_count == 2'd2) ? close1 : idle_beat;
+    new1_seq = (close_count == 2'd2) ? pkt_seq : idle_seq;
   end
 
   always_ff @(posedge core_clk) begin
@@ -475,111 +475,111 @@ module framer_rx (
       unit_err <= '0;
       skp_count <= '0;
       deferred_valid <= 1'b0;
-      p_valid <= 1'b0;
+      parse_valid <= 1'b0;
     end else begin
-      state <= n_state;
-      hunting <= n_hunting;
-      first <= n_first;
-      len_ok <= n_len_ok;
-      unit_err <= n_unit_err;
-      skp_count <= n_skp_count;
+      state <= next_state;
+      hunting <= next_hunting;
+      first <= next_first;
+      len_ok <= next_len_ok;
+      unit_err <= next_unit_err;
+      skp_count <= next_skp_count;
       if (deferred_valid) begin
-        p_valid <= 1'b1;
+        parse_valid <= 1'b1;
         deferred_valid <= (new_count != 2'd0);
       end else begin
-        p_valid <= (new_count != 2'd0);
+        parse_valid <= (new_count != 2'd0);
         deferred_valid <= (new_count == 2'd2);
       end
     end
-    carry <= n_carry;
-    pos <= n_pos;
-    to_limit <= n_to_limit;
-    pkt_seq <= n_pkt_seq;
-    pkt_len <= n_pkt_len;
+    carry <= next_carry;
+    pos <= next_pos;
+    to_limit <= next_to_limit;
+    pkt_seq <= next_pkt_seq;
+    pkt_len <= next_pkt_len;
     if (deferred_valid) begin
-      p_beat <= deferred_beat;
-      p_seq <= deferred_seq;
+      parse_beat <= deferred_beat;
+      parse_seq <= deferred_seq;
       deferred_beat <= new0;
       deferred_seq <= new0_seq;
     end else begin
-      p_beat <= new0;
-      p_seq <= new0_seq;
+      parse_beat <= new0;
+      parse_seq <= new0_seq;
       deferred_beat <= new1;
       deferred_seq <= new1_seq;
     end
   end
 
-  // ---------------------------------------------------------------- CRC check
+  // Check the CRCs
 
   logic [31:0] crc_state, crc_base, crc_next;
   logic [15:0] crc16_next;
-  logic        p_pkt, p_dllp, p_last, p_half, p_abort;
+  logic        parse_pkt, parse_dllp, parse_last, parse_half, parse_abort;
 
-  assign p_pkt   = p_beat[B_KIND_LO +: 2] == KIND_PKT;
-  assign p_dllp  = p_beat[B_KIND_LO +: 2] == KIND_DLLP;
-  assign p_last  = p_beat[B_LAST];
-  assign p_half  = p_beat[B_HALF];
-  assign p_abort = p_beat[B_ABORT];
-  assign crc_base = p_beat[B_START] ? 32'hFFFF_FFFF : crc_state;
+  assign parse_pkt   = parse_beat[B_KIND_LO +: 2] == KIND_PKT;
+  assign parse_dllp  = parse_beat[B_KIND_LO +: 2] == KIND_DLLP;
+  assign parse_last  = parse_beat[B_LAST];
+  assign parse_half  = parse_beat[B_HALF];
+  assign parse_abort = parse_beat[B_ABORT];
+  assign crc_base = parse_beat[B_START] ? 32'hFFFF_FFFF : crc_state;
 
   crc32_d64 u_crc32 (
     .crc_in  (crc_base),
-    .data    (p_beat[63:0]),
-    .half    (p_last),
+    .data    (parse_beat[63:0]),
+    .half    (parse_last),
     .crc_out (crc_next)
   );
 
   crc16_d32 u_crc16 (
     .crc_in  (16'hFFFF),
-    .data    (p_beat[31:0]),
+    .data    (parse_beat[31:0]),
     .crc_out (crc16_next)
   );
 
   // Replace the received CRC by the syndrome
-  logic        c_valid;
-  logic [71:0] c_beat;
-  logic [11:0] c_seq;
-  logic [1:0]  c_check;   // 0 none, 1 packet low word, 2 packet high word, 3 DLLP
+  logic        check_valid;
+  logic [71:0] check_beat;
+  logic [11:0] check_seq;
+  logic [1:0]  check_field;   // 0 none, 1 packet low word, 2 packet high word, 3 DLLP
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) c_valid <= 1'b0;
-    else          c_valid <= p_valid;
-    if (p_valid && p_pkt && !p_last) crc_state <= crc_next;
-    c_beat <= p_beat;
-    c_seq <= p_seq;
-    c_check <= 2'd0;
-    if (p_pkt && p_last && !p_abort) begin
-      if (p_half) begin
-        c_beat[31:0] <= p_beat[31:0] ^ ~crc_base;
-        c_check <= 2'd1;
+    if (core_rst) check_valid <= 1'b0;
+    else          check_valid <= parse_valid;
+    if (parse_valid && parse_pkt && !parse_last) crc_state <= crc_next;
+    check_beat <= parse_beat;
+    check_seq <= parse_seq;
+    check_field <= 2'd0;
+    if (parse_pkt && parse_last && !parse_abort) begin
+      if (parse_half) begin
+        check_beat[31:0] <= parse_beat[31:0] ^ ~crc_base;
+        check_field <= 2'd1;
       end else begin
-        c_beat[63:32] <= p_beat[63:32] ^ ~crc_next;
-        c_check <= 2'd2;
+        check_beat[63:32] <= parse_beat[63:32] ^ ~crc_next;
+        check_field <= 2'd2;
       end
-    end else if (p_dllp && !p_abort) begin
-      c_beat[47:32] <= p_beat[47:32] ^ ~crc16_next;
-      c_check <= 2'd3;
+    end else if (parse_dllp && !parse_abort) begin
+      check_beat[47:32] <= parse_beat[47:32] ^ ~crc16_next;
+      check_field <= 2'd3;
     end
   end
 
   // Flag a non-zero syndrome
-  logic        d_bad;
-  logic [71:0] d_beat;
-  logic [31:0] d_syndrome;
+  logic        syndrome_bad;
+  logic [71:0] checked_beat;
+  logic [31:0] syndrome;
 
   always_comb begin
-    case (c_check)
-      2'd1:    d_syndrome = c_beat[31:0];
-      2'd2:    d_syndrome = c_beat[63:32];
-      2'd3:    d_syndrome = {16'd0, c_beat[47:32]};
-      default: d_syndrome = '0;
+    case (check_field)
+      2'd1:    syndrome = check_beat[31:0];
+      2'd2:    syndrome = check_beat[63:32];
+      2'd3:    syndrome = {16'd0, check_beat[47:32]};
+      default: syndrome = '0;
     endcase
-    d_bad = (d_syndrome != 32'd0);
-    d_beat = c_beat;
-    d_beat[B_CRCBAD] = d_bad;
+    syndrome_bad = (syndrome != 32'd0);
+    checked_beat = check_beat;
+    checked_beat[B_CRCBAD] = syndrome_bad;
   end
 
-  // ---------------------------------------------------------------- output FIFO
+  // Queue beats for the core
 
   logic [71:0] out_mem [OUT_DEPTH];
   logic [3:0]  out_wr, out_rd;
@@ -592,7 +592,7 @@ module framer_rx (
   assign out_room = (out_count <= 5'(OUT_DEPTH - IN_FLIGHT));
 
   always_ff @(posedge core_clk) begin
-    if (c_valid) out_mem[out_wr] <= d_beat;
+    if (check_valid) out_mem[out_wr] <= checked_beat;
   end
 
   always_ff @(posedge core_clk) begin
@@ -601,98 +601,98 @@ module framer_rx (
       out_rd <= '0;
       out_count <= '0;
     end else begin
-      if (c_valid) out_wr <= out_wr + 4'd1;
+      if (check_valid) out_wr <= out_wr + 4'd1;
       if (out_pop) out_rd <= out_rd + 4'd1;
-      out_count <= out_count + {4'd0, c_valid} - {4'd0, out_pop};
+      out_count <= out_count + {4'd0, check_valid} - {4'd0, out_pop};
     end
   end
 
-  // ---------------------------------------------------------------- events
+  // Report events
 
   // Register the parser's requests to keep the slot logic off the parse path
-  logic        q_code, q_frame, q_abort, q_deskew;
-  logic [11:0] q_code_seq, q_frame_seq, q_abort_seq;
-  logic [31:0] q_code_info, q_frame_info, q_abort_info, q_deskew_info;
+  logic        staged_code, staged_frame, staged_abort, staged_deskew;
+  logic [11:0] staged_code_seq, staged_frame_seq, staged_abort_seq;
+  logic [31:0] staged_code_info, staged_frame_info, staged_abort_info, staged_deskew_info;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      q_code <= 1'b0;
-      q_frame <= 1'b0;
-      q_abort <= 1'b0;
-      q_deskew <= 1'b0;
+      staged_code <= 1'b0;
+      staged_frame <= 1'b0;
+      staged_abort <= 1'b0;
+      staged_deskew <= 1'b0;
     end else begin
-      q_code <= req_code;
-      q_frame <= req_frame;
-      q_abort <= req_abort;
-      q_deskew <= req_deskew;
+      staged_code <= req_code;
+      staged_frame <= req_frame;
+      staged_abort <= req_abort;
+      staged_deskew <= req_deskew;
     end
-    q_code_seq <= req_code_seq;
-    q_code_info <= req_code_info;
-    q_frame_seq <= req_frame_seq;
-    q_frame_info <= req_frame_info;
-    q_abort_seq <= req_abort_seq;
-    q_abort_info <= req_abort_info;
-    q_deskew_info <= req_deskew_info;
+    staged_code_seq <= req_code_seq;
+    staged_code_info <= req_code_info;
+    staged_frame_seq <= req_frame_seq;
+    staged_frame_info <= req_frame_info;
+    staged_abort_seq <= req_abort_seq;
+    staged_abort_info <= req_abort_info;
+    staged_deskew_info <= req_deskew_info;
   end
 
-  logic [EV_SLOTS-1:0] ev_req, ev_pend, ev_grant;
+  logic [EV_SLOTS-1:0] ev_req, ev_pending, ev_grant;
   logic [11:0]         req_seq  [EV_SLOTS];
   logic [31:0]         req_info [EV_SLOTS];
-  logic [11:0]         pend_seq [EV_SLOTS];
-  logic [31:0]         pend_info[EV_SLOTS];
+  logic [11:0]         pending_seq [EV_SLOTS];
+  logic [31:0]         pending_info[EV_SLOTS];
   logic [7:0]          slot_code[EV_SLOTS];
 
   always_comb begin
     ev_req = '0;
-    ev_req[SL_CODE]   = q_code;
-    ev_req[SL_CRC]    = c_valid && d_bad && c_check != 2'd3;
-    ev_req[SL_DCRC]   = c_valid && d_bad && c_check == 2'd3;
-    ev_req[SL_ABORT]  = q_abort;
-    ev_req[SL_FRAME]  = q_frame;
-    ev_req[SL_DESKEW] = q_deskew;
-    ev_req[SL_OVER]   = lane_overflow;
+    ev_req[SLOT_CODE]   = staged_code;
+    ev_req[SLOT_CRC]    = check_valid && syndrome_bad && check_field != 2'd3;
+    ev_req[SLOT_DLLP_CRC]   = check_valid && syndrome_bad && check_field == 2'd3;
+    ev_req[SLOT_ABORT]  = staged_abort;
+    ev_req[SLOT_FRAME]  = staged_frame;
+    ev_req[SLOT_DESKEW] = staged_deskew;
+    ev_req[SLOT_OVERRUN]   = lane_overflow;
 
-    req_seq[SL_CODE]    = q_code_seq;      req_info[SL_CODE]   = q_code_info;
-    req_seq[SL_CRC]     = c_seq;           req_info[SL_CRC]    = d_syndrome;
-    req_seq[SL_DCRC]    = c_seq;           req_info[SL_DCRC]   = {c_beat[7:0], 8'd0, d_syndrome[15:0]};
-    req_seq[SL_ABORT]   = q_abort_seq;     req_info[SL_ABORT]  = q_abort_info;
-    req_seq[SL_FRAME]   = q_frame_seq;     req_info[SL_FRAME]  = q_frame_info;
-    req_seq[SL_DESKEW]  = '0;              req_info[SL_DESKEW] = q_deskew_info;
-    req_seq[SL_OVER]    = '0;              req_info[SL_OVER]   = '0;
+    req_seq[SLOT_CODE]    = staged_code_seq;      req_info[SLOT_CODE]   = staged_code_info;
+    req_seq[SLOT_CRC]     = check_seq;           req_info[SLOT_CRC]    = syndrome;
+    req_seq[SLOT_DLLP_CRC]    = check_seq;           req_info[SLOT_DLLP_CRC]   = {check_beat[7:0], 8'd0, syndrome[15:0]};
+    req_seq[SLOT_ABORT]   = staged_abort_seq;     req_info[SLOT_ABORT]  = staged_abort_info;
+    req_seq[SLOT_FRAME]   = staged_frame_seq;     req_info[SLOT_FRAME]  = staged_frame_info;
+    req_seq[SLOT_DESKEW]  = '0;              req_info[SLOT_DESKEW] = staged_deskew_info;
+    req_seq[SLOT_OVERRUN]    = '0;              req_info[SLOT_OVERRUN]   = '0;
 
-    slot_code[SL_CODE]   = EV_CODE_ERROR;
-    slot_code[SL_CRC]    = EV_CRC_ERROR;
-    slot_code[SL_DCRC]   = EV_DLLP_CRC_ERROR;
-    slot_code[SL_ABORT]  = EV_ABORTED;
-    slot_code[SL_FRAME]  = EV_FRAMING_ERROR;
-    slot_code[SL_DESKEW] = EV_DESKEW_LOST;
-    slot_code[SL_OVER]   = EV_ELASTIC_OVERRUN;
+    slot_code[SLOT_CODE]   = EV_CODE_ERROR;
+    slot_code[SLOT_CRC]    = EV_CRC_ERROR;
+    slot_code[SLOT_DLLP_CRC]   = EV_DLLP_CRC_ERROR;
+    slot_code[SLOT_ABORT]  = EV_ABORTED;
+    slot_code[SLOT_FRAME]  = EV_FRAMING_ERROR;
+    slot_code[SLOT_DESKEW] = EV_DESKEW_LOST;
+    slot_code[SLOT_OVERRUN]   = EV_ELASTIC_OVERRUN;
 
     // Grant the lowest pending slot
-    ev_grant = ev_pend & (~ev_pend + 1'b1);
+    ev_grant = ev_pending & (~ev_pending + 1'b1);
   end
 
   // Hold each request until its slot is granted; a request to a busy slot is merged into it
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      ev_pend <= '0;
+      ev_pending <= '0;
       ev_valid <= 1'b0;
     end else begin
-      ev_valid <= |ev_pend;
+      ev_valid <= |ev_pending;
       for (int s = 0; s < EV_SLOTS; s++) begin
-        if (ev_req[s] && (!ev_pend[s] || ev_grant[s])) ev_pend[s] <= 1'b1;
-        else if (ev_grant[s])                          ev_pend[s] <= 1'b0;
+        if (ev_req[s] && (!ev_pending[s] || ev_grant[s])) ev_pending[s] <= 1'b1;
+        else if (ev_grant[s])                          ev_pending[s] <= 1'b0;
       end
     end
     for (int s = 0; s < EV_SLOTS; s++) begin
-      if (ev_req[s] && (!ev_pend[s] || ev_grant[s])) begin
-        pend_seq[s]  <= req_seq[s];
-        pend_info[s] <= req_info[s];
+      if (ev_req[s] && (!ev_pending[s] || ev_grant[s])) begin
+        pending_seq[s]  <= req_seq[s];
+        pending_info[s] <= req_info[s];
       end
       if (ev_grant[s]) begin
         ev_code <= slot_code[s];
-        ev_seq  <= pend_seq[s];
-        ev_info <= pend_info[s];
+        ev_seq  <= pending_seq[s];
+        ev_info <= pending_info[s];
       end
     end
   end

@@ -42,7 +42,7 @@ module framer_tx #(
 
   import lle_pkg::*;
 
-  // ---------------------------------------------------------------- core side: CRC recompute
+  // Recompute the CRC on the core side
 
   logic [1:0]  in_kind;
   logic        in_last, in_half, in_abort;
@@ -95,7 +95,7 @@ module framer_tx #(
   assign tx_ready  = wr_ready;
   assign txq_level = 8'(wr_level);
 
-  // ---------------------------------------------------------------- transmit FIFO
+  // Cross to the transmit domain
 
   logic        rd_valid, rd_ready;
   logic [71:0] rd_beat;
@@ -116,7 +116,7 @@ module framer_tx #(
     .rd_level (rd_level)
   );
 
-  // ---------------------------------------------------------------- tx side: settings
+  // Bring the settings across
 
   logic        drain;
   logic [10:0] interval;
@@ -128,33 +128,33 @@ module framer_tx #(
     .q   ({drain, interval, level_4, level_3, level_2, level_1})
   );
 
-  // ---------------------------------------------------------------- prefetch
+  // Prefetch two beats for the column builder
 
-  logic [1:0]  pf_count;
-  logic [71:0] pf_beat [2];
-  logic        pf_pop;
+  logic [1:0]  prefetch_count;
+  logic [71:0] prefetch_beat [2];
+  logic        prefetch_pop;
   logic [8:0]  level;
 
-  assign rd_ready = (pf_count != 2'd2);
+  assign rd_ready = (prefetch_count != 2'd2);
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
-      pf_count <= '0;
+      prefetch_count <= '0;
     end else begin
-      case ({rd_valid && rd_ready, pf_pop})
+      case ({rd_valid && rd_ready, prefetch_pop})
         2'b10: begin
-          pf_beat[pf_count[0]] <= rd_beat;
-          pf_count <= pf_count + 2'd1;
+          prefetch_beat[prefetch_count[0]] <= rd_beat;
+          prefetch_count <= prefetch_count + 2'd1;
         end
         2'b01: begin
-          pf_beat[0] <= pf_beat[1];
-          pf_count <= pf_count - 2'd1;
+          prefetch_beat[0] <= prefetch_beat[1];
+          prefetch_count <= prefetch_count - 2'd1;
         end
         2'b11: begin
-          if (pf_count == 2'd1) pf_beat[0] <= rd_beat;
+          if (prefetch_count == 2'd1) prefetch_beat[0] <= rd_beat;
           else begin
-            pf_beat[0] <= pf_beat[1];
-            pf_beat[1] <= rd_beat;
+            prefetch_beat[0] <= prefetch_beat[1];
+            prefetch_beat[1] <= rd_beat;
           end
         end
         default: ;
@@ -164,10 +164,10 @@ module framer_tx #(
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) level <= '0;
-    else        level <= 9'(rd_level) + 9'(pf_count);
+    else        level <= 9'(rd_level) + 9'(prefetch_count);
   end
 
-  // ---------------------------------------------------------------- tx side: column builder
+  // Build columns
 
   localparam logic [1:0] M_HOLD    = 2'd0;
   localparam logic [1:0] M_DRAIN   = 2'd1;
@@ -199,7 +199,7 @@ module framer_tx #(
   logic [11:0] unit_seq;
   logic [7:0]  unit_beats;
 
-  // Head of the queue
+  // Decode the head of the queue
   logic        head_valid, head_start, head_last, head_half, head_abort;
   logic [1:0]  head_kind;
   logic [71:0] head;
@@ -208,8 +208,8 @@ module framer_tx #(
   logic [7:0]  head_beats;
   logic [6:0]  head_columns;
 
-  assign head          = pf_beat[0];
-  assign head_valid    = (pf_count != 2'd0);
+  assign head          = prefetch_beat[0];
+  assign head_valid    = (prefetch_count != 2'd0);
   assign head_start    = head[B_START];
   assign head_last     = head[B_LAST];
   assign head_half     = head[B_HALF];
@@ -247,51 +247,51 @@ module framer_tx #(
     else if (level >= 9'(level_3)) skp_choice <= 3'd3;
     else if (level >= 9'(level_4)) skp_choice <= 3'd4;
     else                           skp_choice <= 3'd5;
-    head_changed <= pf_pop || (pf_count == 2'd0 && rd_valid);
+    head_changed <= prefetch_pop || (prefetch_count == 2'd0 && rd_valid);
   end
 
-  // Own set when the next unit would end past the interval
+  // Insert an own set when the next unit would end past the interval
   logic        own_due;
   logic        pkt_ready;
 
   assign pkt_ready = head_valid && head_start && head_kind == KIND_PKT && startable && !head_changed;
   assign own_due   = pkt_ready ? own_packet : own_idle;
 
-  // Next column and its state
-  logic [71:0] n_col;
-  logic        n_tap;
-  logic [13:0] n_tap_data;
-  logic [1:0]  n_mode, n_unit;
-  logic [7:0]  n_carry;
-  logic        n_end_edb;
-  logic [2:0]  n_skp_left;
-  logic        n_last_one;
-  logic        n_com, n_fwd;
-  logic [4:0]  n_phase_count;
-  logic [1:0]  n_release_sets;
-  logic [11:0] n_unit_seq;
-  logic [7:0]  n_unit_beats;
+  // Decide the next column
+  logic [71:0] next_col;
+  logic        next_tap;
+  logic [13:0] next_tap_data;
+  logic [1:0]  next_mode, next_unit;
+  logic [7:0]  next_carry;
+  logic        next_end_edb;
+  logic [2:0]  next_skp_left;
+  logic        next_last_one;
+  logic        next_com, next_fwd;
+  logic [4:0]  next_phase_count;
+  logic [1:0]  next_release_sets;
+  logic [11:0] next_unit_seq;
+  logic [7:0]  next_unit_beats;
   logic        take_pop;
   logic        underrun, one_skp;
   logic [63:0] head_bytes;
   logic [7:0]  end_code;
 
   always_comb begin
-    n_col = IDLE_COLUMN;
-    n_tap = 1'b0;
-    n_tap_data = {head[7:0] == DLLP_NAK, !head_abort && !head[B_CRCBAD], head[11:8], head[23:16]};
-    n_mode = mode;
-    n_unit = unit;
-    n_carry = carry;
-    n_end_edb = end_edb;
-    n_skp_left = skp_left;
-    n_last_one = last_one;
-    n_com = 1'b0;
-    n_fwd = 1'b0;
-    n_phase_count = phase_count;
-    n_release_sets = release_sets;
-    n_unit_seq = unit_seq;
-    n_unit_beats = unit_beats;
+    next_col = IDLE_COLUMN;
+    next_tap = 1'b0;
+    next_tap_data = {head[7:0] == DLLP_NAK, !head_abort && !head[B_CRCBAD], head[11:8], head[23:16]};
+    next_mode = mode;
+    next_unit = unit;
+    next_carry = carry;
+    next_end_edb = end_edb;
+    next_skp_left = skp_left;
+    next_last_one = last_one;
+    next_com = 1'b0;
+    next_fwd = 1'b0;
+    next_phase_count = phase_count;
+    next_release_sets = release_sets;
+    next_unit_seq = unit_seq;
+    next_unit_beats = unit_beats;
     take_pop = 1'b0;
     underrun = 1'b0;
     one_skp = 1'b0;
@@ -303,32 +303,32 @@ module framer_tx #(
       U_PKT: begin
         if (head_valid && !head_start) begin
           take_pop = 1'b1;
-          n_unit_beats = unit_beats + 8'd1;
+          next_unit_beats = unit_beats + 8'd1;
           if (head_last && head_half) begin
-            n_col = make_column(8'b1110_0000, {K_IDL, K_IDL, end_code, head_bytes[31:0], carry});
-            n_unit = U_IDLE;
+            next_col = make_column(8'b1110_0000, {K_IDL, K_IDL, end_code, head_bytes[31:0], carry});
+            next_unit = U_IDLE;
           end else begin
-            n_col = make_column(8'b0000_0000, {head_bytes[55:0], carry});
-            n_carry = head_bytes[63:56];
-            n_end_edb = head_abort;
-            if (head_last) n_unit = U_END;
+            next_col = make_column(8'b0000_0000, {head_bytes[55:0], carry});
+            next_carry = head_bytes[63:56];
+            next_end_edb = head_abort;
+            if (head_last) next_unit = U_END;
           end
         end else begin
-          n_col = make_column(8'b1111_1110, {{6{K_IDL}}, K_EDB, carry});
-          n_unit = U_IDLE;
+          next_col = make_column(8'b1111_1110, {{6{K_IDL}}, K_EDB, carry});
+          next_unit = U_IDLE;
           underrun = !drain;
         end
       end
 
       U_END: begin
-        n_col = make_column(8'b1111_1110, {{6{K_IDL}}, end_edb ? K_EDB : K_END, carry});
-        n_unit = U_IDLE;
+        next_col = make_column(8'b1111_1110, {{6{K_IDL}}, end_edb ? K_EDB : K_END, carry});
+        next_unit = U_IDLE;
       end
 
       U_SKIP: begin
-        n_col = {8{1'b1, K_SKP}};
-        n_skp_left = skp_left - 3'd1;
-        if (skp_left == 3'd1) n_unit = U_IDLE;
+        next_col = {8{1'b1, K_SKP}};
+        next_skp_left = skp_left - 3'd1;
+        if (skp_left == 3'd1) next_unit = U_IDLE;
       end
 
       default: begin
@@ -336,64 +336,64 @@ module framer_tx #(
           M_HOLD: ;
 
           M_DRAIN: begin
-            n_phase_count = phase_count + 5'd1;
-            if (phase_count == 5'(HOLD_DELAY - 1)) n_mode = M_HOLD;
+            next_phase_count = phase_count + 5'd1;
+            if (phase_count == 5'(HOLD_DELAY - 1)) next_mode = M_HOLD;
           end
 
           M_RELEASE: begin
             if (drain) begin
-              n_mode = M_DRAIN;
-              n_phase_count = '0;
+              next_mode = M_DRAIN;
+              next_phase_count = '0;
             end else if (release_sets == 2'd2) begin
-              n_mode = M_RUN;
+              next_mode = M_RUN;
             end else if (phase_count != 5'(RELEASE_IDLE)) begin
-              n_phase_count = phase_count + 5'd1;
+              next_phase_count = phase_count + 5'd1;
             end else begin
-              n_phase_count = '0;
-              n_release_sets = release_sets + 2'd1;
-              n_col = {8{1'b1, K_COM}};
-              n_com = 1'b1;
-              n_unit = U_SKIP;
-              n_skp_left = skp_choice;
-              n_last_one = (skp_choice == 3'd1);
+              next_phase_count = '0;
+              next_release_sets = release_sets + 2'd1;
+              next_col = {8{1'b1, K_COM}};
+              next_com = 1'b1;
+              next_unit = U_SKIP;
+              next_skp_left = skp_choice;
+              next_last_one = (skp_choice == 3'd1);
             end
           end
 
           default: begin
             if (drain) begin
-              n_mode = M_DRAIN;
-              n_phase_count = '0;
+              next_mode = M_DRAIN;
+              next_phase_count = '0;
             end else if (head_valid && head_start && head_kind == KIND_MARKER) begin
-              // Forwarded skip marker
+              // Send a forwarded marker as a set
               take_pop = 1'b1;
-              n_col = {8{1'b1, K_COM}};
-              n_com = 1'b1;
-              n_fwd = 1'b1;
-              n_unit = U_SKIP;
-              n_skp_left = skp_choice;
-              n_last_one = (skp_choice == 3'd1);
+              next_col = {8{1'b1, K_COM}};
+              next_com = 1'b1;
+              next_fwd = 1'b1;
+              next_unit = U_SKIP;
+              next_skp_left = skp_choice;
+              next_last_one = (skp_choice == 3'd1);
               one_skp = (head[7:0] == 8'd1) && backlog;
             end else if (own_due) begin
-              n_col = {8{1'b1, K_COM}};
-              n_com = 1'b1;
-              n_unit = U_SKIP;
-              n_skp_left = skp_choice;
-              n_last_one = (skp_choice == 3'd1);
+              next_col = {8{1'b1, K_COM}};
+              next_com = 1'b1;
+              next_unit = U_SKIP;
+              next_skp_left = skp_choice;
+              next_last_one = (skp_choice == 3'd1);
             end else if (head_valid && head_start && head_kind == KIND_DLLP) begin
               take_pop = 1'b1;
-              n_col = make_column(8'b1000_0001, {end_code, head_bytes[47:0], K_SDP});
-              n_tap = (head[7:0] == DLLP_ACK) || (head[7:0] == DLLP_NAK);
+              next_col = make_column(8'b1000_0001, {end_code, head_bytes[47:0], K_SDP});
+              next_tap = (head[7:0] == DLLP_ACK) || (head[7:0] == DLLP_NAK);
             end else if (pkt_ready) begin
               take_pop = 1'b1;
-              n_unit_seq = {head[3:0], head[15:8]};
-              n_unit_beats = 8'd1;
+              next_unit_seq = {head[3:0], head[15:8]};
+              next_unit_beats = 8'd1;
               if (head_last && head_half) begin
-                n_col = make_column(8'b1110_0001, {K_IDL, K_IDL, end_code, head_bytes[31:0], K_STP});
+                next_col = make_column(8'b1110_0001, {K_IDL, K_IDL, end_code, head_bytes[31:0], K_STP});
               end else begin
-                n_col = make_column(8'b0000_0001, {head_bytes[55:0], K_STP});
-                n_carry = head_bytes[63:56];
-                n_end_edb = head_abort;
-                n_unit = head_last ? U_END : U_PKT;
+                next_col = make_column(8'b0000_0001, {head_bytes[55:0], K_STP});
+                next_carry = head_bytes[63:56];
+                next_end_edb = head_abort;
+                next_unit = head_last ? U_END : U_PKT;
               end
             end else if (head_valid && head_start && head_kind == 2'd3) begin
               take_pop = 1'b1;
@@ -408,7 +408,7 @@ module framer_tx #(
   logic discard;
 
   assign discard = head_valid && (mode == M_HOLD || (unit == U_IDLE && !head_start));
-  assign pf_pop  = col_take ? take_pop || discard : discard;
+  assign prefetch_pop  = col_take ? take_pop || discard : discard;
 
   logic col_tap;
   logic [13:0] col_tap_data;
@@ -436,19 +436,19 @@ module framer_tx #(
         phase_count <= '0;
         release_sets <= '0;
       end else if (col_take) begin
-        mode <= n_mode;
-        phase_count <= n_phase_count;
-        release_sets <= n_release_sets;
+        mode <= next_mode;
+        phase_count <= next_phase_count;
+        release_sets <= next_release_sets;
       end
       if (col_take) begin
-        col_sym <= n_col;
-        col_tap <= n_tap;
-        unit <= n_unit;
-        skp_left <= n_skp_left;
-        last_one <= n_last_one;
-        room       <= n_com ? interval_less : (room == 14'sh2000) ? room : room - 14'sd1;
-        room_late  <= n_com ? interval_late : (room_late == 14'sh2000) ? room_late : room_late - 14'sd1;
-        since_fwd  <= n_fwd ? 12'd1 : (since_fwd == 12'hFFF) ? since_fwd : since_fwd + 12'd1;
+        col_sym <= next_col;
+        col_tap <= next_tap;
+        unit <= next_unit;
+        skp_left <= next_skp_left;
+        last_one <= next_last_one;
+        room       <= next_com ? interval_less : (room == 14'sh2000) ? room : room - 14'sd1;
+        room_late  <= next_com ? interval_late : (room_late == 14'sh2000) ? room_late : room_late - 14'sd1;
+        since_fwd  <= next_fwd ? 12'd1 : (since_fwd == 12'hFFF) ? since_fwd : since_fwd + 12'd1;
         if (unit == U_IDLE && mode == M_RUN && head_valid && head_start &&
             head_kind == KIND_PKT && !pkt_ready && !own_due && !drain)
           wait_count <= (wait_count == 5'(WAIT_LIMIT)) ? wait_count : wait_count + 5'd1;
@@ -457,15 +457,15 @@ module framer_tx #(
       end
     end
     if (col_take) begin
-      carry <= n_carry;
-      end_edb <= n_end_edb;
-      unit_seq <= n_unit_seq;
-      unit_beats <= n_unit_beats;
-      col_tap_data <= n_tap_data;
+      carry <= next_carry;
+      end_edb <= next_end_edb;
+      unit_seq <= next_unit_seq;
+      unit_beats <= next_unit_beats;
+      col_tap_data <= next_tap_data;
     end
   end
 
-  // ---------------------------------------------------------------- ACK tap
+  // Report ACKs and NAKs as they leave
 
   logic        tap_wr_ready;
   logic        tap_valid;
@@ -496,7 +496,7 @@ module framer_tx #(
   assign ack_tap_crc_ok = tap_data[12];
   assign ack_tap_seq    = tap_data[11:0];
 
-  // ---------------------------------------------------------------- status and events to core
+  // Report status and events to core
 
   logic tx_rst_core, hold_core;
 
