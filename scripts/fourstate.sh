@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Four-state run of the card top in Icarus
+# Usage: scripts/fourstate.sh [--force-x]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/release/fourstate
+plusargs=()
+case "${1:-}" in
+  "") ;;
+  --force-x) plusargs+=(+force_x) ;;
+  *) echo "usage: scripts/fourstate.sh [--force-x]"; echo "0 passed, 1 failed"; exit 1 ;;
+esac
+
+give_up() {
+  echo "fourstate: $1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+# Check the tools
+for tool in iverilog vvp; do
+  command -v "$tool" > /dev/null || give_up "$tool is not installed"
+done
+version=$(iverilog -V 2>&1 | head -n 1)
+[[ $version == *"version 13."* ]] || give_up "Icarus Verilog 13 is required, found: $version"
+echo "fourstate: $version"
+
+# Collect the sources
+mkdir -p "$out/patched"
+rtl=(rtl/lle_pkg.sv $(ls rtl/shell/*.sv rtl/central/*.sv rtl/host/*.sv rtl/top/*.sv | sort))
+if [[ -f rtl/central/replay_checker.sv ]]; then
+  echo "fourstate: replay checker from rtl/central/replay_checker.sv"
+elif [[ -f build/stub/replay_checker.sv ]]; then
+  echo "fourstate: replay checker missing, using the stub build/stub/replay_checker.sv"
+  rtl+=(build/stub/replay_checker.sv)
+else
+  give_up "neither rtl/central/replay_checker.sv nor build/stub/replay_checker.sv exists"
+fi
+for file in "${rtl[@]}" sim/models/sram_model.sv tests/fourstate/fourstate_tb.sv tests/fourstate/symbol_source.sv; do
+  [[ -f $file ]] || give_up "missing source $file"
+done
+
+# Patch a copy of lane_rx for Icarus
+# Icarus 13 cannot bind a string parameter passed down into another module's typed
+# string parameter (port_rx to lane_rx), so the copy declares DEL_MODE untyped.
+sources=()
+for file in "${rtl[@]}"; do
+  if [[ $file == rtl/shell/lane_rx.sv ]] && grep -q "parameter string DEL_MODE" "$file"; then
+    sed 's/parameter string DEL_MODE/parameter DEL_MODE/' "$file" > "$out/patched/lane_rx.sv"
+    echo "fourstate: workaround: $file compiled from a copy with DEL_MODE untyped"
+    sources+=("$out/patched/lane_rx.sv")
+  else
+    sources+=("$file")
+  fi
+done
+sources+=(sim/ecp5/*.v sim/models/sram_model.sv tests/fourstate/symbol_source.sv tests/fourstate/fourstate_tb.sv)
+
+# Compile
+echo "fourstate: compiling ${#sources[@]} files"
+if ! iverilog -g2012 -Irtl -s fourstate_tb -o "$out/fourstate.vvp" "${sources[@]}" > "$out/compile.log" 2>&1; then
+  grep -v "sorry: constant selects" "$out/compile.log" | head -n 20
+  give_up "compile failed, see $out/compile.log"
+fi
+notes=$(grep -c "sorry: constant selects" "$out/compile.log")
+echo "fourstate: compiled, $notes notes on constant selects in always_* (wider sensitivity only)"
+
+# Run
+echo "fourstate: running ${plusargs[*]:-}"
+timeout 1800 vvp -n "$out/fourstate.vvp" "${plusargs[@]}" 2>&1 | tee "$out/run.log" \
+  | grep --line-buffered -E "^(fourstate|PASS|FAIL|ERROR)"
+status=${PIPESTATUS[0]}
+
+# Count the results
+passed=$(grep -c "^PASS" "$out/run.log")
+failed=$(grep -c "^FAIL" "$out/run.log")
+if [[ $status -ne 0 ]]; then
+  echo "fourstate: simulator exit status $status"
+  failed=$((failed + 1))
+fi
+if ! grep -q "^FOURSTATE-DONE" "$out/run.log"; then
+  echo "fourstate: the run did not reach its end"
+  failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
