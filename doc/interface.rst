@@ -552,7 +552,7 @@ Port windows
 Windows 0x1 (port A) and 0x2 (port B) hold the link control registers of the port at
 offsets 0x000 to 0x0FF and the shell state at 0x100 to 0x1FF. Link control answers two
 core cycles after the request, and up to ten cycles for the error counters. The shell state
-decodes address bits 3:2 only, so its three registers repeat every 16 bytes within their
+decodes address bits 3:2 only, so its four registers repeat every 16 bytes within their
 range. Writes to read-only registers are answered and ignored.
 
 .. list-table:: Port windows, 0x1 (port A) and 0x2 (port B)
@@ -624,6 +624,12 @@ range. Writes to read-only registers are answered and ignored.
      - RO
      - 0
      - Bits 7:0 transmit FIFO level of the port, in beats
+   * - 0x10C
+     - ``SKIP_INTERVAL``
+     - RW
+     - 1538
+     - Bits 10:0 longest spacing of the port transmitter's own skip ordered sets, in symbol
+       times, COM to COM
 
 SRAM window
 -----------
@@ -823,10 +829,10 @@ Each event capture unit stores 128-bit records of four words.
      - Unit
    * - 0
      - ``SRC_LINK``
-     - Link control and lane receivers
+     - Link control of the receiving port
    * - 1
      - ``SRC_FRAMER``
-     - Receive framer
+     - Receive framer of the receiving port
    * - 2
      - ``SRC_RULES``
      - Rule engine, duplicate buffer and hold queue
@@ -835,116 +841,192 @@ Each event capture unit stores 128-bit records of four words.
      - Replay checker
    * - 4
      - ``SRC_TX``
-     - Transmit framer
+     - Transmit framer of the sending port
    * - 5
      - ``SRC_SRAM``
-     - SRAM controller
+     - Not used. SRAM faults are raised by the checker.
    * - 6
      - ``SRC_CAPTURE``
      - Event capture itself
 
 .. list-table:: Event codes
    :header-rows: 1
-   :widths: 8 24 68
+   :widths: 7 20 6 30 37
 
    * - Code
      - Name
-     - Meaning
+     - Source
+     - Raised when
+     - Sequence number and info
    * - 0x01
      - ``EV_LINK_DOWN``
-     - The receive clock of the port was lost
+     - 0
+     - The receive clock of the port was lost while the link was up
+     - Seq 0. Info bits 19:0: time the link had been up, in microseconds, saturating.
    * - 0x02
      - ``EV_LINK_UP``
-     - The link is aligned and deskewed again after a loss or a receive reset
+     - 0
+     - The link is aligned and deskewed after a clock return, a receive reset or the core
+       reset
+     - Seq 0. Info bits 31:12: outage from loss to the first toggle of the returning clock,
+       in microseconds (0xFFFFF for the first link up after the core reset). Bits 11:0:
+       recovery from the clock return to link up, in microseconds, saturating at 4,095.
    * - 0x03
      - ``EV_CODE_ERROR``
-     - A symbol failed 8b/10b decoding or running disparity
+     - 1
+     - A unit ended with code or disparity errors, or an idle column had them
+     - Seq of the unit or 0. Info bits 9:8: kind (0 packet, 1 DLLP, 2 skip set, 3 between
+       units), bits 7:0: lanes with errors.
    * - 0x04
      - ``EV_CRC_ERROR``
+     - 1
      - A packet arrived with a bad CRC-32
+     - Seq of the packet. Info: the syndrome, CRC bytes 0 to 3 in bits 7:0 to 31:24.
    * - 0x05
      - ``EV_DLLP_CRC_ERROR``
+     - 1
      - A DLLP arrived with a bad CRC-16
+     - Seq field of the DLLP. Info bits 31:24: DLLP type, bits 15:0: syndrome.
    * - 0x06
      - ``EV_ABORTED``
-     - A unit ended with EDB, a framing error or link loss
+     - 1
+     - A unit ended with EDB, or was closed by link loss or deskew loss
+     - Seq of the unit or 0. Info bits 31:28: reason (1 EDB, 2 link loss, 3 deskew loss),
+       bits 9:0: bytes received.
    * - 0x07
      - ``EV_ELASTIC_OVERRUN``
-     - An elastic buffer overflowed and symbols were lost
+     - 1
+     - An elastic buffer of the port overflowed and symbols were lost
+     - Seq 0, info 0.
    * - 0x08
      - ``EV_ONE_SKP``
-     - A skip ordered set with one SKP arrived while the card had a backlog to shed
+     - 4
+     - A forwarded skip ordered set carried one SKP while the transmit level called for
+       fewer than two
+     - Seq 0. Info bits 8:0: transmit level in beats.
    * - 0x09
      - ``EV_DESKEW_LOST``
-     - The lanes of a skip ordered set did not line up
+     - 1
+     - A skip ordered set had COM on some lanes only, or a lane lost alignment
+     - Seq 0. Info bits 7:0: lanes that showed COM.
    * - 0x0A
      - ``EV_TX_UNDERRUN``
+     - 4
      - The transmit FIFO ran empty inside a packet, which was ended with EDB
+     - Seq of the packet. Info bits 7:0: beats sent.
    * - 0x0B
      - ``EV_FRAMING_ERROR``
-     - A control symbol arrived where the framing does not allow it
+     - 1
+     - A packet or DLLP broke the framing rules, or an unexpected column arrived between
+       units
+     - Seq of the unit or 0. Info bits 31:28: reason (4 END at the wrong place, 5 no END at
+       the length limit, 6 control symbol inside a packet, 7 unexpected column, 8 bad DLLP
+       column), bits 23:16: header length field, bits 9:0: byte position.
    * - 0x10
      - ``EV_RULE_FIRED``
+     - 2
      - A rule fired and its action took effect
+     - Not yet defined.
    * - 0x11
      - ``EV_DUP_REFUSED``
+     - 2
      - A duplicate was refused by the admission limit
+     - Not yet defined.
    * - 0x12
      - ``EV_RELEASE_REFUSED``
+     - 2
      - A hold-queue release was deferred by the admission limit
+     - Not yet defined.
    * - 0x13
      - ``EV_HOLD_FULL``
+     - 2
      - A DLLP found the hold queue full
+     - Not yet defined.
    * - 0x14
      - ``EV_DUP_LONG_START``
+     - 2
      - A full-length duplicate was admitted beyond the latency limit
+     - Not yet defined.
    * - 0x15
      - ``EV_DUP_LONG_END``
+     - 2
      - The backlog of that duplicate has drained
+     - Not yet defined.
    * - 0x16
      - ``EV_HOLD_RELEASED``
+     - 2
      - A withheld DLLP was sent
+     - Not yet defined.
    * - 0x20
      - ``EV_REPLAY_MISMATCH``
+     - 3
      - A replayed packet differs from its shadow
+     - Not yet defined.
    * - 0x21
      - ``EV_WINDOW_VIOLATION``
+     - 3
      - A good packet has a number outside the window or is the 2,049th outstanding
+     - Not yet defined.
    * - 0x22
      - ``EV_TIMER_EXPIRY``
+     - 3
      - The modelled replay timer expired with packets outstanding
+     - Not yet defined.
    * - 0x23
      - ``EV_REPLAY_EARLY``
+     - 3
      - A replay started when none was due
+     - Not yet defined.
    * - 0x24
      - ``EV_REPLAY_MISSING``
+     - 3
      - A due replay did not start in time
+     - Not yet defined.
    * - 0x25
      - ``EV_REPLAY_ORDER``
+     - 3
      - A replay skipped or repeated a packet
+     - Not yet defined.
    * - 0x26
      - ``EV_SRAM_FAULT``
+     - 3
      - A shadow word failed its check byte, or a write or read was lost
+     - Not yet defined.
    * - 0x27
      - ``EV_CHECKER_OVERRUN``
+     - 3
      - The checker could not keep up
+     - Not yet defined.
    * - 0x28
      - ``EV_LINK_ERROR``
+     - 3
      - A forward jump after a receive error or link return was accepted
+     - Not yet defined.
    * - 0x29
      - ``EV_ACK_BEYOND``
+     - 3
      - An ACK or NAK acknowledged a packet never sent
+     - Not yet defined.
    * - 0x2A
      - ``EV_REPLAY_START``
+     - 3
      - A replay began
+     - Not yet defined.
    * - 0x2B
      - ``EV_COMPARE_PARTIAL``
+     - 3
      - A comparison could not be completed
+     - Not yet defined.
    * - 0x30
      - ``EV_EVENTS_LOST``
-     - Events were lost while the store was full
+     - 6
+     - Events were lost while the store or a source buffer was full
+     - Seq 0. Info: number of events lost. Timestamp: that of the first lost event.
 
-The info word of each code is given with its unit.
+The transmit framer that raises source 4 events is the one of the sending port, so
+``EV_ONE_SKP`` and ``EV_TX_UNDERRUN`` of direction A come from the port B transmitter.
+An event of one code that repeats while the first still waits for its slot in the
+receive framer (a few cycles) is merged into it.
 
 Meeting requests
 ================

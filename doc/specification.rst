@@ -240,7 +240,7 @@ engine A-to-B, transmit framer B and lane transmitters B. The receive framer pas
 skip ordered set on as a skip marker beat at its place in the stream. The transmit framer
 sends it again with one to five SKP symbols, chosen from its transmit FIFO level, so the
 clock difference between the partners is absorbed where it arises and the latency stays
-within a few symbol times of its nominal value. When no marker arrives within the skip
+bounded (see Latency). When no marker arrives within the skip
 interval, the transmitter inserts a set of its own. It does not do so while a forwarded
 marker is due within a few symbol times.
 
@@ -574,21 +574,23 @@ pointer from surviving a reset taken while one clock was stopped.
    * - Domain
      - Effect
    * - rx_a, rx_b
-     - The lane receivers of that port lose alignment and their elastic buffers are flushed.
-       The receive framer closes an open unit with an aborted last beat (``EV_ABORTED``) and
-       link control logs the link as down and, after the reset, up again. The opposite
-       transmitter keeps running with idle and its own skip ordered sets. After release the
-       lanes align on the next COM, deskew on the next skip ordered set and forwarding
-       resumes at the next packet start. The checker keeps its state and allows one forward
-       jump after the link returns.
+     - The lane receivers of that port lose alignment and both sides of their elastic
+       buffers empty. The receive framer loses deskew (``EV_DESKEW_LOST``) and closes an
+       open unit with an aborted last beat (``EV_ABORTED``, reason deskew). Link control
+       keeps the link up, because the clock is still present, and the opposite transmitter
+       keeps running with idle and its own skip ordered sets. After release the lanes align
+       on the next COM, the framer deskews on the next skip ordered set and forwarding
+       resumes at the next packet start. Packets that arrive in the meantime are lost.
+       Checker, rules and events keep their state.
    * - tx_a, tx_b
-     - The lanes and forwarded clock of that port stop, so the device on that port sees its
-       link drop. The transmit FIFO is emptied and its core side is not ready, so the stream
-       toward that port stops at the transmit framer, which discards the rest of a packet
-       whose start was lost. ACKs and NAKs lost in the reset never reach the ACK tap, so the
-       checker does not count them, and hold-queue releases toward the port wait. After
-       release the transmitter starts with idle and skip ordered sets and sends the next
-       whole packet.
+     - The lanes and the forwarded clock of that port are held static low, so the device on
+       that port sees its link drop. The transmit FIFO empties and its core side is not
+       ready, so the stream toward the port backs up into the elastic buffers of the other
+       port. ACKs and NAKs lost in the reset never reach the acknowledgement tap, so the
+       checker does not count them, and hold queue releases toward the port wait. After
+       release the transmitter starts held and goes through the release sequence (see
+       Drain and hold) before it sends traffic. The rest of a packet cut by the reset has no
+       start beat and is discarded when it arrives.
    * - core
      - The core domain is reset only by the board reset or by loss of lock of the core PLL,
        which also resets mem. Framers, rule engines, checkers, event capture, link control
@@ -617,67 +619,75 @@ Latency
 =======
 
 The card adds a constant latency of at most 1.5 µs each way, except where a rule delays
-traffic on purpose. The table follows a packet of direction A from the pins of port A to
-the pins of port B, measured from the first STP bit in to the first STP bit out. Direction
-B is the same. All figures are estimates from the architecture's budget until the units are
-measured in simulation.
+traffic on purpose. The table follows a packet of direction A from its STP on lane 0 at
+the pins of port A to its STP at the pins of port B, on a lightly loaded link with no lane
+skew. Direction B is the same.
 
-.. list-table:: Latency, direction A (estimate)
+.. list-table:: Latency, direction A, light load
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 46 18 14 22
 
    * - Stage
-     - Clock
      - Cycles
      - Time
-   * - Capture, gearbox, alignment, decode
-     - rx, 8 ns
-     - 6
-     - 48 ns
-   * - Elastic buffer write, pointer synchronization, read
-     - core, 12.5 ns
-     - 5
-     - 63 ns
-   * - Lane merge and deskew, extraction, CRC check
-     - core
-     - 6
-     - 75 ns
-   * - Rule match and action
-     - core
-     - 6
-     - 75 ns
-   * - CRC recompute and syndrome
-     - core
-     - 4
+     - Basis
+   * - Lane transmitter, wire and lane receiver up to the head of the elastic buffer, less
+       3 ns of wire
+     -
+     - 115.8 ns
+     - Measured, lane unit test
+   * - Receive framer, column read to beat
+     - 4 core
      - 50 ns
-   * - Transmit FIFO crossing
-     - tx, 8 ns
-     - 4
-     - 32 ns
-   * - Start threshold and standing level in the transmit FIFO
-     - symbol time, 20 ns
-     - 10
-     - 200 ns
-   * - Encode, gearbox, output
-     - tx
-     - 6
-     - 48 ns
+     - Measured
+   * - Rule engine
+     - 8 core
+     - 100 ns
+     - Estimate
+   * - CRC recompute and transmit FIFO write
+     - 0 core
+     - 0 ns
+     - Measured
+   * - Transmit FIFO crossing and column decision
+     - 5 tx plus up to one symbol time
+     - 40 to 60 ns
+     - Measured
+   * - Start threshold, packets of four beats or more
+     - 3 symbol times
+     - 60 ns
+     - Derived below
    * - Total
      -
-     -
-     - 591 ns
+     - 387 ns
+     - Estimate
 
-The latency varies by the sampling uncertainty of the two crossings (one core cycle and one
-transmit cycle, 20.5 ns together) and by the movement of the transmit FIFO level between
-skip ordered sets. The transmitter corrects the level by whole SKP symbols at every set, and
-the level drifts by at most 0.31 symbol time between sets (200 ppm of 1,538), so the level
-stays within one symbol time (20 ns) of its set point. The estimated variation is therefore
-about ±41 ns around the nominal value, and the worst case is 632 ns against the 1.5 µs
-limit.
+The two framers together, from the lane heads to the column leaving the transmit framer,
+measure 171 ns for an STP and 131 ns for an SDP in the framer unit test. The total is
+therefore 115.8 + 171 + 100 = 387 ns, of which only the rule engine is not yet measured.
+
+Two effects add to the light-load figure:
+
+* Lane skew. A column leaves the elastic buffers only when every lane holds its symbol, so
+  the skew of the latest lane behind lane 0 adds to the latency. The receive framer accepts
+  up to 32 symbol times (640 ns) of skew. Skew is fixed for a given link, so it changes the
+  latency but not its constancy.
+* The standing level of the transmit FIFO. Below full load the FIFO empties between packets
+  and each packet starts at the threshold. At full load the level settles where the SKP
+  count (see Transmitter) balances the drift. With a partner 200 ppm fast that sends three
+  SKPs per set, the level settles near 12 beats (240 ns). With two SKPs per set it settles
+  near 24 beats (480 ns), where the transmitter alternates one and two SKPs. With a slow
+  partner it stays between 2 and 4 beats.
+
+The estimated latency thus lies between 0.39 µs and 0.87 µs without skew, against the
+1.5 µs limit. The level changes by at most 0.31 symbol time per skip interval (200 ppm of
+1,538), so a change of latency builds up over hundreds of microseconds and never appears
+as jitter between neighbouring packets. Sampling at the two crossings adds up to one core
+cycle and one transmit cycle (20.5 ns).
 
 Inserted traffic adds to the latency of the packets behind it until the backlog drains.
-The admission limit (below) keeps every packet within 1.5 µs, except behind a full-length
-duplicate that a rule asks for on purpose.
+The admission limit (see Rule engine) counts the standing level and the elastic buffer
+level, and keeps every packet within 1.5 µs, except behind a full-length duplicate that a
+rule asks for on purpose.
 
 Buffers
 =======
@@ -687,56 +697,86 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
 
 .. list-table:: Buffer depths
    :header-rows: 1
-   :widths: 18 12 40 15 15
+   :widths: 18 8 44 15 15
 
    * - Buffer
      - Count
      - Requirement
      - Depth
-     - EBR each
+     - Storage each
    * - Elastic buffer
      - 16
-     - Lane skew, the standing backlog under the admission limit (75 symbol times at 1.5
-       µs) and a stall of the core path. One EBR in 1,024 x 18 holds 1,024 symbols (20 µs),
-       13 times the backlog limit.
+     - Lane skew (up to 32 symbols), the backlog under the admission limit (at most 75
+       symbol times) and a stall of the core path. One EBR in 1,024 x 18 holds 1,024
+       symbols (20 µs), 13 times the backlog limit.
      - 1,024 symbols
-     - 1
+     - 1 EBR
+   * - Receive framer output FIFO
+     - 2
+     - A column is read only while the FIFO holds at most 8 beats. At most two beats come
+       from one column and the pipeline holds four columns, so 16 entries never overflow.
+     - 16 beats
+     - LUT RAM
    * - Transmit FIFO
      - 2
-     - Start threshold plus the standing level plus one full packet, so that a 64-beat
-       packet never waits for room once it has started
-     - 512 beats (estimate)
+     - The backlog the admission limit allows (75 beats), the start threshold (4) and the
+       lag of the write side's view of free space (about 3). That is 82 beats, rounded up to
+       128. A width of 72 bits takes two EBRs at any depth up to 512, so the depth costs
+       nothing.
+     - 128 beats
+     - 2 EBR
+   * - ACK tap FIFO
      - 2
+     - The core reads the tap in every cycle and one DLLP leaves per symbol time, so a few
+       entries suffice.
+     - 16 entries
+     - LUT RAM
    * - Duplicate buffer
      - 2
      - One full packet, 64 beats. A duplicate is sent right after its original and the next
        original waits in the elastic buffers, so one slot is enough.
-     - 64 beats in 512 x 72
-     - 2
+     - 64 beats (estimate)
+     - 2 EBR (estimate)
    * - Hold queue
      - 2
      - One entry per withheld DLLP and one per microsecond of release times behind it, plus
        the NAKs and bad-CRC ACKs, which never merge
-     - 512 entries (estimate)
-     - 2
+     - Estimate pending
+     - Estimate pending
+   * - SRAM command and response FIFOs
+     - 2 each
+     - Commands issue in order, one per memory cycle, and a read issues only while the
+       response FIFO has room with two entries to spare.
+     - 16 entries each
+     - LUT RAM
    * - Checker compare FIFO
      - 2
-     - The replayed packet waits for the SRAM read data. The round trip through both queue
-       crossings and the pipelined SRAM is about 20 core cycles, during which up to 13 beats
-       arrive, and one full packet more lets the compare lag a whole packet.
-     - 512 beats (estimate)
-     - 2
+     - The replayed packet waits for its shadow. The SRAM round trip from command to read
+       data is about 12 core cycles (145 ns), during which up to 8 beats arrive.
+     - Estimate pending
+     - Estimate pending
    * - Slot table
      - 2
      - Valid bit, length and flags of each of the 2,048 slots
-     - 2,048 x 9
-     - 1
+     - 2,048 entries
+     - Estimate pending
    * - Event store
      - 2
      - One event for every packet of a full-window replay. The 24 bits of each record that
-       are always zero are not stored, so a record takes 104 bits.
+       are always zero are not stored, so a record takes 104 bits. Each source has its own
+       four-entry buffer in front of the store.
      - 2,048 records
-     - 12
+     - 12 EBR
+   * - Host frame FIFOs
+     - 2
+     - One maximum frame (1,518 bytes, 380 words) each way, plus start and end entries
+     - 512 words
+     - EBR
+   * - Host command and response buffers
+     - 2
+     - 2 + 2 x 186 = 374 words of one command or response
+     - 512 words
+     - 1 EBR
 
 Rule engine
 ===========
@@ -844,14 +884,137 @@ Releases wait while the transmitter toward the sender is static or in reset. A D
 must queue while the queue is full is dropped and logged (``EV_HOLD_FULL``), because
 sending it ahead of the queue would reorder the acknowledgements.
 
+Receive framer
+==============
+
+The receive framer reads the eight lane heads of its port together, one column per core
+cycle, and turns each column into at most one beat. It runs in the core domain, so it
+reads faster than the lanes fill and normally waits for the next column.
+
+Deskew
+------
+
+While the port is not deskewed and every lane is aligned, the framer pops each lane until
+its head is COM and holds it there. When all eight heads show COM, the port is deskewed and
+column reads start at that COM column. A lane that waits for COM gives up after 32 symbols
+have been read on the other lanes, which is the skew limit. Deskew is lost when a column
+has COM on some lanes and a valid other symbol on another, or when a lane loses
+alignment (``EV_DESKEW_LOST``). A flush clears deskew without an event.
+
+Parsing
+-------
+
+* A unit starts only on lane 0 (STP or SDP), or as COM on all lanes.
+* A symbol with a code error counts as a data byte and sets the code error flag on the
+  last beat of its unit.
+* A packet's length field must be 3 to 128 and its END must come exactly after
+  4 x length bytes. Otherwise the packet ends at the END, at the length limit or at byte
+  512, whichever comes first, aborted, with ``EV_FRAMING_ERROR``. EDB ends it aborted with
+  ``EV_ABORTED``.
+* An aborted unit carries its received bytes unchanged, with no syndrome, and zero beyond
+  its end.
+* A DLLP is SDP, six data lanes and END on lane 7. EDB on lane 7 aborts it
+  (``EV_ABORTED``). A control symbol on lanes 1 to 6, or anything else on lane 7, aborts it
+  with ``EV_FRAMING_ERROR``.
+* A skip ordered set is a COM column followed by SKP columns. Its marker leaves when the
+  first other column arrives, with the number of SKP columns (1 to 5, 7 for more, 0 for
+  COM alone).
+* IDL columns are dropped. Any other column between units raises one
+  ``EV_FRAMING_ERROR``, and the framer hunts for the next IDL, STP, SDP or COM column.
+* When the link goes down, the port is flushed or deskew is lost, an open packet is closed
+  at once with an aborted last beat holding the bytes received so far (``EV_ABORTED``).
+  No unit ever exceeds 64 beats.
+
+A beat reaches the output four core cycles after the column that completes it is read.
+The output FIFO holds 16 beats and a column is read only while it holds at most eight.
+
 Transmitter and skip ordered sets
 =================================
 
-The transmit framer sends each skip marker on as a skip ordered set with one to five SKPs.
-It chooses the count from its FIFO level against a set point: fewer SKPs when the level is
-high, more when it is low. It never sends two successive sets with only one SKP. When no
-marker has arrived for ``SKIP_INTERVAL`` symbol times, it inserts a set of its own with the
-nominal three SKPs, unless a forwarded marker is due within a few symbol times.
+CRC and transmit FIFO
+---------------------
+
+The transmit framer recomputes the CRC-32 or CRC-16 of each beat in the cycle it arrives,
+XORs the computed CRC into the syndrome field and writes the beat into the transmit FIFO
+(128 beats, into the tx domain). An aborted unit passes with its bytes unchanged and leaves
+with EDB. When the FIFO is full, the back-pressure reaches the elastic buffers.
+
+In the tx domain the column builder takes one column per symbol time. A packet column is
+the byte carried over from the previous beat on lane 0 and seven bytes of the next beat. A
+DLLP leaves as SDP, six bytes and END (or EDB) in one column.
+
+Start threshold
+---------------
+
+A packet starts on the wire when the tx side holds four of its beats, or all of them, or
+when it has waited 16 columns. Once beat 0 is queued, beat i arrives no later than i symbol
+times later plus a jitter J, and the column builder needs it one symbol time before column
+i leaves. J is the sum of the core sampling of the elastic buffers (12.5 ns), their pointer
+crossing (12.5 ns), a deferred second beat in the receive framer (12.5 ns), the transmit
+FIFO crossing (8 ns), the two-of-five column take pattern (4 ns) and 200 ppm over 64 beats
+(0.3 ns), 49.8 ns in all. No underrun needs (T - 1) x 20 ns >= J, so T >= 3.5 and T = 4.
+
+This holds only while every unit passes the beats of a packet at line pace once its first
+beat has left the receive framer, so the rule engine must never stall inside a packet. An
+underrun that happens anyway cuts the packet with EDB and logs ``EV_TX_UNDERRUN``. The rest
+of that packet is discarded when it arrives.
+
+Skip ordered sets
+-----------------
+
+Every skip ordered set the transmitter sends carries a number of SKPs chosen from its level
+L, the beats held on the tx side.
+
+.. list-table:: SKP count
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level L in beats
+     - SKPs sent
+   * - 24 or more
+     - 1
+   * - 12 to 23
+     - 2
+   * - 4 to 11
+     - 3
+   * - 2 or 3
+     - 4
+   * - 0 or 1
+     - 5
+
+A set that would carry one SKP right after a set of one carries two, so two successive
+sets never both have one SKP. A forwarded marker becomes a set at its place in the stream.
+The transmitter inserts a set of its own before the next unit if that unit would end more
+than ``SKIP_INTERVAL`` symbol times after the last COM, or on an idle column once
+``SKIP_INTERVAL`` has passed. While forwarded markers keep arriving, the limit is
+``SKIP_INTERVAL`` + 8, so a marker that is a few symbol times late does not get an extra
+set in front of it. The spacing on the wire, COM to COM, is therefore at most
+``SKIP_INTERVAL`` without forwarded markers and ``SKIP_INTERVAL`` + 8 (1,546 symbol times
+at reset) with them. Note that a device behind the card can thus see sets up to eight
+symbol times further apart than the 1,538 the link assumes.
+
+When a forwarded set arrived with one SKP while L is 12 or more, ``EV_ONE_SKP`` is logged.
+
+Drain and hold
+--------------
+
+When the central region requests a drain, the unit on the wire is finished, or cut with
+EDB if it runs dry, four IDL columns follow so that the last symbols reach the pins, and
+then the lanes and the forwarded clock are held static low. While held, every queued beat
+is discarded, so no ACK of a discarded DLLP reaches the acknowledgement tap. On release the
+transmitter sends 16 IDL columns, a skip ordered set, 16 IDL columns and another skip
+ordered set before traffic. After a transmit reset it starts held and goes through the same
+release. The core sees the transmitter as static while it is held or in reset, and hold
+queue releases toward it wait.
+
+Acknowledgement tap
+-------------------
+
+An ACK or NAK is reported to the checker when the column builder takes its column, with
+its type, sequence number and whether it leaves with a good CRC and END. The report crosses
+into the core through a 16-entry FIFO. A transmit reset in the few cycles between the take
+and the pins loses a DLLP that was already reported, and reports still in the FIFO when the
+transmitter resets are lost although the DLLP was sent. Both windows are a few cycles long.
 
 Replay checker
 ==============
