@@ -347,8 +347,68 @@ ns) fails read hold by 1.4 ns.
 Host port
 ---------
 
-The host port is a gigabit Ethernet MAC on RGMII. The card provides the 90-degree transmit
-clock shift itself, so the PHY must add no transmit clock delay.
+The host port is a gigabit Ethernet MAC on RGMII, at 1000 Mb/s only. The PHY must add its
+receive clock delay (RGMII-ID receive) and no transmit clock delay, because the card drives
+``eth_txc`` from a copy of the transmit clock that lags by 2 ns (90 degrees). You can set
+both in the PHY over MDIO. Receive data is captured with a DELAYG (SCLK centred) and an
+IDDRX1F on ``eth_rxc``, and transmit data leaves through ODDRX1F cells.
+
+.. list-table:: RGMII receive budget (A: assumed)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup
+     - Hold
+   * - PHY data valid around RXC at its pins, receive delay on (A)
+     - 1.2 ns
+     - 1.2 ns
+   * - Board skew RXC to RXD, length matched (A)
+     - -0.1 ns
+     - -0.1 ns
+   * - FPGA requirement, centred X1 capture (A, from the device data sheet class)
+     - 0.52 ns
+     - 0.52 ns
+   * - Margin
+     - 0.58 ns
+     - 0.58 ns
+
+.. list-table:: RGMII transmit budget (A: assumed)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup
+     - Hold
+   * - Clock offset from data at the FPGA pins
+     - 2.0 ns
+     - 2.0 ns
+   * - ODDRX1F output skew between pins (A)
+     - -0.2 ns
+     - -0.2 ns
+   * - Clock tree mismatch between the two transmit clocks (A)
+     - -0.2 ns
+     - -0.2 ns
+   * - PLL phase error (A)
+     - -0.1 ns
+     - -0.1 ns
+   * - Board skew (A)
+     - -0.1 ns
+     - -0.1 ns
+   * - PHY requirement
+     - 1.0 ns
+     - 1.0 ns
+   * - Margin
+     - 0.4 ns
+     - 0.4 ns
+
+nextpnr does not analyse I/O timing, so both budgets stay paper figures. Every RGMII
+register sits in its I/O cell, so they do not change from build to build.
+
+MDC runs at 2.5 MHz (core clock divided by 32), only during a transaction. MDIO changes on
+the falling edge of MDC and is sampled on the rising edge, with 200 ns of setup and hold at
+the pins. A read bit is sampled 375 ns after the previous rising edge. The board must pull
+MDIO up.
 
 Host frames
 ===========
@@ -415,6 +475,45 @@ The card keeps the response to the last command it executed, with that command's
   same tag.
 
 The host window counts executed, repeated, dropped and malformed frames and bus timeouts.
+
+A single read takes 1.57 µs from command to response at the pins, and 186 reads take
+45.6 µs (both measured in simulation). Allow at least 100 µs before you repeat a command.
+
+.. list-table:: Host port resets
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Reset
+     - Effect
+     - Seen by the host
+   * - eth_rx
+     - The frame being received is lost and the receive FIFO is flushed on both sides. A
+       frame whose preamble is on the line as the reset ends is taken.
+     - No response. A repeated command is answered.
+   * - eth_tx
+     - The frame being sent is cut. Entries up to the next frame start are skipped.
+     - A short or bad frame. A repeated command is answered from the kept copy.
+   * - core
+     - A command in progress stops after some of its operations. The kept tag, the kept
+       response and the counters are cleared, and a response being sent runs dry and ends
+       with TX_ER.
+     - No response. A repeated command is executed again in full, so its writes may happen
+       twice.
+   * - PHY (``PHY_RESET`` or power-up)
+     - ``eth_rst_n`` is low for 2\ :sup:`20` core cycles (13 ms). A core reset does not
+       touch it.
+     - The response to the ``PHY_RESET`` write is lost. A repeated command is answered from
+       the kept copy.
+
+Register bus
+------------
+
+The host port is the only master of the register bus. It holds ``reg_valid`` with a
+constant address, direction and data until the cycle in which a unit asserts
+``reg_ready``, then keeps ``reg_valid`` low for at least six cycles before the next
+request. A unit must answer within 16 cycles. A unit that answers later but within those
+six idle cycles is ignored. Operations of one command therefore reach the units strictly
+one after another, in frame order.
 
 Register map
 ============
@@ -770,7 +869,8 @@ Host window
      - ``LAST_TAG``
      - RO
      - 0
-     - Bit 16 a response is kept, bits 15:0 its tag
+     - Bit 16 a response is kept, bits 15:0 its tag. Bit 16 is clear while a command
+       executes.
    * - 0x024
      - ``MDIO_CONTROL``
      - RW
@@ -786,7 +886,7 @@ Host window
    * - 0x02C
      - ``PHY_RESET``
      - RW
-     - 1
+     - Live
      - Write 1 to bit 0 to hold the PHY in reset for 2\ :sup:`20` core cycles (13 ms). Read:
        bit 0 the PHY is in reset.
 

@@ -609,11 +609,14 @@ pointer from surviving a reset taken while one clock was stopped.
        those slots, and both are logged as SRAM faults. Forwarding is not affected, because
        the checker never stalls the path.
    * - eth_rx
-     - A command frame in progress is dropped. The host sees no response and sends the frame
-       again.
+     - The frame being received is lost and the host port's receive FIFO is flushed on both
+       sides. The host sees no response and repeats the command, which is then executed.
    * - eth_tx
-     - A response frame in progress is cut and fails its FCS at the host, which sends its
-       command again.
+     - The response frame being sent is cut. The host repeats the command and gets the kept
+       response without a second execution.
+
+A reset of the core also stops a host command part way, and a repeated command is then
+executed again in full. The interface description gives the host's view of each reset.
 
 Latency
 =======
