@@ -51,9 +51,11 @@ top level with the inline central region, the pin plan and the flow scripts. Eac
 its own tests under `tests/unit/`. The top-level testbench and its scenarios in
 `tests/cases/` exist, but the card is not yet part of the runs.
 
-No figure in this file comes from a run yet. Every size, latency and resource figure in
-the documents is an estimate or an out-of-context figure of one unit, and the documents
-say which.
+At commit 0b916bc, `make pins` passes (10 passed, 0 failed): every top-level port has its
+pin and I/O standard, the LVDS pairs and PCLK pins are legal, and every bank runs at 2.5 V.
+No other check has been run for this file. Every size, latency and resource figure in the
+documents is an estimate, a unit-test measurement or an out-of-context figure of one unit,
+and the documents say which.
 
 ### Known issues
 
@@ -64,10 +66,9 @@ say which.
 | Reference model | Not yet in the repository |
 | Protocol models (`make model`) | Not yet in the repository |
 | Top-level testbench | Runs with the two link partners facing each other, not yet through the card |
-| `make pins` | Fails: the pin check cannot parse the `VARIANT` parameter declaration of `lle_top` |
 | `make test` | Not yet run on a commit with every unit present |
-| SRAM clock phase | The core PLL gives the SRAM clock pins a 2.5 ns delay, while the SRAM I/O budget needs 6.4 to 8.8 ns (7.5 ns chosen) |
-| Skip interval | Fixed at 1,538 symbol times in the top level. The specification's `SKIP_INTERVAL` register does not exist yet. |
 | Latency, buffer depths, resource use | Estimates, not measured on the card |
-| Register maps of the rule and checker windows, event info fields of the rule engine, framers and checker | Not yet listed in `doc/interface.rst` |
+| Register maps of the rule and checker windows, event info fields of the rule engine and checker | Not yet listed in `doc/interface.rst` |
+| Skip spacing toward a device | Up to `SKIP_INTERVAL` + 8 (1,546 symbol times) while forwarded sets arrive late, eight more than the link assumes |
+| Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
 | Review findings | No finding in `doc/design_review.rst` is covered by a run of the card yet |
