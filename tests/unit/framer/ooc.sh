@@ -2,9 +2,9 @@
 # Out-of-context synthesis and place and route of the framer blocks
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/framer/ooc
-mkdir -p "$out"
 seed=${SEED:-1}
+out=build/framer/ooc/seed$seed
+mkdir -p "$out"
 pkg=rtl/lle_pkg.sv
 crc="rtl/shell/crc32_d64.sv rtl/shell/crc16_d32.sv"
 lib="rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/shell/cdc_pulse.sv"
@@ -42,6 +42,7 @@ for top in crc32_loop framer_rx framer_tx; do
     echo "FAIL $top: place and route, see $out/$top.pnr.log"
     status=1
   fi
-  grep -E "Max frequency for clock|logic levels|Critical path report for clock" "$out/$top.pnr.log" | sed 's/^/  /' | tail -n 6
+  # Report the post-route figures, which follow the last critical path report
+  sed -n '/Critical path report for clock/,$p' "$out/$top.pnr.log" | grep -E "Max frequency|Max delay" | tail -n 4 | sed 's/^/  /'
 done
 exit $status
