@@ -5,10 +5,10 @@ alone on the LFE5U-85F, speed 8, CABGA756, to check them against their clocks be
 full design exists: core 80 MHz, transmit 125 MHz, and 107 MHz for the CRC-32 step in a
 register loop (`tests/unit/framer/crc32_loop.sv`, the feedback path of both framers).
 
-Command, from the repository root at commit 72dd9f5 (RTL) with the script of 44aa396:
+Command, from the repository root, RTL at commit 81d2cb1:
 
 ```
-SEED=1 tests/unit/framer/ooc.sh     # then SEED=2 and SEED=3
+SEED=1 tests/unit/framer/ooc.sh     # and SEED=2, SEED=3; results in build/framer/ooc/seed<n>/
 ```
 
 which runs for each block
@@ -23,8 +23,8 @@ with the clocks set in the pre-pack script (`ctx.addClock`).
 
 ## First run and fix
 
-The first run met 80 MHz on the receive framer by 8 % and missed 125 MHz on the transmit
-side:
+The first version met 80 MHz on the receive framer by 8 % and missed 125 MHz on the
+transmit side (seed 1):
 
 ```
 Info: Max frequency for clock 'core_clk': 86.18 MHz (PASS at 80.00 MHz)      framer_rx
@@ -41,29 +41,29 @@ masks around the stop lane are prefix ORs in place of shift-and-subtract carry c
 
 ## Result
 
-| block | clock | target | first run | seed 1 | seed 2 | seed 3 |
+| block | clock | target | first version, seed 1 | seed 1 | seed 2 | seed 3 |
 |---|---|---|---|---|---|---|
 | crc32_loop | clk | 107 MHz | 195.3 | 195.3 | 197.9 | 195.9 |
-| framer_rx | core_clk | 80 MHz | 86.2 | 97.7 | 95.3 | 97.4 |
-| framer_tx | tx_clk | 125 MHz | 81.4 | 140.2 | 146.7 | 131.8 |
-| framer_tx | core_clk | 80 MHz | 102.6 | 124.1 | 133.4 | 127.5 |
+| framer_rx | core_clk | 80 MHz | 86.2 | 93.6 | 101.6 | 102.2 |
+| framer_tx | tx_clk | 125 MHz | 81.4 | 130.7 | 140.4 | 142.5 |
+| framer_tx | core_clk | 80 MHz | 102.6 | 134.1 | 131.2 | 136.0 |
 
 Figures are the post-route maximum frequencies in MHz. The CRC-32 critical path is five
-LUT levels, 1.29 ns of logic and 3.76 ns of routing (seed 2):
+LUT levels, 1.29 ns of logic and 3.81 ns of routing (seed 3):
 
 ```
-Info:   clk-to-q  0.40  0.40 Source data_TRELLIS_FF_Q_11.Q
-Info:      logic  0.18  4.93 Source crc_next_LUT4_Z_28.F
-Info:      setup  0.00  5.05 Source crc_TRELLIS_FF_Q_13.DI
+Info:   clk-to-q  0.40  0.40 Source start_TRELLIS_FF_Q.Q
+Info:      logic  0.18  4.99 Source crc_next_LUT4_Z_5.F
+Info:      setup  0.00  5.11 Source crc_TRELLIS_FF_Q_20.DI
 ```
 
 Use (seed 1): framer_rx 2,266 TRELLIS_COMB, 819 FF, 18 LUT-RAM write ports, no EBR;
 framer_tx 1,764 TRELLIS_COMB, 677 FF, 2 DP16KD. Cross-clock delays in framer_tx are
-reported but not failed by nextpnr (1.37 ns tx to core, 1.18 ns core to tx at most).
+reported but not failed by nextpnr (at most 1.43 ns tx to core, 1.33 ns core to tx).
 
 ## Not checked
 
 Out of context the block ports have no I/O timing, so the path from the upstream register
 into the transmit CRC and FIFO write data is not timed here, nor the placement next to the
-port strips. The receive framer keeps about 19 % margin alone, which the full design will
-use up in part. Hold was not reviewed separately.
+port strips. The receive framer keeps 17 % margin alone on its worst seed, which the full
+design will use up in part. Hold was not reviewed separately.
