@@ -57,7 +57,7 @@ Info:      logic  0.18  4.99 Source crc_next_LUT4_Z_5.F
 Info:      setup  0.00  5.11 Source crc_TRELLIS_FF_Q_20.DI
 ```
 
-Use (seed 1): framer_rx 2,266 TRELLIS_COMB, 819 FF, 18 LUT-RAM write ports, no EBR;
+Use (seed 1): framer_rx 2,285 TRELLIS_COMB, 819 FF, 18 LUT-RAM write ports, no EBR;
 framer_tx 1,764 TRELLIS_COMB, 677 FF, 2 DP16KD. Cross-clock delays in framer_tx are
 reported but not failed by nextpnr (at most 1.43 ns tx to core, 1.33 ns core to tx).
 
