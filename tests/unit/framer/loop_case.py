@@ -39,6 +39,8 @@ def check(directory):
                 taps.append([int(part[2]), int(part[3], 16), int(part[4])])
             elif part[0] == "D":
                 done = (int(part[1]), int(part[2]))
+            elif part[0] not in ("B", "R", "E", "F"):
+                raise ValueError(f"unparsed testbench line: {line.strip()}")
     problems = []
     if done is None:
         problems.append("the run did not finish")

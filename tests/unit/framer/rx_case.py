@@ -300,6 +300,8 @@ def check(directory, overflow=False, slip=None):
                 beats.append(int(part[2], 16))
             elif part[0] == "E":
                 events.append((int(part[2], 16), int(part[3], 16), int(part[4], 16)))
+            elif part[0] not in ("R", "D"):
+                raise ValueError(f"unparsed testbench line: {line.strip()}")
     ok = True
     want = expect["beats"]
     if slip is not None:

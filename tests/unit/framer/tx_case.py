@@ -208,6 +208,8 @@ def read_output(directory):
                 statics.append((int(part[1]), int(part[2])))
             elif part[0] == "X":
                 summary = (int(part[1]), int(part[2]))
+            elif part[0] != "W":
+                raise ValueError(f"unparsed testbench line: {line.strip()}")
     return columns, holds, taps, events, resets, tx_cycles, summary, drains, statics
 
 
