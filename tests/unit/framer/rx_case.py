@@ -14,14 +14,15 @@ import sys
 from framer_lib import (COM, EDB, END, IDL, SKP, STP, KIND_DLLP, KIND_MARKER, KIND_PKT,
                         EV_ABORTED, EV_CODE_ERROR, EV_CRC_ERROR, EV_DLLP_CRC_ERROR,
                         EV_DESKEW_LOST, EV_ELASTIC_OVERRUN, EV_FRAMING_ERROR, WHY_EDB, WHY_LENGTH, WHY_LINK,
-                        WHY_NO_END, WHY_UNEXPECTED, beat_word, column_word, crc16, ctl, dat,
+                        WHY_NO_END, WHY_UNEXPECTED, WHY_CONTROL, WHY_DLLP, beat_word, column_word, crc16, ctl, dat,
                         dllp_beat, dllp_bytes, idle_column, marker_beat, packet_beats,
                         packet_bytes, skip_columns, unit_symbols, beat_fields, split_units)
 
 LEAD_IDLE = 4
 
 ERROR_KINDS = ["crc", "body_code", "edb", "len_short", "len_long", "len_field", "end_code",
-               "stp_code", "dllp_crc", "dllp_code", "dllp_edb", "idle_code", "skp_code"]
+               "stp_code", "stp_control", "dllp_crc", "dllp_code", "dllp_edb", "dllp_no_end",
+               "idle_code", "skp_code"]
 
 
 class Case:
@@ -75,7 +76,7 @@ class Case:
         self.seq = (self.seq + 1) % 4096
         seq = self.seq
         err = self.pick_error(["crc", "body_code", "edb", "len_short", "len_long", "len_field",
-                               "end_code", "stp_code"])
+                               "end_code", "stp_code", "stp_control"])
         field = None
         if err == "len_short" and 16 <= length < 512:
             field = self.rng.randrange(length // 4 + 1, 129)
@@ -102,11 +103,16 @@ class Case:
             syms[pos + 1] = (1, 0, data[pos])
             codeerr = 1
             mask = 1 << ((pos + 1) % 8)
+            # Events carry the sequence number as received
+            seq = ((data[0] & 0x0F) << 8) | data[1]
         if err == "end_code":
             syms[-1] = (1, 0, self.rng.randrange(256))
             mask = 1 << ((length + 1) % 8)
         if err == "stp_code":
             syms[0] = (1, 0, self.rng.randrange(256))
+        if err == "stp_control":
+            stop = self.rng.randrange(1, 8)
+            syms[stop] = ctl(self.rng.choice([IDL, END, STP, SKP]))
         while len(syms) % 8:
             syms.append(ctl(IDL))
         cols = [syms[i:i + 8] for i in range(0, len(syms), 8)]
@@ -137,6 +143,13 @@ class Case:
             beats = []
             events.append((EV_FRAMING_ERROR, 0, WHY_UNEXPECTED << 28, "why"))
             events.append((EV_CODE_ERROR, 0, (3 << 8) | 1))
+        elif err == "stp_control":
+            # The unit ends at once with the bytes ahead of the control symbol
+            kept = bytes(data[:stop - 1])
+            beats = [beat_word(int.from_bytes(kept.ljust(8, b"\0"), "little"), start=1, last=1,
+                               kind=KIND_PKT, half=int(stop - 1 <= 4), abort=1)]
+            lane = [syms[1][2], syms[2][2]]
+            events.append((EV_FRAMING_ERROR, ((lane[0] & 0x0F) << 8) | lane[1], WHY_CONTROL << 28, "why"))
         start = self.add(cols, beats, events)
         if err is not None:
             self.after_error()
@@ -162,13 +175,14 @@ class Case:
             self.events.append((EV_ABORTED, seq, WHY_LINK << 28, "why"))
             self.units[-1][2:] = [len(new_beats), 1]
             self.windows.append((drop, rise))
-            self.quiet_until = rise + 12
+            # The receiver hunts through whatever is left of this packet after the rise
+            self.quiet_until = max(rise, start + len(cols)) + 12
 
     def dllp(self):
         kind = self.rng.choice([0x00, 0x10, 0x20, 0x30, 0xA5])
         seq = self.rng.randrange(4096)
         data = bytearray(dllp_bytes(kind, seq))
-        err = self.pick_error(["dllp_crc", "dllp_code", "dllp_edb"])
+        err = self.pick_error(["dllp_crc", "dllp_code", "dllp_edb", "dllp_no_end"])
         end = END
         codeerr = 0
         events = []
@@ -185,7 +199,11 @@ class Case:
         if err == "dllp_edb":
             syms[-1] = ctl(EDB)
             end = EDB
-        if end == EDB:
+        if err == "dllp_no_end":
+            syms[-1] = dat(self.rng.randrange(256))
+            beat, _, _ = dllp_beat(bytes(data), abort=1)
+            events.append((EV_FRAMING_ERROR, seq, WHY_DLLP << 28, "why"))
+        elif end == EDB:
             beat, crcbad, syndrome = dllp_beat(bytes(data), abort=1)
             events.append((EV_ABORTED, seq, WHY_EDB << 28, "why"))
         else:
