@@ -109,7 +109,7 @@ tx_case() {
 }
 
 if build tx tb_framer_tx $tx $here/tb_framer_tx.sv; then
-  for name in loop_full loop_paced syndrome own_skips backlog underrun drain reset; do
+  for name in loop_full loop_paced syndrome own_skips backlog underrun drain reset core_reset; do
     tx_case $name 1
   done
 fi

@@ -129,6 +129,14 @@ module tb_framer_tx;
           @(posedge core_clk);
           #1;
         end
+        "K": begin
+          code = $fscanf(fin, "%d", value);
+          $fdisplay(fout, "K %0d %0d", core_cycle, tx_cycle);
+          core_rst = 1'b1;
+          repeat (value) @(posedge core_clk);
+          #1;
+          core_rst = 1'b0;
+        end
         "Q": begin
           code = $fscanf(fin, "%d", value);
           count = 0;

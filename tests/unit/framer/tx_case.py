@@ -160,6 +160,14 @@ def build(scenario, seed):
         s.gap(10)
         s.mix(10, True)
         info["exact"] = False
+    elif scenario == "core_reset":
+        s.mix(30, True)
+        s.packet(length=512, pace=True)
+        s.lines.insert(len(s.lines) - 30, "K 20")
+        s.phase = 1
+        s.gap(100)
+        s.mix(30, True)
+        info["exact"] = False
     elif scenario == "reset":
         s.mix(30, True)
         s.packet(length=512, pace=True)
@@ -208,7 +216,7 @@ def read_output(directory):
                 statics.append((int(part[1]), int(part[2])))
             elif part[0] == "X":
                 summary = (int(part[1]), int(part[2]))
-            elif part[0] != "W":
+            elif part[0] not in ("W", "K"):
                 raise ValueError(f"unparsed testbench line: {line.strip()}")
     return columns, holds, taps, events, resets, tx_cycles, summary, drains, statics
 
@@ -315,7 +323,8 @@ def check(directory):
             b = u["bytes"]
             ok_crc = int(u["end"] == "END" and crc16(b[:4]).to_bytes(2, "little") == b[4:6])
             sent.append([int(b[0] == 0x10), ((b[1] & 0x0F) << 8) | b[2], ok_crc])
-    if info["scenario"] == "reset":
+    if info["scenario"] in ("reset", "core_reset"):
+        # A DLLP sent while either side is in reset, or just before, may go unreported
         if not is_subsequence(taps, sent) or len(sent) - len(taps) > 2:
             problems.append(f"ACK tap {len(taps)} entries against {len(sent)} sent")
     elif taps != sent:
@@ -416,10 +425,14 @@ def match_lossy(info, want, got, out):
                     return False, "packet stalled during the drain was not cut with EDB"
                 index += 1
             continue
-        if info["scenario"] == "reset" and phase == 0:
+        if info["scenario"] in ("reset", "core_reset") and phase == 0:
             n = 0
             while n < len(expected) and index < len(got) and unit_key(expected[n]) == unit_key(got[index]):
                 n += 1
+                index += 1
+            # A packet on the wire when the queue was flushed ends with EDB
+            if (n < len(expected) and index < len(got) and got[index]["end"] == "EDB"
+                    and bytes.fromhex(expected[n]["bytes"]).startswith(bytes(got[index]["bytes"]))):
                 index += 1
             continue
         ok, why = match_exact(expected, got[index:index + len(expected)])
