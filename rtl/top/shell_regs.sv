@@ -51,10 +51,12 @@ module shell_regs (
   end
 
   // hold the transmit skip intervals
+  // The transmitter may wait up to 8 symbol times past the interval for a forwarded marker, so
+  // the default of 1,530 keeps every interval on the wire within the link's 1,538.
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_skip_interval <= 11'd1538;
-      b_skip_interval <= 11'd1538;
+      a_skip_interval <= 11'd1530;
+      b_skip_interval <= 11'd1530;
     end else if (selected && reg_valid && reg_write && !reg_ready && reg_addr[3:2] == 2'd3) begin
       if (window_sel[WIN_PORT_A]) a_skip_interval <= reg_wdata[10:0];
       if (window_sel[WIN_PORT_B]) b_skip_interval <= reg_wdata[10:0];
