@@ -726,9 +726,10 @@ range. Writes to read-only registers are answered and ignored.
    * - 0x10C
      - ``SKIP_INTERVAL``
      - RW
-     - 1538
+     - 1530
      - Bits 10:0 longest spacing of the port transmitter's own skip ordered sets, in symbol
-       times, COM to COM
+       times, COM to COM. The transmitter may wait eight symbol times more for a forwarded
+       set, so keep it 8 below the spacing the device allows.
 
 SRAM window
 -----------

@@ -132,9 +132,10 @@ card to it. Register offsets are in the interface description.
    * - Assumption
      - Value assumed
      - Register that changes it
-   * - Skip ordered set interval of each partner
+   * - Skip ordered set interval of each partner, COM to COM
      - At most 1,538 symbol times, only between units
-     - Port window ``SKIP_INTERVAL`` sets the interval of the card's own sets (reset 1,538)
+     - Port window ``SKIP_INTERVAL`` sets the interval of the card's own sets (reset 1,530,
+       see Transmitter)
    * - SKP symbols per set from each partner
      - At least 2, 3 nominal
      - None. A set with one SKP while the card has a backlog is logged (``EV_ONE_SKP``).
@@ -992,9 +993,9 @@ than ``SKIP_INTERVAL`` symbol times after the last COM, or on an idle column onc
 ``SKIP_INTERVAL`` has passed. While forwarded markers keep arriving, the limit is
 ``SKIP_INTERVAL`` + 8, so a marker that is a few symbol times late does not get an extra
 set in front of it. The spacing on the wire, COM to COM, is therefore at most
-``SKIP_INTERVAL`` without forwarded markers and ``SKIP_INTERVAL`` + 8 (1,546 symbol times
-at reset) with them. Note that a device behind the card can thus see sets up to eight
-symbol times further apart than the 1,538 the link assumes.
+``SKIP_INTERVAL`` without forwarded markers and ``SKIP_INTERVAL`` + 8 with them. The reset
+value of 1,530 keeps both within the 1,538 symbol times that the link allows, so a device
+behind the card sees the same spacing as from a direct partner.
 
 When a forwarded set arrived with one SKP while L is 12 or more, ``EV_ONE_SKP`` is logged.
 

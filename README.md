@@ -69,6 +69,5 @@ and the documents say which.
 | `make test` | Not yet run on a commit with every unit present |
 | Latency, buffer depths, resource use | Estimates, not measured on the card |
 | Register maps of the rule and checker windows, event info fields of the rule engine and checker | Not yet listed in `doc/interface.rst` |
-| Skip spacing toward a device | Up to `SKIP_INTERVAL` + 8 (1,546 symbol times) while forwarded sets arrive late, eight more than the link assumes |
 | Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
 | Review findings | No finding in `doc/design_review.rst` is covered by a run of the card yet |
