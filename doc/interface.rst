@@ -894,12 +894,106 @@ Host window
 The PHY is also held in reset for 13 ms after configuration. The reset timer has no reset
 of its own, so a core reset does not drop the host's Ethernet link.
 
+Checker windows
+---------------
+
+Windows 0x8 and 0x9 hold the replay checker of sender A and sender B. The checker is not
+yet in the repository, and the layout below is the one it is being built to. Times are in
+microseconds. Counters are 32 bits wide, saturate, and are cleared by ``CHECK_CONTROL``
+bit 1 and by a core reset.
+
+.. list-table:: Checker windows, 0x8 (sender A) and 0x9 (sender B)
+   :header-rows: 1
+   :widths: 10 20 8 10 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CHECK_CONTROL``
+     - RW
+     - 0x1
+     - Bit 0 enable. Write 1 to bit 1 to clear the window state, the slot valid bits and
+       the counters (reads 0).
+   * - 0x004
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 20
+     - The sender's replay timer, 1 to 65,535 µs
+   * - 0x008
+     - ``GRACE``
+     - RW
+     - 2
+     - Grace time, 0 to 255 µs
+   * - 0x00C
+     - ``WINDOW``
+     - RW
+     - 2048
+     - Window size in packets, 1 to 2,048
+   * - 0x010
+     - ``CHECK_STATE``
+     - RO
+     - 0
+     - Bits 11:0 next new number, bits 27:16 last acknowledged number
+   * - 0x014
+     - ``CHECK_REPLAY``
+     - RO
+     - 0
+     - Bits 11:0 replay position, bit 16 replay active, bit 17 forward jump allowed after a
+       receive error
+   * - 0x020
+     - ``NEW_COUNT``
+     - RO
+     - 0
+     - New packets written to the shadow
+   * - 0x024
+     - ``REPLAY_COUNT``
+     - RO
+     - 0
+     - Replayed packets compared
+   * - 0x028
+     - ``MISMATCH_COUNT``
+     - RO
+     - 0
+     - ``EV_REPLAY_MISMATCH`` events
+   * - 0x02C
+     - ``VIOLATION_COUNT``
+     - RO
+     - 0
+     - ``EV_WINDOW_VIOLATION`` and ``EV_ACK_BEYOND`` events
+   * - 0x030
+     - ``TIMER_COUNT``
+     - RO
+     - 0
+     - ``EV_TIMER_EXPIRY`` events
+   * - 0x034
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - ``EV_REPLAY_EARLY``, ``EV_REPLAY_MISSING`` and ``EV_REPLAY_ORDER`` events
+   * - 0x038
+     - ``SRAM_FAULT_COUNT``
+     - RO
+     - 0
+     - ``EV_SRAM_FAULT`` events
+   * - 0x03C
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0
+     - ``EV_CHECKER_OVERRUN`` and ``EV_COMPARE_PARTIAL`` events
+   * - 0x040
+     - ``LINK_ERROR_COUNT``
+     - RO
+     - 0
+     - ``EV_LINK_ERROR`` events
+
 Other windows
 -------------
 
-The rule and checker windows are listed here as their units are built. The
-specification names the registers that the link assumptions need (``SKIP_INTERVAL``,
-``REPLAY_TIMEOUT``, ``GRACE``, ``ADMIT_LIMIT``).
+The rule windows are listed here when the rule engine is in the repository. They will hold
+``ADMIT_LIMIT``, the admission limit that the specification's link assumptions name.
 
 Event records
 =============

@@ -140,11 +140,14 @@ card to it. Register offsets are in the interface description.
      - At least 2, 3 nominal
      - None. A set with one SKP while the card has a backlog is logged (``EV_ONE_SKP``).
    * - Sender's replay timeout
-     - Set to match the device
+     - 20 µs
      - Checker window ``REPLAY_TIMEOUT``, in microseconds
    * - Grace time, from an ACK leaving the card to its effect in the sender
-     - Wire time and the sender's receive pipeline
+     - 2 µs, the wire time and the sender's receive pipeline
      - Checker window ``GRACE``, in microseconds
+   * - Window
+     - 2,048 packets
+     - Checker window ``WINDOW`` lowers it for a device with a smaller window
    * - Delivery allowance, the latency the partners tolerate from the card
      - 1.5 µs each way
      - Rule engine window ``ADMIT_LIMIT``, the admission limit on inserted traffic, whose
@@ -152,8 +155,8 @@ card to it. Register offsets are in the interface description.
    * - Lane rate, coding, striping, formats and CRCs
      - As above
      - None, fixed by the pins and the logic
-   * - Window and packet size
-     - 2,048 packets of at most 512 bytes
+   * - Packet size
+     - At most 512 bytes
      - None, fixed by the SRAM slot layout
 
 Architecture
