@@ -1243,6 +1243,22 @@ Meeting requests
        checker completes first and a read after a write returns the new data.
    * - An ACK and a packet start in the same checker cycle
      - The DLLP is applied first and the packet is classified against the updated state.
+   * - Events from several sources in one cycle
+     - All are stored, with the same timestamp, lowest source number first.
    * - An event while the event store is full
-     - The event is counted. One ``EV_EVENTS_LOST`` record with the count is stored when
-       room returns.
+     - The event is discarded and counted, and so is an event that finds its source buffer
+       full. The count waits as one ``EV_EVENTS_LOST`` record stamped with the first loss,
+       which takes the first slot that a read frees. Losses after it start a new count.
+   * - A read of ``RECORD3`` while a new record is stored
+     - Both take effect in the same cycle. The read removes the oldest record, and the new
+       record is stored behind the others.
+   * - A clear of the event store while events arrive
+     - Events raised in the cycle of the clear, and those still waiting in the source
+       buffers, are discarded without being counted.
+   * - A transmitter drain requested inside a packet
+     - The packet on the wire is finished, or ended with EDB if it runs dry, before the
+       lanes are held.
+   * - A change of the card's MAC address while a command frame arrives
+     - The frame may be dropped. Repeat it.
+   * - A second command frame while one executes
+     - It waits in the 512-word receive FIFO. A third can overflow the FIFO and is dropped.
