@@ -70,18 +70,21 @@ def sources(loopback):
     return files + [ROOT / "tb/tb_top.sv"]
 
 
-def build(loopback, coverage, build_jobs):
+def build(loopback, coverage, build_jobs, extra):
     name = "obj_loopback" if loopback else "obj_card"
     if coverage:
         name += "_coverage"
+    if extra:
+        name += "_extra"
     obj = BUILD / name
     files = sources(loopback)
+    files = files[:-1] + [Path(e).resolve() for e in extra] + files[-1:]
     missing = [str(f) for f in files if not f.exists()]
     if missing:
         return None, "missing sources: " + ", ".join(missing)
 
     command = ["verilator", "--binary", "--timing", "-j", str(build_jobs),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--no-sched-zero-delay",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "--timescale", "1ps/1fs", "--top-module", "tb_top",
                "-Mdir", str(obj), "-I" + str(ROOT / "rtl"),
                "-CFLAGS", "-O2"]
@@ -266,7 +269,7 @@ def compile_scenario(scenario, loopback):
                 continue
             at(stim["at_us"], line)
 
-    every = scenario.get("events_every_us")
+    every = scenario.get("events_every_us", 50.0)
     if every and not loopback:
         t = every
         while t < scenario["run_us"]:
@@ -295,19 +298,22 @@ def read_trace(path):
 
 
 def measure(records, loopback):
-    """Per-packet latency through the card and recovery after a clock returns."""
+    """Per-unit latency through the card and recovery after a clock returns.
+
+    Each unit seen leaving a port is paired with the latest identical unit that entered the
+    other port before it, so replays and duplicates pair with their own transmission."""
     other = {"A": "B", "B": "A"}
-    waiting = {}
+    latest = {}
     latencies = []
     for record in sorted((r for r in records if r.get("type") == "wire"), key=lambda r: r["t"]):
         if record["kind"] not in ("pkt", "dllp") or record["end"] != "END":
             continue
         if record["dir"] == "in":
-            waiting.setdefault((other[record["port"]], record["bytes"]), []).append(record["t"])
+            latest[(other[record["port"]], record["bytes"])] = record["t"]
         else:
-            queue = waiting.get((record["port"], record["bytes"]))
-            if queue:
-                latencies.append(record["t"] - queue.pop(0))
+            start = latest.get((record["port"], record["bytes"]))
+            if start is not None:
+                latencies.append(record["t"] - start)
     result = {}
     if latencies:
         result["latency_ns"] = {"count": len(latencies), "min": min(latencies) / 1000.0,
@@ -398,6 +404,12 @@ def run_one(binary, scenario, loopback):
             outcome.setdefault("partners", {})[record["port"]] = {
                 key: record[key] for key in ("new_sent", "replayed", "accepted", "naks_sent", "outstanding")}
     outcome.update(measure(records, loopback))
+    events = {}
+    for record in records:
+        if record.get("type") == "event":
+            key = f"{record['dir']}:{record['code']:#04x}"
+            events[key] = events.get(key, 0) + 1
+    outcome["events"] = events
 
     # reference model
     if loopback:
@@ -431,6 +443,8 @@ def main():
     parser.add_argument("--loopback", action="store_true", help="partners face each other, no card")
     parser.add_argument("--coverage", action="store_true", help="build with line and toggle coverage")
     parser.add_argument("--netlist", help="run on a synthesized netlist (not supported yet)")
+    parser.add_argument("--extra", action="append", default=[],
+                        help="another source file, such as a stand-in for a unit not yet built")
     parser.add_argument("--list", action="store_true")
     args = parser.parse_args()
 
@@ -466,7 +480,7 @@ def main():
     if args.netlist:
         binary, problem = None, "netlist simulation is not supported yet"
     else:
-        binary, problem = build(args.loopback, args.coverage, build_jobs)
+        binary, problem = build(args.loopback, args.coverage, build_jobs, args.extra)
     if binary is None:
         say(f"tb: {problem}")
         for s in chosen:

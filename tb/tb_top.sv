@@ -57,6 +57,14 @@ module tb_top;
     .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
     .eth_mdc(eth_mdc), .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n), .led(led));
 
+  // Cut the 13 ms PHY reset pulse short by moving its timer near the end once
+  initial begin : phy_reset_shortcut
+    wait (dut.core_rst === 1'b1);
+    wait (dut.core_rst === 1'b0);
+    @(posedge dut.core_clk);
+    dut.u_host.u_regs.phy_timer = dut.u_host.u_regs.PHY_RESET_CYCLES - 16;
+  end
+
   sram_model #(.NAME("sram_a")) sram_a (
     .clk(sa_clk), .ce_n(sa_ce_n), .we_n(sa_we_n), .oe_n(sa_oe_n), .addr(sa_addr), .dq(sa_dq));
   sram_model #(.NAME("sram_b")) sram_b (
@@ -194,22 +202,22 @@ module tb_top;
     if (value) begin
       if      (domain == "core")   force dut.u_rst_core.rst_async_in = 1'b1;
       else if (domain == "mem")    force dut.u_rst_mem.rst_async_in = 1'b1;
-      else if (domain == "tx_a")   force dut.u_rst_tx_a.rst_async_in = 1'b1;
-      else if (domain == "tx_b")   force dut.u_rst_tx_b.rst_async_in = 1'b1;
-      else if (domain == "rx_a")   force dut.u_rst_rx_a.rst_async_in = 1'b1;
-      else if (domain == "rx_b")   force dut.u_rst_rx_b.rst_async_in = 1'b1;
+      else if (domain == "tx_a")   force dut.u_port_tx_a.u_tx_rst.rst_async_in = 1'b1;
+      else if (domain == "tx_b")   force dut.u_port_tx_b.u_tx_rst.rst_async_in = 1'b1;
+      else if (domain == "rx_a")   force dut.u_port_rx_a.u_rx_rst.rst_async_in = 1'b1;
+      else if (domain == "rx_b")   force dut.u_port_rx_b.u_rx_rst.rst_async_in = 1'b1;
       else if (domain == "eth_tx") force dut.u_rst_eth_tx.rst_async_in = 1'b1;
-      else if (domain == "eth_rx") force dut.rst_req_eth_rx = 1'b1;
+      else if (domain == "eth_rx") force dut.u_host.u_eth_rx_reset.rst_async_in = 1'b1;
       else bad_command({"reset ", domain});
     end else begin
       if      (domain == "core")   release dut.u_rst_core.rst_async_in;
       else if (domain == "mem")    release dut.u_rst_mem.rst_async_in;
-      else if (domain == "tx_a")   release dut.u_rst_tx_a.rst_async_in;
-      else if (domain == "tx_b")   release dut.u_rst_tx_b.rst_async_in;
-      else if (domain == "rx_a")   release dut.u_rst_rx_a.rst_async_in;
-      else if (domain == "rx_b")   release dut.u_rst_rx_b.rst_async_in;
+      else if (domain == "tx_a")   release dut.u_port_tx_a.u_tx_rst.rst_async_in;
+      else if (domain == "tx_b")   release dut.u_port_tx_b.u_tx_rst.rst_async_in;
+      else if (domain == "rx_a")   release dut.u_port_rx_a.u_rx_rst.rst_async_in;
+      else if (domain == "rx_b")   release dut.u_port_rx_b.u_rx_rst.rst_async_in;
       else if (domain == "eth_tx") release dut.u_rst_eth_tx.rst_async_in;
-      else if (domain == "eth_rx") release dut.rst_req_eth_rx;
+      else if (domain == "eth_rx") release dut.u_host.u_eth_rx_reset.rst_async_in;
     end
   endtask
 
@@ -218,9 +226,10 @@ module tb_top;
     else if (domain == "mem")    wait (dut.mem_rst == 1'b0);
     else if (domain == "tx_a")   wait (dut.tx_a_rst == 1'b0);
     else if (domain == "tx_b")   wait (dut.tx_b_rst == 1'b0);
-    else if (domain == "rx_a")   wait (dut.rx_a_rst == 1'b0);
-    else if (domain == "rx_b")   wait (dut.rx_b_rst == 1'b0);
+    else if (domain == "rx_a")   wait (dut.u_port_rx_a.rx_rst == 1'b0);
+    else if (domain == "rx_b")   wait (dut.u_port_rx_b.rx_rst == 1'b0);
     else if (domain == "eth_tx") wait (dut.eth_tx_rst == 1'b0);
+    else if (domain == "eth_rx") wait (dut.u_host.eth_rx_reset == 1'b0);
   endtask
 `endif
 
