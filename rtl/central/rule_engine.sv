@@ -1,0 +1,1160 @@
+// Rule engine
+module rule_engine #(
+  parameter int RULES = 64
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [71:0] in_beat,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [71:0] out_beat,
+
+  input  logic [10:0] lane_level,
+  input  logic [7:0]  txq_level,
+  input  logic        tx_static,
+  input  logic [47:0] timestamp,
+  input  logic        tick_us,
+
+  input  logic        reg_valid,
+  input  logic        reg_sel,
+  input  logic        reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ready,
+  output logic [31:0] reg_rdata,
+
+  output logic        ev_valid,
+  output logic [7:0]  ev_code,
+  output logic [11:0] ev_seq,
+  output logic [31:0] ev_info
+);
+
+  import lle_pkg::*;
+
+  localparam int GROUPS        = (RULES + 7) / 8;
+  localparam int PADDED        = GROUPS * 8;
+  localparam int STAGES        = 8;
+  localparam int FIFO_LOG2     = 4;
+  localparam int FIFO_DEPTH    = 1 << FIFO_LOG2;
+  localparam int WORDS         = RULES * 8;
+  localparam int WORD_ADDRESS  = $clog2(WORDS);
+  localparam int HOLD_LOG2     = 4;
+  localparam int COUNTERS      = 12;
+
+  localparam logic [2:0] ACTION_NONE      = 3'd0;
+  localparam logic [2:0] ACTION_SEQUENCE  = 3'd1;
+  localparam logic [2:0] ACTION_CRC       = 3'd2;
+  localparam logic [2:0] ACTION_DROP      = 3'd3;
+  localparam logic [2:0] ACTION_DUPLICATE = 3'd4;
+  localparam logic [2:0] ACTION_HOLD      = 3'd5;
+
+  localparam logic [3:0] REFUSE_LIMIT  = 4'd1;
+  localparam logic [3:0] REFUSE_SLOT   = 4'd2;
+  localparam logic [3:0] REFUSE_ABORT  = 4'd3;
+  localparam logic [3:0] REFUSE_QUEUE  = 4'd4;
+  localparam logic [3:0] REFUSE_LENGTH = 4'd5;
+
+  localparam logic [1:0] MODE_BOUNDARY = 2'd0;
+  localparam logic [1:0] MODE_FORWARD  = 2'd1;
+  localparam logic [1:0] MODE_COPY     = 2'd2;
+
+  localparam logic [1:0] LOAD_IDLE  = 2'd0;
+  localparam logic [1:0] LOAD_FETCH = 2'd1;
+  localparam logic [1:0] LOAD_APPLY = 2'd2;
+  localparam logic [1:0] LOAD_WALK  = 2'd3;
+
+  localparam int C_UNITS           = 0;
+  localparam int C_FIRED           = 1;
+  localparam int C_DROPPED         = 2;
+  localparam int C_DUPLICATED      = 3;
+  localparam int C_DUP_REFUSED     = 4;
+  localparam int C_HELD            = 5;
+  localparam int C_MERGED          = 6;
+  localparam int C_RELEASED        = 7;
+  localparam int C_RELEASE_REFUSED = 8;
+  localparam int C_HOLD_FULL       = 9;
+  localparam int C_DUP_LONG        = 10;
+  localparam int C_EVENTS_LOST     = 11;
+
+  localparam logic [127:0] RULE_MASK = (128'd1 << RULES) - 128'd1;
+
+  // ---------------------------------------------------------------------------
+  // Time base
+
+  logic [23:0] now_us;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      now_us <= '0;
+    else if (tick_us)
+      now_us <= now_us + 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat pipeline
+
+  logic [STAGES-1:0] stage_valid;
+  logic [71:0]       stage_beat [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[STAGES-2:0], in_valid && in_ready};
+    stage_beat[0] <= in_beat;
+    for (int k = 1; k < STAGES; k++)
+      stage_beat[k] <= stage_beat[k-1];
+  end
+
+  // Classify first beat for lookup
+  logic [71:0] beat0;
+  logic        kind0_packet;
+  logic        kind0_dllp;
+  logic        lookup0;
+  logic [11:0] seq0;
+
+  assign beat0        = stage_beat[0];
+  assign kind0_packet = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
+  assign kind0_dllp   = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
+  assign lookup0      = stage_valid[0] && beat0[B_START] &&
+                        (kind0_packet || (kind0_dllp && !beat0[B_ABORT]));
+  assign seq0         = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
+
+  logic        lookup1;
+  logic        lookup2;
+  logic [11:0] seq1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup1 <= 1'b0;
+      lookup2 <= 1'b0;
+    end else begin
+      lookup1 <= lookup0;
+      lookup2 <= lookup1;
+    end
+    seq1 <= seq0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Match tables
+
+  logic [8:0]       walk_read_address;
+  logic [8:0]       walk_write_address;
+  logic             walk_write;
+  logic [8:0]       table_address [8];
+  logic [RULES-1:0] table_data [8];
+  logic [RULES-1:0] table_write_data [8];
+  logic [RULES-1:0] table_hit2;
+
+  for (genvar f = 0; f < 8; f++) begin : g_table
+    assign table_address[f] = lookup0 ? {kind0_dllp, beat0[8*f +: 8]} : walk_read_address;
+
+    match_table #(
+      .WIDTH (RULES)
+    ) u_table (
+      .clk           (clk),
+      .read_address  (table_address[f]),
+      .read_data     (table_data[f]),
+      .write_enable  (walk_write),
+      .write_address (walk_write_address),
+      .write_data    (table_write_data[f])
+    );
+  end
+
+  // AND the eight field words
+  always_ff @(posedge clk) begin
+    table_hit2 <= table_data[0] & table_data[1] & table_data[2] & table_data[3] &
+                  table_data[4] & table_data[5] & table_data[6] & table_data[7];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-rule range and qualifier
+
+  logic [RULES-1:0] enable_active;
+  logic [RULES-1:0] busy_mask;
+  logic [RULES-1:0] enable_effective;
+  logic [RULES-1:0] slot_load;
+  logic [RULES-1:0] fire4;
+  logic [11:0]      load_seq_low;
+  logic [11:0]      load_seq_high;
+  logic [12:0]      load_count;
+  logic [7:0]       load_period;
+  logic [11:0]      load_limit;
+
+  assign enable_effective = enable_active & ~busy_mask;
+
+  for (genvar r = 0; r < RULES; r++) begin : g_rule
+    rule_slot u_slot (
+      .clk           (clk),
+      .rst           (rst),
+      .load          (slot_load[r]),
+      .load_seq_low  (load_seq_low),
+      .load_seq_high (load_seq_high),
+      .load_count    (load_count),
+      .load_period   (load_period),
+      .load_limit    (load_limit),
+      .seq           (seq1),
+      .lookup        (lookup2),
+      .table_hit     (table_hit2[r]),
+      .enable        (enable_effective[r]),
+      .fire          (fire4[r])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lowest firing rule
+
+  logic [PADDED-1:0] fire_padded;
+  logic [GROUPS-1:0] group_any5;
+  logic [2:0]        group_index5 [GROUPS];
+  logic              hit6;
+  logic [6:0]        rule6;
+
+  assign fire_padded = {{(PADDED-RULES){1'b0}}, fire4};
+
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    lowest_of_eight = 3'd0;
+    for (int i = 7; i >= 0; i--)
+      if (bits[i])
+        lowest_of_eight = 3'(i);
+  endfunction
+
+  // Encode each group of eight
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any5[g]   <= |fire_padded[8*g +: 8];
+      group_index5[g] <= lowest_of_eight(fire_padded[8*g +: 8]);
+    end
+  end
+
+  // Pick the lowest group
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit6  <= 1'b0;
+      rule6 <= '0;
+    end else begin
+      hit6  <= |group_any5;
+      rule6 <= '0;
+      for (int g = GROUPS - 1; g >= 0; g--)
+        if (group_any5[g])
+          rule6 <= 7'(g * 8) | {4'd0, group_index5[g]};
+    end
+  end
+
+  // Read the winner's action
+  logic [34:0] action_memory [RULES];
+  logic        action_write;
+  logic [6:0]  load_rule;
+  logic [2:0]  load_action;
+  logic [31:0] load_param;
+  logic        hit7;
+  logic [6:0]  rule7;
+  logic [2:0]  action7;
+  logic [31:0] param7;
+
+  always_ff @(posedge clk) begin
+    if (action_write)
+      action_memory[load_rule[$clog2(RULES)-1:0]] <= {load_action, load_param};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit7    <= 1'b0;
+      rule7   <= '0;
+      action7 <= ACTION_NONE;
+      param7  <= '0;
+    end else begin
+      hit7  <= hit6;
+      rule7 <= rule6;
+      {action7, param7} <= action_memory[rule6[$clog2(RULES)-1:0]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Action stage
+
+  logic [71:0] beat7;
+  logic        valid7;
+  logic        start7;
+  logic        last7;
+  logic        dllp7;
+  logic        half7;
+  logic        abort7;
+  logic        acknak7;
+  logic [11:0] seq7;
+  logic [1:0]  class7;
+  logic [2:0]  start_action;
+
+  assign beat7   = stage_beat[7];
+  assign valid7  = stage_valid[7];
+  assign start7  = valid7 && beat7[B_START];
+  assign last7   = valid7 && beat7[B_LAST];
+  assign dllp7   = beat7[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
+  assign half7   = beat7[B_HALF];
+  assign abort7  = beat7[B_ABORT];
+  assign acknak7 = start7 && dllp7 && !abort7 &&
+                   (beat7[7:0] == DLLP_ACK || beat7[7:0] == DLLP_NAK);
+  assign seq7    = dllp7 ? {beat7[11:8], beat7[23:16]} : {beat7[3:0], beat7[15:8]};
+  assign class7  = !dllp7 ? 2'd0 : (beat7[7:0] == DLLP_NAK) ? 2'd2 : 2'd1;
+  assign start_action = (hit7 && action7 <= ACTION_HOLD) ? action7 : ACTION_NONE;
+
+  // Hold the decision for the rest of the unit
+  logic [2:0]  unit_action;
+  logic [31:0] unit_param;
+  logic [6:0]  unit_rule;
+  logic [11:0] unit_seq;
+  logic        unit_capture;
+  logic [6:0]  unit_index;
+  logic [2:0]  action;
+  logic [31:0] param;
+  logic [6:0]  rule;
+  logic [11:0] unit_seq_now;
+  logic [6:0]  index;
+
+  assign action       = start7 ? start_action : unit_action;
+  assign param        = start7 ? param7 : unit_param;
+  assign rule         = start7 ? rule7 : unit_rule;
+  assign unit_seq_now = start7 ? seq7 : unit_seq;
+  assign index        = start7 ? 7'd0 : unit_index;
+
+  // Modify header and syndrome
+  logic [71:0] modified;
+
+  always_comb begin
+    modified = beat7;
+    if (action == ACTION_SEQUENCE && start7) begin
+      if (dllp7) begin
+        modified[11:8]  = beat7[11:8] ^ param[11:8];
+        modified[23:16] = beat7[23:16] ^ param[7:0];
+      end else begin
+        modified[3:0]   = beat7[3:0] ^ param[11:8];
+        modified[15:8]  = beat7[15:8] ^ param[7:0];
+      end
+    end
+    if (action == ACTION_CRC && last7) begin
+      if (dllp7) begin
+        modified[47:32]    = beat7[47:32] ^ param[15:0];
+        modified[B_CRCBAD] = |(beat7[47:32] ^ param[15:0]);
+      end else if (half7) begin
+        modified[31:0]     = beat7[31:0] ^ param;
+        modified[B_CRCBAD] = |(beat7[31:0] ^ param);
+      end else begin
+        modified[63:32]    = beat7[63:32] ^ param;
+        modified[B_CRCBAD] = |(beat7[63:32] ^ param);
+      end
+    end
+  end
+
+  // Admission state, driven further down
+  logic [11:0] backlog;
+  logic [11:0] admit_limit;
+  logic [11:0] drain_floor;
+  logic [11:0] insert_backlog;
+  logic        insert_busy;
+  logic        long_active;
+
+  // Capture and admit duplicates
+  logic        hold_empty;
+  logic        dup_slot_free;
+  logic        dup_start;
+  logic        dup_queue_busy;
+  logic        dup_no_slot;
+  logic        capture_begin;
+  logic        capturing;
+  logic        capture_overflow;
+  logic        capture_write;
+  logic        dup_decide;
+  logic [6:0]  dup_symbols;
+  logic        dup_fits;
+  logic        dup_long_ok;
+  logic        dup_admit;
+  logic        dup_long_admit;
+  logic        dup_refuse;
+  logic [3:0]  dup_reason;
+
+  assign dup_start        = start7 && start_action == ACTION_DUPLICATE;
+  assign dup_queue_busy   = dup_start && acknak7 && !hold_empty;
+  assign dup_no_slot      = dup_start && !dup_queue_busy && !dup_slot_free;
+  assign capture_begin    = dup_start && !dup_queue_busy && dup_slot_free;
+  assign capturing        = start7 ? capture_begin : unit_capture;
+  assign capture_overflow = index[6];
+  assign capture_write    = valid7 && capturing && !capture_overflow;
+  assign dup_decide       = last7 && capturing;
+  assign dup_symbols      = dllp7 ? 7'd1 : index + 7'd1 + {6'd0, !half7};
+  assign dup_fits         = backlog + {5'd0, dup_symbols} < admit_limit;
+  assign dup_long_ok      = insert_backlog == '0 && !insert_busy && !long_active &&
+                            backlog < admit_limit;
+  assign dup_admit        = dup_decide && !abort7 && !capture_overflow && (dup_fits || dup_long_ok);
+  assign dup_long_admit   = dup_admit && !dup_fits;
+  assign dup_refuse       = dup_queue_busy || dup_no_slot || (dup_decide && !dup_admit);
+  assign dup_reason       = dup_queue_busy ? REFUSE_QUEUE :
+                            dup_no_slot ? REFUSE_SLOT :
+                            abort7 ? REFUSE_ABORT :
+                            capture_overflow ? REFUSE_LENGTH : REFUSE_LIMIT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_action  <= ACTION_NONE;
+      unit_capture <= 1'b0;
+      unit_index   <= '0;
+      unit_param   <= '0;
+      unit_rule    <= '0;
+      unit_seq     <= '0;
+    end else if (valid7) begin
+      if (last7) begin
+        unit_action  <= ACTION_NONE;
+        unit_capture <= 1'b0;
+        unit_index   <= '0;
+      end else begin
+        if (start7) begin
+          unit_action  <= start_action;
+          unit_capture <= capture_begin;
+          unit_param   <= param7;
+          unit_rule    <= rule7;
+          unit_seq     <= seq7;
+        end
+        if (!index[6])
+          unit_index <= index + 1'b1;
+      end
+    end
+  end
+
+  // Queue ACK and NAK behind a held one
+  logic        enqueue;
+  logic [23:0] own_release;
+  logic        hold_merged;
+  logic        hold_stored;
+  logic        hold_dropped;
+
+  assign enqueue     = acknak7 && action != ACTION_DROP &&
+                       (action == ACTION_HOLD || !hold_empty);
+  assign own_release = (action == ACTION_HOLD) ? now_us + {4'd0, param[19:0]} + 24'd1 : now_us;
+
+  // Write forwarded beats
+  logic fifo_write;
+
+  assign fifo_write = valid7 && action != ACTION_DROP && !enqueue;
+
+  // ---------------------------------------------------------------------------
+  // Hold queue and duplicate buffer
+
+  logic [HOLD_LOG2:0] hold_count;
+  logic               head_ready;
+  logic [47:0]        head_dllp;
+  logic               head_crc_bad;
+  logic               head_code_error;
+  logic [3:0]         head_merges;
+  logic [23:0]        head_release;
+  logic               hold_pop;
+
+  logic [47:0]        push_dllp;
+  logic               push_crc_bad;
+  logic               push_code_error;
+  logic               push_ack;
+
+  assign push_dllp       = modified[47:0];
+  assign push_crc_bad    = modified[B_CRCBAD];
+  assign push_code_error = modified[B_CODEERR];
+  assign push_ack        = beat7[7:0] == DLLP_ACK;
+
+  hold_queue #(
+    .DEPTH_LOG2 (HOLD_LOG2)
+  ) u_hold (
+    .clk             (clk),
+    .rst             (rst),
+    .now_us          (now_us),
+    .push            (enqueue),
+    .push_dllp       (push_dllp),
+    .push_crc_bad    (push_crc_bad),
+    .push_code_error (push_code_error),
+    .push_ack        (push_ack),
+    .push_release    (own_release),
+    .push_merged     (hold_merged),
+    .push_stored     (hold_stored),
+    .push_dropped    (hold_dropped),
+    .empty           (hold_empty),
+    .count           (hold_count),
+    .head_ready      (head_ready),
+    .head_dllp       (head_dllp),
+    .head_crc_bad    (head_crc_bad),
+    .head_code_error (head_code_error),
+    .head_merges     (head_merges),
+    .head_release    (head_release),
+    .pop             (hold_pop)
+  );
+
+  logic        copy_valid;
+  logic [71:0] copy_beat;
+  logic        copy_take;
+
+  logic [5:0]  capture_index;
+  logic [6:0]  capture_length;
+
+  assign capture_index  = index[5:0];
+  assign capture_length = index + 7'd1;
+
+  dup_buffer #(
+    .SLOTS_LOG2 (3)
+  ) u_dup (
+    .clk            (clk),
+    .rst            (rst),
+    .slot_free      (dup_slot_free),
+    .capture_write  (capture_write),
+    .capture_index  (capture_index),
+    .capture_beat   (beat7),
+    .capture_commit (dup_admit),
+    .capture_length (capture_length),
+    .play_valid     (copy_valid),
+    .play_beat      (copy_beat),
+    .play_take      (copy_take)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Output FIFO and insertion
+
+  logic [72:0]        fifo_head;
+  logic               fifo_valid;
+  logic               fifo_read;
+  logic [FIFO_LOG2:0] fifo_count;
+
+  logic [72:0]        fifo_data;
+
+  assign fifo_data = {dup_admit, modified};
+
+  rule_fifo #(
+    .WIDTH      (73),
+    .DEPTH_LOG2 (FIFO_LOG2)
+  ) u_out_fifo (
+    .clk          (clk),
+    .rst          (rst),
+    .write_enable (fifo_write),
+    .write_data   (fifo_data),
+    .read_enable  (fifo_read),
+    .read_data    (fifo_head),
+    .not_empty    (fifo_valid),
+    .count        (fifo_count)
+  );
+
+  // Keep room for every beat in flight
+  logic [4:0] in_flight;
+
+  always_comb begin
+    in_flight = '0;
+    for (int k = 0; k < STAGES; k++)
+      in_flight = in_flight + {4'd0, stage_valid[k]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_ready <= 1'b0;
+    else
+      in_ready <= {1'b0, fifo_count} + {1'b0, in_flight} + {5'd0, in_valid && in_ready} + 6'd1
+                  <= 6'(FIFO_DEPTH);
+  end
+
+  // Count ACK and NAK units still ahead in the FIFO
+  logic [FIFO_LOG2:0] acks_ahead;
+  logic               head_acknak;
+
+  assign head_acknak = fifo_head[B_START] && fifo_head[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP &&
+                       !fifo_head[B_ABORT] &&
+                       (fifo_head[7:0] == DLLP_ACK || fifo_head[7:0] == DLLP_NAK);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      acks_ahead <= '0;
+    else
+      acks_ahead <= acks_ahead + {{FIFO_LOG2{1'b0}}, fifo_write && acknak7}
+                               - {{FIFO_LOG2{1'b0}}, fifo_read && head_acknak};
+  end
+
+  // Choose the next output beat
+  logic [1:0]  out_mode;
+  logic        out_take;
+  logic        release_fits;
+  logic        release_go;
+  logic        release_blocked;
+  logic        release_refused_once;
+  logic [71:0] release_beat;
+  logic        copy_out;
+  logic        copy_last_full;
+
+  assign out_take        = !out_valid || out_ready;
+  assign release_fits    = backlog + 12'd1 < admit_limit;
+  assign release_blocked = out_mode == MODE_BOUNDARY && head_ready && !tx_static && acks_ahead == '0;
+  assign release_go      = out_take && release_blocked && release_fits;
+  assign hold_pop        = release_go;
+  assign fifo_read       = out_take && fifo_valid &&
+                           (out_mode == MODE_FORWARD || (out_mode == MODE_BOUNDARY && !release_go));
+  assign copy_take       = out_take && copy_valid && out_mode == MODE_COPY;
+  assign copy_out        = copy_take;
+  assign copy_last_full  = copy_beat[B_LAST] && !copy_beat[B_HALF] &&
+                           copy_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
+
+  assign release_beat = {1'b0, head_code_error, head_crc_bad, 1'b0, KIND_DLLP, 1'b1, 1'b1,
+                         16'd0, head_dllp};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_beat  <= '0;
+      out_mode  <= MODE_BOUNDARY;
+    end else if (out_take) begin
+      out_valid <= 1'b0;
+      if (release_go) begin
+        out_valid <= 1'b1;
+        out_beat  <= release_beat;
+      end else if (fifo_read) begin
+        out_valid <= 1'b1;
+        out_beat  <= fifo_head[71:0];
+        if (fifo_head[B_LAST])
+          out_mode <= fifo_head[72] ? MODE_COPY : MODE_BOUNDARY;
+        else
+          out_mode <= MODE_FORWARD;
+      end else if (copy_take) begin
+        out_valid <= 1'b1;
+        out_beat  <= copy_beat;
+        if (copy_beat[B_LAST])
+          out_mode <= MODE_BOUNDARY;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Backlog and admission
+
+  logic [11:0] copies_queued;
+  logic [3:0]  settle;
+  logic [11:0] backlog_excess;
+  logic [7:0]  insert_added;
+  logic [12:0] insert_sum;
+  logic [6:0]  long_rule;
+  logic [11:0] long_seq;
+  logic [47:0] long_start;
+  logic        long_end;
+
+  assign insert_busy    = copies_queued != '0 || out_mode == MODE_COPY || settle != '0;
+  assign backlog_excess = backlog > drain_floor ? backlog - drain_floor : 12'd0;
+  assign insert_added   = (dup_admit ? {1'b0, dup_symbols} : 8'd0) + {7'd0, release_go};
+  assign insert_sum     = {1'b0, insert_backlog} + {5'd0, insert_added};
+  assign long_end       = long_active && !insert_busy && insert_backlog == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog        <= '0;
+      copies_queued  <= '0;
+      settle         <= '0;
+      insert_backlog <= '0;
+      long_active    <= 1'b0;
+      long_rule      <= '0;
+      long_seq       <= '0;
+      long_start     <= '0;
+    end else begin
+      backlog <= {1'b0, lane_level} + {4'd0, txq_level} + {7'd0, fifo_count} + copies_queued;
+
+      copies_queued <= copies_queued + (dup_admit ? {5'd0, dup_symbols} : 12'd0)
+                       - (copy_out ? 12'd1 + {11'd0, copy_last_full} : 12'd0);
+
+      if (dup_admit || copy_out || release_go)
+        settle <= 4'd15;
+      else if (settle != '0)
+        settle <= settle - 1'b1;
+
+      // Count inserted symbol times until the backlog has drained them
+      if (insert_added != '0)
+        insert_backlog <= insert_sum[12] ? 12'hFFF : insert_sum[11:0];
+      else if (!insert_busy && insert_backlog > backlog_excess)
+        insert_backlog <= backlog_excess;
+
+      if (dup_long_admit) begin
+        long_active <= 1'b1;
+        long_rule   <= rule;
+        long_seq    <= unit_seq_now;
+        long_start  <= timestamp;
+      end else if (long_end) begin
+        long_active <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rule loader and column writer
+
+  logic        request_pending;
+  logic        request_write;
+  logic [12:0] request_address;
+  logic [31:0] request_data;
+  logic        request_issued;
+  logic        request_rule_area;
+  logic        request_rule_valid;
+  logic [6:0]  request_rule;
+  logic [5:0]  request_register;
+
+  logic [1:0]              load_state;
+  logic [3:0]              fetch_word;
+  logic                    fetch_pending;
+  logic [2:0]              fetch_index;
+  logic                    host_rule_read;
+  logic                    fetch_read;
+  logic [WORD_ADDRESS-1:0] rule_read_address;
+  logic [WORD_ADDRESS-1:0] rule_write_address;
+  logic                    rule_write;
+  logic [31:0]             rule_read_data;
+  logic [63:0]             load_value;
+  logic [63:0]             load_mask;
+  logic [7:0]              load_length_low;
+  logic [7:0]              load_length_high;
+  logic [2:0]              load_class;
+  logic [31:0]             load_qual;
+  logic                    walk_pending;
+  logic                    walk_read;
+  logic                    walk_done;
+  logic                    walk_collision;
+  logic [RULES-1:0]        column_bit_mask;
+  logic [7:0]              column_bit;
+  logic                    load_start;
+  logic [6:0]              load_request;
+
+  // Hold rule words for host readback and loading
+  (* no_rw_check *)
+  logic [31:0] rule_memory [WORDS];
+
+  always_ff @(posedge clk) begin
+    if (rule_write)
+      rule_memory[rule_write_address] <= request_data;
+    rule_read_data <= rule_memory[rule_read_address];
+  end
+
+  // Fetch words, apply, then rewrite the column
+  assign fetch_read = load_state == LOAD_FETCH && !fetch_word[3] && !host_rule_read;
+
+  logic [WORD_ADDRESS-1:0] fetch_address;
+  logic [WORD_ADDRESS-1:0] request_word_address;
+  logic [7:0] field;
+
+  assign fetch_address     = WORD_ADDRESS'({load_rule, fetch_word[2:0]});
+  assign rule_read_address = host_rule_read ? request_word_address : fetch_address;
+  assign field             = walk_write_address[7:0];
+
+  logic [7:0] ternary;
+  logic       class_fit;
+  logic       length_fit;
+
+  // Build one column bit per table
+  for (genvar f = 0; f < 8; f++) begin : g_ternary
+    assign ternary[f] = ((field ^ load_value[8*f +: 8]) & load_mask[8*f +: 8]) == 8'd0;
+  end
+
+  assign class_fit  = walk_write_address[8] ?
+                      ((load_class[1] && field == DLLP_ACK) || (load_class[2] && field == DLLP_NAK)) :
+                      (load_class[0] && load_action != ACTION_HOLD);
+  assign length_fit = walk_write_address[8] || (field >= load_length_low && field <= load_length_high);
+  assign column_bit = {ternary[7:3], ternary[2] && length_fit, ternary[1], ternary[0] && class_fit};
+
+  assign walk_read      = load_state == LOAD_WALK && !walk_done && !lookup0;
+  assign walk_collision = lookup0 && (table_address[0] == walk_write_address ||
+                                      table_address[1] == walk_write_address ||
+                                      table_address[2] == walk_write_address ||
+                                      table_address[3] == walk_write_address ||
+                                      table_address[4] == walk_write_address ||
+                                      table_address[5] == walk_write_address ||
+                                      table_address[6] == walk_write_address ||
+                                      table_address[7] == walk_write_address);
+  assign walk_write     = walk_pending && !walk_collision;
+  assign column_bit_mask = busy_mask;
+
+  for (genvar f = 0; f < 8; f++) begin : g_column
+    assign table_write_data[f] = (table_data[f] & ~column_bit_mask) |
+                                 (column_bit[f] ? column_bit_mask : '0);
+  end
+
+  // Derive counter loads from the rule words
+  logic [7:0] period_field;
+
+  assign period_field  = load_qual[19:12] == 8'd0 ? 8'd0 : load_qual[19:12] - 8'd1;
+  assign load_period   = period_field;
+  assign load_count    = {1'b0, load_qual[11:0]} + {5'd0, period_field};
+  assign load_limit    = load_qual[31:20];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_state         <= LOAD_IDLE;
+      busy_mask          <= '0;
+      slot_load          <= '0;
+      action_write       <= 1'b0;
+      fetch_word         <= '0;
+      fetch_pending      <= 1'b0;
+      fetch_index        <= '0;
+      walk_pending       <= 1'b0;
+      walk_done          <= 1'b0;
+      walk_read_address  <= '0;
+      walk_write_address <= '0;
+      load_rule          <= '0;
+    end else begin
+      slot_load     <= '0;
+      action_write  <= 1'b0;
+      fetch_pending <= fetch_read;
+      fetch_index   <= fetch_word[2:0];
+
+      // Latch fetched words
+      if (fetch_pending) begin
+        case (fetch_index)
+          3'd0: load_value[31:0]  <= rule_read_data;
+          3'd1: load_value[63:32] <= rule_read_data;
+          3'd2: load_mask[31:0]   <= rule_read_data;
+          3'd3: load_mask[63:32]  <= rule_read_data;
+          3'd4: begin
+            load_seq_low  <= rule_read_data[11:0];
+            load_seq_high <= rule_read_data[27:16];
+          end
+          3'd5: begin
+            load_length_low  <= rule_read_data[7:0];
+            load_length_high <= rule_read_data[15:8];
+            load_class       <= rule_read_data[18:16];
+            load_action      <= rule_read_data[22:20];
+          end
+          3'd6: load_qual  <= rule_read_data;
+          default: load_param <= rule_read_data;
+        endcase
+      end
+
+      case (load_state)
+        LOAD_IDLE: begin
+          if (load_start) begin
+            load_rule  <= load_request;
+            busy_mask  <= RULES'(1) << load_request;
+            fetch_word <= '0;
+            load_state <= LOAD_FETCH;
+          end
+        end
+
+        LOAD_FETCH: begin
+          if (fetch_read)
+            fetch_word <= fetch_word + 1'b1;
+          if (fetch_word[3] && !fetch_pending)
+            load_state <= LOAD_APPLY;
+        end
+
+        // Load flops once packets matched under the old rule have left stage 7
+        LOAD_APPLY: begin
+          slot_load          <= busy_mask;
+          action_write       <= 1'b1;
+          walk_read_address  <= '0;
+          walk_done          <= 1'b0;
+          walk_pending       <= 1'b0;
+          load_state         <= LOAD_WALK;
+        end
+
+        default: begin
+          walk_pending <= walk_read;
+          if (walk_read) begin
+            walk_write_address <= walk_read_address;
+            walk_read_address  <= walk_read_address + 1'b1;
+            if (walk_read_address == 9'd511)
+              walk_done <= 1'b1;
+          end else if (walk_pending && walk_collision) begin
+            walk_read_address <= walk_write_address;
+            walk_done         <= 1'b0;
+          end
+          if (walk_write && walk_write_address == 9'd511) begin
+            busy_mask  <= '0;
+            load_state <= LOAD_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register bus
+
+  logic [31:0] global_read_data;
+  logic [RULES-1:0] enable_next;
+  logic        commit_pending;
+  logic        unit_open2;
+  logic [31:0] counters [COUNTERS];
+  logic [COUNTERS-1:0] counter_step;
+  logic        counters_clear;
+
+  assign request_rule_area  = !request_address[12];
+  assign request_rule       = request_address[11:5];
+  assign request_rule_valid = {1'b0, request_rule} < 8'(RULES);
+  assign request_register   = request_address[7:2];
+  assign host_rule_read     = request_pending && !request_write && request_rule_area &&
+                              request_rule_valid && !request_issued;
+  assign rule_write         = request_pending && request_write && request_rule_area &&
+                              request_rule_valid;
+  assign rule_write_address = request_word_address;
+  assign request_word_address = WORD_ADDRESS'({request_rule, request_address[4:2]});
+  assign load_request       = request_data[6:0];
+  assign load_start         = request_pending && request_write && !request_rule_area &&
+                              request_address[11:0] == 12'h004 && load_state == LOAD_IDLE &&
+                              {1'b0, request_data[6:0]} < 8'(RULES) && request_data[31:7] == '0;
+
+  logic [127:0] enable_wide;
+  logic [127:0] next_wide;
+  logic [127:0] next_written;
+
+  assign enable_wide = 128'(enable_active);
+  assign next_wide   = 128'(enable_next);
+
+  // Merge one written word into the staged mask
+  always_comb begin
+    next_written = next_wide;
+    next_written[32*request_register[1:0] +: 32] = request_data;
+    next_written = next_written & RULE_MASK;
+  end
+
+  always_comb begin
+    global_read_data = '0;
+    if (request_address[11:8] == 4'h0) begin
+      case (request_register)
+        6'h00: global_read_data = {8'd0, 8'd8, 8'(1 << HOLD_LOG2), 8'(RULES)};
+        6'h01: global_read_data = {load_state != LOAD_IDLE, 24'd0, load_rule};
+        6'h02: global_read_data = {31'd0, commit_pending};
+        6'h04: global_read_data = next_wide[31:0];
+        6'h05: global_read_data = next_wide[63:32];
+        6'h06: global_read_data = next_wide[95:64];
+        6'h07: global_read_data = next_wide[127:96];
+        6'h08: global_read_data = enable_wide[31:0];
+        6'h09: global_read_data = enable_wide[63:32];
+        6'h0A: global_read_data = enable_wide[95:64];
+        6'h0B: global_read_data = enable_wide[127:96];
+        6'h0C: global_read_data = {20'd0, admit_limit};
+        6'h0D: global_read_data = {20'd0, drain_floor};
+        6'h0E: global_read_data = {4'd0, insert_backlog, 4'd0, backlog};
+        6'h0F: global_read_data = {21'd0, out_mode, long_active, 3'd0, hold_count};
+        default: begin
+          if (request_register >= 6'h10 && request_register < 6'(16 + COUNTERS))
+            global_read_data = counters[request_register[3:0]];
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_pending <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_data    <= '0;
+      request_issued  <= 1'b0;
+      reg_ready       <= 1'b0;
+      reg_rdata       <= '0;
+      enable_next     <= '0;
+      enable_active   <= '0;
+      commit_pending  <= 1'b0;
+      admit_limit     <= 12'd45;
+      drain_floor     <= 12'd8;
+      counters_clear  <= 1'b0;
+    end else begin
+      reg_ready      <= 1'b0;
+      counters_clear <= 1'b0;
+
+      if (!request_pending) begin
+        if (reg_valid && reg_sel) begin
+          request_pending <= 1'b1;
+          request_write   <= reg_write;
+          request_address <= reg_addr[12:0];
+          request_data    <= reg_wdata;
+          request_issued  <= 1'b0;
+        end
+      end else if (host_rule_read) begin
+        request_issued <= 1'b1;
+      end else begin
+        request_pending <= 1'b0;
+        reg_ready       <= 1'b1;
+        reg_rdata       <= '0;
+        if (request_rule_area) begin
+          if (!request_write && request_rule_valid)
+            reg_rdata <= rule_read_data;
+        end else if (request_write) begin
+          if (request_address[11:8] == 4'h0) begin
+            case (request_register)
+              6'h02: commit_pending <= 1'b1;
+              6'h03: counters_clear <= 1'b1;
+              6'h04, 6'h05, 6'h06, 6'h07: enable_next <= next_written[RULES-1:0];
+              6'h0C: admit_limit <= request_data[11:0];
+              6'h0D: drain_floor <= request_data[11:0];
+              default: ;
+            endcase
+          end
+        end else begin
+          reg_rdata <= global_read_data;
+        end
+      end
+
+      // Commit the enable mask between two units
+      if (commit_pending && !unit_open2) begin
+        enable_active  <= enable_next;
+        commit_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Track units at the match stage
+  always_ff @(posedge clk) begin
+    if (rst)
+      unit_open2 <= 1'b0;
+    else if (stage_valid[2])
+      unit_open2 <= !stage_beat[2][B_LAST];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events
+
+  localparam int EVENT_W = 8 + 12 + 32;
+
+  logic               fired_push;
+  logic               fired_write;
+  logic [EVENT_W-1:0] fired_event;
+  logic               fired_valid;
+  logic               fired_full;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]         fired_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               fired_pop;
+  logic [EVENT_W-1:0] fired_head;
+  logic [3:0]         pending_valid;
+  logic [EVENT_W-1:0] pending_event [4];
+  logic [3:0]         event_new;
+  logic [EVENT_W-1:0] event_data [4];
+  logic [3:0]         event_drain;
+  logic [2:0]         events_lost;
+  logic [15:0]        release_lateness;
+  logic [23:0]        release_overdue;
+  logic [23:0]        long_duration;
+  logic [47:0]        long_elapsed;
+  logic               release_refuse_event;
+
+  assign fired_push  = start7 && hit7;
+  assign fired_event = {EV_RULE_FIRED, seq7, 18'd0, class7, 1'b0, action7, 1'b0, rule7};
+
+  assign fired_write = fired_push && !fired_full;
+
+  rule_fifo #(
+    .WIDTH      (EVENT_W),
+    .DEPTH_LOG2 (4)
+  ) u_fired (
+    .clk          (clk),
+    .rst          (rst),
+    .write_enable (fired_write),
+    .write_data   (fired_event),
+    .read_enable  (fired_pop),
+    .read_data    (fired_head),
+    .not_empty    (fired_valid),
+    .count        (fired_count)
+  );
+
+  assign fired_full = fired_count[4];
+
+  assign release_overdue      = now_us - head_release;
+  assign release_lateness     = |release_overdue[23:16] ? 16'hFFFF : release_overdue[15:0];
+  assign long_elapsed         = timestamp - long_start;
+  assign long_duration        = |long_elapsed[47:24] ? 24'hFF_FFFF : long_elapsed[23:0];
+  assign release_refuse_event = out_take && release_blocked && !release_fits && !release_refused_once;
+
+  // Source 0: duplicate refusals and long duplicates
+  assign event_new[0]  = dup_refuse || dup_long_admit;
+  assign event_data[0] = dup_refuse ?
+      {EV_DUP_REFUSED, unit_seq_now, 4'd0, backlog, 4'd0, dup_reason, 1'b0, rule} :
+      {EV_DUP_LONG_START, unit_seq_now, 4'd0, backlog, 1'b0, dup_symbols, 1'b0, rule};
+
+  // Source 1: releases
+  assign event_new[1]  = release_go || release_refuse_event;
+  assign event_data[1] = release_go ?
+      {EV_HOLD_RELEASED, head_dllp[11:8], head_dllp[23:16], release_lateness, 3'd0, head_crc_bad,
+       head_merges, head_dllp[7:0]} :
+      {EV_RELEASE_REFUSED, head_dllp[11:8], head_dllp[23:16], 4'd0, backlog, 8'd0, head_dllp[7:0]};
+
+  // Source 2: hold queue full
+  assign event_new[2]  = hold_dropped;
+  assign event_data[2] = {EV_HOLD_FULL, seq7, 23'd0, modified[B_CRCBAD], beat7[7:0]};
+
+  // Source 3: end of a long duplicate
+  assign event_new[3]  = long_end;
+  assign event_data[3] = {EV_DUP_LONG_END, long_seq, long_duration, 1'b0, long_rule};
+
+  always_comb begin
+    event_drain = '0;
+    fired_pop   = 1'b0;
+    if (pending_valid[3])
+      event_drain[3] = 1'b1;
+    else if (pending_valid[2])
+      event_drain[2] = 1'b1;
+    else if (pending_valid[1])
+      event_drain[1] = 1'b1;
+    else if (pending_valid[0])
+      event_drain[0] = 1'b1;
+    else
+      fired_pop = fired_valid;
+  end
+
+  always_comb begin
+    events_lost = {2'd0, fired_push && fired_full};
+    for (int s = 0; s < 4; s++)
+      events_lost = events_lost + {2'd0, event_new[s] && pending_valid[s] && !event_drain[s]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid        <= '0;
+      ev_valid             <= 1'b0;
+      ev_code              <= '0;
+      ev_seq               <= '0;
+      ev_info              <= '0;
+      release_refused_once <= 1'b0;
+    end else begin
+      ev_valid <= |event_drain || fired_pop;
+      for (int s = 0; s < 4; s++) begin
+        if (event_drain[s])
+          {ev_code, ev_seq, ev_info} <= pending_event[s];
+        if (event_new[s] && (!pending_valid[s] || event_drain[s])) begin
+          pending_valid[s] <= 1'b1;
+          pending_event[s] <= event_data[s];
+        end else if (event_drain[s]) begin
+          pending_valid[s] <= 1'b0;
+        end
+      end
+      if (fired_pop)
+        {ev_code, ev_seq, ev_info} <= fired_head;
+
+      if (release_go)
+        release_refused_once <= 1'b0;
+      else if (release_refuse_event)
+        release_refused_once <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counters
+
+  assign counter_step[C_UNITS]           = start7;
+  assign counter_step[C_FIRED]           = start7 && hit7;
+  assign counter_step[C_DROPPED]         = start7 && start_action == ACTION_DROP;
+  assign counter_step[C_DUPLICATED]      = dup_admit;
+  assign counter_step[C_DUP_REFUSED]     = dup_refuse;
+  assign counter_step[C_HELD]            = hold_stored;
+  assign counter_step[C_MERGED]          = hold_merged;
+  assign counter_step[C_RELEASED]        = release_go;
+  assign counter_step[C_RELEASE_REFUSED] = release_refuse_event;
+  assign counter_step[C_HOLD_FULL]       = hold_dropped;
+  assign counter_step[C_DUP_LONG]        = dup_long_admit;
+  assign counter_step[C_EVENTS_LOST]     = events_lost != '0;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (rst || counters_clear)
+        counters[c] <= '0;
+      else if (counter_step[c])
+        counters[c] <= counters[c] + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Planted faults for the rule engine testbench.
+
+Each fault names the test that must catch it, the file it changes and one
+exact text replacement.  `faults.py list` prints the fault names with their
+tests; `faults.py plant NAME SOURCE_ROOT DEST_ROOT` copies rtl/ and applies one.
+"""
+import shutil
+import sys
+from pathlib import Path
+
+FAULTS = [
+    ("highest_rule_wins", "priority", "rtl/central/rule_engine.sv",
+     "for (int i = 7; i >= 0; i--)", "for (int i = 0; i < 8; i++)"),
+    ("wrap_as_and", "wrap_range", "rtl/central/rule_slot.sv",
+     "in_range <= (seq >= seq_low) || (seq <= seq_high);",
+     "in_range <= (seq >= seq_low) && (seq <= seq_high);"),
+    ("rewrite_keeps_enable", "rewrite", "rtl/central/rule_engine.sv",
+     "assign enable_effective = enable_active & ~busy_mask;",
+     "assign enable_effective = enable_active;"),
+    ("commit_mid_unit", "commit", "rtl/central/rule_engine.sv",
+     "if (commit_pending && !unit_open2) begin", "if (commit_pending) begin"),
+    ("merge_bad_crc", "hold_order", "rtl/central/hold_queue.sv",
+     "assign new_good_ack = push_ack && !push_crc_bad && !push_code_error;",
+     "assign new_good_ack = push_ack;"),
+    ("no_long_duplicate", "admission", "rtl/central/rule_engine.sv",
+     "assign dup_long_ok      = insert_backlog == '0 &&",
+     "assign dup_long_ok      = 1'b0 && insert_backlog == '0 &&"),
+    ("insertions_not_counted", "admission", "rtl/central/rule_engine.sv",
+     "if (insert_added != '0)", "if (1'b0)"),
+    ("aborted_duplicated", "action_duplicate", "rtl/central/rule_engine.sv",
+     "assign dup_admit        = dup_decide && !abort7 &&",
+     "assign dup_admit        = dup_decide &&"),
+    ("release_while_static", "hold_order", "rtl/central/rule_engine.sv",
+     "head_ready && !tx_static &&", "head_ready &&"),
+    ("period_not_reloaded", "qualifier", "rtl/central/rule_slot.sv",
+     "count      <= {5'd0, period};", "count      <= '0;"),
+    ("length_bound_exclusive", "value_length", "rtl/central/rule_engine.sv",
+     "field <= load_length_high", "field < load_length_high"),
+]
+
+
+def main():
+    if len(sys.argv) >= 2 and sys.argv[1] == "list":
+        for name, test, *_ in FAULTS:
+            print(name, test)
+        return 0
+    if len(sys.argv) != 5 or sys.argv[1] != "plant":
+        print("usage: faults.py list | plant NAME SOURCE_ROOT DEST_ROOT", file=sys.stderr)
+        return 2
+    name, source, dest = sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
+    entry = [f for f in FAULTS if f[0] == name]
+    if not entry:
+        print(f"unknown fault {name}", file=sys.stderr)
+        return 2
+    _, _, path, old, new = entry[0]
+    if (dest / "rtl").exists():
+        shutil.rmtree(dest / "rtl")
+    shutil.copytree(source / "rtl", dest / "rtl")
+    text = (dest / path).read_text()
+    if text.count(old) != 1:
+        print(f"fault {name}: text found {text.count(old)} times in {path}", file=sys.stderr)
+        return 1
+    (dest / path).write_text(text.replace(old, new))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

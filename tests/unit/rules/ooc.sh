@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Out-of-context synthesis and place and route of one rule engine
+# Usage: ooc.sh RULES [SEED]
+set -euo pipefail
+
+rules=${1:-64}
+seed=${2:-1}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/rules/ooc_$rules
+mkdir -p "$out"
+
+sources="$root/rtl/lle_pkg.sv $(ls "$root"/rtl/central/rule_*.sv "$root"/rtl/central/match_table.sv \
+  "$root"/rtl/central/hold_queue.sv "$root"/rtl/central/dup_buffer.sv | tr '\n' ' ')"
+
+echo "ooc: synthesizing rule_engine at RULES=$rules"
+yosys -q -l "$out/yosys.log" -p "read_slang -G RULES=$rules --top rule_engine $sources; \
+  synth_ecp5 -nowidelut -top rule_engine -json $out/rule_engine.json; \
+  tee -o $out/stat.txt stat"
+
+echo "ooc: placing and routing at 107 MHz, seed $seed"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 107 \
+  --seed "$seed" --json "$out/rule_engine.json" --report "$out/report.json" \
+  --log "$out/nextpnr.log" -q
+
+grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW" "$out/nextpnr.log" | sed 's/^Info: //'
