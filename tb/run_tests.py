@@ -91,7 +91,7 @@ def build(loopback, coverage, build_jobs, extra):
     if loopback:
         command.append("-DLOOPBACK")
     if coverage:
-        command += ["--coverage-line", "--coverage-toggle"]
+        command += ["--coverage-line"]
     command += [str(f) for f in files]
 
     # rebuild only when a source or the command changed
@@ -350,6 +350,9 @@ def run_one(binary, scenario, loopback):
     if trace.exists():
         trace.unlink()
     log = folder / "sim.log"
+    coverage = folder / "coverage.dat"
+    if coverage.exists():
+        coverage.unlink()
 
     start = time.time()
     arguments = [str(binary), f"+scenario={command_file}", f"+trace={trace}", f"+name={name}",
@@ -431,6 +434,37 @@ def run_one(binary, scenario, loopback):
 
     outcome["passed"] = not outcome["reasons"]
     return outcome
+
+
+def report_coverage(files):
+    """Merge the runs' line coverage and report it for the RTL only."""
+    present = [str(f) for f in files if f.exists()]
+    if not present:
+        say("coverage: no coverage data written")
+        return
+    info = BUILD / "coverage.info"
+    subprocess.run(["verilator_coverage", "--write-info", str(info)] + present,
+                   stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    totals = {}
+    current = None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            current = os.path.relpath(line[3:], ROOT)
+        elif line.startswith("DA:") and current and current.startswith("rtl/"):
+            number, hits = line[3:].split(",")[:2]
+            found, hit = totals.get(current, (set(), set()))
+            found.add(number)
+            if int(hits) > 0:
+                hit.add(number)
+            totals[current] = (found, hit)
+    lines = sum(len(found) for found, _ in totals.values())
+    covered = sum(len(hit) for _, hit in totals.values())
+    table = BUILD / "coverage.txt"
+    with open(table, "w") as out:
+        for name, (found, hit) in sorted(totals.items()):
+            out.write(f"{100.0 * len(hit) / max(len(found), 1):6.1f}%  {len(hit):5d}/{len(found):5d}  {name}\n")
+    say(f"coverage: RTL lines {100.0 * covered / max(lines, 1):.1f}% ({covered} of {lines}), "
+        f"per file in {table.relative_to(ROOT)}")
 
 
 def main():
@@ -524,6 +558,9 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         list(pool.map(task, sorted(chosen, key=lambda s: -s["run_us"])))
     done.set()
+
+    if args.coverage:
+        report_coverage([BUILD / "run" / s["name"] / "coverage.dat" for s in chosen])
 
     passed = sum(1 for r in results if r["passed"])
     failed = len(results) - passed

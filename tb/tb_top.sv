@@ -45,7 +45,11 @@ module tb_top;
   logic [3:0]  eth_rxd, eth_txd, led;
   wire         eth_mdio;
 
+`ifdef NETLIST
+  lle_top dut (
+`else
   lle_top #(.VARIANT("INLINE")) dut (
+`endif
     .clk_osc(clk_osc), .rst_n(rst_n),
     .a_rx_clk(a_rx_clk), .a_rx_data(a_rx_data), .a_tx_clk(a_tx_clk), .a_tx_data(a_tx_data),
     .b_rx_clk(b_rx_clk), .b_rx_data(b_rx_data), .b_tx_clk(b_tx_clk), .b_tx_data(b_tx_data),
@@ -57,13 +61,21 @@ module tb_top;
     .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
     .eth_mdc(eth_mdc), .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n), .led(led));
 
-  // Cut the 13 ms PHY reset pulse short by moving its timer near the end once
+  // Cut the 13 ms PHY reset pulse short: move its timer near the end once, or in the
+  // flat netlist hold the host model's view of the pin released
+`ifdef NETLIST
+  initial begin : phy_reset_shortcut
+    #(2000000.0);
+    force eth_rst_n = 1'b1;
+  end
+`else
   initial begin : phy_reset_shortcut
     wait (dut.core_rst === 1'b1);
     wait (dut.core_rst === 1'b0);
     @(posedge dut.core_clk);
     dut.u_host.u_regs.phy_timer = dut.u_host.u_regs.PHY_RESET_CYCLES - 16;
   end
+`endif
 
   sram_model #(.NAME("sram_a")) sram_a (
     .clk(sa_clk), .ce_n(sa_ce_n), .we_n(sa_we_n), .oe_n(sa_oe_n), .addr(sa_addr), .dq(sa_dq));
@@ -198,26 +210,35 @@ module tb_top;
   endtask
 
 `ifndef LOOPBACK
+`ifdef NETLIST
+  // The synthesized netlist is flat, so no domain reset can be forced in it
+  task automatic force_reset(input string domain, input bit value);
+    if (value) bad_command({"reset ", domain, " on the netlist"});
+  endtask
+
+  task automatic wait_release(input string domain);
+  endtask
+`else
   task automatic force_reset(input string domain, input bit value);
     if (value) begin
-      if      (domain == "core")   force dut.u_rst_core.rst_async_in = 1'b1;
-      else if (domain == "mem")    force dut.u_rst_mem.rst_async_in = 1'b1;
-      else if (domain == "tx_a")   force dut.u_port_tx_a.u_tx_rst.rst_async_in = 1'b1;
-      else if (domain == "tx_b")   force dut.u_port_tx_b.u_tx_rst.rst_async_in = 1'b1;
-      else if (domain == "rx_a")   force dut.u_port_rx_a.u_rx_rst.rst_async_in = 1'b1;
-      else if (domain == "rx_b")   force dut.u_port_rx_b.u_rx_rst.rst_async_in = 1'b1;
-      else if (domain == "eth_tx") force dut.u_rst_eth_tx.rst_async_in = 1'b1;
-      else if (domain == "eth_rx") force dut.u_host.u_eth_rx_reset.rst_async_in = 1'b1;
+      if      (domain == "core")   force dut.rst_req_core = 1'b1;
+      else if (domain == "mem")    force dut.rst_req_mem = 1'b1;
+      else if (domain == "tx_a")   force dut.rst_req_tx_a = 1'b1;
+      else if (domain == "tx_b")   force dut.rst_req_tx_b = 1'b1;
+      else if (domain == "rx_a")   force dut.rst_req_rx_a = 1'b1;
+      else if (domain == "rx_b")   force dut.rst_req_rx_b = 1'b1;
+      else if (domain == "eth_tx") force dut.rst_req_eth_tx = 1'b1;
+      else if (domain == "eth_rx") force dut.rst_req_eth_rx = 1'b1;
       else bad_command({"reset ", domain});
     end else begin
-      if      (domain == "core")   release dut.u_rst_core.rst_async_in;
-      else if (domain == "mem")    release dut.u_rst_mem.rst_async_in;
-      else if (domain == "tx_a")   release dut.u_port_tx_a.u_tx_rst.rst_async_in;
-      else if (domain == "tx_b")   release dut.u_port_tx_b.u_tx_rst.rst_async_in;
-      else if (domain == "rx_a")   release dut.u_port_rx_a.u_rx_rst.rst_async_in;
-      else if (domain == "rx_b")   release dut.u_port_rx_b.u_rx_rst.rst_async_in;
-      else if (domain == "eth_tx") release dut.u_rst_eth_tx.rst_async_in;
-      else if (domain == "eth_rx") release dut.u_host.u_eth_rx_reset.rst_async_in;
+      if      (domain == "core")   release dut.rst_req_core;
+      else if (domain == "mem")    release dut.rst_req_mem;
+      else if (domain == "tx_a")   release dut.rst_req_tx_a;
+      else if (domain == "tx_b")   release dut.rst_req_tx_b;
+      else if (domain == "rx_a")   release dut.rst_req_rx_a;
+      else if (domain == "rx_b")   release dut.rst_req_rx_b;
+      else if (domain == "eth_tx") release dut.rst_req_eth_tx;
+      else if (domain == "eth_rx") release dut.rst_req_eth_rx;
     end
   endtask
 
@@ -231,6 +252,7 @@ module tb_top;
     else if (domain == "eth_tx") wait (dut.eth_tx_rst == 1'b0);
     else if (domain == "eth_rx") wait (dut.u_host.eth_rx_reset == 1'b0);
   endtask
+`endif
 `endif
 
   // Run one scenario command line
