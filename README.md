@@ -70,4 +70,7 @@ and the documents say which.
 | Latency, buffer depths, resource use | Estimates, not measured on the card |
 | Register maps of the rule and checker windows, event info fields of the rule engine and checker | Not yet listed in `doc/interface.rst` |
 | Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
+| SRAM address pins after reset | Unknown from reset until the first SRAM command, because the address register follows the command FIFO head. The four-state run fails on them. |
+| SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
+| Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | No finding in `doc/design_review.rst` is covered by a run of the card yet |
