@@ -33,7 +33,7 @@ CLASSES = {"pkt": 1, "ack": 2, "nak": 4}
 
 # Replay checker settings by name, filled in as the checker's registers are published
 CHECKER_BASE = {"A": 0x8000, "B": 0x9000}
-CHECKER_REGS = {}
+CHECKER_REGS = {"replay_timeout_us": (0x004, 1), "grace_us": (0x008, 1), "window": (0x00C, 1)}
 
 # Partner settings that pass straight through to the model
 PARTNER_KEYS = {
@@ -70,8 +70,10 @@ def sources(loopback):
     return files + [ROOT / "tb/tb_top.sv"]
 
 
-def build(loopback, coverage, build_jobs, extra):
+def build(loopback, coverage, build_jobs, extra, rules=64):
     name = "obj_loopback" if loopback else "obj_card"
+    if rules != 64:
+        name += f"_r{rules}"
     if coverage:
         name += "_coverage"
     if extra:
@@ -90,6 +92,8 @@ def build(loopback, coverage, build_jobs, extra):
                "-CFLAGS", "-O2"]
     if loopback:
         command.append("-DLOOPBACK")
+    if rules != 64:
+        command.append(f"-GRULES={rules}")
     if coverage:
         command += ["--coverage-line"]
     command += [str(f) for f in files]
@@ -511,15 +515,24 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     say(f"tb: {len(chosen)} scenarios, {'loopback' if args.loopback else 'card'} build, {jobs} at once")
 
-    if args.netlist:
-        binary, problem = None, "netlist simulation is not supported yet"
-    else:
-        binary, problem = build(args.loopback, args.coverage, build_jobs, args.extra)
-    if binary is None:
-        say(f"tb: {problem}")
-        for s in chosen:
-            say(f"FAIL {s['name']}: not built")
-        say(f"0 passed, {len(chosen)} failed")
+    binaries = {}
+    problems = []
+    for rules in sorted({s.get("rules_per_direction", 64) for s in chosen}):
+        if args.netlist:
+            binary, problem = None, "netlist simulation is not supported yet"
+        else:
+            binary, problem = build(args.loopback, args.coverage, build_jobs, args.extra, rules)
+        if binary is None:
+            problems.append(problem)
+            say(f"tb: {problem}")
+        else:
+            binaries[rules] = binary
+    unbuilt = [s for s in chosen if s.get("rules_per_direction", 64) not in binaries]
+    chosen = [s for s in chosen if s.get("rules_per_direction", 64) in binaries]
+    for s in unbuilt:
+        say(f"FAIL {s['name']}: not built")
+    if not chosen:
+        say(f"0 passed, {len(unbuilt)} failed")
         return 1
 
     results = []
@@ -536,7 +549,7 @@ def main():
     def task(scenario):
         with lock:
             running.add(scenario["name"])
-        outcome = run_one(binary, scenario, args.loopback)
+        outcome = run_one(binaries[scenario.get("rules_per_direction", 64)], scenario, args.loopback)
         with lock:
             running.discard(scenario["name"])
             results.append(outcome)
@@ -563,7 +576,7 @@ def main():
         report_coverage([BUILD / "run" / s["name"] / "coverage.dat" for s in chosen])
 
     passed = sum(1 for r in results if r["passed"])
-    failed = len(results) - passed
+    failed = len(results) - passed + len(unbuilt)
     summary = BUILD / ("summary_loopback.json" if args.loopback else "summary.json")
     summary.write_text(json.dumps(sorted(results, key=lambda r: r["name"]), indent=1) + "\n")
     say(f"tb: summary in {summary.relative_to(ROOT)}")
