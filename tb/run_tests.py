@@ -304,20 +304,22 @@ def read_trace(path):
 def measure(records, loopback):
     """Per-unit latency through the card and recovery after a clock returns.
 
-    Each unit seen leaving a port is paired with the latest identical unit that entered the
-    other port before it, so replays and duplicates pair with their own transmission."""
+    Each unit leaving a port is paired with the latest identical unit that entered the other
+    port before it, so a replay pairs with its own transmission. A second copy of the same
+    entry (a duplicate made by the card) is not a forwarded unit and is left out."""
     other = {"A": "B", "B": "A"}
     latest = {}
     latencies = []
     for record in sorted((r for r in records if r.get("type") == "wire"), key=lambda r: r["t"]):
         if record["kind"] not in ("pkt", "dllp") or record["end"] != "END":
             continue
+        key = (other[record["port"]], record["bytes"]) if record["dir"] == "in" else \
+            (record["port"], record["bytes"])
         if record["dir"] == "in":
-            latest[(other[record["port"]], record["bytes"])] = record["t"]
-        else:
-            start = latest.get((record["port"], record["bytes"]))
-            if start is not None:
-                latencies.append(record["t"] - start)
+            latest[key] = [record["t"], False]
+        elif key in latest and not latest[key][1]:
+            latencies.append(record["t"] - latest[key][0])
+            latest[key][1] = True
     result = {}
     if latencies:
         result["latency_ns"] = {"count": len(latencies), "min": min(latencies) / 1000.0,
@@ -411,6 +413,16 @@ def run_one(binary, scenario, loopback):
             outcome.setdefault("partners", {})[record["port"]] = {
                 key: record[key] for key in ("new_sent", "replayed", "accepted", "naks_sent", "outstanding")}
     outcome.update(measure(records, loopback))
+    if not loopback:
+        limit = expect.get("latency_max_ns")
+        if limit and "latency_ns" in outcome and outcome["latency_ns"]["max"] > limit:
+            outcome["reasons"].append(f"latency {outcome['latency_ns']['max']:.0f} ns over {limit} ns")
+        limit = expect.get("recovery_max_us")
+        if limit:
+            if "recovery_us" not in outcome:
+                outcome["reasons"].append("no packet forwarded after the clock returned")
+            elif max(outcome["recovery_us"]) > limit:
+                outcome["reasons"].append(f"recovery {max(outcome['recovery_us']):.1f} us over {limit} us")
     events = {}
     for record in records:
         if record.get("type") == "event":
