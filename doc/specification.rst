@@ -686,7 +686,34 @@ Two effects add to the light-load figure:
   partner it stays between 2 and 4 beats.
 
 The estimated latency thus lies between 0.39 µs and 0.87 µs without skew, against the
-1.5 µs limit. The level changes by at most 0.31 symbol time per skip interval (200 ppm of
+1.5 µs limit. The top-level testbench measures the card from pin to pin (with a stand-in
+for the replay checker, which is a tap and adds no latency):
+
+.. list-table:: Latency measured in the top-level testbench
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Scenario
+     - Conditions
+     - Latency
+   * - ``traffic_full_rate``
+     - Full rate both ways, short packets, skewed lanes
+     - 473 to 493 ns
+   * - ``drift_plus_200``
+     - Both partners 200 ppm fast, full load, two SKPs per set
+     - At most 567 ns
+   * - ``drift_minus_200``
+     - Both partners 200 ppm slow, full load, two SKPs per set
+     - At most 602 ns
+   * - ``review3_fast_partner``
+     - Partner A 200 ppm fast at full load for 300 µs
+     - At most 648 ns
+   * - ``one_skp_partner``
+     - Partner A 200 ppm fast, one SKP per set
+     - At most 687 ns
+
+These runs are short against the time the transmit FIFO level needs to settle at full
+load, so the long drift runs (3 ms) are the ones that show the upper bound. The level changes by at most 0.31 symbol time per skip interval (200 ppm of
 1,538), so a change of latency builds up over hundreds of microseconds and never appears
 as jitter between neighbouring packets. Sampling at the two crossings adds up to one core
 cycle and one transmit cycle (20.5 ns).
@@ -1241,6 +1268,11 @@ return is logged (``EV_LINK_UP``).
    * - Total
      - 72.5 µs
      - Limit 100 µs
+
+The clock-stop scenarios of the top-level testbench (``clock_stop_mid_packet``,
+``clock_stop_between_packets``) measure 30.7 to 31.6 µs from the clock's return to the
+first forwarded packet. There the lanes aligned and deskewed on the same skip ordered set,
+so the second skip interval of the budget was not needed.
 
 Every lane searches all ten bit offsets at once, so one COM sets its alignment. Slipping one
 bit per comma would need up to nine more intervals (277 µs) and miss the limit.
