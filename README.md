@@ -48,8 +48,9 @@ Generated files go under `build/`, which is not committed.
 The shell is in the repository: lane receivers and transmitters with clock monitoring and
 link control, both framers, the SRAM controllers, the RGMII host port, event capture, the
 top level with the inline central region, the pin plan and the flow scripts. Each unit has
-its own tests under `tests/unit/`. The top-level testbench and its scenarios in
-`tests/cases/` exist, but the card is not yet part of the runs.
+its own tests under `tests/unit/`. The rule engine is in the repository too. The top-level
+testbench runs its 45 scenarios in `tests/cases/` on the card, with a stand-in for the
+missing replay checker.
 
 At commit 0b916bc, `make pins` passes (10 passed, 0 failed): every top-level port has its
 pin and I/O standard, the LVDS pairs and PCLK pins are legal, and every bank runs at 2.5 V.
@@ -61,11 +62,11 @@ and the documents say which.
 
 | Item | Reason |
 |---|---|
-| Rule engine, replay checker | Not yet in the repository |
+| Replay checker | Not yet in the repository, so the card builds only with a stand-in outside the repository |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Reference model | Not yet in the repository |
 | Protocol models (`make model`) | Not yet in the repository |
-| Top-level testbench | Runs with the two link partners facing each other, not yet through the card |
+| Top-level testbench | Every scenario fails until the reference model exists. `review2_dup_every_packet` also exceeds its 1.5 µs latency check behind the one full-length duplicate that the engine admits on purpose. |
 | `make test` | Not yet run on a commit with every unit present |
 | Latency, buffer depths, resource use | Estimates, not measured on the card |
 | Register maps of the rule and checker windows, event info fields of the rule engine and checker | Not yet listed in `doc/interface.rst` |
