@@ -124,14 +124,15 @@ module sram_ctrl #(
       stage_we_n  <= 1'b1;
       stage_oe_n  <= 1'b1;
       stage_drive <= '0;
+      stage_addr  <= '0;
     end else begin
       stage_ce_n  <= !issue;
       stage_we_n  <= !issue_write;
       stage_oe_n  <= !(issue_read || |read_stage[CAPTURE-1:0]);
       stage_drive <= {9{issue_write}};
+      if (issue) stage_addr <= head_addr;
     end
-    stage_addr  <= head_addr;
-    stage_wdata <= head_wdata;
+    if (issue_write) stage_wdata <= head_wdata;
   end
 
   // Drive the pins
