@@ -989,11 +989,115 @@ bit 1 and by a core reset.
      - 0
      - ``EV_LINK_ERROR`` events
 
-Other windows
--------------
+Rule windows
+------------
 
-The rule windows are listed here when the rule engine is in the repository. They will hold
-``ADMIT_LIMIT``, the admission limit that the specification's link assumptions name.
+Windows 0x4 and 0x5 hold rule engine A-to-B, windows 0x6 and 0x7 rule engine B-to-A. The
+first half of each pair (0x4000 or 0x6000) holds the rules, eight words each, so rule r
+starts at base + 32r. The second half (0x5000 or 0x7000) holds the engine registers. A rule
+word reads back as written. An access to a rule number at or above ``RULES`` reads zero
+and is ignored.
+
+.. list-table:: Rule words, rule r at base + 32r
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Offset
+     - Contents
+   * - 0x00
+     - Value bits 31:0, compared with bytes 0 to 3 of the first beat
+   * - 0x04
+     - Value bits 63:32, bytes 4 to 7
+   * - 0x08
+     - Mask bits 31:0, 1 compares the bit
+   * - 0x0C
+     - Mask bits 63:32
+   * - 0x10
+     - Bits 11:0 lowest sequence number, bits 27:16 highest, modulo 4,096
+   * - 0x14
+     - Bits 7:0 shortest length, bits 15:8 longest length, in 32-bit words. Bits 18:16
+       class mask (bit 16 packet, bit 17 ACK, bit 18 NAK). Bits 22:20 action (1 corrupt
+       sequence number, 2 corrupt CRC, 3 drop, 4 duplicate, 5 withhold).
+   * - 0x18
+     - Qualifier: bits 11:0 S, bits 19:12 N, bits 31:20 M
+   * - 0x1C
+     - Parameter: XOR pattern (bits 11:0 for a sequence number, 31:0 for a packet CRC,
+       15:0 for a DLLP CRC) or hold time in microseconds (bits 19:0)
+
+.. list-table:: Engine registers, at 0x5000 (A-to-B) and 0x7000 (B-to-A)
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``RULE_INFO``
+     - RO
+     - Image
+     - Bits 7:0 rules, bits 15:8 hold queue entries (16), bits 23:16 duplicate slots (8)
+   * - 0x004
+     - ``RULE_LOAD``
+     - RW
+     - 0
+     - Write a rule number to load that rule from its words. Read: bit 31 load in progress,
+       bits 6:0 the rule being loaded. A write while a load runs is ignored.
+   * - 0x008
+     - ``RULE_COMMIT``
+     - RW
+     - 0
+     - Write any value to commit the staged enable mask at the next unit boundary. Read:
+       bit 0 commit pending.
+   * - 0x00C
+     - ``RULE_CLEAR``
+     - WO
+     - 0
+     - Write any value to clear the counters
+   * - 0x010 to 0x01C
+     - ``ENABLE_NEXT``
+     - RW
+     - 0
+     - Staged enable mask, rules 0 to 31 at 0x010, 32 to 63 at 0x014, 64 to 95 at 0x018
+   * - 0x020 to 0x02C
+     - ``ENABLE_ACTIVE``
+     - RO
+     - 0
+     - Enable mask in force, same layout
+   * - 0x030
+     - ``ADMIT_LIMIT``
+     - RW
+     - 45
+     - Bits 11:0 admission limit on inserted traffic, in symbol times
+   * - 0x034
+     - ``DRAIN_FLOOR``
+     - RW
+     - 8
+     - Bits 11:0 backlog, in symbol times, at or below which an insertion counts as drained
+   * - 0x038
+     - ``BACKLOG``
+     - RO
+     - 0
+     - Bits 11:0 backlog, bits 27:16 backlog still owed to insertions, in symbol times
+   * - 0x03C
+     - ``ENGINE_STATE``
+     - RO
+     - 0
+     - Bits 4:0 hold queue entries, bit 8 a long duplicate is active, bits 10:9 output
+       state (0 between units, 1 forwarding, 2 sending a copy)
+   * - 0x040 + 4k
+     - Counters
+     - RO
+     - 0
+     - 32-bit counts that wrap, for k = 0 units passed (packets, DLLPs and skip markers),
+       1 units a rule fired on, 2 units dropped, 3 duplicates sent, 4 duplicates refused,
+       5 entries stored in the hold queue, 6 ACKs merged in the hold queue, 7 releases,
+       8 releases refused, 9 DLLPs dropped at a full hold queue, 10 long duplicates,
+       11 cycles in which engine events were lost
+
+Writes of the enable mask and the limits take effect for the next decision. A rule word
+written while its rule is in force changes nothing until the rule is loaded.
 
 Event records
 =============
@@ -1120,38 +1224,46 @@ Each event capture unit stores 128-bit records of four words.
    * - 0x10
      - ``EV_RULE_FIRED``
      - 2
-     - A rule fired and its action took effect
-     - Not yet defined.
+     - A rule fired for a unit
+     - Seq of the unit. Info bits 6:0: winning rule, bits 10:8: action, bits 13:12: class
+       (0 packet, 1 ACK, 2 NAK).
    * - 0x11
      - ``EV_DUP_REFUSED``
      - 2
      - A duplicate was refused by the admission limit
-     - Not yet defined.
+     - Seq of the unit. Info bits 6:0: rule, bits 11:8: reason (1 admission limit, 2 no
+       free slot, 3 aborted original, 4 ACK or NAK while the hold queue is busy, 5 longer
+       than 64 beats), bits 27:16: backlog in symbol times.
    * - 0x12
      - ``EV_RELEASE_REFUSED``
      - 2
      - A hold-queue release was deferred by the admission limit
-     - Not yet defined.
+     - Seq field of the DLLP. Info bits 7:0: DLLP type, bits 27:16: backlog in symbol
+       times. Logged once for each head until it leaves.
    * - 0x13
      - ``EV_HOLD_FULL``
      - 2
      - A DLLP found the hold queue full
-     - Not yet defined.
+     - Seq field of the DLLP. Info bits 7:0: DLLP type, bit 8: bad CRC.
    * - 0x14
      - ``EV_DUP_LONG_START``
      - 2
      - A full-length duplicate was admitted beyond the latency limit
-     - Not yet defined.
+     - Seq of the unit. Info bits 6:0: rule, bits 14:8: length of the copy in symbol times,
+       bits 27:16: backlog in symbol times.
    * - 0x15
      - ``EV_DUP_LONG_END``
      - 2
      - The backlog of that duplicate has drained
-     - Not yet defined.
+     - Seq of the duplicated unit. Info bits 6:0: rule, bits 31:8: core cycles since the
+       start, saturating.
    * - 0x16
      - ``EV_HOLD_RELEASED``
      - 2
      - A withheld DLLP was sent
-     - Not yet defined.
+     - Seq field of the DLLP. Info bits 7:0: DLLP type, bits 11:8: ACKs merged into it
+       (saturating at 15), bit 12: bad CRC, bits 31:16: microseconds past its release time,
+       saturating.
    * - 0x20
      - ``EV_REPLAY_MISMATCH``
      - 3
@@ -1233,11 +1345,23 @@ Meeting requests
    * - Requests
      - Outcome
    * - A host rule write while packets are matched
-     - The rule is disabled while its column is rewritten and enabled when the column is
-       complete. Every unit sees the rule either disabled or entirely new.
-   * - A write of the enable mask while a unit is matched
-     - The mask is committed in one step at the next unit boundary. The unit in progress
+     - A write to a rule word changes nothing until the rule is loaded. During the load the
+       rule is disabled while its column is rewritten, and enabled when the column is
+       complete, so every unit sees the rule either disabled or entirely new.
+   * - A lookup and the column rewrite on one table word in the same cycle
+     - The write waits one cycle, so the lookup reads the word before the change.
+   * - A second ``RULE_LOAD`` write while a load runs
+     - It is ignored. Poll bit 31 of ``RULE_LOAD`` before the next load.
+   * - A commit of the enable mask while a unit is matched
+     - The mask takes effect in one step at the next unit boundary. The unit in progress
        uses the old mask.
+   * - A due release and a forwarded unit at the same unit boundary
+     - The release goes first, unless an ACK or NAK is still ahead of it in the engine's
+       output FIFO, which then goes first.
+   * - A due release while a duplicate copy is sent
+     - The copy is finished first, because releases leave only between units.
+   * - A withhold rule and a later ACK while the hold queue is full
+     - The DLLP is dropped and logged (``EV_HOLD_FULL``).
    * - A shadow write and a replay read of one slot
      - The SRAM controller keeps one ordered queue, so the access issued first by the
        checker completes first and a read after a write returns the new data.

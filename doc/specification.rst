@@ -767,16 +767,23 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
      - LUT RAM
    * - Duplicate buffer
      - 2
-     - One full packet, 64 beats. A duplicate is sent right after its original and the next
-       original waits in the elastic buffers, so one slot is enough.
-     - 64 beats (estimate)
-     - 2 EBR (estimate)
+     - One full packet of 64 beats per slot. A copy is sent right after its original, so
+       one slot would do. A width of 72 bits takes two EBRs, which hold eight slots, so
+       captures of later originals never wait for a slot while a copy is sent.
+     - 8 slots of 64 beats
+     - 2 EBR
    * - Hold queue
      - 2
-     - One entry per withheld DLLP and one per microsecond of release times behind it, plus
-       the NAKs and bad-CRC ACKs, which never merge
-     - Estimate pending
-     - Estimate pending
+     - One entry for each distinct release microsecond, plus the NAKs and bad-CRC ACKs,
+       which never merge. A DLLP that finds the queue full is dropped and logged.
+     - 16 entries
+     - LUT RAM
+   * - Rule engine output FIFO
+     - 2
+     - Room for every beat in the eight pipeline stages, so the input is stopped before a
+       beat can be lost
+     - 16 beats
+     - LUT RAM
    * - SRAM command and response FIFOs
      - 2 each
      - Commands issue in order, one per memory cycle, and a read issues only while the
@@ -815,108 +822,169 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
 Rule engine
 ===========
 
+Each direction has one rule engine between its receive framer and the transmit framer of
+the other port. It looks up every packet and every ACK or NAK in eight match tables, picks
+the lowest-numbered rule that fires, and applies that rule's action as the unit passes.
+It also holds the duplicate buffer and the hold queue. The engine is a pipeline of eight
+stages followed by a 16-beat output FIFO and an output register, about ten core cycles
+(125 ns) from input to output. It never stalls inside a packet, which the start threshold
+of the transmit framer relies on.
+
 Rule format
 -----------
 
-Each direction has ``RULES`` rules, 64 in the first release and 70 after it. A rule has the
-following fields:
+Each direction has ``RULES`` rules, 64 in the first release and 70 after it. A rule is
+eight 32-bit words:
 
-* an enable bit, held in the enable mask,
-* a class mask (packet, ACK, NAK),
+* a 64-bit value and a 64-bit mask compared with the first beat of the unit (the link
+  header and first body word of a packet, the DLLP of a DLLP). A mask bit of 1 compares
+  that bit.
 * a sequence-number range, low to high modulo 4,096, so a range may wrap,
-* a 64-bit value and a 64-bit mask compared with the first beat (header and first body
-  word for a packet, the whole DLLP for a DLLP),
-* a length range in 32-bit words (packets only),
-* a qualifier of three counts: skip the first S matches, then fire on every Nth match, at
-  most M times,
-* one action and its parameter.
+* a length range in 32-bit words, compared with the header's length field (packets only),
+* a class mask (packet, ACK, NAK),
+* an action,
+* a qualifier of three counts, S, N and M,
+* a parameter: the XOR pattern of a corrupting action, or the hold time in microseconds.
 
-A unit matches a rule when the rule is enabled, its class is in the mask, its sequence
-number lies in the range, every unmasked bit of the first beat equals the value, and for a
-packet its length lies in the range. A matching unit then passes through the qualifier,
-which counts down S, then N, and fires the rule only when both have run out and M has not.
+A unit matches a rule when the rule is enabled and not being rewritten, its class is in
+the mask, its sequence number lies in the range, every compared bit of the first beat
+equals the value, and for a packet its length lies in the range. DLLPs of other types than
+ACK and NAK never match. A matching unit then passes the qualifier: the rule lets the first
+S matches go, then fires on every Nth match after them (N of 0 counts as 1), at most M times
+(M of 0 never fires, M of 4,095 has no limit). The counts are loaded when the rule is loaded
+and count only that rule's own matches, whether or not it wins.
+
+Match tables
+------------
 
 The value and mask compare is held in eight ternary match tables. The first beat is cut
-into eight 8-bit fields, each field addresses a 256-entry table whose word holds one match
-bit per rule, and the eight words are ANDed. Sixteen EBRs (eight tables of 256 x 72) serve
-up to 72 rules.
+into eight bytes, and byte f, together with a bit that tells a DLLP from a packet,
+addresses table f. Each table word has one bit per rule, and the eight words read for a
+unit are ANDed. Table 0 also carries the class test (it sees the DLLP type byte), and
+table 2 the length test (it sees the length byte of the header). A table has 512 words of
+72 bits in two EBRs, so the sixteen EBRs of an engine serve up to 72 rules and the move to
+70 rules costs no EBR.
 
 Actions
 -------
 
 .. list-table:: Actions
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 8 20 18 54
 
-   * - Action
+   * - Code
+     - Action
      - Applies to
      - Effect
-   * - Corrupt sequence number
-     - Packets
-     - XORs a 12-bit pattern into the sequence number. The packet leaves with a valid CRC.
-   * - Corrupt CRC
+   * - 1
+     - Corrupt sequence number
      - Packets and DLLPs
-     - XORs a pattern into the CRC. The packet or DLLP leaves with a bad CRC.
-   * - Drop
+     - XORs parameter bits 11:0 into the sequence number. The unit leaves with a valid CRC.
+   * - 2
+     - Corrupt CRC
      - Packets and DLLPs
-     - The unit is not sent. Idle takes its place.
-   * - Duplicate
-     - Packets
-     - The packet is sent a second time right after the original, subject to the admission
-       limit.
-   * - Withhold
+     - XORs the parameter (32 bits for a packet, bits 15:0 for a DLLP) into the CRC. The
+       unit leaves with a bad CRC, unless the pattern is zero.
+   * - 3
+     - Drop
+     - Packets and DLLPs
+     - The unit is not sent.
+   * - 4
+     - Duplicate
+     - Packets and DLLPs
+     - The unit is copied into the duplicate buffer as it passes and sent a second time
+       right after the original, if the admission limit allows it.
+   * - 5
+     - Withhold
      - ACKs and NAKs
-     - The DLLP waits in the hold queue for the set number of microseconds and is sent at
-       the next unit boundary after its release time.
+     - The DLLP waits in the hold queue until parameter bits 19:0 microseconds have passed
+       (the release time is rounded up to the next microsecond tick) and is sent at the
+       next unit boundary after that.
 
-The lowest-numbered firing rule wins and a unit gets at most one action. The qualifier
-counters of a rule count only when that rule matches, whether or not it wins. Every firing
-that takes effect is logged (``EV_RULE_FIRED``).
+Each unit gets the action of the lowest-numbered rule that fires for it, and no other, and
+is logged once with that rule (``EV_RULE_FIRED``). An aborted packet can still be
+matched and acted on, but it is never duplicated.
 
-Rewriting rules and the enable mask
------------------------------------
+Loading rules and the enable mask
+---------------------------------
 
-When you rewrite a rule, the engine disables it, rewrites its column in the match tables
-(about 6 µs), and enables it again when the column is complete. Every unit therefore sees
-the rule either disabled or entirely new, and never a mixture. A rule write that arrives
-while packets are matched changes nothing until the column is complete.
+You write a rule's eight words into its slot of the rule window, then write the rule's
+number to ``RULE_LOAD``. The engine disables the rule, rewrites its column in all eight
+tables (512 words, about 6.4 µs), loads its range and qualifier, and enables it again when
+the column is complete. Every unit therefore sees the rule either disabled or entirely
+new, and never a mixture. ``RULE_LOAD`` reads busy until the load is done, and one load
+runs at a time. When a lookup and the rewrite meet on one table word in the same cycle,
+the write waits a cycle, so the lookup reads one version of the word.
 
-The enable mask is ``RULES`` bits wide and is committed in one step at a unit boundary, so
-no unit sees part of a new mask. The qualifier counters of a rule are loaded when the rule
-is written.
+The enable mask is ``RULES`` bits wide. You write it into the staged mask, then write
+``RULE_COMMIT``. The staged mask takes effect in one step between two units, so no unit
+sees part of a new mask.
 
 Admission of inserted traffic
 -----------------------------
 
 A duplicate or a hold-queue release adds to the backlog that only idle time and removed
-SKPs can drain. The engine admits it only while the standing backlog (the fullest elastic
-buffer of the receiving port plus the transmit FIFO level) plus its own length stays under
-the admission limit. The reset value of ``ADMIT_LIMIT`` keeps every following unit within the
-1.5 µs delivery allowance that the partners tolerate. You can lower it. A refused duplicate is logged (``EV_DUP_REFUSED``) and the
-original is sent alone. A refused release stays in the hold queue and is tried again at the
-next unit boundary (``EV_RELEASE_REFUSED``). An elastic buffer that overflows anyway is
-logged (``EV_ELASTIC_OVERRUN``).
+SKPs can drain. The engine measures the backlog in symbol times as the fullest elastic
+buffer of the receiving port, plus the transmit FIFO level, plus its own output FIFO, plus
+the copies it has queued. The headroom is ``ADMIT_LIMIT`` less the backlog.
 
-A duplicate of a long packet does not fit under the latency limit even on an idle link,
-because a 512-byte duplicate adds 65 symbol times (1.3 µs) to a nominal 0.6 µs. The engine
-therefore admits one full-length duplicate whenever no backlog from an earlier insertion
-remains. The delay it causes to the packets behind it is that rule's deliberate delay.
-Its start and the moment its backlog has drained are logged (``EV_DUP_LONG_START``,
-``EV_DUP_LONG_END``). While that backlog remains, every other insertion is still held to
-the latency limit.
+* A duplicate of L symbol times is admitted when L is less than the headroom.
+* A release is admitted when the headroom is more than one symbol time.
+* One full-length duplicate is admitted beyond the headroom whenever no backlog from an
+  earlier insertion remains, no other long duplicate is active and the headroom is not
+  zero. Its delay to the packets behind it is that rule's deliberate delay. Its start and
+  the moment its backlog has drained are logged (``EV_DUP_LONG_START``,
+  ``EV_DUP_LONG_END``). While it lasts, every other insertion is held to the headroom.
+
+The reset value of ``ADMIT_LIMIT`` is 45 symbol times (0.9 µs). It is the delivery
+allowance of 1.5 µs less the nominal latency of about 0.6 µs, so every packet behind an
+admitted insertion stays within 1.5 µs. The standing level of the transmit FIFO counts in
+the backlog, so at full load less headroom remains. You can lower the limit. An insertion's
+backlog counts as drained when the whole backlog has fallen to ``DRAIN_FLOOR`` (reset 8
+symbol times).
+
+A refused duplicate is logged with its reason (``EV_DUP_REFUSED``) and the original is sent
+alone. A duplicate is also refused when its original was aborted, when it is longer than 64
+beats, when no slot of the duplicate buffer is free, or when it is an ACK or NAK while the
+hold queue holds anything, because the copy would overtake the queue. A refused release
+stays at the head of the queue and is tried again at the next unit boundary. It is logged
+once until it leaves (``EV_RELEASE_REFUSED``). An elastic buffer that overflows anyway is
+logged (``EV_ELASTIC_OVERRUN``).
 
 Hold queue
 ----------
 
 A withheld ACK or NAK enters the hold queue with a release time, its arrival time plus the
-rule's hold time. While any DLLP is held, every later ACK and NAK of that direction queues
-behind it, so the device sees its acknowledgements late but never out of order. Each entry
-keeps its own release time, which is never earlier than that of the entry ahead. Only ACKs
-with a good CRC whose release times fall in the same microsecond merge, into the newest of
-them. NAKs, ACKs with a bad CRC and entries in different microseconds stay separate.
-Releases wait while the transmitter toward the sender is static or in reset. A DLLP that
-must queue while the queue is full is dropped and logged (``EV_HOLD_FULL``), because
-sending it ahead of the queue would reorder the acknowledgements.
+rule's hold time. While the queue holds anything, every later ACK and NAK of that direction
+enters it too, with its own arrival time as release time, so the device sees its
+acknowledgements late but never out of order. A later ACK or NAK that a rule corrupts
+enters with its change, and one that a rule drops is dropped.
+
+* Each entry keeps its own release time, raised to that of the entry ahead if it would
+  be earlier.
+* An ACK with a good CRC merges into the newest entry when that entry is also a good ACK
+  and both release times fall in the same microsecond. The merged entry carries the newer
+  ACK. NAKs, ACKs with a bad CRC or code error, and entries in different microseconds stay
+  separate.
+* The head leaves at a unit boundary once its release time has passed, while no ACK or
+  NAK is still ahead of it in the output FIFO, the transmitter toward the sender is neither
+  static nor in reset, and the admission limit allows it (``EV_HOLD_RELEASED``).
+* The queue holds 16 entries. A DLLP that finds it full is dropped and logged
+  (``EV_HOLD_FULL``), because sending it ahead of the queue would reorder the
+  acknowledgements.
+
+Sixteen entries hold sixteen distinct release microseconds. A rule that withholds ACKs
+spaced further apart than one microsecond for longer than 16 of those spacings will
+therefore see ACKs dropped, each one logged.
+
+Duplicate buffer
+----------------
+
+The duplicate buffer has eight slots of 64 beats (512 x 72 bits, two EBRs). A unit that a
+duplicate rule selects is captured into a free slot as it passes, and the decision is
+taken on its last beat, when its length and its end are known. An admitted copy is sent
+right after its original. While a copy is sent, the next original waits in the output
+FIFO and the elastic buffers.
 
 Receive framer
 ==============
