@@ -347,17 +347,19 @@ Resources
      - 16
      - 4,800
      - 16
-     - Not yet synthesized
+     - Eight lanes of a port: 2,209 LUT4, 227 CCU2C, 1,285 FF, 8 EBR. Link control of a
+       port: 364 LUT4, 70 CCU2C, 260 FF.
    * - Lane transmitter
      - 16
      - 2,400
      - 0
-     - Not yet synthesized
+     - Eight lanes and the clock lane of a port: 944 LUT4, 4 CCU2C, 281 FF
    * - Framer
      - 2
      - 7,000
      - 16
-     - Not yet synthesized
+     - Receive 2,064 LUT4, 30 CCU2C, 819 FF. Transmit 1,376 LUT4, 125 CCU2C, 677 FF,
+       2 EBR.
    * - Rule engine with duplicate buffer and hold queue
      - 2
      - 16,000
@@ -382,7 +384,7 @@ Resources
      - 1
      - 3,000
      - 8
-     - Not yet synthesized
+     - 1,399 LUT4, 217 CCU2C, 1,565 FF, 4 EBR
    * - Total
      -
      - 49,200
@@ -390,7 +392,11 @@ Resources
      -
 
 The device has 83,640 LUTs and 208 EBRs (DP16KD, 18 Kbit each), so the plan uses 59% of the
-LUTs and 69% of the EBRs, and no multipliers. The match tables are 72 bits wide, so 70
+LUTs and 69% of the EBRs, and no multipliers. The out-of-context figures come from Yosys
+for one instance, and a CCU2C counts as two LUTs. Counted that way, the lane receivers of
+both ports come to about 5,300 LUTs against 4,800 planned, with 1,000 more for link
+control, and the two framers to about 7,500 against 7,000. Both use fewer EBRs than
+planned. The match tables are 72 bits wide, so 70
 rules need no more EBR than 64. The per-rule logic grows by 6/64 when the rule count goes
 to 70.
 
