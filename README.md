@@ -69,7 +69,7 @@ and the documents say which.
 | Top-level testbench | Every scenario fails until the reference model exists. `review2_dup_every_packet` also exceeds its 1.5 µs latency check behind the one full-length duplicate that the engine admits on purpose. |
 | `make test` | Not yet run on a commit with every unit present |
 | Latency, buffer depths, resource use | Estimates, not measured on the card |
-| Register maps of the rule and checker windows, event info fields of the rule engine and checker | Not yet listed in `doc/interface.rst` |
+| Checker events | Their info fields are not defined until the replay checker exists |
 | Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
 | SRAM address pins after reset | Unknown from reset until the first SRAM command, because the address register follows the command FIFO head. The four-state run fails on them. |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
