@@ -190,8 +190,8 @@ Architecture
    * - Rule engine
      - 2
      - core
-     - 64 rules (70 later) matched on every packet and DLLP at line rate, with the duplicate
-       buffer and the hold queue for withheld ACKs and NAKs
+     - 64 rules (70 later) matched on every packet, ACK and NAK at line rate, with the
+       duplicate buffer and the hold queue for withheld ACKs and NAKs
    * - Replay checker
      - 2
      - core
@@ -211,7 +211,8 @@ Architecture
    * - Link control
      - 2
      - core
-     - Clock monitor, receive reset and recovery sequence, transmitter drain and hold
+     - Clock monitor, clock qualification, edge clock and divider sequence, receive reset,
+       link up and down
    * - Partner engine
      - 2
      - core
@@ -244,9 +245,9 @@ engine A-to-B, transmit framer B and lane transmitters B. The receive framer pas
 skip ordered set on as a skip marker beat at its place in the stream. The transmit framer
 sends it again with one to five SKP symbols, chosen from its transmit FIFO level, so the
 clock difference between the partners is absorbed where it arises and the latency stays
-bounded (see Latency). When no marker arrives within the skip
-interval, the transmitter inserts a set of its own. It does not do so while a forwarded
-marker is due within a few symbol times.
+bounded (see Latency). When no marker arrives within the skip interval, the transmitter
+inserts a set of its own. It does not do so while a forwarded marker is due within a few
+symbol times.
 
 A packet starts on the wire only when its transmit FIFO holds enough beats that it cannot
 underrun. An underrun that happens anyway ends the packet with EDB and is logged
@@ -299,7 +300,7 @@ Skip removal and backlog drain
 ------------------------------
 
 A partner sends a skip ordered set at least every 1,538 symbol times, with at least two
-SKPs. The transmitter may send each set on with one SKP, removing one symbol time per
+SKPs. The transmitter may send a set on with one SKP, removing one symbol time in that
 interval, 1/1,538 = 650 ppm, which covers the 200 ppm by which a receive clock may run
 fast even when the partner sends no idle.
 
@@ -396,9 +397,8 @@ LUTs and 69% of the EBRs, and no multipliers. The out-of-context figures come fr
 for one instance, and a CCU2C counts as two LUTs. Counted that way, the lane receivers of
 both ports come to about 5,300 LUTs against 4,800 planned, with 1,000 more for link
 control, and the two framers to about 7,500 against 7,000. Both use fewer EBRs than
-planned. The match tables are 72 bits wide, so 70
-rules need no more EBR than 64. The per-rule logic grows by 6/64 when the rule count goes
-to 70.
+planned. The match tables are 72 bits wide, so 70 rules need no more EBR than 64. The
+per-rule logic grows by 6/64 when the rule count goes to 70.
 
 Pins and banks
 --------------
@@ -441,8 +441,7 @@ and bank 2 (right). The package has 56 and 48 pins in banks 0 and 1 (top, 104 to
 The board places SRAM B at the bottom, and banks 4 and 3 hold 24 + 64 = 88 pins against the
 93 that SRAM B needs. The board placement is kept and SRAM B takes its remaining five pins
 from the lower end of bank 2. Port B uses 36 of the 48 pins of bank 2, which leaves 12, and
-seven stay free after SRAM B. Note that the list of 72 data, 17 address, clock, chip enable
-and write enable pins counts 92, not 91, and the output enable makes 93.
+seven stay free after SRAM B.
 
 Clock plan
 ==========

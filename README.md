@@ -71,7 +71,6 @@ and the documents say which.
 | Latency, buffer depths, resource use | Estimates, not measured on the card |
 | Checker events | Their info fields are not defined until the replay checker exists |
 | Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
-| SRAM address pins after reset | Unknown from reset until the first SRAM command, because the address register follows the command FIFO head. The four-state run fails on them. |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | No finding in `doc/design_review.rst` is covered by a run of the card yet |
