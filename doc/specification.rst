@@ -505,32 +505,54 @@ for a quasi-static level.
 
 .. list-table:: Clock domain crossings
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 18 48
 
    * - Crossing
      - Domains
      - Kind
-   * - Elastic buffer (per lane)
+   * - Elastic buffer, per lane
      - rx to core
-     - Asynchronous FIFO, 1,024 entries
-   * - Transmit FIFO (per port)
-     - core to tx
-     - Asynchronous FIFO
-   * - ACK tap (per port)
-     - tx to core
-     - Small asynchronous FIFO
-   * - SRAM command and response queues
-     - core to mem, mem to core
-     - Asynchronous FIFOs
-   * - Host receive and transmit frames
-     - eth_rx to core, core to eth_tx
-     - Asynchronous FIFOs
-   * - Clock monitor (per port)
+     - Asynchronous FIFO, 1,024 x 10
+   * - Lane aligned flags, code error counts, overflow
+     - rx to core
+     - Two-flop synchronizers on the flags and on Gray-coded four-bit error counts, toggle
+       synchronizer for the overflow
+   * - Clock monitor, per port
      - rx to core
      - Two-flop synchronizer on the top bit of a free-running divide-by-16 counter
-   * - Transmitter hold and status levels
-     - core to tx, tx to core
-     - Two-flop synchronizers
+   * - Receive hold and flush, edge clock stop, divider reset
+     - core to rx
+     - Reset synchronizer for the hold, asynchronous control inputs of ECLKSYNCB and CLKDIVF
+   * - Transmit FIFO, per port
+     - core to tx
+     - Asynchronous FIFO, 128 x 72
+   * - Transmitter settings (drain request, skip interval, SKP levels)
+     - core to tx
+     - Two-flop synchronizers on quasi-static values
+   * - Transmitter hold and reset
+     - tx to core
+     - Two-flop synchronizer, reset synchronizer
+   * - Transmit PLL lock
+     - PLL to core
+     - Two-flop synchronizer, for the clock start-up sequence
+   * - Underrun and one-SKP events
+     - tx to core
+     - Toggle synchronizers, with their fields held stable in tx until the next event
+   * - ACK tap, per port
+     - tx to core
+     - Asynchronous FIFO, 16 x 14
+   * - SRAM commands and read data
+     - core to mem, mem to core
+     - Asynchronous FIFOs, 16 x 90 and 16 x 72
+   * - SRAM controller in reset
+     - mem to core
+     - Two-flop synchronizer
+   * - Host receive and transmit frames
+     - eth_rx to core, core to eth_tx
+     - Asynchronous FIFOs, 512 x 34 and 512 x 36
+   * - Card MAC address
+     - core to eth_rx
+     - Two-flop synchronizer on a quasi-static value
    * - Every reset
      - board to each domain
      - Asynchronous assertion, two-flop synchronous release
