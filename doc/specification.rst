@@ -624,12 +624,16 @@ pointer from surviving a reset taken while one clock was stopped.
        start beat and is discarded when it arrives.
    * - core
      - The core domain is reset only by the board reset or by loss of lock of the core PLL,
-       which also resets mem. Framers, rule engines, checkers, event capture, link control
-       and the register bus return to their reset state. Every rule is disabled, the checker state, slot valid
-       bits and event store are cleared and the timestamp restarts at zero. The crossings
-       into the core show not ready, so lanes and the host port drop what arrives. The
-       transmitters send idle and skip ordered sets. After release you must load the rules
-       again, and each checker starts from the first good packet it sees.
+       and mem is reset with it. Framers, rule engines, checkers, event capture, link
+       control, the host engine and the register bus return to their reset state. Every
+       rule is disabled and its counters cleared, the checker state, slot valid bits and
+       event store are cleared, and the timestamp restarts at zero. Link control holds both
+       receive domains in reset and qualifies their clocks again, so both links come back
+       through the recovery sequence (21 µs in the lane unit test). The transmit domains
+       keep their clocks. A packet on the wire is ended with EDB, and the transmitters then
+       send idle and their own skip ordered sets. After release you must load the rules
+       again, and each checker starts from the first good packet it sees. The PHY is not
+       reset.
    * - mem
      - The SRAM controller drops its command queue, the head command and the read
        pipeline. From the first core cycle after the reset starts, the command queue shows
