@@ -1318,26 +1318,34 @@ requests it.
 Clock loss and recovery
 =======================
 
-Each receive domain has a clock monitor in the core domain. It samples the top bit of a
-free-running divide-by-16 counter on the receive clock, which is outside the receive
-reset, and ignores the gap during the ECLKSYNCB and CLKDIVF sequence.
+Each port has a link control unit in the core domain with a clock monitor. The monitor
+samples the top bit of a divide-by-16 counter on the receive clock, which toggles every
+64 ns and is reset by the board reset only, so it keeps running through a receive reset.
+The clock counts as lost after 24 core cycles (300 ns) without a toggle, and as present
+again after 640 core cycles (8 µs) of toggling without such a gap. The monitor ignores the
+gap that the ECLKSYNCB and CLKDIVF sequence makes. Link control and the monitor are reset
+by the core reset only.
 
 When a partner's clock stops, the following happens in the inline image:
 
+#. Link control drops the link, holds the receive domain in reset, flushes both sides of
+   the elastic buffers and logs the loss if the link was up (``EV_LINK_DOWN``).
 #. The receive framer closes any open unit with an aborted last beat, and every unit
    passes it on.
-#. The card drains the opposite transmitter, ends a partial packet with EDB, and holds
-   that transmitter's clock and lanes static. The other device sees its link drop as it
-   would without the card.
-#. The receive domain is held in reset and its elastic buffers are flushed on both sides.
-   Hold-queue releases toward the static transmitter wait.
-#. The loss is logged with its timestamp (``EV_LINK_DOWN``).
+#. The central region requests a drain of the opposite transmitter. It finishes the unit
+   on the wire, or ends it with EDB, sends four IDL columns and holds its clock and lanes
+   static. The other device sees its link drop as it would without the card.
+#. Hold queue releases toward the static transmitter wait.
 
-When the clock returns, the card qualifies it, runs the ECLKSYNCB stop and CLKDIVF reset
-sequence, releases the receive reset, restarts the opposite transmitter with idle and
-skip ordered sets, aligns on commas, deskews on a skip ordered set and resumes forwarding
-at the next packet start. The checker, the rules and the event log keep their state. The
-return is logged (``EV_LINK_UP``).
+While the clock is away, the edge clock runs and the divider is out of reset, so a
+returning clock reaches the monitor at once. Once the clock is qualified, link control
+stops ECLKSYNCB, resets CLKDIVF, releases it and starts ECLKSYNCB again, 20 core cycles
+(250 ns) for each step. It then releases the receive reset and the flush, and the
+opposite transmitter restarts with 16 IDL columns, a skip ordered set, 16 IDL columns and
+another skip ordered set. The lanes align on the first COM, the framer deskews on a skip
+ordered set, link control raises the link (``EV_LINK_UP``, with the outage and recovery
+times), and forwarding resumes at the next packet start. The checker, the rules and the
+event log keep their state.
 
 .. list-table:: Recovery after the clock returns
    :header-rows: 1
@@ -1345,28 +1353,31 @@ return is logged (``EV_LINK_UP``).
 
    * - Step
      - Time
-     - Status
+     - Basis
+   * - First toggle through the synchronizer
+     - 0.1 µs
+     - Design
    * - Clock qualification
      - 8 µs
-     - Estimate
-   * - ECLKSYNCB stop and CLKDIVF reset
+     - Design, 640 core cycles
+   * - ECLKSYNCB stop and CLKDIVF reset sequence
      - 1 µs
-     - Estimate
+     - Design, 4 x 20 core cycles
    * - Alignment on the first COM, which comes only in a skip ordered set
      - 30.8 µs
      - 1,538 symbol times
-   * - Deskew on the next skip ordered set
+   * - Deskew on the next skip ordered set, at worst
      - 30.8 µs
      - 1,538 symbol times
    * - Wait for the next packet start
      - 1.3 µs
      - 65 symbol times
    * - Latency to the far pins
-     - 0.6 µs
-     - Estimate
+     - 0.9 µs
+     - Estimate, upper bound
    * - Total
-     - 72.5 µs
-     - Limit 100 µs
+     - 72.9 µs
+     - Limit 100 µs, 27.1 µs to spare
 
 The clock-stop scenarios of the top-level testbench (``clock_stop_mid_packet``,
 ``clock_stop_between_packets``) measure 30.7 to 31.6 µs from the clock's return to the
