@@ -6,6 +6,7 @@ import concurrent.futures
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import threading
@@ -48,6 +49,51 @@ BUGS = {
     "no_replay": "bug_no_replay",
     "timer_permille": "bug_timer_permille",
 }
+
+
+def event_names():
+    """Event codes by name, read from the common package."""
+    text = (ROOT / "rtl" / "lle_pkg.sv").read_text()
+    return {name: int(value, 16) for name, value in
+            re.findall(r"localparam\s+logic\s+\[7:0\]\s+(EV_\w+)\s*=\s*8'h([0-9A-Fa-f]+)", text)}
+
+
+def check_events(expect, records):
+    """Compare read-back events with the scenario's expected and forbidden events."""
+    reasons = []
+    names = event_names()
+    seen = {}
+    for record in records:
+        if record.get("type") == "event":
+            seen[(record["dir"], record["code"])] = seen.get((record["dir"], record["code"]), 0) + 1
+
+    def parse(item):
+        direction, _, name = item.rpartition(":")
+        if name not in names:
+            raise ValueError(f"unknown event {item}")
+        return direction or None, names[name]
+
+    def count(direction, code):
+        return sum(n for (d, c), n in seen.items() if c == code and direction in (None, d))
+
+    wanted = [parse(item) for item in expect.get("events", [])]
+    for item, (direction, code) in zip(expect.get("events", []), wanted):
+        if count(direction, code) == 0:
+            reasons.append(f"expected event {item} not seen")
+    forbidden = expect.get("no_events", [])
+    if "*" in forbidden:
+        allowed = {code for _, code in wanted} | {names["EV_LINK_UP"]}
+        for (direction, code), n in sorted(seen.items()):
+            if code not in allowed:
+                name = next((k for k, v in names.items() if v == code), hex(code))
+                reasons.append(f"unexpected event {direction}:{name} x{n}")
+    for item in forbidden:
+        if item == "*":
+            continue
+        direction, code = parse(item)
+        if count(direction, code):
+            reasons.append(f"forbidden event {item} seen x{count(direction, code)}")
+    return reasons
 
 
 def say(text):
@@ -423,6 +469,11 @@ def run_one(binary, scenario, loopback):
                 outcome["reasons"].append("no packet forwarded after the clock returned")
             elif max(outcome["recovery_us"]) > limit:
                 outcome["reasons"].append(f"recovery {max(outcome['recovery_us']):.1f} us over {limit} us")
+    if not loopback:
+        try:
+            outcome["reasons"] += check_events(expect, records)
+        except ValueError as error:
+            outcome["reasons"].append(f"scenario expectation: {error}")
     events = {}
     for record in records:
         if record.get("type") == "event":
@@ -452,35 +503,35 @@ def run_one(binary, scenario, loopback):
     return outcome
 
 
-def report_coverage(files):
-    """Merge the runs' line coverage and report it for the RTL only."""
-    present = [str(f) for f in files if f.exists()]
-    if not present:
-        say("coverage: no coverage data written")
-        return
-    info = BUILD / "coverage.info"
-    subprocess.run(["verilator_coverage", "--write-info", str(info)] + present,
-                   stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-    totals = {}
-    current = None
-    for line in info.read_text().splitlines():
-        if line.startswith("SF:"):
-            current = os.path.relpath(line[3:], ROOT)
-        elif line.startswith("DA:") and current and current.startswith("rtl/"):
-            number, hits = line[3:].split(",")[:2]
-            found, hit = totals.get(current, (set(), set()))
-            found.add(number)
-            if int(hits) > 0:
-                hit.add(number)
-            totals[current] = (found, hit)
-    lines = sum(len(found) for found, _ in totals.values())
-    covered = sum(len(hit) for _, hit in totals.values())
-    table = BUILD / "coverage.txt"
-    with open(table, "w") as out:
-        for name, (found, hit) in sorted(totals.items()):
-            out.write(f"{100.0 * len(hit) / max(len(found), 1):6.1f}%  {len(hit):5d}/{len(found):5d}  {name}\n")
-    say(f"coverage: RTL lines {100.0 * covered / max(lines, 1):.1f}% ({covered} of {lines}), "
-        f"per file in {table.relative_to(ROOT)}")
+# ----------------------------------------------------------------------------- release checks
+
+RELEASE = ROOT / "build" / "release"
+
+
+def netlist_build(netlist, build_jobs):
+    """Build the testbench around a synthesized JSON netlist with scripts/netlist_smoke.sh."""
+    out = RELEASE / "netlist"
+    say(f"build: netlist {netlist}")
+    status = subprocess.run([str(ROOT / "scripts/netlist_smoke.sh"), str(Path(netlist).resolve()),
+                             str(out), str(build_jobs)], cwd=ROOT).returncode
+    binary = out / "obj" / "Vtb_top"
+    if status != 0 or not binary.exists():
+        return None, "netlist build failed"
+    return binary, None
+
+
+def coverage_report(chosen):
+    """Merge every run's line coverage and judge the RTL with scripts/coverage.py."""
+    files = [BUILD / "run" / s["name"] / "coverage.dat" for s in chosen]
+    missing = [f.parent.name for f in files if not f.exists()]
+    if missing:
+        say(f"coverage: no coverage data from {', '.join(missing)}")
+    found = [str(f) for f in files if f.exists()]
+    if not found:
+        return False
+    status = subprocess.run([sys.executable, str(ROOT / "scripts/coverage.py"),
+                             "--out", str(BUILD / "report")] + found).returncode
+    return status == 0 and not missing
 
 
 def main():
@@ -491,8 +542,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=MAX_JOBS)
     parser.add_argument("--build-jobs", type=int, default=MAX_BUILD_JOBS)
     parser.add_argument("--loopback", action="store_true", help="partners face each other, no card")
-    parser.add_argument("--coverage", action="store_true", help="build with line and toggle coverage")
-    parser.add_argument("--netlist", help="run on a synthesized netlist (not supported yet)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage and judge the merged RTL coverage")
+    parser.add_argument("--netlist", help="run on a synthesized JSON netlist instead of the RTL")
     parser.add_argument("--extra", action="append", default=[],
                         help="another source file, such as a stand-in for a unit not yet built")
     parser.add_argument("--list", action="store_true")
@@ -522,6 +574,13 @@ def main():
         say("0 passed, 1 failed")
         return 1
 
+    # keep release runs apart from the plain ones
+    global BUILD
+    if args.coverage:
+        BUILD = RELEASE / "coverage"
+    elif args.netlist:
+        BUILD = RELEASE / "netlist"
+
     jobs = max(1, min(args.jobs, MAX_JOBS))
     build_jobs = max(1, min(args.build_jobs, MAX_BUILD_JOBS))
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -531,7 +590,7 @@ def main():
     problems = []
     for rules in sorted({s.get("rules_per_direction", 64) for s in chosen}):
         if args.netlist:
-            binary, problem = None, "netlist simulation is not supported yet"
+            binary, problem = netlist_build(args.netlist, build_jobs)
         else:
             binary, problem = build(args.loopback, args.coverage, build_jobs, args.extra, rules)
         if binary is None:
@@ -584,11 +643,14 @@ def main():
         list(pool.map(task, sorted(chosen, key=lambda s: -s["run_us"])))
     done.set()
 
-    if args.coverage:
-        report_coverage([BUILD / "run" / s["name"] / "coverage.dat" for s in chosen])
-
     passed = sum(1 for r in results if r["passed"])
     failed = len(results) - passed + len(unbuilt)
+    if args.coverage:
+        if coverage_report(chosen):
+            passed += 1
+        else:
+            failed += 1
+            say("FAIL coverage")
     summary = BUILD / ("summary_loopback.json" if args.loopback else "summary.json")
     summary.write_text(json.dumps(sorted(results, key=lambda r: r["name"]), indent=1) + "\n")
     say(f"tb: summary in {summary.relative_to(ROOT)}")

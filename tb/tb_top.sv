@@ -191,7 +191,6 @@ module tb_top #(
 
   // Domain reset through the input of that domain's reset synchronizer
   task automatic domain_reset(input string domain, input realtime duration);
-    int data;
     stim("reset", $sformatf(",\"domain\":\"%s\",\"duration\":%0d", domain, longint'(duration)));
 `ifndef LOOPBACK
     force_reset(domain, 1'b1);
@@ -200,13 +199,10 @@ module tb_top #(
     wait_release(domain);
     stim("reset_release", $sformatf(",\"domain\":\"%s\"", domain));
 
-    // access the card in the first cycle after the release
+    // access the card in the first cycle after the release, ahead of queued host work
     if (domain == "core" || domain == "eth_rx" || domain == "eth_tx") begin
-      reg_read('h0000, data);
-      if (data != 'h4C4C4501) begin
-        errors++;
-        $display("TB-ERROR CARD_ID read %h after %s reset", data, domain);
-      end
+      host_lines.push_front("check 0000 4c4c4501");
+      host_times.push_front($realtime);
     end
 `endif
   endtask
@@ -308,12 +304,41 @@ module tb_top #(
       rst_n = 1'b0;
       #(value * 1000.0);
       rst_n = 1'b1;
-    end else if (op == "reg_write") begin
+    end else if (op == "reg_write" || op == "reg_read" || op == "batch_write" ||
+                 op == "batch_send" || op == "poll" || op == "events" || op == "check") begin
+      host_lines.push_back(line);
+      host_times.push_back($realtime);
+    end else if (op == "finish") begin
+      finish_run();
+    end else begin
+      bad_command(line);
+    end
+  endtask
+
+  // Host commands run one at a time in their own process, so a slow register access
+  // never delays the partner stimuli behind it
+  string   host_lines [$];
+  realtime host_times [$];
+  bit      host_busy = 1'b0;
+
+  task automatic host_command(input string line);
+    string op;
+    int addr, data, mask, value, n;
+    real timeout;
+    n = $sscanf(line, "%s", op);
+    if (op == "reg_write") begin
       n = $sscanf(line, "%s %h %h", op, addr, data);
       reg_write(addr, data);
     end else if (op == "reg_read") begin
       n = $sscanf(line, "%s %h", op, addr);
       reg_read(addr, data);
+    end else if (op == "check") begin
+      n = $sscanf(line, "%s %h %h", op, addr, value);
+      reg_read(addr, data);
+      if (data != value) begin
+        errors++;
+        $display("TB-ERROR read %h from %h, expected %h", data, addr, value);
+      end
     end else if (op == "batch_write") begin
       n = $sscanf(line, "%s %h %h", op, addr, data);
       batch_addr.push_back(addr);
@@ -321,17 +346,27 @@ module tb_top #(
     end else if (op == "batch_send") begin
       batch_send();
     end else if (op == "poll") begin
-      n = $sscanf(line, "%s %h %h %h %f", op, addr, data, arg, value);
-      poll(addr, data, arg, value);
+      n = $sscanf(line, "%s %h %h %h %f", op, addr, mask, value, timeout);
+      poll(addr, mask, value, timeout);
     end else if (op == "events") begin
       read_events("A");
       read_events("B");
-    end else if (op == "finish") begin
-      finish_run();
-    end else begin
-      bad_command(line);
     end
   endtask
+
+  initial begin : host_process
+    string line;
+    realtime when;
+    forever begin
+      wait (host_lines.size() > 0);
+      line = host_lines.pop_front();
+      when = host_times.pop_front();
+      if (when > $realtime) #(when - $realtime);
+      host_busy = 1'b1;
+      host_command(line);
+      host_busy = 1'b0;
+    end
+  end
 
   task automatic bad_command(input string line);
     errors++;
@@ -347,6 +382,7 @@ module tb_top #(
     int total;
     if (finished) return;
     finished = 1'b1;
+    wait (host_lines.size() == 0 && !host_busy);
     read_events("A");
     read_events("B");
     partner_a.report(drained_expected);
