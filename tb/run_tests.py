@@ -356,6 +356,7 @@ def measure(records, loopback):
     other = {"A": "B", "B": "A"}
     latest = {}
     latencies = []
+    by_direction = {}
     for record in sorted((r for r in records if r.get("type") == "wire"), key=lambda r: r["t"]):
         if record["kind"] not in ("pkt", "dllp") or record["end"] != "END":
             continue
@@ -365,12 +366,24 @@ def measure(records, loopback):
             latest[key] = [record["t"], False]
         elif key in latest and not latest[key][1]:
             latencies.append(record["t"] - latest[key][0])
+            by_direction.setdefault(record["port"], []).append(record["t"] - latest[key][0])
             latest[key][1] = True
     result = {}
     if latencies:
         result["latency_ns"] = {"count": len(latencies), "min": min(latencies) / 1000.0,
                                 "mean": sum(latencies) / len(latencies) / 1000.0,
                                 "max": max(latencies) / 1000.0}
+    # drift of the latency over the second half of the run, per output port, after the
+    # backlog has settled
+    drift = 0.0
+    for values in by_direction.values():
+        quarter = len(values) // 4
+        if quarter >= 10:
+            third = sum(values[2 * quarter:3 * quarter]) / quarter
+            last = sum(values[-quarter:]) / quarter
+            drift = max(drift, abs(last - third) / 1000.0)
+    if latencies:
+        result["latency_drift_ns"] = drift
     recoveries = []
     for stim in records:
         if stim.get("type") == "stim" and stim.get("what") == "clock_start":
@@ -463,6 +476,10 @@ def run_one(binary, scenario, loopback):
         limit = expect.get("latency_max_ns")
         if limit and "latency_ns" in outcome and outcome["latency_ns"]["max"] > limit:
             outcome["reasons"].append(f"latency {outcome['latency_ns']['max']:.0f} ns over {limit} ns")
+        limit = expect.get("latency_drift_max_ns")
+        if limit and outcome.get("latency_drift_ns", 0.0) > limit:
+            outcome["reasons"].append(f"latency drifted {outcome['latency_drift_ns']:.0f} ns over the run, "
+                                      f"limit {limit} ns")
         limit = expect.get("recovery_max_us")
         if limit:
             if "recovery_us" not in outcome:
@@ -627,7 +644,8 @@ def main():
             mark = "PASS" if outcome["passed"] else "FAIL"
             extra = ""
             if "latency_ns" in outcome:
-                extra += f", latency max {outcome['latency_ns']['max']:.0f} ns"
+                extra += (f", latency max {outcome['latency_ns']['max']:.0f} ns, "
+                          f"drift {outcome.get('latency_drift_ns', 0):.0f} ns")
             if "recovery_us" in outcome:
                 extra += f", recovery {max(outcome['recovery_us']):.1f} us"
             say(f"[{len(results)}/{len(chosen)}] {mark} {outcome['name']} "
