@@ -257,6 +257,15 @@ def stimulus_command(stim):
         return f"reg_write {stim['addr']} {stim['data']}"
     if what == "reg_read":
         return f"reg_read {stim['addr']}"
+    if what == "reads":
+        lines = []
+        for start in range(0, len(stim["addrs"]), 32):
+            lines += [f"batch_read {addr}" for addr in stim["addrs"][start:start + 32]] + ["batch_send"]
+        return lines
+    if what == "check":
+        return f"check {stim['addr']} {stim['value']}"
+    if what == "poll":
+        return f"poll {stim['addr']} {stim['mask']} {stim['value']} {stim.get('timeout_ns', 20000)}"
     if what == "events":
         return "events"
     if what == "rules":
@@ -315,7 +324,8 @@ def compile_scenario(scenario, loopback):
         for line in ([lines] if isinstance(lines, str) else lines):
             words = line.split()
             if loopback and (words[0] in ("reg_write", "reg_read", "poll", "reset", "batch_write",
-                                          "batch_send") or words[1].startswith("sram")):
+                                          "batch_send", "batch_read", "check")
+                                or words[1].startswith("sram")):
                 continue
             at(stim["at_us"], line)
 

@@ -119,25 +119,38 @@ module tb_top #(
                          longint'($realtime), addr, longint'(value)));
   endtask
 
-  // Several writes in one host frame
+  // Several writes and reads in one host frame
   int batch_addr [$];
   int batch_data [$];
+  bit batch_read [$];
 
   task automatic batch_send();
     bit ok;
+    int data;
 `ifndef LOOPBACK
-    foreach (batch_addr[i]) host.add_write(16'(batch_addr[i]), 32'(batch_data[i]));
+    foreach (batch_addr[i]) begin
+      if (batch_read[i]) host.add_read(16'(batch_addr[i]));
+      else host.add_write(16'(batch_addr[i]), 32'(batch_data[i]));
+    end
     host.run_command(ok);
-    if (!ok) begin
+    if (!ok || host.result_data.size() != batch_addr.size()) begin
       errors++;
-      $display("TB-ERROR host command of %0d writes failed", batch_addr.size());
+      $display("TB-ERROR host command of %0d operations failed", batch_addr.size());
+      ok = 1'b0;
     end
 `endif
-    foreach (batch_addr[i])
-      trace_line($sformatf("{\"t\":%0d,\"type\":\"reg\",\"op\":\"w\",\"addr\":%0d,\"data\":%0d}",
-                           longint'($realtime), batch_addr[i], longint'(unsigned'(batch_data[i]))));
+    foreach (batch_addr[i]) begin
+      data = batch_data[i];
+`ifndef LOOPBACK
+      if (batch_read[i]) data = ok ? int'(host.result_data[i]) : 0;
+`endif
+      trace_line($sformatf("{\"t\":%0d,\"type\":\"reg\",\"op\":\"%s\",\"addr\":%0d,\"data\":%0d}",
+                           longint'($realtime), batch_read[i] ? "r" : "w", batch_addr[i],
+                           longint'(unsigned'(data))));
+    end
     batch_addr.delete();
     batch_data.delete();
+    batch_read.delete();
   endtask
 
   // Event capture readback, oldest record first, up to 32 records per host frame
@@ -305,7 +318,8 @@ module tb_top #(
       #(value * 1000.0);
       rst_n = 1'b1;
     end else if (op == "reg_write" || op == "reg_read" || op == "batch_write" ||
-                 op == "batch_send" || op == "poll" || op == "events" || op == "check") begin
+                 op == "batch_send" || op == "poll" || op == "events" || op == "check" ||
+                 op == "batch_read") begin
       host_lines.push_back(line);
       host_times.push_back($realtime);
     end else if (op == "finish") begin
@@ -343,6 +357,12 @@ module tb_top #(
       n = $sscanf(line, "%s %h %h", op, addr, data);
       batch_addr.push_back(addr);
       batch_data.push_back(data);
+      batch_read.push_back(1'b0);
+    end else if (op == "batch_read") begin
+      n = $sscanf(line, "%s %h", op, addr);
+      batch_addr.push_back(addr);
+      batch_data.push_back(0);
+      batch_read.push_back(1'b1);
     end else if (op == "batch_send") begin
       batch_send();
     end else if (op == "poll") begin
