@@ -45,6 +45,7 @@ module hold_queue #(
   logic                  write_enable;
   logic                  new_good_ack;
   logic                  tail_present;
+  logic                  behind_tail;
   logic [23:0]           release_time;
 
   // Read head entry
@@ -67,13 +68,14 @@ module hold_queue #(
   endfunction
 
   // Keep release order behind the tail
-  assign release_time = (!empty && earlier(push_release, tail_release)) ? tail_release : push_release;
+  assign behind_tail  = !empty && !earlier(tail_release, push_release);
+  assign release_time = behind_tail ? tail_release : push_release;
 
-  // Merge only into a tail that stays queued this cycle
+  // Merge only into a tail that cannot leave this cycle; a head that is not yet
+  // due cannot be popped, which keeps the pop logic out of this path.
   assign new_good_ack = push_ack && !push_crc_bad && !push_code_error;
-  assign tail_present = (count > 1) || (count == 1 && !pop);
-  assign push_merged  = push && tail_present && tail_good_ack && new_good_ack &&
-                        release_time == tail_release;
+  assign tail_present = (count > 1) || (count == 1 && !head_ready);
+  assign push_merged  = push && tail_present && tail_good_ack && new_good_ack && behind_tail;
   assign push_stored  = push && !push_merged && (!count[DEPTH_LOG2] || pop);
   assign push_dropped = push && !push_merged && !push_stored;
 

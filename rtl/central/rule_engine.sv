@@ -126,19 +126,23 @@ module rule_engine #(
                         (kind0_packet || (kind0_dllp && !beat0[B_ABORT]));
   assign seq0         = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
 
-  logic        lookup1;
-  logic        lookup2;
-  logic [11:0] seq1;
+  logic              lookup1;
+  logic [GROUPS-1:0] lookup2;
+
+  // Copy the range inputs once per group of eight rules to cut their fanout
+  (* keep *)
+  logic [11:0]       seq1 [GROUPS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup1 <= 1'b0;
-      lookup2 <= 1'b0;
+      lookup2 <= '0;
     end else begin
       lookup1 <= lookup0;
-      lookup2 <= lookup1;
+      lookup2 <= {GROUPS{lookup1}};
     end
-    seq1 <= seq0;
+    for (int g = 0; g < GROUPS; g++)
+      seq1[g] <= seq0;
   end
 
   // ---------------------------------------------------------------------------
@@ -183,9 +187,10 @@ module rule_engine #(
   logic [RULES-1:0] fire4;
   logic [11:0]      load_seq_low;
   logic [11:0]      load_seq_high;
-  logic [12:0]      load_count;
-  logic [7:0]       load_period;
-  logic [11:0]      load_limit;
+  logic [11:0]      load_seq_span;
+  logic [1:0]       load_phase;
+  logic [13:0]      load_stage;
+  logic             load_unlimited;
 
   assign enable_effective = enable_active & ~busy_mask;
 
@@ -195,12 +200,12 @@ module rule_engine #(
       .rst           (rst),
       .load          (slot_load[r]),
       .load_seq_low  (load_seq_low),
-      .load_seq_high (load_seq_high),
-      .load_count    (load_count),
-      .load_period   (load_period),
-      .load_limit    (load_limit),
-      .seq           (seq1),
-      .lookup        (lookup2),
+      .load_seq_span (load_seq_span),
+      .load_phase    (load_phase),
+      .load_value    (load_stage),
+      .load_unlimited(load_unlimited),
+      .seq           (seq1[r / 8]),
+      .lookup        (lookup2[r / 8]),
       .table_hit     (table_hit2[r]),
       .enable        (enable_effective[r]),
       .fire          (fire4[r])
@@ -248,31 +253,43 @@ module rule_engine #(
   end
 
   // Read the winner's action
+  (* ram_style = "distributed" *)
   logic [34:0] action_memory [RULES];
   logic        action_write;
   logic [6:0]  load_rule;
   logic [2:0]  load_action;
   logic [31:0] load_param;
+  logic [34:0] action_word;
+  logic [2:0]  action6;
+  logic [23:0] release6;
   logic        hit7;
   logic [6:0]  rule7;
   logic [2:0]  action7;
   logic [31:0] param7;
+  logic [23:0] release7;
 
   always_ff @(posedge clk) begin
     if (action_write)
       action_memory[load_rule[$clog2(RULES)-1:0]] <= {load_action, load_param};
   end
 
+  assign action_word = action_memory[rule6[$clog2(RULES)-1:0]];
+  assign action6     = (hit6 && action_word[34:32] <= ACTION_HOLD) ? action_word[34:32] : ACTION_NONE;
+  assign release6    = now_us + {4'd0, action_word[19:0]} + 24'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit7    <= 1'b0;
-      rule7   <= '0;
-      action7 <= ACTION_NONE;
-      param7  <= '0;
+      hit7     <= 1'b0;
+      rule7    <= '0;
+      action7  <= ACTION_NONE;
+      param7   <= '0;
+      release7 <= '0;
     end else begin
-      hit7  <= hit6;
-      rule7 <= rule6;
-      {action7, param7} <= action_memory[rule6[$clog2(RULES)-1:0]];
+      hit7     <= hit6;
+      rule7    <= rule6;
+      action7  <= action6;
+      param7   <= action_word[31:0];
+      release7 <= release6;
     end
   end
 
@@ -302,7 +319,7 @@ module rule_engine #(
                    (beat7[7:0] == DLLP_ACK || beat7[7:0] == DLLP_NAK);
   assign seq7    = dllp7 ? {beat7[11:8], beat7[23:16]} : {beat7[3:0], beat7[15:8]};
   assign class7  = !dllp7 ? 2'd0 : (beat7[7:0] == DLLP_NAK) ? 2'd2 : 2'd1;
-  assign start_action = (hit7 && action7 <= ACTION_HOLD) ? action7 : ACTION_NONE;
+  assign start_action = action7;
 
   // Hold the decision for the rest of the unit
   logic [2:0]  unit_action;
@@ -311,6 +328,8 @@ module rule_engine #(
   logic [11:0] unit_seq;
   logic        unit_capture;
   logic [6:0]  unit_index;
+  logic [6:0]  unit_plus_one;
+  logic [6:0]  unit_plus_two;
   logic [2:0]  action;
   logic [31:0] param;
   logic [6:0]  rule;
@@ -353,6 +372,7 @@ module rule_engine #(
 
   // Admission state, driven further down
   logic [11:0] backlog;
+  logic [11:0] headroom;
   logic [11:0] admit_limit;
   logic [11:0] drain_floor;
   logic [11:0] insert_backlog;
@@ -361,6 +381,7 @@ module rule_engine #(
 
   // Capture and admit duplicates
   logic        hold_empty;
+  logic        hold_busy;
   logic        dup_slot_free;
   logic        dup_start;
   logic        dup_queue_busy;
@@ -379,17 +400,19 @@ module rule_engine #(
   logic [3:0]  dup_reason;
 
   assign dup_start        = start7 && start_action == ACTION_DUPLICATE;
-  assign dup_queue_busy   = dup_start && acknak7 && !hold_empty;
+  assign dup_queue_busy   = dup_start && acknak7 && hold_busy;
   assign dup_no_slot      = dup_start && !dup_queue_busy && !dup_slot_free;
   assign capture_begin    = dup_start && !dup_queue_busy && dup_slot_free;
   assign capturing        = start7 ? capture_begin : unit_capture;
   assign capture_overflow = index[6];
   assign capture_write    = valid7 && capturing && !capture_overflow;
   assign dup_decide       = last7 && capturing;
-  assign dup_symbols      = dllp7 ? 7'd1 : index + 7'd1 + {6'd0, !half7};
-  assign dup_fits         = backlog + {5'd0, dup_symbols} < admit_limit;
+  assign dup_symbols      = dllp7 ? 7'd1 :
+                            start7 ? (half7 ? 7'd1 : 7'd2) :
+                            half7 ? unit_plus_one : unit_plus_two;
+  assign dup_fits         = {5'd0, dup_symbols} < headroom;
   assign dup_long_ok      = insert_backlog == '0 && !insert_busy && !long_active &&
-                            backlog < admit_limit;
+                            headroom != '0;
   assign dup_admit        = dup_decide && !abort7 && !capture_overflow && (dup_fits || dup_long_ok);
   assign dup_long_admit   = dup_admit && !dup_fits;
   assign dup_refuse       = dup_queue_busy || dup_no_slot || (dup_decide && !dup_admit);
@@ -402,7 +425,9 @@ module rule_engine #(
     if (rst) begin
       unit_action  <= ACTION_NONE;
       unit_capture <= 1'b0;
-      unit_index   <= '0;
+      unit_index    <= '0;
+      unit_plus_one <= '0;
+      unit_plus_two <= '0;
       unit_param   <= '0;
       unit_rule    <= '0;
       unit_seq     <= '0;
@@ -419,8 +444,11 @@ module rule_engine #(
           unit_rule    <= rule7;
           unit_seq     <= seq7;
         end
-        if (!index[6])
-          unit_index <= index + 1'b1;
+        if (!index[6]) begin
+          unit_index    <= index + 7'd1;
+          unit_plus_one <= index + 7'd2;
+          unit_plus_two <= index + 7'd3;
+        end
       end
     end
   end
@@ -433,8 +461,8 @@ module rule_engine #(
   logic        hold_dropped;
 
   assign enqueue     = acknak7 && action != ACTION_DROP &&
-                       (action == ACTION_HOLD || !hold_empty);
-  assign own_release = (action == ACTION_HOLD) ? now_us + {4'd0, param[19:0]} + 24'd1 : now_us;
+                       (action == ACTION_HOLD || hold_busy);
+  assign own_release = (action == ACTION_HOLD) ? release7 : now_us;
 
   // Write forwarded beats
   logic fifo_write;
@@ -453,15 +481,27 @@ module rule_engine #(
   logic [23:0]        head_release;
   logic               hold_pop;
 
+  logic               push;
   logic [47:0]        push_dllp;
   logic               push_crc_bad;
   logic               push_code_error;
   logic               push_ack;
+  logic [23:0]        push_release;
 
-  assign push_dllp       = modified[47:0];
-  assign push_crc_bad    = modified[B_CRCBAD];
-  assign push_code_error = modified[B_CODEERR];
-  assign push_ack        = beat7[7:0] == DLLP_ACK;
+  // Register the push, counting it as queued already
+  always_ff @(posedge clk) begin
+    if (rst)
+      push <= 1'b0;
+    else
+      push <= enqueue;
+    push_dllp       <= modified[47:0];
+    push_crc_bad    <= modified[B_CRCBAD];
+    push_code_error <= modified[B_CODEERR];
+    push_ack        <= beat7[7:0] == DLLP_ACK;
+    push_release    <= own_release;
+  end
+
+  assign hold_busy = !hold_empty || push;
 
   hold_queue #(
     .DEPTH_LOG2 (HOLD_LOG2)
@@ -469,12 +509,12 @@ module rule_engine #(
     .clk             (clk),
     .rst             (rst),
     .now_us          (now_us),
-    .push            (enqueue),
+    .push            (push),
     .push_dllp       (push_dllp),
     .push_crc_bad    (push_crc_bad),
     .push_code_error (push_code_error),
     .push_ack        (push_ack),
-    .push_release    (own_release),
+    .push_release    (push_release),
     .push_merged     (hold_merged),
     .push_stored     (hold_stored),
     .push_dropped    (hold_dropped),
@@ -497,7 +537,7 @@ module rule_engine #(
   logic [6:0]  capture_length;
 
   assign capture_index  = index[5:0];
-  assign capture_length = index + 7'd1;
+  assign capture_length = start7 ? 7'd1 : unit_plus_one;
 
   dup_buffer #(
     .SLOTS_LOG2 (3)
@@ -586,7 +626,7 @@ module rule_engine #(
   logic        copy_last_full;
 
   assign out_take        = !out_valid || out_ready;
-  assign release_fits    = backlog + 12'd1 < admit_limit;
+  assign release_fits    = headroom > 12'd1;
   assign release_blocked = out_mode == MODE_BOUNDARY && head_ready && !tx_static && acks_ahead == '0;
   assign release_go      = out_take && release_blocked && release_fits;
   assign hold_pop        = release_go;
@@ -638,16 +678,32 @@ module rule_engine #(
   logic [11:0] long_seq;
   logic [47:0] long_start;
   logic        long_end;
+  logic        admit_held;
+  logic [6:0]  admit_symbols;
+  logic        release_held;
+
+  // Book insertions a cycle late; settle already covers the gap
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admit_held   <= 1'b0;
+      release_held <= 1'b0;
+    end else begin
+      admit_held   <= dup_admit;
+      release_held <= release_go;
+    end
+    admit_symbols <= dup_symbols;
+  end
 
   assign insert_busy    = copies_queued != '0 || out_mode == MODE_COPY || settle != '0;
   assign backlog_excess = backlog > drain_floor ? backlog - drain_floor : 12'd0;
-  assign insert_added   = (dup_admit ? {1'b0, dup_symbols} : 8'd0) + {7'd0, release_go};
+  assign insert_added   = (admit_held ? {1'b0, admit_symbols} : 8'd0) + {7'd0, release_held};
   assign insert_sum     = {1'b0, insert_backlog} + {5'd0, insert_added};
   assign long_end       = long_active && !insert_busy && insert_backlog == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       backlog        <= '0;
+      headroom       <= '0;
       copies_queued  <= '0;
       settle         <= '0;
       insert_backlog <= '0;
@@ -656,9 +712,10 @@ module rule_engine #(
       long_seq       <= '0;
       long_start     <= '0;
     end else begin
-      backlog <= {1'b0, lane_level} + {4'd0, txq_level} + {7'd0, fifo_count} + copies_queued;
+      backlog  <= {1'b0, lane_level} + {4'd0, txq_level} + {7'd0, fifo_count} + copies_queued;
+      headroom <= admit_limit > backlog ? admit_limit - backlog : 12'd0;
 
-      copies_queued <= copies_queued + (dup_admit ? {5'd0, dup_symbols} : 12'd0)
+      copies_queued <= copies_queued + (admit_held ? {5'd0, admit_symbols} : 12'd0)
                        - (copy_out ? 12'd1 + {11'd0, copy_last_full} : 12'd0);
 
       if (dup_admit || copy_out || release_go)
@@ -758,15 +815,27 @@ module rule_engine #(
   assign column_bit = {ternary[7:3], ternary[2] && length_fit, ternary[1], ternary[0] && class_fit};
 
   assign walk_read      = load_state == LOAD_WALK && !walk_done && !lookup0;
-  assign walk_collision = lookup0 && (table_address[0] == walk_write_address ||
-                                      table_address[1] == walk_write_address ||
-                                      table_address[2] == walk_write_address ||
-                                      table_address[3] == walk_write_address ||
-                                      table_address[4] == walk_write_address ||
-                                      table_address[5] == walk_write_address ||
-                                      table_address[6] == walk_write_address ||
-                                      table_address[7] == walk_write_address);
   assign walk_write     = walk_pending && !walk_collision;
+
+  // Predict from the accepted input beat whether next cycle's lookup hits the word written then
+  logic       next_lookup;
+  logic [7:0] next_same;
+
+  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
+                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
+                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
+
+  for (genvar f = 0; f < 8; f++) begin : g_same
+    assign next_same[f] = {in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP, in_beat[8*f +: 8]} ==
+                          walk_read_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      walk_collision <= 1'b0;
+    else
+      walk_collision <= walk_read && next_lookup && |next_same;
+  end
   assign column_bit_mask = busy_mask;
 
   for (genvar f = 0; f < 8; f++) begin : g_column
@@ -774,19 +843,35 @@ module rule_engine #(
                                  (column_bit[f] ? column_bit_mask : '0);
   end
 
-  // Derive counter loads from the rule words
-  logic [7:0] period_field;
+  // Derive counter loads from the rule words, each less one
+  logic [13:0] period_value;
+  logic [13:0] stage_value;
+  logic [1:0]  stage_phase;
 
-  assign period_field  = load_qual[19:12] == 8'd0 ? 8'd0 : load_qual[19:12] - 8'd1;
-  assign load_period   = period_field;
-  assign load_count    = {1'b0, load_qual[11:0]} + {5'd0, period_field};
-  assign load_limit    = load_qual[31:20];
+  assign period_value = {6'd0, load_qual[19:12] == 8'd0 ? 8'd1 : load_qual[19:12]};
+  assign stage_phase  = load_state == LOAD_APPLY ? load_phase + 2'd1 : 2'd0;
+
+  always_comb begin
+    case (stage_phase)
+      2'd0:    stage_value = {2'd0, load_qual[31:20]} - 14'd1;
+      2'd1:    stage_value = {2'd0, load_qual[11:0]} + period_value - 14'd2;
+      default: stage_value = period_value - 14'd2;
+    endcase
+  end
+
+  // Register the shared load bus, which fans out to every rule
+  always_ff @(posedge clk) begin
+    load_stage     <= stage_value;
+    load_unlimited <= load_qual[31:20] == 12'hFFF;
+    load_seq_span  <= load_seq_high - load_seq_low;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_state         <= LOAD_IDLE;
       busy_mask          <= '0;
       slot_load          <= '0;
+      load_phase         <= '0;
       action_write       <= 1'b0;
       fetch_word         <= '0;
       fetch_pending      <= 1'b0;
@@ -837,18 +922,25 @@ module rule_engine #(
         LOAD_FETCH: begin
           if (fetch_read)
             fetch_word <= fetch_word + 1'b1;
-          if (fetch_word[3] && !fetch_pending)
+          if (fetch_word[3] && !fetch_pending) begin
+            slot_load  <= busy_mask;
+            load_phase <= 2'd0;
             load_state <= LOAD_APPLY;
+          end
         end
 
         // Load flops once packets matched under the old rule have left stage 7
         LOAD_APPLY: begin
-          slot_load          <= busy_mask;
-          action_write       <= 1'b1;
-          walk_read_address  <= '0;
-          walk_done          <= 1'b0;
-          walk_pending       <= 1'b0;
-          load_state         <= LOAD_WALK;
+          if (load_phase != 2'd2) begin
+            slot_load  <= busy_mask;
+            load_phase <= load_phase + 1'b1;
+          end else begin
+            action_write      <= 1'b1;
+            walk_read_address <= '0;
+            walk_done         <= 1'b0;
+            walk_pending      <= 1'b0;
+            load_state        <= LOAD_WALK;
+          end
         end
 
         default: begin
@@ -1075,11 +1167,25 @@ module rule_engine #(
 
   // Source 2: hold queue full
   assign event_new[2]  = hold_dropped;
-  assign event_data[2] = {EV_HOLD_FULL, seq7, 23'd0, modified[B_CRCBAD], beat7[7:0]};
+  assign event_data[2] = {EV_HOLD_FULL, push_dllp[11:8], push_dllp[23:16], 23'd0, push_crc_bad,
+                          push_dllp[7:0]};
 
   // Source 3: end of a long duplicate
   assign event_new[3]  = long_end;
   assign event_data[3] = {EV_DUP_LONG_END, long_seq, long_duration, 1'b0, long_rule};
+
+  // Register every source before arbitration
+  logic [3:0]         event_held;
+  logic [EVENT_W-1:0] event_stage [4];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      event_held <= '0;
+    else
+      event_held <= event_new;
+    for (int s = 0; s < 4; s++)
+      event_stage[s] <= event_data[s];
+  end
 
   always_comb begin
     event_drain = '0;
@@ -1099,7 +1205,7 @@ module rule_engine #(
   always_comb begin
     events_lost = {2'd0, fired_push && fired_full};
     for (int s = 0; s < 4; s++)
-      events_lost = events_lost + {2'd0, event_new[s] && pending_valid[s] && !event_drain[s]};
+      events_lost = events_lost + {2'd0, event_held[s] && pending_valid[s] && !event_drain[s]};
   end
 
   always_ff @(posedge clk) begin
@@ -1115,9 +1221,9 @@ module rule_engine #(
       for (int s = 0; s < 4; s++) begin
         if (event_drain[s])
           {ev_code, ev_seq, ev_info} <= pending_event[s];
-        if (event_new[s] && (!pending_valid[s] || event_drain[s])) begin
+        if (event_held[s] && (!pending_valid[s] || event_drain[s])) begin
           pending_valid[s] <= 1'b1;
-          pending_event[s] <= event_data[s];
+          pending_event[s] <= event_stage[s];
         end else if (event_drain[s]) begin
           pending_valid[s] <= 1'b0;
         end
@@ -1148,11 +1254,17 @@ module rule_engine #(
   assign counter_step[C_DUP_LONG]        = dup_long_admit;
   assign counter_step[C_EVENTS_LOST]     = events_lost != '0;
 
+  logic [COUNTERS-1:0] counter_held;
+
   always_ff @(posedge clk) begin
+    if (rst)
+      counter_held <= '0;
+    else
+      counter_held <= counter_step;
     for (int c = 0; c < COUNTERS; c++) begin
       if (rst || counters_clear)
         counters[c] <= '0;
-      else if (counter_step[c])
+      else if (counter_held[c])
         counters[c] <= counters[c] + 1'b1;
     end
   end

@@ -12,9 +12,9 @@ from pathlib import Path
 FAULTS = [
     ("highest_rule_wins", "priority", "rtl/central/rule_engine.sv",
      "for (int i = 7; i >= 0; i--)", "for (int i = 0; i < 8; i++)"),
-    ("wrap_as_and", "wrap_range", "rtl/central/rule_slot.sv",
-     "in_range <= (seq >= seq_low) || (seq <= seq_high);",
-     "in_range <= (seq >= seq_low) && (seq <= seq_high);"),
+    ("offset_not_modular", "wrap_range", "rtl/central/rule_slot.sv",
+     "in_range <= !seq_margin[12];",
+     "in_range <= !seq_margin[12] && seq >= seq_low;"),
     ("rewrite_keeps_enable", "rewrite", "rtl/central/rule_engine.sv",
      "assign enable_effective = enable_active & ~busy_mask;",
      "assign enable_effective = enable_active;"),
@@ -34,7 +34,7 @@ FAULTS = [
     ("release_while_static", "hold_order", "rtl/central/rule_engine.sv",
      "head_ready && !tx_static &&", "head_ready &&"),
     ("period_not_reloaded", "qualifier", "rtl/central/rule_slot.sv",
-     "count      <= {5'd0, period};", "count      <= '0;"),
+     "if ((load && load_phase == 2'd2) || fire_now)", "if (load && load_phase == 2'd2)"),
     ("length_bound_exclusive", "value_length", "rtl/central/rule_engine.sv",
      "field <= load_length_high", "field < load_length_high"),
 ]

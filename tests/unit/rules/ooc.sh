@@ -18,8 +18,12 @@ yosys -q -l "$out/yosys.log" -p "read_slang -G RULES=$rules --top rule_engine $s
   tee -o $out/stat.txt stat"
 
 echo "ooc: placing and routing at 107 MHz, seed $seed"
+status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 107 \
   --seed "$seed" --json "$out/rule_engine.json" --report "$out/report.json" \
-  --log "$out/nextpnr.log" -q
+  --log "$out/nextpnr.log" -q || status=$?
 
-grep -E "Max frequency for clock|TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW" "$out/nextpnr.log" | sed 's/^Info: //'
+# Report figures even when timing fails
+grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_RAMW:" "$out/nextpnr.log" | sed 's/^Info: *//'
+grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 1 | sed 's/^[A-Za-z]*: //'
+exit $status

@@ -503,6 +503,8 @@ module tb_rule_engine;
     both_unit();
     drain();
     compare_output("plain traffic");
+    if (out_times.size() == 0 || out_times[0] - send_times[0] != 10)
+      error("first beat did not leave 10 cycles after it was taken");
     if (input_stalls != 0)
       error($sformatf("input stalled %0d cycles with the output ready", input_stalls));
 
