@@ -1090,14 +1090,21 @@ and is ignored.
      - Counters
      - RO
      - 0
-     - 32-bit counts that wrap, for k = 0 units passed (packets, DLLPs and skip markers),
-       1 units a rule fired on, 2 units dropped, 3 duplicates sent, 4 duplicates refused,
-       5 entries stored in the hold queue, 6 ACKs merged in the hold queue, 7 releases,
-       8 releases refused, 9 DLLPs dropped at a full hold queue, 10 long duplicates,
-       11 cycles in which engine events were lost
+     - 32-bit counts that wrap, one cycle after the event, for k = 0 units seen at the
+       action stage (packets, DLLPs and skip markers), 1 units a rule fired on, 2 units
+       dropped, 3 duplicates admitted, 4 duplicates refused, 5 entries stored in the hold
+       queue, 6 ACKs merged in the hold queue, 7 entries released, 8 entries whose release
+       was refused at least once, 9 DLLPs dropped at a full hold queue, 10 long duplicates,
+       11 engine events lost
 
 Writes of the enable mask and the limits take effect for the next decision. A rule word
-written while its rule is in force changes nothing until the rule is loaded.
+written while its rule is in force changes nothing until the rule is loaded. Do not write
+the words of a rule while a load of that same rule runs, because the load would read a
+mixture. The engine answers an access two or three core cycles after the request.
+
+The engine raises at most one event per cycle. ``EV_RULE_FIRED`` waits in a 16-entry FIFO
+and each other code in a one-entry register. An event that finds its place taken is
+counted in counter 11 instead of being logged.
 
 Event records
 =============
@@ -1352,14 +1359,17 @@ Meeting requests
      - The write waits one cycle, so the lookup reads the word before the change.
    * - A second ``RULE_LOAD`` write while a load runs
      - It is ignored. Poll bit 31 of ``RULE_LOAD`` before the next load.
+   * - A write to a rule's words while that rule is being loaded
+     - The load may take a mixture of old and new words. Do not do it.
    * - A commit of the enable mask while a unit is matched
      - The mask takes effect in one step at the next unit boundary. The unit in progress
        uses the old mask.
    * - A due release and a forwarded unit at the same unit boundary
-     - The release goes first, unless an ACK or NAK is still ahead of it in the engine's
-       output FIFO, which then goes first.
-   * - A due release while a duplicate copy is sent
-     - The copy is finished first, because releases leave only between units.
+     - The release goes first, unless an ACK or NAK that arrived before it is still in the
+       engine's output FIFO. The forwarded units then go first until that ACK or NAK has
+       left.
+   * - A due release and a duplicate copy
+     - The copy always goes first.
    * - A withhold rule and a later ACK while the hold queue is full
      - The DLLP is dropped and logged (``EV_HOLD_FULL``).
    * - A shadow write and a replay read of one slot

@@ -679,9 +679,9 @@ skew. Direction B is the same.
      - 50 ns
      - Measured
    * - Rule engine
-     - 8 core
-     - 100 ns
-     - Estimate
+     - 10 core
+     - 125 ns
+     - Measured, rule engine unit test
    * - CRC recompute and transmit FIFO write
      - 0 core
      - 0 ns
@@ -696,12 +696,12 @@ skew. Direction B is the same.
      - Derived below
    * - Total
      -
-     - 387 ns
-     - Estimate
+     - 412 ns
+     - Sum of unit measurements
 
 The two framers together, from the lane heads to the column leaving the transmit framer,
 measure 171 ns for an STP and 131 ns for an SDP in the framer unit test. The total is
-therefore 115.8 + 171 + 100 = 387 ns, of which only the rule engine is not yet measured.
+therefore 115.8 + 171 + 125 = 412 ns.
 
 Two effects add to the light-load figure:
 
@@ -716,8 +716,8 @@ Two effects add to the light-load figure:
   near 24 beats (480 ns), where the transmitter alternates one and two SKPs. With a slow
   partner it stays between 2 and 4 beats.
 
-The estimated latency thus lies between 0.39 µs and 0.87 µs without skew, against the
-1.5 µs limit. The top-level testbench measures the card from pin to pin (with a stand-in
+The latency thus lies between about 0.41 µs and 0.89 µs without skew, against the 1.5 µs
+limit. The top-level testbench measures the card from pin to pin (with a stand-in
 for the replay checker, which is a tap and adds no latency):
 
 .. list-table:: Latency measured in the top-level testbench
@@ -857,9 +857,11 @@ Each direction has one rule engine between its receive framer and the transmit f
 the other port. It looks up every packet and every ACK or NAK in eight match tables, picks
 the lowest-numbered rule that fires, and applies that rule's action as the unit passes.
 It also holds the duplicate buffer and the hold queue. The engine is a pipeline of eight
-stages followed by a 16-beat output FIFO and an output register, about ten core cycles
-(125 ns) from input to output. It never stalls inside a packet, which the start threshold
-of the transmit framer relies on.
+stages followed by a 16-beat output FIFO and an output register, ten core cycles (125 ns)
+from input to output. Its input stops only when the output FIFO could not take every beat
+in flight, which happens only while the output is not ready or sends an inserted unit, so
+it never stalls inside a forwarded packet. The start threshold of the transmit framer
+relies on that.
 
 Rule format
 -----------
@@ -907,6 +909,11 @@ Actions
      - Action
      - Applies to
      - Effect
+   * - 0
+     - None
+     - Packets and DLLPs
+     - The rule fires and is logged, and the unit passes unchanged. Codes 6 and 7 act the
+       same way.
    * - 1
      - Corrupt sequence number
      - Packets and DLLPs
@@ -933,16 +940,25 @@ Actions
        next unit boundary after that.
 
 Each unit gets the action of the lowest-numbered rule that fires for it, and no other, and
-is logged once with that rule (``EV_RULE_FIRED``). An aborted packet can still be
-matched and acted on, but it is never duplicated.
+is logged once with that rule (``EV_RULE_FIRED``). A rule that fires but loses to a
+lower-numbered one has still used its turn in the qualifier.
+
+A rule is decided on the first beat, while the CRC, code error and abort flags arrive with
+the last beat. A packet that later turns out bad or aborted therefore still gets its
+action, but an aborted unit is never duplicated. An aborted DLLP is no ACK or NAK, so no
+rule matches it and it never enters the hold queue. A DLLP with a bad CRC or a code error
+is classed by its type byte, so it can be withheld, but it never merges. A CRC pattern
+equal to the syndrome that a packet already carries gives it a good CRC.
 
 Loading rules and the enable mask
 ---------------------------------
 
 You write a rule's eight words into its slot of the rule window, then write the rule's
 number to ``RULE_LOAD``. The engine disables the rule, rewrites its column in all eight
-tables (512 words, about 6.4 µs), loads its range and qualifier, and enables it again when
-the column is complete. Every unit therefore sees the rule either disabled or entirely
+tables, loads its range and qualifier, and enables it again when the column is complete.
+The rewrite takes one read-modify-write for each of the 512 table addresses, in cycles when
+no lookup uses the tables, about 530 cycles (6.6 µs) on an idle link and 788 cycles
+(9.9 µs) at line rate with back-to-back 16-byte packets. Every unit therefore sees the rule either disabled or entirely
 new, and never a mixture. ``RULE_LOAD`` reads busy until the load is done, and one load
 runs at a time. When a lookup and the rewrite meet on one table word in the same cycle,
 the write waits a cycle, so the lookup reads one version of the word.
@@ -957,7 +973,9 @@ Admission of inserted traffic
 A duplicate or a hold-queue release adds to the backlog that only idle time and removed
 SKPs can drain. The engine measures the backlog in symbol times as the fullest elastic
 buffer of the receiving port, plus the transmit FIFO level, plus its own output FIFO, plus
-the copies it has queued. The headroom is ``ADMIT_LIMIT`` less the backlog.
+the copies it has queued. The headroom is ``ADMIT_LIMIT`` less the backlog. A unit of L
+symbol times is the packet's beats plus one when its last beat is full (STP and END
+included), and one for a DLLP.
 
 * A duplicate of L symbol times is admitted when L is less than the headroom.
 * A release is admitted when the headroom is more than one symbol time.
@@ -970,9 +988,15 @@ the copies it has queued. The headroom is ``ADMIT_LIMIT`` less the backlog.
 The reset value of ``ADMIT_LIMIT`` is 45 symbol times (0.9 µs). It is the delivery
 allowance of 1.5 µs less the nominal latency of about 0.6 µs, so every packet behind an
 admitted insertion stays within 1.5 µs. The standing level of the transmit FIFO counts in
-the backlog, so at full load less headroom remains. You can lower the limit. An insertion's
-backlog counts as drained when the whole backlog has fallen to ``DRAIN_FLOOR`` (reset 8
-symbol times).
+the backlog, so at full load less headroom remains. You can lower the limit.
+
+The engine also keeps the backlog it owes to insertions. Every admitted duplicate adds its
+length and every release one symbol time. While nothing is being inserted, the owed backlog
+is cut each cycle to the standing backlog less ``DRAIN_FLOOR``, so it falls only as the
+standing backlog really drains. ``DRAIN_FLOOR`` (reset 8 symbol times) is the standing
+backlog of an idle or steadily forwarding link, the elastic read lag plus the transmit start
+threshold. A second 512-byte duplicate right behind a first one is therefore refused while
+the first one's backlog remains.
 
 A refused duplicate is logged with its reason (``EV_DUP_REFUSED``) and the original is sent
 alone. A duplicate is also refused when its original was aborted, when it is longer than 64
@@ -996,7 +1020,7 @@ enters with its change, and one that a rule drops is dropped.
 * An ACK with a good CRC merges into the newest entry when that entry is also a good ACK
   and both release times fall in the same microsecond. The merged entry carries the newer
   ACK. NAKs, ACKs with a bad CRC or code error, and entries in different microseconds stay
-  separate.
+  separate, and an entry at the head that is already due is never merged into.
 * The head leaves at a unit boundary once its release time has passed, while no ACK or
   NAK is still ahead of it in the output FIFO, the transmitter toward the sender is neither
   static nor in reset, and the admission limit allows it (``EV_HOLD_RELEASED``).
