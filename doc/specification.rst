@@ -742,9 +742,13 @@ for the replay checker, which is a tap and adds no latency):
    * - ``one_skp_partner``
      - Partner A 200 ppm fast, one SKP per set
      - At most 687 ns
+   * - ``drift_plus_200_long``, ``drift_minus_200_long``
+     - Partners 200 ppm apart, full load, two SKPs per set, 3 ms
+     - Rises from about 570 ns to 850 ns over the first 1.2 ms, then stays within 8 ns. At
+       most 870 ns.
 
-These runs are short against the time the transmit FIFO level needs to settle at full
-load, so the long drift runs (3 ms) are the ones that show the upper bound. The level changes by at most 0.31 symbol time per skip interval (200 ppm of
+The long drift runs show the transmit FIFO level settling as derived above, and the
+latency then stays constant to within 8 ns. The level changes by at most 0.31 symbol time per skip interval (200 ppm of
 1,538), so a change of latency builds up over hundreds of microseconds and never appears
 as jitter between neighbouring packets. Sampling at the two crossings adds up to one core
 cycle and one transmit cycle (20.5 ns).
@@ -935,9 +939,9 @@ Actions
    * - 5
      - Withhold
      - ACKs and NAKs
-     - The DLLP waits in the hold queue until parameter bits 19:0 microseconds have passed
-       (the release time is rounded up to the next microsecond tick) and is sent at the
-       next unit boundary after that.
+     - The DLLP waits in the hold queue for parameter bits 19:0 microseconds and less than
+       one more, because release times fall on the card's microsecond tick, and is sent at
+       the next unit boundary after that.
 
 Each unit gets the action of the lowest-numbered rule that fires for it, and no other, and
 is logged once with that rule (``EV_RULE_FIRED``). A rule that fires but loses to a
