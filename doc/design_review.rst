@@ -58,7 +58,8 @@ measured in those runs. The known-issues list in the README carries the same gap
        when a forwarded one is due, and a one-SKP set during a backlog is logged.
      - Scenarios ``review3_fast_partner`` (at most 648 ns over 300 µs on the card),
        ``one_skp_partner`` (one ``EV_ONE_SKP``), ``drift_plus_200_long`` and
-       ``drift_minus_200_long`` (3 ms each, not in the quick set).
+       ``drift_minus_200_long`` (3 ms at full load with two SKPs per set: the latency
+       settles at about 850 ns after 1.2 ms and then stays within 8 ns, at most 870 ns).
    * - 4
      - The clock monitor watched a toggle in the receive domain, which is held in reset
        while the clock is lost, so a returning clock was never seen and forwarding never
@@ -76,8 +77,9 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Medium
      - The model timer restarts when the ACK is sent, and a timer replay is legal if it is
        due under the previous or the new restart within the grace time.
-     - Scenarios ``review5_sweep_correct`` and ``review5_sweep_wrong_timer``. They need the replay
-       checker.
+     - Scenarios ``review5_sweep_correct`` and ``review5_sweep_wrong_timer``, which sweep the hold
+       time across the sender's timer in steps below a microsecond. Their verdict needs the
+       replay checker.
    * - 6
      - An ACK released toward a transmitter that is static after a clock loss, or lost in a
        transmit reset, is counted by the checker but never reaches the sender, which then
@@ -103,8 +105,8 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Packets are classified only with good framing and CRC. After a receive error a
        forward jump inside the window is accepted, the skipped slots are marked missing and
        a link error is logged.
-     - Scenarios ``review8_errors_stp_seq_body`` and ``wire_errors``. They need the replay
-       checker.
+     - Scenarios ``review8_errors_stp_seq_body``, ``wire_errors`` and
+       ``replay_100_110_corrupt_104``. They need the replay checker.
    * - 9
      - The partner's clock stops 20 beats into new packet 500. Framer, rule engine and
        checker are left inside the packet, and the replay after return is merged into it or
