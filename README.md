@@ -49,7 +49,7 @@ The shell is in the repository: lane receivers and transmitters with clock monit
 link control, both framers, the SRAM controllers, the RGMII host port, event capture, the
 top level with the inline central region, the pin plan and the flow scripts. Each unit has
 its own tests under `tests/unit/`. The rule engine is in the repository too. The top-level
-testbench runs its 45 scenarios in `tests/cases/` on the card, with a stand-in for the
+testbench runs its scenarios in `tests/cases/` on the card, with a stand-in for the
 missing replay checker.
 
 At commit 0b916bc, `make pins` passes (10 passed, 0 failed): every top-level port has its
@@ -68,9 +68,9 @@ and the documents say which.
 | Protocol models (`make model`) | Not yet in the repository |
 | Top-level testbench | Every scenario fails until the reference model exists. `review2_dup_every_packet` also exceeds its 1.5 µs latency check behind the one full-length duplicate that the engine admits on purpose. |
 | `make test` | Not yet run on a commit with every unit present |
-| Latency, buffer depths, resource use | Estimates, not measured on the card |
+| Resource use | Only out-of-context figures of single units exist. Neither image has been placed and routed. |
 | Checker events | Their info fields are not defined until the replay checker exists |
 | Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
-| Review findings | No finding in `doc/design_review.rst` is covered by a run of the card yet |
+| Review findings | Most findings in `doc/design_review.rst` are exercised on the card, but none has a verdict until the replay checker and the reference model exist |
