@@ -129,11 +129,17 @@ module link_partner #(
     .clk(tx_clk), .data(tx_data));
 
   initial begin
+    string option;
+    real value;
     build_tables();
     for (int i = 0; i < 8; i++) begin
       lane_skew[i] = 0.0;
       tx_rd[i] = 1'b0;
     end
+
+    // take the clock offset from +partner_<port>_ppm=<value> as well
+    option = $sformatf("partner_%s_ppm=%%f", PORT);
+    if ($value$plusargs(option, value)) ppm = value;
   end
 
   function automatic realtime bit_period();
