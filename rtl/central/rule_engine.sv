@@ -590,13 +590,18 @@ module rule_engine #(
       in_flight = in_flight + {4'd0, stage_valid[k]};
   end
 
+  logic in_room;
+
   always_ff @(posedge clk) begin
     if (rst)
-      in_ready <= 1'b0;
+      in_room <= 1'b0;
     else
-      in_ready <= {1'b0, fifo_count} + {1'b0, in_flight} + {5'd0, in_valid && in_ready} + 6'd1
-                  <= 6'(FIFO_DEPTH);
+      in_room <= {1'b0, fifo_count} + {1'b0, in_flight} + {5'd0, in_valid && in_ready} + 6'd1
+                 <= 6'(FIFO_DEPTH);
   end
+
+  // Take and offer nothing during reset, including its first cycle
+  assign in_ready = in_room && !rst;
 
   // Count ACK and NAK units still ahead in the FIFO
   logic [FIFO_LOG2:0] acks_ahead;
@@ -615,6 +620,7 @@ module rule_engine #(
   end
 
   // Choose the next output beat
+  logic        out_full;
   logic [1:0]  out_mode;
   logic        out_take;
   logic        release_fits;
@@ -625,7 +631,8 @@ module rule_engine #(
   logic        copy_out;
   logic        copy_last_full;
 
-  assign out_take        = !out_valid || out_ready;
+  assign out_take        = !out_full || out_ready;
+  assign out_valid       = out_full && !rst;
   assign release_fits    = headroom > 12'd1;
   assign release_blocked = out_mode == MODE_BOUNDARY && head_ready && !tx_static && acks_ahead == '0;
   assign release_go      = out_take && release_blocked && release_fits;
@@ -642,23 +649,23 @@ module rule_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      out_full <= 1'b0;
       out_beat  <= '0;
       out_mode  <= MODE_BOUNDARY;
     end else if (out_take) begin
-      out_valid <= 1'b0;
+      out_full <= 1'b0;
       if (release_go) begin
-        out_valid <= 1'b1;
+        out_full <= 1'b1;
         out_beat  <= release_beat;
       end else if (fifo_read) begin
-        out_valid <= 1'b1;
+        out_full <= 1'b1;
         out_beat  <= fifo_head[71:0];
         if (fifo_head[B_LAST])
           out_mode <= fifo_head[72] ? MODE_COPY : MODE_BOUNDARY;
         else
           out_mode <= MODE_FORWARD;
       end else if (copy_take) begin
-        out_valid <= 1'b1;
+        out_full <= 1'b1;
         out_beat  <= copy_beat;
         if (copy_beat[B_LAST])
           out_mode <= MODE_BOUNDARY;
@@ -743,6 +750,7 @@ module rule_engine #(
   // ---------------------------------------------------------------------------
   // Rule loader and column writer
 
+  logic        reg_answer;
   logic        request_pending;
   logic        request_write;
   logic [12:0] request_address;
@@ -974,6 +982,7 @@ module rule_engine #(
   logic [COUNTERS-1:0] counter_step;
   logic        counters_clear;
 
+  assign reg_ready          = reg_answer && !rst;
   assign request_rule_area  = !request_address[12];
   assign request_rule       = request_address[11:5];
   assign request_rule_valid = {1'b0, request_rule} < 8'(RULES);
@@ -1037,7 +1046,7 @@ module rule_engine #(
       request_address <= '0;
       request_data    <= '0;
       request_issued  <= 1'b0;
-      reg_ready       <= 1'b0;
+      reg_answer      <= 1'b0;
       reg_rdata       <= '0;
       enable_next     <= '0;
       enable_active   <= '0;
@@ -1046,7 +1055,7 @@ module rule_engine #(
       drain_floor     <= 12'd8;
       counters_clear  <= 1'b0;
     end else begin
-      reg_ready      <= 1'b0;
+      reg_answer     <= 1'b0;
       counters_clear <= 1'b0;
 
       if (!request_pending) begin
@@ -1061,7 +1070,7 @@ module rule_engine #(
         request_issued <= 1'b1;
       end else begin
         request_pending <= 1'b0;
-        reg_ready       <= 1'b1;
+        reg_answer      <= 1'b1;
         reg_rdata       <= '0;
         if (request_rule_area) begin
           if (!request_write && request_rule_valid)
@@ -1124,6 +1133,9 @@ module rule_engine #(
   logic [23:0]        long_duration;
   logic [47:0]        long_elapsed;
   logic               release_refuse_event;
+  logic               event_out;
+
+  assign ev_valid = event_out && !rst;
 
   assign fired_push  = start7 && hit7;
   assign fired_event = {EV_RULE_FIRED, seq7, 18'd0, class7, 1'b0, action7, 1'b0, rule7};
@@ -1211,13 +1223,13 @@ module rule_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid        <= '0;
-      ev_valid             <= 1'b0;
+      event_out            <= 1'b0;
       ev_code              <= '0;
       ev_seq               <= '0;
       ev_info              <= '0;
       release_refused_once <= 1'b0;
     end else begin
-      ev_valid <= |event_drain || fired_pop;
+      event_out <= |event_drain || fired_pop;
       for (int s = 0; s < 4; s++) begin
         if (event_drain[s])
           {ev_code, ev_seq, ev_info} <= pending_event[s];

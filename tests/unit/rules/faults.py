@@ -35,6 +35,8 @@ FAULTS = [
      "head_ready && !tx_static &&", "head_ready &&"),
     ("period_not_reloaded", "qualifier", "rtl/central/rule_slot.sv",
      "if ((load && load_phase == 2'd2) || fire_now)", "if (load && load_phase == 2'd2)"),
+    ("ready_in_reset", "reset", "rtl/central/rule_engine.sv",
+     "assign in_ready = in_room && !rst;", "assign in_ready = in_room;"),
     ("length_bound_exclusive", "value_length", "rtl/central/rule_engine.sv",
      "field <= load_length_high", "field < load_length_high"),
 ]

@@ -6,7 +6,7 @@ set -euo pipefail
 rules=${1:-64}
 seed=${2:-1}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rules/ooc_$rules
+out=$root/build/rules/ooc_${rules}_s$seed
 mkdir -p "$out"
 
 sources="$root/rtl/lle_pkg.sv $(ls "$root"/rtl/central/rule_*.sv "$root"/rtl/central/match_table.sv \

@@ -1138,6 +1138,68 @@ module tb_rule_engine;
       error($sformatf("release refused %0d times, %0d beats out", value, out_beats.size()));
   endtask
 
+  // Core reset in mid-traffic, then an access in the first cycle after it
+  task automatic test_reset();
+    int accepted;
+    int wait_cycles;
+    reset_dut();
+    rule_set(0, CL_PKT, A_DROP, 0, {32'd0, 32'h7700_0000}, {32'd0, 32'hFF00_0000});
+    enable_rules(128'b1);
+    for (int i = 0; i < 20; i++) begin
+      build_packet(i, 64, 8'h10);
+      send_unit();
+    end
+    repeat (50) @(posedge clk);
+    rst <= 1'b1;
+    send_queue.delete();
+    in_valid <= 1'b0;
+    accepted = 0;
+    repeat (3) begin
+      @(posedge clk);
+      if (in_ready)
+        accepted++;
+    end
+    rst <= 1'b0;
+    reg_valid <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= 16'(WINDOW + 'h1000);
+    @(posedge clk);
+    reg_valid <= 1'b0;
+    wait_cycles = 0;
+    while (!reg_ready && wait_cycles < 16) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (!reg_ready || reg_rdata[7:0] != 8'(RULES))
+      error("register read in the first cycle after reset not answered");
+    if (accepted != 0)
+      error("input ready while in reset");
+    repeat (20) @(posedge clk);
+    out_beats.delete();
+    expect_queue.delete();
+
+    // Rules are disabled after reset and pass everything
+    for (int i = 0; i < 4; i++) begin
+      build_packet(100 + i, 32, (i == 2) ? 8'h77 : 8'h10);
+      both_unit();
+    end
+    drain();
+    compare_output("traffic after reset");
+
+    // Loading again from the kept words restores the rule
+    out_beats.delete();
+    expect_queue.delete();
+    reg_wr(R_LOAD, 0);
+    poll_load();
+    enable_rules(128'b1);
+    build_packet(200, 32, 8'h77);
+    send_unit();
+    build_packet(201, 32, 8'h10);
+    both_unit();
+    drain();
+    compare_output("rule loaded again after reset");
+  endtask
+
   // Many rules at once at full rate with output stalls
   task automatic test_line_rate();
     reset_dut();
@@ -1214,6 +1276,8 @@ module tb_rule_engine;
       test_hold_order();
     else if (name == "admission")
       test_admission();
+    else if (name == "reset")
+      test_reset();
     else if (name == "line_rate")
       test_line_rate();
     else
@@ -1246,6 +1310,7 @@ module tb_rule_engine;
     run("last_rule");
     run("hold_order");
     run("admission");
+    run("reset");
     run("line_rate");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
