@@ -92,7 +92,6 @@ module tb_top #(
 
   // run bookkeeping
   int     errors = 0;
-  longint run_ps = 0;
   string  scenario_name = "unnamed";
 
   task automatic stim(input string what, input string extra);

@@ -74,8 +74,6 @@ module link_partner #(
   logic [8:0] cur_sym [$];
   int         cur_err [$];
   int         cur_arg [$];
-  int         cur_kind = 0;
-  int         cur_seq  = 0;
   int         cols_since_skip = 0;
   bit         skip_now = 1'b0;
   real        credit = 0.0;
@@ -313,8 +311,6 @@ module link_partner #(
     for (int i = 0; i < 4; i++) push_sym(1'b0, crc[8 * i +: 8]);
     push_sym(1'b1, SYM_END);
     apply_injections("pkt", seq, copy, len);
-    cur_kind = UNIT_PKT;
-    cur_seq = seq;
     transmissions_seen++;
     trace_line($sformatf("{\"t\":%0d,\"type\":\"stim\",\"what\":\"send\",\"port\":\"%s\",\"seq\":%0d,\"copy\":%0d,\"len\":%0d}",
                longint'($realtime), PORT, seq, copy, len));
@@ -322,14 +318,14 @@ module link_partner #(
 
   task automatic build_dllp(input byte unsigned kind, input int seq);
     logic [15:0] crc;
-    byte unsigned bytes [4];
-    bytes = '{kind, {4'b0, 4'(seq >> 8)}, 8'(seq), 8'h00};
+    byte unsigned fields [4];
+    fields = '{kind, {4'b0, 4'(seq >> 8)}, 8'(seq), 8'h00};
     cur_sym.delete(); cur_err.delete(); cur_arg.delete();
     crc = 16'hFFFF;
     push_sym(1'b1, SYM_SDP);
-    foreach (bytes[i]) begin
-      crc = crc16_byte(crc, bytes[i]);
-      push_sym(1'b0, bytes[i]);
+    foreach (fields[i]) begin
+      crc = crc16_byte(crc, fields[i]);
+      push_sym(1'b0, fields[i]);
     end
     crc = ~crc;
     push_sym(1'b0, crc[7:0]);
@@ -337,14 +333,12 @@ module link_partner #(
     push_sym(1'b1, SYM_END);
     apply_injections("dllp", dllp_count, 0, 4);
     dllp_count++;
-    cur_kind = UNIT_DLLP;
   endtask
 
   task automatic build_skip();
     cur_sym.delete(); cur_err.delete(); cur_arg.delete();
     repeat (8) push_sym(1'b1, SYM_COM);
     repeat (8 * skip_count) push_sym(1'b1, SYM_SKP);
-    cur_kind = UNIT_SKIP;
     cols_since_skip = 0;
     skip_now = 1'b0;
   endtask
@@ -454,6 +448,7 @@ module link_partner #(
     if (nak_scheduled || !nak_enable) return;
     nak_scheduled = 1'b1;
     queue_dllp(DLLP_NAK_TYPE, wrap(expected - 1));
+    observe("nak", 1'b0, $sformatf(",\"reason\":\"%s\",\"seq\":%0d", why, wrap(expected - 1)));
     ack_pending = 1'b0;
     ack_count = 0;
   endtask
@@ -500,7 +495,6 @@ module link_partner #(
   // Pick the next unit at a column boundary
   task automatic next_unit();
     int len, cols;
-    cur_kind = 0;
 
     // drop replay entries acknowledged meanwhile
     if (replay_active) begin

@@ -59,11 +59,9 @@ module link_partner_rx #(
   byte unsigned unit_bytes [$];
   bit          unit_code_err;
   int          unit_nskp;
-  int          unit_cols;
   int          cols_since_com = 0;
   bit          com_seen = 0;
   int          last_nskp = 0;
-  bit          skip_unit_active = 0;
 
   // elastic buffer, one entry per unit or run of idle columns
   int          e_kind    [$];
@@ -326,7 +324,6 @@ module link_partner_rx #(
     unit_bytes.delete();
     unit_code_err = 1'b0;
     unit_nskp = 0;
-    unit_cols = 0;
     elastic_open(kind);
   endtask
 
