@@ -37,7 +37,8 @@ elif [[ -f build/stub/replay_checker.sv ]]; then
 else
   give_up "neither rtl/central/replay_checker.sv nor build/stub/replay_checker.sv exists"
 fi
-for file in "${rtl[@]}" sim/models/sram_model.sv tests/fourstate/fourstate_tb.sv tests/fourstate/symbol_source.sv; do
+for file in "${rtl[@]}" sim/models/sram_model.sv sim/models/link_partner_pkg.sv tests/fourstate/fourstate_tb.sv \
+    tests/fourstate/symbol_source.sv; do
   [[ -f $file ]] || give_up "missing source $file"
 done
 
@@ -54,7 +55,8 @@ for file in "${rtl[@]}"; do
     sources+=("$file")
   fi
 done
-sources+=(sim/ecp5/*.v sim/models/sram_model.sv tests/fourstate/symbol_source.sv tests/fourstate/fourstate_tb.sv)
+sources+=(sim/ecp5/*.v sim/models/sram_model.sv sim/models/link_partner_pkg.sv tests/fourstate/symbol_source.sv
+          tests/fourstate/fourstate_tb.sv)
 
 # Compile
 echo "fourstate: compiling ${#sources[@]} files"

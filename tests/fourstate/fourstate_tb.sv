@@ -48,7 +48,7 @@ module fourstate_tb;
   sram_model #(.NAME("sram_b")) sram_b (
     .clk(sb_clk), .ce_n(sb_ce_n), .we_n(sb_we_n), .oe_n(sb_oe_n), .addr(sb_addr), .dq(sb_dq));
 
-  // Partners send idle and skip sets, port B 100 ppm slow
+  // Partners send skip sets, idle and 64-byte packets from 14 us, port B 100 ppm slow
   symbol_source #(.BIT_PS(2000.0), .START_PS(0.0)) source_a (.clk(a_rx_clk), .data(a_rx_data));
   symbol_source #(.BIT_PS(2000.2), .START_PS(700.0)) source_b (.clk(b_rx_clk), .data(b_rx_data));
 
@@ -222,6 +222,20 @@ module fourstate_tb;
       $display("fourstate: %0.0f us simulated", $realtime / 1.0e6);
     end
 
+  // Count packets through the receive framers and into the transmit framers
+  int received_a = 0, received_b = 0, forwarded_a = 0, forwarded_b = 0;
+
+  always @(posedge dut.core_clk) begin
+    if (dut.a_rx_valid === 1'b1 && dut.a_rx_ready === 1'b1 && dut.a_rx_beat[64] === 1'b1 &&
+        dut.a_rx_beat[67:66] === 2'd0) received_a++;
+    if (dut.b_rx_valid === 1'b1 && dut.b_rx_ready === 1'b1 && dut.b_rx_beat[64] === 1'b1 &&
+        dut.b_rx_beat[67:66] === 2'd0) received_b++;
+    if (dut.b_tx_valid === 1'b1 && dut.b_tx_ready === 1'b1 && dut.b_tx_beat[64] === 1'b1 &&
+        dut.b_tx_beat[67:66] === 2'd0) forwarded_a++;
+    if (dut.a_tx_valid === 1'b1 && dut.a_tx_ready === 1'b1 && dut.a_tx_beat[64] === 1'b1 &&
+        dut.a_tx_beat[67:66] === 2'd0) forwarded_b++;
+  end
+
   // Report one line per output and the SRAM models' own pin checks
   initial begin
     int passed, failed;
@@ -247,6 +261,17 @@ module fourstate_tb;
       failed++;
       $display("FAIL sram pins: %0d pin errors while checked",
                sram_a.errors + sram_b.errors - sram_errors_before);
+    end
+    $display("fourstate: port A sent %0d packets, %0d received, %0d into port B's transmitter",
+             source_a.packets, received_a, forwarded_a);
+    $display("fourstate: port B sent %0d packets, %0d received, %0d into port A's transmitter",
+             source_b.packets, received_b, forwarded_b);
+    if (received_a > 0 && received_b > 0 && forwarded_a > 0 && forwarded_b > 0) begin
+      passed++;
+      $display("PASS traffic: packets crossed the card both ways");
+    end else begin
+      failed++;
+      $display("FAIL traffic: no packet crossed the card in at least one direction");
     end
     $display("FOURSTATE-DONE %0d passed, %0d failed", passed, failed);
     $finish;
