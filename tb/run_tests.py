@@ -173,7 +173,10 @@ def build(loopback, coverage, build_jobs, extra, rules=64):
 def load_scenarios():
     found = {}
     for path in sorted(CASES.glob("*.json")):
-        data = json.loads(path.read_text())
+        try:
+            data = json.loads(path.read_text())
+        except json.JSONDecodeError as error:
+            raise SystemExit(f"tb: {path.relative_to(ROOT)} does not parse: {error}\n0 passed, 1 failed")
         if not isinstance(data, dict) or "run_us" not in data:
             continue
         data["name"] = path.stem
