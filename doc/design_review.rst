@@ -43,11 +43,13 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Duplicates and releases are admitted only while the standing backlog plus their
        length stays under the admission limit. Refusals and any elastic overflow are
        logged.
-     - Scenarios ``review2_dup_every_packet`` and ``saturated_short_dup10``. On the card,
-       ``review2_dup_every_packet`` logs 92 refusals and loses nothing, but 583 of 1,438
-       units wait 1.76 µs behind the one full-length duplicate that row 14 admits, so its
-       latency check must leave out the span between ``EV_DUP_LONG_START`` and
-       ``EV_DUP_LONG_END``.
+     - Scenarios ``review2_dup_every_packet``, ``review2_dup_enabled_at_full_load`` and
+       ``saturated_short_dup10``. On the card, ``review2_dup_every_packet`` logs its
+       refusals and loses nothing, but 85 of 449 units from A to B take 1.51 to 1.53 µs,
+       over the bound, so the admission limit is too loose by about 30 ns. In
+       ``review2_dup_enabled_at_full_load`` one long duplicate is admitted (row 14) and its
+       span lasts until the traffic stops, with units at up to 1.73 µs inside it, within
+       the 2.8 µs that applies there.
    * - 3
      - A partner 200 ppm fast at full load that sends one SKP per set leaves nothing to
        remove. Latency passes 1.5 µs after about 4.5 ms and the elastic buffers overflow
@@ -158,7 +160,8 @@ measured in those runs. The known-issues list in the README carries the same gap
      - One full-length duplicate is admitted whenever no earlier insertion's backlog
        remains. Its delay counts as that rule's deliberate delay, its start and end are
        logged, and other insertions keep the latency limit.
-     - Scenario ``dup512_idle``. No scenario yet tries a second insertion during the backlog.
+     - Scenarios ``dup512_idle`` and ``review2_dup_enabled_at_full_load``. No scenario yet tries a
+       second insertion during the backlog on an idle link.
    * - 15
      - Withheld ACKs that merge into the newest either keep being pushed back while ACKs keep
        coming, or leave before their own hold time. A bad-CRC ACK merged into a good one

@@ -621,7 +621,8 @@ pointer from surviving a reset taken while one clock was stopped.
        checker does not count them, and hold queue releases toward the port wait. After
        release the transmitter starts held and goes through the release sequence (see
        Drain and hold) before it sends traffic. The rest of a packet cut by the reset has no
-       start beat and is discarded when it arrives.
+       start beat and is discarded when it arrives. Units that waited across the reset are
+       delayed by it, up to 2.9 µs in the reset scenarios of the top-level testbench.
    * - core
      - The core domain is reset only by the board reset or by loss of lock of the core PLL,
        and mem is reset with it. Framers, rule engines, checkers, event capture, link
@@ -988,6 +989,13 @@ included), and one for a DLLP.
   zero. Its delay to the packets behind it is that rule's deliberate delay. Its start and
   the moment its backlog has drained are logged (``EV_DUP_LONG_START``,
   ``EV_DUP_LONG_END``). While it lasts, every other insertion is held to the headroom.
+
+From ``EV_DUP_LONG_START`` to ``EV_DUP_LONG_END`` every unit forwarded in that direction
+must be within 1.5 µs plus the long duplicate's own length, at most 65 symbol times
+(1.3 µs), so 2.8 µs. Every other unit keeps the 1.5 µs bound. On an idle link the backlog
+drains within the next idle symbol times. At full load it drains only through removed SKPs,
+which takes milliseconds (see Skip removal and backlog drain), so the span can last until
+the traffic pauses.
 
 The reset value of ``ADMIT_LIMIT`` is 45 symbol times (0.9 µs). It is the delivery
 allowance of 1.5 µs less the nominal latency of about 0.6 µs, so every packet behind an

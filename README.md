@@ -66,7 +66,8 @@ and the documents say which.
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Reference model | Not yet in the repository |
 | Protocol models (`make model`) | Not yet in the repository |
-| Top-level testbench | Every scenario fails until the reference model exists. `review2_dup_every_packet` also exceeds its 1.5 µs latency check behind the one full-length duplicate that the engine admits on purpose. |
+| Top-level testbench | Every scenario fails until the reference model exists |
+| Admission limit | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs, just over the 1.5 µs bound, so the reset value of `ADMIT_LIMIT` leaves about 30 ns too little margin |
 | `make test` | Not yet run on a commit with every unit present |
 | Resource use | Only out-of-context figures of single units exist. Neither image has been placed and routed. |
 | Checker events | Their info fields are not defined until the replay checker exists |
