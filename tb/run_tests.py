@@ -229,6 +229,9 @@ def partner_commands(port, settings, peer_seed):
         elif key == "len":
             lines.append(f"set {port} len_min {value[0]}")
             lines.append(f"set {port} len_max {value[1]}")
+        elif key == "mix":
+            lines.append(f"set {port} len_alt {value[0]}")
+            lines.append(f"set {port} len_alt_permille {round(value[1] * 1000)}")
         elif key == "skew_ps":
             lines += [f"set {port} skew_{lane} {skew}" for lane, skew in enumerate(value)]
         elif key == "bugs":

@@ -34,6 +34,8 @@ module link_partner #(
   int  load_permille   = 1000;
   int  len_min         = 12;
   int  len_max         = 512;
+  int  len_alt         = 512;
+  int  len_alt_permille = 0;
   int  packet_type     = -1;
   int  packet_limit    = -1;
   int  replay_timer_ns = 20000;
@@ -178,6 +180,8 @@ module link_partner #(
     else if (key == "load_permille")      load_permille = v;
     else if (key == "len_min")            len_min = v;
     else if (key == "len_max")            len_max = v;
+    else if (key == "len_alt")            len_alt = v;
+    else if (key == "len_alt_permille")   len_alt_permille = v;
     else if (key == "packet_type")        packet_type = v;
     else if (key == "packet_limit")       packet_limit = v;
     else if (key == "replay_timer_ns")    replay_timer_ns = v;
@@ -279,6 +283,7 @@ module link_partner #(
     int words_min = len_min / 4;
     int words_max = len_max / 4;
     logic [31:0] h = mix32(32'(seed) * 32'h2545F491 ^ 32'(seq));
+    if (int'(mix32(h)[15:0] % 16'd1000) < len_alt_permille) return len_alt;
     if (words_max <= words_min) return words_min * 4;
     return (words_min + int'(h % 32'(words_max - words_min + 1))) * 4;
   endfunction
