@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top-level testbench runner: build once, run scenarios in parallel, check each trace."""
+"""Top-level testbench runner."""
 
 import argparse
 import concurrent.futures
