@@ -1,0 +1,95 @@
+# Rule engine out-of-context timing
+
+One rule engine was synthesized and placed and routed alone on the LFE5U-85F, speed 8,
+CABGA756, at 64 and at 70 rules. The target is 107 MHz, about a third above the 80 MHz core
+clock, to leave room for the full device.
+
+Command, from the repository root, RTL at commit 0d30133:
+
+```
+tests/unit/rules/ooc.sh 64 1      # and 70 1, 64 2, 70 2; results in build/rules/ooc_<rules>_s<seed>/
+```
+
+which runs
+
+```
+yosys -p "read_slang -G RULES=<n> --top rule_engine <files>; synth_ecp5 -nowidelut -top rule_engine -json rule_engine.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 107 \
+  --seed <s> --json rule_engine.json
+```
+
+## Result
+
+| RULES | seed | Fmax (MHz) | LUT4 before packing | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 64 | 1 | 123.9 | 10,181 | 11,395 | 7,095 | 19 |
+| 64 | 2 | 116.8 | 10,181 | 11,395 | 7,095 | 19 |
+| 70 | 1 | 120.4 | 10,881 | 12,199 | 7,545 | 20 |
+| 70 | 2 | 126.2 | 10,881 | 12,199 | 7,545 | 20 |
+
+The LUT4 count before packing is the one to compare with the budget: at 70 rules it is 5,629
+logic LUTs, 4,592 carry LUTs (2,296 CCU2C) and 660 LUTs of distributed RAM (110 DPR16X4).
+TRELLIS_COMB is the nextpnr site count after packing. The 16 EBRs of the match tables serve up
+to 72 rules, so the EBR count grows only by the rule-word RAM (one EBR at 64 rules, two at
+70); two more hold the duplicate buffer.
+
+The worst path at 70 rules, seed 1, is the duplicate admission at the action stage, from the
+stage-7 beat through the copy length and the headroom compare into the long-duplicate
+bookkeeping:
+
+```
+Info:   clk-to-q  0.40  0.40 Source valid7_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.37 Source start7_LUT4_Z.F
+Info:      logic  0.18  2.93 Source dup_symbols_LUT4_Z_6.F
+Info:      logic  0.33  4.77 Source $nextpnr_CCU2C_557$CCU2_COMB0.F
+Info:      logic  0.18  6.27 Source dup_admit_LUT4_Z.F
+Info:      logic  0.18  7.23 Source dup_long_admit_LUT4_Z.F
+Info:      setup  0.00  8.30 Source long_start_TRELLIS_FF_Q_9.CE
+Info: 2.44 ns logic, 5.87 ns routing
+```
+
+## Attempts
+
+The first version failed badly. Each later run fixed the path that the previous report
+named; all runs are seed 1.
+
+| Run | Commit | Change | 64 rules | 70 rules |
+|---|---|---|---|---|
+| 0 | 0366f56 | first version | 59.4 MHz, 12,790 TRELLIS_COMB | 51.9 MHz, 13,745 TRELLIS_COMB |
+| 1 | work tree | action word in LUT RAM, action decoded and release time added a stage early, hold-queue push registered, headroom precomputed, sequence number copied per group of eight rules | 92.6 | not run |
+| 2 | work tree | table-write collision predicted a cycle early from the accepted input beat | 90.3 | not run |
+| 3 | work tree | rule slot rebuilt: counters hold value minus one and fire on the sign bit, loaded through one staging register, range as start and span | 88.2, 11,362 TRELLIS_COMB | 92.0, 12,149 TRELLIS_COMB |
+| 4 | work tree | event sources and counter steps registered, hold-queue merge on one compare, insertion bookkeeping a cycle late | 118.5 | 109.9 |
+| 5 | 0138d7d | shared load bus registered | 126.6 (seed 2: 122.4) | 122.6 (seed 2: 119.6) |
+| final | 0d30133 | ready and valid outputs held low during reset | 123.9 | 120.4 |
+
+Run 0 started at the action RAM, which Yosys had placed in an EBR without an output register
+(4.26 ns clock to output), and ran through the action decode and the hold-queue release-time
+adder and compare into the queue write:
+
+```
+Info:   clk-to-q  4.26  4.26 Source action_memory.0.0.DOB14
+Info:      logic  0.18  5.57 Source action7_LUT4_Z_2.F
+Info:      logic  0.18  8.10 Source u_hold.release_time_LUT4_Z_13_C_LUT4_Z_C_CCU2C_S1_S0_LUT4_Z.F
+```
+
+Run 1 ended at the table write enable, through the lookup address multiplexer and eight 9-bit
+address compares (10.8 ns). Run 2 was limited by the old slot, where every rule compared the
+shared counter load value with zero (11.1 ns, with 2.4 ns of routing to the far slots). Run 3
+had two paths: at 64 rules the admission decision fed the event-loss counter enable, and at
+70 rules the hold-queue tail compare fed the merge and the queue write. Run 4 at 70 rules
+ended at the staging registers of all 70 slots, driven from the load adders (9.1 ns, 2.4 ns of
+it the fanout net). The rule slot rebuild in run 3 also cut it from 145 to 89 LUT sites.
+
+## Not met or not checked
+
+The LUT count is above the requirement's estimate of 8,000 per engine: 10,181 LUT4 before
+packing at 64 rules and 10,881 at 70. Each rule costs about 108 (the slot's range compare 29,
+its counters about 55, the table rewrite multiplexers 8, the match AND and enable about 5),
+and the rest of the engine about 3,300. Writing single 9-bit lanes through the EBR byte
+enables was tried in synthesis and saved nothing, because selecting the rule's lane costs as
+much as the per-bit multiplexers it replaces. Narrowing the skip and limit fields from 12 to
+8 bits would save about 15 per rule.
+
+Only the engine alone was run; the floorplanned full design is not covered here. Hold time is
+not reported by the out-of-context run.
