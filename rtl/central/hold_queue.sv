@@ -71,8 +71,8 @@ module hold_queue #(
   assign behind_tail  = !empty && !earlier(tail_release, push_release);
   assign release_time = behind_tail ? tail_release : push_release;
 
-  // Merge only into a tail that cannot leave this cycle; a head that is not yet
-  // due cannot be popped, which keeps the pop logic out of this path.
+  // Merge only into a tail that cannot leave this cycle. A head that is not yet due
+  // cannot be popped, and testing that keeps the pop logic out of this path.
   assign new_good_ack = push_ack && !push_crc_bad && !push_code_error;
   assign tail_present = (count > 1) || (count == 1 && !head_ready);
   assign push_merged  = push && tail_present && tail_good_ack && new_good_ack && behind_tail;

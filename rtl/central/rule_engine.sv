@@ -85,7 +85,7 @@ module rule_engine #(
   localparam logic [127:0] RULE_MASK = (128'd1 << RULES) - 128'd1;
 
   // ---------------------------------------------------------------------------
-  // Time base
+  // Count microseconds
 
   logic [23:0] now_us;
 
@@ -97,7 +97,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Beat pipeline
+  // Shift beats through the stages
 
   logic [STAGES-1:0] stage_valid;
   logic [71:0]       stage_beat [STAGES];
@@ -146,7 +146,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Match tables
+  // Look up the match tables
 
   logic [8:0]       walk_read_address;
   logic [8:0]       walk_write_address;
@@ -178,7 +178,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Per-rule range and qualifier
+  // Check range and qualifier per rule
 
   logic [RULES-1:0] enable_active;
   logic [RULES-1:0] busy_mask;
@@ -213,7 +213,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Lowest firing rule
+  // Find the lowest firing rule
 
   logic [PADDED-1:0] fire_padded;
   logic [GROUPS-1:0] group_any5;
@@ -294,7 +294,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Action stage
+  // Apply the action
 
   logic [71:0] beat7;
   logic        valid7;
@@ -370,7 +370,7 @@ module rule_engine #(
     end
   end
 
-  // Admission state, driven further down
+  // Declare admission state
   logic [11:0] backlog;
   logic [11:0] headroom;
   logic [11:0] admit_limit;
@@ -470,7 +470,7 @@ module rule_engine #(
   assign fifo_write = valid7 && action != ACTION_DROP && !enqueue;
 
   // ---------------------------------------------------------------------------
-  // Hold queue and duplicate buffer
+  // Queue held DLLPs and capture duplicates
 
   logic [HOLD_LOG2:0] hold_count;
   logic               head_ready;
@@ -556,7 +556,7 @@ module rule_engine #(
   );
 
   // ---------------------------------------------------------------------------
-  // Output FIFO and insertion
+  // Buffer the output and insert units
 
   logic [72:0]        fifo_head;
   logic               fifo_valid;
@@ -674,7 +674,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Backlog and admission
+  // Track backlog and admission
 
   logic [11:0] copies_queued;
   logic [3:0]  settle;
@@ -689,7 +689,7 @@ module rule_engine #(
   logic [6:0]  admit_symbols;
   logic        release_held;
 
-  // Book insertions a cycle late; settle already covers the gap
+  // Book insertions a cycle late, which settle covers
   always_ff @(posedge clk) begin
     if (rst) begin
       admit_held   <= 1'b0;
@@ -748,7 +748,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Rule loader and column writer
+  // Load rules and rewrite columns
 
   logic        reg_answer;
   logic        request_pending;
@@ -972,7 +972,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Register bus
+  // Serve the register bus
 
   logic [31:0] global_read_data;
   logic [RULES-1:0] enable_next;
@@ -1108,7 +1108,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Events
+  // Emit events
 
   localparam int EVENT_W = 8 + 12 + 32;
 
@@ -1164,25 +1164,25 @@ module rule_engine #(
   assign long_duration        = |long_elapsed[47:24] ? 24'hFF_FFFF : long_elapsed[23:0];
   assign release_refuse_event = out_take && release_blocked && !release_fits && !release_refused_once;
 
-  // Source 0: duplicate refusals and long duplicates
+  // Report duplicate refusals and long duplicates
   assign event_new[0]  = dup_refuse || dup_long_admit;
   assign event_data[0] = dup_refuse ?
       {EV_DUP_REFUSED, unit_seq_now, 4'd0, backlog, 4'd0, dup_reason, 1'b0, rule} :
       {EV_DUP_LONG_START, unit_seq_now, 4'd0, backlog, 1'b0, dup_symbols, 1'b0, rule};
 
-  // Source 1: releases
+  // Report releases
   assign event_new[1]  = release_go || release_refuse_event;
   assign event_data[1] = release_go ?
       {EV_HOLD_RELEASED, head_dllp[11:8], head_dllp[23:16], release_lateness, 3'd0, head_crc_bad,
        head_merges, head_dllp[7:0]} :
       {EV_RELEASE_REFUSED, head_dllp[11:8], head_dllp[23:16], 4'd0, backlog, 8'd0, head_dllp[7:0]};
 
-  // Source 2: hold queue full
+  // Report a full hold queue
   assign event_new[2]  = hold_dropped;
   assign event_data[2] = {EV_HOLD_FULL, push_dllp[11:8], push_dllp[23:16], 23'd0, push_crc_bad,
                           push_dllp[7:0]};
 
-  // Source 3: end of a long duplicate
+  // Report the end of a long duplicate
   assign event_new[3]  = long_end;
   assign event_data[3] = {EV_DUP_LONG_END, long_seq, long_duration, 1'b0, long_rule};
 
@@ -1251,7 +1251,7 @@ module rule_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Counters
+  // Count statistics
 
   assign counter_step[C_UNITS]           = start7;
   assign counter_step[C_FIRED]           = start7 && hit7;

@@ -31,7 +31,7 @@ build() {
     $(sources "$root") tests/unit/rules/tb_rule_engine.sv >"$out/$image.build.log" 2>&1
 }
 
-# Lint at both sizes; unused constants of the shared package do not count
+# Lint at both sizes, ignoring unused constants of the shared package
 for rules in 64 70; do
   echo "== lint RULES=$rules"
   if ! command -v verilator >/dev/null; then
@@ -73,7 +73,7 @@ for rules in 64 70; do
   done < <(grep -E '^(PASS|FAIL) ' "$out/run_$rules.log")
 done
 
-# Each planted fault must fail its test
+# Plant each fault and expect its test to fail
 if [ -z "${TEST:-}" ]; then
   while read -r fault test; do
     echo "== planted fault $fault: expecting $test to fail"

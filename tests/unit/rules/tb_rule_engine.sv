@@ -27,7 +27,7 @@ module tb_rule_engine;
   localparam logic [2:0] CL_PKT = 3'b001, CL_ACK = 3'b010, CL_NAK = 3'b100;
 
   // ---------------------------------------------------------------------------
-  // Clock, reset and DUT
+  // Drive clock and reset into the engine
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -96,7 +96,7 @@ module tb_rule_engine;
   end
 
   // ---------------------------------------------------------------------------
-  // Stimulus and capture
+  // Send stimulus and capture outputs
 
   logic [71:0] send_queue [$];
   longint      send_times [$];
@@ -149,7 +149,7 @@ module tb_rule_engine;
   end
 
   // ---------------------------------------------------------------------------
-  // Unit builders
+  // Build units
 
   function automatic logic [71:0] beat_of(input logic [63:0] bytes, input bit start, input bit last,
                                           input logic [1:0] kind, input bit half);
@@ -267,7 +267,7 @@ module tb_rule_engine;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Register access
+  // Access registers
 
   int errors = 0;
 
@@ -373,7 +373,7 @@ module tb_rule_engine;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Checks
+  // Reset and compare
 
   task automatic reset_dut();
     @(posedge clk);
@@ -465,7 +465,7 @@ module tb_rule_engine;
     return b[position];
   endfunction
 
-  // Output units as first-beat index list
+  // List the first beat of each output unit
   int unit_starts [$];
 
   task automatic split_output();
@@ -482,7 +482,7 @@ module tb_rule_engine;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Tests
+  // Run the tests
 
   task automatic test_pass_through();
     int sizes [6] = '{12, 16, 20, 512, 100, 64};
@@ -521,7 +521,7 @@ module tb_rule_engine;
     if (last_send - first_send != 199)
       error($sformatf("200 DLLPs took %0d cycles to enter", last_send - first_send + 1));
 
-    // Random output stalls
+    // Stall the output at random
     out_beats.delete();
     expect_queue.delete();
     stall_percent = 40;
@@ -741,7 +741,7 @@ module tb_rule_engine;
     compare_output("value, mask and length range");
   endtask
 
-  // Each packet must see the old rule, no rule, or the new rule, in that order
+  // Rewrite a rule under traffic, each packet seeing the old rule, none, or the new one in that order
   task automatic test_rewrite();
     int phase;
     int packets;
@@ -789,7 +789,7 @@ module tb_rule_engine;
           fate = 0;
         if (fate != 0)
           k++;
-        // phases 0 old, 1 disabled, 2 new
+        // Map fates to phases (0 old, 1 disabled, 2 new)
         if (ptype == 8'h11)
           ok_phases = (fate == 0) ? 3'b001 : (fate == 1) ? 3'b110 : 3'b000;
         else
@@ -892,7 +892,7 @@ module tb_rule_engine;
       $display("  rule %0d fired", high);
   endtask
 
-  // ACK/NAK seq list of the output DLLPs with their CRC flag
+  // Collect output ACK/NAK numbers with their CRC flag
   int out_acks [$];
   int entries [$];
 
@@ -939,7 +939,7 @@ module tb_rule_engine;
     if (out_acks.size() == 0 || out_acks[out_acks.size() - 1] != 38)
       error("newest ACK 38 not delivered last");
 
-    // A bad-CRC ACK and a NAK neither merge nor replace
+    // Keep a bad-CRC ACK and a NAK apart from merging
     reset_dut();
     rule_set(0, CL_ACK, A_HOLD, 3, 0, 0, 30, 30);
     enable_rules(128'b1);
@@ -972,7 +972,7 @@ module tb_rule_engine;
         $display("  out %h", out_acks[i]);
     end
 
-    // A short hold behind a long one waits for it
+    // Make a short hold wait behind a long one
     reset_dut();
     rule_set(0, CL_ACK, A_HOLD, 10, 0, 0, 40, 40);
     rule_set(1, CL_NAK, A_HOLD, 2);
@@ -989,7 +989,7 @@ module tb_rule_engine;
         $display("  out %h at %0d, sent %0d", out_beats[i], out_times[i], send_times[0]);
     end
 
-    // Releases wait while the transmitter is static
+    // Hold releases while the transmitter is static
     reset_dut();
     rule_set(0, CL_ACK, A_HOLD, 2);
     enable_rules(128'b1);
@@ -1008,7 +1008,7 @@ module tb_rule_engine;
         $display("  out %h at %0d, sent %0d", out_beats[i], out_times[i], send_times[0]);
     end
 
-    // A full queue drops the next DLLP and says so
+    // Fill the queue and drop the next DLLP with an event
     reset_dut();
     rule_set(0, CL_NAK, A_HOLD, 4);
     enable_rules(128'b1);
@@ -1031,7 +1031,7 @@ module tb_rule_engine;
     rule_set(0, CL_PKT, A_DUP, 0, {32'd0, 32'h0D00_0000}, {32'd0, 32'hFF00_0000});
     enable_rules(128'b1);
 
-    // Full-length duplicate on an idle link
+    // Duplicate 512 bytes on an idle link
     build_packet(1, 512, 8'h0D);
     both_unit();
     expect_unit();
@@ -1044,7 +1044,7 @@ module tb_rule_engine;
     else if (((event_info(start_event) >> 8) & 127) != 65)
       error($sformatf("long duplicate of %0d symbol times, expected 65", (event_info(start_event) >> 8) & 127));
 
-    // Short duplicate needs no exception
+    // Duplicate 200 bytes without the exception
     out_beats.delete();
     expect_queue.delete();
     events.delete();
@@ -1056,7 +1056,7 @@ module tb_rule_engine;
     if (count_events(EV_DUP_LONG_START) != 0)
       error("200-byte duplicate taken as a long one");
 
-    // Second long duplicate while the first one's backlog remains
+    // Refuse a second long duplicate while backlog remains
     out_beats.delete();
     expect_queue.delete();
     events.delete();
@@ -1088,7 +1088,7 @@ module tb_rule_engine;
     if (count_events(EV_DUP_LONG_START) != 2)
       error("long duplicate not admitted again after the drain");
 
-    // Standing backlog refuses a duplicate that does not fit
+    // Refuse a duplicate that does not fit the standing backlog
     out_beats.delete();
     expect_queue.delete();
     events.delete();
@@ -1105,7 +1105,7 @@ module tb_rule_engine;
       error("second duplicate over the limit not refused");
     lane_level <= 11'd0;
 
-    // Host lowers the limit
+    // Lower the limit from the host
     reg_wr(R_LIMIT, 12);
     out_beats.delete();
     expect_queue.delete();
@@ -1121,7 +1121,7 @@ module tb_rule_engine;
     lane_level <= 11'd0;
     reg_wr(R_LIMIT, 45);
 
-    // Releases wait for the limit, logged once
+    // Hold a release back at the limit and log it once
     reset_dut();
     rule_set(0, CL_ACK, A_HOLD, 1);
     enable_rules(128'b1);
@@ -1138,7 +1138,7 @@ module tb_rule_engine;
       error($sformatf("release refused %0d times, %0d beats out", value, out_beats.size()));
   endtask
 
-  // Core reset in mid-traffic, then an access in the first cycle after it
+  // Reset in mid-traffic, then access a register in the first cycle after it
   task automatic test_reset();
     int accepted;
     int wait_cycles;
@@ -1178,7 +1178,7 @@ module tb_rule_engine;
     out_beats.delete();
     expect_queue.delete();
 
-    // Rules are disabled after reset and pass everything
+    // Pass everything with rules disabled by the reset
     for (int i = 0; i < 4; i++) begin
       build_packet(100 + i, 32, (i == 2) ? 8'h77 : 8'h10);
       both_unit();
@@ -1186,7 +1186,7 @@ module tb_rule_engine;
     drain();
     compare_output("traffic after reset");
 
-    // Loading again from the kept words restores the rule
+    // Load the rule again from its kept words
     out_beats.delete();
     expect_queue.delete();
     reg_wr(R_LOAD, 0);
@@ -1200,7 +1200,7 @@ module tb_rule_engine;
     compare_output("rule loaded again after reset");
   endtask
 
-  // Many rules at once at full rate with output stalls
+  // Run eight rules at full rate with output stalls
   task automatic test_line_rate();
     reset_dut();
     for (int r = 0; r < 8; r++)
@@ -1234,7 +1234,7 @@ module tb_rule_engine;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Runner
+  // Select and count tests
 
   string only;
   int    passed = 0;
