@@ -1058,8 +1058,9 @@ module rule_engine #(
       reg_answer     <= 1'b0;
       counters_clear <= 1'b0;
 
+      // Take a request once, since the host may hold reg_valid until it sees reg_ready
       if (!request_pending) begin
-        if (reg_valid && reg_sel) begin
+        if (reg_valid && reg_sel && !reg_answer) begin
           request_pending <= 1'b1;
           request_write   <= reg_write;
           request_address <= reg_addr[12:0];

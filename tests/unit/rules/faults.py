@@ -37,6 +37,8 @@ FAULTS = [
      "if ((load && load_phase == 2'd2) || fire_now)", "if (load && load_phase == 2'd2)"),
     ("ready_in_reset", "reset", "rtl/central/rule_engine.sv",
      "assign in_ready = in_room && !rst;", "assign in_ready = in_room;"),
+    ("request_taken_twice", "action_drop", "rtl/central/rule_engine.sv",
+     "if (reg_valid && reg_sel && !reg_answer) begin", "if (reg_valid && reg_sel) begin"),
     ("length_bound_exclusive", "value_length", "rtl/central/rule_engine.sv",
      "field <= load_length_high", "field < load_length_high"),
 ]

@@ -284,18 +284,24 @@ module tb_rule_engine;
     reg_write <= write;
     reg_addr  <= 16'(WINDOW + offset);
     reg_wdata <= data;
-    @(posedge clk);
-    reg_valid <= 1'b0;
+
+    // Hold the request until reg_ready, as the host port does
     wait_cycles = 0;
-    while (!reg_ready) begin
+    do begin
       @(posedge clk);
       wait_cycles++;
-      if (wait_cycles > 16) begin
-        error($sformatf("no reg_ready for offset %h", offset));
-        break;
-      end
-    end
+    end while (!reg_ready && wait_cycles <= 16);
+    reg_valid <= 1'b0;
+    if (!reg_ready)
+      error($sformatf("no reg_ready for offset %h", offset));
     result = reg_rdata;
+
+    // Expect exactly one answer per request
+    repeat (3) begin
+      @(posedge clk);
+      if (reg_ready)
+        error($sformatf("second reg_ready for offset %h", offset));
+    end
   endtask
 
   task automatic reg_wr(input int offset, input logic [31:0] data);
