@@ -335,70 +335,114 @@ Every idle symbol time is removed as well, so at 90% load the same backlog drain
 Resources
 ---------
 
-.. list-table:: Device budget, inline image, 64 rules
+.. list-table:: Device budget, inline image, 64 rules, all instances
    :header-rows: 1
-   :widths: 30 8 10 8 44
+   :widths: 26 7 11 9 11 11 9 16
 
    * - Unit
      - Count
      - LUTs planned
      - EBR planned
-     - Out of context, one instance
+     - LUTs
+     - FFs
+     - EBR
+     - Source
    * - Lane receiver
      - 16
      - 4,800
      - 16
-     - Eight lanes of a port: 2,209 LUT4, 227 CCU2C, 1,285 FF, 8 EBR. Link control of a
-       port: 364 LUT4, 70 CCU2C, 260 FF.
+     - 5,326
+     - 2,570
+     - 16
+     - Unit synthesis
+   * - Link control
+     - 2
+     - (in lane receiver)
+     -
+     - 1,068
+     - 520
+     - 0
+     - Unit synthesis
    * - Lane transmitter
      - 16
      - 2,400
      - 0
-     - Eight lanes and the clock lane of a port: 944 LUT4, 4 CCU2C, 281 FF
+     - 1,904
+     - 562
+     - 0
+     - Unit synthesis
    * - Framer
      - 2
      - 7,000
      - 16
-     - Receive 2,064 LUT4, 30 CCU2C, 819 FF. Transmit 1,376 LUT4, 125 CCU2C, 677 FF,
-       2 EBR.
+     - 7,764
+     - 2,992
+     - 4
+     - Unit synthesis
    * - Rule engine with duplicate buffer and hold queue
      - 2
      - 16,000
      - 40
-     - Not yet synthesized
+     - 20,362
+     - 14,190
+     - 38
+     - Out-of-context run
    * - Replay checker
      - 2
      - 10,000
      - 24
-     - Not yet synthesized
+     -
+     -
+     -
+     - Not yet built
    * - SRAM controller
      - 2
      - 3,000
      - 8
-     - 74 LUT4, 33 CCU2C, 41 DPR16X4, 613 FF (236 of them in I/O cells), no EBR
+     - 772
+     - 1,226
+     - 0
+     - Unit synthesis
    * - Event capture
      - 2
      - 3,000
      - 32
-     - 872 LUT4, 181 CCU2C, 102 DPR16X4, 555 FF, 12 EBR
+     - 3,692
+     - 1,110
+     - 24
+     - Unit synthesis
    * - Host port and register bus
      - 1
      - 3,000
      - 8
-     - 1,399 LUT4, 217 CCU2C, 1,565 FF, 4 EBR
+     - 1,833
+     - 1,565
+     - 4
+     - Unit synthesis
    * - Total
      -
      - 49,200
      - 144
-     -
+     - 42,721
+     - 24,735
+     - 86
+     - Without the checkers
 
-The device has 83,640 LUTs and 208 EBRs (DP16KD, 18 Kbit each), so the plan uses 59% of the
-LUTs and 69% of the EBRs, and no multipliers. The out-of-context figures come from Yosys
-for one instance, and a CCU2C counts as two LUTs. Counted that way, the lane receivers of
-both ports come to about 5,300 LUTs against 4,800 planned, with 1,000 more for link
-control, and the two framers to about 7,500 against 7,000. Both use fewer EBRs than
-planned. The match tables are 72 bits wide, so 70 rules need no more EBR than 64. The
-per-rule logic grows by 6/64 when the rule count goes to 70.
+The LUT column counts every LUT4 of Yosys's ``synth_ecp5``, two for each CCU2C carry cell
+and six for each DPR16X4 distributed RAM, for all instances. The SRAM controller's
+flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 21,762 LUTs,
+15,090 flip-flops and 40 EBR, because the match tables serve up to 72 rules and only the
+rule-word RAM grows.
+
+The device has 83,640 LUTs, 83,640 flip-flops and 208 EBRs (DP16KD, 18 Kbit each). The
+plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. Without the checkers
+the design already uses 42,721 LUTs, and with the checkers' 10,000 planned it comes to
+about 52,700 (63% of the device), 3,500 over the plan. The excess is in the rule engines
+(27% over at 64 rules, from the per-rule range and qualifier counters of about 108 LUTs a
+rule), the lane receivers (11%) and the framers (11%). The EBR use of 86 plus the checkers'
+24 planned is well under the plan, because the event stores take 12 EBR each instead of
+16 and the framers 2 instead of 8. The out-of-context place and route of one rule engine
+reaches 116.8 to 126.2 MHz at 64 and 70 rules against a target of 107 MHz.
 
 Pins and banks
 --------------
