@@ -567,6 +567,19 @@ def coverage_report(chosen):
     return status == 0 and not missing
 
 
+def write_table(path, results):
+    """One line per scenario: result, speed, latency, recovery and the first reason."""
+    with open(path, "w") as out:
+        out.write(f"{'scenario':36s} {'result':6s} {'wall s':>7s} {'us/s':>7s} {'lat ns':>8s} "
+                  f"{'rec us':>7s}  first reason\n")
+        for r in sorted(results, key=lambda r: r["name"]):
+            latency = f"{r['latency_ns']['max']:.0f}" if "latency_ns" in r else "-"
+            recovery = f"{max(r['recovery_us']):.1f}" if "recovery_us" in r else "-"
+            reason = r["reasons"][0] if r["reasons"] else ""
+            out.write(f"{r['name']:36s} {'pass' if r['passed'] else 'FAIL':6s} {r.get('wall_s', 0):7.0f} "
+                      f"{r.get('speed_us_per_s', 0):7.1f} {latency:>8s} {recovery:>7s}  {reason}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="scenarios to run (default: all)")
@@ -687,6 +700,7 @@ def main():
             say("FAIL coverage")
     summary = BUILD / ("summary_loopback.json" if args.loopback else "summary.json")
     summary.write_text(json.dumps(sorted(results, key=lambda r: r["name"]), indent=1) + "\n")
+    write_table(summary.with_suffix(".txt"), results)
     say(f"tb: summary in {summary.relative_to(ROOT)}")
     say(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
