@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Planted faults for the rule engine testbench.
+"""Planted faults for the rule engine testbench"""
 
-Each fault names the test that must catch it, the file it changes and one
-exact text replacement.  `faults.py list` prints the fault names with their
-tests; `faults.py plant NAME SOURCE_ROOT DEST_ROOT` copies rtl/ and applies one.
-"""
 import shutil
 import sys
 from pathlib import Path

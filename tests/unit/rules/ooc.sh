@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis and place and route of one rule engine
-# Usage: ooc.sh RULES [SEED]
+# Rule engine out-of-context timing
 set -euo pipefail
 
+# Take the rule count and seed from the arguments
 rules=${1:-64}
 seed=${2:-1}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
