@@ -26,7 +26,7 @@ A-to-B, is checked by checker A against SRAM A (top edge) and is logged by event
 Direction B mirrors it with SRAM B at the bottom edge.
 
 You control the card over gigabit Ethernet. The frame format, the register map and the
-event codes are given in the interface description (``interface.rst``).
+event codes are given in the interface description (``doc/interface.rst``).
 
 Link format
 ===========
@@ -697,6 +697,11 @@ pointer from surviving a reset taken while one clock was stopped.
 
 A reset of the core also stops a host command part way, and a repeated command is then
 executed again in full. The interface description gives the host's view of each reset.
+
+The top-level testbench resets each domain alone in mid-traffic and makes an access in the
+first cycle after the reset ends (scenarios ``reset_rx_a``, ``reset_rx_b``, ``reset_tx_a``,
+``reset_tx_b``, ``reset_core``, ``reset_mem``, ``reset_eth_rx`` and ``reset_eth_tx``).
+Scenario ``registers_and_soft_resets`` writes each soft reset bit under traffic.
 
 Latency
 =======
