@@ -4,7 +4,7 @@ One rule engine was synthesized and placed and routed alone on the LFE5U-85F, sp
 CABGA756, at 64 and at 70 rules. The target is 107 MHz, about a third above the 80 MHz core
 clock, to leave room for the full device.
 
-Command, from the repository root, RTL at commit 0d30133:
+Command, from the repository root, RTL at commit 2883299 (unchanged since):
 
 ```
 tests/unit/rules/ooc.sh 64 1      # and 70 1, 64 2, 70 2; results in build/rules/ooc_<rules>_s<seed>/
@@ -22,12 +22,12 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
 | RULES | seed | Fmax (MHz) | LUT4 before packing | TRELLIS_COMB | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|---|
-| 64 | 1 | 123.9 | 10,181 | 11,395 | 7,095 | 19 |
-| 64 | 2 | 116.8 | 10,181 | 11,395 | 7,095 | 19 |
-| 70 | 1 | 120.4 | 10,881 | 12,199 | 7,545 | 20 |
-| 70 | 2 | 126.2 | 10,881 | 12,199 | 7,545 | 20 |
+| 64 | 1 | 124.9 | 10,193 | 11,407 | 7,095 | 19 |
+| 64 | 2 | 120.5 | 10,193 | 11,407 | 7,095 | 19 |
+| 70 | 1 | 122.7 | 10,880 | 12,198 | 7,545 | 20 |
+| 70 | 2 | 130.3 | 10,880 | 12,198 | 7,545 | 20 |
 
-The LUT4 count before packing is the one to compare with the budget: at 70 rules it is 5,629
+The LUT4 count before packing is the one to compare with the budget: at 70 rules it is 5,628
 logic LUTs, 4,592 carry LUTs (2,296 CCU2C) and 660 LUTs of distributed RAM (110 DPR16X4).
 TRELLIS_COMB is the nextpnr site count after packing. The 16 EBRs of the match tables serve up
 to 72 rules, so the EBR count grows only by the rule-word RAM (one EBR at 64 rules, two at
@@ -39,13 +39,13 @@ bookkeeping:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source valid7_TRELLIS_FF_Q.Q
-Info:      logic  0.18  1.37 Source start7_LUT4_Z.F
-Info:      logic  0.18  2.93 Source dup_symbols_LUT4_Z_6.F
-Info:      logic  0.33  4.77 Source $nextpnr_CCU2C_557$CCU2_COMB0.F
-Info:      logic  0.18  6.27 Source dup_admit_LUT4_Z.F
-Info:      logic  0.18  7.23 Source dup_long_admit_LUT4_Z.F
-Info:      setup  0.00  8.30 Source long_start_TRELLIS_FF_Q_9.CE
-Info: 2.44 ns logic, 5.87 ns routing
+Info:      logic  0.18  1.58 Source start7_LUT4_Z.F
+Info:      logic  0.18  2.60 Source u_dup.capture_length_LUT4_Z.F
+Info:      logic  0.18  3.11 Source dup_symbols_LUT4_Z_6.F
+Info:      logic  0.33  5.16 Source $nextpnr_CCU2C_549$CCU2_COMB0.F
+Info:      logic  0.18  6.25 Source dup_admit_LUT4_Z.F
+Info:      logic  0.18  7.14 Source dup_long_admit_LUT4_Z.F
+Info:      setup  0.00  8.15 Source long_seq_TRELLIS_FF_Q_3.CE
 ```
 
 ## Attempts
@@ -61,7 +61,8 @@ named; all runs are seed 1.
 | 3 | work tree | rule slot rebuilt: counters hold value minus one and fire on the sign bit, loaded through one staging register, range as start and span | 88.2, 11,362 TRELLIS_COMB | 92.0, 12,149 TRELLIS_COMB |
 | 4 | work tree | event sources and counter steps registered, hold-queue merge on one compare, insertion bookkeeping a cycle late | 118.5 | 109.9 |
 | 5 | 0138d7d | shared load bus registered | 126.6 (seed 2: 122.4) | 122.6 (seed 2: 119.6) |
-| final | 0d30133 | ready and valid outputs held low during reset | 123.9 | 120.4 |
+| 6 | 0d30133 | ready and valid outputs held low during reset | 123.9 (seed 2: 116.8) | 120.4 (seed 2: 126.2) |
+| final | 2883299 | register request taken once while reg_valid is held | 124.9 | 122.7 |
 
 Run 0 started at the action RAM, which Yosys had placed in an EBR without an output register
 (4.26 ns clock to output), and ran through the action decode and the hold-queue release-time
@@ -84,7 +85,7 @@ it the fanout net). The rule slot rebuild in run 3 also cut it from 145 to 89 LU
 ## Not met or not checked
 
 The LUT count is above the requirement's estimate of 8,000 per engine: 10,181 LUT4 before
-packing at 64 rules and 10,881 at 70. Each rule costs about 108 (the slot's range compare 29,
+packing at 64 rules and 10,880 at 70. Each rule costs about 108 (the slot's range compare 29,
 its counters about 55, the table rewrite multiplexers 8, the match AND and enable about 5),
 and the rest of the engine about 3,300. Writing single 9-bit lanes through the EBR byte
 enables was tried in synthesis and saved nothing, because selecting the rule's lane costs as
