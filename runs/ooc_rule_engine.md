@@ -51,7 +51,7 @@ Info:      setup  0.00  8.15 Source long_seq_TRELLIS_FF_Q_3.CE
 ## Attempts
 
 The first version failed badly. Each later run fixed the path that the previous report
-named; all runs are seed 1.
+named; all runs are seed 1 unless marked.
 
 | Run | Commit | Change | 64 rules | 70 rules |
 |---|---|---|---|---|
