@@ -383,7 +383,7 @@ Resources
      - 2
      - 16,000
      - 40
-     - 20,362
+     - 20,386
      - 14,190
      - 38
      - Out-of-context run
@@ -423,26 +423,26 @@ Resources
      -
      - 49,200
      - 144
-     - 42,721
+     - 42,745
      - 24,735
      - 86
      - Without the checkers
 
 The LUT column counts every LUT4 of Yosys's ``synth_ecp5``, two for each CCU2C carry cell
 and six for each DPR16X4 distributed RAM, for all instances. The SRAM controller's
-flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 21,762 LUTs,
+flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 21,760 LUTs,
 15,090 flip-flops and 40 EBR, because the match tables serve up to 72 rules and only the
 rule-word RAM grows.
 
 The device has 83,640 LUTs, 83,640 flip-flops and 208 EBRs (DP16KD, 18 Kbit each). The
 plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. Without the checkers
-the design already uses 42,721 LUTs, and with the checkers' 10,000 planned it comes to
+the design already uses 42,745 LUTs, and with the checkers' 10,000 planned it comes to
 about 52,700 (63% of the device), 3,500 over the plan. The excess is in the rule engines
 (27% over at 64 rules, from the per-rule range and qualifier counters of about 108 LUTs a
 rule), the lane receivers (11%) and the framers (11%). The EBR use of 86 plus the checkers'
 24 planned is well under the plan, because the event stores take 12 EBR each instead of
 16 and the framers 2 instead of 8. The out-of-context place and route of one rule engine
-reaches 116.8 to 126.2 MHz at 64 and 70 rules against a target of 107 MHz.
+reaches 120.5 to 130.3 MHz at 64 and 70 rules on two seeds, against a target of 107 MHz.
 
 Pins and banks
 --------------
