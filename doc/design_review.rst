@@ -136,8 +136,8 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Value and mask matching moved to ternary match tables in sixteen EBRs per engine (up
        to 72 rules). Counters count down. Flip-flops are budgeted per unit.
      - Run record ``runs/ooc_rule_engine.md``: one engine placed and routed alone at 64 and 70
-       rules uses 10,181 and 10,881 LUTs, 7,095 and 7,545 flip-flops and 19 and 20 EBR, at
-       116.8 to 126.2 MHz against 107 MHz. The tables removed the flip-flop problem, but
+       rules uses 10,193 and 10,880 LUTs, 7,095 and 7,545 flip-flops and 19 and 20 EBR, at
+       120.5 to 130.3 MHz against 107 MHz. The tables removed the flip-flop problem, but
        the engine is still 27% over its LUT estimate (see the README).
    * - 12
      - The enable mask was fixed at 64 bits, so rules 64 to 69 had no enable after the move
