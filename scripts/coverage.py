@@ -9,11 +9,23 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+POINT = re.compile(r"^C '[^\n]*' \d+$")
 LCOV_OTHER = re.compile(r"^(TN|FN|FNDA|FNF|FNH|BRDA|BRF|BRH|LF|LH):")
 
 
 def say(text):
     print(text, flush=True)
+
+
+def check_points(path):
+    """Refuse a coverage file with a line that is not a coverage point."""
+    with open(path, errors="replace") as handle:
+        if not handle.readline().startswith("# SystemC::Coverage"):
+            raise ValueError(f"{path}: not a Verilator coverage file")
+        for number, line in enumerate(handle, start=2):
+            line = line.rstrip("\n")
+            if line and not POINT.match(line):
+                raise ValueError(f"{path}:{number}: unparsed line")
 
 
 def read_info(path):
@@ -83,6 +95,13 @@ def main():
     missing = [f for f in args.files if not Path(f).is_file()]
     if missing:
         return give_up("missing coverage files: " + ", ".join(missing))
+
+    # Read every input before merging, since the merge drops lines it cannot parse
+    try:
+        for path in args.files:
+            check_points(path)
+    except (OSError, ValueError) as error:
+        return give_up(str(error))
 
     # Merge the runs
     out.mkdir(parents=True, exist_ok=True)
