@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Four-state run of the card top in Icarus
-# Usage: scripts/fourstate.sh [--force-x]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Testbench build around the synthesized netlist
-# Usage: scripts/netlist_smoke.sh NETLIST.json [OUT_DIR] [BUILD_JOBS]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
