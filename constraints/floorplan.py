@@ -2,13 +2,14 @@
 # Read by nextpnr-ecp5 with --pre-place. Coordinates are tile columns (x) and rows (y) of the
 # LFE5U-85F; EBR rows sit at y = 22, 46, 70 and 82.
 
+# Each region is sized to keep its units at about 60 % of its LUTs, which the legaliser needs.
 REGIONS = {
-    "port_a":   (1, 9, 14, 50),
-    "framer_a": (15, 9, 30, 50),
-    "port_b":   (112, 9, 125, 50),
-    "framer_b": (96, 9, 111, 50),
-    "sram_a":   (31, 1, 95, 24),
-    "sram_b":   (70, 76, 124, 94),
+    "port_a":   (1, 9, 20, 50),
+    "framer_a": (21, 9, 40, 50),
+    "port_b":   (106, 9, 125, 50),
+    "framer_b": (86, 9, 105, 50),
+    "sram_a":   (41, 1, 85, 8),
+    "sram_b":   (70, 87, 105, 94),
     "host":     (1, 56, 20, 94),
 }
 
@@ -33,17 +34,99 @@ FIXED = {
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# assign shell cells, leaving I/O cells and clock primitives to their own sites
-counts = {name: 0 for name in REGIONS}
+# choose a region for every shell cell, leaving I/O cells and clock primitives to their sites
+FREE_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA",
+              "DELAYG", "DLLDELD", "ECLKBRIDGECS", "TRELLIS_ECLKBUF")
+region_of = {}
 for cell_name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF",
-                     "DCCA", "DELAYG", "DLLDELD", "ECLKBRIDGECS"):
+    if cell.type in FREE_TYPES:
         continue
     for prefix, region in MEMBERS:
         if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
+            region_of[cell_name] = region
             break
+
+
+def neighbours(cell):
+    # skip clocks, resets and other wide nets, whose users say nothing about where a cell belongs
+    for _, port in cell.ports:
+        net = port.net
+        if net is None or len(net.users) > 16:
+            continue
+        if net.driver.cell is not None:
+            yield net.driver.cell.name
+        for user in net.users:
+            yield user.cell.name
+
+
+# Carry cells lose their hierarchical names in packing, so give each carry chain the region
+# that most of its neighbours have, and move the flip-flops it drives with it. A chain split
+# between a region and the free die cannot be legalised.
+chain_of = {}
+for cell_name, cell in ctx.cells:
+    if cell_name.startswith("$nextpnr_CCU2C"):
+        chain_of[cell_name] = cell_name
+def root(name):
+    while chain_of[name] != name:
+        chain_of[name] = chain_of[chain_of[name]]
+        name = chain_of[name]
+    return name
+for cell_name, cell in ctx.cells:
+    if cell_name in chain_of:
+        for port_name, port in cell.ports:
+            if port_name == "FCO" and port.net is not None:
+                for user in port.net.users:
+                    if user.cell.name in chain_of:
+                        chain_of[root(user.cell.name)] = root(cell_name)
+chains = {}
+for name in chain_of:
+    chains.setdefault(root(name), []).append(name)
+for members in chains.values():
+    votes = {}
+    for name in members:
+        for other in neighbours(ctx.cells[name]):
+            if other in region_of:
+                votes[region_of[other]] = votes.get(region_of[other], 0) + 1
+    if not votes:
+        for name in members:
+            for other in neighbours(ctx.cells[name]):
+                region_of.pop(other, None)
+        continue
+    region = max(votes, key=votes.get)
+    for name in members:
+        region_of[name] = region
+        for other in neighbours(ctx.cells[name]):
+            if ctx.cells[other].type == "TRELLIS_FF":
+                region_of[other] = region
+
+# Keep each flip-flop with the LUT that feeds it, since the packer pairs them in one slice
+# whatever their names; carry chains keep the flip-flops they drive.
+chain_driven = set()
+for members in chains.values():
+    for name in members:
+        for other in neighbours(ctx.cells[name]):
+            if ctx.cells[other].type == "TRELLIS_FF":
+                chain_driven.add(other)
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or cell_name in chain_driven:
+        continue
+    for port_name, port in cell.ports:
+        if port_name not in ("DI", "M") or port.net is None or port.net.driver.cell is None:
+            continue
+        if len(port.net.users) != 1 or port.net.driver.cell.name.startswith("$PACKER"):
+            continue
+        driver = port.net.driver.cell
+        if driver.type == "TRELLIS_COMB" and driver.name not in chain_of:
+            if cell_name in region_of:
+                region_of[driver.name] = region_of[cell_name]
+            else:
+                region_of.pop(driver.name, None)
+
+# apply the regions
+counts = {name: 0 for name in REGIONS}
+for cell_name, region in region_of.items():
+    ctx.constrainCellToRegion(cell_name, region)
+    counts[region] += 1
 
 # fix the PLLs
 for cell_name, cell in ctx.cells:

@@ -19,7 +19,7 @@ for seed in "${seeds[@]}"; do
     --pre-place "$floorplan" --placer static --seed "$seed" \
     --report "$dir/report.json" --detailed-timing-report \
     --placed-svg "$dir/placed.svg" --write "$dir/routed.json" \
-    --textcfg "$dir/lle_top.config" --log "$dir/nextpnr.log" > /dev/null 2>&1 &
+    --textcfg "$dir/lle_top.config" --log "$dir/nextpnr.log" > "$dir/stdout.txt" 2>&1 &
   pids+=($!)
 done
 
