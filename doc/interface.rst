@@ -898,7 +898,8 @@ Checker windows
 ---------------
 
 Windows 0x8 and 0x9 hold the replay checker of sender A and sender B. The checker is not
-yet in the repository, and the layout below is the one it is being built to. Times are in
+yet in the repository, and the layout below is the one it is being built to. NN, LA and RP
+are defined in the specification. Times are in
 microseconds. Counters are 32 bits wide, saturate, and are cleared by ``CHECK_CONTROL``
 bit 1 and by a core reset.
 
@@ -1274,63 +1275,72 @@ Each event capture unit stores 128-bit records of four words.
    * - 0x20
      - ``EV_REPLAY_MISMATCH``
      - 3
-     - A replayed packet differs from its shadow
-     - Not yet defined.
+     - A replayed packet that ended good differs from its shadow
+     - Seq of the packet. Info bits 5:0: first differing beat, bits 15:8: beats that
+       differ, saturating.
    * - 0x21
      - ``EV_WINDOW_VIOLATION``
      - 3
-     - A good packet has a number outside the window or is the 2,049th outstanding
-     - Not yet defined.
+     - A good packet would exceed the window, or lies outside it
+     - Seq of the packet. Info bits 11:0: NN, bits 23:12: LA, bits 27:24: class (1 window
+       full, 2 outside the window).
    * - 0x22
      - ``EV_TIMER_EXPIRY``
      - 3
-     - The modelled replay timer expired with packets outstanding
-     - Not yet defined.
+     - The replay timeout has passed since the last restart, with packets outstanding
+     - Seq LA + 1. Info bits 11:0: NN.
    * - 0x23
      - ``EV_REPLAY_EARLY``
      - 3
-     - A replay started when none was due
-     - Not yet defined.
+     - A definite replay start that neither the timer nor a NAK explains
+     - Seq of the packet. Info bits 11:0: LA, bits 31:16: microseconds since the last
+       restart, saturating.
    * - 0x24
      - ``EV_REPLAY_MISSING``
      - 3
-     - A due replay did not start in time
-     - Not yet defined.
+     - The replay timeout plus the grace time has passed since the last restart, with
+       packets outstanding
+     - Seq LA + 1. Info bits 11:0: NN.
    * - 0x25
      - ``EV_REPLAY_ORDER``
      - 3
-     - A replay skipped or repeated a packet
-     - Not yet defined.
+     - A replay starts or restarts past the oldest unacknowledged packet, skips one, or is
+       cut short by a new packet
+     - Seq of the packet. Info bits 11:0: number expected (RP, or LA + 1 for a start), bits
+       27:24: case (1 start past LA + 1, 2 skip ahead, 3 restart past LA + 1, 4 new packet
+       during a replay).
    * - 0x26
      - ``EV_SRAM_FAULT``
      - 3
-     - A shadow word failed its check byte, or a write or read was lost
-     - Not yet defined.
+     - A shadow word failed its check byte
+     - Seq of the packet. Info bits 5:0: beat whose check byte failed.
    * - 0x27
      - ``EV_CHECKER_OVERRUN``
      - 3
-     - The checker could not keep up
-     - Not yet defined.
+     - A beat found the checker's beat FIFO full
+     - Seq of the packet. Info bits 5:0: beats lost.
    * - 0x28
      - ``EV_LINK_ERROR``
      - 3
-     - A forward jump after a receive error or link return was accepted
-     - Not yet defined.
+     - An order case or a forward jump after a receive error or link event, accepted
+     - Seq of the packet. Info bits 11:0: number expected (RP during a replay, else NN),
+       bits 27:24: case as for EV_REPLAY_ORDER.
    * - 0x29
      - ``EV_ACK_BEYOND``
      - 3
      - An ACK or NAK acknowledged a packet never sent
-     - Not yet defined.
+     - Seq: the DLLP's number. Info bits 11:0: NN.
    * - 0x2A
      - ``EV_REPLAY_START``
      - 3
      - A replay began
-     - Not yet defined.
+     - Seq of the packet. Info bit 0: a NAK credit was used, bit 1: the timer explains the
+       start, bit 2: after a receive error, bit 3: a restart during a replay.
    * - 0x2B
      - ``EV_COMPARE_PARTIAL``
      - 3
-     - A comparison could not be completed
-     - Not yet defined.
+     - A comparison could not be completed, because beats were lost
+     - Seq of the packet. Info bits 5:0: beats lost.
    * - 0x30
      - ``EV_EVENTS_LOST``
      - 6
@@ -1373,10 +1383,14 @@ Meeting requests
    * - A withhold rule and a later ACK while the hold queue is full
      - The DLLP is dropped and logged (``EV_HOLD_FULL``).
    * - A shadow write and a replay read of one slot
-     - The SRAM controller keeps one ordered queue, so the access issued first by the
-       checker completes first and a read after a write returns the new data.
+     - The checker issues SRAM commands in packet order and the controller keeps that
+       order, so a read after a write of the same word returns the new data. A shadow write
+       waits for its packet's last beat, and the reads of a later packet wait behind it.
    * - An ACK and a packet start in the same checker cycle
-     - The DLLP is applied first and the packet is classified against the updated state.
+     - The ACK is applied first and the packet is classified against the updated state.
+   * - A packet's commit and the next packet's first beat
+     - They come at least one cycle apart, and the first beat sees the commit in the window
+       state and in the slot table.
    * - Events from several sources in one cycle
      - All are stored, with the same timestamp, lowest source number first.
    * - An event while the event store is full

@@ -875,17 +875,25 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
        response FIFO has room with two entries to spare.
      - 16 entries each
      - LUT RAM
-   * - Checker compare FIFO
+   * - Checker beat FIFO
      - 2
-     - The replayed packet waits for its shadow. The SRAM round trip from command to read
-       data is about 12 core cycles (145 ns), during which up to 8 beats arrive.
-     - Estimate pending
-     - Estimate pending
-   * - Slot table
+     - Every beat waits here until its SRAM command issues. A writing packet waits for its
+       last beat (64 beats at most), and a compare waits for the SRAM round trip of about
+       12 core cycles (145 ns, 8 beats). The width of 72 bits takes two EBRs, which hold 512
+       beats, eight full packets.
+     - 512 beats
+     - 2 EBR
+   * - Checker slot table
      - 2
-     - Valid bit, length and flags of each of the 2,048 slots
-     - 2,048 entries
-     - Estimate pending
+     - A good bit and the 12-bit number of the packet held, for each of the 2,048 slots
+     - 2,048 x 13
+     - 2 EBR
+   * - Checker grace FIFO
+     - 2
+     - ACK advances of the last G. When it is full the newest entry is overwritten, which
+       only makes the checker more lenient.
+     - 16 entries
+     - LUT RAM
    * - Event store
      - 2
      - One event for every packet of a full-window replay. The 24 bits of each record that
@@ -1237,66 +1245,179 @@ transmitter resets are lost although the DLLP was sent. Both windows are a few c
 Replay checker
 ==============
 
+The replay checker of direction A follows sender A, the device on port A. It is a tap off
+the forwarding path and never stalls it. The replay checker is not yet in the repository.
+The algorithm below is the one that the protocol models check (see Protocol models).
+
 Taps
 ----
 
-Checker A follows sender A (the device on port A). It takes two taps:
-
 * The packet tap is the output of receive framer A, before any rule, because the shadow
   must hold what A sent.
-* The acknowledgement tap reports each ACK and NAK when lane transmitter A actually sends
-  it to A, after the rules and CRC changes, because A's retry buffer follows only what
-  reaches A. A DLLP that leaves with a bad CRC does not count. A withheld DLLP counts when
-  it is sent. A DLLP lost to a transmitter drain or reset never counts.
-
-The checker is a tap off the forwarding path and never stalls it.
+* The acknowledgement tap reports each ACK and NAK when lane transmitter A takes its
+  column, after the rules and CRC changes, because A's retry buffer follows only what
+  reaches A. A DLLP that leaves with a bad CRC or EDB does not count. A withheld DLLP
+  counts when it is sent. A DLLP lost to a transmitter drain or reset never counts.
 
 State
 -----
 
-The checker keeps the next new sequence number, the last acknowledged number, the replay
-position, whether a replay is due and why, and the modelled replay timer. Beside them it
-keeps the slot table in EBR, with a valid bit, the length and the flags of each slot.
+All sequence arithmetic is modulo 4,096. T is ``REPLAY_TIMEOUT`` and G is ``GRACE``, both
+converted to core cycles, and W is ``WINDOW``.
 
-Classification
---------------
+.. list-table:: Checker state, per direction
+   :header-rows: 1
+   :widths: 22 10 68
 
-A packet is classified by its number only when its framing and CRC are good.
+   * - Name
+     - Bits
+     - Meaning
+   * - synced
+     - 1
+     - Set by the first good packet. Until then every DLLP is ignored.
+   * - next_new (NN)
+     - 12
+     - Number expected for the next new packet
+   * - last_ack (LA)
+     - 12
+     - Last acknowledged number as sent to the sender
+   * - replay_active, replay_pos (RP)
+     - 1, 12
+     - A replay is in progress, and the number it expects next
+   * - armed
+     - 1
+     - A receive error or link event has happened since the last good packet
+   * - nak_credit
+     - 4
+     - NAKs not yet matched by a replay start, saturating at 15
+   * - ack_floor, ack_floor_time
+     - 12, 48
+     - LA as it stood G ago, and the time of the newest ACK advance at least G old
+   * - start_time
+     - 48
+     - Time of the last replay start seen without a receive error before it
+   * - restart_time
+     - 48
+     - Time of the latest ACK advance, replay packet, receive error, or new packet into an
+       empty window
+   * - Grace FIFO
+     - 16 x 60
+     - ACK advances of the last G, with their times
+   * - Slot table
+     - 2,048 x 13
+     - For each slot a good bit and the 12-bit number of the packet it holds
 
-* A packet with the next new number is new. It is written to its shadow slot, its valid
-  bit is set and the next new number advances.
-* A packet whose number lies between the last acknowledged number and the next new number
-  is a replay. The checker reads its slot and compares every byte while the packet waits in
-  the compare FIFO for the read data.
-* A packet acknowledged less than ``GRACE`` ago is also a legal replay and is compared,
-  because an ACK reaches the sender only after the wire and its own receive pipeline. The
-  slot stays intact until a new packet reuses it.
-* Any other number, or a 2,049th outstanding packet, is a window violation. An ACK or NAK
-  beyond the last packet sent is reported on its own (``EV_ACK_BEYOND``).
+The number of outstanding packets is out = (NN - LA - 1) mod 4,096. A slot is valid for
+packet p only when it is good and its tag is p.
 
-A replay must start at the oldest unacknowledged packet and continue in order. A slot whose
-original was missing, aborted or arrived with a bad CRC is written by the first good replay
-instead of being compared.
+Order within a cycle
+--------------------
+
+The checker reads and writes its window state in one core cycle, in this order:
+
+#. While the head of the grace FIFO is at least G old, it becomes the ack floor and is
+   popped.
+#. The DLLP of this cycle, if any, is applied.
+#. The packet beat of this cycle is applied: a first beat is classified and reads the slot
+   table, a last beat commits. A packet has at least two beats, so a beat is never both.
+#. The timer checks run on the state after steps 2 and 3.
+
+An ACK and a packet start in the same cycle are therefore applied ACK first, and the
+packet is classified against the updated state. The next packet's first beat comes at least
+one cycle after a commit and sees it, in the window registers and in the slot table.
+
+Acknowledgements
+----------------
+
+For an ACK or NAK of number n with a good CRC, let k = (n - LA) mod 4,096.
+
+* k <= out: if k > 0, LA becomes n, the advance and its time enter the grace FIFO and
+  restart_time becomes now. The ack floor is kept within 2,048 of LA. A NAK, even with
+  k = 0, adds one NAK credit.
+* out < k <= 2,048: the DLLP acknowledges packets that were never sent
+  (``EV_ACK_BEYOND``), and nothing else changes.
+* k > 2,048: the DLLP is older than LA and is ignored, as the sender ignores it.
+
+When the grace FIFO is full, the newest entry is overwritten with the new advance. This
+can only make the checker more lenient.
+
+Packets
+-------
+
+A packet is classified at its first beat and the result is applied at its last beat, only
+if the packet ends good (END, good CRC, no code error, not aborted). A packet that ends bad
+arms the checker and restarts restart_time, and changes nothing else. So do a code error,
+a framing error, a link loss and a link return outside a packet. Before the checker is
+synced, the first good packet p sets LA to p - 1 and NN to p and is classified as new.
+
+Let back = (NN - p) mod 4,096 and span = min(W, (LA - ack_floor) mod 4,096 + out). The
+header number p falls into one of four cases.
+
+#. **New**, p = NN. With out >= W the packet would exceed the window
+   (``EV_WINDOW_VIOLATION``, class 1) and nothing changes. Otherwise, if a replay was
+   still unfinished, that is reported (``EV_LINK_ERROR`` when armed, else
+   ``EV_REPLAY_ORDER``, case 4). The packet is written to its shadow slot, NN advances and
+   the replay ends. A new packet into an empty window restarts restart_time.
+#. **Replay**, 1 <= back <= span, which includes a packet acknowledged less than G ago
+   whose slot has not been reused. Without an active replay this is a replay start, and a
+   start past LA + 1 is reported (``EV_LINK_ERROR`` when armed, else
+   ``EV_REPLAY_ORDER``, case 1). During a replay, with rback = (NN - RP) mod 4,096:
+
+   * back = rback continues the replay.
+   * back < rback skips ahead. That is legal when back >= out, because the skipped
+     packets are acknowledged, and otherwise reported (case 2).
+   * back > rback restarts the replay. A restart past LA + 1 is reported (case 3).
+
+   RP then becomes p + 1, the replay stays active until RP reaches NN, and restart_time
+   becomes now. The packet is compared with its slot when the slot is valid for it, and
+   written into the slot otherwise (a fill).
+#. **Forward jump**, armed and 1 <= (p - LA) mod 4,096 <= W. The card missed new packets,
+   so the jump is logged (``EV_LINK_ERROR``, case 2) and the packet is taken as new. The
+   skipped slots keep their old tags, so a later replay fills them.
+#. Otherwise the packet lies outside the window (``EV_WINDOW_VIOLATION``, class 2) and
+   nothing changes.
+
+Every good packet disarms the checker.
+
+Replay starts
+-------------
+
+A replay start is definite when the checker is not armed. For a definite start the timer
+explains it when both hold: no earlier start, or t >= start_time - G + T, and no ack floor,
+or t >= ack_floor_time + T. A definite start that the timer does not explain uses one NAK
+credit, and with no credit left it is early (``EV_REPLAY_EARLY``). A start that the timer
+explains uses no credit. Right after a receive error neither the check nor the credit
+applies, because the real start may have been the packet the card lost. Every start is
+logged (``EV_REPLAY_START``), and start_time becomes its time when it was definite.
 
 Timer
 -----
 
-The modelled timer is restarted when an ACK or NAK that acknowledges a new packet is sent
-to the sender. When it reaches ``REPLAY_TIMEOUT`` with packets outstanding, the expiry is
-logged and a replay becomes due. A timer replay is legal if it is due under either the
-previous or the new restart within ``GRACE``, because the sender may not yet have seen the
-latest ACK. A replay that starts when none is due is early. A replay that is due after a
-NAK or an expiry and has not started within ``GRACE`` is missing.
+While packets are outstanding, the checker reports ``EV_TIMER_EXPIRY`` once when T has
+passed since restart_time, and ``EV_REPLAY_MISSING`` once when T + G has passed. Both are
+armed again by the next change of restart_time. G must cover the round trip the checker
+cannot see: from the card's transmit pins to the sender, its receive pipeline and decision,
+and its packet back to the card's packet tap.
 
-Receive errors and link return
-------------------------------
+Shadow data path
+----------------
 
-The card itself can miss a packet that the sender sent correctly: a bad CRC or code error
-on the way in, an aborted packet, or packets lost while the link recovers. After any
-receive error or link return, the checker therefore allows one forward jump. The next good
-packet may skip ahead within the window, either from the replay position or from the next
-new number. The skipped slots are marked missing, the jump is logged as a link error
-(``EV_LINK_ERROR``) instead of a window violation, and the allowance ends with that packet.
+Every beat of every packet enters a beat FIFO of 512 x 72 bits. An issue stage serves the
+packets in order, one SRAM command per core cycle, so SRAM commands are always in packet
+order. A compare packet may issue its reads before its last beat. A packet that writes its
+slot (new, jump or fill) waits for its commit, and is discarded if it ends bad, so a bad
+packet never overwrites a shadow. Packets outside the window are discarded.
+
+Read data returns in order and is compared beat by beat, and the check byte of each word is
+checked against the data, the number and the beat. A failed check byte is an SRAM fault
+(``EV_SRAM_FAULT``), never a mismatch. ``EV_REPLAY_MISMATCH`` is raised once for a packet,
+after its last read, and only if the packet committed good. A beat that finds the beat FIFO
+full is dropped (``EV_CHECKER_OVERRUN``). A partial compare reports ``EV_COMPARE_PARTIAL``
+and never a mismatch, and a partial write leaves the slot not good.
+
+At the commit of a writing packet the slot table gets the good bit and the packet's number,
+or a clear good bit if the write was partial. A lost-write report from the SRAM controller
+clears the good bits of the slots its writes covered.
 
 SRAM slot layout
 ----------------
@@ -1314,21 +1435,28 @@ SRAM slot layout
 
 Packet n occupies words ``{n[10:0], 0}`` to ``{n[10:0], 63}``. Because the check byte covers
 the sequence number and beat number, a read from a wrong or stale location fails its check
-and is reported as an SRAM fault, never as a replay mismatch. The valid bit of a slot is
-cleared when its write is lost, for example in a mem-domain reset.
+and is reported as an SRAM fault, never as a replay mismatch.
 
-Order within a cycle
---------------------
+What a correct sender sees
+--------------------------
 
-The checker reads and writes its window state in one core cycle. It applies at most one
-packet start and one DLLP in a cycle, the DLLP first. A packet that starts in the same cycle
-as an ACK is therefore classified against the updated acknowledged number.
+A correct sender never draws ``EV_REPLAY_MISMATCH``, ``EV_WINDOW_VIOLATION``,
+``EV_REPLAY_EARLY``, ``EV_REPLAY_MISSING`` or ``EV_REPLAY_ORDER``, with up to two faults in
+flight on the link (checked in the message model). ``EV_REPLAY_START``,
+``EV_TIMER_EXPIRY``, ``EV_LINK_ERROR`` and ``EV_ACK_BEYOND`` are informational.
 
-Overrun
--------
+The checker cannot tell a correct sender in these cases, which you should avoid or read
+with care:
 
-If the checker cannot keep up, it logs an overrun and marks the comparison incomplete
-(``EV_CHECKER_OVERRUN``, ``EV_COMPARE_PARTIAL``).
+* A corrupt-sequence rule turns a packet into the number the receiver expects next, while
+  the card also missed the real packet. The checker's next new number then lags the
+  sender, and later packets are reported as window violations.
+* A rule moves a DLLP's number inside the sender's outstanding range. That forges an
+  acknowledgement, and the checker follows it as the sender does.
+* A DLLP is corrupted on the wire between the card and the sender. The checker has counted
+  it, so the sender's later replay of those packets is reported.
+* A slot is skipped by two forward jumps 4,096 numbers apart with no fill between them.
+  This needs an overrun on the fill as well, and is not modelled.
 
 Events
 ------
@@ -1340,29 +1468,121 @@ Events
    * - Event
      - Reported when
    * - ``EV_REPLAY_START``
-     - A replay begins, with its cause (NAK or timer)
+     - A replay begins (informational)
    * - ``EV_REPLAY_MISMATCH``
-     - A replayed byte differs from the shadow
+     - A replayed packet that committed good differs from its shadow
    * - ``EV_WINDOW_VIOLATION``
-     - A good packet has a number outside the window, or would be the 2,049th outstanding
+     - A good packet would exceed the window, or lies outside it
    * - ``EV_ACK_BEYOND``
-     - An ACK or NAK acknowledges a packet that was never sent
+     - An ACK or NAK acknowledges packets that were never sent (informational)
    * - ``EV_TIMER_EXPIRY``
-     - The modelled timer expires with packets outstanding
+     - T has passed since the last restart with packets outstanding (informational)
    * - ``EV_REPLAY_EARLY``
-     - A replay starts when none is due
+     - A definite replay start that neither the timer nor a NAK explains
    * - ``EV_REPLAY_MISSING``
-     - A due replay has not started within ``GRACE``
+     - T + G has passed since the last restart with packets outstanding
    * - ``EV_REPLAY_ORDER``
-     - A replay skips or repeats a packet
-   * - ``EV_SRAM_FAULT``
-     - A shadow word fails its check byte, or a write or read is lost
+     - A replay starts or restarts past LA + 1, skips unacknowledged packets, or is cut
+       short by a new packet, while the checker is not armed
    * - ``EV_LINK_ERROR``
-     - A forward jump after a receive error or link return is accepted
+     - The same cases, or a forward jump over new numbers, while the checker is armed
+       (informational)
+   * - ``EV_SRAM_FAULT``
+     - A shadow word fails its check byte
    * - ``EV_COMPARE_PARTIAL``
-     - A comparison could not be completed (aborted unit, lost read, overrun)
+     - A comparison could not be completed
    * - ``EV_CHECKER_OVERRUN``
-     - The compare FIFO or SRAM queue was full
+     - A beat found the beat FIFO full
+
+Protocol models
+===============
+
+The ACK/NAK protocol with the checker is model-checked in two Murphi models, which
+``make model`` runs with rumur outside CI.
+
+* The message model (``model/replay_messages.m``) holds a sender, a receiver, the card with
+  its hold queue and the checker, with 8 sequence numbers, a window of 4, a replay timeout
+  of 3 ticks, a grace time of 1 tick and a hold queue of 2. One fault may be in flight: a
+  CRC error on the wire, a rule that drops, duplicates or corrupts the number or CRC of a
+  packet, or a rule that drops, duplicates, corrupts or withholds an ACK or NAK. A message
+  that a state does not expect is an error. It checks that a correct sender draws no accusing event, and four variants plant
+  a sender bug each (wrong replay data, a skipped number, a window overrun, no replay after
+  a timeout) and must see it flagged. A fifth variant without faults checks progress:
+  every packet is acknowledged in the end.
+* The pipeline model (``model/replay_pipeline.m``) follows the checker cycle by cycle with
+  its window state, slot table, beat FIFO (3 beats), SRAM queue (2) and one cycle of SRAM
+  latency, for packets of two beats, and checks that the shadow holds the right data, that
+  SRAM commands stay in order and that nothing deadlocks.
+
+Each variant must finish within 300 seconds. All seven pass, about 11 minutes in all. A
+run of the message model with two faults in flight (81,411,520 states, 58 minutes) found
+no error either.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Left out
+     - Covered instead by
+   * - More than two faults in flight
+     - Not covered
+   * - Sender bugs together with card faults
+     - The four bug variants run without faults
+   * - Timers, NAK credits and grace lag in the pipeline model, packets longer than two
+       beats
+     - The message model covers timers and grace. Long packets take the same per-beat path.
+   * - A sender-to-card delay other than zero
+     - The grace margin G is applied on both sides
+   * - SRAM faults, mem resets, lost writes
+     - Checker unit test and top-level scenarios
+   * - Liveness with faults
+     - Progress is proved without faults only
+   * - The limitations listed under What a correct sender sees
+     - Documented, not modelled
+
+.. list-table:: What the models found
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Failing case
+     - Decision
+   * - M1
+     - A timer replay's first packet reaches the card with a bad CRC, so the checker sees no
+       replay and reports it missing.
+     - A receive error restarts the missing deadline.
+   * - M2
+     - The NAK credit was cleared when the checker's window was empty, though the sender held
+       a packet the checker had seen only with a bad CRC. The second replay of a duplicated
+       NAK was reported early.
+     - Only replay starts use up credits.
+   * - M3
+     - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart, and
+       the sender's timer replay was reported early.
+     - As M8.
+   * - M4
+     - A legal timer replay began with a bad-CRC packet, and the next packet looked like a
+       late start and was reported early.
+     - No early check and no credit right after a receive error.
+   * - M5
+     - A corrupt-sequence rule forged packet 1 while the real packet 1 arrived bad.
+     - Documented limitation, excluded from the model.
+   * - M6
+     - A timer replay and two NAK replays (a duplicated NAK), with a replayed packet seen
+       as new.
+     - NAK credits count up to 15, and a start that the timer explains uses none.
+   * - M7
+     - A start right after a receive error used the credit meant for the next replay.
+     - As M4.
+   * - M8
+     - A replayed packet the checker had never seen looked like a new packet into an empty
+       window and restarted the early bound.
+     - New packets never restart the early bound (start_time), only the missing deadline.
+   * - P1
+     - In a variant with speculative shadow writes, a bad packet whose header read 4 was
+       taken as a forward jump and wrote slot 0, which held packet 0 in its grace time. The
+       replay of 0 then read packet 4's word.
+     - Shadow writes wait for the packet's commit, and SRAM commands stay in packet order.
 
 Emulator
 ========
