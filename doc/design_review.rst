@@ -7,7 +7,7 @@ clock crossings, resources and pins, and its budgets were recomputed. Every faul
 could be shown with a failing case was fixed in the plan. The table keeps each one with its
 severity, the fix (or the reason for none) and the test or run that covers it. Rows 1 to 13
 come from the first pass over the architecture, rows 14 to 18 from a second pass over the
-fixed plan. Faults found by the protocol models are added below them.
+fixed plan, and rows 19 to 27 from the protocol models.
 
 A row whose covering test does not exist yet says so. The scenarios named below run on
 the card in the top-level testbench, with a stand-in for the replay checker, and none has
@@ -197,10 +197,79 @@ measured in those runs. The known-issues list in the README carries the same gap
        shutdown is an inline action requested by the central region. The emulator is not
        built yet, so the rule stands in the specification and the test plan.
      - Not yet covered. The emulator is not built.
+   * - 19
+     - A timer replay's first packet reaches the card with a bad CRC. The checker sees no
+       replay start and reports the correct sender's replay as missing.
+     - Medium
+     - A receive error restarts the missing deadline.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 20
+     - The NAK credit was cleared when the checker's window was empty, though the sender
+       still held a packet the checker had seen only with a bad CRC. The second replay of a
+       duplicated NAK was reported early.
+     - Medium
+     - Only replay starts use up NAK credits.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 21
+     - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart,
+       and the sender's timer replay was reported early.
+     - Medium
+     - New packets never restart the early bound (row 26).
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 22
+     - A legal timer replay began with a bad-CRC packet. The next packet looked like a late
+       start and was reported early.
+     - Medium
+     - No early check and no NAK credit right after a receive error.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 23
+     - A corrupt-sequence rule forged packet 1 while the real packet 1 arrived bad, so the
+       checker's next new number lags the sender.
+     - Low
+     - None. It needs a rule that forges the expected number together with a lost packet.
+       The specification lists it among the cases the checker cannot judge.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 24
+     - A timer replay and two NAK replays from a duplicated NAK, with one replayed packet
+       seen as new, used up a single pending-NAK flag and reported a replay early.
+     - Medium
+     - A NAK credit counter (up to 15) replaces the flag, and a start that the timer
+       explains uses no credit.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 25
+     - A replay start right after a receive error used the NAK credit meant for the next
+       replay, which was then reported early.
+     - Medium
+     - As row 22.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 26
+     - A replayed packet the checker had never seen looked like a new packet into an empty
+       window and restarted the early bound, so the next timer replay was reported early.
+     - Medium
+     - New packets restart only the missing deadline, never the early bound.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
+   * - 27
+     - With speculative shadow writes, a bad packet whose header read 4 was taken as a
+       forward jump and wrote slot 0, which held packet 0 within its grace time. The replay
+       of packet 0 then read packet 4's data.
+     - High
+     - Shadow writes wait for the packet's last beat and are dropped if it ends bad, and
+       SRAM commands stay in packet order.
+     - Not yet covered. The counterexample is to become a scenario in tests/cases/
+       (model_*), which is not yet in the repository. The model passes with the fix.
 
 Protocol models
 ===============
 
-The ACK/NAK protocol with the checker is to be model-checked in two Murphi models (the
-messages, and the checker's update pipeline) at a 3-bit sequence space with a window of 4.
-The models have not been run yet, so no model finding is listed.
+Rows 19 to 27 come from the two Murphi models of the ACK/NAK protocol with the checker,
+which ``make model`` runs outside CI. Row 27 came from the pipeline model and the others
+from the message model. The specification describes both models, their sizes and what they
+leave out. All seven model variants pass with the fixes above.
