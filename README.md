@@ -52,10 +52,20 @@ its own tests under `tests/unit/`. The rule engine is in the repository too. The
 testbench runs its scenarios in `tests/cases/` on the card, with a stand-in for the
 missing replay checker.
 
-At commit 0b916bc, `make pins` passes (10 passed, 0 failed): every top-level port has its
-pin and I/O standard, the LVDS pairs and PCLK pins are legal, and every bank runs at 2.5 V.
-No other check has been run for this file. Every size, latency and resource figure in the
-documents is an estimate, a unit-test measurement or an out-of-context figure of one unit,
+These checks have been run, each with a stand-in for the replay checker where the card is
+built:
+
+| Check | Commit | Result | Record |
+|---|---|---|---|
+| `make pins` | 0b916bc | 10 passed, 0 failed | this file |
+| `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
+| `make coverage` | 31838ce | 93.3% of 2,285 RTL lines, every scenario failing its own verdict for want of the reference model | `runs/release_checks.md` |
+| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model | `runs/release_checks.md` |
+| Rule engine out of context | 0d30133 | 120.5 to 130.3 MHz against 107 MHz at 64 and 70 rules | `runs/ooc_rule_engine.md` |
+| Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
+
+`make test` has not been run on a commit with every unit present. The latency and recovery
+figures in the specification come from unit tests and from top-level scenarios on the card,
 and the documents say which.
 
 ### Known issues
@@ -65,10 +75,10 @@ and the documents say which.
 | Replay checker | Not yet in the repository, so the card builds only with a stand-in outside the repository |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Reference model | Not yet in the repository |
-| Protocol models (`make model`) | Not yet in the repository |
+| Protocol models (`make model`) | Not yet in the repository. The specification and the review table already carry what they found. |
+| `make test`, `make synth`, `make smoke` | Stop at the missing replay checker |
 | Top-level testbench | Every scenario fails until the reference model exists |
 | Admission limit | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs, just over the 1.5 µs bound, so the reset value of `ADMIT_LIMIT` leaves about 30 ns too little margin |
-| `make test` | Not yet run on a commit with every unit present |
 | Resource use | Only figures of single units exist. Neither image has been placed and routed. |
 | LUT budget | The units built so far use 42,745 LUTs. With the 10,000 planned for the checkers the inline image comes to about 52,700 against the 49,200 planned (63% of the device). The rule engines are 27% over their estimate. |
 | Checker events | Their info fields are not defined until the replay checker exists |
