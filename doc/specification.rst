@@ -444,6 +444,10 @@ rule), the lane receivers (11%) and the framers (11%). The EBR use of 86 plus th
 16 and the framers 2 instead of 8. The out-of-context place and route of one rule engine
 reaches 120.5 to 130.3 MHz at 64 and 70 rules on two seeds, against a target of 107 MHz.
 
+A synthesis of the whole inline image with a stand-in for the checkers gives 31,467 LUT4,
+5,314 CCU2C, 314 DPR16X4, 22,751 flip-flops and 88 DP16KD, that is 43,979 LUTs counted as
+above, which agrees with the sum of the units and the top-level registers.
+
 Pins and banks
 --------------
 

@@ -79,9 +79,8 @@ and the documents say which.
 | `make test`, `make synth`, `make smoke` | Stop at the missing replay checker |
 | Top-level testbench | Every scenario fails until the reference model exists |
 | Admission limit | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs, just over the 1.5 µs bound, so the reset value of `ADMIT_LIMIT` leaves about 30 ns too little margin |
-| Resource use | Only figures of single units exist. Neither image has been placed and routed. |
+| Resource use | The whole inline image has been synthesized only with a stand-in for the checker, and neither image has been placed and routed |
 | LUT budget | The units built so far use 42,745 LUTs. With the 10,000 planned for the checkers the inline image comes to about 52,700 against the 49,200 planned (63% of the device). The rule engines are 27% over their estimate. |
-| Checker events | Their info fields are not defined until the replay checker exists |
 | Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
