@@ -202,60 +202,59 @@ measured in those runs. The known-issues list in the README carries the same gap
        replay start and reports the correct sender's replay as missing.
      - Medium
      - A receive error restarts the missing deadline.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_missing_after_rx_error``, which needs the replay checker. The
+       message model passes with the fix.
    * - 20
      - The NAK credit was cleared when the checker's window was empty, though the sender
        still held a packet the checker had seen only with a bad CRC. The second replay of a
        duplicated NAK was reported early.
      - Medium
      - Only replay starts use up NAK credits.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_duplicate_nak_after_bad_packet``, which needs the replay checker.
+       The message model passes with the fix.
    * - 21
      - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart,
        and the sender's timer replay was reported early.
      - Medium
      - New packets never restart the early bound (row 26).
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_new_packet_before_ack_arrives``, which needs the replay checker.
+       The message model passes with the fix.
    * - 22
      - A legal timer replay began with a bad-CRC packet. The next packet looked like a late
        start and was reported early.
      - Medium
      - No early check and no NAK credit right after a receive error.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_bad_first_replay_packet``, which needs the replay checker. The
+       message model passes with the fix.
    * - 23
      - A corrupt-sequence rule forged packet 1 while the real packet 1 arrived bad, so the
        checker's next new number lags the sender.
      - Low
      - None. It needs a rule that forges the expected number together with a lost packet.
        The specification lists it among the cases the checker cannot judge.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - No scenario, because the model excludes the case.
    * - 24
      - A timer replay and two NAK replays from a duplicated NAK, with one replayed packet
        seen as new, used up a single pending-NAK flag and reported a replay early.
      - Medium
      - A NAK credit counter (up to 15) replaces the flag, and a start that the timer
        explains uses no credit.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_duplicate_nak_after_bad_packet``, which needs the replay checker.
+       The message model passes with the fix.
    * - 25
      - A replay start right after a receive error used the NAK credit meant for the next
        replay, which was then reported early.
      - Medium
      - As row 22.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_bad_first_replay_packet``, which needs the replay checker. The
+       message model passes with the fix.
    * - 26
      - A replayed packet the checker had never seen looked like a new packet into an empty
        window and restarted the early bound, so the next timer replay was reported early.
      - Medium
      - New packets restart only the missing deadline, never the early bound.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_new_packet_before_ack_arrives``, which needs the replay checker.
+       The message model passes with the fix.
    * - 27
      - With speculative shadow writes, a bad packet whose header read 4 was taken as a
        forward jump and wrote slot 0, which held packet 0 within its grace time. The replay
@@ -263,8 +262,8 @@ measured in those runs. The known-issues list in the README carries the same gap
      - High
      - Shadow writes wait for the packet's last beat and are dropped if it ends bad, and
        SRAM commands stay in packet order.
-     - Not yet covered. The counterexample is to become a scenario in tests/cases/
-       (model_*), which is not yet in the repository. The model passes with the fix.
+     - Scenario ``model_bad_header_forward_jump``, which needs the replay checker. The
+       pipeline model passes with the fix.
 
 Protocol models
 ===============
@@ -272,4 +271,7 @@ Protocol models
 Rows 19 to 27 come from the two Murphi models of the ACK/NAK protocol with the checker,
 which ``make model`` runs outside CI. Row 27 came from the pipeline model and the others
 from the message model. The specification describes both models, their sizes and what they
-leave out. All seven model variants pass with the fixes above.
+leave out. All seven model variants pass with the fixes above at commit dcc0566, as
+recorded in ``runs/model_replay.md``. Each counterexample is kept as a scenario in
+``tests/cases/model_*.json`` with the checker's view of the wire and the events it must
+give.

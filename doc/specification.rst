@@ -1518,9 +1518,50 @@ The ACK/NAK protocol with the checker is model-checked in two Murphi models, whi
   latency, for packets of two beats, and checks that the shadow holds the right data, that
   SRAM commands stay in order and that nothing deadlocks.
 
-Each variant must finish within 300 seconds. All seven pass, about 11 minutes in all. A
-run of the message model with two faults in flight (81,411,520 states, 58 minutes) found
-no error either.
+Each variant must finish within 300 seconds. All seven pass at commit dcc0566
+(``runs/model_replay.md``):
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - Variant
+     - Checks
+     - States
+     - Time
+   * - messages
+     - A correct sender, one fault in flight, draws no accusing event
+     - 7,157,460
+     - 208 s
+   * - bug1
+     - Wrong replay data is flagged as a mismatch
+     - 865,049
+     - 25 s
+   * - bug2
+     - A skipped number is flagged as a window violation unless the checker is armed
+     - 2,923,098
+     - 83 s
+   * - bug3
+     - A window overrun is flagged
+     - 1,177,299
+     - 28 s
+   * - bug4
+     - No replay after a timeout is flagged as missing
+     - 124,563
+     - 4 s
+   * - progress
+     - Every packet can still be acknowledged, without faults
+     - 306,251
+     - 31 s
+   * - pipeline
+     - Slot table, staged writes, SRAM order and beat FIFO overrun against the message
+       model's checker
+     - 28,188,608
+     - 250 s
+
+The first message model, with three faults in flight, ran past ten minutes, so ``make
+model`` keeps one fault in flight. One run with two faults, made by hand, reached
+81,411,520 states in 58 minutes without an error.
 
 .. list-table:: What the models leave out
    :header-rows: 1
@@ -1528,7 +1569,7 @@ no error either.
 
    * - Left out
      - Covered instead by
-   * - More than two faults in flight
+   * - More than one fault in flight in ``make model``, more than two in any run
      - Not covered
    * - Sender bugs together with card faults
      - The four bug variants run without faults

@@ -61,6 +61,7 @@ built:
 | `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
 | `make coverage` | 31838ce | 93.3% of 2,285 RTL lines, every scenario failing its own verdict for want of the reference model | `runs/release_checks.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model | `runs/release_checks.md` |
+| `make model` | dcc0566 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
 | Rule engine out of context | 0d30133 | 120.5 to 130.3 MHz against 107 MHz at 64 and 70 rules | `runs/ooc_rule_engine.md` |
 | Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
 
@@ -75,7 +76,6 @@ and the documents say which.
 | Replay checker | Not yet in the repository, so the card builds only with a stand-in outside the repository |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Reference model | Not yet in the repository |
-| Protocol models (`make model`) | Not yet in the repository. The specification and the review table already carry what they found. |
 | `make test`, `make synth`, `make smoke` | Stop at the missing replay checker |
 | Top-level testbench | Every scenario fails until the reference model exists |
 | Admission limit | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs, just over the 1.5 µs bound, so the reset value of `ADMIT_LIMIT` leaves about 30 ns too little margin |
