@@ -47,26 +47,52 @@ module async_fifo #(
   assign wr_hold = wr_rst | rd_rst_at_wr | wr_rst_echo;
   assign rd_hold = rd_rst | wr_rst_at_rd | rd_rst_echo;
 
+  // Clear the pointers from a registered copy of each hold
+  // A domain reset reaches every FIFO of its domain, so the pointers take a
+  // local copy to keep that net small. Ready and valid still drop in the first
+  // cycle of a hold. A hold lasts at least two cycles because of the echo, so
+  // the read side is empty again before its clear ends, but the write side
+  // must stay not ready through the clear or the first write is lost.
+  logic wr_clear, rd_clear;
+
+  always_ff @(posedge wr_clk) wr_clear <= wr_hold;
+  always_ff @(posedge rd_clk) rd_clear <= rd_hold;
+
   // Storage and pointers
   logic [WIDTH-1:0] mem [DEPTH];
   logic [PW-1:0]    wr_ptr, wr_gray, rd_ptr, rd_gray;
 
   // Write side
+  // The read pointer is decoded from Gray a cycle after its synchronizer. The
+  // extra cycle only makes the FIFO look fuller than it is.
   (* async_reg = "true" *) logic [PW-1:0] rd_gray_meta, rd_gray_sync;
   logic [PW-1:0] rd_ptr_at_wr;
-  logic          wr_take;
+  logic          wr_full, wr_take;
 
-  assign rd_ptr_at_wr = from_gray(rd_gray_sync);
-  assign wr_level     = wr_ptr - rd_ptr_at_wr;
-  assign wr_ready     = ~wr_hold && (wr_level != PW'(DEPTH));
-  assign wr_take      = wr_valid && wr_ready;
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      rd_gray_meta <= '0;
+      rd_gray_sync <= '0;
+      rd_ptr_at_wr <= '0;
+    end else begin
+      rd_gray_meta <= rd_gray;
+      rd_gray_sync <= rd_gray_meta;
+      rd_ptr_at_wr <= from_gray(rd_gray_sync);
+    end
+  end
+
+  // Compare for full without a subtractor
+  assign wr_full  = ((wr_ptr ^ rd_ptr_at_wr) == {1'b1, {DEPTH_LOG2{1'b0}}});
+  assign wr_level = wr_ptr - rd_ptr_at_wr;
+  assign wr_ready = ~wr_hold && ~wr_clear && ~wr_full;
+  assign wr_take  = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
     if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_hold) begin
+    if (wr_clear) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
     end else if (wr_take) begin
@@ -75,24 +101,25 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_hold) begin
-      rd_gray_meta <= '0;
-      rd_gray_sync <= '0;
-    end else begin
-      rd_gray_meta <= rd_gray;
-      rd_gray_sync <= rd_gray_meta;
-    end
-  end
-
   // Read side
   (* async_reg = "true" *) logic [PW-1:0] wr_gray_meta, wr_gray_sync;
   logic [PW-1:0] wr_ptr_at_rd;
   logic          head_valid, stored, fetch;
 
-  assign wr_ptr_at_rd = from_gray(wr_gray_sync);
-  assign stored       = ~rd_hold && (wr_ptr_at_rd != rd_ptr);
-  assign fetch        = stored && (~head_valid || rd_ready);
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      wr_gray_meta <= '0;
+      wr_gray_sync <= '0;
+      wr_ptr_at_rd <= '0;
+    end else begin
+      wr_gray_meta <= wr_gray;
+      wr_gray_sync <= wr_gray_meta;
+      wr_ptr_at_rd <= from_gray(wr_gray_sync);
+    end
+  end
+
+  assign stored = ~rd_hold && (wr_ptr_at_rd != rd_ptr);
+  assign fetch  = stored && (~head_valid || rd_ready);
 
   // Keep the head in the memory output register
   always_ff @(posedge rd_clk) begin
@@ -100,7 +127,7 @@ module async_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_hold) begin
+    if (rd_clear) begin
       rd_ptr     <= '0;
       rd_gray    <= '0;
       head_valid <= 1'b0;
@@ -111,16 +138,6 @@ module async_fifo #(
       end
       if (fetch)         head_valid <= 1'b1;
       else if (rd_ready) head_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge rd_clk) begin
-    if (rd_hold) begin
-      wr_gray_meta <= '0;
-      wr_gray_sync <= '0;
-    end else begin
-      wr_gray_meta <= wr_gray;
-      wr_gray_sync <= wr_gray_meta;
     end
   end
 

@@ -132,10 +132,21 @@ module tb_async_fifo #(
     #(500000);
     $display("  write reset with read clock stopped: done, %0d reads", reads);
 
+    // Fill with the reader stopped: the memory and the head register hold DEPTH + 1
+    wr_busy = 100;
+    rd_busy = 0;
+    #(100000 + 40 * (WR_HALF + RD_HALF) * (1 << DEPTH_LOG2));
+    if (expected.size() != (1 << DEPTH_LOG2) + 1 || wr_ready || wr_level != (1 << DEPTH_LOG2) ||
+        rd_level != (1 << DEPTH_LOG2) + 1)
+      fail($sformatf("full FIFO took %0d entries, wr_ready %0b, wr_level %0d, rd_level %0d",
+                     expected.size(), wr_ready, wr_level, rd_level));
+    else
+      $display("  filled with the reader stopped: %0d entries", expected.size());
+
     // Drain and compare
     wr_busy = 0;
     rd_busy = 100;
-    #(400000);
+    #(400000 + 4 * RD_HALF * (1 << DEPTH_LOG2));
     if (expected.size() != 0) fail($sformatf("%0d entries never came out", expected.size()));
     if (full_cycles == 0) fail("the FIFO never filled");
     if (errors == 0) $display("PASS async_fifo depth %0d", 1 << DEPTH_LOG2);
