@@ -101,19 +101,13 @@ for members in chains.values():
 
 # Keep each flip-flop with the LUT that feeds it, since the packer pairs them in one slice
 # whatever their names; carry chains keep the flip-flops they drive.
-chain_driven = set()
-for members in chains.values():
-    for name in members:
-        for other in neighbours(ctx.cells[name]):
-            if ctx.cells[other].type == "TRELLIS_FF":
-                chain_driven.add(other)
 for cell_name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF" or cell_name in chain_driven:
+    if cell.type != "TRELLIS_FF":
         continue
     for port_name, port in cell.ports:
-        if port_name not in ("DI", "M") or port.net is None or port.net.driver.cell is None:
+        if port_name != "DI" or port.net is None or port.net.driver.cell is None:
             continue
-        if len(port.net.users) != 1 or port.net.driver.cell.name.startswith("$PACKER"):
+        if port.net.driver.cell.name.startswith("$PACKER"):
             continue
         driver = port.net.driver.cell
         if driver.type == "TRELLIS_COMB" and driver.name not in chain_of:

@@ -16,7 +16,7 @@ for seed in "${seeds[@]}"; do
   mkdir -p "$dir"
   echo "pnr: seed $seed -> $dir"
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$json" --lpf "$lpf" \
-    --pre-place "$floorplan" --placer static --seed "$seed" \
+    --pre-place "$floorplan" --placer static --router router2 --seed "$seed" \
     --report "$dir/report.json" --detailed-timing-report \
     --placed-svg "$dir/placed.svg" --write "$dir/routed.json" \
     --textcfg "$dir/lle_top.config" --log "$dir/nextpnr.log" > "$dir/stdout.txt" 2>&1 &
