@@ -26,7 +26,7 @@ version=$(iverilog -V 2>&1 | head -n 1)
 echo "fourstate: $version"
 
 # Collect the sources
-mkdir -p "$out/patched"
+mkdir -p "$out"
 rtl=(rtl/lle_pkg.sv $(ls rtl/shell/*.sv rtl/central/*.sv rtl/host/*.sv rtl/top/*.sv | sort))
 if [[ -f rtl/central/replay_checker.sv ]]; then
   echo "fourstate: replay checker from rtl/central/replay_checker.sv"
@@ -41,21 +41,8 @@ for file in "${rtl[@]}" sim/models/sram_model.sv sim/models/link_partner_pkg.sv 
   [[ -f $file ]] || give_up "missing source $file"
 done
 
-# Patch a copy of lane_rx for Icarus
-# Icarus 13 cannot bind a string parameter passed down into another module's typed
-# string parameter (port_rx to lane_rx), so the copy declares DEL_MODE untyped.
-sources=()
-for file in "${rtl[@]}"; do
-  if [[ $file == rtl/shell/lane_rx.sv ]] && grep -q "parameter string DEL_MODE" "$file"; then
-    sed 's/parameter string DEL_MODE/parameter DEL_MODE/' "$file" > "$out/patched/lane_rx.sv"
-    echo "fourstate: workaround: $file compiled from a copy with DEL_MODE untyped"
-    sources+=("$out/patched/lane_rx.sv")
-  else
-    sources+=("$file")
-  fi
-done
-sources+=(sim/ecp5/*.v sim/models/sram_model.sv sim/models/link_partner_pkg.sv tests/fourstate/symbol_source.sv
-          tests/fourstate/fourstate_tb.sv)
+sources=("${rtl[@]}" sim/ecp5/*.v sim/models/sram_model.sv sim/models/link_partner_pkg.sv
+         tests/fourstate/symbol_source.sv tests/fourstate/fourstate_tb.sv)
 
 # Compile
 echo "fourstate: compiling ${#sources[@]} files"

@@ -1,6 +1,6 @@
 // Lane receiver
 module lane_rx #(
-  parameter string DEL_MODE  = "ECLK_CENTERED",
+  parameter        DEL_MODE  = "ECLK_CENTERED",
   parameter int    DEL_VALUE = 0
 ) (
   input  logic        rx_eclk,

@@ -1,6 +1,6 @@
 // Port receiver
 module port_rx #(
-  parameter string DEL_MODE  = "ECLK_CENTERED",
+  parameter        DEL_MODE  = "ECLK_CENTERED",
   parameter int    DEL_VALUE = 0
 ) (
   input  logic        rst_async,
