@@ -33,5 +33,18 @@ for i in "${!pids[@]}"; do
     status=1
   fi
 done
+# check hold and clock crossings of every routed seed
+for seed in "${seeds[@]}"; do
+  dir="$out/seed$seed"
+  [ -f "$dir/routed.json" ] || continue
+  python3 scripts/check_hold.py "$dir/report.json" --out "$dir/hold.md" > "$dir/hold.txt" 2>&1 || status=1
+  python3 scripts/check_crossings.py "$dir/routed.json" "$dir/report.json" "$dir/nextpnr.log" \
+    --held constraints/held_crossings.txt --out "$dir/crossings.md" --details "$dir/crossings.tsv" \
+    > "$dir/crossings.txt" 2>&1 || status=1
+  tail -n 1 "$dir/hold.txt" "$dir/crossings.txt"
+  if command -v rsvg-convert > /dev/null && [ -f "$dir/placed.svg" ]; then
+    rsvg-convert -w 640 -b white "$dir/placed.svg" -o "$dir/placed.png" || true
+  fi
+done
 python3 scripts/pnr_summary.py "$out" "${seeds[@]}"
 exit $status

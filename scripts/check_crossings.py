@@ -19,7 +19,7 @@ SEQ_OUTPUTS = {
 COMB_INPUTS = re.compile(r"^(A|B|C|D|FCI|FXA|FXB|M|DI0|DI1|F1)$")
 IOLOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
 LUT_DELAY_NS = 0.5
-SYNC_NAME = re.compile(r"(_meta|\.meta|stage|_sync_in|_first)", re.IGNORECASE)
+SYNC_NAME = re.compile(r"(_meta|\.meta|stage|\.sync(_|$|\b)|_sync_in|_first)", re.IGNORECASE)
 FIFO_NAME = re.compile(r"fifo|elastic", re.IGNORECASE)
 
 
@@ -45,8 +45,17 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("report")
     parser.add_argument("log")
+    parser.add_argument("--held", default="", help="file of held-data crossings, one regex a line")
     parser.add_argument("--out", default="")
+    parser.add_argument("--details", default="")
     args = parser.parse_args()
+    held = []
+    if args.held:
+        for line in open(args.held):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                pattern, _, reason = line.partition(" ")
+                held.append((re.compile(pattern), reason.strip()))
 
     design = json.load(open(args.routed))
     report = json.load(open(args.report))
@@ -114,6 +123,9 @@ def main():
                             found.append((s, c, d, h + hop + LUT_DELAY_NS))
         return found
 
+    def ram_clocks(cell_name):
+        return {clock_of(cell_name, "CLKA"), clock_of(cell_name, "CLKB")}
+
     crossings = []
     for name, cell in cells.items():
         for pattern, clock_port in SEQ_INPUTS.get(cell["type"], []):
@@ -124,15 +136,26 @@ def main():
                 if cell["port_directions"][port] != "input" or not re.match(pattern, port):
                     continue
                 for src, src_clock, levels, delay in sources(name, port):
-                    if src_clock != sink_clock:
-                        crossings.append((src, src_clock, name, port, sink_clock, levels, delay))
+                    if src_clock == sink_clock:
+                        continue
+                    # a block RAM's ports belong to its two clocks, whichever pins they use
+                    if cells[src]["type"] == "DP16KD" and sink_clock in ram_clocks(src):
+                        continue
+                    if cell["type"] == "DP16KD" and src_clock in ram_clocks(name):
+                        continue
+                    crossings.append((src, src_clock, name, port, sink_clock, levels, delay))
 
     # classify and bound each crossing
     groups = collections.defaultdict(list)
     failures = 0
     for src, src_clock, sink, port, sink_clock, levels, delay in crossings:
-        if SYNC_NAME.search(sink) and levels == 0 and port in ("M", "DI"):
+        held_reason = next((r for h, r in held if h.search(src) or h.search(sink)), None)
+        if port == "LSR" and cells[sink]["parameters"].get("SRMODE", "") == "ASYNC":
+            kind = "asynchronous reset"
+        elif SYNC_NAME.search(sink) and levels == 0 and port in ("M", "DI"):
             kind = "synchronizer"
+        elif held_reason:
+            kind = "held data"
         elif FIFO_NAME.search(sink) and FIFO_NAME.search(src):
             kind = "fifo storage"
         elif cells[sink]["type"] == "DP16KD":
@@ -148,7 +171,8 @@ def main():
              "|---|---|---|---|---|---|---|"]
     for (src_clock, sink_clock, kind), paths in sorted(groups.items()):
         worst = max(paths)
-        ok = kind in ("synchronizer", "fifo storage", "dual-clock RAM") and worst[0] <= worst[4]
+        ok = kind in ("synchronizer", "fifo storage", "dual-clock RAM", "asynchronous reset", "held data") and \
+            (worst[0] <= worst[4] or kind == "asynchronous reset")
         failures += 0 if ok else 1
         lines.append(f"| {src_clock} | {sink_clock} | {kind} | {len(paths)} | {worst[0]:.2f} | "
                      f"{worst[4]:.2f} | {'ok' if ok else 'FAIL'} |")
@@ -157,6 +181,11 @@ def main():
                 print(f"crossings: {kind} {src} -> {sink}.{port} {delay:.2f} ns (bound {bound:.2f})")
     table = "\n".join(lines)
     print(table)
+    if args.details:
+        with open(args.details, "w") as handle:
+            for (src_clock, sink_clock, kind), paths in sorted(groups.items()):
+                for delay, src, sink, port, bound in sorted(paths, reverse=True):
+                    handle.write(f"{kind}\t{src_clock}\t{sink_clock}\t{delay:.2f}\t{src}\t{sink}.{port}\n")
     if args.out:
         open(args.out, "w").write(table + "\n")
     print(f"crossings: {len(crossings)} paths in {len(groups)} groups, {failures} failing groups")
