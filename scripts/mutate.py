@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "planted_faults.csv"
 WORK = ROOT / "build" / "planted"
-FIELDS = ["id", "file", "anchor", "operator", "find", "check"]
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "find", "check"]
 
 # fixed operator list: name, pattern found in the line, replacement
 OPERATORS = [
@@ -63,21 +63,24 @@ def draw(args):
     candidates = []
     for path in files:
         lpf = path.suffix == ".lpf"
+        seen = {}
         for line in path.read_text().splitlines():
             text = line.strip()
             if not text or text.startswith(("//", "#")):
                 continue
+            seen[text] = seen.get(text, 0) + 1
             for name, pattern, replacement in (LPF_OPERATORS if lpf else OPERATORS):
                 match = re.search(pattern, text)
                 if match:
-                    candidates.append((path, text, name, match.group(0)))
+                    candidates.append((path, text, seen[text], name, match.group(0)))
     if not candidates:
         sys.exit("draw: no candidate lines")
     next_id = 1 + max([int(r["id"]) for r in rows] or [0])
     for _ in range(args.count):
-        path, text, name, found = rng.choice(candidates)
+        path, text, occurrence, name, found = rng.choice(candidates)
         rows.append({"id": str(next_id), "file": str(path.relative_to(ROOT)), "anchor": text,
-                     "operator": name, "find": found, "check": args.check})
+                     "occurrence": str(occurrence), "operator": name, "find": found,
+                     "check": args.check})
         print(f"draw: {next_id} {path.relative_to(ROOT)}: {name} in '{text}'")
         next_id += 1
     with TABLE.open("w", newline="") as handle:
@@ -102,9 +105,10 @@ def plant(row, tree):
         return f"file {row['file']} is gone"
     lines = path.read_text().splitlines(keepends=True)
     hits = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
-    if len(hits) != 1:
+    occurrence = int(row.get("occurrence") or 1)
+    if len(hits) < occurrence:
         return f"anchor found {len(hits)} times in {row['file']}: update the row to follow its line"
-    index = hits[0]
+    index = hits[occurrence - 1]
     faulty = apply_operator(lines[index], row["operator"], row["find"])
     if faulty is None or faulty == lines[index]:
         return f"operator {row['operator']} does not apply to its anchor"
