@@ -1,0 +1,589 @@
+// Replay checker shadow in SRAM
+module checker_shadow #(
+  parameter int FIFO_LOG2    = 9,
+  parameter int DESC_LOG2    = 4,
+  parameter int COMPARE_LOG2 = 5
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+
+  // packet beats and the window decision at the first beat
+  input  logic        beat_valid,
+  input  logic [71:0] beat,
+  input  logic        first,
+  input  logic [11:0] first_seq,
+  input  logic [1:0]  first_mode,
+  input  logic        last,
+  input  logic        last_good,
+
+  // SRAM controller, core side
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic        cmd_write,
+  output logic [16:0] cmd_addr,
+  output logic [71:0] cmd_wdata,
+  input  logic        rsp_valid,
+  input  logic [71:0] rsp_rdata,
+  input  logic        mem_in_reset,
+  input  logic        wr_lost,
+  input  logic [5:0]  wr_lost_count,
+
+  // events: compare result, overrun, lost shadow writes
+  output logic [2:0]  ev_valid,
+  output logic [23:0] ev_code,
+  output logic [35:0] ev_seq,
+  output logic [95:0] ev_info,
+
+  output logic        sweeping,
+  output logic        compared
+);
+
+  import lle_pkg::*;
+  import checker_pkg::*;
+
+  localparam int FIFO_DEPTH = 1 << FIFO_LOG2;
+  localparam int DESCS      = 1 << DESC_LOG2;
+  localparam int COMPARES   = 1 << COMPARE_LOG2;
+
+  // ------------------------------------------------------------------
+  // Packet descriptors, in arrival order
+  // ------------------------------------------------------------------
+  logic [DESC_LOG2:0]   desc_wr, issue_ptr, retire_ptr;
+  logic [DESC_LOG2-1:0] cur_id, iss_id, ret_id;
+
+  // written at the first beat and by the slot lookup
+  logic [11:0] d_seq      [DESCS];
+  logic        d_decided  [DESCS];
+  logic        d_write    [DESCS];
+  logic        d_compare  [DESCS];
+  logic [6:0]  d_stored   [DESCS];
+  logic        d_half     [DESCS];
+  // written by the receive side
+  logic [6:0]  d_pushed   [DESCS];
+  logic [6:0]  d_dropped  [DESCS];
+  logic        d_closed   [DESCS];
+  logic        d_good     [DESCS];
+  // written by the issue stage
+  logic [6:0]  d_popped   [DESCS];
+  logic [6:0]  d_reads    [DESCS];
+  logic        d_incomplete [DESCS];
+  logic        d_length_bad [DESCS];
+  logic        d_wrote    [DESCS];
+  // written by the answer stage
+  logic [6:0]  d_answered [DESCS];
+  logic [6:0]  d_differ   [DESCS];
+  logic [5:0]  d_first_differ [DESCS];
+  logic        d_fault    [DESCS];
+  logic [5:0]  d_fault_beat [DESCS];
+
+  logic        d_clear_sent [DESCS];
+
+  logic retire, ret_valid, commit_slot, commit_write;
+
+  assign iss_id = issue_ptr[DESC_LOG2-1:0];
+  assign ret_id = retire_ptr[DESC_LOG2-1:0];
+
+  // ------------------------------------------------------------------
+  // Receive side
+  // ------------------------------------------------------------------
+  logic        desc_free, cur_tracked, tracked, push, fifo_full;
+  logic [6:0]  cur_index, index, cur_lost;
+  logic [11:0] cur_seq;
+  logic [1:0]  cur_mode;
+  logic [FIFO_LOG2:0] fifo_wr, fifo_rd;
+
+  assign desc_free = (desc_wr - retire_ptr) != (DESC_LOG2+1)'(DESCS);
+  assign tracked   = first ? desc_free : cur_tracked;
+  assign index     = first ? 7'd0 : cur_index;
+  assign fifo_full = (fifo_wr - fifo_rd) == (FIFO_LOG2+1)'(FIFO_DEPTH);
+  assign push      = beat_valid && tracked && !fifo_full;
+
+  logic [DESC_LOG2-1:0] beat_id;
+  assign beat_id = first ? desc_wr[DESC_LOG2-1:0] : cur_id;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      cur_tracked <= 1'b0;
+      cur_index   <= '0;
+      cur_lost    <= '0;
+    end else if (beat_valid) begin
+      cur_index <= index + 7'd1;
+      if (first) begin
+        cur_tracked <= desc_free;
+        cur_id      <= desc_wr[DESC_LOG2-1:0];
+        cur_seq     <= first_seq;
+        cur_mode    <= first_mode;
+        cur_lost    <= push ? 7'd0 : 7'd1;
+      end else if (!push) begin
+        cur_lost <= cur_lost + 7'd1;
+      end
+    end
+  end
+
+  // Beat FIFO in EBR
+  // Entry: {index, half, last, data}. Beats of untracked packets and beats
+  // that find the FIFO full are dropped.
+  logic [71:0] fifo_mem [FIFO_DEPTH];
+  logic [71:0] fifo_head;
+  logic        fifo_head_valid, fifo_pop, fifo_fetch;
+
+  always_ff @(posedge clk) begin
+    if (push) fifo_mem[fifo_wr[FIFO_LOG2-1:0]] <= {index[5:0], beat[B_HALF], beat[B_LAST], beat[63:0]};
+  end
+
+  assign fifo_fetch = (fifo_wr != fifo_rd) && (!fifo_head_valid || fifo_pop);
+
+  always_ff @(posedge clk) begin
+    if (fifo_fetch) fifo_head <= fifo_mem[fifo_rd[FIFO_LOG2-1:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      fifo_wr         <= '0;
+      fifo_rd         <= '0;
+      fifo_head_valid <= 1'b0;
+    end else begin
+      if (push)       fifo_wr <= fifo_wr + 1'b1;
+      if (fifo_fetch) fifo_rd <= fifo_rd + 1'b1;
+      if (fifo_fetch)    fifo_head_valid <= 1'b1;
+      else if (fifo_pop) fifo_head_valid <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Slot table in EBR: {good, tag, beats - 1, half}
+  // ------------------------------------------------------------------
+  logic [19:0] slot_mem [2048];
+  logic [19:0] slot_q;
+  logic        slot_we;
+  logic [10:0] slot_waddr;
+  logic [19:0] slot_wdata;
+
+  always_ff @(posedge clk) begin
+    if (slot_we) slot_mem[slot_waddr] <= slot_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    slot_q <= slot_mem[first_seq[10:0]];
+  end
+
+  // Resolve a lookup one cycle after the first beat
+  logic                 lookup_due, lookup_hit;
+  logic [DESC_LOG2-1:0] lookup_id;
+  logic [11:0]          lookup_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) lookup_due <= 1'b0;
+    else              lookup_due <= first && desc_free && first_mode == MODE_LOOKUP;
+    lookup_id  <= desc_wr[DESC_LOG2-1:0];
+    lookup_seq <= first_seq;
+  end
+
+  assign lookup_hit = slot_q[19] && slot_q[18:7] == lookup_seq && !sweeping;
+
+  // ------------------------------------------------------------------
+  // Issue stage: one SRAM command per cycle, packets in order
+  // ------------------------------------------------------------------
+  logic        iss_valid, iss_done, iss_has_beat, issue_write, issue_read, drop_beat;
+  logic [6:0]  popped_next;
+  logic        cmd_free, compare_room, clear_busy, clear_request;
+  logic [5:0]  head_index;
+  logic        head_last, head_half;
+  logic [63:0] head_data;
+  logic        write_ok, compare_ok, stall;
+  logic [COMPARE_LOG2:0] cq_wr, cq_rd;
+
+  assign {head_index, head_half, head_last, head_data} = fifo_head;
+  assign iss_valid    = issue_ptr != desc_wr;
+  assign popped_next  = d_popped[iss_id] + (fifo_pop ? 7'd1 : 7'd0);
+  assign iss_done     = d_closed[iss_id] && popped_next == d_pushed[iss_id];
+  assign iss_has_beat = fifo_head_valid && d_popped[iss_id] != d_pushed[iss_id];
+  assign cmd_free     = !cmd_valid || cmd_ready;
+  assign compare_room = (cq_wr - cq_rd) < (COMPARE_LOG2+1)'(COMPARES - 1);
+  assign write_ok     = d_good[iss_id] && d_dropped[iss_id] == 7'd0 && !mem_in_reset;
+  assign compare_ok   = d_dropped[iss_id] == 7'd0 && !mem_in_reset;
+
+  always_comb begin
+    issue_write   = 1'b0;
+    issue_read    = 1'b0;
+    drop_beat     = 1'b0;
+    clear_request = 1'b0;
+    stall         = 1'b0;
+    if (iss_valid && d_decided[iss_id] && iss_has_beat) begin
+      if (d_write[iss_id]) begin
+        if (!d_closed[iss_id])              stall = 1'b1;
+        else if (write_ok) begin
+          if (cmd_free) issue_write = 1'b1;
+        end else if (d_good[iss_id] && d_dropped[iss_id] == 7'd0 && !d_clear_sent[iss_id]) begin
+          // a mem reset stops the writes, so the slot must not stay valid
+          if (clear_busy) stall = 1'b1;
+          else begin
+            clear_request = 1'b1;
+            drop_beat     = 1'b1;
+          end
+        end else begin
+          drop_beat = 1'b1;
+        end
+      end else if (d_compare[iss_id]) begin
+        if (!compare_ok)                          drop_beat = 1'b1;
+        else if ({1'b0, head_index} < d_stored[iss_id]) begin
+          if (cmd_free && compare_room) issue_read = 1'b1;
+        end else                                  drop_beat = 1'b1;
+      end else begin
+        drop_beat = 1'b1;
+      end
+    end
+  end
+
+  assign fifo_pop = issue_write || issue_read || drop_beat;
+
+  // Register the command
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      cmd_valid <= 1'b0;
+    end else if (issue_write || issue_read) begin
+      cmd_valid <= 1'b1;
+    end else if (cmd_ready || (mem_in_reset && !cmd_write)) begin
+      // a read that waits through a mem reset would return no answer
+      cmd_valid <= 1'b0;
+    end
+    if (issue_write || issue_read) begin
+      cmd_write <= issue_write;
+      cmd_addr  <= {d_seq[iss_id][10:0], head_index};
+      cmd_wdata <= {check_byte(head_data, d_seq[iss_id], head_index), head_data};
+    end
+  end
+
+  // Compare queue: beats waiting for their read answer
+  localparam int CQ_W = DESC_LOG2 + 6 + 64;
+
+  logic [CQ_W-1:0] cq_mem [COMPARES];
+
+  always_ff @(posedge clk) begin
+    if (issue_read) cq_mem[cq_wr[COMPARE_LOG2-1:0]] <= {iss_id, head_index, head_data};
+  end
+
+  // ------------------------------------------------------------------
+  // Answer stage, two cycles: compare, then update the descriptor
+  // ------------------------------------------------------------------
+  logic [CQ_W-1:0]      cq_head;
+  logic                 answer_valid, result_valid;
+  logic [71:0]          answer_data;
+  logic [DESC_LOG2-1:0] answer_id, result_id;
+  logic [5:0]           answer_index, result_index;
+  logic [63:0]          answer_expect;
+  logic                 result_differ, result_fault;
+
+  assign cq_head = cq_mem[cq_rd[COMPARE_LOG2-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || mem_in_reset) begin
+      cq_wr        <= '0;
+      cq_rd        <= '0;
+      answer_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      if (issue_read) cq_wr <= cq_wr + 1'b1;
+      if (rsp_valid && cq_wr != cq_rd) cq_rd <= cq_rd + 1'b1;
+      answer_valid <= rsp_valid && cq_wr != cq_rd;
+      result_valid <= answer_valid;
+    end
+    {answer_id, answer_index, answer_expect} <= cq_head;
+    answer_data   <= rsp_rdata;
+    result_id     <= answer_id;
+    result_index  <= answer_index;
+    result_fault  <= check_byte(answer_data[63:0], d_seq[answer_id], answer_index) != answer_data[71:64];
+    result_differ <= answer_data[63:0] != answer_expect;
+  end
+
+  // ------------------------------------------------------------------
+  // Descriptor updates
+  // ------------------------------------------------------------------
+  logic commit_tracked;
+
+  assign commit_tracked = last && cur_tracked && !first;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      desc_wr    <= '0;
+      issue_ptr  <= '0;
+      retire_ptr <= '0;
+    end else begin
+      if (first && desc_free) desc_wr <= desc_wr + 1'b1;
+      if (iss_valid && d_decided[iss_id] && iss_done && !stall) issue_ptr <= issue_ptr + 1'b1;
+      if (retire) retire_ptr <= retire_ptr + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // first beat
+    if (first && desc_free) begin
+      d_seq[beat_id]     <= first_seq;
+      d_decided[beat_id] <= first_mode != MODE_LOOKUP;
+      d_write[beat_id]   <= first_mode == MODE_WRITE;
+      d_compare[beat_id] <= 1'b0;
+      d_closed[beat_id]  <= last;
+      d_good[beat_id]    <= 1'b0;
+    end
+    if (lookup_due) begin
+      d_decided[lookup_id] <= 1'b1;
+      d_write[lookup_id]   <= !lookup_hit;
+      d_compare[lookup_id] <= lookup_hit;
+      d_stored[lookup_id]  <= {1'b0, slot_q[6:1]} + 7'd1;
+      d_half[lookup_id]    <= slot_q[0];
+    end
+    if (commit_tracked) begin
+      d_closed[cur_id] <= 1'b1;
+      d_good[cur_id]   <= last_good;
+    end
+  end
+
+  // count beats pushed and dropped
+  always_ff @(posedge clk) begin
+    if (beat_valid && tracked) begin
+      if (first) begin
+        d_pushed[beat_id]  <= push ? 7'd1 : 7'd0;
+        d_dropped[beat_id] <= push ? 7'd0 : 7'd1;
+      end else if (push) begin
+        d_pushed[beat_id]  <= d_pushed[beat_id] + 7'd1;
+      end else begin
+        d_dropped[beat_id] <= d_dropped[beat_id] + 7'd1;
+      end
+    end
+  end
+
+  // issue progress
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      d_popped[iss_id] <= d_popped[iss_id] + 7'd1;
+      if (issue_read)  d_reads[iss_id] <= d_reads[iss_id] + 7'd1;
+      if (issue_write) d_wrote[iss_id] <= 1'b1;
+      if (d_compare[iss_id]) begin
+        if (!compare_ok) d_incomplete[iss_id] <= 1'b1;
+        if ({1'b0, head_index} >= d_stored[iss_id]) d_length_bad[iss_id] <= 1'b1;
+        if (head_last && ({1'b0, head_index} + 7'd1 != d_stored[iss_id] ||
+                          head_half != d_half[iss_id]))
+          d_length_bad[iss_id] <= 1'b1;
+      end
+    end
+    if (clear_request) d_clear_sent[iss_id] <= 1'b1;
+    // reads lost in a mem reset leave their packets incomplete
+    if (mem_in_reset) begin
+      for (int d = 0; d < DESCS; d++) begin
+        if (d_answered[d] != d_reads[d]) d_incomplete[d] <= 1'b1;
+      end
+    end
+    if (first && desc_free) begin
+      d_popped[beat_id]     <= '0;
+      d_reads[beat_id]      <= '0;
+      d_incomplete[beat_id] <= 1'b0;
+      d_length_bad[beat_id] <= 1'b0;
+      d_wrote[beat_id]      <= 1'b0;
+      d_clear_sent[beat_id] <= 1'b0;
+    end
+  end
+
+  // answers
+  always_ff @(posedge clk) begin
+    if (mem_in_reset) begin
+      for (int d = 0; d < DESCS; d++) d_answered[d] <= d_reads[d];
+    end else if (result_valid) begin
+      d_answered[result_id] <= d_answered[result_id] + 7'd1;
+      if (result_fault && !d_fault[result_id]) begin
+        d_fault[result_id]      <= 1'b1;
+        d_fault_beat[result_id] <= result_index;
+      end
+      if (result_differ && !result_fault) begin
+        if (d_differ[result_id] == 7'd0) d_first_differ[result_id] <= result_index;
+        if (d_differ[result_id] != 7'h7F) d_differ[result_id] <= d_differ[result_id] + 7'd1;
+      end
+    end
+    if (first && desc_free) begin
+      d_answered[beat_id] <= '0;
+      d_differ[beat_id]   <= '0;
+      d_fault[beat_id]    <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Retire in order and report the compare
+  // ------------------------------------------------------------------
+  assign ret_valid = retire_ptr != issue_ptr;
+  assign retire    = ret_valid && d_answered[ret_id] == d_reads[ret_id];
+
+  always_comb begin
+    ev_valid[0]    = 1'b0;
+    ev_code[7:0]   = EV_REPLAY_MISMATCH;
+    ev_seq[11:0]   = d_seq[ret_id];
+    ev_info[31:0]  = {16'd0, 1'b0, d_differ[ret_id], 2'd0, d_first_differ[ret_id]};
+    if (retire && d_good[ret_id] && d_compare[ret_id]) begin
+      if (d_incomplete[ret_id] || d_dropped[ret_id] != 7'd0) begin
+        ev_valid[0]   = 1'b1;
+        ev_code[7:0]  = EV_COMPARE_PARTIAL;
+        ev_info[31:0] = {26'd0, d_dropped[ret_id][5:0]};
+      end else if (d_fault[ret_id]) begin
+        ev_valid[0]   = 1'b1;
+        ev_code[7:0]  = EV_SRAM_FAULT;
+        ev_info[31:0] = {26'd0, d_fault_beat[ret_id]};
+      end else if (d_differ[ret_id] != 7'd0 || d_length_bad[ret_id]) begin
+        ev_valid[0]   = 1'b1;
+        if (d_differ[ret_id] == 7'd0)
+          ev_info[31:0] = {26'd0, d_stored[ret_id][5:0]};
+      end
+    end
+  end
+
+  assign compared = retire && d_good[ret_id] && d_compare[ret_id];
+
+  // Overrun at the last beat of a packet that lost beats
+  logic [6:0] lost_now;
+
+  assign lost_now      = (first ? 7'd0 : cur_lost) + ((beat_valid && !push) ? 7'd1 : 7'd0);
+  assign ev_valid[1]   = last && lost_now != 7'd0;
+  assign ev_code[15:8] = EV_CHECKER_OVERRUN;
+  assign ev_seq[23:12] = first ? first_seq : cur_seq;
+  assign ev_info[63:32] = {25'd0, lost_now};
+
+  // ------------------------------------------------------------------
+  // Writes sent, for the lost-write report of a mem reset
+  // ------------------------------------------------------------------
+  logic [11:0] log_seq   [16];
+  logic [6:0]  log_count [16];
+  logic [3:0]  log_newest;
+  logic [4:0]  log_fill;
+  logic        cmd_first, accepted_write;
+  logic [11:0] cmd_seq;
+
+  always_ff @(posedge clk) begin
+    if (issue_write || issue_read) begin
+      cmd_first <= issue_write && !d_wrote[iss_id];
+      cmd_seq   <= d_seq[iss_id];
+    end
+  end
+
+  assign accepted_write = cmd_valid && cmd_ready && cmd_write;
+
+  // Walk back over the newest writes after a mem reset
+  logic       walking, walk_step;
+  logic [6:0] walk_left;
+  logic [3:0] walk_index;
+  logic [4:0] walk_avail;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      log_newest <= '0;
+      log_fill   <= '0;
+      walking    <= 1'b0;
+    end else begin
+      if (wr_lost && !walking) begin
+        walking    <= 1'b1;
+        walk_left  <= {1'b0, wr_lost_count};
+        walk_index <= log_newest;
+        walk_avail <= log_fill;
+        log_fill   <= '0;
+      end else if (walking) begin
+        if (walk_left == '0 || walk_avail == '0) begin
+          walking <= 1'b0;
+        end else if (walk_step) begin
+          walk_left  <= (walk_left > log_count[walk_index]) ? walk_left - log_count[walk_index] : '0;
+          walk_index <= walk_index - 4'd1;
+          walk_avail <= walk_avail - 5'd1;
+        end
+      end else if (accepted_write) begin
+        if (cmd_first) begin
+          log_newest <= log_newest + 4'd1;
+          if (log_fill != 5'd16) log_fill <= log_fill + 5'd1;
+        end
+      end
+    end
+    if (accepted_write && !walking) begin
+      if (cmd_first) begin
+        log_seq[log_newest + 4'd1]   <= cmd_seq;
+        log_count[log_newest + 4'd1] <= 7'd1;
+      end else begin
+        log_count[log_newest] <= log_count[log_newest] + 7'd1;
+      end
+    end
+  end
+
+  // Clear a slot whose writes were lost, one per cycle
+  logic        drop_pending;
+  logic [11:0] drop_seq;
+  logic        lost_slot_valid;
+  logic [11:0] lost_slot_seq;
+  logic [3:0]  lost_reason;
+
+  assign clear_busy = drop_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      drop_pending <= 1'b0;
+    end else if (clear_request) begin
+      drop_pending <= 1'b1;
+      drop_seq     <= d_seq[iss_id];
+    end else if (drop_pending && !walking && !commit_slot) begin
+      drop_pending <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    lost_slot_valid = 1'b0;
+    lost_slot_seq   = drop_seq;
+    lost_reason     = 4'd1;
+    walk_step       = 1'b0;
+    if (walking && walk_left != '0 && walk_avail != '0 && !commit_slot) begin
+      walk_step       = 1'b1;
+      lost_slot_valid = 1'b1;
+      lost_slot_seq   = log_seq[walk_index];
+    end else if (drop_pending && !walking && !commit_slot) begin
+      lost_slot_valid = 1'b1;
+    end
+  end
+
+  assign ev_valid[2]    = lost_slot_valid;
+  assign ev_code[23:16] = EV_SRAM_FAULT;
+  assign ev_seq[35:24]  = lost_slot_seq;
+  assign ev_info[95:64] = {lost_reason, 28'd0};
+
+  // ------------------------------------------------------------------
+  // Slot table writes: commit, then lost writes, then the sweep
+  // ------------------------------------------------------------------
+  logic [10:0] sweep_addr;
+  logic [19:0] commit_entry;
+
+  // A lookup resolves in the same cycle as the commit of a two-beat packet
+  assign commit_write = cur_tracked ? ((lookup_due && lookup_id == cur_id) ? !lookup_hit : d_write[cur_id])
+                                    : cur_mode == MODE_WRITE;
+  assign commit_slot  = last && !first && last_good && commit_write;
+  assign commit_entry = (cur_tracked && lost_now == 7'd0)
+                        ? {1'b1, cur_seq, index[5:0], beat[B_HALF]}
+                        : 20'd0;
+
+  always_comb begin
+    slot_we    = 1'b0;
+    slot_waddr = sweep_addr;
+    slot_wdata = '0;
+    if (commit_slot) begin
+      slot_we    = 1'b1;
+      slot_waddr = cur_seq[10:0];
+      slot_wdata = commit_entry;
+    end else if (lost_slot_valid) begin
+      slot_we    = 1'b1;
+      slot_waddr = lost_slot_seq[10:0];
+    end else if (sweeping) begin
+      slot_we    = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      sweeping   <= 1'b1;
+      sweep_addr <= '0;
+    end else if (sweeping && !commit_slot && !lost_slot_valid) begin
+      sweep_addr <= sweep_addr + 11'd1;
+      if (sweep_addr == 11'd2047) sweeping <= 1'b0;
+    end
+  end
+
+endmodule

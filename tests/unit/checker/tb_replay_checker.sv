@@ -1,0 +1,514 @@
+// Replay checker testbench
+`timescale 1ps/1ps
+module tb_replay_checker;
+
+  import lle_pkg::*;
+
+  // Scenario settings, all plusargs
+  string bug = "none";
+  int    seed = 1;
+  int    packets = 3000;
+  int    timeout_us = 6;
+  int    grace_us = 2;
+  int    window = 2048;
+  int    down_delay = 8;
+  int    rx_delay = 60;
+  int    card_delay = 20;
+  int    up_delay = 40;
+  int    ack_every = 4;
+  int    ack_latency = 100;
+  int    error_per_mille = 10;
+  int    withhold_per_10k = 3;
+  int    withhold_cycles = 900;
+  int    withhold_first = 0;
+  int    max_words = 128;
+  int    mem_reset_at = -1;
+  int    link_drop_at = -1;
+  int    stuck_line = -1;
+
+  localparam int CORE_HALF = 6250;
+  localparam int MEM_HALF  = 5000;
+
+  logic core_clk = 0, mem_clk = 0, mem_clk_sram = 0;
+  logic core_rst_req = 0, mem_rst_req = 0;
+  logic core_rst, mem_rst;
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(MEM_HALF)  mem_clk  = ~mem_clk;
+
+  logic sram_clock_run = 0;
+  always @(mem_clk) mem_clk_sram <= #(7500) (mem_clk && sram_clock_run);
+
+  reset_sync u_core_rst (.clk(core_clk), .rst_async_in(core_rst_req), .rst_out(core_rst));
+  reset_sync u_mem_rst  (.clk(mem_clk),  .rst_async_in(mem_rst_req),  .rst_out(mem_rst));
+
+  // Time
+  logic [47:0] timestamp = 0;
+  logic        tick_us = 0;
+  int          cycle = 0;
+  int          tick_count = 0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (core_rst) begin
+      timestamp  <= 0;
+      tick_count <= 0;
+      tick_us    <= 0;
+    end else begin
+      timestamp  <= timestamp + 1;
+      tick_count <= (tick_count == 79) ? 0 : tick_count + 1;
+      tick_us    <= (tick_count == 79);
+    end
+  end
+
+  // Design under test with its SRAM
+  logic        pkt_valid = 0;
+  logic [71:0] pkt_beat = 0;
+  logic        ack_valid = 0, ack_nak = 0, ack_crc_ok = 1;
+  logic [11:0] ack_seq = 0;
+  logic        link_return = 0;
+  logic        rx_ev_valid = 0;
+  logic [7:0]  rx_ev_code = 0;
+  logic        cmd_valid, cmd_ready, cmd_write;
+  logic [16:0] cmd_addr;
+  logic [71:0] cmd_wdata;
+  logic        rsp_valid, mem_in_reset, wr_lost;
+  logic [71:0] rsp_rdata;
+  logic [5:0]  wr_lost_count;
+  logic        reg_sel = 0, reg_valid = 0, reg_write = 0, reg_ready;
+  logic [15:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0, reg_rdata;
+  logic        ev_valid;
+  logic [7:0]  ev_code;
+  logic [11:0] ev_seq;
+  logic [31:0] ev_info;
+  logic        sram_clk, sram_ce_n, sram_we_n, sram_oe_n;
+  logic [16:0] sram_addr;
+  wire  [71:0] sram_dq;
+
+  replay_checker dut (
+    .clk(core_clk), .rst(core_rst), .timestamp, .tick_us,
+    .pkt_valid, .pkt_beat, .ack_valid, .ack_nak, .ack_seq, .ack_crc_ok,
+    .rx_ev_valid, .rx_ev_code, .link_return,
+    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata, .rsp_valid, .rsp_rdata,
+    .mem_in_reset, .wr_lost, .wr_lost_count,
+    .reg_sel, .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata,
+    .ev_valid, .ev_code, .ev_seq, .ev_info
+  );
+
+  sram_ctrl u_ctrl (
+    .core_clk, .core_rst, .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata,
+    .rsp_valid, .rsp_rdata, .mem_in_reset, .wr_lost, .wr_lost_count,
+    .mem_clk, .mem_clk_sram, .mem_rst,
+    .sram_clk, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_addr, .sram_dq
+  );
+
+  sram_model #(.NAME("sram")) u_sram (
+    .clk(sram_clk), .ce_n(sram_ce_n), .we_n(sram_we_n), .oe_n(sram_oe_n),
+    .addr(sram_addr), .dq(sram_dq)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 10) $display("  ERROR at cycle %0d: %s", cycle, what);
+  endtask
+
+  // Collect events
+  int event_count [256];
+  int first_event [256];
+
+  always @(posedge core_clk) begin
+    if (ev_valid && !core_rst) begin
+      if (event_count[ev_code] == 0) first_event[ev_code] = cycle;
+      event_count[ev_code]++;
+      if (event_count[ev_code] <= 3)
+        $display("  event %02h seq %0d info %08h at cycle %0d", ev_code, ev_seq, ev_info, cycle);
+    end
+  end
+
+  // Register access
+  task automatic access(input logic write, input logic [11:0] offset, input logic [31:0] data,
+                        output logic [31:0] rdata);
+    int cycles = 0;
+    reg_sel   <= 1;
+    reg_valid <= 1;
+    reg_write <= write;
+    reg_addr  <= {4'h8, offset};
+    reg_wdata <= data;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+    end while (!reg_ready && cycles < 40);
+    if (!reg_ready) fail("no reg_ready within 40 cycles");
+    if (cycles > 16) fail($sformatf("reg_ready after %0d cycles", cycles));
+    rdata = reg_rdata;
+    reg_valid <= 0;
+    reg_sel   <= 0;
+    @(posedge core_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sender with retry buffer and replay timer
+  // ------------------------------------------------------------------
+  int snd_next = 0;
+  int snd_acked = 4095;
+  bit snd_replaying = 0;
+  int snd_pos = 0;
+  int snd_timer = -1;
+  bit snd_request = 0;
+  int pkt_words [4096];
+  int pkt_seed  [4096];
+  int sent_new = 0, sent_replay = 0, replays_started = 0, max_out = 0;
+  bit bug_done = 0;
+  bit ignore_expiry = 0;
+
+  function automatic int seq_dist(input int a, input int b);
+    return (a - b + 4096) % 4096;
+  endfunction
+
+  function automatic int sender_out();
+    return (seq_dist(snd_next, snd_acked) + 4095) % 4096;
+  endfunction
+
+  // Beat stream of the packet on the wire
+  logic [71:0] line_beats [$];
+  int          beats_left = 0;
+  int          tokens = 0;
+
+  function automatic logic [7:0] body_byte(input int s, input int i);
+    return 8'((s * 31 + i * 17 + (i >> 3) * 5) ^ (s >> 4));
+  endfunction
+
+  // Build the beats of packet p; fault 0 good, 1 bad CRC, 2 code error,
+  // 3 aborted, 4 one byte changed (sender bug)
+  task automatic queue_packet(input int p, input int fault);
+    int words = pkt_words[p];
+    int bytes = 4 * words;
+    int beats = (bytes + 7) / 8;
+    logic [7:0] b [512];
+    b[0] = {4'b0000, 4'(p >> 8)};
+    b[1] = 8'(p);
+    b[2] = 8'(words);
+    b[3] = 8'h42;
+    for (int i = 4; i < bytes - 4; i++) b[i] = body_byte(pkt_seed[p], i);
+    for (int i = bytes - 4; i < bytes; i++) b[i] = 8'h00;
+    if (fault == 1) b[bytes - 2] = 8'h5A;
+    if (fault == 4) b[bytes > 12 ? 8 : 4] ^= 8'h01;
+    for (int k = 0; k < beats; k++) begin
+      logic [71:0] beat = '0;
+      for (int j = 0; j < 8; j++) if (8 * k + j < bytes) beat[8*j +: 8] = b[8 * k + j];
+      beat[B_START] = (k == 0);
+      beat[B_LAST]  = (k == beats - 1);
+      beat[B_HALF]  = (k == beats - 1) && (words % 2 == 1);
+      if (k == beats - 1) begin
+        beat[B_CRCBAD]  = (fault == 1);
+        beat[B_CODEERR] = (fault == 2);
+        beat[B_ABORT]   = (fault == 3);
+      end
+      line_beats.push_back(beat);
+    end
+  endtask
+
+  // Send the next packet when the line is free
+  int  bad_left = 0;
+  bit  stop_sending = 0;
+
+  task automatic send_next();
+    int p, fault;
+    fault = 0;
+    if ($urandom_range(999) < error_per_mille) fault = $urandom_range(3, 1);
+
+    if (snd_request && sender_out() > 0 && !snd_replaying) begin
+      snd_replaying = 1;
+      snd_pos = (snd_acked + 1) % 4096;
+      snd_request = 0;
+      snd_timer = timeout_us * 80;
+      replays_started++;
+    end
+
+    if (snd_replaying) begin
+      p = snd_pos;
+      snd_pos = (snd_pos + 1) % 4096;
+      if (snd_pos == snd_next) snd_replaying = 0;
+      if (bug == "wrong_data" && !bug_done && replays_started >= 2) begin
+        fault = 4;
+        bug_done = 1;
+      end
+      sent_replay++;
+    end else if (!snd_request && !stop_sending && sent_new < packets &&
+                 (sender_out() < window || (bug == "overrun" && !bug_done && sender_out() == window))) begin
+      if (bug == "overrun" && sender_out() == window) begin
+        bug_done = 1;
+        $display("  sender sends packet %0d with %0d outstanding at cycle %0d", snd_next, window, cycle);
+      end
+      if (bug == "skip" && !bug_done && sent_new == packets / 3) begin
+        snd_next = (snd_next + 1) % 4096;
+        bug_done = 1;
+      end
+      p = snd_next;
+      if (sender_out() == 0) snd_timer = timeout_us * 80;
+      snd_next = (snd_next + 1) % 4096;
+      pkt_words[p] = $urandom_range(max_words, 3);
+      pkt_seed[p]  = $urandom;
+      sent_new++;
+      if (sender_out() > max_out) max_out = sender_out();
+    end else begin
+      return;
+    end
+    queue_packet(p, fault);
+  endtask
+
+  // Sender timer
+  always @(posedge core_clk) begin
+    if (!core_rst && snd_timer > 0) begin
+      snd_timer--;
+      if (snd_timer == 0) begin
+        snd_timer = -1;
+        if (bug == "no_replay" && !bug_done) begin
+          bug_done = 1;
+          ignore_expiry = 1;
+          $display("  sender ignores its timer at cycle %0d", cycle);
+        end else begin
+          snd_request = 1;
+        end
+      end
+    end
+  end
+
+  // Sender takes an ACK or NAK
+  task automatic sender_dllp(input bit nak, input int s);
+    int out = sender_out();
+    int k = seq_dist(s, snd_acked);
+    if (k > out) return;
+    if (k > 0) begin
+      if (snd_replaying && seq_dist(snd_pos, snd_acked) <= k) snd_pos = (s + 1) % 4096;
+      snd_acked = s;
+      if (sender_out() == 0) begin
+        snd_timer = -1;
+        snd_replaying = 0;
+        snd_request = 0;
+      end else begin
+        snd_timer = timeout_us * 80;
+        if (snd_replaying && snd_pos == snd_next) snd_replaying = 0;
+      end
+    end
+    if (nak && sender_out() > 0) snd_request = 1;
+  endtask
+
+  // Beats as the receiver gets them: {due cycle, seq, last beat}
+  logic [11:0]  beat_seq_of_packet = 0;
+  logic [115:0] receiver_queue [$];
+
+  // Drive the line at most five beats in eight cycles, as eight lanes do
+  logic [71:0] down_line [$];
+
+  always @(posedge core_clk) begin
+    logic [71:0] beat;
+    if (!core_rst) begin
+      if (tokens < 16) tokens += 5;
+      if (line_beats.size() == 0) send_next();
+      if (line_beats.size() != 0 && tokens >= 8) begin
+        tokens -= 8;
+        beat = line_beats.pop_front();
+        down_line.push_back(beat);
+      end else begin
+        down_line.push_back('0);
+      end
+    end
+    // delay to the tap
+    if (down_line.size() > down_delay) begin
+      beat = down_line.pop_front();
+      pkt_valid <= (beat != '0) && !core_rst;
+      pkt_beat  <= beat;
+      if (beat != '0 && beat[B_LAST]) receiver_queue.push_back({cycle + rx_delay, beat_seq_of_packet, beat});
+      if (beat != '0 && beat[B_START]) beat_seq_of_packet = {beat[3:0], beat[15:8]};
+    end else begin
+      pkt_valid <= 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Receiver with ACK coalescing and NAK on error or gap
+  // ------------------------------------------------------------------
+  int  rcv_expect = 0;
+  bit  rcv_nak_sent = 0;
+  bit  rcv_ack_due = 0;
+  int  rcv_pending = 0;
+  int  rcv_first_pending = 0;
+  int  withhold_until = 0;
+  int  acks_sent = 0, naks_sent = 0;
+  logic [44:0] tap_queue [$];
+  logic [44:0] up_queue [$];
+
+  function automatic int due_receive(input logic [115:0] e);
+    return int'(e[115:84]);
+  endfunction
+
+  task automatic send_dllp(input bit nak, input int s);
+    tap_queue.push_back({32'(cycle + card_delay), nak, 12'(s)});
+    if (nak) naks_sent++;
+    else     acks_sent++;
+  endtask
+
+  always @(posedge core_clk) begin
+    logic [115:0] entry;
+    logic [71:0]  beat;
+    int           s;
+    bit           good;
+
+    if (!core_rst) begin
+      while (receiver_queue.size() != 0 && due_receive(receiver_queue[0]) <= cycle) begin
+        entry = receiver_queue.pop_front();
+        s     = entry[83:72];
+        beat  = entry[71:0];
+        good  = !beat[B_CRCBAD] && !beat[B_CODEERR] && !beat[B_ABORT];
+        if (!good) begin
+          if (!rcv_nak_sent) begin
+            send_dllp(1, (rcv_expect + 4095) % 4096);
+            rcv_nak_sent = 1;
+            rcv_ack_due = 0;
+            rcv_pending = 0;
+          end
+        end else if (s == rcv_expect) begin
+          rcv_expect = (rcv_expect + 1) % 4096;
+          rcv_nak_sent = 0;
+          if (rcv_pending == 0) rcv_first_pending = cycle;
+          rcv_pending++;
+          rcv_ack_due = 1;
+        end else if (seq_dist((rcv_expect + 4095) % 4096, s) < window) begin
+          rcv_ack_due = 1;
+          if (rcv_pending == 0) rcv_first_pending = cycle;
+          rcv_pending++;
+        end else if (!rcv_nak_sent) begin
+          send_dllp(1, (rcv_expect + 4095) % 4096);
+          rcv_nak_sent = 1;
+          rcv_ack_due = 0;
+          rcv_pending = 0;
+        end
+      end
+
+      // withhold for a while now and then, long enough for the timer
+      if (cycle >= withhold_until && $urandom_range(9999) < withhold_per_10k)
+        withhold_until = cycle + withhold_cycles;
+
+      if (rcv_ack_due && cycle >= withhold_until &&
+          (rcv_pending >= ack_every || cycle - rcv_first_pending >= ack_latency)) begin
+        send_dllp(0, (rcv_expect + 4095) % 4096);
+        rcv_ack_due = 0;
+        rcv_pending = 0;
+      end
+    end
+  end
+
+  function automatic int due_dllp(input logic [44:0] d);
+    return int'(d[44:13]);
+  endfunction
+
+  // Card sends the DLLP to the sender: tap, then the wire
+  always @(posedge core_clk) begin
+    logic [44:0] d;
+    ack_valid <= 0;
+    if (!core_rst && tap_queue.size() != 0 && due_dllp(tap_queue[0]) <= cycle) begin
+      d = tap_queue.pop_front();
+      ack_valid <= 1;
+      ack_nak   <= d[12];
+      ack_seq   <= d[11:0];
+      up_queue.push_back({32'(cycle + up_delay), d[12:0]});
+    end
+    if (!core_rst && up_queue.size() != 0 && due_dllp(up_queue[0]) <= cycle) begin
+      d = up_queue.pop_front();
+      sender_dllp(d[12], d[11:0]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Scenario
+  // ------------------------------------------------------------------
+  logic [31:0] value;
+  int          limit;
+
+  initial begin
+    void'($value$plusargs("bug=%s", bug));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("packets=%d", packets));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("grace_us=%d", grace_us));
+    void'($value$plusargs("error_per_mille=%d", error_per_mille));
+    void'($value$plusargs("withhold_per_10k=%d", withhold_per_10k));
+    void'($value$plusargs("withhold_cycles=%d", withhold_cycles));
+    void'($value$plusargs("withhold_first=%d", withhold_first));
+    void'($value$plusargs("window=%d", window));
+    withhold_until = withhold_first;
+    void'($value$plusargs("max_words=%d", max_words));
+    void'($value$plusargs("mem_reset_at=%d", mem_reset_at));
+    void'($urandom(seed));
+    $display("phase: sender bug %s, %0d packets, timer %0d us, grace %0d us", bug, packets, timeout_us, grace_us);
+
+    #1;
+    core_rst_req = 1;
+    mem_rst_req  = 1;
+    #50000;
+    sram_clock_run = 1;
+    #50000;
+    core_rst_req = 0;
+    mem_rst_req  = 0;
+    repeat (20) @(posedge core_clk);
+
+    // set the checker up
+    access(1, 12'h004, timeout_us, value);
+    access(1, 12'h008, grace_us, value);
+    access(1, 12'h00C, window, value);
+    access(1, 12'h000, 1, value);
+
+    // a buggy sender need not drain
+    limit = cycle + 150 * packets + 20000;
+    while (!(sent_new >= packets && sender_out() == 0 && line_beats.size() == 0) && cycle < limit)
+      @(posedge core_clk);
+    if (cycle >= limit && bug == "none") fail("the sender did not drain");
+    repeat (2000) @(posedge core_clk);
+
+    $display("  %0d new, %0d replayed in %0d replays, %0d ACKs, %0d NAKs sent to the sender, %0d outstanding at most",
+             sent_new, sent_replay, replays_started, acks_sent, naks_sent, max_out);
+    begin
+      string line = "  events:";
+      for (int c = 0; c < 256; c++)
+        if (event_count[c] != 0) line = {line, $sformatf(" %02h x%0d", 8'(c), event_count[c])};
+      $display("%s", line);
+    end
+    if (u_sram.errors != 0) fail($sformatf("SRAM model reported %0d errors", u_sram.errors));
+    check_events();
+    if (errors == 0) $display("PASS");
+    else $display("FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // Expected events per sender bug
+  task automatic check_events();
+    logic [7:0] errors_codes [$] = '{EV_REPLAY_MISMATCH, EV_WINDOW_VIOLATION, EV_REPLAY_EARLY,
+                                     EV_REPLAY_MISSING, EV_REPLAY_ORDER, EV_SRAM_FAULT,
+                                     EV_CHECKER_OVERRUN, EV_ACK_BEYOND};
+    logic [7:0] wanted = 0;
+    if (bug == "wrong_data")     wanted = EV_REPLAY_MISMATCH;
+    else if (bug == "skip")      wanted = EV_WINDOW_VIOLATION;
+    else if (bug == "overrun")   wanted = EV_WINDOW_VIOLATION;
+    else if (bug == "no_replay") wanted = EV_REPLAY_MISSING;
+    // a buggy sender may draw further events once it is off the protocol
+    if (wanted == 0)
+      foreach (errors_codes[i])
+        if (event_count[errors_codes[i]] != 0)
+          fail($sformatf("%0d events %02h from a correct sender", event_count[errors_codes[i]],
+                         errors_codes[i]));
+    if (wanted != 0 && event_count[wanted] == 0) fail($sformatf("bug %s not flagged", bug));
+    if (wanted != 0 && event_count[wanted] != 0)
+      $display("  bug %s flagged by event %02h at cycle %0d", bug, wanted, first_event[wanted]);
+  endtask
+
+  initial begin
+    #20000000000;
+    $display("FAIL time-out");
+    $finish;
+  end
+
+endmodule
