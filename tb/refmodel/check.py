@@ -1,0 +1,622 @@
+#!/usr/bin/env python3
+# Reference model check of one scenario run
+
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from link import Unit, transform, DLLP_ACK, DLLP_NAK, SEQ_MOD  # noqa: E402
+from rules import Engine, Change, changes_from_registers, ACT_NONE, ACT_SEQ, ACT_CRC, \
+    ACT_DROP, ACT_DUP, ACT_HOLD  # noqa: E402
+import checker as chk  # noqa: E402
+
+US = 1_000_000
+LATENCY_LIMIT = 1.5 * US
+ENGINE_DELAY = 300_000          # pin to rule engine, for hold release times
+RX_TAP_DELAY = 190_000          # pin to the checker's packet tap
+TAP_MARGIN = 500_000            # uncertainty between packet and ACK tap times
+TAIL = 4 * US                   # units this close to the end may still be in flight
+SRC_RULES = 2
+SRC_CHECKER = 3
+EV_DUP_REFUSED = 0x11
+EV_RELEASE_REFUSED = 0x12
+EV_HOLD_FULL = 0x13
+EV_DUP_LONG_START = 0x14
+EV_DUP_LONG_END = 0x15
+EV_EVENTS_LOST = 0x30
+CHECKER_WINDOW = {"A": 0x8000, "B": 0x9000}
+OTHER = {"A": "B", "B": "A"}
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.checks = 0
+
+    def step(self, text):
+        print("check: " + text, flush=True)
+
+    def ok(self, text):
+        self.checks += 1
+        print("  ok: " + text, flush=True)
+
+    def fail(self, text):
+        self.checks += 1
+        self.failures.append(text)
+        print("  FAIL: " + text, flush=True)
+
+    def note(self, text):
+        print("  " + text, flush=True)
+
+
+# input
+
+def load_scenario(path, report):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        report.fail("scenario %s cannot be read: %s" % (path, error))
+        return None
+
+
+def load_trace(path, report):
+    records = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        report.fail("trace %s cannot be read: %s" % (path, error))
+        return None
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            try:
+                rec = json.loads(line)
+                if not isinstance(rec, dict) or "type" not in rec or "t" not in rec:
+                    raise ValueError("no type or time")
+            except ValueError as error:
+                report.fail("trace line %d does not parse (%s): %s" % (number, error, line.strip()[:120]))
+                return None
+            rec["_line"] = number
+            records.append(rec)
+    return records
+
+
+def wire_units(records, report):
+    units = {}
+    bad = 0
+    for rec in records:
+        if rec["type"] != "wire":
+            continue
+        try:
+            unit = Unit(rec, rec["_line"])
+        except (KeyError, ValueError) as error:
+            report.fail("wire record on line %d cannot be decoded: %s" % (rec["_line"], error))
+            bad += 1
+            continue
+        units.setdefault((unit.port, unit.dir), []).append(unit)
+    for key in units:
+        units[key].sort(key=lambda u: (u.t, u.index))
+    return units, bad
+
+
+# disruptions: clock stops and resets, during which units may be cut or lost
+
+def disruptions(records):
+    windows = []
+    stops = {}
+    for rec in records:
+        if rec["type"] != "stim":
+            continue
+        what = rec.get("what")
+        t = rec["t"]
+        if what == "clock_stop":
+            stops[rec.get("port")] = t
+        elif what == "clock_start":
+            start = stops.pop(rec.get("port"), t)
+            windows.append((start - 2 * US, t + 100 * US, "clock stop on port %s" % rec.get("port"),
+                            rec.get("port"), "link"))
+        elif what in ("reset", "board_reset"):
+            domain = rec.get("domain", "board")
+            duration = rec.get("duration", rec.get("duration_ps", 1 * US))
+            if isinstance(duration, (int, float)) and duration < 1000:
+                duration *= US
+            windows.append((t - 2 * US, t + duration + 100 * US, "%s reset" % domain, None, domain))
+    for port, start in stops.items():
+        windows.append((start - 2 * US, float("inf"), "clock stop on port %s" % port, port, "link"))
+    return windows
+
+
+def disrupted(t, windows, direction):
+    src, dst = direction[0], direction[1]
+    for lo, hi, why, port, domain in windows:
+        if not lo <= t <= hi:
+            continue
+        if domain == "link" and port in (src, dst):
+            return why
+        if domain in ("core", "board", "rx_" + src.lower(), "tx_" + dst.lower()):
+            return why
+    return None
+
+
+# forwarding
+
+class Expected:
+    def __init__(self, unit, data, end, stream, action=ACT_NONE, rule=None, copy=False):
+        self.unit = unit
+        self.data = data
+        self.end = end
+        self.stream = stream
+        self.action = action
+        self.rule = rule
+        self.copy = copy
+        self.optional = None
+        self.held = action == ACT_HOLD and not copy
+        self.matched = None
+
+
+def predict(inputs, boundaries, changes, resets):
+    """Expected output units of one direction for the chosen change boundaries."""
+    engine = Engine()
+    pending = sorted(zip(boundaries, range(len(changes))))
+    reset_points = list(resets)
+    expected = []
+    k = 0
+    for i, unit in enumerate(inputs):
+        while reset_points and reset_points[0] <= unit.t:
+            engine.apply(Change(reset_points.pop(0), 0, 0, "reset"))
+        while k < len(pending) and pending[k][0] <= i:
+            engine.apply(changes[pending[k][1]])
+            k += 1
+        rule = engine.decide(unit) if unit.ack_class else None
+        action = rule.action if rule else ACT_NONE
+        stream = "A" if unit.ack_class in ("ack", "nak") else "P"
+        if action == ACT_DROP:
+            expected.append(Expected(unit, None, None, stream, action, rule))
+            continue
+        param = rule.param if rule else 0
+        data, end = transform(unit, action if action in (ACT_SEQ, ACT_CRC) else ACT_NONE, param)
+        expected.append(Expected(unit, data, end, stream, action, rule))
+        if action == ACT_DUP:
+            expected.append(Expected(unit, data, end, stream, action, rule, copy=True))
+    return expected
+
+
+def same(exp, out):
+    if exp.data is None or out.kind != exp.unit.kind:
+        return False
+    if exp.unit.code_err:
+        # a code-error symbol's byte is whatever the decoder gave
+        return len(out.data) == len(exp.data) and out.end == exp.end
+    return out.data == exp.data and out.end == exp.end
+
+
+def cut_version(exp, out):
+    return out.kind == exp.unit.kind and out.end != "END"
+
+
+def match_stream(expected, outputs, windows, direction, end_t, report, quiet=False):
+    """Walk one stream of outputs against its expected units; returns (matched, problems)."""
+    problems = []
+    j = 0
+    matched = 0
+    queue_busy_until = None
+    pending_held = False
+    for out in outputs:
+        placed = False
+        while j < len(expected):
+            exp = expected[j]
+            if exp.action == ACT_DROP:
+                exp.matched = "dropped"
+                j += 1
+                continue
+            why = disrupted(exp.unit.t, windows, direction)
+            if same(exp, out) or (why and cut_version(exp, out) and out.data[:2] == exp.data[:2]):
+                exp.matched = out
+                j += 1
+                placed = True
+                matched += 1
+                if exp.stream == "A" and (exp.held or pending_held):
+                    queue_busy_until = out.t
+                break
+            # units that may be missing: a refused duplicate, a merged ACK, a disrupted unit
+            if exp.copy:
+                exp.matched = "refused"
+                j += 1
+                continue
+            if exp.stream == "A" and mergeable(exp, expected, j):
+                exp.matched = "merged"
+                j += 1
+                continue
+            if why:
+                exp.matched = "lost: " + why
+                j += 1
+                continue
+            break
+        if not placed:
+            if j < len(expected):
+                exp = expected[j]
+                problems.append("unexpected %s; expected %s%s" % (
+                    out.describe(), exp.unit.describe(),
+                    " with different bytes" if out.kind == exp.unit.kind and out.seq == exp.unit.seq else ""))
+            else:
+                problems.append("unexpected %s after every expected unit" % out.describe())
+            return matched, problems
+    for exp in expected[j:]:
+        if exp.action == ACT_DROP:
+            exp.matched = "dropped"
+        elif exp.copy:
+            exp.matched = "refused"
+        elif exp.unit.t > end_t - TAIL or exp.held:
+            exp.matched = "in flight at the end"
+        elif disrupted(exp.unit.t, windows, direction):
+            exp.matched = "lost"
+        elif exp.stream == "A" and mergeable(exp, expected, expected.index(exp)):
+            exp.matched = "merged"
+        else:
+            problems.append("missing %s" % exp.unit.describe())
+            if len(problems) > 5:
+                break
+    del queue_busy_until
+    return matched, problems
+
+
+def mergeable(exp, expected, j):
+    """A queued good ACK can be replaced by the next queued good ACK."""
+    if not (exp.unit.dtype == DLLP_ACK and exp.unit.good):
+        return False
+    if not exp.queued:
+        return False
+    for later in expected[j + 1:]:
+        if later.stream != "A" or later.action == ACT_DROP:
+            continue
+        return later.unit.dtype == DLLP_ACK and later.unit.good and later.queued and \
+            later.unit.t <= exp.unit.t + (exp.hold_us + 2) * US
+    return False
+
+
+def mark_queued(expected):
+    """ACK/NAKs that sit in the hold queue: held ones and any that arrive before the
+    queue can have emptied (its last entry's earliest release)."""
+    busy_until = None
+    for exp in expected:
+        exp.queued = False
+        exp.hold_us = 0
+        if exp.stream != "A" or exp.action == ACT_DROP or exp.copy:
+            continue
+        arrival = exp.unit.t + ENGINE_DELAY
+        if exp.held:
+            exp.hold_us = exp.rule.param & 0xFFFFF
+            exp.queued = True
+            due = arrival + exp.hold_us * US
+            busy_until = max(busy_until or 0, due + 2 * US)
+        elif busy_until is not None and arrival <= busy_until:
+            exp.queued = True
+            exp.hold_us = 0
+            busy_until = max(busy_until, arrival + 2 * US)
+
+
+def check_direction(direction, units, changes, resets, windows, events, end_t, report):
+    src, dst = direction[0], direction[1]
+    inputs = [u for u in units.get((src, "in"), []) if u.kind in ("pkt", "dllp")]
+    outputs = [u for u in units.get((dst, "out"), []) if u.kind in ("pkt", "dllp", "junk")]
+    report.step("forwarding %s -> %s: %d units in, %d out, %d rule changes" % (
+        src, dst, len(inputs), len(outputs), len(changes)))
+    junk = [u for u in outputs if u.kind == "junk"]
+    if junk:
+        report.fail("%s -> %s: %d junk units left the card, first %s" % (src, dst, len(junk), junk[0].describe()))
+        outputs = [u for u in outputs if u.kind != "junk"]
+
+    # candidate unit boundaries for every rule change
+    candidates = []
+    for change in changes:
+        lo = next((i for i, u in enumerate(inputs) if u.t >= change.lo), len(inputs))
+        hi = next((i for i, u in enumerate(inputs) if u.t > change.hi), len(inputs))
+        candidates.append(list(range(lo, hi + 1)))
+    chosen = [c[len(c) // 2] for c in candidates]
+
+    def score(bounds):
+        expected = predict(inputs, bounds, changes, resets)
+        mark_queued(expected)
+        total = 0
+        problems = []
+        for stream in ("P", "A"):
+            exp = [e for e in expected if e.stream == stream]
+            out = [u for u in outputs if (u.ack_class in ("ack", "nak")) == (stream == "A")]
+            got, bad = match_stream(exp, out, windows, direction, end_t, report, quiet=True)
+            total += got
+            problems += ["%s stream: %s" % ("packet" if stream == "P" else "ACK/NAK", p) for p in bad]
+        return total - 1000 * len(problems), expected, problems
+
+    for k, options in enumerate(candidates):
+        if len(options) <= 1:
+            continue
+        best = None
+        for c in options:
+            trial = list(chosen)
+            trial[k] = c
+            value = score(trial)[0]
+            if best is None or value > best[0]:
+                best = (value, c)
+        chosen[k] = best[1]
+    value, expected, problems = score(chosen)
+    for change, bound in zip(changes, chosen):
+        report.note("%s applies from input unit %d" % (change, bound))
+
+    if problems:
+        for p in problems[:8]:
+            report.fail("%s -> %s %s" % (src, dst, p))
+    else:
+        report.ok("%s -> %s: every unit in order and byte-exact as the rules say (%d expected entries)" % (
+            src, dst, len(expected)))
+
+    # duplicates: the copy right after its original, or a refusal event
+    order = {id(u): i for i, u in enumerate(outputs)}
+    refused = [e for e in events if e["dir"] == src and e["source"] == SRC_RULES and e["code"] == EV_DUP_REFUSED]
+    refusals = {}
+    for e in refused:
+        refusals.setdefault(e["seq"], []).append(e)
+    copies = 0
+    for i, exp in enumerate(expected):
+        if not exp.copy:
+            continue
+        original = expected[i - 1]
+        if isinstance(exp.matched, Unit):
+            copies += 1
+            if isinstance(original.matched, Unit) and order[id(exp.matched)] != order[id(original.matched)] + 1:
+                report.fail("%s -> %s: duplicate of %s is not right after its original" % (
+                    src, dst, original.unit.describe()))
+        elif exp.matched == "refused" and isinstance(original.matched, Unit):
+            if refusals.get(exp.unit.seq):
+                refusals[exp.unit.seq].pop(0)
+            else:
+                report.fail("%s -> %s: duplicate of %s neither sent nor refused (no EV_DUP_REFUSED)" % (
+                    src, dst, original.unit.describe()))
+    left = sum(len(v) for v in refusals.values())
+    if left:
+        report.fail("%s -> %s: %d EV_DUP_REFUSED events without a refused duplicate (seq %s)" % (
+            src, dst, left, sorted(k for k, v in refusals.items() if v)[:8]))
+    report.ok("%s -> %s: %d duplicates sent, %d refused" % (src, dst, copies, len(refused) - left))
+
+    # held DLLPs: never before their time, refusals only for queued DLLPs
+    early = 0
+    held = 0
+    for exp in expected:
+        if exp.held and isinstance(exp.matched, Unit):
+            held += 1
+            if exp.matched.t < exp.unit.t + exp.hold_us * US - 200_000:
+                early += 1
+                report.fail("%s -> %s: held %s left after %.3f us, before its %d us" % (
+                    src, dst, exp.unit.describe(), (exp.matched.t - exp.unit.t) / US, exp.hold_us))
+    release_refused = [e for e in events if e["dir"] == src and e["source"] == SRC_RULES and e["code"] == EV_RELEASE_REFUSED]
+    queued_seqs = {e.unit.seq for e in expected if e.queued}
+    stray = [e for e in release_refused if e["seq"] not in queued_seqs]
+    if stray:
+        report.fail("%s -> %s: EV_RELEASE_REFUSED for DLLPs that were never queued (seq %s)" % (
+            src, dst, [e["seq"] for e in stray][:8]))
+    report.ok("%s -> %s: %d held DLLPs released, none early, %d release refusals" % (
+        src, dst, held, len(release_refused)))
+
+    # latency
+    long_dup = any(e["dir"] == src and e["source"] == SRC_RULES and e["code"] == EV_DUP_LONG_START for e in events)
+    worst = None
+    lat_min, lat_max = None, None
+    slow = 0
+    for exp in expected:
+        out = exp.matched
+        if not isinstance(out, Unit) or exp.copy or exp.queued:
+            continue
+        if disrupted(exp.unit.t, windows, direction):
+            continue
+        lat = out.t - exp.unit.t
+        lat_min = lat if lat_min is None else min(lat_min, lat)
+        lat_max = lat if lat_max is None else max(lat_max, lat)
+        if lat > LATENCY_LIMIT:
+            slow += 1
+            if worst is None or lat > worst[0]:
+                worst = (lat, exp)
+    if lat_min is not None:
+        report.note("%s -> %s latency %.3f .. %.3f us" % (src, dst, lat_min / US, lat_max / US))
+    if slow and long_dup:
+        report.note("%s -> %s: %d units over 1.5 us during a long duplicate (deliberate)" % (src, dst, slow))
+    elif slow:
+        report.fail("%s -> %s: %d units over the 1.5 us latency limit, worst %.3f us (%s)" % (
+            src, dst, slow, worst[0] / US, worst[1].unit.describe()))
+    else:
+        report.ok("%s -> %s latency within 1.5 us" % (src, dst))
+    return expected
+
+
+# checker
+
+def checker_config(writes, port):
+    base = CHECKER_WINDOW[port]
+    config = {"timeout": 20, "grace": 2, "window": 2048, "clears": []}
+    for rec in writes:
+        off = rec["addr"] - base
+        if off == 0x004:
+            config["timeout"] = rec["data"] & 0xFFFF
+        elif off == 0x008:
+            config["grace"] = rec["data"] & 0xFF
+        elif off == 0x00C:
+            config["window"] = rec["data"] & 0xFFF or 2048
+        elif off == 0x000 and rec["data"] & 2:
+            config["clears"].append(rec["t"])
+    return config
+
+
+def calibrate(units, events, records):
+    """Trace time of core timestamp 0, from framer and rule events tied to input units,
+    or from a link loss after a clock stop."""
+    offsets = []
+    for e in events:
+        if e["source"] == SRC_RULES and e["code"] == 0x10:
+            delay = 250_000
+            kind = ("pkt", "dllp", "dllp")[(e["info"] >> 12) & 3] if (e["info"] >> 12) & 3 < 3 else None
+        elif e["source"] == 1 and e["code"] in (0x04, 0x06):
+            delay = 300_000
+            kind = "pkt"
+        else:
+            continue
+        port = e["dir"]
+        for unit in units.get((port, "in"), []):
+            if unit.kind == kind and unit.seq == e["seq"]:
+                offsets.append(unit.t + delay - e["ts"] * 12_500)
+    if not offsets:
+        stops = [r for r in records if r["type"] == "stim" and r.get("what") == "clock_stop"]
+        downs = [e for e in events if e["source"] == 0 and e["code"] == 0x01]
+        for stop in stops:
+            for e in downs:
+                if e["dir"] == stop.get("port"):
+                    offsets.append(stop["t"] + 100_000 - e["ts"] * 12_500)
+                    break
+    if not offsets:
+        return None
+    offsets.sort()
+    # several units share a number, so take the most common offset band
+    best = max(offsets, key=lambda o: sum(1 for x in offsets if abs(x - o) < 1 * US))
+    near = [x for x in offsets if abs(x - best) < 1 * US]
+    return near[len(near) // 2]
+
+
+def checker_inputs(port, units, records, windows, config, events, origin):
+    """Tap events of checker `port` in time order: its sender's packets in, ACK/NAKs out."""
+    taps = []
+    for e in events:
+        if e["source"] == 0 and e["dir"] == port and e["code"] in (0x01, 0x02) and origin is not None:
+            taps.append((origin + e["ts"] * 12_500, "down" if e["code"] == 0x01 else "up", None))
+    for unit in units.get((port, "in"), []):
+        if unit.kind == "pkt":
+            taps.append((unit.t + RX_TAP_DELAY, "pkt", unit))
+        elif unit.kind == "junk" or (unit.kind == "skip" and unit.code_err):
+            taps.append((unit.t + RX_TAP_DELAY, "error", unit))
+    for unit in units.get((port, "out"), []):
+        if unit.kind == "dllp" and unit.dtype in (DLLP_ACK, DLLP_NAK) and unit.good:
+            taps.append((unit.t, "dllp", unit))
+    for lo, hi, why, wport, domain in windows:
+        if origin is None and ((domain == "link" and wport == port) or domain == "rx_" + port.lower()):
+            taps.append((lo + 2 * US, "error", None))
+        if domain in ("core", "board"):
+            taps.append((lo + 2 * US, "reset", None))
+    for t in config["clears"]:
+        taps.append((t, "reset", None))
+    taps.sort(key=lambda x: x[0])
+    return taps
+
+
+def run_checker(port, taps, config, end_t):
+    model = chk.Checker(config["timeout"] * US, config["grace"] * US, config["window"], TAP_MARGIN)
+    for t, kind, unit in taps:
+        if kind == "pkt":
+            model.packet(t, unit.seq, unit.good, unit.data)
+        elif kind == "dllp":
+            model.dllp(t, unit.dtype == DLLP_NAK, unit.seq)
+        elif kind == "error":
+            model.receive_error(t)
+        elif kind == "down":
+            model.link_down(t)
+        elif kind == "up":
+            model.link_up(t)
+        elif kind == "reset":
+            model.advance_time(t)
+            model.reset()
+    model.finish(end_t)
+    return model.events
+
+
+def compare_events(port, predicted, actual, windows, sram_faults, report):
+    report.step("checker %s: %d events predicted (%d optional), %d reported" % (
+        port, len(predicted), sum(p.optional for p in predicted), len(actual)))
+    pool = list(actual)
+    missing = []
+    for p in predicted:
+        hit = next((a for a in pool if a["code"] == p.code and a["seq"] == p.seq), None)
+        if hit is not None:
+            pool.remove(hit)
+        elif not p.optional:
+            missing.append(p)
+    allowed = {chk.EV_SRAM_FAULT, chk.EV_COMPARE_PARTIAL, chk.EV_CHECKER_OVERRUN} if sram_faults else set()
+    extra = [a for a in pool if a["code"] not in allowed]
+    for p in missing[:8]:
+        report.fail("checker %s: predicted %s not reported" % (port, p))
+    for a in extra[:8]:
+        name = chk.NAMES.get(a["code"], "code 0x%02x" % a["code"])
+        report.fail("checker %s: reported %s seq %d (info 0x%08x) not predicted" % (port, name, a["seq"], a["info"]))
+    if not missing and not extra:
+        report.ok("checker %s: every event predicted, none extra" % port)
+
+
+def main(argv):
+    report = Report()
+    if len(argv) != 3:
+        print("usage: check.py SCENARIO TRACE")
+        print("FAIL: wrong arguments")
+        return 2
+    report.step("reading %s and %s" % (argv[1], argv[2]))
+    scenario = load_scenario(argv[1], report)
+    records = load_trace(argv[2], report)
+    if scenario is None or records is None:
+        return finish(report)
+
+    ends = [r for r in records if r["type"] == "end"]
+    if not ends:
+        report.fail("trace has no end record")
+        return finish(report)
+    end_t = ends[-1]["t"]
+    units, bad = wire_units(records, report)
+    writes = [r for r in records if r["type"] == "reg" and r.get("op") == "w"]
+    reads = [r for r in records if r["type"] == "reg" and r.get("op") == "r"]
+    events = [r for r in records if r["type"] == "event"]
+    for e in events:
+        for key in ("dir", "code", "source", "seq", "info"):
+            if key not in e:
+                report.fail("event record on line %d lacks %s" % (e["_line"], key))
+                return finish(report)
+    report.ok("trace parsed: %d records, %d wire units, %d register writes, %d events" % (
+        len(records), sum(len(v) for v in units.values()), len(writes), len(events)))
+    if any(e["code"] == EV_EVENTS_LOST for e in events):
+        report.fail("events were lost in capture, so the event checks are incomplete")
+
+    windows = disruptions(records)
+    for lo, hi, why, _, _ in windows:
+        report.note("%s: units from %.1f us may be cut or lost" % (why, lo / US))
+    resets = sorted(lo + 2 * US for lo, hi, why, port, domain in windows if domain in ("core", "board"))
+
+    for direction in ("AB", "BA"):
+        changes = changes_from_registers(writes, reads, direction)
+        check_direction(direction, units, changes, resets, windows, events, end_t, report)
+
+    sram_faults = any(r["type"] == "stim" and (r.get("what") == "reset" and r.get("domain") == "mem" or
+                                               str(r.get("port", "")).startswith("sram"))
+                      for r in records)
+    origin = calibrate(units, events, records)
+    if origin is None:
+        report.note("no event ties core time to the trace; link events taken from the stimuli")
+    else:
+        report.note("core timestamp 0 at %.3f us of the trace" % (origin / US))
+    for port in ("A", "B"):
+        config = checker_config(writes, port)
+        report.step("checker %s: timeout %d us, grace %d us, window %d" % (
+            port, config["timeout"], config["grace"], config["window"]))
+        taps = checker_inputs(port, units, records, windows, config, events, origin)
+        predicted = run_checker(port, taps, config, end_t)
+        actual = [e for e in events if e["dir"] == port and e["source"] == SRC_CHECKER]
+        compare_events(port, predicted, actual, windows, sram_faults, report)
+    return finish(report)
+
+
+def finish(report):
+    if report.failures or report.checks == 0:
+        print("FAIL: %d of %d checks failed" % (len(report.failures), report.checks))
+        for f in report.failures[:20]:
+            print("  reason: " + f)
+        return 1
+    print("PASS: %d checks" % report.checks)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

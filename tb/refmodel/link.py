@@ -1,0 +1,150 @@
+# Link units and CRCs
+
+import zlib
+
+DLLP_ACK = 0x00
+DLLP_NAK = 0x10
+
+SEQ_MOD = 4096
+HALF = 2048
+
+
+def crc32(data):
+    return zlib.crc32(bytes(data)) & 0xFFFFFFFF
+
+
+def crc16(data):
+    value = 0xFFFF
+    for byte in data:
+        value ^= byte
+        for _ in range(8):
+            value = (value >> 1) ^ 0x8408 if value & 1 else value >> 1
+    return value ^ 0xFFFF
+
+
+def make_packet(seq, words, ptype=0x01, fill=0x5A):
+    body = [0] * (4 * words - 8)
+    for i in range(len(body)):
+        body[i] = (fill + 7 * i + seq) & 0xFF
+    data = [(seq >> 8) & 0x0F, seq & 0xFF, words, ptype] + body
+    return bytes(data) + crc32(data).to_bytes(4, "little")
+
+
+def make_dllp(dtype, seq):
+    data = [dtype, (seq >> 8) & 0x0F, seq & 0xFF, 0]
+    return bytes(data) + crc16(data).to_bytes(2, "little")
+
+
+class Unit:
+    """One packet or DLLP as logged at a card pin."""
+
+    def __init__(self, record, index):
+        self.record = record
+        self.index = index
+        self.t = record["t"]
+        self.port = record["port"]
+        self.dir = record["dir"]
+        self.kind = record["kind"]
+        self.end = record.get("end", "END")
+        self.code_err = bool(record.get("code_err", False))
+        self.data = bytes.fromhex(record.get("bytes", ""))
+        self.seq = None
+        self.dtype = None
+        self.crc_ok = False
+        self.syndrome = 0
+        if self.kind == "pkt" and len(self.data) >= 2:
+            self.seq = ((self.data[0] & 0x0F) << 8) | self.data[1]
+            if len(self.data) >= 8:
+                received = int.from_bytes(self.data[-4:], "little")
+                self.syndrome = received ^ crc32(self.data[:-4])
+                self.crc_ok = self.syndrome == 0
+        elif self.kind == "dllp" and len(self.data) >= 3:
+            self.dtype = self.data[0]
+            self.seq = ((self.data[1] & 0x0F) << 8) | self.data[2]
+            if len(self.data) == 6:
+                received = int.from_bytes(self.data[4:6], "little")
+                self.syndrome = received ^ crc16(self.data[:4])
+                self.crc_ok = self.syndrome == 0
+
+    @property
+    def aborted(self):
+        return self.end != "END"
+
+    @property
+    def framed(self):
+        """Header length agrees with the unit's size (packets only)."""
+        if self.kind != "pkt" or len(self.data) < 4:
+            return self.kind == "dllp" and len(self.data) == 6
+        words = self.data[2]
+        return 3 <= words <= 128 and 4 * words == len(self.data)
+
+    @property
+    def good(self):
+        return not self.aborted and not self.code_err and self.crc_ok and self.framed
+
+    @property
+    def ack_class(self):
+        """'ack', 'nak', 'pkt' or None for other DLLPs."""
+        if self.kind == "pkt":
+            return "pkt"
+        if self.kind == "dllp" and not self.aborted:
+            if self.dtype == DLLP_ACK:
+                return "ack"
+            if self.dtype == DLLP_NAK:
+                return "nak"
+        return None
+
+    def first_beat(self):
+        """The eight bytes the rule engine matches on."""
+        if self.kind == "dllp":
+            head = bytes(self.data[:4])
+            return head + (self.syndrome & 0xFFFF).to_bytes(2, "little") + b"\x00\x00"
+        return bytes(self.data[:8]).ljust(8, b"\x00")
+
+    def describe(self):
+        what = self.kind
+        if self.kind == "dllp":
+            what = {DLLP_ACK: "ACK", DLLP_NAK: "NAK"}.get(self.dtype, "DLLP %02x" % (self.dtype or 0))
+        flags = []
+        if not self.crc_ok:
+            flags.append("bad CRC")
+        if self.aborted:
+            flags.append(self.end)
+        if self.code_err:
+            flags.append("code error")
+        extra = (" (" + ", ".join(flags) + ")") if flags else ""
+        return "%s %s seq %s at %.3f us%s" % (self.port + "-" + self.dir, what, self.seq, self.t / 1e6, extra)
+
+
+def transform(unit, action, param):
+    """Bytes and end the card sends for a unit after a rule action."""
+    data = bytearray(unit.data)
+    if unit.kind == "pkt":
+        body_end = len(data) - 4
+    else:
+        body_end = 4
+    if action == 1 and unit.seq is not None:
+        seq = (unit.seq ^ param) & 0xFFF
+        if unit.kind == "pkt":
+            data[0] = (data[0] & 0xF0) | (seq >> 8)
+            data[1] = seq & 0xFF
+        else:
+            data[1] = (data[1] & 0xF0) | (seq >> 8)
+            data[2] = seq & 0xFF
+    syndrome = unit.syndrome
+    if action == 2:
+        syndrome ^= param & (0xFFFFFFFF if unit.kind == "pkt" else 0xFFFF)
+    if unit.aborted:
+        # aborted units keep their received bytes apart from the header change
+        if action == 2 and len(data) >= body_end + 2:
+            width = 4 if unit.kind == "pkt" else 2
+            tail = int.from_bytes(data[body_end:body_end + width], "little") ^ (param & ((1 << (8 * width)) - 1))
+            data[body_end:body_end + width] = tail.to_bytes(width, "little")
+        return bytes(data), "EDB"
+    if unit.kind == "pkt" and len(data) >= 8:
+        crc = crc32(data[:body_end]) ^ syndrome
+        data[body_end:] = crc.to_bytes(4, "little")
+    elif unit.kind == "dllp" and len(data) == 6:
+        crc = crc16(data[:4]) ^ syndrome
+        data[4:6] = crc.to_bytes(2, "little")
+    return bytes(data), "END"

@@ -1,0 +1,319 @@
+#!/usr/bin/env python3
+# Reference model unit cases
+
+import copy
+import glob
+import json
+import os
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "tb", "refmodel"))
+
+from link import make_packet, make_dllp, crc32, DLLP_ACK, DLLP_NAK  # noqa: E402
+import checker as chk  # noqa: E402
+
+US = 1_000_000
+NS = 1_000
+LATENCY = 450 * NS
+
+
+def wire(t, port, direction, kind, data, end="END"):
+    return {"t": t, "type": "wire", "port": port, "dir": direction, "kind": kind,
+            "bytes": data.hex(), "end": end, "code_err": False, "nskp": 0}
+
+
+def event(t, direction, code, seq, info=0, source=3):
+    return {"t": t, "type": "event", "dir": direction, "ts": t // 12500, "code": code,
+            "source": source, "seq": seq, "info": info}
+
+
+def reg(t, addr, data):
+    return {"t": t, "type": "reg", "op": "w", "addr": addr, "data": data}
+
+
+def rule_writes(t, base, index, classes, action, param=0, seq=(0, 4095), qual=(0, 1, 0xFFF)):
+    cls = sum({"pkt": 1 << 16, "ack": 1 << 17, "nak": 1 << 18}[c] for c in classes)
+    words = [0, 0, 0, 0, seq[0] | (seq[1] << 16), 3 | (128 << 8) | cls | (action << 20),
+             qual[0] | (qual[1] << 12) | (qual[2] << 20), param]
+    out = [reg(t, base + 32 * index + 4 * w, v) for w, v in enumerate(words)]
+    out.append(reg(t, base + 0x1004, index))
+    out.append({"t": t + 8 * US, "type": "reg", "op": "r", "addr": base + 0x1004, "data": index})
+    out.append(reg(t + 9 * US, base + 0x1010, 1 << index))
+    out.append(reg(t + 9 * US, base + 0x1008, 1))
+    return out
+
+
+class Trace:
+    """A run with sender A's packets forwarded to B and B's ACK/NAKs forwarded to A."""
+
+    def __init__(self):
+        self.records = [{"t": 0, "type": "stim", "what": "scenario", "name": "unit"}]
+        self.end = 200 * US
+        self.auto_ack = False
+        self.last = None
+
+    def packet(self, t, seq, words=4, fill=0x5A, out=True, delay=LATENCY, data=None):
+        data = data or make_packet(seq, words, fill=fill)
+        self.last = (t, seq)
+        self.records.append(wire(t, "A", "in", "pkt", data))
+        if out:
+            self.records.append(wire(t + delay, "B", "out", "pkt", data))
+        return data
+
+    def dllp(self, t, kind, seq, out=True, delay=LATENCY):
+        data = make_dllp(kind, seq)
+        self.records.append(wire(t, "B", "in", "dllp", data))
+        if out:
+            self.records.append(wire(t + delay, "A", "out", "dllp", data))
+        return data
+
+    def write(self, path):
+        # acknowledge the last packet, so that the checker stays quiet
+        if self.auto_ack and self.last:
+            self.auto_ack = False
+            self.dllp(self.last[0] + 5 * US, DLLP_ACK, self.last[1])
+        records = sorted(self.records, key=lambda r: r["t"]) + [
+            {"t": self.end, "type": "end", "scenario": "unit", "tb_errors": 0}]
+        with open(path, "w") as handle:
+            for rec in records:
+                handle.write(json.dumps(rec) + "\n")
+
+
+def basic():
+    trace = Trace()
+    for i in range(4):
+        trace.packet(50 * US + i * US, 10 + i)
+    trace.dllp(56 * US, DLLP_ACK, 13)
+    return trace
+
+
+def build(folder):
+    cases = []
+    scenario = os.path.join(folder, "scenario.json")
+    with open(scenario, "w") as handle:
+        json.dump({"description": "unit", "run_us": 200, "partners": {}, "expect": {}}, handle)
+
+    def add(name, trace, expect):
+        path = os.path.join(folder, name + ".jsonl")
+        if isinstance(trace, str):
+            with open(path, "w") as handle:
+                handle.write(trace)
+        elif trace is not None:
+            trace.write(path)
+        cases.append((name, scenario, path, expect))
+
+    add("forwarding_clean", basic(), "PASS")
+
+    t = basic()
+    rec = next(r for r in t.records if r.get("dir") == "out" and r.get("kind") == "pkt")
+    rec["bytes"] = rec["bytes"][:20] + ("00" if rec["bytes"][20:22] != "00" else "11") + rec["bytes"][22:]
+    add("byte_changed", t, "FAIL")
+
+    t = basic()
+    t.records.remove(next(r for r in t.records if r.get("dir") == "out" and r.get("kind") == "pkt"))
+    add("unit_missing", t, "FAIL")
+
+    t = basic()
+    t.records.append(wire(70 * US, "B", "out", "pkt", make_packet(99, 3)))
+    add("unit_not_sent", t, "FAIL")
+
+    t = basic()
+    outs = [r for r in t.records if r.get("dir") == "out" and r.get("kind") == "pkt"]
+    outs[1]["t"], outs[2]["t"] = outs[2]["t"], outs[1]["t"]
+    add("units_reordered", t, "FAIL")
+
+    t = basic()
+    outs = [r for r in t.records if r.get("dir") == "out" and r.get("kind") == "pkt"]
+    outs[-1]["t"] += 2 * US
+    add("latency_over_limit", t, "FAIL")
+
+    t = basic()
+    t.records.append(wire(57 * US, "A", "out", "junk", b"\x12\x34"))
+    add("junk_leaves_card", t, "FAIL")
+
+    # rules
+    def with_rule(classes, action, param=0, qual=(0, 1, 0xFFF), base=0x4000):
+        t = Trace()
+        t.records += rule_writes(5 * US, base, 0, classes, action, param, qual=qual)
+        t.auto_ack = base == 0x4000
+        return t
+
+    t = with_rule(["pkt"], 4, qual=(1, 1, 1))
+    t.packet(50 * US, 20)
+    d = t.packet(51 * US, 21)
+    t.records.append(wire(51 * US + LATENCY + 100 * NS, "B", "out", "pkt", d))
+    t.packet(53 * US, 22)
+    add("duplicate_sent", t, "PASS")
+
+    t = with_rule(["pkt"], 4, qual=(1, 1, 1))
+    t.packet(50 * US, 20)
+    t.packet(51 * US, 21)
+    t.packet(53 * US, 22)
+    add("duplicate_missing", t, "FAIL")
+
+    t = with_rule(["pkt"], 4, qual=(1, 1, 1))
+    t.packet(50 * US, 20)
+    t.packet(51 * US, 21)
+    t.packet(53 * US, 22)
+    t.records.append(event(60 * US, "A", 0x11, 21, 1, source=2))
+    add("duplicate_refused", t, "PASS")
+
+    t = with_rule(["pkt"], 4, qual=(1, 1, 1))
+    t.packet(50 * US, 20)
+    d = t.packet(51 * US, 21)
+    t.packet(53 * US, 22)
+    t.records.append(wire(53 * US + LATENCY + 100 * NS, "B", "out", "pkt", d))
+    add("duplicate_not_adjacent", t, "FAIL")
+
+    t = with_rule(["pkt"], 3)
+    t.packet(50 * US, 30, out=False)
+    add("drop_applied", t, "PASS")
+
+    t = with_rule(["pkt"], 3)
+    t.packet(50 * US, 30)
+    add("drop_ignored", t, "FAIL")
+
+    t = with_rule(["pkt"], 1, 0x005)
+    d = bytearray(make_packet(40, 4))
+    t.records.append(wire(50 * US, "A", "in", "pkt", bytes(d)))
+    t.last = (50 * US, 40)
+    d[1] ^= 0x05
+    d[-4:] = crc32(d[:-4]).to_bytes(4, "little")
+    t.records.append(wire(50 * US + LATENCY, "B", "out", "pkt", bytes(d)))
+    add("corrupt_seq_valid_crc", t, "PASS")
+
+    t = with_rule(["pkt"], 1, 0x005)
+    t.packet(50 * US, 40)
+    add("corrupt_seq_not_applied", t, "FAIL")
+
+    t = with_rule(["pkt"], 2, 0x0000FF00)
+    d = bytearray(make_packet(41, 4))
+    t.records.append(wire(50 * US, "A", "in", "pkt", bytes(d)))
+    t.last = (50 * US, 41)
+    d[-3] ^= 0xFF
+    t.records.append(wire(50 * US + LATENCY, "B", "out", "pkt", bytes(d)))
+    add("corrupt_crc", t, "PASS")
+
+    t = with_rule(["ack"], 5, 5, base=0x6000)
+    t.packet(40 * US, 50)
+    t.dllp(45 * US, DLLP_ACK, 50, delay=5 * US + 600 * NS)
+    add("hold_released_after_time", t, "PASS")
+
+    t = with_rule(["ack"], 5, 5, base=0x6000)
+    t.packet(40 * US, 50)
+    t.dllp(45 * US, DLLP_ACK, 50, delay=2 * US)
+    add("hold_released_early", t, "FAIL")
+
+    t = with_rule(["ack"], 5, 5, base=0x6000)
+    t.packet(40 * US, 50)
+    t.packet(41 * US, 51)
+    t.dllp(45 * US, DLLP_ACK, 50, out=False)
+    t.dllp(45 * US + 300 * NS, DLLP_ACK, 51, delay=5 * US)
+    add("hold_merged", t, "PASS")
+
+    # checker events
+    t = Trace()
+    t.packet(50 * US, 100)
+    t.packet(51 * US, 101)
+    t.dllp(53 * US, DLLP_NAK, 99)
+    t.packet(55 * US, 100)
+    t.packet(56 * US, 101)
+    t.dllp(58 * US, DLLP_ACK, 101)
+    t.records.append(event(60 * US, "A", chk.EV_REPLAY_START, 100))
+    add("replay_after_nak", t, "PASS")
+
+    t2 = copy.deepcopy(t)
+    t2.records = [r for r in t2.records if r["type"] != "event"]
+    add("checker_event_missing", t2, "FAIL")
+
+    t2 = copy.deepcopy(t)
+    t2.records.append(event(61 * US, "A", chk.EV_REPLAY_MISMATCH, 101))
+    add("checker_event_extra", t2, "FAIL")
+
+    t = Trace()
+    t.packet(50 * US, 100)
+    t.packet(51 * US, 101)
+    t.dllp(53 * US, DLLP_NAK, 99)
+    t.packet(55 * US, 100)
+    t.packet(56 * US, 101, fill=0x33)
+    t.dllp(58 * US, DLLP_ACK, 101)
+    t.records.append(event(60 * US, "A", chk.EV_REPLAY_START, 100))
+    t.records.append(event(60 * US, "A", chk.EV_REPLAY_MISMATCH, 101))
+    add("replay_wrong_data", t, "PASS")
+
+    t = Trace()
+    for i in range(3):
+        t.packet(50 * US + i * US, 200 + i)
+    t.records.append(event(80 * US, "A", chk.EV_TIMER_EXPIRY, 200))
+    t.records.append(event(80 * US, "A", chk.EV_REPLAY_MISSING, 200))
+    add("no_replay_after_timeout", t, "PASS")
+
+    t = Trace()
+    for i in range(3):
+        t.packet(50 * US + i * US, 200 + i)
+    add("timeout_events_missing", t, "FAIL")
+
+    t = Trace()
+    t.packet(50 * US, 300)
+    t.packet(51 * US, 302)
+    t.records.append(event(60 * US, "A", chk.EV_WINDOW_VIOLATION, 302))
+    t.dllp(53 * US, DLLP_ACK, 300)
+    add("skipped_number", t, "PASS")
+
+    # input that cannot be checked
+    text = json.dumps(wire(1, "A", "in", "pkt", make_packet(1, 3))) + "\n{not json\n"
+    add("unparsed_line", text, "FAIL")
+    add("trace_missing", None, "FAIL")
+    text = json.dumps(wire(1, "A", "in", "pkt", make_packet(1, 3))) + "\n"
+    add("no_end_record", text, "FAIL")
+
+    # model counterexample cases, replayed through the whole check
+    for path in sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "model_*.json"))):
+        with open(path) as handle:
+            model = json.load(handle).get("model")
+        if not model:
+            continue
+        name = os.path.basename(path)[:-5]
+        case_scenario = os.path.join(folder, name + ".scenario.json")
+        for expect, with_events in (("PASS", True), ("FAIL", False)):
+            t = Trace()
+            t.end = model["end_ns"] * NS + 10 * US
+            t.records.append(reg(1 * US, 0x8004, model["timeout_us"]))
+            t.records.append(reg(1 * US, 0x8008, model["grace_us"]))
+            for w in model["wire_events"]:
+                at = int(w["t_ns"] * NS) + 20 * US
+                if w["kind"] == "pkt":
+                    data = bytearray(make_packet(w["seq"], 3))
+                    if not w["good"]:
+                        data[-1] ^= 0x01
+                    t.records.append(wire(at - chk_delay(), "A", "in", "pkt", bytes(data)))
+                    t.records.append(wire(at - chk_delay() + LATENCY, "B", "out", "pkt", bytes(data)))
+                else:
+                    kind = DLLP_ACK if w["type"] == "ACK" else DLLP_NAK
+                    data = make_dllp(kind, w["seq"])
+                    t.records.append(wire(at - LATENCY, "B", "in", "dllp", data))
+                    t.records.append(wire(at, "A", "out", "dllp", data))
+            if with_events:
+                for e in model["expected_events"]:
+                    t.records.append(event(t.end - 5 * US, "A", chk.CODES[e["code"]], e["seq"]))
+            with open(case_scenario, "w") as handle:
+                json.dump({"description": name, "run_us": t.end / US, "partners": {}, "expect": {}}, handle)
+            trace_path = os.path.join(folder, "%s_%s.jsonl" % (name, "events" if with_events else "no_events"))
+            t.write(trace_path)
+            if with_events or model["expected_events"]:
+                cases.append(("%s_%s" % (name, "events" if with_events else "no_events"),
+                              case_scenario, trace_path, expect))
+    return cases
+
+
+def chk_delay():
+    import check
+    return check.RX_TAP_DELAY
+
+
+if __name__ == "__main__":
+    folder = sys.argv[1]
+    os.makedirs(folder, exist_ok=True)
+    for name, scenario, trace, expect in build(folder):
+        print("%s %s %s %s" % (name, scenario, trace, expect))
