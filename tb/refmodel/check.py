@@ -265,11 +265,19 @@ def match_stream(expected, outputs, windows, direction, end_t, report, quiet=Fal
 
 
 def mergeable(exp, expected, j):
-    """A queued good ACK can be replaced by the next queued good ACK."""
+    """A queued good ACK can be replaced by the next queued good ACK, or be the newer
+    half of a merge whose result carries the same bytes as the older one."""
     if not (exp.unit.dtype == DLLP_ACK and exp.unit.good):
         return False
     if not exp.queued:
         return False
+    for earlier in reversed(expected[:j]):
+        if earlier.stream != "A" or earlier.action == ACT_DROP:
+            continue
+        if earlier.queued and earlier.unit.good and earlier.data == exp.data and \
+                exp.unit.t <= earlier.unit.t + (earlier.hold_us + 2) * US:
+            return True
+        break
     for later in expected[j + 1:]:
         if later.stream != "A" or later.action == ACT_DROP:
             continue
@@ -299,7 +307,7 @@ def mark_queued(expected):
             busy_until = max(busy_until, arrival + 2 * US)
 
 
-def check_direction(direction, units, changes, resets, windows, events, end_t, report):
+def check_direction(direction, units, changes, resets, windows, events, end_t, origin, report):
     src, dst = direction[0], direction[1]
     inputs = [u for u in units.get((src, "in"), []) if u.kind in ("pkt", "dllp")]
     outputs = [u for u in units.get((dst, "out"), []) if u.kind in ("pkt", "dllp", "junk")]
@@ -400,8 +408,31 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, r
     report.ok("%s -> %s: %d held DLLPs released, none early, %d release refusals" % (
         src, dst, held, len(release_refused)))
 
-    # latency
-    long_dup = any(e["dir"] == src and e["source"] == SRC_RULES and e["code"] == EV_DUP_LONG_START for e in events)
+    # latency; a long duplicate delays what follows it on purpose until its backlog drains
+    spans = []
+    if origin is not None:
+        start = None
+        for e in sorted((e for e in events if e["dir"] == src and e["source"] == SRC_RULES), key=lambda e: e["ts"]):
+            if e["code"] == EV_DUP_LONG_START:
+                start = origin + e["ts"] * 12_500
+            elif e["code"] == EV_DUP_LONG_END and start is not None:
+                spans.append((start - 1 * US, origin + e["ts"] * 12_500 + 1 * US))
+                start = None
+        if start is not None:
+            spans.append((start - 1 * US, float("inf")))
+    deliberate = 0
+    late_release = 0
+    refused_seqs = {e["seq"] for e in release_refused}
+    for exp in expected:
+        out = exp.matched
+        if exp.held and isinstance(out, Unit) and exp.unit.seq not in refused_seqs and \
+                not disrupted(exp.unit.t, windows, direction):
+            limit = exp.unit.t + (exp.hold_us + 1) * US + ENGINE_DELAY + LATENCY_LIMIT
+            if out.t > limit:
+                late_release += 1
+                if late_release <= 3:
+                    report.fail("%s -> %s: held %s left %.3f us after arrival, later than %d us + 1.5 us" % (
+                        src, dst, exp.unit.describe(), (out.t - exp.unit.t) / US, exp.hold_us + 1))
     worst = None
     lat_min, lat_max = None, None
     slow = 0
@@ -412,6 +443,9 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, r
         if disrupted(exp.unit.t, windows, direction):
             continue
         lat = out.t - exp.unit.t
+        if lat > LATENCY_LIMIT and any(lo <= out.t <= hi for lo, hi in spans):
+            deliberate += 1
+            continue
         lat_min = lat if lat_min is None else min(lat_min, lat)
         lat_max = lat if lat_max is None else max(lat_max, lat)
         if lat > LATENCY_LIMIT:
@@ -420,9 +454,9 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, r
                 worst = (lat, exp)
     if lat_min is not None:
         report.note("%s -> %s latency %.3f .. %.3f us" % (src, dst, lat_min / US, lat_max / US))
-    if slow and long_dup:
-        report.note("%s -> %s: %d units over 1.5 us during a long duplicate (deliberate)" % (src, dst, slow))
-    elif slow:
+    if deliberate:
+        report.note("%s -> %s: %d units over 1.5 us behind a long duplicate (deliberate)" % (src, dst, deliberate))
+    if slow:
         report.fail("%s -> %s: %d units over the 1.5 us latency limit, worst %.3f us (%s)" % (
             src, dst, slow, worst[0] / US, worst[1].unit.describe()))
     else:
@@ -585,18 +619,19 @@ def main(argv):
         report.note("%s: units from %.1f us may be cut or lost" % (why, lo / US))
     resets = sorted(lo + 2 * US for lo, hi, why, port, domain in windows if domain in ("core", "board"))
 
-    for direction in ("AB", "BA"):
-        changes = changes_from_registers(writes, reads, direction)
-        check_direction(direction, units, changes, resets, windows, events, end_t, report)
-
-    sram_faults = any(r["type"] == "stim" and (r.get("what") == "reset" and r.get("domain") == "mem" or
-                                               str(r.get("port", "")).startswith("sram"))
-                      for r in records)
     origin = calibrate(units, events, records)
     if origin is None:
         report.note("no event ties core time to the trace; link events taken from the stimuli")
     else:
         report.note("core timestamp 0 at %.3f us of the trace" % (origin / US))
+
+    for direction in ("AB", "BA"):
+        changes = changes_from_registers(writes, reads, direction)
+        check_direction(direction, units, changes, resets, windows, events, end_t, origin, report)
+
+    sram_faults = any(r["type"] == "stim" and (r.get("what") == "reset" and r.get("domain") == "mem" or
+                                               str(r.get("port", "")).startswith("sram"))
+                      for r in records)
     for port in ("A", "B"):
         config = checker_config(writes, port)
         report.step("checker %s: timeout %d us, grace %d us, window %d" % (

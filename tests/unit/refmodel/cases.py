@@ -207,6 +207,23 @@ def build(folder):
 
     t = with_rule(["ack"], 5, 5, base=0x6000)
     t.packet(40 * US, 50)
+    t.dllp(45 * US, DLLP_ACK, 50, delay=9 * US)
+    add("hold_released_late", t, "FAIL")
+
+    t = Trace()
+    bad = bytearray(make_packet(100, 4))
+    bad[-1] ^= 0x40
+    t.records.append(wire(40 * US, "A", "in", "pkt", bytes(bad)))
+    t.records.append(wire(40 * US + LATENCY, "B", "out", "pkt", bytes(bad)))
+    t.packet(41 * US, 101)
+    t.packet(50 * US, 100)
+    t.packet(51 * US, 101)
+    t.dllp(53 * US, DLLP_ACK, 101)
+    t.records.append(event(60 * US, "A", chk.EV_REPLAY_START, 100))
+    add("first_packet_bad_then_replayed", t, "PASS")
+
+    t = with_rule(["ack"], 5, 5, base=0x6000)
+    t.packet(40 * US, 50)
     t.packet(41 * US, 51)
     t.dllp(45 * US, DLLP_ACK, 50, out=False)
     t.dllp(45 * US + 300 * NS, DLLP_ACK, 51, delay=5 * US)
