@@ -897,9 +897,8 @@ of its own, so a core reset does not drop the host's Ethernet link.
 Checker windows
 ---------------
 
-Windows 0x8 and 0x9 hold the replay checker of sender A and sender B. The checker is not
-yet in the repository, and the layout below is the one it is being built to. NN, LA and RP
-are defined in the specification. Times are in
+Windows 0x8 and 0x9 hold the replay checker of sender A and sender B. NN, LA and RP are
+defined in the specification. The checker answers one cycle after the request. Times are in
 microseconds. Counters are 32 bits wide, saturate, and are cleared by ``CHECK_CONTROL``
 bit 1 and by a core reset.
 
@@ -916,13 +915,14 @@ bit 1 and by a core reset.
      - ``CHECK_CONTROL``
      - RW
      - 0x1
-     - Bit 0 enable. Write 1 to bit 1 to clear the window state, the slot valid bits and
-       the counters (reads 0).
+     - Bit 0 enable. While it is clear the checker ignores both taps, and setting it again
+       clears the checker. Write 1 to bit 1 to clear the window state, the slot table and the
+       counters (reads 0).
    * - 0x004
      - ``REPLAY_TIMEOUT``
      - RW
      - 20
-     - The sender's replay timer, 1 to 65,535 µs
+     - The sender's replay timer, 1 to 65,535 µs. A write of 0 sets 1.
    * - 0x008
      - ``GRACE``
      - RW
@@ -932,7 +932,7 @@ bit 1 and by a core reset.
      - ``WINDOW``
      - RW
      - 2048
-     - Window size in packets, 1 to 2,048
+     - Window size in packets, 1 to 2,048. A write of 0 or more than 2,048 sets 2,048.
    * - 0x010
      - ``CHECK_STATE``
      - RO
@@ -942,8 +942,8 @@ bit 1 and by a core reset.
      - ``CHECK_REPLAY``
      - RO
      - 0
-     - Bits 11:0 replay position, bit 16 replay active, bit 17 forward jump allowed after a
-       receive error
+     - Bits 11:0 replay position, bit 16 replay active, bit 17 armed (a forward jump is
+       allowed), bit 18 synchronized, bit 19 slot table sweep in progress
    * - 0x020
      - ``NEW_COUNT``
      - RO
@@ -989,6 +989,11 @@ bit 1 and by a core reset.
      - RO
      - 0
      - ``EV_LINK_ERROR`` events
+   * - 0x044
+     - ``EVENTS_DROPPED``
+     - RO
+     - 0
+     - Checker events lost inside the checker before they reached event capture
 
 Rule windows
 ------------

@@ -889,9 +889,10 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
      - 2 EBR
    * - Checker slot table
      - 2
-     - A good bit and the 12-bit number of the packet held, for each of the 2,048 slots
-     - 2,048 x 13
-     - 2 EBR
+     - A good bit, the 12-bit number of the packet held, its last beat and half flag, for
+       each of the 2,048 slots
+     - 2,048 x 20
+     - EBR
    * - Checker grace FIFO
      - 2
      - ACK advances of the last G. When it is full the newest entry is overwritten, which
@@ -1250,8 +1251,10 @@ Replay checker
 ==============
 
 The replay checker of direction A follows sender A, the device on port A. It is a tap off
-the forwarding path and never stalls it. The replay checker is not yet in the repository.
-The algorithm below is the one that the protocol models check (see Protocol models).
+the forwarding path and never stalls it. The algorithm below is the one that the protocol
+models check (see Protocol models), with two refinements that the reference model found on
+clock-stop traces (synchronization behind the first packet, and a link loss of the sender's
+own port).
 
 Taps
 ----
@@ -1308,11 +1311,19 @@ converted to core cycles, and W is ``WINDOW``.
      - 16 x 60
      - ACK advances of the last G, with their times
    * - Slot table
-     - 2,048 x 13
-     - For each slot a good bit and the 12-bit number of the packet it holds
+     - 2,048 x 20
+     - For each slot a good bit, the 12-bit number of the packet it holds, its last beat
+       and whether that beat is half full
+   * - link_hold, link_floor
+     - 1, 60
+     - Set while the sender's own port is down and for G after the first ACK advance that
+       follows, with the ack floor as it stood at the loss
 
 The number of outstanding packets is out = (NN - LA - 1) mod 4,096. A slot is valid for
-packet p only when it is good and its tag is p.
+packet p only when it is good and its tag is p. After a core reset or a clear the checker
+sweeps the slot table for 2,048 cycles (25.6 µs), and no slot is valid before the sweep
+ends, so a replay in that time fills its slot. With ``CHECK_CONTROL`` bit 0 clear the
+checker ignores both taps, and setting the bit again clears its state.
 
 Order within a cycle
 --------------------
@@ -1351,8 +1362,16 @@ Packets
 A packet is classified at its first beat and the result is applied at its last beat, only
 if the packet ends good (END, good CRC, no code error, not aborted). A packet that ends bad
 arms the checker and restarts restart_time, and changes nothing else. So do a code error,
-a framing error, a link loss and a link return outside a packet. Before the checker is
-synced, the first good packet p sets LA to p - 1 and NN to p and is classified as new.
+a framing error, a deskew loss or an elastic buffer overflow reported by the receive
+framer, and a link return, outside a packet. A receive-domain reset therefore arms the
+checker through the deskew loss it causes.
+
+Before the checker is synced, the first good packet p sets LA to p - 1 and NN to p and is
+classified as new. Until the first ACK or NAK after that, a good packet p behind NN by
+more than out and at most W sets LA to p - 1 and is taken as a replay start, because the
+sender still holds packets older than the one the checker synchronized on. The first ACK
+or NAK after synchronization may likewise lie behind LA. It then sets LA to its number and
+clears the grace FIFO.
 
 Let back = (NN - p) mod 4,096 and span = min(W, (LA - ack_floor) mod 4,096 + out). The
 header number p falls into one of four cases.
@@ -1382,6 +1401,16 @@ header number p falls into one of four cases.
    nothing changes.
 
 Every good packet disarms the checker.
+
+Link loss of the sender's port
+------------------------------
+
+While the sender's own port is down, the sender receives nothing, so the ACKs and NAKs
+tapped meanwhile never reach it. At the link loss the checker arms, keeps the ack floor as
+it stood G ago, sets link_hold and suspends its timer checks. At the link return it arms
+again and restarts restart_time. While link_hold is set, classification and replay starts
+use the kept floor instead of the ack floor. link_hold clears G after the first ACK
+advance tapped after the return.
 
 Replay starts
 -------------
@@ -1437,9 +1466,13 @@ SRAM slot layout
    * - 71:64
      - Check byte over the data, the sequence number and the beat number
 
-Packet n occupies words ``{n[10:0], 0}`` to ``{n[10:0], 63}``. Because the check byte covers
-the sequence number and beat number, a read from a wrong or stale location fails its check
-and is reported as an SRAM fault, never as a replay mismatch.
+Packet n occupies words ``{n[10:0], 0}`` to ``{n[10:0], 63}``. The check byte is a CRC-8
+(polynomial 0x07, initial value 0xFF) over the 64 data bits, then the 12-bit sequence
+number, then the 6-bit beat number, each least significant bit first. Any single-bit
+difference in the number or the beat, as from a stuck address line or a slot left from the
+previous lap, changes it, and an all-zero word fails it. A read from a wrong or stale
+location therefore fails its check and is reported as an SRAM fault, never as a replay
+mismatch.
 
 What a correct sender sees
 --------------------------

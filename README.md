@@ -48,12 +48,13 @@ Generated files go under `build/`, which is not committed.
 The shell is in the repository: lane receivers and transmitters with clock monitoring and
 link control, both framers, the SRAM controllers, the RGMII host port, event capture, the
 top level with the inline central region, the pin plan and the flow scripts. Each unit has
-its own tests under `tests/unit/`. The rule engine is in the repository too. The top-level
-testbench runs its scenarios in `tests/cases/` on the card, with a stand-in for the
-missing replay checker.
+its own tests under `tests/unit/`. The central region of the inline image is complete: the
+rule engines, the replay checkers and event capture. The packet-level reference model is in
+`tb/refmodel/`, and the Murphi protocol models are in `model/`. The top-level testbench runs
+its scenarios in `tests/cases/` on the card.
 
-These checks have been run, each with a stand-in for the replay checker where the card is
-built:
+These checks have been run, with a stand-in for the replay checker where the card was
+built before the checker existed:
 
 | Check | Commit | Result | Record |
 |---|---|---|---|
@@ -73,15 +74,14 @@ and the documents say which.
 
 | Item | Reason |
 |---|---|
-| Replay checker | Not yet in the repository, so the card builds only with a stand-in outside the repository |
+| Replay checker | The first top-level runs with it report false window violations after a code error on the STP of a new packet (`review8_errors_stp_seq_body`), during a replay that carries a bad-CRC packet (`replay_100_110_corrupt_104`) and after a core reset (`reset_core`), and miss the early replay of `review5_sweep_wrong_timer` |
+| Checker algorithm | The checker RTL does not yet have the two refinements that the reference model found (synchronization behind the first packet, link loss of the sender's own port) |
+| SRAM model in Verilator | Reports false bus contention, because Verilator reads an undriven bus as 0, so every card scenario fails its SRAM error count |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
-| Reference model | Not yet in the repository |
-| `make test`, `make synth`, `make smoke` | Stop at the missing replay checker |
-| Top-level testbench | Every scenario fails until the reference model exists |
-| Admission limit | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs, just over the 1.5 µs bound, so the reset value of `ADMIT_LIMIT` leaves about 30 ns too little margin |
+| Top-level testbench | No card scenario passes yet, for the SRAM model and checker issues above |
+| Review 2 latency | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs. They all lie inside a long-duplicate span, where the specification allows 2.8 µs and the reference model accepts them, but the runner's own check holds them to 1.5 µs and fails the scenario. |
 | Resource use | The whole inline image has been synthesized only with a stand-in for the checker, and neither image has been placed and routed |
 | LUT budget | The units built so far use 42,745 LUTs. With the 10,000 planned for the checkers the inline image comes to about 52,700 against the 49,200 planned (63% of the device). The rule engines are 27% over their estimate. |
-| Receive-domain reset between packets | The link stays up, so the checker gets no link return and may report the lost packets as a window violation |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
-| Review findings | Most findings in `doc/design_review.rst` are exercised on the card, but none has a verdict until the replay checker and the reference model exist |
+| Review findings | Most findings in `doc/design_review.rst` are exercised on the card, but none passes yet on the card |
