@@ -70,27 +70,41 @@ module port_rx #(
     );
   end
 
-  // Report alignment, fill level and overflow in the core domain
-  logic [7:0]  aligned_core;
-  logic [10:0] level_max;
+  // Report alignment and overflow in the core domain
+  logic [7:0] aligned_core;
 
   cdc_level #(.W(8)) u_aligned (.clk(core_clk), .d(aligned_rx), .q(aligned_core));
-
-  always_comb begin
-    level_max = level[0];
-    for (int lane = 1; lane < 8; lane++) if (level[lane] > level_max) level_max = level[lane];
-  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lane_aligned  <= '0;
-      lane_level    <= '0;
       lane_overflow <= 1'b0;
     end else begin
       lane_aligned  <= rx_hold ? 8'd0 : aligned_core;
-      lane_level    <= level_max;
       lane_overflow <= |overflow_core;
     end
+  end
+
+  // Find the highest fill level in a registered tree
+  // The level feeds the admission limit and the level register, where the
+  // three extra core cycles of delay (about 40 ns) do not matter.
+  function automatic logic [10:0] larger(input logic [10:0] a, input logic [10:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  logic [10:0] level_lane [8];
+  logic [10:0] level_pair [4];
+  logic [10:0] level_half [2];
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) level_lane[lane] <= level[lane];
+    for (int i = 0; i < 4; i++) level_pair[i] <= larger(level_lane[2*i], level_lane[2*i+1]);
+    for (int i = 0; i < 2; i++) level_half[i] <= larger(level_pair[2*i], level_pair[2*i+1]);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) lane_level <= '0;
+    else          lane_level <= larger(level_half[0], level_half[1]);
   end
 
 endmodule
