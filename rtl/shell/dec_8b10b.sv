@@ -80,32 +80,63 @@ module dec_8b10b (
                      && (four == 4'b1000 || four == 4'b0111));
   assign data = {y, x};
 
-  // Encode the guess again under both disparities and compare
-  logic [9:0] same_rd_code, other_rd_code;
-  logic       same_rd_next, other_rd_next;
-
-  enc_8b10b u_same  (.data(data), .k(k), .rd_in(rd_in),  .code(same_rd_code),  .rd_out(same_rd_next));
-  enc_8b10b u_other (.data(data), .k(k), .rd_in(!rd_in), .code(other_rd_code), .rd_out(other_rd_next));
-
-  assign code_err = (same_rd_code != code) && (other_rd_code != code);
-  assign disp_err = (same_rd_code != code) && (other_rd_code == code);
-
-  // Follow the disparity of what was received, valid or not
+  // Check the code against each starting disparity
+  // Every balanced 6-bit form is a code, and every form of weight four (two)
+  // but 111100 (000011) starts from negative (positive) disparity. The 4-bit
+  // form must suit the disparity after the 6-bit block, and an x.7 form must
+  // be A7 after x = 17, 18, 20 (negative) or x = 11, 13, 14 (positive). A7 is
+  // also allowed for the control codes K28.7 and K23/27/29/30.7. Comparing
+  // forms this way keeps the check a few levels deep, where encoding the guess
+  // again would stack both tables.
   function automatic logic [2:0] weight(input logic [5:0] v);
     return 3'(v[0]) + 3'(v[1]) + 3'(v[2]) + 3'(v[3]) + 3'(v[4]) + 3'(v[5]);
   endfunction
 
-  logic rd_mid, rd_received;
-  always_comb begin
-    if (weight(six) > 3'd3 || six == 6'b000111)      rd_mid = 1'b1;
-    else if (weight(six) < 3'd3 || six == 6'b111000) rd_mid = 1'b0;
-    else                                             rd_mid = rd_in;
+  logic [2:0] six_weight, four_weight;
+  logic       six_negative, six_positive, k28_six, a7_negative, a7_positive, x7_control;
+  logic       four_negative, four_positive, valid_negative, valid_positive;
 
-    if (weight({2'b00, four}) > 3'd2 || four == 4'b0011)      rd_received = 1'b1;
-    else if (weight({2'b00, four}) < 3'd2 || four == 4'b1100) rd_received = 1'b0;
-    else                                                      rd_received = rd_mid;
+  assign six_weight  = weight(six);
+  assign four_weight = weight({2'b00, four});
+
+  assign six_negative = (six_weight == 3'd3 && six != 6'b000111) || (six_weight == 3'd4 && six != 6'b111100);
+  assign six_positive = (six_weight == 3'd3 && six != 6'b111000) || (six_weight == 3'd2 && six != 6'b000011);
+  assign k28_six      = (six == 6'b001111) || (six == 6'b110000);
+  assign a7_negative  = (x == 5'd17 || x == 5'd18 || x == 5'd20);
+  assign a7_positive  = (x == 5'd11 || x == 5'd13 || x == 5'd14);
+  assign x7_control   = (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30);
+
+  // Accept the 4-bit form after a negative and after a positive 6-bit block
+  assign four_negative = (four_weight == 3'd2 && four != 4'b0011) || four == 4'b1011 || four == 4'b1101
+                         || (four == 4'b1110 && !k28_six && !a7_negative)
+                         || (four == 4'b0111 && (k28_six || a7_negative || x7_control));
+  assign four_positive = (four_weight == 3'd2 && four != 4'b1100) || four == 4'b0100 || four == 4'b0010
+                         || (four == 4'b0001 && !k28_six && !a7_positive)
+                         || (four == 4'b1000 && (k28_six || a7_positive || x7_control));
+
+  // An unbalanced 6-bit block flips the disparity, a balanced one keeps it
+  assign valid_negative = six_negative && ((six_weight == 3'd4) ? four_positive : four_negative);
+  assign valid_positive = six_positive && ((six_weight == 3'd2) ? four_negative : four_positive);
+
+  assign code_err = !valid_negative && !valid_positive;
+  assign disp_err = rd_in ? (!valid_positive && valid_negative) : (!valid_negative && valid_positive);
+
+  // Follow the disparity of what was received, valid or not
+  // For a valid code this is also the encoder's disparity, and a code that is
+  // valid only under the other disparity has an unbalanced block, so the
+  // received weights alone give the next disparity in every case.
+  logic rd_mid, rd_received;
+
+  always_comb begin
+    if (six_weight > 3'd3 || six == 6'b000111)      rd_mid = 1'b1;
+    else if (six_weight < 3'd3 || six == 6'b111000) rd_mid = 1'b0;
+    else                                            rd_mid = rd_in;
+
+    if (four_weight > 3'd2 || four == 4'b0011)      rd_received = 1'b1;
+    else if (four_weight < 3'd2 || four == 4'b1100) rd_received = 1'b0;
+    else                                            rd_received = rd_mid;
   end
 
-  assign rd_out = code_err ? rd_received : disp_err ? other_rd_next : same_rd_next;
+  assign rd_out = rd_received;
 
 endmodule

@@ -23,6 +23,13 @@ module lane_rx #(
   localparam logic [9:0] COM_NEGATIVE = 10'b0101111100;
   localparam logic [9:0] COM_POSITIVE = 10'b1010000011;
 
+  // Copy the domain reset for this lane
+  // The copy keeps the port reset net at one load per lane. The capture cell
+  // and the FIFO take the original, which also asserts with the clock stopped.
+  logic lane_rst;
+
+  (* keep *) always_ff @(posedge rx_sclk) lane_rst <= rx_rst;
+
   // Capture four bits per system clock
   logic       pad_late;
   logic [3:0] nibble;
@@ -38,34 +45,37 @@ module lane_rx #(
   logic [23:0] history;
 
   always_ff @(posedge rx_sclk) begin
-    if (rx_rst) history <= '0;
-    else        history <= {nibble, history[23:4]};
+    if (lane_rst) history <= '0;
+    else          history <= {nibble, history[23:4]};
   end
 
   // Look for COM in the four windows that end on the newest bits
   // Every bit position ends exactly one window, so all ten offsets are
-  // searched and a single COM sets the alignment.
-  logic [9:0] window [4];
+  // searched and a single COM sets the alignment. The search, the cut and the
+  // symbol select each take a cycle; the bits are still in history, four
+  // places further down per cycle.
   logic [3:0] com_hit;
+
+  always_ff @(posedge rx_sclk) begin
+    for (int j = 0; j < 4; j++)
+      com_hit[j] <= (history[11 + j +: 10] == COM_NEGATIVE) || (history[11 + j +: 10] == COM_POSITIVE);
+  end
+
   logic [1:0] com_at;
 
   always_comb begin
     com_at = 2'd0;
-    for (int j = 0; j < 4; j++) begin
-      window[j]  = history[11 + j +: 10];
-      com_hit[j] = (window[j] == COM_NEGATIVE) || (window[j] == COM_POSITIVE);
-    end
     for (int j = 3; j >= 0; j--) if (com_hit[j]) com_at = 2'(j);
   end
 
   // Cut symbols at the aligned offset
-  // bits_held counts the unconsumed bits at the top of history, 4 to 13.
+  // bits_held counts the unconsumed bits at the top of history[19:7], 4 to 13.
   logic [3:0] bits_held;
   logic       symbol_due, com_on_grid, realign;
   logic [1:0] due_at;
   logic       stray_com;
-  logic [9:0] raw;
-  logic       raw_valid, raw_first;
+  logic [1:0] cut_at;
+  logic       cut_valid, cut_first;
 
   assign symbol_due  = aligned && (bits_held >= 4'd10);
   assign due_at      = 2'(4'd13 - bits_held);
@@ -73,21 +83,20 @@ module lane_rx #(
   assign realign     = |com_hit && !com_on_grid && (!aligned || stray_com);
 
   always_ff @(posedge rx_sclk) begin
-    if (rx_rst) begin
+    if (lane_rst) begin
       aligned   <= 1'b0;
       bits_held <= 4'd4;
       stray_com <= 1'b0;
-      raw_valid <= 1'b0;
-      raw_first <= 1'b0;
+      cut_valid <= 1'b0;
+      cut_first <= 1'b0;
     end else begin
-      raw_valid <= 1'b0;
-      raw_first <= 1'b0;
+      cut_valid <= 1'b0;
+      cut_first <= 1'b0;
       if (realign) begin
         // Take the COM itself and restart the count after it
         aligned   <= 1'b1;
-        raw       <= window[com_at];
-        raw_valid <= 1'b1;
-        raw_first <= 1'b1;
+        cut_valid <= 1'b1;
+        cut_first <= 1'b1;
         bits_held <= 4'd7 - 4'(com_at);
         stray_com <= 1'b0;
       end else begin
@@ -95,52 +104,90 @@ module lane_rx #(
         if (|com_hit && !com_on_grid) stray_com <= 1'b1;
         else if (com_on_grid)         stray_com <= 1'b0;
         if (symbol_due) begin
-          raw       <= window[due_at];
-          raw_valid <= 1'b1;
+          cut_valid <= 1'b1;
           bits_held <= bits_held - 4'd6;
         end else begin
           bits_held <= bits_held + 4'd4;
         end
       end
     end
+    cut_at <= realign ? com_at : due_at;
   end
 
-  // Decode with running disparity
-  // The COM that sets the alignment also gives the starting disparity.
-  logic       rd, rd_use, rd_next;
+  // Select the symbol
+  logic [9:0] raw;
+  logic       raw_valid, raw_first;
+
+  always_ff @(posedge rx_sclk) begin
+    if (lane_rst) raw_valid <= 1'b0;
+    else          raw_valid <= cut_valid;
+    raw_first <= cut_first;
+    raw       <= history[3 + cut_at +: 10];
+  end
+
+  // Decode under both starting disparities
+  // The running disparity then only selects between two registered results,
+  // which keeps it out of the table logic.
   logic [7:0] data;
-  logic       k, code_err, disp_err;
+  logic       k;
+  logic       code_err_negative, disp_err_negative, rd_after_negative;
+  logic       code_err_positive, disp_err_positive, rd_after_positive;
 
-  assign rd_use = raw_first ? (raw == COM_POSITIVE) : rd;
-
-  dec_8b10b u_dec (
-    .code(raw), .rd_in(rd_use), .data(data), .k(k),
-    .code_err(code_err), .disp_err(disp_err), .rd_out(rd_next)
+  dec_8b10b u_dec_negative (
+    .code(raw), .rd_in(1'b0), .data(data), .k(k),
+    .code_err(code_err_negative), .disp_err(disp_err_negative), .rd_out(rd_after_negative)
   );
 
+  dec_8b10b u_dec_positive (
+    .code(raw), .rd_in(1'b1), .data(), .k(),
+    .code_err(code_err_positive), .disp_err(disp_err_positive), .rd_out(rd_after_positive)
+  );
+
+  logic       decoded_valid, decoded_first, decoded_com_positive;
+  logic [8:0] decoded;
+  logic       error_negative, error_positive, next_negative, next_positive;
+
+  always_ff @(posedge rx_sclk) begin
+    if (lane_rst) decoded_valid <= 1'b0;
+    else          decoded_valid <= raw_valid;
+    decoded_first        <= raw_first;
+    decoded_com_positive <= (raw == COM_POSITIVE);
+    decoded              <= {k, data};
+    error_negative       <= code_err_negative | disp_err_negative;
+    error_positive       <= code_err_positive | disp_err_positive;
+    next_negative        <= rd_after_negative;
+    next_positive        <= rd_after_positive;
+  end
+
+  // Follow the running disparity
+  // The COM that sets the alignment also gives the starting disparity.
+  logic       rd, rd_use, symbol_error;
   logic       wr_valid, wr_ready;
   logic [9:0] wr_data;
   logic [10:0] wr_level;
   logic [3:0] errors, errors_gray;
   logic       overflow_rx;
 
+  assign rd_use       = decoded_first ? decoded_com_positive : rd;
+  assign symbol_error = rd_use ? error_positive : error_negative;
+
   always_ff @(posedge rx_sclk) begin
-    if (rx_rst) begin
+    if (lane_rst) begin
       rd          <= 1'b0;
       wr_valid    <= 1'b0;
       errors      <= 4'd0;
       errors_gray <= 4'd0;
     end else begin
-      wr_valid <= raw_valid;
-      if (raw_valid) begin
-        rd      <= rd_next;
-        wr_data <= {code_err | disp_err, k, data};
-        if (code_err || disp_err) begin
+      wr_valid <= decoded_valid;
+      if (decoded_valid) begin
+        rd <= rd_use ? next_positive : next_negative;
+        if (symbol_error) begin
           errors      <= errors + 4'd1;
           errors_gray <= (errors + 4'd1) ^ ((errors + 4'd1) >> 1);
         end
       end
     end
+    if (decoded_valid) wr_data <= {symbol_error, decoded};
   end
 
   // Flag a symbol lost to a full buffer
@@ -159,7 +206,7 @@ module lane_rx #(
   assign empty = !rd_valid;
 
   cdc_pulse u_overflow (
-    .src_clk(rx_sclk), .src_rst(rx_rst), .src_pulse(overflow_rx),
+    .src_clk(rx_sclk), .src_rst(lane_rst), .src_pulse(overflow_rx),
     .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(overflow)
   );
 
