@@ -49,10 +49,10 @@ def apply_operator(line, operator, find):
     return line.replace(find, next(r for n, p, r in OPERATORS + LPF_OPERATORS if n == operator), 1)
 
 
-def read_table():
-    if not TABLE.exists():
+def read_table(table=TABLE):
+    if not table.exists():
         return []
-    with TABLE.open() as handle:
+    with table.open() as handle:
         return list(csv.DictReader(handle))
 
 
@@ -89,7 +89,7 @@ def draw(args):
         writer.writerows(rows)
 
 
-def plant(row, tree):
+def plant(row, tree, clean=False):
     """Copy the tracked files and plant one fault; return an error text or None."""
     if tree.exists():
         shutil.rmtree(tree)
@@ -100,6 +100,8 @@ def plant(row, tree):
         target.parent.mkdir(parents=True, exist_ok=True)
         if (ROOT / name).exists():
             shutil.copy2(ROOT / name, target)
+    if clean:
+        return None
     path = tree / row["file"]
     if not path.exists():
         return f"file {row['file']} is gone"
@@ -117,6 +119,15 @@ def plant(row, tree):
     return None
 
 
+def run_baseline(check):
+    """Run a check on an unchanged copy; a fault only counts as caught if this passes."""
+    tree = WORK / f"baseline{abs(hash(check)) % 10000}"
+    error = plant({"file": "", "anchor": "", "operator": "", "find": ""}, tree, clean=True)
+    (tree / "build").mkdir(exist_ok=True)
+    result = subprocess.run(check, cwd=tree, shell=True, capture_output=True, text=True, timeout=3600)
+    return check, error is None and result.returncode == 0
+
+
 def run_one(row):
     tree = WORK / f"fault{row['id']}"
     error = plant(row, tree)
@@ -131,17 +142,26 @@ def run_one(row):
 
 
 def run(args):
-    rows = read_table()
+    rows = read_table(Path(args.table))
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only.split(",")]
     if not rows:
-        print("planted: no table")
+        print("planted: no faults to run")
         print("0 passed, 1 failed")
         return 1
     WORK.mkdir(parents=True, exist_ok=True)
-    if args.only:
-        rows = [r for r in rows if r["id"] in args.only.split(",")]
     passed = failed = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row, caught, text in pool.map(run_one, rows):
+        baselines = dict(pool.map(run_baseline, sorted({r["check"] for r in rows})))
+    for check, ok in baselines.items():
+        print(f"planted: baseline '{check}': {'passes' if ok else 'FAILS, so its faults cannot count'}")
+    rows_to_run = [r for r in rows if baselines[r["check"]]]
+    for row in rows:
+        if not baselines[row["check"]]:
+            print(f"planted: fault {row['id']}: not judged, its check fails without the fault")
+            failed += 1
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, caught, text in pool.map(run_one, rows_to_run):
             print(f"planted: fault {row['id']} ({row['operator']} in {row['file']}): {text}")
             passed += caught
             failed += not caught
@@ -159,6 +179,7 @@ def main():
     p_draw.add_argument("--check", required=True, help="command that must fail on the fault")
     p_run = sub.add_parser("run")
     p_run.add_argument("--only", default="")
+    p_run.add_argument("--table", default=str(TABLE))
     p_run.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     if args.command == "draw":

@@ -67,5 +67,12 @@ scripts/hash_inputs.sh "$out/stamp" "$out/input.txt" SETTING=2
 moved=$([ "$(cat "$out/stamp")" != "$before" ] && echo yes || echo no)
 result "stamp follows settings" "$moved" yes
 
+echo "flow: planted-fault runner on a table with an uncaught and an inapplicable fault"
+python3 scripts/mutate.py run --table tests/cases/planted_uncaught.csv --jobs 2 > "$out/planted.txt" 2>&1
+result "runner fails when a fault is not caught" $? 1
+grep -q "fault 1 .*NOT caught" "$out/planted.txt" && grep -q "fault 2 .*does not apply" "$out/planted.txt" \
+  && grep -q "fault 3 .*: caught" "$out/planted.txt"
+result "runner names each fault's outcome" $? 0
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
