@@ -10,9 +10,9 @@ come from the first pass over the architecture, rows 14 to 18 from a second pass
 fixed plan, and rows 19 to 27 from the protocol models.
 
 A row whose covering test does not exist yet says so. The scenarios named below run on
-the card in the top-level testbench, with a stand-in for the replay checker, and none has
-a pass or fail verdict until the reference model exists. Figures quoted in a row were
-measured in those runs. The known-issues list in the README carries the same gaps.
+the card in the top-level testbench. No card scenario passes yet, because the SRAM model
+reports false bus contention in Verilator, so a row names its scenario and quotes what the
+runs show. The known-issues list in the README carries the same gaps.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -79,9 +79,10 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Medium
      - The model timer restarts when the ACK is sent, and a timer replay is legal if it is
        due under the previous or the new restart within the grace time.
-     - Scenarios ``review5_sweep_correct`` and ``review5_sweep_wrong_timer``, which sweep the hold
-       time across the sender's timer in steps below a microsecond. Their verdict needs the
-       replay checker.
+     - Scenarios ``review5_sweep_correct`` and ``review5_sweep_wrong_timer``, which sweep
+       the hold time across the sender's timer in steps below a microsecond. In the first
+       runs with the checker the correct sweep is silent, but the wrong timer draws no
+       ``EV_REPLAY_EARLY``, so the row is not yet met.
    * - 6
      - An ACK released toward a transmitter that is static after a clock loss, or lost in a
        transmit reset, is counted by the checker but never reaches the sender, which then
@@ -89,8 +90,8 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Medium
      - The acknowledgement tap reports a DLLP when the lane transmitter sends it. Releases
        wait while the transmitter is static or in reset.
-     - Scenarios ``review6_hold_across_clock_loss`` and ``review6_hold_across_tx_reset``. They
-       need the replay checker.
+     - Scenarios ``review6_hold_across_clock_loss`` and ``review6_hold_across_tx_reset``.
+       No card run passes yet (see above).
    * - 7
      - Holding every second ACK for 5 µs delivers ACKs 12, 16, 10, 14. The device sees a
        reorder that a direct link never makes, and the checker's acknowledged number steps
@@ -108,7 +109,9 @@ measured in those runs. The known-issues list in the README carries the same gap
        forward jump inside the window is accepted, the skipped slots are marked missing and
        a link error is logged.
      - Scenarios ``review8_errors_stp_seq_body``, ``wire_errors`` and
-       ``replay_100_110_corrupt_104``. They need the replay checker.
+       ``replay_100_110_corrupt_104``. In the first runs with the checker, the code error
+       on the STP of packet 100 is followed by 23 false window violations (101 to 123),
+       because the junk it leaves outside a packet does not arm the checker. Not yet met.
    * - 9
      - The partner's clock stops 20 beats into new packet 500. Framer, rule engine and
        checker are left inside the packet, and the replay after return is merged into it or
@@ -117,7 +120,7 @@ measured in those runs. The known-issues list in the README carries the same gap
      - The receive framer closes an open packet with an aborted last beat that every unit
        passes on. The checker treats an aborted original like a bad-CRC one and marks a
        partial compare incomplete.
-     - Scenario ``clock_stop_mid_packet``. The comparison needs the replay checker.
+     - Scenario ``clock_stop_mid_packet``. No card run passes yet (see above).
    * - 10
      - An open SRAM address line aliases slots k and k + 1,024, and a mem-domain reset loses
        the writes of about 50 packets. Byte parity passes on the stale words, so both look
@@ -125,10 +128,10 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Medium
      - The check byte covers data, sequence number and beat number, a per-slot valid bit
        is cleared when a write is lost, and SRAM faults are their own event.
-     - Checker unit test (``tests/unit/checker``): a mem reset in mid-traffic reports a bound on
-       the lost writes (3 lost, bound 5), and the SRAM model takes a stuck address line.
-       Scenarios ``review10_mem_reset`` and ``review10_stuck_address``, which need the
-       replay checker.
+     - Checker unit test (``tests/unit/checker``): a mem reset in mid-traffic reports a
+       bound on the lost writes (3 lost, bound 5), and the SRAM model takes a stuck address
+       line. Scenarios ``review10_mem_reset`` and ``review10_stuck_address``. No card run
+       passes yet (see above).
    * - 11
      - Rules compared in LUTs against registers cost about 152 LUTs and 271 flip-flops each,
        about 19,500 LUTs for 128 rules, against 16,000 for both engines.
@@ -188,8 +191,9 @@ measured in those runs. The known-issues list in the README carries the same gap
      - After any receive error or link return the checker allows one forward jump within
        the window from the replay position as well as from the next new number, and logs a
        link error instead of a violation.
-     - Scenarios ``replay_100_110_corrupt_104`` and ``clock_stop_between_packets``. They need the
-       replay checker.
+     - Scenarios ``replay_100_110_corrupt_104`` and ``clock_stop_between_packets``. In the
+       first runs with the checker, ``replay_100_110_corrupt_104`` draws one false window
+       violation on packet 105. Not yet met.
    * - 18
      - In the emulator, a lost receive clock on one port shuts down the other port's link.
      - Medium
@@ -202,30 +206,34 @@ measured in those runs. The known-issues list in the README carries the same gap
        replay start and reports the correct sender's replay as missing.
      - Medium
      - A receive error restarts the missing deadline.
-     - Scenario ``model_missing_after_rx_error``, which needs the replay checker. The
-       message model passes with the fix.
+     - Case ``model_missing_after_rx_error``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 20
      - The NAK credit was cleared when the checker's window was empty, though the sender
        still held a packet the checker had seen only with a bad CRC. The second replay of a
        duplicated NAK was reported early.
      - Medium
      - Only replay starts use up NAK credits.
-     - Scenario ``model_duplicate_nak_after_bad_packet``, which needs the replay checker.
-       The message model passes with the fix.
+     - Case ``model_duplicate_nak_after_bad_packet``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 21
      - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart,
        and the sender's timer replay was reported early.
      - Medium
      - New packets never restart the early bound (row 26).
-     - Scenario ``model_new_packet_before_ack_arrives``, which needs the replay checker.
-       The message model passes with the fix.
+     - Case ``model_new_packet_before_ack_arrives``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 22
      - A legal timer replay began with a bad-CRC packet. The next packet looked like a late
        start and was reported early.
      - Medium
      - No early check and no NAK credit right after a receive error.
-     - Scenario ``model_bad_first_replay_packet``, which needs the replay checker. The
-       message model passes with the fix.
+     - Case ``model_bad_first_replay_packet``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 23
      - A corrupt-sequence rule forged packet 1 while the real packet 1 arrived bad, so the
        checker's next new number lags the sender.
@@ -239,22 +247,25 @@ measured in those runs. The known-issues list in the README carries the same gap
      - Medium
      - A NAK credit counter (up to 15) replaces the flag, and a start that the timer
        explains uses no credit.
-     - Scenario ``model_duplicate_nak_after_bad_packet``, which needs the replay checker.
-       The message model passes with the fix.
+     - Case ``model_duplicate_nak_after_bad_packet``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 25
      - A replay start right after a receive error used the NAK credit meant for the next
        replay, which was then reported early.
      - Medium
      - As row 22.
-     - Scenario ``model_bad_first_replay_packet``, which needs the replay checker. The
-       message model passes with the fix.
+     - Case ``model_bad_first_replay_packet``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 26
      - A replayed packet the checker had never seen looked like a new packet into an empty
        window and restarted the early bound, so the next timer replay was reported early.
      - Medium
      - New packets restart only the missing deadline, never the early bound.
-     - Scenario ``model_new_packet_before_ack_arrives``, which needs the replay checker.
-       The message model passes with the fix.
+     - Case ``model_new_packet_before_ack_arrives``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The message
+       model passes with the fix.
    * - 27
      - With speculative shadow writes, a bad packet whose header read 4 was taken as a
        forward jump and wrote slot 0, which held packet 0 within its grace time. The replay
@@ -262,8 +273,9 @@ measured in those runs. The known-issues list in the README carries the same gap
      - High
      - Shadow writes wait for the packet's last beat and are dropped if it ends bad, and
        SRAM commands stay in packet order.
-     - Scenario ``model_bad_header_forward_jump``, which needs the replay checker. The
-       pipeline model passes with the fix.
+     - Case ``model_bad_header_forward_jump``, which the reference model's unit test
+       (``tests/unit/refmodel``) replays with and without its expected events. The pipeline
+       model passes with the fix.
 
 Protocol models
 ===============
