@@ -27,6 +27,8 @@ EV_DUP_LONG_START = 0x14
 EV_DUP_LONG_END = 0x15
 EV_EVENTS_LOST = 0x30
 CHECKER_WINDOW = {"A": 0x8000, "B": 0x9000}
+SOFT_RESET = 0x000C
+SOFT_DOMAINS = ("rx_a", "rx_b", "tx_a", "tx_b", "mem", "eth_rx", "eth_tx")
 OTHER = {"A": "B", "B": "A"}
 
 
@@ -127,6 +129,14 @@ def disruptions(records):
             windows.append((t - 2 * US, t + duration + 100 * US, "%s reset" % domain, None, domain))
     for port, start in stops.items():
         windows.append((start - 2 * US, float("inf"), "clock stop on port %s" % port, port, "link"))
+
+    # soft resets through the global register, each held for 1 us
+    for rec in records:
+        if rec["type"] == "reg" and rec.get("op") == "w" and rec["addr"] == SOFT_RESET:
+            for bit, domain in enumerate(SOFT_DOMAINS):
+                if rec["data"] >> bit & 1:
+                    t = rec["t"]
+                    windows.append((t - 4 * US, t + 4 * US + 100 * US, "%s soft reset" % domain, None, domain))
     return windows
 
 
@@ -140,6 +150,12 @@ def disrupted(t, windows, direction):
         if domain in ("core", "board", "rx_" + src.lower(), "tx_" + dst.lower()):
             return why
     return None
+
+
+def overlaps(lo, hi, windows, direction):
+    """A disruption of this direction between lo and hi (a release waits while the
+    transmitter is static)."""
+    return any(disrupted(t, windows, direction) for t in range(int(lo), int(hi) + 1, int(US // 2)))
 
 
 # forwarding
@@ -326,6 +342,15 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, o
         candidates.append(list(range(lo, hi + 1)))
     chosen = [c[len(c) // 2] for c in candidates]
 
+    refusal_count = {}
+    fired_count = {}
+    for e in events:
+        if e["dir"] == src and e["source"] == SRC_RULES:
+            if e["code"] == EV_DUP_REFUSED:
+                refusal_count[e["seq"]] = refusal_count.get(e["seq"], 0) + 1
+            elif e["code"] == 0x10:
+                fired_count[e["seq"]] = fired_count.get(e["seq"], 0) + 1
+
     def score(bounds):
         expected = predict(inputs, bounds, changes, resets)
         mark_queued(expected)
@@ -337,7 +362,17 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, o
             got, bad = match_stream(exp, out, windows, direction, end_t, report, quiet=True)
             total += got
             problems += ["%s stream: %s" % ("packet" if stream == "P" else "ACK/NAK", p) for p in bad]
-        return total - 1000 * len(problems), expected, problems
+        # refused copies need their events; rule firings should agree with EV_RULE_FIRED
+        refused = {}
+        fired = {}
+        for i, e in enumerate(expected):
+            if e.copy and e.matched == "refused" and isinstance(expected[i - 1].matched, Unit):
+                refused[e.unit.seq] = refused.get(e.unit.seq, 0) + 1
+            if e.rule is not None and not e.copy:
+                fired[e.unit.seq] = fired.get(e.unit.seq, 0) + 1
+        unbacked = sum(max(0, n - refusal_count.get(q, 0)) for q, n in refused.items())
+        disagree = sum(abs(fired.get(q, 0) - fired_count.get(q, 0)) for q in set(fired) | set(fired_count))
+        return total - 1000 * (len(problems) + unbacked) - disagree, expected, problems
 
     for k, options in enumerate(candidates):
         if len(options) <= 1:
@@ -426,7 +461,7 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, o
     for exp in expected:
         out = exp.matched
         if exp.held and isinstance(out, Unit) and exp.unit.seq not in refused_seqs and \
-                not disrupted(exp.unit.t, windows, direction):
+                not overlaps(exp.unit.t, out.t, windows, direction):
             limit = exp.unit.t + (exp.hold_us + 1) * US + ENGINE_DELAY + LATENCY_LIMIT
             if out.t > limit:
                 late_release += 1
