@@ -68,6 +68,10 @@ Before and after, message model with one fault in flight:
 | false events against a correct sender | 8 distinct traces | none in 7,157,460 states |
 | largest run in make model | over 600 s, not finished | 250 s |
 
+The checks were seen to fail on a bad model: with the first fix taken out again (a receive
+error no longer restarts the missing deadline), the messages variant stops after 4,848 states
+with "correct sender drew a checker event".
+
 Each counterexample is a scenario in tests/cases/model_*.json with the checker's view of the
 wire events and the events the algorithm must give.
 
