@@ -74,6 +74,7 @@ class Checker:
         self.active = False
         self.rpos = None
         self.armed = False
+        self.doubt = False
         self.credit = 0
         self.credit_unsure = False
         self.advances = []
@@ -168,6 +169,7 @@ class Checker:
 
     def receive_error(self, t):
         self.advance_time(t)
+        self.doubt = True
         if not self.synced:
             return
         self.armed = True
@@ -180,6 +182,7 @@ class Checker:
         if not self.synced:
             return
         self.armed = True
+        self.doubt = True
         if not self.down:
             self.link_floor = self.floor_at(t - self.grace - self.margin)
         self.down = True
@@ -209,6 +212,17 @@ class Checker:
                 self.emit(EV_REPLAY_EARLY, p, t, True, "replay start close to the timer bound")
         self.emit(EV_REPLAY_START, p, t)
         self.start_time = t if definite else None
+
+    def idle_start(self, t):
+        """A new packet into an empty window starts the sender's timer, unless it may be
+        the replay of an original lost since the last receive error, or the ACK that
+        emptied the window may not have reached the sender yet."""
+        if self.doubt:
+            self.doubt = False
+            return
+        last = self.advances[-1][0] if self.advances else None
+        if last is None or last <= t - self.grace - self.margin:
+            self.start_time = t
 
     def timer_ok(self, t, slack=0):
         """Timer explains a start at t; a positive slack gives the benefit of the doubt."""
@@ -265,6 +279,7 @@ class Checker:
                 self.rpos = None
                 if out == 0:
                     self.restart(t)
+                    self.idle_start(t)
         elif 1 <= back <= span:
             if back > span_strict:
                 self.emit(EV_WINDOW_VIOLATION, p, t, True, "grace boundary")
@@ -293,6 +308,7 @@ class Checker:
             self.next = (p + 1) % SEQ_MOD
             self.active = False
             self.rpos = None
+            self.doubt = False
             if out == 0:
                 self.restart(t)
         else:
