@@ -278,6 +278,22 @@ def build(folder):
     t.dllp(53 * US, DLLP_ACK, 300)
     add("skipped_number", t, "PASS")
 
+    def short_timer(with_early):
+        t = Trace()
+        t.records.append(reg(1 * US, 0x8004, 10))
+        t.packet(50 * US, 0)
+        t.packet(50 * US + 300 * NS, 1)
+        t.packet(57 * US, 0)
+        t.packet(57 * US + 300 * NS, 1)
+        t.dllp(59 * US, DLLP_ACK, 1)
+        t.records.append(event(70 * US, "A", chk.EV_REPLAY_START, 0))
+        if with_early:
+            t.records.append(event(70 * US, "A", chk.EV_REPLAY_EARLY, 0))
+        return t
+
+    add("timer_replay_early_after_idle", short_timer(True), "PASS")
+    add("timer_replay_early_not_reported", short_timer(False), "FAIL")
+
     # input that cannot be checked
     text = json.dumps(wire(1, "A", "in", "pkt", make_packet(1, 3))) + "\n{not json\n"
     add("unparsed_line", text, "FAIL")
