@@ -18,7 +18,7 @@ for seed in "${seeds[@]}"; do
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$json" --lpf "$lpf" \
     --pre-place "$floorplan" --placer static --router router2 --seed "$seed" \
     --report "$dir/report.json" --detailed-timing-report \
-    --placed-svg "$dir/placed.svg" --write "$dir/routed.json" \
+    --write "$dir/routed.json" \
     --textcfg "$dir/lle_top.config" --log "$dir/nextpnr.log" > "$dir/stdout.txt" 2>&1 &
   pids+=($!)
 done
@@ -42,9 +42,7 @@ for seed in "${seeds[@]}"; do
     --held constraints/held_crossings.txt --out "$dir/crossings.md" --details "$dir/crossings.tsv" \
     > "$dir/crossings.txt" 2>&1 || status=1
   tail -n 1 "$dir/hold.txt" "$dir/crossings.txt"
-  if command -v rsvg-convert > /dev/null && [ -f "$dir/placed.svg" ]; then
-    rsvg-convert -w 640 -b white "$dir/placed.svg" -o "$dir/placed.png" || true
-  fi
+  python3 scripts/placement_png.py "$dir/routed.json" "$dir/placement.png" || status=1
 done
 python3 scripts/pnr_summary.py "$out" "${seeds[@]}"
 exit $status
