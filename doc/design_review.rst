@@ -222,7 +222,7 @@ runs show. The known-issues list in the README carries the same gaps.
      - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart,
        and the sender's timer replay was reported early.
      - Medium
-     - New packets never restart the early bound (row 26).
+     - As row 26.
      - Case ``model_new_packet_before_ack_arrives``, which the reference model's unit test
        (``tests/unit/refmodel``) replays with and without its expected events. The message
        model passes with the fix.
@@ -262,7 +262,10 @@ runs show. The known-issues list in the README carries the same gaps.
      - A replayed packet the checker had never seen looked like a new packet into an empty
        window and restarted the early bound, so the next timer replay was reported early.
      - Medium
-     - New packets restart only the missing deadline, never the early bound.
+     - A new packet into an empty window restarts the early bound only when no receive
+       error has left doubt and the emptying ACK is at least the grace time old. Without
+       the second half a sender with a short timer went unflagged after an idle window
+       (``review5_sweep_wrong_timer``).
      - Case ``model_new_packet_before_ack_arrives``, which the reference model's unit test
        (``tests/unit/refmodel``) replays with and without its expected events. The message
        model passes with the fix.

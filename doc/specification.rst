@@ -1294,6 +1294,10 @@ converted to core cycles, and W is ``WINDOW``.
    * - armed
      - 1
      - A receive error or link event has happened since the last good packet
+   * - doubt
+     - 1
+     - A receive error or link event has happened, even before synchronization, and no
+       forward jump has followed
    * - nak_credit
      - 4
      - NAKs not yet matched by a replay start, saturating at 15
@@ -1380,7 +1384,11 @@ header number p falls into one of four cases.
    (``EV_WINDOW_VIOLATION``, class 1) and nothing changes. Otherwise, if a replay was
    still unfinished, that is reported (``EV_LINK_ERROR`` when armed, else
    ``EV_REPLAY_ORDER``, case 4). The packet is written to its shadow slot, NN advances and
-   the replay ends. A new packet into an empty window restarts restart_time.
+   the replay ends. A new packet into an empty window restarts restart_time. If doubt is
+   set, it only clears doubt, because the packet may be the replay of an original the
+   checker never saw. Otherwise, if the last ACK advance is at least G old or there was
+   none, the packet also restarts the early bound (start_time), so a sender whose timer is
+   too short is flagged after an idle window as well.
 #. **Replay**, 1 <= back <= span, which includes a packet acknowledged less than G ago
    whose slot has not been reused. Without an active replay this is a replay start, and a
    start past LA + 1 is reported (``EV_LINK_ERROR`` when armed, else
@@ -1655,7 +1663,10 @@ model`` keeps one fault in flight. One run with two faults, made by hand, reache
    * - M8
      - A replayed packet the checker had never seen looked like a new packet into an empty
        window and restarted the early bound.
-     - New packets never restart the early bound (start_time), only the missing deadline.
+     - A new packet into an empty window restarts the early bound only without doubt and
+       when the emptying ACK is at least G old. That refinement came from the reference
+       model on the wrong-timer sweep of review 5, and the message model passes with it
+       (8,573,828 states, 278 s).
    * - P1
      - In a variant with speculative shadow writes, a bad packet whose header read 4 was
        taken as a forward jump and wrote slot 0, which held packet 0 in its grace time. The
