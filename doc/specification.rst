@@ -446,7 +446,9 @@ reaches 120.5 to 130.3 MHz at 64 and 70 rules on two seeds, against a target of 
 
 A synthesis of the whole inline image with a stand-in for the checkers gives 31,467 LUT4,
 5,314 CCU2C, 314 DPR16X4, 22,751 flip-flops and 88 DP16KD, that is 43,979 LUTs counted as
-above, which agrees with the sum of the units and the top-level registers.
+above, which agrees with the sum of the units and the top-level registers. Placed and
+routed, that image fills 47,309 of the 83,640 LUT sites and 88 of the 208 EBRs and uses
+243 of the 365 I/O pins (the LVDS complements are not counted).
 
 Pins and banks
 --------------
