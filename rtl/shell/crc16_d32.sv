@@ -11,7 +11,7 @@ module crc16_d32 (
   function automatic logic [15:0] advance(input logic [15:0] crc, input logic [31:0] d);
     logic [15:0] c;
     c = crc;
-    for (int i = 0; i < 32; i++) c = (c >> 1) ^ (POLY & {16{c[0] ^ d[i]}});
+    for (int position = 0; position < 32; position++) c = (c >> 1) ^ (POLY & {16{c[0] ^ d[position]}});
     return c;
   endfunction
 

@@ -12,8 +12,8 @@ module crc32_d64 (
   function automatic logic [31:0] advance(input logic [31:0] crc, input logic [63:0] d, input int bits);
     logic [31:0] c;
     c = crc;
-    for (int i = 0; i < 64; i++) begin
-      if (i < bits) c = (c >> 1) ^ (POLY & {32{c[0] ^ d[i]}});
+    for (int position = 0; position < 64; position++) begin
+      if (position < bits) c = (c >> 1) ^ (POLY & {32{c[0] ^ d[position]}});
     end
     return c;
   endfunction

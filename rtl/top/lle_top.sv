@@ -259,11 +259,12 @@ module lle_top
   logic        sb_cmd_valid, sb_cmd_ready, sb_cmd_write, sb_rsp_valid, sb_in_reset, sb_wr_lost;
   logic [16:0] sa_cmd_addr, sb_cmd_addr;
   logic [71:0] sa_cmd_wdata, sa_rsp_rdata, sb_cmd_wdata, sb_rsp_rdata;
+  logic [5:0]  sa_wr_lost_count, sb_wr_lost_count;
 
   sram_ctrl u_sram_a (
     .core_clk, .core_rst, .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
     .cmd_addr(sa_cmd_addr), .cmd_wdata(sa_cmd_wdata), .rsp_valid(sa_rsp_valid), .rsp_rdata(sa_rsp_rdata),
-    .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(),
+    .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(sa_wr_lost_count),
     .mem_clk, .mem_clk_sram, .mem_rst,
     .sram_clk(sa_clk), .sram_ce_n(sa_ce_n), .sram_we_n(sa_we_n), .sram_oe_n(sa_oe_n),
     .sram_addr(sa_addr), .sram_dq(sa_dq)
@@ -272,7 +273,7 @@ module lle_top
   sram_ctrl u_sram_b (
     .core_clk, .core_rst, .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
     .cmd_addr(sb_cmd_addr), .cmd_wdata(sb_cmd_wdata), .rsp_valid(sb_rsp_valid), .rsp_rdata(sb_rsp_rdata),
-    .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(),
+    .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(sb_wr_lost_count),
     .mem_clk, .mem_clk_sram, .mem_rst,
     .sram_clk(sb_clk), .sram_ce_n(sb_ce_n), .sram_we_n(sb_we_n), .sram_oe_n(sb_oe_n),
     .sram_addr(sb_addr), .sram_dq(sb_dq)
@@ -297,9 +298,9 @@ module lle_top
       .b_tx_valid, .b_tx_ready, .b_tx_beat, .b_txq_level, .b_tx_static, .b_tx_drain_hold,
       .b_ack_valid, .b_ack_nak, .b_ack_seq, .b_ack_crc_ok,
       .sa_cmd_valid, .sa_cmd_ready, .sa_cmd_write, .sa_cmd_addr, .sa_cmd_wdata,
-      .sa_rsp_valid, .sa_rsp_rdata, .sa_in_reset, .sa_wr_lost,
+      .sa_rsp_valid, .sa_rsp_rdata, .sa_in_reset, .sa_wr_lost, .sa_wr_lost_count,
       .sb_cmd_valid, .sb_cmd_ready, .sb_cmd_write, .sb_cmd_addr, .sb_cmd_wdata,
-      .sb_rsp_valid, .sb_rsp_rdata, .sb_in_reset, .sb_wr_lost,
+      .sb_rsp_valid, .sb_rsp_rdata, .sb_in_reset, .sb_wr_lost, .sb_wr_lost_count,
       .a_link_ev_valid, .a_link_ev_code, .a_link_ev_seq, .a_link_ev_info,
       .a_frx_ev_valid, .a_frx_ev_code, .a_frx_ev_seq, .a_frx_ev_info,
       .a_ftx_ev_valid, .a_ftx_ev_code, .a_ftx_ev_seq, .a_ftx_ev_info,
