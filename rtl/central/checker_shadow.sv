@@ -122,32 +122,45 @@ module checker_shadow #(
   end
 
   // Beat FIFO in EBR
-  // Entry: {index, half, last, data}. Beats of untracked packets and beats
-  // that find the FIFO full are dropped.
-  logic [71:0] fifo_mem [FIFO_DEPTH];
-  logic [71:0] fifo_head;
-  logic        fifo_head_valid, fifo_pop, fifo_fetch;
+  // Entry: {check byte, index, half, last, data}. The check byte is made
+  // here, where the number is at hand. Beats of untracked packets and beats
+  // that find the FIFO full are dropped. The EBR output is copied into a
+  // fabric register before any logic uses it, because its clock-to-out is
+  // about 4 ns.
+  logic [79:0] fifo_mem [FIFO_DEPTH];
+  logic [79:0] fifo_out, fifo_head;
+  logic        fifo_out_valid, fifo_head_valid, fifo_pop, fifo_fetch, fifo_move;
+  logic [11:0] push_seq;
+
+  assign push_seq = first ? first_seq : cur_seq;
 
   always_ff @(posedge clk) begin
-    if (push) fifo_mem[fifo_wr[FIFO_LOG2-1:0]] <= {index[5:0], beat[B_HALF], beat[B_LAST], beat[63:0]};
+    if (push)
+      fifo_mem[fifo_wr[FIFO_LOG2-1:0]] <= {check_byte(beat[63:0], push_seq, index[5:0]),
+                                           index[5:0], beat[B_HALF], beat[B_LAST], beat[63:0]};
   end
 
-  assign fifo_fetch = (fifo_wr != fifo_rd) && (!fifo_head_valid || fifo_pop);
+  assign fifo_move  = fifo_out_valid && (!fifo_head_valid || fifo_pop);
+  assign fifo_fetch = (fifo_wr != fifo_rd) && (!fifo_out_valid || fifo_move);
 
   always_ff @(posedge clk) begin
-    if (fifo_fetch) fifo_head <= fifo_mem[fifo_rd[FIFO_LOG2-1:0]];
+    if (fifo_fetch) fifo_out  <= fifo_mem[fifo_rd[FIFO_LOG2-1:0]];
+    if (fifo_move)  fifo_head <= fifo_out;
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       fifo_wr         <= '0;
       fifo_rd         <= '0;
+      fifo_out_valid  <= 1'b0;
       fifo_head_valid <= 1'b0;
     end else begin
       if (push)       fifo_wr <= fifo_wr + 1'b1;
       if (fifo_fetch) fifo_rd <= fifo_rd + 1'b1;
-      if (fifo_fetch)    fifo_head_valid <= 1'b1;
-      else if (fifo_pop) fifo_head_valid <= 1'b0;
+      if (fifo_fetch)      fifo_out_valid <= 1'b1;
+      else if (fifo_move)  fifo_out_valid <= 1'b0;
+      if (fifo_move)       fifo_head_valid <= 1'b1;
+      else if (fifo_pop)   fifo_head_valid <= 1'b0;
     end
   end
 
@@ -189,12 +202,13 @@ module checker_shadow #(
   logic [6:0]  popped_next;
   logic        cmd_free, compare_room, clear_busy, clear_request;
   logic [5:0]  head_index;
+  logic [7:0]  head_check;
   logic        head_last, head_half;
   logic [63:0] head_data;
   logic        write_ok, compare_ok, stall;
   logic [COMPARE_LOG2:0] cq_wr, cq_rd;
 
-  assign {head_index, head_half, head_last, head_data} = fifo_head;
+  assign {head_check, head_index, head_half, head_last, head_data} = fifo_head;
   assign iss_valid    = issue_ptr != desc_wr;
   assign popped_next  = d_popped[iss_id] + (fifo_pop ? 7'd1 : 7'd0);
   assign iss_done     = d_closed[iss_id] && popped_next == d_pushed[iss_id];
@@ -251,29 +265,31 @@ module checker_shadow #(
     if (issue_write || issue_read) begin
       cmd_write <= issue_write;
       cmd_addr  <= {d_seq[iss_id][10:0], head_index};
-      cmd_wdata <= {check_byte(head_data, d_seq[iss_id], head_index), head_data};
+      cmd_wdata <= {head_check, head_data};
     end
   end
 
   // Compare queue: beats waiting for their read answer
-  localparam int CQ_W = DESC_LOG2 + 6 + 64;
+  localparam int CQ_W = DESC_LOG2 + 12 + 6 + 64;
 
   logic [CQ_W-1:0] cq_mem [COMPARES];
 
   always_ff @(posedge clk) begin
-    if (issue_read) cq_mem[cq_wr[COMPARE_LOG2-1:0]] <= {iss_id, head_index, head_data};
+    if (issue_read) cq_mem[cq_wr[COMPARE_LOG2-1:0]] <= {iss_id, d_seq[iss_id], head_index, head_data};
   end
 
   // ------------------------------------------------------------------
-  // Answer stage, two cycles: compare, then update the descriptor
+  // Answer stage, three cycles: take, check byte, update the descriptor
   // ------------------------------------------------------------------
   logic [CQ_W-1:0]      cq_head;
-  logic                 answer_valid, result_valid;
+  logic                 answer_valid, check_valid, result_valid;
   logic [71:0]          answer_data;
-  logic [DESC_LOG2-1:0] answer_id, result_id;
-  logic [5:0]           answer_index, result_index;
+  logic [DESC_LOG2-1:0] answer_id, check_id, result_id;
+  logic [11:0]          answer_seq;
+  logic [5:0]           answer_index, check_index, result_index;
   logic [63:0]          answer_expect;
-  logic                 result_differ, result_fault;
+  logic [7:0]           check_expected, check_stored;
+  logic                 check_differ, result_differ, result_fault;
 
   assign cq_head = cq_mem[cq_rd[COMPARE_LOG2-1:0]];
 
@@ -282,19 +298,26 @@ module checker_shadow #(
       cq_wr        <= '0;
       cq_rd        <= '0;
       answer_valid <= 1'b0;
+      check_valid  <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       if (issue_read) cq_wr <= cq_wr + 1'b1;
       if (rsp_valid && cq_wr != cq_rd) cq_rd <= cq_rd + 1'b1;
       answer_valid <= rsp_valid && cq_wr != cq_rd;
-      result_valid <= answer_valid;
+      check_valid  <= answer_valid;
+      result_valid <= check_valid;
     end
-    {answer_id, answer_index, answer_expect} <= cq_head;
-    answer_data   <= rsp_rdata;
-    result_id     <= answer_id;
-    result_index  <= answer_index;
-    result_fault  <= check_byte(answer_data[63:0], d_seq[answer_id], answer_index) != answer_data[71:64];
-    result_differ <= answer_data[63:0] != answer_expect;
+    {answer_id, answer_seq, answer_index, answer_expect} <= cq_head;
+    answer_data    <= rsp_rdata;
+    check_id       <= answer_id;
+    check_index    <= answer_index;
+    check_expected <= check_byte(answer_data[63:0], answer_seq, answer_index);
+    check_stored   <= answer_data[71:64];
+    check_differ   <= answer_data[63:0] != answer_expect;
+    result_id      <= check_id;
+    result_index   <= check_index;
+    result_fault   <= check_expected != check_stored;
+    result_differ  <= check_differ;
   end
 
   // ------------------------------------------------------------------

@@ -308,9 +308,15 @@ module checker_window (
 
   assign outstanding    = next_new - last_ack - 12'd1;
   assign missing_cycles = {1'b0, timeout_cycles} + {1'b0, grace_cycles} + 25'd1;
-  assign expiry  = synced && outstanding != 12'd0 && !expiry_done && !restart_now &&
+  // A packet counts at the time of its first beat but is applied at its
+  // last, so the checks wait while one is open. Its commit either restarts
+  // the timer or, for a window violation, lets the check go ahead.
+  logic timer_quiet;
+
+  assign timer_quiet = open || first || restart_now;
+  assign expiry  = synced && outstanding != 12'd0 && !expiry_done && !timer_quiet &&
                    restart_age >= timeout_cycles;
-  assign missing = synced && outstanding != 12'd0 && !missing_done && !restart_now &&
+  assign missing = synced && outstanding != 12'd0 && !missing_done && !timer_quiet &&
                    {1'b0, restart_age} >= missing_cycles;
 
   always_ff @(posedge clk) begin

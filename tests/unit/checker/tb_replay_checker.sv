@@ -159,6 +159,7 @@ module tb_replay_checker;
   int snd_timer = -1;
   bit snd_request = 0;
   int pkt_words [4096];
+  bit seen_good [4096];
   int pkt_seed  [4096];
   int sent_new = 0, sent_replay = 0, replays_started = 0, max_out = 0;
   bit bug_done = 0;
@@ -212,8 +213,8 @@ module tb_replay_checker;
   endtask
 
   // Send the next packet when the line is free
-  int  bad_left = 0;
   bit  stop_sending = 0;
+  bit  sending = 0;
 
   task automatic send_next();
     int p, fault;
@@ -232,9 +233,10 @@ module tb_replay_checker;
       p = snd_pos;
       snd_pos = (snd_pos + 1) % 4096;
       if (snd_pos == snd_next) snd_replaying = 0;
-      if (bug == "wrong_data" && !bug_done && replays_started >= 2) begin
+      if (bug == "wrong_data" && !bug_done && seen_good[p] && fault == 0) begin
         fault = 4;
         bug_done = 1;
+        $display("  sender changes a byte of its replay of %0d at cycle %0d", p, cycle);
       end
       sent_replay++;
     end else if (!snd_request && !stop_sending && sent_new < packets &&
@@ -251,6 +253,7 @@ module tb_replay_checker;
       if (sender_out() == 0) snd_timer = timeout_us * 80;
       snd_next = (snd_next + 1) % 4096;
       pkt_words[p] = $urandom_range(max_words, 3);
+      seen_good[p] = 0;
       pkt_seed[p]  = $urandom;
       sent_new++;
       if (sender_out() > max_out) max_out = sender_out();
@@ -308,7 +311,7 @@ module tb_replay_checker;
     logic [71:0] beat;
     if (!core_rst) begin
       if (tokens < 16) tokens += 5;
-      if (line_beats.size() == 0) send_next();
+      if (line_beats.size() == 0 && sending) send_next();
       if (line_beats.size() != 0 && tokens >= 8) begin
         tokens -= 8;
         beat = line_beats.pop_front();
@@ -322,7 +325,10 @@ module tb_replay_checker;
       beat = down_line.pop_front();
       pkt_valid <= (beat != '0) && !core_rst;
       pkt_beat  <= beat;
-      if (beat != '0 && beat[B_LAST]) receiver_queue.push_back({cycle + rx_delay, beat_seq_of_packet, beat});
+      if (beat != '0 && beat[B_LAST]) begin
+        receiver_queue.push_back({cycle + rx_delay, beat_seq_of_packet, beat});
+        if (!beat[B_CRCBAD] && !beat[B_CODEERR] && !beat[B_ABORT]) seen_good[beat_seq_of_packet] = 1;
+      end
       if (beat != '0 && beat[B_START]) beat_seq_of_packet = {beat[3:0], beat[15:8]};
     end else begin
       pkt_valid <= 0;
@@ -462,6 +468,10 @@ module tb_replay_checker;
     access(1, 12'h00C, window, value);
     access(1, 12'h000, 1, value);
 
+    // start once the slot table has been swept after reset
+    do access(0, 12'h014, 0, value); while (value[19]);
+    sending = 1;
+
     // a buggy sender need not drain
     limit = cycle + 150 * packets + 20000;
     while (!(sent_new >= packets && sender_out() == 0 && line_beats.size() == 0) && cycle < limit)
@@ -476,6 +486,13 @@ module tb_replay_checker;
       for (int c = 0; c < 256; c++)
         if (event_count[c] != 0) line = {line, $sformatf(" %02h x%0d", 8'(c), event_count[c])};
       $display("%s", line);
+    end
+    begin
+      logic [31:0] written, compared;
+      access(0, 12'h020, 0, written);
+      access(0, 12'h024, 0, compared);
+      $display("  checker: %0d packets written to the shadow, %0d replays compared", written, compared);
+      if (sent_replay > 20 && compared == 0) fail("no replay was compared");
     end
     if (u_sram.errors != 0) fail($sformatf("SRAM model reported %0d errors", u_sram.errors));
     check_events();
