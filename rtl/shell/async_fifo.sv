@@ -104,7 +104,6 @@ module async_fifo #(
   // Read side
   (* async_reg = "true" *) logic [PW-1:0] wr_gray_meta, wr_gray_sync;
   logic [PW-1:0] wr_ptr_at_rd;
-  logic          head_valid, stored, fetch;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -118,30 +117,53 @@ module async_fifo #(
     end
   end
 
-  assign stored = ~rd_hold && (wr_ptr_at_rd != rd_ptr);
-  assign fetch  = stored && (~head_valid || rd_ready);
+  // Fetch into the memory output register, then into a two-entry queue
+  // The memory output is slow, so it only feeds the queue registers, and the
+  // reader sees flip-flops. Fetches and moves into the queue look only at
+  // registered state, so the reader's ready reaches nothing but the queue
+  // count and read slot; the queue still passes a word every cycle.
+  logic             stored, fetch, fetched, move, pop;
+  logic [WIDTH-1:0] fetched_data, queue_0, queue_1;
+  logic [1:0]       queued;
+  logic             queue_in, queue_out;
 
-  // Keep the head in the memory output register
+  assign stored = ~rd_hold && (wr_ptr_at_rd != rd_ptr);
+  assign fetch  = stored && (~fetched || queued != 2'd2);
+  assign move   = fetched && (queued != 2'd2);
+  assign pop    = rd_valid && rd_ready;
+
   always_ff @(posedge rd_clk) begin
-    if (fetch) rd_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+    if (fetch) fetched_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (move && !queue_in) queue_0 <= fetched_data;
+    if (move &&  queue_in) queue_1 <= fetched_data;
   end
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
-      rd_ptr     <= '0;
-      rd_gray    <= '0;
-      head_valid <= 1'b0;
+      rd_ptr    <= '0;
+      rd_gray   <= '0;
+      fetched   <= 1'b0;
+      queued    <= '0;
+      queue_in  <= 1'b0;
+      queue_out <= 1'b0;
     end else begin
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
       end
-      if (fetch)         head_valid <= 1'b1;
-      else if (rd_ready) head_valid <= 1'b0;
+      if (fetch)     fetched <= 1'b1;
+      else if (move) fetched <= 1'b0;
+      queued <= queued + {1'b0, move} - {1'b0, pop};
+      if (move) queue_in  <= ~queue_in;
+      if (pop)  queue_out <= ~queue_out;
     end
   end
 
-  assign rd_valid = head_valid & ~rd_hold;
-  assign rd_level = (wr_ptr_at_rd - rd_ptr) + {{DEPTH_LOG2{1'b0}}, head_valid};
+  assign rd_valid = (queued != 2'd0) & ~rd_hold;
+  assign rd_data  = queue_out ? queue_1 : queue_0;
+  assign rd_level = (wr_ptr_at_rd - rd_ptr) + PW'(fetched) + PW'(queued);
 
 endmodule

@@ -132,12 +132,29 @@ module tb_async_fifo #(
     #(500000);
     $display("  write reset with read clock stopped: done, %0d reads", reads);
 
-    // Fill with the reader stopped: the memory and the head register hold DEPTH + 1
+    // Run both sides flat out: the reader must take a word in nearly every cycle it can
+    begin
+      int reads_before;
+      real expected_reads;
+      wr_busy = 100;
+      rd_busy = 100;
+      #(200 * (WR_HALF + RD_HALF));
+      reads_before = reads;
+      #(2000 * 2 * RD_HALF);
+      expected_reads = (WR_HALF > RD_HALF) ? 2000.0 * RD_HALF / WR_HALF : 2000.0;
+      if (reads - reads_before < 0.97 * expected_reads)
+        fail($sformatf("flat out: %0d reads in 2000 read cycles, expected about %0.0f",
+                       reads - reads_before, expected_reads));
+      else
+        $display("  flat out: %0d reads in 2000 read cycles", reads - reads_before);
+    end
+
+    // Fill with the reader stopped: the memory, its output register and the queue hold DEPTH + 3
     wr_busy = 100;
     rd_busy = 0;
     #(100000 + 40 * (WR_HALF + RD_HALF) * (1 << DEPTH_LOG2));
-    if (expected.size() != (1 << DEPTH_LOG2) + 1 || wr_ready || wr_level != (1 << DEPTH_LOG2) ||
-        rd_level != (1 << DEPTH_LOG2) + 1)
+    if (expected.size() != (1 << DEPTH_LOG2) + 3 || wr_ready || wr_level != (1 << DEPTH_LOG2) ||
+        rd_level != (1 << DEPTH_LOG2) + 3)
       fail($sformatf("full FIFO took %0d entries, wr_ready %0b, wr_level %0d, rd_level %0d",
                      expected.size(), wr_ready, wr_level, rd_level));
     else
