@@ -60,42 +60,43 @@ module enc_8b10b (
   logic       k28;
   logic [5:0] six_form, six;
   logic [3:0] four_form, four;
-  logic       six_alternates, four_alternates, rd_mid, use_a7;
+  logic       six_unbalanced, four_unbalanced, six_alternates, four_alternates, rd_mid, use_a7;
 
   assign x   = data[4:0];
   assign y   = data[7:5];
   assign k28 = k && (x == 5'd28);
 
   // Encode the 5b/6b sub-block
+  // Only an unbalanced block flips the disparity, and that follows from the
+  // symbol alone, so the disparity after each block is an XOR instead of a
+  // weight count of the form actually sent.
   always_comb begin
     six_form = k28 ? 6'b001111 : six_negative(x);
-    six_alternates = (weight6(six_form) != 3'd3) || (six_form == 6'b111000);
+    six_unbalanced = (weight6(six_form) != 3'd3);
+    six_alternates = six_unbalanced || (six_form == 6'b111000);
     six = (rd_in && six_alternates) ? ~six_form : six_form;
-
-    if (weight6(six) > 3'd3 || six == 6'b000111)      rd_mid = 1'b1;
-    else if (weight6(six) < 3'd3 || six == 6'b111000) rd_mid = 1'b0;
-    else                                              rd_mid = rd_in;
+    rd_mid = rd_in ^ six_unbalanced;
   end
 
   // Encode the 3b/4b sub-block
   // Control codes invert the balanced forms under negative disparity, and
-  // x.7 switches to A7 where the primary form would make a run of five.
+  // x.7 switches to A7 where the primary form would make a run of five. The
+  // 6-bit blocks that can need A7 are balanced, so the incoming disparity
+  // decides it.
   always_comb begin
-    use_a7 = k || (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20))
-                || ( rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
+    use_a7 = k || (!rd_in && (x == 5'd17 || x == 5'd18 || x == 5'd20))
+                || ( rd_in && (x == 5'd11 || x == 5'd13 || x == 5'd14));
     if (y == 3'd7)
       four_form = use_a7 ? 4'b0111 : 4'b1110;
     else if (k && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6))
       four_form = ~four_negative(y);
     else
       four_form = four_negative(y);
-    four_alternates = (weight4(four_form) != 3'd2) || (four_form == 4'b1100)
+    four_unbalanced = (weight4(four_form) != 3'd2);
+    four_alternates = four_unbalanced || (four_form == 4'b1100)
                       || (k && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6));
     four = (rd_mid && four_alternates) ? ~four_form : four_form;
-
-    if (weight4(four) > 3'd2 || four == 4'b0011)      rd_out = 1'b1;
-    else if (weight4(four) < 3'd2 || four == 4'b1100) rd_out = 1'b0;
-    else                                              rd_out = rd_mid;
+    rd_out = rd_mid ^ four_unbalanced;
   end
 
   assign code = {flip4(four), flip6(six)};

@@ -9,23 +9,40 @@ module lane_tx (
   output logic       pad
 );
 
-  // Encode each symbol taken
+  // Copy the domain reset for this lane
+  // The copy keeps the port reset net at one load per lane. The symbol stage
+  // needs no reset, since take is low while the domain is in reset.
+  logic lane_rst;
+
+  (* keep *) always_ff @(posedge tx_sclk) lane_rst <= tx_rst;
+
+  // Register each symbol taken
+  // Synthesis folds the register in front of the encoder tables into the
+  // tables; this one keeps them inside the lane, off the framer's column
+  // decision.
+  logic [8:0] symbol;
+  logic       symbol_valid;
+
+  always_ff @(posedge tx_sclk) begin
+    symbol_valid <= take;
+    symbol       <= sym;
+  end
+
+  // Encode with running disparity
   logic [9:0] code, code_r;
   logic       rd, rd_next, code_valid;
 
-  enc_8b10b u_enc (.data(sym[7:0]), .k(sym[8]), .rd_in(rd), .code(code), .rd_out(rd_next));
+  enc_8b10b u_enc (.data(symbol[7:0]), .k(symbol[8]), .rd_in(rd), .code(code), .rd_out(rd_next));
 
   always_ff @(posedge tx_sclk) begin
-    if (tx_rst) begin
+    if (lane_rst) begin
       rd         <= 1'b0;
       code_valid <= 1'b0;
     end else begin
-      code_valid <= take;
-      if (take) begin
-        rd     <= rd_next;
-        code_r <= code;
-      end
+      code_valid <= symbol_valid;
+      if (symbol_valid) rd <= rd_next;
     end
+    if (symbol_valid) code_r <= code;
   end
 
   // Cut the bit stream into four bits per system clock
@@ -43,7 +60,7 @@ module lane_tx (
   end
 
   always_ff @(posedge tx_sclk) begin
-    if (tx_rst) begin
+    if (lane_rst) begin
       store   <= '0;
       held    <= 4'd0;
       nibble  <= 4'd0;

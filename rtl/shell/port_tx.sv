@@ -59,20 +59,29 @@ module port_tx #(
   end
 
   // Hold the transmit domain in reset until the clocks run
-  reset_sync u_tx_rst (.clk(tx_clk), .rst_async_in(rst_async | ~clocks_ready), .rst_out(tx_rst));
+  // Two synchronizers in a row release the domain two cycles after the first
+  // one, whose registered copy then shows a cycle ahead that the reset ends.
+  logic tx_rst_early, tx_rst_ahead;
+
+  reset_sync u_tx_rst_early (.clk(tx_clk), .rst_async_in(rst_async | ~clocks_ready), .rst_out(tx_rst_early));
+  reset_sync u_tx_rst (.clk(tx_clk), .rst_async_in(tx_rst_early), .rst_out(tx_rst));
+
+  always_ff @(posedge tx_clk) tx_rst_ahead <= tx_rst_early;
 
   // Take a column in two of every five cycles
   // Phases 0 and 2 give symbol gaps of two and three cycles, which the lane
-  // gearbox needs from the first symbol after reset.
-  logic [2:0] phase;
+  // gearbox needs from the first symbol after reset. The take is registered,
+  // so it stays off the reset net and reaches its many loads from a
+  // flip-flop. It is still high in the first cycle of a reset, which the
+  // framer and the lanes ignore.
+  logic [2:0] phase, phase_next;
+
+  assign phase_next = (tx_rst || phase == 3'd4) ? 3'd0 : phase + 3'd1;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst)                phase <= 3'd0;
-    else if (phase == 3'd4)    phase <= 3'd0;
-    else                       phase <= phase + 3'd1;
+    phase    <= phase_next;
+    col_take <= !tx_rst_ahead && (phase_next == 3'd0 || phase_next == 3'd2);
   end
-
-  assign col_take = !tx_rst && (phase == 3'd0 || phase == 3'd2);
 
   // Data lanes
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
