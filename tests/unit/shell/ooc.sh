@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 usage() {
   echo "usage: tests/unit/shell/ooc.sh BLOCK [SEED]"
-  echo "  BLOCK: port_rx port_tx link_ctl framer_rx framer_tx host_port"
+  echo "  BLOCK: port_rx port_tx link_ctl framer_rx framer_tx host_port rx_path tx_path"
   exit 2
 }
 [ $# -ge 1 ] || usage
@@ -42,8 +42,17 @@ case $block in
   host_port)
     files="$lib $io $(ls rtl/host/*.sv | tr '\n' ' ')"
     clocks="core_clk:107 eth_rxc:167 eth_tx_clk:167" ;;
+  rx_path)
+    files="$pkg $lib $codec $crc rtl/shell/lane_rx.sv rtl/shell/port_rx.sv rtl/shell/clock_monitor.sv
+           rtl/shell/link_ctl.sv rtl/shell/framer_rx.sv tests/unit/shell/rx_path.sv"
+    clocks="core_clk:107 rx_clk:167" ;;
+  tx_path)
+    files="$pkg $lib $codec $crc rtl/shell/lane_tx.sv rtl/shell/port_tx.sv rtl/shell/framer_tx.sv
+           tests/unit/shell/tx_path.sv"
+    clocks="core_clk:107 tx_clk:167" ;;
   *) usage ;;
 esac
+files=$(echo $files)
 
 # Synthesize
 # Out of context there are no pins, so the pin primitives are removed and the
