@@ -37,7 +37,7 @@ Lanes and symbols
 Each direction of a port has eight data lanes and a forwarded clock, all LVDS at 2.5 V. A
 lane carries 8b/10b symbols at 500 Mb/s. The forwarded clock runs at 250 MHz and is
 centre-aligned to the data at the transmitter pins. One symbol time (20 ns) carries one
-symbol on every lane, so eight bytes.
+symbol on every lane, eight bytes in all.
 
 .. list-table:: Control symbols
    :header-rows: 1
@@ -268,7 +268,7 @@ Rates
 -----
 
 Each direction carries 8 lanes x 500 Mb/s x 8/10 = 400 MB/s, one column of eight bytes
-every 20 ns (50 M columns per second). The core moves 64 bits x 80 MHz = 640 MB/s, so it
+every 20 ns (50 M columns per second). The core moves 64 bits x 80 MHz = 640 MB/s and
 has 1.6 cycles for every symbol time. Every unit accepts a beat and a unit start in every
 core cycle, so a stream of back-to-back DLLPs (one per symbol time, 50 M per second) needs
 62.5% of the core's capacity. The remaining 0.6 cycle per symbol time lets a unit catch up
@@ -292,9 +292,9 @@ plus 3 turnaround cycles, 7 memory cycles, against the 8 memory cycles of their 
 times, so the line rate still fits with 12% to spare.
 
 The part holds 128K words of 64 data bits, exactly 1 MiB. The full window is 2,048 packets
-of 512 bytes, also 1 MiB, so each packet gets a slot of 64 words at address
+of 512 bytes, also 1 MiB, and each packet gets a slot of 64 words at address
 ``{seq[10:0], beat[5:0]}`` (17 bits). Within any 2,048 consecutive sequence numbers the low
-eleven bits never repeat, so no two outstanding packets share a slot.
+eleven bits never repeat, and no two outstanding packets share a slot.
 
 Skip removal and backlog drain
 ------------------------------
@@ -329,7 +329,7 @@ removed SKPs. At full load the backlog drains at the removal rate less the drift
      - 125 ppm
      - 10.4 ms
 
-Every idle symbol time is removed as well, so at 90% load the same backlog drains in about
+Every idle symbol time is removed as well. At 90% load the same backlog drains in about
 650 symbol times (13 µs).
 
 Resources
@@ -483,10 +483,10 @@ Pins and banks
      - of 365
 
 All used banks run at 2.5 V. True LVDS outputs exist only on the A/B pairs of banks 2, 3, 6
-and 7, and X2 gearing only on the left and right sides, so the ports sit in bank 7 (left)
-and bank 2 (right). The package has 56 and 48 pins in banks 0 and 1 (top, 104 together),
-48 in bank 2, 64 in bank 3, 24 in bank 4, 64 in bank 6, 48 in bank 7 and 13 in bank 8
-(configuration).
+and 7, and X2 gearing only on the left and right sides. The ports therefore sit in bank 7
+(left) and bank 2 (right). The package has 56 and 48 pins in banks 0 and 1 (top, 104
+together), 48 in bank 2, 64 in bank 3, 24 in bank 4, 64 in bank 6, 48 in bank 7 and 13 in
+bank 8 (configuration).
 
 The board places SRAM B at the bottom, and banks 4 and 3 hold 24 + 64 = 88 pins against the
 93 that SRAM B needs. The board placement is kept and SRAM B takes its remaining five pins
@@ -536,7 +536,7 @@ Clock plan
 
 The core and memory clocks share one VCO at 800 MHz. The Ethernet transmit clock cannot
 join them, because 80, 100 and 125 MHz have no common multiple within the VCO range (400
-to 800 MHz), so it comes from the port A transmit PLL, whose VCO runs at 500 MHz.
+to 800 MHz). It comes from the port A transmit PLL, whose VCO runs at 500 MHz.
 
 The oscillator enters on the PLL input pin of the lower-left PLL (bank 6), which drives the
 core and memory clocks. The dedicated input pins of the two upper PLLs carry transmit lanes,
@@ -667,7 +667,7 @@ pointer from surviving a reset taken while one clock was stopped.
      - The lanes and the forwarded clock of that port are held static low, so the device on
        that port sees its link drop. The transmit FIFO empties and its core side is not
        ready, so the stream toward the port backs up into the elastic buffers of the other
-       port. ACKs and NAKs lost in the reset never reach the acknowledgement tap, so the
+       port. ACKs and NAKs lost in the reset never reach the acknowledgement tap, and the
        checker does not count them, and hold queue releases toward the port wait. After
        release the transmitter starts held and goes through the release sequence (see
        Drain and hold) before it sends traffic. The rest of a packet cut by the reset has no
@@ -679,7 +679,7 @@ pointer from surviving a reset taken while one clock was stopped.
        control, the host engine and the register bus return to their reset state. Every
        rule is disabled and its counters cleared, the checker state, slot valid bits and
        event store are cleared, and the timestamp restarts at zero. Link control holds both
-       receive domains in reset and qualifies their clocks again, so both links come back
+       receive domains in reset and qualifies their clocks again, and both links come back
        through the recovery sequence (21 µs in the lane unit test). The transmit domains
        keep their clocks. A packet on the wire is ended with EDB, and the transmitters then
        send idle and their own skip ordered sets. After release you must load the rules
@@ -690,7 +690,7 @@ pointer from surviving a reset taken while one clock was stopped.
        pipeline. From the first core cycle after the reset starts, the command queue shows
        not ready and no read data returns, until both sides are out of reset. A write
        already in the I/O register still reaches the SRAM. Reads in flight are never
-       answered, so their comparisons are incomplete. The controller reports an upper
+       answered and their comparisons are incomplete. The controller reports an upper
        bound of the queued writes that were lost, the checker clears the valid bits of
        those slots, and both are logged as SRAM faults. Forwarding is not affected, because
        the checker never stalls the path.
@@ -763,7 +763,7 @@ Two effects add to the light-load figure:
 
 * Lane skew. A column leaves the elastic buffers only when every lane holds its symbol, so
   the skew of the latest lane behind lane 0 adds to the latency. The receive framer accepts
-  up to 32 symbol times (640 ns) of skew. Skew is fixed for a given link, so it changes the
+  up to 32 symbol times (640 ns) of skew. Skew is fixed for a given link. It changes the
   latency but not its constancy.
 * The standing level of the transmit FIFO. Below full load the FIFO empties between packets
   and each packet starts at the threshold. At full load the level settles where the SKP
@@ -803,11 +803,11 @@ for the replay checker, which is a tap and adds no latency):
      - Rises from about 570 ns to 850 ns over the first 1.2 ms, then stays within 8 ns. At
        most 870 ns.
 
-The long drift runs show the transmit FIFO level settling as derived above, and the
-latency then stays constant to within 8 ns. The level changes by at most 0.31 symbol time per skip interval (200 ppm of
-1,538), so a change of latency builds up over hundreds of microseconds and never appears
-as jitter between neighbouring packets. Sampling at the two crossings adds up to one core
-cycle and one transmit cycle (20.5 ns).
+The long drift runs show the transmit FIFO level settling as derived above, and the latency
+then stays constant to within 8 ns. The level changes by at most 0.31 symbol time per skip
+interval (200 ppm of 1,538). A change of latency therefore builds up over hundreds of
+microseconds and never appears as jitter between neighbouring packets. Sampling at the two
+crossings adds up to one core cycle and one transmit cycle (20.5 ns).
 
 Inserted traffic adds to the latency of the packets behind it until the backlog drains.
 The admission limit (see Rule engine) counts the standing level and the elastic buffer
@@ -846,13 +846,13 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
      - 2
      - The backlog the admission limit allows (75 beats), the start threshold (4) and the
        lag of the write side's view of free space (about 3). That is 82 beats, rounded up to
-       128. A width of 72 bits takes two EBRs at any depth up to 512, so the depth costs
+       128. A width of 72 bits takes two EBRs at any depth up to 512, and the depth costs
        nothing.
      - 128 beats
      - 2 EBR
    * - ACK tap FIFO
      - 2
-     - The core reads the tap in every cycle and one DLLP leaves per symbol time, so a few
+     - The core reads the tap in every cycle and one DLLP leaves per symbol time. A few
        entries suffice.
      - 16 entries
      - LUT RAM
@@ -904,7 +904,7 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
    * - Event store
      - 2
      - One event for every packet of a full-window replay. The 24 bits of each record that
-       are always zero are not stored, so a record takes 104 bits. Each source has its own
+       are always zero are not stored, and a record takes 104 bits. Each source has its own
        four-entry buffer in front of the store.
      - 2,048 records
      - 12 EBR
@@ -941,7 +941,7 @@ eight 32-bit words:
 * a 64-bit value and a 64-bit mask compared with the first beat of the unit (the link
   header and first body word of a packet, the DLLP of a DLLP). A mask bit of 1 compares
   that bit.
-* a sequence-number range, low to high modulo 4,096, so a range may wrap,
+* a sequence-number range, low to high modulo 4,096, which may wrap,
 * a length range in 32-bit words, compared with the header's length field (packets only),
 * a class mask (packet, ACK, NAK),
 * an action,
@@ -964,7 +964,7 @@ into eight bytes, and byte f, together with a bit that tells a DLLP from a packe
 addresses table f. Each table word has one bit per rule, and the eight words read for a
 unit are ANDed. Table 0 also carries the class test (it sees the DLLP type byte), and
 table 2 the length test (it sees the length byte of the header). A table has 512 words of
-72 bits in two EBRs, so the sixteen EBRs of an engine serve up to 72 rules and the move to
+72 bits in two EBRs. The sixteen EBRs of an engine serve up to 72 rules, and the move to
 70 rules costs no EBR.
 
 Actions
@@ -1014,9 +1014,9 @@ lower-numbered one has still used its turn in the qualifier.
 
 A rule is decided on the first beat, while the CRC, code error and abort flags arrive with
 the last beat. A packet that later turns out bad or aborted therefore still gets its
-action, but an aborted unit is never duplicated. An aborted DLLP is no ACK or NAK, so no
+action, but an aborted unit is never duplicated. An aborted DLLP is no ACK or NAK. No
 rule matches it and it never enters the hold queue. A DLLP with a bad CRC or a code error
-is classed by its type byte, so it can be withheld, but it never merges. A CRC pattern
+is classed by its type byte. It can be withheld, but it never merges. A CRC pattern
 equal to the syndrome that a packet already carries gives it a good CRC.
 
 Loading rules and the enable mask
@@ -1026,11 +1026,12 @@ You write a rule's eight words into its slot of the rule window, then write the 
 number to ``RULE_LOAD``. The engine disables the rule, rewrites its column in all eight
 tables, loads its range and qualifier, and enables it again when the column is complete.
 The rewrite takes one read-modify-write for each of the 512 table addresses, in cycles when
-no lookup uses the tables, about 530 cycles (6.6 µs) on an idle link and 788 cycles
-(9.9 µs) at line rate with back-to-back 16-byte packets. Every unit therefore sees the rule either disabled or entirely
-new, and never a mixture. ``RULE_LOAD`` reads busy until the load is done, and one load
-runs at a time. When a lookup and the rewrite meet on one table word in the same cycle,
-the write waits a cycle, so the lookup reads one version of the word.
+no lookup uses the tables, about 530 cycles (6.6 µs) on an idle link and 788 cycles (9.9
+µs) at line rate with back-to-back 16-byte packets. Every unit therefore sees the rule
+either disabled or entirely new, and never a mixture. ``RULE_LOAD`` reads busy until the
+load is done, and one load runs at a time. When a lookup and the rewrite meet on one table
+word in the same cycle, the write waits a cycle, so the lookup reads one version of the
+word.
 
 The enable mask is ``RULES`` bits wide. You write it into the staged mask, then write
 ``RULE_COMMIT``. The staged mask takes effect in one step between two units, so no unit
@@ -1062,9 +1063,9 @@ which takes milliseconds (see Skip removal and backlog drain), so the span can l
 the traffic pauses.
 
 The reset value of ``ADMIT_LIMIT`` is 45 symbol times (0.9 µs). It is the delivery
-allowance of 1.5 µs less the nominal latency of about 0.6 µs, so every packet behind an
+allowance of 1.5 µs less the nominal latency of about 0.6 µs. Every packet behind an
 admitted insertion stays within 1.5 µs. The standing level of the transmit FIFO counts in
-the backlog, so at full load less headroom remains. You can lower the limit.
+the backlog, and at full load less headroom remains. You can lower the limit.
 
 The engine also keeps the backlog it owes to insertions. Every admitted duplicate adds its
 length and every release one symbol time. While nothing is being inserted, the owed backlog
@@ -1121,7 +1122,7 @@ Receive framer
 ==============
 
 The receive framer reads the eight lane heads of its port together, one column per core
-cycle, and turns each column into at most one beat. It runs in the core domain, so it
+cycle, and turns each column into at most one beat. It runs in the core domain. It
 reads faster than the lanes fill and normally waits for the next column.
 
 Deskew
@@ -1340,7 +1341,7 @@ The checker reads and writes its window state in one core cycle, in this order:
    popped.
 #. The DLLP of this cycle, if any, is applied.
 #. The packet beat of this cycle is applied: a first beat is classified and reads the slot
-   table, a last beat commits. A packet has at least two beats, so a beat is never both.
+   table, a last beat commits. A packet has at least two beats, and a beat is never both.
 #. The timer checks run on the state after steps 2 and 3.
 
 An ACK and a packet start in the same cycle are therefore applied ACK first, and the
@@ -1406,7 +1407,7 @@ header number p falls into one of four cases.
    written into the slot otherwise (a fill).
 #. **Forward jump**, armed and 1 <= (p - LA) mod 4,096 <= W. The card missed new packets,
    so the jump is logged (``EV_LINK_ERROR``, case 2) and the packet is taken as new. The
-   skipped slots keep their old tags, so a later replay fills them.
+   skipped slots keep their old tags, and a later replay fills them.
 #. Otherwise the packet lies outside the window (``EV_WINDOW_VIOLATION``, class 2) and
    nothing changes.
 
@@ -1415,7 +1416,7 @@ Every good packet disarms the checker.
 Link loss of the sender's port
 ------------------------------
 
-While the sender's own port is down, the sender receives nothing, so the ACKs and NAKs
+While the sender's own port is down, the sender receives nothing. The ACKs and NAKs
 tapped meanwhile never reach it. At the link loss the checker arms, keeps the ack floor as
 it stood G ago, sets link_hold and suspends its timer checks. At the link return it arms
 again and restarts restart_time. While link_hold is set, classification and replay starts
@@ -1446,7 +1447,7 @@ Shadow data path
 ----------------
 
 Every beat of every packet enters a beat FIFO of 512 x 72 bits. An issue stage serves the
-packets in order, one SRAM command per core cycle, so SRAM commands are always in packet
+packets in order, one SRAM command per core cycle, and SRAM commands are always in packet
 order. A compare packet may issue its reads before its last beat. A packet that writes its
 slot (new, jump or fill) waits for its commit, and is discarded if it ends bad, so a bad
 packet never overwrites a shadow. Packets outside the window are discarded.
@@ -1501,7 +1502,7 @@ with care:
 * A rule moves a DLLP's number inside the sender's outstanding range. That forges an
   acknowledgement, and the checker follows it as the sender does.
 * A DLLP is corrupted on the wire between the card and the sender. The checker has counted
-  it, so the sender's later replay of those packets is reported.
+  it, and the sender's later replay of those packets is reported.
 * A slot is skipped by two forward jumps 4,096 numbers apart with no fill between them.
   This needs an overrun on the fill as well, and is not modelled.
 
@@ -1552,9 +1553,9 @@ The ACK/NAK protocol with the checker is model-checked in two Murphi models, whi
   of 3 ticks, a grace time of 1 tick and a hold queue of 2. One fault may be in flight: a
   CRC error on the wire, a rule that drops, duplicates or corrupts the number or CRC of a
   packet, or a rule that drops, duplicates, corrupts or withholds an ACK or NAK. A message
-  that a state does not expect is an error. It checks that a correct sender draws no accusing event, and four variants plant
-  a sender bug each (wrong replay data, a skipped number, a window overrun, no replay after
-  a timeout) and must see it flagged. A fifth variant without faults checks progress:
+  that a state does not expect is an error. It checks that a correct sender draws no
+  accusing event, and four variants plant a sender bug each (wrong replay data, a skipped
+  number, a window overrun, no replay after a timeout) and must see it flagged. A fifth variant without faults checks progress:
   every packet is acknowledged in the end.
 * The pipeline model (``model/replay_pipeline.m``) follows the checker cycle by cycle with
   its window state, slot table, beat FIFO (3 beats), SRAM queue (2) and one cycle of SRAM
@@ -1602,7 +1603,7 @@ Each variant must finish within 300 seconds. All seven pass at commit dcc0566
      - 28,188,608
      - 250 s
 
-The first message model, with three faults in flight, ran past ten minutes, so ``make
+The first message model, with three faults in flight, ran past ten minutes. ``make
 model`` keeps one fault in flight. One run with two faults, made by hand, reached
 81,411,520 states in 58 minutes without an error.
 
@@ -1689,7 +1690,7 @@ therefore regenerates each packet exactly, and no retry buffer is kept. The func
 the xorshift step m(x) = x3, where x1 = x XOR (x << 13), x2 = x1 XOR (x1 >> 17) and
 x3 = x2 XOR (x2 << 5), on 32-bit values.
 
-* Length in words: 3 + (m(seed XOR {n, 20'b0})[6:0] mod 126), so 3 to 128.
+* Length in words: 3 + (m(seed XOR {n, 20'b0})[6:0] mod 126), which is 3 to 128.
 * Header: as in the link format, with the packet type from a register.
 * Body word j, for j = 1 to length - 2: m(seed XOR {n, 1'b1, j[6:0], 12'b0}).
 * CRC: computed by the transmit framer.
@@ -1716,7 +1717,7 @@ Clock loss and recovery
 
 Each port has a link control unit in the core domain with a clock monitor. The monitor
 samples the top bit of a divide-by-16 counter on the receive clock, which toggles every
-64 ns and is reset by the board reset only, so it keeps running through a receive reset.
+64 ns. It is reset by the board reset only and keeps running through a receive reset.
 The clock counts as lost after 24 core cycles (300 ns) without a toggle, and as present
 again after 640 core cycles (8 µs) of toggling without such a gap. The monitor ignores the
 gap that the ECLKSYNCB and CLKDIVF sequence makes. Link control and the monitor are reset
@@ -1791,7 +1792,7 @@ an info word from each of five sources: link control and the receive framer of t
 receiving port, the rule engine, the checker, and the transmit framer of the sending port.
 Every source has a four-entry buffer, stamped with the core timestamp (core cycles of 12.5
 ns since the core reset) in the cycle its event is raised. One record a cycle enters the
-store, the oldest head first and ties in source order, so the store is in timestamp and
+store, the oldest head first and ties in source order. The store is thus in timestamp and
 source order. Every source can raise an event in every cycle, and five raised at once are
 stored within five cycles.
 
@@ -1799,6 +1800,6 @@ The store holds 2,048 records, enough for one event for every packet of a full-w
 replay. A record that finds the store full is discarded and counted, and so is an event
 that finds its source buffer full. The count is held as a pending ``EV_EVENTS_LOST``
 record stamped with the time of the first lost event. It competes with the source buffers
-by that timestamp, so it takes the first slot that the host frees. Losses after it start a
+by that timestamp and takes the first slot that the host frees. Losses after it start a
 new count. A core reset clears the store. The record layout, the registers and every code
 are in the interface description.
