@@ -45,11 +45,11 @@ runs show. The known-issues list in the README carries the same gaps.
        logged.
      - Scenarios ``review2_dup_every_packet``, ``review2_dup_enabled_at_full_load`` and
        ``saturated_short_dup10``. On the card, ``review2_dup_every_packet`` logs its
-       refusals and loses nothing, but 85 of 449 units from A to B take 1.51 to 1.53 µs,
-       over the bound, so the admission limit is too loose by about 30 ns. In
-       ``review2_dup_enabled_at_full_load`` one long duplicate is admitted (row 14) and its
-       span lasts until the traffic stops, with units at up to 1.73 µs inside it, within
-       the 2.8 µs that applies there.
+       refusals and loses nothing. Its 85 units (of 449) at 1.51 to 1.53 µs all lie inside
+       a long-duplicate span (row 14), where 2.8 µs applies, and the reference model
+       accepts them, while the runner's own 1.5 µs check still fails the scenario. In
+       ``review2_dup_enabled_at_full_load`` the span lasts until the traffic stops, with
+       units at up to 1.73 µs inside it.
    * - 3
      - A partner 200 ppm fast at full load that sends one SKP per set leaves nothing to
        remove. Latency passes 1.5 µs after about 4.5 ms and the elastic buffers overflow

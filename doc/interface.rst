@@ -272,7 +272,7 @@ database, and ``make pins`` checks the file against the top level.
      - AC1 AC3 AB2 AC2
      - Status lights
 
-SRAM B has 93 pins. Banks 4 and 3 hold 88, so its clock, chip enable, write enable,
+SRAM B has 93 pins. Banks 4 and 3 hold 88, and its clock, chip enable, write enable,
 output enable and ``sb_addr[0]`` are placed at the lower end of bank 2, below port B. The
 dedicated input pins of the two upper PLLs carry ``a_tx_data[0]`` and ``b_tx_data[0]``,
 and the complement of ``clk_osc`` (AE1) is left open.
@@ -402,8 +402,8 @@ IDDRX1F on ``eth_rxc``, and transmit data leaves through ODDRX1F cells.
      - 0.4 ns
      - 0.4 ns
 
-nextpnr does not analyse I/O timing, so both budgets stay paper figures. Every RGMII
-register sits in its I/O cell, so they do not change from build to build.
+nextpnr does not analyse I/O timing, and both budgets stay paper figures. Every RGMII
+register sits in its I/O cell, which keeps them the same from build to build.
 
 MDC runs at 2.5 MHz (core clock divided by 32), only during a transaction. MDIO changes on
 the falling edge of MDC and is sampled on the rising edge, with 200 ns of setup and hold at
@@ -892,7 +892,7 @@ Host window
        bit 0 the PHY is in reset.
 
 The PHY is also held in reset for 13 ms after configuration. The reset timer has no reset
-of its own, so a core reset does not drop the host's Ethernet link.
+of its own. A core reset therefore does not drop the host's Ethernet link.
 
 Checker windows
 ---------------
@@ -999,7 +999,7 @@ Rule windows
 ------------
 
 Windows 0x4 and 0x5 hold rule engine A-to-B, windows 0x6 and 0x7 rule engine B-to-A. The
-first half of each pair (0x4000 or 0x6000) holds the rules, eight words each, so rule r
+first half of each pair (0x4000 or 0x6000) holds the rules, eight words each, and rule r
 starts at base + 32r. The second half (0x5000 or 0x7000) holds the engine registers. A rule
 word reads back as written. An access to a rule number at or above ``RULES`` reads zero
 and is ignored.
