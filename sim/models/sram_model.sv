@@ -119,16 +119,20 @@ module sram_model #(
   assign drive_on = clock_on && oe_on;
 
   logic [DATA_W-1:0] dq_out, dq_own;
+  logic              own_drive, data_known;
   assign dq_out = oe_settled ? pin_data : 'x;
   assign #(T_OUT) dq_own = drive_on ? dq_out : 'z;
+  assign #(T_OUT) own_drive = drive_on;
+  assign #(T_OUT) data_known = drive_on && oe_settled && !$isunknown(pin_data);
   assign dq = dq_own;
 
   // Check for a second driver
   // While this model drives a known value, any other value on dq means the
-  // controller drives at the same time.
+  // controller drives at the same time. The test uses the drive enable, not an
+  // unknown or floating dq_own, because two-state simulators have neither.
   initial forever begin
     #1000;
-    if (!$isunknown(dq_own) && dq !== dq_own)
+    if (data_known && dq !== dq_own)
       fail("bus contention: dq differs from the value the SRAM drives");
   end
 
@@ -147,7 +151,7 @@ module sram_model #(
   end
 
   always @(dq) begin
-    if ($isunknown(dq_own)) begin
+    if (!own_drive) begin
       if (last_edge_write && $time - last_edge < HOLD)
         fail("hold time violation on write data");
       last_data_change = $time;
