@@ -104,6 +104,7 @@ var
     active        : boolean;
     rpos          : seq_t;
     armed         : boolean;
+    doubt         : boolean;
     nak_credit    : 0..CREDITS;
     floor         : seq_t;
     mark          : seq_t;
@@ -200,16 +201,26 @@ begin
   chk.data[p % WINDOW] := data;
 end;
 
-procedure NewPacket(p : seq_t; data : boolean; out : 0..SEQS-1);
+procedure NewPacket(p : seq_t; data : boolean; out : 0..SEQS-1; jump : boolean);
 begin
   Store(p, data);
   chk.next := (p + 1) % SEQS;
   chk.active := false;
   undefine chk.rpos;
-  -- the packet may be a replay of an original the checker never saw, so it
-  -- restarts only the missing deadline and never the early bound
+  -- a new packet into an empty window starts the sender's timer, unless it may be
+  -- the replay of an original lost since the last receive error, or the ACK that
+  -- emptied the window may not have reached the sender yet
+  if jump then
+    chk.doubt := false;
+  end;
   if out = 0 then
     chk.restart_age := 0;
+    if jump then
+    elsif chk.doubt then
+      chk.doubt := false;
+    elsif !chk.ack_now & !chk.ack_prev then
+      chk.pkt_age := 0;
+    end;
   end;
 end;
 
@@ -259,6 +270,7 @@ begin
   if !good then
     -- the sender may have started a replay with this packet
     chk.armed := true;
+    chk.doubt := true;
     chk.restart_age := 0;
     return;
   end;
@@ -274,13 +286,13 @@ begin
       if chk.active & out > 0 then
         if chk.armed then Raise(EV_LINK); else Raise(EV_ORDER); end;
       end;
-      NewPacket(p, data, out);
+      NewPacket(p, data, out, false);
     end;
   elsif back >= 1 & back <= span then
     ReplayPacket(p, data, out, back);
   elsif chk.armed & Dist(p, chk.acked) <= WINDOW & Dist(p, chk.acked) >= 1 then
     Raise(EV_LINK);
-    NewPacket(p, data, out);
+    NewPacket(p, data, out, true);
   else
     Raise(EV_WINDOW);
   end;
@@ -728,6 +740,7 @@ begin
   chk.active := false;
   undefine chk.rpos;
   chk.armed := false;
+  chk.doubt := false;
   chk.nak_credit := 0;
   chk.floor := SEQS - 1;
   chk.mark := SEQS - 1;

@@ -17,25 +17,26 @@ can collide with the next new packet.
   packet's first beat.
 
 Command: `make -C model model` (rumur `--threads 4 --deadlock-detection stuck`, C compiled
-with `gcc -O2 -mcx16`), limit 300 s per variant, at commit dcc0566.
+with `gcc -O2 -mcx16`), limit 300 s per variant. The table is the rerun after the idle-window
+fix described below.
 
 ## Results
 
 | variant | what it checks | states | time | result |
 |---|---|---|---|---|
-| messages | correct sender, any interleaving, one fault in flight | 7,157,460 | 208 s | no error |
-| bug1 | wrong replay data flagged as EV_REPLAY_MISMATCH | 865,049 | 25 s | flagged, no error |
-| bug2 | skipped number flagged as EV_WINDOW_VIOLATION unless armed | 2,923,098 | 83 s | flagged, no error |
-| bug3 | window overrun flagged when the checker's window is full | 1,177,299 | 28 s | flagged, no error |
-| bug4 | no replay after timeout flagged as EV_REPLAY_MISSING by G+1 ticks | 124,563 | 4 s | flagged, no error |
-| progress | from every state every packet can still be acknowledged (fault-free) | 306,251 | 31 s | no error |
-| pipeline | slot table, staged writes, SRAM order, beat FIFO overrun against the message model | 28,188,608 | 250 s | no error |
-| messages, two faults (run by hand, 3 threads) | as messages | 81,411,520 | 3,476 s | no error |
+| messages | correct sender, any interleaving, one fault in flight | 8,573,828 | 277 s | no error |
+| bug1 | wrong replay data flagged as EV_REPLAY_MISMATCH | 862,005 | 30 s | flagged, no error |
+| bug2 | skipped number flagged as EV_WINDOW_VIOLATION unless armed | 3,081,804 | 99 s | flagged, no error |
+| bug3 | window overrun flagged when the checker's window is full | 1,175,348 | 30 s | flagged, no error |
+| bug4 | no replay after timeout flagged as EV_REPLAY_MISSING by G+1 ticks | 179,954 | 6 s | flagged, no error |
+| progress | from every state every packet can still be acknowledged (fault-free) | 304,876 | 37 s | no error |
+| pipeline | slot table, staged writes, SRAM order, beat FIFO overrun against the message model | 28,188,608 | 247 s | no error |
+| messages, two faults (run by hand, 3 threads, before the idle-window fix) | as messages | 81,411,520 | 3,476 s | no error |
 
 Lines from the reports:
 
 ```
-messages: exit 0, 7157460 states, 208 s
+messages: exit 0, 8573828 states, 277 s
 	No error found.
 bug4: 	cover "sender bug flagged" hit 71394 times
 messages, two faults: 81411520 states, 280825036 rules fired in 3476s.
@@ -61,12 +62,19 @@ in flight for `make model` and two faults for one long run.
 | 8 | A replayed packet that the checker had never seen looked like a new packet into an empty window and restarted the early bound | new packets restart only the missing deadline |
 | P1 | With speculative shadow writes a bad packet whose header looked like a forward jump overwrote slot 0 while packet 0 was still in its grace time; the replay of 0 read packet 4's word | shadow writes wait for the packet's good end, SRAM commands go in packet order |
 
+The fix for 8 first went too far: new packets never restarted the early bound, so the
+reference model showed that review 5's sender with a 7 us timer drew no EV_REPLAY_EARLY after
+an idle window. A new packet into an empty window now restarts the early bound unless a receive
+error since the last forward jump leaves doubt (the packet may be a replayed original the
+checker never saw) or the ACK that emptied the window is younger than the grace time. The
+message model was run again with this rule and passes.
+
 Before and after, message model with one fault in flight:
 
 | | first run | final |
 |---|---|---|
-| false events against a correct sender | 8 distinct traces | none in 7,157,460 states |
-| largest run in make model | over 600 s, not finished | 250 s |
+| false events against a correct sender | 8 distinct traces | none in 8,573,828 states |
+| largest run in make model | over 600 s, not finished | 277 s (messages, close to the limit) |
 
 The checks were seen to fail on a bad model: with the first fix taken out again (a receive
 error no longer restarts the missing deadline), the messages variant stops after 4,848 states
