@@ -62,7 +62,7 @@ pnr: $(SYNTH_DIR)/lle_top.json
 
 # protocol models, outside CI
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model model
 
 # release checks, outside CI
 coverage:
