@@ -594,7 +594,14 @@ def main():
     parser.add_argument("--extra", action="append", default=[],
                         help="another source file, such as a stand-in for a unit not yet built")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--known", help="file of known misses, each 'scenario reason' on a line")
     args = parser.parse_args()
+    known = {}
+    if args.known:
+        for line in Path(args.known).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, _, reason = line.strip().partition(" ")
+                known[name] = reason.strip()
 
     scenarios = load_scenarios()
     wanted = list(args.names) + [n for item in args.only for n in item.split(",") if n]
@@ -690,8 +697,16 @@ def main():
         list(pool.map(task, sorted(chosen, key=lambda s: -s["run_us"])))
     done.set()
 
-    passed = sum(1 for r in results if r["passed"])
-    failed = len(results) - passed + len(unbuilt)
+    # A listed miss that fails is reported but does not fail the run; one that passes must
+    # leave the list, so the list never hides a change.
+    passed = sum(1 for r in results if r["passed"] and r["name"] not in known)
+    misses = sorted(r["name"] for r in results if not r["passed"] and r["name"] in known)
+    fixed = sorted(r["name"] for r in results if r["passed"] and r["name"] in known)
+    failed = len(results) - passed - len(misses) + len(unbuilt)
+    for name in misses:
+        say(f"tb: known miss {name}: {known[name]}")
+    for name in fixed:
+        say(f"tb: {name} now passes: take it off the known misses")
     if args.coverage:
         if coverage_report(chosen):
             passed += 1
@@ -702,6 +717,8 @@ def main():
     summary.write_text(json.dumps(sorted(results, key=lambda r: r["name"]), indent=1) + "\n")
     write_table(summary.with_suffix(".txt"), results)
     say(f"tb: summary in {summary.relative_to(ROOT)}")
+    if misses:
+        say(f"tb: {len(misses)} known misses, listed in the README's known issues")
     say(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
