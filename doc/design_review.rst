@@ -10,9 +10,9 @@ come from the first pass over the architecture, rows 14 to 18 from a second pass
 fixed plan, and rows 19 to 27 from the protocol models.
 
 A row whose covering test does not exist yet says so. The scenarios named below run on
-the card in the top-level testbench. No card scenario passes yet, because the SRAM model
-reports false bus contention in Verilator, so a row names its scenario and quotes what the
-runs show. The known-issues list in the README carries the same gaps.
+the card in the top-level testbench. No card scenario has passed yet, because the SRAM
+model reported false bus contention in Verilator until 68d2fb6. A row therefore names its
+scenario and quotes what the runs show. The known-issues list in the README carries the same gaps.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -109,9 +109,10 @@ runs show. The known-issues list in the README carries the same gaps.
        forward jump inside the window is accepted, the skipped slots are marked missing and
        a link error is logged.
      - Scenarios ``review8_errors_stp_seq_body``, ``wire_errors`` and
-       ``replay_100_110_corrupt_104``. In the first runs with the checker, the code error
-       on the STP of packet 100 is followed by 23 false window violations (101 to 123),
-       because the junk it leaves outside a packet does not arm the checker. Not yet met.
+       ``replay_100_110_corrupt_104``. The first runs with the checker showed 23 false
+       window violations after the code error on the STP of packet 100, because the junk
+       outside a packet did not arm the checker. Since the checker's receive-error input
+       was connected (d8df613) the scenario draws none.
    * - 9
      - The partner's clock stops 20 beats into new packet 500. Framer, rule engine and
        checker are left inside the packet, and the replay after return is merged into it or
@@ -286,7 +287,7 @@ Protocol models
 Rows 19 to 27 come from the two Murphi models of the ACK/NAK protocol with the checker,
 which ``make model`` runs outside CI. Row 27 came from the pipeline model and the others
 from the message model. The specification describes both models, their sizes and what they
-leave out. All seven model variants pass with the fixes above at commit dcc0566, as
+leave out. All seven model variants pass with the fixes above at commit 98ce238, as
 recorded in ``runs/model_replay.md``. Each counterexample is kept as a scenario in
 ``tests/cases/model_*.json`` with the checker's view of the wire and the events it must
 give.

@@ -1562,8 +1562,8 @@ The ACK/NAK protocol with the checker is model-checked in two Murphi models, whi
   latency, for packets of two beats, and checks that the shadow holds the right data, that
   SRAM commands stay in order and that nothing deadlocks.
 
-Each variant must finish within 300 seconds. All seven pass at commit dcc0566
-(``runs/model_replay.md``):
+Each variant must finish within 300 seconds. All seven pass at commit 98ce238, after the
+idle-window refinement (``runs/model_replay.md``):
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -1575,37 +1575,37 @@ Each variant must finish within 300 seconds. All seven pass at commit dcc0566
      - Time
    * - messages
      - A correct sender, one fault in flight, draws no accusing event
-     - 7,157,460
-     - 208 s
+     - 8,573,828
+     - 277 s
    * - bug1
      - Wrong replay data is flagged as a mismatch
-     - 865,049
-     - 25 s
+     - 862,005
+     - 30 s
    * - bug2
      - A skipped number is flagged as a window violation unless the checker is armed
-     - 2,923,098
-     - 83 s
+     - 3,081,804
+     - 99 s
    * - bug3
      - A window overrun is flagged
-     - 1,177,299
-     - 28 s
+     - 1,175,348
+     - 30 s
    * - bug4
      - No replay after a timeout is flagged as missing
-     - 124,563
-     - 4 s
+     - 179,954
+     - 6 s
    * - progress
      - Every packet can still be acknowledged, without faults
-     - 306,251
-     - 31 s
+     - 304,876
+     - 37 s
    * - pipeline
      - Slot table, staged writes, SRAM order and beat FIFO overrun against the message
        model's checker
      - 28,188,608
-     - 250 s
+     - 247 s
 
 The first message model, with three faults in flight, ran past ten minutes. ``make
-model`` keeps one fault in flight. One run with two faults, made by hand, reached
-81,411,520 states in 58 minutes without an error.
+model`` keeps one fault in flight. One run with two faults, made by hand before the
+idle-window refinement, reached 81,411,520 states in 58 minutes without an error.
 
 .. list-table:: What the models leave out
    :header-rows: 1
@@ -1668,8 +1668,7 @@ model`` keeps one fault in flight. One run with two faults, made by hand, reache
        window and restarted the early bound.
      - A new packet into an empty window restarts the early bound only without doubt and
        when the emptying ACK is at least G old. That refinement came from the reference
-       model on the wrong-timer sweep of review 5, and the message model passes with it
-       (8,573,828 states, 278 s).
+       model on the wrong-timer sweep of review 5, and the message model passes with it.
    * - P1
      - In a variant with speculative shadow writes, a bad packet whose header read 4 was
        taken as a forward jump and wrote slot 0, which held packet 0 in its grace time. The

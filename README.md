@@ -63,7 +63,7 @@ built before the checker existed:
 | `make coverage` | 31838ce | 93.3% of 2,285 RTL lines, every scenario failing its own verdict for want of the reference model | `runs/release_checks.md` |
 | Full place and route, two seeds | 244d04e, stand-in checker | core 34.6 to 35.3 MHz against 80, receive 72.0 to 78.9 against 125, transmit 83.1 to 91.3 against 125, eth_rx 82.3 to 95.4 against 125, mem and eth_tx met. Hold met, 757 crossing paths bounded. | `runs/pnr_floorplan_bringup.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model | `runs/release_checks.md` |
-| `make model` | dcc0566 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
+| `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
 | Rule engine out of context | 0d30133 | 120.5 to 130.3 MHz against 107 MHz at 64 and 70 rules | `runs/ooc_rule_engine.md` |
 | Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
 
@@ -75,11 +75,10 @@ and the documents say which.
 
 | Item | Reason |
 |---|---|
-| Replay checker | The first top-level runs with it report false window violations after a code error on the STP of a new packet (`review8_errors_stp_seq_body`), during a replay that carries a bad-CRC packet (`replay_100_110_corrupt_104`) and after a core reset (`reset_core`), and miss the early replay of `review5_sweep_wrong_timer` |
+| Replay checker | The first top-level runs with it report a false window violation during a replay that carries a bad-CRC packet (`replay_100_110_corrupt_104`) and false violations after a core reset (`reset_core`) |
 | Checker algorithm | The checker RTL does not yet have the two refinements that the reference model found (synchronization behind the first packet, link loss of the sender's own port) |
-| SRAM model in Verilator | Reports false bus contention, because Verilator reads an undriven bus as 0, so every card scenario fails its SRAM error count |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
-| Top-level testbench | No card scenario passes yet, for the SRAM model and checker issues above |
+| Top-level testbench | No card scenario has passed yet. The runs before the SRAM model's contention check was fixed (68d2fb6) failed every scenario on it, and beyond it 11 of 51 quick scenarios failed on checker events around link loss and resets, the review 5 wrong-timer sweep, one window violation in `replay_100_110_corrupt_104` and the review 2 latency. |
 | Review 2 latency | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs. They all lie inside a long-duplicate span, where the specification allows 2.8 µs and the reference model accepts them, but the runner's own check holds them to 1.5 µs and fails the scenario. |
 | Timing closure | Not met. The first place and route, with a stand-in checker, misses the core, receive, transmit and eth_rx clocks in the shell (lane level maximum, asynchronous FIFO flags, comma search and decoder, transmit reset fan-out), which are being pipelined. |
 | Resource use | The whole inline image has been placed and routed only with a stand-in for the checker (47,309 of 83,640 LUT sites, 88 of 208 EBR, 243 of 365 I/O), and the emulator image not at all |
