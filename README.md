@@ -76,7 +76,7 @@ and the documents say which.
 | Item | Reason |
 |---|---|
 | Replay checker | The first top-level runs with it report a false window violation during a replay that carries a bad-CRC packet (`replay_100_110_corrupt_104`) and false violations after a core reset (`reset_core`) |
-| Checker algorithm | The checker RTL does not yet have the two refinements that the reference model found (synchronization behind the first packet, link loss of the sender's own port) |
+| Checker algorithm | The checker RTL does not yet have the three refinements that the reference model found: synchronization behind the first packet, the link loss of the sender's own port, and the early bound after an idle window (so `review5_sweep_wrong_timer` is not flagged) |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Top-level testbench | No card scenario has passed yet. The runs before the SRAM model's contention check was fixed (68d2fb6) failed every scenario on it, and beyond it 11 of 51 quick scenarios failed on checker events around link loss and resets, the review 5 wrong-timer sweep, one window violation in `replay_100_110_corrupt_104` and the review 2 latency. |
 | Review 2 latency | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs. They all lie inside a long-duplicate span, where the specification allows 2.8 µs and the reference model accepts them, but the runner's own check holds them to 1.5 µs and fails the scenario. |
