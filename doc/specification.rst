@@ -1439,8 +1439,9 @@ Timer
 
 While packets are outstanding, the checker reports ``EV_TIMER_EXPIRY`` once when T has
 passed since restart_time, and ``EV_REPLAY_MISSING`` once when T + G has passed. Both are
-armed again by the next change of restart_time. The checks wait while a packet is open at
-the packet tap, because its first beat may be the replay they are waiting for. G must cover the round trip the checker
+armed again by the next change of restart_time. A packet counts at the time of its first
+beat but is applied at its last, so the checks wait while a packet is open. Its commit
+either restarts the timer or, for a window violation, lets the check go ahead. G must cover the round trip the checker
 cannot see: from the card's transmit pins to the sender, its receive pipeline and decision,
 and its packet back to the card's packet tap.
 
