@@ -280,9 +280,21 @@ and the complement of ``clk_osc`` (AE1) is left open.
 Link ports
 ----------
 
-Each port receives eight lanes at 500 Mb/s with a 250 MHz forwarded clock that is
-centre-aligned to the data, and sends the same. The transmit clock leaves with the same
-alignment, generated as a ninth lane. The lane format is in the specification.
+Each port receives eight lanes at 500 Mb/s with a 250 MHz forwarded clock and sends the
+same. The clock toggles in the middle of every bit and both of its edges are used. Each
+lane carries 10-bit code groups with bit a first, in the order of IEEE 802.3 clause 36.
+The lane format is in the specification.
+
+On receive, each lane passes a DELAYG in its factory centring mode (``ECLK_CENTERED``) and
+an IDDRX2F clocked by the edge clock. The edge clock comes from the port's PCLK pin through
+ECLKSYNCB, and CLKDIVF divides it to the 125 MHz receive clock. The receive framer accepts
+up to 32 symbol times of skew between lanes.
+
+On transmit, every lane and the forwarded clock leave through ODDRX2F cells on the port's
+transmit edge clock. The clock lane sends a fixed 1010 pattern and passes a DELAYG of 40
+taps, about 1 ns or 90 degrees at 250 MHz with an assumed tap of 25 ps, which places its
+edges in the middle of the data bits at the pins. The tap size and the lane-to-clock skew
+budget at 500 Mb/s are not yet characterized.
 
 SRAM ports
 ----------
