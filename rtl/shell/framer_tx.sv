@@ -129,19 +129,24 @@ module framer_tx #(
   );
 
   // Prefetch two beats for the column builder
+  // Every beat leaves the prefetch a cycle after it is taken or discarded, so
+  // the wide prefetch registers follow a single flip-flop and the column stage
+  // below still finds a taken beat in front. Until then the decision sees the
+  // beat behind it, and queued_beats counts what the decision sees.
 
-  logic [1:0]  prefetch_count;
+  logic [1:0]  prefetch_count, queued_beats;
   logic [71:0] prefetch_beat [2];
-  logic        prefetch_pop;
+  logic        pop_pending;
   logic [8:0]  level;
 
-  assign rd_ready = (prefetch_count != 2'd2);
+  assign queued_beats = prefetch_count - {1'b0, pop_pending};
+  assign rd_ready     = (queued_beats != 2'd2);
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
       prefetch_count <= '0;
     end else begin
-      case ({rd_valid && rd_ready, prefetch_pop})
+      case ({rd_valid && rd_ready, pop_pending})
         2'b10: begin
           prefetch_beat[prefetch_count[0]] <= rd_beat;
           prefetch_count <= prefetch_count + 2'd1;
@@ -164,7 +169,7 @@ module framer_tx #(
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) level <= '0;
-    else        level <= 9'(rd_level) + 9'(prefetch_count);
+    else        level <= 9'(rd_level) + 9'(queued_beats);
   end
 
   // Build columns
@@ -181,6 +186,17 @@ module framer_tx #(
 
   localparam logic [71:0] IDLE_COLUMN = {8{1'b1, K_IDL}};
 
+  localparam logic [3:0] C_IDLE      = 4'd0;
+  localparam logic [3:0] C_BODY      = 4'd1;
+  localparam logic [3:0] C_BODY_HALF = 4'd2;
+  localparam logic [3:0] C_CUT       = 4'd3;
+  localparam logic [3:0] C_END       = 4'd4;
+  localparam logic [3:0] C_SKP       = 4'd5;
+  localparam logic [3:0] C_COM       = 4'd6;
+  localparam logic [3:0] C_DLLP      = 4'd7;
+  localparam logic [3:0] C_STP_HALF  = 4'd8;
+  localparam logic [3:0] C_STP       = 4'd9;
+
   function automatic logic [71:0] make_column(input logic [7:0] k, input logic [63:0] bytes);
     logic [71:0] c;
     for (int i = 0; i < 8; i++) c[9*i +: 9] = {k[i], bytes[8*i +: 8]};
@@ -188,10 +204,11 @@ module framer_tx #(
   endfunction
 
   logic [1:0]  mode, unit;
+  logic [3:0]  column_kind;
   logic [7:0]  carry;
   logic        end_edb;
-  logic [2:0]  skp_left;
-  logic        last_one;
+  logic [2:0]  skp_left, skp_taken;
+  logic        last_one, last_one_next;
   logic [11:0] since_fwd;
   logic [4:0]  wait_count;
   logic [4:0]  phase_count;
@@ -205,11 +222,9 @@ module framer_tx #(
   logic [71:0] head;
   logic [7:0]  head_field;
   logic        head_field_ok;
-  logic [7:0]  head_beats;
-  logic [6:0]  head_columns;
 
-  assign head          = prefetch_beat[0];
-  assign head_valid    = (prefetch_count != 2'd0);
+  assign head          = pop_pending ? prefetch_beat[1] : prefetch_beat[0];
+  assign head_valid    = (queued_beats != 2'd0);
   assign head_start    = head[B_START];
   assign head_last     = head[B_LAST];
   assign head_half     = head[B_HALF];
@@ -217,117 +232,120 @@ module framer_tx #(
   assign head_kind     = head[B_KIND_LO +: 2];
   assign head_field    = head[23:16];
   assign head_field_ok = (head_field >= 8'd3) && (head_field <= 8'd128);
-  assign head_beats    = head_field_ok ? 8'((9'(head_field) + 9'd1) >> 1) : 8'(START_BEATS);
-  assign head_columns  = head_field_ok ? 7'((9'(head_field) + 9'd2) >> 1) : 7'd65;
 
   // Settle the comparisons a cycle ahead of the take. Takes come at least two cycles
   // apart, so the state they read has been stable for a cycle; a head that changed in
   // the last cycle is not started on this take.
-  logic        startable, own_packet, own_idle, backlog, head_changed;
+  logic        own_packet, own_idle, own_packet_late, own_idle_late, backlog, discard;
   logic [2:0]  skp_choice;
   logic        marker_expected;
   logic signed [13:0] room, room_late, interval_less, interval_late;
-  logic signed [13:0] room_now;
 
-  // Count down the symbol times left before a set is due, with and without the extra
-  // allowance for a forwarded marker that is on its way
-  assign room_now = marker_expected ? room_late : room;
+  // The interval counters of a take settle in the cycle after it, so the comparisons
+  // read them as they will be. Each counter keeps its next count in a register too,
+  // so that only a select stands in front of the comparisons.
+  logic               column_due, com_taken, fwd_taken, wait_step;
+  logic signed [13:0] room_less, room_late_less, room_next, room_late_next;
+  logic [11:0]        since_fwd_more, since_fwd_next;
+  logic [4:0]         wait_next;
+
+  assign room_next      = !column_due ? room : com_taken ? interval_less : room_less;
+  assign room_late_next = !column_due ? room_late : com_taken ? interval_late : room_late_less;
+  assign since_fwd_next = !column_due ? since_fwd : fwd_taken ? 12'd1 : since_fwd_more;
+  assign last_one_next  = (column_due && column_kind == C_COM) ? (skp_taken == 3'd1) : last_one;
+  assign wait_next      = !column_due ? wait_count : !wait_step ? 5'd0 :
+                          (wait_count == 5'(WAIT_LIMIT)) ? wait_count : wait_count + 5'd1;
+
+  // Compare lengths from the header field without an adder: a packet of field f
+  // words has (f + 1) / 2 beats and (f + 2) / 2 columns, rounded down
+  function automatic logic ends_past(input logic [7:0] field, input logic field_ok,
+                                     input logic signed [13:0] left);
+    if (field_ok) return $signed({7'd0, field}) >= $signed({left, 1'b0});
+    else          return 15'sd65 > $signed({left[13], left});
+  endfunction
+
+  // Block a start on a head that changed at the last edge. Any take counts as
+  // a change, since no take follows it in the next cycle.
+  logic start_ok;
 
   always_ff @(posedge tx_clk) begin
     interval_less   <= 14'(interval) - 14'sd1;
     interval_late   <= 14'(interval) + 14'(DUE_WINDOW) - 14'sd1;
-    marker_expected <= (since_fwd <= 12'(interval) + 12'(DUE_WINDOW));
-    startable  <= (level >= 9'(START_BEATS)) || (level >= 9'(head_beats)) ||
-                  (wait_count == 5'(WAIT_LIMIT));
-    own_packet <= ($signed({7'd0, head_columns}) > room_now);
-    own_idle   <= (room_now <= 14'sd0);
+    marker_expected <= (since_fwd_next <= 12'(interval) + 12'(DUE_WINDOW));
+    start_ok   <= ((level >= 9'(START_BEATS)) || (head_field_ok && {level, 1'b0} >= 10'(head_field)) ||
+                   (wait_next == 5'(WAIT_LIMIT))) &&
+                  !(col_take || discard || (queued_beats == 2'd0 && rd_valid));
+    own_packet      <= ends_past(head_field, head_field_ok, room_next);
+    own_packet_late <= ends_past(head_field, head_field_ok, room_late_next);
+    own_idle        <= (room_next <= 14'sd0);
+    own_idle_late   <= (room_late_next <= 14'sd0);
     backlog    <= (level >= 9'(level_2));
-    if (level >= 9'(level_1))      skp_choice <= last_one ? 3'd2 : 3'd1;
+    if (level >= 9'(level_1))      skp_choice <= last_one_next ? 3'd2 : 3'd1;
     else if (level >= 9'(level_2)) skp_choice <= 3'd2;
     else if (level >= 9'(level_3)) skp_choice <= 3'd3;
     else if (level >= 9'(level_4)) skp_choice <= 3'd4;
     else                           skp_choice <= 3'd5;
-    head_changed <= prefetch_pop || (prefetch_count == 2'd0 && rd_valid);
   end
 
   // Insert an own set when the next unit would end past the interval
   logic        own_due;
   logic        pkt_ready;
 
-  assign pkt_ready = head_valid && head_start && head_kind == KIND_PKT && startable && !head_changed;
-  assign own_due   = pkt_ready ? own_packet : own_idle;
+  assign pkt_ready = head_valid && head_start && head_kind == KIND_PKT && start_ok;
+  assign own_due   = pkt_ready ? (marker_expected ? own_packet_late : own_packet)
+                               : (marker_expected ? own_idle_late : own_idle);
 
   // Decide the next column
-  logic [71:0] next_col;
+  logic [3:0]  next_kind;
   logic        next_tap;
   logic [13:0] next_tap_data;
   logic [1:0]  next_mode, next_unit;
-  logic [7:0]  next_carry;
-  logic        next_end_edb;
-  logic [2:0]  next_skp_left;
-  logic        next_last_one;
   logic        next_com, next_fwd;
   logic [4:0]  next_phase_count;
   logic [1:0]  next_release_sets;
-  logic [11:0] next_unit_seq;
-  logic [7:0]  next_unit_beats;
   logic        take_pop;
   logic        underrun, one_skp;
-  logic [63:0] head_bytes;
-  logic [7:0]  end_code;
 
   always_comb begin
-    next_col = IDLE_COLUMN;
+    next_kind = C_IDLE;
     next_tap = 1'b0;
     next_tap_data = {head[7:0] == DLLP_NAK, !head_abort && !head[B_CRCBAD], head[11:8], head[23:16]};
     next_mode = mode;
     next_unit = unit;
-    next_carry = carry;
-    next_end_edb = end_edb;
-    next_skp_left = skp_left;
-    next_last_one = last_one;
     next_com = 1'b0;
     next_fwd = 1'b0;
     next_phase_count = phase_count;
     next_release_sets = release_sets;
-    next_unit_seq = unit_seq;
-    next_unit_beats = unit_beats;
     take_pop = 1'b0;
     underrun = 1'b0;
     one_skp = 1'b0;
-    head_bytes = head[63:0];
-    end_code = head_abort ? K_EDB : K_END;
 
     case (unit)
       // Packet body: carry byte on lane 0, seven new bytes behind it
       U_PKT: begin
         if (head_valid && !head_start) begin
           take_pop = 1'b1;
-          next_unit_beats = unit_beats + 8'd1;
           if (head_last && head_half) begin
-            next_col = make_column(8'b1110_0000, {K_IDL, K_IDL, end_code, head_bytes[31:0], carry});
+            next_kind = C_BODY_HALF;
             next_unit = U_IDLE;
           end else begin
-            next_col = make_column(8'b0000_0000, {head_bytes[55:0], carry});
-            next_carry = head_bytes[63:56];
-            next_end_edb = head_abort;
+            next_kind = C_BODY;
             if (head_last) next_unit = U_END;
           end
         end else begin
-          next_col = make_column(8'b1111_1110, {{6{K_IDL}}, K_EDB, carry});
+          next_kind = C_CUT;
           next_unit = U_IDLE;
           underrun = !drain;
         end
       end
 
       U_END: begin
-        next_col = make_column(8'b1111_1110, {{6{K_IDL}}, end_edb ? K_EDB : K_END, carry});
+        next_kind = C_END;
         next_unit = U_IDLE;
       end
 
       U_SKIP: begin
-        next_col = {8{1'b1, K_SKP}};
-        next_skp_left = skp_left - 3'd1;
+        next_kind = C_SKP;
         if (skp_left == 3'd1) next_unit = U_IDLE;
       end
 
@@ -351,11 +369,9 @@ module framer_tx #(
             end else begin
               next_phase_count = '0;
               next_release_sets = release_sets + 2'd1;
-              next_col = {8{1'b1, K_COM}};
+              next_kind = C_COM;
               next_com = 1'b1;
               next_unit = U_SKIP;
-              next_skp_left = skp_choice;
-              next_last_one = (skp_choice == 3'd1);
             end
           end
 
@@ -366,33 +382,25 @@ module framer_tx #(
             end else if (head_valid && head_start && head_kind == KIND_MARKER) begin
               // Send a forwarded marker as a set
               take_pop = 1'b1;
-              next_col = {8{1'b1, K_COM}};
+              next_kind = C_COM;
               next_com = 1'b1;
               next_fwd = 1'b1;
               next_unit = U_SKIP;
-              next_skp_left = skp_choice;
-              next_last_one = (skp_choice == 3'd1);
               one_skp = (head[7:0] == 8'd1) && backlog;
             end else if (own_due) begin
-              next_col = {8{1'b1, K_COM}};
+              next_kind = C_COM;
               next_com = 1'b1;
               next_unit = U_SKIP;
-              next_skp_left = skp_choice;
-              next_last_one = (skp_choice == 3'd1);
             end else if (head_valid && head_start && head_kind == KIND_DLLP) begin
               take_pop = 1'b1;
-              next_col = make_column(8'b1000_0001, {end_code, head_bytes[47:0], K_SDP});
+              next_kind = C_DLLP;
               next_tap = (head[7:0] == DLLP_ACK) || (head[7:0] == DLLP_NAK);
             end else if (pkt_ready) begin
               take_pop = 1'b1;
-              next_unit_seq = {head[3:0], head[15:8]};
-              next_unit_beats = 8'd1;
               if (head_last && head_half) begin
-                next_col = make_column(8'b1110_0001, {K_IDL, K_IDL, end_code, head_bytes[31:0], K_STP});
+                next_kind = C_STP_HALF;
               end else begin
-                next_col = make_column(8'b0000_0001, {head_bytes[55:0], K_STP});
-                next_carry = head_bytes[63:56];
-                next_end_edb = head_abort;
+                next_kind = C_STP;
                 next_unit = head_last ? U_END : U_PKT;
               end
             end else if (head_valid && head_start && head_kind == 2'd3) begin
@@ -405,10 +413,8 @@ module framer_tx #(
   end
 
   // Drop beats that belong to no unit, and everything while held
-  logic discard;
-
   assign discard = head_valid && (mode == M_HOLD || (unit == U_IDLE && !head_start));
-  assign prefetch_pop  = col_take ? take_pop || discard : discard;
+
 
   logic col_tap;
   logic [13:0] col_tap_data;
@@ -418,18 +424,23 @@ module framer_tx #(
       mode <= M_HOLD;
       unit <= U_IDLE;
       tx_hold <= 1'b1;
-      col_sym <= IDLE_COLUMN;
+      pop_pending <= 1'b0;
+      column_due <= 1'b0;
+      column_kind <= C_IDLE;
       col_tap <= 1'b0;
-      last_one <= 1'b0;
       room <= '0;
       room_late <= '0;
+      room_less <= -14'sd1;
+      room_late_less <= -14'sd1;
       since_fwd <= '1;
+      since_fwd_more <= '1;
       wait_count <= '0;
       phase_count <= '0;
       release_sets <= '0;
-      skp_left <= '0;
     end else begin
       tx_hold <= (mode == M_HOLD);
+      pop_pending <= col_take ? take_pop || discard : discard;
+      column_due <= col_take;
       // Leave the hold without waiting for a take, the port may stop taking while static
       if (mode == M_HOLD && !drain) begin
         mode <= M_RELEASE;
@@ -441,27 +452,75 @@ module framer_tx #(
         release_sets <= next_release_sets;
       end
       if (col_take) begin
-        col_sym <= next_col;
+        column_kind <= next_kind;
         col_tap <= next_tap;
         unit <= next_unit;
-        skp_left <= next_skp_left;
-        last_one <= next_last_one;
-        room       <= next_com ? interval_less : (room == 14'sh2000) ? room : room - 14'sd1;
-        room_late  <= next_com ? interval_late : (room_late == 14'sh2000) ? room_late : room_late - 14'sd1;
-        since_fwd  <= next_fwd ? 12'd1 : (since_fwd == 12'hFFF) ? since_fwd : since_fwd + 12'd1;
-        if (unit == U_IDLE && mode == M_RUN && head_valid && head_start &&
-            head_kind == KIND_PKT && !pkt_ready && !own_due && !drain)
-          wait_count <= (wait_count == 5'(WAIT_LIMIT)) ? wait_count : wait_count + 5'd1;
-        else
-          wait_count <= '0;
+        skp_taken <= skp_choice;
+        com_taken  <= next_com;
+        fwd_taken  <= next_fwd;
+        wait_step  <= unit == U_IDLE && mode == M_RUN && head_valid && head_start &&
+                      head_kind == KIND_PKT && !pkt_ready && !own_due && !drain;
       end
+      room      <= room_next;
+      room_late <= room_late_next;
+      since_fwd <= since_fwd_next;
+      room_less      <= (room_next == 14'sh2000) ? room_next : room_next - 14'sd1;
+      room_late_less <= (room_late_next == 14'sh2000) ? room_late_next : room_late_next - 14'sd1;
+      since_fwd_more <= (since_fwd_next == 12'hFFF) ? since_fwd_next : since_fwd_next + 12'd1;
+      wait_count <= wait_next;
     end
     if (col_take) begin
-      carry <= next_carry;
-      end_edb <= next_end_edb;
-      unit_seq <= next_unit_seq;
-      unit_beats <= next_unit_beats;
       col_tap_data <= next_tap_data;
+    end
+  end
+
+  // Build the decided column in the cycle after its take
+  // The next take is at least two cycles away, so the wide column mux gets a
+  // cycle of its own. The beat it reads is the one the decision took, still
+  // at the front of the prefetch.
+  logic [71:0] taken, next_col;
+  logic [7:0]  taken_end;
+
+  assign taken     = prefetch_beat[0];
+  assign taken_end = taken[B_ABORT] ? K_EDB : K_END;
+
+  always_comb begin
+    case (column_kind)
+      C_BODY:      next_col = make_column(8'b0000_0000, {taken[55:0], carry});
+      C_BODY_HALF: next_col = make_column(8'b1110_0000, {K_IDL, K_IDL, taken_end, taken[31:0], carry});
+      C_CUT:       next_col = make_column(8'b1111_1110, {{6{K_IDL}}, K_EDB, carry});
+      C_END:       next_col = make_column(8'b1111_1110, {{6{K_IDL}}, end_edb ? K_EDB : K_END, carry});
+      C_SKP:       next_col = {8{1'b1, K_SKP}};
+      C_COM:       next_col = {8{1'b1, K_COM}};
+      C_DLLP:      next_col = make_column(8'b1000_0001, {taken_end, taken[47:0], K_SDP});
+      C_STP_HALF:  next_col = make_column(8'b1110_0001, {K_IDL, K_IDL, taken_end, taken[31:0], K_STP});
+      C_STP:       next_col = make_column(8'b0000_0001, {taken[55:0], K_STP});
+      default:     next_col = IDLE_COLUMN;
+    endcase
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      col_sym  <= IDLE_COLUMN;
+      skp_left <= '0;
+      last_one <= 1'b0;
+    end else if (column_due) begin
+      col_sym <= next_col;
+      if (column_kind == C_COM) begin
+        skp_left <= skp_taken;
+        last_one <= (skp_taken == 3'd1);
+      end
+      if (column_kind == C_SKP) skp_left <= skp_left - 3'd1;
+    end
+    if (column_due && (column_kind == C_BODY || column_kind == C_STP)) begin
+      carry   <= taken[63:56];
+      end_edb <= taken[B_ABORT];
+    end
+    if (column_due && (column_kind == C_STP || column_kind == C_STP_HALF)) begin
+      unit_seq   <= {taken[3:0], taken[15:8]};
+      unit_beats <= 8'd1;
+    end else if (column_due && (column_kind == C_BODY || column_kind == C_BODY_HALF)) begin
+      unit_beats <= unit_beats + 8'd1;
     end
   end
 

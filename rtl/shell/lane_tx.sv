@@ -28,21 +28,40 @@ module lane_tx (
     symbol       <= sym;
   end
 
-  // Encode with running disparity
-  logic [9:0] code, code_r;
-  logic       rd, rd_next, code_valid;
+  // Encode under both disparities, then select
+  // A symbol flips the disparity or keeps it whatever the disparity was, so the
+  // negative encoder's output disparity is that flip. The tables get a cycle of
+  // their own and only the select follows the running disparity.
+  logic [9:0] code_negative, code_positive, code_r;
+  logic       flips;
+  logic [9:0] encoded_negative, encoded_positive;
+  logic       encoded_flips, encoded_valid;
+  logic       rd, code_valid;
 
-  enc_8b10b u_enc (.data(symbol[7:0]), .k(symbol[8]), .rd_in(rd), .code(code), .rd_out(rd_next));
+  enc_8b10b u_enc_negative (
+    .data(symbol[7:0]), .k(symbol[8]), .rd_in(1'b0), .code(code_negative), .rd_out(flips)
+  );
+
+  enc_8b10b u_enc_positive (
+    .data(symbol[7:0]), .k(symbol[8]), .rd_in(1'b1), .code(code_positive), .rd_out()
+  );
+
+  always_ff @(posedge tx_sclk) begin
+    encoded_valid    <= symbol_valid;
+    encoded_negative <= code_negative;
+    encoded_positive <= code_positive;
+    encoded_flips    <= flips;
+  end
 
   always_ff @(posedge tx_sclk) begin
     if (lane_rst) begin
       rd         <= 1'b0;
       code_valid <= 1'b0;
     end else begin
-      code_valid <= symbol_valid;
-      if (symbol_valid) rd <= rd_next;
+      code_valid <= encoded_valid;
+      if (encoded_valid) rd <= rd ^ encoded_flips;
     end
-    if (symbol_valid) code_r <= code;
+    if (encoded_valid) code_r <= rd ? encoded_positive : encoded_negative;
   end
 
   // Cut the bit stream into four bits per system clock
