@@ -47,6 +47,11 @@ module rule_engine #(
   localparam int HOLD_LOG2     = 4;
   localparam int COUNTERS      = 12;
 
+  // Admit backlog up to 1.5 us less the measured latency at zero backlog, the swing of the
+  // backlog and one own skip set
+  localparam logic [11:0] ADMIT_DEFAULT = 12'd44;
+  localparam logic [11:0] FLOOR_DEFAULT = 12'd8;
+
   localparam logic [2:0] ACTION_NONE      = 3'd0;
   localparam logic [2:0] ACTION_SEQUENCE  = 3'd1;
   localparam logic [2:0] ACTION_CRC       = 3'd2;
@@ -378,6 +383,7 @@ module rule_engine #(
   logic [11:0] insert_backlog;
   logic        insert_busy;
   logic        long_active;
+  logic        admit_recent;
 
   // Capture and admit duplicates
   logic        hold_empty;
@@ -410,7 +416,7 @@ module rule_engine #(
   assign dup_symbols      = dllp7 ? 7'd1 :
                             start7 ? (half7 ? 7'd1 : 7'd2) :
                             half7 ? unit_plus_one : unit_plus_two;
-  assign dup_fits         = {5'd0, dup_symbols} < headroom;
+  assign dup_fits         = {5'd0, dup_symbols} < headroom && !admit_recent;
   assign dup_long_ok      = insert_backlog == '0 && !insert_busy && !long_active &&
                             headroom != '0;
   assign dup_admit        = dup_decide && !abort7 && !capture_overflow && (dup_fits || dup_long_ok);
@@ -635,7 +641,7 @@ module rule_engine #(
   assign out_valid       = out_full && !rst;
   assign release_fits    = headroom > 12'd1;
   assign release_blocked = out_mode == MODE_BOUNDARY && head_ready && !tx_static && acks_ahead == '0;
-  assign release_go      = out_take && release_blocked && release_fits;
+  assign release_go      = out_take && release_blocked && release_fits && !admit_recent && !dup_decide;
   assign hold_pop        = release_go;
   assign fifo_read       = out_take && fifo_valid &&
                            (out_mode == MODE_FORWARD || (out_mode == MODE_BOUNDARY && !release_go));
@@ -676,6 +682,17 @@ module rule_engine #(
   // ---------------------------------------------------------------------------
   // Track backlog and admission
 
+  // Count the symbol times a beat needs beyond its own column
+  // A full last beat pushes END into a column of its own. A marker leaves as COM and its SKPs,
+  // counted as two SKPs, the most framer_tx sends once its level reaches 12 beats.
+  function automatic logic [1:0] extra_symbols(input logic [71:0] beat);
+    extra_symbols = 2'd0;
+    if (beat[B_KIND_LO+1:B_KIND_LO] == KIND_MARKER)
+      extra_symbols = 2'd2;
+    else if (beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT && beat[B_LAST] && !beat[B_HALF])
+      extra_symbols = 2'd1;
+  endfunction
+
   logic [11:0] copies_queued;
   logic [3:0]  settle;
   logic [11:0] backlog_excess;
@@ -688,6 +705,7 @@ module rule_engine #(
   logic        admit_held;
   logic [6:0]  admit_symbols;
   logic        release_held;
+  logic [3:0]  admit_shadow;
 
   // Book insertions a cycle late, which settle covers
   always_ff @(posedge clk) begin
@@ -701,6 +719,96 @@ module rule_engine #(
     admit_symbols <= dup_symbols;
   end
 
+  // Hold off further insertions until the headroom includes the last one
+  // An admission reaches the headroom register four cycles later, so a second decision in
+  // between would see the backlog without it.
+  always_ff @(posedge clk) begin
+    if (rst)
+      admit_shadow <= '0;
+    else
+      admit_shadow <= {admit_shadow[2:0], dup_admit || release_go};
+  end
+
+  assign admit_recent = admit_shadow != '0;
+
+  // Count extra symbol times in the output FIFO
+  logic [5:0] fifo_extra;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fifo_extra <= '0;
+    else
+      fifo_extra <= fifo_extra + (fifo_write ? {4'd0, extra_symbols(modified)} : 6'd0)
+                                - (fifo_read ? {4'd0, extra_symbols(fifo_head[71:0])} : 6'd0);
+  end
+
+  // Mirror the extra symbol times of every beat in the transmit FIFO
+  // The head of that FIFO is the beat count sent less txq_level. The drain pointer follows it
+  // one beat per cycle, faster than the line drains, and overcounts while it lags.
+  (* ram_style = "distributed" *)
+  logic [1:0] sent_extra [128];
+  logic       out_move;
+  logic [7:0] sent_count;
+  logic [7:0] drain_count;
+  logic [7:0] queue_head;
+  logic [8:0] txq_extra;
+  logic [1:0] out_extra;
+  logic       drain_step;
+
+  assign out_move   = out_full && out_ready && !rst;
+  assign out_extra  = extra_symbols(out_beat);
+  assign queue_head = sent_count - txq_level;
+  assign drain_step = queue_head != drain_count;
+
+  always_ff @(posedge clk) begin
+    if (out_move)
+      sent_extra[sent_count[6:0]] <= out_extra;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_count  <= '0;
+      drain_count <= '0;
+      txq_extra   <= '0;
+    end else begin
+      sent_count <= sent_count + {7'd0, out_move};
+      if (txq_level == '0) begin
+        drain_count <= sent_count;
+        txq_extra   <= out_move ? {7'd0, out_extra} : 9'd0;
+      end else begin
+        txq_extra <= txq_extra + (out_move ? {7'd0, out_extra} : 9'd0)
+                               - (drain_step ? {7'd0, sent_extra[drain_count[6:0]]} : 9'd0);
+        if (drain_step)
+          drain_count <= drain_count + 1'b1;
+      end
+    end
+  end
+
+  // Estimate symbol times held up in framer_rx while the input is stalled
+  // The line brings at most five eighths of a column per core cycle. While the input takes a
+  // beat every cycle the hidden part shrinks by at least three eighths, and it is gone once
+  // framer_rx has nothing to offer. Beyond the cap the elastic level shows the rest.
+  localparam logic [7:0] UPSTREAM_CAP = 8'd192;
+
+  logic [7:0] upstream_eighths;
+  logic [5:0] upstream_symbols;
+
+  always_ff @(posedge clk) begin
+    if (rst || !in_valid)
+      upstream_eighths <= '0;
+    else if (!in_ready)
+      upstream_eighths <= upstream_eighths >= UPSTREAM_CAP - 8'd5 ? UPSTREAM_CAP : upstream_eighths + 8'd5;
+    else
+      upstream_eighths <= upstream_eighths > 8'd3 ? upstream_eighths - 8'd3 : 8'd0;
+  end
+
+  assign upstream_symbols = 6'((9'(upstream_eighths) + 9'd7) >> 3);
+
+  // Add the backlog in two steps
+  logic [11:0] backlog_receive;
+  logic [11:0] backlog_engine;
+  logic [11:0] backlog_transmit;
+
   assign insert_busy    = copies_queued != '0 || out_mode == MODE_COPY || settle != '0;
   assign backlog_excess = backlog > drain_floor ? backlog - drain_floor : 12'd0;
   assign insert_added   = (admit_held ? {1'b0, admit_symbols} : 8'd0) + {7'd0, release_held};
@@ -709,18 +817,25 @@ module rule_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      backlog        <= '0;
-      headroom       <= '0;
-      copies_queued  <= '0;
-      settle         <= '0;
-      insert_backlog <= '0;
-      long_active    <= 1'b0;
-      long_rule      <= '0;
-      long_seq       <= '0;
-      long_start     <= '0;
+      backlog_receive  <= '0;
+      backlog_engine   <= '0;
+      backlog_transmit <= '0;
+      backlog          <= '0;
+      headroom         <= '0;
+      copies_queued    <= '0;
+      settle           <= '0;
+      insert_backlog   <= '0;
+      long_active      <= 1'b0;
+      long_rule        <= '0;
+      long_seq         <= '0;
+      long_start       <= '0;
     end else begin
-      backlog  <= {1'b0, lane_level} + {4'd0, txq_level} + {7'd0, fifo_count} + copies_queued;
-      headroom <= admit_limit > backlog ? admit_limit - backlog : 12'd0;
+      backlog_receive  <= {1'b0, lane_level} + {6'd0, upstream_symbols};
+      backlog_engine   <= {7'd0, fifo_count} + {6'd0, fifo_extra} + copies_queued +
+                          (out_full ? {10'd0, out_extra} + 12'd1 : 12'd0);
+      backlog_transmit <= {4'd0, txq_level} + {3'd0, txq_extra};
+      backlog          <= backlog_receive + backlog_engine + backlog_transmit;
+      headroom         <= admit_limit > backlog ? admit_limit - backlog : 12'd0;
 
       copies_queued <= copies_queued + (admit_held ? {5'd0, admit_symbols} : 12'd0)
                        - (copy_out ? 12'd1 + {11'd0, copy_last_full} : 12'd0);
@@ -1051,8 +1166,8 @@ module rule_engine #(
       enable_next     <= '0;
       enable_active   <= '0;
       commit_pending  <= 1'b0;
-      admit_limit     <= 12'd45;
-      drain_floor     <= 12'd8;
+      admit_limit     <= ADMIT_DEFAULT;
+      drain_floor     <= FLOOR_DEFAULT;
       counters_clear  <= 1'b0;
     end else begin
       reg_answer     <= 1'b0;

@@ -37,6 +37,11 @@ FAULTS = [
      "if (reg_valid && reg_sel && !reg_answer) begin", "if (reg_valid && reg_sel) begin"),
     ("length_bound_exclusive", "value_length", "rtl/central/rule_engine.sv",
      "field <= load_length_high", "field < load_length_high"),
+    ("transmit_in_beats", "admission_symbols", "rtl/central/rule_engine.sv",
+     "backlog_transmit <= {4'd0, txq_level} + {3'd0, txq_extra};",
+     "backlog_transmit <= {4'd0, txq_level};"),
+    ("admission_not_held", "admission_symbols", "rtl/central/rule_engine.sv",
+     "assign admit_recent = admit_shadow != '0;", "assign admit_recent = 1'b0;"),
 ]
 
 

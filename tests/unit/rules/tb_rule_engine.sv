@@ -13,6 +13,7 @@ module tb_rule_engine;
   localparam int R_ENABLE_NX = 'h1010;
   localparam int R_ENABLE    = 'h1020;
   localparam int R_LIMIT     = 'h1030;
+  localparam int R_BACKLOG   = 'h1038;
   localparam int R_STATUS    = 'h103C;
   localparam int R_COUNTER   = 'h1040;
 
@@ -107,6 +108,7 @@ module tb_rule_engine;
   logic [51:0] events [$];
   longint      event_times [$];
   bit          line_pace = 0;
+  bit          mirror_txq = 0;
   int          pace_credit = 0;
   int          stall_percent = 0;
   int          input_stalls = 0;
@@ -140,6 +142,8 @@ module tb_rule_engine;
     if (out_valid && out_ready) begin
       out_beats.push_back(out_beat);
       out_times.push_back(cycle);
+      if (mirror_txq)
+        txq_level <= txq_level + 1'b1;
     end
     out_ready <= ($urandom_range(99) >= stall_percent);
     if (ev_valid) begin
@@ -393,6 +397,7 @@ module tb_rule_engine;
     tx_static <= 1'b0;
     stall_percent = 0;
     line_pace = 0;
+    mirror_txq = 0;
     repeat (2) @(posedge clk);
     expect_queue.delete();
     out_beats.delete();
@@ -1125,7 +1130,7 @@ module tb_rule_engine;
     if (count_events(EV_DUP_REFUSED) != 1)
       error("duplicate over the lowered limit not refused");
     lane_level <= 11'd0;
-    reg_wr(R_LIMIT, 45);
+    reg_wr(R_LIMIT, 44);
 
     // Hold a release back at the limit and log it once
     reset_dut();
@@ -1142,6 +1147,53 @@ module tb_rule_engine;
     counter(C_RELEASE_REFUSED, value);
     if (out_beats.size() != 1 || value != 1 || count_events(EV_RELEASE_REFUSED) != 1)
       error($sformatf("release refused %0d times, %0d beats out", value, out_beats.size()));
+  endtask
+
+  // Count symbol times, not beats, and hold off an admission until the last one shows
+  task automatic test_admission_symbols();
+    logic [31:0] value;
+    int sizes [6] = '{16, 16, 12, 16, 12, 16};
+
+    // Keep every beat in a transmit FIFO that does not drain
+    reset_dut();
+    mirror_txq = 1;
+    foreach (sizes[i]) begin
+      build_packet(i + 1, sizes[i], 8'h20);
+      both_unit();
+    end
+    build_marker(2);
+    both_unit();
+    drain();
+    compare_output("units into a stopped transmit FIFO");
+    repeat (10) @(posedge clk);
+    reg_rd(R_BACKLOG, value);
+    if (txq_level != 8'd13 || value[11:0] != 12'd19)
+      error($sformatf("backlog %0d with %0d beats queued, expected 19 symbol times (13 beats, 4 ENDs, 2 SKPs)",
+                      value[11:0], txq_level));
+    mirror_txq = 0;
+    txq_level <= 8'd0;
+    repeat (10) @(posedge clk);
+    reg_rd(R_BACKLOG, value);
+    if (value[11:0] != 12'd0)
+      error($sformatf("backlog %0d after the transmit FIFO emptied", value[11:0]));
+
+    // Duplicate two ACKs back to back with room for one copy
+    reset_dut();
+    rule_set(0, CL_ACK, A_DUP);
+    enable_rules(128'b1);
+    lane_level <= 11'd42;
+    repeat (20) @(posedge clk);
+    build_dllp(DLLP_ACK, 70);
+    both_unit();
+    expect_unit();
+    build_dllp(DLLP_ACK, 71);
+    both_unit();
+    drain();
+    compare_output("two ACKs, one copy");
+    counter(C_DUPLICATED, value);
+    if (value != 1 || count_events(EV_DUP_REFUSED) != 1)
+      error($sformatf("%0d copies admitted and %0d refused, expected 1 and 1", value,
+                      count_events(EV_DUP_REFUSED)));
   endtask
 
   // Reset in mid-traffic, then access a register in the first cycle after it
@@ -1282,6 +1334,8 @@ module tb_rule_engine;
       test_hold_order();
     else if (name == "admission")
       test_admission();
+    else if (name == "admission_symbols")
+      test_admission_symbols();
     else if (name == "reset")
       test_reset();
     else if (name == "line_rate")
@@ -1316,6 +1370,7 @@ module tb_rule_engine;
     run("last_rule");
     run("hold_order");
     run("admission");
+    run("admission_symbols");
     run("reset");
     run("line_rate");
     $display("%0d passed, %0d failed", passed, failed);
