@@ -107,45 +107,105 @@ module framer_rx (
     else if (!deskewed && all_aligned && found) deskewed <= 1'b1;
   end
 
+  // Classify the column as it is read
+  // The symbol kinds, the start symbol's stop and the header fields depend on
+  // the column alone, so they are registered with it and the parser starts
+  // from flip-flops.
+  logic [7:0]  read_ctl, read_err, read_com, read_skp, read_end, read_edb, read_idl, read_start_stop;
+  logic [7:0]  read_before_start;
+  logic [2:0]  read_start_lane;
+  logic [63:0] read_bytes, read_start_bytes;
+  logic [7:0]  read_len, read_limit_at;
+  logic        read_len_ok;
+  logic [9:0]  read_limit;
+
+  always_comb begin
+    logic clear;
+    for (int i = 0; i < 8; i++) begin
+      read_err[i] = lane_sym[10*i+9];
+      read_ctl[i] = lane_sym[10*i+8] && !lane_sym[10*i+9];
+      read_bytes[8*i +: 8] = lane_sym[10*i +: 8];
+      read_com[i] = read_ctl[i] && lane_sym[10*i +: 8] == K_COM;
+      read_skp[i] = read_ctl[i] && lane_sym[10*i +: 8] == K_SKP;
+      read_end[i] = read_ctl[i] && lane_sym[10*i +: 8] == K_END;
+      read_edb[i] = read_ctl[i] && lane_sym[10*i +: 8] == K_EDB;
+      read_idl[i] = read_ctl[i] && lane_sym[10*i +: 8] == K_IDL;
+    end
+
+    // Find a control symbol behind a start symbol
+    read_start_stop = {read_ctl[7:1], 1'b0};
+    read_start_lane = 3'd0;
+    for (int j = 7; j >= 1; j--)
+      if (read_start_stop[j]) read_start_lane = 3'(j);
+    clear = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      clear = clear && !read_start_stop[j];
+      read_before_start[j] = clear;
+    end
+    read_start_bytes = '0;
+    for (int j = 1; j < 8; j++)
+      if (read_before_start[j]) read_start_bytes[8*(j-1) +: 8] = read_bytes[8*j +: 8];
+
+    read_len    = read_bytes[31:24];
+    read_len_ok = (read_len >= 8'd3) && (read_len <= 8'd128);
+    read_limit  = (read_len_ok ? {read_len, 2'b00} : 10'd512) - 10'd7;
+    read_limit_at = (read_limit[9:3] == 7'd0) ? 8'd1 << read_limit[2:0] : 8'd0;
+  end
+
   // Register the column
   logic        col_valid;
   logic [79:0] col;
+  logic [7:0]  lane_err, lane_ctl, is_com, is_end, is_edb;
+  logic        is_stp, is_sdp;
+  logic [63:0] col_bytes;
+  logic        col_com, col_skp, col_idle, com_split, recognized;
+  logic [7:0]  start_stop, before_start;
+  logic [2:0]  start_lane;
+  logic [63:0] start_bytes;
+  logic [7:0]  header_len, start_limit_at;
+  logic        header_len_ok;
+  logic [9:0]  start_to_limit;
+  logic [11:0] header_seq, dllp_seq;
+  logic        dllp_clean, dllp_good;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) col_valid <= 1'b0;
     else          col_valid <= col_read && !lose_deskew;
-    if (col_read) col <= lane_sym;
+    if (col_read) begin
+      col           <= lane_sym;
+      is_com        <= read_com;
+      is_end        <= read_end;
+      is_edb        <= read_edb;
+      is_stp        <= read_ctl[0] && read_bytes[7:0] == K_STP;
+      is_sdp        <= read_ctl[0] && read_bytes[7:0] == K_SDP;
+      col_com       <= (&(read_com | read_err)) && (|read_com);
+      col_skp       <= (&(read_skp | read_err)) && (|read_skp);
+      col_idle      <= &(read_idl | read_err);
+      com_split     <= (|read_com) && !(&(read_com | read_err));
+      recognized    <= ((&(read_com | read_err)) && (|read_com)) || &(read_idl | read_err) ||
+                       (read_ctl[0] && (read_bytes[7:0] == K_STP || read_bytes[7:0] == K_SDP));
+      start_stop    <= read_start_stop;
+      start_lane    <= read_start_lane;
+      before_start  <= read_before_start;
+      start_bytes   <= read_start_bytes;
+      header_len    <= read_len;
+      header_len_ok <= read_len_ok;
+      start_to_limit  <= read_limit;
+      start_limit_at <= read_limit_at;
+      header_seq    <= {read_bytes[11:8], read_bytes[23:16]};
+      dllp_seq      <= {read_bytes[19:16], read_bytes[31:24]};
+      dllp_clean    <= !(|read_ctl[6:1]);
+      dllp_good     <= !(|read_ctl[6:1]) && read_end[7];
+    end
   end
-
-  // Parse the column
-
-  logic [7:0]  lane_err, lane_ctl, is_com, is_skp, is_end, is_edb, is_idl;
-  logic        is_stp, is_sdp;
-  logic [63:0] col_bytes;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       lane_err[i] = col[10*i+9];
       lane_ctl[i] = col[10*i+8] && !col[10*i+9];
       col_bytes[8*i +: 8] = col[10*i +: 8];
-      is_com[i] = lane_ctl[i] && col[10*i +: 8] == K_COM;
-      is_skp[i] = lane_ctl[i] && col[10*i +: 8] == K_SKP;
-      is_end[i] = lane_ctl[i] && col[10*i +: 8] == K_END;
-      is_edb[i] = lane_ctl[i] && col[10*i +: 8] == K_EDB;
-      is_idl[i] = lane_ctl[i] && col[10*i +: 8] == K_IDL;
     end
   end
-
-  logic col_com, col_skp, col_idle, com_split, recognized;
-
-  assign is_stp = lane_ctl[0] && col[7:0] == K_STP;
-  assign is_sdp = lane_ctl[0] && col[7:0] == K_SDP;
-
-  assign col_com    = (&(is_com | lane_err)) && (|is_com);
-  assign col_skp    = (&(is_skp | lane_err)) && (|is_skp);
-  assign col_idle   = &(is_idl | lane_err);
-  assign com_split  = (|is_com) && !(&(is_com | lane_err));
-  assign recognized = col_com || is_stp || is_sdp || col_idle;
 
   // Hold the parser state
   logic [1:0]  state;
@@ -153,6 +213,7 @@ module framer_rx (
   logic [55:0] carry;
   logic [9:0]  pos;
   logic [9:0]  to_limit;
+  logic [7:0]  limit_at;
   logic        len_ok;
   logic        first;
   logic [11:0] pkt_seq;
@@ -173,6 +234,7 @@ module framer_rx (
   logic        next_hunting, next_len_ok, next_first;
   logic [55:0] next_carry;
   logic [9:0]  next_pos, next_to_limit;
+  logic [7:0]  next_limit_at;
   logic [11:0] next_pkt_seq;
   logic [7:0]  next_pkt_len, next_unit_err;
   logic [2:0]  next_skp_count;
@@ -188,71 +250,38 @@ module framer_rx (
   logic [31:0] req_code_info, req_frame_info, req_abort_info, req_deskew_info;
 
   // Find where a packet stops: first control symbol or the length limit
-  logic [7:0] stop_at;
+  // limit_at marks the lane of the length limit when it falls in this column;
+  // it is kept with to_limit so that the stop needs no compare.
+  logic [7:0] stop_at, first_stop;
   logic       any_stop;
   logic [2:0] stop_lane;
-  logic       limit_here;
-  logic       good_end;
+  logic       good_end, stop_end, stop_edb, stop_ctl;
   logic [7:0] before_stop, through_stop;
   logic [63:0] tail_bytes;
-
-  assign limit_here = (to_limit[9:3] == 7'd0);
 
   // Mark the lanes ahead of the stop with a prefix OR, to keep carry chains out
   always_comb begin
     logic clear;
-    for (int j = 0; j < 8; j++)
-      stop_at[j] = lane_ctl[j] || (limit_here && to_limit[2:0] == 3'(j));
-    any_stop  = |stop_at;
-    stop_lane = 3'd0;
-    for (int j = 7; j >= 0; j--)
-      if (stop_at[j]) stop_lane = 3'(j);
-    good_end = any_stop && is_end[stop_lane] && len_ok && limit_here && to_limit[2:0] == stop_lane;
+    stop_at  = lane_ctl | limit_at;
+    any_stop = |stop_at;
     clear = 1'b1;
     for (int j = 0; j < 8; j++) begin
       before_stop[j] = clear;
       clear = clear && !stop_at[j];
     end
+    first_stop = stop_at & before_stop;
+    stop_lane = 3'd0;
+    for (int j = 7; j >= 0; j--)
+      if (stop_at[j]) stop_lane = 3'(j);
+    stop_end = |(first_stop & is_end);
+    stop_edb = |(first_stop & is_edb);
+    stop_ctl = |(first_stop & lane_ctl);
+    good_end = len_ok && |(first_stop & limit_at & is_end);
     through_stop = before_stop;
     tail_bytes = '0;
     for (int j = 1; j < 8; j++)
       if (before_stop[j] && !stop_at[j]) tail_bytes[8*(j-1) +: 8] = col_bytes[8*j +: 8];
   end
-
-  // Find a control symbol behind a start symbol
-  logic [7:0] start_stop, before_start;
-  logic [2:0] start_lane;
-  logic [63:0] start_bytes;
-
-  always_comb begin
-    logic clear;
-    start_stop = {lane_ctl[7:1], 1'b0};
-    start_lane = 3'd0;
-    for (int j = 7; j >= 1; j--)
-      if (start_stop[j]) start_lane = 3'(j);
-    clear = 1'b1;
-    for (int j = 0; j < 8; j++) begin
-      clear = clear && !start_stop[j];
-      before_start[j] = clear;
-    end
-    start_bytes = '0;
-    for (int j = 1; j < 8; j++)
-      if (before_start[j]) start_bytes[8*(j-1) +: 8] = col_bytes[8*j +: 8];
-  end
-
-  logic [7:0]  header_len;
-  logic        header_len_ok;
-  logic [9:0]  header_limit;
-  logic [11:0] header_seq, dllp_seq;
-  logic        dllp_clean, dllp_good;
-
-  assign header_seq    = {col_bytes[11:8], col_bytes[23:16]};
-  assign header_len    = col_bytes[31:24];
-  assign header_len_ok = (header_len >= 8'd3) && (header_len <= 8'd128);
-  assign header_limit  = header_len_ok ? {header_len, 2'b00} : 10'd512;
-  assign dllp_seq   = {col_bytes[19:16], col_bytes[31:24]};
-  assign dllp_clean = !(|lane_ctl[6:1]);
-  assign dllp_good  = dllp_clean && is_end[7];
 
   logic loss;
   logic [3:0] loss_why;
@@ -269,6 +298,7 @@ module framer_rx (
     next_carry     = carry;
     next_pos       = pos;
     next_to_limit  = to_limit;
+    next_limit_at  = limit_at;
     next_len_ok    = len_ok;
     next_first     = first;
     next_pkt_seq   = pkt_seq;
@@ -317,32 +347,33 @@ module framer_rx (
             next_carry = col_bytes[63:8];
             next_pos = pos + 10'd8;
             next_to_limit = to_limit - 10'd8;
+            next_limit_at = (to_limit[9:3] == 7'd1) ? 8'd1 << to_limit[2:0] : 8'd0;
             next_first = 1'b0;
             next_unit_err = unit_err | lane_err;
           end else begin
             next_unit_err = unit_err | (lane_err & through_stop);
-            if (stop_lane == 3'd0) begin
+            if (first_stop[0]) begin
               close_count = 2'd1;
               close0 = make_beat({8'h00, carry}, first, 1'b1, KIND_PKT, 1'b0, |next_unit_err, 1'b1);
-            end else if (stop_lane == 3'd1) begin
+            end else if (first_stop[1]) begin
               close_count = 2'd1;
               close0 = make_beat({col_bytes[7:0], carry}, first, 1'b1, KIND_PKT, 1'b0,
                                |next_unit_err, !good_end);
             end else begin
               close_count = 2'd2;
               close0 = make_beat({col_bytes[7:0], carry}, first, 1'b0, KIND_PKT, 1'b0, 1'b0, 1'b0);
-              close1 = make_beat(tail_bytes, 1'b0, 1'b1, KIND_PKT, stop_lane <= 3'd5,
+              close1 = make_beat(tail_bytes, 1'b0, 1'b1, KIND_PKT, |first_stop[5:0],
                                |next_unit_err, !good_end);
             end
 
-            if (!good_end && is_edb[stop_lane]) begin
+            if (!good_end && stop_edb) begin
               req_abort = 1'b1;
               req_abort_seq = pkt_seq;
               req_abort_info = {WHY_EDB, 18'd0, pos + 10'(stop_lane)};
             end else if (!good_end) begin
               req_frame = 1'b1;
               req_frame_seq = pkt_seq;
-              req_frame_info = {(is_end[stop_lane] ? WHY_LENGTH : lane_ctl[stop_lane] ? WHY_CONTROL : WHY_NO_END),
+              req_frame_info = {(stop_end ? WHY_LENGTH : stop_ctl ? WHY_CONTROL : WHY_NO_END),
                                 4'd0, pkt_len, 6'd0, pos + 10'(stop_lane)};
             end
             if (|next_unit_err) begin
@@ -352,9 +383,9 @@ module framer_rx (
             end
 
             next_state = ST_IDLE;
-            next_hunting = !good_end && !is_edb[stop_lane];
+            next_hunting = !good_end && !stop_edb;
             // A start symbol on lane 0 begins the next unit in this column
-            if (stop_lane == 3'd0 && recognized) idle_pass = 1'b1;
+            if (first_stop[0] && recognized) idle_pass = 1'b1;
           end
         end
 
@@ -403,7 +434,8 @@ module framer_rx (
             next_state = ST_PKT;
             next_carry = col_bytes[63:8];
             next_pos = 10'd7;
-            next_to_limit = header_limit - 10'd7;
+            next_to_limit = start_to_limit;
+            next_limit_at = start_limit_at;
             next_len_ok = header_len_ok;
             next_first = 1'b1;
             next_pkt_seq = header_seq;
@@ -494,6 +526,7 @@ module framer_rx (
     carry <= next_carry;
     pos <= next_pos;
     to_limit <= next_to_limit;
+    limit_at <= next_limit_at;
     pkt_seq <= next_pkt_seq;
     pkt_len <= next_pkt_len;
     if (deferred_valid) begin
