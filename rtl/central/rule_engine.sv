@@ -49,7 +49,7 @@ module rule_engine #(
 
   // Admit backlog up to 1.5 us less the measured latency at zero backlog, the swing of the
   // backlog and one own skip set
-  localparam logic [11:0] ADMIT_DEFAULT = 12'd44;
+  localparam logic [11:0] ADMIT_DEFAULT = 12'd43;
   localparam logic [11:0] FLOOR_DEFAULT = 12'd8;
 
   localparam logic [2:0] ACTION_NONE      = 3'd0;
