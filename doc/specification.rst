@@ -151,7 +151,7 @@ card to it. Register offsets are in the interface description.
    * - Delivery allowance, the latency the partners tolerate from the card
      - 1.5 µs each way
      - Rule engine window ``ADMIT_LIMIT``, the admission limit on inserted traffic, whose
-       reset value follows from 1.5 µs. You can lower it.
+       reset value (43 symbol times) follows from 1.5 µs. You can lower it.
    * - Lane rate, coding, striping, formats and CRCs
      - As above
      - None, fixed by the pins and the logic
@@ -1041,9 +1041,12 @@ Admission of inserted traffic
 -----------------------------
 
 A duplicate or a hold-queue release adds to the backlog that only idle time and removed
-SKPs can drain. The engine measures the backlog in symbol times as the fullest elastic
-buffer of the receiving port, plus the transmit FIFO level, plus its own output FIFO, plus
-the copies it has queued. The headroom is ``ADMIT_LIMIT`` less the backlog. A unit of L
+SKPs can drain. The engine measures the backlog in symbol times: the fullest elastic buffer
+of the receiving port, the transmit FIFO, its own output FIFO and output register, the
+copies it has queued, and the input held up in the receive framer while a copy is sent.
+Every full last beat counts one more symbol time for its END column, and every skip marker
+counts its SKPs. The headroom is ``ADMIT_LIMIT`` less the backlog. After an admission the
+engine admits nothing more until that insertion shows in the headroom. A unit of L
 symbol times is the packet's beats plus one when its last beat is full (STP and END
 included), and one for a DLLP.
 
@@ -1062,8 +1065,9 @@ drains within the next idle symbol times. At full load it drains only through re
 which takes milliseconds (see Skip removal and backlog drain), so the span can last until
 the traffic pauses.
 
-The reset value of ``ADMIT_LIMIT`` is 45 symbol times (0.9 µs). It is the delivery
-allowance of 1.5 µs less the nominal latency of about 0.6 µs. Every packet behind an
+The reset value of ``ADMIT_LIMIT`` is 43 symbol times (0.86 µs). It is the delivery
+allowance of 1.5 µs less the latency measured at zero backlog, less the swing of the
+backlog measure and one skip ordered set of the card's own, so every packet behind an
 admitted insertion stays within 1.5 µs. The standing level of the transmit FIFO counts in
 the backlog, and at full load less headroom remains. You can lower the limit.
 
