@@ -123,6 +123,14 @@ def main():
                             found.append((s, c, d, h + hop + LUT_DELAY_NS))
         return found
 
+    def is_ram(cell_name):
+        cell = cells[cell_name]
+        return cell["type"] == "DP16KD" or bool(cell["type"] == "TRELLIS_COMB" and cell["connections"].get("WCK"))
+
+    def instance(cell_name):
+        # a memory written in one clock and read in another inside one instance is a FIFO's store
+        return cell_name.rsplit(".mem", 1)[0] if ".mem" in cell_name else cell_name.rsplit(".", 1)[0]
+
     def ram_clocks(cell_name):
         return {clock_of(cell_name, "CLKA"), clock_of(cell_name, "CLKB")}
 
@@ -156,7 +164,8 @@ def main():
             kind = "synchronizer"
         elif held_reason:
             kind = "held data"
-        elif FIFO_NAME.search(sink) and FIFO_NAME.search(src):
+        elif (FIFO_NAME.search(sink) and FIFO_NAME.search(src)) or \
+                (is_ram(src) and instance(src) == instance(sink)):
             kind = "fifo storage"
         elif cells[sink]["type"] == "DP16KD":
             kind = "dual-clock RAM"
