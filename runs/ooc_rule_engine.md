@@ -4,7 +4,7 @@ One rule engine was synthesized and placed and routed alone on the LFE5U-85F, sp
 CABGA756, at 64 and at 70 rules. The target is 107 MHz, about a third above the 80 MHz core
 clock, to leave room for the full device.
 
-Command, from the repository root, RTL at commit 2883299 (unchanged since):
+Command, from the repository root, RTL at commit c8622f4 (backlog measured in symbol times):
 
 ```
 tests/unit/rules/ooc.sh 64 1      # and 70 1, 64 2, 70 2; results in build/rules/ooc_<rules>_s<seed>/
@@ -22,20 +22,32 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
 | RULES | seed | Fmax (MHz) | LUT4 before packing | TRELLIS_COMB | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|---|
-| 64 | 1 | 124.9 | 10,193 | 11,407 | 7,095 | 19 |
-| 64 | 2 | 120.5 | 10,193 | 11,407 | 7,095 | 19 |
-| 70 | 1 | 122.7 | 10,880 | 12,198 | 7,545 | 20 |
-| 70 | 2 | 130.3 | 10,880 | 12,198 | 7,545 | 20 |
+| 64 | 1 | 122.1 | 10,419 | 11,681 | 7,179 | 19 |
+| 64 | 2 | 123.1 | 10,419 | 11,681 | 7,179 | 19 |
+| 70 | 1 | 114.1 | 11,163 | 12,529 | 7,629 | 20 |
+| 70 | 2 | 112.3 | 11,163 | 12,529 | 7,629 | 20 |
 
-The LUT4 count before packing is the one to compare with the budget: at 70 rules it is 5,628
-logic LUTs, 4,592 carry LUTs (2,296 CCU2C) and 660 LUTs of distributed RAM (110 DPR16X4).
+The LUT4 count before packing is the one to compare with the budget: at 70 rules it is 5,755
+logic LUTs, 4,700 carry LUTs (2,350 CCU2C) and 708 LUTs of distributed RAM (118 DPR16X4).
 TRELLIS_COMB is the nextpnr site count after packing. The 16 EBRs of the match tables serve up
 to 72 rules, so the EBR count grows only by the rule-word RAM (one EBR at 64 rules, two at
 70); two more hold the duplicate buffer.
 
-The worst path at 70 rules, seed 1, is the duplicate admission at the action stage, from the
-stage-7 beat through the copy length and the headroom compare into the long-duplicate
-bookkeeping:
+The worst path at 70 rules, seed 1, is still the duplicate admission at the action stage,
+from the stage-7 beat through the copy length and the headroom compare into the
+long-duplicate bookkeeping (8.77 ns). At seed 2 it is the hold-queue release, which now also
+waits while a duplicate is decided or an admission has not yet reached the headroom, into
+the queue's write enable (8.91 ns, 2.10 ns of it logic):
+
+```
+Info:      logic  0.18  4.07 Source out_take_LUT4_C_Z_LUT4_Z.F
+Info:      logic  0.18  5.40 Source admit_shadow_LUT4_D_Z_LUT4_C.F
+Info:      logic  0.18  6.68 Source u_hold.push_stored_LUT4_Z.F
+Info:      logic  0.18  7.68 Source u_hold.write_enable_LUT4_Z.F
+Info:      setup  0.27  8.91 Source u_hold.memory.0.15$DPRAM_COMB3.WRE
+```
+
+The path at 2883299, seed 1, for comparison:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source valid7_TRELLIS_FF_Q.Q
@@ -62,7 +74,8 @@ named; all runs are seed 1 unless marked.
 | 4 | work tree | event sources and counter steps registered, hold-queue merge on one compare, insertion bookkeeping a cycle late | 118.5 | 109.9 |
 | 5 | 0138d7d | shared load bus registered | 126.6 (seed 2: 122.4) | 122.6 (seed 2: 119.6) |
 | 6 | 0d30133 | ready and valid outputs held low during reset | 123.9 (seed 2: 116.8) | 120.4 (seed 2: 126.2) |
-| final | 2883299 | register request taken once while reg_valid is held | 124.9 | 122.7 |
+| 7 | 2883299 | register request taken once while reg_valid is held | 124.9 (seed 2: 120.5) | 122.7 (seed 2: 130.3) |
+| final | c8622f4 | backlog in symbol times: END and SKP columns counted in the output and transmit FIFOs (128 x 2-bit mirror in LUT RAM), output register and input held in framer_rx added, sum in two register steps, admissions held off for four cycles after one | 122.1 (seed 2: 123.1), 11,681 TRELLIS_COMB | 114.1 (seed 2: 112.3), 12,529 TRELLIS_COMB |
 
 Run 0 started at the action RAM, which Yosys had placed in an EBR without an output register
 (4.26 ns clock to output), and ran through the action decode and the hold-queue release-time
@@ -82,10 +95,14 @@ had two paths: at 64 rules the admission decision fed the event-loss counter ena
 ended at the staging registers of all 70 slots, driven from the load adders (9.1 ns, 2.4 ns of
 it the fanout net). The rule slot rebuild in run 3 also cut it from 145 to 89 LUT sites.
 
+The symbol-time backlog costs 226 LUT4 at 64 rules and 283 at 70 (adders and the mirror
+read), 84 flip-flops and 8 DPR16X4. It took 8 to 18 MHz off the 70-rule runs, which still
+pass 107 MHz with 0.44 ns of slack at the worse seed.
+
 ## Not met or not checked
 
-The LUT count is above the requirement's estimate of 8,000 per engine: 10,181 LUT4 before
-packing at 64 rules and 10,880 at 70. Each rule costs about 108 (the slot's range compare 29,
+The LUT count is above the requirement's estimate of 8,000 per engine: 10,419 LUT4 before
+packing at 64 rules and 11,163 at 70. Each rule costs about 108 (the slot's range compare 29,
 its counters about 55, the table rewrite multiplexers 8, the match AND and enable about 5),
 and the rest of the engine about 3,300. Writing single 9-bit lanes through the EBR byte
 enables was tried in synthesis and saved nothing, because selecting the rule's lane costs as
