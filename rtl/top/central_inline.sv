@@ -5,7 +5,7 @@ module central_inline
   parameter int RULES = 64
 ) (
   input  logic        core_clk,
-  input  logic        core_rst,
+  input  logic [5:0]  core_rst,
   input  logic [47:0] timestamp,
   input  logic        tick_us,
 
@@ -111,8 +111,9 @@ module central_inline
   logic [11:0] rules_a_ev_seq, rules_b_ev_seq;
   logic [31:0] rules_a_ev_info, rules_b_ev_info;
 
+  // core reset copies: rules A, rules B, checker A, checker B, events A, events B
   rule_engine #(.RULES(RULES)) u_rules_a (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst[0]),
     .in_valid(a_rx_valid), .in_ready(a_rx_ready), .in_beat(a_rx_beat),
     .out_valid(b_tx_valid), .out_ready(b_tx_ready), .out_beat(b_tx_beat),
     .lane_level(a_lane_level), .txq_level(b_txq_level), .tx_static(b_tx_static),
@@ -123,7 +124,7 @@ module central_inline
   );
 
   rule_engine #(.RULES(RULES)) u_rules_b (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst[1]),
     .in_valid(b_rx_valid), .in_ready(b_rx_ready), .in_beat(b_rx_beat),
     .out_valid(a_tx_valid), .out_ready(a_tx_ready), .out_beat(a_tx_beat),
     .lane_level(b_lane_level), .txq_level(a_txq_level), .tx_static(a_tx_static),
@@ -142,7 +143,7 @@ module central_inline
   logic [31:0] check_a_ev_info, check_b_ev_info;
 
   replay_checker u_checker_a (
-    .clk(core_clk), .rst(core_rst), .timestamp, .tick_us,
+    .clk(core_clk), .rst(core_rst[2]), .timestamp, .tick_us,
     .pkt_valid(a_rx_valid && a_rx_ready), .pkt_beat(a_rx_beat),
     .ack_valid(a_ack_valid), .ack_nak(a_ack_nak), .ack_seq(a_ack_seq), .ack_crc_ok(a_ack_crc_ok),
     .rx_ev_valid(a_frx_ev_valid), .rx_ev_code(a_frx_ev_code), .link_return(a_link_return),
@@ -155,7 +156,7 @@ module central_inline
   );
 
   replay_checker u_checker_b (
-    .clk(core_clk), .rst(core_rst), .timestamp, .tick_us,
+    .clk(core_clk), .rst(core_rst[3]), .timestamp, .tick_us,
     .pkt_valid(b_rx_valid && b_rx_ready), .pkt_beat(b_rx_beat),
     .ack_valid(b_ack_valid), .ack_nak(b_ack_nak), .ack_seq(b_ack_seq), .ack_crc_ok(b_ack_crc_ok),
     .rx_ev_valid(b_frx_ev_valid), .rx_ev_code(b_frx_ev_code), .link_return(b_link_return),
@@ -172,7 +173,7 @@ module central_inline
   logic [31:0] events_a_rdata, events_b_rdata;
 
   event_capture #(.SOURCES(5)) u_events_a (
-    .clk(core_clk), .rst(core_rst), .timestamp,
+    .clk(core_clk), .rst(core_rst[4]), .timestamp,
     .ev_valid({b_ftx_ev_valid, check_a_ev_valid, rules_a_ev_valid, a_frx_ev_valid, a_link_ev_valid}),
     .ev_code ({b_ftx_ev_code,  check_a_ev_code,  rules_a_ev_code,  a_frx_ev_code,  a_link_ev_code}),
     .ev_seq  ({b_ftx_ev_seq,   check_a_ev_seq,   rules_a_ev_seq,   a_frx_ev_seq,   a_link_ev_seq}),
@@ -182,7 +183,7 @@ module central_inline
   );
 
   event_capture #(.SOURCES(5)) u_events_b (
-    .clk(core_clk), .rst(core_rst), .timestamp,
+    .clk(core_clk), .rst(core_rst[5]), .timestamp,
     .ev_valid({a_ftx_ev_valid, check_b_ev_valid, rules_b_ev_valid, b_frx_ev_valid, b_link_ev_valid}),
     .ev_code ({a_ftx_ev_code,  check_b_ev_code,  rules_b_ev_code,  b_frx_ev_code,  b_link_ev_code}),
     .ev_seq  ({a_ftx_ev_seq,   check_b_ev_seq,   rules_b_ev_seq,   b_frx_ev_seq,   b_link_ev_seq}),

@@ -85,6 +85,20 @@ module lle_top
   reset_sync u_rst_mem    (.clk(mem_clk),    .rst_async_in(rst_req_mem),    .rst_out(mem_rst));
   reset_sync u_rst_eth_tx (.clk(eth_tx_clk), .rst_async_in(rst_req_eth_tx), .rst_out(eth_tx_rst));
 
+  // copy the core and memory resets per unit group
+  logic [11:0] core_rst_copy;
+  logic [1:0]  mem_rst_copy;
+  logic        core_rst_a, core_rst_b, core_rst_sa, core_rst_sb, core_rst_host, core_rst_top;
+  logic [5:0]  core_rst_central;
+  logic        mem_rst_a, mem_rst_b;
+
+  reset_copy #(.N(12)) u_core_rst_copy (.clk(core_clk), .rst_in(core_rst), .rst_out(core_rst_copy));
+  reset_copy #(.N(2))  u_mem_rst_copy  (.clk(mem_clk),  .rst_in(mem_rst),  .rst_out(mem_rst_copy));
+
+  assign {core_rst_central, core_rst_top, core_rst_host, core_rst_sb, core_rst_sa, core_rst_b, core_rst_a} =
+         core_rst_copy;
+  assign {mem_rst_b, mem_rst_a} = mem_rst_copy;
+
   // global time and registers
   logic [15:0] a_state, b_state;
   logic [10:0] a_skip_interval, b_skip_interval;
@@ -104,7 +118,7 @@ module lle_top
   end
 
   global_regs #(.VARIANT_CODE(VARIANT_CODE), .RULES(RULES)) u_global (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst_top),
     .reg_sel(window_sel[WIN_GLOBAL]), .reg_valid, .reg_write, .reg_addr, .reg_wdata,
     .reg_ready(global_ready), .reg_rdata(global_rdata),
     .status, .timestamp, .tick_us, .soft_reset
@@ -156,7 +170,7 @@ module lle_top
 
   port_rx u_port_rx_a (
     .rst_async(rst_req_rx_a), .rx_clk_pad(a_rx_clk), .rx_data_pad(a_rx_data), .rx_clk(),
-    .rx_rst(), .rx_divided(rx_a_divided), .core_clk, .core_rst, .rx_hold(rx_a_hold),
+    .rx_rst(), .rx_divided(rx_a_divided), .core_clk, .core_rst(core_rst_a), .rx_hold(rx_a_hold),
     .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .rx_flush(a_rx_flush),
     .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
     .lane_level(a_lane_level), .lane_overflow(a_lane_overflow), .lane_aligned(a_lane_aligned),
@@ -164,7 +178,7 @@ module lle_top
   );
 
   link_ctl u_link_a (
-    .clk(core_clk), .rst(core_rst), .tick_us, .rx_divided(rx_a_divided), .rx_hold(rx_a_hold),
+    .clk(core_clk), .rst(core_rst_a), .tick_us, .rx_divided(rx_a_divided), .rx_hold(rx_a_hold),
     .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .rx_flush(a_rx_flush),
     .lane_aligned(a_lane_aligned), .lane_overflow(a_lane_overflow), .lane_level(a_lane_level),
     .lane_errors(a_lane_errors), .deskewed(a_deskewed), .link_up(a_link_up), .rx_lost(a_rx_lost),
@@ -177,13 +191,13 @@ module lle_top
   logic a_link_up_last;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) a_link_up_last <= 1'b0;
+    if (core_rst_a) a_link_up_last <= 1'b0;
     else          a_link_up_last <= a_link_up;
   end
   assign a_link_return = a_link_up && !a_link_up_last;
 
   framer_rx u_framer_rx_a (
-    .core_clk, .core_rst, .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
+    .core_clk, .core_rst(core_rst_a), .lane_sym(a_lane_sym), .lane_empty(a_lane_empty), .lane_read(a_lane_read),
     .lane_aligned(a_lane_aligned), .lane_overflow(a_lane_overflow), .rx_flush(a_rx_flush),
     .link_up(a_link_up), .deskewed(a_deskewed),
     .rx_valid(a_rx_valid), .rx_ready(a_rx_ready), .rx_beat(a_rx_beat),
@@ -191,7 +205,7 @@ module lle_top
   );
 
   framer_tx u_framer_tx_a (
-    .core_clk, .core_rst, .tx_valid(a_tx_valid), .tx_ready(a_tx_ready), .tx_beat(a_tx_beat),
+    .core_clk, .core_rst(core_rst_a), .tx_valid(a_tx_valid), .tx_ready(a_tx_ready), .tx_beat(a_tx_beat),
     .txq_level(a_txq_level), .tx_static(a_tx_static), .tx_drain_hold(a_tx_drain_hold),
     .ack_tap_valid(a_ack_valid), .ack_tap_nak(a_ack_nak), .ack_tap_seq(a_ack_seq),
     .ack_tap_crc_ok(a_ack_crc_ok), .skip_interval(a_skip_interval),
@@ -206,7 +220,7 @@ module lle_top
   );
   port_rx u_port_rx_b (
     .rst_async(rst_req_rx_b), .rx_clk_pad(b_rx_clk), .rx_data_pad(b_rx_data), .rx_clk(),
-    .rx_rst(), .rx_divided(rx_b_divided), .core_clk, .core_rst, .rx_hold(rx_b_hold),
+    .rx_rst(), .rx_divided(rx_b_divided), .core_clk, .core_rst(core_rst_b), .rx_hold(rx_b_hold),
     .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .rx_flush(b_rx_flush),
     .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
     .lane_level(b_lane_level), .lane_overflow(b_lane_overflow), .lane_aligned(b_lane_aligned),
@@ -214,7 +228,7 @@ module lle_top
   );
 
   link_ctl u_link_b (
-    .clk(core_clk), .rst(core_rst), .tick_us, .rx_divided(rx_b_divided), .rx_hold(rx_b_hold),
+    .clk(core_clk), .rst(core_rst_b), .tick_us, .rx_divided(rx_b_divided), .rx_hold(rx_b_hold),
     .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .rx_flush(b_rx_flush),
     .lane_aligned(b_lane_aligned), .lane_overflow(b_lane_overflow), .lane_level(b_lane_level),
     .lane_errors(b_lane_errors), .deskewed(b_deskewed), .link_up(b_link_up), .rx_lost(b_rx_lost),
@@ -227,13 +241,13 @@ module lle_top
   logic b_link_up_last;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) b_link_up_last <= 1'b0;
+    if (core_rst_b) b_link_up_last <= 1'b0;
     else          b_link_up_last <= b_link_up;
   end
   assign b_link_return = b_link_up && !b_link_up_last;
 
   framer_rx u_framer_rx_b (
-    .core_clk, .core_rst, .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
+    .core_clk, .core_rst(core_rst_b), .lane_sym(b_lane_sym), .lane_empty(b_lane_empty), .lane_read(b_lane_read),
     .lane_aligned(b_lane_aligned), .lane_overflow(b_lane_overflow), .rx_flush(b_rx_flush),
     .link_up(b_link_up), .deskewed(b_deskewed),
     .rx_valid(b_rx_valid), .rx_ready(b_rx_ready), .rx_beat(b_rx_beat),
@@ -241,7 +255,7 @@ module lle_top
   );
 
   framer_tx u_framer_tx_b (
-    .core_clk, .core_rst, .tx_valid(b_tx_valid), .tx_ready(b_tx_ready), .tx_beat(b_tx_beat),
+    .core_clk, .core_rst(core_rst_b), .tx_valid(b_tx_valid), .tx_ready(b_tx_ready), .tx_beat(b_tx_beat),
     .txq_level(b_txq_level), .tx_static(b_tx_static), .tx_drain_hold(b_tx_drain_hold),
     .ack_tap_valid(b_ack_valid), .ack_tap_nak(b_ack_nak), .ack_tap_seq(b_ack_seq),
     .ack_tap_crc_ok(b_ack_crc_ok), .skip_interval(b_skip_interval),
@@ -262,26 +276,26 @@ module lle_top
   logic [5:0]  sa_wr_lost_count, sb_wr_lost_count;
 
   sram_ctrl u_sram_a (
-    .core_clk, .core_rst, .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
+    .core_clk, .core_rst(core_rst_sa), .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
     .cmd_addr(sa_cmd_addr), .cmd_wdata(sa_cmd_wdata), .rsp_valid(sa_rsp_valid), .rsp_rdata(sa_rsp_rdata),
     .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(sa_wr_lost_count),
-    .mem_clk, .mem_clk_sram, .mem_rst,
+    .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_a),
     .sram_clk(sa_clk), .sram_ce_n(sa_ce_n), .sram_we_n(sa_we_n), .sram_oe_n(sa_oe_n),
     .sram_addr(sa_addr), .sram_dq(sa_dq)
   );
 
   sram_ctrl u_sram_b (
-    .core_clk, .core_rst, .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
+    .core_clk, .core_rst(core_rst_sb), .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
     .cmd_addr(sb_cmd_addr), .cmd_wdata(sb_cmd_wdata), .rsp_valid(sb_rsp_valid), .rsp_rdata(sb_rsp_rdata),
     .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(sb_wr_lost_count),
-    .mem_clk, .mem_clk_sram, .mem_rst,
+    .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_b),
     .sram_clk(sb_clk), .sram_ce_n(sb_ce_n), .sram_we_n(sb_we_n), .sram_oe_n(sb_oe_n),
     .sram_addr(sb_addr), .sram_dq(sb_dq)
   );
 
   // host port
   host_port u_host (
-    .core_clk, .core_rst, .eth_rx_rst(rst_req_eth_rx), .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst,
+    .core_clk, .core_rst(core_rst_host), .eth_rx_rst(rst_req_eth_rx), .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst,
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd, .eth_mdc, .eth_mdio, .eth_rst_n,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rdata,
     .reg_sel(window_sel[WIN_HOST]), .host_reg_ready(host_ready), .host_reg_rdata(host_rdata)
@@ -290,7 +304,7 @@ module lle_top
   // central region
   if (VARIANT == "INLINE") begin : g_inline
     central_inline #(.RULES(RULES)) u_central (
-      .core_clk, .core_rst, .timestamp, .tick_us,
+      .core_clk, .core_rst(core_rst_central), .timestamp, .tick_us,
       .a_rx_valid, .a_rx_ready, .a_rx_beat, .a_lane_level, .a_rx_lost, .a_link_return,
       .a_tx_valid, .a_tx_ready, .a_tx_beat, .a_txq_level, .a_tx_static, .a_tx_drain_hold,
       .a_ack_valid, .a_ack_nak, .a_ack_seq, .a_ack_crc_ok,
@@ -321,7 +335,7 @@ module lle_top
   assign b_state = {3'd0, b_tx_drain_hold, b_tx_static, b_rx_lost, b_link_up, b_deskewed, b_lane_aligned};
 
   shell_regs u_shell_regs (
-    .clk(core_clk), .rst(core_rst), .reg_valid, .reg_write, .reg_wdata, .window_sel, .reg_addr,
+    .clk(core_clk), .rst(core_rst_top), .reg_valid, .reg_write, .reg_wdata, .window_sel, .reg_addr,
     .reg_ready(shell_ready), .reg_rdata(shell_rdata),
     .a_state, .a_lane_level, .a_txq_level, .b_state, .b_lane_level, .b_txq_level,
     .sa_in_reset, .sa_wr_lost, .sb_in_reset, .sb_wr_lost, .a_skip_interval, .b_skip_interval
