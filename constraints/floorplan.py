@@ -37,9 +37,14 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
 # choose a region for every shell cell, leaving I/O cells and clock primitives to their sites
 FREE_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA",
               "DELAYG", "DLLDELD", "ECLKBRIDGECS", "TRELLIS_ECLKBUF")
+# The SRAM controllers' clock-crossing queues stay free, so each can sit between its
+# controller in the band and the replay checker in the centre, and neither side's clock has
+# to cross the die in one cycle.
+FREE_PREFIXES = ("u_sram_a.u_cmd_fifo.", "u_sram_a.u_rsp_fifo.", "u_sram_b.u_cmd_fifo.", "u_sram_b.u_rsp_fifo.")
+
 region_of = {}
 for cell_name, cell in ctx.cells:
-    if cell.type in FREE_TYPES:
+    if cell.type in FREE_TYPES or cell_name.startswith(FREE_PREFIXES):
         continue
     for prefix, region in MEMBERS:
         if cell_name.startswith(prefix):
