@@ -25,10 +25,10 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // Reduce each bit on its own; the running form maps to a chain of one LUT per bit
   function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
     logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < PW; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -55,8 +55,8 @@ module async_fifo #(
   // must stay not ready through the clear or the first write is lost.
   logic wr_clear, rd_clear;
 
-  always_ff @(posedge wr_clk) wr_clear <= wr_hold;
-  always_ff @(posedge rd_clk) rd_clear <= rd_hold;
+  (* keep *) always_ff @(posedge wr_clk) wr_clear <= wr_hold;
+  (* keep *) always_ff @(posedge rd_clk) rd_clear <= rd_hold;
 
   // Storage and pointers
   logic [WIDTH-1:0] mem [DEPTH];
