@@ -57,6 +57,18 @@ module dec_8b10b (
     endcase
   end
 
+  // Name the 6-bit forms that decide the 4-bit form, straight from the
+  // sub-block rather than through the x table: x = 17, 18, 20 take A7 after
+  // negative disparity, x = 11, 13, 14 after positive, and x = 23, 27, 29, 30
+  // carry the K.7 controls
+  logic a7_negative, a7_positive, x7_control;
+
+  assign a7_negative = (six == 6'b100011) || (six == 6'b010011) || (six == 6'b001011);
+  assign a7_positive = (six == 6'b110100) || (six == 6'b101100) || (six == 6'b011100);
+  assign x7_control  = (six == 6'b111010) || (six == 6'b000101) || (six == 6'b110110) ||
+                       (six == 6'b001001) || (six == 6'b101110) || (six == 6'b010001) ||
+                       (six == 6'b011110) || (six == 6'b100001);
+
   // Guess the 3-bit value and the control flag
   // K28 under positive disparity sends inverted balanced forms, so invert
   // the sub-block back before the lookup.
@@ -76,8 +88,7 @@ module dec_8b10b (
     endcase
   end
 
-  assign k = k28 || ((x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30)
-                     && (four == 4'b1000 || four == 4'b0111));
+  assign k = k28 || (x7_control && (four == 4'b1000 || four == 4'b0111));
   assign data = {y, x};
 
   // Check the code against each starting disparity
@@ -93,7 +104,7 @@ module dec_8b10b (
   endfunction
 
   logic [2:0] six_weight, four_weight;
-  logic       six_negative, six_positive, k28_six, a7_negative, a7_positive, x7_control;
+  logic       six_negative, six_positive, k28_six;
   logic       four_negative, four_positive, valid_negative, valid_positive;
 
   assign six_weight  = weight(six);
@@ -102,9 +113,6 @@ module dec_8b10b (
   assign six_negative = (six_weight == 3'd3 && six != 6'b000111) || (six_weight == 3'd4 && six != 6'b111100);
   assign six_positive = (six_weight == 3'd3 && six != 6'b111000) || (six_weight == 3'd2 && six != 6'b000011);
   assign k28_six      = (six == 6'b001111) || (six == 6'b110000);
-  assign a7_negative  = (x == 5'd17 || x == 5'd18 || x == 5'd20);
-  assign a7_positive  = (x == 5'd11 || x == 5'd13 || x == 5'd14);
-  assign x7_control   = (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30);
 
   // Accept the 4-bit form after a negative and after a positive 6-bit block
   assign four_negative = (four_weight == 3'd2 && four != 4'b0011) || four == 4'b1011 || four == 4'b1101

@@ -1,4 +1,5 @@
 // Lane receiver
+(* keep_hierarchy *)
 module lane_rx #(
   parameter        DEL_MODE  = "ECLK_CENTERED",
   parameter int    DEL_VALUE = 0
