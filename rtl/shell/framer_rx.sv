@@ -75,7 +75,12 @@ module framer_rx (
   end
 
   assign all_present = (lane_empty == 8'h00);
-  assign all_aligned = (lane_aligned == 8'hFF);
+
+  // Register the alignment, a quasi-static level that comes through synchronizers anyway
+  always_ff @(posedge core_clk) begin
+    if (core_rst) all_aligned <= 1'b0;
+    else          all_aligned <= (lane_aligned == 8'hFF);
+  end
   assign found       = all_present && (head_com == 8'hFF);
 
   // Pop every lane up to its COM, then hold it there until all eight show COM
