@@ -140,9 +140,9 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Value and mask matching moved to ternary match tables in sixteen EBRs per engine (up
        to 72 rules). Counters count down. Flip-flops are budgeted per unit.
      - Run record ``runs/ooc_rule_engine.md``: one engine placed and routed alone at 64 and 70
-       rules uses 10,193 and 10,880 LUTs, 7,095 and 7,545 flip-flops and 19 and 20 EBR, at
-       120.5 to 130.3 MHz against 107 MHz. The tables removed the flip-flop problem, but
-       the engine is still 27% over its LUT estimate (see the README).
+       rules uses 10,419 and 11,163 LUTs, 7,179 and 7,629 flip-flops and 19 and 20 EBR, at
+       112.3 to 123.1 MHz against 107 MHz. The tables removed the flip-flop problem, but
+       the engine is still 30% over its LUT estimate (see the README).
    * - 12
      - The enable mask was fixed at 64 bits, so rules 64 to 69 had no enable after the move
        to 70 rules.

@@ -383,8 +383,8 @@ Resources
      - 2
      - 16,000
      - 40
-     - 20,386
-     - 14,190
+     - 20,838
+     - 14,358
      - 38
      - Out-of-context run
    * - Replay checker
@@ -393,8 +393,8 @@ Resources
      - 24
      -
      -
-     -
-     - Not yet built
+     - 12
+     - Whole-image run
    * - SRAM controller
      - 2
      - 3,000
@@ -423,32 +423,62 @@ Resources
      -
      - 49,200
      - 144
-     - 42,745
-     - 24,735
-     - 86
-     - Without the checkers
+     - 43,197
+     - 24,903
+     - 98
+     - LUTs and FFs without the checkers
 
 The LUT column counts every LUT4 of Yosys's ``synth_ecp5``, two for each CCU2C carry cell
 and six for each DPR16X4 distributed RAM, for all instances. The SRAM controller's
-flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 21,760 LUTs,
-15,090 flip-flops and 40 EBR, because the match tables serve up to 72 rules and only the
+flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 22,326 LUTs,
+15,258 flip-flops and 40 EBR, because the match tables serve up to 72 rules and only the
 rule-word RAM grows.
 
 The device has 83,640 LUTs, 83,640 flip-flops and 208 EBRs (DP16KD, 18 Kbit each). The
-plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. Without the checkers
-the design already uses 42,745 LUTs, and with the checkers' 10,000 planned it comes to
-about 52,700 (63% of the device), 3,500 over the plan. The excess is in the rule engines
-(27% over at 64 rules, from the per-rule range and qualifier counters of about 108 LUTs a
-rule), the lane receivers (11%) and the framers (11%). The EBR use of 86 plus the checkers'
-24 planned is well under the plan, because the event stores take 12 EBR each instead of
-16 and the framers 2 instead of 8. The out-of-context place and route of one rule engine
-reaches 120.5 to 130.3 MHz at 64 and 70 rules on two seeds, against a target of 107 MHz.
+plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. The rule engines are
+30% over their estimate at 64 rules, mostly for the per-rule range and qualifier counters
+of about 108 LUTs a rule, and the lane receivers and framers 11% each. The checkers come in
+at about 6,000 LUTs against 10,000, so the whole image stays just under the plan (below).
+The EBR use of 98 is well under the plan, because the event stores take 12 EBR each
+instead of 16, the framers 2 instead of 8 and the checkers 6 instead of 12. The
+out-of-context place and route of one rule engine reaches 122.1 to 123.1 MHz at 64 rules
+and 112.3 to 114.1 MHz at 70 rules, against a target of 107 MHz.
 
-A synthesis of the whole inline image with a stand-in for the checkers gives 31,467 LUT4,
-5,314 CCU2C, 314 DPR16X4, 22,751 flip-flops and 88 DP16KD, that is 43,979 LUTs counted as
-above, which agrees with the sum of the units and the top-level registers. Placed and
-routed, that image fills 47,309 of the 83,640 LUT sites and 88 of the 208 EBRs and uses
-243 of the 365 I/O pins (the LVDS complements are not counted).
+The whole inline image, with the checkers, was synthesized and placed and routed at commit
+68d2fb6 (``runs/pnr_inline_68d2fb6.md``):
+
+.. list-table:: Whole inline image, 64 rules
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Resource
+     - Plan
+     - Synthesized
+     - Placed, of the device
+   * - LUTs
+     - 49,200
+     - 48,833 (35,353 LUT4 and 6,740 CCU2C), plus 788 LUT RAM
+     - 57,603 of 83,640 sites
+   * - Flip-flops
+     - Not given
+     - 32,213
+     - 31,731 of 83,640
+   * - EBR
+     - 144
+     - 98
+     - 98 of 208
+   * - I/O pins
+     - About 250
+     - 243
+     - 243 of 365
+   * - PLL, ECLKSYNCB, CLKDIVF
+     - 3, 4, 4
+     - 3, 4, 4
+     - Placed by the floorplan
+
+The image is just under the plan in LUTs and well under it in EBR. The two checkers take
+12 EBR (6 each for the slot table and the beat FIFO) against 24 planned, and about 6,000
+LUTs against 10,000. The LVDS complements are not counted among the I/O pins.
 
 Pins and banks
 --------------

@@ -61,7 +61,7 @@ built before the checker existed:
 | `make pins` | 0b916bc | 10 passed, 0 failed | this file |
 | `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
 | `make coverage` | 31838ce | 93.3% of 2,285 RTL lines, every scenario failing its own verdict for want of the reference model | `runs/release_checks.md` |
-| Full place and route, two seeds | 244d04e, stand-in checker | core 34.6 to 35.3 MHz against 80, receive 72.0 to 78.9 against 125, transmit 83.1 to 91.3 against 125, eth_rx 82.3 to 95.4 against 125, mem and eth_tx met. Hold met, 757 crossing paths bounded. | `runs/pnr_floorplan_bringup.md` |
+| Full place and route, four seeds | 68d2fb6 | no clock closes on every seed: core 49.1 to 54.2 MHz against 80, mem 69.3 to 71.8 against 100, transmit 91.9 to 129.8 and receive 123.3 to 138.8 against 125, eth_rx 100.1 to 112.5 against 125, eth_tx met. Hold met, 1,181 crossing paths bounded. | `runs/pnr_inline_68d2fb6.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model | `runs/release_checks.md` |
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
 | Rule engine out of context | 0d30133 | 120.5 to 130.3 MHz against 107 MHz at 64 and 70 rules | `runs/ooc_rule_engine.md` |
@@ -80,9 +80,8 @@ and the documents say which.
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Top-level testbench | No card scenario has passed yet. The runs before the SRAM model's contention check was fixed (68d2fb6) failed every scenario on it, and beyond it 11 of 51 quick scenarios failed on checker events around link loss and resets, the review 5 wrong-timer sweep, one window violation in `replay_100_110_corrupt_104` and the review 2 latency. |
 | Review 2 latency | In `review2_dup_every_packet` 85 of 449 units take 1.51 to 1.53 µs. They all lie inside a long-duplicate span, where the specification allows 2.8 µs and the reference model accepts them, but the runner's own check holds them to 1.5 µs and fails the scenario. |
-| Timing closure | Not met. The first place and route, with a stand-in checker, misses the core, receive, transmit and eth_rx clocks in the shell (lane level maximum, asynchronous FIFO flags, comma search and decoder, transmit reset fan-out), which are being pipelined. |
-| Resource use | The whole inline image has been placed and routed only with a stand-in for the checker (47,309 of 83,640 LUT sites, 88 of 208 EBR, 243 of 365 I/O), and the emulator image not at all |
-| LUT budget | The units built so far use 42,745 LUTs. With the 10,000 planned for the checkers the inline image comes to about 52,700 against the 49,200 planned (63% of the device). The rule engines are 27% over their estimate. |
+| Timing closure | Not met on any seed at 68d2fb6. The worst core and mem paths started at one reset register spanning the die, which b09b739 has since split into a copy per unit group. The SRAM command ready still reaches the checker's issue logic in one cycle across the die, and the transmit framer's column decision and the MAC's address match are being pipelined. |
+| LUT budget | Met for the whole image (48,833 LUTs against 49,200), but the rule engines are 30% over their estimate and only the checkers' 6,000 against 10,000 make up for it, which leaves 367 LUTs for the move to 70 rules, whose engines need about 1,500 more |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | Most findings in `doc/design_review.rst` are exercised on the card, but none passes yet on the card |
