@@ -644,7 +644,12 @@ Reset plan
 ==========
 
 Every domain has its own reset, asserted asynchronously and released through a two-flop
-synchronizer in that domain. The board reset (``rst_n``) resets every domain. A domain is
+synchronizer in that domain. The core reset then feeds a kept register copy for each unit
+group (each port shell, each SRAM controller's core side, the host port, the top-level
+registers and each of the six central units), and the memory reset one copy for each SRAM
+controller. All copies of a domain release in the same cycle, one cycle after the
+synchronizer, so no single reset register spans the die. The board reset (``rst_n``) resets
+every domain. A domain is
 also held in reset while the PLL that drives it is unlocked, and for one microsecond after
 you set its bit in the global ``SOFT_RESET`` register. Every domain except core has a soft
 reset bit. A receive domain is also held in reset while its forwarded clock is lost or not
