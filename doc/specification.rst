@@ -638,7 +638,11 @@ for a quasi-static level.
      - Asynchronous assertion, two-flop synchronous release
 
 nextpnr reports a path between two clocks as a delay and does not fail it. A project check
-lists every crossing and bounds its routed delay from the nextpnr report.
+(``scripts/check_crossings.py``) lists every crossing and bounds its routed delay from the
+nextpnr report. On the whole inline image at commit 68d2fb6 it finds 1,181 crossing paths
+in 42 groups on each of four seeds. Every one is a two-flop synchronizer, a FIFO store read
+in its own instance, an asynchronous reset assertion or a field listed in
+``constraints/held_crossings.txt`` as held stable, and every one is within its bound.
 
 Reset plan
 ==========
