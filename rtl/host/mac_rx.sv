@@ -41,12 +41,25 @@ module mac_rx #(
 
   eth_crc32 u_crc (.crc(crc), .data(rx_byte), .next(crc_next));
 
-  logic [7:0] mac_byte;
-  always_comb begin
-    mac_byte = 8'h00;
-    for (int i = 0; i < 6; i++)
-      if (count == 11'(i)) mac_byte = card_mac[47 - 8 * i -: 8];
-  end
+  // Keep the byte position in flags registered with the count, so that no
+  // compare of the count sits in front of the frame decisions
+  logic [47:0] mac_left;
+  logic        in_destination, in_source, at_type_low, at_start, at_source_low;
+  logic        below_max, below_min, above_max;
+  logic [10:0] count_next;
+
+  assign count_next = count + 1'b1;
+
+  task automatic mark_position(input logic [10:0] position);
+    in_destination <= (position < 11'd6);
+    in_source      <= (position < 11'd12);
+    at_type_low    <= (position == 11'd13);
+    at_start       <= (position == 11'd14);
+    at_source_low  <= (position == 11'd15);
+    below_max      <= (position < 11'(MAX_FRAME));
+    below_min      <= (position < 11'(MIN_FRAME));
+    above_max      <= (position > 11'(MAX_FRAME));
+  endtask
 
   // Offer one entry per cycle through an output register; an entry the FIFO
   // cannot take marks the frame lost
@@ -58,21 +71,19 @@ module mac_rx #(
   logic [7:0]  status_now;
 
   assign frame_end  = (state == S_PAYLOAD) && !rx_dv;
-  assign status_now = {5'd0, seen_error,
-                       (count < 11'(MIN_FRAME)) || count_over || (count > 11'(MAX_FRAME)),
-                       crc != CRC_RESIDUE};
+  assign status_now = {5'd0, seen_error, below_min || count_over || above_max, crc != CRC_RESIDUE};
 
   always_comb begin
     push = 1'b0;
     push_entry = {KIND_DATA, word};
     if (state == S_PAYLOAD && rx_dv) begin
-      if (count == 11'd14) begin
+      if (at_start) begin
         push = 1'b1;
         push_entry = {KIND_START, source[47:16]};
-      end else if (count == 11'd15) begin
+      end else if (at_source_low) begin
         push = 1'b1;
         push_entry = {KIND_SOURCE_LOW, 16'd0, source[15:0]};
-      end else if (word_bytes == 2'd3 && count < 11'(MAX_FRAME)) begin
+      end else if (word_bytes == 2'd3 && below_max) begin
         push = 1'b1;
         push_entry = {KIND_DATA, word[23:0], rx_byte};
       end
@@ -113,6 +124,8 @@ module mac_rx #(
 
         S_PREAMBLE: begin
           count <= '0;
+          mark_position(11'd0);
+          mac_left <= card_mac;
           count_over <= 1'b0;
           crc <= 32'hFFFFFFFF;
           da_mine <= 1'b1;
@@ -131,18 +144,20 @@ module mac_rx #(
           if (!rx_dv) begin
             state <= S_IDLE;
           end else begin
-            count <= count + 1'b1;
+            count <= count_next;
+            mark_position(count_next);
             crc <= crc_next;
             if (rx_er) seen_error <= 1'b1;
-            if (count < 11'd6) begin
-              if (rx_byte != mac_byte) da_mine <= 1'b0;
-              if (rx_byte != 8'hFF)    da_broadcast <= 1'b0;
-            end else if (count < 11'd12) begin
+            if (in_destination) begin
+              if (rx_byte != mac_left[47:40]) da_mine <= 1'b0;
+              if (rx_byte != 8'hFF)           da_broadcast <= 1'b0;
+              mac_left <= mac_left << 8;
+            end else if (in_source) begin
               source <= {source[39:0], rx_byte};
             end else begin
               type_high <= rx_byte;
             end
-            if (count == 11'd13) begin
+            if (at_type_low) begin
               if ((da_mine || da_broadcast) && {type_high, rx_byte} == ETHERTYPE) state <= S_PAYLOAD;
               else                                                               state <= S_DISCARD;
             end
@@ -152,7 +167,10 @@ module mac_rx #(
         S_PAYLOAD:
           if (rx_dv) begin
             if (count == 11'h7FF) count_over <= 1'b1;
-            else                  count <= count + 1'b1;
+            else begin
+              count <= count_next;
+              mark_position(count_next);
+            end
             crc <= crc_next;
             payload_bytes <= payload_bytes + 1'b1;
             if (rx_er) seen_error <= 1'b1;

@@ -28,7 +28,7 @@ module mac_tx (
   logic [3:0]  step;
   logic [31:0] word;
   logic [1:0]  byte_index, last_index;
-  logic        word_last;
+  logic        word_last, last_byte;
   logic [10:0] sent;
   logic [31:0] crc, crc_next;
   logic [7:0]  out_byte;
@@ -46,8 +46,9 @@ module mac_tx (
   eth_crc32 u_crc (.crc(crc), .data(out_byte), .next(crc_next));
 
   // Take the next entry at the last byte of a word, or skip stray entries when idle
+  // last_byte is the compare of byte_index with last_index, registered with them
   logic word_done, need_entry, next_ok, take;
-  assign word_done  = (state == S_DATA) && (byte_index == last_index);
+  assign word_done  = (state == S_DATA) && last_byte;
   assign need_entry = (state == S_PREAMBLE && step == 4'd7) || (word_done && !word_last);
   assign next_ok    = held_valid && (entry_first == (state == S_PREAMBLE));
   assign take       = (need_entry && next_ok) || (state == S_IDLE && held_valid && !entry_first);
@@ -84,6 +85,7 @@ module mac_tx (
           sent <= sent + 1'b1;
           word <= word << 8;
           byte_index <= byte_index + 1'b1;
+          last_byte  <= (byte_index + 2'd1 == last_index);
           if (word_done) begin
             if (word_last && sent + 1'b1 < 11'(MIN_BEFORE_FCS)) state <= S_PAD;
             else if (word_last)                                state <= S_FCS;
@@ -134,6 +136,7 @@ module mac_tx (
         word_last  <= entry_last;
         last_index <= entry_last ? entry_final : 2'd3;
         byte_index <= '0;
+        last_byte  <= entry_last && entry_final == 2'd0;
       end
     end
   end
