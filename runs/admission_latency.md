@@ -49,7 +49,9 @@ stricter. These parts are covered by the measured constant A and the margin M be
 ## Result
 
 Runs at 6f5e8f6 (before) and c8622f4 (after), the scenario `admission_dup16_full_load`
-added to both. Latency is pin to pin, judged by `tests/unit/rules/latency_spans.py`: 1.5 µs
+added to both. The framer_rx change 79ae34d between them left the latency at no backlog as
+it was (585 ns in `traffic_full_rate` in both), and the runs at 08ae6b8 give the same
+figures as at c8622f4. Latency is pin to pin, judged by `tests/unit/rules/latency_spans.py`: 1.5 µs
 outside long-duplicate spans, 1.5 µs plus the long duplicate's length inside them.
 
 | Scenario | Before, worst outside spans | Before, units over the bound | After, worst outside spans | After, units over the bound | Copies sent / refused after |
