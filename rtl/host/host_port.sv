@@ -68,6 +68,13 @@ module host_port #(
     .rd_valid(rx_pop_valid), .rd_ready(rx_pop_ready), .rd_data(rx_pop_entry), .rd_level()
   );
 
+  // Copy the core reset for the engine, registers and MDIO, one cycle behind
+  // The copy keeps some three hundred flip-flops off the core reset net; the
+  // FIFOs take the original, which asserts without a clock.
+  logic engine_rst;
+
+  (* keep *) always_ff @(posedge core_clk) engine_rst <= core_rst;
+
   // Commands and register bus in the core domain
   logic        tx_push_valid, tx_push_ready;
   logic [35:0] tx_push_entry;
@@ -75,7 +82,7 @@ module host_port #(
   logic [16:0] last_tag;
 
   host_engine #(.ETHERTYPE(ETHERTYPE)) u_engine (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(engine_rst),
     .rx_valid(rx_pop_valid), .rx_ready(rx_pop_ready), .rx_entry(rx_pop_entry),
     .tx_valid(tx_push_valid), .tx_ready(tx_push_ready), .tx_entry(tx_push_entry),
     .card_mac(card_mac),
@@ -92,7 +99,7 @@ module host_port #(
   logic        phy_reset;
 
   host_regs #(.ETHERTYPE(ETHERTYPE), .PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_regs (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(engine_rst),
     .reg_valid(reg_valid), .reg_sel(reg_sel), .reg_write(reg_write), .reg_offset(reg_addr[11:0]),
     .reg_wdata(reg_wdata), .reg_ready(host_reg_ready), .reg_rdata(host_reg_rdata),
     .frame_executed(frame_executed), .frame_replayed(frame_replayed), .frame_dropped(frame_dropped),
@@ -107,7 +114,7 @@ module host_port #(
   logic mdc, mdio_out, mdio_oe, mdio_in;
 
   mdio_master u_mdio (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(engine_rst),
     .start(mdio_start), .op(mdio_op), .phy(mdio_phy), .register_address(mdio_register),
     .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)

@@ -128,6 +128,13 @@ module framer_tx #(
     .q   ({drain, interval, level_4, level_3, level_2, level_1})
   );
 
+  // Copy the transmit reset for the logic below
+  // The copy keeps the domain reset off some two hundred flip-flops. The FIFOs
+  // and the reset synchronizer take the original, which asserts without a clock.
+  logic tx_rst_local;
+
+  (* keep *) always_ff @(posedge tx_clk) tx_rst_local <= tx_rst;
+
   // Prefetch two beats for the column builder
   // Every beat leaves the prefetch a cycle after it is taken or discarded, so
   // the wide prefetch registers follow a single flip-flop and the column stage
@@ -143,7 +150,7 @@ module framer_tx #(
   assign rd_ready     = (queued_beats != 2'd2);
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
+    if (tx_rst_local) begin
       prefetch_count <= '0;
     end else begin
       case ({rd_valid && rd_ready, pop_pending})
@@ -168,7 +175,7 @@ module framer_tx #(
   end
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) level <= '0;
+    if (tx_rst_local) level <= '0;
     else        level <= 9'(rd_level) + 9'(queued_beats);
   end
 
@@ -420,7 +427,7 @@ module framer_tx #(
   logic [13:0] col_tap_data;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
+    if (tx_rst_local) begin
       mode <= M_HOLD;
       unit <= U_IDLE;
       tx_hold <= 1'b1;
@@ -500,7 +507,7 @@ module framer_tx #(
   end
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst) begin
+    if (tx_rst_local) begin
       col_sym  <= IDLE_COLUMN;
       skp_left <= '0;
       last_one <= 1'b0;
@@ -582,9 +589,9 @@ module framer_tx #(
 
   logic underrun_core, one_skp_core;
 
-  cdc_pulse u_underrun (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(underrun_pulse),
+  cdc_pulse u_underrun (.src_clk(tx_clk), .src_rst(tx_rst_local), .src_pulse(underrun_pulse),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(underrun_core));
-  cdc_pulse u_one_skp  (.src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(one_skp_pulse),
+  cdc_pulse u_one_skp  (.src_clk(tx_clk), .src_rst(tx_rst_local), .src_pulse(one_skp_pulse),
                         .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(one_skp_core));
 
   // Ignore pulses until a while after a transmit reset, which flips the source toggle

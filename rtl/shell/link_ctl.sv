@@ -38,11 +38,16 @@ module link_ctl #(
 
   import lle_pkg::*;
 
+  // Copy the core reset for this unit, one cycle behind, to keep it off the global net
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk) rst_local <= rst;
+
   // Watch the receive clock
   logic present, returned, lost, ignore;
 
   clock_monitor #(.LOSS_CYCLES(LOSS_CYCLES), .QUALIFY_CYCLES(QUALIFY_CYCLES)) u_monitor (
-    .clk(clk), .rst(rst), .probe(rx_divided), .ignore(ignore),
+    .clk(clk), .rst(rst_local), .probe(rx_divided), .ignore(ignore),
     .present(present), .returned(returned), .lost(lost)
   );
 
@@ -65,7 +70,7 @@ module link_ctl #(
   logic        in_outage;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       outage_us   <= '1;
       recovery_us <= '0;
       up_us       <= '0;
@@ -86,7 +91,7 @@ module link_ctl #(
   logic [11:0] last_recovery_us;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       state            <= DOWN;
       step             <= '0;
       rx_hold          <= 1'b1;
@@ -195,21 +200,21 @@ module link_ctl #(
   assign sum           = {1'b0, visited_total} + 17'(delta);
 
   always_ff @(posedge clk) begin
-    visit <= rst ? 3'd0 : visit + 3'd1;
+    visit <= rst_local ? 3'd0 : visit + 3'd1;
     errors_last[visit] <= errors_now;
-    if (clearing || rst)  errors_total[visit] <= '0;
+    if (clearing || rst_local)  errors_total[visit] <= '0;
     else if (!rx_hold)    errors_total[visit] <= sum[16] ? 16'hFFFF : sum[15:0];
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear_counts) begin
+    if (rst_local || clear_counts) begin
       clearing   <= 1'b1;
       clear_left <= 4'd8;
     end else if (clearing) begin
       clear_left <= clear_left - 4'd1;
       clearing   <= (clear_left != 4'd1);
     end
-    if (rst || clear_counts)                    overflow_count <= '0;
+    if (rst_local || clear_counts)                    overflow_count <= '0;
     else if (lane_overflow && ~&overflow_count) overflow_count <= overflow_count + 16'd1;
   end
 
@@ -224,7 +229,7 @@ module link_ctl #(
   assign clear_counts = selected && reg_write && (reg_addr[7:0] == 8'h10) && reg_wdata[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       pending        <= 1'b0;
       pending_errors <= 1'b0;
       pending_offset <= '0;
