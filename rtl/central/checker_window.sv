@@ -232,9 +232,19 @@ module checker_window (
   logic        restart_now;
   logic [24:0] start_hold;
 
-  assign restart_now = ack_advance || commit_bad || (commit_restart && restart_age > pend_cycles);
-  assign restart_to  = (ack_advance || commit_bad) ? '0 : pend_cycles;
-  assign start_hold  = {1'b0, timeout_cycles} - {1'b0, grace_cycles} - {1'b0, pend_cycles};
+  // A packet, good or bad, counts at its first beat, which is pend_cycles + 2
+  // cycles ago by the time the new age is visible. A DLLP or an error
+  // between packets restarts from now.
+  logic packet_restart, bad_end, restart_from_now;
+  logic [23:0] packet_age;
+
+  assign bad_end          = last && !last_good && enable;
+  assign packet_restart   = commit_restart || (bad_end && open);
+  assign packet_age       = pend_cycles + 24'd2;
+  assign restart_from_now = ack_advance || (rx_event && enable) || (bad_end && !open);
+  assign restart_now      = restart_from_now || (packet_restart && restart_age >= packet_age);
+  assign restart_to       = restart_from_now ? '0 : packet_age;
+  assign start_hold  = {1'b0, timeout_cycles} - {1'b0, grace_cycles} - {1'b0, pend_cycles} - 25'd2;
 
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) begin
@@ -254,7 +264,7 @@ module checker_window (
       // grace floor, then the DLLP
       if (grace_pop) begin
         ack_floor  <= grace_head[11:0];
-        floor_wait <= (grace_age >= {8'd0, timeout_cycles}) ? '0 : timeout_cycles - grace_age[23:0];
+        floor_wait <= (grace_age >= {8'd0, timeout_cycles}) ? '0 : timeout_cycles - grace_age[23:0] - 24'd1;
         grace_rd   <= grace_rd + 1'b1;
       end else begin
         if (last_ack - ack_floor > 12'd2047) ack_floor <= last_ack - 12'd2047;
@@ -308,15 +318,18 @@ module checker_window (
 
   assign outstanding    = next_new - last_ack - 12'd1;
   assign missing_cycles = {1'b0, timeout_cycles} + {1'b0, grace_cycles} + 25'd1;
-  // A packet counts at the time of its first beat but is applied at its
-  // last, so the checks wait while one is open. Its commit either restarts
-  // the timer or, for a window violation, lets the check go ahead.
-  logic timer_quiet;
+  // A packet counts at the time of its first beat but is known only at its
+  // last, so a check that falls due after the first beat waits for the last.
+  // A packet that restarts the timer, good or bad, then cancels it, since it
+  // came first. One that does not restart lets it go ahead. A check due at
+  // the first beat itself goes ahead of the packet.
+  logic timer_allow;
 
-  assign timer_quiet = open || first || restart_now;
-  assign expiry  = synced && outstanding != 12'd0 && !expiry_done && !timer_quiet &&
+  assign timer_allow = !ack_advance && !(rx_event && enable) &&
+                       (!open || (last && !packet_restart));
+  assign expiry  = synced && outstanding != 12'd0 && !expiry_done && timer_allow &&
                    restart_age >= timeout_cycles;
-  assign missing = synced && outstanding != 12'd0 && !missing_done && !timer_quiet &&
+  assign missing = synced && outstanding != 12'd0 && !missing_done && timer_allow &&
                    {1'b0, restart_age} >= missing_cycles;
 
   always_ff @(posedge clk) begin

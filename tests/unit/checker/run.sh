@@ -35,7 +35,7 @@ run_icarus() {
   shift 3
   echo "== $name: running"
   timeout 600 vvp -n "$out/$image.vvp" "$@" >"$out/$name.run.log" 2>&1
-  grep -E '^(phase|  |PASS|FAIL)' "$out/$name.run.log" | grep -v '^  ERROR' | sed 's/^/   /'
+  grep -E '^(phase|  |PASS|FAIL)' "$out/$name.run.log" | grep -v -E '^  (ERROR|event [0-9a-f]{2} seq)' | sed 's/^/   /'
   if [ "$expect" = PASS ]; then
     if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log"; then
       result pass "$name"
@@ -104,6 +104,47 @@ fi
 # Event capture with simultaneous sources and a full store
 run_verilator event_capture tb_event_capture rtl/lle_pkg.sv rtl/central/event_capture.sv \
   tests/unit/checker/tb_event_capture.sv
+
+# Replay checker with its SRAM controller and SRAM model
+checker_sources="rtl/lle_pkg.sv rtl/central/checker_pkg.sv tests/unit/checker/tb_replay_checker.sv
+  rtl/central/checker_event_merge.sv rtl/central/checker_window.sv rtl/central/checker_shadow.sv
+  rtl/central/replay_checker.sv $sram_sources"
+checker_sources=${checker_sources/tests\/unit\/checker\/tb_sram_ctrl.sv/}
+if build_icarus checker tb_replay_checker $checker_sources; then
+  # correct sender: errors on the line, NAKs, withheld ACKs, timer replays
+  run_icarus checker_correct_1 checker PASS +packets=1200 +seed=21
+  run_icarus checker_correct_2 checker PASS +packets=1200 +seed=22 +max_words=16
+  # correct sender filling the whole 2,048-packet window, then a timer replay
+  run_icarus checker_full_window checker PASS +packets=2500 +max_words=4 +timeout_us=60 \
+    +withhold_first=12000 +error_per_mille=0
+  # each sender bug flagged
+  run_icarus checker_bug_wrong_data checker PASS +packets=600 +bug=wrong_data +seed=8
+  run_icarus checker_bug_skip checker PASS +packets=600 +bug=skip +seed=8
+  run_icarus checker_bug_overrun checker PASS +packets=400 +max_words=32 +bug=overrun +window=64 \
+    +withhold_first=6000 +timeout_us=100 +error_per_mille=0
+  run_icarus checker_bug_no_replay checker PASS +packets=600 +bug=no_replay +seed=6
+  # SRAM faults: mem-domain reset in mid-traffic, stuck address line 16
+  run_icarus checker_mem_reset checker PASS +packets=1200 +mem_reset_at=3000 +expect=sram_fault
+  run_icarus checker_stuck_line checker PASS +packets=2500 +max_words=4 +timeout_us=60 \
+    +withhold_first=12000 +error_per_mille=0 +sram_stuck_line=16 +expect=sram_fault
+
+  # counterexamples of the protocol model, replayed at the checker's taps
+  cases=$(ls tests/cases/model_*.json 2>/dev/null)
+  if [ -z "$cases" ]; then
+    result fail "model cases (none found in tests/cases)"
+  fi
+  mkdir -p "$out/cases"
+  for case in $cases; do
+    name=$(basename "$case" .json)
+    if python3 tests/unit/checker/model_case.py "$case" "$out/cases/$name.txt"; then
+      run_icarus "checker_$name" checker PASS +script="$out/cases/$name.txt"
+    else
+      result fail "$name (cannot convert)"
+    fi
+  done
+else
+  result fail "checker build"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -23,6 +23,8 @@ module tb_replay_checker;
   int    withhold_first = 0;
   int    max_words = 128;
   int    mem_reset_at = -1;
+  string expect_fault = "none";
+  string script = "";
   int    link_drop_at = -1;
   int    stuck_line = -1;
 
@@ -118,11 +120,13 @@ module tb_replay_checker;
   // Collect events
   int event_count [256];
   int first_event [256];
+  logic [19:0] event_list [$];
 
   always @(posedge core_clk) begin
     if (ev_valid && !core_rst) begin
       if (event_count[ev_code] == 0) first_event[ev_code] = cycle;
       event_count[ev_code]++;
+      event_list.push_back({ev_code, ev_seq});
       if (event_count[ev_code] <= 3)
         $display("  event %02h seq %0d info %08h at cycle %0d", ev_code, ev_seq, ev_info, cycle);
     end
@@ -152,6 +156,11 @@ module tb_replay_checker;
   // ------------------------------------------------------------------
   // Sender with retry buffer and replay timer
   // ------------------------------------------------------------------
+  // DLLPs {due cycle, nak, seq} on their way to the tap and to the sender
+  logic [44:0] tap_queue [$];
+  logic [44:0] up_queue [$];
+
+  int withhold_until = 0;
   int snd_next = 0;
   int snd_acked = 4095;
   bit snd_replaying = 0;
@@ -263,15 +272,31 @@ module tb_replay_checker;
     queue_packet(p, fault);
   endtask
 
+  function automatic bit ack_in_flight();
+    logic [44:0] d;
+    for (int i = 0; i < up_queue.size(); i++) begin
+      d = up_queue[i];
+      if (seq_dist(d[11:0], snd_acked) >= 1 && seq_dist(d[11:0], snd_acked) <= sender_out()) return 1;
+    end
+    for (int i = 0; i < tap_queue.size(); i++) begin
+      d = tap_queue[i];
+      if (seq_dist(d[11:0], snd_acked) >= 1 && seq_dist(d[11:0], snd_acked) <= sender_out()) return 1;
+    end
+    return 0;
+  endfunction
+
   // Sender timer
   always @(posedge core_clk) begin
     if (!core_rst && snd_timer > 0) begin
       snd_timer--;
       if (snd_timer == 0) begin
         snd_timer = -1;
-        if (bug == "no_replay" && !bug_done) begin
+        // the bug shows only if no acknowledgement is on its way
+        if (bug == "no_replay" && !bug_done && !ack_in_flight()) begin
+          // keep the receiver quiet too, or its next ACK would hide the bug
           bug_done = 1;
           ignore_expiry = 1;
+          withhold_until = cycle + 4 * timeout_us * 80;
           $display("  sender ignores its timer at cycle %0d", cycle);
         end else begin
           snd_request = 1;
@@ -343,10 +368,7 @@ module tb_replay_checker;
   bit  rcv_ack_due = 0;
   int  rcv_pending = 0;
   int  rcv_first_pending = 0;
-  int  withhold_until = 0;
   int  acks_sent = 0, naks_sent = 0;
-  logic [44:0] tap_queue [$];
-  logic [44:0] up_queue [$];
 
   function automatic int due_receive(input logic [115:0] e);
     return int'(e[115:84]);
@@ -364,7 +386,7 @@ module tb_replay_checker;
     int           s;
     bit           good;
 
-    if (!core_rst) begin
+    if (!core_rst && script == "") begin
       while (receiver_queue.size() != 0 && due_receive(receiver_queue[0]) <= cycle) begin
         entry = receiver_queue.pop_front();
         s     = entry[83:72];
@@ -437,6 +459,7 @@ module tb_replay_checker;
 
   initial begin
     void'($value$plusargs("bug=%s", bug));
+    void'($value$plusargs("script=%s", script));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("packets=%d", packets));
     void'($value$plusargs("timeout_us=%d", timeout_us));
@@ -449,8 +472,10 @@ module tb_replay_checker;
     withhold_until = withhold_first;
     void'($value$plusargs("max_words=%d", max_words));
     void'($value$plusargs("mem_reset_at=%d", mem_reset_at));
+    void'($value$plusargs("expect=%s", expect_fault));
     void'($urandom(seed));
-    $display("phase: sender bug %s, %0d packets, timer %0d us, grace %0d us", bug, packets, timeout_us, grace_us);
+    if (script == "")
+      $display("phase: sender bug %s, %0d packets, timer %0d us, grace %0d us", bug, packets, timeout_us, grace_us);
 
     #1;
     core_rst_req = 1;
@@ -470,7 +495,28 @@ module tb_replay_checker;
 
     // start once the slot table has been swept after reset
     do access(0, 12'h014, 0, value); while (value[19]);
+
+    if (script != "") begin
+      run_script();
+      if (errors == 0) $display("PASS");
+      else $display("FAIL (%0d errors)", errors);
+      $finish;
+    end
     sending = 1;
+
+    // reset the mem domain alone in mid-traffic, and hold the ACKs so that
+    // the sender's timer replays the packets whose shadow was lost
+    if (mem_reset_at >= 0)
+      fork
+        begin
+          repeat (mem_reset_at) @(posedge core_clk);
+          $display("  mem-domain reset at cycle %0d", cycle);
+          mem_rst_req = 1;
+          withhold_until = cycle + withhold_cycles;
+          repeat (30) @(posedge core_clk);
+          mem_rst_req = 0;
+        end
+      join_none
 
     // a buggy sender need not drain
     limit = cycle + 150 * packets + 20000;
@@ -501,25 +547,93 @@ module tb_replay_checker;
     $finish;
   end
 
+  logic [19:0] wanted [$];
+  logic [19:0] got, want;
+
+  // Replay a wire-event script from the protocol model and compare the
+  // checker's events with the ones the model expects, in order
+  task automatic run_script();
+    int fd, t_ns, a, b, c, start, n;
+    logic [8*8-1:0] kind;
+    fd = $fopen(script, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", script));
+      return;
+    end
+    n = $fscanf(fd, "%s %d %d %d", kind, a, b, c);
+    if (n != 4 || kind != "config") begin
+      fail("script does not start with config");
+      return;
+    end
+    access(1, 12'h004, a, value);
+    access(1, 12'h008, b, value);
+    $display("phase: model case %s, timer %0d us, grace %0d us", script, a, b);
+    start = cycle;
+    event_list.delete();
+    while ($fscanf(fd, "%s %d %d %d", kind, t_ns, a, b) == 4) begin
+      if (kind == "expect") begin
+        wanted.push_back({8'(t_ns), 12'(a)});
+        continue;
+      end
+      while (cycle < start + (t_ns * 2) / 25) @(posedge core_clk);
+      if (kind == "pkt") begin
+        pkt_words[a] = 3;
+        pkt_seed[a]  = a * 7 + 1;
+        queue_packet(a, b ? 0 : 1);
+      end else if (kind == "dllp") begin
+        // DLLPs take the same time to the tap as packet beats
+        tap_queue.push_back({32'(cycle + down_delay + 4), a[0], 12'(b)});
+      end else begin
+        fail($sformatf("unknown script line %s", kind));
+      end
+    end
+    $fclose(fd);
+    while (cycle < start + (c * 2) / 25) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+
+    n = 0;
+    while (event_list.size() != 0 || wanted.size() != 0) begin
+      got  = 20'hFFFFF;
+      want = 20'hFFFFF;
+      if (event_list.size() != 0) got = event_list.pop_front();
+      if (wanted.size() != 0)     want = wanted.pop_front();
+      $display("  event %0d: checker %02h seq %0d, model %02h seq %0d", n, got[19:12], got[11:0],
+               want[19:12], want[11:0]);
+      if (got !== want) fail($sformatf("event %0d differs from the model", n));
+      n++;
+    end
+  endtask
+
   // Expected events per sender bug
   task automatic check_events();
     logic [7:0] errors_codes [$] = '{EV_REPLAY_MISMATCH, EV_WINDOW_VIOLATION, EV_REPLAY_EARLY,
                                      EV_REPLAY_MISSING, EV_REPLAY_ORDER, EV_SRAM_FAULT,
                                      EV_CHECKER_OVERRUN, EV_ACK_BEYOND};
     logic [7:0] wanted = 0;
+    string      what;
+    what = bug;
+    if (bug == "none") what = expect_fault;
     if (bug == "wrong_data")     wanted = EV_REPLAY_MISMATCH;
     else if (bug == "skip")      wanted = EV_WINDOW_VIOLATION;
     else if (bug == "overrun")   wanted = EV_WINDOW_VIOLATION;
     else if (bug == "no_replay") wanted = EV_REPLAY_MISSING;
+    // an SRAM fault or a lost shadow may cost compares, never a mismatch
+    if (expect_fault == "sram_fault") begin
+      wanted = EV_SRAM_FAULT;
+      errors_codes = '{EV_REPLAY_MISMATCH, EV_WINDOW_VIOLATION, EV_REPLAY_EARLY,
+                       EV_REPLAY_MISSING, EV_REPLAY_ORDER, EV_ACK_BEYOND};
+    end
+
     // a buggy sender may draw further events once it is off the protocol
-    if (wanted == 0)
+    if (bug == "none")
       foreach (errors_codes[i])
         if (event_count[errors_codes[i]] != 0)
           fail($sformatf("%0d events %02h from a correct sender", event_count[errors_codes[i]],
                          errors_codes[i]));
-    if (wanted != 0 && event_count[wanted] == 0) fail($sformatf("bug %s not flagged", bug));
+    if (wanted != 0 && event_count[wanted] == 0)
+      fail($sformatf("%s not flagged", what));
     if (wanted != 0 && event_count[wanted] != 0)
-      $display("  bug %s flagged by event %02h at cycle %0d", bug, wanted, first_event[wanted]);
+      $display("  %s flagged by event %02h at cycle %0d", what, wanted, first_event[wanted]);
   endtask
 
   initial begin
