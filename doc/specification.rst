@@ -796,7 +796,10 @@ skew. Direction B is the same.
 
 The two framers together, from the lane heads to the column leaving the transmit framer,
 measure 171 ns for an STP and 131 ns for an SDP in the framer unit test. The total is
-therefore 115.8 + 171 + 125 = 412 ns.
+therefore 115.8 + 171 + 125 = 412 ns. These unit figures were taken before the lane
+receivers, the elastic buffer heads and the framers were pipelined for timing. On the card
+at commit c8622f4 the latency at zero backlog is 505 ns (see Admission of inserted
+traffic), and ``traffic_full_rate`` measures 585 ns, so the pipelining added about 90 ns.
 
 Two effects add to the light-load figure:
 
@@ -811,9 +814,9 @@ Two effects add to the light-load figure:
   near 24 beats (480 ns), where the transmitter alternates one and two SKPs. With a slow
   partner it stays between 2 and 4 beats.
 
-The latency thus lies between about 0.41 µs and 0.89 µs without skew, against the 1.5 µs
-limit. The top-level testbench measures the card from pin to pin (with a stand-in
-for the replay checker, which is a tap and adds no latency):
+The latency thus lies between about 0.5 µs and 1.0 µs without skew, against the 1.5 µs
+limit. The top-level testbench measured the card from pin to pin before the pipelining,
+with a stand-in for the replay checker, which is a tap and adds no latency:
 
 .. list-table:: Latency measured in the top-level testbench
    :header-rows: 1
@@ -1080,14 +1083,34 @@ Admission of inserted traffic
 -----------------------------
 
 A duplicate or a hold-queue release adds to the backlog that only idle time and removed
-SKPs can drain. The engine measures the backlog in symbol times: the fullest elastic buffer
-of the receiving port, the transmit FIFO, its own output FIFO and output register, the
-copies it has queued, and the input held up in the receive framer while a copy is sent.
-Every full last beat counts one more symbol time for its END column, and every skip marker
-counts its SKPs. The headroom is ``ADMIT_LIMIT`` less the backlog. After an admission the
-engine admits nothing more until that insertion shows in the headroom. A unit of L
-symbol times is the packet's beats plus one when its last beat is full (STP and END
-included), and one for a DLLP.
+SKPs can drain. The engine keeps a standing backlog S in symbol times, summed over two
+register stages:
+
+.. list-table:: Standing backlog S
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Part
+     - Counted as
+   * - Elastic buffers
+     - The fullest lane of the receiving port. Lane skew makes it read high, which only
+       makes admission stricter.
+   * - Receive framer, while the engine holds its input during a copy
+     - An estimate: 5/8 symbol time more for every cycle with the input held, 3/8 less for
+       every cycle it is taken, at most 24
+   * - Engine output FIFO and output register
+     - Their beats, one more for every full last beat (its END column) and two for every
+       skip marker
+   * - Admitted copies not yet sent
+     - Their length
+   * - Transmit FIFO
+     - Its beats and the extra columns of those beats
+
+The headroom is ``ADMIT_LIMIT`` less S. A unit of L symbol times is the packet's beats plus
+one when its last beat is full (STP and END included), and one for a DLLP. An admission
+reaches the headroom four cycles later, so for four cycles after any admission nothing else
+is admitted (a duplicate is refused with reason 1 and a release waits). A release also
+waits in a cycle where a duplicate is being decided.
 
 * A duplicate of L symbol times is admitted when L is less than the headroom.
 * A release is admitted when the headroom is more than one symbol time.
@@ -1104,18 +1127,32 @@ drains within the next idle symbol times. At full load it drains only through re
 which takes milliseconds (see Skip removal and backlog drain), so the span can last until
 the traffic pauses.
 
-The reset value of ``ADMIT_LIMIT`` is 43 symbol times (0.86 µs). It is the delivery
-allowance of 1.5 µs less the latency measured at zero backlog, less the swing of the
-backlog measure and one skip ordered set of the card's own, so every packet behind an
-admitted insertion stays within 1.5 µs. The standing level of the transmit FIFO counts in
-the backlog, and at full load less headroom remains. You can lower the limit.
+The reset value of ``ADMIT_LIMIT`` is derived from latency measured on the card against S
+(``runs/admission_latency.md``, six scenarios, 6,733 units outside long-duplicate spans):
+
+* A = 505 ns is the largest pin-to-pin latency less 20 ns x S over the units that met
+  S >= 20.
+* F = 4 is the most by which the S a later unit meets exceeds the largest admitted S + L.
+* M = 60 ns is one skip ordered set of the card's own (COM and two SKPs), which S does not
+  count.
+
+A unit is admitted only when S + L < limit, so a later unit meets at most limit - 1 + F and
+its latency is at most A + 20 ns x (limit - 1 + F) + M. Holding that to 1.5 µs gives
+limit <= (1,500 - 60 - 505 - 80) / 20 + 1 = 43.75, so the reset value is 43, which bounds
+the latency at 1,485 ns (1,485 ns plus L x 20 ns inside a long-duplicate span). The worst
+measured at 43 outside spans is 1,285 ns. Every 20 ns added to the card's path costs one
+symbol time of the limit, and ``tests/unit/rules/admission_margin.py`` fails when the reset
+value is above what the runs allow. The standing level of the transmit FIFO counts in S,
+so at full load less headroom remains. You can lower the limit.
 
 The engine also keeps the backlog it owes to insertions. Every admitted duplicate adds its
 length and every release one symbol time. While nothing is being inserted, the owed backlog
 is cut each cycle to the standing backlog less ``DRAIN_FLOOR``, so it falls only as the
 standing backlog really drains. ``DRAIN_FLOOR`` (reset 8 symbol times) is the standing
 backlog of an idle or steadily forwarding link, the elastic read lag plus the transmit start
-threshold. A second 512-byte duplicate right behind a first one is therefore refused while
+threshold. At full rate S measures 5 to 11, so the owed backlog still reaches zero between
+units. A large lane skew raises S by the skew, and ``DRAIN_FLOOR`` may then have to be
+raised by as much. A second 512-byte duplicate right behind a first one is therefore refused while
 the first one's backlog remains.
 
 A refused duplicate is logged with its reason (``EV_DUP_REFUSED``) and the original is sent
