@@ -1097,7 +1097,8 @@ and is ignored.
      - ``BACKLOG``
      - RO
      - 0
-     - Bits 11:0 backlog, bits 27:16 backlog still owed to insertions, in symbol times
+     - Bits 11:0 standing backlog S, bits 27:16 backlog still owed to insertions, both in
+       symbol times as the specification defines them
    * - 0x03C
      - ``ENGINE_STATE``
      - RO
@@ -1397,6 +1398,10 @@ Meeting requests
        left.
    * - A due release and a duplicate copy
      - The copy always goes first.
+   * - A second insertion within four cycles of an admission
+     - A duplicate is refused (``EV_DUP_REFUSED``, reason 1) and a release waits, because
+       the first admission is not yet in the headroom. A release also waits in a cycle where
+       a duplicate is being decided.
    * - A withhold rule and a later ACK while the hold queue is full
      - The DLLP is dropped and logged (``EV_HOLD_FULL``).
    * - A shadow write and a replay read of one slot
