@@ -14,6 +14,7 @@ import checker as chk  # noqa: E402
 
 US = 1_000_000
 LATENCY_LIMIT = 1.5 * US
+LONG_DUPLICATE = 65 * 20 * US // 1000
 ENGINE_DELAY = 300_000          # pin to rule engine, for hold release times
 RX_TAP_DELAY = 190_000          # pin to the checker's packet tap
 TAP_MARGIN = 500_000            # uncertainty between packet and ACK tap times
@@ -478,12 +479,15 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, o
         if disrupted(exp.unit.t, windows, direction):
             continue
         lat = out.t - exp.unit.t
-        if lat > LATENCY_LIMIT and any(lo <= out.t <= hi for lo, hi in spans):
+        in_span = any(lo <= out.t <= hi for lo, hi in spans)
+        # behind a long duplicate the bound grows by that duplicate's own length at most
+        bound = LATENCY_LIMIT + (LONG_DUPLICATE if in_span else 0)
+        if lat > LATENCY_LIMIT and in_span:
             deliberate += 1
-            continue
-        lat_min = lat if lat_min is None else min(lat_min, lat)
-        lat_max = lat if lat_max is None else max(lat_max, lat)
-        if lat > LATENCY_LIMIT:
+        else:
+            lat_min = lat if lat_min is None else min(lat_min, lat)
+            lat_max = lat if lat_max is None else max(lat_max, lat)
+        if lat > bound:
             slow += 1
             if worst is None or lat > worst[0]:
                 worst = (lat, exp)
@@ -492,7 +496,7 @@ def check_direction(direction, units, changes, resets, windows, events, end_t, o
     if deliberate:
         report.note("%s -> %s: %d units over 1.5 us behind a long duplicate (deliberate)" % (src, dst, deliberate))
     if slow:
-        report.fail("%s -> %s: %d units over the 1.5 us latency limit, worst %.3f us (%s)" % (
+        report.fail("%s -> %s: %d units over their latency bound, worst %.3f us (%s)" % (
             src, dst, slow, worst[0] / US, worst[1].unit.describe()))
     else:
         report.ok("%s -> %s latency within 1.5 us" % (src, dst))
