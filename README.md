@@ -79,7 +79,7 @@ and the documents say which.
 | Checker algorithm | The checker RTL does not yet have the three refinements that the reference model found: synchronization behind the first packet, the link loss of the sender's own port, and the early bound after an idle window (so `review5_sweep_wrong_timer` is not flagged) |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | Top-level testbench | At c8622f4 the quick set gives 41 passed and 11 failed: ten on checker events (around link loss and resets, the review 5 wrong-timer sweep, one window violation in `replay_100_110_corrupt_104`) and `review2_dup_every_packet` on the runner's latency check (next row). `tests/known_misses.txt` does not list them yet. |
-| Review 2 latency | `review2_dup_every_packet` admits a long duplicate of its first packet at full load, so its units from A to B lie in one long-duplicate span until the traffic stops, at up to 1,605 ns. The specification allows 1.5 µs plus the duplicate's length there and the reference model passes the scenario, but the runner's own check holds every unit to 1.5 µs and fails it. |
+| Review 2 latency | `review2_dup_every_packet` admits a long duplicate of its first packet at full load, so its units from A to B lie in one long-duplicate span until the traffic stops, at up to 1,605 ns, within the 1.5 µs plus the duplicate's length that the specification allows there. The runner held every unit to 1.5 µs and failed it. Since 0f81aea the runner widens its gate by 65 symbol times when a long duplicate was taken, which has not been rerun here. |
 | Timing closure | Not met on any seed at 68d2fb6. The worst core and mem paths started at one reset register spanning the die, which b09b739 has since split into a copy per unit group. The SRAM command ready still reaches the checker's issue logic in one cycle across the die, and the transmit framer's column decision and the MAC's address match are being pipelined. |
 | LUT budget | Met for the whole image (48,833 LUTs against 49,200), but the rule engines are 30% over their estimate and only the checkers' 6,000 against 10,000 make up for it, which leaves 367 LUTs for the move to 70 rules, whose engines need about 1,500 more |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
