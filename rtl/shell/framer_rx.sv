@@ -65,7 +65,7 @@ module framer_rx (
 
   logic [7:0] head_com;
   logic       all_present, all_aligned, found, out_room, col_read, lose_deskew;
-  logic [7:0] search_pop;
+  logic [7:0] search_pop, search_read;
   logic [5:0] skew_count;
   logic       waiting, moving;
 
@@ -84,9 +84,12 @@ module framer_rx (
   assign found       = all_present && (head_com == 8'hFF);
 
   // Pop every lane up to its COM, then hold it there until all eight show COM
+  // A lane at COM stops by itself, so the all-COM test is needed only at the
+  // skew limit, which keeps it off the common read path.
   always_comb begin
     search_pop = ~lane_empty & ~head_com;
     if (skew_count == 6'(SKEW_LIMIT - 1)) search_pop = ~lane_empty;
+    search_read = ~lane_empty & (~head_com | {8{skew_count == 6'(SKEW_LIMIT - 1) && !found}});
   end
 
   assign waiting  = |(head_com & ~lane_empty);
@@ -96,7 +99,7 @@ module framer_rx (
   always_comb begin
     if (rx_flush)                   lane_read = 8'h00;
     else if (deskewed)              lane_read = {8{col_read}};
-    else if (all_aligned && !found) lane_read = search_pop;
+    else if (all_aligned)           lane_read = search_read;
     else                            lane_read = 8'h00;
   end
 
@@ -115,7 +118,9 @@ module framer_rx (
   // Classify the column as it is read
   // The symbol kinds, the start symbol's stop and the header fields depend on
   // the column alone, so they are registered with it and the parser starts
-  // from flip-flops.
+  // from flip-flops. They load in every cycle and count only with col_valid,
+  // which keeps col_read off some two hundred enables; the COM mask alone is
+  // held, since a deskew loss reports the last column read.
   logic [7:0]  read_ctl, read_err, read_com, read_skp, read_end, read_edb, read_idl, read_start_stop;
   logic [7:0]  read_before_start;
   logic [2:0]  read_start_lane;
@@ -176,32 +181,30 @@ module framer_rx (
   always_ff @(posedge core_clk) begin
     if (core_rst) col_valid <= 1'b0;
     else          col_valid <= col_read && !lose_deskew;
-    if (col_read) begin
-      col           <= lane_sym;
-      is_com        <= read_com;
-      is_end        <= read_end;
-      is_edb        <= read_edb;
-      is_stp        <= read_ctl[0] && read_bytes[7:0] == K_STP;
-      is_sdp        <= read_ctl[0] && read_bytes[7:0] == K_SDP;
-      col_com       <= (&(read_com | read_err)) && (|read_com);
-      col_skp       <= (&(read_skp | read_err)) && (|read_skp);
-      col_idle      <= &(read_idl | read_err);
-      com_split     <= (|read_com) && !(&(read_com | read_err));
-      recognized    <= ((&(read_com | read_err)) && (|read_com)) || &(read_idl | read_err) ||
+    if (col_read) is_com <= read_com;
+    col             <= lane_sym;
+    is_end          <= read_end;
+    is_edb          <= read_edb;
+    is_stp          <= read_ctl[0] && read_bytes[7:0] == K_STP;
+    is_sdp          <= read_ctl[0] && read_bytes[7:0] == K_SDP;
+    col_com         <= (&(read_com | read_err)) && (|read_com);
+    col_skp         <= (&(read_skp | read_err)) && (|read_skp);
+    col_idle        <= &(read_idl | read_err);
+    com_split       <= (|read_com) && !(&(read_com | read_err));
+    recognized      <= ((&(read_com | read_err)) && (|read_com)) || &(read_idl | read_err) ||
                        (read_ctl[0] && (read_bytes[7:0] == K_STP || read_bytes[7:0] == K_SDP));
-      start_stop    <= read_start_stop;
-      start_lane    <= read_start_lane;
-      before_start  <= read_before_start;
-      start_bytes   <= read_start_bytes;
-      header_len    <= read_len;
-      header_len_ok <= read_len_ok;
-      start_to_limit  <= read_limit;
-      start_limit_at <= read_limit_at;
-      header_seq    <= {read_bytes[11:8], read_bytes[23:16]};
-      dllp_seq      <= {read_bytes[19:16], read_bytes[31:24]};
-      dllp_clean    <= !(|read_ctl[6:1]);
-      dllp_good     <= !(|read_ctl[6:1]) && read_end[7];
-    end
+    start_stop      <= read_start_stop;
+    start_lane      <= read_start_lane;
+    before_start    <= read_before_start;
+    start_bytes     <= read_start_bytes;
+    header_len      <= read_len;
+    header_len_ok   <= read_len_ok;
+    start_to_limit  <= read_limit;
+    start_limit_at  <= read_limit_at;
+    header_seq      <= {read_bytes[11:8], read_bytes[23:16]};
+    dllp_seq        <= {read_bytes[19:16], read_bytes[31:24]};
+    dllp_clean      <= !(|read_ctl[6:1]);
+    dllp_good       <= !(|read_ctl[6:1]) && read_end[7];
   end
 
   always_comb begin

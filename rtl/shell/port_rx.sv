@@ -51,10 +51,11 @@ module port_rx #(
   assign rx_divided = divider[3];
 
   // Flush both sides of every elastic buffer through its read-side reset
-  logic flush_r, core_side_rst;
+  // The combined reset is a register, a cycle behind the core reset, so that
+  // no gate of it sits on the lane read path.
+  logic core_side_rst;
 
-  always_ff @(posedge core_clk) flush_r <= rx_flush;
-  assign core_side_rst = core_rst | flush_r;
+  always_ff @(posedge core_clk) core_side_rst <= core_rst | rx_flush;
 
   // Lanes
   logic [7:0]  aligned_rx, overflow_core;
