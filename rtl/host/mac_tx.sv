@@ -1,4 +1,5 @@
 // Ethernet transmit MAC
+(* keep_hierarchy *)
 module mac_tx (
   input  logic        clk,
   input  logic        rst,

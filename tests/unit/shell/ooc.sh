@@ -57,10 +57,14 @@ files=$(echo $files)
 # Synthesize
 # Out of context there are no pins, so the pin primitives are removed and the
 # I/O flip-flops stay in the fabric. The edge clock then has no pin to come from.
-echo "ooc: $block, synthesizing"
+# HIERARCHY=1 reads with hierarchy, so that modules marked keep_hierarchy are
+# mapped on their own instead of to the depth of the slowest logic around them.
+hierarchy=""
+[ "${HIERARCHY:-0}" = 1 ] && hierarchy="--best-effort-hierarchy" && out=${out}_hier && mkdir -p "$out"
+echo "ooc: $block, synthesizing${hierarchy:+ with hierarchy}"
 if ! yosys -q -l "$out/yosys.log" -p "
     read_verilog -lib +/ecp5/cells_sim.v
-    read_slang -DSYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $files --top $block
+    read_slang $hierarchy -DSYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $files --top $block
     synth_ecp5 -nowidelut -top $block
     setattr -unset syn_useioff
     setattr -unset ioff_dir
