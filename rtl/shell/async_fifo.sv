@@ -87,8 +87,11 @@ module async_fifo #(
   assign wr_ready = ~wr_hold && ~wr_clear && ~wr_full;
   assign wr_take  = wr_valid && wr_ready;
 
+  // Write the memory whenever the slot is free; the pointer moves only on a
+  // take, so an idle write lands in a slot that is not yet in the FIFO. This
+  // keeps valid, ready and the hold off the memory write enable.
   always_ff @(posedge wr_clk) begin
-    if (wr_take) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+    if (!wr_full) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
   always_ff @(posedge wr_clk) begin
