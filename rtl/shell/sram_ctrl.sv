@@ -136,7 +136,7 @@ module sram_ctrl #(
   end
 
   // Drive the pins
-  io_out_reg #(.W(3))  u_ctl_pins  (.clk(mem_clk), .d({stage_ce_n, stage_we_n, stage_oe_n}),
+  io_out_reg #(.W(3), .PRESET(3'b111)) u_ctl_pins (.clk(mem_clk), .d({stage_ce_n, stage_we_n, stage_oe_n}),
                                     .pad({sram_ce_n, sram_we_n, sram_oe_n}));
   io_out_reg #(.W(17)) u_addr_pins (.clk(mem_clk), .d(stage_addr), .pad(sram_addr));
 
