@@ -1,4 +1,4 @@
-"""Link format helpers for the framer tests: CRCs, wire units, columns, beats."""
+"""Link format routines for the framer tests: CRCs, wire units, columns, beats."""
 
 import zlib
 
