@@ -10,9 +10,9 @@ come from the first pass over the architecture, rows 14 to 18 from a second pass
 fixed plan, and rows 19 to 27 from the protocol models.
 
 A row whose covering test does not exist yet says so. The scenarios named below run on
-the card in the top-level testbench. No card scenario has passed yet, because the SRAM
-model reported false bus contention in Verilator until 68d2fb6. A row therefore names its
-scenario and quotes what the runs show. The known-issues list in the README carries the same gaps.
+the card in the top-level testbench, and each is judged by the reference model. A row
+gives the result of ``make test`` at commit b964335, where 43 of the 52 quick scenarios
+pass. The known-issues list in the README carries the failures.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -30,10 +30,10 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - High
      - Board placement kept. SRAM B takes five more pins at the lower end of bank 2, and
        the pin plan counts every bank from the package database.
-     - ``make pins`` passes at commit 0b916bc (10 checks): it checks the pin plan against the
-       package database and the top level, and the 12 ``tests/cases/pins_bad_*.lpf`` copies
-       show each check failing. Full place and route with every port constrained has not
-       been run.
+     - ``make pins`` passes (10 checks) in ``make test`` at b964335: it checks the pin plan
+       against the package database and the top level, and the 12
+       ``tests/cases/pins_bad_*.lpf`` copies show each check failing. The full place and
+       route at 68d2fb6 placed every port on its pin.
    * - 2
      - A rule duplicating every tenth 512-byte packet at full load adds 65 symbol times
        each time, while skip removal drains about 2 per 1,538. After about 20 duplicates
@@ -44,12 +44,9 @@ scenario and quotes what the runs show. The known-issues list in the README carr
        length stays under the admission limit. Refusals and any elastic overflow are
        logged.
      - Scenarios ``review2_dup_every_packet``, ``review2_dup_enabled_at_full_load`` and
-       ``saturated_short_dup10``. On the card, ``review2_dup_every_packet`` logs its
-       refusals and loses nothing. Its 85 units (of 449) at 1.51 to 1.53 µs all lie inside
-       a long-duplicate span (row 14), where 2.8 µs applies, and the reference model
-       accepts them, while the runner's own 1.5 µs check still fails the scenario. In
-       ``review2_dup_enabled_at_full_load`` the span lasts until the traffic stops, with
-       units at up to 1.73 µs inside it.
+       ``saturated_short_dup10`` pass at b964335: refusals logged, nothing lost, every unit
+       within 1.5 µs outside long-duplicate spans (at most 1,283 ns) and within 1.5 µs plus
+       the copy's length inside them (at most 1,605 ns).
    * - 3
      - A partner 200 ppm fast at full load that sends one SKP per set leaves nothing to
        remove. Latency passes 1.5 µs after about 4.5 ms and the elastic buffers overflow
@@ -58,10 +55,10 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Link assumption of at least two SKPs per set (three nominal), with the 650 ppm
        arithmetic. Idle symbol times are removed too, the card inserts no set of its own
        when a forwarded one is due, and a one-SKP set during a backlog is logged.
-     - Scenarios ``review3_fast_partner`` (at most 648 ns over 300 µs on the card),
-       ``one_skp_partner`` (one ``EV_ONE_SKP``), ``drift_plus_200_long`` and
-       ``drift_minus_200_long`` (3 ms at full load with two SKPs per set: the latency
-       settles at about 850 ns after 1.2 ms and then stays within 8 ns, at most 870 ns).
+     - Scenarios ``review3_fast_partner`` (at most 719 ns) and ``one_skp_partner`` (one
+       ``EV_ONE_SKP``) pass at b964335. The 3 ms runs ``drift_plus_200_long`` and
+       ``drift_minus_200_long``, outside the quick set, settled at about 850 ns and then
+       stayed within 8 ns before the shell was pipelined.
    * - 4
      - The clock monitor watched a toggle in the receive domain, which is held in reset
        while the clock is lost, so a returning clock was never seen and forwarding never
@@ -69,9 +66,9 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - High
      - The monitor samples a free-running divide-by-16 counter outside the receive reset
        and ignores the gap of the ECLKSYNCB and CLKDIVF sequence.
-     - Lane unit test (``tests/unit/lane``, port loop): a 20 µs clock stop recovers in 33.7 µs.
-       Scenarios ``clock_stop_mid_packet`` and ``clock_stop_between_packets`` recover in
-       30.7 to 31.6 µs on the card.
+     - Lane unit test (``tests/unit/lane``): a 20 µs clock stop recovers in 33.7 µs. On the
+       card ``clock_stop_mid_packet`` and ``clock_stop_between_packets`` recover in 30.9
+       and 31.4 µs at b964335, but both fail on checker events after the return (row 17).
    * - 5
      - A withheld ACK passes the checker's tap 0.3 µs before the sender's 20 µs timer
        expires. The sender replays correctly, but the checker restarted its model timer at
@@ -79,10 +76,9 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Medium
      - The model timer restarts when the ACK is sent, and a timer replay is legal if it is
        due under the previous or the new restart within the grace time.
-     - Scenarios ``review5_sweep_correct`` and ``review5_sweep_wrong_timer``, which sweep
-       the hold time across the sender's timer in steps below a microsecond. In the first
-       runs with the checker the correct sweep is silent, but the wrong timer draws no
-       ``EV_REPLAY_EARLY``, so the row is not yet met.
+     - ``review5_sweep_correct`` passes at b964335. ``review5_sweep_wrong_timer`` fails:
+       the checker RTL does not yet restart its early bound after an idle window, so the
+       wrong timer draws no ``EV_REPLAY_EARLY`` (row 26).
    * - 6
      - An ACK released toward a transmitter that is static after a clock loss, or lost in a
        transmit reset, is counted by the checker but never reaches the sender, which then
@@ -90,8 +86,9 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Medium
      - The acknowledgement tap reports a DLLP when the lane transmitter sends it. Releases
        wait while the transmitter is static or in reset.
-     - Scenarios ``review6_hold_across_clock_loss`` and ``review6_hold_across_tx_reset``.
-       No card run passes yet (see above).
+     - ``review6_hold_across_tx_reset`` passes at b964335.
+       ``review6_hold_across_clock_loss`` fails on checker events after the link returns
+       (row 17).
    * - 7
      - Holding every second ACK for 5 µs delivers ACKs 12, 16, 10, 14. The device sees a
        reorder that a direct link never makes, and the checker's acknowledged number steps
@@ -99,7 +96,7 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Medium
      - While a DLLP is held, later ACKs and NAKs queue behind it in order and ACKs merge.
        The checker ignores an ACK older than its last acknowledged number.
-     - Scenarios ``review7_hold_every_second_ack`` and ``rule_withhold``.
+     - Scenarios ``review7_hold_every_second_ack`` and ``rule_withhold`` pass at b964335.
    * - 8
      - A code error on the STP of new packet 100 hides it, so 101 onward are reported as
        window violations until the replay. A bit error in the sequence field can cause a
@@ -108,11 +105,7 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Packets are classified only with good framing and CRC. After a receive error a
        forward jump inside the window is accepted, the skipped slots are marked missing and
        a link error is logged.
-     - Scenarios ``review8_errors_stp_seq_body``, ``wire_errors`` and
-       ``replay_100_110_corrupt_104``. The first runs with the checker showed 23 false
-       window violations after the code error on the STP of packet 100, because the junk
-       outside a packet did not arm the checker. Since the checker's receive-error input
-       was connected (d8df613) the scenario draws none.
+     - Scenarios ``review8_errors_stp_seq_body`` and ``wire_errors`` pass at b964335.
    * - 9
      - The partner's clock stops 20 beats into new packet 500. Framer, rule engine and
        checker are left inside the packet, and the replay after return is merged into it or
@@ -121,7 +114,8 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - The receive framer closes an open packet with an aborted last beat that every unit
        passes on. The checker treats an aborted original like a bad-CRC one and marks a
        partial compare incomplete.
-     - Scenario ``clock_stop_mid_packet``. No card run passes yet (see above).
+     - Scenario ``clock_stop_mid_packet`` forwards without a false mismatch at b964335, but
+       fails on checker events after the return (row 17).
    * - 10
      - An open SRAM address line aliases slots k and k + 1,024, and a mem-domain reset loses
        the writes of about 50 packets. Byte parity passes on the stale words, so both look
@@ -129,10 +123,8 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Medium
      - The check byte covers data, sequence number and beat number, a per-slot valid bit
        is cleared when a write is lost, and SRAM faults are their own event.
-     - Checker unit test (``tests/unit/checker``): a mem reset in mid-traffic reports a
-       bound on the lost writes (3 lost, bound 5), and the SRAM model takes a stuck address
-       line. Scenarios ``review10_mem_reset`` and ``review10_stuck_address``. No card run
-       passes yet (see above).
+     - Checker unit test (``tests/unit/checker``), and scenarios ``review10_mem_reset`` and
+       ``review10_stuck_address``, which pass at b964335.
    * - 11
      - Rules compared in LUTs against registers cost about 152 LUTs and 271 flip-flops each,
        about 19,500 LUTs for 128 rules, against 16,000 for both engines.
@@ -148,16 +140,16 @@ scenario and quotes what the runs show. The known-issues list in the README carr
        to 70 rules.
      - Low
      - The mask is as wide as the rule count and is committed in one step.
-     - Rule engine unit test fires rule 69 of 70. Scenario ``review12_rule69`` (a second build
-       with 70 rules) fires rule 69 on the card.
+     - Rule engine unit test fires rule 69 of 70. Scenario ``review12_rule69`` (a second
+       build with 70 rules, outside the quick set) fired rule 69 on the card.
    * - 13
      - Alignment by slipping one bit per comma needs up to nine more skip intervals (about
        280 µs) after a clock return, because COM comes only in skip ordered sets.
      - Medium
      - Each lane searches all ten bit offsets at once, so one COM sets its alignment.
-     - Lane unit test (``tests/unit/lane``, port loop) aligns every lane from the first COM after
-       a clock stop. Scenario ``clock_stop_mid_packet`` forwards again 30.7 to 31.6 µs
-       after the clock returns.
+     - Lane unit test (``tests/unit/lane``) aligns every lane from the first COM after a
+       clock stop. On the card ``clock_stop_mid_packet`` forwards again 30.9 µs after the
+       clock returns at b964335.
    * - 14
      - A 512-byte duplicate on an idle link adds 1.3 µs to a nominal 0.6 µs, so the latency
        limit refuses every duplicate of a long packet.
@@ -165,8 +157,8 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - One full-length duplicate is admitted whenever no earlier insertion's backlog
        remains. Its delay counts as that rule's deliberate delay, its start and end are
        logged, and other insertions keep the latency limit.
-     - Scenarios ``dup512_idle`` and ``review2_dup_enabled_at_full_load``. No scenario yet tries a
-       second insertion during the backlog on an idle link.
+     - Scenarios ``dup512_idle`` and ``review2_dup_enabled_at_full_load`` pass at b964335.
+       No scenario yet tries a second insertion during the backlog on an idle link.
    * - 15
      - Withheld ACKs that merge into the newest either keep being pushed back while ACKs keep
        coming, or leave before their own hold time. A bad-CRC ACK merged into a good one
@@ -174,7 +166,7 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - High
      - Each withheld ACK or NAK keeps its own release time, never earlier than the entry
        ahead. Only good-CRC ACKs whose release times fall in the same microsecond merge.
-     - Scenario ``withhold_100us``.
+     - Scenario ``withhold_100us`` passes at b964335.
    * - 16
      - A saturated link draining a backlog sends only one-SKP sets, so a downstream device
        200 ppm slower has nothing to remove and overflows.
@@ -182,8 +174,8 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - The transmitter never sends two successive one-SKP sets. A downstream device can
        still shed one symbol every two intervals (325 ppm), and the card still absorbs its
        own 200 ppm.
-     - Scenarios ``saturated_short_dup10`` and ``one_skp_partner``. In ``one_skp_partner`` partner
-       B never saw two successive one-SKP sets.
+     - Scenarios ``saturated_short_dup10`` and ``one_skp_partner`` pass at b964335. In
+       ``one_skp_partner`` partner B never saw two successive one-SKP sets.
    * - 17
      - The card itself misses a packet that the sender sent correctly (bad CRC in the middle
        of a replay, or packets lost during link recovery), and the checker accuses the
@@ -192,9 +184,11 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - After any receive error or link return the checker allows one forward jump within
        the window from the replay position as well as from the next new number, and logs a
        link error instead of a violation.
-     - Scenarios ``replay_100_110_corrupt_104`` and ``clock_stop_between_packets``. In the
-       first runs with the checker, ``replay_100_110_corrupt_104`` draws one false window
-       violation on packet 105. Not yet met.
+     - Scenarios ``replay_100_110_corrupt_104`` and ``clock_stop_between_packets`` fail at
+       b964335. The first draws a window violation on packet 100, and after a link return
+       or a receive reset the checker misses a replay start and reports a link error
+       instead. The reference model, which has the synchronization and link-loss
+       refinements, predicts the start and no link error. Not yet met.
    * - 18
      - In the emulator, a lost receive clock on one port shuts down the other port's link.
      - Medium
@@ -207,34 +201,30 @@ scenario and quotes what the runs show. The known-issues list in the README carr
        replay start and reports the correct sender's replay as missing.
      - Medium
      - A receive error restarts the missing deadline.
-     - Case ``model_missing_after_rx_error``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_missing_after_rx_error`` passes on the card at b964335 and in the
+       reference model's unit test. The message model passes with the fix.
    * - 20
      - The NAK credit was cleared when the checker's window was empty, though the sender
        still held a packet the checker had seen only with a bad CRC. The second replay of a
        duplicated NAK was reported early.
      - Medium
      - Only replay starts use up NAK credits.
-     - Case ``model_duplicate_nak_after_bad_packet``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_duplicate_nak_after_bad_packet`` passes on the card at b964335 and in
+       the reference model's unit test. The message model passes with the fix.
    * - 21
      - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart,
        and the sender's timer replay was reported early.
      - Medium
      - As row 26.
-     - Case ``model_new_packet_before_ack_arrives``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_new_packet_before_ack_arrives`` passes on the card at b964335 and in
+       the reference model's unit test. The message model passes with the fix.
    * - 22
      - A legal timer replay began with a bad-CRC packet. The next packet looked like a late
        start and was reported early.
      - Medium
      - No early check and no NAK credit right after a receive error.
-     - Case ``model_bad_first_replay_packet``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_bad_first_replay_packet`` passes on the card at b964335 and in the
+       reference model's unit test. The message model passes with the fix.
    * - 23
      - A corrupt-sequence rule forged packet 1 while the real packet 1 arrived bad, so the
        checker's next new number lags the sender.
@@ -248,17 +238,15 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - Medium
      - A NAK credit counter (up to 15) replaces the flag, and a start that the timer
        explains uses no credit.
-     - Case ``model_duplicate_nak_after_bad_packet``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_duplicate_nak_after_bad_packet`` passes on the card at b964335 and in
+       the reference model's unit test. The message model passes with the fix.
    * - 25
      - A replay start right after a receive error used the NAK credit meant for the next
        replay, which was then reported early.
      - Medium
      - As row 22.
-     - Case ``model_bad_first_replay_packet``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_bad_first_replay_packet`` passes on the card at b964335 and in the
+       reference model's unit test. The message model passes with the fix.
    * - 26
      - A replayed packet the checker had never seen looked like a new packet into an empty
        window and restarted the early bound, so the next timer replay was reported early.
@@ -267,9 +255,9 @@ scenario and quotes what the runs show. The known-issues list in the README carr
        error has left doubt and the emptying ACK is at least the grace time old. Without
        the second half a sender with a short timer went unflagged after an idle window
        (``review5_sweep_wrong_timer``).
-     - Case ``model_new_packet_before_ack_arrives``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The message
-       model passes with the fix.
+     - Case ``model_new_packet_before_ack_arrives`` passes on the card at b964335 and in
+       the reference model's unit test. ``review5_sweep_wrong_timer`` fails, because the
+       checker RTL lacks the idle-window half of the fix.
    * - 27
      - With speculative shadow writes, a bad packet whose header read 4 was taken as a
        forward jump and wrote slot 0, which held packet 0 within its grace time. The replay
@@ -277,9 +265,8 @@ scenario and quotes what the runs show. The known-issues list in the README carr
      - High
      - Shadow writes wait for the packet's last beat and are dropped if it ends bad, and
        SRAM commands stay in packet order.
-     - Case ``model_bad_header_forward_jump``, which the reference model's unit test
-       (``tests/unit/refmodel``) replays with and without its expected events. The pipeline
-       model passes with the fix.
+     - Case ``model_bad_header_forward_jump`` passes on the card at b964335 and in the
+       reference model's unit test. The pipeline model passes with the fix.
 
 Protocol models
 ===============

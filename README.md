@@ -53,35 +53,40 @@ rule engines, the replay checkers and event capture. The packet-level reference 
 `tb/refmodel/`, and the Murphi protocol models are in `model/`. The top-level testbench runs
 its scenarios in `tests/cases/` on the card.
 
-These checks have been run, with a stand-in for the replay checker where the card was
-built before the checker existed:
+`make test` was run on a fresh clone at commit b964335 and took about 20 minutes on the
+shared machine. It ends with `273 passed, 9 failed`: lint, the pin plan, the 223 unit checks,
+the four planted faults and synthesis with packing pass, and 43 of the 52 quick top-level
+scenarios pass. The nine that fail are listed under known issues.
+
+Other checks have been run outside CI, each recorded with its commit:
 
 | Check | Commit | Result | Record |
 |---|---|---|---|
-| `make pins` | 0b916bc | 10 passed, 0 failed | this file |
-| `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
-| `make coverage` | 31838ce | 93.3% of 2,285 RTL lines, every scenario failing its own verdict for want of the reference model | `runs/release_checks.md` |
-| Full place and route, four seeds | 68d2fb6 | no clock closes on every seed: core 49.1 to 54.2 MHz against 80, mem 69.3 to 71.8 against 100, transmit 91.9 to 129.8 and receive 123.3 to 138.8 against 125, eth_rx 100.1 to 112.5 against 125, eth_tx met. Hold met, 1,181 crossing paths bounded. | `runs/pnr_inline_68d2fb6.md` |
-| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model | `runs/release_checks.md` |
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
-| Rule engine out of context | 0d30133 | 120.5 to 130.3 MHz against 107 MHz at 64 and 70 rules | `runs/ooc_rule_engine.md` |
+| Full place and route, four seeds | 68d2fb6 | no clock closes on every seed: core 49.1 to 54.2 MHz against 80, mem 69.3 to 71.8 against 100, transmit 91.9 to 129.8 and receive 123.3 to 138.8 against 125, eth_rx 100.1 to 112.5 against 125, eth_tx met. Hold met, 1,181 crossing paths bounded. | `runs/pnr_inline_68d2fb6.md` |
+| `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
+| `make coverage` | 31838ce, stand-in checker | 93.3% of 2,285 RTL lines | `runs/release_checks.md` |
+| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet | `runs/release_checks.md` |
+| Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans | `runs/admission_latency.md` |
+| Rule engine out of context | c8622f4 | 122.1 to 123.1 MHz at 64 rules, 112.3 to 114.1 MHz at 70, against 107 MHz | `runs/ooc_rule_engine.md` |
 | Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
 
-`make test` has not been run on a commit with every unit present. The latency and recovery
-figures in the specification come from unit tests and from top-level scenarios on the card,
-and the documents say which.
+The latency and recovery figures in the specification come from these runs, from unit
+tests and from top-level scenarios, and the documents say which.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| Replay checker | The first top-level runs with it report a false window violation during a replay that carries a bad-CRC packet (`replay_100_110_corrupt_104`) and false violations after a core reset (`reset_core`) |
-| Checker algorithm | The checker RTL does not yet have the three refinements that the reference model found: synchronization behind the first packet, the link loss of the sender's own port, and the early bound after an idle window (so `review5_sweep_wrong_timer` is not flagged) |
+| Checker algorithm | The checker RTL does not yet have the three refinements that the reference model found: synchronization behind the first packet, the link loss of the sender's own port, and the early bound after an idle window |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
-| Top-level testbench | At c8622f4 the quick set gives 41 passed and 11 failed: ten on checker events (around link loss and resets, the review 5 wrong-timer sweep, one window violation in `replay_100_110_corrupt_104`) and `review2_dup_every_packet` on the runner's latency check (next row). `tests/known_misses.txt` does not list them yet. |
-| Review 2 latency | `review2_dup_every_packet` admits a long duplicate of its first packet at full load, so its units from A to B lie in one long-duplicate span until the traffic stops, at up to 1,605 ns, within the 1.5 µs plus the duplicate's length that the specification allows there. The runner held every unit to 1.5 µs and failed it. Since 0f81aea the runner widens its gate by 65 symbol times when a long duplicate was taken, which has not been rerun here. |
+| `clock_stop_between_packets`, `clock_stop_mid_packet`, `review6_hold_across_clock_loss`, `reset_rx_a`, `reset_rx_b` | After a link return or a receive reset the checker misses a replay start and reports a link error, because its RTL lacks the link-loss and synchronization refinements that the reference model has |
+| `review5_sweep_wrong_timer` | No `EV_REPLAY_EARLY` for a sender whose timer is too short, because the checker RTL lacks the early-bound refinement after an idle window |
+| `replay_100_110_corrupt_104` | A false window violation on packet 100 when a correct sender's replay carries a bad-CRC packet |
+| `reset_core` | False window violations from checker B after a core reset in mid-traffic |
+| `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft reset, which the reference model does not predict |
 | Timing closure | Not met on any seed at 68d2fb6. The worst core and mem paths started at one reset register spanning the die, which b09b739 has since split into a copy per unit group. The SRAM command ready still reaches the checker's issue logic in one cycle across the die, and the transmit framer's column decision and the MAC's address match are being pipelined. |
 | LUT budget | Met for the whole image (48,833 LUTs against 49,200), but the rule engines are 30% over their estimate and only the checkers' 6,000 against 10,000 make up for it, which leaves 367 LUTs for the move to 70 rules, whose engines need about 1,500 more |
 | SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
-| Review findings | Most findings in `doc/design_review.rst` are exercised on the card, but none passes yet on the card |
+| Review findings | Findings 4, 5, 6, 9 and 17 of `doc/design_review.rst` are not yet met on the card, for the checker issues above, and finding 18 waits for the emulator |
