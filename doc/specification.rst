@@ -815,41 +815,51 @@ Two effects add to the light-load figure:
   partner it stays between 2 and 4 beats.
 
 The latency thus lies between about 0.5 µs and 1.0 µs without skew, against the 1.5 µs
-limit. The top-level testbench measured the card from pin to pin before the pipelining,
-with a stand-in for the replay checker, which is a tap and adds no latency:
+limit. ``make test`` at commit b964335 measures it from pin to pin in the top-level
+testbench, with the largest latency of each run and its drift over the run's second half:
 
-.. list-table:: Latency measured in the top-level testbench
+.. list-table:: Latency measured in the top-level testbench at b964335
    :header-rows: 1
-   :widths: 35 45 20
+   :widths: 30 46 12 12
 
    * - Scenario
      - Conditions
-     - Latency
+     - Largest
+     - Drift
+   * - ``smoke``, ``dup512_idle``
+     - Light load
+     - 505 ns
+     - 2 ns
    * - ``traffic_full_rate``
-     - Full rate both ways, short packets, skewed lanes
-     - 473 to 493 ns
+     - Full rate both ways, a tenth of the packets 512 bytes, skewed lanes
+     - 585 ns
+     - 6 ns
    * - ``drift_plus_200``
      - Both partners 200 ppm fast, full load, two SKPs per set
-     - At most 567 ns
+     - 739 ns
+     - 26 ns
    * - ``drift_minus_200``
      - Both partners 200 ppm slow, full load, two SKPs per set
-     - At most 602 ns
+     - 720 ns
+     - 58 ns
+   * - ``card_fast_200``, ``card_slow_200``
+     - The card's oscillator 200 ppm off, nominal partners
+     - 674 ns, 700 ns
+     - 13 ns, 59 ns
    * - ``review3_fast_partner``
      - Partner A 200 ppm fast at full load for 300 µs
-     - At most 648 ns
+     - 719 ns
+     - 26 ns
    * - ``one_skp_partner``
      - Partner A 200 ppm fast, one SKP per set
-     - At most 687 ns
-   * - ``drift_plus_200_long``, ``drift_minus_200_long``
-     - Partners 200 ppm apart, full load, two SKPs per set, 3 ms
-     - Rises from about 570 ns to 850 ns over the first 1.2 ms, then stays within 8 ns. At
-       most 870 ns.
+     - 739 ns
+     - 69 ns
 
-The long drift runs show the transmit FIFO level settling as derived above, and the latency
-then stays constant to within 8 ns. The level changes by at most 0.31 symbol time per skip
-interval (200 ppm of 1,538). A change of latency therefore builds up over hundreds of
-microseconds and never appears as jitter between neighbouring packets. Sampling at the two
-crossings adds up to one core cycle and one transmit cycle (20.5 ns).
+These runs last 200 to 300 µs, shorter than the time the transmit FIFO level needs to
+settle at full load. The 3 ms runs ``drift_plus_200_long`` and ``drift_minus_200_long``,
+outside the quick set, showed the settling before the shell was pipelined: the latency rose
+from about 570 ns to 850 ns over the first 1.2 ms and then stayed within 8 ns, at most
+870 ns.
 
 Inserted traffic adds to the latency of the packets behind it until the backlog drains.
 The admission limit (see Rule engine) counts the standing level and the elastic buffer
@@ -1857,10 +1867,11 @@ event log keep their state.
      - 72.9 µs
      - Limit 100 µs, 27.1 µs to spare
 
-The clock-stop scenarios of the top-level testbench (``clock_stop_mid_packet``,
-``clock_stop_between_packets``) measure 30.7 to 31.6 µs from the clock's return to the
-first forwarded packet. There the lanes aligned and deskewed on the same skip ordered set,
-so the second skip interval of the budget was not needed.
+At commit b964335 the clock-stop scenarios of the top-level testbench measure 30.9 µs
+(``clock_stop_mid_packet``), 31.4 µs (``clock_stop_between_packets``) and 31.8 µs
+(``review6_hold_across_clock_loss``) from the clock's return to the first forwarded packet.
+There the lanes aligned and deskewed on the same skip ordered set, so the second skip
+interval of the budget was not needed.
 
 Every lane searches all ten bit offsets at once, so one COM sets its alignment. Slipping one
 bit per comma would need up to nine more intervals (277 µs) and miss the limit.
