@@ -306,7 +306,9 @@ captures it in the I/O cell on the third memory clock edge after the address lef
 address, control and data pin is registered in its I/O cell on the memory clock. The SRAM
 clock pin is driven from a copy of the memory clock delayed by phi.
 
-``sa_oe_n`` is low from a read launch to its capture. A write is launched no earlier than
+``sa_oe_n`` is low from a read launch to its capture. The chip enable, write enable and
+output enable registers power up high (preset I/O flip-flops), so the SRAM sees no write
+before the memory clock first loads them. A write is launched no earlier than
 the fourth cycle after a read launch, so three idle cycles separate them. A read may follow
 a write at once.
 

@@ -87,6 +87,5 @@ tests and from top-level scenarios, and the documents say which.
 | `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft reset, which the reference model does not predict |
 | Timing closure | Not met on any seed at 68d2fb6. The worst core and mem paths started at one reset register spanning the die, which b09b739 has since split into a copy per unit group. The SRAM command ready still reaches the checker's issue logic in one cycle across the die, and the transmit framer's column decision and the MAC's address match are being pipelined. |
 | LUT budget | Met for the whole image (48,833 LUTs against 49,200), but the rule engines are 30% over their estimate and only the checkers' 6,000 against 10,000 make up for it, which leaves 367 LUTs for the move to 70 rules, whose engines need about 1,500 more |
-| SRAM control pins at power-up | The first SRAM clock edges can come before the control registers are loaded, and those registers have no preset, so the SRAM may see a write |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | Findings 4, 5, 6, 9 and 17 of `doc/design_review.rst` are not yet met on the card, for the checker issues above, and finding 18 waits for the emulator |
