@@ -13,7 +13,8 @@ module checker_shadow #(
   input  logic [71:0] beat,
   input  logic        first,
   input  logic [11:0] first_seq,
-  input  logic [1:0]  first_mode,
+  input  logic        mode_valid,
+  input  logic [1:0]  mode,
   input  logic        last,
   input  logic        last_good,
 
@@ -60,12 +61,10 @@ module checker_shadow #(
   logic [6:0]  d_stored   [DESCS];
   logic        d_half     [DESCS];
   // written by the receive side
-  logic [6:0]  d_pushed   [DESCS];
   logic [6:0]  d_dropped  [DESCS];
   logic        d_closed   [DESCS];
   logic        d_good     [DESCS];
   // written by the issue stage
-  logic [6:0]  d_popped   [DESCS];
   logic [6:0]  d_reads    [DESCS];
   logic        d_incomplete [DESCS];
   logic        d_length_bad [DESCS];
@@ -93,14 +92,32 @@ module checker_shadow #(
   logic [1:0]  cur_mode;
   logic [FIFO_LOG2:0] fifo_wr, fifo_rd;
 
-  assign desc_free = (desc_wr - retire_ptr) != (DESC_LOG2+1)'(DESCS);
+  // Judged on last cycle's pointers, keeping one descriptor spare
+  always_ff @(posedge clk) begin
+    if (rst || clear) desc_free <= 1'b1;
+    else              desc_free <= (desc_wr - retire_ptr) < (DESC_LOG2+1)'(DESCS - 1);
+  end
+
   assign tracked   = first ? desc_free : cur_tracked;
   assign index     = first ? 7'd0 : cur_index;
-  assign fifo_full = (fifo_wr - fifo_rd) == (FIFO_LOG2+1)'(FIFO_DEPTH);
+  // Room is judged on last cycle's pointers, so it keeps one entry spare
+  logic fifo_room;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) fifo_room <= 1'b1;
+    else              fifo_room <= (fifo_wr - fifo_rd) < (FIFO_LOG2+1)'(FIFO_DEPTH - 1);
+  end
+
+  assign fifo_full = !fifo_room;
   assign push      = beat_valid && tracked && !fifo_full;
 
   logic [DESC_LOG2-1:0] beat_id;
   assign beat_id = first ? desc_wr[DESC_LOG2-1:0] : cur_id;
+
+  // the window decides the mode one cycle after the first beat
+  always_ff @(posedge clk) begin
+    if (mode_valid) cur_mode <= mode;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -113,7 +130,6 @@ module checker_shadow #(
         cur_tracked <= desc_free;
         cur_id      <= desc_wr[DESC_LOG2-1:0];
         cur_seq     <= first_seq;
-        cur_mode    <= first_mode;
         cur_lost    <= push ? 7'd0 : 7'd1;
       end else if (!push) begin
         cur_lost <= cur_lost + 7'd1;
@@ -122,13 +138,16 @@ module checker_shadow #(
   end
 
   // Beat FIFO in EBR
-  // Entry: {check byte, index, half, last, data}. The check byte is made
+  // Entry: {descriptor, check byte, index, half, last, data}. The check byte is made
   // here, where the number is at hand. Beats of untracked packets and beats
-  // that find the FIFO full are dropped. The EBR output is copied into a
-  // fabric register before any logic uses it, because its clock-to-out is
-  // about 4 ns.
-  logic [79:0] fifo_mem [FIFO_DEPTH];
-  logic [79:0] fifo_out, fifo_head;
+  // that find the FIFO full are dropped. The EBR output (about 4 ns
+  // clock-to-out) feeds a two-entry fabric queue, and reads are started from
+  // registered counts only, so the issue decision never reaches the EBR
+  // enable.
+  logic [83:0] fifo_mem [FIFO_DEPTH];
+  logic [83:0] fifo_out, fifo_head;
+  logic [83:0] fifo_queue [2];
+  logic [1:0]  fifo_count;
   logic        fifo_out_valid, fifo_head_valid, fifo_pop, fifo_fetch, fifo_move;
   logic [11:0] push_seq;
 
@@ -136,39 +155,51 @@ module checker_shadow #(
 
   always_ff @(posedge clk) begin
     if (push)
-      fifo_mem[fifo_wr[FIFO_LOG2-1:0]] <= {check_byte(beat[63:0], push_seq, index[5:0]),
+      fifo_mem[fifo_wr[FIFO_LOG2-1:0]] <= {beat_id, check_byte(beat[63:0], push_seq, index[5:0]),
                                            index[5:0], beat[B_HALF], beat[B_LAST], beat[63:0]};
   end
 
-  assign fifo_move  = fifo_out_valid && (!fifo_head_valid || fifo_pop);
-  assign fifo_fetch = (fifo_wr != fifo_rd) && (!fifo_out_valid || fifo_move);
+  assign fifo_move       = fifo_out_valid && fifo_count != 2'd2;
+  assign fifo_fetch      = (fifo_wr != fifo_rd) && (2'(fifo_out_valid) + fifo_count) <= 2'd2 &&
+                           !(fifo_out_valid && fifo_count == 2'd2);
+  // The queue is a two-slot ring, so a pop moves only its read slot
+  logic queue_wr, queue_rd;
+
+  assign fifo_head_valid = fifo_count != 2'd0;
+  assign fifo_head       = fifo_queue[queue_rd];
 
   always_ff @(posedge clk) begin
-    if (fifo_fetch) fifo_out  <= fifo_mem[fifo_rd[FIFO_LOG2-1:0]];
-    if (fifo_move)  fifo_head <= fifo_out;
+    if (fifo_fetch) fifo_out <= fifo_mem[fifo_rd[FIFO_LOG2-1:0]];
+    if (fifo_move)  fifo_queue[queue_wr] <= fifo_out;
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      fifo_wr         <= '0;
-      fifo_rd         <= '0;
-      fifo_out_valid  <= 1'b0;
-      fifo_head_valid <= 1'b0;
+      fifo_wr        <= '0;
+      fifo_rd        <= '0;
+      fifo_out_valid <= 1'b0;
+      fifo_count     <= '0;
+      queue_wr       <= 1'b0;
+      queue_rd       <= 1'b0;
     end else begin
       if (push)       fifo_wr <= fifo_wr + 1'b1;
       if (fifo_fetch) fifo_rd <= fifo_rd + 1'b1;
       if (fifo_fetch)      fifo_out_valid <= 1'b1;
       else if (fifo_move)  fifo_out_valid <= 1'b0;
-      if (fifo_move)       fifo_head_valid <= 1'b1;
-      else if (fifo_pop)   fifo_head_valid <= 1'b0;
+      fifo_count <= fifo_count + 2'(fifo_move) - 2'(fifo_pop);
+      if (fifo_move) queue_wr <= !queue_wr;
+      if (fifo_pop)  queue_rd <= !queue_rd;
     end
   end
 
   // ------------------------------------------------------------------
   // Slot table in EBR: {good, tag, beats - 1, half}
   // ------------------------------------------------------------------
+  // The read output is registered once more in the fabric, so a lookup
+  // resolves two cycles after the first beat. A write on the edge that
+  // reads the same entry is forwarded, since the EBR returns the old data.
   logic [19:0] slot_mem [2048];
-  logic [19:0] slot_q;
+  logic [19:0] slot_out, slot_q, slot_entry;
   logic        slot_we;
   logic [10:0] slot_waddr;
   logic [19:0] slot_wdata;
@@ -178,28 +209,42 @@ module checker_shadow #(
   end
 
   always_ff @(posedge clk) begin
-    slot_q <= slot_mem[first_seq[10:0]];
+    slot_out <= slot_mem[first_seq[10:0]];
+    slot_q   <= slot_out;
   end
 
-  // Resolve a lookup one cycle after the first beat
   logic                 lookup_due, lookup_hit;
   logic [DESC_LOG2-1:0] lookup_id;
   logic [11:0]          lookup_seq;
+  logic                 forward_read, forward;
+  logic [19:0]          forward_read_data, forward_data;
 
   always_ff @(posedge clk) begin
     if (rst || clear) lookup_due <= 1'b0;
-    else              lookup_due <= first && desc_free && first_mode == MODE_LOOKUP;
-    lookup_id  <= desc_wr[DESC_LOG2-1:0];
-    lookup_seq <= first_seq;
+    else              lookup_due <= mode_valid && mode == MODE_LOOKUP && cur_tracked;
+    lookup_id         <= cur_id;
+    lookup_seq        <= cur_seq;
+    forward_read      <= slot_we && slot_waddr == first_seq[10:0];
+    forward_read_data <= slot_wdata;
+    forward           <= forward_read;
+    forward_data      <= forward_read_data;
   end
 
-  assign lookup_hit = slot_q[19] && slot_q[18:7] == lookup_seq && !sweeping;
+  assign slot_entry = forward ? forward_data : slot_q;
+  assign lookup_hit = slot_entry[19] && slot_entry[18:7] == lookup_seq && !sweeping;
 
   // ------------------------------------------------------------------
   // Issue stage: one SRAM command per cycle, packets in order
   // ------------------------------------------------------------------
+  localparam int SKID_W = 1 + 12 + 1 + 17 + 72;
+
+  logic [SKID_W-1:0] skid [2];
+  logic [1:0]        skid_count;
+  logic [SKID_W-1:0] skid_in;
+  logic              skid_push, skid_pop, cmd_first;
+  logic [11:0]       cmd_seq;
+
   logic        iss_valid, iss_done, iss_has_beat, issue_write, issue_read, drop_beat;
-  logic [6:0]  popped_next;
   logic        cmd_free, compare_room, clear_busy, clear_request;
   logic [5:0]  head_index;
   logic [7:0]  head_check;
@@ -208,12 +253,18 @@ module checker_shadow #(
   logic        write_ok, compare_ok, stall;
   logic [COMPARE_LOG2:0] cq_wr, cq_rd;
 
-  assign {head_check, head_index, head_half, head_last, head_data} = fifo_head;
+  assign {head_check, head_index, head_half, head_last, head_data} = fifo_head[79:0];
   assign iss_valid    = issue_ptr != desc_wr;
-  assign popped_next  = d_popped[iss_id] + (fifo_pop ? 7'd1 : 7'd0);
-  assign iss_done     = d_closed[iss_id] && popped_next == d_pushed[iss_id];
-  assign iss_has_beat = fifo_head_valid && d_popped[iss_id] != d_pushed[iss_id];
-  assign cmd_free     = !cmd_valid || cmd_ready;
+  // Each beat carries its descriptor, so the head shows whether the packet
+  // at the issue stage has a beat waiting or is done.
+  logic [DESC_LOG2-1:0] head_id;
+  logic                 fifo_empty;
+
+  assign head_id      = fifo_head[80 +: DESC_LOG2];
+  assign fifo_empty   = (fifo_wr == fifo_rd) && !fifo_out_valid && !fifo_head_valid;
+  assign iss_has_beat = fifo_head_valid && head_id == iss_id;
+  assign iss_done     = d_closed[iss_id] && ((fifo_head_valid && head_id != iss_id) || fifo_empty);
+  assign cmd_free     = skid_count != 2'd2;
   assign compare_room = (cq_wr - cq_rd) < (COMPARE_LOG2+1)'(COMPARES - 1);
   assign write_ok     = d_good[iss_id] && d_dropped[iss_id] == 7'd0 && !mem_in_reset;
   assign compare_ok   = d_dropped[iss_id] == 7'd0 && !mem_in_reset;
@@ -252,20 +303,27 @@ module checker_shadow #(
 
   assign fifo_pop = issue_write || issue_read || drop_beat;
 
-  // Register the command
+  // Queue commands in two registers
+  // Issue depends only on this queue's own count, not on cmd_ready. A read
+  // that waits through a mem reset is dropped, since it would return no
+  // answer. Entry: {first write of its packet, number, write, addr, data}.
+  assign skid_in   = {issue_write && !d_wrote[iss_id], d_seq[iss_id], issue_write,
+                      d_seq[iss_id][10:0], head_index, head_check, head_data};
+  assign skid_push = issue_write || issue_read;
+  assign skid_pop  = cmd_valid && (cmd_ready || (mem_in_reset && !cmd_write));
+  assign cmd_valid = skid_count != 2'd0;
+  assign {cmd_first, cmd_seq, cmd_write, cmd_addr, cmd_wdata} = skid[0];
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      cmd_valid <= 1'b0;
-    end else if (issue_write || issue_read) begin
-      cmd_valid <= 1'b1;
-    end else if (cmd_ready || (mem_in_reset && !cmd_write)) begin
-      // a read that waits through a mem reset would return no answer
-      cmd_valid <= 1'b0;
+      skid_count <= '0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
     end
-    if (issue_write || issue_read) begin
-      cmd_write <= issue_write;
-      cmd_addr  <= {d_seq[iss_id][10:0], head_index};
-      cmd_wdata <= {head_check, head_data};
+    if (skid_pop) skid[0] <= skid[1];
+    if (skid_push) begin
+      if (skid_count == 2'd0 || (skid_count == 2'd1 && skid_pop)) skid[0] <= skid_in;
+      else                                                         skid[1] <= skid_in;
     end
   end
 
@@ -343,18 +401,22 @@ module checker_shadow #(
     // first beat
     if (first && desc_free) begin
       d_seq[beat_id]     <= first_seq;
-      d_decided[beat_id] <= first_mode != MODE_LOOKUP;
-      d_write[beat_id]   <= first_mode == MODE_WRITE;
+      d_decided[beat_id] <= 1'b0;
+      d_write[beat_id]   <= 1'b0;
       d_compare[beat_id] <= 1'b0;
       d_closed[beat_id]  <= last;
       d_good[beat_id]    <= 1'b0;
+    end
+    if (mode_valid && cur_tracked && mode != MODE_LOOKUP) begin
+      d_decided[cur_id] <= 1'b1;
+      d_write[cur_id]   <= mode == MODE_WRITE;
     end
     if (lookup_due) begin
       d_decided[lookup_id] <= 1'b1;
       d_write[lookup_id]   <= !lookup_hit;
       d_compare[lookup_id] <= lookup_hit;
-      d_stored[lookup_id]  <= {1'b0, slot_q[6:1]} + 7'd1;
-      d_half[lookup_id]    <= slot_q[0];
+      d_stored[lookup_id]  <= {1'b0, slot_entry[6:1]} + 7'd1;
+      d_half[lookup_id]    <= slot_entry[0];
     end
     if (commit_tracked) begin
       d_closed[cur_id] <= 1'b1;
@@ -362,15 +424,12 @@ module checker_shadow #(
     end
   end
 
-  // count beats pushed and dropped
+  // count beats dropped
   always_ff @(posedge clk) begin
     if (beat_valid && tracked) begin
       if (first) begin
-        d_pushed[beat_id]  <= push ? 7'd1 : 7'd0;
         d_dropped[beat_id] <= push ? 7'd0 : 7'd1;
-      end else if (push) begin
-        d_pushed[beat_id]  <= d_pushed[beat_id] + 7'd1;
-      end else begin
+      end else if (!push) begin
         d_dropped[beat_id] <= d_dropped[beat_id] + 7'd1;
       end
     end
@@ -379,7 +438,6 @@ module checker_shadow #(
   // issue progress
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      d_popped[iss_id] <= d_popped[iss_id] + 7'd1;
       if (issue_read)  d_reads[iss_id] <= d_reads[iss_id] + 7'd1;
       if (issue_write) d_wrote[iss_id] <= 1'b1;
       if (d_compare[iss_id]) begin
@@ -398,7 +456,6 @@ module checker_shadow #(
       end
     end
     if (first && desc_free) begin
-      d_popped[beat_id]     <= '0;
       d_reads[beat_id]      <= '0;
       d_incomplete[beat_id] <= 1'b0;
       d_length_bad[beat_id] <= 1'b0;
@@ -435,38 +492,60 @@ module checker_shadow #(
   assign ret_valid = retire_ptr != issue_ptr;
   assign retire    = ret_valid && d_answered[ret_id] == d_reads[ret_id];
 
-  always_comb begin
-    ev_valid[0]    = 1'b0;
-    ev_code[7:0]   = EV_REPLAY_MISMATCH;
-    ev_seq[11:0]   = d_seq[ret_id];
-    ev_info[31:0]  = {16'd0, 1'b0, d_differ[ret_id], 2'd0, d_first_differ[ret_id]};
-    if (retire && d_good[ret_id] && d_compare[ret_id]) begin
+  // Report one cycle after retiring, from registers
+  logic        report_valid;
+  logic [7:0]  report_code;
+  logic [11:0] report_seq;
+  logic [31:0] report_info;
+
+  always_ff @(posedge clk) begin
+    report_valid <= 1'b0;
+    report_code <= EV_REPLAY_MISMATCH;
+    report_seq  <= d_seq[ret_id];
+    report_info <= {16'd0, 1'b0, d_differ[ret_id], 2'd0, d_first_differ[ret_id]};
+    if (!rst && !clear && retire && d_good[ret_id] && d_compare[ret_id]) begin
       if (d_incomplete[ret_id] || d_dropped[ret_id] != 7'd0) begin
-        ev_valid[0]   = 1'b1;
-        ev_code[7:0]  = EV_COMPARE_PARTIAL;
-        ev_info[31:0] = {26'd0, d_dropped[ret_id][5:0]};
+        report_valid <= 1'b1;
+        report_code  <= EV_COMPARE_PARTIAL;
+        report_info  <= {26'd0, d_dropped[ret_id][5:0]};
       end else if (d_fault[ret_id]) begin
-        ev_valid[0]   = 1'b1;
-        ev_code[7:0]  = EV_SRAM_FAULT;
-        ev_info[31:0] = {26'd0, d_fault_beat[ret_id]};
+        report_valid <= 1'b1;
+        report_code  <= EV_SRAM_FAULT;
+        report_info  <= {26'd0, d_fault_beat[ret_id]};
       end else if (d_differ[ret_id] != 7'd0 || d_length_bad[ret_id]) begin
-        ev_valid[0]   = 1'b1;
+        report_valid <= 1'b1;
         if (d_differ[ret_id] == 7'd0)
-          ev_info[31:0] = {26'd0, d_stored[ret_id][5:0]};
+          report_info <= {26'd0, d_stored[ret_id][5:0]};
       end
     end
   end
 
-  assign compared = retire && d_good[ret_id] && d_compare[ret_id];
+  assign ev_valid[0]   = report_valid;
+  assign ev_code[7:0]  = report_code;
+  assign ev_seq[11:0]  = report_seq;
+  assign ev_info[31:0] = report_info;
+
+  always_ff @(posedge clk) compared <= retire && d_good[ret_id] && d_compare[ret_id] && !rst && !clear;
 
   // Overrun at the last beat of a packet that lost beats
   logic [6:0] lost_now;
 
   assign lost_now      = (first ? 7'd0 : cur_lost) + ((beat_valid && !push) ? 7'd1 : 7'd0);
-  assign ev_valid[1]   = last && lost_now != 7'd0;
-  assign ev_code[15:8] = EV_CHECKER_OVERRUN;
-  assign ev_seq[23:12] = first ? first_seq : cur_seq;
-  assign ev_info[63:32] = {25'd0, lost_now};
+  logic        overrun_valid;
+  logic [11:0] overrun_seq;
+  logic [6:0]  overrun_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) overrun_valid <= 1'b0;
+    else              overrun_valid <= last && lost_now != 7'd0;
+    overrun_seq  <= first ? first_seq : cur_seq;
+    overrun_lost <= lost_now;
+  end
+
+  assign ev_valid[1]    = overrun_valid;
+  assign ev_code[15:8]  = EV_CHECKER_OVERRUN;
+  assign ev_seq[23:12]  = overrun_seq;
+  assign ev_info[63:32] = {25'd0, overrun_lost};
 
   // ------------------------------------------------------------------
   // Writes sent, for the lost-write report of a mem reset
@@ -475,15 +554,7 @@ module checker_shadow #(
   logic [6:0]  log_count [16];
   logic [3:0]  log_newest;
   logic [4:0]  log_fill;
-  logic        cmd_first, accepted_write;
-  logic [11:0] cmd_seq;
-
-  always_ff @(posedge clk) begin
-    if (issue_write || issue_read) begin
-      cmd_first <= issue_write && !d_wrote[iss_id];
-      cmd_seq   <= d_seq[iss_id];
-    end
-  end
+  logic accepted_write;
 
   assign accepted_write = cmd_valid && cmd_ready && cmd_write;
 
@@ -572,16 +643,30 @@ module checker_shadow #(
   // ------------------------------------------------------------------
   // Slot table writes: commit, then lost writes, then the sweep
   // ------------------------------------------------------------------
-  logic [10:0] sweep_addr;
-  logic [19:0] commit_entry;
+  // The commit writes one cycle after the last beat, when the lookup of a
+  // two-beat packet has resolved.
+  logic [10:0]          sweep_addr;
+  logic                 commit_due, commit_tracked_q;
+  logic [DESC_LOG2-1:0] commit_id;
+  logic [1:0]           commit_mode;
+  logic [10:0]          commit_slot_index;
+  logic [19:0]          commit_entry;
 
-  // A lookup resolves in the same cycle as the commit of a two-beat packet
-  assign commit_write = cur_tracked ? ((lookup_due && lookup_id == cur_id) ? !lookup_hit : d_write[cur_id])
-                                    : cur_mode == MODE_WRITE;
-  assign commit_slot  = last && !first && last_good && commit_write;
-  assign commit_entry = (cur_tracked && lost_now == 7'd0)
-                        ? {1'b1, cur_seq, index[5:0], beat[B_HALF]}
-                        : 20'd0;
+  always_ff @(posedge clk) begin
+    if (rst || clear) commit_due <= 1'b0;
+    else              commit_due <= last && !first && last_good;
+    commit_tracked_q <= cur_tracked;
+    commit_id        <= cur_id;
+    commit_mode      <= cur_mode;
+    commit_slot_index <= cur_seq[10:0];
+    commit_entry     <= (cur_tracked && cur_lost == 7'd0 && push) ? {1'b1, cur_seq, index[5:0], beat[B_HALF]}
+                                                                     : 20'd0;
+  end
+
+  assign commit_write = commit_tracked_q
+                        ? ((lookup_due && lookup_id == commit_id) ? !lookup_hit : d_write[commit_id])
+                        : commit_mode == MODE_WRITE;
+  assign commit_slot  = commit_due && commit_write;
 
   always_comb begin
     slot_we    = 1'b0;
@@ -589,7 +674,7 @@ module checker_shadow #(
     slot_wdata = '0;
     if (commit_slot) begin
       slot_we    = 1'b1;
-      slot_waddr = cur_seq[10:0];
+      slot_waddr = commit_slot_index;
       slot_wdata = commit_entry;
     end else if (lost_slot_valid) begin
       slot_we    = 1'b1;

@@ -26,8 +26,9 @@ module checker_window (
   input  logic        last,
   input  logic        last_good,
 
-  // shadow handling of the packet at its first beat
-  output logic [1:0]  first_mode,
+  // shadow handling of the packet, one cycle after its first beat
+  output logic        mode_valid,
+  output logic [1:0]  mode,
 
   // events: commit error, replay start, early start, DLLP, timer
   output logic [4:0]  ev_valid,
@@ -52,31 +53,54 @@ module checker_window (
   logic [3:0]  credit;
   logic [11:0] ack_floor;
   logic [23:0] restart_age;
+  logic        restart_due;
+  logic [23:0] restart_due_to;
   logic [15:0] restart_us;
   logic        expiry_done, missing_done;
   logic [23:0] start_wait, floor_wait;
 
-  // Classify at the first beat
-  logic [11:0] out, back, span_raw, replay_back, jump;
-  logic        is_new, window_full, in_span, is_jump, start, definite, timer_ok;
-  logic        use_credit, early;
+  // Classify in two stages
+  // The first stage takes the differences from the window registers at the
+  // first beat, the second compares them one cycle later. A DLLP applied in
+  // between was tapped after the first beat, so it must not count, and the
+  // second stage reads only first-stage registers.
+  logic        s1_valid, s1_synced, s1_armed, s1_active, s1_timer_ok, s1_credit;
+  logic [11:0] s1_seq, s1_out, s1_back, s1_span, s1_replay_back, s1_jump;
+  logic [11:0] s1_next, s1_ack, s1_replay_pos;
+  logic [15:0] s1_restart_us;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || !enable) s1_valid <= 1'b0;
+    else                         s1_valid <= first;
+    s1_seq         <= first_seq;
+    s1_out         <= next_new - last_ack - 12'd1;
+    s1_back        <= next_new - first_seq;
+    s1_span        <= next_new - ack_floor - 12'd1;
+    s1_replay_back <= next_new - replay_pos;
+    s1_jump        <= first_seq - last_ack;
+    s1_next        <= next_new;
+    s1_ack         <= last_ack;
+    s1_replay_pos  <= replay_pos;
+    s1_synced      <= synced;
+    s1_armed       <= armed;
+    s1_active      <= replay_active;
+    s1_timer_ok    <= (start_wait == '0) && (floor_wait == '0);
+    s1_credit      <= credit != 4'd0;
+    s1_restart_us  <= restart_us;
+  end
+
+  logic        is_new, window_full, in_span, is_jump, start, definite, use_credit, early;
   logic [1:0]  klass;
   logic [2:0]  order_case;
   logic [11:0] expected;
 
-  assign out         = next_new - last_ack - 12'd1;
-  assign back        = next_new - first_seq;
-  assign span_raw    = next_new - ack_floor - 12'd1;
-  assign replay_back = next_new - replay_pos;
-  assign jump        = first_seq - last_ack;
-
-  assign is_new      = (back == 12'd0);
-  assign window_full = (out >= window_size);
-  assign in_span     = !is_new && back <= span_raw && back <= window_size;
-  assign is_jump     = armed && jump != 12'd0 && jump <= window_size;
+  assign is_new      = (s1_back == 12'd0);
+  assign window_full = (s1_out >= window_size);
+  assign in_span     = !is_new && s1_back <= s1_span && s1_back <= window_size;
+  assign is_jump     = s1_armed && s1_jump != 12'd0 && s1_jump <= window_size;
 
   always_comb begin
-    if (!synced || is_new)    klass = C_NEW;
+    if (!s1_synced || is_new) klass = C_NEW;
     else if (in_span)         klass = C_REPLAY;
     else if (is_jump)         klass = C_JUMP;
     else                      klass = C_VIOLATION;
@@ -84,39 +108,95 @@ module checker_window (
 
   // Replay starts and order cases 1 to 3
   always_comb begin
-    start      = !replay_active || back > replay_back;
+    start      = !s1_active || s1_back > s1_replay_back;
     order_case = 3'd0;
-    expected   = replay_pos;
-    if (!replay_active) begin
-      expected = last_ack + 12'd1;
-      if (back < out) order_case = 3'd1;
-    end else if (back < replay_back) begin
-      if (back < out) order_case = 3'd2;
-    end else if (back > replay_back) begin
-      if (back < out) order_case = 3'd3;
+    expected   = s1_replay_pos;
+    if (!s1_active) begin
+      expected = s1_ack + 12'd1;
+      if (s1_back < s1_out) order_case = 3'd1;
+    end else if (s1_back < s1_replay_back) begin
+      if (s1_back < s1_out) order_case = 3'd2;
+    end else if (s1_back > s1_replay_back) begin
+      if (s1_back < s1_out) order_case = 3'd3;
     end
   end
 
-  assign definite   = !armed;
-  assign timer_ok   = (start_wait == '0) && (floor_wait == '0);
-  assign use_credit = definite && !timer_ok && credit != 4'd0;
-  assign early      = definite && !timer_ok && credit == 4'd0;
+  assign definite   = !s1_armed;
+  assign use_credit = definite && !s1_timer_ok && s1_credit;
+  assign early      = definite && !s1_timer_ok && !s1_credit;
+  assign mode_valid = s1_valid;
 
   always_comb begin
     case (klass)
-      C_NEW:    first_mode = (synced && window_full) ? MODE_NONE : MODE_WRITE;
-      C_REPLAY: first_mode = MODE_LOOKUP;
-      C_JUMP:   first_mode = MODE_WRITE;
-      default:  first_mode = MODE_NONE;
+      C_NEW:    mode = (s1_synced && window_full) ? MODE_NONE : MODE_WRITE;
+      C_REPLAY: mode = MODE_LOOKUP;
+      C_JUMP:   mode = MODE_WRITE;
+      default:  mode = MODE_NONE;
     endcase
   end
 
+  // Decision of the second stage
+  logic        st_sync, st_new, st_replay, st_restart, st_start, st_definite, st_credit, st_active;
+  logic [2:0]  st_event;
+  logic [7:0]  st_code_a;
+  logic [31:0] st_info_a, st_info_b, st_info_c;
+
+  always_comb begin
+    st_sync     = !s1_synced;
+    st_new      = s1_synced && (klass == C_NEW && !window_full || klass == C_JUMP);
+    st_replay   = s1_synced && klass == C_REPLAY;
+    st_restart  = !s1_synced || (klass == C_NEW && !window_full || klass == C_JUMP) && s1_out == 12'd0
+                  || klass == C_REPLAY;
+    st_start    = klass == C_REPLAY && start;
+    st_definite = definite;
+    st_credit   = klass == C_REPLAY && start && use_credit;
+    st_active   = (s1_seq + 12'd1) != s1_next;
+
+    // events to raise if the packet ends good
+    st_event  = '0;
+    st_code_a = s1_armed ? EV_LINK_ERROR : EV_REPLAY_ORDER;
+    st_info_a = '0;
+    st_info_b = {28'd0, s1_active, !definite, s1_timer_ok, use_credit};
+    st_info_c = {s1_restart_us, 4'd0, s1_ack};
+    if (s1_synced) begin
+      case (klass)
+        C_NEW: begin
+          if (window_full) begin
+            st_event[0] = 1'b1;
+            st_code_a   = EV_WINDOW_VIOLATION;
+            st_info_a   = {4'd0, 4'd1, s1_ack, s1_next};
+          end else if (s1_active && s1_out != 12'd0) begin
+            st_event[0] = 1'b1;
+            st_info_a   = {4'd0, 4'd4, 12'd0, s1_replay_pos};
+          end
+        end
+        C_REPLAY: begin
+          st_event[0] = order_case != 3'd0;
+          st_info_a   = {4'd0, 1'b0, order_case, 12'd0, expected};
+          st_event[1] = start;
+          st_event[2] = start && early;
+        end
+        C_JUMP: begin
+          st_event[0] = 1'b1;
+          st_code_a   = EV_LINK_ERROR;
+          st_info_a   = {4'd0, 4'd2, 12'd0, s1_next};
+        end
+        default: begin
+          st_event[0] = 1'b1;
+          st_code_a   = EV_WINDOW_VIOLATION;
+          st_info_a   = {4'd0, 4'd2, s1_ack, s1_next};
+        end
+      endcase
+    end
+  end
+
   // Hold the decision until the last beat
+  // A two-beat packet ends in the cycle of its second stage, so the commit
+  // takes the decision straight from there.
   logic        open;
   logic        pend_sync, pend_new, pend_replay, pend_restart, pend_start, pend_definite;
-  logic        pend_credit;
-  logic [11:0] pend_seq, pend_active_next;
-  logic        pend_active;
+  logic        pend_credit, pend_active;
+  logic [11:0] pend_seq;
   logic [23:0] pend_cycles;
   logic [2:0]  pend_event;
   logic [7:0]  pend_code_a;
@@ -129,78 +209,67 @@ module checker_window (
       open <= (open || first) && !last;
     end
 
-    if (first) begin
-      pend_seq      <= first_seq;
-      pend_sync     <= !synced;
-      pend_new      <= synced && (klass == C_NEW && !window_full || klass == C_JUMP);
-      pend_replay   <= synced && klass == C_REPLAY;
-      pend_restart  <= !synced || (klass == C_NEW && !window_full || klass == C_JUMP) && out == 12'd0
-                       || klass == C_REPLAY;
-      pend_start    <= klass == C_REPLAY && start;
-      pend_definite <= definite;
-      pend_credit   <= klass == C_REPLAY && start && use_credit;
-      pend_active   <= (first_seq + 12'd1) != next_new;
-      pend_cycles   <= '0;
+    if (first)                   pend_cycles <= '0;
+    else if (pend_cycles != '1)  pend_cycles <= pend_cycles + 1'b1;
 
-      // events to raise if the packet ends good
-      pend_event  <= '0;
-      pend_code_a <= armed ? EV_LINK_ERROR : EV_REPLAY_ORDER;
-      pend_info_a <= '0;
-      pend_info_b <= {28'd0, replay_active, !definite, timer_ok, use_credit};
-      pend_info_c <= {restart_us, 4'd0, last_ack};
-      if (synced) begin
-        case (klass)
-          C_NEW: begin
-            if (window_full) begin
-              pend_event[0] <= 1'b1;
-              pend_code_a   <= EV_WINDOW_VIOLATION;
-              pend_info_a   <= {4'd0, 4'd1, last_ack, next_new};
-            end else if (replay_active && out != 12'd0) begin
-              pend_event[0] <= 1'b1;
-              pend_info_a   <= {4'd0, 4'd4, 12'd0, replay_pos};
-            end
-          end
-          C_REPLAY: begin
-            pend_event[0] <= order_case != 3'd0;
-            pend_info_a   <= {4'd0, 1'b0, order_case, 12'd0, expected};
-            pend_event[1] <= start;
-            pend_event[2] <= start && early;
-          end
-          C_JUMP: begin
-            pend_event[0] <= 1'b1;
-            pend_code_a   <= EV_LINK_ERROR;
-            pend_info_a   <= {4'd0, 4'd2, 12'd0, next_new};
-          end
-          default: begin
-            pend_event[0] <= 1'b1;
-            pend_code_a   <= EV_WINDOW_VIOLATION;
-            pend_info_a   <= {4'd0, 4'd2, last_ack, next_new};
-          end
-        endcase
-      end
-    end else if (pend_cycles != '1) begin
-      pend_cycles <= pend_cycles + 1'b1;
+    if (s1_valid) begin
+      pend_seq      <= s1_seq;
+      pend_sync     <= st_sync;
+      pend_new      <= st_new;
+      pend_replay   <= st_replay;
+      pend_restart  <= st_restart;
+      pend_start    <= st_start;
+      pend_definite <= st_definite;
+      pend_credit   <= st_credit;
+      pend_active   <= st_active;
+      pend_event    <= st_event;
+      pend_code_a   <= st_code_a;
+      pend_info_a   <= st_info_a;
+      pend_info_b   <= st_info_b;
+      pend_info_c   <= st_info_c;
     end
   end
 
-  assign pend_active_next = pend_seq + 12'd1;
+  logic        eff_sync, eff_new, eff_replay, eff_restart, eff_start, eff_definite;
+  logic        eff_credit, eff_active;
+  logic [11:0] eff_seq, eff_active_next;
+  logic [2:0]  eff_event;
+  logic [7:0]  eff_code_a;
+  logic [31:0] eff_info_a, eff_info_b, eff_info_c;
+
+  assign eff_seq      = s1_valid ? s1_seq      : pend_seq;
+  assign eff_sync     = s1_valid ? st_sync     : pend_sync;
+  assign eff_new      = s1_valid ? st_new      : pend_new;
+  assign eff_replay   = s1_valid ? st_replay   : pend_replay;
+  assign eff_restart  = s1_valid ? st_restart  : pend_restart;
+  assign eff_start    = s1_valid ? st_start    : pend_start;
+  assign eff_definite = s1_valid ? st_definite : pend_definite;
+  assign eff_credit   = s1_valid ? st_credit   : pend_credit;
+  assign eff_active   = s1_valid ? st_active   : pend_active;
+  assign eff_event    = s1_valid ? st_event    : pend_event;
+  assign eff_code_a   = s1_valid ? st_code_a   : pend_code_a;
+  assign eff_info_a   = s1_valid ? st_info_a   : pend_info_a;
+  assign eff_info_b   = s1_valid ? st_info_b   : pend_info_b;
+  assign eff_info_c   = s1_valid ? st_info_c   : pend_info_c;
+  assign eff_active_next = eff_seq + 12'd1;
 
   // Commit at the last beat
   logic commit, commit_good, commit_bad, commit_restart;
-  logic [11:0] next_after_commit;
 
   assign commit         = last && open && enable;
   assign commit_good    = commit && last_good;
   assign commit_bad     = (last && !last_good && enable) || (rx_event && enable);
-  assign commit_restart = commit_good && pend_restart;
-  assign new_commit     = commit_good && (pend_new || pend_sync);
-  assign next_after_commit = (commit_good && (pend_new || pend_sync)) ? pend_seq + 12'd1 : next_new;
+  assign commit_restart = commit_good && eff_restart;
+  assign new_commit     = commit_good && (eff_new || eff_sync);
 
-  // Apply the DLLP after a commit of the same cycle
+  // Judge the DLLP against the window registers
+  // A DLLP of this cycle was tapped one cycle after the packet beat of this
+  // cycle, but it does not see that packet's commit: an acknowledgement can
+  // never follow its packet that closely.
   logic [11:0] dllp_out, dllp_k;
   logic        ack_advance, ack_beyond, nak_counts;
 
-  assign dllp_out    = next_after_commit - last_ack - 12'd1;
+  assign dllp_out    = next_new - last_ack - 12'd1;
   assign dllp_k      = dllp_seq - last_ack;
   assign ack_advance = dllp_valid && synced && dllp_k != 12'd0 && dllp_k <= dllp_out;
   assign nak_counts  = dllp_valid && synced && dllp_nak && dllp_k <= dllp_out;
@@ -220,15 +289,24 @@ module checker_window (
   assign grace_full = (grace_wr - grace_rd) == 5'd16;
   assign grace_pop  = (grace_wr != grace_rd) && grace_age >= {8'd0, grace_cycles};
 
+  // Store an advance one cycle after it, off the DLLP path
+  logic        grace_push;
+  logic [43:0] grace_entry;
+
   always_ff @(posedge clk) begin
-    if (ack_advance) begin
-      if (grace_full) grace[grace_wr[3:0] - 4'd1] <= {now, dllp_seq};
-      else            grace[grace_wr[3:0]]        <= {now, dllp_seq};
+    if (rst || clear || !enable) grace_push <= 1'b0;
+    else                         grace_push <= ack_advance;
+    grace_entry <= {now, dllp_seq};
+  end
+
+  always_ff @(posedge clk) begin
+    if (grace_push) begin
+      if (grace_full) grace[grace_wr[3:0] - 4'd1] <= grace_entry;
+      else            grace[grace_wr[3:0]]        <= grace_entry;
     end
   end
 
   // Update the window state
-  logic [23:0] restart_to;
   logic        restart_now;
   logic [24:0] start_hold;
 
@@ -242,8 +320,9 @@ module checker_window (
   assign packet_restart   = commit_restart || (bad_end && open);
   assign packet_age       = pend_cycles + 24'd2;
   assign restart_from_now = ack_advance || (rx_event && enable) || (bad_end && !open);
-  assign restart_now      = restart_from_now || (packet_restart && restart_age >= packet_age);
-  assign restart_to       = restart_from_now ? '0 : packet_age;
+  assign restart_now      = restart_from_now ||
+                            (packet_restart && (restart_due ? restart_due_to > packet_age
+                                                            : restart_age >= packet_age));
   assign start_hold  = {1'b0, timeout_cycles} - {1'b0, grace_cycles} - {1'b0, pend_cycles} - 25'd2;
 
   always_ff @(posedge clk) begin
@@ -271,41 +350,39 @@ module checker_window (
         if (floor_wait != '0) floor_wait <= floor_wait - 1'b1;
       end
 
-      if (ack_advance) begin
-        last_ack <= dllp_seq;
-        if (!grace_full) grace_wr <= grace_wr + 1'b1;
-      end
+      if (ack_advance) last_ack <= dllp_seq;
+      if (grace_push && !grace_full) grace_wr <= grace_wr + 1'b1;
 
       // packet commit
       if (start_wait != '0) start_wait <= start_wait - 1'b1;
       if (commit_good) begin
         armed <= 1'b0;
-        if (pend_sync) begin
+        if (eff_sync) begin
           synced        <= 1'b1;
-          next_new      <= pend_seq + 12'd1;
-          last_ack      <= pend_seq - 12'd1;
-          ack_floor     <= pend_seq - 12'd1;
+          next_new      <= eff_seq + 12'd1;
+          last_ack      <= eff_seq - 12'd1;
+          ack_floor     <= eff_seq - 12'd1;
           replay_active <= 1'b0;
           grace_rd      <= grace_wr;
           floor_wait    <= '0;
           start_wait    <= '0;
           credit        <= '0;
-        end else if (pend_new) begin
-          next_new      <= pend_seq + 12'd1;
+        end else if (eff_new) begin
+          next_new      <= eff_seq + 12'd1;
           replay_active <= 1'b0;
-        end else if (pend_replay) begin
-          replay_pos    <= pend_active_next;
-          replay_active <= pend_active;
-          if (pend_start)
-            start_wait <= (pend_definite && !start_hold[24]) ? start_hold[23:0] : '0;
+        end else if (eff_replay) begin
+          replay_pos    <= eff_active_next;
+          replay_active <= eff_active;
+          if (eff_start)
+            start_wait <= (eff_definite && !start_hold[24]) ? start_hold[23:0] : '0;
         end
       end
       if (commit_bad) armed <= 1'b1;
 
       // NAK credits, used by the commit of a start the timer does not explain
-      if (nak_counts && !(commit_good && pend_credit)) begin
+      if (nak_counts && !(commit_good && eff_credit)) begin
         if (credit != 4'd15) credit <= credit + 1'b1;
-      end else if (!nak_counts && commit_good && pend_credit) begin
+      end else if (!nak_counts && commit_good && eff_credit) begin
         credit <= credit - 1'b1;
       end
     end
@@ -325,12 +402,21 @@ module checker_window (
   // the first beat itself goes ahead of the packet.
   logic timer_allow;
 
-  assign timer_allow = !ack_advance && !(rx_event && enable) &&
+  assign timer_allow = !ack_advance && !(rx_event && enable) && !restart_due &&
                        (!open || (last && !packet_restart));
   assign expiry  = synced && outstanding != 12'd0 && !expiry_done && timer_allow &&
                    restart_age >= timeout_cycles;
   assign missing = synced && outstanding != 12'd0 && !missing_done && timer_allow &&
                    {1'b0, restart_age} >= missing_cycles;
+
+  // Apply a restart one cycle later to keep its many sources off the
+  // counter's enable; the checks wait for it.
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || !enable) restart_due <= 1'b0;
+    else                         restart_due <= restart_now;
+    restart_due_to <= restart_from_now ? 24'd1 : packet_age + 24'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) begin
@@ -338,8 +424,8 @@ module checker_window (
       restart_us   <= '1;
       expiry_done  <= 1'b1;
       missing_done <= 1'b1;
-    end else if (restart_now) begin
-      restart_age  <= restart_to;
+    end else if (restart_due) begin
+      restart_age  <= restart_due_to;
       restart_us   <= '0;
       expiry_done  <= 1'b0;
       missing_done <= 1'b0;
@@ -351,37 +437,33 @@ module checker_window (
     end
   end
 
-  // Raise events
-  always_comb begin
-    ev_valid = '0;
-    ev_code  = '0;
-    ev_seq   = '0;
-    ev_info  = '0;
+  // Raise events, registered
+  always_ff @(posedge clk) begin
+    ev_valid[0]       <= commit_good && eff_event[0];
+    ev_code[7:0]      <= eff_code_a;
+    ev_seq[11:0]      <= eff_seq;
+    ev_info[31:0]     <= eff_info_a;
 
-    ev_valid[0]       = commit_good && pend_event[0];
-    ev_code[7:0]      = pend_code_a;
-    ev_seq[11:0]      = pend_seq;
-    ev_info[31:0]     = pend_info_a;
+    ev_valid[1]       <= commit_good && eff_event[1];
+    ev_code[15:8]     <= EV_REPLAY_START;
+    ev_seq[23:12]     <= eff_seq;
+    ev_info[63:32]    <= eff_info_b;
 
-    ev_valid[1]       = commit_good && pend_event[1];
-    ev_code[15:8]     = EV_REPLAY_START;
-    ev_seq[23:12]     = pend_seq;
-    ev_info[63:32]    = pend_info_b;
+    ev_valid[2]       <= commit_good && eff_event[2];
+    ev_code[23:16]    <= EV_REPLAY_EARLY;
+    ev_seq[35:24]     <= eff_seq;
+    ev_info[95:64]    <= eff_info_c;
 
-    ev_valid[2]       = commit_good && pend_event[2];
-    ev_code[23:16]    = EV_REPLAY_EARLY;
-    ev_seq[35:24]     = pend_seq;
-    ev_info[95:64]    = pend_info_c;
+    ev_valid[3]       <= ack_beyond;
+    ev_code[31:24]    <= EV_ACK_BEYOND;
+    ev_seq[47:36]     <= dllp_seq;
+    ev_info[127:96]   <= {20'd0, next_new};
 
-    ev_valid[3]       = ack_beyond;
-    ev_code[31:24]    = EV_ACK_BEYOND;
-    ev_seq[47:36]     = dllp_seq;
-    ev_info[127:96]   = {20'd0, next_new};
-
-    ev_valid[4]       = expiry || missing;
-    ev_code[39:32]    = expiry ? EV_TIMER_EXPIRY : EV_REPLAY_MISSING;
-    ev_seq[59:48]     = last_ack + 12'd1;
-    ev_info[159:128]  = {20'd0, next_new};
+    ev_valid[4]       <= expiry || missing;
+    ev_code[39:32]    <= expiry ? EV_TIMER_EXPIRY : EV_REPLAY_MISSING;
+    ev_seq[59:48]     <= last_ack + 12'd1;
+    ev_info[159:128]  <= {20'd0, next_new};
+    if (rst || clear || !enable) ev_valid <= '0;
   end
 
 endmodule

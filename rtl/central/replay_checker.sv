@@ -100,7 +100,8 @@ module replay_checker (
 
   logic        first, last, last_good;
   logic [11:0] first_seq;
-  logic [1:0]  first_mode;
+  logic        mode_valid;
+  logic [1:0]  mode;
 
   assign first     = beat_valid && beat[B_START];
   assign last      = beat_valid && beat[B_LAST];
@@ -120,7 +121,7 @@ module replay_checker (
     .window_size, .timeout_cycles, .grace_cycles,
     .dllp_valid(tap_dllp && enable), .dllp_nak(tap_nak), .dllp_seq(tap_seq),
     .rx_event(beat_event),
-    .first, .first_seq, .last, .last_good, .first_mode,
+    .first, .first_seq, .last, .last_good, .mode_valid, .mode,
     .ev_valid(window_ev_valid), .ev_code(window_ev_code), .ev_seq(window_ev_seq),
     .ev_info(window_ev_info),
     .synced, .next_new, .last_ack, .replay_pos, .replay_active, .armed, .new_commit
@@ -133,7 +134,7 @@ module replay_checker (
 
   checker_shadow u_shadow (
     .clk, .rst, .clear,
-    .beat_valid, .beat, .first, .first_seq, .first_mode, .last, .last_good,
+    .beat_valid, .beat, .first, .first_seq, .mode_valid, .mode, .last, .last_good,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata, .rsp_valid, .rsp_rdata,
     .mem_in_reset, .wr_lost, .wr_lost_count,
     .ev_valid(shadow_ev_valid), .ev_code(shadow_ev_code), .ev_seq(shadow_ev_seq),
@@ -179,10 +180,14 @@ module replay_checker (
     end
   end
 
+  // count one cycle late, off the commit and event paths
+  logic [COUNTERS-1:0] bump_q;
+
   always_ff @(posedge clk) begin
+    bump_q <= (rst || clear) ? '0 : bump;
     for (int c = 0; c < COUNTERS; c++) begin
-      if (rst || clear)                     counter[c] <= '0;
-      else if (bump[c] && counter[c] != '1) counter[c] <= counter[c] + 32'd1;
+      if (rst || clear)                       counter[c] <= '0;
+      else if (bump_q[c] && counter[c] != '1) counter[c] <= counter[c] + 32'd1;
     end
   end
 

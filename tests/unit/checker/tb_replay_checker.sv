@@ -297,6 +297,8 @@ module tb_replay_checker;
           bug_done = 1;
           ignore_expiry = 1;
           withhold_until = cycle + 4 * timeout_us * 80;
+          // a receive error would excuse the missing replay
+          error_per_mille = 0;
           $display("  sender ignores its timer at cycle %0d", cycle);
         end else begin
           snd_request = 1;
