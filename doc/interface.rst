@@ -533,8 +533,11 @@ Register map
 ============
 
 The register bus is 32 bits wide with byte addresses aligned to 32 bits. Bits 15 to 12 of
-the address select a window. Every access is answered within 16 core cycles. Reads of an
-unused offset return zero and writes to it are ignored.
+the address select a window. Every access to a window in the table is answered within 16
+core cycles. Reads of an unused offset return zero and writes to it are ignored, except
+where a window below says that it decodes fewer address bits. Windows 0xD to 0xF hold
+nothing, so an access there gets no answer and times out at the host port, which returns
+0xDEAD with the address.
 
 .. list-table:: Windows
    :header-rows: 1
