@@ -48,8 +48,10 @@ module rule_engine #(
   localparam int COUNTERS      = 12;
 
   // Admit backlog up to 1.5 us less the measured latency at zero backlog, the swing of the
-  // backlog and one own skip set
-  localparam logic [11:0] ADMIT_DEFAULT = 12'd43;
+  // backlog and one own skip set. The output stage before the transmit framer adds two core
+  // cycles of latency and two of beats the level cannot yet show, three steps below the 43
+  // measured without it.
+  localparam logic [11:0] ADMIT_DEFAULT = 12'd40;
   localparam logic [11:0] FLOOR_DEFAULT = 12'd8;
 
   localparam logic [2:0] ACTION_NONE      = 3'd0;
@@ -750,6 +752,9 @@ module rule_engine #(
   logic       out_move;
   logic [7:0] sent_count;
   logic [7:0] drain_count;
+  // txq_level reaches the engine through a register, so it is compared with the count of
+  // beats sent one cycle earlier.
+  logic [7:0] sent_late;
   logic [7:0] queue_head;
   logic [8:0] txq_extra;
   logic [1:0] out_extra;
@@ -757,8 +762,12 @@ module rule_engine #(
 
   assign out_move   = out_full && out_ready && !rst;
   assign out_extra  = extra_symbols(out_beat);
-  assign queue_head = sent_count - txq_level;
-  assign drain_step = queue_head != drain_count;
+  assign queue_head = sent_late - txq_level;
+  // Step only while the head is ahead; a level that runs ahead of the late count waits.
+  logic [7:0] head_lead;
+
+  assign head_lead  = queue_head - drain_count;
+  assign drain_step = head_lead != 8'd0 && !head_lead[7];
 
   always_ff @(posedge clk) begin
     if (out_move)
@@ -768,12 +777,14 @@ module rule_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_count  <= '0;
+      sent_late   <= '0;
       drain_count <= '0;
       txq_extra   <= '0;
     end else begin
       sent_count <= sent_count + {7'd0, out_move};
+      sent_late  <= sent_count;
       if (txq_level == '0) begin
-        drain_count <= sent_count;
+        drain_count <= sent_late;
         txq_extra   <= out_move ? {7'd0, out_extra} : 9'd0;
       end else begin
         txq_extra <= txq_extra + (out_move ? {7'd0, out_extra} : 9'd0)

@@ -301,15 +301,42 @@ module lle_top
     .reg_sel(window_sel[WIN_HOST]), .host_reg_ready(host_ready), .host_reg_rdata(host_rdata)
   );
 
+  // stage the central region's output streams before the transmit framers
+  // The framers sit at the die's edges. The level the rule engines see counts the staged
+  // beats and is registered, one cycle late, like the count of beats they have sent.
+  logic        a_tx_valid_c, a_tx_ready_c, b_tx_valid_c, b_tx_ready_c;
+  logic [71:0] a_tx_beat_c, b_tx_beat_c;
+  logic [1:0]  a_slice_count, b_slice_count;
+  logic [7:0]  a_txq_level_c, b_txq_level_c;
+
+  beat_slice u_slice_tx_a (
+    .clk(core_clk), .rst(core_rst_a),
+    .in_valid(a_tx_valid_c), .in_ready(a_tx_ready_c), .in_beat(a_tx_beat_c),
+    .out_valid(a_tx_valid), .out_ready(a_tx_ready), .out_beat(a_tx_beat), .count(a_slice_count)
+  );
+
+  beat_slice u_slice_tx_b (
+    .clk(core_clk), .rst(core_rst_b),
+    .in_valid(b_tx_valid_c), .in_ready(b_tx_ready_c), .in_beat(b_tx_beat_c),
+    .out_valid(b_tx_valid), .out_ready(b_tx_ready), .out_beat(b_tx_beat), .count(b_slice_count)
+  );
+
+  always_ff @(posedge core_clk) begin
+    a_txq_level_c <= a_txq_level + {6'd0, a_slice_count};
+    b_txq_level_c <= b_txq_level + {6'd0, b_slice_count};
+  end
+
   // central region
   if (VARIANT == "INLINE") begin : g_inline
     central_inline #(.RULES(RULES)) u_central (
       .core_clk, .core_rst(core_rst_central), .timestamp, .tick_us,
       .a_rx_valid, .a_rx_ready, .a_rx_beat, .a_lane_level, .a_rx_lost, .a_link_return,
-      .a_tx_valid, .a_tx_ready, .a_tx_beat, .a_txq_level, .a_tx_static, .a_tx_drain_hold,
+      .a_tx_valid(a_tx_valid_c), .a_tx_ready(a_tx_ready_c), .a_tx_beat(a_tx_beat_c),
+      .a_txq_level(a_txq_level_c), .a_tx_static, .a_tx_drain_hold,
       .a_ack_valid, .a_ack_nak, .a_ack_seq, .a_ack_crc_ok,
       .b_rx_valid, .b_rx_ready, .b_rx_beat, .b_lane_level, .b_rx_lost, .b_link_return,
-      .b_tx_valid, .b_tx_ready, .b_tx_beat, .b_txq_level, .b_tx_static, .b_tx_drain_hold,
+      .b_tx_valid(b_tx_valid_c), .b_tx_ready(b_tx_ready_c), .b_tx_beat(b_tx_beat_c),
+      .b_txq_level(b_txq_level_c), .b_tx_static, .b_tx_drain_hold,
       .b_ack_valid, .b_ack_nak, .b_ack_seq, .b_ack_crc_ok,
       .sa_cmd_valid, .sa_cmd_ready, .sa_cmd_write, .sa_cmd_addr, .sa_cmd_wdata,
       .sa_rsp_valid, .sa_rsp_rdata, .sa_in_reset, .sa_wr_lost, .sa_wr_lost_count,
