@@ -253,7 +253,7 @@ module framer_tx #(
   // so that only a select stands in front of the comparisons.
   logic               column_due, com_taken, fwd_taken, wait_step;
   logic signed [13:0] room_less, room_late_less, room_next, room_late_next;
-  logic [11:0]        since_fwd_more, since_fwd_next;
+  logic [11:0]        since_fwd_more, since_fwd_next, fwd_limit;
   logic [4:0]         wait_next;
 
   assign room_next      = !column_due ? room : com_taken ? interval_less : room_less;
@@ -278,7 +278,9 @@ module framer_tx #(
   always_ff @(posedge tx_clk) begin
     interval_less   <= 14'(interval) - 14'sd1;
     interval_late   <= 14'(interval) + 14'(DUE_WINDOW) - 14'sd1;
-    marker_expected <= (since_fwd_next <= 12'(interval) + 12'(DUE_WINDOW));
+    fwd_limit       <= 12'(interval) + 12'(DUE_WINDOW);
+    marker_expected <= !column_due ? (since_fwd <= fwd_limit) : fwd_taken ? (12'd1 <= fwd_limit) :
+                                     (since_fwd_more <= fwd_limit);
     start_ok   <= ((level >= 9'(START_BEATS)) || (head_field_ok && {level, 1'b0} >= 10'(head_field)) ||
                    (wait_next == 5'(WAIT_LIMIT))) &&
                   !(col_take || discard || (queued_beats == 2'd0 && rd_valid));
