@@ -1,5 +1,4 @@
 // Lane receiver
-(* keep_hierarchy *)
 module lane_rx #(
   parameter        DEL_MODE  = "ECLK_CENTERED",
   parameter int    DEL_VALUE = 0
@@ -126,7 +125,31 @@ module lane_rx #(
     raw       <= history[3 + cut_at +: 10];
   end
 
-  // Decode under both starting disparities
+  // Classify the 6-bit block
+  // The decode takes two cycles, the 6-bit classes first, so that each half
+  // stays a few levels deep even where synthesis maps it among slower logic.
+  // block holds x, then the classes in port order.
+  logic [15:0] block_now, block;
+  logic [3:0]  four;
+  logic        classed_valid, classed_first, classed_com_positive;
+
+  dec_8b10b_six u_six (
+    .code(raw[5:0]), .x(block_now[4:0]), .from_negative(block_now[5]), .from_positive(block_now[6]),
+    .heavy(block_now[7]), .light(block_now[8]), .k28_form(block_now[9]), .inverted(block_now[10]),
+    .a7_negative(block_now[11]), .a7_positive(block_now[12]), .x7_control(block_now[13]),
+    .sets_positive(block_now[14]), .sets_negative(block_now[15])
+  );
+
+  always_ff @(posedge rx_sclk) begin
+    if (lane_rst) classed_valid <= 1'b0;
+    else          classed_valid <= raw_valid;
+    classed_first        <= raw_first;
+    classed_com_positive <= (raw == COM_POSITIVE);
+    block                <= block_now;
+    four                 <= raw[9:6];
+  end
+
+  // Decode the rest under both starting disparities
   // The running disparity then only selects between two registered results,
   // which keeps it out of the table logic.
   logic [7:0] data;
@@ -134,14 +157,20 @@ module lane_rx #(
   logic       code_err_negative, disp_err_negative, rd_after_negative;
   logic       code_err_positive, disp_err_positive, rd_after_positive;
 
-  dec_8b10b u_dec_negative (
-    .code(raw), .rd_in(1'b0), .data(data), .k(k),
-    .code_err(code_err_negative), .disp_err(disp_err_negative), .rd_out(rd_after_negative)
+  dec_8b10b_four u_four_negative (
+    .code(four), .rd_in(1'b0), .x(block[4:0]), .from_negative(block[5]), .from_positive(block[6]),
+    .heavy(block[7]), .light(block[8]), .k28_form(block[9]), .inverted(block[10]),
+    .a7_negative(block[11]), .a7_positive(block[12]), .x7_control(block[13]),
+    .sets_positive(block[14]), .sets_negative(block[15]),
+    .data(data), .k(k), .code_err(code_err_negative), .disp_err(disp_err_negative), .rd_out(rd_after_negative)
   );
 
-  dec_8b10b u_dec_positive (
-    .code(raw), .rd_in(1'b1), .data(), .k(),
-    .code_err(code_err_positive), .disp_err(disp_err_positive), .rd_out(rd_after_positive)
+  dec_8b10b_four u_four_positive (
+    .code(four), .rd_in(1'b1), .x(block[4:0]), .from_negative(block[5]), .from_positive(block[6]),
+    .heavy(block[7]), .light(block[8]), .k28_form(block[9]), .inverted(block[10]),
+    .a7_negative(block[11]), .a7_positive(block[12]), .x7_control(block[13]),
+    .sets_positive(block[14]), .sets_negative(block[15]),
+    .data(), .k(), .code_err(code_err_positive), .disp_err(disp_err_positive), .rd_out(rd_after_positive)
   );
 
   logic       decoded_valid, decoded_first, decoded_com_positive;
@@ -150,9 +179,9 @@ module lane_rx #(
 
   always_ff @(posedge rx_sclk) begin
     if (lane_rst) decoded_valid <= 1'b0;
-    else          decoded_valid <= raw_valid;
-    decoded_first        <= raw_first;
-    decoded_com_positive <= (raw == COM_POSITIVE);
+    else          decoded_valid <= classed_valid;
+    decoded_first        <= classed_first;
+    decoded_com_positive <= classed_com_positive;
     decoded              <= {k, data};
     error_negative       <= code_err_negative | disp_err_negative;
     error_positive       <= code_err_positive | disp_err_positive;

@@ -68,7 +68,8 @@ else
 fi
 
 # Encoder and decoder against every table entry
-run_tb codec_8b10b tb_8b10b tests/unit/lane/tb_8b10b.sv rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b.sv
+run_tb codec_8b10b tb_8b10b tests/unit/lane/tb_8b10b.sv rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b_six.sv \
+  rtl/shell/dec_8b10b_four.sv rtl/shell/dec_8b10b.sv
 
 fifo_sources="tests/unit/lane/tb_async_fifo.sv rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv"
 
@@ -80,7 +81,8 @@ run_tb fifo1024_near      tb_async_fifo -GDEPTH_LOG2=10 -GWR_HALF=4000 -GRD_HALF
 
 # Port transmitter looped into a port receiver, with clock stops
 loop_sources="sim/ecp5/*.v rtl/lle_pkg.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv
-  rtl/shell/cdc_pulse.sv rtl/shell/async_fifo.sv rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b.sv
+  rtl/shell/cdc_pulse.sv rtl/shell/async_fifo.sv rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b_six.sv
+  rtl/shell/dec_8b10b_four.sv rtl/shell/dec_8b10b.sv
   rtl/shell/lane_rx.sv rtl/shell/lane_tx.sv rtl/shell/port_rx.sv rtl/shell/port_tx.sv
   rtl/shell/clock_monitor.sv rtl/shell/link_ctl.sv tests/unit/lane/tb_port_loop.sv"
 run_tb port_loop tb_port_loop $loop_sources
