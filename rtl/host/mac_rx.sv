@@ -1,5 +1,4 @@
 // Ethernet receive MAC for command frames
-(* keep_hierarchy *)
 module mac_rx #(
   parameter logic [15:0] ETHERTYPE = 16'h88B5
 ) (

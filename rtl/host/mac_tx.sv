@@ -1,5 +1,4 @@
 // Ethernet transmit MAC
-(* keep_hierarchy *)
 module mac_tx (
   input  logic        clk,
   input  logic        rst,

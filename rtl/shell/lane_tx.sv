@@ -1,5 +1,4 @@
 // Lane transmitter
-(* keep_hierarchy *)
 module lane_tx (
   input  logic       tx_eclk,
   input  logic       tx_sclk,

@@ -17,19 +17,21 @@ mkdir -p "$out"
 pkg=rtl/lle_pkg.sv
 lib="rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv rtl/shell/cdc_pulse.sv rtl/shell/async_fifo.sv"
 crc="rtl/shell/crc32_d64.sv rtl/shell/crc16_d32.sv"
-codec="rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b.sv"
+codec="rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b_six.sv rtl/shell/dec_8b10b_four.sv rtl/shell/dec_8b10b.sv"
 io="rtl/shell/io_in_reg.sv rtl/shell/io_out_reg.sv rtl/shell/io_bidir_reg.sv"
 
-# Pick the sources and the clock targets of each block
+# Pick the sources, the clock targets and the divided clock of each block
 # Targets are the domain clocks plus a third, which the full device takes back.
-extra=""
+divided=""
 case $block in
   port_rx)
     files="$pkg $lib $codec rtl/shell/lane_rx.sv rtl/shell/port_rx.sv"
-    clocks="core_clk:107 rx_clk:167" ;;
+    clocks="core_clk:107 rx_clk:167"
+    divided=rx_clk ;;
   port_tx)
     files="$pkg $lib $codec rtl/shell/lane_tx.sv rtl/shell/port_tx.sv"
-    clocks="ctl_clk:107 tx_clk:167" ;;
+    clocks="ctl_clk:107 tx_clk:167"
+    divided=tx_clk ;;
   link_ctl)
     files="$pkg $lib rtl/shell/clock_monitor.sv rtl/shell/link_ctl.sv"
     clocks="clk:107" ;;
@@ -45,30 +47,32 @@ case $block in
   rx_path)
     files="$pkg $lib $codec $crc rtl/shell/lane_rx.sv rtl/shell/port_rx.sv rtl/shell/clock_monitor.sv
            rtl/shell/link_ctl.sv rtl/shell/framer_rx.sv tests/unit/shell/rx_path.sv"
-    clocks="core_clk:107 rx_clk:167" ;;
+    clocks="core_clk:107 rx_clk:167"
+    divided=rx_clk ;;
   tx_path)
     files="$pkg $lib $codec $crc rtl/shell/lane_tx.sv rtl/shell/port_tx.sv rtl/shell/framer_tx.sv
            tests/unit/shell/tx_path.sv"
-    clocks="core_clk:107 tx_clk:167" ;;
+    clocks="core_clk:107 tx_clk:167"
+    divided=tx_clk ;;
   *) usage ;;
 esac
 files=$(echo $files)
 
 # Synthesize
 # Out of context there are no pins, so the pin primitives are removed and the
-# I/O flip-flops stay in the fabric. The edge clock then has no pin to come from.
-# HIERARCHY=1 reads with hierarchy, so that modules marked keep_hierarchy are
-# mapped on their own instead of to the depth of the slowest logic around them.
-hierarchy=""
-[ "${HIERARCHY:-0}" = 1 ] && hierarchy="--best-effort-hierarchy" && out=${out}_hier && mkdir -p "$out"
-echo "ooc: $block, synthesizing${hierarchy:+ with hierarchy}"
+# I/O flip-flops stay in the fabric. The edge clock then has no pin to come from,
+# so the divider goes too and its output becomes an input port; nextpnr puts that
+# on a global clock as the full design does, where a divider placed anywhere
+# would reach its flip-flops through fabric with a nanosecond of skew.
+echo "ooc: $block, synthesizing"
 if ! yosys -q -l "$out/yosys.log" -p "
     read_verilog -lib +/ecp5/cells_sim.v
-    read_slang $hierarchy -DSYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $files --top $block
+    read_slang -DSYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v $files --top $block
     synth_ecp5 -nowidelut -top $block
     setattr -unset syn_useioff
     setattr -unset ioff_dir
-    delete t:DELAYG t:IDDRX2F t:ODDRX2F t:IDDRX1F t:ODDRX1F t:BB
+    delete t:DELAYG t:IDDRX2F t:ODDRX2F t:IDDRX1F t:ODDRX1F t:BB t:ECLKSYNCB t:CLKDIVF
+    ${divided:+cd $block; add -input ${divided}_source 1; connect -set $divided ${divided}_source; cd ..}
     tee -q -o $out/stat.txt stat
     write_json $out/$block.json" > /dev/null 2>&1; then
   echo "ooc: $block, synthesis failed, see $out/yosys.log"
@@ -77,16 +81,28 @@ fi
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$" "$out/stat.txt" | sed 's/^ */ooc:   /'
 
 # Set the clocks before packing
-: > "$out/clocks.py"
-for clock in $clocks; do
-  echo "ctx.addClock(\"${clock%%:*}\", ${clock##*:})" >> "$out/clocks.py"
-done
+# A clock net may keep the name of an instance port or of the divider source, so
+# a clock name applies to the net of that name, or else to one that ends in it.
+cat > "$out/clocks.py" <<PY
+names = set()
+for _, cell in ctx.cells:
+    for _, port in cell.ports:
+        if port.net is not None:
+            names.add(port.net.name)
+for name, mhz in [$(for clock in $clocks; do printf '("%s", %s), ' "${clock%%:*}" "${clock##*:}"; done)]:
+    nets = [net for net in names if net in (name, name + "_source")]
+    nets = nets or [net for net in names if net.endswith("." + name)]
+    if len(nets) != 1:
+        raise RuntimeError(f"clock {name}: nets {sorted(nets)}")
+    ctx.addClock(nets[0], mhz)
+PY
 
 # Place and route
 echo "ooc: $block, place and route, seed $seed ($clocks)"
 status=0
+rm -f "$out/report.json" "$out/nextpnr.log"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed "$seed" \
-  --json "$out/$block.json" --pre-pack "$out/clocks.py" --allow-fabric-eclk \
+  --json "$out/$block.json" --pre-pack "$out/clocks.py" \
   --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" -q > /dev/null 2>&1 || status=$?
 if ! python3 - "$out/report.json" <<'PY'
 import json, sys
