@@ -1007,10 +1007,10 @@ bit 1 and by a core reset.
      - 0
      - ``EV_LINK_ERROR`` events
    * - 0x044
-     - ``EVENTS_DROPPED``
+     - ``EVENTS_LOST``
      - RO
      - 0
-     - Checker events lost inside the checker before they reached event capture
+     - Checker events dropped because one of its event queues was full
 
 Rule windows
 ------------
@@ -1299,8 +1299,9 @@ Each event capture unit stores 128-bit records of four words.
      - ``EV_REPLAY_MISMATCH``
      - 3
      - A replayed packet that ended good differs from its shadow
-     - Seq of the packet. Info bits 5:0: first differing beat, bits 15:8: beats that
-       differ, saturating.
+     - Seq of the packet. Info bits 5:0: first differing beat, or the stored length in
+       beats when the lengths differ and no byte did, bits 15:8: beats that differ,
+       saturating.
    * - 0x21
      - ``EV_WINDOW_VIOLATION``
      - 3
@@ -1335,13 +1336,15 @@ Each event capture unit stores 128-bit records of four words.
    * - 0x26
      - ``EV_SRAM_FAULT``
      - 3
-     - A shadow word failed its check byte
-     - Seq of the packet. Info bits 5:0: beat whose check byte failed.
+     - A shadow word failed its check byte, or a slot was cleared after a mem reset lost its
+       write
+     - Seq of the packet. Info bits 31:28: 0 a check byte failed (bits 5:0 the first
+       failing beat), 1 a slot cleared after writes were lost in a mem reset.
    * - 0x27
      - ``EV_CHECKER_OVERRUN``
      - 3
-     - A beat found the checker's beat FIFO full
-     - Seq of the packet. Info bits 5:0: beats lost.
+     - A beat found the checker's beat FIFO or descriptor queue full
+     - Seq of the packet. Info bits 6:0: beats lost.
    * - 0x28
      - ``EV_LINK_ERROR``
      - 3
@@ -1363,7 +1366,7 @@ Each event capture unit stores 128-bit records of four words.
      - ``EV_COMPARE_PARTIAL``
      - 3
      - A comparison could not be completed, because beats were lost
-     - Seq of the packet. Info bits 5:0: beats lost.
+     - Seq of the packet. Info bits 6:0: beats lost.
    * - 0x30
      - ``EV_EVENTS_LOST``
      - 6

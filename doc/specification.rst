@@ -391,10 +391,10 @@ Resources
      - 2
      - 10,000
      - 24
-     -
-     -
+     - 12,102
+     - 5,088
      - 12
-     - Whole-image run
+     - Out-of-context run
    * - SRAM controller
      - 2
      - 3,000
@@ -423,10 +423,10 @@ Resources
      -
      - 49,200
      - 144
-     - 43,197
-     - 24,903
+     - 55,299
+     - 29,991
      - 98
-     - LUTs and FFs without the checkers
+     -
 
 The LUT column counts every LUT4 of Yosys's ``synth_ecp5``, two for each CCU2C carry cell
 and six for each DPR16X4 distributed RAM, for all instances. The SRAM controller's
@@ -435,10 +435,11 @@ flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 22
 rule-word RAM grows.
 
 The device has 83,640 LUTs, 83,640 flip-flops and 208 EBRs (DP16KD, 18 Kbit each). The
-plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. The rule engines are
-30% over their estimate at 64 rules, mostly for the per-rule range and qualifier counters
-of about 108 LUTs a rule, and the lane receivers and framers 11% each. The checkers come in
-at about 6,000 LUTs against 10,000, so the whole image stays just under the plan (below).
+plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. The sum of the units,
+55,299 LUTs (66% of the device), is 6,100 over the plan. The rule engines are 30% over
+their estimate at 64 rules, mostly for the per-rule range and qualifier counters of about
+108 LUTs a rule, the checkers 21% after they were pipelined for timing (151160c), and the
+lane receivers and framers 11% each.
 The EBR use of 98 is well under the plan, because the event stores take 12 EBR each
 instead of 16, the framers 2 instead of 8 and the checkers 6 instead of 12. The
 out-of-context place and route of one rule engine reaches 122.1 to 123.1 MHz at 64 rules
@@ -476,9 +477,11 @@ The whole inline image, with the checkers, was synthesized and placed and routed
      - 3, 4, 4
      - Placed by the floorplan
 
-The image is just under the plan in LUTs and well under it in EBR. The two checkers take
-12 EBR (6 each for the slot table and the beat FIFO) against 24 planned, and about 6,000
-LUTs against 10,000. The LVDS complements are not counted among the I/O pins.
+At that commit the image was just under the plan in LUTs and well under it in EBR, and the
+checkers accounted for about 6,100 LUTs of it (the total less the other units). They were
+pipelined for timing after it and now synthesize to 6,051 LUTs each, so the next
+whole-image run is expected near the sum of the units above. The LVDS complements are not
+counted among the I/O pins.
 
 Pins and banks
 --------------
@@ -937,16 +940,16 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
      - 2
      - Every beat waits here until its SRAM command issues. A writing packet waits for its
        last beat (64 beats at most), and a compare waits for the SRAM round trip of about
-       12 core cycles (145 ns, 8 beats). The width of 72 bits takes two EBRs, which hold 512
-       beats, eight full packets.
-     - 512 beats
-     - 2 EBR
+       12 core cycles (145 ns, 8 beats). Words of 84 bits (data and check byte) take three
+       EBRs, which hold 511 beats, about eight full packets, with 16 packet descriptors.
+     - 511 beats
+     - 3 EBR
    * - Checker slot table
      - 2
      - A good bit, the 12-bit number of the packet held, its last beat and half flag, for
        each of the 2,048 slots
      - 2,048 x 20
-     - EBR
+     - 3 EBR
    * - Checker grace FIFO
      - 2
      - ACK advances of the last G. When it is full the newest entry is overwritten, which
@@ -1435,16 +1438,22 @@ The checker reads and writes its window state in one core cycle, in this order:
 #. The timer checks run on the state after steps 2 and 3.
 
 An ACK and a packet start in the same cycle are therefore applied ACK first, and the
-packet is classified against the updated state. The next packet's first beat comes at least
-one cycle after a commit and sees it, in the window registers and in the slot table.
+packet is classified against the updated state. The checker does this by registering a
+packet beat one stage longer than a DLLP. A DLLP tapped in the cycle right after a last
+beat is judged before that packet's commit, which is harmless because an acknowledgement
+cannot follow its packet by one cycle. Classification takes two cycles and uses the state
+as of the first beat, and a two-beat packet commits from the second stage. The next
+packet's first beat sees every earlier commit, in the window registers and in the slot
+table.
 
 Acknowledgements
 ----------------
 
 For an ACK or NAK of number n with a good CRC, let k = (n - LA) mod 4,096.
 
-* k <= out: if k > 0, LA becomes n, the advance and its time enter the grace FIFO and
-  restart_time becomes now. The ack floor is kept within 2,048 of LA. A NAK, even with
+* k <= out: if k > 0, LA becomes n, the advance and its time enter the grace FIFO one cycle
+  later and restart_time becomes now. The ack floor is kept within 2,047 of LA, so the span
+  is never ambiguous. A NAK, even with
   k = 0, adds one NAK credit.
 * out < k <= 2,048: the DLLP acknowledges packets that were never sent
   (``EV_ACK_BEYOND``), and nothing else changes.
@@ -1457,8 +1466,9 @@ Packets
 -------
 
 A packet is classified at its first beat and the result is applied at its last beat, only
-if the packet ends good (END, good CRC, no code error, not aborted). A packet that ends bad
-arms the checker and restarts restart_time, and changes nothing else. So do a code error,
+if the packet ends good (END, good CRC, no code error, not aborted). Every packet, good or
+bad, is dated from its first beat. A packet that ends bad arms the checker and restarts
+restart_time, and changes nothing else. So do a code error,
 a framing error, a deskew loss or an elastic buffer overflow reported by the receive
 framer, and a link return, outside a packet. A receive-domain reset therefore arms the
 checker through the deskew loss it causes.
@@ -1538,8 +1548,8 @@ and its packet back to the card's packet tap.
 Shadow data path
 ----------------
 
-Every beat of every packet enters a beat FIFO of 512 x 72 bits. An issue stage serves the
-packets in order, one SRAM command per core cycle, and SRAM commands are always in packet
+Every beat of every packet enters a beat FIFO of 511 beats, with a queue of 16 packet
+descriptors beside it. An issue stage serves the packets in order, one SRAM command per core cycle, and SRAM commands are always in packet
 order. A compare packet may issue its reads before its last beat. A packet that writes its
 slot (new, jump or fill) waits for its commit, and is discarded if it ends bad, so a bad
 packet never overwrites a shadow. Packets outside the window are discarded.
@@ -1547,13 +1557,25 @@ packet never overwrites a shadow. Packets outside the window are discarded.
 Read data returns in order and is compared beat by beat, and the check byte of each word is
 checked against the data, the number and the beat. A failed check byte is an SRAM fault
 (``EV_SRAM_FAULT``), never a mismatch. ``EV_REPLAY_MISMATCH`` is raised once for a packet,
-after its last read, and only if the packet committed good. A beat that finds the beat FIFO
-full is dropped (``EV_CHECKER_OVERRUN``). A partial compare reports ``EV_COMPARE_PARTIAL``
-and never a mismatch, and a partial write leaves the slot not good.
+after its last read, and only if the packet committed good. A replay longer or shorter than
+its original, or with a different last-beat half flag, is a mismatch too. A beat that finds
+the beat FIFO or the descriptor queue full is dropped, and the packet is reported at its
+last beat (``EV_CHECKER_OVERRUN``). A partial compare reports ``EV_COMPARE_PARTIAL`` and
+never a mismatch, and a partial write leaves the slot not good.
+
+A window event (violation, order, start, early, link error) is raised 5 cycles after the
+packet's last beat at the tap, and ``EV_REPLAY_MISMATCH`` about 25 cycles after it plus any
+SRAM queueing. The timer events are exact to one cycle.
 
 At the commit of a writing packet the slot table gets the good bit and the packet's number,
-or a clear good bit if the write was partial. A lost-write report from the SRAM controller
-clears the good bits of the slots its writes covered.
+or a clear good bit if the write was partial.
+
+In a mem-domain reset the reads in flight are abandoned (their packets report
+``EV_COMPARE_PARTIAL``) and writes not yet sent are dropped with their slots cleared. When
+the SRAM controller reports how many queued writes were lost, the checker walks back over
+the newest packets it wrote, up to 16, clearing slots until the lost writes are covered,
+with one ``EV_SRAM_FAULT`` for each cleared slot. A stale word read later fails its check
+byte, never a compare.
 
 SRAM slot layout
 ----------------

@@ -68,6 +68,7 @@ Other checks have been run outside CI, each recorded with its commit:
 | `make coverage` | 31838ce, stand-in checker | 93.3% of 2,285 RTL lines | `runs/release_checks.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet | `runs/release_checks.md` |
 | Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans | `runs/admission_latency.md` |
+| Replay checker out of context | 151160c | 96.8 to 101.9 MHz against 107 MHz (80 MHz met), 3,785 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR | `runs/ooc_replay_checker.md` |
 | Rule engine out of context | c8622f4 | 122.1 to 123.1 MHz at 64 rules, 112.3 to 114.1 MHz at 70, against 107 MHz | `runs/ooc_rule_engine.md` |
 | Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
 
@@ -86,6 +87,6 @@ tests and from top-level scenarios, and the documents say which.
 | `reset_core` | False window violations from checker B after a core reset in mid-traffic |
 | `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft reset, which the reference model does not predict |
 | Timing closure | Not met on any seed at 68d2fb6. The worst core and mem paths started at one reset register spanning the die, which b09b739 has since split into a copy per unit group. The SRAM command ready still reaches the checker's issue logic in one cycle across the die, and the transmit framer's column decision and the MAC's address match are being pipelined. |
-| LUT budget | Met for the whole image (48,833 LUTs against 49,200), but the rule engines are 30% over their estimate and only the checkers' 6,000 against 10,000 make up for it, which leaves 367 LUTs for the move to 70 rules, whose engines need about 1,500 more |
+| LUT budget | The whole image used 48,833 LUTs against 49,200 at 68d2fb6, but the checkers have since been pipelined to 6,051 LUTs each, and the sum of the units is now 55,299 (66% of the device), 6,100 over the plan. The rule engines are 30% over their estimate and the checkers 21%. The move to 70 rules adds about 1,500. |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | Findings 4, 5, 6, 9 and 17 of `doc/design_review.rst` are not yet met on the card, for the checker issues above, and finding 18 waits for the emulator |
