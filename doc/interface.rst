@@ -1091,7 +1091,7 @@ and is ignored.
    * - 0x030
      - ``ADMIT_LIMIT``
      - RW
-     - 43
+     - 40
      - Bits 11:0 admission limit on inserted traffic, in symbol times
    * - 0x034
      - ``DRAIN_FLOOR``

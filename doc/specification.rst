@@ -151,7 +151,7 @@ card to it. Register offsets are in the interface description.
    * - Delivery allowance, the latency the partners tolerate from the card
      - 1.5 µs each way
      - Rule engine window ``ADMIT_LIMIT``, the admission limit on inserted traffic, whose
-       reset value (43 symbol times) follows from 1.5 µs. You can lower it.
+       reset value (40 symbol times) follows from 1.5 µs. You can lower it.
    * - Lane rate, coding, striping, formats and CRCs
      - As above
      - None, fixed by the pins and the logic
@@ -241,7 +241,9 @@ Forwarding path
 ---------------
 
 In the inline image the path for direction A is lane receivers A, receive framer A, rule
-engine A-to-B, transmit framer B and lane transmitters B. The receive framer passes each
+engine A-to-B, a registered two-beat slice, transmit framer B and lane transmitters B. The
+slice takes the long wire between the central region and the port strip off the handshake
+between the engine and the framer. The receive framer passes each
 skip ordered set on as a skip marker beat at its place in the stream. The transmit framer
 sends it again with one to five SKP symbols, chosen from its transmit FIFO level, so the
 clock difference between the partners is absorbed where it arises and the latency stays
@@ -1151,9 +1153,12 @@ The reset value of ``ADMIT_LIMIT`` is derived from latency measured on the card 
 
 A unit is admitted only when S + L < limit, so a later unit meets at most limit - 1 + F and
 its latency is at most A + 20 ns x (limit - 1 + F) + M. Holding that to 1.5 µs gives
-limit <= (1,500 - 60 - 505 - 80) / 20 + 1 = 43.75, so the reset value is 43, which bounds
-the latency at 1,485 ns (1,485 ns plus L x 20 ns inside a long-duplicate span). The worst
-measured at 43 outside spans is 1,285 ns. Every 20 ns added to the card's path costs one
+limit <= (1,500 - 60 - 505 - 80) / 20 + 1 = 43.75, so the limit was 43 at commit c8622f4,
+which bounds the latency at 1,485 ns (1,485 ns plus L x 20 ns inside a long-duplicate
+span). The worst measured at 43 outside spans was 1,285 ns. The registered slice added
+since then between the rule engine and the transmit framer adds two core cycles of latency
+and two beats that S cannot yet show, which takes the reset value three steps lower, to
+40. Every 20 ns added to the card's path costs one
 symbol time of the limit, and ``tests/unit/rules/admission_margin.py`` fails when the reset
 value is above what the runs allow. The standing level of the transmit FIFO counts in S,
 so at full load less headroom remains. You can lower the limit.
