@@ -24,26 +24,35 @@ module checker_event_merge #(
   logic [51:0]      head [LANES];
 
   // Queue each lane
+  // The oldest entry of a lane waits in a register, so choosing a lane and
+  // taking its entry start from flip-flops.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [51:0]         slots [DEPTH];
     logic [DEPTH_LOG2:0] wr_ptr, rd_ptr;
+    logic                stored, refill;
+    logic [51:0]         head_q;
 
-    assign full[l]      = (wr_ptr - rd_ptr) == (DEPTH_LOG2+1)'(DEPTH);
-    assign has_event[l] = (wr_ptr != rd_ptr);
-    assign head[l]      = slots[rd_ptr[DEPTH_LOG2-1:0]];
+    assign full[l]   = (wr_ptr - rd_ptr) == (DEPTH_LOG2+1)'(DEPTH);
+    assign stored    = (wr_ptr != rd_ptr);
+    assign refill    = stored && (!has_event[l] || pop[l]);
+    assign head[l]   = head_q;
 
     always_ff @(posedge clk) begin
       if (in_valid[l] && !full[l])
         slots[wr_ptr[DEPTH_LOG2-1:0]] <= {in_code[8*l +: 8], in_seq[12*l +: 12], in_info[32*l +: 32]};
+      if (refill) head_q <= slots[rd_ptr[DEPTH_LOG2-1:0]];
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        wr_ptr <= '0;
-        rd_ptr <= '0;
+        wr_ptr       <= '0;
+        rd_ptr       <= '0;
+        has_event[l] <= 1'b0;
       end else begin
         if (in_valid[l] && !full[l]) wr_ptr <= wr_ptr + 1'b1;
-        if (pop[l])                  rd_ptr <= rd_ptr + 1'b1;
+        if (refill)                  rd_ptr <= rd_ptr + 1'b1;
+        if (refill)                  has_event[l] <= 1'b1;
+        else if (pop[l])             has_event[l] <= 1'b0;
       end
     end
   end

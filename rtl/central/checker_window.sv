@@ -54,30 +54,44 @@ module checker_window (
   logic [11:0] ack_floor;
   logic [23:0] restart_age;
   logic        restart_due;
-  logic [23:0] restart_due_to;
+  logic [23:0] restart_due_to, restart_due_packet;
+  logic        restart_due_now;
   logic [15:0] restart_us;
   logic        expiry_done, missing_done;
   logic [23:0] start_wait, floor_wait;
 
   // Classify in two stages
-  // The first stage takes the differences from the window registers at the
-  // first beat, the second compares them one cycle later. A DLLP applied in
-  // between was tapped after the first beat, so it must not count, and the
-  // second stage reads only first-stage registers.
+  // The first stage compares the packet's number with the window registers
+  // at the first beat, the second turns the results into a decision one
+  // cycle later. A DLLP applied in between was tapped after the first beat,
+  // so it must not count, and the second stage reads only first-stage
+  // registers.
+  logic [11:0] out, back, span, replay_back, jump;
+
+  assign out         = next_new - last_ack - 12'd1;
+  assign back        = next_new - first_seq;
+  assign span        = next_new - ack_floor - 12'd1;
+  assign replay_back = next_new - replay_pos;
+  assign jump        = first_seq - last_ack;
+
   logic        s1_valid, s1_synced, s1_armed, s1_active, s1_timer_ok, s1_credit;
-  logic [11:0] s1_seq, s1_out, s1_back, s1_span, s1_replay_back, s1_jump;
-  logic [11:0] s1_next, s1_ack, s1_replay_pos;
+  logic        is_new, window_full, in_span, jump_in_window, empty;
+  logic        before_out, before_replay, after_replay;
+  logic [11:0] s1_seq, s1_next, s1_ack, s1_replay_pos;
   logic [15:0] s1_restart_us;
 
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) s1_valid <= 1'b0;
     else                         s1_valid <= first;
+    is_new         <= back == 12'd0;
+    window_full    <= out >= window_size;
+    in_span        <= back != 12'd0 && back <= span && back <= window_size;
+    jump_in_window <= jump != 12'd0 && jump <= window_size;
+    empty          <= out == 12'd0;
+    before_out     <= back < out;
+    before_replay  <= back < replay_back;
+    after_replay   <= back > replay_back;
     s1_seq         <= first_seq;
-    s1_out         <= next_new - last_ack - 12'd1;
-    s1_back        <= next_new - first_seq;
-    s1_span        <= next_new - ack_floor - 12'd1;
-    s1_replay_back <= next_new - replay_pos;
-    s1_jump        <= first_seq - last_ack;
     s1_next        <= next_new;
     s1_ack         <= last_ack;
     s1_replay_pos  <= replay_pos;
@@ -89,15 +103,12 @@ module checker_window (
     s1_restart_us  <= restart_us;
   end
 
-  logic        is_new, window_full, in_span, is_jump, start, definite, use_credit, early;
+  logic        is_jump, start, definite, use_credit, early;
   logic [1:0]  klass;
   logic [2:0]  order_case;
   logic [11:0] expected;
 
-  assign is_new      = (s1_back == 12'd0);
-  assign window_full = (s1_out >= window_size);
-  assign in_span     = !is_new && s1_back <= s1_span && s1_back <= window_size;
-  assign is_jump     = s1_armed && s1_jump != 12'd0 && s1_jump <= window_size;
+  assign is_jump = s1_armed && jump_in_window;
 
   always_comb begin
     if (!s1_synced || is_new) klass = C_NEW;
@@ -108,16 +119,16 @@ module checker_window (
 
   // Replay starts and order cases 1 to 3
   always_comb begin
-    start      = !s1_active || s1_back > s1_replay_back;
+    start      = !s1_active || after_replay;
     order_case = 3'd0;
     expected   = s1_replay_pos;
     if (!s1_active) begin
       expected = s1_ack + 12'd1;
-      if (s1_back < s1_out) order_case = 3'd1;
-    end else if (s1_back < s1_replay_back) begin
-      if (s1_back < s1_out) order_case = 3'd2;
-    end else if (s1_back > s1_replay_back) begin
-      if (s1_back < s1_out) order_case = 3'd3;
+      if (before_out) order_case = 3'd1;
+    end else if (before_replay) begin
+      if (before_out) order_case = 3'd2;
+    end else if (after_replay) begin
+      if (before_out) order_case = 3'd3;
     end
   end
 
@@ -145,7 +156,7 @@ module checker_window (
     st_sync     = !s1_synced;
     st_new      = s1_synced && (klass == C_NEW && !window_full || klass == C_JUMP);
     st_replay   = s1_synced && klass == C_REPLAY;
-    st_restart  = !s1_synced || (klass == C_NEW && !window_full || klass == C_JUMP) && s1_out == 12'd0
+    st_restart  = !s1_synced || (klass == C_NEW && !window_full || klass == C_JUMP) && empty
                   || klass == C_REPLAY;
     st_start    = klass == C_REPLAY && start;
     st_definite = definite;
@@ -165,7 +176,7 @@ module checker_window (
             st_event[0] = 1'b1;
             st_code_a   = EV_WINDOW_VIOLATION;
             st_info_a   = {4'd0, 4'd1, s1_ack, s1_next};
-          end else if (s1_active && s1_out != 12'd0) begin
+          end else if (s1_active && !empty) begin
             st_event[0] = 1'b1;
             st_info_a   = {4'd0, 4'd4, 12'd0, s1_replay_pos};
           end
@@ -411,11 +422,14 @@ module checker_window (
 
   // Apply a restart one cycle later to keep its many sources off the
   // counter's enable; the checks wait for it.
+  assign restart_due_to = restart_due_now ? 24'd1 : restart_due_packet;
+
 
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) restart_due <= 1'b0;
     else                         restart_due <= restart_now;
-    restart_due_to <= restart_from_now ? 24'd1 : packet_age + 24'd1;
+    restart_due_now    <= restart_from_now;
+    restart_due_packet <= packet_age + 24'd1;
   end
 
   always_ff @(posedge clk) begin
