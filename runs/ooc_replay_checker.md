@@ -17,23 +17,23 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json TOP.json --out-of-context
 
 ## Results
 
-Checker RTL at 151160c, SRAM controller at cc5f6a7 with the FIFOs of the tree at 08d6074.
+Checker RTL at 8a1c458, SRAM controller at cc5f6a7 with the FIFOs of the tree at 08d6074.
 
 | Unit | LUT4 | CCU2C | DPR16X4 | FF | EBR | Target | Fmax seed 1 / 2 / 3 |
 |---|---|---|---|---|---|---|---|
-| replay_checker | 3,785 | 629 | 168 | 2,544 | 6 | 107 MHz | 96.8 / 97.7 / 101.9 MHz (fail) |
+| replay_checker | 3,719 | 629 | 168 | 2,734 | 6 | 107 MHz | 108.2 / 107.6 / 108.4 MHz |
 | sram_ctrl, mem | 263 | 33 | 41 | 969 | 0 | 133 MHz | 168.0 MHz |
 | sram_ctrl, core | | | | | | 133 MHz | 244.3 MHz |
 
-The checker meets the 80 MHz core clock by 21% and misses the 107 MHz out-of-context target
-by 5 to 10%. Its worst path at seed 1, from the second classification stage to the window
-registers of a two-beat packet that commits in the same cycle:
+Both meet their targets on three seeds, with little margin for the checker. Its worst path
+at seed 1 runs from the descriptor flags through the issue decision into the command queue:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source u_window.s1_span_TRELLIS_FF_Q_2.Q
-Info:    routing  1.04  1.43 Net u_window.s1_span[2] (59,62) -> (61,64)
+Info:   clk-to-q  0.40  0.40 Source u_shadow.d_closed.0.0_DO_LUT4_A_Z_LUT4_D_Z_TRELLIS_FF_DI_1.Q
+Info:    routing  0.93  1.32 Net u_shadow.d_clear_sent[7]_LUT4_D_Z[0] (52,51) -> (53,49)
+Info:                          Sink u_shadow.d_dropped.0.0$DPRAM_COMB2.B
 ...
-Info:      setup  0.00 10.33 Source u_window.next_new_TRELLIS_FF_Q_11.CE
+Info:      setup  0.00  9.24 Source u_shadow.skid[0]_TRELLIS_FF_Q_175.CE
 ```
 
 ## Cause and fixes
@@ -51,15 +51,15 @@ that needed no single cycle, and each fix below removed one and exposed the next
 | 6 | one-cycle classification: floor, span, compares, class, pending registers | classification in two stages; a two-beat packet commits straight from the second | 91.6 MHz |
 | 7 | issue pop into the EBR read enable; pushed and popped counts per descriptor | two-entry fabric queue behind the EBR, fetched on registered counts; each FIFO beat carries its descriptor number | 86.8 MHz (placement) |
 | 8 | commit to counters, FIFO room to the overrun event, retire to events, DLLP to timer events and to the grace FIFO write | counters, FIFO room, descriptor room, overrun and compare reports, window events and the grace FIFO write registered; queue made a ring | 96.8 MHz (97.1 to 100.6 in between) |
+| 9 | second classification stage into the window registers; event lane choice into the lane RAM reads; DLLP judge into the 24-bit restart value | all compares moved into the first stage, so the second is boolean logic; each event lane's oldest entry held in a register; restart value chosen where it is applied | 108.2 MHz |
 
 The SRAM controller first placed at 126.6 MHz (mem) and 123.2 MHz (core): the read credit and
 the lost-write bound were taken combinationally from the async FIFO levels, whose Gray decode
 and subtraction then ran into the issue decision. Registering both gave 144 MHz, and the
 present tree gives 168 MHz.
 
-## Not met, not checked
+## Not checked
 
-The checker's remaining paths run through the second classification stage into the window
-registers and through the issue decision into the FIFO queue. A third classification stage
-would need the commit of a two-beat packet to wait one more cycle, and so would the next
-packet's classification. This was not attempted. Hold timing and the full design were not run here.
+The margin is about 1 MHz, so the checker may need its place in the floorplan to hold timing
+in the full design; the remaining paths run from the descriptor flags through the issue
+decision. Hold timing and the full design were not run here.
