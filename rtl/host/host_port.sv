@@ -69,7 +69,7 @@ module host_port #(
   );
 
   // Copy the core reset for the engine, registers and MDIO, one cycle behind
-  // The copy keeps some three hundred flip-flops off the core reset net; the
+  // The copy keeps some three hundred flip-flops off the core reset net. The
   // FIFOs take the original, which asserts without a clock.
   logic engine_rst;
 

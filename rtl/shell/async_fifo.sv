@@ -25,7 +25,7 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  // Reduce each bit on its own; the running form maps to a chain of one LUT per bit
+  // Reduce each bit on its own. The running form maps to a chain of one LUT per bit.
   function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
     logic [PW-1:0] b;
     for (int i = 0; i < PW; i++) b[i] = ^(g >> i);
@@ -87,9 +87,9 @@ module async_fifo #(
   assign wr_ready = ~wr_hold && ~wr_clear && ~wr_full;
   assign wr_take  = wr_valid && wr_ready;
 
-  // Write the memory whenever the slot is free; the pointer moves only on a
-  // take, so an idle write lands in a slot that is not yet in the FIFO. This
-  // keeps valid, ready and the hold off the memory write enable.
+  // Write the memory whenever the slot is free. The pointer moves only on a
+  // take, so an idle write lands in a slot that is not yet in the FIFO, and
+  // valid, ready and the hold stay off the memory write enable.
   always_ff @(posedge wr_clk) begin
     if (!wr_full) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
@@ -124,7 +124,7 @@ module async_fifo #(
   // The memory output is slow, so it only feeds the queue registers, and the
   // reader sees flip-flops. Fetches and moves into the queue look only at
   // registered state, so the reader's ready reaches nothing but the queue
-  // count and read slot; the queue still passes a word every cycle.
+  // count and read slot. The queue still passes a word every cycle.
   logic             stored, fetch, fetched, move, pop;
   logic [WIDTH-1:0] fetched_data, queue_0, queue_1;
   logic [1:0]       queued;

@@ -119,7 +119,7 @@ module framer_rx (
   // The symbol kinds, the start symbol's stop and the header fields depend on
   // the column alone, so they are registered with it and the parser starts
   // from flip-flops. They load in every cycle and count only with col_valid,
-  // which keeps col_read off some two hundred enables; the COM mask alone is
+  // which keeps col_read off some two hundred enables. The COM mask alone is
   // held, since a deskew loss reports the last column read.
   logic [7:0]  read_ctl, read_err, read_com, read_skp, read_end, read_edb, read_idl, read_start_stop;
   logic [7:0]  read_before_start;
@@ -258,8 +258,8 @@ module framer_rx (
   logic [31:0] req_code_info, req_frame_info, req_abort_info, req_deskew_info;
 
   // Find where a packet stops: first control symbol or the length limit
-  // limit_at marks the lane of the length limit when it falls in this column;
-  // it is kept with to_limit so that the stop needs no compare.
+  // limit_at marks the lane of the length limit when it falls in this column.
+  // It is kept with to_limit so that the stop needs no compare.
   logic [7:0] stop_at, first_stop;
   logic       any_stop;
   logic [2:0] stop_lane;

@@ -263,8 +263,10 @@ module framer_tx #(
   assign wait_next      = !column_due ? wait_count : !wait_step ? 5'd0 :
                           (wait_count == 5'(WAIT_LIMIT)) ? wait_count : wait_count + 5'd1;
 
-  // Compare lengths from the header field without an adder: a packet of field f
-  // words has (f + 1) / 2 beats and (f + 2) / 2 columns, rounded down
+  // Compare lengths from the header field without an adder
+  // A packet of f words has (f + 1) / 2 beats and (f + 2) / 2 columns, rounded
+  // down. It is all queued when f <= 2 x level, and it ends past the interval
+  // when f >= 2 x room.
   function automatic logic ends_past(input logic [7:0] field, input logic field_ok,
                                      input logic signed [13:0] left);
     if (field_ok) return $signed({7'd0, field}) >= $signed({left, 1'b0});

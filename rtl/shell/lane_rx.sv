@@ -52,7 +52,7 @@ module lane_rx #(
   // Look for COM in the four windows that end on the newest bits
   // Every bit position ends exactly one window, so all ten offsets are
   // searched and a single COM sets the alignment. The search, the cut and the
-  // symbol select each take a cycle; the bits are still in history, four
+  // symbol select each take a cycle. The bits are still in history, four
   // places further down per cycle.
   logic [3:0] com_hit;
 

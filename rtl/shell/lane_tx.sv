@@ -18,7 +18,7 @@ module lane_tx (
 
   // Register each symbol taken
   // Synthesis folds the register in front of the encoder tables into the
-  // tables; this one keeps them inside the lane, off the framer's column
+  // tables. This one keeps them inside the lane, off the framer's column
   // decision.
   logic [8:0] symbol;
   logic       symbol_valid;

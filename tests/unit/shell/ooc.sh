@@ -61,9 +61,9 @@ files=$(echo $files)
 # Synthesize
 # Out of context there are no pins, so the pin primitives are removed and the
 # I/O flip-flops stay in the fabric. The edge clock then has no pin to come from,
-# so the divider goes too and its output becomes an input port; nextpnr puts that
-# on a global clock as the full design does, where a divider placed anywhere
-# would reach its flip-flops through fabric with a nanosecond of skew.
+# so the divider goes too and its output becomes an input port. nextpnr puts that
+# on a global clock as the full design does. A divider placed anywhere would reach
+# its flip-flops through fabric with a nanosecond of skew.
 echo "ooc: $block, synthesizing"
 if ! yosys -q -l "$out/yosys.log" -p "
     read_verilog -lib +/ecp5/cells_sim.v
