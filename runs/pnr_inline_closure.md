@@ -55,6 +55,6 @@ between units, and the blocks alone close: event capture 119 MHz and the checker
 transmit paths are the framer's column decision, which closes 125 MHz alone with little
 margin. The next steps are a further register stage in event capture's arrival queue and
 the checker's descriptor read, a region for each checker next to its SRAM band, and the
-transmit decision split over two cycles. Three well-founded attempts have now missed the core
-and transmit clocks; their best figures are 67.0 MHz (core, seed 2) and 125.9 MHz (tx_a,
-seed 4 of 28f26d7) and 123.2 MHz (tx_b, seed 3 of 08d6074).
+transmit decision split over two cycles. Three well-founded attempts have now missed core_clk and tx_b_clk on every seed. Their best
+figures are 67.0 MHz for core_clk (seed 2 of 08d6074) and 123.2 MHz for tx_b_clk (seed 3 of
+08d6074). tx_a_clk met on one seed only, seed 4 of 28f26d7 (125.9 MHz).
