@@ -448,9 +448,10 @@ out-of-context place and route of one rule engine reaches 122.1 to 123.1 MHz at 
 and 112.3 to 114.1 MHz at 70 rules, against a target of 107 MHz.
 
 The whole inline image, with the checkers, was synthesized and placed and routed at commit
-68d2fb6 (``runs/pnr_inline_68d2fb6.md``):
+68d2fb6 (``runs/pnr_inline_68d2fb6.md``) and again after the closure work at 08d6074
+(``runs/pnr_inline_closure.md``):
 
-.. list-table:: Whole inline image, 64 rules
+.. list-table:: Whole inline image, 64 rules, at 08d6074
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -460,12 +461,12 @@ The whole inline image, with the checkers, was synthesized and placed and routed
      - Placed, of the device
    * - LUTs
      - 49,200
-     - 48,833 (35,353 LUT4 and 6,740 CCU2C), plus 788 LUT RAM
-     - 57,603 of 83,640 sites
+     - 50,922 (37,050 LUT4 and 6,936 CCU2C), plus 854 LUT RAM
+     - 60,216 of 83,640 sites
    * - Flip-flops
      - Not given
-     - 32,213
-     - 31,731 of 83,640
+     - 34,125
+     - 33,643 of 83,640
    * - EBR
      - 144
      - 98
@@ -479,11 +480,11 @@ The whole inline image, with the checkers, was synthesized and placed and routed
      - 3, 4, 4
      - Placed by the floorplan
 
-At that commit the image was just under the plan in LUTs and well under it in EBR, and the
-checkers accounted for about 6,100 LUTs of it (the total less the other units). They were
-pipelined for timing after it and now synthesize to 6,051 LUTs each, so the next
-whole-image run is expected near the sum of the units above. The LVDS complements are not
-counted among the I/O pins.
+At 68d2fb6 the image took 48,833 LUTs, just under the plan. The pipelining for timing
+since then added about 2,100 LUTs and 1,900 flip-flops, so at 08d6074 the image is 1,722
+LUTs (3.5%) over the plan, while its EBR use stays well under it. Synthesis of the whole
+image shares logic across units, so it comes out below the sum of the unit figures above.
+The LVDS complements are not counted among the I/O pins.
 
 Pins and banks
 --------------
@@ -757,11 +758,18 @@ Latency
 =======
 
 The card adds a constant latency of at most 1.5 µs each way, except where a rule delays
-traffic on purpose. The table follows a packet of direction A from its STP on lane 0 at
-the pins of port A to its STP at the pins of port B, on a lightly loaded link with no lane
-skew. Direction B is the same.
+traffic on purpose. It is measured from the STP on lane 0 at the pins of port A to the STP
+at the pins of port B, and direction B is the same. On the card, ``make test`` at commit
+b964335 measures 505 ns on a lightly loaded link with no lane skew (``smoke``,
+``dup512_idle``), and the admission runs at c8622f4 give the same 505 ns at zero backlog.
+The registered slice added later before each transmit framer (08d6074) adds two core cycles
+(25 ns).
 
-.. list-table:: Latency, direction A, light load
+The unit tests break the path down as follows. Their figures were taken at different
+commits while the shell was pipelined for timing, so they do not add up exactly to the
+card's figure.
+
+.. list-table:: Latency stages, direction A
    :header-rows: 1
    :widths: 46 18 14 22
 
@@ -772,39 +780,39 @@ skew. Direction B is the same.
    * - Lane transmitter, wire and lane receiver up to the head of the elastic buffer, less
        3 ns of wire
      -
-     - 115.8 ns
-     - Measured, lane unit test
+     - 201.9 ns
+     - Lane unit test after pipelining (49db2fb)
    * - Receive framer, column read to beat
      - 4 core
      - 50 ns
-     - Measured
+     - Framer unit test
    * - Rule engine
      - 10 core
      - 125 ns
-     - Measured, rule engine unit test
+     - Rule engine unit test
+   * - Output slice
+     - 2 core
+     - 25 ns
+     - Design (08d6074)
    * - CRC recompute and transmit FIFO write
      - 0 core
      - 0 ns
-     - Measured
+     - Framer unit test
    * - Transmit FIFO crossing and column decision
      - 5 tx plus up to one symbol time
      - 40 to 60 ns
-     - Measured
+     - Framer unit test
    * - Start threshold, packets of four beats or more
      - 3 symbol times
      - 60 ns
      - Derived below
-   * - Total
-     -
-     - 412 ns
-     - Sum of unit measurements
 
-The two framers together, from the lane heads to the column leaving the transmit framer,
-measure 171 ns for an STP and 131 ns for an SDP in the framer unit test. The total is
-therefore 115.8 + 171 + 125 = 412 ns. These unit figures were taken before the lane
-receivers, the elastic buffer heads and the framers were pipelined for timing. On the card
-at commit c8622f4 the latency at zero backlog is 505 ns (see Admission of inserted
-traffic), and ``traffic_full_rate`` measures 585 ns, so the pipelining added about 90 ns.
+The asynchronous FIFO crossings each gained two read-clock cycles in the pipelining (write
+to first read now takes one write cycle and five to six read cycles), the lane receiver four
+receive cycles (32 ns) and the lane transmitter two transmit cycles (16 ns). The lane loop
+figure above includes them. The two framers together, from the lane heads to the column
+leaving the transmit framer, measured 171 ns for an STP and 131 ns for an SDP before the
+pipelining.
 
 Two effects add to the light-load figure:
 
@@ -890,8 +898,9 @@ Each depth below follows from a rate and a time. EBR counts assume DP16KD blocks
      - 16
      - Lane skew (up to 32 symbols), the backlog under the admission limit (at most 75
        symbol times) and a stall of the core path. One EBR in 1,024 x 18 holds 1,024
-       symbols (20 µs), 13 times the backlog limit.
-     - 1,024 symbols
+       symbols (20 µs), 13 times the backlog limit, and the FIFO's output register and
+       two-entry head queue three more.
+     - 1,027 symbols
      - 1 EBR
    * - Receive framer output FIFO
      - 2

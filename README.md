@@ -63,12 +63,13 @@ Other checks have been run outside CI, each recorded with its commit:
 | Check | Commit | Result | Record |
 |---|---|---|---|
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
-| Full place and route, four seeds | 68d2fb6 | no clock closes on every seed: core 49.1 to 54.2 MHz against 80, mem 69.3 to 71.8 against 100, transmit 91.9 to 129.8 and receive 123.3 to 138.8 against 125, eth_rx 100.1 to 112.5 against 125, eth_tx met. Hold met, 1,181 crossing paths bounded. | `runs/pnr_inline_68d2fb6.md` |
+| Full place and route, four seeds | 68d2fb6, 28f26d7, 08d6074 | at 08d6074 core 57.4 to 67.0 MHz against 80 and transmit 107.9 to 123.2 against 125 on every seed; mem, both receive clocks and both Ethernet clocks meet on at least two seeds. Hold met and 1,186 crossing paths bounded on every seed. | `runs/pnr_inline_68d2fb6.md`, `runs/pnr_inline_closure.md` |
 | `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
 | `make coverage` | 31838ce, stand-in checker | 93.3% of 2,285 RTL lines | `runs/release_checks.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet | `runs/release_checks.md` |
 | Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans | `runs/admission_latency.md` |
-| Replay checker out of context | 151160c | 96.8 to 101.9 MHz against 107 MHz (80 MHz met), 3,785 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR | `runs/ooc_replay_checker.md` |
+| Replay checker out of context | 8a1c458 | 107.6 to 108.4 MHz against 107 MHz on three seeds, 3,719 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR | `runs/ooc_replay_checker.md` |
+| Shell blocks out of context | 49db2fb | every block meets core 107 MHz and receive, transmit and Ethernet 167 MHz on seeds 1 and 2 | `runs/ooc_shell.md` |
 | Rule engine out of context | c8622f4 | 122.1 to 123.1 MHz at 64 rules, 112.3 to 114.1 MHz at 70, against 107 MHz | `runs/ooc_rule_engine.md` |
 | Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
 
@@ -86,7 +87,9 @@ tests and from top-level scenarios, and the documents say which.
 | `replay_100_110_corrupt_104` | A false window violation on packet 100 when a correct sender's replay carries a bad-CRC packet |
 | `reset_core` | False window violations from checker B after a core reset in mid-traffic |
 | `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft reset, which the reference model does not predict |
-| Timing closure | Not met on any seed at 68d2fb6. The worst core and mem paths started at one reset register spanning the die, which b09b739 has since split into a copy per unit group. The SRAM command ready still reaches the checker's issue logic in one cycle across the die, and the transmit framer's column decision and the MAC's address match are being pipelined. |
-| LUT budget | The whole image used 48,833 LUTs against 49,200 at 68d2fb6, but the checkers have since been pipelined to 6,051 LUTs each, and the sum of the units is now 55,299 (66% of the device), 6,100 over the plan. The rule engines are 30% over their estimate and the checkers 21%. The move to 70 rules adds about 1,500. |
+| core_clk 80 MHz | Not met. Three well-founded closure attempts (68d2fb6, 28f26d7, 08d6074) missed it on every seed. Best 67.0 MHz (seed 2 of 08d6074). The remaining worst paths lie inside event capture's time-order queue and the checker's descriptor table, at least three quarters wire on a die 72% full of logic, while both blocks close alone. |
+| tx_a_clk, tx_b_clk 125 MHz | Not met. tx_b_clk missed on every seed in the same three attempts, best 123.2 MHz (seed 3 of 08d6074). tx_a_clk met once, 125.9 MHz on seed 4 of 28f26d7. The worst paths are the transmit framer's column decision, which closes alone with little margin. |
+| mem_clk, rx and Ethernet clocks | Meet on at least two of the four seeds at 08d6074, but not on every seed |
+| LUT budget | The whole image takes 50,922 LUTs at 08d6074 against the 49,200 planned (61% of the device, 3.5% over), after the pipelining for timing. The rule engines are 30% over their estimate. The move to 70 rules adds about 1,500. |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | Findings 4, 5, 6, 9 and 17 of `doc/design_review.rst` are not yet met on the card, for the checker issues above, and finding 18 waits for the emulator |
