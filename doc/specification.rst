@@ -658,7 +658,10 @@ synchronizer in that domain. The core reset then feeds a kept register copy for 
 group (each port shell, each SRAM controller's core side, the host port, the top-level
 registers and each of the six central units), and the memory reset one copy for each SRAM
 controller. All copies of a domain release in the same cycle, one cycle after the
-synchronizer, so no single reset register spans the die. The board reset (``rst_n``) resets
+synchronizer, so no single reset register spans the die. The transmit side of each framer,
+each lane, link control and the host engine also keep a local copy one cycle behind their
+domain reset, while the FIFOs and synchronizers take the original, so that a crossing is
+never released ahead of its own logic. The board reset (``rst_n``) resets
 every domain. A domain is
 also held in reset while the PLL that drives it is unlocked, and for one microsecond after
 you set its bit in the global ``SOFT_RESET`` register. Every domain except core has a soft
