@@ -660,8 +660,9 @@ registers and each of the six central units), and the memory reset one copy for 
 controller. All copies of a domain release in the same cycle, one cycle after the
 synchronizer, so no single reset register spans the die. The transmit side of each framer,
 each lane, link control and the host engine also keep a local copy one cycle behind their
-domain reset, while the FIFOs and synchronizers take the original, so that a crossing is
-never released ahead of its own logic. The board reset (``rst_n``) resets
+domain reset, to cut the fan-out of the reset net. The FIFOs and synchronizers take the
+original, and a FIFO's reset echo lasts longer than that one cycle, so the logic is out of
+reset before its crossing becomes ready. The board reset (``rst_n``) resets
 every domain. A domain is
 also held in reset while the PLL that drives it is unlocked, and for one microsecond after
 you set its bit in the global ``SOFT_RESET`` register. Every domain except core has a soft
