@@ -141,10 +141,18 @@ module framer_tx #(
   // below still finds a taken beat in front. Until then the decision sees the
   // beat behind it, and queued_beats counts what the decision sees.
 
+  // Each entry carries its start kind decoded, {other, DLLP, marker, packet},
+  // to take a level off the decision.
   logic [1:0]  prefetch_count, queued_beats;
-  logic [71:0] prefetch_beat [2];
+  logic [75:0] prefetch_entry [2];
+  logic [75:0] fetched_entry;
   logic        pop_pending;
   logic [8:0]  level;
+
+  assign fetched_entry = {rd_beat[B_START] && rd_beat[B_KIND_LO +: 2] == 2'd3,
+                          rd_beat[B_START] && rd_beat[B_KIND_LO +: 2] == KIND_DLLP,
+                          rd_beat[B_START] && rd_beat[B_KIND_LO +: 2] == KIND_MARKER,
+                          rd_beat[B_START] && rd_beat[B_KIND_LO +: 2] == KIND_PKT, rd_beat};
 
   assign queued_beats = prefetch_count - {1'b0, pop_pending};
   assign rd_ready     = (queued_beats != 2'd2);
@@ -155,18 +163,18 @@ module framer_tx #(
     end else begin
       case ({rd_valid && rd_ready, pop_pending})
         2'b10: begin
-          prefetch_beat[prefetch_count[0]] <= rd_beat;
+          prefetch_entry[prefetch_count[0]] <= fetched_entry;
           prefetch_count <= prefetch_count + 2'd1;
         end
         2'b01: begin
-          prefetch_beat[0] <= prefetch_beat[1];
+          prefetch_entry[0] <= prefetch_entry[1];
           prefetch_count <= prefetch_count - 2'd1;
         end
         2'b11: begin
-          if (prefetch_count == 2'd1) prefetch_beat[0] <= rd_beat;
+          if (prefetch_count == 2'd1) prefetch_entry[0] <= fetched_entry;
           else begin
-            prefetch_beat[0] <= prefetch_beat[1];
-            prefetch_beat[1] <= rd_beat;
+            prefetch_entry[0] <= prefetch_entry[1];
+            prefetch_entry[1] <= fetched_entry;
           end
         end
         default: ;
@@ -225,18 +233,18 @@ module framer_tx #(
 
   // Decode the head of the queue
   logic        head_valid, head_start, head_last, head_half, head_abort;
-  logic [1:0]  head_kind;
+  logic [3:0]  head_starts;
   logic [71:0] head;
   logic [7:0]  head_field;
   logic        head_field_ok;
 
-  assign head          = pop_pending ? prefetch_beat[1] : prefetch_beat[0];
+  assign head          = pop_pending ? prefetch_entry[1][71:0] : prefetch_entry[0][71:0];
+  assign head_starts   = pop_pending ? prefetch_entry[1][75:72] : prefetch_entry[0][75:72];
   assign head_valid    = (queued_beats != 2'd0);
   assign head_start    = head[B_START];
   assign head_last     = head[B_LAST];
   assign head_half     = head[B_HALF];
   assign head_abort    = head[B_ABORT];
-  assign head_kind     = head[B_KIND_LO +: 2];
   assign head_field    = head[23:16];
   assign head_field_ok = (head_field >= 8'd3) && (head_field <= 8'd128);
 
@@ -302,7 +310,7 @@ module framer_tx #(
   logic        own_due;
   logic        pkt_ready;
 
-  assign pkt_ready = head_valid && head_start && head_kind == KIND_PKT && start_ok;
+  assign pkt_ready = head_valid && head_starts[0] && start_ok;
   assign own_due   = pkt_ready ? (marker_expected ? own_packet_late : own_packet)
                                : (marker_expected ? own_idle_late : own_idle);
 
@@ -390,7 +398,7 @@ module framer_tx #(
             if (drain) begin
               next_mode = M_DRAIN;
               next_phase_count = '0;
-            end else if (head_valid && head_start && head_kind == KIND_MARKER) begin
+            end else if (head_valid && head_starts[1]) begin
               // Send a forwarded marker as a set
               take_pop = 1'b1;
               next_kind = C_COM;
@@ -402,7 +410,7 @@ module framer_tx #(
               next_kind = C_COM;
               next_com = 1'b1;
               next_unit = U_SKIP;
-            end else if (head_valid && head_start && head_kind == KIND_DLLP) begin
+            end else if (head_valid && head_starts[2]) begin
               take_pop = 1'b1;
               next_kind = C_DLLP;
               next_tap = (head[7:0] == DLLP_ACK) || (head[7:0] == DLLP_NAK);
@@ -414,7 +422,7 @@ module framer_tx #(
                 next_kind = C_STP;
                 next_unit = head_last ? U_END : U_PKT;
               end
-            end else if (head_valid && head_start && head_kind == 2'd3) begin
+            end else if (head_valid && head_starts[3]) begin
               take_pop = 1'b1;
             end
           end
@@ -469,8 +477,8 @@ module framer_tx #(
         skp_taken <= skp_choice;
         com_taken  <= next_com;
         fwd_taken  <= next_fwd;
-        wait_step  <= unit == U_IDLE && mode == M_RUN && head_valid && head_start &&
-                      head_kind == KIND_PKT && !pkt_ready && !own_due && !drain;
+        wait_step  <= unit == U_IDLE && mode == M_RUN && head_valid && head_starts[0] &&
+                      !pkt_ready && !own_due && !drain;
       end
       room      <= room_next;
       room_late <= room_late_next;
@@ -492,7 +500,7 @@ module framer_tx #(
   logic [71:0] taken, next_col;
   logic [7:0]  taken_end;
 
-  assign taken     = prefetch_beat[0];
+  assign taken     = prefetch_entry[0][71:0];
   assign taken_end = taken[B_ABORT] ? K_EDB : K_END;
 
   always_comb begin
