@@ -56,7 +56,8 @@ its scenarios in `tests/cases/` on the card.
 `make test` was run on a fresh clone at commit b964335 and took about 20 minutes on the
 shared machine. It ends with `273 passed, 9 failed`: lint, the pin plan, the 223 unit checks,
 the four planted faults and synthesis with packing pass, and 43 of the 52 quick top-level
-scenarios pass. The nine that fail are listed under known issues.
+scenarios pass. The nine that fail are listed under known issues and in
+`tests/known_misses.txt`, which the testbench runner reports apart.
 
 Other checks have been run outside CI, each recorded with its commit:
 
@@ -82,11 +83,11 @@ tests and from top-level scenarios, and the documents say which.
 |---|---|
 | Checker algorithm | The checker RTL does not yet have the three refinements that the reference model found: synchronization behind the first packet, the link loss of the sender's own port, and the early bound after an idle window |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
-| `clock_stop_between_packets`, `clock_stop_mid_packet`, `review6_hold_across_clock_loss`, `reset_rx_a`, `reset_rx_b` | After a link return or a receive reset the checker misses a replay start and reports a link error, because its RTL lacks the link-loss and synchronization refinements that the reference model has |
+| `clock_stop_between_packets`, `clock_stop_mid_packet`, `review6_hold_across_clock_loss`, `reset_rx_a`, `reset_rx_b` | The checker RTL lacks the rule for a link loss of the sender's own port (a receive reset counts as one), so after the return it misses a replay start and logs a link error that the reference model does not predict |
 | `review5_sweep_wrong_timer` | No `EV_REPLAY_EARLY` for a sender whose timer is too short, because the checker RTL lacks the early-bound refinement after an idle window |
 | `replay_100_110_corrupt_104` | A false window violation on packet 100 when a correct sender's replay carries a bad-CRC packet |
-| `reset_core` | False window violations from checker B after a core reset in mid-traffic |
-| `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft reset, which the reference model does not predict |
+| `reset_core` | After a core reset the checker RTL, which lacks the rule for synchronizing behind the first packet, reports window violations |
+| `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft memory reset, which the reference model does not predict. Which side is right is not settled. |
 | core_clk 80 MHz | Not met. Three well-founded closure attempts (68d2fb6, 28f26d7, 08d6074) missed it on every seed. Best 67.0 MHz (seed 2 of 08d6074). The remaining worst paths lie inside event capture's time-order queue and the checker's descriptor table, at least three quarters wire on a die 72% full of logic, while both blocks close alone. |
 | tx_a_clk, tx_b_clk 125 MHz | Not met. tx_b_clk missed on every seed in the same three attempts, best 123.2 MHz (seed 3 of 08d6074). tx_a_clk met once, 125.9 MHz on seed 4 of 28f26d7. The worst paths are the transmit framer's column decision, which closes alone with little margin. |
 | mem_clk, rx and Ethernet clocks | Meet on at least two of the four seeds at 08d6074, but not on every seed |
