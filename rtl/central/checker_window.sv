@@ -19,6 +19,7 @@ module checker_window (
 
   // receive error or link event outside a packet
   input  logic        rx_event,
+  input  logic        rx_link_only,
 
   // packet beats, one stage after the DLLP of the same tap cycle
   input  logic        first,
@@ -51,6 +52,9 @@ module checker_window (
   localparam logic [1:0] C_NEW = 2'd0, C_REPLAY = 2'd1, C_JUMP = 2'd2, C_VIOLATION = 2'd3;
 
   logic [3:0]  credit;
+  logic        first_dllp, doubt;
+  logic        grace_push;
+  logic [4:0]  grace_wr, grace_rd;
   logic [11:0] ack_floor;
   logic [23:0] restart_age;
   logic        restart_due;
@@ -74,9 +78,9 @@ module checker_window (
   assign replay_back = next_new - replay_pos;
   assign jump        = first_seq - last_ack;
 
-  logic        s1_valid, s1_synced, s1_armed, s1_active, s1_timer_ok, s1_credit;
+  logic        s1_valid, s1_synced, s1_armed, s1_active, s1_timer_ok, s1_credit, s1_idle_ok;
   logic        is_new, window_full, in_span, jump_in_window, empty;
-  logic        before_out, before_replay, after_replay;
+  logic        before_out, before_replay, after_replay, behind;
   logic [11:0] s1_seq, s1_next, s1_ack, s1_replay_pos;
   logic [15:0] s1_restart_us;
 
@@ -89,6 +93,7 @@ module checker_window (
     jump_in_window <= jump != 12'd0 && jump <= window_size;
     empty          <= out == 12'd0;
     before_out     <= back < out;
+    behind         <= first_dllp && back != 12'd0 && back > out && back <= window_size;
     before_replay  <= back < replay_back;
     after_replay   <= back > replay_back;
     s1_seq         <= first_seq;
@@ -99,6 +104,7 @@ module checker_window (
     s1_armed       <= armed;
     s1_active      <= replay_active;
     s1_timer_ok    <= (start_wait == '0) && (floor_wait == '0);
+    s1_idle_ok     <= grace_wr == grace_rd && !grace_push;
     s1_credit      <= credit != 4'd0;
     s1_restart_us  <= restart_us;
   end
@@ -112,7 +118,7 @@ module checker_window (
 
   always_comb begin
     if (!s1_synced || is_new) klass = C_NEW;
-    else if (in_span)         klass = C_REPLAY;
+    else if (in_span || behind) klass = C_REPLAY;
     else if (is_jump)         klass = C_JUMP;
     else                      klass = C_VIOLATION;
   end
@@ -124,11 +130,11 @@ module checker_window (
     expected   = s1_replay_pos;
     if (!s1_active) begin
       expected = s1_ack + 12'd1;
-      if (before_out) order_case = 3'd1;
+      if (before_out && !behind) order_case = 3'd1;
     end else if (before_replay) begin
-      if (before_out) order_case = 3'd2;
+      if (before_out && !behind) order_case = 3'd2;
     end else if (after_replay) begin
-      if (before_out) order_case = 3'd3;
+      if (before_out && !behind) order_case = 3'd3;
     end
   end
 
@@ -148,6 +154,7 @@ module checker_window (
 
   // Decision of the second stage
   logic        st_sync, st_new, st_replay, st_restart, st_start, st_definite, st_credit, st_active;
+  logic        st_behind, st_idle, st_idle_ok, st_jump;
   logic [2:0]  st_event;
   logic [7:0]  st_code_a;
   logic [31:0] st_info_a, st_info_b, st_info_c;
@@ -162,6 +169,10 @@ module checker_window (
     st_definite = definite;
     st_credit   = klass == C_REPLAY && start && use_credit;
     st_active   = (s1_seq + 12'd1) != s1_next;
+    st_behind   = s1_synced && klass == C_REPLAY && behind;
+    st_jump     = s1_synced && klass == C_JUMP;
+    st_idle     = !s1_synced || klass == C_NEW && !window_full && empty;
+    st_idle_ok  = !s1_synced || s1_idle_ok;
 
     // events to raise if the packet ends good
     st_event  = '0;
@@ -206,7 +217,7 @@ module checker_window (
   // takes the decision straight from there.
   logic        open;
   logic        pend_sync, pend_new, pend_replay, pend_restart, pend_start, pend_definite;
-  logic        pend_credit, pend_active;
+  logic        pend_credit, pend_active, pend_behind, pend_idle, pend_idle_ok, pend_jump;
   logic [11:0] pend_seq;
   logic [23:0] pend_cycles;
   logic [2:0]  pend_event;
@@ -233,6 +244,10 @@ module checker_window (
       pend_definite <= st_definite;
       pend_credit   <= st_credit;
       pend_active   <= st_active;
+      pend_behind   <= st_behind;
+      pend_idle     <= st_idle;
+      pend_idle_ok  <= st_idle_ok;
+      pend_jump     <= st_jump;
       pend_event    <= st_event;
       pend_code_a   <= st_code_a;
       pend_info_a   <= st_info_a;
@@ -242,7 +257,7 @@ module checker_window (
   end
 
   logic        eff_sync, eff_new, eff_replay, eff_restart, eff_start, eff_definite;
-  logic        eff_credit, eff_active;
+  logic        eff_credit, eff_active, eff_behind, eff_idle, eff_jump, eff_idle_ok;
   logic [11:0] eff_seq, eff_active_next;
   logic [2:0]  eff_event;
   logic [7:0]  eff_code_a;
@@ -257,6 +272,10 @@ module checker_window (
   assign eff_definite = s1_valid ? st_definite : pend_definite;
   assign eff_credit   = s1_valid ? st_credit   : pend_credit;
   assign eff_active   = s1_valid ? st_active   : pend_active;
+  assign eff_behind   = s1_valid ? st_behind   : pend_behind;
+  assign eff_idle     = s1_valid ? st_idle     : pend_idle;
+  assign eff_idle_ok  = s1_valid ? st_idle_ok  : pend_idle_ok;
+  assign eff_jump     = s1_valid ? st_jump     : pend_jump;
   assign eff_event    = s1_valid ? st_event    : pend_event;
   assign eff_code_a   = s1_valid ? st_code_a   : pend_code_a;
   assign eff_info_a   = s1_valid ? st_info_a   : pend_info_a;
@@ -278,19 +297,23 @@ module checker_window (
   // cycle, but it does not see that packet's commit: an acknowledgement can
   // never follow its packet that closely.
   logic [11:0] dllp_out, dllp_k;
-  logic        ack_advance, ack_beyond, nak_counts;
+  logic        ack_advance, ack_beyond, nak_counts, ack_behind;
 
   assign dllp_out    = next_new - last_ack - 12'd1;
   assign dllp_k      = dllp_seq - last_ack;
   assign ack_advance = dllp_valid && synced && dllp_k != 12'd0 && dllp_k <= dllp_out;
-  assign nak_counts  = dllp_valid && synced && dllp_nak && dllp_k <= dllp_out;
+  assign nak_counts  = dllp_valid && synced && dllp_nak && (dllp_k <= dllp_out || ack_behind);
+  // Take the first acknowledgement after synchronizing as the sender's own
+  // even when it lies behind, because the packets the checker synchronized
+  // on may have followed ones it never saw good.
+  assign ack_behind  = dllp_valid && synced && first_dllp && dllp_k > 12'd2048 &&
+                       next_new - dllp_seq - 12'd1 <= window_size;
   assign ack_beyond  = dllp_valid && synced && dllp_k > dllp_out && dllp_k <= 12'd2048;
 
   // Grace FIFO of acknowledgement advances
   // A full FIFO overwrites its newest entry, which can only make the floor
   // newer than the sender's and so more lenient.
   logic [43:0] grace [16];
-  logic [4:0]  grace_wr, grace_rd;
   logic [43:0] grace_head;
   logic [31:0] grace_age;
   logic        grace_full, grace_pop;
@@ -301,7 +324,6 @@ module checker_window (
   assign grace_pop  = (grace_wr != grace_rd) && grace_age >= {8'd0, grace_cycles};
 
   // Store an advance one cycle after it, off the DLLP path
-  logic        grace_push;
   logic [43:0] grace_entry;
 
   always_ff @(posedge clk) begin
@@ -345,6 +367,8 @@ module checker_window (
       replay_active <= 1'b0;
       armed         <= 1'b0;
       credit        <= '0;
+      first_dllp    <= 1'b0;
+      doubt         <= 1'b0;
       ack_floor     <= '0;
       grace_wr      <= '0;
       grace_rd      <= '0;
@@ -362,6 +386,13 @@ module checker_window (
       end
 
       if (ack_advance) last_ack <= dllp_seq;
+      if (dllp_valid && synced) first_dllp <= 1'b0;
+      if (ack_behind) begin
+        last_ack   <= dllp_seq;
+        ack_floor  <= dllp_seq;
+        floor_wait <= '0;
+        grace_rd   <= grace_wr;
+      end
       if (grace_push && !grace_full) grace_wr <= grace_wr + 1'b1;
 
       // packet commit
@@ -378,6 +409,7 @@ module checker_window (
           floor_wait    <= '0;
           start_wait    <= '0;
           credit        <= '0;
+          first_dllp    <= 1'b1;
         end else if (eff_new) begin
           next_new      <= eff_seq + 12'd1;
           replay_active <= 1'b0;
@@ -386,9 +418,28 @@ module checker_window (
           replay_active <= eff_active;
           if (eff_start)
             start_wait <= (eff_definite && !start_hold[24]) ? start_hold[23:0] : '0;
+          if (eff_behind && !ack_advance) begin
+            last_ack  <= eff_seq - 12'd1;
+            ack_floor <= eff_seq - 12'd1;
+          end
+        end
+
+        // A new packet into an empty window starts the sender's timer, unless
+        // it may be the replay of an original lost since the last receive
+        // error, or the emptying acknowledgement may not have reached the
+        // sender yet.
+        if (eff_jump) begin
+          doubt <= 1'b0;
+        end else if (eff_idle) begin
+          if (doubt)            doubt      <= 1'b0;
+          else if (eff_idle_ok) start_wait <= start_hold[24] ? '0 : start_hold[23:0];
         end
       end
       if (commit_bad) armed <= 1'b1;
+
+      // Leave doubt alone for a link return before synchronizing, because
+      // nothing can have been lost from a window not yet known.
+      if (bad_end || rx_event && enable && (synced || !rx_link_only)) doubt <= 1'b1;
 
       // NAK credits, used by the commit of a start the timer does not explain
       if (nak_counts && !(commit_good && eff_credit)) begin

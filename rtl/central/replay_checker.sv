@@ -75,6 +75,7 @@ module replay_checker (
   logic        beat_valid;
   logic [71:0] beat;
   logic        beat_event;
+  logic        tap_link_only, beat_link_only;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,6 +93,10 @@ module replay_checker (
       beat_valid <= tap_valid && enable;
       beat_event <= tap_event && enable;
     end
+    tap_link_only  <= link_return && !(rx_ev_valid && (rx_ev_code == EV_CODE_ERROR ||
+                      rx_ev_code == EV_FRAMING_ERROR || rx_ev_code == EV_DESKEW_LOST ||
+                      rx_ev_code == EV_ELASTIC_OVERRUN));
+    beat_link_only <= tap_link_only;
     tap_beat <= pkt_beat;
     tap_nak  <= ack_nak;
     tap_seq  <= ack_seq;
@@ -120,7 +125,7 @@ module replay_checker (
     .clk, .rst, .clear, .enable, .now(timestamp[31:0]), .tick_us,
     .window_size, .timeout_cycles, .grace_cycles,
     .dllp_valid(tap_dllp && enable), .dllp_nak(tap_nak), .dllp_seq(tap_seq),
-    .rx_event(beat_event),
+    .rx_event(beat_event), .rx_link_only(beat_link_only),
     .first, .first_seq, .last, .last_good, .mode_valid, .mode,
     .ev_valid(window_ev_valid), .ev_code(window_ev_code), .ev_seq(window_ev_seq),
     .ev_info(window_ev_info),
