@@ -63,6 +63,9 @@ def relative(source):
 def has_processes(path):
     """True for a file whose module has always or initial blocks, which always carry points."""
     text = (ROOT / path).read_text(errors="replace")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    if not re.search(r"^\s*module\b", text, flags=re.M):
+        return False
     return re.search(r"\b(always|always_ff|always_comb|always_latch|initial)\b", text) is not None
 
 
