@@ -100,3 +100,14 @@ file, so the coverage verdict passed on its own: `coverage: total 93.3% of 2285 
 files`. On bad inputs the script fails: with the smoke run's file alone it reports `FAIL total
 line coverage 78.4% is below 90%`, and with a line of garbage appended to a coverage file it
 reports `unparsed line` and stops.
+
+## Coverage with the replay checker, commit b2fddba
+
+`make coverage JOBS=6` on a clean checkout of b2fddba (every unit present, no stand-in) ran
+the 56 scenarios with line coverage and merged them: 94.5 % of 3,108 RTL lines in 46 files.
+The run's verdict failed because `scripts/coverage.py` took the words "initial value" in a
+comment of `rtl/central/checker_pkg.sv`, a package, for a process and counted the file as
+never elaborated. The script now strips comments and needs a module declaration; judged
+again on the same coverage files it passes, `3 passed, 0 failed`. Ten of the scenarios
+failed their own verdicts in that run, the nine known misses of that commit and
+`review12_rule69`, which is not in the quick set and was not looked into.
