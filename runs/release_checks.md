@@ -108,6 +108,6 @@ the 56 scenarios with line coverage and merged them: 94.5 % of 3,108 RTL lines i
 The run's verdict failed because `scripts/coverage.py` took the words "initial value" in a
 comment of `rtl/central/checker_pkg.sv`, a package, for a process and counted the file as
 never elaborated. The script now strips comments and needs a module declaration; judged
-again on the same coverage files it passes, `3 passed, 0 failed`. Ten of the scenarios
-failed their own verdicts in that run, the nine known misses of that commit and
-`review12_rule69`, which is not in the quick set and was not looked into.
+again on the same coverage files it passes, `3 passed, 0 failed`. Nine of the scenarios
+failed their own verdicts in that run, the nine known misses of that commit; the tenth
+failure in its closing line `47 passed, 10 failed` was the coverage verdict itself.
