@@ -668,7 +668,10 @@ def main(argv):
         changes = changes_from_registers(writes, reads, direction)
         check_direction(direction, units, changes, resets, windows, events, end_t, origin, report)
 
-    sram_faults = any(r["type"] == "stim" and (r.get("what") == "reset" and r.get("domain") == "mem" or
+    # a memory reset, from the testbench or from the soft reset register, may lose shadow writes
+    soft_mem_reset = any(r["type"] == "reg" and r.get("op") == "w" and r["addr"] == SOFT_RESET and
+                         r["data"] >> 4 & 1 for r in records)
+    sram_faults = soft_mem_reset or any(r["type"] == "stim" and (r.get("what") == "reset" and r.get("domain") == "mem" or
                                                str(r.get("port", "")).startswith("sram"))
                       for r in records)
     for port in ("A", "B"):

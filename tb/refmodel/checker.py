@@ -235,6 +235,9 @@ class Checker:
 
     def packet(self, t, p, good, data=None):
         self.advance_time(t)
+        # the card's receiver takes nothing while the sender's port has no link
+        if self.down:
+            return
         if not good:
             self.receive_error(t)
             return
