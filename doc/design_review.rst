@@ -68,7 +68,8 @@ pass. The known-issues list in the README carries the failures.
        and ignores the gap of the ECLKSYNCB and CLKDIVF sequence.
      - Lane unit test (``tests/unit/lane``): a 20 µs clock stop recovers in 33.7 µs. On the
        card ``clock_stop_mid_packet`` and ``clock_stop_between_packets`` recover in 30.9
-       and 31.4 µs at b964335, but both fail on checker events after the return (row 17).
+       and 31.4 µs. At 550992c ``clock_stop_mid_packet`` passes and
+       ``clock_stop_between_packets`` is a listed miss (row 17).
    * - 5
      - A withheld ACK passes the checker's tap 0.3 µs before the sender's 20 µs timer
        expires. The sender replays correctly, but the checker restarted its model timer at
@@ -76,9 +77,9 @@ pass. The known-issues list in the README carries the failures.
      - Medium
      - The model timer restarts when the ACK is sent, and a timer replay is legal if it is
        due under the previous or the new restart within the grace time.
-     - ``review5_sweep_correct`` passes at b964335. ``review5_sweep_wrong_timer`` fails:
-       the checker RTL does not yet restart its early bound after an idle window, so the
-       wrong timer draws no ``EV_REPLAY_EARLY`` (row 26).
+     - ``review5_sweep_correct`` and ``review5_sweep_wrong_timer`` pass at 550992c. The
+       wrong timer draws ``EV_REPLAY_EARLY`` since the checker restarts its early bound
+       after an idle window (row 26).
    * - 6
      - An ACK released toward a transmitter that is static after a clock loss, or lost in a
        transmit reset, is counted by the checker but never reaches the sender, which then
@@ -86,9 +87,8 @@ pass. The known-issues list in the README carries the failures.
      - Medium
      - The acknowledgement tap reports a DLLP when the lane transmitter sends it. Releases
        wait while the transmitter is static or in reset.
-     - ``review6_hold_across_tx_reset`` passes at b964335.
-       ``review6_hold_across_clock_loss`` fails on checker events after the link returns
-       (row 17).
+     - ``review6_hold_across_tx_reset`` and ``review6_hold_across_clock_loss`` pass at
+       550992c.
    * - 7
      - Holding every second ACK for 5 µs delivers ACKs 12, 16, 10, 14. The device sees a
        reorder that a direct link never makes, and the checker's acknowledged number steps
@@ -114,8 +114,8 @@ pass. The known-issues list in the README carries the failures.
      - The receive framer closes an open packet with an aborted last beat that every unit
        passes on. The checker treats an aborted original like a bad-CRC one and marks a
        partial compare incomplete.
-     - Scenario ``clock_stop_mid_packet`` forwards without a false mismatch at b964335, but
-       fails on checker events after the return (row 17).
+     - Scenario ``clock_stop_mid_packet`` passes at 550992c: no false mismatch and every
+       checker event as the reference model predicts.
    * - 10
      - An open SRAM address line aliases slots k and k + 1,024, and a mem-domain reset loses
        the writes of about 50 packets. Byte parity passes on the stale words, so both look
@@ -184,11 +184,10 @@ pass. The known-issues list in the README carries the failures.
      - After any receive error or link return the checker allows one forward jump within
        the window from the replay position as well as from the next new number, and logs a
        link error instead of a violation.
-     - Scenarios ``replay_100_110_corrupt_104`` and ``clock_stop_between_packets`` fail at
-       b964335. The first draws a window violation on packet 100, and after a link return
-       or a receive reset the checker misses a replay start and reports a link error
-       instead. The reference model, which has the synchronization and link-loss
-       refinements, predicts the start and no link error. Not yet met.
+     - ``replay_100_110_corrupt_104`` passes at 550992c. ``clock_stop_between_packets`` is a
+       listed miss there: the reference model takes packet 112, which starts about 0.2 µs
+       after its estimate of the link's return, as seen by the card, which missed it, so
+       the model needs a margin after link up. Not yet met.
    * - 18
      - In the emulator, a lost receive clock on one port shuts down the other port's link.
      - Medium

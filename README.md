@@ -53,11 +53,12 @@ rule engines, the replay checkers and event capture. The packet-level reference 
 `tb/refmodel/`, and the Murphi protocol models are in `model/`. The top-level testbench runs
 its scenarios in `tests/cases/` on the card.
 
-`make test` was run on a fresh clone at commit b964335 and took about 20 minutes on the
-shared machine. It ends with `273 passed, 9 failed`: lint, the pin plan, the 223 unit checks,
-the four planted faults and synthesis with packing pass, and 43 of the 52 quick top-level
-scenarios pass. The nine that fail are listed under known issues and in
-`tests/known_misses.txt`, which the testbench runner reports apart.
+`make test` was run on a fresh clone at commit 550992c, as CI runs it (`bash .ci/run`
+with an empty HOME), and took about 12 minutes. It ends with `279 passed, 0 failed`: lint,
+the pin plan, the 223 unit checks, 49 of the 52 quick top-level scenarios, the four planted
+faults, and synthesis with packing. The other three scenarios fail and are listed misses in
+`tests/known_misses.txt`, which the testbench runner reports apart from the count and fails
+on once a listed scenario passes. They are under known issues below.
 
 Other checks have been run outside CI, each recorded with its commit:
 
@@ -65,10 +66,10 @@ Other checks have been run outside CI, each recorded with its commit:
 |---|---|---|---|
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
 | Full place and route, four seeds | 68d2fb6, 28f26d7, 08d6074 | at 08d6074 core 57.4 to 67.0 MHz against 80 and transmit 107.9 to 123.2 against 125 on every seed; mem, both receive clocks and both Ethernet clocks meet on at least two seeds. Hold met and 1,186 crossing paths bounded on every seed. | `runs/pnr_inline_68d2fb6.md`, `runs/pnr_inline_closure.md` |
-| `make fourstate` | b1f7264 | 23 passed, 0 failed | `runs/release_checks.md` |
-| `make coverage` | 31838ce, stand-in checker | 93.3% of 2,285 RTL lines | `runs/release_checks.md` |
-| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet | `runs/release_checks.md` |
-| Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans | `runs/admission_latency.md` |
+| `make fourstate` | b1f7264 | 23 passed, 0 failed; not run again since | `runs/release_checks.md` |
+| `make coverage` | b2fddba | 94.5% of 3,108 RTL lines in 46 files, every unit present (judged again after the fix to `scripts/coverage.py`) | `runs/release_checks.md` |
+| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet; not run again with the real checker | `runs/release_checks.md` |
+| Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans; lowered to 40 at 08d6074 for the output stage's two cycles, not measured again | `runs/admission_latency.md` |
 | Replay checker out of context | 8a1c458 | 107.6 to 108.4 MHz against 107 MHz on three seeds, 3,719 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR | `runs/ooc_replay_checker.md` |
 | Shell blocks out of context | 49db2fb | every block meets core 107 MHz and receive, transmit and Ethernet 167 MHz on seeds 1 and 2 | `runs/ooc_shell.md` |
 | Rule engine out of context | c8622f4 | 122.1 to 123.1 MHz at 64 rules, 112.3 to 114.1 MHz at 70, against 107 MHz | `runs/ooc_rule_engine.md` |
@@ -81,16 +82,16 @@ tests and from top-level scenarios, and the documents say which.
 
 | Item | Reason |
 |---|---|
-| Checker algorithm | The checker RTL does not yet have the three refinements that the reference model found: synchronization behind the first packet, the link loss of the sender's own port, and the early bound after an idle window |
+| Checker link-loss rule | The checker RTL does not yet freeze its grace floor and timers while the sender's own port has no link, because it receives only the link's return, not its level. `registers_and_soft_resets` fails on it: a timer expiry and a missing replay on packet 47 while rx_b is down |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
-| `clock_stop_between_packets`, `clock_stop_mid_packet`, `review6_hold_across_clock_loss`, `reset_rx_a`, `reset_rx_b` | The checker RTL lacks the rule for a link loss of the sender's own port (a receive reset counts as one), so after the return it misses a replay start and logs a link error that the reference model does not predict |
-| `review5_sweep_wrong_timer` | No `EV_REPLAY_EARLY` for a sender whose timer is too short, because the checker RTL lacks the early-bound refinement after an idle window |
-| `replay_100_110_corrupt_104` | A false window violation on packet 100 when a correct sender's replay carries a bad-CRC packet |
-| `reset_core` | After a core reset the checker RTL, which lacks the rule for synchronizing behind the first packet, reports window violations |
-| `registers_and_soft_resets` | Checker B reports SRAM faults on packets 155 to 159 after a soft memory reset, which the reference model does not predict. Which side is right is not settled. |
+| `clock_stop_between_packets` | Listed miss. The reference model takes packet 112, which starts about 0.2 µs after its estimate of the link's return, as seen by the card, which missed it; the model needs a margin after link up |
+| `reset_core` | Listed miss. The reference model has no link events after a core reset and counts packets that arrive before the card's link is up again, so it predicts replay starts the card cannot see |
+| `registers_and_soft_resets` | Listed miss, for the checker link-loss rule above |
 | core_clk 80 MHz | Not met. Three well-founded closure attempts (68d2fb6, 28f26d7, 08d6074) missed it on every seed. Best 67.0 MHz (seed 2 of 08d6074). The remaining worst paths lie inside event capture's time-order queue and the checker's descriptor table, at least three quarters wire on a die 72% full of logic, while both blocks close alone. |
 | tx_a_clk, tx_b_clk 125 MHz | Not met. tx_b_clk missed on every seed in the same three attempts, best 123.2 MHz (seed 3 of 08d6074). tx_a_clk met once, 125.9 MHz on seed 4 of 28f26d7. The worst paths are the transmit framer's column decision, which closes alone with little margin. |
-| mem_clk, rx and Ethernet clocks | Meet on at least two of the four seeds at 08d6074, but not on every seed |
+| mem_clk, rx_a, rx_b, eth_tx_clk | Meet on two or three of the four seeds at 08d6074, not on every seed (eth_rxc meets on all four) |
 | LUT budget | The whole image takes 50,922 LUTs at 08d6074 against the 49,200 planned (61% of the device, 3.5% over), after the pipelining for timing. The rule engines are 30% over their estimate. The move to 70 rules adds about 1,500. |
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
-| Review findings | Findings 4, 5, 6, 9 and 17 of `doc/design_review.rst` are not yet met on the card, for the checker issues above, and finding 18 waits for the emulator |
+| Review findings | Finding 17 of `doc/design_review.rst` is not yet met for its link-return case (`clock_stop_between_packets`), and finding 18 waits for the emulator |
+| Reference model | Its bound of 1.5 µs plus the long duplicate's length inside a long-duplicate span has no failing case in its own unit test yet |
+| Hold | nextpnr-ecp5 has no hold analysis; hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew) |
