@@ -1,0 +1,190 @@
+# Shell out-of-context timing
+
+The first full place and route of the inline image (seed 1) missed every fast clock and the
+core: core_clk 33 MHz against 80, rx_a and rx_b 84 and 75 MHz, tx_a and tx_b 87 and 92 MHz,
+eth_rxc 92 MHz, all against 125. Each shell block was then placed and routed alone and
+fixed until it met its clock plus a third, which a full device takes back: 107 MHz for core
+logic and 167 MHz for the receive, transmit and Ethernet domains. Two more tops time the
+receive path (port_rx, link_ctl and framer_rx) and the transmit path (framer_tx and
+port_tx) as lle_top connects them, because two of the first run's worst paths crossed
+from one block into the next.
+
+## Method
+
+From the repository root, for each block and seed:
+
+```
+tests/unit/shell/ooc.sh BLOCK SEED    # BLOCK: port_rx port_tx link_ctl framer_rx framer_tx
+                                      #        host_port rx_path tx_path
+```
+
+The script runs, with the results in `build/shelltiming/ooc/BLOCK_sSEED/`:
+
+```
+yosys: read_verilog -lib +/ecp5/cells_sim.v
+       read_slang -DSYNTHESIS --empty-blackboxes cells_bb.v <files> --top BLOCK
+       synth_ecp5 -nowidelut -top BLOCK
+       setattr -unset syn_useioff; setattr -unset ioff_dir
+       delete t:DELAYG t:IDDRX2F t:ODDRX2F t:IDDRX1F t:ODDRX1F t:BB t:ECLKSYNCB t:CLKDIVF
+       add -input rx_clk_source 1; connect -set rx_clk rx_clk_source      (ports only)
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed SEED
+       --json BLOCK.json --pre-pack clocks.py --report report.json --detailed-timing-report
+```
+
+Out of context a block has no pins, so the pin primitives are removed. The divided clock
+of a port (rx_clk, tx_clk) then comes from an input port, which nextpnr puts on a global
+net as the full design does. An early version kept ECLKSYNCB and CLKDIVF with
+`--allow-fabric-eclk`. The divider, placed anywhere, then reached its flip-flops through
+fabric with up to 1.6 ns of skew and hold violations, and every receive and transmit figure
+came out about 15 % low. All figures below use the input-port method, the "before" column
+on the sources of commit 5f9b696 and the "after" column on 002809d.
+
+## Causes and fixes
+
+Core clock, port_rx (38 MHz). The worst path ran 167 steps from each elastic buffer's
+write pointer synchronizer through the Gray decode, the level subtractor and an eight-way
+maximum into `lane_level`:
+
+```
+core_clk 38.2 MHz against 107, MISSED; 167 steps, 10.30 ns logic, 15.87 ns routing
+  from g_lane[0].u_lane.u_elastic.wr_gray_sync_TRELLIS_FF_Q_8
+  to   lane_level_TRELLIS_FF_Q_5.DI
+```
+
+Each side of async_fifo now decodes the synchronized Gray pointer into a register, one
+more cycle of pointer age that only makes the FIFO look fuller or emptier than it is. Full
+is a compare instead of a subtraction, and the memory is written whenever its slot is free,
+so valid and ready stay off the memory enable. The Gray decode reduces each bit on its own,
+because the running form was mapped as a chain of one LUT per bit. The head of the FIFO now passes
+from the memory output register through a two-entry queue that fetches from registered
+state only, so neither the 4.3 ns memory output nor the reader's ready is on a long path.
+In the receive path top this took the core from 78 to 102 MHz. port_rx finds the highest
+lane level in a registered tree, three core cycles later, which the admission limit and the
+level register tolerate.
+
+Receive clock, port_rx (79 MHz). The comma search, the symbol cut and the decoder ran in
+two cycles, and synthesis folded the decoder's x table into the cut register. The comma
+hits and the cut offset are now registered, the decoder checks a code by block weights and
+forms instead of encoding its guess again under both disparities, and lane_rx decodes
+under both starting disparities with only a select on the running disparity. The decoder
+is split into the 6-bit block classes (dec_8b10b_six) and the 4-bit block with the checks
+(dec_8b10b_four), with a register between them in lane_rx. Without that split the decode
+came out 10 LUTs deep in the receive path top although it maps to 5 alone, because ABC
+relaxes every path up to the depth of the slowest logic in the module (the framer here). The split
+took the receive path from 153-155 to 178-183 MHz.
+
+Transmit clock, framer_tx and the lanes (103 MHz in the transmit path, 149 alone). The
+encoder tables were folded by synthesis into the framer's column register, so the column
+decision and the 8b/10b tables formed one 29-step path:
+
+```
+tx_clk_source 103.4 MHz against 167, MISSED; 29 steps, 2.74 ns logic, 6.93 ns routing
+  from u_framer_tx.col_sym_TRELLIS_FF_Q_18
+  to   u_port_tx.g_lane[2].u_lane.rd_TRELLIS_FF_Q.DI
+```
+
+Each lane now registers the symbol it takes, encodes it under both disparities and selects
+a cycle later, and the encoder follows disparity by block balance. port_tx registers col_take
+from a second reset stage, which tells a cycle ahead when the domain leaves reset, so the
+first take still comes in the first cycle after reset. In framer_tx the decision is made
+at the take and the 72-bit column is built in the next cycle, which the two-cycle minimum
+between takes allows. Every prefetch pop leaves a cycle late behind an effective head, so
+the wide prefetch registers follow one flip-flop, and each entry carries its start kind
+decoded. The interval counters settle in the
+column stage, with their next counts kept in registers and compared before the select, and
+packet lengths are compared against the header field without adders. On all nine transmit
+cases of the framer unit test the column stream, events and taps were byte for byte those
+of the framer before the split.
+
+Ethernet clocks, host_port (132 and 156 MHz). The receive side was the FIFO full logic of
+the first item. After it, mac_rx compared the count against constants and muxed the card
+address by the count in front of its frame decisions. The byte position is now kept in
+flags registered with the count and the address is shifted past the compare. mac_tx
+registers its last-byte compare.
+
+Core clock, framer_rx (96 MHz). The parse stage started from the raw column. The symbol
+kinds, the start symbol's stop and the header fields are now classified as the column is
+read and registered with it, loaded every cycle and qualified by col_valid. The lane of the
+length limit is kept one-hot beside to_limit, so the packet stop needs no compare, and the
+all-COM test is off the deskew search read. On the four receive cases the outputs were those
+of the framer before, except that the deskew search starts one cycle later.
+
+Resets. The transmit reset reached 190 flip-flops in framer_tx, the core reset 313 in the
+host port and 161 in link_ctl. Each lane, framer_tx's transmit side, link_ctl and the host
+engine now take a registered local copy, and async_fifo clears its pointers from a local copy
+of its hold. FIFOs and synchronizers keep the original, which asserts without a clock.
+Afterwards the largest loads were rx_rst 11, tx_rst 16 and core_rst 7 in the blocks timed here.
+
+## Result
+
+Post-route maximum frequency in MHz on seeds 1 / 2. LUT is TRELLIS_COMB and FF is
+TRELLIS_FF as nextpnr counts them.
+
+| block | clock | target | before | after | LUT before, after | FF before, after | EBR |
+|---|---|---|---|---|---|---|---|
+| port_rx | core_clk | 107 | 38.2 / 37.1 | 179.0 / 182.3 | 2,983, 2,886 | 1,285, 2,231 | 8 |
+| port_rx | rx_clk | 167 | 78.9 / 78.1 | 206.1 / 205.8 | | | |
+| port_tx | tx_clk | 167 | 210.4 / 214.9 | 226.2 / 217.7 | 971, 1,094 | 281, 590 | 0 |
+| port_tx | ctl_clk | 107 | 321.9 / 336.7 | 329.8 / 363.9 | | | |
+| link_ctl | clk | 107 | 141.3 / 136.8 | 142.5 / 140.4 | 568, 564 | 260, 261 | 0 |
+| framer_rx | core_clk | 107 | 96.6 / 95.6 | 126.5 / 123.8 | 2,312, 2,336 | 819, 950 | 0 |
+| framer_tx | tx_clk | 167 | 149.1 / 153.0 | 176.3 / 182.9 | 1,768, 2,038 | 677, 960 | 2 |
+| framer_tx | core_clk | 107 | 136.4 / 141.9 | 165.5 / 163.4 | | | |
+| host_port | core_clk | 107 | 101.4 / 103.4 | 138.0 / 137.4 | 1,916, 1,997 | 1,528, 1,778 | 4 |
+| host_port | eth_rxc | 167 | 132.2 / 132.2 | 202.6 / 210.7 | | | |
+| host_port | eth_tx_clk | 167 | 155.7 / 162.9 | 185.4 / 187.1 | | | |
+| rx_path | core_clk | 107 | 39.3 / 37.8 | 109.6 / 112.4 | 5,758, 5,709 | 2,364, 3,442 | 8 |
+| rx_path | rx_clk | 167 | 80.9 / 75.9 | 178.2 / 183.0 | | | |
+| tx_path | tx_clk | 167 | 103.4 / 111.8 | 172.6 / 166.7 | 2,821, 2,966 | 895, 1,423 | 2 |
+| tx_path | core_clk | 107 | 119.1 / 105.4 | 164.5 / 169.4 | | | |
+
+Every block meets its target on both seeds. The transmit path top misses by 0.3 MHz on seed
+2, where the column mux came out six LUTs deep next to the port logic. The worst paths
+left, seed 1:
+
+```
+port_rx   rx    206.1  g_lane[1].u_lane.u_elastic.rd_ptr_at_wr -> wr_gray CE, 11 steps
+framer_rx core  126.5  limit_at -> parse_beat, 17 steps
+framer_tx tx    176.3  com_taken -> own_packet_late, 35 steps (the compare's carry chain)
+host_port core  138.0  u_engine.command_mem -> header_ok, 9 steps (4.8 ns memory output)
+rx_path   core  109.6  u_framer_rx.all_aligned -> deferred_seq, 23 steps, 6.9 ns routing
+tx_path   tx    172.6  u_framer_tx.u_fifo.u_wr_rst_at_rd -> prefetch_entry CE, 13 steps
+```
+
+The registers cost flip-flops: 946 in port_rx, 309 in port_tx, 283 in framer_tx and 131
+in framer_rx per port, and 250 in the host port, some 3,600 for the card, with about 700
+LUTs more. Latency grows by 3 core cycles for lane_level, 2 read cycles per FIFO crossing,
+4 receive cycles per lane (comma hits, cut offset, 6-bit classes, decode) and 2 transmit
+cycles per lane (symbol, encode). The loop test's COM latency from column take to lane head
+went from 118.8 to 204.9 ns. An elastic buffer now holds 1,027 symbols.
+
+## Full device
+
+Seed 1 of the whole inline image at 28f26d7, before the decoder split and the marker
+compare (flow/synth.sh and flow/pnr.sh on a clean export, 59,001 TRELLIS_COMB, 98 DP16KD):
+
+| clock | first run | 28f26d7 |
+|---|---|---|
+| core_clk | 33 | 53.6 |
+| rx_a / rx_b | 84 / 75 | 124.9 / 134.3 |
+| tx_a / tx_b | 87 / 92 | 106.2 / 115.7 |
+| eth_rxc / eth_tx | 92 / - | 149.2 / 139.5 |
+
+The core then failed on a 16 ns wire from framer_tx B's FIFO pointers to rule engine A,
+which lle_top now cuts with a registered two-beat slice and level (08d6074). The transmit
+domains ended in framer_tx's marker compare, fixed in 6ee8c53, and the receive domains in
+the lane decode, fixed by the split.
+
+## Not met or not checked
+
+- ABC relaxes each path up to the depth of the slowest logic synthesized with it, and the
+  full design is synthesized flat. The decoder split covers the lanes, but other
+  fast-domain logic may still map deeper in the full image than alone. Reading with hierarchy
+  (`read_slang --best-effort-hierarchy` and keep_hierarchy on lane_rx) gave the receive
+  path 190-224 MHz but slowed its core read path to 98-104 MHz, so the marks were dropped.
+- A memory output register costs 4.26 ns, which caps any FIFO read stage near 200 MHz.
+- Hold was not examined for the blocks alone. nextpnr-ecp5 has no hold analysis; the
+  full-device runs pass the project's hold check (`scripts/check_hold.py`).
+- The mem domain (sram_ctrl) was not examined.
+- The decoder split and 6ee8c53 were not yet through a full place and route when this was
+  written.
