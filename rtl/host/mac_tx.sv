@@ -43,7 +43,14 @@ module mac_tx (
     endcase
   end
 
-  eth_crc32 u_crc (.crc(crc), .data(out_byte), .next(crc_next));
+  // Feed the CRC from the data byte alone
+  // The CRC only advances in S_DATA and S_PAD, so the preamble and FCS selects
+  // of the output byte need not stand in front of it.
+  logic [7:0] crc_byte;
+
+  assign crc_byte = (state == S_DATA) ? word[31:24] : 8'h00;
+
+  eth_crc32 u_crc (.crc(crc), .data(crc_byte), .next(crc_next));
 
   // Take the next entry at the last byte of a word, or skip stray entries when idle
   // last_byte is the compare of byte_index with last_index, registered with them
