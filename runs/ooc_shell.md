@@ -37,7 +37,7 @@ net as the full design does. An early version kept ECLKSYNCB and CLKDIVF with
 `--allow-fabric-eclk`. The divider, placed anywhere, then reached its flip-flops through
 fabric with up to 1.6 ns of skew and hold violations, and every receive and transmit figure
 came out about 15 % low. All figures below use the input-port method, the "before" column
-on the sources of commit 5f9b696 and the "after" column on 002809d.
+on the sources of commit 5f9b696 and the "after" column on 002809d (6f03943 for host_port).
 
 ## Causes and fixes
 
@@ -100,7 +100,7 @@ Ethernet clocks, host_port (132 and 156 MHz). The receive side was the FIFO full
 the first item. After it, mac_rx compared the count against constants and muxed the card
 address by the count in front of its frame decisions. The byte position is now kept in
 flags registered with the count and the address is shifted past the compare. mac_tx
-registers its last-byte compare.
+registers its last-byte compare and feeds its CRC from the data byte alone.
 
 Core clock, framer_rx (96 MHz). The parse stage started from the raw column. The symbol
 kinds, the start symbol's stop and the header fields are now classified as the column is
@@ -130,9 +130,9 @@ TRELLIS_FF as nextpnr counts them.
 | framer_rx | core_clk | 107 | 96.6 / 95.6 | 126.5 / 123.8 | 2,312, 2,336 | 819, 950 | 0 |
 | framer_tx | tx_clk | 167 | 149.1 / 153.0 | 176.3 / 182.9 | 1,768, 2,038 | 677, 960 | 2 |
 | framer_tx | core_clk | 107 | 136.4 / 141.9 | 165.5 / 163.4 | | | |
-| host_port | core_clk | 107 | 101.4 / 103.4 | 138.0 / 137.4 | 1,916, 1,997 | 1,528, 1,778 | 4 |
-| host_port | eth_rxc | 167 | 132.2 / 132.2 | 202.6 / 210.7 | | | |
-| host_port | eth_tx_clk | 167 | 155.7 / 162.9 | 185.4 / 187.1 | | | |
+| host_port | core_clk | 107 | 101.4 / 103.4 | 141.3 / 140.4 | 1,916, 1,997 | 1,528, 1,778 | 4 |
+| host_port | eth_rxc | 167 | 132.2 / 132.2 | 197.7 / 199.5 | | | |
+| host_port | eth_tx_clk | 167 | 155.7 / 162.9 | 183.8 / 180.2 | | | |
 | rx_path | core_clk | 107 | 39.3 / 37.8 | 109.6 / 112.4 | 5,758, 5,709 | 2,364, 3,442 | 8 |
 | rx_path | rx_clk | 167 | 80.9 / 75.9 | 178.2 / 183.0 | | | |
 | tx_path | tx_clk | 167 | 103.4 / 111.8 | 172.6 / 166.7 | 2,821, 2,966 | 895, 1,423 | 2 |
@@ -146,7 +146,7 @@ left, seed 1:
 port_rx   rx    206.1  g_lane[1].u_lane.u_elastic.rd_ptr_at_wr -> wr_gray CE, 11 steps
 framer_rx core  126.5  limit_at -> parse_beat, 17 steps
 framer_tx tx    176.3  com_taken -> own_packet_late, 35 steps (the compare's carry chain)
-host_port core  138.0  u_engine.command_mem -> header_ok, 9 steps (4.8 ns memory output)
+host_port core  141.3  u_engine.command_mem -> header_ok, 9 steps (4.8 ns memory output)
 rx_path   core  109.6  u_framer_rx.all_aligned -> deferred_seq, 23 steps, 6.9 ns routing
 tx_path   tx    172.6  u_framer_tx.u_fifo.u_wr_rst_at_rd -> prefetch_entry CE, 13 steps
 ```
@@ -160,20 +160,37 @@ went from 118.8 to 204.9 ns. An elastic buffer now holds 1,027 symbols.
 
 ## Full device
 
-Seed 1 of the whole inline image at 28f26d7, before the decoder split and the marker
-compare (flow/synth.sh and flow/pnr.sh on a clean export, 59,001 TRELLIS_COMB, 98 DP16KD):
+The whole inline image was built with flow/synth.sh and flow/pnr.sh on clean exports of
+three commits (about 60,000 TRELLIS_COMB and 98 DP16KD). Maximum frequency in MHz, seed 1 /
+seed 2:
 
-| clock | first run | 28f26d7 |
-|---|---|---|
-| core_clk | 33 | 53.6 |
-| rx_a / rx_b | 84 / 75 | 124.9 / 134.3 |
-| tx_a / tx_b | 87 / 92 | 106.2 / 115.7 |
-| eth_rxc / eth_tx | 92 / - | 149.2 / 139.5 |
+| clock | target | first run | 28f26d7 | 49db2fb | 002809d |
+|---|---|---|---|---|---|
+| core_clk | 80 | 33 | 53.6 | 46.0 / 50.5 | 58.4 / 67.6 |
+| rx_a | 125 | 84 | 124.9 | 151.4 / 169.1 | 147.3 / 156.2 |
+| rx_b | 125 | 75 | 134.3 | 156.8 / 165.7 | 162.2 / 164.5 |
+| tx_a | 125 | 87 | 106.2 | 110.6 / 111.7 | 125.5 / 125.9 |
+| tx_b | 125 | 92 | 115.7 | 118.7 / 132.2 | 117.9 / 131.6 |
+| eth_rxc | 125 | 92 | 149.2 | 153.4 / 171.4 | 168.5 / 142.2 |
+| eth_tx | 125 | - | 139.5 | 135.9 / 127.2 | 123.4 / 131.8 |
+| mem | 100 | - | 104.4 | 115.9 / 123.8 | 93.8 / 119.6 |
 
-The core then failed on a 16 ns wire from framer_tx B's FIFO pointers to rule engine A,
-which lle_top now cuts with a registered two-beat slice and level (08d6074). The transmit
-domains ended in framer_tx's marker compare, fixed in 6ee8c53, and the receive domains in
-the lane decode, fixed by the split.
+At 28f26d7 the core failed on a 16 ns wire from framer_tx B's FIFO pointers to rule engine
+A, which lle_top has since cut with a registered two-beat slice and level (08d6074), the
+transmit domains in framer_tx's marker compare (fixed in 6ee8c53) and the receive domains
+in the lane decode (fixed by the split). At 002809d the receive and Ethernet receive
+domains meet on both seeds and tx_a meets by 0.4 %. These still fail:
+
+```
+core_clk  58.4  u_framer_tx_b.u_fifo.rd_ptr_at_wr -> u_slice_tx_b.out_beat, 15.5 ns routing
+tx_b     117.9  u_framer_tx_b.pop_pending -> unit, 23 steps, 6.3 ns routing
+eth_tx   123.4  u_host.u_mac_tx.step -> crc, 21 steps (fixed in 6f03943, not rerun)
+mem       93.8  u_mem_rst_copy.g_copy[1].copy -> u_sram_b.read_credit, 27 steps
+```
+
+The core path is the FIFO's ready travelling from framer_tx B to the top's transmit slice,
+which sits outside the framer region. The transmit decision path of framer_tx B is 177 MHz
+alone and 118 MHz in the full device, where the framer region spreads it over 6 ns of wire.
 
 ## Not met or not checked
 
@@ -183,8 +200,11 @@ the lane decode, fixed by the split.
   (`read_slang --best-effort-hierarchy` and keep_hierarchy on lane_rx) gave the receive
   path 190-224 MHz but slowed its core read path to 98-104 MHz, so the marks were dropped.
 - A memory output register costs 4.26 ns, which caps any FIFO read stage near 200 MHz.
-- Hold was not examined for the blocks alone. nextpnr-ecp5 has no hold analysis; the
-  full-device runs pass the project's hold check (`scripts/check_hold.py`).
+- Hold: the full-device runs at 002809d meet the project's hold check on every clock, the
+  worst slack 0.013 ns on rx_a (`scripts/check_hold.py`). For the blocks alone nextpnr
+  reported hold violations only while the divider clock ran through fabric.
 - The mem domain (sram_ctrl) was not examined.
-- The decoder split and 6ee8c53 were not yet through a full place and route when this was
-  written.
+- The full device misses core_clk on both seeds, tx_b and eth_tx and mem on seed 1 (table
+  above). The mac_tx change of 6f03943 has not been through a full place and route.
+- framer_tx B's ready into lle_top's transmit slice (u_slice_tx_b) is the worst core path.
+  Placing the slice in the framer region, or a registered ready at the framer, would cut it.
