@@ -11,8 +11,9 @@ fixed plan, and rows 19 to 27 from the protocol models.
 
 A row whose covering test does not exist yet says so. The scenarios named below run on
 the card in the top-level testbench, and each is judged by the reference model. A row
-gives the result of ``make test`` at commit b964335, where 43 of the 52 quick scenarios
-pass. The known-issues list in the README carries the failures.
+gives the result of ``make test`` at commit 550992c, where 49 of the 52 quick scenarios
+pass and the other three are listed misses. The known-issues list in the README carries
+them.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -30,7 +31,7 @@ pass. The known-issues list in the README carries the failures.
      - High
      - Board placement kept. SRAM B takes five more pins at the lower end of bank 2, and
        the pin plan counts every bank from the package database.
-     - ``make pins`` passes (10 checks) in ``make test`` at b964335: it checks the pin plan
+     - ``make pins`` passes (10 checks) in ``make test`` at 550992c: it checks the pin plan
        against the package database and the top level, and the 12
        ``tests/cases/pins_bad_*.lpf`` copies show each check failing. The full place and
        route at 68d2fb6 placed every port on its pin.
@@ -44,9 +45,9 @@ pass. The known-issues list in the README carries the failures.
        length stays under the admission limit. Refusals and any elastic overflow are
        logged.
      - Scenarios ``review2_dup_every_packet``, ``review2_dup_enabled_at_full_load`` and
-       ``saturated_short_dup10`` pass at b964335: refusals logged, nothing lost, every unit
-       within 1.5 µs outside long-duplicate spans (at most 1,283 ns) and within 1.5 µs plus
-       the copy's length inside them (at most 1,605 ns).
+       ``saturated_short_dup10`` pass at 550992c: refusals logged, nothing lost, every unit
+       within 1.5 µs outside long-duplicate spans (at most 1,245 ns) and within 1.5 µs plus
+       the copy's length inside them (at most 1,625 ns).
    * - 3
      - A partner 200 ppm fast at full load that sends one SKP per set leaves nothing to
        remove. Latency passes 1.5 µs after about 4.5 ms and the elastic buffers overflow
@@ -56,7 +57,7 @@ pass. The known-issues list in the README carries the failures.
        arithmetic. Idle symbol times are removed too, the card inserts no set of its own
        when a forwarded one is due, and a one-SKP set during a backlog is logged.
      - Scenarios ``review3_fast_partner`` (at most 719 ns) and ``one_skp_partner`` (one
-       ``EV_ONE_SKP``) pass at b964335. The 3 ms runs ``drift_plus_200_long`` and
+       ``EV_ONE_SKP``) pass at 550992c. The 3 ms runs ``drift_plus_200_long`` and
        ``drift_minus_200_long``, outside the quick set, settled at about 850 ns and then
        stayed within 8 ns before the shell was pipelined.
    * - 4
@@ -96,7 +97,7 @@ pass. The known-issues list in the README carries the failures.
      - Medium
      - While a DLLP is held, later ACKs and NAKs queue behind it in order and ACKs merge.
        The checker ignores an ACK older than its last acknowledged number.
-     - Scenarios ``review7_hold_every_second_ack`` and ``rule_withhold`` pass at b964335.
+     - Scenarios ``review7_hold_every_second_ack`` and ``rule_withhold`` pass at 550992c.
    * - 8
      - A code error on the STP of new packet 100 hides it, so 101 onward are reported as
        window violations until the replay. A bit error in the sequence field can cause a
@@ -105,7 +106,7 @@ pass. The known-issues list in the README carries the failures.
      - Packets are classified only with good framing and CRC. After a receive error a
        forward jump inside the window is accepted, the skipped slots are marked missing and
        a link error is logged.
-     - Scenarios ``review8_errors_stp_seq_body`` and ``wire_errors`` pass at b964335.
+     - Scenarios ``review8_errors_stp_seq_body`` and ``wire_errors`` pass at 550992c.
    * - 9
      - The partner's clock stops 20 beats into new packet 500. Framer, rule engine and
        checker are left inside the packet, and the replay after return is merged into it or
@@ -124,7 +125,7 @@ pass. The known-issues list in the README carries the failures.
      - The check byte covers data, sequence number and beat number, a per-slot valid bit
        is cleared when a write is lost, and SRAM faults are their own event.
      - Checker unit test (``tests/unit/checker``), and scenarios ``review10_mem_reset`` and
-       ``review10_stuck_address``, which pass at b964335.
+       ``review10_stuck_address``, which pass at 550992c.
    * - 11
      - Rules compared in LUTs against registers cost about 152 LUTs and 271 flip-flops each,
        about 19,500 LUTs for 128 rules, against 16,000 for both engines.
@@ -149,7 +150,7 @@ pass. The known-issues list in the README carries the failures.
      - Each lane searches all ten bit offsets at once, so one COM sets its alignment.
      - Lane unit test (``tests/unit/lane``) aligns every lane from the first COM after a
        clock stop. On the card ``clock_stop_mid_packet`` forwards again 30.9 µs after the
-       clock returns at b964335.
+       clock returns at 550992c.
    * - 14
      - A 512-byte duplicate on an idle link adds 1.3 µs to a nominal 0.6 µs, so the latency
        limit refuses every duplicate of a long packet.
@@ -157,7 +158,7 @@ pass. The known-issues list in the README carries the failures.
      - One full-length duplicate is admitted whenever no earlier insertion's backlog
        remains. Its delay counts as that rule's deliberate delay, its start and end are
        logged, and other insertions keep the latency limit.
-     - Scenarios ``dup512_idle`` and ``review2_dup_enabled_at_full_load`` pass at b964335.
+     - Scenarios ``dup512_idle`` and ``review2_dup_enabled_at_full_load`` pass at 550992c.
        No scenario yet tries a second insertion during the backlog on an idle link.
    * - 15
      - Withheld ACKs that merge into the newest either keep being pushed back while ACKs keep
@@ -166,7 +167,7 @@ pass. The known-issues list in the README carries the failures.
      - High
      - Each withheld ACK or NAK keeps its own release time, never earlier than the entry
        ahead. Only good-CRC ACKs whose release times fall in the same microsecond merge.
-     - Scenario ``withhold_100us`` passes at b964335.
+     - Scenario ``withhold_100us`` passes at 550992c.
    * - 16
      - A saturated link draining a backlog sends only one-SKP sets, so a downstream device
        200 ppm slower has nothing to remove and overflows.
@@ -174,7 +175,7 @@ pass. The known-issues list in the README carries the failures.
      - The transmitter never sends two successive one-SKP sets. A downstream device can
        still shed one symbol every two intervals (325 ppm), and the card still absorbs its
        own 200 ppm.
-     - Scenarios ``saturated_short_dup10`` and ``one_skp_partner`` pass at b964335. In
+     - Scenarios ``saturated_short_dup10`` and ``one_skp_partner`` pass at 550992c. In
        ``one_skp_partner`` partner B never saw two successive one-SKP sets.
    * - 17
      - The card itself misses a packet that the sender sent correctly (bad CRC in the middle
@@ -200,7 +201,7 @@ pass. The known-issues list in the README carries the failures.
        replay start and reports the correct sender's replay as missing.
      - Medium
      - A receive error restarts the missing deadline.
-     - Case ``model_missing_after_rx_error`` passes on the card at b964335 and in the
+     - Case ``model_missing_after_rx_error`` passes on the card at 550992c and in the
        reference model's unit test. The message model passes with the fix.
    * - 20
      - The NAK credit was cleared when the checker's window was empty, though the sender
@@ -208,21 +209,21 @@ pass. The known-issues list in the README carries the failures.
        duplicated NAK was reported early.
      - Medium
      - Only replay starts use up NAK credits.
-     - Case ``model_duplicate_nak_after_bad_packet`` passes on the card at b964335 and in
+     - Case ``model_duplicate_nak_after_bad_packet`` passes on the card at 550992c and in
        the reference model's unit test. The message model passes with the fix.
    * - 21
      - New packet 1, sent before ACK 0 reached the sender, was taken as a timer restart,
        and the sender's timer replay was reported early.
      - Medium
      - As row 26.
-     - Case ``model_new_packet_before_ack_arrives`` passes on the card at b964335 and in
+     - Case ``model_new_packet_before_ack_arrives`` passes on the card at 550992c and in
        the reference model's unit test. The message model passes with the fix.
    * - 22
      - A legal timer replay began with a bad-CRC packet. The next packet looked like a late
        start and was reported early.
      - Medium
      - No early check and no NAK credit right after a receive error.
-     - Case ``model_bad_first_replay_packet`` passes on the card at b964335 and in the
+     - Case ``model_bad_first_replay_packet`` passes on the card at 550992c and in the
        reference model's unit test. The message model passes with the fix.
    * - 23
      - A corrupt-sequence rule forged packet 1 while the real packet 1 arrived bad, so the
@@ -237,14 +238,14 @@ pass. The known-issues list in the README carries the failures.
      - Medium
      - A NAK credit counter (up to 15) replaces the flag, and a start that the timer
        explains uses no credit.
-     - Case ``model_duplicate_nak_after_bad_packet`` passes on the card at b964335 and in
+     - Case ``model_duplicate_nak_after_bad_packet`` passes on the card at 550992c and in
        the reference model's unit test. The message model passes with the fix.
    * - 25
      - A replay start right after a receive error used the NAK credit meant for the next
        replay, which was then reported early.
      - Medium
      - As row 22.
-     - Case ``model_bad_first_replay_packet`` passes on the card at b964335 and in the
+     - Case ``model_bad_first_replay_packet`` passes on the card at 550992c and in the
        reference model's unit test. The message model passes with the fix.
    * - 26
      - A replayed packet the checker had never seen looked like a new packet into an empty
@@ -254,7 +255,7 @@ pass. The known-issues list in the README carries the failures.
        error has left doubt and the emptying ACK is at least the grace time old. Without
        the second half a sender with a short timer went unflagged after an idle window
        (``review5_sweep_wrong_timer``).
-     - Case ``model_new_packet_before_ack_arrives`` passes on the card at b964335 and in
+     - Case ``model_new_packet_before_ack_arrives`` passes on the card at 550992c and in
        the reference model's unit test. ``review5_sweep_wrong_timer`` fails, because the
        checker RTL lacks the idle-window half of the fix.
    * - 27
@@ -264,7 +265,7 @@ pass. The known-issues list in the README carries the failures.
      - High
      - Shadow writes wait for the packet's last beat and are dropped if it ends bad, and
        SRAM commands stay in packet order.
-     - Case ``model_bad_header_forward_jump`` passes on the card at b964335 and in the
+     - Case ``model_bad_header_forward_jump`` passes on the card at 550992c and in the
        reference model's unit test. The pipeline model passes with the fix.
 
 Protocol models

@@ -763,11 +763,10 @@ Latency
 
 The card adds a constant latency of at most 1.5 µs each way, except where a rule delays
 traffic on purpose. It is measured from the STP on lane 0 at the pins of port A to the STP
-at the pins of port B, and direction B is the same. On the card, ``make test`` at commit
-b964335 measures 505 ns on a lightly loaded link with no lane skew (``smoke``,
-``dup512_idle``), and the admission runs at c8622f4 give the same 505 ns at zero backlog.
-The registered slice added later before each transmit framer (08d6074) adds two core cycles
-(25 ns).
+at the pins of port B, and direction B is the same. On the card the admission runs at
+c8622f4 measured 505 ns at zero backlog. The registered slice added later before each
+transmit framer (08d6074) adds two core cycles (25 ns), and ``make test`` at commit 550992c
+measures 525 and 545 ns on a lightly loaded link (``dup512_idle``, ``smoke``).
 
 The unit tests break the path down as follows. Their figures were taken at different
 commits while the shell was pipelined for timing, so they do not add up exactly to the
@@ -832,10 +831,10 @@ Two effects add to the light-load figure:
   partner it stays between 2 and 4 beats.
 
 The latency thus lies between about 0.5 µs and 1.0 µs without skew, against the 1.5 µs
-limit. ``make test`` at commit b964335 measures it from pin to pin in the top-level
+limit. ``make test`` at commit 550992c measures it from pin to pin in the top-level
 testbench, with the largest latency of each run and its drift over the run's second half:
 
-.. list-table:: Latency measured in the top-level testbench at b964335
+.. list-table:: Latency measured in the top-level testbench at 550992c
    :header-rows: 1
    :widths: 30 46 12 12
 
@@ -843,33 +842,33 @@ testbench, with the largest latency of each run and its drift over the run's sec
      - Conditions
      - Largest
      - Drift
-   * - ``smoke``, ``dup512_idle``
+   * - ``dup512_idle``, ``smoke``
      - Light load
-     - 505 ns
-     - 2 ns
+     - 525 ns, 545 ns
+     - 0 ns, 5 ns
    * - ``traffic_full_rate``
      - Full rate both ways, a tenth of the packets 512 bytes, skewed lanes
      - 585 ns
-     - 6 ns
+     - 7 ns
    * - ``drift_plus_200``
      - Both partners 200 ppm fast, full load, two SKPs per set
-     - 739 ns
-     - 26 ns
+     - 719 ns
+     - 27 ns
    * - ``drift_minus_200``
      - Both partners 200 ppm slow, full load, two SKPs per set
-     - 720 ns
-     - 58 ns
+     - 694 ns
+     - 60 ns
    * - ``card_fast_200``, ``card_slow_200``
      - The card's oscillator 200 ppm off, nominal partners
-     - 674 ns, 700 ns
-     - 13 ns, 59 ns
+     - 754 ns, 720 ns
+     - 45 ns, 15 ns
    * - ``review3_fast_partner``
      - Partner A 200 ppm fast at full load for 300 µs
      - 719 ns
-     - 26 ns
+     - 34 ns
    * - ``one_skp_partner``
      - Partner A 200 ppm fast, one SKP per set
-     - 739 ns
+     - 759 ns
      - 69 ns
 
 These runs last 200 to 300 µs, shorter than the time the transmit FIFO level needs to
@@ -1907,8 +1906,8 @@ event log keep their state.
      - 72.9 µs
      - Limit 100 µs, 27.1 µs to spare
 
-At commit b964335 the clock-stop scenarios of the top-level testbench measure 30.9 µs
-(``clock_stop_mid_packet``), 31.4 µs (``clock_stop_between_packets``) and 31.8 µs
+At commit 550992c the clock-stop scenarios of the top-level testbench measure 30.9 µs
+(``clock_stop_mid_packet``), 31.4 µs (``clock_stop_between_packets``) and 31.9 µs
 (``review6_hold_across_clock_loss``) from the clock's return to the first forwarded packet.
 There the lanes aligned and deskewed on the same skip ordered set, so the second skip
 interval of the budget was not needed.
