@@ -53,7 +53,7 @@ rule engines, the replay checkers and event capture. The packet-level reference 
 `tb/refmodel/`, and the Murphi protocol models are in `model/`. The top-level testbench runs
 its scenarios in `tests/cases/` on the card.
 
-`make test` was run on a fresh clone at commit 550992c, as CI runs it (`bash .ci/run`
+`make test` was run on a fresh clone at commit 429b8f3, as CI runs it (`bash .ci/run`
 with an empty HOME), and took about 12 minutes. It ends with `279 passed, 0 failed`: lint,
 the pin plan, the 223 unit checks, 49 of the 52 quick top-level scenarios, the four planted
 faults, and synthesis with packing. The other three scenarios fail and are listed misses in
