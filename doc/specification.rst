@@ -393,18 +393,18 @@ Resources
      - 2
      - 10,000
      - 24
-     - 12,102
-     - 5,088
+     - 12,170
+     - 5,488
      - 12
      - Out-of-context run
    * - SRAM controller
      - 2
      - 3,000
      - 8
-     - 772
-     - 1,226
+     - 1,150
+     - 1,938
      - 0
-     - Unit synthesis
+     - Out-of-context run
    * - Event capture
      - 2
      - 3,000
@@ -425,20 +425,20 @@ Resources
      -
      - 49,200
      - 144
-     - 55,299
-     - 29,991
+     - 55,745
+     - 31,103
      - 98
      -
 
 The LUT column counts every LUT4 of Yosys's ``synth_ecp5``, two for each CCU2C carry cell
-and six for each DPR16X4 distributed RAM, for all instances. The SRAM controller's
-flip-flops include 472 in I/O cells. At 70 rules the two rule engines grow to 22,326 LUTs,
+and six for each DPR16X4 distributed RAM, for all instances. The SRAM controllers'
+flip-flops include their I/O cell registers. At 70 rules the two rule engines grow to 22,326 LUTs,
 15,258 flip-flops and 40 EBR, because the match tables serve up to 72 rules and only the
 rule-word RAM grows.
 
 The device has 83,640 LUTs, 83,640 flip-flops and 208 EBRs (DP16KD, 18 Kbit each). The
 plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. The sum of the units,
-55,299 LUTs (66% of the device), is 6,100 over the plan. The rule engines are 30% over
+55,745 LUTs (67% of the device), is 6,500 over the plan. The rule engines are 30% over
 their estimate at 64 rules, mostly for the per-rule range and qualifier counters of about
 108 LUTs a rule, the checkers 21% after they were pipelined for timing (151160c), and the
 lane receivers and framers 11% each.
