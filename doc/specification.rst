@@ -432,7 +432,9 @@ Resources
 
 The LUT column counts every LUT4 of Yosys's ``synth_ecp5``, two for each CCU2C carry cell
 and six for each DPR16X4 distributed RAM, for all instances. The SRAM controllers'
-flip-flops include their I/O cell registers. At 70 rules the two rule engines grow to 22,326 LUTs,
+flip-flops include their I/O cell registers. The lane, framer and host figures were taken
+before the shell was pipelined for timing, which added about 700 LUTs and 3,600
+flip-flops across the card. At 70 rules the two rule engines grow to 22,326 LUTs,
 15,258 flip-flops and 40 EBR, because the match tables serve up to 72 rules and only the
 rule-word RAM grows.
 
@@ -440,7 +442,7 @@ The device has 83,640 LUTs, 83,640 flip-flops and 208 EBRs (DP16KD, 18 Kbit each
 plan allots 49,200 LUTs (59%) and 144 EBR (69%) and no multipliers. The sum of the units,
 55,745 LUTs (67% of the device), is 6,500 over the plan. The rule engines are 30% over
 their estimate at 64 rules, mostly for the per-rule range and qualifier counters of about
-108 LUTs a rule, the checkers 21% after they were pipelined for timing (151160c), and the
+108 LUTs a rule, the checkers 22% after they were pipelined for timing, and the
 lane receivers and framers 11% each.
 The EBR use of 98 is well under the plan, because the event stores take 12 EBR each
 instead of 16, the framers 2 instead of 8 and the checkers 6 instead of 12. The
