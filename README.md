@@ -70,7 +70,7 @@ Other checks have been run outside CI, each recorded with its commit:
 | `make coverage` | b2fddba | 94.5% of 3,108 RTL lines in 46 files, every unit present (judged again after the fix to `scripts/coverage.py`) | `runs/release_checks.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet; not run again with the real checker | `runs/release_checks.md` |
 | Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans; lowered to 40 at 08d6074 for the output stage's two cycles, not measured again | `runs/admission_latency.md` |
-| Replay checker out of context | 8a1c458 | 107.6 to 108.4 MHz against 107 MHz on three seeds, 3,719 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR | `runs/ooc_replay_checker.md` |
+| Replay checker out of context | 8a1c458 | 107.6 to 108.4 MHz against 107 MHz on three seeds, 3,719 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR. With the synchronization and idle-window rules (26d0354) 109.9 MHz on seed 1 and 100 LUT4 more. | `runs/ooc_replay_checker.md` |
 | Shell blocks out of context | 49db2fb | every block meets core 107 MHz and receive, transmit and Ethernet 167 MHz on seeds 1 and 2 | `runs/ooc_shell.md` |
 | Rule engine out of context | c8622f4 | 122.1 to 123.1 MHz at 64 rules, 112.3 to 114.1 MHz at 70, against 107 MHz | `runs/ooc_rule_engine.md` |
 | Framers out of context | 81d2cb1 | receive 93.6 to 102.2 MHz against 80 MHz, transmit 130.7 to 142.5 MHz against 125 MHz, three seeds | `runs/ooc_framer.md` |
@@ -82,7 +82,7 @@ tests and from top-level scenarios, and the documents say which.
 
 | Item | Reason |
 |---|---|
-| Checker link-loss rule | The checker RTL does not yet freeze its grace floor and timers while the sender's own port has no link, because it receives only the link's return, not its level. `registers_and_soft_resets` fails on it: a timer expiry and a missing replay on packet 47 while rx_b is down |
+| Checker link-loss rule | The checker RTL does not yet freeze its grace floor and timers while the sender's own port has no link, because it receives only the link's return, not its level. `registers_and_soft_resets` fails on it with a timer expiry and a missing replay on packet 47 while rx_b is down. |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
 | `clock_stop_between_packets` | Listed miss. The reference model takes packet 112, which starts about 0.2 µs after its estimate of the link's return, as seen by the card, which missed it; the model needs a margin after link up |
 | `reset_core` | Listed miss. The reference model has no link events after a core reset and counts packets that arrive before the card's link is up again, so it predicts replay starts the card cannot see |
@@ -94,4 +94,4 @@ tests and from top-level scenarios, and the documents say which.
 | Link port timing budget | The lane-to-clock skew budget at 500 Mb/s is not derived yet |
 | Review findings | Finding 17 of `doc/design_review.rst` is not yet met for its link-return case (`clock_stop_between_packets`), and finding 18 waits for the emulator |
 | Reference model | Its bound of 1.5 µs plus the long duplicate's length inside a long-duplicate span has no failing case in its own unit test yet |
-| Hold | nextpnr-ecp5 has no hold analysis; hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew) |
+| Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
