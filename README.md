@@ -65,11 +65,11 @@ Other checks have been run outside CI, each recorded with its commit:
 | Check | Commit | Result | Record |
 |---|---|---|---|
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
-| Full place and route, four seeds | 68d2fb6, 28f26d7, 08d6074 | at 08d6074 core 57.4 to 67.0 MHz against 80 and transmit 107.9 to 123.2 against 125 on every seed; mem, both receive clocks and both Ethernet clocks meet on at least two seeds. Hold met and 1,186 crossing paths bounded on every seed. | `runs/pnr_inline_68d2fb6.md`, `runs/pnr_inline_closure.md` |
-| `make fourstate` | b1f7264 | 23 passed, 0 failed; not run again since | `runs/release_checks.md` |
+| Full place and route, four seeds | 68d2fb6, 28f26d7, 08d6074 | at 08d6074 core 57.4 to 67.0 MHz against 80 and transmit 107.9 to 123.2 against 125 on every seed. Mem, both receive clocks and both Ethernet clocks meet on at least two seeds. Hold met and 1,186 crossing paths bounded on every seed. | `runs/pnr_inline_68d2fb6.md`, `runs/pnr_inline_closure.md` |
+| `make fourstate` | b1f7264 | 23 passed, 0 failed, not run again since | `runs/release_checks.md` |
 | `make coverage` | b2fddba | 94.5% of 3,108 RTL lines in 46 files, every unit present (judged again after the fix to `scripts/coverage.py`) | `runs/release_checks.md` |
-| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet; not run again with the real checker | `runs/release_checks.md` |
-| Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans; lowered to 40 at 08d6074 for the output stage's two cycles, not measured again | `runs/admission_latency.md` |
+| Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet. Not run again with the real checker. | `runs/release_checks.md` |
+| Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans. Lowered to 40 at 08d6074 for the output stage's two cycles, not measured again | `runs/admission_latency.md` |
 | Replay checker out of context | 8a1c458 | 107.6 to 108.4 MHz against 107 MHz on three seeds, 3,719 LUT4, 629 CCU2C, 168 DPR16X4, 6 EBR. With the synchronization and idle-window rules (26d0354) 109.9 MHz on seed 1 and 100 LUT4 more. | `runs/ooc_replay_checker.md` |
 | Shell blocks out of context | 49db2fb | every block meets core 107 MHz and receive, transmit and Ethernet 167 MHz on seeds 1 and 2 | `runs/ooc_shell.md` |
 | Rule engine out of context | c8622f4 | 122.1 to 123.1 MHz at 64 rules, 112.3 to 114.1 MHz at 70, against 107 MHz | `runs/ooc_rule_engine.md` |
@@ -84,7 +84,7 @@ tests and from top-level scenarios, and the documents say which.
 |---|---|
 | Checker link-loss rule | The checker RTL does not yet freeze its grace floor and timers while the sender's own port has no link, because it receives only the link's return, not its level. `registers_and_soft_resets` fails on it with a timer expiry and a missing replay on packet 47 while rx_b is down. |
 | Emulator image | Its central region and partner engine are not built, so `VARIANT=EMULATOR` stops at elaboration |
-| `clock_stop_between_packets` | Listed miss. The reference model takes packet 112, which starts about 0.2 µs after its estimate of the link's return, as seen by the card, which missed it; the model needs a margin after link up |
+| `clock_stop_between_packets` | Listed miss. The reference model takes packet 112, which starts about 0.2 µs after its estimate of the link's return, as seen by the card, which missed it. The model needs a margin after link up. |
 | `reset_core` | Listed miss. The reference model has no link events after a core reset and counts packets that arrive before the card's link is up again, so it predicts replay starts the card cannot see |
 | `registers_and_soft_resets` | Listed miss, for the checker link-loss rule above |
 | core_clk 80 MHz | Not met. Three well-founded closure attempts (68d2fb6, 28f26d7, 08d6074) missed it on every seed, and so did a fourth run of two seeds at 002809d (`runs/ooc_shell.md`). Best 67.6 MHz (seed 2 of 002809d). The remaining worst paths lie inside event capture's time-order queue and the checker's descriptor table, and at 002809d in the ready from the port B transmit framer to the top's transmit slice, each at least three quarters wire on a die 72% full of logic, while the blocks close alone. |
