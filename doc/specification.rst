@@ -1902,11 +1902,11 @@ event log keep their state.
      - 1.3 µs
      - 65 symbol times
    * - Latency to the far pins
-     - 0.9 µs
-     - Estimate, upper bound
+     - 1.0 µs
+     - Upper end of the latency range (see Latency)
    * - Total
-     - 72.9 µs
-     - Limit 100 µs, 27.1 µs to spare
+     - 73.0 µs
+     - Limit 100 µs, 27.0 µs to spare
 
 At commit 550992c the clock-stop scenarios of the top-level testbench measure 30.9 µs
 (``clock_stop_mid_packet``), 31.4 µs (``clock_stop_between_packets``) and 31.9 µs
