@@ -195,7 +195,8 @@ them.
      - Loss of one port's receive clock affects only that port. The opposite-transmitter
        shutdown is an inline action requested by the central region. The emulator is not
        built yet, so the rule stands in the specification and the test plan.
-     - Not yet covered. The emulator is not built.
+     - Not yet covered. The emulator is not built. Its test plan in the specification
+       starts with a clock stop on one port that must leave the other port's link up.
    * - 19
      - A timer replay's first packet reaches the card with a bad CRC. The checker sees no
        replay start and reports the correct sender's replay as missing.

@@ -1844,6 +1844,20 @@ checker carry on. The drain and hold of the opposite transmitter is an inline ac
 the central region requests from the shell, and the emulator's central region never
 requests it.
 
+Test plan
+---------
+
+The emulator must pass these top-level tests, which are to be written with it:
+
+* A clock stop on port A in mid-traffic. Port B keeps its link, its traffic and its
+  acknowledgements throughout, and port A recovers within 100 µs of the clock's return.
+* A replay of every packet in the window after a NAK and after a timer expiry. Every
+  replayed packet equals its original byte for byte, with no retry buffer.
+* A device packet with a bad CRC and a sequence gap. The engine sends one NAK for each and
+  none again until the replay arrives.
+* A change of seed while the generator runs is refused, and the same seed gives the same
+  packets after a core reset.
+
 Clock loss and recovery
 =======================
 
