@@ -89,8 +89,8 @@ def draw(args):
         writer.writerows(rows)
 
 
-def plant(row, tree, clean=False):
-    """Copy the tracked files and plant one fault; return an error text or None."""
+def copy_tree(tree):
+    """Copy the tracked files into a fresh folder."""
     if tree.exists():
         shutil.rmtree(tree)
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
@@ -100,8 +100,11 @@ def plant(row, tree, clean=False):
         target.parent.mkdir(parents=True, exist_ok=True)
         if (ROOT / name).exists():
             shutil.copy2(ROOT / name, target)
-    if clean:
-        return None
+
+
+def plant(row, tree):
+    """Copy the tracked files and plant one fault; return an error text or None."""
+    copy_tree(tree)
     path = tree / row["file"]
     if not path.exists():
         return f"file {row['file']} is gone"
@@ -122,10 +125,10 @@ def plant(row, tree, clean=False):
 def run_baseline(check):
     """Run a check on an unchanged copy; a fault only counts as caught if this passes."""
     tree = WORK / f"baseline{abs(hash(check)) % 10000}"
-    error = plant({"file": "", "anchor": "", "operator": "", "find": ""}, tree, clean=True)
+    copy_tree(tree)
     (tree / "build").mkdir(exist_ok=True)
     result = subprocess.run(check, cwd=tree, shell=True, capture_output=True, text=True, timeout=3600)
-    return check, error is None and result.returncode == 0
+    return check, result.returncode == 0
 
 
 def run_one(row):

@@ -492,7 +492,8 @@ def run_one(binary, scenario, loopback):
         limit = expect.get("latency_max_ns")
         # A long duplicate delays what follows it on purpose, by at most its own 65 symbol
         # times; the reference model holds every unit outside its span to the plain bound.
-        if limit and any(r.get("type") == "event" and r.get("code") == 0x14 for r in records):
+        long_start = event_names()["EV_DUP_LONG_START"]
+        if limit and any(r.get("type") == "event" and r.get("code") == long_start for r in records):
             limit += 1300
         if limit and "latency_ns" in outcome and outcome["latency_ns"]["max"] > limit:
             outcome["reasons"].append(f"latency {outcome['latency_ns']['max']:.0f} ns over {limit} ns")
