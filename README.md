@@ -53,7 +53,7 @@ rule engines, the replay checkers and event capture. The packet-level reference 
 `tb/refmodel/`, and the Murphi protocol models are in `model/`. The top-level testbench runs
 its scenarios in `tests/cases/` on the card.
 
-`make test` was run on a fresh clone at commit 429b8f3, as CI runs it (`bash .ci/run`
+`make test` was run on a fresh clone at commit d177fe9, as CI runs it (`bash .ci/run`
 with an empty HOME), and took about 12 minutes. It ends with `279 passed, 0 failed`: lint,
 the pin plan, the 223 unit checks, 49 of the 52 quick top-level scenarios, the four planted
 faults, and synthesis with packing. The other three scenarios fail and are listed misses in
@@ -66,7 +66,7 @@ Other checks have been run outside CI, each recorded with its commit:
 |---|---|---|---|
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
 | Full place and route, four seeds | 68d2fb6, 28f26d7, 08d6074 | at 08d6074 core 57.4 to 67.0 MHz against 80 and transmit 107.9 to 123.2 against 125 on every seed. Mem, both receive clocks and both Ethernet clocks meet on at least two seeds. Hold met and 1,186 crossing paths bounded on every seed. | `runs/pnr_inline_68d2fb6.md`, `runs/pnr_inline_closure.md` |
-| `make fourstate` | b1f7264 | 23 passed, 0 failed, not run again since | `runs/release_checks.md` |
+| `make fourstate` | b1f7264 | 23 passed, 0 failed; no later run is recorded | `runs/release_checks.md` |
 | `make coverage` | b2fddba | 94.5% of 3,108 RTL lines in 46 files, every unit present (judged again after the fix to `scripts/coverage.py`) | `runs/release_checks.md` |
 | Netlist smoke test | stand-in synthesis | traffic crosses both ways, fails only for want of the reference model, which did not exist yet. Not run again with the real checker. | `runs/release_checks.md` |
 | Admission limit | c8622f4 | reset value 43 derived from measured latency, worst 1,285 ns outside long-duplicate spans. Lowered to 40 at 08d6074 for the output stage's two cycles, not measured again | `runs/admission_latency.md` |
