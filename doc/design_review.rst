@@ -356,7 +356,7 @@ both images, ends with ``91 passed, 0 failed``, and ``make test`` as CI runs it 
        resume within 100 µs of the cause going away, with the checker's window kept.
      - Medium
      - The link comes back on the first set on which every lane aligns, at most two skip
-       intervals after the lane (66.2 µs to the far pins), and logs ``EV_LINK_UP``. The
+       intervals after the lane (66.4 µs to the far pins), and logs ``EV_LINK_UP``. The
        checker takes the outage as a link loss.
      - Cases ``lane_stuck_recovers_a`` (first packet 4.1 µs after the lane) and
        ``emu_lane_stuck_recovers_a`` (first ACK 2.5 µs after) pass at d6c4608.

@@ -133,7 +133,8 @@ card to it. Register offsets are in the interface description.
      - Value assumed
      - Register that changes it
    * - Skip ordered set interval of each partner, COM to COM
-     - At most 1,538 symbol times, only between units
+     - At most 1,538 symbol times and at least 55 symbol times plus the lane skew, only
+       between units
      - Port window ``SKIP_INTERVAL`` sets the interval of the card's own sets (reset 1,530,
        see Transmitter)
    * - SKP symbols per set from each partner
@@ -2498,11 +2499,11 @@ Drain and hold
 --------------
 
 When the central region requests a drain, the unit on the wire is finished, or cut with
-EDB if it runs dry, four IDL columns follow so that the last symbols reach the pins, and
-then the lanes and the forwarded clock are held static low. While held, every queued beat
-is discarded, so no ACK of a discarded DLLP reaches the acknowledgement tap. On release the
-transmitter sends 16 IDL columns, a skip ordered set, 16 IDL columns and another skip
-ordered set before traffic. After a transmit reset it starts held and goes through the same
+EDB if it runs dry, two IDL columns follow, and then the lanes and the forwarded clock are
+held static low. While held, every queued beat is discarded, so no ACK of a discarded DLLP
+reaches the acknowledgement tap. On release the transmitter sends 18 IDL columns, a skip
+ordered set, 16 IDL columns, another skip ordered set and one IDL column before traffic.
+After a transmit reset, power-up included, it starts held and goes through the same
 release. The core sees the transmitter as static while it is held or in reset, and hold
 queue releases toward it wait.
 
@@ -3288,7 +3289,7 @@ When a partner's clock stops, the following happens in the inline image:
 #. The receive framer closes any open unit with an aborted last beat, and every unit
    passes it on.
 #. The central region requests a drain of the opposite transmitter. It finishes the unit
-   on the wire, or ends it with EDB, sends four IDL columns and holds its clock and lanes
+   on the wire, or ends it with EDB, sends two IDL columns and holds its clock and lanes
    static. The other device sees its link drop as it would without the card.
 #. Hold queue releases toward the static transmitter wait.
 
@@ -3296,11 +3297,10 @@ While the clock is away, the edge clock runs and the divider is out of reset, so
 returning clock reaches the monitor at once. Once the clock is qualified, link control
 stops ECLKSYNCB, resets CLKDIVF, releases it and starts ECLKSYNCB again, 20 core cycles
 (250 ns) for each step. It then releases the receive reset and the flush, and the
-opposite transmitter restarts with 16 IDL columns, a skip ordered set, 16 IDL columns and
-another skip ordered set. The lanes align on the first COM, the framer deskews on a skip
-ordered set, link control raises the link (``EV_LINK_UP``, with the outage and recovery
-times), and forwarding resumes at the next packet start. The checker, the rules and the
-event log keep their state.
+opposite transmitter restarts with its release sequence (see Drain and hold). The lanes
+align on the first COM, the framer deskews on a skip ordered set, link control raises the
+link (``EV_LINK_UP``, with the outage and recovery times), and forwarding resumes at the
+next packet start. The checker, the rules and the event log keep their state.
 
 .. list-table:: Recovery after the clock returns
    :header-rows: 1
@@ -3374,9 +3374,9 @@ closed aborted, and the checker takes it as a bad packet.
 
 The link is therefore back on the first skip ordered set whose COM reaches every lane at
 the card's pins after the receive release. Where the release fell inside the skew of a
-COM, this needs the next set to come at least 1.1 µs (55 symbol times) after that COM,
-which a partner sending at its skip interval does. The units of that port follow this
-rule:
+COM, this needs the next set to come at least 1.1 µs (55 symbol times) after that COM
+reached its last lane, which a partner sending at its skip interval does. The units of
+that port follow this rule:
 
 * Every packet and DLLP that starts after that set is forwarded and reaches the checker,
   as on a link that never went down.
@@ -3484,8 +3484,8 @@ in the re-arm at the limit.
      - 0.64 µs
      - Framer's limit
    * - Release sequence of the opposite transmitter (inline image)
-     - 0.8 µs
-     - 40 symbol times
+     - 0.94 µs
+     - 18 + 6 + 16 + 6 + 1 symbol times
    * - Wait for the next packet start
      - 1.3 µs
      - 65 symbol times
@@ -3493,8 +3493,8 @@ in the re-arm at the limit.
      - 1.0 µs
      - Upper end of the latency range (see Latency)
    * - Total
-     - 66.2 µs
-     - Limit 100 µs, 33.8 µs to spare
+     - 66.4 µs
+     - Limit 100 µs, 33.6 µs to spare
 
 You can change the limit through ``ALIGN_LIMIT`` in the port window. Link control compares
 the wait with it in every cycle, so a write takes effect in the cycle after it is taken. A
