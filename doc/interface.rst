@@ -399,7 +399,8 @@ operations in word 1 gives its real length.
      - Bits 31:16 number of operations n, bits 15:0 status: bit 0 an operation timed out,
        bit 1 this response is a repeat of the kept one
    * - 2 + 2k
-     - Operation k: bit 31 write, bit 30 timed out, bits 15:0 register byte address
+     - Operation k: bit 31 write, bit 30 timed out, bits 29:16 zero, bits 15:0 register
+       byte address with bits 1:0 zero
    * - 3 + 2k
      - Operation k: read data, or the write data echoed. A timed-out operation returns
        0xDEAD in bits 31:16 and the address in bits 15:0.
@@ -1012,7 +1013,8 @@ It decodes address bits 11:2. The frame counters are 32 bits wide and wrap.
      - ``FRAMES_EXECUTED``
      - RO
      - 0
-     - Commands executed
+     - Commands executed, each counted once its last operation is done, so a read in a
+       command does not include that command
    * - 0x010
      - ``FRAMES_REPEATED``
      - RO
@@ -1038,7 +1040,7 @@ It decodes address bits 11:2. The frame counters are 32 bits wide and wrap.
      - RO
      - 0
      - Bit 16 a response is kept, bits 15:0 its tag. Bit 16 is clear while a command
-       executes.
+       executes, and bits 15:0 then keep the previous tag.
    * - 0x024
      - ``MDIO_CONTROL``
      - RW
@@ -1260,8 +1262,9 @@ and is ignored. ``RULES`` is bits 7:0 of ``RULE_INFO``.
      - ``ENABLE_NEXT``
      - RW
      - 0
-     - Staged enable mask, rules 0 to 31 at 0x010, 32 to 63 at 0x014, 64 to 95 at 0x018.
-       Bits for rules at or above ``RULES`` read zero, in ``ENABLE_ACTIVE`` too.
+     - Staged enable mask, rules 0 to 31 at 0x010, 32 to 63 at 0x014, 64 to 95 at 0x018,
+       and rules 96 to 127 at 0x01C (0x02C), which read zero. Bits for rules at or above
+       ``RULES`` read zero, in ``ENABLE_ACTIVE`` too.
    * - 0x020 to 0x02C
      - ``ENABLE_ACTIVE``
      - RO
@@ -1699,7 +1702,8 @@ one cycle in source order.
      - ``EV_DLLP_CRC_ERROR``
      - 1
      - A DLLP arrived with a bad CRC-16
-     - Seq field of the DLLP. Info bits 31:24: DLLP type, bits 15:0: syndrome.
+     - Seq field of the DLLP. Info bits 31:24: DLLP type, bits 15:0: the syndrome, DLLP
+       byte 4 in bits 7:0 and byte 5 in bits 15:8.
    * - 0x06
      - ``EV_ABORTED``
      - 1
@@ -1747,8 +1751,8 @@ one cycle in source order.
      - ``EV_RULE_FIRED``
      - 2
      - A rule fired for a unit
-     - Seq of the unit. Info bits 6:0: winning rule, bits 10:8: action, bits 13:12: class
-       (0 packet, 1 ACK, 2 NAK).
+     - Seq of the unit. Info bits 6:0: winning rule, bits 10:8: action taken (0 for codes
+       0, 6 and 7), bits 13:12: class (0 packet, 1 ACK, 2 NAK).
    * - 0x11
      - ``EV_DUP_REFUSED``
      - 2
@@ -1821,9 +1825,9 @@ one cycle in source order.
      - 3
      - A replay starts or restarts past the oldest unacknowledged packet, skips one, or is
        cut short by a new packet
-     - Seq of the packet. Info bits 11:0: number expected (RP, or LA + 1 for a start), bits
-       27:24: case (1 start past LA + 1, 2 skip ahead, 3 restart past LA + 1, 4 new packet
-       during a replay).
+     - Seq of the packet. Info bits 11:0: number expected (LA + 1 for case 1, RP for cases
+       2 to 4), bits 27:24: case (1 start past LA + 1, 2 skip ahead, 3 restart past
+       LA + 1, 4 new packet during a replay).
    * - 0x26
      - ``EV_SRAM_FAULT``
      - 3

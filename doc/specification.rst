@@ -106,8 +106,8 @@ XOR 0xFFFFFFFF) over header and body, sent least significant byte first. A DLLP 
 four bytes, a CRC-16 and END, which fills exactly one symbol time. Its bytes are the type
 (0x00 ACK, 0x10 NAK), ``{4'b0000, seq[11:8]}``, ``seq[7:0]`` and a reserved zero byte. The
 CRC-16 is CRC-16/X-25 (polynomial 0x1021, reflected, initial value and final XOR 0xFFFF)
-over the four bytes. DLLPs of other types pass through the card untouched and are never
-treated as ACK or NAK.
+over the four bytes, sent least significant byte first. DLLPs of other types pass through
+the card untouched and are never treated as ACK or NAK.
 
 Acknowledgement and replay
 --------------------------
@@ -2410,7 +2410,8 @@ Parsing
   512, whichever comes first, aborted, with ``EV_FRAMING_ERROR``. EDB ends it aborted with
   ``EV_ABORTED``.
 * An aborted unit carries its received bytes unchanged, with no syndrome, and zero beyond
-  its end.
+  its end. A DLLP with a control symbol on lanes 1 to 6 keeps its six bytes, with the
+  symbol's 8-bit value in its place. A packet cut by a control symbol ends before it.
 * A DLLP is SDP, six data lanes and END on lane 7. EDB on lane 7 aborts it
   (``EV_ABORTED``). A control symbol on lanes 1 to 6, or anything else on lane 7, aborts it
   with ``EV_FRAMING_ERROR``.
