@@ -20,7 +20,7 @@ IMAGE := $(shell echo $(VARIANT) | tr A-Z a-z)_r$(RULES)
 SYNTH_DIR := $(BUILD)/synth/$(IMAGE)
 PNR_DIR := $(BUILD)/pnr/$(IMAGE)
 
-.PHONY: all lint unit sim test synth pack pnr bitstream units latency model release coverage smoke fourstate mutate pins rates clean FORCE
+.PHONY: all lint docs unit sim test synth pack pnr bitstream units latency model release coverage smoke fourstate mutate pins rates clean FORCE
 
 all: test
 
@@ -30,6 +30,10 @@ lint:
 
 pins:
 	python3 scripts/check_pins.py $(LPF) rtl/top/lle_top.sv
+
+# documents, built with docutils, failing on any warning
+docs:
+	scripts/check_docs.sh
 
 # unit and top-level tests
 unit:

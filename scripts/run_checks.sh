@@ -50,6 +50,10 @@ count_step lint "${PIPESTATUS[0]}"
 make --no-print-directory pins 2>&1 | tee build/checks/pins.log
 count_step pin-plan "${PIPESTATUS[0]}"
 
+# documents
+make --no-print-directory docs 2>&1 | tee build/checks/docs.log
+count_step docs "${PIPESTATUS[0]}"
+
 # unit suites
 scripts/run_units.sh 2>&1 | tee build/checks/units.log
 count_suite units build/checks/units.log "${PIPESTATUS[0]}"

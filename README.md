@@ -30,12 +30,13 @@ The documents are in `doc/`:
 ## Building and testing
 
 You need Yosys with `read_slang` built in, nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog, sby, rumur and Python 3.
+Verilog, sby, rumur and Python 3 with docutils.
 
 | Command | What it does |
 |---|---|
 | `make lint` | Lints the RTL with Verilator and elaborates it with `read_slang` |
-| `make test` | The CI test command: lint, pin plan, unit tests, top-level testbench on short frames for both images, planted faults, synthesis and packing of both images |
+| `make docs` | Builds the three documents with docutils and fails on any warning |
+| `make test` | The CI test command: lint, pin plan, documents, unit tests, top-level testbench on short frames for both images, planted faults, synthesis and packing of both images |
 | `make synth` | Synthesizes one image (`VARIANT=INLINE` or `EMULATOR`, `RULES=64` or `70`) |
 | `make pack` | Packs the synthesized image against `constraints/lle.lpf` |
 | `make pnr` | Full place and route of one image on four seeds side by side (`SEEDS`, committed seed first; `FLOORPLAN` to try another floorplan), with the hold and crossing checks, outside CI |
