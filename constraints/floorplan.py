@@ -3,10 +3,12 @@
 # LFE5U-85F; EBR rows sit at y = 22, 46, 70 and 82.
 
 # Each region is sized to keep its units at about 60 % of its LUTs, which the legaliser needs.
+# The port strips run the whole height above the host region, because their many clock and
+# reset pairs, not their LUTs, decide whether the legaliser finds every cell a tile.
 REGIONS = {
-    "port_a":   (1, 9, 20, 50),
+    "port_a":   (1, 1, 20, 54),
     "framer_a": (21, 9, 40, 50),
-    "port_b":   (106, 9, 125, 50),
+    "port_b":   (106, 1, 125, 54),
     "framer_b": (86, 9, 105, 50),
     "sram_a":   (41, 1, 85, 8),
     "sram_b":   (70, 87, 105, 94),
@@ -139,12 +141,13 @@ for name, count in counts.items():
     print(f"floorplan: {name}: {count} cells")
 
 # Keep the central logic out of the port strips
-# The central logic needs 86 % (inline) and 97 % (emulator) of the logic sites between the
-# shell regions, so the placer spreads part of it into the shell regions. The port strips fill
-# 76 % of their LUTs, and their 91 clock and reset pairs need 461 of their 722 tiles. A central
-# cluster placed in a port strip cannot be ripped up by the legaliser, so it can leave a strip
-# cell no site, and the lanes' own paths lengthen around it. The central cells may use the
-# framer strips, the SRAM bands and the host region, whose own cells keep their regions.
+# The central logic needs most of the logic sites between the shell regions, so the placer
+# spreads part of it into the shell regions. The port strips must take none of it, because
+# the eight flip-flops of a tile share one clock and one reset, and the strips' 91 clock and
+# reset pairs already claim many of their tiles. A central cluster placed in a port strip
+# cannot be ripped up by the legaliser, so it can leave a strip cell no site, and the lanes'
+# own paths lengthen around it. The central cells may use the framer strips, the SRAM bands
+# and the host region, whose own cells keep their regions.
 CENTRAL_KEEP_OUT = ("port_a", "port_b")
 CENTRAL_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
@@ -177,3 +180,16 @@ for cell_name, cell in ctx.cells:
     central_cells += 1
 print(f"floorplan: central: {central_cells} cells on {len(central_sites)} sites outside "
       + " and ".join(CENTRAL_KEEP_OUT))
+
+
+# Keep the central block RAMs off the row ends
+# With 130 of 208 block RAMs in use, the placer otherwise puts rule-engine tables under the
+# host region or beside the port strips, and their write and lookup paths cross the die.
+EBR_COLUMNS = (21, 105)
+ctx.createRectangularRegion("central_ebr", EBR_COLUMNS[0], 0, EBR_COLUMNS[1], 95)
+central_ebrs = 0
+for cell_name, cell in ctx.cells:
+    if cell.type == "DP16KD" and cell_name not in region_of:
+        ctx.constrainCellToRegion(cell_name, "central_ebr")
+        central_ebrs += 1
+print(f"floorplan: central_ebr: {central_ebrs} block RAMs in columns {EBR_COLUMNS[0]} to {EBR_COLUMNS[1]}")

@@ -609,71 +609,72 @@ central logic is that it stays out of the two port strips (see below).
      - Tiles
      - Contents
      - LUT sites
-     - Cells at 8a0fcaa, inline
+     - Cells at 561ebc1, inline
    * - ``port_a``
-     - x 1-20, y 9-50
+     - x 1-20, y 1-54
      - Port A lane receivers and transmitters, link control
-     - 5,776
-     - 7,599
+     - 7,448
+     - 7,990
    * - ``framer_a``
      - x 21-40, y 9-50
      - Receive and transmit framers of port A
      - 6,080
-     - 6,171
+     - 6,291
    * - ``port_b``
-     - x 106-125, y 9-50
+     - x 106-125, y 1-54
      - Port B, as port A
-     - 5,776
-     - 7,606
+     - 7,448
+     - 8,010
    * - ``framer_b``
      - x 86-105, y 9-50
      - Framers of port B, as for port A
      - 6,080
-     - 6,200
+     - 6,276
    * - ``sram_a``
      - x 41-85, y 1-8
      - SRAM A controller under the top edge
      - 2,520
-     - 331
+     - 329
    * - ``sram_b``
      - x 70-105, y 87-94
      - SRAM B controller over the bottom edge
      - 2,016
-     - 331
+     - 329
    * - ``host``
      - x 1-20, y 56-94
      - RGMII MACs, host engine and host registers next to bank 6
      - 5,320
-     - 3,798
+     - 3,806
 
 The cell counts are LUT and flip-flop cells together, as the floorplan script reports
-them. The regions, their members and the PLL sites are the same in the emulator image,
-whose shell puts 19,731 logic cells (TRELLIS_COMB) in the regions against 19,727 in the
-inline image (both at ace147b, ``runs/pnr_emulator.md``). The shell regions hold 33,568 of
-the 83,640 LUT sites, and the central logic (both rule engines, both replay checkers, both
-event captures, the emulator's partner engines and the register stages of the central
-windows) is placed on the other 50,072, together with the global and shell status
-registers, the other register stages, the reset copies and the two beat slices in front of
-the transmit framers, which belong to no region. No central unit has a rectangle of its
-own. At 1dc0839 the inline image's central logic used about 81 % of those sites, so a
-rectangle per unit would leave no slack for the legaliser, and the runs with placed
-central regions (``runs/pnr_inline_floorplan.md``) were no faster.
+them. The regions, their members and the PLL sites are the same in the emulator image. The
+shell regions hold 36,912 of the 83,640 LUT sites, and the central logic (both rule engines,
+both replay checkers, both event captures, the emulator's partner engines and the register
+stages of the central windows) is placed on the other 46,728, together with the global and
+shell status registers, the other register stages, the reset copies and the two beat slices
+in front of the transmit framers, which belong to no region. No central unit has a
+rectangle of its own, because a rectangle per unit would leave no slack for the legaliser,
+and the runs with placed central regions (``runs/pnr_inline_floorplan.md``) were no faster.
 
-The central logic needs 86 % of the sites between the shell regions in the inline image and
-97 % in the emulator (at ace147b, counting six LUT sites for a distributed RAM), so the
-placer spreads part of it into the shell regions. The port strips must take none of it.
-Each fills 76 % of its LUTs, and its 91 clock and reset pairs need at least 461 of its 722
-tiles, because the eight flip-flops of a tile share one clock and one reset. A central cell
-placed in a port strip can leave a strip cell without a legal site, and nextpnr's
-legaliser then does not finish. It also lengthens the lanes' own paths. The floorplan
-therefore confines every logic cell that the shell leaves free to a region of all logic
-sites outside the two port strips. The central cells can use the framer strips, the SRAM
-bands and the host region, whose own cells keep their regions. Closing the framer strips
-as well left the legaliser stalled in both images, and again in the emulator at 49,407
-LUTs. At the release RTL the port strips hold 7,993 cells each against 7,599 at 720b0cb, and
-three of the emulator's four seeds did not finish legalising. The records of the runs
-(``runs/pnr_inline_release.md``, ``runs/pnr_emulator.md``, ``runs/pnr_release.md``) give
-the figures.
+The central logic needs most of the sites between the shell regions, so the placer spreads
+part of it into the shell regions. The port strips must take none of it. The eight
+flip-flops of a tile share one clock and one reset, and each strip has 91 clock and reset
+pairs, so a central cell placed in a port strip can leave a strip cell without a legal
+site, and nextpnr's legaliser then does not finish. It also lengthens the lanes' own paths.
+The floorplan therefore confines every logic cell that the shell leaves free to a region of
+all logic sites outside the two port strips. The central cells can use the framer strips,
+the SRAM bands and the host region, whose own cells keep their regions. Closing the framer
+strips as well left the legaliser stalled.
+
+The port strips run from row 1 to row 54, the whole height above the host region, and fill
+61 % of their LUTs (4,562 LUT cells in port A's strip). The clock and reset pairs, not the
+LUTs, set this size. With the strips at rows 9 to 50, the legaliser did not finish on three
+of the emulator's four seeds at 14969cb, and it finished on all three of those seeds with
+the taller strips (``runs/pnr_floorplan_tall.md``).
+
+The central block RAMs are confined to columns 21 to 105. With 130 of the 208 block RAMs in
+use, the placer otherwise put rule-engine tables at the ends of the block RAM rows, under
+the host region or beside a port strip, and their write and lookup paths crossed the die.
 
 The packer keeps some cells together whatever their names: a carry chain, the LUTs and
 write cell of one distributed RAM, and a LUT with the flip-flop on its output. A carry
