@@ -31,6 +31,7 @@ RULE_LOAD = 0x004
 RULE_COMMIT = 0x008
 RULE_ENABLE = 0x010
 RULE_BUSY = 0x80000000
+CORE_PS = 12500
 ACTIONS = {"seq": 1, "crc": 2, "drop": 3, "dup": 4, "hold": 5}
 CLASSES = {"pkt": 1, "ack": 2, "nak": 4}
 
@@ -69,48 +70,112 @@ def event_names():
             re.findall(r"localparam\s+logic\s+\[7:0\]\s+(EV_\w+)\s*=\s*8'h([0-9A-Fa-f]+)", text)}
 
 
+def event_times(records):
+    """Trace time (ps) of each event record, from its core timestamp and the core reset
+    release before its readback; None where no release was traced (netlist runs)."""
+    releases = [r["t"] for r in records if r.get("type") == "stim" and r.get("what") == "core_release"]
+    times = {}
+    for index, record in enumerate(records):
+        if record.get("type") != "event":
+            continue
+        before = [t for t in releases if t <= record["t"]]
+        times[index] = before[-1] + record["ts"] * CORE_PS if before else None
+    return times
+
+
 def check_events(expect, records):
-    """Compare read-back events with the scenario's expected and forbidden events."""
+    """Compare read-back events with the scenario's expected and forbidden events. An item
+    is "dir:EV_NAME" or a dict that also narrows the info bits and the time of the event:
+    {"event": "A:EV_REPLAY_START", "info_mask": "2", "info": "2", "from_us": 90, "to_us": 120}."""
     reasons = []
     names = event_names()
+    times = None
+
+    def parse(item):
+        text = item["event"] if isinstance(item, dict) else item
+        direction, _, name = text.rpartition(":")
+        if name not in names:
+            raise ValueError(f"unknown event {text}")
+        return direction or None, names[name]
+
+    def describe(item):
+        if not isinstance(item, dict):
+            return item
+        extra = [f"{key} {item[key]}" for key in ("info_mask", "info", "from_us", "to_us") if key in item]
+        return f"{item['event']} ({', '.join(extra)})"
+
+    def matches(item):
+        """Event records that an item selects."""
+        nonlocal times
+        direction, code = parse(item)
+        found = []
+        for index, record in enumerate(records):
+            if record.get("type") != "event" or record["code"] != code or direction not in (None, record["dir"]):
+                continue
+            if isinstance(item, dict):
+                mask = int(item.get("info_mask", "ffffffff" if "info" in item else "0"), 16)
+                if record["info"] & mask != int(item.get("info", "0"), 16) & mask:
+                    continue
+                if "from_us" in item or "to_us" in item:
+                    if times is None:
+                        times = event_times(records)
+                    if times[index] is None:
+                        raise ValueError(f"{describe(item)}: no core reset release in the trace to time events by")
+                    if not item.get("from_us", 0) * 1e6 <= times[index] <= item.get("to_us", float("inf")) * 1e6:
+                        continue
+            found.append(record)
+        return found
+
+    def name_of(code):
+        return next((k for k, v in names.items() if v == code), hex(code))
+
     seen = {}
     for record in records:
         if record.get("type") == "event":
             seen[(record["dir"], record["code"])] = seen.get((record["dir"], record["code"]), 0) + 1
 
-    def parse(item):
-        direction, _, name = item.rpartition(":")
-        if name not in names:
-            raise ValueError(f"unknown event {item}")
-        return direction or None, names[name]
-
-    def count(direction, code):
-        return sum(n for (d, c), n in seen.items() if c == code and direction in (None, d))
-
     wanted = [parse(item) for item in expect.get("events", [])]
-    for item, (direction, code) in zip(expect.get("events", []), wanted):
-        if count(direction, code) == 0:
-            reasons.append(f"expected event {item} not seen")
+    for item in expect.get("events", []):
+        if not matches(item):
+            reasons.append(f"expected event {describe(item)} not seen")
     forbidden = expect.get("no_events", [])
-    if "*" in forbidden:
-        allowed = {code for _, code in wanted} | {names["EV_LINK_UP"]}
-        for (direction, code), n in sorted(seen.items()):
-            if code not in allowed:
-                name = next((k for k, v in names.items() if v == code), hex(code))
-                reasons.append(f"unexpected event {direction}:{name} x{n}")
+    allowed = {code for _, code in wanted} | {names["EV_LINK_UP"]}
     for item in forbidden:
-        if item.endswith(":*"):
-            allowed = {code for _, code in wanted} | {names["EV_LINK_UP"]}
+        if item == "*" or (isinstance(item, str) and item.endswith(":*")):
             for (direction, code), n in sorted(seen.items()):
-                if direction == item[:-2] and code not in allowed:
-                    name = next((k for k, v in names.items() if v == code), hex(code))
-                    reasons.append(f"unexpected event {direction}:{name} x{n}")
+                if item in ("*", f"{direction}:*") and code not in allowed:
+                    reasons.append(f"unexpected event {direction}:{name_of(code)} x{n}")
             continue
-        if item == "*":
+        found = matches(item)
+        if found:
+            first = found[0]
+            reasons.append(f"forbidden event {describe(item)} seen x{len(found)}, first seq {first['seq']} "
+                           f"info {first['info']:#010x}")
+    return reasons
+
+
+def check_reads(expect, records):
+    """Register reads against the scenario's expected values. Each item takes the reads of
+    one address traced at or after from_us, skips the first `skip` and checks the next
+    `count` under a mask: {"addr": "1000", "from_us": 60, "skip": 0, "count": 6,
+    "mask": "8", "value": "8"}."""
+    reasons = []
+    for item in expect.get("reads", []):
+        addr = int(item["addr"], 16)
+        mask = int(item.get("mask", "ffffffff"), 16)
+        value = int(item["value"], 16)
+        skip = item.get("skip", 0)
+        count = item.get("count", 1)
+        reads = [r for r in records if r.get("type") == "reg" and r.get("op") == "r" and r["addr"] == addr
+                 and r["t"] >= item.get("from_us", 0) * 1e6]
+        if len(reads) < skip + count:
+            reasons.append(f"read {item['addr']}: {len(reads)} reads from {item.get('from_us', 0)} us, "
+                           f"expected at least {skip + count}")
             continue
-        direction, code = parse(item)
-        if count(direction, code):
-            reasons.append(f"forbidden event {item} seen x{count(direction, code)}")
+        for number, record in enumerate(reads[skip:skip + count], skip):
+            if record["data"] & mask != value & mask:
+                reasons.append(f"read {number} of {item['addr']} from {item.get('from_us', 0)} us gave "
+                               f"{record['data']:08x}, expected {value & mask:x} under mask {mask:x}")
     return reasons
 
 
@@ -284,6 +349,8 @@ def stimulus_command(stim):
                 f"{stim['where']} {stim['kind']} {stim.get('arg', 0)}")
     if what == "reset":
         return f"reset {stim['domain']} {stim.get('duration_ns', 1000)}"
+    if what == "board_reset":
+        return f"board_reset {stim.get('duration_ns', 200)}"
     if what == "reg_write":
         return f"reg_write {stim['addr']} {stim['data']}"
     if what == "reg_read":
@@ -293,6 +360,16 @@ def stimulus_command(stim):
         for start in range(0, len(stim["addrs"]), 32):
             lines += [f"batch_read {addr}" for addr in stim["addrs"][start:start + 32]] + ["batch_send"]
         return lines
+    if what == "batch":
+        lines = []
+        for op in stim["ops"]:
+            if op[0] == "w":
+                lines.append(f"batch_write {op[1]} {op[2]}")
+            elif op[0] == "r":
+                lines.append(f"batch_read {op[1]}")
+            else:
+                raise ValueError(f"unknown batch operation {op}")
+        return lines + ["batch_send writes_first"]
     if what == "check":
         return f"check {stim['addr']} {stim['value']}"
     if what == "poll":
@@ -612,7 +689,8 @@ def run_one(binary, scenario, loopback):
     if not loopback:
         try:
             outcome["reasons"] += check_events(expect, records)
-        except ValueError as error:
+            outcome["reasons"] += check_reads(expect, records)
+        except (KeyError, ValueError) as error:
             outcome["reasons"].append(f"scenario expectation: {error}")
     events = {}
     for record in records:

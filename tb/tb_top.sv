@@ -148,9 +148,16 @@ module tb_top #(
   int batch_data [$];
   bit batch_read [$];
 
-  task automatic batch_send();
+  // With writes_first the writes are logged as the command leaves, as reg_write logs them,
+  // so a reset they start is dated from the send and not from the answer
+  task automatic batch_send(input bit writes_first = 1'b0);
     bit ok;
     int data;
+    if (writes_first)
+      foreach (batch_addr[i])
+        if (!batch_read[i])
+          trace_line($sformatf("{\"t\":%0d,\"type\":\"reg\",\"op\":\"w\",\"addr\":%0d,\"data\":%0d}",
+                               longint'($realtime), batch_addr[i], longint'(unsigned'(batch_data[i]))));
 `ifndef LOOPBACK
     foreach (batch_addr[i]) begin
       if (batch_read[i]) host.add_read(16'(batch_addr[i]));
@@ -164,6 +171,7 @@ module tb_top #(
     end
 `endif
     foreach (batch_addr[i]) begin
+      if (writes_first && !batch_read[i]) continue;
       data = batch_data[i];
 `ifndef LOOPBACK
       if (batch_read[i]) data = ok ? int'(host.result_data[i]) : 0;
@@ -360,7 +368,7 @@ module tb_top #(
   bit      host_busy = 1'b0;
 
   task automatic host_command(input string line);
-    string op;
+    string op, word;
     int addr, data, mask, value, n;
     real timeout;
     n = $sscanf(line, "%s", op);
@@ -388,7 +396,8 @@ module tb_top #(
       batch_data.push_back(0);
       batch_read.push_back(1'b1);
     end else if (op == "batch_send") begin
-      batch_send();
+      n = $sscanf(line, "%s %s", op, word);
+      batch_send(n == 2 && word == "writes_first");
     end else if (op == "poll") begin
       n = $sscanf(line, "%s %h %h %h %f", op, addr, mask, value, timeout);
       poll(addr, mask, value, timeout);

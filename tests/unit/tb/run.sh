@@ -27,6 +27,11 @@ iverilog -g2012 -o "$out/coder.vvp" sim/models/link_partner_pkg.sv tests/unit/tb
 grep -q "coder: [0-9]* passed, 0 failed" "$out/coder_icarus.log"
 step "coder in Icarus" $?
 
+# scenario expectations of the runner, on hand-made traces
+echo "runner: expectations"
+python3 tests/unit/tb/runner_expect.py > "$out/runner_expect.log" 2>&1
+step "runner expectations" $?
+
 # partners facing each other through the scenario runner
 echo "partners: loopback scenarios"
 python3 tb/run_tests.py --loopback --jobs 4 traffic_full_rate replay_after_nak wire_errors \
