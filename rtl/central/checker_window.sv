@@ -13,6 +13,7 @@ module checker_window (
   input  logic [11:0] window_size,
   input  logic [23:0] timeout_cycles,
   input  logic [23:0] grace_cycles,
+  input  logic [23:0] early_cycles,
 
   // DLLP toward the sender, good CRC only
   input  logic        dllp_valid,
@@ -55,15 +56,18 @@ module checker_window (
 );
 
   // Copy the host's window settings beside their users
-  // The settings are written by the host and change only between tests, so a copy one
-  // cycle late keeps their long wires out of the compare chains.
+  // A copy one cycle late keeps the long wires from the host registers out of
+  // the compare chains. Every bound is kept as an age and compared with these
+  // copies in every cycle, so a write under traffic applies to bounds set
+  // before it.
   logic [11:0] window_limit;
-  logic [23:0] timeout_limit, grace_limit;
+  logic [23:0] timeout_limit, grace_limit, early_limit;
 
   always_ff @(posedge clk) begin
     window_limit  <= window_size;
     timeout_limit <= timeout_cycles;
     grace_limit   <= grace_cycles;
+    early_limit   <= early_cycles;
   end
 
   import lle_pkg::*;
@@ -117,7 +121,7 @@ module checker_window (
   logic        restart_due_now;
   logic [15:0] restart_us;
   logic        expiry_done, missing_done;
-  logic [23:0] start_wait, floor_wait;
+  logic [23:0] start_age, floor_age;
 
   // Classify in two stages
   // The first stage compares the packet's number with the window registers
@@ -129,7 +133,7 @@ module checker_window (
   logic [11:0] out, back, span, replay_back, jump;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] link_floor, class_floor;
-  logic [23:0] link_floor_wait;
+  logic [23:0] link_floor_age;
 
   assign class_floor = link_hold ? link_floor : ack_floor;
   assign out         = next_new - last_ack - 12'd1;
@@ -175,7 +179,8 @@ module checker_window (
     s1_synced      <= synced;
     s1_armed       <= armed;
     s1_active      <= replay_active;
-    s1_timer_ok    <= (start_wait == '0) && (link_hold ? link_floor_wait == '0 : floor_wait == '0);
+    s1_timer_ok    <= start_age >= early_limit &&
+                      (link_hold ? link_floor_age >= timeout_limit : floor_age >= timeout_limit);
     s1_idle_ok     <= grace_wr == grace_rd && !grace_push;
     s1_credit      <= credit != 4'd0 || nak_late;
     s1_restart_us  <= restart_us;
@@ -406,28 +411,28 @@ module checker_window (
   // newer than the sender's and so more lenient.
   // An entry is popped at most 16 cycles after it is G old, and G is below
   // 2^15 cycles, so the head's age stays below 2^16. Its times keep 25 bits,
-  // and age - G and age - T are exact as 25-bit differences, each one carry
-  // chain after a carry-save stage.
+  // and age - G and age + 1 are exact as 25-bit sums, each one carry chain
+  // after a carry-save stage.
   logic [36:0] grace [16];
   logic [36:0] grace_head;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0] grace_margin, timeout_margin;
+  logic [24:0] grace_margin, head_age_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        grace_full, grace_pop;
 
-  assign grace_head     = grace[grace_rd[3:0]];
-  assign grace_margin   = difference3_25(now[24:0], grace_head[36:12], {1'b0, grace_limit});
-  assign timeout_margin = difference3_25(now[24:0], grace_head[36:12], {1'b0, timeout_limit});
-  assign grace_full     = (grace_wr - grace_rd) == 5'd16;
-  assign grace_pop      = (grace_wr != grace_rd) && !grace_margin[24];
+  assign grace_head    = grace[grace_rd[3:0]];
+  assign grace_margin  = difference3_25(now[24:0], grace_head[36:12], {1'b0, grace_limit});
+  assign head_age_next = difference3_25(now[24:0], grace_head[36:12], '1);
+  assign grace_full    = (grace_wr - grace_rd) == 5'd16;
+  assign grace_pop     = (grace_wr != grace_rd) && !grace_margin[24];
 
-  // Floor after the pop of this cycle
+  // Floor after the pop of this cycle, with its age in the next
   logic [11:0] floor_next;
-  logic [23:0] floor_wait_pop, floor_wait_next;
+  logic [23:0] floor_age_pop, floor_age_next;
 
-  assign floor_wait_pop  = timeout_margin[24] ? ~timeout_margin[23:0] : '0;
-  assign floor_next      = grace_pop ? grace_head[11:0] : ack_floor;
-  assign floor_wait_next = grace_pop ? floor_wait_pop : floor_wait;
+  assign floor_age_pop  = head_age_next[23:0];
+  assign floor_next     = grace_pop ? grace_head[11:0] : ack_floor;
+  assign floor_age_next = grace_pop ? floor_age_pop : floor_age;
 
   // Store an advance one cycle after it, off the DLLP path
   logic [36:0] grace_entry;
@@ -447,7 +452,6 @@ module checker_window (
 
   // Update the window state
   logic        restart_now;
-  logic [24:0] start_hold;
 
   // A packet, good or bad, counts at its first beat, which is pend_cycles + 2
   // cycles ago by the time the new age is visible. A DLLP or an error
@@ -462,7 +466,6 @@ module checker_window (
   assign restart_now      = restart_from_now ||
                             (packet_restart && (restart_due ? restart_due_to > packet_age
                                                             : restart_age >= packet_age));
-  assign start_hold  = {1'b0, timeout_limit} - {1'b0, grace_limit} - {1'b0, pend_cycles} - 25'd2;
 
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) begin
@@ -479,31 +482,32 @@ module checker_window (
       ack_floor     <= '0;
       grace_wr      <= '0;
       grace_rd      <= '0;
-      start_wait    <= '0;
-      floor_wait    <= '0;
+      start_age     <= '1;
+      floor_age     <= '1;
     end else begin
       // grace floor, then the DLLP
+      // An age of all ones stands for no bound, and every setting is below it.
       if (grace_pop) begin
-        ack_floor  <= grace_head[11:0];
-        floor_wait <= floor_wait_pop;
-        grace_rd   <= grace_rd + 1'b1;
+        ack_floor <= grace_head[11:0];
+        floor_age <= floor_age_pop;
+        grace_rd  <= grace_rd + 1'b1;
       end else begin
         if (last_ack - ack_floor > 12'd2047) ack_floor <= last_ack - 12'd2047;
-        if (floor_wait != '0) floor_wait <= floor_wait - 1'b1;
+        if (floor_age != '1) floor_age <= floor_age + 1'b1;
       end
 
       if (ack_advance) last_ack <= dllp_seq;
       if (dllp_valid && synced) first_dllp <= 1'b0;
       if (ack_behind) begin
-        last_ack   <= dllp_seq;
-        ack_floor  <= dllp_seq;
-        floor_wait <= '0;
-        grace_rd   <= grace_wr;
+        last_ack  <= dllp_seq;
+        ack_floor <= dllp_seq;
+        floor_age <= '1;
+        grace_rd  <= grace_wr;
       end
       if (grace_push && !grace_full) grace_wr <= grace_wr + 1'b1;
 
       // packet commit
-      if (start_wait != '0) start_wait <= start_wait - 1'b1;
+      if (start_age != '1) start_age <= start_age + 1'b1;
       if (commit_good) begin
         armed <= 1'b0;
         if (eff_sync) begin
@@ -513,8 +517,8 @@ module checker_window (
           ack_floor     <= eff_seq - 12'd1;
           replay_active <= 1'b0;
           grace_rd      <= grace_wr;
-          floor_wait    <= '0;
-          start_wait    <= '0;
+          floor_age     <= '1;
+          start_age     <= '1;
           credit        <= '0;
           first_dllp    <= 1'b1;
         end else if (eff_new) begin
@@ -523,8 +527,7 @@ module checker_window (
         end else if (eff_replay) begin
           replay_pos    <= eff_active_next;
           replay_active <= eff_active;
-          if (eff_start)
-            start_wait <= (eff_definite && !start_hold[24]) ? start_hold[23:0] : '0;
+          if (eff_start) start_age <= eff_definite ? packet_age : '1;
           if (eff_behind && !ack_advance) begin
             last_ack  <= eff_seq - 12'd1;
             ack_floor <= eff_seq - 12'd1;
@@ -539,7 +542,7 @@ module checker_window (
           doubt <= 1'b0;
         end else if (eff_idle) begin
           if (doubt)            doubt      <= 1'b0;
-          else if (eff_idle_ok) start_wait <= start_hold[24] ? '0 : start_hold[23:0];
+          else if (eff_idle_ok) start_age <= packet_age;
         end
       end
       if (commit_bad || link_loss && synced) armed <= 1'b1;
@@ -570,7 +573,7 @@ module checker_window (
   // that time keeps the first floor. The advance is taken one cycle late, off
   // the DLLP judge.
   logic        hold_timing, hold_start;
-  logic [23:0] hold_left;
+  logic [23:0] hold_age;
 
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) begin
@@ -588,26 +591,26 @@ module checker_window (
       if (link_return) link_down <= 1'b0;
       if (link_hold && !link_down && !hold_timing && hold_start) begin
         hold_timing <= 1'b1;
-        hold_left   <= grace_limit;
+        hold_age    <= '0;
       end else if (hold_timing) begin
-        if (hold_left == '0) begin
+        if (hold_age >= grace_limit) begin
           link_hold   <= 1'b0;
           hold_timing <= 1'b0;
         end else begin
-          hold_left <= hold_left - 1'b1;
+          hold_age <= hold_age + 1'b1;
         end
       end
     end
   end
 
-  // Take the kept floor and its wait, then age them like the ack floor
+  // Take the kept floor and its age, then age them like the ack floor
   always_ff @(posedge clk) begin
     if (link_loss && synced && !link_hold) begin
-      link_floor      <= floor_next;
-      link_floor_wait <= floor_wait_next;
+      link_floor     <= floor_next;
+      link_floor_age <= floor_age_next;
     end else begin
       if (link_hold && last_ack - link_floor > 12'd2047) link_floor <= last_ack - 12'd2047;
-      if (link_floor_wait != '0) link_floor_wait <= link_floor_wait - 1'b1;
+      if (link_floor_age != '1) link_floor_age <= link_floor_age + 1'b1;
     end
   end
 

@@ -64,7 +64,7 @@ module replay_checker (
   logic [15:0] timeout_us;
   logic [7:0]  grace_us;
   logic [11:0] window_size;
-  logic [23:0] timeout_cycles, grace_cycles;
+  logic [23:0] timeout_cycles, grace_cycles, early_cycles;
 
   // Register every tap input once
   // All taps take this stage alike, so the checker sees them a cycle later
@@ -186,7 +186,7 @@ module replay_checker (
 
   checker_window u_window (
     .clk, .rst, .clear, .enable, .now(timestamp[31:0]), .tick_us,
-    .window_size, .timeout_cycles, .grace_cycles,
+    .window_size, .timeout_cycles, .grace_cycles, .early_cycles,
     .dllp_valid(tap_dllp && enable), .dllp_nak(tap_nak), .dllp_seq(tap_seq),
     .rx_event(beat_event), .rx_link_only(beat_link_only),
     .link_loss(beat_loss), .link_return(beat_return),
@@ -316,9 +316,16 @@ module replay_checker (
   end
 
   // Times in core cycles, 80 per microsecond
+  // The early bound T - G is formed here beside T and G, off the window's
+  // compare chains, and is zero when G is not below T.
+  logic [15:0] early_us;
+
+  assign early_us = (timeout_us > {8'd0, grace_us}) ? timeout_us - {8'd0, grace_us} : 16'd0;
+
   always_ff @(posedge clk) begin
     timeout_cycles <= {2'd0, timeout_us, 6'd0} + {4'd0, timeout_us, 4'd0};
     grace_cycles   <= {10'd0, grace_us, 6'd0} + {12'd0, grace_us, 4'd0};
+    early_cycles   <= {2'd0, early_us, 6'd0} + {4'd0, early_us, 4'd0};
   end
 
   logic [31:0] unused;

@@ -158,6 +158,12 @@ if build_icarus checker tb_replay_checker $checker_sources; then
   run_icarus checker_stuck_line checker PASS +packets=2500 +max_words=4 +timeout_us=60 \
     +withhold_first=12000 +error_per_mille=0 +sram_stuck_line=16 +expect=sram_fault
 
+  # REPLAY_TIMEOUT and GRACE written under traffic apply to bounds set before the write
+  for directed in timeout_lowered timeout_raised grace_raised timeout_lowered_link_hold \
+                  grace_lowered_link_hold; do
+    run_icarus "checker_$directed" checker PASS +directed=$directed
+  done
+
   # counterexamples of the protocol model, replayed at the checker's taps
   cases=$(ls tests/cases/model_*.json 2>/dev/null)
   if [ -z "$cases" ]; then

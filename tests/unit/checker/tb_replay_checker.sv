@@ -28,6 +28,7 @@ module tb_replay_checker;
   int    mem_reset_cycles = 30;
   string expect_fault = "none";
   string script = "";
+  string directed = "";
   int    link_drop_at = -1;
   int    link_down_cycles = 2000;
   bit    bug_after_return = 0;
@@ -134,6 +135,7 @@ module tb_replay_checker;
   int event_count [256];
   int first_event [256];
   logic [19:0] event_list [$];
+  logic [31:0] start_info [$];
 
   // Write every event with its cycle when asked, to compare two versions
   string event_log = "";
@@ -145,6 +147,7 @@ module tb_replay_checker;
       if (event_count[ev_code] == 0) first_event[ev_code] = cycle;
       event_count[ev_code]++;
       event_list.push_back({ev_code, ev_seq});
+      if (ev_code == EV_REPLAY_START) start_info.push_back(ev_info);
       if (event_count[ev_code] <= 3)
         $display("  event %02h seq %0d info %08h at cycle %0d", ev_code, ev_seq, ev_info, cycle);
     end
@@ -463,7 +466,7 @@ module tb_replay_checker;
     int           s;
     bit           good;
 
-    if (!core_rst && script == "") begin
+    if (!core_rst && script == "" && directed == "") begin
       while (receiver_queue.size() != 0 && due_receive(receiver_queue[0]) <= cycle) begin
         entry = receiver_queue.pop_front();
         s     = entry[83:72];
@@ -619,7 +622,6 @@ module tb_replay_checker;
   always @(posedge core_clk) begin
     logic [11:0] nn, la, n, w, k;
     logic [24:0] age;
-    logic [23:0] wait_plain;
     if (!core_rst) begin
       nn = dut.u_window.next_new;
       la = dut.u_window.last_ack;
@@ -642,11 +644,10 @@ module tb_replay_checker;
       end
       if (dut.u_window.grace_wr != dut.u_window.grace_rd) begin
         age = 25'(timestamp) - dut.u_window.grace_head[36:12];
-        wait_plain = (age >= dut.u_window.timeout_cycles) ? 24'd0 : 24'(dut.u_window.timeout_cycles - age - 1);
         grace_checks++;
         if (age >= 25'd65536) fail($sformatf("grace head %0d cycles old", age));
-        if (dut.u_window.grace_pop !== (age >= dut.u_window.grace_cycles) ||
-            dut.u_window.floor_wait_pop !== wait_plain)
+        if (dut.u_window.grace_pop !== (age >= dut.u_window.grace_limit) ||
+            dut.u_window.floor_age_pop !== 24'(age + 25'd1))
           fail($sformatf("grace compares differ at age %0d", age));
       end
 
@@ -674,6 +675,7 @@ module tb_replay_checker;
   initial begin
     void'($value$plusargs("bug=%s", bug));
     void'($value$plusargs("script=%s", script));
+    void'($value$plusargs("directed=%s", directed));
     if ($value$plusargs("event_log=%s", event_log)) event_fd = $fopen(event_log, "w");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("packets=%d", packets));
@@ -706,11 +708,14 @@ module tb_replay_checker;
       bug_armed = 0;
     end
     void'($urandom(seed));
-    if (script == "" && bug_after_return)
-      $display("phase: sender bug %s after the link returns, %0d packets, timer %0d us, grace %0d us",
-               bug, packets, timeout_us, grace_us);
-    else if (script == "")
-      $display("phase: sender bug %s, %0d packets, timer %0d us, grace %0d us", bug, packets, timeout_us, grace_us);
+    if (script == "" && directed == "") begin
+      if (bug_after_return)
+        $display("phase: sender bug %s after the link returns, %0d packets, timer %0d us, grace %0d us",
+                 bug, packets, timeout_us, grace_us);
+      else
+        $display("phase: sender bug %s, %0d packets, timer %0d us, grace %0d us", bug, packets, timeout_us,
+                 grace_us);
+    end
 
     #1;
     core_rst_req = 1;
@@ -731,8 +736,9 @@ module tb_replay_checker;
     // start once the slot table has been swept after reset
     do access(0, 12'h014, 0, value); while (value[19]);
 
-    if (script != "") begin
-      run_script();
+    if (script != "" || directed != "") begin
+      if (script != "") run_script();
+      else              run_directed();
       if (errors == 0) $display("PASS");
       else $display("FAIL (%0d errors)", errors);
       $finish;
@@ -886,17 +892,185 @@ module tb_replay_checker;
     $fclose(fd);
     while (cycle < start + (c * 2) / 25) @(posedge core_clk);
     repeat (20) @(posedge core_clk);
+    compare_wanted();
+  endtask
 
-    n = 0;
+  // Compare the checker's events with the wanted ones, in order
+  task automatic compare_wanted();
+    int n = 0;
     while (event_list.size() != 0 || wanted.size() != 0) begin
       got  = 20'hFFFFF;
       want = 20'hFFFFF;
       if (event_list.size() != 0) got = event_list.pop_front();
       if (wanted.size() != 0)     want = wanted.pop_front();
-      $display("  event %0d: checker %02h seq %0d, model %02h seq %0d", n, got[19:12], got[11:0],
+      $display("  event %0d: checker %02h seq %0d, wanted %02h seq %0d", n, got[19:12], got[11:0],
                want[19:12], want[11:0]);
-      if (got !== want) fail($sformatf("event %0d differs from the model", n));
+      if (got !== want) fail($sformatf("event %0d differs from the wanted one", n));
       n++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed cases: settings written under traffic
+  // ------------------------------------------------------------------
+  // Each case drives three-word packets and ACKs at set times and then
+  // wants an exact list of events. Times are in microseconds from the
+  // case's start.
+  int case_start = 0;
+
+  task automatic at_us(input real us);
+    while (cycle < case_start + int'(us * 80.0)) @(posedge core_clk);
+  endtask
+
+  task automatic send(input int first, input int count);
+    for (int p = first; p < first + count; p++) begin
+      pkt_words[p] = 3;
+      pkt_seed[p]  = p * 7 + 1;
+      queue_packet(p, 0);
+    end
+  endtask
+
+  task automatic tap_ack(input int s);
+    tap_queue.push_back({32'(cycle + down_delay + 4), 1'b0, 12'(s)});
+  endtask
+
+  task automatic want_event(input logic [7:0] code, input int s);
+    wanted.push_back({code, 12'(s)});
+  endtask
+
+  // Check that the replay start was explained by the timer, or was not
+  task automatic want_timer(input int index, input bit explained);
+    logic [31:0] info;
+    if (index >= start_info.size()) begin
+      fail($sformatf("no replay start %0d", index));
+    end else begin
+      info = start_info[index];
+      $display("  replay start %0d: info %08h", index, info);
+      if (info[1] !== explained)
+        fail($sformatf("replay start %0d has timer bit %0d, wanted %0d", index, info[1], explained));
+    end
+  endtask
+
+  task automatic run_directed();
+    $display("phase: directed case %s", directed);
+    case_start = cycle;
+    event_list.delete();
+    start_info.delete();
+    if (directed == "timeout_lowered") begin
+      // T lowered after the ack floor was taken: a correct timer replay
+      access(1, 12'h004, 40, value);
+      access(1, 12'h008, 2, value);
+      send(0, 3);
+      at_us(2);
+      tap_ack(2);
+      at_us(5);
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 1, value);
+      at_us(10);
+      send(3, 2);
+      at_us(31.5);
+      send(3, 2);
+      at_us(33);
+      tap_ack(4);
+      at_us(38);
+      want_event(EV_TIMER_EXPIRY, 3);
+      want_event(EV_REPLAY_MISSING, 3);
+      want_event(EV_REPLAY_START, 3);
+      compare_wanted();
+      want_timer(0, 1);
+    end else if (directed == "timeout_raised") begin
+      // T raised after both bounds were set: a replay 11.5 us after the
+      // start of an idle window is still early
+      access(1, 12'h004, 10, value);
+      access(1, 12'h008, 1, value);
+      send(0, 3);
+      at_us(1);
+      tap_ack(2);
+      at_us(2.5);
+      send(3, 2);
+      at_us(4);
+      access(1, 12'h004, 30, value);
+      at_us(14);
+      send(3, 2);
+      at_us(16);
+      tap_ack(4);
+      at_us(20);
+      want_event(EV_REPLAY_START, 3);
+      want_event(EV_REPLAY_EARLY, 3);
+      compare_wanted();
+      want_timer(0, 0);
+    end else if (directed == "grace_raised") begin
+      // G raised after an idle start: T - G has passed when the replay comes
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 3);
+      at_us(1);
+      tap_ack(2);
+      at_us(25);
+      send(3, 2);
+      at_us(27);
+      access(1, 12'h008, 10, value);
+      at_us(38);
+      send(3, 2);
+      at_us(40);
+      tap_ack(4);
+      at_us(45);
+      want_event(EV_REPLAY_START, 3);
+      compare_wanted();
+      want_timer(0, 1);
+    end else if (directed == "timeout_lowered_link_hold") begin
+      // T lowered while the floor kept at a loss of the sender's port is in use
+      access(1, 12'h004, 40, value);
+      access(1, 12'h008, 2, value);
+      send(0, 3);
+      at_us(1);
+      tap_ack(2);
+      at_us(4);
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 1, value);
+      at_us(6);
+      send(3, 2);
+      at_us(7);
+      link_up <= 0;
+      at_us(9);
+      link_up <= 1;
+      at_us(10);
+      send(5, 1);
+      at_us(12);
+      access(0, 12'h014, 0, value);
+      if (!value[21]) fail($sformatf("CHECK_REPLAY %08h without link hold after the return", value));
+      at_us(27);
+      send(3, 3);
+      at_us(29);
+      tap_ack(5);
+      at_us(34);
+      want_event(EV_REPLAY_START, 3);
+      compare_wanted();
+      want_timer(0, 1);
+    end else if (directed == "grace_lowered_link_hold") begin
+      // G lowered while link hold waits for G after the first advance
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 50, value);
+      send(0, 3);
+      at_us(1);
+      tap_ack(1);
+      at_us(5);
+      link_up <= 0;
+      at_us(8);
+      link_up <= 1;
+      at_us(10);
+      tap_ack(2);
+      at_us(15);
+      access(0, 12'h014, 0, value);
+      if (!value[21]) fail($sformatf("CHECK_REPLAY %08h without link hold before G is lowered", value));
+      access(1, 12'h008, 2, value);
+      at_us(16);
+      access(0, 12'h014, 0, value);
+      if (value[21]) fail($sformatf("CHECK_REPLAY %08h with link hold 6 us after the advance, G 2 us", value));
+      at_us(20);
+      compare_wanted();
+    end else begin
+      fail($sformatf("unknown directed case %s", directed));
     end
   endtask
 
