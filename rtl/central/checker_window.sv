@@ -249,7 +249,9 @@ module checker_window (
     st_behind   = s1_synced && klass == C_REPLAY && behind;
     st_jump     = s1_synced && klass == C_JUMP;
     st_idle     = !s1_synced || klass == C_NEW && !window_full && empty;
-    st_idle_ok  = !s1_synced || s1_idle_ok;
+    // The packet the checker synchronizes on clears doubt but never restarts
+    // the early bound, because the sender's window may not have been empty.
+    st_idle_ok  = s1_synced && s1_idle_ok;
 
     // events to raise if the packet ends good
     st_event  = '0;

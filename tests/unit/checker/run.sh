@@ -164,6 +164,11 @@ if build_icarus checker tb_replay_checker $checker_sources; then
     run_icarus "checker_$directed" checker PASS +directed=$directed
   done
 
+  # the packet the checker synchronizes on does not restart the early bound
+  for directed in sync_after_reset sync_after_enable sync_after_clear; do
+    run_icarus "checker_$directed" checker PASS +directed=$directed
+  done
+
   # counterexamples of the protocol model, replayed at the checker's taps
   cases=$(ls tests/cases/model_*.json 2>/dev/null)
   if [ -z "$cases" ]; then

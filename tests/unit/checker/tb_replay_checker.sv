@@ -911,7 +911,7 @@ module tb_replay_checker;
   endtask
 
   // ------------------------------------------------------------------
-  // Directed cases: settings written under traffic
+  // Directed cases: settings written under traffic, synchronization
   // ------------------------------------------------------------------
   // Each case drives three-word packets and ACKs at set times and then
   // wants an exact list of events. Times are in microseconds from the
@@ -949,6 +949,44 @@ module tb_replay_checker;
       if (info[1] !== explained)
         fail($sformatf("replay start %0d has timer bit %0d, wanted %0d", index, info[1], explained));
     end
+  endtask
+
+  // Lose the window state and let the checker synchronize on packet 10,
+  // then replay the sender's oldest unacknowledged packets, older than 10
+  task automatic sync_case(input string how);
+    access(1, 12'h004, 20, value);
+    access(1, 12'h008, 2, value);
+    send(0, 10);
+    at_us(2);
+    tap_ack(6);
+    at_us(4);
+    if (how == "reset") begin
+      $display("  core reset at cycle %0d", cycle);
+      core_rst_req = 1;
+      repeat (16) @(posedge core_clk);
+      core_rst_req = 0;
+      repeat (4) @(posedge core_clk);
+    end else if (how == "enable") begin
+      $display("  checker disabled and enabled again at cycle %0d", cycle);
+      access(1, 12'h000, 0, value);
+      at_us(5);
+      access(1, 12'h000, 1, value);
+    end else begin
+      $display("  checker cleared at cycle %0d", cycle);
+      access(1, 12'h000, 3, value);
+    end
+    event_list.delete();
+    start_info.delete();
+    at_us(10);
+    send(10, 1);
+    at_us(17);
+    send(7, 4);
+    at_us(19);
+    tap_ack(10);
+    at_us(24);
+    want_event(EV_REPLAY_START, 7);
+    compare_wanted();
+    want_timer(0, 1);
   endtask
 
   task automatic run_directed();
@@ -1069,6 +1107,12 @@ module tb_replay_checker;
       if (value[21]) fail($sformatf("CHECK_REPLAY %08h with link hold 6 us after the advance, G 2 us", value));
       at_us(20);
       compare_wanted();
+    end else if (directed == "sync_after_reset") begin
+      sync_case("reset");
+    end else if (directed == "sync_after_enable") begin
+      sync_case("enable");
+    end else if (directed == "sync_after_clear") begin
+      sync_case("clear");
     end else begin
       fail($sformatf("unknown directed case %s", directed));
     end
