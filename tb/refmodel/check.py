@@ -9,7 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from link import Unit, transform, link_plan, unseen, check_lanes, stuck_spans, DLLP_ACK, DLLP_NAK, SEQ_MOD  # noqa: E402
+from link import Unit, transform, link_plan, unseen, check_lanes, stuck_spans, DLLP_ACK, DLLP_NAK, SEQ_MOD, \
+    HOST_WRITE_EARLY, HOST_WRITE_LATE  # noqa: E402
 from rules import Engine, Change, changes_from_registers, ACT_NONE, ACT_SEQ, ACT_CRC, \
     ACT_DROP, ACT_DUP, ACT_HOLD  # noqa: E402
 import checker as chk  # noqa: E402
@@ -36,6 +37,7 @@ SOFT_DOMAINS = ("rx_a", "rx_b", "tx_a", "tx_b", "mem", "eth_rx", "eth_tx")
 OTHER = {"A": "B", "B": "A"}
 ACT_UNSEEN = -1                 # an input unit that arrives while its port has no link
 LINK_CHOICES = 16
+CHECKER_CHOICES = 64
 
 
 class Report:
@@ -587,18 +589,29 @@ def unit_pairs(src, dst, expected, outputs, windows, spans):
 # checker
 
 def checker_config(writes, port):
+    """The checker's settings as last written, and each write to its settings and its
+    control register in time order. A control write is kept when it resets the window
+    state: a clear, a disable, or an enable of a disabled checker."""
     base = CHECKER_WINDOW[port]
-    config = {"timeout": 20, "grace": 2, "window": 2048, "clears": []}
+    config = {"timeout": 20, "grace": 2, "window": 2048, "writes": []}
+    enabled = True
     for rec in writes:
         off = rec["addr"] - base
+        data = rec["data"]
         if off == 0x004:
-            config["timeout"] = rec["data"] & 0xFFFF
+            config["timeout"] = data & 0xFFFF or 1
+            config["writes"].append((rec["t"], "settings", {"timeout": config["timeout"] * US}))
         elif off == 0x008:
-            config["grace"] = rec["data"] & 0xFF
+            config["grace"] = data & 0xFF
+            config["writes"].append((rec["t"], "settings", {"grace": config["grace"] * US}))
         elif off == 0x00C:
-            config["window"] = rec["data"] & 0xFFF or 2048
-        elif off == 0x000 and rec["data"] & 2:
-            config["clears"].append(rec["t"])
+            config["window"] = 2048 if data & 0xFFF == 0 or data > 2048 else data & 0xFFF
+            config["writes"].append((rec["t"], "settings", {"window": config["window"]}))
+        elif off == 0x000:
+            enable = bool(data & 1)
+            if not enable or data & 2 or not enabled:
+                config["writes"].append((rec["t"], "control", enable))
+            enabled = enable
     return config
 
 
@@ -687,14 +700,47 @@ def checker_inputs(port, units, outages, windows, config, origin, cut=()):
     for unit in units.get((port, "out"), []):
         if unit.kind == "dllp" and unit.dtype in (DLLP_ACK, DLLP_NAK) and unit.good:
             taps.append((unit.t, "dllp", unit))
-    for t in config["clears"]:
-        taps.append((t, "reset", None))
+    # a host write lands within [HOST_WRITE_EARLY, HOST_WRITE_LATE] of its start
+    for t, kind, value in config["writes"]:
+        taps.append((t + HOST_WRITE_EARLY, kind, (t + HOST_WRITE_LATE, value)))
     taps.sort(key=lambda x: x[0])
     return taps
 
 
+def control_options(taps):
+    """Tap lists for each place where a CHECK_CONTROL write can land: as early as it can,
+    or just after any packet tapped before the latest time. The packet the checker then
+    synchronizes on differs between them."""
+    controls = [i for i, tap in enumerate(taps) if tap[1] == "control"]
+    places = []
+    for i in controls:
+        lo, hi = taps[i][0], taps[i][2][0]
+        places.append([lo] + [tap[0] + 1 for tap in taps if tap[1] in ("pkt", "cut") and lo <= tap[0] < hi])
+    options = []
+    for combo in itertools.product(*places):
+        moved = list(taps)
+        for i, at in zip(controls, combo):
+            moved[i] = (at,) + taps[i][1:]
+        options.append(sorted(moved, key=lambda x: x[0]))
+        if len(options) > CHECKER_CHOICES:
+            break
+    return options
+
+
+def checker_misses(predicted, actual, allowed):
+    pool = list(actual)
+    misses = 0
+    for p in predicted:
+        hit = next((a for a in pool if a["code"] == p.code and a["seq"] == p.seq), None)
+        if hit is not None:
+            pool.remove(hit)
+        elif not p.optional:
+            misses += 1
+    return misses + sum(1 for a in pool if a["code"] not in allowed)
+
+
 def run_checker(port, taps, config, end_t):
-    model = chk.Checker(config["timeout"] * US, config["grace"] * US, config["window"], TAP_MARGIN)
+    model = chk.Checker(*chk.DEFAULTS, TAP_MARGIN)
     for t, kind, unit in taps:
         if kind == "pkt":
             model.packet(t, unit.seq, unit.good, unit.data)
@@ -708,9 +754,13 @@ def run_checker(port, taps, config, end_t):
             model.link_down(t)
         elif kind == "up":
             model.link_up(t)
+        elif kind == "settings":
+            model.settings(t, unit[0], **unit[1])
+        elif kind == "control":
+            model.control(t, unit[1])
         elif kind == "reset":
             model.advance_time(t)
-            model.reset()
+            model.defaults()
     model.finish(end_t)
     return model.events
 
@@ -813,9 +863,18 @@ def main(argv):
                 port, config["timeout"], config["grace"], config["window"]))
             if cut[port]:
                 report.note("checker %s: %d packets cut by a receive reset of port %s" % (port, len(cut[port]), port))
-            taps = checker_inputs(port, units, outages, windows, config, origin, cut[port])
-            predicted = run_checker(port, taps, config, end_t)
+            options = control_options(checker_inputs(port, units, outages, windows, config, origin, cut[port]))
+            if len(options) > CHECKER_CHOICES:
+                report.fail("checker %s: more than %d places for its control writes to land" % (
+                    port, CHECKER_CHOICES))
+                continue
             actual = [e for e in events if e["dir"] == port and e["source"] == SRC_CHECKER]
+            allowed = {chk.EV_SRAM_FAULT, chk.EV_COMPARE_PARTIAL, chk.EV_CHECKER_OVERRUN} if sram_faults else set()
+            choices = [run_checker(port, taps, config, end_t) for taps in options]
+            predicted = min(choices, key=lambda p: checker_misses(p, actual, allowed))
+            if len(choices) > 1:
+                report.note("checker %s: %d places for its control writes to land, the closest taken" % (
+                    port, len(choices)))
             compare_events(port, predicted, actual, windows, sram_faults, report)
 
     # a skip ordered set inside a release window may or may not bring the link back, so

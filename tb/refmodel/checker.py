@@ -27,6 +27,8 @@ CODES = {name: code for code, name in NAMES.items()}
 
 GRACE_FIFO = 16
 CREDIT_MAX = 15
+US = 1_000_000
+DEFAULTS = (20 * US, 2 * US, 2048)
 
 
 def dist(a, b):
@@ -51,6 +53,8 @@ class Checker:
 
     Times are in ps. margin is the uncertainty between packet tap and ACK tap times;
     a decision closer than that to its threshold makes its events optional.
+    T and G are compared with the bounds as they stand at each decision. A host write
+    lands somewhere in a window, and a decision inside it may see either setting.
     """
 
     def __init__(self, timeout_ps, grace_ps, window=2048, margin_ps=0):
@@ -60,13 +64,17 @@ class Checker:
         self.margin = margin_ps
         self.events = []
         self.shadow = {}
+        self.enabled = True
+        self.change = None
         self.reset()
 
     def reset(self):
         self.synced = False
         self.down = False
         self.link_floor = None
+        self.hold_from = None
         self.hold_until = None
+        self.pin = None
         self.first_dllp = False
         self.base_ack = 0
         self.next = 0
@@ -98,12 +106,15 @@ class Checker:
         else:
             self.advances.append((t, seq))
 
-    def floor_at(self, q):
-        """LA and its time as of q: the newest advance at or before q."""
+    def floor_at(self, q, lenient=True):
+        """LA and its time as of q: the newest advance at or before q. An advance that
+        the card took as its floor under a smaller G stays its floor after G is raised."""
         if self.link_floor is not None:
             if self.hold_until is None or q < self.hold_until:
                 return self.link_floor
             self.link_floor = None
+        if self.pin is not None:
+            q = max(q, self.pin[0] if lenient else self.pin[1])
         floor, when = None, None
         for at, seq in reversed(self.advances):
             if at <= q:
@@ -118,32 +129,79 @@ class Checker:
     def out(self):
         return dist(self.next, self.acked + 1)
 
+    # settings
+
+    def settings(self, lo, hi, timeout=None, grace=None, window=None):
+        """REPLAY_TIMEOUT, GRACE or WINDOW written by the host, landing in [lo, hi].
+        WINDOW is taken at lo."""
+        self.advance_time(lo)
+        timeout = self.timeout if timeout is None else timeout
+        grace = self.grace if grace is None else grace
+        window = self.window if window is None else window
+        if grace > self.grace:
+            self.pin = (lo - self.grace, hi - self.grace)
+        self.change = (lo, hi, self.timeout, self.grace)
+        self.timeout, self.grace, self.window = timeout, grace, window
+        if self.hold_from is not None:
+            self.hold_until = self.hold_from + grace
+
+    def in_force(self, t):
+        """The (T, G) pairs that may be in force at t."""
+        if self.change is None or t > self.change[1]:
+            return [(self.timeout, self.grace)]
+        if t < self.change[0]:
+            return [self.change[2:]]
+        return [self.change[2:], (self.timeout, self.grace)]
+
+    def defaults(self):
+        """A core reset brings the settings back to their reset values."""
+        self.timeout, self.grace, self.window = DEFAULTS
+        self.change = None
+        self.reset()
+
     # timer
 
     def restart(self, t):
         self.restart_time = t
         self.timer_done = set()
 
+    def fire_window(self, bound):
+        """Earliest and latest time at which the card can see restart_time + bound(T, G)
+        pass, with the bound compared against the settings in force in every cycle."""
+        if self.change is None:
+            d = self.restart_time + bound(self.timeout, self.grace)
+            return d, d
+        lo, hi, old_timeout, old_grace = self.change
+        old = self.restart_time + bound(old_timeout, old_grace)
+        new = self.restart_time + bound(self.timeout, self.grace)
+        if old < lo:
+            return old, old
+        if old >= hi:
+            return max(lo, new), max(hi, new)
+        return min(old, max(lo, new)), max(old, new)
+
     def advance_time(self, t):
         """Report timer events due before t; close calls are optional."""
-        if self.restart_time is None or not self.synced or self.out() == 0 or self.down:
+        if self.restart_time is None or not self.synced or self.out() == 0 or self.down or not self.enabled:
             return
-        for code, deadline in ((EV_TIMER_EXPIRY, self.restart_time + self.timeout),
-                               (EV_REPLAY_MISSING, self.restart_time + self.timeout + self.grace + 1)):
+        for code, bound in ((EV_TIMER_EXPIRY, lambda timeout, grace: timeout),
+                            (EV_REPLAY_MISSING, lambda timeout, grace: timeout + grace + 1)):
             if code in self.timer_done:
                 continue
-            if deadline < t - self.margin:
-                self.emit(code, self.acked + 1, deadline)
+            early, late = self.fire_window(bound)
+            if late < t - self.margin:
+                self.emit(code, self.acked + 1, late)
                 self.timer_done.add(code)
-            elif deadline <= t + self.margin:
-                self.emit(code, self.acked + 1, deadline, True, "deadline close to the next tap")
+            elif early <= t + self.margin:
+                why = "deadline close to the next tap" if early == late else "deadline close to a setting write"
+                self.emit(code, self.acked + 1, early, True, why)
                 self.timer_done.add(code)
 
     # inputs
 
     def dllp(self, t, nak, seq):
         self.advance_time(t)
-        if not self.synced:
+        if not self.synced or not self.enabled:
             return
         k = dist(seq, self.acked)
         out = self.out()
@@ -163,6 +221,7 @@ class Checker:
                 self.push_advance(t, seq)
                 self.restart(t)
                 if self.link_floor is not None and not self.down and self.hold_until is None:
+                    self.hold_from = t
                     self.hold_until = t + self.grace
             if nak:
                 self.credit = min(CREDIT_MAX, self.credit + 1)
@@ -171,6 +230,8 @@ class Checker:
 
     def receive_error(self, t):
         self.advance_time(t)
+        if not self.enabled:
+            return
         self.doubt = True
         if not self.synced:
             return
@@ -181,19 +242,20 @@ class Checker:
         """The sender's port lost its link: its device takes no DLLP until it returns,
         so the grace floor is frozen at its value now and the timer is suspended."""
         self.advance_time(t)
-        if not self.synced:
+        if not self.synced or not self.enabled:
             return
         self.armed = True
         self.doubt = True
         if not self.down:
             self.link_floor = self.floor_at(t - self.grace - self.margin)
         self.down = True
+        self.hold_from = None
         self.hold_until = None
 
     def link_up(self, t):
         self.advance_time(t)
         self.down = False
-        if not self.synced:
+        if not self.synced or not self.enabled:
             return
         self.armed = True
         self.restart(t)
@@ -215,35 +277,45 @@ class Checker:
         self.emit(EV_REPLAY_START, p, t)
         self.start_time = t if definite else None
 
-    def idle_start(self, t):
+    def idle_start(self, t, sync=False):
         """A new packet into an empty window starts the sender's timer, unless it may be
         the replay of an original lost since the last receive error, or the ACK that
-        emptied the window may not have reached the sender yet."""
+        emptied the window may not have reached the sender yet. The packet the checker
+        synchronizes on never does, because the sender's window may not have been empty."""
         if self.doubt:
             self.doubt = False
             return
+        if sync:
+            return
+        grace = max(g for _, g in self.in_force(t))
         last = self.advances[-1][0] if self.advances else None
-        if last is None or last <= t - self.grace - self.margin:
+        if last is None or last <= t - grace - self.margin:
             self.start_time = t
 
     def timer_ok(self, t, slack=0):
-        """Timer explains a start at t; a positive slack gives the benefit of the doubt."""
-        if self.start_time is not None and t + slack < self.start_time - self.grace + self.timeout:
+        """Timer explains a start at t; a positive slack gives the benefit of the doubt, and
+        with it either setting near a write will do, without it both must."""
+        verdicts = [self.timer_ok_with(t, slack, timeout, grace) for timeout, grace in self.in_force(t)]
+        return any(verdicts) if slack > 0 else all(verdicts)
+
+    def timer_ok_with(self, t, slack, timeout, grace):
+        if self.start_time is not None and t + slack < self.start_time - grace + timeout:
             return False
-        _, when = self.floor_at(t - self.grace - slack)
-        if when is not None and t + slack < when + self.timeout:
+        _, when = self.floor_at(t - grace - slack, slack > 0)
+        if when is not None and t + slack < when + timeout:
             return False
         return True
 
     def packet(self, t, p, good, data=None):
         self.advance_time(t)
         # the card's receiver takes nothing while the sender's port has no link
-        if self.down:
+        if self.down or not self.enabled:
             return
         if not good:
             self.receive_error(t)
             return
-        if not self.synced:
+        sync = not self.synced
+        if sync:
             self.synced = True
             self.next = p
             self.acked = (p - 1) % SEQ_MOD
@@ -261,8 +333,9 @@ class Checker:
             self.acked = (p - 1) % SEQ_MOD
             self.base_ack = self.acked
             out = self.out()
-        floor_late, _ = self.floor_at(t - self.grace - self.margin)
-        floor_early, _ = self.floor_at(t - self.grace + self.margin)
+        graces = [g for _, g in self.in_force(t)]
+        floor_late, _ = self.floor_at(t - max(graces) - self.margin)
+        floor_early, _ = self.floor_at(t - min(graces) + self.margin, False)
         span = min(self.window, dist(self.acked, floor_late) + out)
         span_strict = min(self.window, dist(self.acked, floor_early) + out)
         back = dist(self.next, p)
@@ -284,7 +357,7 @@ class Checker:
                 self.rpos = None
                 if out == 0:
                     self.restart(t)
-                    self.idle_start(t)
+                    self.idle_start(t, sync)
         elif 1 <= back <= span:
             if back > span_strict:
                 self.emit(EV_WINDOW_VIOLATION, p, t, True, "grace boundary")
@@ -333,6 +406,13 @@ class Checker:
                 self.emit(EV_REPLAY_MISMATCH, p, t)
         else:
             self.store(p, data)
+
+    def control(self, t, enable):
+        """CHECK_CONTROL: a clear, a disable or an enable. Each resets the window state,
+        and while the checker is disabled it ignores both taps."""
+        self.advance_time(t)
+        self.reset()
+        self.enabled = enable
 
     def finish(self, t):
         self.advance_time(t)

@@ -1241,8 +1241,9 @@ def cut_candidates(units, outages, port, delay):
 
 
 def checker_options(port, units, outages, windows, config, base):
-    """Checker taps of `port` for each skip ordered set its link may have come back on and
-    for each packet a receive reset may have cut, by the rules of the inline model."""
+    """Checker taps of `port` for each skip ordered set its link may have come back on, for
+    each packet a receive reset may have cut and for each place a control write may have
+    landed, by the rules of the inline model."""
     open_outages = [o for o in outages if o.port == port and len(o.choices) > 1]
     maybe_cut = cut_candidates(units, outages, port, base.RX_TAP_DELAY)
     options = []
@@ -1251,26 +1252,10 @@ def checker_options(port, units, outages, windows, config, base):
             outage.up = up
         for cuts in itertools.product((False, True), repeat=len(maybe_cut)):
             cut = {id(unit) for unit, taken in zip(maybe_cut, cuts) if taken}
-            options.append(base.checker_inputs(port, units, outages, windows, config, None, cut))
+            options += base.control_options(base.checker_inputs(port, units, outages, windows, config, None, cut))
     for outage in open_outages:
         outage.up = outage.choices[0]
     return options
-
-
-CHECKER_CHOICES = 64
-
-
-def checker_misses(predicted, actual, allowed):
-    pool = list(actual)
-    misses = 0
-    for p in predicted:
-        hit = next((a for a in pool if a["code"] == p.code and a["seq"] == p.seq), None)
-        if hit is not None:
-            pool.remove(hit)
-        elif not p.optional:
-            misses += 1
-    return misses + sum(1 for a in pool if a["code"] not in allowed)
-
 
 
 def disruptions(records, base):
@@ -1342,17 +1327,17 @@ def check_run(scenario, records, units, writes, reads, events, end_t, report, ba
         report.step("checker %s: timeout %d us, grace %d us, window %d" % (
             port, config["timeout"], config["grace"], config["window"]))
         options = checker_options(port, units, outages, windows, config, base)
-        if len(options) > CHECKER_CHOICES:
-            report.fail("checker %s: %d ways for the link returns and cut packets, more than the %d "
-                        "the model tries" % (port, len(options), CHECKER_CHOICES))
+        if len(options) > base.CHECKER_CHOICES:
+            report.fail("checker %s: %d ways for the link returns, cut packets and control writes, more "
+                        "than the %d the model tries" % (port, len(options), base.CHECKER_CHOICES))
             continue
         actual = [e for e in events if e["dir"] == port and e["source"] == SRC_CHECKER]
         allowed = {base.chk.EV_SRAM_FAULT, base.chk.EV_COMPARE_PARTIAL, base.chk.EV_CHECKER_OVERRUN} \
             if sram_faults else set()
         choices = [base.run_checker(port, taps, config, end_t) for taps in options]
-        predicted = min(choices, key=lambda p: checker_misses(p, actual, allowed))
+        predicted = min(choices, key=lambda p: base.checker_misses(p, actual, allowed))
         if len(choices) > 1:
-            report.note("checker %s: %d ways for the link returns and the packets a receive reset may "
-                        "have cut, the closest taken" % (port, len(choices)))
+            report.note("checker %s: %d ways for the link returns, the packets a receive reset may "
+                        "have cut and the control writes, the closest taken" % (port, len(choices)))
         base.compare_events(port, predicted, actual, windows, sram_faults, report)
     base.check_lanes(outages, records, units, events, origin, report, emulator=True)

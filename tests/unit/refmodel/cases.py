@@ -311,21 +311,65 @@ def build(folder):
     t.dllp(53 * US, DLLP_ACK, 300)
     add("skipped_number", t, "PASS")
 
-    def short_timer(with_early):
+    # a sender with a 7 us timer against T = 10 us, after an idle window and right after
+    # the checker synchronized, which does not restart the early bound
+    def short_timer(with_early, idle=True):
         t = Trace()
         t.records.append(reg(1 * US, 0x8004, 10))
-        t.packet(50 * US, 0)
-        t.packet(50 * US + 300 * NS, 1)
-        t.packet(57 * US, 0)
-        t.packet(57 * US + 300 * NS, 1)
-        t.dllp(59 * US, DLLP_ACK, 1)
-        t.records.append(event(70 * US, "A", chk.EV_REPLAY_START, 0))
+        first = 1 if idle else 0
+        if idle:
+            t.packet(45 * US, 0)
+            t.dllp(46 * US, DLLP_ACK, 0)
+        t.packet(50 * US, first)
+        t.packet(50 * US + 300 * NS, first + 1)
+        t.packet(57 * US, first)
+        t.packet(57 * US + 300 * NS, first + 1)
+        t.dllp(59 * US, DLLP_ACK, first + 1)
+        t.records.append(event(70 * US, "A", chk.EV_REPLAY_START, first))
         if with_early:
-            t.records.append(event(70 * US, "A", chk.EV_REPLAY_EARLY, 0))
+            t.records.append(event(70 * US, "A", chk.EV_REPLAY_EARLY, first))
         return t
 
     add("timer_replay_early_after_idle", short_timer(True), "PASS")
     add("timer_replay_early_not_reported", short_timer(False), "FAIL")
+    add("timer_replay_after_sync", short_timer(False, idle=False), "PASS")
+    add("timer_replay_after_sync_early", short_timer(True, idle=False), "FAIL")
+
+    # REPLAY_TIMEOUT and GRACE written under traffic: each replay is judged with the
+    # settings in force when it comes. At T = 40 us a replay 20 us after an idle start
+    # is early. After the write of T = 20 us and G = 1 us, a replay 21.8 us after the
+    # next idle start and 29.5 us after the last advance is not.
+    def settings_written(first_early, second_early):
+        t = Trace()
+        t.records.append(reg(1 * US, 0x8004, 40))
+        t.records.append(reg(1 * US, 0x8008, 2))
+        t.packet(45 * US, 99)
+        t.dllp(46 * US, DLLP_ACK, 99)
+        for seq in (100, 101):
+            t.packet(50 * US + (seq - 100) * 300 * NS, seq)
+        for seq in (100, 101):
+            t.packet(70 * US + (seq - 100) * 300 * NS, seq)
+        t.dllp(72 * US, DLLP_ACK, 101)
+        t.records.append(reg(75 * US, 0x8004, 20))
+        t.records.append(reg(75 * US, 0x8008, 1))
+        for seq in (102, 103):
+            t.packet(80 * US + (seq - 102) * 300 * NS, seq)
+        for seq in (102, 103):
+            t.packet(101800 * NS + (seq - 102) * 300 * NS, seq)
+        t.dllp(104 * US, DLLP_ACK, 103)
+        t.records.append(event(71 * US, "A", chk.EV_REPLAY_START, 100))
+        if first_early:
+            t.records.append(event(71 * US, "A", chk.EV_REPLAY_EARLY, 100))
+        t.records.append(event(100500 * NS, "A", chk.EV_TIMER_EXPIRY, 102))
+        t.records.append(event(101500 * NS, "A", chk.EV_REPLAY_MISSING, 102))
+        t.records.append(event(102500 * NS, "A", chk.EV_REPLAY_START, 102))
+        if second_early:
+            t.records.append(event(102500 * NS, "A", chk.EV_REPLAY_EARLY, 102))
+        return t
+
+    add("settings_written_under_traffic", settings_written(True, False), "PASS")
+    add("settings_written_first_early_missing", settings_written(False, False), "FAIL")
+    add("settings_written_second_early_extra", settings_written(True, True), "FAIL")
 
     # latency behind a long duplicate: 1.5 us plus the duplicate's own 1.3 us at most
     def long_duplicate(delay):
@@ -407,6 +451,36 @@ def build(folder):
         return t
 
     add("core_reset_clean", core_reset(), "PASS")
+
+    # after a core reset, and after CHECK_CONTROL disables and enables the checker, it
+    # synchronizes on the next packet (104), and the sender's replay of its older
+    # packets 7 us later is no early start
+    def resync(how, early):
+        t = Trace()
+        t.skips["A"] = [3 * US, 12 * US, 42 * US, 64460 * NS, 78 * US, 95020 * NS, 125780 * NS]
+        t.skips["B"] = [3 * US, 12 * US, 42 * US, 64460 * NS, 95220 * NS, 125980 * NS]
+        for i in range(4):
+            t.packet(50 * US + i * US, 100 + i)
+        t.dllp(56 * US, DLLP_ACK, 101)
+        if how == "core":
+            t.records.append(stim(70 * US, "reset", domain="core", duration=1 * US))
+            t.records.append(stim(71 * US, "reset_release", domain="core"))
+        else:
+            t.records.append(reg(70 * US, 0x8000, 0))
+            t.records.append(reg(80 * US, 0x8000, 1))
+        t.packet(95100 * NS, 104)
+        for i, seq in enumerate((102, 103, 104)):
+            t.packet(102 * US + i * 300 * NS, seq)
+        t.dllp(104 * US, DLLP_ACK, 104)
+        t.records.append(event(103 * US, "A", chk.EV_REPLAY_START, 102))
+        if early:
+            t.records.append(event(103 * US, "A", chk.EV_REPLAY_EARLY, 102))
+        return t
+
+    add("core_reset_sync_replay", resync("core", False), "PASS")
+    add("core_reset_sync_replay_early", resync("core", True), "FAIL")
+    add("checker_enable_sync_replay", resync("enable", False), "PASS")
+    add("checker_enable_sync_replay_early", resync("enable", True), "FAIL")
     add("core_reset_forwards_unseen", core_reset("forwarded_unseen"), "FAIL")
     add("core_reset_misses_first", core_reset("first_missed"), "FAIL")
     add("core_reset_replay_counted", core_reset("replay_counted"), "FAIL")
