@@ -1174,8 +1174,9 @@ bit 1 and by a core reset.
 write applies to the packets and DLLPs that the window stage classifies from the second
 cycle after the write is answered, because the window stage keeps its own copy of the
 setting. ``REPLAY_TIMEOUT`` and ``GRACE`` are converted to core cycles in a register before
-that copy, so they apply one cycle later again. The new values also apply to acknowledgements
-already waiting in the grace FIFO, whose age is compared with the new G and T.
+that copy, so they apply one cycle later again. The new values also apply to times the
+checker took before the write (acknowledgements waiting in the grace FIFO, the ack floor,
+the last replay start and the link hold), whose ages are compared with the new T and G.
 
 When ``WINDOW`` is set below the number outstanding (NN - LA - 1), every new packet is a
 window violation until acknowledgements bring the number outstanding below ``WINDOW``.

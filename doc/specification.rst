@@ -2538,7 +2538,9 @@ State
 -----
 
 All sequence arithmetic is modulo 4,096. T is ``REPLAY_TIMEOUT`` and G is ``GRACE``, both
-converted to core cycles, and W is ``WINDOW``.
+converted to core cycles, and W is ``WINDOW``. The checker keeps each of its times as an age
+and compares it with T and G as they stand in that cycle, so a write of ``REPLAY_TIMEOUT``
+or ``GRACE`` under traffic also applies to times taken before it.
 
 .. list-table:: Checker state, per direction
    :header-rows: 1
@@ -2647,11 +2649,11 @@ framer, and a link return, outside a packet. A receive-domain reset therefore ar
 checker through the deskew loss it causes.
 
 Before the checker is synced, the first good packet p sets LA to p - 1 and NN to p and is
-classified as new. Until the first ACK or NAK after that, a good packet p behind NN by
-more than out and at most W sets LA to p - 1 and is taken as a replay start, because the
-sender still holds packets older than the one the checker synchronized on. The first ACK
-or NAK after synchronization may likewise lie behind LA. It then sets LA to its number and
-clears the grace FIFO.
+classified as new, with no earlier start and no ack floor. Until the first ACK or NAK after
+that, a good packet p behind NN by more than out and at most W sets LA to p - 1 and is
+taken as a replay start, because the sender still holds packets older than the one the
+checker synchronized on. The first ACK or NAK after synchronization may likewise lie behind
+LA. It then sets LA to its number and clears the grace FIFO.
 
 Let back = (NN - p) mod 4,096 and span = min(W, (LA - ack_floor) mod 4,096 + out). The
 header number p falls into one of four cases.
@@ -2664,7 +2666,9 @@ header number p falls into one of four cases.
    set, it only clears doubt, because the packet may be the replay of an original the
    checker never saw. Otherwise, if the last ACK advance is at least G old or there was
    none, the packet also restarts the early bound (start_time), so a sender whose timer is
-   too short is flagged after an idle window as well.
+   too short is flagged after an idle window as well. The packet the checker synchronizes
+   on never restarts the early bound, because the checker cannot know that the sender's
+   window was empty.
 #. **Replay**, 1 <= back <= span, which includes a packet acknowledged less than G ago
    whose slot has not been reused. Without an active replay this is a replay start, and a
    start past LA + 1 is reported (``EV_LINK_ERROR`` when armed, else
@@ -2999,6 +3003,10 @@ idle-window refinement, reached 81,411,520 states in 58 minutes without an error
      - Checker unit test and top-level scenarios
    * - Link loss of the sender's port
      - Checker unit test and top-level scenarios
+   * - Synchronization after a core reset or a clear
+     - Checker unit test and reference model
+   * - ``REPLAY_TIMEOUT`` and ``GRACE`` written under traffic (the models hold T and G fixed)
+     - Checker unit test and reference model
    * - Liveness with faults
      - Progress is proved without faults only
    * - The limitations listed under What a correct sender sees
