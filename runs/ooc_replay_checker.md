@@ -470,3 +470,71 @@ the commit is for. A copy without that clear would pass every run above, so it r
 argument in the specification. A probe over `checker_mem_reset` showed 19 beats dropped
 before their packet's commit and one slot cleared with the last beat, but no run checks
 that count. The full design was not placed with this checker.
+
+## Bounds kept as ages
+
+The window used to turn each bound into a down-counter loaded from T and G when the bound
+was set: the floor's wait at the grace FIFO pop, the early bound at a definite start and at
+an idle restart, the floor kept at a loss of the sender's port, and the link hold's G. A
+write of `REPLAY_TIMEOUT` or `GRACE` under traffic never reached them. Each is now an age,
+saturating at all ones for no bound, and compared in every cycle with the window stage's
+copies of T, G and T - G. T - G is formed in a register beside the conversion of T and G
+to core cycles, so the compares are one 24-bit carry chain each and no subtraction sits in
+front of them. The packet a checker synchronizes on no longer restarts the early bound.
+
+Synthesis gives 27 LUT4 fewer, 36 CCU2C and 38 flip-flops more. The worst paths stay in
+the window and are of the same kind as before the change: the grace FIFO's read pointer
+into `ack_floor` and `link_floor` (seeds 1 and 2, where `link_floor_wait` was the endpoint
+before), and `last_ack` into an event code (seed 3, as before).
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_window.grace_rd_TRELLIS_FF_Q_1.Q
+...
+Info:      setup  0.00  8.32 Source u_window.ack_floor_TRELLIS_FF_Q_9.DI
+Info: 2.57 ns logic, 5.75 ns routing
+```
+
+| RTL | Commit | LUT4 | CCU2C | DPR16X4 | FF | EBR | Fmax seed 1 / 2 / 3 |
+|---|---|---|---|---|---|---|---|
+| Before (main) | 5fd8b78 | 3,843 | 758 | 193 | 2,931 | 6 | 120.9 / 124.2 / 120.3 MHz |
+| Ages, synchronizing packet | f6ee4fb | 3,816 | 794 | 193 | 2,969 | 6 | 120.1 / 120.8 / 122.0 MHz |
+
+The figures come from `tests/unit/checker/ooc.sh replay_checker 107 SEED`, after routing.
+The estimates after placement were 109.6, 124.8 and 121.6 MHz before and 119.1, 109.7 and
+111.2 MHz after. Every seed meets the 107 MHz target.
+
+Seventeen unit runs of the suite's random scenarios (each with its first argument left out
+by the script that ran them, so most send 3,000 packets) were compared event by event with
+`+event_log` on the RTL of 5fd8b78 and of f6ee4fb. Sixteen give the same file. In
+`checker_back_to_back` the first replay start of the run (seq 6, shortly after
+the checker synchronized) reports the timer bit instead of a used NAK credit, because the
+early bound no longer starts at the synchronizing packet. The RTL of 2062aac (ages only) gives the same file as 5fd8b78 in
+that run too.
+
+The checker unit suite now has eight directed runs that write T or G under traffic or
+synchronize after a core reset, a disable and enable, or a clear. On the RTL of 5fd8b78
+(with the testbench's per-cycle check of the pop age left out, since that RTL has no such
+signal) all eight fail:
+
+| Run | On 5fd8b78 |
+|---|---|
+| `checker_timeout_lowered` | `EV_REPLAY_EARLY` seq 3 after the start, timer bit clear |
+| `checker_timeout_raised` | no `EV_REPLAY_EARLY`, timer bit set |
+| `checker_grace_raised` | `EV_REPLAY_EARLY` seq 3, timer bit clear |
+| `checker_timeout_lowered_link_hold` | `EV_REPLAY_EARLY` seq 3, timer bit clear |
+| `checker_grace_lowered_link_hold` | `CHECK_REPLAY` 0x00260000, link hold still set 6 µs after the advance with G at 2 µs |
+| `checker_sync_after_reset`, `_enable`, `_clear` | `EV_REPLAY_EARLY` seq 7, info 0x00070009 (7 µs since the restart, LA 9) |
+
+At 8eccbd0 (the RTL of f6ee4fb with the reference model brought to the same rules) the
+checker unit suite passes 37 of 37, every unit suite together (`scripts/run_units.sh`) 399
+of 399 with the reference model's 111, and the quick top-level set of both images
+(`python3 tb/run_tests.py --quick --known tests/known_misses.txt --jobs 3`) 85 of 85.
+`make lint` is clean. The Murphi models start synchronized and hold T and G fixed, so
+neither rule is in them and `make model` was not run.
+
+### Not checked
+
+The full design was not placed with this checker. No unit run writes `WINDOW` under
+traffic, and none raises G while the grace FIFO holds an entry, the case in which the
+reference model keeps the floor already taken. No top-level scenario writes the settings
+under traffic or synchronizes after a clear yet.
