@@ -50,7 +50,11 @@ for seed in "${seeds[@]}"; do
     --held constraints/held_crossings.txt --out "$dir/crossings.md" --details "$dir/crossings.tsv" \
     > "$dir/crossings.txt" 2>&1 || code=$?
   echo "crossings $code" >> "$dir/checks.txt"
-  tail -n 1 "$dir/hold.txt" "$dir/crossings.txt"
+  code=0
+  python3 scripts/check_reset_uses.py "$dir/routed.json" --accepted constraints/reset_uses.txt \
+    --out "$dir/reset_uses.md" > "$dir/reset_uses.txt" 2>&1 || code=$?
+  echo "reset_uses $code" >> "$dir/checks.txt"
+  tail -n 1 "$dir/hold.txt" "$dir/crossings.txt" "$dir/reset_uses.txt"
   python3 scripts/placement_png.py "$dir/routed.json" "$dir/placement.png" || status=1
 done
 python3 scripts/pnr_summary.py "$out" "${seeds[@]}" || status=1

@@ -69,6 +69,11 @@ for image in inline emulator; do
   echo "checks: $image image"
   sed 's/^/  /' build/checks/implement_$image.log | tail -n 30
   count_step synth-and-pack-$image $status
+
+  # reset synchronizer outputs used as data in the synthesized netlist
+  python3 scripts/check_reset_uses.py build/synth/${image}_r64/lle_top.json --accepted constraints/reset_uses.txt \
+    --out build/checks/reset_uses_$image.md 2>&1 | tee build/checks/reset_uses_$image.log | tail -n 1
+  count_step reset-uses-$image "${PIPESTATUS[0]}"
 done
 
 echo

@@ -3,7 +3,7 @@
 import sys
 from pathlib import Path
 
-CHECKS = ("nextpnr", "hold", "crossings")
+CHECKS = ("nextpnr", "hold", "crossings", "reset_uses")
 
 
 def seed_result(folder):
@@ -23,7 +23,7 @@ def seed_result(folder):
     failed = [check for check in CHECKS if codes[check] != 0]
     if failed:
         return False, "failed " + ", ".join(failed)
-    return True, "every clock, hold and crossing check met"
+    return True, "every clock, hold, crossing and reset use check met"
 
 
 def main():

@@ -45,6 +45,48 @@ else
   result "good crossing case routes" 1 0
 fi
 
+echo "flow: reset synchronizer uses"
+reset_case() {
+  local name=$1 dir="$out/reset_$1"
+  mkdir -p "$dir"
+  yosys -q -p "read_slang tests/cases/flow_reset_use_$name.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv --top flow_reset_use; synth_ecp5 -nowidelut -top flow_reset_use -json $dir/design.json" \
+    > "$dir/yosys.log" 2>&1 || return 1
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$dir/design.json" --write "$dir/routed.json" \
+    --log "$dir/nextpnr.log" > /dev/null 2>&1
+}
+if reset_case bad; then
+  python3 scripts/check_reset_uses.py "$out/reset_bad/design.json" > "$out/reset_bad/uses.txt" 2>&1
+  result "reset use check rejects a reset used as data" $? 1
+  grep -q "| u_rst | clk_b | count | CE | clk_b | data in own domain | 4 | FAIL |" "$out/reset_bad/uses.txt" && \
+    grep -q "| u_rst | clk_b | seen_a | DI | clk_a | other clock | 1 | FAIL |" "$out/reset_bad/uses.txt"
+  result "reset use check names both uses" $? 0
+  python3 scripts/check_reset_uses.py "$out/reset_bad/routed.json" > "$out/reset_bad/routed_uses.txt" 2>&1
+  result "reset use check rejects the same uses after routing" $? 1
+  printf "# accepted\nu_rst$ ^(count|seen_a) both uses are planted\n" > "$out/reset_bad/accepted.txt"
+  python3 scripts/check_reset_uses.py "$out/reset_bad/design.json" --accepted "$out/reset_bad/accepted.txt" \
+    > "$out/reset_bad/accepted_uses.txt" 2>&1
+  grep -q "| u_rst | clk_b | count | CE | clk_b | data in own domain | 4 | accepted, line 2 |" \
+    "$out/reset_bad/accepted_uses.txt" && grep -q "| seen_a | DI | clk_a | other clock | 1 | FAIL |" \
+    "$out/reset_bad/accepted_uses.txt"
+  result "reset use check accepts a listed use in its own clock but never one in another clock" $? 0
+  printf "u_rst$ ^count\n" > "$out/reset_bad/no_reason.txt"
+  python3 scripts/check_reset_uses.py "$out/reset_bad/design.json" --accepted "$out/reset_bad/no_reason.txt" \
+    > /dev/null 2>&1
+  result "reset use check fails on an accepted use without a reason" $? 1
+else
+  result "bad reset use case synthesizes and routes" 1 0
+fi
+if reset_case good; then
+  python3 scripts/check_reset_uses.py "$out/reset_good/design.json" > "$out/reset_good/uses.txt" 2>&1
+  result "reset use check accepts a reset used as a reset" $? 0
+  python3 scripts/check_reset_uses.py "$out/reset_good/routed.json" > "$out/reset_good/routed_uses.txt" 2>&1
+  result "reset use check accepts it after routing" $? 0
+else
+  result "good reset use case synthesizes and routes" 1 0
+fi
+python3 scripts/check_reset_uses.py "$out/good/design.json" > /dev/null 2>&1
+result "reset use check fails on a netlist without a reset synchronizer" $? 1
+
 echo "flow: hold check on a report without net timings"
 echo '{"fmax": {}}' > "$out/empty_report.json"
 python3 scripts/check_hold.py "$out/empty_report.json" > /dev/null 2>&1
@@ -81,7 +123,7 @@ signoff_case() {
   mkdir -p "$dir"
   for seed in 1 3 2 4; do
     mkdir -p "$dir/seed$seed"
-    printf "nextpnr 0\nhold 0\ncrossings 0\n" > "$dir/seed$seed/checks.txt"
+    printf "nextpnr 0\nhold 0\ncrossings 0\nreset_uses 0\n" > "$dir/seed$seed/checks.txt"
   done
   for entry in "$@"; do
     printf "%b" "${entry#*=}" > "$dir/seed${entry%%=*}/checks.txt"
@@ -94,6 +136,8 @@ signoff_case one_other "2=nextpnr 1\nhold 0\ncrossings 0\n" "4=nextpnr 1\nhold 0
 result "sign-off passes with the committed seed and one other" $? 0
 signoff_case committed_failed "1=nextpnr 1\nhold 0\ncrossings 0\n"
 result "sign-off fails when the committed seed fails" $? 1
+signoff_case reset_use_failed "1=nextpnr 0\nhold 0\ncrossings 0\nreset_uses 1\n"
+result "sign-off fails when the committed seed uses a reset as data" $? 1
 signoff_case unparsed "1=nextpnr 0\nhold x\n"
 result "sign-off fails on an unparsed or missing check" $? 1
 

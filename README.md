@@ -35,10 +35,10 @@ Verilog, sby, rumur and Python 3.
 | Command | What it does |
 |---|---|
 | `make lint` | Lints the RTL with Verilator and elaborates it with `read_slang` |
-| `make test` | The CI test command: lint, pin plan, unit tests, top-level testbench on short frames for both images, planted faults, synthesis and packing of both images |
+| `make test` | The CI test command: lint, pin plan, unit tests, top-level testbench on short frames for both images, planted faults, synthesis and packing of both images, and the reset use check on both synthesized netlists |
 | `make synth` | Synthesizes one image (`VARIANT=INLINE` or `EMULATOR`, `RULES=64` or `70`) |
 | `make pack` | Packs the synthesized image against `constraints/lle.lpf` |
-| `make pnr` | Full place and route of one image on four seeds side by side (`SEEDS`, committed seed first; `FLOORPLAN` to try another floorplan), with the hold and crossing checks, outside CI |
+| `make pnr` | Full place and route of one image on four seeds side by side (`SEEDS`, committed seed first; `FLOORPLAN` to try another floorplan), with the hold, crossing and reset use checks, outside CI |
 | `make bitstream` | Packs the routed configuration of the committed seed into `lle_top.bit` with ecppack, after `make pnr`, outside CI |
 | `make latency` | Runs the inline image's 13 latency and admission scenarios with the backlog probe, then the latency spread, span and admission margin checks, outside CI |
 | `make units` | Synthesizes one image with its hierarchy kept and tabulates LUTs, carry cells, flip-flops and RAMs per unit, outside CI |
