@@ -784,7 +784,8 @@ for a quasi-static level.
      - Two-flop synchronizers on quasi-static values
    * - Transmitter hold and reset
      - tx to core
-     - Two-flop synchronizer, reset synchronizer
+     - Two-flop synchronizers on both for the rule engines' view of the transmitter, reset
+       synchronizer for the framer's event logic
    * - Transmit PLL lock
      - PLL to core
      - Two-flop synchronizer, for the clock start-up sequence
@@ -825,6 +826,36 @@ in the emulator (``runs/pnr_emulator.md``), and at the release RTL of 14969cb 1,
 every routed seed. The PLL lock outputs are not among them, because the check starts its
 paths at flip-flops, block RAMs and I/O cells. They reach ``STATUS`` through a two-flop
 synchronizer.
+
+The crossing check accepts every path into an asynchronous reset pin, so it cannot see a
+reset synchronizer's output used as data. That output asserts between clock edges, and
+logic that takes it without being reset by it can split: some of its flip-flops take the
+new value at an edge and others the old. A second check (``scripts/check_reset_uses.py``)
+therefore starts at every flip-flop with an asynchronous set or reset and follows its
+output through LUTs and carry chains to every flip-flop, RAM, I/O register and output that
+it reaches. A use is accepted when it is one of these:
+
+* the asynchronous set or reset of another flip-flop, which is then followed in turn,
+* the data input, reached without logic, of the first of two flip-flops in a row on
+  another clock (a two-flop synchronizer),
+* the reset of an I/O register on the synchronizer's own clock,
+* any input of a flip-flop on the synchronizer's own clock that the asserted reset drives
+  to a constant, directly or through flip-flops that it has already driven to constants
+  (the reset copies and every register that the reset clears or sets).
+
+Every other use fails the check unless ``constraints/reset_uses.txt`` accepts it with its
+reason, and the list accepts only uses on the synchronizer's own clock. It accepts the
+frame registers of both Ethernet MACs and the prefetch and column registers of each
+transmit framer, which their own domain's reset holds instead of clearing and which are
+read only behind state that the reset clears, and the transmitter's column take, a single
+flip-flop that the framer and lanes ignore in the first cycle of a reset. The check runs in
+CI on both synthesized netlists, and in ``make pnr`` on every routed seed, where its result
+is part of the sign-off.
+
+A flip-flop that the asserted reset drives to a constant counts as reset even where it
+belongs to logic that the reset does not clear, for example a flag that is set only when
+the reset is low. The check therefore finds a use as data only where at least one
+flip-flop behind it holds or loads a value that depends on the rest of the logic.
 
 External interface timing
 =========================
@@ -1498,7 +1529,11 @@ the synchronizer. The transmit side of each framer, each lane, link control and 
 engine also keep a local copy one cycle behind their domain reset, to cut the fan-out of the
 reset net. The FIFOs and synchronizers take the
 original, and a FIFO's reset echo lasts longer than that one cycle, so the logic is out of
-reset before its crossing becomes ready. The board reset (``rst_n``) is taken in its I/O
+reset before its crossing becomes ready. Logic that must see a reset of another domain
+without being cleared by it takes that reset as a level through a two-flop synchronizer,
+because a reset synchronizer's output asserts between clock edges. The rule engines see a
+transmit reset this way (as the transmitter being static), and so does the forwarded
+clock's delay stepping in ``port_tx``. The board reset (``rst_n``) is taken in its I/O
 register on the oscillator clock and then resets every domain, and both links come up as
 after a core reset. A domain is also held in reset while the PLL that drives it is
 unlocked, and for about one microsecond after you set its bit in the global ``SOFT_RESET``
@@ -1534,7 +1569,9 @@ engines, two checkers and two event captures of the inline image.
 While the logic on either side of a crossing is in reset, the crossing FIFO shows empty and
 not ready on both sides, so no port accepts a transfer while the logic behind it is in
 reset. Each side's reset is synchronized into the other side and echoed back, and a side
-leaves reset only when the echo returns. A crossing therefore stays not ready for two
+leaves reset only when the echo returns. Ready and valid come from a register of each
+side's hold, because the logic at the ports is not reset with the other side, so each side
+shows empty and not ready from its first clock edge that sees either reset. A crossing therefore stays not ready for two
 cycles of the other clock and two of its own after a reset ends, and a transfer offered in
 the first cycle after the reset ends waits for ready. While the other side's clock is
 stopped, the crossing stays not ready, because the echo cannot return. This keeps a stale
@@ -1592,10 +1629,12 @@ pointer from surviving a reset taken while one clock was stopped.
        good packet that starts after its port's link is back. The PHY is not reset.
    * - mem
      - Both SRAM controllers take the one mem reset. Each drops its command queue, the
-       head command and the read pipeline. From the first core cycle after the reset
-       starts, the command queue shows not ready and no read data returns, until both
-       sides are out of reset. A write already in the I/O register still reaches the SRAM.
-       Reads in flight are never answered and their comparisons are incomplete. The
+       head command and the read pipeline. The core side sees the reset from the first
+       core edge after it starts, where a command can still be taken and read data still
+       returned. From then on the command queue shows not ready and no read data returns,
+       until both sides are out of reset. A write already in the I/O register still
+       reaches the SRAM. Reads in flight after that edge are never answered and their
+       comparisons are incomplete. The
        controller reports an upper bound of the queued writes that were lost, which is the
        command queue's level as the core side last saw it while the queue was ready or
        full, plus the command taken in that cycle, plus one. The checker clears the valid
@@ -2503,8 +2542,10 @@ then the lanes and the forwarded clock are held static low. While held, every qu
 is discarded, so no ACK of a discarded DLLP reaches the acknowledgement tap. On release the
 transmitter sends 16 IDL columns, a skip ordered set, 16 IDL columns and another skip
 ordered set before traffic. After a transmit reset it starts held and goes through the same
-release. The core sees the transmitter as static while it is held or in reset, and hold
-queue releases toward it wait.
+release. The core sees the transmitter as static while it is held or in reset, from its
+second or third core edge after either begins, and hold queue releases toward it wait. A
+release decided in those cycles waits behind the transmit FIFO, which is not ready from the
+first core edge that sees the reset.
 
 Acknowledgement tap
 -------------------

@@ -52,17 +52,26 @@ endmodule
 // the mem test, the register checks in the core test and the MAC checks in the Ethernet test.
 module tb_reset_assert;
 
-  // crossing FIFOs: empty and not ready on both sides while either side is in reset
+  // crossing FIFOs: empty and not ready on both sides while either side is in reset, from the
+  // first edge that sees the other side's reset
   bind async_fifo reset_port_check #(.CHECK("crossing FIFO ready to write in reset")) u_reset_write (
-    .clk(wr_clk), .rst(wr_rst | rd_rst), .valid(1'b1), .ready(wr_ready));
+    .clk(wr_clk), .rst(wr_rst), .valid(1'b1), .ready(wr_ready));
+  bind async_fifo reset_port_check #(.CHECK("crossing FIFO ready to write in reset"), .LATE(1'b1)) u_reset_write_other (
+    .clk(wr_clk), .rst(rd_rst), .valid(1'b1), .ready(wr_ready));
   bind async_fifo reset_port_check #(.CHECK("crossing FIFO shows data in reset")) u_reset_read (
-    .clk(rd_clk), .rst(rd_rst | wr_rst), .valid(rd_valid), .ready(1'b1));
+    .clk(rd_clk), .rst(rd_rst), .valid(rd_valid), .ready(1'b1));
+  bind async_fifo reset_port_check #(.CHECK("crossing FIFO shows data in reset"), .LATE(1'b1)) u_reset_read_other (
+    .clk(rd_clk), .rst(wr_rst), .valid(rd_valid), .ready(1'b1));
 
   // SRAM command and response ports, and the SRAM pins
   bind sram_ctrl reset_port_check #(.CHECK("SRAM command taken in reset")) u_reset_command (
-    .clk(core_clk), .rst(core_rst | mem_rst_local), .valid(cmd_valid), .ready(cmd_ready));
+    .clk(core_clk), .rst(core_rst), .valid(cmd_valid), .ready(cmd_ready));
+  bind sram_ctrl reset_port_check #(.CHECK("SRAM command taken in reset"), .LATE(1'b1)) u_reset_command_mem (
+    .clk(core_clk), .rst(mem_rst_local), .valid(cmd_valid), .ready(cmd_ready));
   bind sram_ctrl reset_port_check #(.CHECK("SRAM read data returned in reset")) u_reset_response (
-    .clk(core_clk), .rst(core_rst | mem_rst_local), .valid(rsp_valid), .ready(1'b1));
+    .clk(core_clk), .rst(core_rst), .valid(rsp_valid), .ready(1'b1));
+  bind sram_ctrl reset_port_check #(.CHECK("SRAM read data returned in reset"), .LATE(1'b1)) u_reset_response_mem (
+    .clk(core_clk), .rst(mem_rst_local), .valid(rsp_valid), .ready(1'b1));
   bind sram_ctrl reset_port_check #(.CHECK("SRAM cycle issued in reset")) u_reset_issue (
     .clk(mem_clk), .rst(mem_rst_local), .valid(issue), .ready(1'b1));
 

@@ -73,10 +73,11 @@ module async_fifo #(
 
   // Clear the pointers from a registered copy of each hold
   // A domain reset reaches every FIFO of its domain, so the pointers take a
-  // local copy to keep that net small. Ready and valid still drop in the first
-  // cycle of a hold. A hold lasts at least two cycles because of the echo, so
-  // the read side is empty again before its clear ends, but the write side
-  // must stay not ready through the clear or the first write is lost.
+  // local copy to keep that net small. Ready and valid see the other side's
+  // reset only through the same copy, because that reset asserts between edges
+  // and the logic at the port is not reset with it. They drop at once for their
+  // own side's reset, and at the first edge that sees the other side's. The
+  // write side stays not ready through the clear, or the first write is lost.
   logic wr_clear, rd_clear;
 
   (* keep *) always_ff @(posedge wr_clk) wr_clear <= wr_hold;
@@ -133,7 +134,7 @@ module async_fifo #(
   // Compare for full without a subtractor
   assign wr_full  = ((wr_ptr ^ rd_ptr_at_wr) == {1'b1, {DEPTH_LOG2{1'b0}}});
   assign wr_level = wr_ptr - rd_ptr_at_wr;
-  assign wr_ready = ~wr_hold && ~wr_clear && ~wr_full;
+  assign wr_ready = ~wr_rst && ~wr_clear && ~wr_full;
   assign wr_take  = wr_valid && wr_ready;
 
   // Write the memory whenever the slot is free. The pointer moves only on a
@@ -179,7 +180,7 @@ module async_fifo #(
   logic [1:0]       queued;
   logic             queue_in, queue_out;
 
-  assign stored = ~rd_hold && (wr_ptr_at_rd != rd_ptr);
+  assign stored = ~rd_clear && (wr_ptr_at_rd != rd_ptr);
   assign fetch  = stored && (~fetched || queued != 2'd2);
   assign move   = fetched && (queued != 2'd2);
   assign pop    = rd_valid && rd_ready;
@@ -214,7 +215,7 @@ module async_fifo #(
     end
   end
 
-  assign rd_valid = (queued != 2'd0) & ~rd_hold;
+  assign rd_valid = (queued != 2'd0) & ~rd_rst & ~rd_clear;
   assign rd_data  = queue_out ? queue_1 : queue_0;
   assign rd_level = (wr_ptr_at_rd - rd_ptr) + PW'(fetched) + PW'(queued);
 

@@ -741,13 +741,15 @@ module framer_tx #(
   assign ack_tap_seq    = tap_data[11:0];
 
   // Report status and events to core
-
-  logic tx_rst_core, hold_core;
+  // The rule engines decide on tx_static in logic that the transmit reset does not clear,
+  // so it takes the reset as a level through two flip-flops. The reset synchronizer's
+  // output asserts between core edges and only resets the event logic below.
+  logic tx_rst_core, tx_rst_level, hold_core;
 
   reset_sync u_tx_rst_core (.clk(core_clk), .rst_async_in(tx_rst), .rst_out(tx_rst_core));
-  cdc_level #(.W(1)) u_hold (.clk(core_clk), .d(tx_hold), .q(hold_core));
+  cdc_level #(.W(2)) u_static (.clk(core_clk), .d({tx_rst, tx_hold}), .q({tx_rst_level, hold_core}));
 
-  assign tx_static = tx_rst_core | hold_core;
+  assign tx_static = tx_rst_level | hold_core;
 
   // Hold each event's fields in tx until the next event of its kind
   logic        underrun_pulse, one_skp_pulse;

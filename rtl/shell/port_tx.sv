@@ -141,12 +141,16 @@ module port_tx #(
 
   // Count how long the clock lane has been static
   // The ODDRX2F still sends the last pattern for a few cycles after it is
-  // cleared, so the delay moves only after eight static cycles.
-  logic       lane_static;
+  // cleared, so the delay moves only after eight static cycles. The delay steps
+  // are not cleared by the transmit reset, so they take it as a level through
+  // two flip-flops instead of from its synchronizer, which asserts between edges.
+  logic       lane_static, tx_rst_level;
   logic [2:0] static_count;
   logic       lane_quiet;
 
-  assign lane_static = tx_rst || tx_hold;
+  cdc_level #(.W(1)) u_static (.clk(tx_clk), .d(tx_rst), .q(tx_rst_level));
+
+  assign lane_static = tx_rst_level || tx_hold;
   assign lane_quiet  = lane_static && static_count == 3'd7;
 
   always_ff @(posedge tx_clk) begin

@@ -340,6 +340,22 @@ module tx_port #(
       fail("transmitter not static in reset");
   end
 
+  // The core side changes only at core edges, also where the transmit reset starts between them
+  // A change between edges would reach the rule engine's decision and the beat stage at
+  // different times in the netlist, so some of their flip-flops would take it and others not.
+  realtime core_edge_at = -1.0;
+  int      off_edge = 0;
+
+  always @(posedge core_clk) core_edge_at = $realtime;
+
+  always @(tx_static or tx_ready) begin
+    if (released_at > 0 && $realtime != core_edge_at) begin
+      off_edge++;
+      fail($sformatf("tx_static %b, tx_ready %b changed %0.1f ns after a core edge", tx_static, tx_ready,
+                     ($realtime - core_edge_at) / 1000.0));
+    end
+  end
+
   // Offer a unit at the release and follow it
   // A waiting unit was offered before the reset and held through it; a fresh
   // one is offered at the instant the framer's transmit reset ends.
@@ -473,6 +489,8 @@ module tb_reset_tx;
              port_a.units_sent, port_a.units_seen, port_a.units_lost, port_a.reports, port_a.first_take);
     $display("  tx_b: %0d units offered, %0d left, %0d lost to resets or cut, %0d ACKs reported, first take %0d tx cycles after each release",
              port_b.units_sent, port_b.units_seen, port_b.units_lost, port_b.reports, port_b.first_take);
+    $display("  core side: %0d and %0d changes of tx_static or tx_ready between core edges",
+             port_a.off_edge, port_b.off_edge);
     if (port_a.sent_units.size() != 0 || port_b.sent_units.size() != 0)
       fail($sformatf("%0d and %0d units offered never left", port_a.sent_units.size(), port_b.sent_units.size()));
     if (total == 0) $display("PASS transmit reset boundary");
