@@ -726,8 +726,9 @@ later than the link control registers do. The same holds for ``SRAM_STATE``.
      - RO
      - 0x0000000A
      - Bit 0 link up, bit 1 port down toward the other side (receive clock lost or not
-       yet qualified, or bit 17), bit 2 clock present, bit 3 receive domain held in reset,
-       bits 6:4 state (0 down, 1 to 4 clock sequence, 5 aligning, 6 up), bits 15:8 lanes
+       yet qualified, or bit 17), bit 2 clock present, bit 3 receive domain held in reset
+       by link control or by ``SOFT_RESET`` (bit 0 for port A, bit 1 for port B), one core
+       cycle late, bits 6:4 state (0 down, 1 to 4 clock sequence, 5 aligning, 6 up), bits 15:8 lanes
        aligned, bit 16 deskewed, bit 17 port down because its lanes did not align within
        ``ALIGN_LIMIT``
    * - 0x004

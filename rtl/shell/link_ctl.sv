@@ -12,6 +12,7 @@ module link_ctl #(
 
   input  logic        rx_divided,
   output logic        rx_hold,
+  input  logic        rx_soft_reset,
   output logic        eclk_stop,
   output logic        div_reset,
   output logic        rx_flush,
@@ -321,6 +322,11 @@ module link_ctl #(
     else if (lane_overflow && ~&overflow_count) overflow_count <= overflow_count + 16'd1;
   end
 
+  // Show a soft reset of the receive domain with link control's own hold
+  logic rx_in_reset;
+
+  always_ff @(posedge clk) rx_in_reset <= rx_hold || rx_soft_reset;
+
   // Registers, offsets 0x000 to 0x0FF of the port window
   // A request is taken in its first cycle and answered while reg_valid is
   // still held. A code error count is answered when its lane is visited,
@@ -364,7 +370,7 @@ module link_ctl #(
         reg_ready <= 1'b1;
         case (pending_offset)
           8'h00: reg_rdata <= {14'd0, lanes_down, deskewed, lane_aligned, 1'b0, 3'(state),
-                               rx_hold, present, rx_lost, link_up};
+                               rx_in_reset, present, rx_lost, link_up};
           8'h04: reg_rdata <= {up_count, loss_count};
           8'h08: reg_rdata <= {12'd0, last_outage_us};
           8'h0C: reg_rdata <= {20'd0, last_recovery_us};

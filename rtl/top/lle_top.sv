@@ -215,6 +215,7 @@ module lle_top
 
   link_ctl u_link_a (
     .clk(core_clk), .rst(core_rst_a), .tick_us, .rx_divided(rx_a_divided), .rx_hold(rx_a_hold),
+    .rx_soft_reset(soft_reset[0]),
     .eclk_stop(a_eclk_stop), .div_reset(a_div_reset), .rx_flush(a_rx_flush),
     .lane_aligned(a_lane_aligned), .lane_overflow(a_lane_overflow), .lane_level(a_lane_level),
     .lane_errors(a_lane_errors), .deskewed(a_deskewed), .link_up(a_link_up), .rx_lost(a_rx_lost),
@@ -280,6 +281,7 @@ module lle_top
 
   link_ctl u_link_b (
     .clk(core_clk), .rst(core_rst_b), .tick_us, .rx_divided(rx_b_divided), .rx_hold(rx_b_hold),
+    .rx_soft_reset(soft_reset[1]),
     .eclk_stop(b_eclk_stop), .div_reset(b_div_reset), .rx_flush(b_rx_flush),
     .lane_aligned(b_lane_aligned), .lane_overflow(b_lane_overflow), .lane_level(b_lane_level),
     .lane_errors(b_lane_errors), .deskewed(b_deskewed), .link_up(b_link_up), .rx_lost(b_rx_lost),

@@ -28,6 +28,7 @@ module tb_link_ctl;
   logic        rx_hold, eclk_stop, div_reset, rx_flush, link_up, rx_lost;
   logic [7:0]  lane_aligned;
   logic        deskewed = 0;
+  logic        rx_soft_reset = 0;
   logic        ev_valid;
   logic [7:0]  ev_code;
   logic [11:0] ev_seq;
@@ -38,8 +39,8 @@ module tb_link_ctl;
 
   link_ctl u_link (
     .clk(core_clk), .rst(rst), .tick_us(tick_us),
-    .rx_divided(rx_divided), .rx_hold(rx_hold), .eclk_stop(eclk_stop), .div_reset(div_reset),
-    .rx_flush(rx_flush),
+    .rx_divided(rx_divided), .rx_hold(rx_hold), .rx_soft_reset(rx_soft_reset), .eclk_stop(eclk_stop),
+    .div_reset(div_reset), .rx_flush(rx_flush),
     .lane_aligned(lane_aligned), .lane_overflow(1'b0), .lane_level(11'd0), .lane_errors(32'd0),
     .deskewed(deskewed), .link_up(link_up), .rx_lost(rx_lost),
     .ev_valid(ev_valid), .ev_code(ev_code), .ev_seq(ev_seq), .ev_info(ev_info),
@@ -158,6 +159,7 @@ module tb_link_ctl;
   realtime t_start, t_down, t_up, t_release;
   logic [31:0] value;
   int rearms_before;
+  int reads_in_reset;
 
   initial begin
     // bring the link up after the core reset
@@ -281,6 +283,31 @@ module tb_link_ctl;
     if (count_events(EV_LANE_NOT_ALIGNED, t_start, $realtime) != 0) fail("lane event on a two-set return");
     else $display("ok  two-set return in %0.3f us, no lane event", (t_up - t_start) / US);
     if (t_up - t_start < SET_PERIOD) fail("two-set return came back on one set");
+
+    // a soft reset of the receive domain shows in LINK_STATUS bit 3 for as long as it is requested
+    #(5 * US);
+    $display("== soft reset of the receive domain, ten reads about ten cycles apart");
+    fork
+      begin
+        @(posedge core_clk);
+        rx_soft_reset <= 1'b1;
+        receive_reset();
+        repeat (82) @(posedge core_clk);
+        rx_soft_reset <= 1'b0;
+      end
+    join_none
+    reads_in_reset = 0;
+    repeat (10) begin
+      repeat (7) @(posedge core_clk);
+      reg_access(1'b0, 8'h00, 0, value);
+      if (rx_soft_reset === 1'b1 && value[3] === 1'b1) reads_in_reset++;
+      else if (rx_soft_reset === 1'b1) fail($sformatf("LINK_STATUS 0x%08x during a soft reset", value));
+    end
+    repeat (4) @(posedge core_clk);
+    reg_access(1'b0, 8'h00, 0, value);
+    if (value[3] !== 1'b0) fail($sformatf("LINK_STATUS 0x%08x after the soft reset", value));
+    if (reads_in_reset < 7) fail($sformatf("only %0d reads showed the soft reset", reads_in_reset));
+    else $display("ok  %0d reads showed bit 3 during the soft reset, 0x%08x after it", reads_in_reset, value);
 
     #(5 * US);
     if (errors == 0) $display("PASS link control lane limit");

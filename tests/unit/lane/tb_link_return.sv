@@ -111,7 +111,8 @@ module tb_link_return #(
 
   link_ctl u_link (
     .clk(core_clk), .rst(core_rst), .tick_us(tick_us),
-    .rx_divided(rx_divided), .rx_hold(rx_hold), .eclk_stop(eclk_stop), .div_reset(div_reset),
+    .rx_divided(rx_divided), .rx_hold(rx_hold), .rx_soft_reset(rx_soft_reset), .eclk_stop(eclk_stop),
+    .div_reset(div_reset),
     .rx_flush(rx_flush), .lane_aligned(lane_aligned), .lane_overflow(lane_overflow),
     .lane_level(lane_level), .lane_errors(lane_errors), .deskewed(deskewed),
     .link_up(link_up), .rx_lost(rx_lost),

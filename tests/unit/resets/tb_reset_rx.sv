@@ -151,8 +151,8 @@ module rx_port #(
   always @(posedge core_clk) deskewed <= &lane_aligned;
 
   link_ctl u_link (
-    .clk(core_clk), .rst(board_rst), .tick_us, .rx_divided, .rx_hold, .eclk_stop, .div_reset,
-    .rx_flush, .lane_aligned, .lane_overflow, .lane_level, .lane_errors, .deskewed, .link_up, .rx_lost,
+    .clk(core_clk), .rst(board_rst), .tick_us, .rx_divided, .rx_hold, .rx_soft_reset(soft_rst), .eclk_stop,
+    .div_reset, .rx_flush, .lane_aligned, .lane_overflow, .lane_level, .lane_errors, .deskewed, .link_up, .rx_lost,
     .ev_valid, .ev_code, .ev_seq, .ev_info,
     .reg_valid(1'b0), .reg_write(1'b0), .reg_addr(16'd0), .reg_wdata(32'd0), .reg_sel(1'b0),
     .reg_ready, .reg_rdata

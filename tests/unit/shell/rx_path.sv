@@ -46,8 +46,8 @@ module rx_path (
   );
 
   link_ctl u_link (
-    .clk(core_clk), .rst(core_rst), .tick_us, .rx_divided, .rx_hold, .eclk_stop, .div_reset,
-    .rx_flush, .lane_aligned, .lane_overflow, .lane_level, .lane_errors, .deskewed, .link_up,
+    .clk(core_clk), .rst(core_rst), .tick_us, .rx_divided, .rx_hold, .rx_soft_reset(1'b0), .eclk_stop,
+    .div_reset, .rx_flush, .lane_aligned, .lane_overflow, .lane_level, .lane_errors, .deskewed, .link_up,
     .rx_lost, .ev_valid(link_ev_valid), .ev_code(link_ev_code), .ev_seq(link_ev_seq),
     .ev_info(link_ev_info), .reg_valid, .reg_write, .reg_addr, .reg_wdata,
     .reg_sel(reg_addr[15:12] == 4'h1), .reg_ready, .reg_rdata
