@@ -835,13 +835,15 @@ therefore starts at every flip-flop with an asynchronous set or reset and follow
 output through LUTs and carry chains to every flip-flop, RAM, I/O register and output that
 it reaches. A use is accepted when it is one of these:
 
-* the asynchronous set or reset of another flip-flop, which is then followed in turn,
+* the asynchronous set or reset of another flip-flop, or the data input of the next stage
+  of a synchronizer on the same clock, whose output is then followed in turn,
 * the data input, reached without logic, of the first of two flip-flops in a row on
   another clock (a two-flop synchronizer),
 * the reset of an I/O register on the synchronizer's own clock,
 * any input of a flip-flop on the synchronizer's own clock that the asserted reset drives
   to a constant, directly or through flip-flops that it has already driven to constants
-  (the reset copies and every register that the reset clears or sets).
+  (the reset copies and every register that the reset clears or sets), unless the
+  flip-flop has a reset pin of its own that the asserted reset leaves low.
 
 Every other use fails the check unless ``constraints/reset_uses.txt`` accepts it with its
 reason, and the list accepts only uses on the synchronizer's own clock. It accepts the
@@ -850,7 +852,9 @@ transmit framer, which their own domain's reset holds instead of clearing and wh
 read only behind state that the reset clears, and the transmitter's column take, a single
 flip-flop that the framer and lanes ignore in the first cycle of a reset. The check runs in
 CI on both synthesized netlists, and in ``make pnr`` on every routed seed, where its result
-is part of the sign-off.
+is part of the sign-off. On the synthesized netlists of commit 10c7855 it finds 854 uses as
+resets and 986 accepted uses in each image and fails none (``runs/reset_uses.md``). It has
+not yet run on a routed seed.
 
 A flip-flop that the asserted reset drives to a constant counts as reset even where it
 belongs to logic that the reset does not clear, for example a flag that is set only when

@@ -1,0 +1,69 @@
+# Reset synchronizer outputs used as data
+
+A reset synchronizer asserts its output at once, between edges of its own clock. Where that
+output feeds logic that it does not reset, some flip-flops of that logic can take the new
+value at an edge and others the old. In the transmit framer, `tx_static` was formed from
+`reset_sync u_tx_rst_core`, and the rule engine of the other direction used it in one cycle
+for the hold queue's pop, its output FIFO's read and its output register. The crossing check
+accepts every path into an asynchronous reset pin, so it never saw this use.
+
+## Check
+
+`scripts/check_reset_uses.py` follows the output of every flip-flop with an asynchronous set
+or reset through LUTs and carry chains to every pin it reaches, and fails each use that is
+not a reset by the rule in the specification's Clock plan. `constraints/reset_uses.txt`
+accepts uses on the synchronizer's own clock with their reasons. The flow unit suite
+(`tests/unit/flow/run.sh`) synthesizes and routes a planted design whose synchronizer output
+holds a counter in its own clock and is sampled by one flip-flop in another. The check fails
+it on both netlists, names both uses, and passes the design that uses the output as a reset
+and brings the request across with `cdc_level`.
+
+## Before and after
+
+Both images synthesized with `make synth`, checked with the same four accepted lines.
+
+| Netlist | Uses as resets | Accepted by list | Failing |
+|---|---|---|---|
+| Inline, 5fd8b78 | 3,037 | 990 | 4,261 |
+| Emulator, 5fd8b78 | 3,037 | 990 | 4,261 |
+| Inline, 10c7855 | 854 | 986 | 0 |
+| Emulator, 10c7855 | 854 | 986 | 0 |
+
+The failing uses at 5fd8b78, in bits and by what they reach (the same in both images):
+
+| Source | Reaches | Bits |
+|---|---|---|
+| `u_tx_rst_core` (merged with the FIFOs' `u_rd_rst_at_wr`) | Rule engine of the other direction: `acks_ahead`, `out_full`, `out_mode`, output FIFO read pointer and others | 126 |
+| `u_tx_rst_core` | Beat slices, central and framer stream registers, ACK tap | 820 |
+| Crossing FIFOs, the other side's hold | Beat slices and stream registers, both framers, both checkers' shadow logic, host engine, SRAM controllers, receive lanes | 3,294 |
+| `u_port_tx_[ab].u_tx_rst` | Forwarded clock's delay steps in `port_tx` | 20 |
+| `u_rst_eth_tx` | Host transmit FIFO's read enable | 1 |
+
+Lines from the 5fd8b78 inline run:
+
+```
+| u_framer_tx_a.u_fifo.u_rd_rst_at_wr, u_framer_tx_a.u_tap.u_wr_rst_at_rd, u_framer_tx_a.u_tx_rst_core | core_clk | g_inline.u_central.u_rules_b.out_full | DI | core_clk | data in own domain | 1 | FAIL |
+| u_framer_tx_a.u_fifo.u_rd_rst_at_wr, u_framer_tx_a.u_tap.u_wr_rst_at_rd, u_framer_tx_a.u_tx_rst_core | core_clk | g_inline.u_central.u_rules_b.u_out_fifo.read_pointer | CE | core_clk | data in own domain | 4 | FAIL |
+reset uses: 3037 pins used as resets, 990 other uses accepted, 4261 failing
+```
+
+## Fix
+
+`tx_static` now comes from a two-flop synchronizer of `tx_rst` and `tx_hold`. Each crossing
+FIFO shows the other side's reset in ready and valid only through its registered hold, one
+edge later than before, and its own side's reset at once. The delay steps in `port_tx` take
+`tx_rst` through two flip-flops. The transmit reset unit test now fails any change of
+`tx_static` or `tx_ready` between core edges. It failed at 5fd8b78 (6 changes per port, 12
+errors) and passes at 737ccef.
+
+What is left is accepted by four lines: the two MACs' frame registers and each transmit
+framer's prefetch and column registers, which their own domain's reset holds instead of
+clearing, and the transmitter's column take.
+
+## Not checked
+
+The check has not run on a routed seed of either image, because neither image has been
+placed and routed since. A flip-flop that the asserted reset drives to a constant is taken
+as reset by it, so such a flip-flop in logic that the reset does not clear is not listed
+(the hold queue's `popped` flag is one). The rule engine still failed through its other
+flip-flops.
