@@ -1638,10 +1638,12 @@ pointer from surviving a reset taken while one clock was stopped.
        returned. From then on the command queue shows not ready and no read data returns,
        until both sides are out of reset. A write already in the I/O register still
        reaches the SRAM. Reads in flight after that edge are never answered and their
-       comparisons are incomplete. The
-       controller reports an upper bound of the queued writes that were lost, which is the
-       command queue's level as the core side last saw it while the queue was ready or
-       full, plus the command taken in that cycle, plus one. The checker clears the valid
+       comparisons are incomplete. The controller reports an upper bound of the queued
+       writes that were lost, which is the command queue's level as the core side last saw
+       it while the queue was ready or full, plus the command taken in that cycle, plus
+       two. One is for the command in the mem side's head register, and one for a command
+       that the mem side took just before the reset, which that level may already count
+       as gone. The checker clears the valid
        bits of those slots, and both are logged as SRAM faults. Forwarding is not
        affected, because the checker never stalls the path.
    * - eth_rx

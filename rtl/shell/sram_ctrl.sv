@@ -173,8 +173,10 @@ module sram_ctrl #(
 
   // Bound the writes lost in a mem reset
   // The level is kept from the last cycle in which the write side still
-  // saw its pointers, and one is added for the entry held in the read-side
-  // head register.
+  // saw its pointers. One is added for the entry held in the read-side head
+  // register, and one for a command that the mem side took just before the
+  // reset, because the queue stays ready until the first core edge that sees
+  // the reset and its level can count that command as gone by then.
   logic [CMD_DEPTH_LOG2:0]   level_q;
   logic                      live_q, take_q, mem_in_reset_prev;
   logic [CMD_DEPTH_LOG2+1:0] held;
@@ -195,7 +197,7 @@ module sram_ctrl #(
       if (live_q) held <= (CMD_DEPTH_LOG2+2)'(level_q) + (CMD_DEPTH_LOG2+2)'(take_q);
       mem_in_reset_prev <= mem_in_reset;
       wr_lost           <= mem_in_reset && !mem_in_reset_prev;
-      if (mem_in_reset && !mem_in_reset_prev) wr_lost_count <= held + 1'b1;
+      if (mem_in_reset && !mem_in_reset_prev) wr_lost_count <= held + 2'd2;
     end
   end
 

@@ -180,8 +180,9 @@ module mem_port #(
   // Remember the lost-write bound that the controller reports
   // The bound is the command queue's level as the core side last saw it while
   // the queue was ready or full, with the command taken then, plus one for the
-  // command in the mem side's head register.
-  int reported_lost = -1, expected_bound = 1;
+  // command in the mem side's head register and one for a command taken by the
+  // mem side just before the core side saw the reset.
+  int reported_lost = -1, expected_bound = 2;
 
   always @(posedge core_clk) begin
     if (wr_lost) begin
@@ -189,7 +190,7 @@ module mem_port #(
       if (reported_lost != expected_bound)
         fail($sformatf("lost-write bound %0d, the queue level rule gives %0d", reported_lost, expected_bound));
     end
-    if (cmd_ready || int'(dut.cmd_level) == 16) expected_bound = int'(dut.cmd_level) + int'(cmd_valid && cmd_ready) + 1;
+    if (cmd_ready || int'(dut.cmd_level) == 16) expected_bound = int'(dut.cmd_level) + int'(cmd_valid && cmd_ready) + 2;
   end
 
   // Check the command port while the core side sees the reset
@@ -209,7 +210,7 @@ module mem_port #(
     if (reported_lost < 0) fail("no lost-write count reported for the reset");
     else if (lost > reported_lost)
       fail($sformatf("%0d writes lost but the controller reported at most %0d", lost, reported_lost));
-    else if (reported_lost > (1 << 4) + 2)
+    else if (reported_lost > (1 << 4) + 3)
       fail($sformatf("lost-write bound %0d is above the queue depth", reported_lost));
     write_queue.delete();
     write_addr_queue.delete();
@@ -319,6 +320,28 @@ module tb_reset_mem;
     #(3000000);
   endtask
 
+  // Reset mem while a command queue is full, so that the bound is kept from a full queue
+  task automatic full_reset(input int number);
+    realtime deadline;
+    port_a.load_percent = 100;
+    port_b.load_percent = 100;
+    deadline = $realtime + 2000000.0;
+    while ($realtime < deadline && int'(number[0] ? port_b.dut.cmd_level : port_a.dut.cmd_level) != 16)
+      @(posedge core_clk);
+    if ($realtime >= deadline) fail($sformatf("no full command queue for reset %0d", number));
+    #(1000 + 700 * number);
+    soft_mem = 1'b1;
+    #(300000.0);
+    soft_mem = 1'b0;
+    port_a.load_percent = 70;
+    port_b.load_percent = 70;
+    fork
+      port_a.at_release(number, 1'b1);
+      port_b.at_release(number, 1'b1);
+    join
+    #(3000000);
+  endtask
+
   // Name the check that each planted fault must trip
   task automatic check_planted();
     string check;
@@ -350,6 +373,7 @@ module tb_reset_mem;
     port_b.run = 1'b1;
     #(20000000);
     for (int n = 0; n < 8; n++) mem_reset(n, 300000.0 + 137000.0 * n);
+    for (int n = 8; n < 12; n++) full_reset(n);
     #(5000000);
     finish_run();
   end
