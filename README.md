@@ -36,10 +36,10 @@ Verilog, sby, rumur and Python 3 with docutils.
 |---|---|
 | `make lint` | Lints the RTL with Verilator and elaborates it with `read_slang` |
 | `make docs` | Builds the three documents with docutils and fails on any warning |
-| `make test` | The CI test command: lint, pin plan, documents, unit tests, top-level testbench on short frames for both images, planted faults, synthesis and packing of both images |
+| `make test` | The CI test command: lint, pin plan, documents, unit tests, top-level testbench on short frames for both images, planted faults, synthesis and packing of both images, and the reset use check on both synthesized netlists |
 | `make synth` | Synthesizes one image (`VARIANT=INLINE` or `EMULATOR`, `RULES=64` or `70`) |
 | `make pack` | Packs the synthesized image against `constraints/lle.lpf` |
-| `make pnr` | Full place and route of one image on four seeds side by side (`SEEDS`, committed seed first; `FLOORPLAN` to try another floorplan), with the hold and crossing checks, outside CI |
+| `make pnr` | Full place and route of one image on four seeds side by side (`SEEDS`, committed seed first; `FLOORPLAN` to try another floorplan), with the hold, crossing and reset use checks, outside CI |
 | `make bitstream` | Packs the routed configuration of the committed seed into `lle_top.bit` with ecppack, after `make pnr`, outside CI |
 | `make latency` | Runs the inline image's 13 latency and admission scenarios with the backlog probe, then the latency spread, span and admission margin checks, outside CI |
 | `make units` | Synthesizes one image with its hierarchy kept and tabulates LUTs, carry cells, flip-flops and RAMs per unit, outside CI |
