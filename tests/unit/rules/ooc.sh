@@ -22,7 +22,7 @@ yosys -q -l "$out/yosys.log" -p "read_verilog -lib +/ecp5/cells_sim.v; \
 echo "ooc: placing and routing at 107 MHz, seed $seed"
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 107 \
-  --seed "$seed" --json "$out/rule_engine.json" --report "$out/report.json" \
+  --seed "$seed" --json "$out/rule_engine.json" --report "$out/report.json" --detailed-timing-report \
   --log "$out/nextpnr.log" -q || status=$?
 
 # Report figures even when timing fails
