@@ -151,10 +151,12 @@ module rule_engine #(
   logic [8:0]       walk_read_address;
   logic [8:0]       walk_write_address;
   logic             walk_write;
+  logic             walk_stage;
+  logic [7:0]       column_bit;
   logic [8:0]       table_address [8];
   logic [RULES-1:0] table_data [8];
-  logic [RULES-1:0] table_write_data [8];
   logic [RULES-1:0] table_hit2;
+  logic [RULES-1:0] busy_mask;
 
   for (genvar f = 0; f < 8; f++) begin : g_table
     assign table_address[f] = lookup0 ? {kind0_dllp, beat0[8*f +: 8]} : walk_read_address;
@@ -165,9 +167,10 @@ module rule_engine #(
       .clk           (clk),
       .read_address  (table_address[f]),
       .read_data     (table_data[f]),
-      .write_enable  (walk_write),
-      .write_address (walk_write_address),
-      .write_data    (table_write_data[f])
+      .write_enable  (walk_stage),
+      .write_address (walk_read_address),
+      .write_column  (busy_mask),
+      .write_bit     (column_bit[f])
     );
   end
 
@@ -187,7 +190,6 @@ module rule_engine #(
   // Check range and qualifier per rule
 
   logic [RULES-1:0] enable_active;
-  logic [RULES-1:0] busy_mask;
   logic [RULES-1:0] enable_effective;
   logic [RULES-1:0] slot_load;
   logic [RULES-1:0] fire4;
@@ -953,8 +955,7 @@ module rule_engine #(
   logic                    walk_read;
   logic                    walk_done;
   logic                    walk_collision;
-  logic [RULES-1:0]        column_bit_mask;
-  logic [7:0]              column_bit;
+  logic                    walk_meets;
   logic                    load_start;
   logic [6:0]              load_request;
 
@@ -977,7 +978,7 @@ module rule_engine #(
 
   assign fetch_address     = WORD_ADDRESS'({load_rule, fetch_word[2:0]});
   assign rule_read_address = host_rule_read ? request_word_address : fetch_address;
-  assign field             = walk_write_address[7:0];
+  assign field             = walk_read_address[7:0];
 
   logic [7:0] ternary;
   logic       class_fit;
@@ -988,10 +989,10 @@ module rule_engine #(
     assign ternary[f] = ((field ^ load_value[8*f +: 8]) & load_mask[8*f +: 8]) == 8'd0;
   end
 
-  assign class_fit  = walk_write_address[8] ?
+  assign class_fit  = walk_read_address[8] ?
                       ((load_class[1] && field == DLLP_ACK) || (load_class[2] && field == DLLP_NAK)) :
                       (load_class[0] && load_action != ACTION_HOLD);
-  assign length_fit = walk_write_address[8] || (field >= load_length_low && field <= load_length_high);
+  assign length_fit = walk_read_address[8] || (field >= load_length_low && field <= load_length_high);
   assign column_bit = {ternary[7:3], ternary[2] && length_fit, ternary[1], ternary[0] && class_fit};
 
   assign walk_read      = load_state == LOAD_WALK && !walk_done && !lookup0;
@@ -1010,17 +1011,15 @@ module rule_engine #(
                           walk_read_address;
   end
 
+  // Pass each write to the tables with its read, which they stage beside the EBRs
+  assign walk_meets = next_lookup && |next_same;
+  assign walk_stage = walk_read && !walk_meets;
+
   always_ff @(posedge clk) begin
     if (rst)
       walk_collision <= 1'b0;
     else
-      walk_collision <= walk_read && next_lookup && |next_same;
-  end
-  assign column_bit_mask = busy_mask;
-
-  for (genvar f = 0; f < 8; f++) begin : g_column
-    assign table_write_data[f] = (table_data[f] & ~column_bit_mask) |
-                                 (column_bit[f] ? column_bit_mask : '0);
+      walk_collision <= walk_read && walk_meets;
   end
 
   // Derive counter loads from the rule words, each less one and complemented for the slots
@@ -1046,19 +1045,21 @@ module rule_engine #(
   end
 
   // Walk the sequence column one number a cycle
-  // A write waits a cycle when the next lookup reads the same number, because a read of a
-  // word that the other port writes on the same edge is undefined for every column in it.
+  // The table stages each number and writes it in the next cycle. A write waits a cycle when
+  // the lookup of that cycle reads the same number, because a read of a word that the other
+  // port writes on the same edge is undefined for every column in it.
   logic [11:0] seq_span;
   logic [11:0] seq_offset;
-  logic [12:0] seq_pointer_next;
   logic [11:0] next_seq;
   logic        seq_meets;
+  logic        seq_go;
   logic        match_finished;
+  logic        range_finished;
 
-  assign seq_pointer_next = seq_pointer + {12'd0, seq_write};
   assign next_seq         = in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP ?
                             {in_beat[11:8], in_beat[23:16]} : {in_beat[3:0], in_beat[15:8]};
-  assign seq_meets        = next_lookup && next_seq == seq_pointer_next[11:0];
+  assign seq_meets        = next_lookup && next_seq == seq_pointer[11:0];
+  assign seq_go           = load_state == LOAD_WALK && !seq_pointer[12] && !seq_meets;
   assign seq_bit          = seq_offset <= seq_span;
 
   // Look up the sequence range
@@ -1068,7 +1069,7 @@ module rule_engine #(
     .clk          (clk),
     .read_seq     (seq0),
     .read_data    (seq_data),
-    .write_enable (seq_write),
+    .write_enable (seq_go),
     .write_column (load_rule),
     .write_seq    (seq_pointer[11:0]),
     .write_data   (seq_bit)
@@ -1079,7 +1080,7 @@ module rule_engine #(
     if (rst)
       seq_write <= 1'b0;
     else
-      seq_write <= load_state == LOAD_WALK && !seq_pointer_next[12] && !seq_meets;
+      seq_write <= seq_go;
   end
 
   always_ff @(posedge clk) begin
@@ -1098,6 +1099,7 @@ module rule_engine #(
       walk_write_address <= '0;
       load_rule          <= '0;
       match_finished     <= 1'b0;
+      range_finished     <= 1'b0;
       seq_pointer        <= '0;
       seq_offset         <= '0;
     end else begin
@@ -1159,6 +1161,7 @@ module rule_engine #(
             walk_done         <= 1'b0;
             walk_pending      <= 1'b0;
             match_finished    <= 1'b0;
+            range_finished    <= 1'b0;
             seq_pointer       <= '0;
             seq_offset        <= 12'd0 - load_seq_low;
             load_state        <= LOAD_WALK;
@@ -1178,15 +1181,16 @@ module rule_engine #(
           end
           if (walk_write && walk_write_address == 9'd511)
             match_finished <= 1'b1;
-          if (seq_write) begin
-            seq_pointer <= seq_pointer_next;
+          range_finished <= seq_pointer[12];
+          if (seq_go) begin
+            seq_pointer <= seq_pointer + 1'b1;
             seq_offset  <= seq_offset + 1'b1;
           end
 
           // Clear busy in the cycle after the last range write. A lookup meets the enable two
           // cycles after it reads the tables, so the lookup made with the last write is the
           // first to see the rule, and every earlier one sees it disabled.
-          if (match_finished && seq_pointer[12]) begin
+          if (match_finished && range_finished) begin
             busy_mask  <= '0;
             load_state <= LOAD_IDLE;
           end
@@ -1194,6 +1198,23 @@ module rule_engine #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that no lookup or column read meets the write of its own word
+  logic [11:0] written_seq;
+
+  always_ff @(posedge clk) begin
+    written_seq <= seq_pointer[11:0];
+    if (!rst && walk_write) begin
+      for (int f = 0; f < 8; f++)
+        if ((lookup0 || walk_read) && table_address[f] == walk_write_address)
+          $error("rule_engine: match table %0d word %h read while it is written", f,
+                 walk_write_address);
+    end
+    if (!rst && seq_write && lookup0 && seq0 == written_seq)
+      $error("rule_engine: range table number %0d looked up while it is written", written_seq);
+  end
+`endif
 
   // Force a gap in the input for a column that lookups hold up
   // A match word that every unit reads needs two cycles in a row without a lookup, which a run

@@ -45,10 +45,10 @@ FAULTS = [
     ("admission_not_held", "admission_symbols", "rtl/central/rule_engine.sv",
      "assign admit_recent = admit_shadow != '0;", "assign admit_recent = 1'b0;"),
     ("enable_before_range", "seq_race", "rtl/central/rule_engine.sv",
-     "if (match_finished && seq_pointer[12]) begin",
-     "if (match_finished && seq_pointer_next[12]) begin"),
+     "if (match_finished && range_finished) begin",
+     "if (match_finished && seq_pointer[12]) begin"),
     ("range_write_ignores_lookup", "seq_race", "rtl/central/rule_engine.sv",
-     "assign seq_meets        = next_lookup && next_seq == seq_pointer_next[11:0];",
+     "assign seq_meets        = next_lookup && next_seq == seq_pointer[11:0];",
      "assign seq_meets        = 1'b0;"),
     ("range_high_exclusive", "seq_limits", "rtl/central/rule_engine.sv",
      "assign seq_bit          = seq_offset <= seq_span;",
@@ -68,6 +68,8 @@ FAULTS = [
      "  assign enable_effective = enable_active & ~busy_mask & ~busy_echo;"),
     ("no_load_gap", "load_bound", "rtl/central/rule_engine.sv",
      "assign gap_start       = (match_waits", "assign gap_start       = 1'b0 && (match_waits"),
+    ("match_write_ignores_lookup", "load_bound", "rtl/central/rule_engine.sv",
+     "assign walk_meets = next_lookup && |next_same;", "assign walk_meets = 1'b0;"),
 ]
 
 
