@@ -119,18 +119,30 @@ module rule_engine #(
   end
 
   // Classify first beat for lookup
+  // The lookup flag is registered from the accepted input beat, so it is a flip-flop where
+  // it selects the table addresses and holds off the column reads.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] beat0;
-  logic        kind0_packet;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        kind0_dllp;
+  logic        next_lookup;
   logic        lookup0;
   logic [11:0] seq0;
 
-  assign beat0        = stage_beat[0];
-  assign kind0_packet = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
-  assign kind0_dllp   = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
-  assign lookup0      = stage_valid[0] && beat0[B_START] &&
-                        (kind0_packet || (kind0_dllp && !beat0[B_ABORT]));
-  assign seq0         = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
+  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
+                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
+                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup0 <= 1'b0;
+    else
+      lookup0 <= next_lookup;
+  end
+
+  assign beat0      = stage_beat[0];
+  assign kind0_dllp = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
+  assign seq0       = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
 
   logic              lookup1;
   logic [GROUPS-1:0] lookup2;
@@ -999,12 +1011,7 @@ module rule_engine #(
   assign walk_write     = walk_pending && !walk_collision;
 
   // Predict from the accepted input beat whether next cycle's lookup hits the word written then
-  logic       next_lookup;
   logic [7:0] next_same;
-
-  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
-                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
-                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
 
   for (genvar f = 0; f < 8; f++) begin : g_same
     assign next_same[f] = {in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP, in_beat[8*f +: 8]} ==
@@ -1045,22 +1052,29 @@ module rule_engine #(
   end
 
   // Walk the sequence column one number a cycle
-  // The table stages each number and writes it in the next cycle. A write waits a cycle when
-  // the lookup of that cycle reads the same number, because a read of a word that the other
-  // port writes on the same edge is undefined for every column in it.
+  // A write waits a cycle when the next lookup reads the same number, because a read of a
+  // word that the other port writes on the same edge is undefined for every column in it.
+  // The table stages each write a cycle ahead, so it is given the next number and bit. The
+  // walker keeps each count and the count plus one, so the next one is a select, not a sum.
   logic [11:0] seq_span;
   logic [11:0] seq_offset;
+  logic [12:0] seq_pointer_up;
+  logic [11:0] seq_offset_up;
+  logic [12:0] seq_pointer_next;
+  logic [11:0] seq_offset_next;
   logic [11:0] next_seq;
   logic        seq_meets;
   logic        seq_go;
   logic        match_finished;
-  logic        range_finished;
 
+  assign seq_pointer_next = seq_write ? seq_pointer_up : seq_pointer;
+  assign seq_offset_next  = seq_write ? seq_offset_up : seq_offset;
   assign next_seq         = in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP ?
                             {in_beat[11:8], in_beat[23:16]} : {in_beat[3:0], in_beat[15:8]};
-  assign seq_meets        = next_lookup && next_seq == seq_pointer[11:0];
-  assign seq_go           = load_state == LOAD_WALK && !seq_pointer[12] && !seq_meets;
-  assign seq_bit          = seq_offset <= seq_span;
+  assign seq_meets        = next_lookup && (seq_write ? next_seq == seq_pointer_up[11:0] :
+                                                        next_seq == seq_pointer[11:0]);
+  assign seq_go           = load_state == LOAD_WALK && !seq_pointer_next[12] && !seq_meets;
+  assign seq_bit          = seq_offset_next <= seq_span;
 
   // Look up the sequence range
   rule_seq_table #(
@@ -1071,7 +1085,7 @@ module rule_engine #(
     .read_data    (seq_data),
     .write_enable (seq_go),
     .write_column (load_rule),
-    .write_seq    (seq_pointer[11:0]),
+    .write_seq    (seq_pointer_next[11:0]),
     .write_data   (seq_bit)
   );
 
@@ -1099,9 +1113,10 @@ module rule_engine #(
       walk_write_address <= '0;
       load_rule          <= '0;
       match_finished     <= 1'b0;
-      range_finished     <= 1'b0;
       seq_pointer        <= '0;
+      seq_pointer_up     <= 13'd1;
       seq_offset         <= '0;
+      seq_offset_up      <= 12'd1;
     end else begin
       slot_load     <= '0;
       action_write  <= 1'b0;
@@ -1161,9 +1176,10 @@ module rule_engine #(
             walk_done         <= 1'b0;
             walk_pending      <= 1'b0;
             match_finished    <= 1'b0;
-            range_finished    <= 1'b0;
             seq_pointer       <= '0;
+            seq_pointer_up    <= 13'd1;
             seq_offset        <= 12'd0 - load_seq_low;
+            seq_offset_up     <= 12'd1 - load_seq_low;
             load_state        <= LOAD_WALK;
           end
         end
@@ -1181,16 +1197,17 @@ module rule_engine #(
           end
           if (walk_write && walk_write_address == 9'd511)
             match_finished <= 1'b1;
-          range_finished <= seq_pointer[12];
-          if (seq_go) begin
-            seq_pointer <= seq_pointer + 1'b1;
-            seq_offset  <= seq_offset + 1'b1;
+          if (seq_write) begin
+            seq_pointer    <= seq_pointer_up;
+            seq_pointer_up <= seq_pointer_up + 1'b1;
+            seq_offset     <= seq_offset_up;
+            seq_offset_up  <= seq_offset_up + 1'b1;
           end
 
           // Clear busy in the cycle after the last range write. A lookup meets the enable two
           // cycles after it reads the tables, so the lookup made with the last write is the
           // first to see the rule, and every earlier one sees it disabled.
-          if (match_finished && range_finished) begin
+          if (match_finished && seq_pointer[12]) begin
             busy_mask  <= '0;
             load_state <= LOAD_IDLE;
           end
@@ -1201,18 +1218,15 @@ module rule_engine #(
 
 `ifndef SYNTHESIS
   // Check that no lookup or column read meets the write of its own word
-  logic [11:0] written_seq;
-
   always_ff @(posedge clk) begin
-    written_seq <= seq_pointer[11:0];
     if (!rst && walk_write) begin
       for (int f = 0; f < 8; f++)
         if ((lookup0 || walk_read) && table_address[f] == walk_write_address)
           $error("rule_engine: match table %0d word %h read while it is written", f,
                  walk_write_address);
     end
-    if (!rst && seq_write && lookup0 && seq0 == written_seq)
-      $error("rule_engine: range table number %0d looked up while it is written", written_seq);
+    if (!rst && seq_write && lookup0 && seq0 == seq_pointer[11:0])
+      $error("rule_engine: range table number %0d looked up while it is written", seq_pointer[11:0]);
   end
 `endif
 

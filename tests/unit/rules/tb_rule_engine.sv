@@ -1317,7 +1317,7 @@ module tb_rule_engine;
   longint last_range_write = 0;
 
   always @(posedge clk) begin
-    if (dut.seq_write && dut.seq_pointer == 13'd4096) begin
+    if (dut.seq_write && dut.seq_pointer == 13'd4095) begin
       last_range_write = cycle;
       if (lookup_before)
         race_hits++;
