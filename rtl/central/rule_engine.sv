@@ -281,6 +281,7 @@ module rule_engine #(
   logic        hit7;
   logic [6:0]  rule7;
   logic [2:0]  action7;
+  logic        duplicate7;
   logic [31:0] param7;
   logic [23:0] release7;
 
@@ -295,17 +296,19 @@ module rule_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit7     <= 1'b0;
-      rule7    <= '0;
-      action7  <= ACTION_NONE;
-      param7   <= '0;
-      release7 <= '0;
+      hit7       <= 1'b0;
+      rule7      <= '0;
+      action7    <= ACTION_NONE;
+      duplicate7 <= 1'b0;
+      param7     <= '0;
+      release7   <= '0;
     end else begin
-      hit7     <= hit6;
-      rule7    <= rule6;
-      action7  <= action6;
-      param7   <= action_word[31:0];
-      release7 <= release6;
+      hit7       <= hit6;
+      rule7      <= rule6;
+      action7    <= action6;
+      duplicate7 <= action6 == ACTION_DUPLICATE;
+      param7     <= action_word[31:0];
+      release7   <= release6;
     end
   end
 
@@ -320,9 +323,16 @@ module rule_engine #(
   logic        half7;
   logic        abort7;
   logic        acknak7;
+  logic        acknak_beat7;
   logic [11:0] seq7;
   logic [1:0]  class7;
   logic [2:0]  start_action;
+
+  // Classify the stage-6 beat as an ACK or NAK a cycle ahead
+  always_ff @(posedge clk)
+    acknak_beat7 <= stage_beat[6][B_START] &&
+                    stage_beat[6][B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !stage_beat[6][B_ABORT] &&
+                    (stage_beat[6][7:0] == DLLP_ACK || stage_beat[6][7:0] == DLLP_NAK);
 
   assign beat7   = stage_beat[7];
   assign valid7  = stage_valid[7];
@@ -331,8 +341,7 @@ module rule_engine #(
   assign dllp7   = beat7[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
   assign half7   = beat7[B_HALF];
   assign abort7  = beat7[B_ABORT];
-  assign acknak7 = start7 && dllp7 && !abort7 &&
-                   (beat7[7:0] == DLLP_ACK || beat7[7:0] == DLLP_NAK);
+  assign acknak7 = valid7 && acknak_beat7;
   assign seq7    = dllp7 ? {beat7[11:8], beat7[23:16]} : {beat7[3:0], beat7[15:8]};
   assign class7  = !dllp7 ? 2'd0 : (beat7[7:0] == DLLP_NAK) ? 2'd2 : 2'd1;
   assign start_action = action7;
@@ -426,7 +435,7 @@ module rule_engine #(
   assign fits_plus_one = {5'd0, unit_plus_one} < headroom;
   assign fits_plus_two = {5'd0, unit_plus_two} < headroom;
 
-  assign dup_start        = start7 && start_action == ACTION_DUPLICATE;
+  assign dup_start        = start7 && duplicate7;
   assign dup_queue_busy   = dup_start && acknak7 && hold_busy;
   assign dup_no_slot      = dup_start && !dup_queue_busy && !dup_slot_free;
   assign capture_begin    = dup_start && !dup_queue_busy && dup_slot_free;
@@ -671,26 +680,37 @@ module rule_engine #(
   end
 
   // Choose the next output beat
-  logic        out_full;
-  logic [1:0]  out_mode;
-  logic        out_take;
-  logic        release_fits;
-  logic        release_go;
-  logic        release_blocked;
-  logic        release_refused_once;
-  logic [71:0] release_beat;
-  logic        copy_out;
-  logic        copy_last_full;
+  localparam int BEAT_GROUPS = 9;
+
+  logic                   out_full;
+  logic [1:0]             out_mode;
+  logic                   out_take;
+  logic                   release_fits;
+  logic                   release_pick;
+  logic                   release_go;
+  logic                   release_blocked;
+  logic                   release_refused_once;
+  logic [71:0]            release_beat;
+  logic                   fifo_pick;
+  logic                   copy_pick;
+  logic                   beat_pick;
+  logic [71:0]            beat_next;
+  logic                   out_full_next;
+  logic [BEAT_GROUPS-1:0] beat_full;
+  logic                   copy_out;
+  logic                   copy_last_full;
 
   assign out_take        = !out_full || out_ready;
   assign out_valid       = out_full && !rst;
-  assign release_fits    = headroom > 12'd1;
   assign release_blocked = out_mode == MODE_BOUNDARY && head_ready && !tx_static && acks_ahead == '0;
-  assign release_go      = out_take && release_blocked && release_fits && !admit_recent && !dup_decide;
+  assign release_pick    = release_blocked && release_fits && !admit_recent && !dup_decide;
+  assign release_go      = out_take && release_pick;
   assign hold_pop        = release_go;
-  assign fifo_read       = out_take && fifo_valid &&
-                           (out_mode == MODE_FORWARD || (out_mode == MODE_BOUNDARY && !release_go));
-  assign copy_take       = out_take && copy_valid && out_mode == MODE_COPY;
+  assign fifo_pick       = fifo_valid &&
+                           (out_mode == MODE_FORWARD || (out_mode == MODE_BOUNDARY && !release_pick));
+  assign fifo_read       = out_take && fifo_pick;
+  assign copy_pick       = copy_valid && out_mode == MODE_COPY;
+  assign copy_take       = out_take && copy_pick;
   assign copy_out        = copy_take;
   assign copy_last_full  = copy_beat[B_LAST] && !copy_beat[B_HALF] &&
                            copy_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
@@ -698,30 +718,39 @@ module rule_engine #(
   assign release_beat = {1'b0, head_code_error, head_crc_bad, 1'b0, KIND_DLLP, 1'b1, 1'b1,
                          16'd0, head_dllp};
 
+  // Select the beat without the output's ready
+  // The source is picked whether or not the output takes a beat, so out_take only enables the
+  // beat register. Each byte group has its own copy of out_full for that enable.
+  assign beat_pick     = release_pick || fifo_pick || copy_pick;
+  assign beat_next     = out_mode == MODE_COPY ? copy_beat :
+                         release_pick ? release_beat : fifo_head[71:0];
+  assign out_full_next = !rst && (out_take ? beat_pick : out_full);
+
+  rule_copy #(
+    .WIDTH (BEAT_GROUPS)
+  ) u_beat_full (
+    .clk (clk),
+    .d   ({BEAT_GROUPS{out_full_next}}),
+    .q   (beat_full)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_full <= 1'b0;
-      out_beat  <= '0;
-      out_mode  <= MODE_BOUNDARY;
-    end else if (out_take) begin
-      out_full <= 1'b0;
-      if (release_go) begin
-        out_full <= 1'b1;
-        out_beat  <= release_beat;
-      end else if (fifo_read) begin
-        out_full <= 1'b1;
-        out_beat  <= fifo_head[71:0];
-        if (fifo_head[B_LAST])
-          out_mode <= fifo_head[72] ? MODE_COPY : MODE_BOUNDARY;
-        else
-          out_mode <= MODE_FORWARD;
-      end else if (copy_take) begin
-        out_full <= 1'b1;
-        out_beat  <= copy_beat;
-        if (copy_beat[B_LAST])
-          out_mode <= MODE_BOUNDARY;
-      end
+    for (int g = 0; g < BEAT_GROUPS; g++) begin
+      if (rst)
+        out_beat[8*g +: 8] <= '0;
+      else if ((!beat_full[g] || out_ready) && beat_pick)
+        out_beat[8*g +: 8] <= beat_next[8*g +: 8];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_full <= out_full_next;
+    if (rst)
+      out_mode <= MODE_BOUNDARY;
+    else if (fifo_read)
+      out_mode <= !fifo_head[B_LAST] ? MODE_FORWARD : fifo_head[72] ? MODE_COPY : MODE_BOUNDARY;
+    else if (copy_take && copy_beat[B_LAST])
+      out_mode <= MODE_BOUNDARY;
   end
 
   // ---------------------------------------------------------------------------
@@ -752,33 +781,59 @@ module rule_engine #(
   logic        release_held;
   logic        gap_start;
   logic        gap_held;
-  logic [3:0]  admit_shadow;
+  logic [2:0]  admit_shadow;
 
   // Book insertions a cycle late, which settle covers
+  logic        long_admit_held;
+  logic [6:0]  admit_rule;
+  logic [11:0] admit_seq;
+  logic [47:0] admit_time;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      admit_held   <= 1'b0;
-      release_held <= 1'b0;
-      gap_held     <= 1'b0;
+      admit_held      <= 1'b0;
+      release_held    <= 1'b0;
+      gap_held        <= 1'b0;
+      long_admit_held <= 1'b0;
     end else begin
-      admit_held   <= dup_admit;
-      release_held <= release_go;
-      gap_held     <= gap_start;
+      admit_held      <= dup_admit;
+      release_held    <= release_go;
+      gap_held        <= gap_start;
+      long_admit_held <= dup_long_admit;
     end
     admit_symbols <= dup_symbols;
+    admit_rule    <= rule;
+    admit_seq     <= unit_seq_now;
+    admit_time    <= timestamp;
   end
+
+`ifndef SYNTHESIS
+  // Check that a long duplicate booked a cycle late changes no decision
+  // In the cycle after its admission no long duplicate is running and the settle count of
+  // that admission holds insert_busy, so none can start or end as it would have done with
+  // long_active already set.
+  always_ff @(posedge clk) begin
+    if (!rst && long_admit_held && (long_active || !insert_busy))
+      $error("rule_engine: long duplicate booked while another could start or end");
+  end
+`endif
 
   // Hold off further insertions until the headroom includes the last one
   // An admission reaches the headroom register four cycles later, so a second decision in
-  // between would see the backlog without it.
-  always_ff @(posedge clk) begin
-    if (rst)
-      admit_shadow <= '0;
-    else
-      admit_shadow <= {admit_shadow[2:0], dup_admit || release_go || gap_start};
-  end
+  // between would see the backlog without it. The hold is registered with the shift.
+  logic admit_new;
 
-  assign admit_recent = admit_shadow != '0;
+  assign admit_new = dup_admit || release_go || gap_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admit_shadow <= '0;
+      admit_recent <= 1'b0;
+    end else begin
+      admit_shadow <= {admit_shadow[1:0], admit_new};
+      admit_recent <= admit_shadow != '0 || admit_new;
+    end
+  end
 
   // Count extra symbol times in the output FIFO
   logic [5:0] fifo_extra;
@@ -878,6 +933,9 @@ module rule_engine #(
   logic [11:0] backlog_receive;
   logic [11:0] backlog_engine;
   logic [11:0] backlog_transmit;
+  logic [11:0] headroom_next;
+
+  assign headroom_next = admit_limit > backlog ? admit_limit - backlog : 12'd0;
 
   assign insert_busy    = copies_queued != '0 || out_mode == MODE_COPY || settle != '0;
   assign backlog_excess = backlog > drain_floor ? backlog - drain_floor : 12'd0;
@@ -893,6 +951,7 @@ module rule_engine #(
       backlog_transmit <= '0;
       backlog          <= '0;
       headroom         <= '0;
+      release_fits     <= 1'b0;
       copies_queued    <= '0;
       settle           <= '0;
       insert_backlog   <= '0;
@@ -906,7 +965,8 @@ module rule_engine #(
                           (out_full ? {10'd0, out_extra} + 12'd1 : 12'd0);
       backlog_transmit <= {4'd0, txq_level} + {3'd0, txq_extra};
       backlog          <= backlog_receive + backlog_engine + backlog_transmit;
-      headroom         <= admit_limit > backlog ? admit_limit - backlog : 12'd0;
+      headroom         <= headroom_next;
+      release_fits     <= headroom_next[11:1] != '0;
 
       copies_queued <= copies_queued + (admit_held ? {5'd0, admit_symbols} : 12'd0)
                        - (copy_out ? 12'd1 + {11'd0, copy_last_full} : 12'd0);
@@ -922,11 +982,11 @@ module rule_engine #(
       else if (!insert_busy && insert_backlog > backlog_excess)
         insert_backlog <= backlog_excess;
 
-      if (dup_long_admit) begin
+      if (long_admit_held) begin
         long_active <= 1'b1;
-        long_rule   <= rule;
-        long_seq    <= unit_seq_now;
-        long_start  <= timestamp;
+        long_rule   <= admit_rule;
+        long_seq    <= admit_seq;
+        long_start  <= admit_time;
       end else if (long_end) begin
         long_active <= 1'b0;
       end
@@ -1332,7 +1392,7 @@ module rule_engine #(
         6'h0C: global_read_data = {20'd0, admit_limit};
         6'h0D: global_read_data = {20'd0, drain_floor};
         6'h0E: global_read_data = {4'd0, insert_backlog, 4'd0, backlog};
-        6'h0F: global_read_data = {21'd0, out_mode, long_active, 3'd0, hold_count};
+        6'h0F: global_read_data = {21'd0, out_mode, long_active || long_admit_held, 3'd0, hold_count};
         default: begin
           if (request_register >= 6'h10 && request_register < 6'(16 + COUNTERS))
             global_read_data = counters[request_register[3:0]];

@@ -43,7 +43,7 @@ FAULTS = [
      "backlog_transmit <= {4'd0, txq_level} + {3'd0, txq_extra};",
      "backlog_transmit <= {4'd0, txq_level};"),
     ("admission_not_held", "admission_symbols", "rtl/central/rule_engine.sv",
-     "assign admit_recent = admit_shadow != '0;", "assign admit_recent = 1'b0;"),
+     "admit_recent <= admit_shadow != '0 || admit_new;", "admit_recent <= 1'b0;"),
     ("enable_before_range", "seq_race", "rtl/central/rule_engine.sv",
      "if (match_finished && seq_pointer[12]) begin",
      "if (match_finished && seq_pointer_next[12]) begin"),
@@ -70,6 +70,8 @@ FAULTS = [
      "assign gap_start       = (match_waits", "assign gap_start       = 1'b0 && (match_waits"),
     ("match_write_ignores_lookup", "load_bound", "rtl/central/rule_engine.sv",
      "assign walk_meets = next_lookup && |next_same;", "assign walk_meets = 1'b0;"),
+    ("long_booking_unsettled", "admission", "rtl/central/rule_engine.sv",
+     "if (dup_admit || copy_out || release_go || gap_start)", "if (copy_out || release_go || gap_start)"),
 ]
 
 
