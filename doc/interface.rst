@@ -520,9 +520,9 @@ ignored, although the unit may still carry the access out.
      - 4, up to 12
    * - Rule engines (0x4 to 0x7)
      - 2
-     - 2, rule words read 3
+     - 2, reads 3, rule word reads 4
      - 11
-     - 6 or 7
+     - 6 to 8
    * - Replay checkers (0x8, 0x9)
      - 2
      - 1

@@ -1336,7 +1336,13 @@ module rule_engine #(
   // ---------------------------------------------------------------------------
   // Serve the register bus
 
-  logic [31:0] global_read_data;
+  logic [31:0] status_read_data;
+  logic [31:0] counter_read_data;
+  logic [31:0] status_read;
+  logic [31:0] counter_read;
+  logic [31:0] rule_read;
+  logic [1:0]  read_source;
+  logic        read_staged;
   logic [RULES-1:0] enable_next;
   logic        commit_pending;
   logic        unit_open2;
@@ -1374,31 +1380,53 @@ module rule_engine #(
     next_written = next_written & RULE_MASK;
   end
 
+  // Select the status register and the counter that a read names
   always_comb begin
-    global_read_data = '0;
-    if (request_address[11:8] == 4'h0) begin
-      case (request_register)
-        6'h00: global_read_data = {8'd0, 8'd8, 8'(1 << HOLD_LOG2), 8'(RULES)};
-        6'h01: global_read_data = {load_state != LOAD_IDLE, 24'd0, load_rule};
-        6'h02: global_read_data = {31'd0, commit_pending};
-        6'h04: global_read_data = next_wide[31:0];
-        6'h05: global_read_data = next_wide[63:32];
-        6'h06: global_read_data = next_wide[95:64];
-        6'h07: global_read_data = next_wide[127:96];
-        6'h08: global_read_data = enable_wide[31:0];
-        6'h09: global_read_data = enable_wide[63:32];
-        6'h0A: global_read_data = enable_wide[95:64];
-        6'h0B: global_read_data = enable_wide[127:96];
-        6'h0C: global_read_data = {20'd0, admit_limit};
-        6'h0D: global_read_data = {20'd0, drain_floor};
-        6'h0E: global_read_data = {4'd0, insert_backlog, 4'd0, backlog};
-        6'h0F: global_read_data = {21'd0, out_mode, long_active || long_admit_held, 3'd0, hold_count};
-        default: begin
-          if (request_register >= 6'h10 && request_register < 6'(16 + COUNTERS))
-            global_read_data = counters[request_register[3:0]];
-        end
-      endcase
-    end
+    case (request_register[3:0])
+      4'h0:    status_read_data = {8'd0, 8'd8, 8'(1 << HOLD_LOG2), 8'(RULES)};
+      4'h1:    status_read_data = {load_state != LOAD_IDLE, 24'd0, load_rule};
+      4'h2:    status_read_data = {31'd0, commit_pending};
+      4'h4:    status_read_data = next_wide[31:0];
+      4'h5:    status_read_data = next_wide[63:32];
+      4'h6:    status_read_data = next_wide[95:64];
+      4'h7:    status_read_data = next_wide[127:96];
+      4'h8:    status_read_data = enable_wide[31:0];
+      4'h9:    status_read_data = enable_wide[63:32];
+      4'hA:    status_read_data = enable_wide[95:64];
+      4'hB:    status_read_data = enable_wide[127:96];
+      4'hC:    status_read_data = {20'd0, admit_limit};
+      4'hD:    status_read_data = {20'd0, drain_floor};
+      4'hE:    status_read_data = {4'd0, insert_backlog, 4'd0, backlog};
+      4'hF:    status_read_data = {21'd0, out_mode, long_active || long_admit_held, 3'd0, hold_count};
+      default: status_read_data = '0;
+    endcase
+  end
+
+  assign counter_read_data = request_register[3:0] < 4'(COUNTERS) ?
+                             counters[request_register[3:0]] : '0;
+
+  // Register the read data near its sources, then choose among them
+  // The read multiplexer is split in two register stages, so a read is answered a cycle
+  // later than a write, which the host port's 16-cycle answer budget leaves room for.
+  localparam logic [1:0] READ_ZERO    = 2'd0;
+  localparam logic [1:0] READ_STATUS  = 2'd1;
+  localparam logic [1:0] READ_COUNTER = 2'd2;
+  localparam logic [1:0] READ_RULE    = 2'd3;
+
+  always_ff @(posedge clk) begin
+    status_read  <= status_read_data;
+    counter_read <= counter_read_data;
+    rule_read    <= rule_read_data;
+    if (request_rule_area)
+      read_source <= request_rule_valid ? READ_RULE : READ_ZERO;
+    else if (request_address[11:8] != 4'h0)
+      read_source <= READ_ZERO;
+    else if (request_register < 6'h10)
+      read_source <= READ_STATUS;
+    else if (request_register < 6'h20)
+      read_source <= READ_COUNTER;
+    else
+      read_source <= READ_ZERO;
   end
 
   always_ff @(posedge clk) begin
@@ -1410,6 +1438,7 @@ module rule_engine #(
       request_issued  <= 1'b0;
       reg_answer      <= 1'b0;
       reg_rdata       <= '0;
+      read_staged     <= 1'b0;
       enable_next     <= '0;
       enable_active   <= '0;
       commit_pending  <= 1'b0;
@@ -1418,11 +1447,12 @@ module rule_engine #(
       counters_clear  <= 1'b0;
     end else begin
       reg_answer     <= 1'b0;
+      read_staged    <= 1'b0;
       counters_clear <= 1'b0;
 
       // Take a request once, since the host may hold reg_valid until it sees reg_ready
       if (!request_pending) begin
-        if (reg_valid && reg_sel && !reg_answer) begin
+        if (reg_valid && reg_sel && !reg_answer && !read_staged) begin
           request_pending <= 1'b1;
           request_write   <= reg_write;
           request_address <= reg_addr[12:0];
@@ -1433,13 +1463,12 @@ module rule_engine #(
         request_issued <= 1'b1;
       end else begin
         request_pending <= 1'b0;
-        reg_answer      <= 1'b1;
-        reg_rdata       <= '0;
-        if (request_rule_area) begin
-          if (!request_write && request_rule_valid)
-            reg_rdata <= rule_read_data;
-        end else if (request_write) begin
-          if (request_address[11:8] == 4'h0) begin
+        if (!request_write) begin
+          read_staged <= 1'b1;
+        end else begin
+          reg_answer <= 1'b1;
+          reg_rdata  <= '0;
+          if (!request_rule_area && request_address[11:8] == 4'h0) begin
             case (request_register)
               6'h02: commit_pending <= 1'b1;
               6'h03: counters_clear <= 1'b1;
@@ -1449,9 +1478,18 @@ module rule_engine #(
               default: ;
             endcase
           end
-        end else begin
-          reg_rdata <= global_read_data;
         end
+      end
+
+      // Answer a read from its staged data
+      if (read_staged) begin
+        reg_answer <= 1'b1;
+        case (read_source)
+          READ_STATUS:  reg_rdata <= status_read;
+          READ_COUNTER: reg_rdata <= counter_read;
+          READ_RULE:    reg_rdata <= rule_read;
+          default:      reg_rdata <= '0;
+        endcase
       end
 
       // Commit the enable mask between two units
