@@ -2073,13 +2073,6 @@ therefore needs no read and never touches another rule. The range table takes 16
 64 rules and 18 at 70, because the ninth bits cannot be reached one at a time. Packing 72
 rules into 16 EBRs of 9-bit words would need a read-modify-write of every word, with its
 multiplexers and a load that stalls behind lookups, to save two EBRs at 70 rules.
-
-Each match table and each EBR of the range table registers its own writes beside it, one
-cycle ahead of the write. A match-table rewrite is passed to the tables together with the
-read of its word, and each table replaces the rule's column in the word on its own read
-output as it writes the word back. The column writer's compares therefore end at these
-registers and never reach an EBR in the cycle of the write, and the writes land in the
-same cycles as they would without the registers.
 Synthesis of one engine at 2d754e0 gives these EBR counts:
 
 .. list-table:: EBRs of one rule engine
@@ -2104,6 +2097,13 @@ Synthesis of one engine at 2d754e0 gives these EBR counts:
    * - Total
      - 35
      - 38
+
+Each match table and each EBR of the range table registers its own writes beside it, one
+cycle ahead of the write. A match-table rewrite is passed to the tables together with the
+read of its word, and each table replaces the rule's column in the word on its own read
+output as it writes the word back. The column writer's compares therefore end at these
+registers and never reach an EBR in the cycle of the write, and the writes land in the
+same cycles as they would without the registers.
 
 The qualifier of each rule is two counters. One of 14 bits runs through the S + N matches
 to the first firing and then through N matches to each later one, and one of 13 bits

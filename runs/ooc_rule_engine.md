@@ -307,3 +307,110 @@ At 70 rules, seed 1 only, c6c46b0 gives 3,821 LUT4, 1,500 CCU2C, 6,005 TRELLIS_F
 and 8,375 TRELLIS_COMB at 114.09 MHz, against 109.8 MHz at 2d754e0 above, with the same
 table AND as its worst path (8.77 ns). Seed 2 was not run at 70 rules, and neither image
 was placed and routed with the gap.
+
+## Table writes, output stage and register read
+
+In the inline image at 14969cb the seeds that missed ended in the rule engines: the column
+writer of engine B (`walk_write_address` at (80, 69) into match table 0's write port at
+(17, 69), 13.90 ns, seed 1), its output stage (12.56 ns, seed 2), and on the committed seed
+`out_full` into `out_beat` (11.66 ns, 87 % wire). The emulator's committed seed ended in the
+register read, `request_address` into `reg_rdata` (11.02 ns). With 130 EBRs in use the
+tables sit at the far ends of the EBR rows, so any one-cycle path between them and the
+engine's logic crosses the die.
+
+The changes, each equal at the ports except the read answer time:
+
+- Every match table registers its own write enable, address and the rule's column mask
+  (kept copies, which synthesis would otherwise merge) and its column bit, loaded with the
+  walk's read of the word. It replaces the column in the word on its own read output on
+  the way into its write port. Every range block registers its own enable, number and bit.
+  The walk keeps each count and the count plus one, so what it hands over is a select.
+- The lookup flag of stage 0 is registered from the accepted input beat.
+- The output beat is picked without `out_take`, which only enables the beat register, and
+  each of its nine byte groups has its own copy of `out_full`. The release fit, the
+  admission hold-off and the stage-7 duplicate and ACK/NAK flags are registers.
+- The long-duplicate bookkeeping is set a cycle after `dup_long_admit`.
+- A register read is answered from a registered first stage (status, counters, rule word),
+  a cycle later than before.
+
+A column write one cycle later than now, from a register holding the merged word, was tried
+first and dropped. It passed the unit suite, but a run of `load_bound` with ACKs at core
+rate instead of line rate showed that the two-cycle load gap no longer lets a match write
+through, because the read and the write then need lookup-free cycles two apart:
+
+```
+one cycle later:  longest wait for a write: match column 4836 cycles, range column 1, 1083 gaps forced
+5fd8b78:          longest wait for a write: match column 67 cycles, range column 1, 173 gaps forced
+```
+
+The kept design writes in the same cycles as before. Port traces (ready, output beats,
+events, register answers) of all 23 unit tests at 64 rules and 21 at 70 rules are equal
+cycle for cycle to 5fd8b78 up to c8e8f85, and the load still takes 4,116 cycles in the
+`rewrite` test, so the 4,110-cycle load time stands. Simulation checks flag a lookup or
+column read of a word in the cycle it is written and a long duplicate booked where another
+could start or end. Two planted faults, match writes ignoring lookups and an admission that
+does not start the settle count, are caught by them.
+
+`tests/unit/rules/ooc.sh 64 <seed>`, two seeds side by side, before at 5fd8b78 and after
+each step:
+
+| RTL | change | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|
+| 5fd8b78 | none | 3,690 | 1,409 | 5,705 | 7,952 | 112.89 / 118.33 |
+| 53f3f6d | staged table writes | 3,702 | 1,409 | 6,562 | 7,964 | 116.82 / 119.55 |
+| ca668e3 | range walk from its register, lookup flag registered | 3,749 | 1,409 | 6,587 | 8,027 | 114.84 / 118.47 |
+| c8e8f85 | output stage, long duplicates | 3,792 | 1,409 | 6,647 | 8,070 | 114.52 / 116.33 |
+| ee5ca5b | register read | 3,772 | 1,415 | 6,743 | 8,050 | 115.83 / 116.35 |
+
+At 53f3f6d the range walk advanced on the combinational decision. On seed 1 of a trial
+with the output stage added that gave 106.83 MHz, from the input ready chain into the CE of
+the walk's pointer, which ca668e3 removed.
+
+Latest arrival in ns at the endpoints of the paths above, from the detailed timing report,
+seed 1 / 2:
+
+| endpoints | 5fd8b78 | ee5ca5b |
+|---|---|---|
+| match-table write ports | 7.01 / 7.34 | 6.86 / 6.85 |
+| match-table staging registers | - | 7.39 / 6.52 |
+| range staging registers | - | 7.10 / 6.72 |
+| `out_beat` | 8.23 / 7.70 | 7.22 / 7.86 |
+| `long_seq`, `long_rule`, `long_start`, `long_active` | 7.98 / 7.64 | 5.05 / 5.12 |
+| `reg_rdata` | 7.26 / 7.35 | 3.57 / 3.69 |
+| first read stage | - | 6.95 / 6.72 |
+| `table_hit` (nine-word AND) | 8.86 / 8.45 | 8.63 / 8.48 |
+
+The worst path of seed 1 is still the nine-word AND from the range table's EBR without its
+output register, and on seed 2 it is the duplicate buffer's free slot through the
+duplicate decision and the release pick into the copies of `out_full`:
+
+```
+seed 1:
+Info:      setup  0.00  8.63 Source g_rule[29].u_slot.table_hit_TRELLIS_FF_Q.DI
+seed 2:
+Info:   clk-to-q  0.40  0.40 Source u_dup.tail_TRELLIS_FF_Q.Q
+Info:      logic  0.18  2.59 Source unit_capture_LUT4_C_Z_LUT4_Z_1.F
+Info:      logic  0.18  5.39 Source release_fits_LUT4_B_Z_LUT4_D.F
+Info:      logic  0.18  7.10 Source out_full_next_LUT4_Z.F
+Info:      setup  0.00  8.60 Source u_beat_full.g_bit[0].copy.M
+Info: 1.65 ns logic, 6.94 ns routing
+```
+
+The tables' read side was left as it is. The AND still starts at the EBRs' outputs (4.1 to
+4.3 ns clock to output), and their output registers would add a cycle to the lookup unless
+the read address were taken from the input beat a cycle earlier, which puts the input beat
+onto every table's address across the die instead. The changes above were enough for the
+out-of-context target, so that was not tried.
+
+At ee5ca5b the rules unit suite gives 75 passed, 0 failed, `scripts/run_units.sh` 384
+passed, 0 failed, and `python3 tb/run_tests.py --quick --known tests/known_misses.txt
+--jobs 4` 85 passed, 0 failed. The latency runs were not repeated, because the lookup
+pipeline and the output's timing are unchanged.
+
+Not run: the full images were not placed and routed with these changes, so whether they
+close on more seeds is not known. The out-of-context runs were made at 64 rules only, and
+`make units` and the specification's per-unit use were not brought up to date (one engine
+has 1,038 more flip-flops, half of them the copies of the column mask at every match table).
+The staging registers of the match tables still take the write enable through the input
+beat's compare with the walk's address in the cycle before the write, because the lookup
+that a write must avoid is known only then.
