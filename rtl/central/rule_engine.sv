@@ -119,18 +119,30 @@ module rule_engine #(
   end
 
   // Classify first beat for lookup
+  // The lookup flag is registered from the accepted input beat, so it is a flip-flop where
+  // it selects the table addresses and holds off the column reads.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] beat0;
-  logic        kind0_packet;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        kind0_dllp;
+  logic        next_lookup;
   logic        lookup0;
   logic [11:0] seq0;
 
-  assign beat0        = stage_beat[0];
-  assign kind0_packet = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
-  assign kind0_dllp   = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
-  assign lookup0      = stage_valid[0] && beat0[B_START] &&
-                        (kind0_packet || (kind0_dllp && !beat0[B_ABORT]));
-  assign seq0         = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
+  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
+                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
+                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup0 <= 1'b0;
+    else
+      lookup0 <= next_lookup;
+  end
+
+  assign beat0      = stage_beat[0];
+  assign kind0_dllp = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
+  assign seq0       = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
 
   logic              lookup1;
   logic [GROUPS-1:0] lookup2;
@@ -151,10 +163,12 @@ module rule_engine #(
   logic [8:0]       walk_read_address;
   logic [8:0]       walk_write_address;
   logic             walk_write;
+  logic             walk_stage;
+  logic [7:0]       column_bit;
   logic [8:0]       table_address [8];
   logic [RULES-1:0] table_data [8];
-  logic [RULES-1:0] table_write_data [8];
   logic [RULES-1:0] table_hit2;
+  logic [RULES-1:0] busy_mask;
 
   for (genvar f = 0; f < 8; f++) begin : g_table
     assign table_address[f] = lookup0 ? {kind0_dllp, beat0[8*f +: 8]} : walk_read_address;
@@ -165,9 +179,10 @@ module rule_engine #(
       .clk           (clk),
       .read_address  (table_address[f]),
       .read_data     (table_data[f]),
-      .write_enable  (walk_write),
-      .write_address (walk_write_address),
-      .write_data    (table_write_data[f])
+      .write_enable  (walk_stage),
+      .write_address (walk_read_address),
+      .write_column  (busy_mask),
+      .write_bit     (column_bit[f])
     );
   end
 
@@ -187,7 +202,6 @@ module rule_engine #(
   // Check range and qualifier per rule
 
   logic [RULES-1:0] enable_active;
-  logic [RULES-1:0] busy_mask;
   logic [RULES-1:0] enable_effective;
   logic [RULES-1:0] slot_load;
   logic [RULES-1:0] fire4;
@@ -267,6 +281,7 @@ module rule_engine #(
   logic        hit7;
   logic [6:0]  rule7;
   logic [2:0]  action7;
+  logic        duplicate7;
   logic [31:0] param7;
   logic [23:0] release7;
 
@@ -281,17 +296,19 @@ module rule_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit7     <= 1'b0;
-      rule7    <= '0;
-      action7  <= ACTION_NONE;
-      param7   <= '0;
-      release7 <= '0;
+      hit7       <= 1'b0;
+      rule7      <= '0;
+      action7    <= ACTION_NONE;
+      duplicate7 <= 1'b0;
+      param7     <= '0;
+      release7   <= '0;
     end else begin
-      hit7     <= hit6;
-      rule7    <= rule6;
-      action7  <= action6;
-      param7   <= action_word[31:0];
-      release7 <= release6;
+      hit7       <= hit6;
+      rule7      <= rule6;
+      action7    <= action6;
+      duplicate7 <= action6 == ACTION_DUPLICATE;
+      param7     <= action_word[31:0];
+      release7   <= release6;
     end
   end
 
@@ -306,9 +323,16 @@ module rule_engine #(
   logic        half7;
   logic        abort7;
   logic        acknak7;
+  logic        acknak_beat7;
   logic [11:0] seq7;
   logic [1:0]  class7;
   logic [2:0]  start_action;
+
+  // Classify the stage-6 beat as an ACK or NAK a cycle ahead
+  always_ff @(posedge clk)
+    acknak_beat7 <= stage_beat[6][B_START] &&
+                    stage_beat[6][B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !stage_beat[6][B_ABORT] &&
+                    (stage_beat[6][7:0] == DLLP_ACK || stage_beat[6][7:0] == DLLP_NAK);
 
   assign beat7   = stage_beat[7];
   assign valid7  = stage_valid[7];
@@ -317,8 +341,7 @@ module rule_engine #(
   assign dllp7   = beat7[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
   assign half7   = beat7[B_HALF];
   assign abort7  = beat7[B_ABORT];
-  assign acknak7 = start7 && dllp7 && !abort7 &&
-                   (beat7[7:0] == DLLP_ACK || beat7[7:0] == DLLP_NAK);
+  assign acknak7 = valid7 && acknak_beat7;
   assign seq7    = dllp7 ? {beat7[11:8], beat7[23:16]} : {beat7[3:0], beat7[15:8]};
   assign class7  = !dllp7 ? 2'd0 : (beat7[7:0] == DLLP_NAK) ? 2'd2 : 2'd1;
   assign start_action = action7;
@@ -412,7 +435,7 @@ module rule_engine #(
   assign fits_plus_one = {5'd0, unit_plus_one} < headroom;
   assign fits_plus_two = {5'd0, unit_plus_two} < headroom;
 
-  assign dup_start        = start7 && start_action == ACTION_DUPLICATE;
+  assign dup_start        = start7 && duplicate7;
   assign dup_queue_busy   = dup_start && acknak7 && hold_busy;
   assign dup_no_slot      = dup_start && !dup_queue_busy && !dup_slot_free;
   assign capture_begin    = dup_start && !dup_queue_busy && dup_slot_free;
@@ -657,26 +680,37 @@ module rule_engine #(
   end
 
   // Choose the next output beat
-  logic        out_full;
-  logic [1:0]  out_mode;
-  logic        out_take;
-  logic        release_fits;
-  logic        release_go;
-  logic        release_blocked;
-  logic        release_refused_once;
-  logic [71:0] release_beat;
-  logic        copy_out;
-  logic        copy_last_full;
+  localparam int BEAT_GROUPS = 9;
+
+  logic                   out_full;
+  logic [1:0]             out_mode;
+  logic                   out_take;
+  logic                   release_fits;
+  logic                   release_pick;
+  logic                   release_go;
+  logic                   release_blocked;
+  logic                   release_refused_once;
+  logic [71:0]            release_beat;
+  logic                   fifo_pick;
+  logic                   copy_pick;
+  logic                   beat_pick;
+  logic [71:0]            beat_next;
+  logic                   out_full_next;
+  logic [BEAT_GROUPS-1:0] beat_full;
+  logic                   copy_out;
+  logic                   copy_last_full;
 
   assign out_take        = !out_full || out_ready;
   assign out_valid       = out_full && !rst;
-  assign release_fits    = headroom > 12'd1;
   assign release_blocked = out_mode == MODE_BOUNDARY && head_ready && !tx_static && acks_ahead == '0;
-  assign release_go      = out_take && release_blocked && release_fits && !admit_recent && !dup_decide;
+  assign release_pick    = release_blocked && release_fits && !admit_recent && !dup_decide;
+  assign release_go      = out_take && release_pick;
   assign hold_pop        = release_go;
-  assign fifo_read       = out_take && fifo_valid &&
-                           (out_mode == MODE_FORWARD || (out_mode == MODE_BOUNDARY && !release_go));
-  assign copy_take       = out_take && copy_valid && out_mode == MODE_COPY;
+  assign fifo_pick       = fifo_valid &&
+                           (out_mode == MODE_FORWARD || (out_mode == MODE_BOUNDARY && !release_pick));
+  assign fifo_read       = out_take && fifo_pick;
+  assign copy_pick       = copy_valid && out_mode == MODE_COPY;
+  assign copy_take       = out_take && copy_pick;
   assign copy_out        = copy_take;
   assign copy_last_full  = copy_beat[B_LAST] && !copy_beat[B_HALF] &&
                            copy_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
@@ -684,30 +718,39 @@ module rule_engine #(
   assign release_beat = {1'b0, head_code_error, head_crc_bad, 1'b0, KIND_DLLP, 1'b1, 1'b1,
                          16'd0, head_dllp};
 
+  // Select the beat without the output's ready
+  // The source is picked whether or not the output takes a beat, so out_take only enables the
+  // beat register. Each byte group has its own copy of out_full for that enable.
+  assign beat_pick     = release_pick || fifo_pick || copy_pick;
+  assign beat_next     = out_mode == MODE_COPY ? copy_beat :
+                         release_pick ? release_beat : fifo_head[71:0];
+  assign out_full_next = !rst && (out_take ? beat_pick : out_full);
+
+  rule_copy #(
+    .WIDTH (BEAT_GROUPS)
+  ) u_beat_full (
+    .clk (clk),
+    .d   ({BEAT_GROUPS{out_full_next}}),
+    .q   (beat_full)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_full <= 1'b0;
-      out_beat  <= '0;
-      out_mode  <= MODE_BOUNDARY;
-    end else if (out_take) begin
-      out_full <= 1'b0;
-      if (release_go) begin
-        out_full <= 1'b1;
-        out_beat  <= release_beat;
-      end else if (fifo_read) begin
-        out_full <= 1'b1;
-        out_beat  <= fifo_head[71:0];
-        if (fifo_head[B_LAST])
-          out_mode <= fifo_head[72] ? MODE_COPY : MODE_BOUNDARY;
-        else
-          out_mode <= MODE_FORWARD;
-      end else if (copy_take) begin
-        out_full <= 1'b1;
-        out_beat  <= copy_beat;
-        if (copy_beat[B_LAST])
-          out_mode <= MODE_BOUNDARY;
-      end
+    for (int g = 0; g < BEAT_GROUPS; g++) begin
+      if (rst)
+        out_beat[8*g +: 8] <= '0;
+      else if ((!beat_full[g] || out_ready) && beat_pick)
+        out_beat[8*g +: 8] <= beat_next[8*g +: 8];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_full <= out_full_next;
+    if (rst)
+      out_mode <= MODE_BOUNDARY;
+    else if (fifo_read)
+      out_mode <= !fifo_head[B_LAST] ? MODE_FORWARD : fifo_head[72] ? MODE_COPY : MODE_BOUNDARY;
+    else if (copy_take && copy_beat[B_LAST])
+      out_mode <= MODE_BOUNDARY;
   end
 
   // ---------------------------------------------------------------------------
@@ -738,33 +781,59 @@ module rule_engine #(
   logic        release_held;
   logic        gap_start;
   logic        gap_held;
-  logic [3:0]  admit_shadow;
+  logic [2:0]  admit_shadow;
 
   // Book insertions a cycle late, which settle covers
+  logic        long_admit_held;
+  logic [6:0]  admit_rule;
+  logic [11:0] admit_seq;
+  logic [47:0] admit_time;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      admit_held   <= 1'b0;
-      release_held <= 1'b0;
-      gap_held     <= 1'b0;
+      admit_held      <= 1'b0;
+      release_held    <= 1'b0;
+      gap_held        <= 1'b0;
+      long_admit_held <= 1'b0;
     end else begin
-      admit_held   <= dup_admit;
-      release_held <= release_go;
-      gap_held     <= gap_start;
+      admit_held      <= dup_admit;
+      release_held    <= release_go;
+      gap_held        <= gap_start;
+      long_admit_held <= dup_long_admit;
     end
     admit_symbols <= dup_symbols;
+    admit_rule    <= rule;
+    admit_seq     <= unit_seq_now;
+    admit_time    <= timestamp;
   end
+
+`ifndef SYNTHESIS
+  // Check that a long duplicate booked a cycle late changes no decision
+  // In the cycle after its admission no long duplicate is running and the settle count of
+  // that admission holds insert_busy, so none can start or end as it would have done with
+  // long_active already set.
+  always_ff @(posedge clk) begin
+    if (!rst && long_admit_held && (long_active || !insert_busy))
+      $error("rule_engine: long duplicate booked while another could start or end");
+  end
+`endif
 
   // Hold off further insertions until the headroom includes the last one
   // An admission reaches the headroom register four cycles later, so a second decision in
-  // between would see the backlog without it.
-  always_ff @(posedge clk) begin
-    if (rst)
-      admit_shadow <= '0;
-    else
-      admit_shadow <= {admit_shadow[2:0], dup_admit || release_go || gap_start};
-  end
+  // between would see the backlog without it. The hold is registered with the shift.
+  logic admit_new;
 
-  assign admit_recent = admit_shadow != '0;
+  assign admit_new = dup_admit || release_go || gap_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admit_shadow <= '0;
+      admit_recent <= 1'b0;
+    end else begin
+      admit_shadow <= {admit_shadow[1:0], admit_new};
+      admit_recent <= admit_shadow != '0 || admit_new;
+    end
+  end
 
   // Count extra symbol times in the output FIFO
   logic [5:0] fifo_extra;
@@ -864,6 +933,9 @@ module rule_engine #(
   logic [11:0] backlog_receive;
   logic [11:0] backlog_engine;
   logic [11:0] backlog_transmit;
+  logic [11:0] headroom_next;
+
+  assign headroom_next = admit_limit > backlog ? admit_limit - backlog : 12'd0;
 
   assign insert_busy    = copies_queued != '0 || out_mode == MODE_COPY || settle != '0;
   assign backlog_excess = backlog > drain_floor ? backlog - drain_floor : 12'd0;
@@ -879,6 +951,7 @@ module rule_engine #(
       backlog_transmit <= '0;
       backlog          <= '0;
       headroom         <= '0;
+      release_fits     <= 1'b0;
       copies_queued    <= '0;
       settle           <= '0;
       insert_backlog   <= '0;
@@ -892,7 +965,8 @@ module rule_engine #(
                           (out_full ? {10'd0, out_extra} + 12'd1 : 12'd0);
       backlog_transmit <= {4'd0, txq_level} + {3'd0, txq_extra};
       backlog          <= backlog_receive + backlog_engine + backlog_transmit;
-      headroom         <= admit_limit > backlog ? admit_limit - backlog : 12'd0;
+      headroom         <= headroom_next;
+      release_fits     <= headroom_next[11:1] != '0;
 
       copies_queued <= copies_queued + (admit_held ? {5'd0, admit_symbols} : 12'd0)
                        - (copy_out ? 12'd1 + {11'd0, copy_last_full} : 12'd0);
@@ -908,11 +982,11 @@ module rule_engine #(
       else if (!insert_busy && insert_backlog > backlog_excess)
         insert_backlog <= backlog_excess;
 
-      if (dup_long_admit) begin
+      if (long_admit_held) begin
         long_active <= 1'b1;
-        long_rule   <= rule;
-        long_seq    <= unit_seq_now;
-        long_start  <= timestamp;
+        long_rule   <= admit_rule;
+        long_seq    <= admit_seq;
+        long_start  <= admit_time;
       end else if (long_end) begin
         long_active <= 1'b0;
       end
@@ -953,8 +1027,7 @@ module rule_engine #(
   logic                    walk_read;
   logic                    walk_done;
   logic                    walk_collision;
-  logic [RULES-1:0]        column_bit_mask;
-  logic [7:0]              column_bit;
+  logic                    walk_meets;
   logic                    load_start;
   logic [6:0]              load_request;
 
@@ -977,7 +1050,7 @@ module rule_engine #(
 
   assign fetch_address     = WORD_ADDRESS'({load_rule, fetch_word[2:0]});
   assign rule_read_address = host_rule_read ? request_word_address : fetch_address;
-  assign field             = walk_write_address[7:0];
+  assign field             = walk_read_address[7:0];
 
   logic [7:0] ternary;
   logic       class_fit;
@@ -988,39 +1061,32 @@ module rule_engine #(
     assign ternary[f] = ((field ^ load_value[8*f +: 8]) & load_mask[8*f +: 8]) == 8'd0;
   end
 
-  assign class_fit  = walk_write_address[8] ?
+  assign class_fit  = walk_read_address[8] ?
                       ((load_class[1] && field == DLLP_ACK) || (load_class[2] && field == DLLP_NAK)) :
                       (load_class[0] && load_action != ACTION_HOLD);
-  assign length_fit = walk_write_address[8] || (field >= load_length_low && field <= load_length_high);
+  assign length_fit = walk_read_address[8] || (field >= load_length_low && field <= load_length_high);
   assign column_bit = {ternary[7:3], ternary[2] && length_fit, ternary[1], ternary[0] && class_fit};
 
   assign walk_read      = load_state == LOAD_WALK && !walk_done && !lookup0;
   assign walk_write     = walk_pending && !walk_collision;
 
   // Predict from the accepted input beat whether next cycle's lookup hits the word written then
-  logic       next_lookup;
   logic [7:0] next_same;
-
-  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
-                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
-                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
 
   for (genvar f = 0; f < 8; f++) begin : g_same
     assign next_same[f] = {in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP, in_beat[8*f +: 8]} ==
                           walk_read_address;
   end
 
+  // Pass each write to the tables with its read, which they stage beside the EBRs
+  assign walk_meets = next_lookup && |next_same;
+  assign walk_stage = walk_read && !walk_meets;
+
   always_ff @(posedge clk) begin
     if (rst)
       walk_collision <= 1'b0;
     else
-      walk_collision <= walk_read && next_lookup && |next_same;
-  end
-  assign column_bit_mask = busy_mask;
-
-  for (genvar f = 0; f < 8; f++) begin : g_column
-    assign table_write_data[f] = (table_data[f] & ~column_bit_mask) |
-                                 (column_bit[f] ? column_bit_mask : '0);
+      walk_collision <= walk_read && walk_meets;
   end
 
   // Derive counter loads from the rule words, each less one and complemented for the slots
@@ -1048,18 +1114,27 @@ module rule_engine #(
   // Walk the sequence column one number a cycle
   // A write waits a cycle when the next lookup reads the same number, because a read of a
   // word that the other port writes on the same edge is undefined for every column in it.
+  // The table stages each write a cycle ahead, so it is given the next number and bit. The
+  // walker keeps each count and the count plus one, so the next one is a select, not a sum.
   logic [11:0] seq_span;
   logic [11:0] seq_offset;
+  logic [12:0] seq_pointer_up;
+  logic [11:0] seq_offset_up;
   logic [12:0] seq_pointer_next;
+  logic [11:0] seq_offset_next;
   logic [11:0] next_seq;
   logic        seq_meets;
+  logic        seq_go;
   logic        match_finished;
 
-  assign seq_pointer_next = seq_pointer + {12'd0, seq_write};
+  assign seq_pointer_next = seq_write ? seq_pointer_up : seq_pointer;
+  assign seq_offset_next  = seq_write ? seq_offset_up : seq_offset;
   assign next_seq         = in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP ?
                             {in_beat[11:8], in_beat[23:16]} : {in_beat[3:0], in_beat[15:8]};
-  assign seq_meets        = next_lookup && next_seq == seq_pointer_next[11:0];
-  assign seq_bit          = seq_offset <= seq_span;
+  assign seq_meets        = next_lookup && (seq_write ? next_seq == seq_pointer_up[11:0] :
+                                                        next_seq == seq_pointer[11:0]);
+  assign seq_go           = load_state == LOAD_WALK && !seq_pointer_next[12] && !seq_meets;
+  assign seq_bit          = seq_offset_next <= seq_span;
 
   // Look up the sequence range
   rule_seq_table #(
@@ -1068,9 +1143,9 @@ module rule_engine #(
     .clk          (clk),
     .read_seq     (seq0),
     .read_data    (seq_data),
-    .write_enable (seq_write),
+    .write_enable (seq_go),
     .write_column (load_rule),
-    .write_seq    (seq_pointer[11:0]),
+    .write_seq    (seq_pointer_next[11:0]),
     .write_data   (seq_bit)
   );
 
@@ -1079,7 +1154,7 @@ module rule_engine #(
     if (rst)
       seq_write <= 1'b0;
     else
-      seq_write <= load_state == LOAD_WALK && !seq_pointer_next[12] && !seq_meets;
+      seq_write <= seq_go;
   end
 
   always_ff @(posedge clk) begin
@@ -1099,7 +1174,9 @@ module rule_engine #(
       load_rule          <= '0;
       match_finished     <= 1'b0;
       seq_pointer        <= '0;
+      seq_pointer_up     <= 13'd1;
       seq_offset         <= '0;
+      seq_offset_up      <= 12'd1;
     end else begin
       slot_load     <= '0;
       action_write  <= 1'b0;
@@ -1160,7 +1237,9 @@ module rule_engine #(
             walk_pending      <= 1'b0;
             match_finished    <= 1'b0;
             seq_pointer       <= '0;
+            seq_pointer_up    <= 13'd1;
             seq_offset        <= 12'd0 - load_seq_low;
+            seq_offset_up     <= 12'd1 - load_seq_low;
             load_state        <= LOAD_WALK;
           end
         end
@@ -1179,8 +1258,10 @@ module rule_engine #(
           if (walk_write && walk_write_address == 9'd511)
             match_finished <= 1'b1;
           if (seq_write) begin
-            seq_pointer <= seq_pointer_next;
-            seq_offset  <= seq_offset + 1'b1;
+            seq_pointer    <= seq_pointer_up;
+            seq_pointer_up <= seq_pointer_up + 1'b1;
+            seq_offset     <= seq_offset_up;
+            seq_offset_up  <= seq_offset_up + 1'b1;
           end
 
           // Clear busy in the cycle after the last range write. A lookup meets the enable two
@@ -1194,6 +1275,20 @@ module rule_engine #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that no lookup or column read meets the write of its own word
+  always_ff @(posedge clk) begin
+    if (!rst && walk_write) begin
+      for (int f = 0; f < 8; f++)
+        if ((lookup0 || walk_read) && table_address[f] == walk_write_address)
+          $error("rule_engine: match table %0d word %h read while it is written", f,
+                 walk_write_address);
+    end
+    if (!rst && seq_write && lookup0 && seq0 == seq_pointer[11:0])
+      $error("rule_engine: range table number %0d looked up while it is written", seq_pointer[11:0]);
+  end
+`endif
 
   // Force a gap in the input for a column that lookups hold up
   // A match word that every unit reads needs two cycles in a row without a lookup, which a run
@@ -1241,7 +1336,13 @@ module rule_engine #(
   // ---------------------------------------------------------------------------
   // Serve the register bus
 
-  logic [31:0] global_read_data;
+  logic [31:0] status_read_data;
+  logic [31:0] counter_read_data;
+  logic [31:0] status_read;
+  logic [31:0] counter_read;
+  logic [31:0] rule_read;
+  logic [1:0]  read_source;
+  logic        read_staged;
   logic [RULES-1:0] enable_next;
   logic        commit_pending;
   logic        unit_open2;
@@ -1279,31 +1380,53 @@ module rule_engine #(
     next_written = next_written & RULE_MASK;
   end
 
+  // Select the status register and the counter that a read names
   always_comb begin
-    global_read_data = '0;
-    if (request_address[11:8] == 4'h0) begin
-      case (request_register)
-        6'h00: global_read_data = {8'd0, 8'd8, 8'(1 << HOLD_LOG2), 8'(RULES)};
-        6'h01: global_read_data = {load_state != LOAD_IDLE, 24'd0, load_rule};
-        6'h02: global_read_data = {31'd0, commit_pending};
-        6'h04: global_read_data = next_wide[31:0];
-        6'h05: global_read_data = next_wide[63:32];
-        6'h06: global_read_data = next_wide[95:64];
-        6'h07: global_read_data = next_wide[127:96];
-        6'h08: global_read_data = enable_wide[31:0];
-        6'h09: global_read_data = enable_wide[63:32];
-        6'h0A: global_read_data = enable_wide[95:64];
-        6'h0B: global_read_data = enable_wide[127:96];
-        6'h0C: global_read_data = {20'd0, admit_limit};
-        6'h0D: global_read_data = {20'd0, drain_floor};
-        6'h0E: global_read_data = {4'd0, insert_backlog, 4'd0, backlog};
-        6'h0F: global_read_data = {21'd0, out_mode, long_active, 3'd0, hold_count};
-        default: begin
-          if (request_register >= 6'h10 && request_register < 6'(16 + COUNTERS))
-            global_read_data = counters[request_register[3:0]];
-        end
-      endcase
-    end
+    case (request_register[3:0])
+      4'h0:    status_read_data = {8'd0, 8'd8, 8'(1 << HOLD_LOG2), 8'(RULES)};
+      4'h1:    status_read_data = {load_state != LOAD_IDLE, 24'd0, load_rule};
+      4'h2:    status_read_data = {31'd0, commit_pending};
+      4'h4:    status_read_data = next_wide[31:0];
+      4'h5:    status_read_data = next_wide[63:32];
+      4'h6:    status_read_data = next_wide[95:64];
+      4'h7:    status_read_data = next_wide[127:96];
+      4'h8:    status_read_data = enable_wide[31:0];
+      4'h9:    status_read_data = enable_wide[63:32];
+      4'hA:    status_read_data = enable_wide[95:64];
+      4'hB:    status_read_data = enable_wide[127:96];
+      4'hC:    status_read_data = {20'd0, admit_limit};
+      4'hD:    status_read_data = {20'd0, drain_floor};
+      4'hE:    status_read_data = {4'd0, insert_backlog, 4'd0, backlog};
+      4'hF:    status_read_data = {21'd0, out_mode, long_active || long_admit_held, 3'd0, hold_count};
+      default: status_read_data = '0;
+    endcase
+  end
+
+  assign counter_read_data = request_register[3:0] < 4'(COUNTERS) ?
+                             counters[request_register[3:0]] : '0;
+
+  // Register the read data near its sources, then choose among them
+  // The read multiplexer is split in two register stages, so a read is answered a cycle
+  // later than a write, which the host port's 16-cycle answer budget leaves room for.
+  localparam logic [1:0] READ_ZERO    = 2'd0;
+  localparam logic [1:0] READ_STATUS  = 2'd1;
+  localparam logic [1:0] READ_COUNTER = 2'd2;
+  localparam logic [1:0] READ_RULE    = 2'd3;
+
+  always_ff @(posedge clk) begin
+    status_read  <= status_read_data;
+    counter_read <= counter_read_data;
+    rule_read    <= rule_read_data;
+    if (request_rule_area)
+      read_source <= request_rule_valid ? READ_RULE : READ_ZERO;
+    else if (request_address[11:8] != 4'h0)
+      read_source <= READ_ZERO;
+    else if (request_register < 6'h10)
+      read_source <= READ_STATUS;
+    else if (request_register < 6'h20)
+      read_source <= READ_COUNTER;
+    else
+      read_source <= READ_ZERO;
   end
 
   always_ff @(posedge clk) begin
@@ -1315,6 +1438,7 @@ module rule_engine #(
       request_issued  <= 1'b0;
       reg_answer      <= 1'b0;
       reg_rdata       <= '0;
+      read_staged     <= 1'b0;
       enable_next     <= '0;
       enable_active   <= '0;
       commit_pending  <= 1'b0;
@@ -1323,11 +1447,12 @@ module rule_engine #(
       counters_clear  <= 1'b0;
     end else begin
       reg_answer     <= 1'b0;
+      read_staged    <= 1'b0;
       counters_clear <= 1'b0;
 
       // Take a request once, since the host may hold reg_valid until it sees reg_ready
       if (!request_pending) begin
-        if (reg_valid && reg_sel && !reg_answer) begin
+        if (reg_valid && reg_sel && !reg_answer && !read_staged) begin
           request_pending <= 1'b1;
           request_write   <= reg_write;
           request_address <= reg_addr[12:0];
@@ -1338,13 +1463,12 @@ module rule_engine #(
         request_issued <= 1'b1;
       end else begin
         request_pending <= 1'b0;
-        reg_answer      <= 1'b1;
-        reg_rdata       <= '0;
-        if (request_rule_area) begin
-          if (!request_write && request_rule_valid)
-            reg_rdata <= rule_read_data;
-        end else if (request_write) begin
-          if (request_address[11:8] == 4'h0) begin
+        if (!request_write) begin
+          read_staged <= 1'b1;
+        end else begin
+          reg_answer <= 1'b1;
+          reg_rdata  <= '0;
+          if (!request_rule_area && request_address[11:8] == 4'h0) begin
             case (request_register)
               6'h02: commit_pending <= 1'b1;
               6'h03: counters_clear <= 1'b1;
@@ -1354,9 +1478,18 @@ module rule_engine #(
               default: ;
             endcase
           end
-        end else begin
-          reg_rdata <= global_read_data;
         end
+      end
+
+      // Answer a read from its staged data
+      if (read_staged) begin
+        reg_answer <= 1'b1;
+        case (read_source)
+          READ_STATUS:  reg_rdata <= status_read;
+          READ_COUNTER: reg_rdata <= counter_read;
+          READ_RULE:    reg_rdata <= rule_read;
+          default:      reg_rdata <= '0;
+        endcase
       end
 
       // Commit the enable mask between two units
