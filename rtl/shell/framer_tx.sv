@@ -193,29 +193,24 @@ module framer_tx #(
   assign rd_ready     = (queued_beats != 2'd2);
   assign fill         = rd_valid && rd_ready;
 
+  // Load each entry with the FIFO's valid as the last term
+  // A fetched beat goes to the front when nothing stays queued and behind it
+  // when one beat stays. The entries are dead until their first load after a
+  // reset, so they take no reset.
+  logic load_front, load_back;
+
+  assign load_front = rd_valid && queued_beats == 2'd0;
+  assign load_back  = rd_valid && queued_beats == 2'd1;
+
   always_ff @(posedge tx_clk) begin
-    if (tx_rst_local) begin
-      prefetch_count <= '0;
-    end else begin
-      case ({fill, pop_pending})
-        2'b10: begin
-          prefetch_entry[prefetch_count[0]] <= fetched_entry;
-          prefetch_count <= prefetch_count + 2'd1;
-        end
-        2'b01: begin
-          prefetch_entry[0] <= prefetch_entry[1];
-          prefetch_count <= prefetch_count - 2'd1;
-        end
-        2'b11: begin
-          if (prefetch_count == 2'd1) prefetch_entry[0] <= fetched_entry;
-          else begin
-            prefetch_entry[0] <= prefetch_entry[1];
-            prefetch_entry[1] <= fetched_entry;
-          end
-        end
-        default: ;
-      endcase
-    end
+    if (load_front)       prefetch_entry[0] <= fetched_entry;
+    else if (pop_pending) prefetch_entry[0] <= prefetch_entry[1];
+    if (load_back)        prefetch_entry[1] <= fetched_entry;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst_local) prefetch_count <= '0;
+    else              prefetch_count <= prefetch_count + 2'(fill) - 2'(pop_pending);
   end
 
   always_ff @(posedge tx_clk) begin
@@ -268,74 +263,53 @@ module framer_tx #(
   logic [7:0]  unit_beats;
 
   // Decode the head of the queue
-  logic        head_valid, head_start, discard;
+  localparam int FLAGS_W = 7;
+
+  function automatic logic [FLAGS_W-1:0] flags_of(input logic [ENTRY_W-1:0] entry);
+    return {entry[75:72], entry[B_START], entry[B_LAST], entry[B_HALF]};
+  endfunction
+
+  logic               head_valid, head_start, head_one, head_acknak, discard;
+  logic [FLAGS_W-1:0] head_flags;
 
   assign head_valid = (queued_beats != 2'd0);
-  assign head_start = pop_pending ? prefetch_entry[1][B_START] : prefetch_entry[0][B_START];
+  assign head_flags = flags_of(pop_pending ? prefetch_entry[1] : prefetch_entry[0]);
+  assign head_start = head_flags[2];
+  assign {head_acknak, head_one} = pop_pending ? prefetch_entry[1][77:76] : prefetch_entry[0][77:76];
 
   // Register the head as the next take will see it
   // A take never follows a take, so the head at a take is the one that the
   // prefetch and the discard of the cycle before leave. The decision reads its
-  // flags from these registers and starts from flip-flops only.
-  localparam int FLAGS_W = 9;
+  // flags from these registers and starts from flip-flops only. The view is
+  // found both with and without a fill, and the FIFO's valid selects last. A
+  // fetched beat becomes the head when nothing stays queued or the head is
+  // discarded. The byte 0 flags only qualify a marker or DLLP that the view
+  // already holds, so the take reads them from the head itself.
+  localparam int VIEW_W = 8;
 
-  function automatic logic [FLAGS_W-1:0] flags_of(input logic [ENTRY_W-1:0] entry);
-    return {entry[77:72], entry[B_START], entry[B_LAST], entry[B_HALF]};
+  function automatic logic [VIEW_W-1:0] view_of(input logic valid, input logic [FLAGS_W-1:0] flags);
+    return {valid, valid && !flags[2], valid && flags[3], valid && flags[4], valid && flags[5],
+            valid && flags[6], flags[1], flags[1] && flags[0]};
   endfunction
 
-  logic [FLAGS_W-1:0] flags_next [2], flags_view;
-  logic [1:0]         count_next;
-  logic               valid_view;
-  logic               view_valid, view_body, view_last, view_end_half, view_one, view_acknak;
+  logic [FLAGS_W-1:0] flags_held, flags_filled;
+  logic [VIEW_W-1:0]  view_held, view_ready, view_next;
+  logic               view_valid, view_body, view_last, view_end_half;
   logic               view_pkt, view_marker, view_dllp, view_other;
 
-  always_comb begin
-    flags_next[0] = flags_of(prefetch_entry[0]);
-    flags_next[1] = flags_of(prefetch_entry[1]);
-    count_next    = prefetch_count;
-    case ({fill, pop_pending})
-      2'b10: begin
-        flags_next[prefetch_count[0]] = flags_of(fetched_entry);
-        count_next = prefetch_count + 2'd1;
-      end
-      2'b01: begin
-        flags_next[0] = flags_of(prefetch_entry[1]);
-        count_next = prefetch_count - 2'd1;
-      end
-      2'b11: begin
-        if (prefetch_count == 2'd1) flags_next[0] = flags_of(fetched_entry);
-        else begin
-          flags_next[0] = flags_of(prefetch_entry[1]);
-          flags_next[1] = flags_of(fetched_entry);
-        end
-      end
-      default: ;
-    endcase
-  end
-
-  assign flags_view = discard ? flags_next[1] : flags_next[0];
-  assign valid_view = (count_next > {1'b0, discard});
+  assign flags_held   = discard ? flags_of(prefetch_entry[1]) : head_flags;
+  assign flags_filled = (queued_beats == 2'd0 || discard) ? flags_of(fetched_entry) : head_flags;
+  assign view_held    = view_of(queued_beats > {1'b0, discard}, flags_held);
+  assign view_ready   = rd_ready ? view_of(1'b1, flags_filled) : view_held;
+  assign view_next    = rd_valid ? view_ready : view_held;
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst_local) begin
-      view_valid  <= 1'b0;
-      view_body   <= 1'b0;
-      view_pkt    <= 1'b0;
-      view_marker <= 1'b0;
-      view_dllp   <= 1'b0;
-      view_other  <= 1'b0;
+      {view_valid, view_body, view_pkt, view_marker, view_dllp, view_other} <= '0;
     end else begin
-      view_valid  <= valid_view;
-      view_body   <= valid_view && !flags_view[2];
-      view_pkt    <= valid_view && flags_view[3];
-      view_marker <= valid_view && flags_view[4];
-      view_dllp   <= valid_view && flags_view[5];
-      view_other  <= valid_view && flags_view[6];
+      {view_valid, view_body, view_pkt, view_marker, view_dllp, view_other} <= view_next[7:2];
     end
-    view_last     <= flags_view[1];
-    view_end_half <= flags_view[1] && flags_view[0];
-    view_one      <= flags_view[7];
-    view_acknak   <= flags_view[8];
+    {view_last, view_end_half} <= view_next[1:0];
   end
 
   // Settle the comparisons a cycle ahead of the take. Takes come at least two cycles
@@ -348,17 +322,21 @@ module framer_tx #(
 
   // The interval counters of a take settle in the cycle after it, so the comparisons
   // read them as they will be. Each counter keeps its next count in a register too,
-  // so that only a select stands in front of the comparisons.
-  logic               column_due, com_taken, fwd_taken, wait_step;
+  // so that only a select stands in front of the comparisons. The selects read kept
+  // copies of column_due and of the set flag, because column_due also enables the
+  // column register and the set flag also reloads the next counts.
+  logic               column_due, count_due, com_taken, com_reload, fwd_taken, wait_step;
   logic signed [13:0] room_less, room_late_less, room_next, room_late_next;
   logic [11:0]        since_fwd_more, since_fwd_next, fwd_limit;
   logic [4:0]         wait_next;
 
-  assign room_next      = !column_due ? room : com_taken ? interval_less : room_less;
-  assign room_late_next = !column_due ? room_late : com_taken ? interval_late : room_late_less;
-  assign since_fwd_next = !column_due ? since_fwd : fwd_taken ? 12'd1 : since_fwd_more;
-  assign last_one_next  = (column_due && column_kind == C_COM) ? (skp_taken == 3'd1) : last_one;
-  assign wait_next      = !column_due ? wait_count : !wait_step ? 5'd0 :
+  (* keep *) always_ff @(posedge tx_clk) count_due <= !tx_rst_local && col_take;
+
+  assign room_next      = !count_due ? room : com_taken ? interval_less : room_less;
+  assign room_late_next = !count_due ? room_late : com_taken ? interval_late : room_late_less;
+  assign since_fwd_next = !count_due ? since_fwd : fwd_taken ? 12'd1 : since_fwd_more;
+  assign last_one_next  = (count_due && column_kind == C_COM) ? (skp_taken == 3'd1) : last_one;
+  assign wait_next      = !count_due ? wait_count : !wait_step ? 5'd0 :
                           (wait_count == 5'(WAIT_LIMIT)) ? wait_count : wait_count + 5'd1;
 
   // Compare lengths from the header field without an adder
@@ -382,11 +360,7 @@ module framer_tx #(
   assign head_field    = pop_pending ? prefetch_entry[1][23:16] : prefetch_entry[0][23:16];
   assign head_field_ok = pop_pending ? prefetch_entry[1][78] : prefetch_entry[0][78];
 
-  // Block a start on a head that changed at the last edge. Any take counts as
-  // a change, since no take follows it in the next cycle.
-  logic start_size, start_kept, start_ok;
-
-  assign start_ok = start_size && start_kept;
+  logic start_size;
 
   always_ff @(posedge tx_clk) begin
     interval_less   <= 14'(interval) - 14'sd1;
@@ -394,11 +368,10 @@ module framer_tx #(
     interval_less_2 <= 14'(interval) - 14'sd2;
     interval_late_2 <= 14'(interval) + 14'(DUE_WINDOW) - 14'sd2;
     fwd_limit       <= 12'(interval) + 12'(DUE_WINDOW);
-    marker_expected <= !column_due ? (since_fwd <= fwd_limit) : fwd_taken ? (12'd1 <= fwd_limit) :
+    marker_expected <= !count_due ? (since_fwd <= fwd_limit) : fwd_taken ? (12'd1 <= fwd_limit) :
                                      (since_fwd_more <= fwd_limit);
     start_size <= (level >= 9'(START_BEATS)) || (head_field_ok && {level, 1'b0} >= 10'(head_field)) ||
                   (wait_next == 5'(WAIT_LIMIT));
-    start_kept <= !(col_take || discard || (queued_beats == 2'd0 && rd_valid));
     own_packet      <= ends_past(head_field, head_field_ok, room_next);
     own_packet_late <= ends_past(head_field, head_field_ok, room_late_next);
     own_idle        <= (room_next <= 14'sd0);
@@ -411,19 +384,26 @@ module framer_tx #(
     else                           skp_choice <= 3'd5;
   end
 
-  // Insert an own set when the next unit would end past the interval
-  logic        own_due;
-  logic        pkt_ready;
+  // Start a packet only on a head that stays
+  // Any take, discard or fill into an empty prefetch changes the head, and no
+  // take follows a take, so a packet head seen now is the view at the next
+  // take only if none of these happens in this cycle.
+  logic pkt_kept, pkt_ready;
 
-  assign pkt_ready = view_pkt && start_ok;
-  assign own_due   = pkt_ready ? (marker_expected ? own_packet_late : own_packet)
-                               : (marker_expected ? own_idle_late : own_idle);
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst_local) pkt_kept <= 1'b0;
+    else              pkt_kept <= head_valid && head_flags[3] && !col_take && !discard;
+  end
 
-  // Register the counts as the next take will see them
-  // The phase and set counts change only at a take or when the hold ends, so
-  // these flags hold for the next cycle unless this cycle takes. They are read
-  // at takes only.
+  assign pkt_ready = pkt_kept && start_size;
+
+  // Register the counts and the state as the next take will see them
+  // The unit, the mode and the phase and set counts change only at a take or
+  // when the hold ends, so these flags hold for the next cycle unless this
+  // cycle takes. They are read at takes only. An idle unit in release mode
+  // sends a set when its idle columns are done and fewer than two sets went.
   logic       hold_exit, drain_last, release_wait, release_done, skp_one;
+  logic       idle_run, idle_set;
   logic [4:0] phase_after;
   logic [1:0] sets_after;
 
@@ -436,20 +416,22 @@ module framer_tx #(
       drain_last   <= 1'b0;
       release_wait <= 1'b1;
       release_done <= 1'b0;
+      idle_run     <= 1'b0;
+      idle_set     <= 1'b0;
     end else begin
       drain_last   <= phase_after == 5'(HOLD_DELAY - 1);
       release_wait <= phase_after != 5'(RELEASE_IDLE);
       release_done <= sets_after == 2'd2;
+      idle_run     <= unit == U_IDLE && mode == M_RUN;
+      idle_set     <= unit == U_IDLE && mode == M_RELEASE && phase_count == 5'(RELEASE_IDLE) &&
+                      release_sets != 2'd2;
     end
   end
 
 `ifndef SYNTHESIS
   // Check the registered head and state against the live ones at every take
   // once the domain has been reset
-  logic [FLAGS_W-1:0] flags_live;
-  logic               reset_seen;
-
-  assign flags_live = flags_of(pop_pending ? prefetch_entry[1] : prefetch_entry[0]);
+  logic reset_seen;
 
   initial reset_seen = 1'b0;
 
@@ -458,18 +440,25 @@ module framer_tx #(
     if (reset_seen && !tx_rst_local && col_take &&
         (view_valid != head_valid ||
          {view_body, view_pkt, view_marker, view_dllp, view_other} !=
-         ({5{head_valid}} & {!flags_live[2], flags_live[3], flags_live[4], flags_live[5], flags_live[6]}) ||
-         (head_valid && {view_last, view_end_half, view_one, view_acknak} !=
-                        {flags_live[1], flags_live[1] && flags_live[0], flags_live[7], flags_live[8]}) ||
+         ({5{head_valid}} & {!head_flags[2], head_flags[3], head_flags[4], head_flags[5], head_flags[6]}) ||
+         (head_valid && {view_last, view_end_half} != {head_flags[1], head_flags[1] && head_flags[0]}) ||
+         (pkt_ready && !view_pkt) ||
          drain_last != (phase_count == 5'(HOLD_DELAY - 1)) ||
          release_wait != (phase_count != 5'(RELEASE_IDLE)) ||
          release_done != (release_sets == 2'd2) ||
+         idle_run != (unit == U_IDLE && mode == M_RUN) ||
+         idle_set != (unit == U_IDLE && mode == M_RELEASE && phase_count == 5'(RELEASE_IDLE) &&
+                      release_sets != 2'd2) ||
          skp_one != (skp_left == 3'd1)))
       $error("framer_tx: registered take view differs from the live state");
   end
 `endif
 
   // Decide the next column
+  // Each action of a take is a flat term of registers. An idle unit reads
+  // its mode from the registered state flags, and the kinds exclude each
+  // other (a packet, marker, DLLP or other head), so the actions never
+  // overlap and the next unit and kind are ORs of them.
   logic [3:0]  next_kind;
   logic        next_tap;
   logic [1:0]  next_mode, next_unit;
@@ -478,115 +467,96 @@ module framer_tx #(
   logic [1:0]  next_release_sets;
   logic        take_pop;
   logic        underrun, one_skp;
+  logic        in_pkt, in_end, in_skip, run;
+  logic        own_due, own_due_now, own_due_late;
+  logic        body, cut, send_set, send_marker, send_dllp, send_start, drop_other;
 
+  assign in_pkt  = (unit == U_PKT);
+  assign in_end  = (unit == U_END);
+  assign in_skip = (unit == U_SKIP);
+  assign run     = idle_run && !drain;
+
+  // Insert an own set when the next unit would end past the interval
+  // A head that is not a ready packet is a DLLP, a marker, another kind or
+  // nothing, so each of these reads the same test.
+  assign own_due_now  = pkt_ready ? own_packet : own_idle;
+  assign own_due_late = pkt_ready ? own_packet_late : own_idle_late;
+  assign own_due      = marker_expected ? own_due_late : own_due_now;
+
+  // Packet body: carry byte on lane 0, seven new bytes behind it
+  assign body = in_pkt && view_body;
+  assign cut  = in_pkt && !view_body;
+
+  // Sets: release, forwarded marker or own
+  assign send_marker = run && view_marker;
+  assign send_set    = send_marker || (run && own_due) || (idle_set && !drain);
+
+  // Units from the head, each behind an own set that is due
+  assign send_dllp  = run && view_dllp && !own_due;
+  assign send_start = run && pkt_ready && !own_due;
+  assign drop_other = run && view_other && !own_due;
+
+  assign next_unit[1] = (in_skip && !skp_one) || send_set ||
+                        ((body || send_start) && view_last && !view_end_half);
+  assign next_unit[0] = (in_skip && !skp_one) || send_set || ((body || send_start) && !view_last);
+
+  assign next_kind = ({4{body && !view_end_half}}       & C_BODY) |
+                     ({4{body && view_end_half}}        & C_BODY_HALF) |
+                     ({4{cut}}                          & C_CUT) |
+                     ({4{in_end}}                       & C_END) |
+                     ({4{in_skip}}                      & C_SKP) |
+                     ({4{send_set}}                     & C_COM) |
+                     ({4{send_dllp}}                    & C_DLLP) |
+                     ({4{send_start && view_end_half}}  & C_STP_HALF) |
+                     ({4{send_start && !view_end_half}} & C_STP);
+
+  assign take_pop = body || send_marker || send_dllp || send_start || drop_other;
+  assign next_tap = send_dllp && head_acknak;
+  assign next_com = send_set;
+  assign next_fwd = send_marker;
+  assign one_skp  = send_marker && head_one && backlog;
+  assign underrun = cut && !drain;
+
+  // Step the mode and the phase and set counts of an idle unit
   always_comb begin
-    next_kind = C_IDLE;
-    next_tap = 1'b0;
     next_mode = mode;
-    next_unit = unit;
-    next_com = 1'b0;
-    next_fwd = 1'b0;
     next_phase_count = phase_count;
     next_release_sets = release_sets;
-    take_pop = 1'b0;
-    underrun = 1'b0;
-    one_skp = 1'b0;
+    if (unit == U_IDLE) begin
+      case (mode)
+        M_HOLD: ;
 
-    case (unit)
-      // Packet body: carry byte on lane 0, seven new bytes behind it
-      U_PKT: begin
-        if (view_body) begin
-          take_pop = 1'b1;
-          if (view_end_half) begin
-            next_kind = C_BODY_HALF;
-            next_unit = U_IDLE;
-          end else begin
-            next_kind = C_BODY;
-            if (view_last) next_unit = U_END;
-          end
-        end else begin
-          next_kind = C_CUT;
-          next_unit = U_IDLE;
-          underrun = !drain;
+        M_DRAIN: begin
+          next_phase_count = phase_count + 5'd1;
+          if (drain_last) next_mode = M_HOLD;
         end
-      end
 
-      U_END: begin
-        next_kind = C_END;
-        next_unit = U_IDLE;
-      end
-
-      U_SKIP: begin
-        next_kind = C_SKP;
-        if (skp_one) next_unit = U_IDLE;
-      end
-
-      default: begin
-        case (mode)
-          M_HOLD: ;
-
-          M_DRAIN: begin
+        M_RELEASE: begin
+          if (drain) begin
+            next_mode = M_DRAIN;
+            next_phase_count = '0;
+          end else if (release_done) begin
+            next_mode = M_RUN;
+          end else if (release_wait) begin
             next_phase_count = phase_count + 5'd1;
-            if (drain_last) next_mode = M_HOLD;
+          end else begin
+            next_phase_count = '0;
+            next_release_sets = release_sets + 2'd1;
           end
+        end
 
-          M_RELEASE: begin
-            if (drain) begin
-              next_mode = M_DRAIN;
-              next_phase_count = '0;
-            end else if (release_done) begin
-              next_mode = M_RUN;
-            end else if (release_wait) begin
-              next_phase_count = phase_count + 5'd1;
-            end else begin
-              next_phase_count = '0;
-              next_release_sets = release_sets + 2'd1;
-              next_kind = C_COM;
-              next_com = 1'b1;
-              next_unit = U_SKIP;
-            end
+        default: begin
+          if (drain) begin
+            next_mode = M_DRAIN;
+            next_phase_count = '0;
           end
-
-          default: begin
-            if (drain) begin
-              next_mode = M_DRAIN;
-              next_phase_count = '0;
-            end else if (view_marker) begin
-              // Send a forwarded marker as a set
-              take_pop = 1'b1;
-              next_kind = C_COM;
-              next_com = 1'b1;
-              next_fwd = 1'b1;
-              next_unit = U_SKIP;
-              one_skp = view_one && backlog;
-            end else if (own_due) begin
-              next_kind = C_COM;
-              next_com = 1'b1;
-              next_unit = U_SKIP;
-            end else if (view_dllp) begin
-              take_pop = 1'b1;
-              next_kind = C_DLLP;
-              next_tap = view_acknak;
-            end else if (pkt_ready) begin
-              take_pop = 1'b1;
-              if (view_end_half) begin
-                next_kind = C_STP_HALF;
-              end else begin
-                next_kind = C_STP;
-                next_unit = view_last ? U_END : U_PKT;
-              end
-            end else if (view_other) begin
-              take_pop = 1'b1;
-            end
-          end
-        endcase
-      end
-    endcase
+        end
+      endcase
+    end
   end
 
   // Drop beats that belong to no unit, and everything while held
   assign discard = head_valid && (mode == M_HOLD || (unit == U_IDLE && !head_start));
-
 
   logic col_tap;
   logic [13:0] col_tap_data;
@@ -628,18 +598,17 @@ module framer_tx #(
         col_tap <= next_tap;
         unit <= next_unit;
         skp_taken <= skp_choice;
-        com_taken  <= next_com;
         fwd_taken  <= next_fwd;
-        wait_step  <= unit == U_IDLE && mode == M_RUN && view_pkt && !pkt_ready && !own_due && !drain;
+        wait_step  <= run && view_pkt && !pkt_ready && !own_due;
       end
       room      <= room_next;
       room_late <= room_late_next;
       since_fwd <= since_fwd_next;
       // Step each next count from its own register, so the take's select comes last
-      if (column_due) begin
-        room_less      <= com_taken ? interval_less_2 :
+      if (count_due) begin
+        room_less      <= com_reload ? interval_less_2 :
                           (room_less == 14'sh2000) ? room_less : room_less - 14'sd1;
-        room_late_less <= com_taken ? interval_late_2 :
+        room_late_less <= com_reload ? interval_late_2 :
                           (room_late_less == 14'sh2000) ? room_late_less : room_late_less - 14'sd1;
         since_fwd_more <= fwd_taken ? 12'd2 :
                           (since_fwd_more == 12'hFFF) ? since_fwd_more : since_fwd_more + 12'd1;
@@ -647,6 +616,9 @@ module framer_tx #(
       wait_count <= wait_next;
     end
   end
+
+  (* keep *) always_ff @(posedge tx_clk) if (!tx_rst_local && col_take) com_taken <= next_com;
+  (* keep *) always_ff @(posedge tx_clk) if (!tx_rst_local && col_take) com_reload <= next_com;
 
   // Build the decided column in the cycle after its take
   // The next take is at least two cycles away, so the wide column mux gets a
