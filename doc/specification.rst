@@ -852,7 +852,7 @@ transmit framer, which their own domain's reset holds instead of clearing and wh
 read only behind state that the reset clears, and the transmitter's column take, a single
 flip-flop that the framer and lanes ignore in the first cycle of a reset. The check runs in
 CI on both synthesized netlists, and in ``make pnr`` on every routed seed, where its result
-is part of the sign-off. On the synthesized netlists of commit 10c7855 it finds 854 uses as
+is part of the sign-off. On the synthesized netlists of commit 57268c3 it finds 854 uses as
 resets and 986 accepted uses in each image and fails none (``runs/reset_uses.md``). It has
 not yet run on a routed seed.
 

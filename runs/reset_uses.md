@@ -26,8 +26,8 @@ Both images synthesized with `make synth`, checked with the same four accepted l
 |---|---|---|---|
 | Inline, 5fd8b78 | 3,037 | 990 | 4,261 |
 | Emulator, 5fd8b78 | 3,037 | 990 | 4,261 |
-| Inline, 10c7855 | 854 | 986 | 0 |
-| Emulator, 10c7855 | 854 | 986 | 0 |
+| Inline, 57268c3 | 854 | 986 | 0 |
+| Emulator, 57268c3 | 854 | 986 | 0 |
 
 The failing uses at 5fd8b78, in bits and by what they reach (the same in both images):
 
@@ -55,6 +55,28 @@ edge later than before, and its own side's reset at once. The delay steps in `po
 `tx_rst` through two flip-flops. The transmit reset unit test now fails any change of
 `tx_static` or `tx_ready` between core edges. It failed at 5fd8b78 (6 changes per port, 12
 errors) and passes at 737ccef.
+
+The crossing FIFOs now drop ready one core edge later for the other side's reset, which the
+SRAM controller's lost-write bound did not allow for. The mem reset unit test, widened by
+hand to 32 resets, reported at 10c7855:
+
+```
+ERROR sram_b at 82976.0 ns: 3 writes lost but the controller reported at most 2
+```
+
+The command queue's level in that extra ready cycle had already dropped a command that the
+mem side took just before the reset and then lost. At 57268c3 the bound adds two instead of
+one. The committed test runs 8 resets at the release phases and 4 with a full queue.
+
+| Widened mem reset run | Resets | Bound below the writes lost |
+|---|---|---|
+| 10c7855, bound plus one | 32 at one phase | 1 |
+| 57268c3, bound plus two | 72 at each of six phases, 24 of them with a full queue | 0 of 432 |
+
+Planted fault 9 (`live_q` set for a queue that is not full instead of a full one) is no
+longer caught, because the bound is now captured before any cycle in which it changes
+`live_q`; all 432 resets pass with it planted. It and fault 14, drawn in its place, are
+listed as equivalent, and fault 15 is caught.
 
 What is left is accepted by four lines: the two MACs' frame registers and each transmit
 framer's prefetch and column registers, which their own domain's reset holds instead of
