@@ -197,7 +197,7 @@ module sram_ctrl #(
       if (live_q) held <= (CMD_DEPTH_LOG2+2)'(level_q) + (CMD_DEPTH_LOG2+2)'(take_q);
       mem_in_reset_prev <= mem_in_reset;
       wr_lost           <= mem_in_reset && !mem_in_reset_prev;
-      if (mem_in_reset && !mem_in_reset_prev) wr_lost_count <= held + 2'd2;
+      if (mem_in_reset && !mem_in_reset_prev) wr_lost_count <= held + (CMD_DEPTH_LOG2+2)'(2);
     end
   end
 
