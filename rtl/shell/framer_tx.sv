@@ -281,21 +281,23 @@ module framer_tx #(
   // A take never follows a take, so the head at a take is the one that the
   // prefetch and the discard of the cycle before leave. The decision reads its
   // flags from these registers and starts from flip-flops only. The view is
-  // found both with and without a fill, and the FIFO's valid selects last. A
-  // fetched beat becomes the head when nothing stays queued or the head is
-  // discarded. The byte 0 flags only qualify a marker or DLLP that the view
-  // already holds, so the take reads them from the head itself.
-  localparam int VIEW_W = 8;
+  // found with and without a fill, and the FIFO's valid selects last, because
+  // valid follows the domain reset. A fetched beat becomes the head when
+  // nothing stays queued or the head is discarded. The byte 0 flags qualify
+  // only a marker or DLLP in the view, so the take reads them from the head.
+  localparam int VIEW_W = 10;
 
   function automatic logic [VIEW_W-1:0] view_of(input logic valid, input logic [FLAGS_W-1:0] flags);
-    return {valid, valid && !flags[2], valid && flags[3], valid && flags[4], valid && flags[5],
-            valid && flags[6], flags[1], flags[1] && flags[0]};
+    logic body;
+    body = valid && !flags[2];
+    return {valid, body, valid && flags[3], valid && flags[4], valid && flags[5], valid && flags[6],
+            body && !flags[1], body && flags[1] && !flags[0], flags[1], flags[1] && flags[0]};
   endfunction
 
   logic [FLAGS_W-1:0] flags_held, flags_filled;
   logic [VIEW_W-1:0]  view_held, view_ready, view_next;
   logic               view_valid, view_body, view_last, view_end_half;
-  logic               view_pkt, view_marker, view_dllp, view_other;
+  logic               view_pkt, view_marker, view_dllp, view_other, view_body_more, view_body_end;
 
   assign flags_held   = discard ? flags_of(prefetch_entry[1]) : head_flags;
   assign flags_filled = (queued_beats == 2'd0 || discard) ? flags_of(fetched_entry) : head_flags;
@@ -306,8 +308,10 @@ module framer_tx #(
   always_ff @(posedge tx_clk) begin
     if (tx_rst_local) begin
       {view_valid, view_body, view_pkt, view_marker, view_dllp, view_other} <= '0;
+      {view_body_more, view_body_end} <= '0;
     end else begin
-      {view_valid, view_body, view_pkt, view_marker, view_dllp, view_other} <= view_next[7:2];
+      {view_valid, view_body, view_pkt, view_marker, view_dllp, view_other} <= view_next[9:4];
+      {view_body_more, view_body_end} <= view_next[3:2];
     end
     {view_last, view_end_half} <= view_next[1:0];
   end
@@ -360,7 +364,11 @@ module framer_tx #(
   assign head_field    = pop_pending ? prefetch_entry[1][23:16] : prefetch_entry[0][23:16];
   assign head_field_ok = pop_pending ? prefetch_entry[1][78] : prefetch_entry[0][78];
 
+  // Start a packet that is queued in full or has waited long enough
   logic start_size;
+
+  assign start_size = (level >= 9'(START_BEATS)) || (head_field_ok && {level, 1'b0} >= 10'(head_field)) ||
+                      (wait_next == 5'(WAIT_LIMIT));
 
   always_ff @(posedge tx_clk) begin
     interval_less   <= 14'(interval) - 14'sd1;
@@ -370,8 +378,6 @@ module framer_tx #(
     fwd_limit       <= 12'(interval) + 12'(DUE_WINDOW);
     marker_expected <= !count_due ? (since_fwd <= fwd_limit) : fwd_taken ? (12'd1 <= fwd_limit) :
                                      (since_fwd_more <= fwd_limit);
-    start_size <= (level >= 9'(START_BEATS)) || (head_field_ok && {level, 1'b0} >= 10'(head_field)) ||
-                  (wait_next == 5'(WAIT_LIMIT));
     own_packet      <= ends_past(head_field, head_field_ok, room_next);
     own_packet_late <= ends_past(head_field, head_field_ok, room_late_next);
     own_idle        <= (room_next <= 14'sd0);
@@ -388,14 +394,12 @@ module framer_tx #(
   // Any take, discard or fill into an empty prefetch changes the head, and no
   // take follows a take, so a packet head seen now is the view at the next
   // take only if none of these happens in this cycle.
-  logic pkt_kept, pkt_ready;
+  logic pkt_ready;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_rst_local) pkt_kept <= 1'b0;
-    else              pkt_kept <= head_valid && head_flags[3] && !col_take && !discard;
+    if (tx_rst_local) pkt_ready <= 1'b0;
+    else              pkt_ready <= head_valid && head_flags[3] && !col_take && !discard && start_size;
   end
-
-  assign pkt_ready = pkt_kept && start_size;
 
   // Register the counts and the state as the next take will see them
   // The unit, the mode and the phase and set counts change only at a take or
@@ -441,6 +445,8 @@ module framer_tx #(
         (view_valid != head_valid ||
          {view_body, view_pkt, view_marker, view_dllp, view_other} !=
          ({5{head_valid}} & {!head_flags[2], head_flags[3], head_flags[4], head_flags[5], head_flags[6]}) ||
+         {view_body_more, view_body_end} !=
+         {view_body && !head_flags[1], view_body && head_flags[1] && !head_flags[0]} ||
          (head_valid && {view_last, view_end_half} != {head_flags[1], head_flags[1] && head_flags[0]}) ||
          (pkt_ready && !view_pkt) ||
          drain_last != (phase_count == 5'(HOLD_DELAY - 1)) ||
@@ -461,49 +467,53 @@ module framer_tx #(
   // overlap and the next unit and kind are ORs of them.
   logic [3:0]  next_kind;
   logic        next_tap;
-  logic [1:0]  next_mode, next_unit;
+  logic [1:0]  next_mode, next_unit, unit_stays;
   logic        next_com, next_fwd;
   logic [4:0]  next_phase_count;
   logic [1:0]  next_release_sets;
   logic        take_pop;
   logic        underrun, one_skp;
-  logic        in_pkt, in_end, in_skip, run;
-  logic        own_due, own_due_now, own_due_late;
+  logic        in_pkt, in_skip, run, own_due_packet, own_due_idle;
   logic        body, cut, send_set, send_marker, send_dllp, send_start, drop_other;
+  logic        start_more, start_end;
 
   assign in_pkt  = (unit == U_PKT);
-  assign in_end  = (unit == U_END);
   assign in_skip = (unit == U_SKIP);
   assign run     = idle_run && !drain;
 
   // Insert an own set when the next unit would end past the interval
-  // A head that is not a ready packet is a DLLP, a marker, another kind or
-  // nothing, so each of these reads the same test.
-  assign own_due_now  = pkt_ready ? own_packet : own_idle;
-  assign own_due_late = pkt_ready ? own_packet_late : own_idle_late;
-  assign own_due      = marker_expected ? own_due_late : own_due_now;
+  // A ready packet reads the packet test, and any other head (a DLLP, a
+  // marker, another kind or none) the idle test.
+  assign own_due_packet = marker_expected ? own_packet_late : own_packet;
+  assign own_due_idle   = marker_expected ? own_idle_late : own_idle;
 
   // Packet body: carry byte on lane 0, seven new bytes behind it
   assign body = in_pkt && view_body;
   assign cut  = in_pkt && !view_body;
 
-  // Sets: release, forwarded marker or own
+  // Send a release, forwarded marker or own set
   assign send_marker = run && view_marker;
-  assign send_set    = send_marker || (run && own_due) || (idle_set && !drain);
+  assign send_set    = !drain && (idle_set || (idle_run && (pkt_ready ? own_due_packet
+                                                                     : view_marker || own_due_idle)));
 
-  // Units from the head, each behind an own set that is due
-  assign send_dllp  = run && view_dllp && !own_due;
-  assign send_start = run && pkt_ready && !own_due;
-  assign drop_other = run && view_other && !own_due;
+  // Send a unit from the head unless an own set is due
+  assign send_dllp  = run && view_dllp && !own_due_idle;
+  assign send_start = run && pkt_ready && !own_due_packet;
+  assign drop_other = run && view_other && !own_due_idle;
+  assign start_more = send_start && !view_last;
+  assign start_end  = send_start && view_last && !view_end_half;
 
-  assign next_unit[1] = (in_skip && !skp_one) || send_set ||
-                        ((body || send_start) && view_last && !view_end_half);
-  assign next_unit[0] = (in_skip && !skp_one) || send_set || ((body || send_start) && !view_last);
+  // Keep the unit of a body that goes on or ends on a full column, or of a set with SKPs left
+  assign unit_stays = {(in_pkt && view_body_end) || (in_skip && !skp_one),
+                       (in_pkt && view_body_more) || (in_skip && !skp_one)};
+
+  assign next_unit[1] = unit_stays[1] || send_set || start_end;
+  assign next_unit[0] = unit_stays[0] || send_set || start_more;
 
   assign next_kind = ({4{body && !view_end_half}}       & C_BODY) |
                      ({4{body && view_end_half}}        & C_BODY_HALF) |
                      ({4{cut}}                          & C_CUT) |
-                     ({4{in_end}}                       & C_END) |
+                     ({4{unit == U_END}}                & C_END) |
                      ({4{in_skip}}                      & C_SKP) |
                      ({4{send_set}}                     & C_COM) |
                      ({4{send_dllp}}                    & C_DLLP) |
@@ -599,7 +609,7 @@ module framer_tx #(
         unit <= next_unit;
         skp_taken <= skp_choice;
         fwd_taken  <= next_fwd;
-        wait_step  <= run && view_pkt && !pkt_ready && !own_due;
+        wait_step  <= run && view_pkt && !pkt_ready && !own_due_idle;
       end
       room      <= room_next;
       room_late <= room_late_next;
