@@ -505,6 +505,62 @@ both images, ends with ``91 passed, 0 failed``, and ``make test`` as CI runs it 
      - Unit test ``seq_race`` at c6c46b0, which checks every ACK against the cycle of the
        last write, has a lookup in that cycle in 4 of 4 loads, and fails with the busy flag
        cleared a cycle late (planted fault ``enable_a_cycle_late``).
+   * - 45
+     - The host lowers ``REPLAY_TIMEOUT`` from 40 to 20 µs and ``GRACE`` from 2 to 1 µs after
+       checker A's floor has popped, and sender A, with a 20 µs timer, replays two packets
+       21.5 µs after sending them into an empty window. The checker had loaded its early
+       and floor bounds as down-counters with T and G as they stood when each bound was set,
+       so it reported ``EV_REPLAY_EARLY`` against a correct sender (and would miss an early
+       sender after T was raised).
+     - High
+     - The bounds are kept as ages since the floor and start times and compared in every
+       cycle with T, G and a registered T - G as they stand, in the window, the link hold
+       and the floor of a lost port.
+     - Scenarios ``checker_timeout_lowered_under_traffic`` and
+       ``checker_timeout_raised_under_traffic``, and the checker unit tests
+       ``timeout_lowered``, ``timeout_raised``, ``grace_raised``,
+       ``timeout_lowered_link_hold`` and ``grace_lowered_link_hold``, fail at 5fd8b78 and
+       pass at 8581a3b.
+   * - 46
+     - A 200 ns board reset with the PLLs locked, 26 µs into traffic. The checker
+       synchronizes on sender A's first new packet p after the link returns, and A's timer
+       then replays older packets 6 to 8 µs later. The packet p was taken as a new packet
+       into an empty window, which restarted the early bound, so the replay was reported
+       early. The same followed a ``CHECK_CONTROL`` clear or re-enable under traffic.
+     - High
+     - The packet a checker synchronizes on restarts its timer but not its early bound,
+       because the checker cannot know that the sender's window was empty. The
+       specification's Packets case 1 and its synchronization paragraph say so.
+     - Scenarios ``checker_board_reset_older_replay``, ``checker_clear_then_older_replay``
+       and ``checker_reenable_then_older_replay``, and the checker unit tests
+       ``sync_after_reset``, ``sync_after_enable`` and ``sync_after_clear``, fail at 5fd8b78
+       and pass at 8581a3b.
+   * - 47
+     - A ``SOFT_RESET`` of port B's transmit domain while a withheld ACK is due at the head
+       of rule engine A's hold queue. The transmit reset reached the engine's release
+       decision from a reset synchronizer's asynchronously asserted output, so the hold
+       queue's pop, the FIFO read and the output register could split on one core edge and
+       lose or repeat a unit. The crossing FIFOs' ready and valid and the clock delay's
+       steps took other domains' resets the same way.
+     - High
+     - The transmit reset and hold reach core logic as a level through a two-flop
+       synchronizer, the FIFOs see the other side's reset only through their registered
+       hold, and the delay steps take a two-flop copy. A check of reset synchronizer outputs
+       used as data runs on both synthesized netlists in CI and on every routed seed.
+     - ``scripts/check_reset_uses.py`` lists 4,261 failing bits at 5fd8b78 and none at
+       8581a3b in both images. Unit test ``tb_reset_tx`` (``tests/unit/resets``) fails any
+       change of the transmitter's static flag between core edges, with 12 errors at
+       5fd8b78, and passes at 8581a3b. The flow unit test plants a bad design for the check.
+   * - 48
+     - A ``SOFT_RESET`` of port A's receive domain under traffic, followed by ten reads of
+       ``LINK_STATUS`` in one command. Bit 3 stayed clear in the reads inside the 82-cycle
+       reset, because it showed only link control's own hold.
+     - Low
+     - Bit 3 of each port's ``LINK_STATUS`` shows that port's soft receive reset request
+       (``SOFT_RESET`` bit 0 for port A, bit 1 for port B) as a core level, OR-ed with the
+       hold.
+     - Scenario ``soft_reset_rx_link_status`` and unit test ``tb_link_ctl`` fail at 5fd8b78
+       and pass at 8581a3b.
 
 Protocol models
 ===============
