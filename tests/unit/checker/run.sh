@@ -30,18 +30,30 @@ build_icarus() {
 
 # Run a built testbench; expect is PASS for a good design, or the message
 # that must show a planted fault
+# A test listed in tests/known_misses.txt as checker/<name> fails without counting, and counts
+# as failed once it passes.
 run_icarus() {
   local name=$1 image=$2 expect=$3
   shift 3
   echo "== $name: running"
   timeout 600 vvp -n "$out/$image.vvp" "$@" >"$out/$name.run.log" 2>&1
   grep -E '^(phase|  |PASS|FAIL)' "$out/$name.run.log" | grep -v -E '^  (ERROR|event [0-9a-f]{2} seq)' | sed 's/^/   /'
+  local known
+  known=$(sed -n "s|^checker/$name ||p" tests/known_misses.txt 2>/dev/null)
   if [ "$expect" = PASS ]; then
     if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log"; then
-      result pass "$name"
+      if [ -n "$known" ]; then
+        result fail "$name now passes: take it off the known misses"
+      else
+        result pass "$name"
+      fi
     else
       grep -m 5 'ERROR' "$out/$name.run.log"
-      result fail "$name"
+      if [ -n "$known" ]; then
+        echo "   known miss $name: $known"
+      else
+        result fail "$name"
+      fi
     fi
   else
     if grep -q "$expect" "$out/$name.run.log" && grep -q '^FAIL' "$out/$name.run.log"; then
@@ -159,8 +171,8 @@ if build_icarus checker tb_replay_checker $checker_sources; then
     +withhold_first=12000 +error_per_mille=0 +sram_stuck_line=16 +expect=sram_fault
 
   # REPLAY_TIMEOUT and GRACE written under traffic apply to bounds set before the write
-  for directed in timeout_lowered timeout_raised grace_raised timeout_lowered_link_hold \
-                  grace_lowered_link_hold; do
+  for directed in timeout_lowered timeout_raised grace_raised grace_raised_floor \
+                  timeout_lowered_link_hold grace_lowered_link_hold; do
     run_icarus "checker_$directed" checker PASS +directed=$directed
   done
 

@@ -1056,6 +1056,25 @@ module tb_replay_checker;
       want_event(EV_REPLAY_START, 3);
       compare_wanted();
       want_timer(0, 1);
+    end else if (directed == "grace_raised_floor") begin
+      // raise G after the ack floor popped under the old G, then replay packets
+      // acknowledged 3.5 us ago, inside the new G
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 10);
+      at_us(1);
+      tap_ack(4);
+      at_us(21.2);
+      tap_ack(9);
+      at_us(23.5);
+      access(1, 12'h008, 10, value);
+      at_us(24);
+      send(5, 5);
+      at_us(30);
+      want_event(EV_TIMER_EXPIRY, 5);
+      want_event(EV_REPLAY_START, 5);
+      compare_wanted();
+      want_timer(0, 1);
     end else if (directed == "timeout_lowered_link_hold") begin
       // T lowered while the floor kept at a loss of the sender's port is in use
       access(1, 12'h004, 40, value);
