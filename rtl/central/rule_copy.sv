@@ -8,7 +8,7 @@ module rule_copy #(
 );
 
   // The flip-flops are instantiated and kept, because synthesis merges equal registers
-  // otherwise and one set would again drive every table across the die.
+  // otherwise and one set would again drive every copy's loads.
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
 `ifdef SYNTHESIS
     (* keep *) FD1S3AX copy (.CK(clk), .D(d[i]), .Q(q[i]));

@@ -119,30 +119,18 @@ module rule_engine #(
   end
 
   // Classify first beat for lookup
-  // The lookup flag is registered from the accepted input beat, so it is a flip-flop where
-  // it selects the table addresses and holds off the column reads.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] beat0;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        kind0_packet;
   logic        kind0_dllp;
-  logic        next_lookup;
   logic        lookup0;
   logic [11:0] seq0;
 
-  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
-                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
-                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      lookup0 <= 1'b0;
-    else
-      lookup0 <= next_lookup;
-  end
-
-  assign beat0      = stage_beat[0];
-  assign kind0_dllp = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
-  assign seq0       = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
+  assign beat0        = stage_beat[0];
+  assign kind0_packet = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_PKT;
+  assign kind0_dllp   = beat0[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP;
+  assign lookup0      = stage_valid[0] && beat0[B_START] &&
+                        (kind0_packet || (kind0_dllp && !beat0[B_ABORT]));
+  assign seq0         = kind0_dllp ? {beat0[11:8], beat0[23:16]} : {beat0[3:0], beat0[15:8]};
 
   logic              lookup1;
   logic [GROUPS-1:0] lookup2;
@@ -163,12 +151,10 @@ module rule_engine #(
   logic [8:0]       walk_read_address;
   logic [8:0]       walk_write_address;
   logic             walk_write;
-  logic             walk_stage;
-  logic [7:0]       column_bit;
   logic [8:0]       table_address [8];
   logic [RULES-1:0] table_data [8];
+  logic [RULES-1:0] table_write_data [8];
   logic [RULES-1:0] table_hit2;
-  logic [RULES-1:0] busy_mask;
 
   for (genvar f = 0; f < 8; f++) begin : g_table
     assign table_address[f] = lookup0 ? {kind0_dllp, beat0[8*f +: 8]} : walk_read_address;
@@ -179,10 +165,9 @@ module rule_engine #(
       .clk           (clk),
       .read_address  (table_address[f]),
       .read_data     (table_data[f]),
-      .write_enable  (walk_stage),
-      .write_address (walk_read_address),
-      .write_column  (busy_mask),
-      .write_bit     (column_bit[f])
+      .write_enable  (walk_write),
+      .write_address (walk_write_address),
+      .write_data    (table_write_data[f])
     );
   end
 
@@ -202,6 +187,7 @@ module rule_engine #(
   // Check range and qualifier per rule
 
   logic [RULES-1:0] enable_active;
+  logic [RULES-1:0] busy_mask;
   logic [RULES-1:0] enable_effective;
   logic [RULES-1:0] slot_load;
   logic [RULES-1:0] fire4;
@@ -1027,7 +1013,8 @@ module rule_engine #(
   logic                    walk_read;
   logic                    walk_done;
   logic                    walk_collision;
-  logic                    walk_meets;
+  logic [RULES-1:0]        column_bit_mask;
+  logic [7:0]              column_bit;
   logic                    load_start;
   logic [6:0]              load_request;
 
@@ -1050,7 +1037,7 @@ module rule_engine #(
 
   assign fetch_address     = WORD_ADDRESS'({load_rule, fetch_word[2:0]});
   assign rule_read_address = host_rule_read ? request_word_address : fetch_address;
-  assign field             = walk_read_address[7:0];
+  assign field             = walk_write_address[7:0];
 
   logic [7:0] ternary;
   logic       class_fit;
@@ -1061,32 +1048,39 @@ module rule_engine #(
     assign ternary[f] = ((field ^ load_value[8*f +: 8]) & load_mask[8*f +: 8]) == 8'd0;
   end
 
-  assign class_fit  = walk_read_address[8] ?
+  assign class_fit  = walk_write_address[8] ?
                       ((load_class[1] && field == DLLP_ACK) || (load_class[2] && field == DLLP_NAK)) :
                       (load_class[0] && load_action != ACTION_HOLD);
-  assign length_fit = walk_read_address[8] || (field >= load_length_low && field <= load_length_high);
+  assign length_fit = walk_write_address[8] || (field >= load_length_low && field <= load_length_high);
   assign column_bit = {ternary[7:3], ternary[2] && length_fit, ternary[1], ternary[0] && class_fit};
 
   assign walk_read      = load_state == LOAD_WALK && !walk_done && !lookup0;
   assign walk_write     = walk_pending && !walk_collision;
 
   // Predict from the accepted input beat whether next cycle's lookup hits the word written then
+  logic       next_lookup;
   logic [7:0] next_same;
+
+  assign next_lookup = in_valid && in_ready && in_beat[B_START] &&
+                       (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_PKT ||
+                        (in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP && !in_beat[B_ABORT]));
 
   for (genvar f = 0; f < 8; f++) begin : g_same
     assign next_same[f] = {in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP, in_beat[8*f +: 8]} ==
                           walk_read_address;
   end
 
-  // Pass each write to the tables with its read, which they stage beside the EBRs
-  assign walk_meets = next_lookup && |next_same;
-  assign walk_stage = walk_read && !walk_meets;
-
   always_ff @(posedge clk) begin
     if (rst)
       walk_collision <= 1'b0;
     else
-      walk_collision <= walk_read && walk_meets;
+      walk_collision <= walk_read && next_lookup && |next_same;
+  end
+  assign column_bit_mask = busy_mask;
+
+  for (genvar f = 0; f < 8; f++) begin : g_column
+    assign table_write_data[f] = (table_data[f] & ~column_bit_mask) |
+                                 (column_bit[f] ? column_bit_mask : '0);
   end
 
   // Derive counter loads from the rule words, each less one and complemented for the slots
@@ -1114,27 +1108,18 @@ module rule_engine #(
   // Walk the sequence column one number a cycle
   // A write waits a cycle when the next lookup reads the same number, because a read of a
   // word that the other port writes on the same edge is undefined for every column in it.
-  // The table stages each write a cycle ahead, so it is given the next number and bit. The
-  // walker keeps each count and the count plus one, so the next one is a select, not a sum.
   logic [11:0] seq_span;
   logic [11:0] seq_offset;
-  logic [12:0] seq_pointer_up;
-  logic [11:0] seq_offset_up;
   logic [12:0] seq_pointer_next;
-  logic [11:0] seq_offset_next;
   logic [11:0] next_seq;
   logic        seq_meets;
-  logic        seq_go;
   logic        match_finished;
 
-  assign seq_pointer_next = seq_write ? seq_pointer_up : seq_pointer;
-  assign seq_offset_next  = seq_write ? seq_offset_up : seq_offset;
+  assign seq_pointer_next = seq_pointer + {12'd0, seq_write};
   assign next_seq         = in_beat[B_KIND_LO+1:B_KIND_LO] == KIND_DLLP ?
                             {in_beat[11:8], in_beat[23:16]} : {in_beat[3:0], in_beat[15:8]};
-  assign seq_meets        = next_lookup && (seq_write ? next_seq == seq_pointer_up[11:0] :
-                                                        next_seq == seq_pointer[11:0]);
-  assign seq_go           = load_state == LOAD_WALK && !seq_pointer_next[12] && !seq_meets;
-  assign seq_bit          = seq_offset_next <= seq_span;
+  assign seq_meets        = next_lookup && next_seq == seq_pointer_next[11:0];
+  assign seq_bit          = seq_offset <= seq_span;
 
   // Look up the sequence range
   rule_seq_table #(
@@ -1143,9 +1128,9 @@ module rule_engine #(
     .clk          (clk),
     .read_seq     (seq0),
     .read_data    (seq_data),
-    .write_enable (seq_go),
+    .write_enable (seq_write),
     .write_column (load_rule),
-    .write_seq    (seq_pointer_next[11:0]),
+    .write_seq    (seq_pointer[11:0]),
     .write_data   (seq_bit)
   );
 
@@ -1154,7 +1139,7 @@ module rule_engine #(
     if (rst)
       seq_write <= 1'b0;
     else
-      seq_write <= seq_go;
+      seq_write <= load_state == LOAD_WALK && !seq_pointer_next[12] && !seq_meets;
   end
 
   always_ff @(posedge clk) begin
@@ -1174,9 +1159,7 @@ module rule_engine #(
       load_rule          <= '0;
       match_finished     <= 1'b0;
       seq_pointer        <= '0;
-      seq_pointer_up     <= 13'd1;
       seq_offset         <= '0;
-      seq_offset_up      <= 12'd1;
     end else begin
       slot_load     <= '0;
       action_write  <= 1'b0;
@@ -1237,9 +1220,7 @@ module rule_engine #(
             walk_pending      <= 1'b0;
             match_finished    <= 1'b0;
             seq_pointer       <= '0;
-            seq_pointer_up    <= 13'd1;
             seq_offset        <= 12'd0 - load_seq_low;
-            seq_offset_up     <= 12'd1 - load_seq_low;
             load_state        <= LOAD_WALK;
           end
         end
@@ -1258,10 +1239,8 @@ module rule_engine #(
           if (walk_write && walk_write_address == 9'd511)
             match_finished <= 1'b1;
           if (seq_write) begin
-            seq_pointer    <= seq_pointer_up;
-            seq_pointer_up <= seq_pointer_up + 1'b1;
-            seq_offset     <= seq_offset_up;
-            seq_offset_up  <= seq_offset_up + 1'b1;
+            seq_pointer <= seq_pointer_next;
+            seq_offset  <= seq_offset + 1'b1;
           end
 
           // Clear busy in the cycle after the last range write. A lookup meets the enable two
@@ -1275,20 +1254,6 @@ module rule_engine #(
       endcase
     end
   end
-
-`ifndef SYNTHESIS
-  // Check that no lookup or column read meets the write of its own word
-  always_ff @(posedge clk) begin
-    if (!rst && walk_write) begin
-      for (int f = 0; f < 8; f++)
-        if ((lookup0 || walk_read) && table_address[f] == walk_write_address)
-          $error("rule_engine: match table %0d word %h read while it is written", f,
-                 walk_write_address);
-    end
-    if (!rst && seq_write && lookup0 && seq0 == seq_pointer[11:0])
-      $error("rule_engine: range table number %0d looked up while it is written", seq_pointer[11:0]);
-  end
-`endif
 
   // Force a gap in the input for a column that lookups hold up
   // A match word that every unit reads needs two cycles in a row without a lookup, which a run

@@ -21,30 +21,14 @@ module rule_seq_table #(
 
   // Write one bit a cycle and read four columns of one number, one EBR per block.
   // Widths 1 and 4 leave out the ninth bits, so the bit of column c for number s sits at
-  // address {s, c[1:0]} in both views. Each block registers its own write a cycle ahead,
-  // so the write reaches the EBR from registers that can sit beside it.
+  // address {s, c[1:0]} in both views.
   for (genvar b = 0; b < BLOCKS; b++) begin : g_block
-    logic        stage_enable;
-    logic [13:0] stage_address;
-    logic        stage_data;
-
-    always_ff @(posedge clk)
-      stage_enable <= write_enable && write_column[6:2] == 5'(b);
-
-    rule_copy #(
-      .WIDTH (15)
-    ) u_stage (
-      .clk (clk),
-      .d   ({write_seq, write_column[1:0], write_data}),
-      .q   ({stage_address, stage_data})
-    );
-
     (* no_rw_check *)
     logic memory [16384];
 
     always_ff @(posedge clk) begin
-      if (stage_enable)
-        memory[stage_address] <= stage_data;
+      if (write_enable && write_column[6:2] == 5'(b))
+        memory[{write_seq, write_column[1:0]}] <= write_data;
     end
 
     always_ff @(posedge clk) begin
