@@ -1338,7 +1338,8 @@ says, and from the end of the load its bit in ``ENABLE_ACTIVE`` decides again, i
 a bit that a commit changed during the load. A rule word
 written while its rule is in force changes nothing until the rule is loaded. Do not write
 the words of a rule while a load of that same rule runs, because the load would read a
-mixture. The engine answers an access two or three core cycles after the request.
+mixture. The engine answers a write two core cycles after the request, a read three and a
+rule word read four.
 
 The engine raises at most one event per cycle. ``EV_RULE_FIRED`` waits in a 16-entry FIFO
 and each other code in a one-entry register. An event that finds its place taken is

@@ -1718,7 +1718,7 @@ description's Register bus section in place.
    * - core
      - Register request
      - Answered within the 16 cycles of the register bus, in 4 to 9 cycles after the
-       release (4 for the global, shell and host windows, 6 for a checker, 7 for a rule
+       release (4 for the global, shell and host windows, 6 for a checker, 8 for a rule
        engine and 9 for event capture). A request made while the core is in reset gets no
        answer.
    * - mem
@@ -2144,13 +2144,6 @@ Synthesis of one engine at 2d754e0 gives these EBR counts:
    * - Total
      - 35
      - 38
-
-Each match table and each EBR of the range table registers its own writes beside it, one
-cycle ahead of the write. A match-table rewrite is passed to the tables together with the
-read of its word, and each table replaces the rule's column in the word on its own read
-output as it writes the word back. The column writer's compares therefore end at these
-registers and never reach an EBR in the cycle of the write, and the writes land in the
-same cycles as they would without the registers.
 
 The qualifier of each rule is two counters. One of 14 bits runs through the S + N matches
 to the first firing and then through N matches to each later one, and one of 13 bits
