@@ -182,14 +182,18 @@ print(f"floorplan: central: {central_cells} cells on {len(central_sites)} sites 
       + " and ".join(CENTRAL_KEEP_OUT))
 
 
-# Keep the central block RAMs off the row ends
+# Keep the inline image's central block RAMs off the row ends
 # With 130 of 208 block RAMs in use, the placer otherwise puts rule-engine tables under the
 # host region or beside the port strips, and their write and lookup paths cross the die.
+# The emulator's central logic crowds the bottom of the framer strips when its block RAMs
+# are held to these columns, and it meets core_clk without the rule.
 EBR_COLUMNS = (21, 105)
-ctx.createRectangularRegion("central_ebr", EBR_COLUMNS[0], 0, EBR_COLUMNS[1], 95)
+inline_image = any(cell_name.startswith("g_inline.") for cell_name, _ in ctx.cells)
 central_ebrs = 0
-for cell_name, cell in ctx.cells:
-    if cell.type == "DP16KD" and cell_name not in region_of:
-        ctx.constrainCellToRegion(cell_name, "central_ebr")
-        central_ebrs += 1
+if inline_image:
+    ctx.createRectangularRegion("central_ebr", EBR_COLUMNS[0], 0, EBR_COLUMNS[1], 95)
+    for cell_name, cell in ctx.cells:
+        if cell.type == "DP16KD" and cell_name not in region_of:
+            ctx.constrainCellToRegion(cell_name, "central_ebr")
+            central_ebrs += 1
 print(f"floorplan: central_ebr: {central_ebrs} block RAMs in columns {EBR_COLUMNS[0]} to {EBR_COLUMNS[1]}")

@@ -672,9 +672,12 @@ LUTs, set this size. With the strips at rows 9 to 50, the legaliser did not fini
 of the emulator's four seeds at 14969cb, and it finished on all three of those seeds with
 the taller strips (``runs/pnr_floorplan_tall.md``).
 
-The central block RAMs are confined to columns 21 to 105. With 130 of the 208 block RAMs in
-use, the placer otherwise put rule-engine tables at the ends of the block RAM rows, under
-the host region or beside a port strip, and their write and lookup paths crossed the die.
+The inline image's central block RAMs are confined to columns 21 to 105. With 130 of the 208
+block RAMs in use, the placer otherwise put rule-engine tables at the ends of the block RAM
+rows, under the host region or beside a port strip, and their write and lookup paths
+crossed the die. The emulator's block RAMs are left free, because held to these columns
+they drew central logic into the bottom of the framer strips, where the transmit framer's
+core-side CRC paths then missed core_clk (``runs/pnr_release.md``).
 
 The packer keeps some cells together whatever their names: a carry chain, the LUTs and
 write cell of one distributed RAM, and a LUT with the flip-flop on its output. A carry
@@ -853,10 +856,12 @@ frame registers of both Ethernet MACs and the prefetch and column registers of e
 transmit framer, which their own domain's reset holds instead of clearing and which are
 read only behind state that the reset clears, and the transmitter's column take, a single
 flip-flop that the framer and lanes ignore in the first cycle of a reset. The check runs in
-CI on both synthesized netlists, and in ``make pnr`` on every routed seed, where its result
-is part of the sign-off. On the synthesized netlists of commit 57268c3 it finds 854 uses as
-resets and 986 accepted uses in each image and fails none (``runs/reset_uses.md``). It has
-not yet run on a routed seed.
+CI on both synthesized netlists, and ``make pnr`` runs it again on the netlist it places,
+where its result is part of each seed's sign-off. On the synthesized netlists of commit
+57268c3 it finds 854 uses as resets and 986 accepted uses in each image and fails none
+(``runs/reset_uses.md``). It does not read a routed netlist, whose packed cells it does not
+follow: on the routed seeds of 8581a3b it reported about 1,000 false uses at I/O register
+and packed LUT pins.
 
 A flip-flop that the asserted reset drives to a constant counts as reset even where it
 belongs to logic that the reset does not clear, for example a flag that is set only when

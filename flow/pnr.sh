@@ -51,7 +51,9 @@ for seed in "${seeds[@]}"; do
     > "$dir/crossings.txt" 2>&1 || code=$?
   echo "crossings $code" >> "$dir/checks.txt"
   code=0
-  python3 scripts/check_reset_uses.py "$dir/routed.json" --accepted constraints/reset_uses.txt \
+  # Read the synthesized netlist, because the routed one packs LUTs and I/O registers into
+  # cells whose pins the check does not follow.
+  python3 scripts/check_reset_uses.py "$json" --accepted constraints/reset_uses.txt \
     --out "$dir/reset_uses.md" > "$dir/reset_uses.txt" 2>&1 || code=$?
   echo "reset_uses $code" >> "$dir/checks.txt"
   tail -n 1 "$dir/hold.txt" "$dir/crossings.txt" "$dir/reset_uses.txt"
