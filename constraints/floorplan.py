@@ -188,7 +188,11 @@ print(f"floorplan: central: {central_cells} cells on {len(central_sites)} sites 
 # The emulator's central logic crowds the bottom of the framer strips when its block RAMs
 # are held to these columns, and it meets core_clk without the rule.
 EBR_COLUMNS = (21, 105)
-inline_image = any(cell_name.startswith("g_inline.") for cell_name, _ in ctx.cells)
+inline_image = False
+for cell_name, cell in ctx.cells:
+    if cell_name.startswith("g_inline."):
+        inline_image = True
+        break
 central_ebrs = 0
 if inline_image:
     ctx.createRectangularRegion("central_ebr", EBR_COLUMNS[0], 0, EBR_COLUMNS[1], 95)
