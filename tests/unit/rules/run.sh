@@ -21,7 +21,7 @@ sources() {
   local root=$1
   echo "$root/rtl/lle_pkg.sv $root/rtl/central/rule_engine.sv $root/rtl/central/rule_slot.sv
     $root/rtl/central/rule_fifo.sv $root/rtl/central/rule_seq_table.sv $root/rtl/central/match_table.sv $root/rtl/central/hold_queue.sv
-    $root/rtl/central/dup_buffer.sv"
+    $root/rtl/central/dup_buffer.sv $root/rtl/central/rule_copy.sv"
 }
 
 # Build the testbench with Icarus
@@ -79,6 +79,11 @@ count_tb() {
       result fail "$name/$label"
     fi
   done < <(grep -E '^(PASS|FAIL) ' "$out/run_$image.log")
+  # Fail on any check inside the RTL, which reports with $error and stops no test
+  if grep -qE '^ERROR: .*rule_engine: ' "$out/run_$image.log"; then
+    grep -m 3 -E '^ERROR: ' "$out/run_$image.log"
+    result fail "RTL checks/$label"
+  fi
 }
 
 # Build and run every test at each size
@@ -115,7 +120,7 @@ run_fault() {
     echo "fail build" >"$dir/verdict"
   else
     timeout 300 vvp -n "$out/fault_$fault/tb.vvp" "+test=$test" >"$dir/run.log" 2>&1
-    if grep -q "^FAIL $test" "$dir/run.log"; then
+    if grep -q "^FAIL $test" "$dir/run.log" || grep -qE '^ERROR: .*rule_engine: ' "$dir/run.log"; then
       echo "pass $(grep -m 1 'ERROR' "$dir/run.log" | sed 's/^ *//')" >"$dir/verdict"
     else
       echo "fail not caught by $test" >"$dir/verdict"
