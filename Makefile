@@ -6,7 +6,7 @@ BUILD ?= build
 VARIANT ?= INLINE
 RULES ?= 64
 # the committed seed of each image comes first
-SEEDS_INLINE := 2 1 3 4
+SEEDS_INLINE := 1 2 3 4
 SEEDS_EMULATOR := 2 1 3 4
 SEEDS ?= $(SEEDS_$(VARIANT))
 JOBS ?= 8

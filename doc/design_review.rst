@@ -11,13 +11,15 @@ fixed plan, and rows 19 to 27 from the protocol models. Rows 28 to 44 come from 
 on release 1.0: the latency measurement, the event store, lanes that never align, the
 replay checker at the shortest packets, the rule engine's range table with the review of
 that change (rows 37 to 40 and 44), the partner engine and the forwarded clock's delay.
+Rows 45 to 48 are the defects mended in release 1.1, and rows 49 to 51 come from the
+review of that change.
 
 A row whose covering test does not exist says so. The scenarios named below run on the card
 in the top-level testbench, and each is judged by the reference model. The commit in a row
 is the one at which its test first passed. Every unit test and scenario that a row names
-passes at the release RTL of 14969cb. ``make coverage`` there, which runs every scenario of
-both images, ends with ``91 passed, 0 failed``, and ``make test`` as CI runs it ends with
-``484 passed, 0 failed`` at 7225c21, whose RTL is that of 14969cb. No scenario is a listed miss.
+passes at the release RTL of 037f0b3, except the unit test of row 49, which is a listed
+miss. ``make coverage`` there, which runs every scenario of both images, ends with
+``97 passed, 0 failed``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -561,6 +563,36 @@ both images, ends with ``91 passed, 0 failed``, and ``make test`` as CI runs it 
        hold.
      - Scenario ``soft_reset_rx_link_status`` and unit test ``tb_link_ctl`` fail at 5fd8b78
        and pass at 8581a3b.
+   * - 49
+     - ``REPLAY_TIMEOUT`` 20 µs, ``GRACE`` 2 µs. ACK 4 is tapped at 1 µs and ACK 9 at
+       21.2 µs, the floor takes ACK 9 at 23.2 µs, the host writes ``GRACE`` 10 at 23.5 µs,
+       and the sender's timer replays 5 to 9 at 24 µs. With G at 10 µs the floor should be
+       4, so packet 5 starts a replay. The checker keeps floor 9 and reports
+       ``EV_WINDOW_VIOLATION`` for packets 5 to 9.
+     - Medium
+     - None. The grace FIFO holds the acknowledgements of the last G only, so a floor taken
+       before a raised G cannot move back. Listed in the README's known issues.
+     - Checker unit test ``grace_raised_floor`` fails at 037f0b3 and is listed in
+       ``tests/known_misses.txt``.
+   * - 50
+     - A reset of the SRAM or transmit domain asserts between core edges E0 and E1. The
+       crossing FIFO's write port sees it only through its registered hold, so it is still
+       ready at E1, takes a command or beat and then clears it. A hold queue release taken
+       at E1 is lost instead of waiting.
+     - Medium
+     - None in this release. Driving the core side's ready from the core's own reset
+       requests would remove the edge. The specification states the edge and the README
+       lists it.
+     - Seen with release 1.0's reset assertion, which fails the mem reset unit test with
+       122 errors at 8581a3b. The present assertion allows the one edge.
+   * - 51
+     - The registered hold of each crossing FIFO is one flip-flop that samples the other
+       side's asynchronously asserted reset, and it alone drives ready and valid into
+       logic that the reset does not clear.
+     - Low
+     - None in this release, and no MTBF was worked out. The fix of row 50 removes the
+       path on the core side.
+     - Not covered by a test. Listed in the README's known issues.
 
 Protocol models
 ===============

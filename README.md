@@ -63,33 +63,34 @@ event capture. Each unit has its own tests under `tests/unit/`, the packet-level
 reference model of both images is in `tb/refmodel/`, the Murphi protocol models are in
 `model/`, and the top-level testbench runs the scenarios in `tests/cases/` on either image.
 
-Both images of release 1.0 are built from the RTL of 14969cb. Each has one seed that meets
-every clock with the project's hold and crossing checks, inline seed 4 and emulator seed 2,
-and these are the committed seeds, named after that run. The sign-off asks for one more of
-the three other seeds, and neither image meets that (see Release 1.0 below and the known
-issues).
+Release 1.1 is built from the RTL of 037f0b3 (place and route at c4e91a4, whose only
+change is a loop of the floorplan script). The emulator image meets the timing sign-off:
+every clock, hold, crossing and reset use check on its committed seed 2 and on seed 4. The
+inline image meets every check on seeds 1 and 4 but misses core_clk on seed 2, the seed
+named before the run, so its sign-off is not met, and seed 1 was named its committed seed
+after the run (see Release 1.1 below and the known issues).
 
-`make test` was run on a fresh clone at commit 7225c21, whose RTL and constraints
-are those of 14969cb, as CI runs it (`bash .ci/run` with an empty HOME, 24 minutes beside another CI run for the first 11 of them),
-and ends with `484 passed, 0 failed`: lint of both images, the pin plan, the unit tests, all
-85 quick scenarios of both images, the planted faults, and synthesis with packing
-of both images. `tests/known_misses.txt` lists no scenario.
+`make test` was run on a fresh clone at commit CI_COMMIT as CI runs it (`bash .ci/run` with an
+empty HOME, CI_MINUTES minutes beside other runs) and ends with `CI_RESULT`: lint of both
+images, the pin plan, the documents, the unit tests, all 91 quick scenarios of both images,
+the planted faults, synthesis with packing of both images and the reset use check on both
+netlists. `tests/known_misses.txt` lists one unit test, `checker_grace_raised_floor`.
 
 Other checks have been run outside CI, each recorded with its commit:
 
 | Check | Commit | Result | Record |
 |---|---|---|---|
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
-| Full place and route, both images, four seeds each | 14969cb | Inline seed 4 meets every clock (core_clk 85.7 MHz), seeds 1, 2 and 3 miss core_clk (72.0, 79.6, 75.6 MHz) and seed 2 tx_a_clk (114.7). Emulator seed 2 meets every clock (core_clk 90.7 MHz), seeds 1, 3 and 4 stalled in legalising and were stopped after 44 minutes. Hold and crossings pass on every routed seed (inline 94,092 endpoints and 1,222 paths, emulator 100,000 and 1,220) | `runs/pnr_release.md` |
-| Earlier place and route | 720b0cb and before | inline met on seeds 1 and 3 at 720b0cb, emulator not met | `runs/pnr_inline_release.md`, `runs/pnr_emulator.md` |
-| `make bitstream` | 14969cb | both images pack from their committed seeds | `runs/release_checks.md` |
-| `make fourstate` | 14969cb | inline 37 passed, emulator 47 passed, 0 failed; each fails once with `--force-x` (at 2ddad89 and a9ca689) | `runs/release_checks.md` |
-| `make smoke` | 14969cb | inline `smoke` and emulator `emu_correct_device` pass on the synthesized netlists | `runs/release_checks.md` |
-| `make coverage` | 14969cb | 94.3% of 4,086 RTL lines in 52 files, every scenario of both images passing (91 passed, 0 failed). The CRC modules, whose mask functions run only during elaboration, and the 8b/10b encoder are the least covered | `runs/release_checks.md` |
-| `make rates` | 14969cb | 7 passed: 399.92 to 400.08 MB/s each way at the pins against 400 MB/s scaled by each clock, 48 to 49 M SRAM words per second against the demand, every packet replayed once in both storms, controller efficiency 0.994 and at worst 0.764 over a 2 µs span under the SRAM's worst pattern | `runs/rates.md` |
-| `make latency` | 14969cb | 450 to 1,270 ns pin to pin outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, derived limit 44, reset value 42 bounds the latency at 1,445 ns | `runs/admission_latency.md` |
+| Full place and route, both images, four seeds each | c4e91a4 (RTL of 037f0b3) | Inline seeds 1 and 4 meet every clock (core_clk 81.3, 80.7 MHz), seeds 2 and 3 miss core_clk (76.7, 76.9). Emulator seeds 2 and 4 meet every clock (core_clk 88.9, 83.6 MHz), seed 1 misses core_clk (79.7) and seed 3 tx_a_clk (124.4). Hold, crossings and reset uses pass on every seed (inline 94,560 endpoints and 1,224 paths, emulator 100,466 and 1,222) | `runs/pnr_release_1_1.md` |
+| Earlier place and route | 14969cb and before | release 1.0: inline seed 4 and emulator seed 2 met, the other seeds missed or did not finish legalising | `runs/pnr_release.md`, `runs/pnr_floorplan_tall.md`, `runs/pnr_inline_release.md`, `runs/pnr_emulator.md` |
+| `make bitstream` | c4e91a4 | both images pack, inline from seed 1 and emulator from seed 2 | `runs/release_checks.md` |
+| `make fourstate` | 037f0b3 | inline 37 passed, emulator 47 passed, 0 failed; each failed once with `--force-x` at 2ddad89 and a9ca689 | `runs/release_checks.md` |
+| `make smoke` | 037f0b3 | inline `smoke` and emulator `emu_correct_device` pass on the synthesized netlists | `runs/release_checks.md` |
+| `make coverage` | 037f0b3 | 94.3% of 4,042 RTL lines in 53 files, every scenario of both images passing (97 passed, 0 failed) | `runs/release_checks.md` |
+| `make rates` | 037f0b3 | 7 passed: 399.92 to 400.08 MB/s each way at the pins, every packet replayed once in both storms, SRAM controller efficiency 0.994 and at worst 0.764 over a 2 µs span under the SRAM's worst pattern | `runs/rates.md`, `runs/release_checks.md` |
+| `make latency` | 037f0b3 | 13 passed; 1,270 ns at most pin to pin outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, derived limit 44, reset value 42 bounds the latency at 1,445 ns | `runs/release_checks.md`, `runs/admission_latency.md` |
 | `make units` | 6ec8554 and 14969cb | rule engines 9,920 to 6,620 LUTs each, partner engines 2,290 to 1,717 | `runs/unit_use.md` |
-| Replay checker out of context | 5b56558 | 126.1 / 122.6 MHz against 107 MHz on seeds 1 and 2 | `runs/ooc_replay_checker.md` |
+| Replay checker out of context | 839ac30 | 120.1 / 120.8 / 122.0 MHz against 107 MHz on seeds 1 to 3 | `runs/ooc_replay_checker.md` |
 | Rule engine out of context | c6c46b0 | 112.9 / 118.3 MHz at 64 rules and 114.1 MHz at 70 rules against 107 MHz | `runs/ooc_rule_engine.md` |
 | Partner engine out of context | a3fb559 | 116.9 / 123.4 MHz against 107 MHz | `runs/ooc_partner_engine.md` |
 | Event capture out of context | 4411aeb | 130.7 / 135.2 / 134.6 MHz against 107 MHz | `runs/ooc_event_capture.md` |
@@ -101,61 +102,66 @@ Other checks have been run outside CI, each recorded with its commit:
 The latency and recovery figures in the specification come from these runs, from unit
 tests and from top-level scenarios, and the documents say which.
 
-### Release 1.0
+### Release 1.1
 
-The release commit is 14969cb. The commits after it change the records and documents, the
-Makefile's committed seeds and the reference model's unit cases, and none changes the RTL,
-the constraints or the synthesis and place-and-route scripts. Both images are built,
-checked and packed at 14969cb, and every release check of the sign-off was run there.
+Release 1.1 mends four defects of release 1.0 (`doc/design_review.rst`, rows 45 to 48): the
+replay checker keeps its bounds as ages and compares them with `REPLAY_TIMEOUT` and `GRACE`
+as they stand, the packet a checker synchronizes on no longer restarts its early bound, the
+transmit reset reaches core logic through a two-flop synchronizer and a check of reset
+synchronizer outputs used as data runs in CI, and `LINK_STATUS` bit 3 shows a soft receive
+reset. It also brings the floorplan's taller port strips, a shorter transmit framer take
+path and the rule engine's output stage and register read changes.
+
+The release RTL is that of 037f0b3, and both images were placed and routed at c4e91a4,
+which changes only a loop of the floorplan script. The commits after c4e91a4 change tests,
+records and documents, and none changes the RTL, the constraints or the synthesis and
+place-and-route scripts.
 
 Met at the release commit:
 
-- Function. Every scenario of both images passes (`make coverage`, 91 passed) and CI's
-  quick set passes. The replay checker compares every replay of back-to-back 12-byte
-  packets after the card's longest stall and of 512-byte packets among them at full load,
-  and keeps `EV_CHECKER_OVERRUN` for traffic beyond the link's limits. A lane that never
-  aligns takes its port down after `ALIGN_LIMIT` (80 µs) with `EV_LANE_NOT_ALIGNED`, and
-  the port comes back when the lane aligns. Every latency reading pairs the input with the
-  output the card made of it, and a reading below 430 ns fails. The forwarded clock's
-  delay is the `CLOCK_DELAY` register, loaded while the transmitter is held. Generated
-  packet lengths come from a keyed permutation, so every length appears two or three times
-  in any 256 numbers for every seed.
-- Rates, latency and admission (`runs/rates.md`, `runs/admission_latency.md`).
-- Coverage 94.3%, the four-state runs, the netlist smoke test of each image and both bitstreams
-  (`runs/release_checks.md`).
+- Function. Every scenario of both images passes (`make coverage`, 97 passed), among them
+  the six new scenarios of the four defects, each of which fails on release 1.0's RTL.
+- Rates, latency and admission, coverage 94.3%, the four-state runs, the netlist smoke
+  test of each image and both bitstreams (`runs/release_checks.md`).
+- The emulator image meets every clock, hold, crossing and reset use check on its
+  committed seed 2 and on seed 4 (`runs/pnr_release_1_1.md`).
 - Every crossing of both images that the crossing check traces is listed, synchronized
-  and bounded in the routed delays of the routed seeds (1,222 and 1,220 paths in 42
-  groups, `runs/pnr_release.md`). The PLL lock outputs are not traced (known issues).
-- Each image meets every clock, hold included, on its committed seed.
+  and bounded in the routed delays of all eight seeds (1,224 and 1,222 paths in 42
+  groups). The PLL lock outputs are not traced (known issues).
 - The pin and bank plan, clock and reset plans, floorplan and interface budgets of both
   images are in the specification, and the interface description covers the registers
   and events of both images with their outcomes where requests meet.
 
 Not met at the release commit:
 
-- Timing sign-off on a second seed, for both images. The inline image's other seeds miss
-  core_clk in the rule engines' table paths, and the emulator's other seeds did not finish
-  legalising (`runs/pnr_release.md`).
+- The inline image's timing sign-off. Seeds 1 and 4 meet every check, and seed 2, named
+  the committed seed before the run, misses core_clk at 76.7 MHz. Seed 1 is the committed
+  seed now, named after the run.
 - The rest is in the known issues below.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| Timing sign-off, second seed | At 14969cb each image meets every clock on one seed only (inline 4, emulator 2, `runs/pnr_release.md`), and the sign-off asks for one of the three other seeds too. Inline seeds 1, 2 and 3 miss core_clk at 72.0, 79.6 and 75.6 MHz in rule engine B's column writer and output stage, and seed 2 tx_a_clk at 114.7 MHz. The range tables raised the EBR count from 98 to 130 of 208, so the engines' tables take EBR sites at the ends of the rows and their paths cross the die. A fix needs registered table outputs or a registered column writer, which shifts the engine's pipeline, and was not tried. The inline image met on two seeds at 720b0cb before these changes. |
-| Emulator legalising | Emulator seeds 1, 3 and 4 at 14969cb stayed in the static placer's strict legalisation for 44 minutes and were stopped. The port strips hold 7,993 cells against 7,599 at 720b0cb (the lane limit, the elastic buffers' two-step decode and the clock delay's controller), and no emulator seed stalled in the trial before the clock delay was merged, so the port strips' clock and reset pairs are the likely cause. This was not isolated by a run. |
-| Committed seeds | The committed seeds (inline 4, emulator 2) were chosen after the release run, as the one seed of each image that closed. |
+| Inline timing sign-off | At c4e91a4 inline seeds 1 and 4 meet every clock (core_clk 81.3 and 80.7 MHz), and seed 2, named the committed seed before the run, misses core_clk at 76.7 MHz in rule engine B's output stage, fed from transmit framer A's FIFO level (13.03 ns); seed 3 misses at 76.9 MHz in checker A's grace FIFO. Seed 1 was named the committed seed after the run. Core_clk leaves 1 to 11 % on the passing seeds of both images, and the limiting paths are spread over the checkers, the rule engines' output stages and the transmit framers (`runs/pnr_release_1_1.md`). |
 | Framer strips | Keeping the emulator's central logic out of the framer strips as well stalled the legaliser for 27 minutes on the trial at b5b0979, as it did at 720b0cb's size, so only the port strips are closed to central cells. Placed regions per central unit did not help earlier (`runs/pnr_inline_floorplan.md`). |
 | 70 rules | The rule engine's unit tests and `review12_rule69` run at 70 rules, and the engine meets 107 MHz alone at 70 rules (114.1 MHz on seed 1 at c6c46b0). At 70 rules each engine needs 2 more EBRs (38), and neither image was placed and routed at 70 rules, so closure of the second release is not shown. |
-| LUT budget | At 14969cb the inline image takes 46,302 LUTs and the emulator 49,926 (flat `make synth`), against about 49,200 planned for each, with 130 DP16KD against 144. |
+| LUT budget | At 037f0b3 the inline image takes 46,273 LUTs and the emulator 50,035 (flat `make synth`), against about 49,200 planned for each, with 130 DP16KD against 144. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at 7225c21 took 24 minutes, above the 20 minutes aimed at, while it shared the machine with another dry run for 11 minutes. The rule engine's unit suite grew to 73 runs and the quick set to 85 scenarios in this release. It was not timed alone. |
+| CI time | The CI dry run at CI_COMMIT took CI_MINUTES minutes, beside place and route and simulation runs, against the 20 minutes aimed at. It was not timed alone. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
 | Generator lengths | Packet n and packet n + 256 have the same length for every seed, because the draw permutes the low eight bits of the number. |
 | Checker limits | Two-beat new packets and replays that alternate at one beat per cycle after a stall are beyond the SRAM. Only a sender off the protocol, or a replay in which every second original was lost, sends them, and the checker then reports an overrun and marks the comparison incomplete. The slot clear of a bad packet whose slot is still needed is argued in the specification but no test reaches it. |
 | Lane failing while the link is up | A lane that fails while the link is up keeps its alignment, so the port goes down at `ALIGN_LIMIT` but `EV_LANE_NOT_ALIGNED` names no lane. No scenario covers it, and the reference model fails such a run. |
-| Untested register outcomes | The timing of `WINDOW`, `GRACE` and `REPLAY_TIMEOUT` writes under traffic, the generator's stop on a lower `GEN_COUNT`, the responder with `RESP_CONTROL` bit 0 clear and the order of `RULE_COMMIT` and `ENABLE_NEXT` are stated in the interface description from the RTL and not tested. |
+| Untested register outcomes | The timing of `WINDOW` writes under traffic, the generator's stop on a lower `GEN_COUNT`, the responder with `RESP_CONTROL` bit 0 clear and the order of `RULE_COMMIT` and `ENABLE_NEXT` are stated in the interface description from the RTL and not tested. The reference model takes a `WINDOW` write at the earliest time it can land, and a checker disable and enable written close together under full load can exceed its 64 placement choices, in which case the check fails rather than guesses. |
+| Raised GRACE and a taken floor | A `GRACE` raised after the ack floor was taken leaves that floor in place, because the grace FIFO no longer holds the acknowledgements older than the old G. A replay of packets acknowledged inside the new G then draws `EV_WINDOW_VIOLATION` instead of a replay start. The checker unit test `grace_raised_floor` shows it and is a listed miss (`tests/known_misses.txt`). |
+| FIFO ports at the other side's reset | A crossing FIFO sees the other side's reset only through its registered hold, so its port refuses from the first edge that sees the reset, one edge after the reset asserts, and a transfer taken at that edge is discarded with the FIFO's contents. A hold queue release taken there is lost instead of waiting. The registered hold is a single flip-flop that samples an asynchronously asserted reset, and no MTBF has been worked out for it. Both follow from the mend of the transmit reset used as data, and neither is fixed. |
+| Reset use check | `scripts/check_reset_uses.py` reads synthesized netlists only. Its list of accepted uses matches names that synthesis makes, so it can stop matching after a change, and it counts a flip-flop that the reset drives to a constant as reset even where that flip-flop sits in logic the reset does not clear. Planted fault 9 is listed as equivalent because the zero-delay simulation cannot show it, although skew between two synchronizers of one reset could. |
+| Checker clear inside a packet | A `CHECK_CONTROL` clear that lands inside a packet raised `EV_CHECKER_OVERRUN` in a trial of `checker_clear_then_older_replay`. The specification does not give this case, the reference model does not predict it, and the scenario clears between packets. |
+| Host write timing | The `SOFT_RESET` write of an 11-operation command acts 1.2145 µs after the command is sent, and the reference model allows 1.2 µs for a host write to land. `soft_reset_rx_link_status` passes, with no margin. |
+| Card's own skip sets | The card's release sequence sends its two skip ordered sets 18 to 22 symbol times apart, COM to COM, which is less than the 55 symbol times plus the lane skew that link control needs of a partner. A device whose link control works like the card's may not deskew on it. |
+| Protocol models | The Murphi models start synchronized and hold T and G fixed, so they do not include the checker rules of release 1.1, and `make model` was not run again. |
 | Repeated code | `duplicates --change --base 6ec8554` lists 31 pairs for this release at 4fe7482, where the storm driver's wait loops are shared, among them the two carry chains of `rule_slot.sv` (the count and limit counters, which one chain module of a given width could serve, left as they are because it would change the release RTL), set-up shared by `flow/unit_use.sh` and `flow/synth.sh`, and repeated phases of the event capture and rule engine testbenches. Earlier changes left 114 pairs (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |

@@ -249,3 +249,25 @@ with 102 passed, 0 failed. The dry run on a fresh clone of 7225c21 ends with `48
 (382 unit checks, 85 quick scenarios, 13 planted faults, synthesis and packing of both
 images). Both dry runs shared the machine for their first 11 minutes, so neither time is
 that of CI alone, against the 17 minutes at 098d0a9.
+
+## Release 1.1 at 037f0b3
+
+Each check ran from its own clean clone of 037f0b3 (the two smoke tests in separate
+clones, since they share the netlist file), beside the place and route of both images.
+c4e91a4 and 9cdf6e8 change only the floorplan script's loop and the rule engine's unit
+suite, so the RTL and the synthesized netlists are those of 037f0b3.
+
+| check | result |
+|---|---|
+| `make fourstate VARIANT=INLINE` | 37 passed, 0 failed |
+| `make fourstate VARIANT=EMULATOR` | 47 passed, 0 failed |
+| `make smoke VARIANT=INLINE` | `smoke` passes on the synthesized netlist (1 passed, 0 failed) |
+| `make smoke VARIANT=EMULATOR` | `emu_correct_device` passes on the synthesized netlist (1 passed, 0 failed) |
+| `make coverage` | 94.3 % of 4,042 RTL lines in 53 files, 97 passed, 0 failed |
+| `make latency` | 13 passed, 0 failed; 1,270 ns at most outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, limit 44, reset value 42 bounds the latency at 1,445 ns |
+| `make rates` | 7 passed, 0 failed; 399.92 to 400.08 MB/s at the pins, SRAM efficiency 0.994, at worst 0.764 over a 2 µs span under the worst pattern |
+| `make bitstream` | both images pack, inline from seed 1 and emulator from seed 2 of `runs/pnr_release_1_1.md` |
+
+The four-state runs were not repeated with a planted X for this release. `make model` was
+not run, because the Murphi models hold T and G fixed and start synchronized, so the
+changed checker rules are not in them.
