@@ -164,4 +164,4 @@ Not met at the release commit:
 | Host write timing | The `SOFT_RESET` write of an 11-operation command acts 1.2145 µs after the command is sent, and the reference model allows 1.2 µs for a host write to land. `soft_reset_rx_link_status` passes, with no margin. |
 | Card's own skip sets | The card's release sequence sends its two skip ordered sets 18 to 22 symbol times apart, COM to COM, which is less than the 55 symbol times plus the lane skew that link control needs of a partner. A device whose link control works like the card's may not deskew on it. |
 | Protocol models | The Murphi models start synchronized and hold T and G fixed, so they do not include the checker rules of release 1.1, and `make model` was not run again. |
-| Repeated code | `duplicates --change --base 6ec8554` lists 31 pairs for this release at 4fe7482, where the storm driver's wait loops are shared, among them the two carry chains of `rule_slot.sv` (the count and limit counters, which one chain module of a given width could serve, left as they are because it would change the release RTL), set-up shared by `flow/unit_use.sh` and `flow/synth.sh`, and repeated phases of the event capture and rule engine testbenches. Earlier changes left 114 pairs (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |
+| Repeated code | `duplicates --change --base 5fd8b78` lists 13 pairs for release 1.1 at 02f2d08: the new directed checker cases in `tb_replay_checker.sv`, which repeat their set-up phases, the rule engine's output stage and register read stages, which share a shape with each other and with the hold queue, the two planted designs of the reset use check, and testbench set-up of the transmit framer's equivalence test. Release 1.0 left 31 pairs against 6ec8554 (among them the two carry chains of `rule_slot.sv`) and earlier changes 114 (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |
