@@ -70,8 +70,8 @@ inline image meets every check on seeds 1 and 4 but misses core_clk on seed 2, t
 named before the run, so its sign-off is not met, and seed 1 was named its committed seed
 after the run (see Release 1.1 below and the known issues).
 
-`make test` was run on a fresh clone at commit CI_COMMIT as CI runs it (`bash .ci/run` with an
-empty HOME, CI_MINUTES minutes beside other runs) and ends with `CI_RESULT`: lint of both
+`make test` was run on a fresh clone at commit 9cdf6e8 as CI runs it (`bash .ci/run` with an
+empty HOME, 29 minutes beside other runs) and ends with `521 passed, 0 failed`: lint of both
 images, the pin plan, the documents, the unit tests, all 91 quick scenarios of both images,
 the planted faults, synthesis with packing of both images and the reset use check on both
 netlists. `tests/known_misses.txt` lists one unit test, `checker_grace_raised_floor`.
@@ -149,7 +149,7 @@ Not met at the release commit:
 | LUT budget | At 037f0b3 the inline image takes 46,273 LUTs and the emulator 50,035 (flat `make synth`), against about 49,200 planned for each, with 130 DP16KD against 144. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at CI_COMMIT took CI_MINUTES minutes, beside place and route and simulation runs, against the 20 minutes aimed at. It was not timed alone. |
+| CI time | The CI dry run at 9cdf6e8 took 29 minutes, beside place and route and simulation runs, against the 20 minutes aimed at. It was not timed alone. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
