@@ -114,7 +114,7 @@ path and the rule engine's output stage and register read changes.
 
 The release RTL is that of 037f0b3, and both images were placed and routed at c4e91a4,
 which changes only a loop of the floorplan script. The commits after c4e91a4 change tests,
-records and documents, and none changes the RTL, the constraints or the synthesis and
+records, documents and the Makefile's committed inline seed, and none changes the RTL, the constraints or the synthesis and
 place-and-route scripts.
 
 Met at the release commit:
