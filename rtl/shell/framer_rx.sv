@@ -40,6 +40,12 @@ module framer_rx (
   localparam logic [3:0] WHY_UNEXPECTED= 4'd7;
   localparam logic [3:0] WHY_DLLP      = 4'd8;
 
+  // Name the source of a framing error's fields
+  localparam logic [1:0] FROM_NONE  = 2'd0;
+  localparam logic [1:0] FROM_PKT   = 2'd1;
+  localparam logic [1:0] FROM_START = 2'd2;
+  localparam logic [1:0] FROM_DLLP  = 2'd3;
+
   localparam logic [1:0] ST_IDLE = 2'd0;
   localparam logic [1:0] ST_PKT  = 2'd1;
   localparam logic [1:0] ST_SKIP = 2'd2;
@@ -253,9 +259,9 @@ module framer_rx (
   logic [71:0] idle_beat;
   logic [11:0] idle_seq;
 
-  logic        req_code, req_frame, req_abort, req_deskew;
-  logic [11:0] req_code_seq, req_frame_seq, req_abort_seq;
-  logic [31:0] req_code_info, req_frame_info, req_abort_info, req_deskew_info;
+  logic        req_code, req_frame, req_abort, req_deskew, req_abort_dllp;
+  logic [1:0]  req_code_kind, req_frame_from;
+  logic [31:0] req_deskew_info;
 
   // Find where a packet stops: first control symbol or the length limit
   // limit_at marks the lane of the length limit when it falls in this column.
@@ -322,9 +328,9 @@ module framer_rx (
     idle_beat = '0;
     idle_seq = '0;
 
-    req_code = 1'b0;   req_code_seq = '0;  req_code_info = '0;
-    req_frame = 1'b0;  req_frame_seq = '0; req_frame_info = '0;
-    req_abort = 1'b0;  req_abort_seq = '0; req_abort_info = '0;
+    req_code = 1'b0;   req_code_kind = KIND_PKT;
+    req_frame = 1'b0;  req_frame_from = FROM_NONE;
+    req_abort = 1'b0;  req_abort_dllp = 1'b0;
     req_deskew = 1'b0;
     req_deskew_info = {24'd0, is_com};
 
@@ -336,13 +342,7 @@ module framer_rx (
         close_count = 2'd1;
         close0 = make_beat({8'h00, carry}, first, 1'b1, KIND_PKT, 1'b0, |unit_err, 1'b1);
         req_abort = 1'b1;
-        req_abort_seq = pkt_seq;
-        req_abort_info = {loss_why, 18'd0, pos};
-        if (|unit_err) begin
-          req_code = 1'b1;
-          req_code_seq = pkt_seq;
-          req_code_info = {22'd0, KIND_PKT, unit_err};
-        end
+        if (|unit_err) req_code = 1'b1;
       end
       next_state = ST_IDLE;
       next_hunting = 1'b1;
@@ -376,19 +376,11 @@ module framer_rx (
 
             if (!good_end && stop_edb) begin
               req_abort = 1'b1;
-              req_abort_seq = pkt_seq;
-              req_abort_info = {WHY_EDB, 18'd0, pos + 10'(stop_lane)};
             end else if (!good_end) begin
               req_frame = 1'b1;
-              req_frame_seq = pkt_seq;
-              req_frame_info = {(stop_end ? WHY_LENGTH : stop_ctl ? WHY_CONTROL : WHY_NO_END),
-                                4'd0, pkt_len, 6'd0, pos + 10'(stop_lane)};
+              req_frame_from = FROM_PKT;
             end
-            if (|next_unit_err) begin
-              req_code = 1'b1;
-              req_code_seq = pkt_seq;
-              req_code_info = {22'd0, KIND_PKT, next_unit_err};
-            end
+            if (|next_unit_err) req_code = 1'b1;
 
             next_state = ST_IDLE;
             next_hunting = !good_end && !stop_edb;
@@ -407,7 +399,7 @@ module framer_rx (
                              KIND_MARKER, 1'b0, |unit_err, 1'b0);
             if (|unit_err) begin
               req_code = 1'b1;
-              req_code_info = {22'd0, KIND_MARKER, unit_err};
+              req_code_kind = KIND_MARKER;
             end
             next_state = ST_IDLE;
             idle_pass = 1'b1;
@@ -434,8 +426,7 @@ module framer_rx (
             idle_seq = header_seq;
             if (!req_frame) begin
               req_frame = 1'b1;
-              req_frame_seq = header_seq;
-              req_frame_info = {WHY_CONTROL, 4'd0, header_len, 6'd0, 7'd0, start_lane - 3'd1};
+              req_frame_from = FROM_START;
             end
             next_hunting = 1'b1;
           end else begin
@@ -459,33 +450,27 @@ module framer_rx (
           if (!dllp_good && dllp_clean && is_edb[7]) begin
             if (!req_abort) begin
               req_abort = 1'b1;
-              req_abort_seq = dllp_seq;
-              req_abort_info = {WHY_EDB, 28'd6};
+              req_abort_dllp = 1'b1;
             end
           end else if (!dllp_good && !req_frame) begin
             req_frame = 1'b1;
-            req_frame_seq = dllp_seq;
-            req_frame_info = {WHY_DLLP, 28'd0};
+            req_frame_from = FROM_DLLP;
           end
           if (|lane_err && !req_code) begin
             req_code = 1'b1;
-            req_code_seq = dllp_seq;
-            req_code_info = {22'd0, KIND_DLLP, lane_err};
+            req_code_kind = KIND_DLLP;
           end
         end else if (col_idle) begin
           next_hunting = 1'b0;
           if (|lane_err && !req_code) begin
             req_code = 1'b1;
-            req_code_info = {22'd0, 2'd3, lane_err};
+            req_code_kind = 2'd3;
           end
         end else begin
-          if (!hunting && !req_frame) begin
-            req_frame = 1'b1;
-            req_frame_info = {WHY_UNEXPECTED, 28'd0};
-          end
+          if (!hunting && !req_frame) req_frame = 1'b1;
           if (|lane_err && !req_code && !hunting) begin
             req_code = 1'b1;
-            req_code_info = {22'd0, 2'd3, lane_err};
+            req_code_kind = 2'd3;
           end
           next_hunting = 1'b1;
         end
@@ -540,15 +525,24 @@ module framer_rx (
     if (deferred_valid) begin
       parse_beat <= deferred_beat;
       parse_seq <= deferred_seq;
-      deferred_beat <= new0;
-      deferred_seq <= new0_seq;
     end else begin
       parse_beat <= new0;
       parse_seq <= new0_seq;
-      deferred_beat <= new1;
-      deferred_seq <= new1_seq;
     end
+    // A column that gives two beats leaves the parser idle, and an idle column
+    // gives at most one, so the parser is idle whenever a beat waits. new0 and
+    // new1 are then the same beat, and the deferred beat needs no select.
+    deferred_beat <= new1;
+    deferred_seq <= new1_seq;
   end
+
+`ifndef SYNTHESIS
+  // Check that the parser is idle while a beat waits
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && deferred_valid && state != ST_IDLE)
+      $error("framer_rx: a beat waits while the parser is not idle");
+  end
+`endif
 
   // Check the CRCs
 
@@ -651,9 +645,18 @@ module framer_rx (
   // Report events
 
   // Register the parser's requests to keep the slot logic off the parse path
-  logic        staged_code, staged_frame, staged_abort, staged_deskew;
-  logic [11:0] staged_code_seq, staged_frame_seq, staged_abort_seq;
-  logic [31:0] staged_code_info, staged_frame_info, staged_abort_info, staged_deskew_info;
+  // The parse decides only the request bits and a small source select. The
+  // candidate fields load in every cycle beside them and the fields are formed
+  // after the register, so the wide parse drives nine flip-flops in place of
+  // the field muxes.
+  logic        staged_code, staged_frame, staged_abort, staged_deskew, staged_abort_dllp;
+  logic [1:0]  staged_code_kind, staged_frame_from;
+  logic [31:0] staged_deskew_info;
+  logic [11:0] staged_pkt_seq, staged_header_seq, staged_dllp_seq;
+  logic [7:0]  staged_pkt_len, staged_header_len, staged_unit_err, staged_lane_err;
+  logic [9:0]  staged_stop_pos;
+  logic [2:0]  staged_start_lane;
+  logic [3:0]  staged_pkt_why, staged_abort_why;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -667,13 +670,74 @@ module framer_rx (
       staged_abort <= req_abort;
       staged_deskew <= req_deskew;
     end
-    staged_code_seq <= req_code_seq;
-    staged_code_info <= req_code_info;
-    staged_frame_seq <= req_frame_seq;
-    staged_frame_info <= req_frame_info;
-    staged_abort_seq <= req_abort_seq;
-    staged_abort_info <= req_abort_info;
+    staged_code_kind <= req_code_kind;
+    staged_frame_from <= req_frame_from;
+    staged_abort_dllp <= req_abort_dllp;
     staged_deskew_info <= req_deskew_info;
+  end
+
+  // Load the candidate fields
+  // A loss reports the position of the open packet, a stop the position of its
+  // stop lane. The error mask of a packet adds the lanes up to the stop.
+  always_ff @(posedge core_clk) begin
+    staged_pkt_seq    <= pkt_seq;
+    staged_header_seq <= header_seq;
+    staged_dllp_seq   <= dllp_seq;
+    staged_pkt_len    <= pkt_len;
+    staged_header_len <= header_len;
+    staged_stop_pos   <= pos + 10'(loss ? 3'd0 : stop_lane);
+    staged_start_lane <= start_lane - 3'd1;
+    staged_pkt_why    <= stop_end ? WHY_LENGTH : stop_ctl ? WHY_CONTROL : WHY_NO_END;
+    staged_abort_why  <= loss ? loss_why : WHY_EDB;
+    staged_unit_err   <= unit_err | (lane_err & through_stop & {8{state == ST_PKT && !loss}});
+    staged_lane_err   <= lane_err;
+  end
+
+  // Form the fields of each request
+  logic [11:0] code_seq, frame_seq, abort_seq;
+  logic [31:0] code_info, frame_info, abort_info;
+  logic [3:0]  frame_why;
+  logic [7:0]  frame_len;
+  logic [9:0]  frame_pos;
+
+  always_comb begin
+    case (staged_code_kind)
+      KIND_PKT:  code_seq = staged_pkt_seq;
+      KIND_DLLP: code_seq = staged_dllp_seq;
+      default:   code_seq = '0;
+    endcase
+    code_info = {22'd0, staged_code_kind, staged_code_kind[0] ? staged_lane_err : staged_unit_err};
+
+    case (staged_frame_from)
+      FROM_PKT: begin
+        frame_seq = staged_pkt_seq;
+        frame_why = staged_pkt_why;
+        frame_len = staged_pkt_len;
+        frame_pos = staged_stop_pos;
+      end
+      FROM_START: begin
+        frame_seq = staged_header_seq;
+        frame_why = WHY_CONTROL;
+        frame_len = staged_header_len;
+        frame_pos = {7'd0, staged_start_lane};
+      end
+      FROM_DLLP: begin
+        frame_seq = staged_dllp_seq;
+        frame_why = WHY_DLLP;
+        frame_len = '0;
+        frame_pos = '0;
+      end
+      default: begin
+        frame_seq = '0;
+        frame_why = WHY_UNEXPECTED;
+        frame_len = '0;
+        frame_pos = '0;
+      end
+    endcase
+    frame_info = {frame_why, 4'd0, frame_len, 6'd0, frame_pos};
+
+    abort_seq  = staged_abort_dllp ? staged_dllp_seq : staged_pkt_seq;
+    abort_info = {staged_abort_why, 18'd0, staged_abort_dllp ? 10'd6 : staged_stop_pos};
   end
 
   logic [EV_SLOTS-1:0] ev_req, ev_pending, ev_grant;
@@ -693,11 +757,11 @@ module framer_rx (
     ev_req[SLOT_DESKEW] = staged_deskew;
     ev_req[SLOT_OVERRUN]   = lane_overflow;
 
-    req_seq[SLOT_CODE]    = staged_code_seq;      req_info[SLOT_CODE]   = staged_code_info;
+    req_seq[SLOT_CODE]    = code_seq;            req_info[SLOT_CODE]   = code_info;
     req_seq[SLOT_CRC]     = check_seq;           req_info[SLOT_CRC]    = syndrome;
     req_seq[SLOT_DLLP_CRC]    = check_seq;           req_info[SLOT_DLLP_CRC]   = {check_beat[7:0], 8'd0, syndrome[15:0]};
-    req_seq[SLOT_ABORT]   = staged_abort_seq;     req_info[SLOT_ABORT]  = staged_abort_info;
-    req_seq[SLOT_FRAME]   = staged_frame_seq;     req_info[SLOT_FRAME]  = staged_frame_info;
+    req_seq[SLOT_ABORT]   = abort_seq;           req_info[SLOT_ABORT]  = abort_info;
+    req_seq[SLOT_FRAME]   = frame_seq;           req_info[SLOT_FRAME]  = frame_info;
     req_seq[SLOT_DESKEW]  = '0;              req_info[SLOT_DESKEW] = staged_deskew_info;
     req_seq[SLOT_OVERRUN]    = '0;              req_info[SLOT_OVERRUN]   = '0;
 
