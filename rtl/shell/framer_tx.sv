@@ -193,24 +193,40 @@ module framer_tx #(
   assign rd_ready     = (queued_beats != 2'd2);
   assign fill         = rd_valid && rd_ready;
 
-  // Load each entry with the FIFO's valid as the last term
+  // Load the entries in groups of bits, each from kept copies of the count and the pop
   // A fetched beat goes to the front when nothing stays queued and behind it
-  // when one beat stays. The entries are dead until their first load after a
-  // reset, so they take no reset.
-  logic load_front, load_back;
+  // when one beat stays. A free entry loads whatever the FIFO shows, valid or
+  // not, because the count alone says which entries hold beats and nothing
+  // reads an entry past it. The FIFO's valid then stays off the enables, and
+  // no enable net spans the whole prefetch. The entries are dead until their
+  // first load after a reset, so they take no reset.
+  localparam int ENTRY_GROUPS = 4;
+  localparam int GROUP_W      = (ENTRY_W + ENTRY_GROUPS - 1) / ENTRY_GROUPS;
 
-  assign load_front = rd_valid && queued_beats == 2'd0;
-  assign load_back  = rd_valid && queued_beats == 2'd1;
+  logic [1:0]              next_count, group_count [ENTRY_GROUPS];
+  logic                    next_pop;
+  logic [ENTRY_GROUPS-1:0] group_pop, group_front, group_back;
 
-  always_ff @(posedge tx_clk) begin
-    if (load_front)       prefetch_entry[0] <= fetched_entry;
-    else if (pop_pending) prefetch_entry[0] <= prefetch_entry[1];
-    if (load_back)        prefetch_entry[1] <= fetched_entry;
+  assign next_count = prefetch_count + 2'(fill) - 2'(pop_pending);
+
+  always_comb begin
+    for (int g = 0; g < ENTRY_GROUPS; g++) begin
+      group_front[g] = (group_count[g] == {1'b0, group_pop[g]});
+      group_back[g]  = (group_count[g] - {1'b0, group_pop[g]} == 2'd1);
+    end
   end
 
   always_ff @(posedge tx_clk) begin
+    for (int b = 0; b < ENTRY_W; b++) begin
+      if (group_front[b / GROUP_W])    prefetch_entry[0][b] <= fetched_entry[b];
+      else if (group_pop[b / GROUP_W]) prefetch_entry[0][b] <= prefetch_entry[1][b];
+      if (group_back[b / GROUP_W])     prefetch_entry[1][b] <= fetched_entry[b];
+    end
+  end
+
+  (* keep *) always_ff @(posedge tx_clk) begin
     if (tx_rst_local) prefetch_count <= '0;
-    else              prefetch_count <= prefetch_count + 2'(fill) - 2'(pop_pending);
+    else              prefetch_count <= next_count;
   end
 
   always_ff @(posedge tx_clk) begin
@@ -591,7 +607,7 @@ module framer_tx #(
       release_sets <= '0;
     end else begin
       tx_hold <= (mode == M_HOLD);
-      pop_pending <= col_take ? take_pop || discard : discard;
+      pop_pending <= next_pop;
       column_due <= col_take;
       // Leave the hold without waiting for a take, the port may stop taking while static
       if (mode == M_HOLD && !drain) begin
@@ -629,6 +645,16 @@ module framer_tx #(
 
   (* keep *) always_ff @(posedge tx_clk) if (!tx_rst_local && col_take) com_taken <= next_com;
   (* keep *) always_ff @(posedge tx_clk) if (!tx_rst_local && col_take) com_reload <= next_com;
+
+  // Copy the prefetch count and the pop for each group of entry bits
+  // Each copy is written on its own, because Yosys drops the keep inside a
+  // generate loop. The count itself is kept too, or one copy merges with it.
+  assign next_pop = col_take ? take_pop || discard : discard;
+
+  (* keep *) always_ff @(posedge tx_clk) {group_count[0], group_pop[0]} <= tx_rst_local ? 3'd0 : {next_count, next_pop};
+  (* keep *) always_ff @(posedge tx_clk) {group_count[1], group_pop[1]} <= tx_rst_local ? 3'd0 : {next_count, next_pop};
+  (* keep *) always_ff @(posedge tx_clk) {group_count[2], group_pop[2]} <= tx_rst_local ? 3'd0 : {next_count, next_pop};
+  (* keep *) always_ff @(posedge tx_clk) {group_count[3], group_pop[3]} <= tx_rst_local ? 3'd0 : {next_count, next_pop};
 
   // Build the decided column in the cycle after its take
   // The next take is at least two cycles away, so the wide column mux gets a
