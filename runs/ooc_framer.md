@@ -72,9 +72,91 @@ placed at 189.3 / 185.1 / 187.1 MHz on seeds 1 / 2 / 3 against 176.3 / 182.9 / 1
 framer and the CRC-32 loop did not change and were not rerun, and
 `tests/unit/framer/ooc.sh` still checks the clocks without the third.
 
+## Event requests and prefetch enables
+
+The release 1.1 images (`runs/pnr_release_1_1.md`, RTL of 037f0b3, which 187ba7e keeps)
+had two framer paths at the limit. On inline seed 4 the worst core path, 12.39 ns with
+8 LUT levels and 10.4 ns of routing, ran from the column register of framer_rx A through
+the parse into the staged code request, and 47 of the 102 endpoints within 1.5 ns of the
+period were the staged request fields and the deferred beat of that framer. On emulator
+seed 3 tx_a_clk missed at 8.04 ns, from the FIFO's read clear through its valid and
+`load_back` and 5.02 ns of routing into the enables of `prefetch_entry[0]`.
+
+The parse now decides only the request bits and a source select (the kind of a code
+error, the source of a framing error, whether an abort is a DLLP's), nine flip-flops in
+all. The candidate fields load beside them in every cycle, and the sequence numbers and
+info words are formed after the register, ahead of the event slots. The deferred beat
+loads `new1` without the select on `deferred_valid`, because the parser is idle whenever a
+beat waits, and `new0` and `new1` are then the same beat. A simulation assertion checks
+that, and every event leaves in the same cycle as before.
+
+A free prefetch entry of the transmit framer now loads whatever the FIFO shows, valid or
+not, because the prefetch count alone says which entries hold beats. The entry enables
+then come from the count and the pop only, and each of four groups of bits reads its own
+kept copy of both, so the two 79-bit enable nets became eight nets of 16 to 20
+flip-flops.
+
+Both framers were compared output for output with 187ba7e on random stimulus, the
+receive framer by the new `tests/unit/framer/rx_equiv.sh` (8 runs of 400,000 cycles, all
+event kinds and framing reasons reached) and the transmit framer by
+`tests/unit/framer/tx_equiv.sh` (8 runs). Both showed no difference. A fault planted in
+the new code made each of them fail.
+
+Out of context, with the `tests/unit/framer/ooc.sh` commands and `--detailed-timing-report`
+added, at 187ba7e and d8ff0eb:
+
+| block | clock | 187ba7e, seeds 1 / 2 / 3 | d8ff0eb, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| framer_rx | core_clk | 132.0 / 121.9 / 123.4 | 134.4 / 143.5 / 136.0 |
+| framer_tx | tx_clk | 170.3 / 166.3 / 168.1 | 173.7 / 172.6 / 166.7 |
+| framer_tx | core_clk | 192.8 / 186.6 / 192.2 | 176.7 / 186.0 / 181.5 |
+
+Before, the receive framer's worst path had 8 LUT levels on every seed and ended in
+`staged_frame_info` (seeds 1 and 2) or `deferred_beat` (seed 3). After, it has 7 LUT levels
+from `check_field` into the CRC slot's enables on seed 1, and it runs through the CRC into
+`check_beat` on seeds 2 and 3, with 7 and 8 levels. In the synthesized block the staged
+requests and `deferred_beat` went from 8 LUT levels to 7. The worst transmit path is the
+FIFO's EBR output into its queue register (no LUT) before and after. The latest arrival at
+an entry enable fell from 3.61 / 3.64 / 3.65 ns to 2.80 / 2.74 / 2.50 ns, through 1 LUT level
+in place of 2. The core side of framer_tx did not change, and its figures moved with the
+placement.
+
+```
+before  framer_rx s2  8.21 ns, 8 LUT levels, 6.37 ns routing, limit_at -> staged_frame_info.DI
+after   framer_rx s1  7.44 ns, 7 LUT levels, 5.79 ns routing, check_field -> pending_seq[2].CE
+```
+
+With `tests/unit/shell/ooc.sh` (static placer, 107 and 167 MHz) the receive framer went from
+126.5 / 123.8 / 128.8 to 144.2 / 139.2 / 138.0 MHz. On seeds 1 and 3, tx_clk of the transmit
+framer fell from 187.3 and 183.2 to 181.8 and 179.2 MHz, with the take decision into the pop
+copies (5.50 ns) and into `pkt_ready` (5.58 ns) worst, 6 LUT levels each. It met 167 MHz on
+every seed.
+
+| use | 187ba7e | d8ff0eb |
+|---|---|---|
+| framer_rx alone, LUT4 / FF | 2,109 / 950 | 2,037 / 940 |
+| framer_tx alone, LUT4 / FF | 1,609 / 1,076 | 1,594 / 1,088 |
+| inline image, LUT4 / FF | 34,397 / 35,187 | 34,249 / 35,191 |
+| emulator image, LUT4 / FF | 37,151 / 37,779 | 36,938 / 37,783 |
+
+The two release seeds were then placed and routed again at d8ff0eb with `make pnr` (one
+seed each). Inline seed 4 reached core_clk 83.8 MHz (11.94 ns, in event capture B, against
+80.7 MHz). The worst endpoint of framer_rx A is now 10.51 ns (`parse_beat`). Of the 46
+endpoints within 1.5 ns of the period, 45 are in the central logic and 1 in a framer
+(`parse_seq` of framer_rx B, 11.08 ns). Emulator seed 3 reached tx_a_clk 143.0 MHz
+(6.99 ns, the FIFO's EBR output, against 124.4 MHz) with the latest entry enable at
+4.33 ns, and core_clk 87.0 MHz. Both seeds met every clock, hold, crossing and reset use
+check. `scripts/signoff.py` reported the images as not met only because no other seed was
+routed. In the inline netlist the staged requests and the deferred beat still sit at
+9 LUT levels, as before, because ABC relaxes every path to the depth of the slowest one.
+What changed is that 28 staged request flip-flops of framer_rx A end a cone that deep,
+against 112 before.
+
 ## Not checked
 
 Out of context the block ports have no I/O timing, so the path from the upstream register
 into the transmit CRC and FIFO write data is not timed here, nor the placement next to the
 port strips. The receive framer keeps 17 % margin alone on its worst seed, which the full
-design will use up in part. Hold was not reviewed separately.
+design will use up in part. Hold was not reviewed separately. For the event request and
+prefetch change, seeds 1 to 3 of the inline image and seeds 1, 2 and 4 of the emulator image
+were not routed again, and the equivalence runs use random stimulus only.
