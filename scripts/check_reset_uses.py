@@ -13,6 +13,7 @@ MEMORY_WRITE = re.compile(r"^(DI\d*|WD\d*|WAD\d*|WRE)$")
 IGNORED_TYPES = ("$scopeinfo",)
 IO_REGISTERS = ("IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F")
 OWN_CLOCK_KINDS = ("data in own domain", "RAM pin in own clock")
+OTHER_CLOCK_KINDS = ("other clock", "RAM pin in other clock")
 X = None
 
 
@@ -299,15 +300,120 @@ def data_pin(cell):
     return "M" if parameter(cell, "SD", "1") == "0" else "DI"
 
 
+def loads_of(net, flop):
+    return [(load, port) for load, port in net.fanout.get(net.pin(flop, "Q"), [])
+            if net.cells[load]["type"] not in IGNORED_TYPES]
+
+
+def second_stage(net, flop):
+    """The one flip-flop of the same clock that is this flip-flop's only load, else None."""
+    loads = loads_of(net, flop)
+    if len(loads) != 1 or net.pin(flop, "Q") in net.output_ports:
+        return None
+    load, port = loads[0]
+    cell = net.cells[load]
+    if cell["type"] != "TRELLIS_FF" or port != data_pin(cell) or net.clock(load) != net.clock(flop) \
+            or net.is_source(load):
+        return None
+    return load
+
+
 def synchronizer_input(net, sink, port):
-    """The data pin of the first of two flip-flops in a row on one clock, with nothing between."""
+    """The data pin of the first of two flip-flops in a row on one clock, with nothing between
+    and nothing else on the first."""
     cell = net.cells[sink]
     if cell["type"] != "TRELLIS_FF" or port != data_pin(cell):
         return False
-    loads = net.fanout.get(net.pin(sink, "Q"), [])
-    return bool(loads) and all(net.cells[load]["type"] == "TRELLIS_FF" and load_port == data_pin(net.cells[load])
-                               and net.clock(load) == net.clock(sink) and not net.is_source(load)
-                               for load, load_port in loads)
+    return second_stage(net, sink) is not None
+
+
+def reset_requests(net, sources):
+    """Flip-flops that drive the asynchronous input of a reset synchronizer."""
+    requests = set()
+    seen = set()
+    stack = [net.pin(source, "LSR") for source in sources]
+    while stack:
+        bit = stack.pop()
+        if not isinstance(bit, int) or bit in seen or bit not in net.driver:
+            continue
+        seen.add(bit)
+        cell_name, _ = net.driver[bit]
+        cell = net.cells[cell_name]
+        if cell["type"] == "TRELLIS_FF":
+            if cell_name not in sources:
+                requests.add(cell_name)
+        elif cell["type"] in COMB_TYPES:
+            stack += [b for p, d in cell["port_directions"].items() if d == "input"
+                      for b in cell["connections"].get(p, [])]
+    return requests
+
+
+def reset_copies(net, sources):
+    """Flip-flops without a reset of their own whose every input is a function of reset
+    synchronizer outputs, their requests, other such flip-flops and constants: registered
+    copies of a reset, which carry it on one edge later."""
+    requests = reset_requests(net, sources)
+    pure = {}
+    copies = {}
+
+    def driven_by_resets(bit, visiting):
+        if not isinstance(bit, int) or bit in net.constants:
+            return True
+        if bit in pure:
+            return pure[bit]
+        if bit in visiting or bit not in net.driver:
+            return False
+        visiting.add(bit)
+        cell_name, _ = net.driver[bit]
+        cell = net.cells[cell_name]
+        if cell["type"] == "TRELLIS_FF":
+            result = cell_name in sources or is_copy(cell_name, visiting) or cell_name in requests
+        elif cell["type"] in COMB_TYPES and cell["type"] != "TRELLIS_DPR16X4":
+            result = all(driven_by_resets(b, visiting) for p, d in cell["port_directions"].items()
+                         if d == "input" for b in cell["connections"].get(p, []))
+        else:
+            result = False
+        visiting.discard(bit)
+        pure[bit] = result
+        return result
+
+    def is_copy(name, visiting):
+        if name not in copies:
+            cell = net.cells[name]
+            pins = [data_pin(cell), "LSR"] + (["CE"] if parameter(cell, "CEMUX", "1") not in ("0", "1") else [])
+            bits = [net.pin(name, p) for p in pins]
+            varying = [b for b in bits if isinstance(b, int) and b not in net.constants]
+            copies[name] = bool(varying) and all(driven_by_resets(b, visiting) for b in bits)
+        return copies[name]
+
+    return {name for name, cell in net.cells.items()
+            if cell["type"] == "TRELLIS_FF" and name not in sources and is_copy(name, set())}
+
+
+def crossing_resets(net, sources, copies):
+    """Reset synchronizers whose asynchronous input carries the reset of another clock, through
+    reset synchronizers and registered copies of resets."""
+    crossing = set()
+    for source in sources:
+        clock = net.clock(source)
+        seen = set()
+        stack = [net.pin(source, "LSR")]
+        while stack and source not in crossing:
+            bit = stack.pop()
+            if not isinstance(bit, int) or bit in seen or bit not in net.driver:
+                continue
+            seen.add(bit)
+            cell_name, _ = net.driver[bit]
+            cell = net.cells[cell_name]
+            if cell_name in sources or cell_name in copies:
+                if net.clock(cell_name) != clock:
+                    crossing.add(source)
+                pins = ["LSR"] if cell_name in sources else [data_pin(cell), "LSR", "CE"]
+                stack += [net.pin(cell_name, p) for p in pins]
+            elif cell["type"] in COMB_TYPES:
+                stack += [b for p, d in cell["port_directions"].items() if d == "input"
+                          for b in cell["connections"].get(p, [])]
+    return crossing
 
 
 def source_names(net, bit):
@@ -375,9 +481,15 @@ def main():
         print("reset uses: no reset synchronizer found, the check cannot run")
         return 1
 
+    copies = reset_copies(net, set(sources))
+    crossing = crossing_resets(net, set(sources), copies)
+    print(f"reset uses: {len(crossing)} of them take the reset of another clock, {len(copies)} flip-flops "
+          f"are registered copies of resets")
+
     rows = collections.Counter()
     counts = collections.Counter()
     used_entries = set()
+    unsynchronized = collections.defaultdict(set)
     for source in sources:
         bit = net.pin(source, "Q")
         assert_value = 1 if parameter(net.cells[source], "REGSET", "RESET") == "SET" else 0
@@ -386,24 +498,49 @@ def main():
         all_names = net.public_names(bit) or names
         domain = net.label(net.clock(source)[0])
 
-        for sink, port, direct in reached_pins(net, bit):
-            kind = classify(net, source, fixed, known, sink, port, direct)
-            if kind is None:
-                counts["reset"] += 1
-                continue
-            q = net.cells[sink]["connections"].get("Q", [None])[0] if sink else None
-            sink_label = port if sink is None else (net.label(q) if isinstance(q, int) else sink)
-            sink_names = [sink_label] + ([sink] + net.public_names(q) if sink and isinstance(q, int) else [])
-            # a use on another clock must pass a synchronizer and is never accepted by the list
-            entry = next((e for e in accepted if any(e[0].search(n) for n in names + all_names) and
-                          any(e[1].search(n) for n in sink_names)), None) if kind in OWN_CLOCK_KINDS else None
-            if entry:
-                used_entries.add(entry[3])
-            counts["accepted" if entry else "listed"] += 1
-            sink_clock = sequential_clock(net, sink, port) if sink else None
-            clock = net.label(sink_clock[0]) if sink_clock and isinstance(sink_clock[0], int) else "-"
-            rows[(", ".join(names), domain, group_name(sink_label), port, clock, kind,
-                  f"accepted, line {entry[3]}" if entry else "FAIL")] += 1
+        # follow the output, and for another clock's reset every registered copy on its own clock
+        walk = collections.deque([(bit, ())])
+        followed = set()
+        while walk:
+            start, through = walk.popleft()
+            for sink, port, direct in reached_pins(net, start):
+                if source in crossing and sink in copies and sink in fixed and \
+                        net.clock(sink) == net.clock(source) and sequential_clock(net, sink, port):
+                    counts["reset"] += 1
+                    if sink not in followed:
+                        followed.add(sink)
+                        walk.append((net.pin(sink, "Q"), through + (sink,)))
+                    continue
+                kind = classify(net, source, fixed, known, sink, port, direct)
+                if kind is None:
+                    counts["reset"] += 1
+                    continue
+
+                # another clock's reset must pass a two-flop synchronizer before it is used as data
+                if source in crossing and kind in OWN_CLOCK_KINDS:
+                    if len(through) > 1 and second_stage(net, through[0]) == through[1]:
+                        counts["synchronized"] += 1
+                        continue
+                    kind = {0: "crossing reset as data", 1: "crossing reset behind one flip-flop"}.get(
+                        len(through), "crossing reset behind flip-flops that are not a synchronizer")
+                q = net.cells[sink]["connections"].get("Q", [None])[0] if sink else None
+                sink_label = port if sink is None else (net.label(q) if isinstance(q, int) else sink)
+                sink_names = [sink_label] + ([sink] + net.public_names(q) if sink and isinstance(q, int) else [])
+
+                # a use on another clock, or of another clock's reset, is never accepted by the list
+                entry = next((e for e in accepted if any(e[0].search(n) for n in names + all_names) and
+                              any(e[1].search(n) for n in sink_names)), None) if kind in OWN_CLOCK_KINDS else None
+                if entry:
+                    used_entries.add(entry[3])
+                counts["accepted" if entry else "listed"] += 1
+                sink_clock = sequential_clock(net, sink, port) if sink else None
+                clock = net.label(sink_clock[0]) if sink_clock and isinstance(sink_clock[0], int) else "-"
+                origin = ", ".join(names) + "".join(f" via {net.label(net.pin(c, 'Q'))}" for c in through)
+                rows[(origin, domain, group_name(sink_label), port, clock, kind,
+                      f"accepted, line {entry[3]}" if entry else "FAIL")] += 1
+                if source in crossing and kind not in OTHER_CLOCK_KINDS:
+                    first = net.label(net.pin(through[0], "Q")) if through else ", ".join(names)
+                    unsynchronized[first].add((sink, port))
 
     lines = ["| reset synchronizer | its clock | reaches | pin | sink clock | kind | bits | result |",
              "|---|---|---|---|---|---|---|---|"]
@@ -413,11 +550,14 @@ def main():
     print(table)
     if args.out:
         open(args.out, "w").write(table + "\n")
+    for first, pins in sorted(unsynchronized.items()):
+        print(f"reset uses: {first} brings another clock's reset to {len(pins)} pins of logic that it does "
+              f"not clear, without a two-flop synchronizer")
     for _, _, _, number in accepted:
         if number not in used_entries:
             print(f"reset uses: accepted line {number} matched no use in this netlist")
-    print(f"reset uses: {counts['reset']} pins used as resets, {counts['accepted']} other uses accepted, "
-          f"{counts['listed']} failing")
+    print(f"reset uses: {counts['reset']} pins used as resets, {counts['synchronized']} through two-flop "
+          f"synchronizers, {counts['accepted']} other uses accepted, {counts['listed']} failing")
     return 1 if counts["listed"] else 0
 
 

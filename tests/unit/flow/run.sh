@@ -84,6 +84,29 @@ if reset_case good; then
 else
   result "good reset use case synthesizes and routes" 1 0
 fi
+if reset_case single; then
+  python3 scripts/check_reset_uses.py "$out/reset_single/design.json" > "$out/reset_single/uses.txt" 2>&1
+  result "reset use check rejects another clock's reset behind one flip-flop" $? 1
+  grep -q "| u_rst_b via held | clk_a | count | CE | clk_a | crossing reset behind one flip-flop | 4 | FAIL |" \
+    "$out/reset_single/uses.txt" && grep -q "reset uses: held brings another clock's reset to 4 pins" \
+    "$out/reset_single/uses.txt"
+  result "reset use check names the flip-flop and the logic behind it" $? 0
+  printf "# accepted\nu_rst_b$ ^count the planted use\n" > "$out/reset_single/accepted.txt"
+  python3 scripts/check_reset_uses.py "$out/reset_single/design.json" --accepted "$out/reset_single/accepted.txt" \
+    > "$out/reset_single/accepted_uses.txt" 2>&1
+  result "reset use check never accepts another clock's reset behind one flip-flop from the list" $? 1
+else
+  result "single flip-flop reset use case synthesizes and routes" 1 0
+fi
+if reset_case double; then
+  python3 scripts/check_reset_uses.py "$out/reset_double/design.json" > "$out/reset_double/uses.txt" 2>&1
+  result "reset use check accepts another clock's reset behind a two-flop synchronizer" $? 0
+  grep -q "reset uses: .* 4 through two-flop synchronizers, 0 other uses accepted, 0 failing" \
+    "$out/reset_double/uses.txt"
+  result "reset use check counts the synchronized uses" $? 0
+else
+  result "two-flop reset use case synthesizes and routes" 1 0
+fi
 python3 scripts/check_reset_uses.py "$out/good/design.json" > /dev/null 2>&1
 result "reset use check fails on a netlist without a reset synchronizer" $? 1
 

@@ -1,0 +1,25 @@
+// Reset of another clock used as data behind a two-flop synchronizer
+module flow_reset_use (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic rst_req,
+  input  logic d,
+  output logic q
+);
+
+  logic       rst_b, rst_b_at_a;
+  logic [0:0] held;
+  logic [3:0] count;
+
+  reset_sync u_rst   (.clk(clk_b), .rst_async_in(rst_req), .rst_out(rst_b));
+  reset_sync u_rst_b (.clk(clk_a), .rst_async_in(rst_b),   .rst_out(rst_b_at_a));
+
+  // take the other clock's reset as a level
+  cdc_level #(.W(1)) u_level (.clk(clk_a), .d(rst_b_at_a), .q(held));
+
+  // count in logic that the reset does not clear, held while it is asserted
+  always_ff @(posedge clk_a) if (!held[0] && d) count <= count + 4'd1;
+
+  assign q = ^count;
+
+endmodule
