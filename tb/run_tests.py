@@ -179,6 +179,39 @@ def check_reads(expect, records):
     return reasons
 
 
+DLLP_TYPES = {"ack": 0x00, "nak": 0x10}
+
+
+def dllp_bytes(kind, seq):
+    """A good DLLP as it appears on the wire: type, sequence number, zero, CRC-16."""
+    data = [DLLP_TYPES[kind], (seq >> 8) & 0x0F, seq & 0xFF, 0]
+    crc = 0xFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ 0x8408 if crc & 1 else crc >> 1
+    crc ^= 0xFFFF
+    return bytes(data + [crc & 0xFF, crc >> 8]).hex()
+
+
+def check_dllps(expect, records):
+    """Good ACKs and NAKs that leave the card, against the scenario's expected counts. Each
+    item counts one type and sequence number leaving a port between from_us and to_us:
+    {"port": "B", "type": "ack", "seq": 0, "from_us": 87, "to_us": 96, "count": 1}."""
+    reasons = []
+    for item in expect.get("dllps", []):
+        wanted = dllp_bytes(item["type"], item["seq"])
+        low, high = item.get("from_us", 0) * 1e6, item.get("to_us", float("inf")) * 1e6
+        sent = [r["t"] for r in records if r.get("type") == "wire" and r["port"] == item["port"] and
+                r["dir"] == "out" and r["kind"] == "dllp" and r.get("end") == "END" and r["bytes"] == wanted]
+        inside = [t for t in sent if low <= t <= high]
+        if len(inside) != item.get("count", 1):
+            reasons.append(f"{item['type'].upper()} {item['seq']} left port {item['port']} {len(inside)} times "
+                           f"between {item.get('from_us', 0)} and {item.get('to_us', 'the end')} us, expected "
+                           f"{item.get('count', 1)} (sent at {', '.join(f'{t / 1e6:.3f}' for t in sent) or 'no time'} us)")
+    return reasons
+
+
 def say(text):
     print(text, flush=True)
 
@@ -690,6 +723,7 @@ def run_one(binary, scenario, loopback):
         try:
             outcome["reasons"] += check_events(expect, records)
             outcome["reasons"] += check_reads(expect, records)
+            outcome["reasons"] += check_dllps(expect, records)
         except (KeyError, ValueError) as error:
             outcome["reasons"].append(f"scenario expectation: {error}")
     events = {}
