@@ -412,37 +412,25 @@ module checker_window (
   // A full FIFO overwrites its newest entry, which can only make the floor
   // newer than the sender's and so more lenient.
   // An entry is popped at most 16 cycles after it is G old, and G is below
-  // 2^15 cycles, so the head's age stays below 2^16. Its times keep 25 bits,
-  // and age - G and age + 1 are exact as 25-bit sums, each one carry chain
-  // after a carry-save stage.
+  // 2^15 cycles, so the head's age stays below 2^16. Its times keep 25 bits.
+  // Each entry holds the time of the cycle before its advance, so now - time
+  // is its age in the next cycle, and that age less G is exact as a 25-bit
+  // sum, one carry chain after a carry-save stage.
   logic [36:0] grace [16];
-  logic [36:0] grace_head;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0] grace_margin, head_age_next;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [36:0] grace_entry, grace_head, grace_second;
+  logic [24:0] now_before;
+  logic [4:0]  grace_count;
   logic        grace_full, grace_pop;
 
-  assign grace_head    = grace[grace_rd[3:0]];
-  assign grace_margin  = difference3_25(now[24:0], grace_head[36:12], {1'b0, grace_limit});
-  assign head_age_next = difference3_25(now[24:0], grace_head[36:12], '1);
-  assign grace_full    = (grace_wr - grace_rd) == 5'd16;
-  assign grace_pop     = (grace_wr != grace_rd) && !grace_margin[24];
-
-  // Floor after the pop of this cycle, with its age in the next
-  logic [11:0] floor_next;
-  logic [23:0] floor_age_pop, floor_age_next;
-
-  assign floor_age_pop  = head_age_next[23:0];
-  assign floor_next     = grace_pop ? grace_head[11:0] : ack_floor;
-  assign floor_age_next = grace_pop ? floor_age_pop : floor_age;
+  assign grace_count = grace_wr - grace_rd;
+  assign grace_full  = grace_count == 5'd16;
 
   // Store an advance one cycle after it, off the DLLP path
-  logic [36:0] grace_entry;
-
   always_ff @(posedge clk) begin
     if (rst || clear || !enable) grace_push <= 1'b0;
     else                         grace_push <= ack_advance;
-    grace_entry <= {now[24:0], dllp_seq};
+    now_before  <= now[24:0];
+    grace_entry <= {now_before, dllp_seq};
   end
 
   always_ff @(posedge clk) begin
@@ -451,6 +439,72 @@ module checker_window (
       else            grace[grace_wr[3:0]]        <= grace_entry;
     end
   end
+
+  // Hold the head and the entry behind it in registers
+  // The pop is decided a cycle ahead for the entry that will be the head,
+  // against grace_cycles, which grace_limit copies in that cycle. Because now
+  // steps by one every cycle, the head pops in exactly the cycle in which its
+  // age first reaches grace_limit, and the floor is loaded from registers
+  // with no LUT RAM read or compare ahead of it. A new entry can first pop
+  // two cycles after its advance, which needs G of at most two cycles.
+  // The decision ignores the clears at synchronization and at a first
+  // acknowledgement behind LA, because both always find the FIFO empty and
+  // no push due. No advance is taken before synchronization, and any DLLP
+  // after it ends the first-acknowledgement case.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] head_margin, second_margin, head_age_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        entry_old;
+
+  assign head_margin   = difference3_25(now[24:0], grace_head[36:12], {1'b0, grace_cycles});
+  assign second_margin = difference3_25(now[24:0], grace_second[36:12], {1'b0, grace_cycles});
+  assign entry_old     = grace_cycles <= 24'd2;
+  assign head_age_next = now[24:0] - grace_head[36:12];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || !enable)
+      grace_pop <= 1'b0;
+    else if (grace_pop)
+      grace_pop <= grace_count >= 5'd2 ? !second_margin[24] : grace_push && entry_old;
+    else
+      grace_pop <= grace_count != 5'd0 ? !head_margin[24] : grace_push && entry_old;
+
+    if (grace_pop ? grace_count < 5'd2 : grace_count == 5'd0) grace_head <= grace_entry;
+    else if (grace_pop)                                        grace_head <= grace_second;
+
+    if (grace_pop ? grace_count < 5'd3 : grace_count < 5'd2)  grace_second <= grace_entry;
+    else if (grace_pop)                                        grace_second <= grace[grace_rd[3:0] + 4'd2];
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered head, the entry behind it and the pop decision
+  logic checked_before;
+
+  always_ff @(posedge clk) begin
+    checked_before <= !rst;
+    if (!rst) begin
+      if (checked_before && now[24:0] != now_before + 25'd1)
+        $error("checker_window: now stepped from %0d to %0d", now_before, now[24:0]);
+      if (grace_count != 5'd0 && grace_head !== grace[grace_rd[3:0]])
+        $error("checker_window: grace head differs from entry %0d", grace_rd[3:0]);
+      if (grace_count >= 5'd2 && grace_second !== grace[grace_rd[3:0] + 4'd1])
+        $error("checker_window: second grace entry differs from entry %0d", grace_rd[3:0] + 4'd1);
+      if (grace_pop !== (grace_count != 5'd0 &&
+                         25'(now[24:0] - grace_head[36:12] - 25'd1) >= {1'b0, grace_limit}))
+        $error("checker_window: grace pop differs from the head's age");
+      if ((ack_behind || commit_good && eff_sync) && (grace_count != 5'd0 || grace_push))
+        $error("checker_window: grace FIFO not empty at a clear");
+    end
+  end
+`endif
+
+  // Floor after the pop of this cycle, with its age in the next
+  logic [11:0] floor_next;
+  logic [23:0] floor_age_pop, floor_age_next;
+
+  assign floor_age_pop  = head_age_next[23:0];
+  assign floor_next     = grace_pop ? grace_head[11:0] : ack_floor;
+  assign floor_age_next = grace_pop ? floor_age_pop : floor_age;
 
   // Update the window state
   logic        restart_now;

@@ -29,7 +29,8 @@ build_icarus() {
 }
 
 # Run a built testbench; expect is PASS for a good design, or the message
-# that must show a planted fault
+# that must show a planted fault. A run that passes must not have met an
+# $error check in the RTL either.
 # A test listed in tests/known_misses.txt as checker/<name> fails without counting, and counts
 # as failed once it passes.
 run_icarus() {
@@ -41,7 +42,8 @@ run_icarus() {
   local known
   known=$(sed -n "s|^checker/$name ||p" tests/known_misses.txt 2>/dev/null)
   if [ "$expect" = PASS ]; then
-    if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log"; then
+    if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log" &&
+       ! grep -q '^ERROR: ' "$out/$name.run.log"; then
       if [ -n "$known" ]; then
         result fail "$name now passes: take it off the known misses"
       else

@@ -643,7 +643,7 @@ module tb_replay_checker;
           fail($sformatf("behind test differs for n %0d, NN %0d, W %0d", n, nn, w));
       end
       if (dut.u_window.grace_wr != dut.u_window.grace_rd) begin
-        age = 25'(timestamp) - dut.u_window.grace_head[36:12];
+        age = 25'(timestamp) - dut.u_window.grace_head[36:12] - 25'd1;
         grace_checks++;
         if (age >= 25'd65536) fail($sformatf("grace head %0d cycles old", age));
         if (dut.u_window.grace_pop !== (age >= dut.u_window.grace_limit) ||
