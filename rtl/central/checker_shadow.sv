@@ -252,8 +252,9 @@ module checker_shadow #(
   // cycle after the packet leaves, before it can retire.
   logic        iss_decided, iss_write, iss_compare, iss_closed, iss_good, iss_whole, iss_half;
   logic        iss_wrote, iss_write_lost, iss_incomplete, iss_length_bad;
-  logic [6:0]  iss_stored, iss_reads;
+  logic [6:0]  iss_stored, iss_reads, iss_taken;
   logic [11:0] iss_seq;
+  logic        iss_inside;
   logic        new_desc, mode_set, beat_lost;
 
   assign new_desc  = first && desc_free;
@@ -319,7 +320,7 @@ module checker_shadow #(
         end
       end else if (iss_compare) begin
         if (!compare_ok)                          drop_beat = 1'b1;
-        else if ({1'b0, head_index} < iss_stored) begin
+        else if (iss_inside) begin
           if (cmd_free && compare_room) issue_read = 1'b1;
         end else                                  drop_beat = 1'b1;
       end else begin
@@ -502,6 +503,22 @@ module checker_shadow #(
     {iss_decided, iss_write, iss_compare, iss_closed, iss_good, iss_whole, iss_half, iss_wrote,
      iss_write_lost, iss_incomplete, iss_length_bad, iss_stored, iss_reads, iss_seq}
       <= advance ? next_view : keep_view;
+  end
+
+  // Keep whether the head lies inside the stored packet as a flag
+  // The count starts again with every packet at the issue stage. While a
+  // compare packet is whole, its beats reach the head in order, so the head
+  // is beat iss_taken, and the flag equals head_index < iss_stored without a
+  // compare behind the FIFO read. A packet that is not whole drops its beats
+  // unread. The stored count of a compare packet is at least one.
+  always_ff @(posedge clk) begin
+    if (rst || clear || advance) begin
+      iss_taken  <= '0;
+      iss_inside <= 1'b1;
+    end else if (fifo_pop) begin
+      iss_taken  <= iss_taken + 7'd1;
+      iss_inside <= iss_taken + 7'd1 < iss_stored;
+    end
   end
 
   // Hold the results of the packet just left for the table

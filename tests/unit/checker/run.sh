@@ -133,6 +133,7 @@ if build_icarus checker tb_replay_checker $checker_sources; then
     +withhold_first=12000 +error_per_mille=0
   # each sender bug flagged
   run_icarus checker_bug_wrong_data checker PASS +packets=600 +bug=wrong_data +seed=8
+  run_icarus checker_bug_long_replay checker PASS +packets=600 +bug=long_replay +seed=8
   run_icarus checker_bug_skip checker PASS +packets=600 +bug=skip +seed=8
   run_icarus checker_bug_overrun checker PASS +packets=400 +max_words=32 +bug=overrun +window=64 \
     +withhold_first=6000 +timeout_us=100 +error_per_mille=0

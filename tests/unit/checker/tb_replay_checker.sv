@@ -217,9 +217,9 @@ module tb_replay_checker;
   endfunction
 
   // Build the beats of packet p; fault 0 good, 1 bad CRC, 2 code error,
-  // 3 aborted, 4 one byte changed (sender bug)
+  // 3 aborted, 4 one byte changed, 5 one beat longer (sender bugs)
   task automatic queue_packet(input int p, input int fault);
-    int words = pkt_words[p];
+    int words = pkt_words[p] + (fault == 5 ? 2 : 0);
     int bytes = 4 * words;
     int beats = (bytes + 7) / 8;
     logic [7:0] b [512];
@@ -289,6 +289,12 @@ module tb_replay_checker;
         fault = 4;
         bug_done = 1;
         $display("  sender changes a byte of its replay of %0d at cycle %0d", p, cycle);
+      end
+      if (bug == "long_replay" && bug_armed && !bug_done && seen_good[p] && fault == 0 &&
+          pkt_words[p] <= 126) begin
+        fault = 5;
+        bug_done = 1;
+        $display("  sender replays %0d one beat longer at cycle %0d", p, cycle);
       end
       sent_replay++;
     end else if (!snd_request && !stop_sending && sent_new < packets &&
@@ -539,7 +545,9 @@ module tb_replay_checker;
   // Check the issue stage's registered descriptor against its table entry
   // Its own results reach the table in the cycle after it leaves. Count the
   // advances that take a table write to the next descriptor in the same cycle.
-  int desc_checks = 0;
+  // The stage's inside flag is checked against the head's beat number on
+  // every beat of a whole compare packet.
+  int desc_checks = 0, inside_checks = 0;
   int bypass [4] = '{0, 0, 0, 0};
   bit expect_bypass = 0;
   bit left_valid = 0, left_incomplete, left_length_bad;
@@ -595,6 +603,13 @@ module tb_replay_checker;
     end
     if (!core_rst && dut.u_shadow.fifo_held !== (dut.u_shadow.fifo_wr != dut.u_shadow.fifo_rd))
       fail("beat FIFO occupancy flag differs from its pointers");
+    if (!core_rst && dut.u_shadow.iss_valid && dut.u_shadow.iss_decided && dut.u_shadow.iss_has_beat &&
+        dut.u_shadow.iss_compare && dut.u_shadow.compare_ok) begin
+      inside_checks++;
+      if (dut.u_shadow.iss_inside !== ({1'b0, dut.u_shadow.head_index} < dut.u_shadow.iss_stored))
+        fail($sformatf("inside flag %0d at beat %0d of %0d stored", dut.u_shadow.iss_inside,
+                       dut.u_shadow.head_index, dut.u_shadow.iss_stored));
+    end
   end
 
   // Check that no packet retires with a read still unanswered
@@ -820,6 +835,7 @@ module tb_replay_checker;
                desc_checks, bypass[0], bypass[1], bypass[2], bypass[3]);
       $display("  window compares checked: judge %0d, behind %0d, grace head %0d, credit %0d cycles",
                judge_checks, reach_checks, grace_checks, credit_checks);
+      $display("  compare beats checked against the inside flag: %0d", inside_checks);
       $display("  retires checked against their read counts: %0d", retire_checks);
       $display("  %0d stalls, tap backlog %0d beats at most, shadow queues at most %0d descriptors, %0d compares, %0d beats",
                stalls, max_backlog, max_descs, max_compares, max_beats);
@@ -1147,6 +1163,7 @@ module tb_replay_checker;
     what = bug;
     if (bug == "none") what = expect_fault;
     if (bug == "wrong_data")     wanted = EV_REPLAY_MISMATCH;
+    else if (bug == "long_replay") wanted = EV_REPLAY_MISMATCH;
     else if (bug == "skip")      wanted = EV_WINDOW_VIOLATION;
     else if (bug == "overrun")   wanted = EV_WINDOW_VIOLATION;
     else if (bug == "no_replay") wanted = EV_REPLAY_MISSING;
