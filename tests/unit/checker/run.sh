@@ -184,6 +184,9 @@ if build_icarus checker tb_replay_checker $checker_sources; then
     run_icarus "checker_$directed" checker PASS +directed=$directed
   done
 
+  # a grace FIFO pop from two entries in the cycle of a push
+  run_icarus checker_grace_pop_push checker PASS +directed=grace_pop_push
+
   # counterexamples of the protocol model, replayed at the checker's taps
   cases=$(ls tests/cases/model_*.json 2>/dev/null)
   if [ -z "$cases" ]; then

@@ -1148,6 +1148,20 @@ module tb_replay_checker;
       sync_case("enable");
     end else if (directed == "sync_after_clear") begin
       sync_case("clear");
+    end else if (directed == "grace_pop_push") begin
+      // acknowledgements 79 and 80 cycles apart in turn, with G at 160 cycles,
+      // so each pop from a grace FIFO of two entries meets the push of a third
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 40);
+      at_us(4);
+      for (int k = 1; k <= 30; k++) begin
+        tap_ack(k);
+        repeat (k % 2 == 1 ? 79 : 80) @(posedge core_clk);
+      end
+      tap_ack(39);
+      at_us(40);
+      compare_wanted();
     end else begin
       fail($sformatf("unknown directed case %s", directed));
     end
