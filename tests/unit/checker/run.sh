@@ -29,7 +29,8 @@ build_icarus() {
 }
 
 # Run a built testbench; expect is PASS for a good design, or the message
-# that must show a planted fault
+# that must show a planted fault. A run that passes must not have met an
+# $error check in the RTL either.
 # A test listed in tests/known_misses.txt as checker/<name> fails without counting, and counts
 # as failed once it passes.
 run_icarus() {
@@ -41,7 +42,8 @@ run_icarus() {
   local known
   known=$(sed -n "s|^checker/$name ||p" tests/known_misses.txt 2>/dev/null)
   if [ "$expect" = PASS ]; then
-    if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log"; then
+    if grep -q '^PASS' "$out/$name.run.log" && ! grep -q '^FAIL' "$out/$name.run.log" &&
+       ! grep -q '^ERROR: ' "$out/$name.run.log"; then
       if [ -n "$known" ]; then
         result fail "$name now passes: take it off the known misses"
       else
@@ -131,6 +133,7 @@ if build_icarus checker tb_replay_checker $checker_sources; then
     +withhold_first=12000 +error_per_mille=0
   # each sender bug flagged
   run_icarus checker_bug_wrong_data checker PASS +packets=600 +bug=wrong_data +seed=8
+  run_icarus checker_bug_long_replay checker PASS +packets=600 +bug=long_replay +seed=8
   run_icarus checker_bug_skip checker PASS +packets=600 +bug=skip +seed=8
   run_icarus checker_bug_overrun checker PASS +packets=400 +max_words=32 +bug=overrun +window=64 \
     +withhold_first=6000 +timeout_us=100 +error_per_mille=0
@@ -180,6 +183,9 @@ if build_icarus checker tb_replay_checker $checker_sources; then
   for directed in sync_after_reset sync_after_enable sync_after_clear; do
     run_icarus "checker_$directed" checker PASS +directed=$directed
   done
+
+  # a grace FIFO pop from two entries in the cycle of a push
+  run_icarus checker_grace_pop_push checker PASS +directed=grace_pop_push
 
   # counterexamples of the protocol model, replayed at the checker's taps
   cases=$(ls tests/cases/model_*.json 2>/dev/null)
