@@ -22,11 +22,13 @@ endpackage
 
 // Flag a port that takes a transfer while the logic behind it is in reset
 // A reset that rises in the same time step as the clock edge does not count, because the
-// flip-flops at that edge still see it low. With LATE set the reset must have been seen
-// at the previous edge, for ports whose ready is a register that clears one cycle later.
+// flip-flops at that edge still see it low. LATE allows a transfer at that many edges, counted
+// from the first edge that sees the reset, for ports that see it through registers: one for a
+// ready that is a register, two for a crossing FIFO's view of the other side through two
+// flip-flops.
 module reset_port_check #(
   parameter string CHECK = "",
-  parameter bit    LATE  = 1'b0
+  parameter int    LATE  = 0
 ) (
   input logic clk,
   input logic rst,
@@ -34,15 +36,18 @@ module reset_port_check #(
   input logic ready
 );
 
-  realtime rose_at = -1.0;
-  logic    seen = 1'b0;
+  // Keep which of the last four edges saw the reset
+  realtime    rose_at = -1.0;
+  logic [3:0] seen = '0;
+  logic [4:0] history;
 
   always @(posedge rst) rose_at = $realtime;
 
   always @(posedge clk) begin
-    if ((LATE ? seen : (rst === 1'b1 && rose_at < $realtime)) && valid === 1'b1 && ready === 1'b1)
+    history = {seen, rst === 1'b1 && rose_at < $realtime};
+    if (history[LATE] && valid === 1'b1 && ready === 1'b1)
       reset_assert_pkg::report(CHECK, $sformatf("%m"), $realtime);
-    seen <= (rst === 1'b1 && rose_at < $realtime);
+    seen <= history[3:0];
   end
 
 endmodule
@@ -53,42 +58,42 @@ endmodule
 module tb_reset_assert;
 
   // crossing FIFOs: empty and not ready on both sides while either side is in reset, from the
-  // first edge that sees the other side's reset
+  // second edge that sees the other side's reset
   bind async_fifo reset_port_check #(.CHECK("crossing FIFO ready to write in reset")) u_reset_write (
     .clk(wr_clk), .rst(wr_rst), .valid(1'b1), .ready(wr_ready));
-  bind async_fifo reset_port_check #(.CHECK("crossing FIFO ready to write in reset"), .LATE(1'b1)) u_reset_write_other (
+  bind async_fifo reset_port_check #(.CHECK("crossing FIFO ready to write in reset"), .LATE(2)) u_reset_write_other (
     .clk(wr_clk), .rst(rd_rst), .valid(1'b1), .ready(wr_ready));
   bind async_fifo reset_port_check #(.CHECK("crossing FIFO shows data in reset")) u_reset_read (
     .clk(rd_clk), .rst(rd_rst), .valid(rd_valid), .ready(1'b1));
-  bind async_fifo reset_port_check #(.CHECK("crossing FIFO shows data in reset"), .LATE(1'b1)) u_reset_read_other (
+  bind async_fifo reset_port_check #(.CHECK("crossing FIFO shows data in reset"), .LATE(2)) u_reset_read_other (
     .clk(rd_clk), .rst(wr_rst), .valid(rd_valid), .ready(1'b1));
 
   // SRAM command and response ports, and the SRAM pins
   bind sram_ctrl reset_port_check #(.CHECK("SRAM command taken in reset")) u_reset_command (
     .clk(core_clk), .rst(core_rst), .valid(cmd_valid), .ready(cmd_ready));
-  bind sram_ctrl reset_port_check #(.CHECK("SRAM command taken in reset"), .LATE(1'b1)) u_reset_command_mem (
+  bind sram_ctrl reset_port_check #(.CHECK("SRAM command taken in reset"), .LATE(1)) u_reset_command_mem (
     .clk(core_clk), .rst(mem_rst_local), .valid(cmd_valid), .ready(cmd_ready));
   bind sram_ctrl reset_port_check #(.CHECK("SRAM read data returned in reset")) u_reset_response (
     .clk(core_clk), .rst(core_rst), .valid(rsp_valid), .ready(1'b1));
-  bind sram_ctrl reset_port_check #(.CHECK("SRAM read data returned in reset"), .LATE(1'b1)) u_reset_response_mem (
+  bind sram_ctrl reset_port_check #(.CHECK("SRAM read data returned in reset"), .LATE(2)) u_reset_response_mem (
     .clk(core_clk), .rst(mem_rst_local), .valid(rsp_valid), .ready(1'b1));
   bind sram_ctrl reset_port_check #(.CHECK("SRAM cycle issued in reset")) u_reset_issue (
     .clk(mem_clk), .rst(mem_rst_local), .valid(issue), .ready(1'b1));
 
   // register bus: no unit answers in reset, and the host engine takes no answer in reset
-  bind global_regs    reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind global_regs    reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst), .valid(1'b1), .ready(reg_ready));
-  bind shell_regs     reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind shell_regs     reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst), .valid(1'b1), .ready(reg_ready));
-  bind link_ctl       reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind link_ctl       reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst | rst_local), .valid(1'b1), .ready(reg_ready));
-  bind host_regs      reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind host_regs      reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst), .valid(1'b1), .ready(reg_ready));
-  bind rule_engine    reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind rule_engine    reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst), .valid(1'b1), .ready(reg_ready));
-  bind replay_checker reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind replay_checker reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst), .valid(1'b1), .ready(reg_ready));
-  bind event_capture  reset_port_check #(.CHECK("register answered in reset"), .LATE(1'b1)) u_reset_bus (
+  bind event_capture  reset_port_check #(.CHECK("register answered in reset"), .LATE(1)) u_reset_bus (
     .clk(clk), .rst(rst), .valid(1'b1), .ready(reg_ready));
   bind host_engine    reset_port_check #(.CHECK("register answer taken by the host engine in reset")) u_reset_master (
     .clk(clk), .rst(rst), .valid(reg_valid), .ready(reg_ready));

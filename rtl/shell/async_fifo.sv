@@ -60,6 +60,8 @@ module async_fifo #(
   // A side leaves reset only after the other side has seen its reset and
   // cleared its pointers, which needs the other clock running. Without the
   // echo, a reset while the other clock is stopped would leave stale pointers.
+  // The synchronizers assert without a clock, so they keep a reset that comes
+  // while their clock is stopped.
   logic rd_rst_at_wr, wr_rst_at_rd, wr_rst_echo, rd_rst_echo;
 
   reset_sync u_rd_rst_at_wr (.clk(wr_clk), .rst_async_in(rd_rst),       .rst_out(rd_rst_at_wr));
@@ -67,21 +69,35 @@ module async_fifo #(
   reset_sync u_wr_rst_echo  (.clk(wr_clk), .rst_async_in(wr_rst_at_rd), .rst_out(wr_rst_echo));
   reset_sync u_rd_rst_echo  (.clk(rd_clk), .rst_async_in(rd_rst_at_wr), .rst_out(rd_rst_echo));
 
-  logic wr_hold, rd_hold;
-  assign wr_hold = wr_rst | rd_rst_at_wr | wr_rst_echo;
-  assign rd_hold = rd_rst | wr_rst_at_rd | rd_rst_echo;
-
-  // Clear the pointers from a registered copy of each hold
-  // A domain reset reaches every FIFO of its domain, so the pointers take a
-  // local copy to keep that net small. Ready and valid see the other side's
-  // reset only through the same copy, because that reset asserts between edges
-  // and the logic at the port is not reset with it. They drop at once for their
-  // own side's reset, and at the first edge that sees the other side's. The
-  // write side stays not ready through the clear, or the first write is lost.
+  // Hold each side for the other side's reset, its own echo and its own reset
+  // A synchronizer output asserts between edges, and the logic at the port is
+  // not reset with it, so it reaches that logic only through two flip-flops.
+  // A local copy of the side's own reset sets the second one. The hold then
+  // covers the own reset without a gap at its end while the echo is on its
+  // way, and the domain reset net stays small. Ready and valid drop at once
+  // for their own side's reset and at the second edge for the other side's.
+  // An echo ends four edges of this side after the other side's copy of the
+  // reset, which ends at most two edges of that side before its pointers are
+  // clear, so the clear comes first while the other clock is less than twice
+  // as slow. That holds for every FIFO of the card.
   logic wr_clear, rd_clear;
+  (* async_reg = "true" *) logic wr_held_meta, rd_held_meta;
+  logic wr_held, rd_held;
 
-  (* keep *) always_ff @(posedge wr_clk) wr_clear <= wr_hold;
-  (* keep *) always_ff @(posedge rd_clk) rd_clear <= rd_hold;
+  (* keep *) always_ff @(posedge wr_clk) wr_clear <= wr_rst;
+  (* keep *) always_ff @(posedge rd_clk) rd_clear <= rd_rst;
+
+  always_ff @(posedge wr_clk) begin
+    wr_held_meta <= rd_rst_at_wr | wr_rst_echo;
+    if (wr_clear) wr_held <= 1'b1;
+    else          wr_held <= wr_held_meta;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_held_meta <= wr_rst_at_rd | rd_rst_echo;
+    if (rd_clear) rd_held <= 1'b1;
+    else          rd_held <= rd_held_meta;
+  end
 
   // Storage and pointers
   logic [WIDTH-1:0] mem [DEPTH];
@@ -95,7 +111,7 @@ module async_fifo #(
   logic          wr_full, wr_take;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_clear) begin
+    if (wr_held) begin
       rd_gray_meta <= '0;
       rd_gray_sync <= '0;
     end else begin
@@ -112,7 +128,7 @@ module async_fifo #(
     logic [GROUPS-1:0] rd_gray_parity;
 
     always_ff @(posedge wr_clk) begin
-      if (wr_clear) begin
+      if (wr_held) begin
         rd_gray_held   <= '0;
         rd_gray_parity <= '0;
         rd_ptr_at_wr   <= '0;
@@ -124,7 +140,7 @@ module async_fifo #(
     end
   end else begin : g_decode_one
     always_ff @(posedge wr_clk) begin
-      if (wr_clear)
+      if (wr_held)
         rd_ptr_at_wr <= '0;
       else
         rd_ptr_at_wr <= from_gray(rd_gray_sync);
@@ -134,7 +150,7 @@ module async_fifo #(
   // Compare for full without a subtractor
   assign wr_full  = ((wr_ptr ^ rd_ptr_at_wr) == {1'b1, {DEPTH_LOG2{1'b0}}});
   assign wr_level = wr_ptr - rd_ptr_at_wr;
-  assign wr_ready = ~wr_rst && ~wr_clear && ~wr_full;
+  assign wr_ready = ~wr_rst && ~wr_held && ~wr_full;
   assign wr_take  = wr_valid && wr_ready;
 
   // Write the memory whenever the slot is free. The pointer moves only on a
@@ -145,7 +161,7 @@ module async_fifo #(
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_clear) begin
+    if (wr_held) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
     end else if (wr_take) begin
@@ -159,7 +175,7 @@ module async_fifo #(
   logic [PW-1:0] wr_ptr_at_rd;
 
   always_ff @(posedge rd_clk) begin
-    if (rd_clear) begin
+    if (rd_held) begin
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
       wr_ptr_at_rd <= '0;
@@ -180,7 +196,7 @@ module async_fifo #(
   logic [1:0]       queued;
   logic             queue_in, queue_out;
 
-  assign stored = ~rd_clear && (wr_ptr_at_rd != rd_ptr);
+  assign stored = ~rd_held && (wr_ptr_at_rd != rd_ptr);
   assign fetch  = stored && (~fetched || queued != 2'd2);
   assign move   = fetched && (queued != 2'd2);
   assign pop    = rd_valid && rd_ready;
@@ -195,7 +211,7 @@ module async_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_clear) begin
+    if (rd_held) begin
       rd_ptr    <= '0;
       rd_gray   <= '0;
       fetched   <= 1'b0;
@@ -215,7 +231,7 @@ module async_fifo #(
     end
   end
 
-  assign rd_valid = (queued != 2'd0) & ~rd_rst & ~rd_clear;
+  assign rd_valid = (queued != 2'd0) & ~rd_rst & ~rd_held;
   assign rd_data  = queue_out ? queue_1 : queue_0;
   assign rd_level = (wr_ptr_at_rd - rd_ptr) + PW'(fetched) + PW'(queued);
 

@@ -16,6 +16,7 @@ module reset_copy #(
     (* keep *) FD1S3AY copy (.CK(clk), .D(rst_in), .Q(rst_out[i]));
 `else
     logic held;
+    initial held = 1'b1;
     always_ff @(posedge clk) held <= rst_in;
     assign rst_out[i] = held;
 `endif

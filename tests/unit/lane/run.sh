@@ -71,7 +71,7 @@ fi
 run_tb codec_8b10b tb_8b10b tests/unit/lane/tb_8b10b.sv rtl/shell/enc_8b10b.sv rtl/shell/dec_8b10b_six.sv \
   rtl/shell/dec_8b10b_four.sv rtl/shell/dec_8b10b.sv
 
-fifo_sources="tests/unit/lane/tb_async_fifo.sv rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv"
+fifo_sources="tests/unit/lane/tb_async_fifo.sv rtl/shell/async_fifo.sv rtl/shell/reset_sync.sv rtl/shell/cdc_level.sv"
 
 # Asynchronous FIFO at both depths and clock ratios
 run_tb fifo16_fast_write  tb_async_fifo -GDEPTH_LOG2=4  -GWR_HALF=4000 -GRD_HALF=6250 -GSEED=1 $fifo_sources

@@ -38,12 +38,15 @@ module tb_async_fifo #(
     if (errors < 10) $display("  ERROR at %0t ps: %s", $time, what);
   endtask
 
-  // Follow each side's reset as the other side sees it, from its first edge after the reset starts
-  // A transfer at that edge still happens: a read returns data written before the reset, and a
-  // write is lost with the rest of the FIFO's contents, which the model drops after that edge.
+  // Follow each side's reset as the other side sees it, from its second edge after the reset starts
+  // Transfers at the first two edges still happen: a read returns data written before the reset,
+  // and a write is lost with the rest of the FIFO's contents, which the model drops after them.
+  localparam int SEEN_EDGES = 2;
+
   realtime wr_rst_rose = -1.0, rd_rst_rose = -1.0;
+  int      wr_rst_edges = 0, rd_rst_edges = 0;
   bit      wr_rst_seen = 1'b0, rd_rst_seen = 1'b0;
-  bit      flush_at_write = 1'b0, flush_at_read = 1'b0;
+  int      flush_at_write = 0, flush_at_read = 0;
 
   always @(posedge wr_rst) wr_rst_rose = $realtime;
   always @(posedge rd_rst) rd_rst_rose = $realtime;
@@ -57,9 +60,10 @@ module tb_async_fifo #(
     end
     if (wr_valid && !wr_ready && !wr_rst && !rd_rst) full_cycles++;
     if ((wr_rst || rd_rst_seen) && wr_ready) fail("wr_ready high while a side is in reset");
-    if (flush_at_write) expected.delete();
-    flush_at_write = 1'b0;
-    rd_rst_seen <= rd_rst === 1'b1 && rd_rst_rose < $realtime;
+    if (flush_at_write == 1) expected.delete();
+    if (flush_at_write != 0) flush_at_write--;
+    rd_rst_edges = (rd_rst === 1'b1 && rd_rst_rose < $realtime) ? rd_rst_edges + 1 : 0;
+    rd_rst_seen <= rd_rst_edges >= SEEN_EDGES;
     if (wr_level > (1 << DEPTH_LOG2)) fail("wr_level above depth");
     wr_valid <= ($urandom_range(99) < wr_busy);
     wr_data  <= next_value;
@@ -77,9 +81,10 @@ module tb_async_fifo #(
       end
     end
     if ((rd_rst || wr_rst_seen) && rd_valid) fail("rd_valid high while a side is in reset");
-    if (flush_at_read) expected.delete();
-    flush_at_read = 1'b0;
-    wr_rst_seen <= wr_rst === 1'b1 && wr_rst_rose < $realtime;
+    if (flush_at_read == 1) expected.delete();
+    if (flush_at_read != 0) flush_at_read--;
+    wr_rst_edges = (wr_rst === 1'b1 && wr_rst_rose < $realtime) ? wr_rst_edges + 1 : 0;
+    wr_rst_seen <= wr_rst_edges >= SEEN_EDGES;
     rd_ready <= ($urandom_range(99) < rd_busy);
   end
 
@@ -93,7 +98,7 @@ module tb_async_fifo #(
     #(1234);
     avoid_edges();
     if (write_side) wr_rst_req = 1; else rd_rst_req = 1;
-    if (write_side) flush_at_read = 1'b1; else flush_at_write = 1'b1;
+    if (write_side) flush_at_read = SEEN_EDGES; else flush_at_write = SEEN_EDGES;
     reset_count++;
     if (DEBUG) $display("  reset %s at %0t", write_side ? "write" : "read", $time);
     #(length);

@@ -137,17 +137,17 @@ module mem_port #(
   end
 
   // Follow the reset the controller's logic sees, its own kept copy of mem_rst
-  // The core side sees it from the first core edge after it starts, because it crosses
-  // into the core clock through a register. A reset that starts in the time step of a
+  // The core side sees it from the second core edge after it starts, because it crosses
+  // into the core clock through two flip-flops. A reset that starts in the time step of a
   // core edge is first seen at the next edge.
   wire     ctrl_rst = dut.mem_rst_local;
   realtime ctrl_rose_at = -1.0;
-  bit      ctrl_seen = 1'b0;
+  bit      ctrl_now, ctrl_seen = 1'b0, ctrl_seen_twice = 1'b0;
 
   always @(posedge ctrl_rst) ctrl_rose_at = $realtime;
 
   // Check each response against the command order
-  // Reads still in flight at the first core edge that sees the reset are never answered.
+  // Reads still in flight at the second core edge that sees the reset are never answered.
   always @(posedge core_clk) begin
     if (rsp_valid) begin
       responses++;
@@ -158,7 +158,7 @@ module mem_port #(
         if (rsp_rdata !== expected) fail($sformatf("read %h, expected %h", rsp_rdata, expected));
       end
     end
-    if (ctrl_rst === 1'b1 && ctrl_rose_at < $realtime && !ctrl_seen) expect_read.delete();
+    if (ctrl_now && ctrl_seen && !ctrl_seen_twice) expect_read.delete();
   end
 
   // Follow the writes at the pins in command order
@@ -195,9 +195,11 @@ module mem_port #(
 
   // Check the command port while the core side sees the reset
   always @(posedge core_clk) begin
-    if (run && ctrl_seen && cmd_ready) fail("command queue ready while the controller is in reset");
-    if (run && ctrl_seen && rsp_valid) fail("read data while the controller is in reset");
-    ctrl_seen <= ctrl_rst === 1'b1 && ctrl_rose_at < $realtime;
+    ctrl_now = ctrl_rst === 1'b1 && ctrl_rose_at < $realtime;
+    if (run && ctrl_seen_twice && cmd_ready) fail("command queue ready while the controller is in reset");
+    if (run && ctrl_seen_twice && rsp_valid) fail("read data while the controller is in reset");
+    ctrl_seen_twice <= ctrl_seen && ctrl_now;
+    ctrl_seen <= ctrl_now;
   end
 
   // Wait for the end of the controller's reset, then offer the boundary command

@@ -285,10 +285,15 @@ module tx_port #(
   endtask
 
   // Mark what the transmit reset may take with it
+  // The core side of the tap still reports at the first two core edges that see the reset,
+  // so the ACKs not reported by then are dropped after the second.
+  int      ack_flush = 0;
+  realtime ack_flush_from = 0;
+
   always @(posedge tx_rst) begin
     for (int i = 0; i < sent_units.size(); i++) sent_units[i].may_be_lost = 1'b1;
-    acks_left.delete();
-    acks_left_at.delete();
+    ack_flush = 2;
+    ack_flush_from = $realtime;
   end
 
   // A reported ACK must have left on the wire, in order
@@ -309,6 +314,13 @@ module tx_port #(
       fail($sformatf("ACK %0d sent but not reported", acks_left[0]));
       void'(acks_left.pop_front());
       void'(acks_left_at.pop_front());
+    end
+    if (ack_flush != 0 && ack_flush_from < $realtime) begin
+      ack_flush--;
+      if (ack_flush == 0) begin
+        acks_left.delete();
+        acks_left_at.delete();
+      end
     end
   end
 
