@@ -63,7 +63,7 @@ module host_port #(
 
   async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_rx_fifo (
     .wr_clk(eth_rxc), .wr_rst(eth_rx_reset),
-    .wr_valid(rx_push_valid), .wr_ready(rx_push_ready), .wr_data(rx_push_entry), .wr_level(),
+    .wr_valid(rx_push_valid), .wr_ready(rx_push_ready), .wr_data(rx_push_entry), .wr_level(), .wr_open(),
     .rd_clk(core_clk), .rd_rst(core_rst),
     .rd_valid(rx_pop_valid), .rd_ready(rx_pop_ready), .rd_data(rx_pop_entry), .rd_level()
   );
@@ -131,7 +131,7 @@ module host_port #(
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_tx_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst),
-    .wr_valid(tx_push_valid), .wr_ready(tx_push_ready), .wr_data(tx_push_entry), .wr_level(),
+    .wr_valid(tx_push_valid), .wr_ready(tx_push_ready), .wr_data(tx_push_entry), .wr_level(), .wr_open(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst),
     .rd_valid(tx_pop_valid), .rd_ready(tx_pop_ready), .rd_data(tx_pop_entry), .rd_level()
   );

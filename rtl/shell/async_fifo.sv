@@ -10,6 +10,7 @@ module async_fifo #(
   output logic                  wr_ready,
   input  logic [WIDTH-1:0]      wr_data,
   output logic [DEPTH_LOG2:0]   wr_level,
+  output logic                  wr_open,
 
   input  logic                  rd_clk,
   input  logic                  rd_rst,
@@ -152,6 +153,9 @@ module async_fifo #(
   assign wr_level = wr_ptr - rd_ptr_at_wr;
   assign wr_ready = ~wr_rst && ~wr_held && ~wr_full;
   assign wr_take  = wr_valid && wr_ready;
+
+  // Show the write side open to a writer that keeps its own count of room
+  assign wr_open = ~wr_rst && ~wr_held;
 
   // Write the memory whenever the slot is free. The pointer moves only on a
   // take, so an idle write lands in a slot that is not yet in the FIFO, and

@@ -18,6 +18,7 @@ module framer_tx #(
   output logic [7:0]  txq_level,
 
   input  logic        tx_drain_hold,
+  input  logic        tx_reset_request = 1'b0,
   output logic        tx_static,
   input  logic [10:0] skip_interval = 11'd1538,
   input  logic [7:0]  skp_level_4   = 8'd2,
@@ -49,7 +50,7 @@ module framer_tx #(
   logic [31:0] crc_state, crc_base, crc_next;
   logic [15:0] crc16_next;
   logic [71:0] wr_beat;
-  logic        wr_ready;
+  logic        wr_open, unused_ready;
   logic [FIFO_LOG2:0] wr_level;
 
   assign in_kind  = tx_beat[B_KIND_LO +: 2];
@@ -95,25 +96,27 @@ module framer_tx #(
   // Register the beat ahead of the FIFO
   // The CRC takes most of a cycle and the FIFO's EBRs can sit far from it. Ready is judged
   // on last cycle's level with four entries spare, which covers the staged beat and the two
-  // taken since, so a staged beat always finds room.
+  // taken since, so a staged beat always finds room and the FIFO's full flag is not needed.
+  // Ready is a flip-flop, because the port drives the enables of the stage across the die.
+  // A transmit reset requested by the core drops it at the edge where the request reaches
+  // the transmit domain, so no beat is taken into a FIFO that the reset then clears.
   localparam int FIFO_SPARE = 4;
 
   logic        stage_valid;
   logic [71:0] stage_beat;
-  logic        fifo_room;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       stage_valid <= 1'b0;
-      fifo_room   <= 1'b0;
+      tx_ready    <= 1'b0;
     end else begin
       stage_valid <= tx_valid && tx_ready;
-      fifo_room   <= wr_level < (FIFO_LOG2+1)'((1 << FIFO_LOG2) - FIFO_SPARE);
+      tx_ready    <= wr_open && !tx_reset_request &&
+                     wr_level < (FIFO_LOG2+1)'((1 << FIFO_LOG2) - FIFO_SPARE);
     end
     stage_beat <= wr_beat;
   end
 
-  assign tx_ready  = wr_ready && fifo_room;
   assign txq_level = 8'(wr_level) + 8'(stage_valid);
 
 `ifndef SYNTHESIS
@@ -134,7 +137,8 @@ module framer_tx #(
     .wr_clk   (core_clk),
     .wr_rst   (core_rst),
     .wr_valid (stage_valid),
-    .wr_ready (wr_ready),
+    .wr_ready (unused_ready),
+    .wr_open  (wr_open),
     .wr_data  (stage_beat),
     .wr_level (wr_level),
     .rd_clk   (tx_clk),
@@ -693,20 +697,21 @@ module framer_tx #(
 
   // Report ACKs and NAKs as they leave
 
-  logic        tap_wr_ready;
+  logic        tap_wr_ready, tap_wr_open;
   logic        tap_valid;
   logic [13:0] tap_data;
   logic [4:0]  tap_wr_level, tap_rd_level;
   logic        unused_tap;
 
   // A tap entry is dropped only while core is in reset
-  assign unused_tap = ^{tap_wr_ready, tap_wr_level, tap_rd_level};
+  assign unused_tap = ^{tap_wr_ready, tap_wr_open, tap_wr_level, tap_rd_level};
 
   async_fifo #(.WIDTH(14), .DEPTH_LOG2(4)) u_tap (
     .wr_clk   (tx_clk),
     .wr_rst   (tx_rst),
     .wr_valid (col_take && col_tap),
     .wr_ready (tap_wr_ready),
+    .wr_open  (tap_wr_open),
     .wr_data  (col_tap_data),
     .wr_level (tap_wr_level),
     .rd_clk   (core_clk),
@@ -724,14 +729,17 @@ module framer_tx #(
 
   // Report status and events to core
   // The rule engines decide on tx_static in logic that the transmit reset does not clear,
-  // so it takes the reset as a level through two flip-flops. The reset synchronizer's
-  // output asserts between core edges and only resets the event logic below.
-  logic tx_rst_core, tx_rst_level, hold_core;
+  // so it takes the reset as a level through two flip-flops, and a core request of the
+  // reset from the first edge after it. The reset synchronizer's output asserts between
+  // core edges and only resets the event logic below.
+  logic tx_rst_core, tx_rst_level, hold_core, reset_requested;
 
   reset_sync u_tx_rst_core (.clk(core_clk), .rst_async_in(tx_rst), .rst_out(tx_rst_core));
   cdc_level #(.W(2)) u_static (.clk(core_clk), .d({tx_rst, tx_hold}), .q({tx_rst_level, hold_core}));
 
-  assign tx_static = tx_rst_level | hold_core;
+  always_ff @(posedge core_clk) reset_requested <= tx_reset_request;
+
+  assign tx_static = reset_requested | tx_rst_level | hold_core;
 
   // Hold each event's fields in tx until the next event of its kind
   logic        underrun_pulse, one_skp_pulse;

@@ -228,7 +228,7 @@ module lane_rx #(
 
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(10), .WR_DECODE_STEPS(2)) u_elastic (
     .wr_clk(rx_sclk), .wr_rst(rx_rst), .wr_valid(wr_valid), .wr_ready(wr_ready),
-    .wr_data(wr_data), .wr_level(wr_level),
+    .wr_data(wr_data), .wr_level(wr_level), .wr_open(),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rd_valid), .rd_ready(read),
     .rd_data(sym), .rd_level(level)
   );

@@ -20,6 +20,7 @@ module sram_ctrl #(
   output logic                      mem_in_reset,
   output logic                      wr_lost,
   output logic [CMD_DEPTH_LOG2+1:0] wr_lost_count,
+  input  logic                      mem_reset_request = 1'b0,
 
   input  logic                      mem_clk,
   input  logic                      mem_clk_sram,
@@ -45,6 +46,16 @@ module sram_ctrl #(
 
   reset_copy #(.N(1)) u_mem_rst_local (.clk(mem_clk), .rst_in(mem_rst), .rst_out(mem_rst_local));
 
+  // Hold the command side as in a core reset from the edge after a mem reset request
+  // The mem reset starts a core cycle after the request, so the queue takes no command
+  // after that edge and none that the reset then clears.
+  logic reset_requested;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) reset_requested <= 1'b0;
+    else          reset_requested <= mem_reset_request;
+  end
+
   // Command crossing
   logic                      head_valid, head_ready, head_write;
   logic [16:0]               head_addr;
@@ -53,9 +64,9 @@ module sram_ctrl #(
   logic [CMD_DEPTH_LOG2:0]   cmd_level, cmd_level_unused;
 
   async_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(CMD_DEPTH_LOG2)) u_cmd_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(core_rst || reset_requested),
     .wr_valid(cmd_valid), .wr_ready(cmd_ready),
-    .wr_data({cmd_write, cmd_addr, cmd_wdata}), .wr_level(cmd_level),
+    .wr_data({cmd_write, cmd_addr, cmd_wdata}), .wr_level(cmd_level), .wr_open(),
     .rd_clk(mem_clk), .rd_rst(mem_rst_local),
     .rd_valid(head_valid), .rd_ready(head_ready),
     .rd_data(head), .rd_level(cmd_level_unused)
@@ -72,7 +83,7 @@ module sram_ctrl #(
   async_fifo #(.WIDTH(72), .DEPTH_LOG2(RSP_DEPTH_LOG2)) u_rsp_fifo (
     .wr_clk(mem_clk), .wr_rst(mem_rst_local),
     .wr_valid(capture_valid), .wr_ready(rsp_room_unused),
-    .wr_data(capture_data), .wr_level(rsp_level),
+    .wr_data(capture_data), .wr_level(rsp_level), .wr_open(),
     .rd_clk(core_clk), .rd_rst(core_rst),
     .rd_valid(rsp_valid), .rd_ready(1'b1),
     .rd_data(rsp_rdata), .rd_level(rsp_level_unused)
@@ -174,9 +185,8 @@ module sram_ctrl #(
   // Bound the writes lost in a mem reset
   // The level is kept from the last cycle in which the write side still
   // saw its pointers. One is added for the entry held in the read-side head
-  // register, and one for a command that the mem side took just before the
-  // reset, because the queue stays ready until the first core edge that sees
-  // the reset and its level can count that command as gone by then.
+  // register, and one for a command that the mem side took just before that
+  // cycle, which the level can already count as gone.
   logic [CMD_DEPTH_LOG2:0]   level_q;
   logic                      live_q, take_q, mem_in_reset_prev;
   logic [CMD_DEPTH_LOG2+1:0] held;

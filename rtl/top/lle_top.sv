@@ -73,11 +73,12 @@ module lle_top
   logic rst_req_eth_rx, rst_req_eth_tx;
   logic core_rst, mem_rst, tx_a_rst, tx_b_rst, eth_tx_rst;
   logic rx_a_hold, rx_b_hold, rx_a_divided, rx_b_divided, tx_a_ready, tx_b_ready;
+  logic [4:2] soft_reset_late;
 
   assign rst_req_core   = board_rst | ~core_locked;
-  assign rst_req_mem    = rst_req_core | soft_reset[4];
-  assign rst_req_tx_a   = board_rst | soft_reset[2];
-  assign rst_req_tx_b   = board_rst | soft_reset[3];
+  assign rst_req_mem    = rst_req_core | soft_reset_late[4];
+  assign rst_req_tx_a   = board_rst | soft_reset_late[2];
+  assign rst_req_tx_b   = board_rst | soft_reset_late[3];
   assign rst_req_rx_a   = board_rst | soft_reset[0];
   assign rst_req_rx_b   = board_rst | soft_reset[1];
   assign rst_req_eth_rx = board_rst | soft_reset[5];
@@ -101,6 +102,15 @@ module lle_top
   assign {core_rst_central, core_rst_top, core_rst_host, core_rst_sb, core_rst_sa, core_rst_b, core_rst_a} =
          core_rst_copy;
   assign {mem_rst_b, mem_rst_a} = mem_rst_copy;
+
+  // Delay the soft resets of the transmit and memory domains by a core cycle
+  // The transmit framers and the SRAM controllers take the bits themselves and stop taking
+  // transfers at the edge where the delayed copy starts the reset, so no transfer enters a
+  // crossing that the reset then clears.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_top) soft_reset_late <= '0;
+    else              soft_reset_late <= soft_reset[4:2];
+  end
 
   // global time and registers
   logic [15:0] a_state, b_state;
@@ -244,6 +254,7 @@ module lle_top
   framer_tx u_framer_tx_a (
     .core_clk, .core_rst(core_rst_a), .tx_valid(a_tx_valid), .tx_ready(a_tx_ready), .tx_beat(a_tx_beat),
     .txq_level(a_txq_level), .tx_static(a_tx_static), .tx_drain_hold(a_tx_drain_hold),
+    .tx_reset_request(soft_reset[2]),
     .ack_tap_valid(a_ack_valid), .ack_tap_nak(a_ack_nak), .ack_tap_seq(a_ack_seq),
     .ack_tap_crc_ok(a_ack_crc_ok), .skip_interval(a_skip_interval),
     .tx_clk(tx_a_clk), .tx_rst(tx_a_rst), .col_take(a_col_take), .col_sym(a_col_sym), .tx_hold(a_tx_hold),
@@ -310,6 +321,7 @@ module lle_top
   framer_tx u_framer_tx_b (
     .core_clk, .core_rst(core_rst_b), .tx_valid(b_tx_valid), .tx_ready(b_tx_ready), .tx_beat(b_tx_beat),
     .txq_level(b_txq_level), .tx_static(b_tx_static), .tx_drain_hold(b_tx_drain_hold),
+    .tx_reset_request(soft_reset[3]),
     .ack_tap_valid(b_ack_valid), .ack_tap_nak(b_ack_nak), .ack_tap_seq(b_ack_seq),
     .ack_tap_crc_ok(b_ack_crc_ok), .skip_interval(b_skip_interval),
     .tx_clk(tx_b_clk), .tx_rst(tx_b_rst), .col_take(b_col_take), .col_sym(b_col_sym), .tx_hold(b_tx_hold),
@@ -334,6 +346,7 @@ module lle_top
     .core_clk, .core_rst(core_rst_sa), .cmd_valid(sa_cmd_valid), .cmd_ready(sa_cmd_ready), .cmd_write(sa_cmd_write),
     .cmd_addr(sa_cmd_addr), .cmd_wdata(sa_cmd_wdata), .rsp_valid(sa_rsp_valid), .rsp_rdata(sa_rsp_rdata),
     .mem_in_reset(sa_in_reset), .wr_lost(sa_wr_lost), .wr_lost_count(sa_wr_lost_count),
+    .mem_reset_request(soft_reset[4]),
     .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_a),
     .sram_clk(sa_clk), .sram_ce_n(sa_ce_n), .sram_we_n(sa_we_n), .sram_oe_n(sa_oe_n),
     .sram_addr(sa_addr), .sram_dq(sa_dq)
@@ -343,6 +356,7 @@ module lle_top
     .core_clk, .core_rst(core_rst_sb), .cmd_valid(sb_cmd_valid), .cmd_ready(sb_cmd_ready), .cmd_write(sb_cmd_write),
     .cmd_addr(sb_cmd_addr), .cmd_wdata(sb_cmd_wdata), .rsp_valid(sb_rsp_valid), .rsp_rdata(sb_rsp_rdata),
     .mem_in_reset(sb_in_reset), .wr_lost(sb_wr_lost), .wr_lost_count(sb_wr_lost_count),
+    .mem_reset_request(soft_reset[4]),
     .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_b),
     .sram_clk(sb_clk), .sram_ce_n(sb_ce_n), .sram_we_n(sb_we_n), .sram_oe_n(sb_oe_n),
     .sram_addr(sb_addr), .sram_dq(sb_dq)

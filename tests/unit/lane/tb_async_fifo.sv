@@ -15,7 +15,7 @@ module tb_async_fifo #(
   logic wr_run = 1, rd_run = 1;
   logic wr_rst_req = 1, rd_rst_req = 1;
   logic wr_rst, rd_rst;
-  logic wr_valid = 0, wr_ready, rd_valid, rd_ready = 0;
+  logic wr_valid = 0, wr_ready, wr_open, rd_valid, rd_ready = 0;
   logic [WIDTH-1:0] wr_data = 0, rd_data;
   logic [DEPTH_LOG2:0] wr_level, rd_level;
 
@@ -60,6 +60,8 @@ module tb_async_fifo #(
     end
     if (wr_valid && !wr_ready && !wr_rst && !rd_rst) full_cycles++;
     if ((wr_rst || rd_rst_seen) && wr_ready) fail("wr_ready high while a side is in reset");
+    if (wr_ready && !wr_open) fail("wr_ready high while wr_open is low");
+    if (wr_open && !wr_ready && wr_level != (1 << DEPTH_LOG2)) fail("wr_open high while not ready and not full");
     if (flush_at_write == 1) expected.delete();
     if (flush_at_write != 0) flush_at_write--;
     rd_rst_edges = (rd_rst === 1'b1 && rd_rst_rose < $realtime) ? rd_rst_edges + 1 : 0;

@@ -13,13 +13,16 @@ module tb_reset_checker;
 
   clock_gen u_clocks (.*);
 
-  logic       board_rst = 1'b1, soft_mem = 1'b0;
+  // The soft reset bit is a core register, and the mem domain takes it a core cycle later.
+  logic       board_rst = 1'b1, soft_mem = 1'b0, soft_mem_late = 1'b0;
   logic       rst_req_core, rst_req_mem, core_rst, mem_rst;
   logic [1:0] core_rst_copy;
   logic [0:0] mem_rst_copy;
 
+  always @(posedge core_clk) soft_mem_late <= soft_mem;
+
   assign rst_req_core = board_rst | ~core_locked;
-  assign rst_req_mem  = rst_req_core | soft_mem;
+  assign rst_req_mem  = rst_req_core | soft_mem_late;
 
   reset_sync u_rst_core (.clk(core_clk), .rst_async_in(rst_req_core), .rst_out(core_rst));
   reset_sync u_rst_mem  (.clk(mem_clk),  .rst_async_in(rst_req_mem),  .rst_out(mem_rst));
@@ -64,7 +67,7 @@ module tb_reset_checker;
 
   sram_ctrl u_ctrl (
     .core_clk, .core_rst(core_rst_copy[1]), .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata,
-    .rsp_valid, .rsp_rdata, .mem_in_reset, .wr_lost, .wr_lost_count,
+    .rsp_valid, .rsp_rdata, .mem_in_reset, .wr_lost, .wr_lost_count, .mem_reset_request(soft_mem),
     .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_copy[0]),
     .sram_clk, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_addr, .sram_dq
   );
@@ -163,11 +166,13 @@ module tb_reset_checker;
       send_new(60);
       begin
         repeat (150 + 37 * number) @(posedge core_clk);
+        @(negedge core_clk);
         reset_at = $realtime;
         sent_before = next_new;
         cleared.delete();
         soft_mem = 1'b1;
         #(1000000);
+        @(negedge core_clk);
         soft_mem = 1'b0;
         wait (cmd_ready);
         sent_after = next_new;

@@ -10,7 +10,8 @@ module mem_port #(
   input  logic core_rst,
   input  logic mem_clk,
   input  logic mem_clk_sram,
-  input  logic mem_rst
+  input  logic mem_rst,
+  input  logic mem_reset_request
 );
 
   localparam int SPAN = 64;
@@ -27,7 +28,7 @@ module mem_port #(
 
   sram_ctrl dut (
     .core_clk, .core_rst, .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_wdata,
-    .rsp_valid, .rsp_rdata, .mem_in_reset, .wr_lost, .wr_lost_count,
+    .rsp_valid, .rsp_rdata, .mem_in_reset, .wr_lost, .wr_lost_count, .mem_reset_request,
     .mem_clk, .mem_clk_sram, .mem_rst,
     .sram_clk, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_addr, .sram_dq
   );
@@ -137,9 +138,9 @@ module mem_port #(
   end
 
   // Follow the reset the controller's logic sees, its own kept copy of mem_rst
-  // The core side sees it from the second core edge after it starts, because it crosses
+  // The read data side sees it from the second core edge after it starts, because it crosses
   // into the core clock through two flip-flops. A reset that starts in the time step of a
-  // core edge is first seen at the next edge.
+  // core edge is first seen at the next edge. The command side has stopped before it starts.
   wire     ctrl_rst = dut.mem_rst_local;
   realtime ctrl_rose_at = -1.0;
   bit      ctrl_now, ctrl_seen = 1'b0, ctrl_seen_twice = 1'b0;
@@ -193,10 +194,12 @@ module mem_port #(
     if (cmd_ready || int'(dut.cmd_level) == 16) expected_bound = int'(dut.cmd_level) + int'(cmd_valid && cmd_ready) + 2;
   end
 
-  // Check the command port while the core side sees the reset
+  // Check the command port while the controller is in reset
+  // A mem reset is requested from the core a cycle ahead, so no command is taken at any
+  // edge after it starts, and read data stops after the second edge that sees it.
   always @(posedge core_clk) begin
     ctrl_now = ctrl_rst === 1'b1 && ctrl_rose_at < $realtime;
-    if (run && ctrl_seen_twice && cmd_ready) fail("command queue ready while the controller is in reset");
+    if (run && ctrl_now && cmd_valid && cmd_ready) fail("command taken while the controller is in reset");
     if (run && ctrl_seen_twice && rsp_valid) fail("read data while the controller is in reset");
     ctrl_seen_twice <= ctrl_seen && ctrl_now;
     ctrl_seen <= ctrl_now;
@@ -253,13 +256,16 @@ module tb_reset_mem;
   clock_gen u_clocks (.*);
 
   // Reset chain of the top level: synchronizers, then one copy per controller
-  logic       board_rst = 1'b1, soft_mem = 1'b0;
+  // The soft reset bit is a core register, and the mem domain takes it a core cycle later.
+  logic       board_rst = 1'b1, soft_mem = 1'b0, soft_mem_late = 1'b0;
   logic       rst_req_core, rst_req_mem, core_rst, mem_rst;
   logic [0:0] core_rst_copy;
   logic [1:0] mem_rst_copy;
 
+  always @(posedge core_clk) soft_mem_late <= soft_mem;
+
   assign rst_req_core = board_rst | ~core_locked;
-  assign rst_req_mem  = rst_req_core | soft_mem;
+  assign rst_req_mem  = rst_req_core | soft_mem_late;
 
   reset_sync u_rst_core (.clk(core_clk), .rst_async_in(rst_req_core), .rst_out(core_rst));
   reset_sync u_rst_mem  (.clk(mem_clk),  .rst_async_in(rst_req_mem),  .rst_out(mem_rst));
@@ -267,9 +273,11 @@ module tb_reset_mem;
   reset_copy #(.N(2)) u_mem_copy  (.clk(mem_clk),  .rst_in(mem_rst),  .rst_out(mem_rst_copy));
 
   mem_port #(.NAME("sram_a"), .SEED(1)) port_a (
-    .core_clk, .core_rst(core_rst_copy[0]), .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_copy[0]));
+    .core_clk, .core_rst(core_rst_copy[0]), .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_copy[0]),
+    .mem_reset_request(soft_mem));
   mem_port #(.NAME("sram_b"), .SEED(2)) port_b (
-    .core_clk, .core_rst(core_rst_copy[0]), .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_copy[1]));
+    .core_clk, .core_rst(core_rst_copy[0]), .mem_clk, .mem_clk_sram, .mem_rst(mem_rst_copy[1]),
+    .mem_reset_request(soft_mem));
 
   tb_reset_assert u_assert ();
 
@@ -309,11 +317,13 @@ module tb_reset_mem;
     else       port_b.pause = 1'b1;
     repeat (2) @(posedge core_clk);
     #(1000 + 700 * number);
+    @(negedge core_clk);
     soft_mem = 1'b1;
     #(length / 2);
     if (number == 1 && plant != "") plant_fault();
     #(length / 2);
     if (number == 1 && plant != "") clear_fault();
+    @(negedge core_clk);
     soft_mem = 1'b0;
     fork
       port_a.at_release(number, fresh);
@@ -332,8 +342,10 @@ module tb_reset_mem;
       @(posedge core_clk);
     if ($realtime >= deadline) fail($sformatf("no full command queue for reset %0d", number));
     #(1000 + 700 * number);
+    @(negedge core_clk);
     soft_mem = 1'b1;
     #(300000.0);
+    @(negedge core_clk);
     soft_mem = 1'b0;
     port_a.load_percent = 70;
     port_b.load_percent = 70;

@@ -35,15 +35,20 @@ module tx_port #(
   logic        tx_clk, tx_rst, clocks_ready, tx_clk_pad;
   logic [7:0]  tx_data_pad;
 
+  // The soft reset request is a core register, and the transmit domain takes it a core cycle later
+  logic soft_late = 1'b0;
+
+  always @(posedge core_clk) soft_late <= soft_rst;
+
   framer_tx u_framer (
     .core_clk, .core_rst, .tx_clk, .tx_rst, .tx_valid, .tx_ready, .tx_beat, .txq_level,
-    .tx_drain_hold(1'b0), .tx_static, .skip_interval(11'd1530),
+    .tx_drain_hold(1'b0), .tx_reset_request(soft_rst), .tx_static, .skip_interval(11'd1530),
     .ack_tap_valid, .ack_tap_nak, .ack_tap_seq, .ack_tap_crc_ok,
     .ev_valid, .ev_code, .ev_seq, .ev_info, .col_take, .col_sym, .tx_hold
   );
 
   port_tx u_tx (
-    .rst_async(board_rst | soft_rst), .pll_clk, .pll_lock, .ctl_clk(core_clk), .clocks_ready,
+    .rst_async(board_rst | soft_late), .pll_clk, .pll_lock, .ctl_clk(core_clk), .clocks_ready,
     .tx_clk, .tx_rst, .col_take, .col_sym, .tx_hold, .tx_clk_pad, .tx_data_pad
   );
 
@@ -352,6 +357,28 @@ module tx_port #(
       fail("transmitter not static in reset");
   end
 
+  // Stop taking units at the first core edge after a reset request
+  // From then on tx_ready is low and tx_static high, and the transmit reset starts at that
+  // edge, so no unit is taken while the transmit domain is in reset.
+  bit      request_seen = 1'b0;
+  realtime tx_rst_rose = -1.0;
+  int      taken_in_reset = 0;
+
+  always @(posedge tx_rst) tx_rst_rose = $realtime;
+
+  always @(posedge core_clk) begin
+    request_seen <= soft_rst;
+    if (tx_valid && tx_ready && tx_rst === 1'b1 && tx_rst_rose < $realtime) begin
+      taken_in_reset++;
+      fail("unit beat taken while the transmit domain is in reset");
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (request_seen && !core_rst && (tx_ready || !tx_static))
+      fail($sformatf("tx_ready %b, tx_static %b in a core cycle after the reset request", tx_ready, tx_static));
+  end
+
   // The core side changes only at core edges, also where the transmit reset starts between them
   // A change between edges would reach the rule engine's decision and the beat stage at
   // different times in the netlist, so some of their flip-flops would take it and others not.
@@ -456,6 +483,8 @@ module tb_reset_tx;
       else        wait (port_a.tx_valid && !port_a.tx_beat[64] && port_a.pending.size() > 1);
     end
     #(1000 + 1300 * number);
+    // Change the request between core edges, where a core register's output settles
+    @(negedge core_clk);
     if (b_side) soft_b = 1'b1;
     else        soft_a = 1'b1;
     if (kind == 0) begin
@@ -466,6 +495,7 @@ module tb_reset_tx;
     end else begin
       #(length);
     end
+    @(negedge core_clk);
     if (b_side) soft_b = 1'b0;
     else        soft_a = 1'b0;
     if (b_side) port_b.at_release(number / 2, kind);
@@ -501,8 +531,8 @@ module tb_reset_tx;
              port_a.units_sent, port_a.units_seen, port_a.units_lost, port_a.reports, port_a.first_take);
     $display("  tx_b: %0d units offered, %0d left, %0d lost to resets or cut, %0d ACKs reported, first take %0d tx cycles after each release",
              port_b.units_sent, port_b.units_seen, port_b.units_lost, port_b.reports, port_b.first_take);
-    $display("  core side: %0d and %0d changes of tx_static or tx_ready between core edges",
-             port_a.off_edge, port_b.off_edge);
+    $display("  core side: %0d and %0d changes of tx_static or tx_ready between core edges, %0d and %0d beats taken in reset",
+             port_a.off_edge, port_b.off_edge, port_a.taken_in_reset, port_b.taken_in_reset);
     if (port_a.sent_units.size() != 0 || port_b.sent_units.size() != 0)
       fail($sformatf("%0d and %0d units offered never left", port_a.sent_units.size(), port_b.sent_units.size()));
     if (total == 0) $display("PASS transmit reset boundary");
