@@ -670,18 +670,21 @@ def cut_by_receive_reset(expected, outages, port):
     return cut
 
 
-def checker_inputs(port, units, outages, windows, config, origin, cut=()):
+def checker_inputs(port, units, outages, windows, config, origin, cut=(), seen=()):
     """Tap events of checker `port` in time order: its sender's packets in, ACK/NAKs out.
-    Units that arrive while the port has no link never reach the tap, and a packet cut
-    by a receive reset reaches it aborted."""
+    Units that arrive while the port has no link never reach the tap unless they are in
+    `seen`, and a packet cut by a receive reset reaches it aborted."""
     taps = []
+    # a unit seen after a receive reset started came before the framer's deskew loss
+    late = [unit.t + RX_TAP_DELAY + 1 for unit in units.get((port, "in"), []) if id(unit) in seen]
     for outage in outages:
         if outage.port != port:
             continue
+        error_t = max([outage.blind] + [t for t in late if outage.blind <= t < outage.up])
         if outage.down is not None:
             if outage.kind == "receive":
                 # lanes that never aligned after a receive reset take its link down later
-                taps.append((outage.blind, "error", None))
+                taps.append((error_t, "error", None))
             taps.append((outage.down, "down", None))
             if outage.up != float("inf"):
                 taps.append((outage.up + RX_TAP_DELAY, "up", None))
@@ -689,9 +692,9 @@ def checker_inputs(port, units, outages, windows, config, origin, cut=()):
             taps.append((outage.blind, "reset", None))
         elif outage.kind == "receive":
             # the link stays up, and the framer's deskew loss arms the checker
-            taps.append((outage.blind, "error", None))
+            taps.append((error_t, "error", None))
     for unit in units.get((port, "in"), []):
-        if unseen(unit, outages, RX_TAP_DELAY):
+        if id(unit) not in seen and unseen(unit, outages, RX_TAP_DELAY):
             continue
         if unit.kind == "pkt":
             taps.append((unit.t + RX_TAP_DELAY, "cut" if id(unit) in cut else "pkt", unit))

@@ -1224,10 +1224,17 @@ def epochs(records, events, units):
     return first, moved
 
 
+# A receive reset reaches the elastic buffers' read side at its second core edge, so a packet
+# whose first beat would reach the tap up to this long after the reset may still pass.
+RECEIVE_READ_LATE = 100 * NS
+
+
 def cut_candidates(units, outages, port, delay):
     """Device packets of `port` that may still have been open in the card when a receive
-    reset started: the first beat was in before the reset, the last perhaps not."""
+    reset started: the first beat was in before the reset, the last perhaps not. Those whose
+    first beat reaches the tap just after the reset may have passed whole, cut or not at all."""
     found = []
+    late = []
     for outage in outages:
         if outage.kind != "receive" or outage.port != port:
             continue
@@ -1237,7 +1244,9 @@ def cut_candidates(units, outages, port, delay):
             first = unit.t + delay
             if first < outage.blind < first + columns(unit) * 20 * NS:
                 found.append(unit)
-    return found
+            elif outage.blind <= first < outage.blind + RECEIVE_READ_LATE:
+                late.append(unit)
+    return found, late
 
 
 def checker_options(port, units, outages, windows, config, base):
@@ -1245,14 +1254,18 @@ def checker_options(port, units, outages, windows, config, base):
     each packet a receive reset may have cut and for each place a control write may have
     landed, by the rules of the inline model."""
     open_outages = [o for o in outages if o.port == port and len(o.choices) > 1]
-    maybe_cut = cut_candidates(units, outages, port, base.RX_TAP_DELAY)
+    maybe_cut, maybe_late = cut_candidates(units, outages, port, base.RX_TAP_DELAY)
     options = []
     for ups in itertools.product(*[o.choices for o in open_outages]):
         for outage, up in zip(open_outages, ups):
             outage.up = up
         for cuts in itertools.product((False, True), repeat=len(maybe_cut)):
-            cut = {id(unit) for unit, taken in zip(maybe_cut, cuts) if taken}
-            options += base.control_options(base.checker_inputs(port, units, outages, windows, config, None, cut))
+            for lates in itertools.product(("unseen", "cut", "whole"), repeat=len(maybe_late)):
+                cut = {id(unit) for unit, taken in zip(maybe_cut, cuts) if taken}
+                cut |= {id(unit) for unit, way in zip(maybe_late, lates) if way == "cut"}
+                seen = {id(unit) for unit, way in zip(maybe_late, lates) if way != "unseen"}
+                options += base.control_options(base.checker_inputs(port, units, outages, windows, config,
+                                                                    None, cut, seen))
     for outage in open_outages:
         outage.up = outage.choices[0]
     return options
