@@ -318,6 +318,21 @@ def second_stage(net, flop):
     return load
 
 
+def shared_first_stage(net, flop, second):
+    """True when every load of this flip-flop is the data pin of a flip-flop of the same clock,
+    second among them. Synthesis merges equal first stages of synchronizers that sample one
+    reset, and each second stage still resolves on its own."""
+    loads = loads_of(net, flop)
+    if not loads or net.pin(flop, "Q") in net.output_ports:
+        return False
+    for load, port in loads:
+        cell = net.cells[load]
+        if cell["type"] != "TRELLIS_FF" or port != data_pin(cell) or net.clock(load) != net.clock(flop) \
+                or net.is_source(load):
+            return False
+    return any(load == second for load, _ in loads)
+
+
 def synchronizer_input(net, sink, port):
     """The data pin of the first of two flip-flops in a row on one clock, with nothing between
     and nothing else on the first."""
@@ -518,7 +533,7 @@ def main():
 
                 # another clock's reset must pass a two-flop synchronizer before it is used as data
                 if source in crossing and kind in OWN_CLOCK_KINDS:
-                    if len(through) > 1 and second_stage(net, through[0]) == through[1]:
+                    if len(through) > 1 and shared_first_stage(net, through[0], through[1]):
                         counts["synchronized"] += 1
                         continue
                     kind = {0: "crossing reset as data", 1: "crossing reset behind one flip-flop"}.get(
