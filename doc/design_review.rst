@@ -18,8 +18,9 @@ A row whose covering test does not exist says so. The scenarios named below run 
 in the top-level testbench, and each is judged by the reference model. The commit in a row
 is the one at which its test first passed. Every unit test and scenario that a row names
 passes at the release RTL of 037f0b3, except the unit test of row 49, which is a listed
-miss. ``make coverage`` there, which runs every scenario of both images, ends with
-``97 passed, 0 failed``.
+miss, and the unit tests of rows 50 and 51, which were extended after it. ``make
+coverage`` there, which runs every scenario of both images, ends with ``97 passed, 0
+failed``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -546,9 +547,10 @@ miss. ``make coverage`` there, which runs every scenario of both images, ends wi
        steps took other domains' resets the same way.
      - High
      - The transmit reset and hold reach core logic as a level through a two-flop
-       synchronizer, the FIFOs see the other side's reset only through their registered
-       hold, and the delay steps take a two-flop copy. A check of reset synchronizer outputs
-       used as data runs on both synthesized netlists in CI and on every routed seed.
+       synchronizer, the FIFOs see the other side's reset only through flip-flops (two
+       since row 51), and the delay steps take a two-flop copy. A check of reset
+       synchronizer outputs used as data runs on both synthesized netlists in CI and on
+       every routed seed.
      - ``scripts/check_reset_uses.py`` lists 4,261 failing bits at 5fd8b78 and none at
        8581a3b in both images. Unit test ``tb_reset_tx`` (``tests/unit/resets``) fails any
        change of the transmitter's static flag between core edges, with 12 errors at
@@ -580,19 +582,27 @@ miss. ``make coverage`` there, which runs every scenario of both images, ends wi
        ready at E1, takes a command or beat and then clears it. A hold queue release taken
        at E1 is lost instead of waiting.
      - Medium
-     - None in this release. Driving the core side's ready from the core's own reset
-       requests would remove the edge. The specification states the edge and the README
-       lists it.
-     - Seen with release 1.0's reset assertion, which fails the mem reset unit test with
-       122 errors at 8581a3b. The present assertion allows the one edge.
+     - The transmit framers and the SRAM controllers take the ``SOFT_RESET`` bits of their
+       far domains, which start those resets a core cycle later, and take nothing from that
+       edge. A transmit reset from a loss of PLL lock or the board reset cannot be seen
+       earlier, and beats the framer takes then are lost with the FIFO.
+     - Unit tests ``tb_reset_tx`` (no beat taken in a transmit reset, ready low and static
+       high from the first core edge after the request) and ``tb_reset_mem`` (no command
+       taken in a mem reset) fail with the request inputs tied low and pass at b0ab95f.
+       No top-level scenario covers it yet.
    * - 51
      - The registered hold of each crossing FIFO is one flip-flop that samples the other
        side's asynchronously asserted reset, and it alone drives ready and valid into
        logic that the reset does not clear.
      - Low
-     - None in this release, and no MTBF was worked out. The fix of row 50 removes the
-       path on the core side.
-     - Not covered by a test. Listed in the README's known issues.
+     - Each side takes the other side's reset and its own echo through two flip-flops, and
+       ready and valid drop at the second edge that sees the other side's reset. The echo
+       still ends after the other side's clear, because no FIFO's other clock is twice as
+       slow. No MTBF was worked out.
+     - The FIFO unit tests (``tests/unit/lane``, five depths and clock ratios, 62 resets
+       each) check ready, valid and the data from the second edge, and the reset
+       assertions allow two edges, at 5c1bbd3. No test or check tells one flip-flop from
+       two.
 
 Protocol models
 ===============

@@ -620,8 +620,8 @@ Global window
      - WO
      - 0
      - Domain resets, bits below. A write holds every domain whose bit is set in reset for
-       82 core cycles (1.03 µs) from the cycle after it reaches the unit. Bits 31:7 are
-       ignored.
+       82 core cycles (1.03 µs) from the cycle after it reaches the unit, and the transmit
+       and mem domains from one cycle later. Bits 31:7 are ignored.
    * - 0x010
      - ``TIMESTAMP_LO``
      - RO

@@ -789,8 +789,9 @@ for a quasi-static level.
      - Two-flop synchronizers on quasi-static values
    * - Transmitter hold and reset
      - tx to core
-     - Two-flop synchronizers on both for the rule engines' view of the transmitter, reset
-       synchronizer for the framer's event logic
+     - Two-flop synchronizers on both for the rule engines' view of the transmitter, OR-ed
+       with the core's own request of the reset, reset synchronizer for the framer's event
+       logic
    * - Transmit PLL lock
      - PLL to core
      - Two-flop synchronizer, for the clock start-up sequence
@@ -815,6 +816,9 @@ for a quasi-static level.
    * - Every reset
      - board, PLL lock and soft reset bits to each domain
      - Asynchronous assertion, two-flop synchronous release
+   * - Other side's reset and its echo at each crossing FIFO
+     - each side of the FIFO to the other
+     - Reset synchronizer, then two flip-flops into the logic at the port
    * - PLL lock bits of ``STATUS``
      - PLL to core
      - Two-flop synchronizer
@@ -858,7 +862,7 @@ read only behind state that the reset clears, and the transmitter's column take,
 flip-flop that the framer and lanes ignore in the first cycle of a reset. The check runs in
 CI on both synthesized netlists, and ``make pnr`` runs it again on the netlist it places,
 where its result is part of each seed's sign-off. On the synthesized netlists of commit
-57268c3 it finds 854 uses as resets and 986 accepted uses in each image and fails none
+b0ab95f it finds 802 uses as resets and 980 accepted uses in each image and fails none
 (``runs/reset_uses.md``). It does not read a routed netlist, whose packed cells it does not
 follow: on the routed seeds of 8581a3b it reported about 1,000 false uses at I/O register
 and packed LUT pins.
@@ -1542,15 +1546,17 @@ reset net. The FIFOs and synchronizers take the
 original, and a FIFO's reset echo lasts longer than that one cycle, so the logic is out of
 reset before its crossing becomes ready. Logic that must see a reset of another domain
 without being cleared by it takes that reset as a level through a two-flop synchronizer,
-because a reset synchronizer's output asserts between clock edges. The rule engines see a
-transmit reset this way (as the transmitter being static), and so does the forwarded
-clock's delay stepping in ``port_tx``. The board reset (``rst_n``) is taken in its I/O
-register on the oscillator clock and then resets every domain, and both links come up as
-after a core reset. A domain is also held in reset while the PLL that drives it is
+because a reset synchronizer's output asserts between clock edges. The crossing FIFOs see
+the other side's reset this way, the rule engines see a transmit reset this way (as the
+transmitter being static), and so does the forwarded clock's delay stepping in
+``port_tx``. The board reset (``rst_n``) is taken in its I/O register on the oscillator
+clock and then resets every domain, and both links come up as after a core reset. A domain is also held in reset while the PLL that drives it is
 unlocked, and for about one microsecond after you set its bit in the global ``SOFT_RESET``
-register. Every domain except core has a soft reset bit. A receive domain is also held in
-reset while its forwarded clock is lost or not yet qualified, and a transmit domain until
-its edge clock start-up has run (see Clock plan).
+register. Every domain except core has a soft reset bit. The bits of the transmit and mem
+domains start their reset one core cycle after the bit is set, because the transmit framers
+and the SRAM controllers take the bit itself and stop taking transfers first (see below). A
+receive domain is also held in reset while its forwarded clock is lost or not yet
+qualified, and a transmit domain until its edge clock start-up has run (see Clock plan).
 
 The emulator image has the same domains, reset sources, synchronizers and copies. Its six
 central copies go to the partner engine and rule engine of port A (one copy for both), the
@@ -1578,15 +1584,38 @@ engines, two checkers and two event captures of the inline image.
      - Board reset, port A transmit PLL unlocked, soft reset bit 6
 
 While the logic on either side of a crossing is in reset, the crossing FIFO shows empty and
-not ready on both sides, so no port accepts a transfer while the logic behind it is in
-reset. Each side's reset is synchronized into the other side and echoed back, and a side
-leaves reset only when the echo returns. Ready and valid come from a register of each
-side's hold, because the logic at the ports is not reset with the other side, so each side
-shows empty and not ready from its first clock edge that sees either reset. A crossing therefore stays not ready for two
-cycles of the other clock and two of its own after a reset ends, and a transfer offered in
-the first cycle after the reset ends waits for ready. While the other side's clock is
-stopped, the crossing stays not ready, because the echo cannot return. This keeps a stale
-pointer from surviving a reset taken while one clock was stopped.
+not ready on both sides. Each side's reset is synchronized into the other side and echoed
+back, and a side leaves reset only when the echo returns. The logic at the ports is not
+reset with the other side, so each side takes the other side's reset and its own echo
+through two flip-flops. A side shows empty and not ready at once for its own reset, and
+from its second clock edge that sees the other side's reset. A transfer at the first two
+edges still happens, and a word written then is cleared with the rest of the FIFO. The
+other side clears its pointers at most two of its cycles after its copy of the reset ends,
+and the echo reaches the logic four cycles of the reset side after that copy ends, so the
+clear comes first wherever the other clock is less than twice as slow, which holds for
+every FIFO of the card. After a reset ends, the other side is ready again four of its own
+cycles later, and the side that was reset after two cycles of the other clock and four of
+its own. A transfer offered in the first cycle after the reset ends waits for ready. While
+the other side's clock is stopped, the crossing stays not ready, because the echo cannot
+return. This keeps a stale pointer from surviving a reset taken while one clock was
+stopped.
+
+Where the core requests the reset of the far domain and writes into the crossing, the unit
+in front of it stops first, so that no transfer is taken while the logic behind it is in
+reset. A ``SOFT_RESET`` bit of a transmit domain reaches that port's transmit framer a core
+cycle before the transmit domain. The framer's ready is low and its static flag high from
+the first core edge after the bit is set, which is the edge at which the reset starts, so
+no beat or hold queue release is taken into a transmit FIFO that the reset then clears. The
+mem bit holds the command side of both SRAM controllers as in a core reset from the same
+edge. The other crossings keep the window of two edges. A read from a receive or eth_rx
+crossing at those edges returns an entry written before the reset (after a receive reset
+the receive framer then loses deskew and aborts the open unit). A response word taken into
+the host's transmit FIFO at those edges of an eth_tx reset is cleared with the frame that
+the reset cuts, and the transmit MAC skips the rest of that frame up to the next frame
+start. A reset that starts outside the core cannot be seen earlier: a loss of the transmit
+PLL's lock or of a forwarded clock, and the board reset. The transmit framer then takes
+beats up to its third core edge after the reset starts, and they are lost with the FIFO's
+contents, a hold queue release among them.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1616,9 +1645,10 @@ pointer from surviving a reset taken while one clock was stopped.
        that port sees its link drop. The transmit FIFO empties and its core side is not
        ready, so the stream toward the port backs up into the elastic buffers of the other
        port. ACKs and NAKs lost in the reset never reach the acknowledgement tap, and the
-       checker does not count them, and hold queue releases toward the port wait. After
-       release the transmitter starts held and goes through the release sequence (see
-       Drain and hold) before it sends traffic. The rest of a packet cut by the reset has no
+       checker does not count them, and hold queue releases toward the port wait. A reset by
+       ``SOFT_RESET`` stops the transmit framer's core side at the core edge at which it
+       starts (see above). After release the transmitter starts held and goes through the
+       release sequence (see Drain and hold) before it sends traffic. The rest of a packet cut by the reset has no
        start beat and is discarded when it arrives. Units that waited across the reset are
        delayed by it, up to 2.9 µs in the reset scenarios of the top-level testbench. With
        ``CLOCK_DELAY`` at any value other than 40, the reset lasts up to 2.9 µs longer
@@ -1640,19 +1670,18 @@ pointer from surviving a reset taken while one clock was stopped.
        good packet that starts after its port's link is back. The PHY is not reset.
    * - mem
      - Both SRAM controllers take the one mem reset. Each drops its command queue, the
-       head command and the read pipeline. The core side sees the reset from the first
-       core edge after it starts, where a command can still be taken and read data still
-       returned. From then on the command queue shows not ready and no read data returns,
-       until both sides are out of reset. A write already in the I/O register still
-       reaches the SRAM. Reads in flight after that edge are never answered and their
+       head command and the read pipeline. The command queue takes no command after the
+       core edge at which the reset starts (see above). Read data can still be returned at
+       the first two core edges that see the reset, and after them no read data returns
+       until both sides are out of reset. A write already in the I/O register still reaches
+       the SRAM. Reads in flight after the second edge are never answered and their
        comparisons are incomplete. The controller reports an upper bound of the queued
        writes that were lost, which is the command queue's level as the core side last saw
        it while the queue was ready or full, plus the command taken in that cycle, plus
        two. One is for the command in the mem side's head register, and one for a command
-       that the mem side took just before the reset, which that level may already count
-       as gone. The checker clears the valid
-       bits of those slots, and both are logged as SRAM faults. Forwarding is not
-       affected, because the checker never stalls the path.
+       that the mem side took just before that cycle, which that level may already count
+       as gone. The checker clears the valid bits of those slots, and both are logged as
+       SRAM faults. Forwarding is not affected, because the checker never stalls the path.
    * - eth_rx
      - The frame being received is lost and the host port's receive FIFO is flushed on both
        sides. The host sees no response and repeats the command, which is then executed.
@@ -1693,9 +1722,10 @@ differences:
 The table below gives the outcome of a transfer presented at a domain's boundary in the
 first cycle after its reset ends. The reset is the output of the domain's synchronizer (for
 mem and core the copy that the unit takes), and "the release" is the clock edge at which it
-falls. The cycle counts come from ``bash tests/unit/resets/run.sh`` at commit d4e6d32, and
-those of the core row at commit dc8b586, with the register stages of the interface
-description's Register bus section in place.
+falls. The cycle counts come from ``bash tests/unit/resets/run.sh`` at commit d4e6d32,
+those of the rx, tx and mem rows at commit b0ab95f, and those of the core row at commit
+dc8b586, with the register stages of the interface description's Register bus section in
+place.
 
 .. list-table:: First cycle after a reset
    :header-rows: 1
@@ -1710,13 +1740,14 @@ description's Register bus section in place.
        aligns on the first COM whose first bit is sampled at or after that edge. A COM of
        negative disparity that began one or two bits earlier can be taken instead, because
        the cleared history supplies its two leading zeros. The write side of each elastic
-       buffer is ready 5 to 7 receive cycles after the release, and a lane's first write
+       buffer is ready 6 to 8 receive cycles after the release, and a lane's first write
        comes at least 4 cycles after that, so no symbol is lost once the reset has ended.
        Symbols in flight when the reset starts are flushed. The core reads nothing until
        the first COM has passed the buffer.
    * - tx_a, tx_b
      - Beat offered to the transmit FIFO, column take
-     - The FIFO's core side is ready at the fourth core edge after the release. The first
+     - The transmit framer takes a beat from the sixth core edge after the release, one
+       edge after the FIFO's core side is ready, because its ready is a register. The first
        column is taken one transmit cycle after the release, and the takes then alternate
        two and three cycles apart. A unit offered at the release waits for ready and
        leaves whole after the release sequence.
@@ -1728,7 +1759,7 @@ description's Register bus section in place.
        answer.
    * - mem
      - SRAM command
-     - The command queue is ready at the fourth core edge after the controller's reset
+     - The command queue is ready at the fifth core edge after the controller's reset
        ends. A command offered at the release waits and is then executed, in order with
        those after it.
    * - eth_rx
@@ -2558,8 +2589,9 @@ ordered set, 16 IDL columns, another skip ordered set and one IDL column before 
 After a transmit reset, power-up included, it starts held and goes through the same
 release. The core sees the transmitter as static while it is held or in reset, from its
 second or third core edge after either begins, and hold queue releases toward it wait. A
-release decided in those cycles waits behind the transmit FIFO, which is not ready from the
-first core edge that sees the reset.
+``SOFT_RESET`` request of the reset shows it static from the first core edge after the
+request, and a release decided from then on waits behind the transmit framer, which takes
+nothing after that edge (see Reset plan).
 
 Acknowledgement tap
 -------------------
@@ -2567,8 +2599,9 @@ Acknowledgement tap
 An ACK or NAK is reported to the checker when the column builder takes its column, with
 its type, sequence number and whether it leaves with a good CRC and END. The report crosses
 into the core through a 16-entry FIFO. A transmit reset in the few cycles between the take
-and the pins loses a DLLP that was already reported, and reports still in the FIFO when the
-transmitter resets are lost although the DLLP was sent. Both windows are a few cycles long.
+and the pins loses a DLLP that was already reported, and reports still in the FIFO at the
+second core edge after the transmitter's reset begins are lost although the DLLP was sent.
+Both windows are a few cycles long.
 
 Replay checker
 ==============

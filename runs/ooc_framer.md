@@ -72,6 +72,47 @@ placed at 189.3 / 185.1 / 187.1 MHz on seeds 1 / 2 / 3 against 176.3 / 182.9 / 1
 framer and the CRC-32 loop did not change and were not rerun, and
 `tests/unit/framer/ooc.sh` still checks the clocks without the third.
 
+## Core-side ready as a flip-flop
+
+In the inline release run at c4e91a4 the worst core path of seed 2 (13.03 ns) ran from
+transmit framer A's FIFO write pointer through the full compare and `wr_ready` into
+`tx_ready = wr_ready && fifo_room`, across the die into the enables of
+`u_slice_tx_a.out_beat`, and on into rule engine B's output stage. Out of context the same
+path shows as the worst core path, ending at the CRC register's enable:
+
+```
+core_clk 180.6 MHz against 107, met; 15 steps, 1.48 ns logic, 4.06 ns routing
+  from u_fifo.wr_ptr_TRELLIS_FF_Q_2
+  to   crc_state_TRELLIS_FF_Q_28.CE
+```
+
+At b0ab95f `tx_ready` is a flip-flop. It is loaded from the FIFO's `wr_open` (out of reset
+and not held), the room count with four entries spare that `fifo_room` held before, and the
+`SOFT_RESET` bit of the port's transmit domain, so the full compare is no longer on it.
+`txq_level` still comes from the FIFO level through two adders, but its users
+(`a_txq_level_c` in the top level and the shell registers) each end in a register and
+drive no enable.
+
+| seed | core_clk, 187ba7e | core_clk, b0ab95f | tx_clk, 187ba7e | tx_clk, b0ab95f |
+|---|---|---|---|---|
+| 1 | 180.6 | 187.8 | 187.3 | 188.8 |
+| 2 | 180.8 | 198.9 | 184.3 | 184.5 |
+| 3 | 172.2 | 197.2 | 183.2 | 188.6 |
+
+Figures are MHz from `tests/unit/shell/ooc.sh framer_tx SEED` against 107 and 167 MHz. The
+worst core path is now the CRC-32 loop into `crc_state` and `stage_beat`, and the worst
+transmit path on every seed the FIFO's memory read into its queue, as before. Counted as
+`tests/unit/shell/lut_depth.py` counts, the deepest register of each domain keeps six LUT
+levels, and the FIFO's read valid is still one LUT of four flip-flops. ABC maps the
+framer's take decision differently from one netlist to the next without any change to that
+logic: `pop_pending` has 4 LUT levels at 187ba7e, 6 at b0ab95f and 4 to 6 in the
+intermediate versions, and `column_kind` 6 and 5. LUT4 1,609 to 1,607 and flip-flops 1,076
+to 1,083.
+
+Not checked here: the full place and route, where the old path crossed the die, and the new
+path from the `SOFT_RESET` register in the top-level registers to `tx_ready`, one LUT and a
+wire across the die, which out of context starts at an input port.
+
 ## Not checked
 
 Out of context the block ports have no I/O timing, so the path from the upstream register

@@ -82,6 +82,22 @@ What is left is accepted by four lines: the two MACs' frame registers and each t
 framer's prefetch and column registers, which their own domain's reset holds instead of
 clearing, and the transmitter's column take.
 
+## Two flip-flops at the crossing FIFOs
+
+At 5c1bbd3 each crossing FIFO takes the other side's reset and its own echo through two
+flip-flops instead of one, and at b0ab95f the transmit framers and the SRAM controllers take
+the `SOFT_RESET` bits of their far domains. On the synthesized netlists of b0ab95f the check
+passes with the same four accepted lines, so `constraints/reset_uses.txt` is unchanged:
+
+| Netlist | Uses as resets | Accepted by list | Failing |
+|---|---|---|---|
+| Inline, b0ab95f | 802 | 980 | 0 |
+| Emulator, b0ab95f | 802 | 980 | 0 |
+
+The check accepts the first of the two flip-flops as a flip-flop that the asserted reset
+drives to a constant, as it accepted the single one before, so it passes both designs and
+does not tell one flip-flop from two.
+
 ## Not checked
 
 The check has not run on a routed seed of either image, because neither image has been
