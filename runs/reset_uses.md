@@ -98,6 +98,12 @@ The check accepts the first of the two flip-flops as a flip-flop that the assert
 drives to a constant, as it accepted the single one before, so it passes both designs and
 does not tell one flip-flop from two.
 
+Planted fault 9, listed as equivalent since 57268c3, is caught again at b0ab95f: the command
+side now stops a cycle before the mem reset, and with the fault the bound keeps moving after
+the queue stops being ready (20 errors in the mem reset test). Its row is judged again, and
+`python3 scripts/mutate.py run --only 9,10,11,14,15` ends with 4 passed, 0 failed (14 stays
+listed as equivalent).
+
 ## Not checked
 
 The check has not run on a routed seed of either image, because neither image has been
