@@ -538,3 +538,138 @@ The full design was not placed with this checker. No unit run writes `WINDOW` un
 traffic, and none raises G while the grace FIFO holds an entry, the case in which the
 reference model keeps the floor already taken. No top-level scenario writes the settings
 under traffic or synchronizes after a clear yet.
+
+## Grace FIFO head in registers
+
+In the release place and route at c4e91a4 (`runs/pnr_release_1_1.md`) the checkers' grace
+FIFO was the most frequent core_clk limit. On inline seeds 1 to 3 and emulator seed 1 the
+worst or near-worst core paths ran from the FIFO's read pointer through its LUT RAM read,
+the 25-bit age compare with G, the pop and the floor selects into `ack_floor`, `floor_age`,
+`link_floor` and `link_floor_age`, at 12.3 to 13.0 ns against 12.5 ns, and on emulator seed
+4 at 11.6 ns. Out of context the same path was the worst of seeds 1 and 2 at 187ba7e, whose
+checker RTL is that of 839ac30. Seed 1 has the LUT RAM read, two LUT levels of the
+carry-save stage, the carry chain and three LUT levels:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_window.grace_rd_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  1.46 Source u_window.grace.0.4$DPRAM_COMB3.F
+...
+Info:      setup  0.00  8.32 Source u_window.ack_floor_TRELLIS_FF_Q_9.DI
+Info: 2.57 ns logic, 5.75 ns routing
+```
+
+The head of the FIFO and the entry behind it are now held in registers (`grace_head`,
+`grace_second`), and `grace_pop` is a register. The pop is decided one cycle ahead for the
+entry that will be the head in the next cycle, against `grace_cycles`, which is the G that
+`grace_limit` holds in that cycle. The decision therefore still uses the setting in force
+in every cycle. Each entry stores the time of the cycle before its advance, so the existing
+three-term sum gives the age in the next cycle less G. A new entry can first pop two cycles
+after its advance, so it pops at once only when G is at most two cycles. The clears at
+synchronization and at a first acknowledgement behind LA always find the FIFO empty with no
+push due, so the decision ignores them. Because the timestamp steps by one every core
+cycle, and leaves reset in the same cycle as the checker, the head pops in exactly the
+cycle in which the old compare would have popped it, and the floor is never later or
+earlier than before. The specification is unchanged.
+
+The reported path above has five LUT levels besides the LUT RAM read and the carry chain,
+and in the synthesized netlist the floor registers were seven levels from the FIFO (the
+carry chain counted as one). They are now two or three levels from `grace_pop`,
+`grace_head` and the FIFO. `grace_pop` itself is four levels from the head registers and
+six from the FIFO pointers. The LUT RAM is read only into `grace_second` and `grace_head`.
+
+In the emulator image at c4e91a4 the worst core path of seed 4 ran from the beat queue's
+read slot through the LUT RAM read of the head, the compare of its beat number with the
+stored length (a carry chain), the issue decision, the FIFO pop and the advance into the
+issue descriptor registers (`queue_rd` to `iss_stored`, 11.96 ns), with the LUT RAM read,
+the carry chain and nine LUT levels. The `d_seq` names in that report belong to the last
+LUT, which also takes the descriptor read. The stage now reads a registered flag instead of
+the compare. It counts the beats it takes of its packet, and while a compare packet is
+whole its beats reach the head in order, so the head is beat `iss_taken` and the flag
+equals `head_index < iss_stored`. Out of context the worst arrival into the issue registers
+went from 8.05 / 7.57 / 8.09 ns at 28cf5b0 to 7.64 / 7.52 / 7.29 ns. The carry chain has
+left the paths from the queue's LUT RAM, but ABC maps the rest of the decision one level
+deeper, so the synthesized netlist has eight LUT levels from the queue into the issue
+registers where it had seven.
+
+A registered match of the head with the issue stage was tried as well and not kept. When
+the queue is empty the next head is the beat FIFO's EBR output register, and its 4.1 ns
+clock-to-out then reached the match compare (8.34 ns, 119.9 and 120.7 MHz on seeds 1
+and 2).
+
+| RTL | Commit | LUT4 | CCU2C | DPR16X4 | FF | EBR | Fmax seed 1 / 2 / 3 |
+|---|---|---|---|---|---|---|---|
+| Before (main) | 187ba7e | 3,816 | 794 | 193 | 2,969 | 6 | 120.1 / 120.8 / 122.0 MHz |
+| Grace FIFO head and pop in registers | 28cf5b0 | 3,851 | 813 | 193 | 3,069 | 6 | 124.3 / 132.1 / 123.6 MHz |
+| Inside flag in the issue stage | 1f0db68 | 3,888 | 820 | 193 | 3,077 | 6 | 129.1 / 130.7 / 129.7 MHz |
+
+The figures come from `tests/unit/checker/ooc.sh replay_checker 107 SEED`, each commit in
+its own copy of the tree. The worst arrival into each register of the floor family, in ns:
+
+| Endpoint | 187ba7e seed 1 / 2 / 3 | 1f0db68 seed 1 / 2 / 3 |
+|---|---|---|
+| `ack_floor` | 8.32 / 8.14 / 7.80 | 6.55 / 6.29 / 6.59 |
+| `floor_age` | 7.97 / 7.94 / 7.83 | 7.33 / 7.17 / 6.91 |
+| `link_floor` | 8.23 / 8.28 / 7.76 | 4.25 / 4.40 / 3.86 |
+| `link_floor_age` | 8.14 / 8.13 / 7.59 | 5.16 / 4.98 / 4.93 |
+| `in_span` (span compare on the floor) | 6.44 / 7.01 / 7.18 | 6.88 / 7.65 / 7.01 |
+| `s1_timer_ok` (early and floor age compares) | 4.24 / 3.96 / 4.41 | 4.14 / 4.13 / 4.25 |
+| `grace_pop` | | 5.68 / 5.53 / 5.71 |
+
+At 1f0db68 the paths into `ack_floor` and `floor_age` come from the packet commit (the
+synchronizing packet and the floor written by a replay behind LA), not from the FIFO, and
+the worst paths of the three seeds are `last_ack` into an event code (7.74 ns), `link_hold`
+through the span compare into `in_span` (7.65 ns) and the beat valid into the shadow's
+dropped-beat count (7.71 ns). The FIFO's read pointer still takes the clears from the DLLP
+judge and the commit (7.1 to 7.4 ns).
+
+Behaviour is kept. Thirty-eight unit runs (the suite's 18 scenario runs, its 9 directed
+cases, its 5 model cases, `checker_bug_long_replay`, two runs with 3 % receive errors, one
+of them with a mem reset, two with short timers and many withheld ACKs, and one with G at
+0) gave the same event file, byte for byte, on the RTL of 187ba7e and of 1f0db68. The runs
+with the mem reset and with G at 0 report faults that their settings cause and are used
+only for the comparison. The window's simulation checks compare, in every cycle, the head
+and second registers with the FIFO entries, the pop with the head's age against
+`grace_limit`, the step of the timestamp, and the FIFO at each clear. Over the 38 runs the
+registered decision popped 7,857 entries, of which 2,262 loaded the second entry from the
+LUT RAM, 345 pushes met a full FIFO, and with G at 0 346 new entries were judged old on
+arrival. No run had a pop from two entries in the cycle of a push, so
+`checker_grace_pop_push` was added, with 29 such pops. The checker suite now fails a run on
+any `$error` line, and with the first planted fault below it reports `checker_correct_1` as
+failed although the testbench itself prints PASS.
+
+Each check was seen to fail on a planted fault. A copy that loads the head from the second
+register when one entry pops fails the head check from cycle 14,031 of `checker_correct_1`
+(316 times), and a copy that reads the second entry from the LUT RAM in the cycle of its
+push fails the second-entry check from cycle 2,558 of `checker_grace_pop_push`. The
+testbench compares the inside flag with the head's beat number on every beat of a whole
+compare packet (250,132 beats over the 38 runs). No earlier run had a compare beat past the
+stored length, so a flag one beat late passed all of them. The new run
+`checker_bug_long_replay` (one replay a beat longer than its original) catches that copy at
+cycle 3006 ("inside flag 1 at beat 54 of 54 stored") and passes on both RTL versions.
+
+Synthesis of both images at 1f0db68 (`make synth`), against the release synthesis of
+037f0b3, whose RTL is that of 187ba7e:
+
+| Image | LUT4 | CCU2C | LUTs | FF |
+|---|---|---|---|---|
+| Inline, 037f0b3 | 34,397 | 5,938 | 46,273 | 35,187 |
+| Inline, 1f0db68 | 34,652 | 5,988 | 46,628 | 35,378 |
+| Emulator, 037f0b3 | 37,151 | 6,442 | 50,035 | 37,779 |
+| Emulator, 1f0db68 | 37,309 | 6,494 | 50,297 | 37,970 |
+
+At cbc7da7 the checker unit suite (`tests/unit/checker/run.sh`) passes 39 of 39, with
+`checker_grace_raised_floor` still a listed miss, every unit suite together
+(`scripts/run_units.sh`) 412 of 412, and the quick top-level set of both images
+(`python3 tb/run_tests.py --quick --known tests/known_misses.txt --jobs 3`) 91 of 91.
+Its Verilator builds carry the window's and the shadow's simulation checks, which stop a
+run on any `$error`. `make lint` is clean.
+
+### Not checked
+
+The full design was not placed with this checker, so the effect on the release seeds is not
+known. The registered decision is exact only while the timestamp steps by one in every cycle
+in which the checker is out of reset. The simulation check shows this for the unit runs and
+the quick set, and in the full design the timestamp and the checkers leave reset through
+copies of one reset register. No run has a whole compare packet with a beat lost at the
+FIFO input after its reads began, the case in which the flag stops following the beat number
+and the beats are dropped unread.
