@@ -11,10 +11,18 @@ export TMPDIR=/tmp
 blackboxes="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # elaborate and map
+# The LUT mapping runs with a delay target. Without one, ABC's area recovery lets every
+# path grow to the depth of the deepest one in the design, and the core paths of the
+# framers and checkers then reached 9 to 13 LUT levels.
 echo "synth: $variant, $rules rules, $# files -> $out"
 yosys -q -l "$out/yosys.log" -p "
   read_verilog -lib +/ecp5/cells_sim.v; read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top lle_top -G VARIANT=\"$variant\" -G RULES=$rules $*
-  synth_ecp5 -nowidelut -top lle_top -json $out/lle_top.json.tmp
+  synth_ecp5 -nowidelut -top lle_top -run begin:map_luts
+  check -latchonly -assert
+  techmap -map +/lattice/latches_map.v
+  abc9 -W 300 -D 2500
+  clean
+  synth_ecp5 -nowidelut -top lle_top -run map_cells: -json $out/lle_top.json.tmp
   tee -o $out/stat.txt stat
 "
 mv "$out/lle_top.json.tmp" "$out/lle_top.json"
