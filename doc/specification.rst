@@ -1604,8 +1604,10 @@ Where the core requests the reset of the far domain and writes into the crossing
 in front of it stops first, so that no transfer is taken while the logic behind it is in
 reset. A ``SOFT_RESET`` bit of a transmit domain reaches that port's transmit framer a core
 cycle before the transmit domain. The framer's ready is low and its static flag high from
-the first core edge after the bit is set, which is the edge at which the reset starts, so
-no beat or hold queue release is taken into a transmit FIFO that the reset then clears. The
+the first core edge after the bit is set, which is the edge at which the reset starts. A
+hold queue release decided from the edge at which the bit is set waits for the port. A
+release decided earlier, like any beat the framer takes up to the edge at which the reset
+starts, is on its way to the port and is discarded with the transmit FIFO. The
 mem bit holds the command side of both SRAM controllers as in a core reset from the same
 edge. The other crossings keep the window of two edges. A read from a receive or eth_rx
 crossing at those edges returns an entry written before the reset (after a receive reset
