@@ -20,6 +20,7 @@ bind rule_engine release_probe_engine u_release_probe (.clk, .release_go, .head_
 module release_probe_framer (
   input logic        core_clk,
   input logic        tx_rst,
+  input logic        tx_reset_request,
   input logic        tx_valid,
   input logic        tx_ready,
   input logic [71:0] tx_beat,
@@ -28,7 +29,9 @@ module release_probe_framer (
   input logic [71:0] stage_beat
 );
 
-  // Log the transmit reset
+  // Log the transmit reset and the core's request of it
+  always @(posedge tx_reset_request)
+    $display("release probe: %0.1f ns %m reset requested", $realtime / 1000.0);
   always @(posedge tx_rst) $display("release probe: %0.1f ns %m reset asserted", $realtime / 1000.0);
   always @(negedge tx_rst) $display("release probe: %0.1f ns %m reset released", $realtime / 1000.0);
 
@@ -45,5 +48,6 @@ module release_probe_framer (
 endmodule
 
 bind framer_tx release_probe_framer u_release_probe (
-  .core_clk, .tx_rst, .tx_valid, .tx_ready, .tx_beat, .stage_valid, .wr_ready, .stage_beat
+  .core_clk, .tx_rst, .tx_reset_request, .tx_valid, .tx_ready, .tx_beat, .stage_valid,
+  .wr_ready(unused_ready), .stage_beat
 );
