@@ -45,30 +45,43 @@ lines above or reach only logic that the reset clears.
 
 ## Release sweep
 
-`scripts/make_release_resets.py` writes 16 scenarios in which port A acknowledges B's only
+`scripts/make_release_resets.py` writes 17 scenarios in which port A acknowledges B's only
 packet, rule engine A-to-B withholds the ACK for 5 us, and SOFT_RESET bit 3 asserts the tx_b
-reset after one core edge from 13 before to 2 after the edge that releases the ACK
-(86,578.5 ns without the reset). Logged with `tests/unit/resets/release_probe.sv`, the
-framer takes the released ACK two edges after the release and offers it to the FIFO at the
-third.
+reset after one core edge from 13 before to 3 after the edge that releases the ACK
+(86,578.5 ns without the reset). The tx_b reset starts one core edge after the bit is set,
+and the framer's ready and static flag take the bit itself. At 187ba7e the write times were
+picked for a reset that started with the bit, so at b7cd928 every scenario's reset came one
+edge late.
+
+The times were picked again at 20d806a on the RTL of b7cd928. A sweep of the write time from
+85,560 to 85,800 ns in 2 ns steps, logged with `tests/unit/resets/release_probe.sv`, gives
+spans of 8 or 16 ns per edge, with boundaries at 85,576 + 8n ns (checked to 0.5 ns at two of
+them), and each write time is the middle of its span. The framer takes the released ACK two
+edges after the release and offers it to the FIFO at the third.
 
 | Reset after edge | ACK at port B | Result |
 |---|---|---|
-| -13 to -3 | Released after the port is back, out at 89.53 to 89.81 us | Pass, except -6 |
-| -6 | As above | Fail: four K28.4 columns when the reset asserts |
-| -2 to 0 | Released at 86.58 us, waits in the engine, out at 89.24 to 89.27 us | Pass |
-| +1 | Taken by the framer stage while ready, dropped at the next edge | Fail |
-| +2 | Taken by the FIFO at the first edge that sees the reset, then cleared | Fail, and two K28.4 columns |
+| -13 to -1 | Released after the port is back (88.53 to 89.25 us), out at 89.53 to 90.02 us | Pass, except -6 |
+| -6 | As above | Fail: four K28.4 junk units toward B |
+| 0, +1 | Released at 86.58 us, waits in the engine, out at 89.27 and 89.28 us | Pass |
+| +2 | Taken by the framer at the edge where the reset starts, written into the FIFO at the next edge and cleared | Fail, and two K28.4 junk units |
+| +3 | Taken a cycle before the reset starts, lost with the FIFO, which the specification allows | Pass |
 
-In the failing releases B replays at 106.6 us and the second ACK leaves at 106.7 us. From
-edge +3 on, the ACK is already in the FIFO when the reset asserts, which the specification
-allows to lose (edges +4 and +6 were run and lose it). The K28.4 comes from an IDL whose last
-bit is sent low because the data lanes stop one bit before the forwarded clock. The three
-failing scenarios are listed in `tests/known_misses.txt`. Each scenario runs in 2 to 4 s,
-and `python3 tb/run_tests.py --quick --known tests/known_misses.txt --jobs 3` ended with
-104 passed, 0 failed and these 3 known misses.
+At edge +2 the framer's ready flip-flop falls only at the edge where the reset starts, so
+the ACK taken at that edge reaches the FIFO after the reset started, against the reset
+plan's rule that a release is never taken into a FIFO that the reset then clears. B replays
+at 106.6 us and the second ACK leaves at 106.75 us. Scenario +3 expects that replay to bring
+the ACK once before the run ends, and fails with B's replay timer at 100 us (ACK 0 left port
+B 0 times). The sweep also showed two junk units at edge -14, so the K28.4 phase recurs
+every eight core edges (-14, -6, +2), and allowed losses at +4 and +5. The K28.4 comes from
+an IDL whose last bit is sent low because the data lanes stop one bit before the forwarded
+clock. Scenarios -6 and +2 are listed in `tests/known_misses.txt`. The reference model
+accepts a lost ACK anywhere in its soft reset window, so only the ACK count tells edge +2
+from +3. Each scenario runs in 2 to 3 s, and at 20d806a `python3 tb/run_tests.py --quick
+--known tests/known_misses.txt --jobs 3 --build-jobs 1` ended with 106 passed, 0 failed and
+these 2 known misses.
 
 ## Not checked
 
 The check was not run on a routed seed. The sweep covers tx_b in the inline image only, and
-its write times hold for the present host path and rule engine timing.
+its write times hold for the present host path, reset request and rule engine timing.
