@@ -18,11 +18,12 @@ WRITES = {
     -1: 85732.0, 0: 85744.0, 1: 85760.0, 2: 85772.0, 3: 85784.0,
 }
 
-# The framer takes a released ACK two edges after the release. From edge 3 on it has taken the
-# ACK before the edge at which the reset starts, so the ACK is in the transmit FIFO that the
-# reset clears and may be lost, and B's replay after its timer brings it once. Up to edge 2
-# the release must wait for the port.
-LOST_FROM = 3
+# The SOFT_RESET bit is set one core edge before the reset starts, and the rule engine waits
+# with every release decided from the edge at which the bit is set. From edge 2 on the ACK was
+# released before that edge, so it is already on its way into the transmit FIFO that the reset
+# clears and may be lost, and B's replay after its timer brings it once. Up to edge 1 the
+# release must wait for the port.
+LOST_FROM = 2
 
 ACK_SENT_US = 80.0
 RUN_US = 150
@@ -32,7 +33,7 @@ def scenario(edge, write_ns):
     write_us = write_ns / 1000.0
     lost = edge >= LOST_FROM
     if lost:
-        outcome = ("The framer takes the ACK before the edge at which the reset starts, so it may be lost "
+        outcome = ("The ACK is released before the SOFT_RESET bit is set, so it may be lost "
                    "with the transmit FIFO. The ACK then reaches B once, from B's replay after its timer, "
                    "and the reference model judges the loss.")
         replay = []
