@@ -64,12 +64,15 @@ edges after the release and offers it to the FIFO at the third.
 | -13 to -1 | Released after the port is back (88.53 to 89.25 us), out at 89.53 to 90.02 us | Pass, except -6 |
 | -6 | As above | Fail: four K28.4 junk units toward B |
 | 0, +1 | Released at 86.58 us, waits in the engine, out at 89.27 and 89.28 us | Pass |
-| +2 | Taken by the framer at the edge where the reset starts, written into the FIFO at the next edge and cleared | Fail, and two K28.4 junk units |
-| +3 | Taken a cycle before the reset starts, lost with the FIFO, which the specification allows | Pass |
+| +2 | Released before the SOFT_RESET bit is set, taken by the framer at the edge where the reset starts, written into the FIFO at the next edge and cleared | Fail on two K28.4 junk units |
+| +3 | Taken a cycle before the reset starts, lost with the FIFO | Pass |
 
 At edge +2 the framer's ready flip-flop falls only at the edge where the reset starts, so
-the ACK taken at that edge reaches the FIFO after the reset started, against the reset
-plan's rule that a release is never taken into a FIFO that the reset then clears. B replays
+the ACK taken at that edge reaches the FIFO after the reset started. At 20d806a the
+scenario required that ACK to wait, from a sentence of the reset plan that no release is
+taken into a FIFO that the reset then clears. The ACK was released at edge 0, before the
+SOFT_RESET bit is set at edge 1, so it was already on its way to the port, and from 0e08878
+the reset plan and the scenario allow it to be lost from edge +2 on. B replays
 at 106.6 us and the second ACK leaves at 106.75 us. Scenario +3 expects that replay to bring
 the ACK once before the run ends, and fails with B's replay timer at 100 us (ACK 0 left port
 B 0 times). The sweep also showed two junk units at edge -14, so the K28.4 phase recurs
