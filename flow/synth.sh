@@ -13,7 +13,9 @@ blackboxes="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # elaborate and map
 # The LUT mapping runs with a delay target. Without one, ABC's area recovery lets every
 # path grow to the depth of the deepest one in the design, and the core paths of the
-# framers and checkers then reached 9 to 13 LUT levels.
+# framers and checkers then reached 9 to 13 LUT levels. The mapping is called without
+# -maxlut 4, so it also builds 5- to 7-input functions from LUT4s and the slice muxes
+# (PFUMX, L6MUX21).
 echo "synth: $variant, $rules rules, $# files -> $out"
 yosys -q -l "$out/yosys.log" -p "
   read_verilog -lib +/ecp5/cells_sim.v; read_slang -DSYNTHESIS --empty-blackboxes $blackboxes --top lle_top -G VARIANT=\"$variant\" -G RULES=$rules $*
