@@ -589,7 +589,12 @@ failed``.
      - Unit tests ``tb_reset_tx`` (no beat taken in a transmit reset, ready low and static
        high from the first core edge after the request) and ``tb_reset_mem`` (no command
        taken in a mem reset) fail with the request inputs tied low and pass at b0ab95f.
-       No top-level scenario covers it yet.
+       The 17 scenarios ``soft_reset_tx_b_release_m13`` to ``_p03`` write ``SOFT_RESET``
+       of tx_b so that the reset starts 13 core edges before to 3 after the edge that
+       releases a held ACK. Up to edge 1 the ACK must wait and reach B once, and from
+       edge 2, where it was released before the bit was set, it may be lost and must
+       come back once from B's replay. At 187ba7e the ACK was lost at edges 1 and 2 of the
+       old calibration, and from 0e08878 every edge passes except the two of row 52.
    * - 51
      - The registered hold of each crossing FIFO is one flip-flop that samples the other
        side's asynchronously asserted reset, and it alone drives ready and valid into
@@ -601,8 +606,21 @@ failed``.
        slow. No MTBF was worked out.
      - The FIFO unit tests (``tests/unit/lane``, five depths and clock ratios, 62 resets
        each) check ready, valid and the data from the second edge, and the reset
-       assertions allow two edges, at 5c1bbd3. No test or check tells one flip-flop from
-       two.
+       assertions allow two edges, at 5c1bbd3. ``scripts/check_reset_uses.py`` requires
+       another clock's reset to pass two flip-flops of the user's clock before any logic
+       and fails 4,438 pins behind 32 single hold flip-flops at 187ba7e. It passes both
+       netlists from 18c9d9d, where it accepts a first stage that synthesis shares
+       between the second stages of several FIFOs, and its flow tests plant one flip-flop.
+   * - 52
+     - A transmit reset of port B written at one phase of the transmit clock against the
+       core edges (every eighth edge of the sweep in row 50) stops the data lanes one bit
+       before the forwarded clock, so the device takes the last IDL (K28.3) as K28.4 and
+       sees two or four code errors before its link drops.
+     - Low
+     - None. At that phase the data lanes stop one bit before the forwarded clock, and
+       the cause in the transmit path has not been traced.
+     - Scenarios ``soft_reset_tx_b_release_m06`` and ``_p02`` fail on the junk units and
+       are listed in ``tests/known_misses.txt``.
 
 Protocol models
 ===============
