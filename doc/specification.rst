@@ -466,7 +466,7 @@ checkers are 12% over theirs, and the lane receivers and framers 38% and 23% ove
 after the pipelining for timing. Each rule engine grows by about 310 LUTs and 2 EBR at 70
 rules.
 
-.. list-table:: Whole images, 64 rules, at 14969cb
+.. list-table:: Whole images, 64 rules, at 17c276e
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -476,16 +476,16 @@ rules.
      - Emulator
    * - LUTs, synthesized
      - 49,200
-     - 46,302 (34,544 LUT4 and 5,879 CCU2C)
-     - 49,926 (37,186 LUT4 and 6,370 CCU2C)
+     - 46,796 (34,806 LUT4 and 5,995 CCU2C)
+     - 50,418 (37,432 LUT4 and 6,493 CCU2C)
    * - Flip-flops, synthesized
      - Not given
-     - 34,895
-     - 37,487
+     - 35,469
+     - 38,061
    * - Logic cells placed, of 83,640
      -
-     - 55,320 (66%)
-     - 59,540 (71%)
+     - 55,886 (67%)
+     - 60,108 (72%)
    * - EBR
      - 144
      - 130
@@ -499,7 +499,9 @@ rules.
      - 3, 4, 4
      - 3, 4, 4
 
-The inline image is 2,898 LUTs under the plan and the emulator 726 over it. At 720b0cb,
+The inline image is 2,404 LUTs under the plan and the emulator 1,218 over it. Synthesis
+also builds 5- to 7-input functions with 3,440 and 3,803 slice muxes (PFUMX) and 332 and
+339 L6MUX21, which take no LUTs of their own. At 720b0cb,
 before the range table and the partner engine's counters in LUT RAM, the images took 52,543
 and 57,211 LUTs and 98 EBR, and the emulator filled 81% of the logic cells
 (``runs/unit_use.md``, ``runs/pnr_release.md``). The LVDS complements are not counted among
