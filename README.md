@@ -63,93 +63,96 @@ event capture. Each unit has its own tests under `tests/unit/`, the packet-level
 reference model of both images is in `tb/refmodel/`, the Murphi protocol models are in
 `model/`, and the top-level testbench runs the scenarios in `tests/cases/` on either image.
 
-Release 1.1 is built from the RTL of 037f0b3 (place and route at c4e91a4, whose only
-change is a loop of the floorplan script). The emulator image meets the timing sign-off:
-every clock, hold, crossing and reset use check on its committed seed 2 and on seed 4. The
-inline image meets every check on seeds 1 and 4 but misses core_clk on seed 2, the seed
-named before the run, so its sign-off is not met, and seed 1 was named its committed seed
-after the run (see Release 1.1 below and the known issues).
+Release 1.2 is built from the RTL, constraints and flow scripts of 17c276e, where both
+images were placed and routed. Both meet the timing sign-off: every clock, hold, crossing
+and reset use check on the committed seed, named before the run (inline seed 1, emulator
+seed 2), and on one other seed of each (inline seed 2, emulator seed 1). The margin is
+small, and two of the four seeds of each image miss a clock (see Release 1.2 below and the
+known issues).
 
-`make test` was run on a fresh clone at commit 9cdf6e8 as CI runs it (`bash .ci/run` with an
-empty HOME, 29 minutes beside other runs) and ends with `521 passed, 0 failed`: lint of both
-images, the pin plan, the documents, the unit tests, all 91 quick scenarios of both images,
-the planted faults, synthesis with packing of both images and the reset use check on both
-netlists. `tests/known_misses.txt` lists one unit test, `checker_grace_raised_floor`.
+`make test` was run on a fresh clone at commit 53dfca2 as CI runs it (`bash .ci/run` with
+an empty HOME, 30 minutes) and ends with `544 passed, 0 failed`: lint of both images, the
+pin plan, the documents, the unit tests, the 108 quick scenarios of both images (106
+passed and the 2 listed misses), the planted faults, synthesis with packing of both images
+and the reset use check on both netlists.
+`tests/known_misses.txt` lists one unit test, `checker_grace_raised_floor`, and two
+scenarios, `soft_reset_tx_b_release_m06` and `_p02`.
 
 Other checks have been run outside CI, each recorded with its commit:
 
 | Check | Commit | Result | Record |
 |---|---|---|---|
 | `make model` | 98ce238 | all seven variants pass, each under 300 s | `runs/model_replay.md` |
-| Full place and route, both images, four seeds each | c4e91a4 (RTL of 037f0b3) | Inline seeds 1 and 4 meet every clock (core_clk 81.3, 80.7 MHz), seeds 2 and 3 miss core_clk (76.7, 76.9). Emulator seeds 2 and 4 meet every clock (core_clk 88.9, 83.6 MHz), seed 1 misses core_clk (79.7) and seed 3 tx_a_clk (124.4). Hold, crossings and reset uses pass on every seed (inline 94,560 endpoints and 1,224 paths, emulator 100,466 and 1,222) | `runs/pnr_release_1_1.md` |
-| Earlier place and route | 14969cb and before | release 1.0: inline seed 4 and emulator seed 2 met, the other seeds missed or did not finish legalising | `runs/pnr_release.md`, `runs/pnr_floorplan_tall.md`, `runs/pnr_inline_release.md`, `runs/pnr_emulator.md` |
-| `make bitstream` | c4e91a4 | both images pack, inline from seed 1 and emulator from seed 2 | `runs/release_checks.md` |
-| `make fourstate` | 037f0b3 | inline 37 passed, emulator 47 passed, 0 failed; each failed once with `--force-x` at 2ddad89 and a9ca689 | `runs/release_checks.md` |
-| `make smoke` | 037f0b3 | inline `smoke` and emulator `emu_correct_device` pass on the synthesized netlists | `runs/release_checks.md` |
-| `make coverage` | 037f0b3 | 94.3% of 4,042 RTL lines in 53 files, every scenario of both images passing (97 passed, 0 failed) | `runs/release_checks.md` |
-| `make rates` | 037f0b3 | 7 passed: 399.92 to 400.08 MB/s each way at the pins, every packet replayed once in both storms, SRAM controller efficiency 0.994 and at worst 0.764 over a 2 µs span under the SRAM's worst pattern | `runs/rates.md`, `runs/release_checks.md` |
-| `make latency` | 037f0b3 | 13 passed; 1,270 ns at most pin to pin outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, derived limit 44, reset value 42 bounds the latency at 1,445 ns | `runs/release_checks.md`, `runs/admission_latency.md` |
+| Full place and route, both images, four seeds each | 17c276e | Inline seeds 1 and 2 meet every clock (core_clk 82.6, 87.0 MHz), seed 3 misses core_clk (75.3) and seed 4 tx_a_clk (117.7). Emulator seeds 2 and 1 meet every clock (core_clk 83.0, 81.4 MHz), seeds 3 and 4 miss core_clk (78.3, 79.4). Hold, crossings and reset uses pass on every seed (inline 95,129 endpoints and 1,236 paths, emulator 101,035 and 1,234) | `runs/pnr_release_1_2.md` |
+| Earlier place and route | 18c9d9d and before | run A of release 1.2 at 18c9d9d and release 1.1 at c4e91a4 missed on a committed seed; release 1.0 met inline seed 4 and emulator seed 2 | `runs/pnr_release_1_2.md`, `runs/pnr_release_1_1.md`, `runs/pnr_release.md` and older records |
+| `make bitstream` | 17c276e | both images pack, inline from seed 1 and emulator from seed 2 | `runs/release_checks.md` |
+| `make fourstate` | 23d931a | inline 37 passed, emulator 47 passed, 0 failed; each failed once with `--force-x` at 2ddad89 and a9ca689 | `runs/release_checks.md` |
+| `make smoke` | 23d931a | inline `smoke` and emulator `emu_correct_device` pass on the netlists synthesized for the place and route of 17c276e | `runs/release_checks.md` |
+| `make coverage` | 23d931a | 94.2% of 4,117 RTL lines in 53 files; 112 passed, 2 failed, the two being the listed misses of row 52 of the design review | `runs/release_checks.md` |
+| `make rates` | 23d931a | 7 passed: 399.92 to 400.08 MB/s each way at the pins, every packet replayed once in both storms, SRAM controller efficiency 0.994 and at worst 0.764 over a 2 µs span under the SRAM's worst pattern | `runs/rates.md`, `runs/release_checks.md` |
+| `make latency` | 23d931a | 13 passed; 1,270 ns at most pin to pin outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, derived limit 44, reset value 42 bounds the latency at 1,445 ns | `runs/release_checks.md`, `runs/admission_latency.md` |
 | `make units` | 6ec8554 and 14969cb | rule engines 9,920 to 6,620 LUTs each, partner engines 2,290 to 1,717 | `runs/unit_use.md` |
-| Replay checker out of context | 839ac30 | 120.1 / 120.8 / 122.0 MHz against 107 MHz on seeds 1 to 3 | `runs/ooc_replay_checker.md` |
+| Replay checker out of context | 1f0db68 | 129.1 / 130.7 / 129.7 MHz against 107 MHz on seeds 1 to 3 | `runs/ooc_replay_checker.md` |
 | Rule engine out of context | c6c46b0 | 112.9 / 118.3 MHz at 64 rules and 114.1 MHz at 70 rules against 107 MHz | `runs/ooc_rule_engine.md` |
 | Partner engine out of context | a3fb559 | 116.9 / 123.4 MHz against 107 MHz | `runs/ooc_partner_engine.md` |
 | Event capture out of context | 4411aeb | 130.7 / 135.2 / 134.6 MHz against 107 MHz | `runs/ooc_event_capture.md` |
 | Link control out of context | d6c4608 | 129.1 / 124.2 MHz, receive path 108.0 to 119.0 MHz (core) against 107 MHz | `runs/ooc_shell.md` |
-| Transmit framer and path out of context | 68b7022 | framer 189.3 / 185.1 / 187.1 MHz, transmit path 189.0 / 181.2 / 179.5 MHz against 167 MHz | `runs/ooc_framer.md`, `runs/ooc_shell.md` |
+| Receive framer out of context | f3957c7 | core 134.4 / 143.5 / 136.0 MHz against 107 MHz | `runs/ooc_framer.md` |
+| Transmit framer out of context | b0ab95f and d8ff0eb, apart | b0ab95f (core side): core 187.8 / 198.9 / 197.2 MHz, transmit 188.8 / 184.5 / 188.6 MHz; d8ff0eb (transmit side): transmit 173.7 / 172.6 / 166.7 MHz on the flags of `tests/unit/framer/ooc.sh`, seed 3 below the 167 MHz target. The framer with both changes was not timed alone | `runs/ooc_framer.md` |
 | SRAM controller out of context | 250772e | 168.9 / 177.0 / 170.9 MHz against 133 MHz | `runs/ooc_shell.md` |
 | Transmit MAC out of context | 38611fe | 234.0 / 235.6 MHz alone, host port eth_tx 188.6 / 188.1 MHz against 167 MHz | `runs/ooc_shell.md` |
 
 The latency and recovery figures in the specification come from these runs, from unit
-tests and from top-level scenarios, and the documents say which.
+tests and from top-level scenarios, and the documents say which. The out-of-context
+figures are those of the commits named, and the units were not timed alone again at
+17c276e, whose synthesis differs (see Release 1.2).
 
-### Release 1.1
+### Release 1.2
 
-Release 1.1 mends four defects of release 1.0 (`doc/design_review.rst`, rows 45 to 48): the
-replay checker keeps its bounds as ages and compares them with `REPLAY_TIMEOUT` and `GRACE`
-as they stand, the packet a checker synchronizes on no longer restarts its early bound, the
-transmit reset reaches core logic through a two-flop synchronizer and a check of reset
-synchronizer outputs used as data runs in CI, and `LINK_STATUS` bit 3 shows a soft receive
-reset. It also brings the floorplan's taller port strips, a shorter transmit framer take
-path and the rule engine's output stage and register read changes.
+Release 1.2 closes the timing of both images and mends the two findings on the crossing
+FIFOs' reset holds (`doc/design_review.rst`, rows 50 and 51). Each crossing FIFO now takes
+the other side's reset through two flip-flops, and a `SOFT_RESET` of a transmit or mem
+domain stops the transmit framer or the SRAM controllers' command side one core cycle
+before the far domain resets, so hold queue releases decided from then on wait. The reset
+use check requires the two flip-flops. For timing, the checker's grace FIFO head and its
+shadow's issue decision are registered, the transmit framer's ready is a flip-flop, the
+receive framer stages its event requests as select bits, and the transmit framer loads its
+prefetch entries from grouped copies of the enable. Synthesis maps LUTs with a delay target
+of 2.5 ns, which also builds 5- to 7-input functions on the slice muxes.
 
-The release RTL is that of 037f0b3, and both images were placed and routed at c4e91a4,
-which changes only a loop of the floorplan script. The commits after c4e91a4 change tests,
-records, documents and the Makefile's committed inline seed, and none changes the RTL, the constraints or the synthesis and
-place-and-route scripts.
+The place and route ran at 17c276e. The commits after it change tests, records, documents
+and a comment of `flow/synth.sh`, and none changes the RTL, the constraints or what the
+synthesis and place-and-route scripts run.
 
 Met at the release commit:
 
-- Function. Every scenario of both images passes (`make coverage`, 97 passed), among them
-  the six new scenarios of the four defects, each of which fails on release 1.0's RTL.
-- Rates, latency and admission, coverage 94.3%, the four-state runs, the netlist smoke
-  test of each image and both bitstreams (`runs/release_checks.md`).
-- The emulator image meets every clock, hold, crossing and reset use check on its
-  committed seed 2 and on seed 4 (`runs/pnr_release_1_1.md`).
-- Every crossing of both images that the crossing check traces is listed, synchronized
-  and bounded in the routed delays of all eight seeds (1,224 and 1,222 paths in 42
-  groups). The PLL lock outputs are not traced (known issues).
+- Timing sign-off of both images on the seed named before the run and one other
+  (`runs/pnr_release_1_2.md`).
+- Function. Every scenario of both images passes (`make coverage`, 112 passed) except the
+  two listed misses of a transmit reset's code errors, and 15 of the 17 scenarios of the
+  transmit reset sweep pass, the other two failing only on those code errors.
+- Rates, latency and admission, coverage, the four-state runs, the netlist smoke test of
+  each image and both bitstreams (`runs/release_checks.md`).
+- Every crossing of both images that the crossing check traces is listed, synchronized and
+  bounded in the routed delays of all eight seeds (1,236 and 1,234 paths in 42 groups). The
+  PLL lock outputs are not traced (known issues).
 - The pin and bank plan, clock and reset plans, floorplan and interface budgets of both
-  images are in the specification, and the interface description covers the registers
-  and events of both images with their outcomes where requests meet.
+  images are in the specification, and the interface description covers the registers and
+  events of both images with their outcomes where requests meet.
 
-Not met at the release commit:
-
-- The inline image's timing sign-off. Seeds 1 and 4 meet every check, and seed 2, named
-  the committed seed before the run, misses core_clk at 76.7 MHz. Seed 1 is the committed
-  seed now, named after the run.
-- The rest is in the known issues below.
+Not met or not shown: the known issues below.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| Inline timing sign-off | At c4e91a4 inline seeds 1 and 4 meet every clock (core_clk 81.3 and 80.7 MHz), and seed 2, named the committed seed before the run, misses core_clk at 76.7 MHz in rule engine B's output stage, fed from transmit framer A's FIFO level (13.03 ns); seed 3 misses at 76.9 MHz in checker A's grace FIFO. Seed 1 was named the committed seed after the run. Core_clk leaves 1 to 11 % on the passing seeds of both images, and the limiting paths are spread over the checkers, the rule engines' output stages and the transmit framers (`runs/pnr_release_1_1.md`). |
+| Timing margin | At 17c276e core_clk leaves 3 % on inline seed 1 and 4 % on emulator seed 2, the committed seeds, and two of the four seeds of each image miss a clock: inline seed 3 core_clk 75.3 MHz (rule engine B's range table into `table_hit`), seed 4 tx_a_clk 117.7 MHz (transmit framer A's take decision), emulator seeds 3 and 4 core_clk 78.3 and 79.4 MHz (rule engine A's range table writes, checker B's shadow length check). Most of each limiting path is wire (`runs/pnr_release_1_2.md`). A change to the RTL or the flow may need more than four seeds to meet the sign-off again. |
 | Framer strips | Keeping the emulator's central logic out of the framer strips as well stalled the legaliser for 27 minutes on the trial at b5b0979, as it did at 720b0cb's size, so only the port strips are closed to central cells. Placed regions per central unit did not help earlier (`runs/pnr_inline_floorplan.md`). |
 | 70 rules | The rule engine's unit tests and `review12_rule69` run at 70 rules, and the engine meets 107 MHz alone at 70 rules (114.1 MHz on seed 1 at c6c46b0). At 70 rules each engine needs 2 more EBRs (38), and neither image was placed and routed at 70 rules, so closure of the second release is not shown. |
-| LUT budget | At 037f0b3 the inline image takes 46,273 LUTs and the emulator 50,035 (flat `make synth`), against about 49,200 planned for each, with 130 DP16KD against 144. |
+| LUT budget | At 17c276e the inline image takes 46,796 LUTs (34,806 LUT4 and 5,995 CCU2C) and the emulator 50,418 (37,432 and 6,493), flat `make synth`, against about 49,200 planned for each, with 130 DP16KD against 144. Synthesis also uses 3,440 and 3,803 PFUMX and 332 and 339 L6MUX21. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at 9cdf6e8 took 29 minutes, beside place and route and simulation runs, against the 20 minutes aimed at. It was not timed alone. |
+| CI time | The CI dry run at 53dfca2 took 30 minutes, beside the release checks (both netlist smoke tests, coverage and rates), against the 20 minutes aimed at. It was not timed alone. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
@@ -158,10 +161,14 @@ Not met at the release commit:
 | Lane failing while the link is up | A lane that fails while the link is up keeps its alignment, so the port goes down at `ALIGN_LIMIT` but `EV_LANE_NOT_ALIGNED` names no lane. No scenario covers it, and the reference model fails such a run. |
 | Untested register outcomes | The timing of `WINDOW` writes under traffic, the generator's stop on a lower `GEN_COUNT`, the responder with `RESP_CONTROL` bit 0 clear and the order of `RULE_COMMIT` and `ENABLE_NEXT` are stated in the interface description from the RTL and not tested. The reference model takes a `WINDOW` write at the earliest time it can land, and a checker disable and enable written close together under full load can exceed its 64 placement choices, in which case the check fails rather than guesses. |
 | Raised GRACE and a taken floor | A `GRACE` raised after the ack floor was taken leaves that floor in place, because the grace FIFO no longer holds the acknowledgements older than the old G. A replay of packets acknowledged inside the new G then draws `EV_WINDOW_VIOLATION` instead of a replay start. The checker unit test `grace_raised_floor` shows it and is a listed miss (`tests/known_misses.txt`). |
-| FIFO ports at the other side's reset | A crossing FIFO sees the other side's reset only through its registered hold, so its port refuses from the first edge that sees the reset, one edge after the reset asserts, and a transfer taken at that edge is discarded with the FIFO's contents. A hold queue release taken there is lost instead of waiting. The registered hold is a single flip-flop that samples an asynchronously asserted reset, and no MTBF has been worked out for it. Both follow from the mend of the transmit reset used as data, and neither is fixed. |
-| Reset use check | `scripts/check_reset_uses.py` reads synthesized netlists only. Its list of accepted uses matches names that synthesis makes, so it can stop matching after a change, and it counts a flip-flop that the reset drives to a constant as reset even where that flip-flop sits in logic the reset does not clear. Planted fault 9 is listed as equivalent because the zero-delay simulation cannot show it, although skew between two synchronizers of one reset could. |
+| FIFO ports at the other side's reset | A crossing FIFO's port refuses from the second edge that sees the other side's reset. Where the core requests the far domain's reset (`SOFT_RESET` of a transmit or mem domain) the unit in front stops a core cycle earlier, but a reset that starts in the far domain (loss of PLL lock, forwarded clock loss, the board reset) cannot be seen earlier, and a transfer taken in those two edges is discarded with the FIFO's contents. A receive or eth_rx read in those edges returns an entry written before the reset. The pointer clear comes before the echo ends only because no FIFO's other clock is twice as slow as its own, and no MTBF has been worked out for the two-flop holds. In a metastable case a FIFO level output can show a wrong value for one cycle as a reset starts. |
+| Reset use check | `scripts/check_reset_uses.py` reads synthesized netlists only. Its list of accepted uses matches names that synthesis makes, so it can stop matching after a change, and it counts a flip-flop that the reset drives to a constant as reset even where that flip-flop sits in logic the reset does not clear. It tells another clock's reset from the domain's own by the netlist's structure, it does not follow data uses behind the domain reset copies, and it accepts a synchronizer first stage that synthesis shares between several second stages. Synthesis merged the first stage of the clock delay's two-flop synchronizer in `port_tx` with lane 7's reset copy, so that stage has 20 loads, and the check does not report it. Planted fault 14 is listed as equivalent. |
+| Code errors at a transmit reset | A `SOFT_RESET` of tx_b at one phase of the transmit clock against the core edges (every eighth edge of the release sweep) stops the data lanes one bit before the forwarded clock, so the device takes the last IDL as K28.4 and sees two or four code errors before its link drops. Scenarios `soft_reset_tx_b_release_m06` and `_p02` fail on them and are listed misses. The cause in the transmit path has not been traced, and the sweep covers tx_b of the inline image only. |
+| Reference model at a receive reset | With the receive FIFOs' two-flop holds a device packet whose first beat reaches the checker's tap up to 100 ns after a receive reset can still pass whole, so the emulator's reference model tries such a packet unseen, cut and whole. Only `emu_reset_rx_a` needed it. The inline model accepts any unit lost from 4 µs before to 104 µs after a soft reset, so in the release sweep only each scenario's own ACK count tells a release that waited from one that was lost. |
+| Shadow issue flag | The checker shadow's issue stage decides on a registered flag counted from the beats it has taken of a packet. No run loses a beat at the shadow's input after a compare packet's reads began, so the flag is not exercised there. |
+| Receive framer equivalence | `tests/unit/framer/rx_equiv.sh` and `tx_equiv.sh` compare the framers with an earlier commit on random streams and are run by hand, not in CI. |
 | Checker clear inside a packet | A `CHECK_CONTROL` clear that lands inside a packet raised `EV_CHECKER_OVERRUN` in a trial of `checker_clear_then_older_replay`. The specification does not give this case, the reference model does not predict it, and the scenario clears between packets. |
 | Host write timing | The `SOFT_RESET` write of an 11-operation command acts 1.2145 µs after the command is sent, and the reference model allows 1.2 µs for a host write to land. `soft_reset_rx_link_status` passes, with no margin. |
 | Card's own skip sets | The card's release sequence sends its two skip ordered sets 18 to 22 symbol times apart, COM to COM, which is less than the 55 symbol times plus the lane skew that link control needs of a partner. A device whose link control works like the card's may not deskew on it. |
 | Protocol models | The Murphi models start synchronized and hold T and G fixed, so they do not include the checker rules of release 1.1, and `make model` was not run again. |
-| Repeated code | `duplicates --change --base 5fd8b78` lists 13 pairs for release 1.1 at 02f2d08: the new directed checker cases in `tb_replay_checker.sv`, which repeat their set-up phases, the rule engine's output stage and register read stages, which share a shape with each other and with the hold queue, the two planted designs of the reset use check, and testbench set-up of the transmit framer's equivalence test. Release 1.0 left 31 pairs against 6ec8554 (among them the two carry chains of `rule_slot.sv`) and earlier changes 114 (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |
+| Repeated code | `duplicates --change --base 187ba7e` lists 19 pairs for release 1.2 at 2717667: the run loops of the two framer equivalence scripts, two walks back from a reset synchronizer's input in `scripts/check_reset_uses.py`, the headers of the planted netlists of the reset use check and testbench set-up. Release 1.1 left 13 pairs against 5fd8b78, release 1.0 31 against 6ec8554 (among them the two carry chains of `rule_slot.sv`) and earlier changes 114 (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |

@@ -271,3 +271,25 @@ suite, so the RTL and the synthesized netlists are those of 037f0b3.
 The four-state runs were not repeated with a planted X for this release. `make model` was
 not run, because the Murphi models hold T and G fixed and start synchronized, so the
 changed checker rules are not in them.
+
+## Release 1.2 at 17c276e
+
+Each check ran at 23d931a, whose RTL, constraints and flow are those of 17c276e, in clean
+worktrees beside the CI dry run (the two smoke tests in separate worktrees, since they
+share the netlist file). The smoke tests read the netlists synthesized for the place and
+route of 17c276e. Synthesis of the inline image again at 2717667, which changes only a
+comment of `flow/synth.sh`, gave a byte-identical netlist.
+
+| check | result |
+|---|---|
+| `make fourstate VARIANT=INLINE` | 37 passed, 0 failed |
+| `make fourstate VARIANT=EMULATOR` | 47 passed, 0 failed |
+| `make smoke VARIANT=INLINE` | `smoke` passes on the synthesized netlist (1 passed, 0 failed) |
+| `make smoke VARIANT=EMULATOR` | `emu_correct_device` passes on the synthesized netlist (1 passed, 0 failed) |
+| `make coverage` | 94.2 % of 4,117 RTL lines in 53 files; 112 passed, 2 failed, the two failures being the listed misses `soft_reset_tx_b_release_m06` and `_p02` (the coverage run does not read `tests/known_misses.txt`) |
+| `make latency` | 13 passed, 0 failed; 1,270 ns at most outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, limit 44, reset value 42 bounds the latency at 1,445 ns |
+| `make rates` | 7 passed, 0 failed; 399.92 to 400.08 MB/s at the pins, every packet replayed once in both storms, SRAM efficiency 0.994, at worst 0.764 over a 2 µs span under the worst pattern |
+| `make bitstream` | both images pack, inline from seed 1 and emulator from seed 2 of `runs/pnr_release_1_2.md` |
+
+The four-state runs were not repeated with a planted X for this release, and `make model`
+was not run (the Murphi models hold T and G fixed and start synchronized).
