@@ -35,9 +35,10 @@ Figures in bold miss.
 
 Run A took the checker, framer and FIFO changes with the synthesis of release 1.1. The
 grace FIFO, the framer ready and the framers' event requests were gone from the limiting
-paths, and the worst paths of the seeds that met lay in the receive framer's parse and the
-checker shadow's issue stage at 12.0 to 12.4 ns. Both were mapped 9 or more LUT levels deep
-although neither unit needs that depth alone (8 levels out of context). ABC's area recovery
+paths, and the worst paths of the seeds that met lay in the receive framer's parse, the
+checker shadow's issue stage and rule engine A's transmit level at 11.9 to 12.4 ns. The
+first two were mapped 9 or more LUT levels deep in the full netlists, against 7 to 8 when
+each unit is synthesized alone. ABC's area recovery
 lets every path grow to the depth of the deepest one in the design, which reached 13 levels
 in the checker shadow, and 1,614 flip-flop inputs of the inline netlist (1,967 in the
 emulator) sat 8 or more levels deep.
