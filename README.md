@@ -70,8 +70,9 @@ seed 2), and on one other seed of each (inline seed 2, emulator seed 1). The mar
 small, and two of the four seeds of each image miss a clock (see Release 1.2 below and the
 known issues).
 
-`make test` was run on a fresh clone at commit 53dfca2 as CI runs it (`bash .ci/run` with
-an empty HOME, 30 minutes) and ends with `544 passed, 0 failed`: lint of both images, the
+`make test` was run on a fresh clone at commit 90fa88b as CI runs it (`bash .ci/run` with
+an empty HOME, 29 minutes with nothing else running) and ends with `544 passed, 0 failed`:
+lint of both images, the
 pin plan, the documents, the unit tests, the 108 quick scenarios of both images (106
 passed and the 2 listed misses), the planted faults, synthesis with packing of both images
 and the reset use check on both netlists.
@@ -152,7 +153,7 @@ Not met or not shown: the known issues below.
 | LUT budget | At 17c276e the inline image takes 46,796 LUTs (34,806 LUT4 and 5,995 CCU2C) and the emulator 50,418 (37,432 and 6,493), flat `make synth`, against about 49,200 planned for each, with 130 DP16KD against 144. Synthesis also uses 3,440 and 3,803 PFUMX and 332 and 339 L6MUX21. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at 53dfca2 took 30 minutes, beside the release checks (both netlist smoke tests, coverage and rates), against the 20 minutes aimed at. It was not timed alone. |
+| CI time | The CI dry run at 90fa88b took 29 minutes with nothing else running on the machine (30 minutes at 53dfca2 beside the release checks), against the 20 minutes aimed at. The top-level scenarios of both images and the synthesis of both images take most of it. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
