@@ -153,7 +153,7 @@ Not met or not shown: the known issues below.
 | LUT budget | At 17c276e the inline image takes 46,796 LUTs (34,806 LUT4 and 5,995 CCU2C) and the emulator 50,418 (37,432 and 6,493), flat `make synth`, against about 49,200 planned for each, with 130 DP16KD against 144. Synthesis also uses 3,440 and 3,803 PFUMX and 332 and 339 L6MUX21. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at 90fa88b took 29 minutes with nothing else running on the machine (30 minutes at 53dfca2 beside the release checks), against the 20 minutes aimed at. The top-level scenarios of both images and the synthesis of both images take most of it. |
+| CI time | The CI dry run at 90fa88b took 29 minutes with nothing else running on the machine (30 minutes at 53dfca2 beside the release checks), against the 20 minutes aimed at. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
