@@ -108,9 +108,7 @@ class Netlist:
         # placed netlists drive constants from cells without inputs
         self.constants = {}
         for name, cell in self.cells.items():
-            inputs = [b for p, d in cell["port_directions"].items() if d == "input"
-                      for b in cell["connections"].get(p, [])]
-            if cell["type"] in COMB_TYPES and not any(isinstance(b, int) for b in inputs):
+            if cell["type"] in COMB_TYPES and not any(isinstance(b, int) for b in self.inputs(name)):
                 self.constants.update({b: v for b, v in self.comb_outputs(name, {}).items() if v is not X})
         self.output_ports = {}
         for name, port in self.module["ports"].items():
@@ -118,6 +116,11 @@ class Netlist:
                 for index, bit in enumerate(port["bits"]):
                     if isinstance(bit, int):
                         self.output_ports[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+
+    def inputs(self, cell_name):
+        cell = self.cells[cell_name]
+        return [b for p, d in cell["port_directions"].items() if d == "input"
+                for b in cell["connections"].get(p, [])]
 
     def pin(self, cell_name, port):
         bits = self.cells[cell_name]["connections"].get(port, [])
@@ -305,17 +308,19 @@ def loads_of(net, flop):
             if net.cells[load]["type"] not in IGNORED_TYPES]
 
 
+def stage_after(net, flop, load, port):
+    """True when this load is the data pin of a flip-flop of the flop's own clock."""
+    cell = net.cells[load]
+    return cell["type"] == "TRELLIS_FF" and port == data_pin(cell) and net.clock(load) == net.clock(flop) \
+        and not net.is_source(load)
+
+
 def second_stage(net, flop):
     """The one flip-flop of the same clock that is this flip-flop's only load, else None."""
     loads = loads_of(net, flop)
-    if len(loads) != 1 or net.pin(flop, "Q") in net.output_ports:
+    if len(loads) != 1 or net.pin(flop, "Q") in net.output_ports or not stage_after(net, flop, *loads[0]):
         return None
-    load, port = loads[0]
-    cell = net.cells[load]
-    if cell["type"] != "TRELLIS_FF" or port != data_pin(cell) or net.clock(load) != net.clock(flop) \
-            or net.is_source(load):
-        return None
-    return load
+    return loads[0][0]
 
 
 def shared_first_stage(net, flop, second):
@@ -323,13 +328,8 @@ def shared_first_stage(net, flop, second):
     second among them. Synthesis merges equal first stages of synchronizers that sample one
     reset, and each second stage still resolves on its own."""
     loads = loads_of(net, flop)
-    if not loads or net.pin(flop, "Q") in net.output_ports:
+    if net.pin(flop, "Q") in net.output_ports or not all(stage_after(net, flop, *load) for load in loads):
         return False
-    for load, port in loads:
-        cell = net.cells[load]
-        if cell["type"] != "TRELLIS_FF" or port != data_pin(cell) or net.clock(load) != net.clock(flop) \
-                or net.is_source(load):
-            return False
     return any(load == second for load, _ in loads)
 
 
@@ -358,8 +358,7 @@ def reset_requests(net, sources):
             if cell_name not in sources:
                 requests.add(cell_name)
         elif cell["type"] in COMB_TYPES:
-            stack += [b for p, d in cell["port_directions"].items() if d == "input"
-                      for b in cell["connections"].get(p, [])]
+            stack += net.inputs(cell_name)
     return requests
 
 
@@ -384,8 +383,7 @@ def reset_copies(net, sources):
         if cell["type"] == "TRELLIS_FF":
             result = cell_name in sources or is_copy(cell_name, visiting) or cell_name in requests
         elif cell["type"] in COMB_TYPES and cell["type"] != "TRELLIS_DPR16X4":
-            result = all(driven_by_resets(b, visiting) for p, d in cell["port_directions"].items()
-                         if d == "input" for b in cell["connections"].get(p, []))
+            result = all(driven_by_resets(b, visiting) for b in net.inputs(cell_name))
         else:
             result = False
         visiting.discard(bit)
@@ -426,8 +424,7 @@ def crossing_resets(net, sources, copies):
                 pins = ["LSR"] if cell_name in sources else [data_pin(cell), "LSR", "CE"]
                 stack += [net.pin(cell_name, p) for p in pins]
             elif cell["type"] in COMB_TYPES:
-                stack += [b for p, d in cell["port_directions"].items() if d == "input"
-                          for b in cell["connections"].get(p, [])]
+                stack += net.inputs(cell_name)
     return crossing
 
 
