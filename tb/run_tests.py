@@ -15,6 +15,9 @@ from pathlib import Path
 
 import rates
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "refmodel"))
+from link import DLLP_ACK, DLLP_NAK, make_dllp  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "tb"
@@ -179,19 +182,7 @@ def check_reads(expect, records):
     return reasons
 
 
-DLLP_TYPES = {"ack": 0x00, "nak": 0x10}
-
-
-def dllp_bytes(kind, seq):
-    """A good DLLP as it appears on the wire: type, sequence number, zero, CRC-16."""
-    data = [DLLP_TYPES[kind], (seq >> 8) & 0x0F, seq & 0xFF, 0]
-    crc = 0xFFFF
-    for byte in data:
-        crc ^= byte
-        for _ in range(8):
-            crc = (crc >> 1) ^ 0x8408 if crc & 1 else crc >> 1
-    crc ^= 0xFFFF
-    return bytes(data + [crc & 0xFF, crc >> 8]).hex()
+DLLP_TYPES = {"ack": DLLP_ACK, "nak": DLLP_NAK}
 
 
 def check_dllps(expect, records):
@@ -200,7 +191,7 @@ def check_dllps(expect, records):
     {"port": "B", "type": "ack", "seq": 0, "from_us": 87, "to_us": 96, "count": 1}."""
     reasons = []
     for item in expect.get("dllps", []):
-        wanted = dllp_bytes(item["type"], item["seq"])
+        wanted = make_dllp(DLLP_TYPES[item["type"]], item["seq"]).hex()
         low, high = item.get("from_us", 0) * 1e6, item.get("to_us", float("inf")) * 1e6
         sent = [r["t"] for r in records if r.get("type") == "wire" and r["port"] == item["port"] and
                 r["dir"] == "out" and r["kind"] == "dllp" and r.get("end") == "END" and r["bytes"] == wanted]
