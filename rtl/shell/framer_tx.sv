@@ -98,8 +98,8 @@ module framer_tx #(
   // on last cycle's level with four entries spare, which covers the staged beat and the two
   // taken since, so a staged beat always finds room and the FIFO's full flag is not needed.
   // Ready is a flip-flop, because the port drives the enables of the stage across the die.
-  // A transmit reset requested by the core drops it at the edge where the request reaches
-  // the transmit domain, so no beat is taken into a FIFO that the reset then clears.
+  // A transmit reset requested by the core drops it at the edge where the reset starts, so
+  // the framer takes nothing after that edge and a release decided from then on waits.
   localparam int FIFO_SPARE = 4;
 
   logic        stage_valid;

@@ -48,7 +48,7 @@ module sram_ctrl #(
 
   // Hold the command side as in a core reset from the edge after a mem reset request
   // The mem reset starts a core cycle after the request, so the queue takes no command
-  // after that edge and none that the reset then clears.
+  // after the edge at which the reset starts.
   logic reset_requested;
 
   always_ff @(posedge core_clk) begin

@@ -105,8 +105,8 @@ module lle_top
 
   // Delay the soft resets of the transmit and memory domains by a core cycle
   // The transmit framers and the SRAM controllers take the bits themselves and stop taking
-  // transfers at the edge where the delayed copy starts the reset, so no transfer enters a
-  // crossing that the reset then clears.
+  // transfers at the edge where the delayed copy starts the reset, so nothing is taken into
+  // a crossing after its far domain's reset has started.
   always_ff @(posedge core_clk) begin
     if (core_rst_top) soft_reset_late <= '0;
     else              soft_reset_late <= soft_reset[4:2];
