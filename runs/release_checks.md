@@ -278,7 +278,8 @@ Each check ran at 23d931a, whose RTL, constraints and flow are those of 17c276e,
 worktrees beside the CI dry run (the two smoke tests in separate worktrees, since they
 share the netlist file). The smoke tests read the netlists synthesized for the place and
 route of 17c276e. Synthesis of the inline image again at 2717667, which changes only a
-comment of `flow/synth.sh`, gave a byte-identical netlist.
+comment of `flow/synth.sh`, gave a byte-identical netlist, and so did synthesis of both
+images at 4a0e5c6, which changes comments in three RTL files without moving a line.
 
 | check | result |
 |---|---|
