@@ -70,12 +70,11 @@ seed 2), and on one other seed of each (inline seed 2, emulator seed 1). The mar
 small, and two of the four seeds of each image miss a clock (see Release 1.2 below and the
 known issues).
 
-`make test` was run on a fresh clone at commit 90fa88b as CI runs it (`bash .ci/run` with
-an empty HOME, 29 minutes with nothing else running) and ends with `544 passed, 0 failed`:
-lint of both images, the
-pin plan, the documents, the unit tests, the 108 quick scenarios of both images (106
-passed and the 2 listed misses), the planted faults, synthesis with packing of both images
-and the reset use check on both netlists.
+`make test` was run on a fresh clone at commit 4a0e5c6 as CI runs it (`bash .ci/run` with
+an empty HOME, 28 minutes with nothing else running) and ends with `544 passed, 0 failed`: lint of both
+images, the pin plan, the documents, the unit tests, the 108 quick scenarios of both images
+(106 passed and the 2 listed misses), the planted faults, synthesis with packing of both
+images and the reset use check on both netlists.
 `tests/known_misses.txt` lists one unit test, `checker_grace_raised_floor`, and two
 scenarios, `soft_reset_tx_b_release_m06` and `_p02`.
 
@@ -121,9 +120,10 @@ receive framer stages its event requests as select bits, and the transmit framer
 prefetch entries from grouped copies of the enable. Synthesis maps LUTs with a delay target
 of 2.5 ns, which also builds 5- to 7-input functions on the slice muxes.
 
-The place and route ran at 17c276e. The commits after it change tests, records, documents
-and a comment of `flow/synth.sh`, and none changes the RTL, the constraints or what the
-synthesis and place-and-route scripts run.
+The place and route ran at 17c276e. The commits after it change tests, checks, records,
+documents and comments of `flow/synth.sh` and three RTL files. None changes the constraints
+or what the synthesis and place-and-route scripts run, and at 4a0e5c6 both images
+synthesize to netlists byte-identical to those placed and routed.
 
 Met at the release commit:
 
@@ -153,7 +153,7 @@ Not met or not shown: the known issues below.
 | LUT budget | At 17c276e the inline image takes 46,796 LUTs (34,806 LUT4 and 5,995 CCU2C) and the emulator 50,418 (37,432 and 6,493), flat `make synth`, against about 49,200 planned for each, with 130 DP16KD against 144. Synthesis also uses 3,440 and 3,803 PFUMX and 332 and 339 L6MUX21. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at 90fa88b took 29 minutes with nothing else running on the machine (30 minutes at 53dfca2 beside the release checks), against the 20 minutes aimed at. |
+| CI time | The CI dry run at 4a0e5c6 took 28 minutes with nothing else running on the machine (29 minutes at 90fa88b, 30 at 53dfca2 beside the release checks), against the 20 minutes aimed at. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
@@ -167,6 +167,7 @@ Not met or not shown: the known issues below.
 | Code errors at a transmit reset | A `SOFT_RESET` of tx_b at one phase of the transmit clock against the core edges (every eighth edge of the release sweep) stops the data lanes one bit before the forwarded clock, so the device takes the last IDL as K28.4 and sees two or four code errors before its link drops. Scenarios `soft_reset_tx_b_release_m06` and `_p02` fail on them and are listed misses. The cause in the transmit path has not been traced, and the sweep covers tx_b of the inline image only. |
 | Reference model at a receive reset | With the receive FIFOs' two-flop holds a device packet whose first beat reaches the checker's tap up to 100 ns after a receive reset can still pass whole, so the emulator's reference model tries such a packet unseen, cut and whole. Only `emu_reset_rx_a` needed it. The inline model accepts any unit lost from 4 µs before to 104 µs after a soft reset, so in the release sweep only each scenario's own ACK count tells a release that waited from one that was lost. |
 | Shadow issue flag | The checker shadow's issue stage decides on a registered flag counted from the beats it has taken of a packet. No run loses a beat at the shadow's input after a compare packet's reads began, so the flag is not exercised there. |
+| Checks not repeated for release 1.2 | The four-state runs were not repeated with a planted X, `make model` and `make units` were not run, and no unit was timed alone at 17c276e, whose synthesis differs from that of the out-of-context records. |
 | Receive framer equivalence | `tests/unit/framer/rx_equiv.sh` and `tx_equiv.sh` compare the framers with an earlier commit on random streams and are run by hand, not in CI. |
 | Checker clear inside a packet | A `CHECK_CONTROL` clear that lands inside a packet raised `EV_CHECKER_OVERRUN` in a trial of `checker_clear_then_older_replay`. The specification does not give this case, the reference model does not predict it, and the scenario clears between packets. |
 | Host write timing | The `SOFT_RESET` write of an 11-operation command acts 1.2145 µs after the command is sent, and the reference model allows 1.2 µs for a host write to land. `soft_reset_rx_link_status` passes, with no margin. |
