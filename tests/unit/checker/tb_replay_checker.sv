@@ -1091,6 +1091,89 @@ module tb_replay_checker;
       want_event(EV_REPLAY_START, 5);
       compare_wanted();
       want_timer(0, 1);
+    end else if (directed == "grace_raised_link_floor") begin
+      // raise G while the floor kept at a loss of the sender's port is young,
+      // then replay packets acknowledged 4.9 us ago, inside the new G
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 10);
+      at_us(1);
+      tap_ack(4);
+      at_us(20);
+      tap_ack(9);
+
+      // lose the port once floor 9 has popped
+      at_us(22.5);
+      link_up <= 0;
+      at_us(23);
+      access(1, 12'h008, 10, value);
+      at_us(23.5);
+      link_up <= 1;
+
+      // new packet to disarm, then the replay
+      at_us(24);
+      send(10, 1);
+      at_us(24.5);
+      access(0, 12'h014, 0, value);
+      if (!value[21]) fail($sformatf("CHECK_REPLAY %08h without link hold before the replay", value));
+      at_us(25);
+      send(5, 6);
+      at_us(27);
+      tap_ack(10);
+      at_us(32);
+      want_event(EV_REPLAY_START, 5);
+      compare_wanted();
+      want_timer(0, 1);
+    end else if (directed == "grace_raised_idle_start") begin
+      // A new packet into the empty window while the popped floor is younger
+      // than the raised G keeps the early bound at the idle start before it.
+      // The timer explains the replay at 25.6 us from that start (5.1 + 20 - 10
+      // = 15.1 us) but not from the new packet (21.1 + 20 - 10 = 31.1 us), and
+      // floor 3 is then 7.4 us old, so no floor time applies.
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 3);
+      at_us(1);
+      tap_ack(2);
+
+      // idle start, the last advance 3.9 us old
+      at_us(5);
+      send(3, 1);
+      at_us(18);
+      tap_ack(3);
+
+      // floor 3 popped at 20.2 us, G raised 0.3 us later
+      at_us(20.5);
+      access(1, 12'h008, 10, value);
+      at_us(21);
+      send(4, 1);
+
+      // replay of both by a sender that has not seen ACK 3
+      at_us(25.5);
+      send(3, 2);
+      at_us(27);
+      tap_ack(4);
+      at_us(32);
+      want_event(EV_REPLAY_START, 3);
+      compare_wanted();
+      want_timer(0, 1);
+    end else if (directed == "grace_raised_floor_aged") begin
+      // raise G after the floor popped, then replay packets acknowledged
+      // 11.9 us ago, once the floor is G old again
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 10);
+      at_us(1);
+      tap_ack(4);
+      at_us(20);
+      tap_ack(9);
+      at_us(22.5);
+      access(1, 12'h008, 10, value);
+      at_us(32);
+      send(5, 5);
+      at_us(37);
+      for (int p = 5; p <= 9; p++) want_event(EV_WINDOW_VIOLATION, p);
+      compare_wanted();
     end else if (directed == "timeout_lowered_link_hold") begin
       // T lowered while the floor kept at a loss of the sender's port is in use
       access(1, 12'h004, 40, value);
