@@ -54,7 +54,7 @@ CHECKER_REGS = {"replay_timeout_us": (0x004, 1), "grace_us": (0x008, 1), "window
 # Partner settings that pass straight through to the model
 PARTNER_KEYS = {
     "seed", "ppm", "clock_skew", "skip_interval", "skip_count", "packet_type", "packet_limit",
-    "replay_timer_ns", "ack_interval_ns", "ack_every", "ack_enable", "nak_enable",
+    "replay_timer_ns", "ack_interval_ns", "ack_every", "ack_enable", "ack_delay_ns", "nak_enable",
     "verify_payload", "next_seq", "expected", "skip_limit",
 }
 BUGS = {

@@ -42,6 +42,7 @@ module link_partner #(
   int  ack_interval_ns = 200;
   int  ack_every       = 8;
   bit  ack_enable      = 1'b1;
+  int  ack_delay_ns    = 0;
   bit  nak_enable      = 1'b1;
   bit  verify_payload  = 1'b1;
   bit  traffic         = 1'b0;
@@ -112,6 +113,11 @@ module link_partner #(
   bit  dllp_valid = 1'b0;
   byte unsigned dllp_type = 0;
   int  dllp_seq = 0;
+
+  // ACKs and NAKs on their way through the sender's receive pipeline
+  realtime held_due [$];
+  bit      held_nak [$];
+  int      held_seq [$];
 
   // statistics
   int  new_sent = 0;
@@ -198,6 +204,7 @@ module link_partner #(
     else if (key == "ack_interval_ns")    ack_interval_ns = v;
     else if (key == "ack_every")          ack_every = v;
     else if (key == "ack_enable")         ack_enable = (v != 0);
+    else if (key == "ack_delay_ns")       ack_delay_ns = v;
     else if (key == "nak_enable")         nak_enable = (v != 0);
     else if (key == "verify_payload")     verify_payload = (v != 0);
     else if (key == "traffic")            traffic = (v != 0);
@@ -487,8 +494,11 @@ module link_partner #(
       dllp_crc_bad++;
       return;
     end
-    if (bytes[0] == DLLP_ACK_TYPE || bytes[0] == DLLP_NAK_TYPE)
-      sender_dllp(bytes[0] == DLLP_NAK_TYPE, (int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF);
+    if (bytes[0] == DLLP_ACK_TYPE || bytes[0] == DLLP_NAK_TYPE) begin
+      held_due.push_back($realtime + 1000.0 * ack_delay_ns);
+      held_nak.push_back(bytes[0] == DLLP_NAK_TYPE);
+      held_seq.push_back((int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF);
+    end
   endtask
 
   // Take finished units out of the receiver
@@ -596,6 +606,12 @@ module link_partner #(
 
     rx.elastic_tick();
     take_units();
+
+    // act on the ACKs and NAKs whose delay has passed
+    while (held_due.size() > 0 && held_due[0] <= $realtime) begin
+      void'(held_due.pop_front());
+      sender_dllp(held_nak.pop_front(), held_seq.pop_front());
+    end
 
     // acknowledgement coalescing
     if (ack_pending) begin

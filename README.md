@@ -76,9 +76,9 @@ images, the pin plan, the documents, the unit tests, the 108 quick scenarios of 
 (106 passed and the 2 listed misses), the planted faults, synthesis with packing of both
 images and the reset use check on both netlists.
 `tests/known_misses.txt` lists one unit test, `checker_grace_raised_floor`, and two
-scenarios, `soft_reset_tx_b_release_m06` and `_p02`. Two checker unit tests added after
-that run, `checker_grace_raised_link_floor` and `checker_grace_raised_idle_start`, are
-listed misses as well.
+scenarios, `soft_reset_tx_b_release_m06` and `_p02`. Two checker unit tests and a scenario
+added after that run, `checker_grace_raised_link_floor`, `checker_grace_raised_idle_start`
+and `checker_grace_raised_under_traffic`, are listed misses as well.
 
 Other checks have been run outside CI, each recorded with its commit:
 
@@ -163,7 +163,7 @@ Not met or not shown: the known issues below.
 | Checker limits | Two-beat new packets and replays that alternate at one beat per cycle after a stall are beyond the SRAM. Only a sender off the protocol, or a replay in which every second original was lost, sends them, and the checker then reports an overrun and marks the comparison incomplete. The slot clear of a bad packet whose slot is still needed is argued in the specification but no test reaches it. |
 | Lane failing while the link is up | A lane that fails while the link is up keeps its alignment, so the port goes down at `ALIGN_LIMIT` but `EV_LANE_NOT_ALIGNED` names no lane. No scenario covers it, and the reference model fails such a run. |
 | Untested register outcomes | The timing of `WINDOW` writes under traffic, the generator's stop on a lower `GEN_COUNT`, the responder with `RESP_CONTROL` bit 0 clear and the order of `RULE_COMMIT` and `ENABLE_NEXT` are stated in the interface description from the RTL and not tested. The reference model takes a `WINDOW` write at the earliest time it can land, and a checker disable and enable written close together under full load can exceed its 64 placement choices, in which case the check fails rather than guesses. |
-| Raised GRACE and a taken floor | A `GRACE` raised after the ack floor was taken leaves that floor in place, because the grace FIFO no longer holds the acknowledgements older than the old G. A replay of packets acknowledged inside the new G then draws `EV_WINDOW_VIOLATION` instead of a replay start. The checker unit test `grace_raised_floor` shows it, `grace_raised_link_floor` shows the same for the floor kept at a loss of the sender's port, and `grace_raised_idle_start` shows a new packet into the empty window restarting the early bound while the floor is younger than G. All three are listed misses (`tests/known_misses.txt`). |
+| Raised GRACE and a taken floor | A `GRACE` raised after the ack floor was taken leaves that floor in place, because the grace FIFO no longer holds the acknowledgements older than the old G. A replay of packets acknowledged inside the new G then draws `EV_WINDOW_VIOLATION` instead of a replay start. The checker unit test `grace_raised_floor` shows it, `grace_raised_link_floor` shows the same for the floor kept at a loss of the sender's port, and `grace_raised_idle_start` shows a new packet into the empty window restarting the early bound while the floor is younger than G. The scenario `checker_grace_raised_under_traffic` shows it at the top level. All four are listed misses (`tests/known_misses.txt`). |
 | FIFO ports at the other side's reset | A crossing FIFO's port refuses from the second edge that sees the other side's reset. Where the core requests the far domain's reset (`SOFT_RESET` of a transmit or mem domain) the unit in front stops a core cycle earlier, but a reset that starts in the far domain (loss of PLL lock, forwarded clock loss, the board reset) cannot be seen earlier, and a transfer taken in those two edges is discarded with the FIFO's contents. A receive or eth_rx read in those edges returns an entry written before the reset. The pointer clear comes before the echo ends only because no FIFO's other clock is twice as slow as its own, and no MTBF has been worked out for the two-flop holds. In a metastable case a FIFO level output can show a wrong value for one cycle as a reset starts. |
 | Reset use check | `scripts/check_reset_uses.py` reads synthesized netlists only. Its list of accepted uses matches names that synthesis makes, so it can stop matching after a change, and it counts a flip-flop that the reset drives to a constant as reset even where that flip-flop sits in logic the reset does not clear. It tells another clock's reset from the domain's own by the netlist's structure, it does not follow data uses behind the domain reset copies, and it accepts a synchronizer first stage that synthesis shares between several second stages. Synthesis merged the first stage of the clock delay's two-flop synchronizer in `port_tx` with lane 7's reset copy, so that stage has 20 loads, and the check does not report it. Planted fault 14 is listed as equivalent. |
 | Code errors at a transmit reset | A `SOFT_RESET` of tx_b at one phase of the transmit clock against the core edges (every eighth edge of the release sweep) stops the data lanes one bit before the forwarded clock, so the device takes the last IDL as K28.4 and sees two or four code errors before its link drops. Scenarios `soft_reset_tx_b_release_m06` and `_p02` fail on them and are listed misses. The cause in the transmit path has not been traced, and the sweep covers tx_b of the inline image only. |
