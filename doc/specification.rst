@@ -2634,6 +2634,14 @@ converted to core cycles, and W is ``WINDOW``. The checker keeps each of its tim
 and compares it with T and G as they stand in that cycle, so a write of ``REPLAY_TIMEOUT``
 or ``GRACE`` under traffic also applies to times taken before it.
 
+An ACK advance leaves the grace FIFO when it becomes the ack floor. After a write raises
+G, the ack floor, or link_floor, can therefore be younger than G while the advance as it
+stood G ago is no longer held. A floor younger than G is not used: until it is G old, the
+checker has no ack floor, the span is W, the timer check takes no floor time, and the last
+ACK advance counts as less than G old for the early bound. This can only make the checker
+more lenient, like a full grace FIFO. Without a raise of G the floor is never younger than
+G, because it is taken when it is G old.
+
 .. list-table:: Checker state, per direction
    :header-rows: 1
    :widths: 22 10 68
@@ -2747,8 +2755,9 @@ taken as a replay start, because the sender still holds packets older than the o
 checker synchronized on. The first ACK or NAK after synchronization may likewise lie behind
 LA. It then sets LA to its number and clears the grace FIFO.
 
-Let back = (NN - p) mod 4,096 and span = min(W, (LA - ack_floor) mod 4,096 + out). The
-header number p falls into one of four cases.
+Let back = (NN - p) mod 4,096 and span = min(W, (LA - ack_floor) mod 4,096 + out), or W
+while there is no ack floor because it is younger than G (see State). The header number p
+falls into one of four cases.
 
 #. **New**, p = NN. With out >= W the packet would exceed the window
    (``EV_WINDOW_VIOLATION``, class 1) and nothing changes. Otherwise, if a replay was

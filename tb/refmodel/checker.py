@@ -107,14 +107,25 @@ class Checker:
             self.advances.append((t, seq))
 
     def floor_at(self, q, lenient=True):
-        """LA and its time as of q: the newest advance at or before q. An advance that
-        the card took as its floor under a smaller G stays its floor after G is raised."""
+        """LA and its time as of q, from the floor in use, or no floor (span W, no time)
+        while that floor is younger than q, which only a raise of G leaves."""
         if self.link_floor is not None:
             if self.hold_until is None or q < self.hold_until:
-                return self.link_floor
+                return self.usable(self.link_floor, q)
             self.link_floor = None
+        return self.usable(self.taken_floor(q, lenient), q)
+
+    def usable(self, floor, q):
+        if floor[1] is not None and floor[1] > q:
+            return (self.acked - HALF) % SEQ_MOD, None
+        return floor
+
+    def taken_floor(self, q, lenient=True):
+        """The floor the card holds: the newest advance at or before q, except that after
+        a raise of G it holds the advance taken under the smaller G. A later pin gives
+        up more floors as too young, so it is the lenient one."""
         if self.pin is not None:
-            q = max(q, self.pin[0] if lenient else self.pin[1])
+            q = max(q, self.pin[1] if lenient else self.pin[0])
         floor, when = None, None
         for at, seq in reversed(self.advances):
             if at <= q:
@@ -139,7 +150,10 @@ class Checker:
         grace = self.grace if grace is None else grace
         window = self.window if window is None else window
         if grace > self.grace:
-            self.pin = (lo - self.grace, hi - self.grace)
+            pin = (lo - self.grace, hi - self.grace)
+            if self.pin is not None:
+                pin = (max(pin[0], self.pin[0]), max(pin[1], self.pin[1]))
+            self.pin = pin
         self.change = (lo, hi, self.timeout, self.grace)
         self.timeout, self.grace, self.window = timeout, grace, window
         if self.hold_from is not None:
@@ -247,7 +261,7 @@ class Checker:
         self.armed = True
         self.doubt = True
         if not self.down:
-            self.link_floor = self.floor_at(t - self.grace - self.margin)
+            self.link_floor = self.taken_floor(t - self.grace - self.margin)
         self.down = True
         self.hold_from = None
         self.hold_until = None

@@ -371,6 +371,31 @@ def build(folder):
     add("settings_written_first_early_missing", settings_written(False, False), "FAIL")
     add("settings_written_second_early_extra", settings_written(True, True), "FAIL")
 
+    # GRACE raised from 2 to 10 us 2.3 us after ACK 101 became the floor: the floor is
+    # younger than the new G, so the timer's replay of 100 and 101 at 70 us starts a replay
+    # instead of drawing window violations
+    def grace_raised(violations):
+        t = Trace()
+        t.records.append(reg(1 * US, 0x8004, 20))
+        t.records.append(reg(1 * US, 0x8008, 2))
+        t.packet(45 * US, 99)
+        t.dllp(46 * US, DLLP_ACK, 99)
+        for seq in (100, 101):
+            t.packet(50 * US + (seq - 100) * 300 * NS, seq)
+        t.dllp(64 * US, DLLP_ACK, 101)
+        t.records.append(reg(66300 * NS, 0x8008, 10))
+        for seq in (100, 101):
+            t.packet(70 * US + (seq - 100) * 300 * NS, seq)
+        if violations:
+            for seq in (100, 101):
+                t.records.append(event(71 * US, "A", chk.EV_WINDOW_VIOLATION, seq))
+        else:
+            t.records.append(event(71 * US, "A", chk.EV_REPLAY_START, 100))
+        return t
+
+    add("grace_raised_after_floor", grace_raised(False), "PASS")
+    add("grace_raised_after_floor_violations", grace_raised(True), "FAIL")
+
     # latency behind a long duplicate: 1.5 us plus the duplicate's own 1.3 us at most
     def long_duplicate(delay):
         t = with_rule(["pkt"], 4, qual=(1, 1, 1))
