@@ -1110,7 +1110,7 @@ module tb_replay_checker;
       at_us(23.5);
       link_up <= 1;
 
-      // new packet to disarm, then the replay
+      // disarm with a new packet, then replay
       at_us(24);
       send(10, 1);
       at_us(24.5);
@@ -1136,19 +1136,19 @@ module tb_replay_checker;
       at_us(1);
       tap_ack(2);
 
-      // idle start, the last advance 3.9 us old
+      // send into the idle window 3.9 us after the last advance
       at_us(5);
       send(3, 1);
       at_us(18);
       tap_ack(3);
 
-      // floor 3 popped at 20.2 us, G raised 0.3 us later
+      // raise G 0.3 us after floor 3 popped
       at_us(20.5);
       access(1, 12'h008, 10, value);
       at_us(21);
       send(4, 1);
 
-      // replay of both by a sender that has not seen ACK 3
+      // replay both, as a sender that has not seen ACK 3
       at_us(25.5);
       send(3, 2);
       at_us(27);
