@@ -134,10 +134,16 @@ module checker_window (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] link_floor, class_floor;
   logic [23:0] link_floor_age;
-  logic        floor_young, link_young, class_young;
+  logic        floor_young, class_young;
 
+  // Give up a floor younger than G
+  // The grace FIFO drops an advance when it becomes the floor, so after a
+  // raise of GRACE the floor can be younger than G while the advance G ago
+  // is gone. Such a floor is not used until it is G old, which only makes
+  // the checker more lenient. An age of all ones is never young.
+  assign floor_young = floor_age < grace_limit;
+  assign class_young = link_hold ? link_floor_age < grace_limit : floor_young;
   assign class_floor = link_hold ? link_floor : ack_floor;
-  assign class_young = link_hold ? link_young : floor_young;
   assign out         = next_new - last_ack - 12'd1;
   assign back        = next_new - first_seq;
   assign span        = next_new - class_floor - 12'd1;
@@ -497,10 +503,6 @@ module checker_window (
         $error("checker_window: grace pop differs from the head's age");
       if ((ack_behind || commit_good && eff_sync) && (grace_count != 5'd0 || grace_push))
         $error("checker_window: grace FIFO not empty at a clear");
-      if (floor_young !== floor_age < grace_limit)
-        $error("checker_window: young floor flag differs from the floor's age");
-      if (link_hold && link_young !== link_floor_age < grace_limit)
-        $error("checker_window: young link floor flag differs from the kept floor's age");
     end
   end
 `endif
@@ -512,31 +514,6 @@ module checker_window (
   assign floor_age_pop  = head_age_next[23:0];
   assign floor_next     = grace_pop ? grace_head[11:0] : ack_floor;
   assign floor_age_next = grace_pop ? floor_age_pop : floor_age;
-
-  // Give up a floor younger than G
-  // The grace FIFO drops an advance when it becomes the floor, so after a
-  // raise of GRACE the floor can be younger than G while the advance G ago
-  // is gone. Such a floor is not used until it is G old, which only makes
-  // the checker more lenient. Both flags are decided a cycle ahead against
-  // grace_cycles, like the pop, and an age of all ones is never young.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0] floor_margin, link_margin;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        floor_young_next;
-
-  assign floor_margin = difference3_25({1'b0, floor_age}, {1'b0, grace_cycles}, '1);
-  assign link_margin  = difference3_25({1'b0, link_floor_age}, {1'b0, grace_cycles}, '1);
-
-  always_comb begin
-    if (ack_behind || commit_good && eff_sync) floor_young_next = 1'b0;
-    else if (grace_pop)                        floor_young_next = head_margin[24];
-    else                                       floor_young_next = floor_age != '1 && floor_margin[24];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear || !enable) floor_young <= 1'b0;
-    else                         floor_young <= floor_young_next;
-  end
 
   // Update the window state
   logic        restart_now;
@@ -696,11 +673,9 @@ module checker_window (
     if (link_loss && synced && !link_hold) begin
       link_floor     <= floor_next;
       link_floor_age <= floor_age_next;
-      link_young     <= grace_pop ? head_margin[24] : floor_margin[24] || floor_margin == '0;
     end else begin
       if (link_hold && last_ack - link_floor > 12'd2047) link_floor <= last_ack - 12'd2047;
       if (link_floor_age != '1) link_floor_age <= link_floor_age + 1'b1;
-      link_young <= link_floor_age != '1 && link_margin[24];
     end
   end
 

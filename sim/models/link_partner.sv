@@ -494,7 +494,12 @@ module link_partner #(
       dllp_crc_bad++;
       return;
     end
-    if (bytes[0] == DLLP_ACK_TYPE || bytes[0] == DLLP_NAK_TYPE) begin
+    if (bytes[0] != DLLP_ACK_TYPE && bytes[0] != DLLP_NAK_TYPE) return;
+
+    // Act at once unless a delay is set
+    if (ack_delay_ns == 0) begin
+      sender_dllp(bytes[0] == DLLP_NAK_TYPE, (int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF);
+    end else begin
       held_due.push_back($realtime + 1000.0 * ack_delay_ns);
       held_nak.push_back(bytes[0] == DLLP_NAK_TYPE);
       held_seq.push_back((int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF);
