@@ -176,7 +176,7 @@ if build_icarus checker tb_replay_checker $checker_sources; then
   # REPLAY_TIMEOUT and GRACE written under traffic apply to bounds set before the write
   for directed in timeout_lowered timeout_raised grace_raised grace_raised_floor \
                   grace_raised_link_floor grace_raised_idle_start grace_raised_floor_aged \
-                  timeout_lowered_link_hold grace_lowered_link_hold; do
+                  grace_raised_link_floor_old timeout_lowered_link_hold grace_lowered_link_hold; do
     run_icarus "checker_$directed" checker PASS +directed=$directed
   done
 

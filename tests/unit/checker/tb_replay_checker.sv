@@ -1174,6 +1174,40 @@ module tb_replay_checker;
       at_us(37);
       for (int p = 5; p <= 9; p++) want_event(EV_WINDOW_VIOLATION, p);
       compare_wanted();
+    end else if (directed == "grace_raised_link_floor_old") begin
+      // raise G to 10 us while link hold keeps floor 4, then replay packets
+      // acknowledged 11 us ago. At 12 us floor 4 (ACK at 1 us) is G old and
+      // floor 9 (ACK at 4 us) is not, so the kept span is 9 - 4 + 1 = 6 and
+      // packets 0 to 4 lie outside it.
+      access(1, 12'h004, 20, value);
+      access(1, 12'h008, 2, value);
+      send(0, 10);
+      at_us(1);
+      tap_ack(4);
+
+      // lose the port with floor 4 popped at 3 us and ACK 9 still queued
+      at_us(4);
+      tap_ack(9);
+      at_us(4.5);
+      link_up <= 0;
+      at_us(5);
+      link_up <= 1;
+
+      // raise G 0.5 us after floor 9 popped
+      at_us(6.5);
+      access(1, 12'h008, 10, value);
+
+      // disarm with a new packet, then replay the oldest
+      at_us(8);
+      send(10, 1);
+      at_us(11.5);
+      access(0, 12'h014, 0, value);
+      if (!value[21]) fail($sformatf("CHECK_REPLAY %08h without link hold before the replay", value));
+      at_us(12);
+      send(0, 5);
+      at_us(17);
+      for (int p = 0; p <= 4; p++) want_event(EV_WINDOW_VIOLATION, p);
+      compare_wanted();
     end else if (directed == "timeout_lowered_link_hold") begin
       // T lowered while the floor kept at a loss of the sender's port is in use
       access(1, 12'h004, 40, value);
