@@ -571,10 +571,20 @@ both images, ends with ``112 passed, 2 failed``, the two being those of row 52.
        4, so packet 5 starts a replay. The checker keeps floor 9 and reports
        ``EV_WINDOW_VIOLATION`` for packets 5 to 9.
      - Medium
-     - None. The grace FIFO holds the acknowledgements of the last G only, so a floor taken
-       before a raised G cannot move back. Listed in the README's known issues.
-     - Checker unit test ``grace_raised_floor`` fails at 037f0b3 and is listed in
-       ``tests/known_misses.txt``.
+     - A floor younger than G, which only a raise of G leaves, is not used until it is G
+       old. The checker then has no ack floor (span W, no floor time), and the last ACK
+       advance does not count as G old for the early bound. The floor kept at a link loss
+       is judged by its own age the same way. This errs toward leniency, as a full grace
+       FIFO does, because the grace FIFO no longer holds the advances older than the floor.
+     - Checker unit tests ``grace_raised_floor``, ``grace_raised_link_floor`` and
+       ``grace_raised_idle_start`` and scenario ``checker_grace_raised_under_traffic`` fail at
+       f91db98 and pass at 683db01. ``grace_raised_floor_aged`` (a replay acknowledged more
+       than the new G ago is still a violation) passes at both, and
+       ``grace_raised_link_floor_old`` (a kept floor G old is used while the ack floor is
+       young) passes at 683db01 and fails when the kept floor is judged by the ack floor's
+       age. Reference model cases
+       ``grace_raised_after_floor`` and ``grace_raised_after_floor_violations`` give the
+       wrong verdict on the model of f91db98 and the right one at e31e539.
    * - 50
      - A reset of the SRAM or transmit domain asserts between core edges E0 and E1. The
        crossing FIFO's write port sees it only through its registered hold, so it is still
