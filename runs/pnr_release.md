@@ -109,5 +109,5 @@ delay's controller is the likely last straw, though this was not isolated by a r
   sets in the port strips. Neither was tried in this release.
 - The committed seeds were named after the run, not before it.
 - Hold rests on the project's check with assumed figures, as before.
-- Placement pictures of the committed seeds are `runs/pnr_inline_placement.png` and
-  `runs/pnr_emulator_placement.png`.
+- The placement pictures of these committed seeds were replaced by those of release 1.3
+  (`runs/pnr_release_1_3.md`).

@@ -77,5 +77,5 @@ Use, from `make synth` at 037f0b3:
 | inline | 34,397 | 5,938 | 46,273 | 35,187 | 130 |
 | emulator | 37,151 | 6,442 | 50,035 | 37,779 | 130 |
 
-Placement pictures: `runs/pnr_inline_placement.png` (seed 1) and
-`runs/pnr_emulator_placement.png` (seed 2).
+The placement pictures of this run's committed seeds were replaced by those of release 1.3
+(`runs/pnr_release_1_3.md`).

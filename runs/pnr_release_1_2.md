@@ -104,5 +104,5 @@ Use from `make synth` at 17c276e: inline 34,806 LUT4, 5,995 CCU2C, 3,440 PFUMX, 
 and 130 DP16KD. Nextpnr packed the inline image into 55,886 of 83,640 logic cells and the
 emulator into 60,108 (55,385 and 59,462 in run A).
 
-Placement pictures: `runs/pnr_inline_placement.png` (seed 1) and
-`runs/pnr_emulator_placement.png` (seed 2).
+The placement pictures of this run's committed seeds were replaced by those of release 1.3
+(`runs/pnr_release_1_3.md`).
