@@ -12,14 +12,14 @@ on release 1.0: the latency measurement, the event store, lanes that never align
 replay checker at the shortest packets, the rule engine's range table with the review of
 that change (rows 37 to 40 and 44), the partner engine and the forwarded clock's delay.
 Rows 45 to 48 are the defects mended in release 1.1, rows 49 to 51 come from the review
-of that change, and row 52 from the tests of release 1.2.
+of that change, and row 52 from the tests of release 1.2. Row 49 is mended in release 1.3.
 
 A row whose covering test does not exist says so. The scenarios named below run on the card
 in the top-level testbench, and each is judged by the reference model. The commit in a row
 is the one at which its test first passed. Every unit test and scenario that a row names
-passes at the release RTL of 17c276e, except the unit test of row 49 and the two scenarios
-of row 52, which are listed misses. ``make coverage`` there, which runs every scenario of
-both images, ends with ``112 passed, 2 failed``, the two being those of row 52.
+passes at the release RTL of 683db01, except the two scenarios of row 52, which are listed
+misses. ``make coverage`` there, which runs every scenario of both images, ends with
+``113 passed, 2 failed``, the two being those of row 52.
 
 .. list-table:: Review findings
    :header-rows: 1

@@ -1183,9 +1183,9 @@ the last replay start and the link hold), whose ages are compared with the new T
 An acknowledgement leaves the grace FIFO when it becomes the ack floor, so after a write
 raises ``GRACE`` the ack floor, or the floor kept at a loss of the sender's port, can be
 younger than the new G while the acknowledgement as it stood G ago is no longer held. The
-checker then takes no ack floor until that floor is G old: a replay may reach back as far
-as the window, no floor time bounds the timer check, and the last ACK advance counts as
-less than G old. This can only make the checker more lenient, as a full grace FIFO does.
+checker then takes no ack floor until that floor is G old, so a replay may reach back as
+far as the window, no floor time bounds the timer check, and the last ACK advance counts
+as less than G old. This can only make the checker more lenient, as a full grace FIFO does.
 
 When ``WINDOW`` is set below the number outstanding (NN - LA - 1), every new packet is a
 window violation until acknowledgements bring the number outstanding below ``WINDOW``.

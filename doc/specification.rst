@@ -466,7 +466,7 @@ checkers are 12% over theirs, and the lane receivers and framers 38% and 23% ove
 after the pipelining for timing. Each rule engine grows by about 310 LUTs and 2 EBR at 70
 rules.
 
-.. list-table:: Whole images, 64 rules, at 17c276e
+.. list-table:: Whole images, 64 rules, at 683db01
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -476,16 +476,16 @@ rules.
      - Emulator
    * - LUTs, synthesized
      - 49,200
-     - 46,796 (34,806 LUT4 and 5,995 CCU2C)
-     - 50,418 (37,432 LUT4 and 6,493 CCU2C)
+     - 46,672 (34,608 LUT4 and 6,032 CCU2C)
+     - 50,413 (37,345 LUT4 and 6,534 CCU2C)
    * - Flip-flops, synthesized
      - Not given
      - 35,469
      - 38,061
    * - Logic cells placed, of 83,640
      -
-     - 55,886 (67%)
-     - 60,108 (72%)
+     - 55,774 (67%)
+     - 60,119 (72%)
    * - EBR
      - 144
      - 130
@@ -2636,9 +2636,9 @@ or ``GRACE`` under traffic also applies to times taken before it.
 
 An ACK advance leaves the grace FIFO when it becomes the ack floor. After a write raises
 G, the ack floor, or link_floor, can therefore be younger than G while the advance as it
-stood G ago is no longer held. A floor younger than G is not used: until it is G old, the
-checker has no ack floor, the span is W, the timer check takes no floor time, and the last
-ACK advance counts as less than G old for the early bound. This can only make the checker
+stood G ago is no longer held. A floor younger than G is not used until it is G old. Until
+then the checker has no ack floor, the span is W, the timer check takes no floor time, and
+the last ACK advance counts as less than G old for the early bound. This can only make the checker
 more lenient, like a full grace FIFO. Without a raise of G the floor is never younger than
 G, because it is taken when it is G old.
 
