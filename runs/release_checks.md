@@ -294,3 +294,23 @@ images at 4a0e5c6, which changes comments in three RTL files without moving a li
 
 The four-state runs were not repeated with a planted X for this release, and `make model`
 was not run (the Murphi models hold T and G fixed and start synchronized).
+
+## Release 1.3 at 683db01
+
+Each check ran at 683db01, where both images were placed and routed, in clean worktrees
+beside the other runs (the two smoke tests in separate worktrees, since they share the
+netlist file). Each smoke test synthesized its image again in its own worktree.
+
+| check | result |
+|---|---|
+| `make fourstate VARIANT=INLINE` | 37 passed, 0 failed (35 s) |
+| `make fourstate VARIANT=EMULATOR` | 47 passed, 0 failed (41 s) |
+| `make smoke VARIANT=INLINE JOBS=2` | `smoke` passes on the synthesized netlist (1 passed, 0 failed; netlist build 1,810 s, 34 minutes in all) |
+| `make smoke VARIANT=EMULATOR JOBS=2` | `emu_correct_device` passes on the synthesized netlist (1 passed, 0 failed; netlist build 2,141 s, 40 minutes in all) |
+| `make coverage JOBS=3` | 94.2 % of 4,118 RTL lines in 53 files; 113 passed, 2 failed (112 of 114 scenarios and the coverage judgement), the two failures being the listed misses `soft_reset_tx_b_release_m06` and `_p02` (7 minutes) |
+| `make latency JOBS=3` | 13 passed, 0 failed; 1,270 ns at most outside long-duplicate spans, none below 430 ns; A 485 ns, F 4, limit 44, reset value 42 bounds the latency at 1,445 ns |
+| `make bitstream` | both images pack, inline from seed 1 and emulator from seed 2 of `runs/pnr_release_1_3.md` |
+
+`make rates` was not run again, because the change acts only after a write raises `GRACE`,
+which no rate run makes. The four-state runs were not repeated with a planted X, and `make
+model` was not run (the Murphi models hold T and G fixed and start synchronized).
