@@ -108,7 +108,7 @@ class Checker:
 
     def floor_at(self, q, lenient=True):
         """LA and its time as of q, from the floor in use, or no floor (span W, no time)
-        while that floor is younger than q, which only a raise of G leaves."""
+        while the advance of that floor is later than q, which only a raise of G leaves."""
         if self.link_floor is not None:
             if self.hold_until is None or q < self.hold_until:
                 return self.usable(self.link_floor, q)
