@@ -115,9 +115,13 @@ module link_partner #(
   int  dllp_seq = 0;
 
   // ACKs and NAKs on their way through the sender's receive pipeline
-  realtime held_due [$];
-  bit      held_nak [$];
-  int      held_seq [$];
+  typedef struct {
+    realtime due;
+    bit      nak;
+    int      seq;
+  } held_dllp_t;
+
+  held_dllp_t held [$];
 
   // statistics
   int  new_sent = 0;
@@ -483,6 +487,8 @@ module link_partner #(
 
   task automatic receive_dllp(input int len, input bit code_err, input int end_kind);
     logic [15:0] crc;
+    bit          is_nak;
+    int          number;
     if (end_kind != END_END || code_err || len != 6) begin
       dllp_crc_bad++;
       return;
@@ -495,15 +501,12 @@ module link_partner #(
       return;
     end
     if (bytes[0] != DLLP_ACK_TYPE && bytes[0] != DLLP_NAK_TYPE) return;
+    is_nak = bytes[0] == DLLP_NAK_TYPE;
+    number = (int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF;
 
     // Act at once unless a delay is set
-    if (ack_delay_ns == 0) begin
-      sender_dllp(bytes[0] == DLLP_NAK_TYPE, (int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF);
-    end else begin
-      held_due.push_back($realtime + 1000.0 * ack_delay_ns);
-      held_nak.push_back(bytes[0] == DLLP_NAK_TYPE);
-      held_seq.push_back((int'(bytes[1]) * 256 + int'(bytes[2])) & 12'hFFF);
-    end
+    if (ack_delay_ns == 0) sender_dllp(is_nak, number);
+    else                   held.push_back('{$realtime + 1000.0 * ack_delay_ns, is_nak, number});
   endtask
 
   // Take finished units out of the receiver
@@ -613,9 +616,9 @@ module link_partner #(
     take_units();
 
     // act on the ACKs and NAKs whose delay has passed
-    while (held_due.size() > 0 && held_due[0] <= $realtime) begin
-      void'(held_due.pop_front());
-      sender_dllp(held_nak.pop_front(), held_seq.pop_front());
+    while (held.size() > 0 && held[0].due <= $realtime) begin
+      sender_dllp(held[0].nak, held[0].seq);
+      void'(held.pop_front());
     end
 
     // acknowledgement coalescing
