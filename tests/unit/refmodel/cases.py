@@ -335,27 +335,33 @@ def build(folder):
     add("timer_replay_after_sync", short_timer(False, idle=False), "PASS")
     add("timer_replay_after_sync_early", short_timer(True, idle=False), "FAIL")
 
+    # send two packets 300 ns apart
+    def pair(t, start, first):
+        for seq in (first, first + 1):
+            t.packet(start + (seq - first) * 300 * NS, seq)
+
+    # synchronize on packet 99 and its ACK, then send 100 and 101 into the empty window
+    def idle_pair(timeout_us):
+        t = Trace()
+        t.records.append(reg(1 * US, 0x8004, timeout_us))
+        t.records.append(reg(1 * US, 0x8008, 2))
+        t.packet(45 * US, 99)
+        t.dllp(46 * US, DLLP_ACK, 99)
+        pair(t, 50 * US, 100)
+        return t
+
     # REPLAY_TIMEOUT and GRACE written under traffic: each replay is judged with the
     # settings in force when it comes. At T = 40 us a replay 20 us after an idle start
     # is early. After the write of T = 20 us and G = 1 us, a replay 21.8 us after the
     # next idle start and 29.5 us after the last advance is not.
     def settings_written(first_early, second_early):
-        t = Trace()
-        t.records.append(reg(1 * US, 0x8004, 40))
-        t.records.append(reg(1 * US, 0x8008, 2))
-        t.packet(45 * US, 99)
-        t.dllp(46 * US, DLLP_ACK, 99)
-        for seq in (100, 101):
-            t.packet(50 * US + (seq - 100) * 300 * NS, seq)
-        for seq in (100, 101):
-            t.packet(70 * US + (seq - 100) * 300 * NS, seq)
+        t = idle_pair(40)
+        pair(t, 70 * US, 100)
         t.dllp(72 * US, DLLP_ACK, 101)
         t.records.append(reg(75 * US, 0x8004, 20))
         t.records.append(reg(75 * US, 0x8008, 1))
-        for seq in (102, 103):
-            t.packet(80 * US + (seq - 102) * 300 * NS, seq)
-        for seq in (102, 103):
-            t.packet(101800 * NS + (seq - 102) * 300 * NS, seq)
+        pair(t, 80 * US, 102)
+        pair(t, 101800 * NS, 102)
         t.dllp(104 * US, DLLP_ACK, 103)
         t.records.append(event(71 * US, "A", chk.EV_REPLAY_START, 100))
         if first_early:
@@ -375,17 +381,10 @@ def build(folder):
     # younger than the new G, so the timer's replay of 100 and 101 at 70 us starts a replay
     # instead of drawing window violations
     def grace_raised(violations):
-        t = Trace()
-        t.records.append(reg(1 * US, 0x8004, 20))
-        t.records.append(reg(1 * US, 0x8008, 2))
-        t.packet(45 * US, 99)
-        t.dllp(46 * US, DLLP_ACK, 99)
-        for seq in (100, 101):
-            t.packet(50 * US + (seq - 100) * 300 * NS, seq)
+        t = idle_pair(20)
         t.dllp(64 * US, DLLP_ACK, 101)
         t.records.append(reg(66300 * NS, 0x8008, 10))
-        for seq in (100, 101):
-            t.packet(70 * US + (seq - 100) * 300 * NS, seq)
+        pair(t, 70 * US, 100)
         if violations:
             for seq in (100, 101):
                 t.records.append(event(71 * US, "A", chk.EV_WINDOW_VIOLATION, seq))
