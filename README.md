@@ -69,9 +69,8 @@ and reset use check on the committed seed, named before the run (inline seed 1, 
 seed 2), and on other seeds (inline seeds 3 and 4, emulator seed 1). The margin is small,
 and three of the eight seeds miss a clock (see Release 1.3 below and the known issues).
 
-`make test` was run on a fresh clone at commit 23821d1 as CI runs it (`bash .ci/run` with
-an empty HOME, 27 minutes beside the netlist smoke tests and the latency runs) and ends with
-`552 passed, 0 failed`: lint of both images, the pin plan, the documents, the unit tests,
+`make test` was run on a fresh clone at commit 579cfcd as CI runs it (`bash .ci/run` with
+an empty HOME, 28 minutes with nothing else running) and ends with `552 passed, 0 failed`: lint of both images, the pin plan, the documents, the unit tests,
 the 109 quick scenarios of both images (107 passed and the 2 listed misses), the planted
 faults, synthesis with packing of both images and the reset use check on both netlists.
 `tests/known_misses.txt` lists two scenarios, `soft_reset_tx_b_release_m06` and `_p02`.
@@ -168,7 +167,7 @@ and `runs/release_checks.md`.
 | LUT budget | At 683db01 the inline image takes 46,672 LUTs (34,608 LUT4 and 6,032 CCU2C) and the emulator 50,413 (37,345 and 6,534), flat `make synth`, against about 49,200 planned for each, with 130 DP16KD against 144. Synthesis also uses 3,301 and 3,749 PFUMX and 256 and 351 L6MUX21. |
 | Rule load time | A rule load takes about 4,110 core cycles (51.4 µs) against about 530 before the range table, and under traffic with no headroom it can last until the traffic pauses. The load gap bounds it at 3.69 ms only while the backlog leaves more than two symbol times of headroom. |
 | Link transmit timing | The forwarded clock's output delay is not compensated for process, voltage and temperature, and with the assumed tap spread of 20% the transmit budget fails hold by 0.06 ns at the device's pins at its reset value of 40 taps (see External interface timing in the specification). Each card must be trimmed through the port's `CLOCK_DELAY` register as Trimming a card there describes, and no card has been trimmed. The delay line's response to LOADN and MOVE is modelled from the vendor's simulation model, not measured, and no top-level scenario writes the register. Every I/O budget rests on assumed figures and none is timed by nextpnr. |
-| CI time | The CI dry run at 23821d1 took 27 minutes beside other runs (28 minutes at 4a0e5c6 with nothing else running), against the 20 minutes aimed at. |
+| CI time | The CI dry run at 579cfcd took 28 minutes with nothing else running (27 minutes at 23821d1 beside other runs), against the 20 minutes aimed at. |
 | Hold | nextpnr-ecp5 has no hold analysis. Hold is met only by the project's check, which uses assumed figures (0.10 ns hold, 0.30 ns skew). |
 | PLL lock crossings | The crossing check starts its paths at flip-flops, block RAMs and I/O cells, so it does not list the PLL lock outputs, which reach STATUS through a two-flop synchronizer in the netlist. |
 | Emulator model | The engine half of the emulator's reference model (sender and responder) takes link outages from the stimuli and the card's link events rather than from the wire-derived link plan that its checker half uses, and its deadlines for replays, ACKs and NAKs assume up to 3.6 µs from the engine to the pins. Rules on the emulator's ACKs and NAKs, duplicates and withholds are refused as not modelled. Emulator latency is not measured. |
@@ -187,5 +186,5 @@ and `runs/release_checks.md`.
 | Checker clear inside a packet | A `CHECK_CONTROL` clear that lands inside a packet raised `EV_CHECKER_OVERRUN` in a trial of `checker_clear_then_older_replay`. The specification does not give this case, the reference model does not predict it, and the scenario clears between packets. |
 | Host write timing | The `SOFT_RESET` write of an 11-operation command acts 1.2145 µs after the command is sent, and the reference model allows 1.2 µs for a host write to land. `soft_reset_rx_link_status` passes, with no margin. |
 | Card's own skip sets | The card's release sequence sends its two skip ordered sets 18 to 22 symbol times apart, COM to COM, which is less than the 55 symbol times plus the lane skew that link control needs of a partner. A device whose link control works like the card's may not deskew on it. |
-| Protocol models | The Murphi models start synchronized and hold T and G fixed, so they do not include the checker rules of release 1.1, and `make model` was not run again. |
-| Repeated code | `duplicates --change --base f91db98` lists 2 pairs for release 1.3 at 189dffd: the set-up phases of the directed cases in `tests/unit/checker/tb_replay_checker.sv` and of two reference model cases in `tests/unit/refmodel/cases.py`. `duplicates --change --base 187ba7e` listed 19 pairs for release 1.2 at 2717667: the run loops of the two framer equivalence scripts, two walks back from a reset synchronizer's input in `scripts/check_reset_uses.py`, the headers of the planted netlists of the reset use check and testbench set-up. Release 1.1 left 13 pairs against 5fd8b78, release 1.0 31 against 6ec8554 (among them the two carry chains of `rule_slot.sv`) and earlier changes 114 (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |
+| Protocol models | The Murphi models start synchronized and hold T and G fixed, so they do not include the checker rules of releases 1.1 and 1.3, and `make model` was not run again. |
+| Repeated code | `duplicates --change --base f91db98` lists 1 pair for release 1.3 at 579cfcd: the set-up phases of the directed cases in `tests/unit/checker/tb_replay_checker.sv`, each case a timeline of its own. The set-up the release's reference model cases shared is one helper since 579cfcd. `duplicates --change --base 187ba7e` listed 19 pairs for release 1.2 at 2717667: the run loops of the two framer equivalence scripts, two walks back from a reset synchronizer's input in `scripts/check_reset_uses.py`, the headers of the planted netlists of the reset use check and testbench set-up. Release 1.1 left 13 pairs against 5fd8b78, release 1.0 31 against 6ec8554 (among them the two carry chains of `rule_slot.sv`) and earlier changes 114 (port lists of the two central regions, the frozen transmit MAC copy, testbench set-up, the report reading of `scripts/path_list.py` and `scripts/check_hold.py`). None was factored. |
