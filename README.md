@@ -70,9 +70,10 @@ seed 2), and on other seeds (inline seeds 3 and 4, emulator seed 1). The margin 
 and three of the eight seeds miss a clock (see Release 1.3 below and the known issues).
 
 `make test` was run on a fresh clone at commit 579cfcd as CI runs it (`bash .ci/run` with
-an empty HOME, 28 minutes with nothing else running) and ends with `552 passed, 0 failed`: lint of both images, the pin plan, the documents, the unit tests,
-the 109 quick scenarios of both images (107 passed and the 2 listed misses), the planted
-faults, synthesis with packing of both images and the reset use check on both netlists.
+an empty HOME, 28 minutes with nothing else running) and ends with `552 passed, 0 failed`:
+lint of both images, the pin plan, the documents, the unit tests, the 109 quick scenarios
+of both images (107 passed and the 2 listed misses), the planted faults, synthesis with
+packing of both images and the reset use check on both netlists.
 `tests/known_misses.txt` lists two scenarios, `soft_reset_tx_b_release_m06` and `_p02`.
 
 Other checks have been run outside CI, each recorded with its commit:
